@@ -1,0 +1,40 @@
+// Shared constants of the framer.
+`ifndef KD_DEFS_VH
+`define KD_DEFS_VH
+
+// VARIANTS
+`define KD_STD 0
+`define KD_XPN 1
+
+// FRAME STREAM CONTROL CODES
+`define KD_CTL_DATA2 2'b00
+`define KD_CTL_DATA1 2'b01
+`define KD_CTL_END   2'b10
+`define KD_CTL_HEAD  2'b11
+
+// END WORD FIELDS
+`define KD_END_GOOD   15
+`define KD_END_FCS    14
+`define KD_END_LONG   13
+`define KD_END_OVF    12
+
+// BLOCK KINDS
+`define KD_KIND_A 2'd0
+`define KD_KIND_C 2'd1
+`define KD_KIND_L 2'd2
+
+// FRAME LIMITS, BYTES WITH FCS
+`define KD_CLIENT_MAX 2000
+`define KD_WAN_MAX    2032
+`define KD_MIN_FRAME  64
+
+// SECTAG
+`define KD_ETYPE_MACSEC 16'h88E5
+`define KD_ETYPE_VLAN   16'h8100
+
+// PIPELINE LATENCIES, CORE CYCLES
+`define KD_AES_LAT_STD 24
+`define KD_AES_LAT_XPN 32
+`define KD_GHASH_LAT   6
+
+`endif
