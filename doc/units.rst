@@ -304,6 +304,8 @@ rxv_valid, rxv_ch           in    pulse
 rxv_ctx, rxv_gen, rxv_pn    in    as returned at parse
 rxv_icv_ok                  in    tag comparison
 rxv_good                    in    END good and FCS good
+rxv_badtag                  in    SecTAG fault found only at the frame end
+                                  (SL against the length, frame too short)
 rxv_octets[11:0]            in    plaintext octets for the octet counter
 rxa_valid, rxa_ok           out   response pulse, in verdict order: commit
                                   (``ok``) or drop the frame
@@ -325,3 +327,34 @@ The SA table owns the shadow registers. On a commit it writes the SA fields,
 then passes ``{ctx, key}`` to the AES pipeline of the SA's direction
 (``kx_*``) and stores ``kx_h`` for the lane's GHASH. The SA becomes valid only
 after ``kx_done``.
+
+Register bus
+------------
+
+The SPI slave crosses each complete access into the core domain and drives a
+register bus there. Every block decodes its own address range.
+
+=================== ===== ===================================================
+Signal              Dir   Meaning
+=================== ===== ===================================================
+bus_wr              m->s  one-cycle write strobe
+bus_rd              m->s  one-cycle read strobe
+bus_addr[15:0]      m->s  word address
+bus_wdata[31:0]     m->s
+bus_rack            s->m  one-cycle acknowledge of a read, at most 4 cycles
+                          after ``bus_rd``, only from the block that owns the
+                          address
+bus_rdata[31:0]     s->m  valid with ``bus_rack``, zero otherwise, so the
+                          master can OR all blocks
+=================== ===== ===================================================
+
+A read that no block acknowledges within 8 cycles returns zero. Address
+ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF,
+``kd_stats`` 0x0400 to 0x07FF.
+
+Core readiness
+--------------
+
+``kd_sa_table`` and ``kd_stats`` zero their RAMs after every core reset and
+raise ``sweep_done`` when finished. The core is ready when both are done.
+Until then the SPI slave discards writes and every port refuses frames.
