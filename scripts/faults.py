@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "faults.tsv")
+COLUMNS = ["id", "file", "nth", "operator", "check", "anchor"]
+
+
+# OPERATORS
+
+def op_invert_condition(line):
+    match = re.search(r"\bif\s*\((.*)\)", line)
+    if not match or "begin" in match.group(1):
+        return None
+    return line[:match.start(1)] + "!(" + match.group(1) + ")" + line[match.end(1):]
+
+
+def op_swap_equality(line):
+    if "==" in line:
+        return line.replace("==", "!=", 1)
+    if "!=" in line:
+        return line.replace("!=", "==", 1)
+    return None
+
+
+def op_swap_logic(line):
+    for old, new in (("&&", "||"), ("||", "&&"), (" & ", " | "), (" | ", " & ")):
+        if old in line:
+            return line.replace(old, new, 1)
+    return None
+
+
+def op_bump_constant(line):
+    match = re.search(r"(\d+'[dh])([0-9a-fA-F_]+)|(?<![\w'.])(\d+)(?![\w'.])", line)
+    if not match:
+        return None
+    if match.group(1):
+        base = 16 if match.group(1).endswith("h") else 10
+        value = int(match.group(2).replace("_", ""), base) + 1
+        text = match.group(1) + (format(value, "x") if base == 16 else str(value))
+    else:
+        text = str(int(match.group(3)) + 1)
+    return line[:match.start()] + text + line[match.end():]
+
+
+def op_invert_assign(line):
+    match = re.match(r"(\s*assign\s+[\w\[\]:]+\s*=\s*)(.*);(.*)$", line)
+    if not match:
+        return None
+    return match.group(1) + "~(" + match.group(2) + ");" + match.group(3)
+
+
+def op_halve_frequency(line):
+    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([0-9.]+)", line)
+    if not match:
+        return None
+    value = float(match.group(2)) / 2
+    return line[:match.start(2)] + ("%g" % value) + line[match.end(2):]
+
+
+def op_move_site(line):
+    match = re.search(r"(LOCATE\s+COMP\s+\"[^\"]+\"\s+SITE\s+\")([A-Z]+)(\d+)(\")", line)
+    if not match:
+        return None
+    number = int(match.group(3))
+    number = number + 1 if number < 20 else number - 1
+    return line[:match.start(3)] + str(number) + line[match.end(3):]
+
+
+def op_drop_iotype(line):
+    match = re.search(r"IO_TYPE=LVCMOS25", line)
+    if not match:
+        return None
+    return line.replace("IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33", 1)
+
+
+def op_allow_fail(line):
+    if "nextpnr-ecp5" not in line or "--pack-only" in line:
+        return None
+    return line.replace("nextpnr-ecp5", "nextpnr-ecp5 --timing-allow-fail", 1)
+
+
+OPERATORS = {
+    "invert_condition": op_invert_condition,
+    "swap_equality": op_swap_equality,
+    "swap_logic": op_swap_logic,
+    "bump_constant": op_bump_constant,
+    "invert_assign": op_invert_assign,
+    "halve_frequency": op_halve_frequency,
+    "move_site": op_move_site,
+    "lpf_iotype": op_drop_iotype,
+    "allow_fail": op_allow_fail,
+}
+
+SCOPES = {
+    "rtl": (["rtl"], (".v",), ["invert_condition", "swap_equality", "swap_logic",
+                                "bump_constant", "invert_assign"]),
+    "constraints": (["constraints"], (".lpf",), ["halve_frequency", "move_site", "lpf_iotype"]),
+    "flow": (["syn", "."], (".mk", "Makefile"), ["allow_fail"]),
+}
+
+
+# TABLE
+
+def read_table():
+    rows = []
+    if not os.path.exists(TABLE):
+        return rows
+    with open(TABLE) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.rstrip("\n")
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if len(fields) != len(COLUMNS):
+                sys.exit("faults.tsv line %d: expected %d fields, got %d" % (number, len(COLUMNS), len(fields)))
+            rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def candidate_lines(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    return lines
+
+
+def stripped(line):
+    return line.strip()
+
+
+def locate(lines, anchor, nth):
+    seen = -1
+    for index, line in enumerate(lines):
+        if stripped(line) == anchor:
+            seen += 1
+            if seen == nth:
+                return index
+    return None
+
+
+def is_code(line, path):
+    text = line.strip()
+    if not text or text.startswith("//") or text.startswith("#"):
+        return False
+    if path.endswith(".v") and (text.startswith("`") or text.startswith("input") or text.startswith("output")):
+        return False
+    return True
+
+
+# DRAW
+
+def draw(scope, count, seed, check):
+    folders, endings, operators = SCOPES[scope]
+    rows = read_table()
+    taken = {(row["file"], row["anchor"], row["nth"]) for row in rows}
+    files = []
+    for folder in folders:
+        base = os.path.join(ROOT, folder)
+        for name in sorted(os.listdir(base)):
+            path = os.path.join(base, name)
+            if os.path.isfile(path) and name.endswith(endings):
+                files.append(os.path.relpath(path, ROOT))
+    if not files:
+        sys.exit("draw: no files in scope %s" % scope)
+    generator = random.Random(seed)
+    added = []
+    attempts = 0
+    while len(added) < count:
+        attempts += 1
+        if attempts > 100000:
+            sys.exit("draw: could not find %d eligible lines" % count)
+        path = generator.choice(files)
+        lines = candidate_lines(os.path.join(ROOT, path))
+        index = generator.randrange(len(lines))
+        line = lines[index]
+        if not is_code(line, path):
+            continue
+        operator = generator.choice(operators)
+        if OPERATORS[operator](line) is None:
+            continue
+        anchor = stripped(line)
+        nth = sum(1 for other in lines[:index] if stripped(other) == anchor)
+        key = (path, anchor, str(nth))
+        if key in taken:
+            continue
+        taken.add(key)
+        identifier = "F%03d" % (len(rows) + len(added) + 1)
+        added.append({"id": identifier, "file": path, "nth": str(nth), "operator": operator,
+                      "check": check, "anchor": anchor})
+    new_file = not os.path.exists(TABLE)
+    with open(TABLE, "a") as handle:
+        if new_file:
+            handle.write("#" + "\t".join(COLUMNS) + "\n")
+        for row in added:
+            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+            print("%s %s:%s %s -> %s" % (row["id"], row["file"], row["anchor"][:60], row["operator"], row["check"]))
+
+
+# PLANT
+
+def tracked_files():
+    result = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, capture_output=True, check=True)
+    return [name for name in result.stdout.decode().split("\0") if name]
+
+
+def plant(row, destination):
+    for name in tracked_files():
+        source = os.path.join(ROOT, name)
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if os.path.islink(source):
+            os.symlink(os.readlink(source), target)
+        elif os.path.isfile(source):
+            shutil.copy2(source, target)
+    path = os.path.join(destination, row["file"])
+    lines = candidate_lines(path)
+    index = locate(lines, row["anchor"], int(row["nth"]))
+    if index is None:
+        raise RuntimeError("%s: anchor not found in %s" % (row["id"], row["file"]))
+    changed = OPERATORS[row["operator"]](lines[index])
+    if changed is None or changed == lines[index]:
+        raise RuntimeError("%s: operator %s does not apply" % (row["id"], row["operator"]))
+    lines[index] = changed
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return lines[index]
+
+
+# CHECK
+
+def check(selected, keep):
+    rows = read_table()
+    if selected:
+        rows = [row for row in rows if row["id"] in selected]
+    if not rows:
+        sys.exit("check: no fault rows")
+    caught = missed = 0
+    for row in rows:
+        workdir = tempfile.mkdtemp(prefix="kd-fault-%s-" % row["id"], dir=os.environ.get("TMPDIR", "/tmp"))
+        try:
+            changed = plant(row, workdir)
+        except RuntimeError as error:
+            print("%s ERROR %s" % (row["id"], error))
+            missed += 1
+            continue
+        os.makedirs(os.path.join(workdir, "build"), exist_ok=True)
+        command = ["make", "-C", workdir, row["check"], "BUILD=%s/build" % workdir]
+        result = subprocess.run(command, capture_output=True, text=True)
+        log = os.path.join(workdir, "fault.log")
+        with open(log, "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            caught += 1
+            print("%s caught by %s (%s: %s)" % (row["id"], row["check"], row["operator"], changed.strip()[:70]))
+        else:
+            missed += 1
+            print("%s MISSED by %s (%s: %s), log %s" % (row["id"], row["check"], row["operator"], changed.strip()[:70], log))
+        if not keep and result.returncode != 0:
+            shutil.rmtree(workdir, ignore_errors=True)
+    print("faults: %d passed, %d failed" % (caught, missed))
+    return 0 if missed == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--scope", choices=sorted(SCOPES), required=True)
+    draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--check", required=True)
+    plant_parser = sub.add_parser("plant")
+    plant_parser.add_argument("id")
+    plant_parser.add_argument("destination")
+    check_parser = sub.add_parser("check")
+    check_parser.add_argument("ids", nargs="*")
+    check_parser.add_argument("--keep", action="store_true")
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments.scope, arguments.count, arguments.seed, arguments.check)
+    elif arguments.command == "plant":
+        rows = {row["id"]: row for row in read_table()}
+        print(plant(rows[arguments.id], arguments.destination))
+    else:
+        sys.exit(check(arguments.ids, arguments.keep))
+
+
+if __name__ == "__main__":
+    main()
