@@ -1,0 +1,5 @@
+from model.aes import Aes
+from model.framer import Framer
+from model.gcm import Gcm
+
+__all__ = ["Aes", "Framer", "Gcm"]

@@ -1,0 +1,499 @@
+from model import registers as reg
+from model import sectag
+from model.gcm import Gcm
+
+CLIENT_MAX_BYTES = 2000  # with FCS
+WAN_MAX_BYTES = 2032
+MIN_FRAME_BYTES = 64
+FCS_BYTES = 4
+PAD_BYTES = 60
+PORTS = 8
+CHANNELS = 4
+WORD = 0xFFFFFFFF
+
+
+class SecureAssociation:
+    def __init__(self):
+        self.valid = False
+        self.gcm = None
+        self.next_pn = 0  # one bit wider than the PN, so exhaustion is visible
+        self.ssci = 0
+        self.salt = 0
+        self.an = 0
+
+
+class Channel:
+    def __init__(self):
+        self.control = 0
+        self.tx_sci = 0
+        self.rx_sci = 0
+        self.replay_window = 0
+        self.mac_hi = 0
+        self.mac_lo = 0
+        self.tx = [SecureAssociation(), SecureAssociation()]
+        self.rx = [SecureAssociation(), SecureAssociation()]
+        self.tx_current = 0
+        self.up = False
+        self.stats = dict.fromkeys(reg.CHANNEL_COUNTERS, 0)
+
+    @property
+    def offset(self):
+        return sectag.OFFSET_BYTES[(self.control >> reg.CONTROL_OFFSET_SHIFT) & 3]
+
+
+class Framer:
+    def __init__(self, variant):
+        if variant not in ("STD", "XPN"):
+            raise ValueError(f"variant must be 'STD' or 'XPN', not {variant!r}")
+        self.variant = variant
+        self.xpn = variant == "XPN"
+        self.pn_max = (1 << 64) - 1 if self.xpn else (1 << 32) - 1
+        self.key_bytes = 32 if self.xpn else 16
+        self.trace = []
+        self._clock = [True] * PORTS
+        self._output = [[] for _ in range(PORTS)]
+        self._core_reset()
+
+    # RESET
+
+    def _core_reset(self):
+        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.ports = [dict.fromkeys(reg.PORT_COUNTERS, 0) for _ in range(PORTS)]
+        self._irq_status = 0
+        self._irq_enable = 0
+        self._phy_reset_n = 0
+        self._pn_warn_lo = 0xC0000000
+        self._pn_warn_hi = 0xFFFFFFFF if self.xpn else 0
+        self._shadow_key = [0] * 8
+        self._shadow_pn_lo = 0
+        self._shadow_pn_hi = 0
+        self._shadow_ssci = 0
+        self._shadow_salt = [0] * 3
+        self._shadow_an = 0
+        self._sa_result = reg.RESULT_DONE
+        self._latch = 0
+
+    def soft_reset(self):
+        self._core_reset()
+        self.trace.append({"event": "soft_reset"})
+
+    # PORT CLOCKS AND CHANNEL STATE
+
+    def port_clock(self, port, present):
+        self._check_port(port)
+        self._clock[port] = bool(present)
+        self._update_up()
+        self.trace.append({"event": "port_clock", "port": port, "present": bool(present)})
+
+    def _update_up(self):
+        for index, channel in enumerate(self.channels):
+            up = bool(channel.control & reg.CONTROL_ENABLE) and self._clock[index + 4]
+            if channel.up and not up:
+                self._irq_status |= 1 << (reg.IRQ_DOWN + index)
+            channel.up = up
+
+    @property
+    def irq(self):
+        return bool(self._irq_status & self._irq_enable)
+
+    @property
+    def pn_warn(self):
+        return (self._pn_warn_hi << 32) | self._pn_warn_lo if self.xpn else self._pn_warn_lo
+
+    # HOST REGISTERS
+
+    def write(self, addr, value):
+        addr &= 0xFFFF
+        value &= WORD
+        if addr < 0x0010:
+            self._write_global(addr, value)
+        elif addr < 0x0100:
+            self._write_shadow(addr, value)
+        elif addr < reg.CHANNEL_BASE + CHANNELS * reg.CHANNEL_STRIDE:
+            channel, offset = divmod(addr - reg.CHANNEL_BASE, reg.CHANNEL_STRIDE)
+            self._write_channel(self.channels[channel], offset, value)
+
+    def read(self, addr):
+        addr &= 0xFFFF
+        if addr < 0x0010:
+            return self._read_global(addr)
+        if addr == reg.SA_CMD_STAT:
+            return self._sa_result
+        if reg.CHANNEL_BASE <= addr < reg.CHANNEL_BASE + CHANNELS * reg.CHANNEL_STRIDE:
+            channel, offset = divmod(addr - reg.CHANNEL_BASE, reg.CHANNEL_STRIDE)
+            return self._read_channel(self.channels[channel], offset)
+        if reg.STATS_BASE <= addr < reg.STATS_BASE + CHANNELS * reg.STATS_STRIDE:
+            channel, offset = divmod(addr - reg.STATS_BASE, reg.STATS_STRIDE)
+            return self._read_counter(self.channels[channel], offset)
+        if reg.PORT_BASE <= addr < reg.PORT_BASE + PORTS * reg.PORT_STRIDE:
+            port, offset = divmod(addr - reg.PORT_BASE, reg.PORT_STRIDE)
+            if offset < len(reg.PORT_COUNTERS):
+                return self.ports[port][reg.PORT_COUNTERS[offset]] & WORD
+        return 0
+
+    def _write_global(self, addr, value):
+        if addr == reg.CONTROL and value & 1:
+            self.soft_reset()
+        elif addr == reg.IRQ_STATUS:
+            self._irq_status &= ~value
+        elif addr == reg.IRQ_ENABLE:
+            self._irq_enable = value & 0xFFFF
+        elif addr == reg.PHY_RESET_N:
+            self._phy_reset_n = value & 0xFF
+        elif addr == reg.PN_WARN_LO:
+            self._pn_warn_lo = value
+        elif addr == reg.PN_WARN_HI and self.xpn:
+            self._pn_warn_hi = value
+
+    def _read_global(self, addr):
+        if addr == reg.ID:
+            return reg.ID_VALUE | int(self.xpn)
+        if addr == reg.STATUS:
+            clocks = sum(int(present) << port for port, present in enumerate(self._clock))
+            up = sum(int(channel.up) << index for index, channel in enumerate(self.channels))
+            return 0x3 | (clocks << 2) | (up << 10)
+        if addr == reg.IRQ_STATUS:
+            return self._irq_status
+        if addr == reg.IRQ_ENABLE:
+            return self._irq_enable
+        if addr == reg.PHY_RESET_N:
+            return self._phy_reset_n
+        if addr == reg.PN_WARN_LO:
+            return self._pn_warn_lo
+        if addr == reg.PN_WARN_HI:
+            return self._pn_warn_hi
+        return 0
+
+    def _write_shadow(self, addr, value):
+        if addr == reg.SA_CMD:
+            self._command(value)
+        elif reg.SH_KEY0 <= addr < reg.SH_KEY0 + 8:
+            self._shadow_key[addr - reg.SH_KEY0] = value
+        elif addr == reg.SH_PN_LO:
+            self._shadow_pn_lo = value
+        elif addr == reg.SH_PN_HI:
+            self._shadow_pn_hi = value
+        elif addr == reg.SH_SSCI:
+            self._shadow_ssci = value
+        elif reg.SH_SALT0 <= addr < reg.SH_SALT0 + 3:
+            self._shadow_salt[addr - reg.SH_SALT0] = value
+        elif addr == reg.SH_AN:
+            self._shadow_an = value & 3
+
+    def _write_channel(self, channel, offset, value):
+        if offset == reg.CH_CONTROL:
+            channel.control = value & 0x1F
+            self._update_up()
+        elif offset == reg.TX_SCI_HI:
+            channel.tx_sci = (value << 32) | (channel.tx_sci & WORD)
+        elif offset == reg.TX_SCI_LO:
+            channel.tx_sci = (channel.tx_sci & ~WORD) | value
+        elif offset == reg.RX_SCI_HI:
+            channel.rx_sci = (value << 32) | (channel.rx_sci & WORD)
+        elif offset == reg.RX_SCI_LO:
+            channel.rx_sci = (channel.rx_sci & ~WORD) | value
+        elif offset == reg.REPLAY_WINDOW:
+            channel.replay_window = value
+        elif offset == reg.MAC_HI:
+            channel.mac_hi = value & 0xFFFF
+        elif offset == reg.MAC_LO:
+            channel.mac_lo = value
+
+    def _read_channel(self, channel, offset):
+        if offset == reg.CH_CONTROL:
+            return channel.control
+        if offset == reg.CH_STATUS:
+            status = int(channel.up) | (channel.tx_current << 1)
+            for slot in range(2):
+                status |= int(channel.tx[slot].valid) << (2 + slot)
+                status |= int(channel.rx[slot].valid) << (4 + slot)
+                exhausted = channel.tx[slot].valid and channel.tx[slot].next_pn > self.pn_max
+                status |= int(exhausted) << (6 + slot)
+            return status
+        if offset == reg.TX_SCI_HI:
+            return channel.tx_sci >> 32
+        if offset == reg.TX_SCI_LO:
+            return channel.tx_sci & WORD
+        if offset == reg.RX_SCI_HI:
+            return channel.rx_sci >> 32
+        if offset == reg.RX_SCI_LO:
+            return channel.rx_sci & WORD
+        if offset == reg.REPLAY_WINDOW:
+            return channel.replay_window
+        if offset == reg.MAC_HI:
+            return channel.mac_hi
+        if offset == reg.MAC_LO:
+            return channel.mac_lo
+        if reg.TX_PN0_LO <= offset < reg.TX_PN0_LO + 8:
+            associations = channel.tx + channel.rx
+            pn = associations[(offset - reg.TX_PN0_LO) // 2].next_pn
+            return (pn >> 32) & WORD if offset & 1 else pn & WORD
+        if offset == reg.SA_AN:
+            return channel.tx[0].an | (channel.tx[1].an << 4) | (channel.rx[0].an << 8) | (channel.rx[1].an << 12)
+        return 0
+
+    def _read_counter(self, channel, offset):
+        # Reading a low word loads the one shared latch with the high word; a
+        # high word read returns the latch, whichever counter it belongs to.
+        if offset // 2 >= len(reg.CHANNEL_COUNTERS):
+            return 0
+        if offset & 1:
+            return self._latch
+        value = channel.stats[reg.CHANNEL_COUNTERS[offset // 2]] & ((1 << 64) - 1)
+        self._latch = value >> 32
+        return value & WORD
+
+    # SA COMMANDS
+
+    def _command(self, value):
+        command = (value >> 28) & 0xF
+        index = (value >> 4) & 3
+        slot = value & 1
+        channel = self.channels[index]
+        if command == reg.CMD_INSTALL_TX:
+            if slot == channel.tx_current and channel.tx[slot].valid:
+                result = reg.RESULT_SLOT_CURRENT
+            else:
+                self._install(channel.tx[slot])
+                result = reg.RESULT_DONE
+        elif command == reg.CMD_INSTALL_RX:
+            self._install(channel.rx[slot])
+            result = reg.RESULT_DONE
+        elif command == reg.CMD_CHANGEOVER:
+            if not self._usable(channel.tx[slot]):
+                result = reg.RESULT_NOT_VALID
+            else:
+                self._change_over(index, slot)
+                result = reg.RESULT_DONE
+        elif command == reg.CMD_INVALIDATE_TX:
+            if slot == channel.tx_current and channel.tx[slot].valid:
+                result = reg.RESULT_SLOT_CURRENT
+            else:
+                channel.tx[slot].valid = False
+                result = reg.RESULT_DONE
+        elif command == reg.CMD_INVALIDATE_RX:
+            channel.rx[slot].valid = False
+            result = reg.RESULT_DONE
+        else:
+            return
+        self._sa_result = result
+        self.trace.append({"event": "sa_command", "command": command, "channel": index, "slot": slot, "result": result})
+
+    def _install(self, association):
+        words = self._shadow_key[: self.key_bytes // 4]
+        key = b"".join(word.to_bytes(4, "big") for word in words)
+        association.gcm = Gcm(key)
+        if self.xpn:
+            association.next_pn = (self._shadow_pn_hi << 32) | self._shadow_pn_lo
+            association.ssci = self._shadow_ssci
+            association.salt = (self._shadow_salt[0] << 64) | (self._shadow_salt[1] << 32) | self._shadow_salt[2]
+        else:
+            association.next_pn = self._shadow_pn_lo
+            association.ssci = 0
+            association.salt = 0
+        association.an = self._shadow_an
+        association.valid = True
+
+    def _usable(self, association):
+        return association.valid and association.next_pn <= self.pn_max
+
+    def _change_over(self, index, slot):
+        channel = self.channels[index]
+        if channel.tx_current != slot:
+            channel.tx_current = slot
+            self._irq_status |= 1 << (reg.IRQ_CHANGEOVER + index)
+
+    # FRAMES
+
+    def frames_out(self, port):
+        self._check_port(port)
+        frames, self._output[port] = self._output[port], []
+        return frames
+
+    def channel_counter(self, channel, name):
+        return self.channels[channel].stats[name]
+
+    def port_counter(self, port, name):
+        return self.ports[port][name]
+
+    def frame_in(self, port, data, fcs_good=True):
+        self._check_port(port)
+        data = bytes(data)
+        record = {"event": "frame", "port": port, "channel": port % 4,
+                  "direction": "egress" if port < 4 else "ingress",
+                  "length": len(data), "fcs_good": bool(fcs_good)}
+        self.trace.append(record)
+        if not self._clock[port]:
+            record["result"] = "NoClock"
+            return record
+
+        # MAC RX
+        counters = self.ports[port]
+        max_bytes = CLIENT_MAX_BYTES if port < 4 else WAN_MAX_BYTES
+        good = bool(fcs_good)
+        if len(data) + FCS_BYTES < MIN_FRAME_BYTES:
+            counters["RxRunts"] += 1
+            record["result"] = "RxRunts"
+            return record
+        if len(data) + FCS_BYTES > max_bytes:
+            # The MAC passes on the first max_bytes - 4 bytes and closes the
+            # frame with a too-long END.
+            counters["RxTooLong"] += 1
+            record["port_event"] = "RxTooLong"
+            data = data[: max_bytes - FCS_BYTES]
+            good = False
+        elif good and sectag.is_pause(data):
+            counters["RxPause"] += 1
+            record["result"] = "RxPause"
+            return record
+        elif not good:
+            counters["RxFcsErrors"] += 1
+            record["port_event"] = "RxFcsErrors"
+        else:
+            counters["RxFrames"] += 1
+
+        if port < 4:
+            self._egress(port, data, good, record)
+        else:
+            self._ingress(port - 4, data, good, record)
+        return record
+
+    def _send(self, port, frame, good):
+        if len(frame) < PAD_BYTES:
+            frame += bytes(PAD_BYTES - len(frame))
+        self._output[port].append((frame, good))
+        self.ports[port]["TxFrames"] += 1
+
+    def _egress(self, index, data, good, record):
+        channel = self.channels[index]
+        stats = channel.stats
+
+        # FRAME START
+        if not channel.up:
+            stats["OutPktsChannelDown"] += 1
+            record["result"] = "OutPktsChannelDown"
+            return
+        slot = channel.tx_current
+        if not self._usable(channel.tx[slot]):
+            if self._usable(channel.tx[1 - slot]):
+                slot = 1 - slot
+                self._change_over(index, slot)
+            else:
+                stats["OutPktsSANotInUse"] += 1
+                self._irq_status |= 1 << (reg.IRQ_NO_SA + index)
+                record["result"] = "OutPktsSANotInUse"
+                return
+        association = channel.tx[slot]
+        pn = association.next_pn
+        association.next_pn += 1
+        if pn > self.pn_warn:
+            self._irq_status |= 1 << (reg.IRQ_PN_WARN + index)
+
+        # SECTAG AND GCM INPUTS
+        address, tag, secure = sectag.split_header(data)
+        include_sci = bool(channel.control & reg.CONTROL_SCI)
+        tci = sectag.egress_tci(association.an, include_sci)
+        header = sectag.build(tci, sectag.short_length(len(secure)), pn, channel.tx_sci)
+        offset = channel.offset
+        clear = secure[:offset]
+        if self.xpn:
+            iv = sectag.xpn_iv(association.ssci, pn, association.salt)
+        else:
+            iv = sectag.std_iv(channel.tx_sci, pn)
+        ciphertext, icv = association.gcm.encrypt(iv, secure[offset:], address + header + clear)
+
+        # FRAME END
+        if not good:
+            icv = bytes(byte ^ 0xFF for byte in icv)
+            stats["OutPktsAborted"] += 1
+            record["result"] = "OutPktsAborted"
+        else:
+            stats["OutPktsEncrypted"] += 1
+            stats["OutOctetsEncrypted"] += len(ciphertext)
+            record["result"] = "OutPktsEncrypted"
+        record.update(slot=slot, an=association.an, pn=pn, offset=offset, tagged=bool(tag),
+                      sci=include_sci, confidential=len(ciphertext))
+        self._send(index + 4, address + tag + header + clear + ciphertext + icv, good)
+
+    def _ingress(self, index, data, good, record):
+        channel = self.channels[index]
+        verdict, details = self._classify(index, data, good)
+        record.update(details)
+        record["result"] = verdict
+        channel.stats[verdict] += 1
+        if verdict == "InPktsOK":
+            channel.stats["InOctetsDecrypted"] += details["confidential"]
+
+    def _classify(self, index, data, good):
+        channel = self.channels[index]
+        if not good:
+            return "InPktsAborted", {}
+
+        # SECTAG
+        address, tag, body = sectag.split_header(data)
+        try:
+            parsed = sectag.parse(body)
+        except ValueError as error:
+            return "InPktsBadTag", {"fault": str(error)}
+        if parsed is None:
+            return "InPktsNoTag", {}
+        details = {"an": parsed.an, "tagged": bool(tag)}
+        fault = sectag.tci_fault(parsed.tci)
+        if fault is None and len(body) < parsed.length + sectag.ICV_BYTES:
+            fault = "frame too short for the ICV"
+        secure = body[parsed.length:len(body) - sectag.ICV_BYTES]
+        if fault is None:
+            fault = sectag.short_length_fault(parsed.short, len(secure))
+        if fault is None and not self.xpn and parsed.pn == 0:
+            fault = "PN zero"
+        if fault is not None:
+            details["fault"] = fault
+            return "InPktsBadTag", details
+
+        # SCI AND SA
+        if parsed.sci is not None:
+            sci = parsed.sci
+        elif parsed.tci & sectag.TCI_ES:
+            sci = (int.from_bytes(address[6:12], "big") << 16) | 0x0001
+        else:
+            sci = channel.rx_sci
+        if sci != channel.rx_sci:
+            return "InPktsNoSCI", details
+        for slot in range(2):
+            association = channel.rx[slot]
+            if association.valid and association.an == parsed.an:
+                break
+        else:
+            return "InPktsNoSA", details
+        details["slot"] = slot
+
+        # PN AND REPLAY
+        lowest = max(association.next_pn - channel.replay_window, 1)
+        pn = sectag.recover_pn(parsed.pn, lowest) if self.xpn else parsed.pn
+        details.update(pn=pn, lowest=lowest)
+        if pn > self.pn_max:
+            return "InPktsLate", details
+        if channel.control & reg.CONTROL_REPLAY and pn < lowest:
+            return "InPktsLate", details
+
+        # ICV
+        offset = channel.offset
+        clear = secure[:offset]
+        if self.xpn:
+            iv = sectag.xpn_iv(association.ssci, pn, association.salt)
+        else:
+            iv = sectag.std_iv(channel.rx_sci, pn)
+        header = body[:parsed.length]
+        plaintext, expected = association.gcm.decrypt(iv, secure[offset:], address + header + clear)
+        details["confidential"] = len(plaintext)
+        if expected != body[len(body) - sectag.ICV_BYTES:]:
+            return "InPktsNotValid", details
+
+        association.next_pn = max(association.next_pn, pn + 1)
+        self._send(index, address + tag + clear + plaintext, True)
+        return "InPktsOK", details
+
+    @staticmethod
+    def _check_port(port):
+        if not 0 <= port < PORTS:
+            raise ValueError(f"port must be 0 to {PORTS - 1}, not {port}")

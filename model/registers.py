@@ -1,0 +1,127 @@
+# GLOBAL REGISTERS
+ID = 0x0000
+STATUS = 0x0001
+CONTROL = 0x0002
+IRQ_STATUS = 0x0003
+IRQ_ENABLE = 0x0004
+PHY_RESET_N = 0x0005
+PN_WARN_LO = 0x0006
+PN_WARN_HI = 0x0007
+MDIO0_CMD = 0x0008
+MDIO0_STAT = 0x0009
+MDIO1_CMD = 0x000A
+MDIO1_STAT = 0x000B
+
+ID_VALUE = 0x4B440100
+
+# SA SHADOW AND COMMIT
+SA_CMD = 0x0010
+SA_CMD_STAT = 0x0011
+SH_KEY0 = 0x0020
+SH_PN_LO = 0x0028
+SH_PN_HI = 0x0029
+SH_SSCI = 0x002A
+SH_SALT0 = 0x002B
+SH_AN = 0x002E
+
+CMD_INSTALL_TX = 1
+CMD_INSTALL_RX = 2
+CMD_CHANGEOVER = 3
+CMD_INVALIDATE_TX = 4
+CMD_INVALIDATE_RX = 5
+
+RESULT_DONE = 0
+RESULT_SLOT_CURRENT = 1
+RESULT_IN_FLIGHT = 2
+RESULT_NOT_VALID = 3
+RESULT_NOT_READY = 4
+
+# IRQ BIT GROUPS, ONE BIT PER CHANNEL
+IRQ_CHANGEOVER = 0
+IRQ_PN_WARN = 4
+IRQ_DOWN = 8
+IRQ_NO_SA = 12
+
+# CHANNEL REGISTERS
+CHANNEL_BASE = 0x0100
+CHANNEL_STRIDE = 0x40
+CH_CONTROL = 0x00
+CH_STATUS = 0x01
+TX_SCI_HI = 0x02
+TX_SCI_LO = 0x03
+RX_SCI_HI = 0x04
+RX_SCI_LO = 0x05
+REPLAY_WINDOW = 0x06
+MAC_HI = 0x07
+MAC_LO = 0x08
+TX_PN0_LO = 0x10
+TX_PN1_LO = 0x12
+RX_PN0_LO = 0x14
+RX_PN1_LO = 0x16
+SA_AN = 0x18
+
+CONTROL_ENABLE = 0x01
+CONTROL_OFFSET_SHIFT = 1
+CONTROL_SCI = 0x08
+CONTROL_REPLAY = 0x10
+
+# STATISTICS
+STATS_BASE = 0x0400
+STATS_STRIDE = 0x40
+CHANNEL_COUNTERS = (
+    "OutPktsEncrypted",
+    "OutOctetsEncrypted",
+    "OutPktsAborted",
+    "OutPktsSANotInUse",
+    "OutPktsChannelDown",
+    "OutPktsPaused",
+    "InPktsOK",
+    "InOctetsDecrypted",
+    "InPktsLate",
+    "InPktsNotValid",
+    "InPktsNoTag",
+    "InPktsBadTag",
+    "InPktsNoSA",
+    "InPktsNoSCI",
+    "InPktsAborted",
+    "InPktsOverrun",
+)
+
+PORT_BASE = 0x0600
+PORT_STRIDE = 0x10
+PORT_COUNTERS = (
+    "RxFrames",
+    "RxFcsErrors",
+    "RxRunts",
+    "RxTooLong",
+    "RxOverflow",
+    "RxPause",
+    "TxFrames",
+    "TxUnderrun",
+    "TxPause",
+)
+
+
+def channel_register(channel, offset):
+    return CHANNEL_BASE + CHANNEL_STRIDE * channel + offset
+
+
+def channel_counter(channel, name):
+    return STATS_BASE + STATS_STRIDE * channel + 2 * CHANNEL_COUNTERS.index(name)
+
+
+def port_counter(port, name):
+    return PORT_BASE + PORT_STRIDE * port + PORT_COUNTERS.index(name)
+
+
+def sa_command(command, channel, slot):
+    return (command << 28) | (channel << 4) | slot
+
+
+# Registers whose value depends on timing the untimed model does not have. The
+# model returns zero for them, so a testbench must not compare them.
+UNPREDICTED = frozenset(
+    [MDIO0_STAT, MDIO1_STAT]
+    + [channel_counter(c, "OutPktsPaused") + word for c in range(4) for word in (0, 1)]
+    + [port_counter(p, "TxPause") for p in range(4)]
+)
