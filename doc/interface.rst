@@ -1,0 +1,374 @@
+Interface
+=========
+
+The framer is seen through eight RGMII ports, two MDIO buses, eight PHY reset
+pins, an SPI slave with an interrupt, and a 25 MHz clock input. Frame formats,
+drop rules, counters and the PAUSE law are in the specification. This
+document gives the pins, their timing, the SPI protocol, the registers, and
+the outcome wherever two requests meet on one address or resource.
+
+Pins
+----
+
+Port ``p`` is client port Cp for ``p`` 0 to 3 and WAN port W(p-4) for ``p`` 4
+to 7. Balls and sites are in the pin plan. Every pin has an LVCMOS standard;
+banks 2, 3, 6 and 7 run at 2.5 V and bank 0 at 3.3 V (assumed until the
+management board is fixed).
+
+====================== ===== ======== ========================================================
+Signal                 Dir   Standard Meaning
+====================== ===== ======== ========================================================
+``rgmii_rxc[p]``       in    LVCMOS25 RX clock of port ``p``, 125 MHz from the PHY
+``rgmii_rx_ctl[p]``    in    LVCMOS25 RX_DV at the rising edge, RX_DV XOR RX_ER at the falling
+                                      edge
+``rgmii_rxd[4p+3:4p]`` in    LVCMOS25 bits 3:0 of a byte at the rising edge, bits 7:4 at the
+                                      falling edge
+``rgmii_txc[p]``       out   LVCMOS25 TX clock, 125 MHz, from ``clk_tx`` through an output DDR
+``rgmii_tx_ctl[p]``    out   LVCMOS25 TX_EN at the rising edge, TX_EN XOR TX_ER at the falling
+                                      edge
+``rgmii_txd[4p+3:4p]`` out   LVCMOS25 as ``rgmii_rxd``
+``mdc[0]``, ``mdc[1]`` out   LVCMOS25 MDIO clock of the client bus (bank 7) and WAN bus (bank 2)
+``mdio[0]``,           inout LVCMOS25 MDIO data, open drain: driven low or released; the
+``mdio[1]``                           board pulls it up
+``phy_reset_n[p]``     out   LVCMOS25 reset of the PHY of port ``p``, the level of
+                                      ``PHY_RESET_N[p]``
+``osc_25m``            in    LVCMOS33 25 MHz oscillator on the PLL input pin
+``spi_sck``            in    LVCMOS33 SPI clock from the host
+``spi_cs_n``           in    LVCMOS33 SPI select, active low
+``spi_mosi``           in    LVCMOS33 SPI data from the host
+``spi_miso``           out   LVCMOS33 SPI data to the host, always driven
+``irq``                out   LVCMOS33 interrupt, active high, level
+====================== ===== ======== ========================================================
+
+``spi_miso`` shows the interrupt state while ``spi_cs_n`` is high, so the SPI
+bus carries no other slave. During FPGA configuration the pins are released;
+the board holds ``phy_reset_n`` low with pull-downs (assumed) so the PHYs stay
+in reset until the design drives them.
+
+Timing
+------
+
+Figures marked *assumed* come from the PHY and host data we expect and are
+the inputs of the I/O budget. The PHYs run in RGMII-ID mode and add the
+clock delay in both directions (RGMII v2.0, internal delay).
+
+=============================== ===================================== ==========
+Parameter                       Value                                 Source
+=============================== ===================================== ==========
+``osc_25m``                     25 MHz +-50 ppm                       assumed
+``rgmii_txc`` frequency         125 MHz, oscillator tolerance         design
+``rgmii_txc`` duty cycle        45% to 55%                            design
+TXD, TX_CTL to TXC at our pins  -0.5 ns to +0.5 ns                    RGMII v2.0
+``rgmii_rxc``                   125 MHz +-100 ppm, 45% to 55% duty    assumed
+RXD, RX_CTL setup to RXC        >= 1.0 ns at our pins                 assumed
+RXD, RX_CTL hold after RXC      >= 1.0 ns at our pins                 assumed
+transmitted preamble            7 bytes of 0x55 and SFD 0xD5          design
+received preamble               any number of 0x55, then 0xD5         design
+transmitted gap                 >= 12 bytes                           design
+``spi_sck``                     <= 25 MHz, 40% to 60% duty            assumed
+MOSI setup, hold to SCK rising  >= 5 ns, >= 5 ns                      assumed
+MISO valid after SCK falling    <= 15 ns                              budget
+CS_N low to first SCK rising    >= 40 ns                              assumed
+last SCK falling to CS_N high   >= 20 ns                              assumed
+CS_N high between transfers     >= 80 ns                              assumed
+MDC                             2.467 MHz, 19 core cycles high and    design
+                                19 low
+MDIO out                        changes at MDC falling, about 200 ns  design
+                                setup and hold
+MDIO in                         sampled at MDC rising through a       design
+                                two-flop synchronizer; PHY output
+                                valid within 300 ns of MDC rising
+``irq``                         follows its inputs within 2 core      design
+                                cycles
+``phy_reset_n``                 follows ``PHY_RESET_N`` within 2      design
+                                core cycles
+=============================== ===================================== ==========
+
+A byte with RX_ER during a frame makes the frame's FCS count as bad. A byte
+other than 0x55 or 0xD5 in the preamble drops the frame up to the end of
+RX_DV. A frame with a bad END leaves with TX_EN high and TX_ER high on its
+last FCS byte (TX_CTL high at the rising edge, low at the falling edge) and an
+inverted FCS.
+
+Frames at the ports
+-------------------
+
+=========== ============== ============================================================
+Port        Direction      Content
+=========== ============== ============================================================
+client RX   into framer    client frames of 64 to 2,000 bytes at line rate; PAUSE frames
+                           to 01-80-C2-00-00-01 are honoured by the client TX and
+                           consumed
+client TX   out of framer  released ingress frames, and PAUSE frames of the PAUSE law
+WAN RX      into framer    MACsec frames of 64 to 2,032 bytes at line rate; PAUSE frames
+                           are honoured by the WAN TX and consumed
+WAN TX      out of framer  protected egress frames
+=========== ============== ============================================================
+
+A PAUSE frame sent on a client port has DA 01-80-C2-00-00-01, SA from
+``MAC_HI`` and ``MAC_LO``, EtherType 0x8808, opcode 0x0001, the quanta of the
+PAUSE law, and zero padding to 60 bytes before the FCS. It goes out at the next
+frame boundary of the client TX, ahead of any waiting ingress frame. The WAN
+ports never send PAUSE frames.
+
+SPI protocol
+------------
+
+SPI mode 0: SCK idles low, MOSI is sampled at the rising edge, MISO changes at
+the falling edge, most significant bit first. One transfer per ``spi_cs_n``
+low period.
+
+========= =====================================================================
+Bytes     Content
+========= =====================================================================
+0         command: 0x02 write, 0x03 read. MISO returns the status byte
+1, 2      word address, 16 bits
+3         read only: turnaround byte, MOSI ignored, MISO zero
+4 on      32-bit data words, most significant byte first
+========= =====================================================================
+
+========= ============================================================
+Status    Meaning
+========= ============================================================
+bit 0     core ready (out of reset, sweep finished, PLL locked)
+bit 1     PLL locked
+bit 7     interrupt pin state
+others    zero
+========= ============================================================
+
+The first status bit is on MISO before the first SCK edge. Each status bit
+shows the state while it is shifted out.
+
+* **Write.** A word takes effect when its 32nd bit has been sampled. The
+  register is written within 6 core cycles of that edge. A transfer cut short
+  by ``spi_cs_n`` leaves a partial word without effect.
+* **Read.** The read of the first word is issued at the last address bit and
+  must settle within the turnaround byte. The read of each later word is
+  issued at the first bit of the word before it, so a burst read fetches one
+  word more than the host clocks out. No register changes when read, except
+  the statistics latch.
+* **Burst.** The address increments after every word and wraps from 0xFFFF to
+  0x0000.
+* **Other commands.** Any command other than 0x02 and 0x03 is ignored until
+  ``spi_cs_n`` rises.
+* **Not ready.** While the core is not ready, writes are discarded and reads
+  return zero.
+* **Unmapped.** Reads of unmapped addresses return zero after the bus
+  time-out of 8 core cycles, and writes to them have no effect.
+
+Registers
+---------
+
+Addresses are word addresses. Unused bits read as zero and are ignored on
+write. Reset values apply after every core reset.
+
+Global
+~~~~~~
+
+======== ============== ==== ============ =========================================================
+Address  Name           Acc  Reset        Fields
+======== ============== ==== ============ =========================================================
+0x0000   ID             RO   --           0x4B440100 OR variant (bit 0: 0 STD, 1 XPN)
+0x0001   STATUS         RO   --           [0] core ready, [1] PLL locked, [9:2] RX clock present
+                                          for ports 0 to 7, [13:10] channel up
+0x0002   CONTROL        WO   --           [0] write 1 for a core soft reset; reads zero
+0x0003   IRQ_STATUS     W1C  0            [3:0] TX SA changed over, [7:4] TX PN above
+                                          ``PN_WARN``, [11:8] channel went down, [15:12] egress
+                                          frame dropped for lack of a usable SA; bit ``n`` of
+                                          each group is channel ``n``
+0x0004   IRQ_ENABLE     RW   0            [15:0], same bits; ``irq`` is the OR of the enabled
+                                          status bits
+0x0005   PHY_RESET_N    RW   0x00         [7:0] level of ``phy_reset_n`` for ports 0 to 7
+0x0006   PN_WARN_LO     RW   0xC0000000   TX PN warning level, low word
+0x0007   PN_WARN_HI     RW   0xFFFFFFFF   high word, used by XPN only
+0x0008   MDIO0_CMD      WO   --           client bus. [31:30] op (01 write, 10 read), [29:25]
+                                          PHY address, [24:20] register, [15:0] write data.
+                                          Writing starts a clause 22 transfer
+0x0009   MDIO0_STAT     RO   0            [31] busy, [15:0] data of the last read
+0x000A   MDIO1_CMD      WO   --           WAN bus, as ``MDIO0_CMD``
+0x000B   MDIO1_STAT     RO   0            as ``MDIO0_STAT``
+======== ============== ==== ============ =========================================================
+
+The interrupt bits are set as follows:
+
+* changeover: the channel's current TX slot changes, by command or on
+  exhaustion;
+* PN warning: an egress frame is assigned a PN above ``PN_WARN`` (64 bits for
+  XPN, the low word for STD), once per such frame;
+* channel down: the channel goes from up to down for any reason, the host
+  clearing its enable included;
+* no SA: an egress frame counts as OutPktsSANotInUse.
+
+SA commands and shadow registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ============== ==== ============ =========================================================
+Address  Name           Acc  Reset        Fields
+======== ============== ==== ============ =========================================================
+0x0010   SA_CMD         WO   --           [31:28] command, [5:4] channel, [0] slot. Commands:
+                                          1 install TX SA, 2 install RX SA, 3 change over TX to
+                                          the slot, 4 invalidate TX SA, 5 invalidate RX SA;
+                                          other values are ignored
+0x0011   SA_CMD_STAT    RO   0            [31] busy, [30] discarded, [2:0] result of the last
+                                          accepted command: 0 done, 1 refused (slot current),
+                                          2 refused (frames in flight), 3 refused (target slot
+                                          not usable), 4 refused (core not ready)
+0x0020   SH_KEY0..7     WO   0            0x0020 to 0x0027, key words from the most significant;
+                                          STD uses ``SH_KEY0`` to ``SH_KEY3``
+0x0028   SH_PN_LO       WO   0            TX: next PN to send; RX: next PN expected
+0x0029   SH_PN_HI       WO   0            high word, XPN only
+0x002A   SH_SSCI        WO   0            SSCI, XPN only
+0x002B   SH_SALT0..2    WO   0            0x002B to 0x002D, salt from the most significant word,
+                                          XPN only
+0x002E   SH_AN          WO   0            [1:0] association number
+======== ============== ==== ============ =========================================================
+
+The command rules are in the specification. A command is checked when it is
+written: a refusal shows in the result at once and leaves busy clear. An
+accepted command sets busy until it is applied. A changeover or invalidate is
+applied within 4 core cycles; an install is applied when the round keys and H
+are ready, within 192 core cycles. The shadow registers keep their values
+after a command, so one key can be installed into several slots. Bit 30 is set
+when an ``SA_CMD`` or shadow write arrives while busy; that write is
+discarded. The next accepted command clears bit 30. Result 4 is never seen
+over SPI, because the SPI slave discards writes until the core is ready.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel ``c`` at ``0x0100 + 0x40 * c``.
+
+====== ============== ==== ===== ================================================================
+Offset Name           Acc  Reset Fields
+====== ============== ==== ===== ================================================================
+0x00   CH_CONTROL     RW   0     [0] enable, [2:1] offset code (0: 0, 1: 30, 2: 50 bytes, 3
+                                 acts as 0), [3] include the SCI in the egress SecTAG, [4]
+                                 replay protection
+0x01   CH_STATUS      RO   --    [0] up, [1] current TX slot, [3:2] TX slot valid, [5:4] RX slot
+                                 valid, [7:6] TX slot exhausted
+0x02   TX_SCI_HI      RW   0     egress SCI, most significant word
+0x03   TX_SCI_LO      RW   0     egress SCI, least significant word
+0x04   RX_SCI_HI      RW   0     SCI expected from the peer, most significant word
+0x05   RX_SCI_LO      RW   0     least significant word
+0x06   REPLAY_WINDOW  RW   0     replay window in PNs
+0x07   MAC_HI         RW   0     [15:0] client port address, bytes 0 and 1
+0x08   MAC_LO         RW   0     bytes 2 to 5
+0x10   TX_PN0_LO      RO   0     next PN of TX slot 0, low word; 0x11 high word
+0x12   TX_PN1_LO      RO   0     next PN of TX slot 1; 0x13 high word
+0x14   RX_PN0_LO      RO   0     next PN expected on RX slot 0; 0x15 high word
+0x16   RX_PN1_LO      RO   0     next PN expected on RX slot 1; 0x17 high word
+0x18   SA_AN          RO   0     [1:0] TX slot 0, [5:4] TX slot 1, [9:8] RX slot 0, [13:12] RX
+                                 slot 1
+====== ============== ==== ===== ================================================================
+
+Each frame takes its channel settings once. An egress frame takes enable,
+offset, SCI bit and ``TX_SCI`` when it asks for its SA. An ingress frame takes
+the offset and ``RX_SCI`` at parse time and the replay bit and window at its
+verdict. A 64-bit SCI or address takes two writes, so the host changes the
+SCIs and the address only while the channel is disabled. The PN registers are
+read live: for a consistent 64-bit value the host reads high, low, high and
+repeats if the high words differ. For STD the high word is 1 only for a TX SA
+that has used PN 2^32 - 1.
+
+Statistics
+~~~~~~~~~~
+
+Channel ``c`` at ``0x0400 + 0x40 * c``. Every counter is 64 bits, low word at
+the even address. Reading a low word loads one latch, shared by all counters,
+with the high word of the same value; reading any high word returns the latch.
+The host therefore reads low then high with no other low read between.
+
+====== ========================= =======================================================
+Offset Name                      Counts
+====== ========================= =======================================================
+0x00   OutPktsEncrypted          egress frames sent with a good END
+0x02   OutOctetsEncrypted        their confidential bytes
+0x04   OutPktsAborted            egress frames sent aborted
+0x06   OutPktsSANotInUse         egress frames dropped for lack of a usable SA
+0x08   OutPktsChannelDown        egress frames dropped, channel not up
+0x0A   OutPktsPaused             PAUSE frames sent to the client
+0x0C   InPktsOK                  ingress frames released
+0x0E   InOctetsDecrypted         their confidential bytes
+0x10   InPktsLate                PN beyond the largest or below the lowest acceptable PN
+0x12   InPktsNotValid            ICV failure
+0x14   InPktsNoTag               no SecTAG behind DA, SA and at most one tag
+0x16   InPktsBadTag              SecTAG fault
+0x18   InPktsNoSA                no valid RX SA with the frame's AN
+0x1A   InPktsNoSCI               SCI differs from ``RX_SCI``
+0x1C   InPktsAborted             END not good (FCS, length, overflow, clock)
+0x1E   InPktsOverrun             hold buffer above its limit at the frame's start
+====== ========================= =======================================================
+
+Port ``p`` at ``0x0600 + 0x10 * p``. Every counter is 32 bits.
+
+====== ================= ======================================================
+Offset Name              Counts
+====== ================= ======================================================
+0x0    RxFrames          frames published with a good END
+0x1    RxFcsErrors       frames with a bad FCS or RX_ER
+0x2    RxRunts           frames shorter than 64 bytes
+0x3    RxTooLong         frames longer than the port's maximum
+0x4    RxOverflow        frames cut by a full RX FIFO
+0x5    RxPause           PAUSE frames received
+0x6    TxFrames          frames sent, PAUSE frames excluded
+0x7    TxUnderrun        frames cut by an empty TX FIFO
+0x8    TxPause           PAUSE frames sent
+====== ================= ======================================================
+
+All counters wrap, and only a core reset clears them.
+
+Concurrent requests
+-------------------
+
+One SPI access is served at a time, so two host accesses never meet. The
+table lists every other pair that can meet on one address or resource.
+
+==================================== ==========================================================
+Requests                             Outcome
+==================================== ==========================================================
+host read and a counter update in    The read returns the value before or after the update;
+the same cycle                       the order is free. The update is never lost, and the
+                                     latched high word belongs to the value returned.
+two updates of one counter in the    Both are counted.
+same cycle
+SA command and a frame asking for    The frame is served first and uses the state before the
+its SA in the same cycle             command.
+SA command and a verdict of the same The verdict is served first. An RX command on a slot with
+channel                              a frame in flight is refused anyway.
+changeover command and exhaustion in One switch. A changeover to the other slot and the
+the same frame                       switch on exhaustion both give the frame the other slot,
+                                     the changeover bit is set once and the result is done. A
+                                     changeover to the exhausted slot is refused (3).
+two SA commands back to back         The second is discarded while the first is busy, and
+                                     ``SA_CMD_STAT[30]`` is set. The host polls busy between
+                                     commands.
+shadow write while a command is busy Discarded, ``SA_CMD_STAT[30]`` set.
+host write during the sweep          Discarded, and a read returns zero.
+SPI transfer across a core reset     Words completed before the reset are applied and then
+                                     cleared by the sweep where they hit swept state. Words
+                                     completed during the reset or sweep are discarded and
+                                     reads return zero. The shift logic runs on, and the status
+                                     byte shows core ready low.
+soft reset written in a burst        The following words of the burst are discarded.
+soft reset and a busy SA command     The reset wins; the command is lost with every SA.
+``IRQ_STATUS`` clear and a new event The new event wins and the bit stays set.
+on the same bit in the same cycle
+``IRQ_ENABLE`` write and an event    The pin follows the registered OR of both within 2 core
+                                     cycles; the order is free.
+``PHY_RESET_N`` write during an MDIO The order is free. The transfer completes on its own
+transfer                             timing; a PHY held in reset does not answer, and a read
+                                     returns what the pull-up gives (0xFFFF).
+MDIO command while busy              Ignored. ``MDIOx_STAT`` keeps busy and the last data.
+``PN_WARN`` write and a PN           The frame compares with the old or the new level; the
+assignment                           order is free.
+``CH_CONTROL`` or SCI write and      Frames that took their settings before the write keep
+frames in the lane                   them.
+PAUSE request and an ingress frame   The PAUSE frame goes out at the next frame boundary, ahead
+ready on the client TX               of the waiting frame.
+PAUSE received and a frame ready on  The MAC TX finishes the frame in progress and starts no
+the same port's TX                   new one until the pause ends.
+RX clock loss and a frame in the     The frame ends aborted and counts as aborted.
+lane
+statistics high read after another   Returns the latch of the other counter.
+counter's low read
+==================================== ==========================================================

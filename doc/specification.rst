@@ -1,0 +1,876 @@
+Specification
+=============
+
+The framer protects four gigabit Ethernet channels on an LFE5U-85F (speed
+grade 7, CABGA554). Channel ``n`` pairs client port Cn (port ``n``) with WAN
+port Wn (port ``n+4``). Frames from the client leave on the WAN with a SecTAG,
+encrypted and with an ICV (egress). Frames from the WAN are checked, decrypted
+and stripped before they reach the client (ingress). Each direction has one
+128-bit lane in the core clock domain, shared by the four channels in fixed
+slots.
+
+Two images are built from one RTL tree with the top-level parameter
+``VARIANT``. The shell (MACs, FIFOs, host bus, clocks, resets, I/O and their
+placement regions) is the same in both.
+
+======= ================= ============================= ==========================
+Variant Cipher suite      PN                            IV
+======= ================= ============================= ==========================
+STD     GCM-AES-128       32 bits                       SCI and PN
+XPN     GCM-AES-XPN-256   64 bits, low half on the wire (SSCI and PN) XOR salt
+======= ================= ============================= ==========================
+
+Unit boundaries, stream formats and handshakes are in the unit interfaces note.
+Pins, the SPI protocol and the registers are in the interface document. This
+note gives the rules and the derived figures that verification checks. All
+tables marked as generated are printed by ``scripts/budget.py`` (see
+`Generated figures`_).
+
+Design decisions
+----------------
+
+We depart from the first plan in six places. Each is fixed in the unit
+interfaces and is recorded here with its reason.
+
+1. **Halfword block formers.** Each channel has its own block former that
+   reads the frame 16 bits per core cycle and writes each halfword at its
+   position in a 128-bit block register. There is no 128-bit barrel shift and
+   merge per slot. Every cut point in front of the confidential data (12 bytes
+   of addresses, 4 of tag, 8 or 16 of SecTAG, 0, 30 or 50 of offset) is even,
+   so halfword positions suffice, and a channel needs only 2 bytes per core
+   cycle to fill one block per slot. Only the frame end can be odd, and the
+   realigner handles it with a one-byte residue.
+2. **Port FIFOs are the buffers.** The client RX FIFO (8 KB) is the egress
+   PAUSE buffer and the client TX FIFO (8 KB) is the ingress verify-and-hold
+   buffer. The lane writes an ingress frame into the client TX FIFO as it is
+   decrypted. The frame is published on commit and rolled back on drop. There
+   is no second copy of a frame, and the time from verdict to client TX is one
+   pointer crossing.
+3. **Publish at 64 bytes.** An RX FIFO publishes a frame once its first
+   64 bytes or its END are written. A frame shorter than 64 bytes without FCS
+   carries its length in its HEAD word. The egress SL is therefore known before
+   the SecTAG is built, and runts never reach the core.
+4. **Ingress classified once, at the verdict.** The parse-time SA lookup
+   neither drops on PN nor counts. Every ingress frame is counted once, at its
+   END, in the fixed order of `Ingress classification`_, using the PN state
+   left by the channel's preceding frame. See `Replay state and frame
+   spacing`_.
+5. **TX commit refused while the slot is in use.** A command that writes a TX
+   SA slot is refused while the slot is current or while any frame that used
+   it is still in the lane. See `Key commit behind the last frame`_.
+6. **No VID table.** Every VID of a protected channel, and every untagged
+   frame, is treated alike: protected with the channel's SA on egress and
+   required to carry a valid SecTAG on ingress. There is no per-VID bypass or
+   per-VID key. A user who expects some VLANs in clear must separate them
+   before the framer.
+
+Frame formats
+-------------
+
+Sizes are with FCS unless stated. The secure data ``S`` is everything after
+the SecTAG and before the ICV. On egress it is the client frame without DA,
+SA, tag and FCS, so it starts with the client's EtherType or length.
+
+Egress frame
+~~~~~~~~~~~~
+
+===================== ======================================================
+Field                 Content
+===================== ======================================================
+DA, SA                copied from the client frame
+802.1Q tag            copied when the client frame has TPID 0x8100 after SA
+SecTAG EtherType      0x88E5
+TCI and AN            0x0C OR AN without SCI, 0x2C OR AN with SCI
+SL                    ``S`` when ``S`` < 48, otherwise 0
+PN                    the PN, low 32 bits for XPN
+SCI                   ``TX_SCI``, only when the channel includes the SCI
+clear offset          first min(offset, ``S``) bytes of the secure data
+ciphertext            rest of the secure data
+ICV                   16 bytes
+FCS                   new
+===================== ======================================================
+
+The TCI always has V, ES and SCB clear and E and C set. A client frame grows by
+24 bytes without SCI and 32 with SCI, so the largest WAN frame is 2,032 bytes.
+Only a tagged client frame of 64 to 67 bytes has ``S`` below 48 (44 to 47), so
+only such frames carry a nonzero SL. An untagged client frame always has ``S``
+of at least 48.
+
+**Tag in clear.** One 802.1Q tag (TPID 0x8100 right after SA) stays in clear
+ahead of the SecTAG. It is outside A and is not encrypted, so a carrier can
+rewrite its VID and PCP. IEEE Std 802.1AE has no tag in clear, so this is our
+design decision. The tag is then protected only by the FCS, which is why the
+ingress verdict requires a good FCS. A second tag, or an S-tag (0x88A8) in
+first place, is part of the secure data.
+
+**Offset.** The channel's offset (0, 30 or 50 bytes) counts from the first
+byte of the secure data. When ``S`` is not longer than the offset the frame is
+authenticated only: C is empty and the TCI still has E and C set.
+
+**Which frames are protected.** On an enabled channel that is up, every client
+frame from 64 to 2,000 bytes is protected, whatever its EtherType, including
+frames that already carry a SecTAG. A PAUSE frame (DA 01-80-C2-00-00-01,
+EtherType 0x8808, opcode 0x0001, good FCS) is honoured by the port and never
+reaches the lane. Other MAC control frames are protected like data. Runts are
+dropped by the MAC RX. A frame longer than 2,000 bytes is cut at 2,000 bytes
+and ends aborted.
+
+Ingress frame
+~~~~~~~~~~~~~
+
+An ingress frame is accepted in either SecTAG form, whatever the channel's own
+SCI setting. The SCI of a frame is the SCI it carries when SC is set, SA
+followed by 0x0001 when ES is set, and ``RX_SCI`` otherwise. The released
+frame is DA, SA, the tag as received, the clear offset bytes and the
+plaintext, padded to 60 bytes, with a new FCS. WAN frames from 64 to 2,032
+bytes are accepted. PAUSE frames from the WAN are honoured by the WAN port.
+
+Ingress classification
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame published by a WAN RX FIFO is counted exactly once, when its END
+has been seen, by the first line that applies. Frames dropped at parse time
+are read to their END before they are counted.
+
+===== ============================================================ ===================
+Order Condition                                                    Counter
+===== ============================================================ ===================
+1     END not good: FCS error, RX_ER, too long, RX FIFO overflow,  InPktsAborted
+      lost clock
+2     the hold buffer was above its limit when the frame started   InPktsOverrun
+3     no EtherType 0x88E5 after SA, or after one 0x8100 tag        InPktsNoTag
+4     SecTAG fault: frame ends inside the SecTAG or before a full  InPktsBadTag
+      ICV; V set; E or C clear; ES with SC; SC with SCB; SL not as
+      in the egress rule; PN field zero (STD only)
+5     the frame's SCI differs from ``RX_SCI``                      InPktsNoSCI
+6     no valid RX SA with the frame's AN, or the SA was replaced   InPktsNoSA
+      while the frame was in the lane
+7     PN beyond the largest PN, or replay protection on and PN     InPktsLate
+      below the lowest acceptable PN
+8     ICV mismatch, or (XPN) the PN recovered at the verdict       InPktsNotValid
+      differs from the one used to decrypt
+9     none of the above: released                                  InPktsOK
+===== ============================================================ ===================
+
+A released frame adds its confidential bytes to InOctetsDecrypted. Line 6
+finds slot 0 before slot 1 when both RX SAs hold the same AN. A channel that
+is disabled still verifies ingress frames with the SAs it holds; after a core
+reset it holds none, so its frames count as InPktsNoSA.
+
+Egress classification
+~~~~~~~~~~~~~~~~~~~~~
+
+===== ============================================================ ===================
+Order Condition                                                    Counter
+===== ============================================================ ===================
+1     the channel was not up when the frame asked for its SA;      OutPktsChannelDown
+      no PN is used
+2     no usable TX SA after the switch on exhaustion; no PN is     OutPktsSANotInUse
+      used
+3     the frame leaves aborted: END not good, or cut by a reset    OutPktsAborted
+      of the WAN TX FIFO
+4     none of the above                                            OutPktsEncrypted
+===== ============================================================ ===================
+
+A frame on line 4 adds its confidential bytes to OutOctetsEncrypted. A channel
+is up while it is enabled, the core is ready, its WAN RX clock is present and
+the WAN TX FIFO is out of reset. An aborted egress frame has its ICV inverted
+bitwise, and the MAC TX inverts its FCS and asserts TX_ER on its last FCS byte.
+
+Port counters count every frame at the MAC once, in one of RxTooLong,
+RxFcsErrors, RxRunts, RxOverflow, RxPause or RxFrames (in this order), and
+TxFrames, TxUnderrun, TxPause on the transmit side.
+
+GCM inputs
+----------
+
+=================== ================================= ==================================
+Input               STD                               XPN
+=================== ================================= ==================================
+key                 128 bits, ``SH_KEY0`` to ``3``    256 bits, ``SH_KEY0`` to ``7``
+PN                  32 bits from the SecTAG           64 bits, low half in the SecTAG
+IV, 96 bits         SCI (64) and PN (32)              (SSCI (32) and PN (64)) XOR salt
+J0                  IV and 0x00000001                 same
+H                   E(K, 0^128), computed at install  same
+A                   DA, SA, SecTAG, clear offset      same
+                    bytes; never the 802.1Q tag
+C                   secure data after the offset      same
+counter blocks      IV and (i + 2) for C block i      same
+length block        len(A) x 8 (64 bits), len(C) x 8  same
+                    (64 bits)
+ICV                 GHASH_H(A, C, length) XOR         same
+                    E(K, J0)
+=================== ================================= ==================================
+
+A and C are each zero padded to a whole block. The egress SCI is ``TX_SCI``,
+the ingress SCI is ``RX_SCI`` (a frame whose SCI differs never reaches the
+GCM). The XPN salt is 96 bits, ``SH_SALT0`` most significant, and the SSCI is
+``SH_SSCI``. Both belong to the SA.
+
+**Upper PN half (XPN).** The receiver recovers the full PN as the unique value
+in [lowest, lowest + 2^32) whose low half equals the received PN field:
+``PN = lowest + ((field - lowest) mod 2^32)``. Because the recovered PN is
+never below the lowest acceptable PN, an XPN frame is late only when its PN
+would pass 2^64 - 1. A replayed XPN frame below the window is recovered 2^32
+higher, fails its ICV and counts as InPktsNotValid, not InPktsLate.
+
+Lane
+----
+
+A free-running 3-bit counter in the core domain defines four slots of two core
+cycles. Slot ``k`` belongs to channel ``k`` in both lanes. A channel that is
+idle or down leaves its slots empty and never lends them. A slot carries one
+128-bit block of kind A, C or L (length) with its channel, SA context,
+generation, counter and frame flags, in the format of the unit interfaces.
+Each block passes GHASH. The first A block of a frame also starts E(K, J0) in
+the AES pipeline, which is otherwise idle in A slots, and every C block gets
+one keystream block.
+
+The slot demand of a frame is its A blocks, C blocks and one L block, in the
+time the frame occupies its WAN port (frame, preamble and gap). We enumerated
+every WAN frame length from 64 to 2,032 bytes (ingress) and every client
+length from 64 to 2,000 bytes (egress), each with and without tag, with and
+without SCI and with all three offsets.
+
+.. BEGIN GENERATED BY scripts/budget.py: lane
+
+========================== =========== =====================================================================================
+Figure                     Value       Case
+========================== =========== =====================================================================================
+slot capacity per channel  11.72 M/s   one slot in 8 core cycles
+worst slot demand, ingress 8.24 M/s    71-byte WAN frame, untagged, no SCI, offset 30, 1 byte of C: 6 slots in 91 byte times
+worst slot demand, egress  8.13 M/s    79-byte client frame, untagged, no SCI, offset 30: 8 slots in 123 byte times
+slot margin                1.42        capacity / worst demand
+worst AES demand           7.70 M/s    E(K, J0) and one keystream block per C block
+largest WAN frame          2,032 bytes client maximum + SecTAG with SCI + ICV
+========================== =========== =====================================================================================
+
+.. END GENERATED BY scripts/budget.py: lane
+
+The egress splitter issues a channel's blocks only while that channel's WAN TX
+FIFO holds fewer than 256 bytes, so the egress backlog stays in the PAUSE
+buffer where the PAUSE logic sees it. The ingress splitter starts a frame only
+while the hold buffer is below its limit, so blocks in flight are always
+accepted.
+
+.. BEGIN GENERATED BY scripts/budget.py: fifos
+
+==================== ========== ==============================================
+Figure               Value      Derivation
+==================== ========== ==============================================
+WAN RX FIFO need     1016 words HEAD, largest WAN frame without FCS, END
+hold room            1072 words 999 words for a 2,000-byte output frame
+hold buffer limit    3024 words a frame starts only below this fill
+WAN TX low watermark 256 bytes  covers 83 bytes of lane delay (62 core cycles)
+==================== ========== ==============================================
+
+.. END GENERATED BY scripts/budget.py: fifos
+
+PAUSE
+-----
+
+Expansion makes an egress frame longer on the WAN than on the client, so a
+client sending at line rate must be paused. The client TX also carries the
+ingress frames, so PAUSE frames compete with ingress for that port. We must
+hold three figures at once: 16 us for a 1,518-byte frame, no drop and line
+rate.
+
+Backlog
+~~~~~~~
+
+The PAUSE logic of a channel measures its egress backlog ``B`` in WAN byte
+times, every core cycle::
+
+  B = 2 x (PAUSE buffer words + WAN TX FIFO words) + X x (PAUSE buffer frames
+      + 1 if a frame is being received) + lane bytes
+
+``X`` is 48 without SCI and 56 with SCI (SecTAG, ICV, FCS, preamble and gap).
+A count in bytes would fail behind short frames: 25 frames of 64 bytes fit in
+1,500 bytes of buffer (the FCS is not stored) but need 23 us of WAN time.
+
+Law
+~~~
+
+* **Request.** A PAUSE is requested when no request is pending, the pause in
+  force (as estimated below) ends within the refresh lead, and
+  ``B - rem >= T``. ``rem`` is the remaining time of the pause in force, 0 when
+  there is none. Outside a pause this is simply ``B >= T``. Near the end of a
+  pause it sends the next PAUSE early enough to arrive before the client
+  resumes, so a backlog that did not drain never resumes the client.
+* **Quanta.** ``Q = max(ceil((B - R + r) / 64), ceil(E / 64))``. ``R`` is the
+  resume level. ``r`` is the number of bytes already received of the client
+  frame in progress. It is counted only when the debt after the request is
+  above ``-D`` (less than one PAUSE frame saved), because a pause shorter than
+  the rest of that frame has no effect and wastes a scarce PAUSE. ``E`` is
+  the extension from the debt below. The port takes ``Q`` with the request.
+* **Pause estimate.** When the PAUSE frame has been sent, the logic takes the
+  client to be paused for ``Q x 64`` byte times from then.
+* **Debt.** A PAUSE debt counts in byte times. Each request adds ``D``. The
+  debt falls by 1 per byte time, and by D/84 per byte time while the client TX
+  has nothing to send, down to a floor of ``-2D`` (two PAUSE frames saved).
+  When the debt is above 0 after a request, the pause is extended to ``E`` =
+  the debt. Over any interval, PAUSE frames then use no more client TX time
+  than ingress leaves free, plus three frames.
+
+Idle client TX time pays for PAUSE frames at 84 byte times apiece. The slow
+fall assumes the worst ingress, 2,000-byte frames at line rate, which leave
+the least free time.
+
+.. BEGIN GENERATED BY scripts/budget.py: pause_law
+
+=============================== =================== =======================================================
+Parameter                       Value               Time
+=============================== =================== =======================================================
+threshold T, egress without SCI 1216 byte times     9.73 us
+threshold T, egress with SCI    992 byte times      7.94 us
+resume level R                  256 byte times      2.05 us
+refresh lead                    2112 byte times     16.90 us
+spacing D                       7168 byte times     57.34 us, 5376 core cycles
+debt floor                      -2D                 2 PAUSE frames saved
+debt fall                       1 per byte time     always
+fast debt fall                  85.33 per byte time while the client TX has nothing to send
+skid                            2286 byte times     request, one 2,000-byte frame, PAUSE frame, client stop
+client frames in the skid       29                  ceil(skid / 84) + 1
+=============================== =================== =======================================================
+
+.. END GENERATED BY scripts/budget.py: pause_law
+
+Derivation
+~~~~~~~~~~
+
+* **Free client TX.** An ingress frame of ``L`` client bytes occupies the WAN
+  for ``L + e + 20`` byte times and the client TX for ``L + 20``, where ``e``
+  is the peer's expansion (24 or 32). The free share ``e / (L + e + 20)`` is
+  least at 2,000 bytes: 24/2,044 = 1.17% when the peer omits the SCI. Ingress
+  accepts both SecTAG forms frame by frame, so the spacing ``D`` holds for the
+  smaller one: 84 byte times per PAUSE frame at 1.17% gives 7,154, rounded up
+  to 112 quanta.
+* **Paused share.** Egress of ``L``-byte client frames at line rate needs the
+  client paused for ``e / (L + e + 20)`` of the time, most at 64 bytes. With
+  one PAUSE per ``D`` the average pause must be that share of ``D``.
+* **Skid.** A request may wait for one 2,000-byte ingress frame on the client
+  TX (2,020 byte times), then the PAUSE frame (72 to its end), then the
+  client's reaction. We budget the reaction at 1.5 us from the end of the PAUSE
+  frame at our pins to the last new frame seen there (1,024 bit times of MAC
+  reaction plus PHY and cable delay, assumed). At most 29 client frames are in
+  progress or start in that skid, each adding its expansion to ``B``.
+* **Threshold.** ``T`` is the latency limit, less 0.1 us of slack, less one
+  publish step of 64 bytes, less the skid growth, rounded down to 16. The
+  peak backlog is then below 16 us for every client mix. The refresh
+  guarantees that a pause that leaves ``B`` high never lets the client resume,
+  so the skid is paid once per burst.
+* **Resume level.** ``R`` covers the egress start (1.5 us) and one quantum of
+  rounding, so the WAN does not run dry when the client resumes.
+
+.. BEGIN GENERATED BY scripts/budget.py: pause_sci
+
+========== ======== ======= ====== =========== ========== ==== ============= ==============
+Egress SCI Peer SCI Free TX Paused Least pause Pause at D T    Latency bound Worst WAN rate
+========== ======== ======= ====== =========== ========== ==== ============= ==============
+without    without  1.17%   22.2%  12.72 us    12.74 us   1216 15.91 us      77.7%
+without    with     1.56%   22.2%  9.58 us     12.74 us   1216 15.91 us      77.7%
+with       without  1.17%   27.6%  15.79 us    15.82 us   992  15.97 us      51.7%
+with       with     1.56%   27.6%  11.89 us    15.82 us   992  15.97 us      51.7%
+========== ======== ======= ====== =========== ========== ==== ============= ==============
+
+.. END GENERATED BY scripts/budget.py: pause_sci
+
+*Least pause* is the pause that one PAUSE frame per free share allows.
+*Pause at D* is what our fixed spacing needs. *Worst WAN rate* is the lower
+bound for 64-byte egress frames when every PAUSE goes out without waiting,
+which gives the shortest skid, so the backlog peak is lowest when the pause
+must be longest: ``(T + skid growth) / (paused share x D)``.
+
+No SCI on either side
+~~~~~~~~~~~~~~~~~~~~~
+
+The first plan budgeted the client TX with SCI on ingress (1.6%). We
+recomputed the case without SCI in both directions.
+
+.. BEGIN GENERATED BY scripts/budget.py: pause_case
+
+============================================== ======= =================
+Figure of the case                             Stated  Recomputed
+============================================== ======= =================
+free client TX, 2,000-byte ingress without SCI 1.17%   1.174%
+paused share, 64-byte egress without SCI       22%     22.2%
+PAUSE period with 12 us pauses                 54 us   54.0 us
+client TX taken by PAUSE frames                1.24%   1.244%
+excess into the hold buffer                    88 kB/s 87.8 kB/s
+time to fill 8 KB                              < 0.1 s 0.093 s
+time to reach the hold limit                           0.069 s
+least pause, both without SCI                  12.7 us 12.72 us
+least pause, peer without SCI                  15.8 us 15.79 us
+backlog growth behind one 2,000-byte frame             4.62 us / 6.16 us
+============================================== ======= =================
+
+.. END GENERATED BY scripts/budget.py: pause_case
+
+The figures of the case hold. Drops begin at the hold limit, earlier than the
+8 KB figure suggests, because the hold buffer keeps one largest frame free.
+The case is wrong in one place: it takes 12.7 us pauses with a 1 us start as
+feasible when both sides omit the SCI (our start budget is 1.5 us). A PAUSE
+can wait 16.16 us
+behind a 2,000-byte ingress frame, and meanwhile the backlog grows by 4.62 us
+(without SCI) or 6.16 us (with SCI). The 16 us limit therefore sets ``T``
+well below the pause that line rate needs, in every SCI combination, whenever
+ingress keeps the client TX busy with long frames and egress carries short
+ones.
+
+Corner behaviour
+~~~~~~~~~~~~~~~~
+
+Latency, no drop and line rate are all the customer's. The 16 us limit comes
+from the backhaul latency budget outside the unit, so it is the external
+figure and we keep it. No drop is kept as well, because the PAUSE debt never
+lets PAUSE frames take more than the free client TX time. Line rate gives way:
+in the corner the client is paused longer and the WAN egress carries less than
+line rate.
+
+We simulated the law at byte-time resolution with a client that honours PAUSE
+within the assumed reaction time and ingress at line rate. The model is not
+the RTL. Each mix was run with two phases between egress and ingress, and the
+table gives the worst of the two.
+
+.. BEGIN GENERATED BY scripts/budget.py: pause_sim
+
+==================================================== ======== ======== =========== ========== =====
+Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Hold bytes Drops
+==================================================== ======== ======== =========== ========== =====
+64 / SCI / no SCI / 2,000                            14.30 us 63.8%    1.19%       2179       0
+128 / SCI / no SCI / 2,000                           11.23 us 82.5%    1.14%       2167       0
+300 / SCI / no SCI / 2,000                           9.18 us  93.0%    1.19%       2179       0
+500 / SCI / no SCI / 2,000                           8.58 us  99.9%    1.24%       2143       0
+1,518 / SCI / no SCI / 2,000                         8.16 us  98.7%    0.47%       2095       0
+2,000 / SCI / no SCI / 2,000                         8.03 us  98.3%    0.57%       2167       0
+64 / no SCI / no SCI / 2,000                         13.98 us 87.5%    1.19%       2167       0
+128 / no SCI / no SCI / 2,000                        12.45 us 97.2%    1.24%       2143       0
+300 / no SCI / no SCI / 2,000                        10.69 us 100.0%   0.83%       2035       0
+500 / no SCI / no SCI / 2,000                        10.09 us 100.0%   0.47%       2035       0
+1,518 / no SCI / no SCI / 2,000                      9.95 us  99.1%    0.26%       2095       0
+64 / SCI / SCI / 2,000                               14.05 us 69.8%    1.34%       2143       0
+64 / no SCI / SCI / 2,000                            14.50 us 86.2%    1.34%       2111       0
+64 / SCI / SCI / 1,518                               13.14 us 67.6%    1.65%       1629       0
+1,518 / SCI / SCI / 1,518                            7.90 us  100.0%   0.72%       1589       0
+64 / SCI / SCI / none                                8.54 us  100.0%   4.08%       0          0
+64 / no SCI / no SCI / none                          10.14 us 100.0%   2.27%       0          0
+1,518 / SCI / SCI / none                             7.79 us  100.0%   1.71%       0          0
+==================================================== ======== ======== =========== ========== =====
+
+.. END GENERATED BY scripts/budget.py: pause_sim
+
+* Without ingress load, every egress mix runs at line rate.
+* With ingress at line rate, egress frames of 500 bytes and more lose at most
+  2% of WAN rate. Shorter egress frames lose more, down to the figures of the
+  64-byte rows. Latency stays below 16 us and nothing is dropped.
+* The WAN peer can pause our WAN TX. The 16 us limit does not hold while it
+  does, and the PAUSE logic then keeps the client paused.
+* A client that ignores PAUSE overflows its PAUSE buffer. The frame cut by the
+  overflow leaves aborted and counts as RxOverflow and OutPktsAborted.
+
+Latency
+-------
+
+Latency is measured from the first preamble bit at the input pins to the first
+preamble bit at the output pins, for a 1,518-byte frame (1,550 bytes on the
+WAN with SCI). Egress is cut-through: the lane starts once the first 64 bytes
+are published, and the WAN TX starts once it cannot underrun. Ingress is
+store-and-forward, because the hold buffer releases a frame only after its
+verdict. The ingress splitter still feeds the lane while the frame arrives,
+so only the last blocks, the verdict and the commit follow the last byte. The
+budget figures are 1.5 us for the egress start and 1.0 us from the last FCS
+bit of an ingress frame to the first preamble bit of its output.
+
+.. BEGIN GENERATED BY scripts/budget.py: latency
+
+==================================== =================== ================================================================
+Case                                 Latency             Arithmetic
+==================================== =================== ================================================================
+egress, no backlog                   1.50 us             64 bytes to publish, lane, TX start
+egress, any mix                      <= 15.97 us         T + 64 + skid growth, see the PAUSE tables
+ingress, stream of 1,518-byte frames 15.48 us            12.464 us receive + 1.0 us verdict + 2.016 us for 3 PAUSE frames
+ingress, behind a 2,000-byte frame   16.064 us + verdict (8 + 2,000 + 12 - 12) byte times
+longest predecessor for 16 us        1,867 bytes         1,783 bytes if a PAUSE frame intervenes
+==================================== =================== ================================================================
+
+.. END GENERATED BY scripts/budget.py: latency
+
+Behind a long frame no store-and-forward design can meet 16 us. After a
+2,000-byte frame the client TX is busy for 2,008 byte times after that frame's
+verdict, plus a gap of 12, while the next frame began to arrive 12 byte times
+after the first ended. The next frame therefore sees at least 16.064 us plus
+the verify time. The miss is listed among the known issues and the
+verdict-to-TX time is kept at one pointer crossing.
+
+SA table
+--------
+
+Per channel the SA table holds ``CH_CONTROL``, ``TX_SCI``, ``RX_SCI``,
+``REPLAY_WINDOW``, the client port address for PAUSE frames, the current TX
+slot, two TX SAs and two RX SAs. Each SA holds its valid flag, AN, key, next
+PN, SSCI and salt (XPN), a 4-bit generation, its hash key H, and a count of
+its frames in the lane. The round keys of the eight SA contexts of a
+direction live in that direction's AES pipeline. A host command that writes an
+SA never writes a context that has a block in the pipeline.
+
+Commands
+~~~~~~~~
+
+The host writes an SA into the shadow registers and then issues one command to
+``SA_CMD``. The command takes the shadow values when it is accepted.
+
+========================== ==================================================
+Command                    Rule
+========================== ==================================================
+install TX SA into slot s  refused (1) while s is current and valid; refused
+                           (2) while a frame that used s is in the lane
+install RX SA into slot s  refused (2) while a frame matched to s at parse
+                           time has not had its verdict
+change over TX to slot s   refused (3) unless s is valid and not exhausted;
+                           frames that ask for an SA after the command use s
+invalidate TX SA s         refused (1) while s is current and valid
+invalidate RX SA s         refused (2) while a frame matched to s is in the
+                           lane
+========================== ==================================================
+
+Every command is refused (4) while the core is not ready. An install writes
+the SA fields, expands the round keys, computes H and sets the slot valid, and
+increments the slot's generation. An install or invalidate of an RX slot
+increments its generation too. Refusals appear at once; the host retries a
+refused command.
+
+Changeover and exhaustion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PN is assigned when a frame asks for its SA: the frame gets the current
+slot's next PN and the next PN is incremented. A TX SA is exhausted when its
+next PN passes 2^32 - 1 (STD) or 2^64 - 1 (XPN). When a frame asks for an SA
+and the current slot is not usable (invalid or exhausted), the table switches
+to the other slot if that is usable, and sets the changeover interrupt bit.
+Otherwise the frame is dropped as OutPktsSANotInUse. A host changeover is the
+normal way to rekey, because 2^64 PNs are never exhausted in service and 2^32
+last about 15 hours of 1,518-byte frames. A frame whose PN is above
+``PN_WARN`` sets the channel's PN warning bit.
+
+Replay rule
+~~~~~~~~~~~
+
+The rule is that of IEEE Std 802.1AE, clause 10.6. The lowest acceptable PN is
+the RX SA's next PN minus ``REPLAY_WINDOW``, and not below 1. A frame is late
+when replay protection is on and its PN is below that value. Only a released
+frame updates the state: next PN becomes the larger of next PN and PN + 1. A
+frame within the window is accepted even if it was seen before, as in the
+standard. The window also sets the range of XPN recovery, whether or not
+replay protection is on.
+
+Replay state and frame spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parse-time lookup finds the SA, checks the SCI and, for XPN, recovers
+``PN_p`` from the state it sees then, so that the lane can build the IV. The
+final classification happens at the verdict. The SA table takes verdicts one
+at a time and frames of one channel reach their verdicts in arrival order, so
+at a verdict the state includes every earlier frame of the channel and
+nothing later. That is the state an untimed model uses.
+
+Consider window 0, next PN 100, a good frame with PN 100, then a copy of it
+with a damaged payload and a valid FCS. A plan that drops late frames at parse
+time gives two results. At minimum gap the copy is parsed before the first
+frame's verdict, passes the pre-check and fails its ICV (InPktsNotValid). A
+few microseconds later the pre-check rejects it as a replay (InPktsLate).
+Identical frames then give different counters, and the counters can no longer
+match the model.
+
+With classification at the verdict, STD counts the copy as InPktsLate at any
+spacing. The PN comes from the wire and the IV does not depend on the state,
+so every line of the classification sees exactly the untimed inputs.
+
+For XPN the IV depends on the recovered PN. At the verdict the SA table
+recovers ``PN_v`` again from the state then. The state only grows, so the
+lowest acceptable PN at the verdict is at least the one at parse time. If
+``PN_p`` is not below the verdict's lowest PN, both recoveries lie in the same
+range and ``PN_v = PN_p``, so the result equals the untimed one. Otherwise
+``PN_v = PN_p + 2^32``. The lane used ``PN_p`` and the frame counts as
+InPktsNotValid. The untimed model checks the ICV with ``PN_v`` and agrees,
+unless the peer really sent ``PN_v``, which lies 2^32 or more above the lowest
+acceptable PN at parse time. A peer would have to skip about 2^32 PNs between
+two frames that share the lane. We accept the difference there and the
+testbench does not produce such frames. In the example above the XPN copy
+counts as InPktsNotValid at any spacing.
+
+Key commit behind the last frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a channel whose current TX SA is slot 0. The host commands a changeover
+to slot 1 and holds a new key for slot 0 in the shadow registers. Frame F, the
+last frame under slot 0, ends. The changeover takes effect for the next frame,
+but F's last blocks are still in the AES chain for some 30 to 40 core cycles. A
+commit into slot 0 in those cycles would overwrite round keys in use and
+corrupt F.
+
+Slot 0 is no longer current, so the first refusal rule alone would let the
+commit through. Each TX slot therefore counts its frames from SA assignment
+until their ICV has left the lane, and an install into a slot with a nonzero
+count is refused with result 2. The host retries. The count is zero again
+within about 1 us of F's end, shorter than one SPI command.
+
+Generations
+~~~~~~~~~~~
+
+Every frame carries the generation of its SA slot. A PN or replay write-back
+whose generation no longer matches is dropped, and an ingress frame in that
+state counts as InPktsNoSA. The refusal rules above keep this from happening;
+the check is a backstop.
+
+Statistics
+~~~~~~~~~~
+
+Channel counters are 64 bits and port counters 32 bits. All wrap, and only a
+core reset clears them. Names and addresses are in the interface document.
+
+Clocks
+------
+
+The 25 MHz oscillator feeds one EHXPLLL at the upper left corner.
+
+.. BEGIN GENERATED BY scripts/budget.py: clocks
+
+================== ============== ======================================
+Figure             Value          Derivation
+================== ============== ======================================
+PFD                25 MHz         25 MHz / CLKI_DIV 1
+VCO                750 MHz        tx clock x CLKOP_DIV 6
+tx clock (CLKOP)   125 MHz        PFD x CLKFB_DIV 5, feedback from CLKOP
+core clock (CLKOS) 93.75 MHz      VCO / CLKOS_DIV 8
+slots per channel  11.72 M/s      core clock / (2 cycles x 4 channels)
+pause quantum      48 core cycles 512 bit times = 512 ns
+================== ============== ======================================
+
+.. END GENERATED BY scripts/budget.py: clocks
+
+========================= ============ ================================ ====================================
+Clock                     Frequency    Source                           Drives
+========================= ============ ================================ ====================================
+``clk_tx``                125 MHz      PLL CLKOP                        8 MAC TX, RGMII output DDR
+``clk_core``              93.75 MHz    PLL CLKOS                        lanes, SA table, host bus, FIFO core
+                                                                        sides
+``rgmii_rxc[0]`` to ``7`` 125 MHz      PHY RXC on a PCLKT pin           RGMII input DDR, MAC RX, RX FIFO
+                          +-100 ppm                                     write side
+``spi_sck``               <= 25 MHz    host, on a PCLKT pin             SPI shift logic
+                          (assumed)
+========================= ============ ================================ ====================================
+
+These are 11 primary clocks of 16. Every crossing is treated as
+asynchronous, including ``clk_tx`` and ``clk_core``, although they share the
+PLL. nextpnr does not time paths between these clocks, so a post-route check
+lists every crossing and bounds its routed delay. Three bounds apply:
+
+* data held for a synchronized handshake: routed delay within one period of
+  the destination clock;
+* gray-coded pointers and counts: skew between the bits within one period of
+  the source clock;
+* the SPI read holding register: routed delay within the turnaround bound in
+  `Monitors and slow paths`_.
+
+============================== ======================== =========================================== ==============
+Crossing                       From, to                 Mechanism                                   Bound
+============================== ======================== =========================================== ==============
+RX FIFO published pointer and  ``rxc[n]``, core         gray code, two-flop synchronizer            skew
+frame count
+RX FIFO read pointer           core, ``rxc[n]``         gray code, two-flop synchronizer            skew
+TX FIFO published pointer and  core, tx                 gray code, two-flop synchronizer            skew
+frame count
+TX FIFO read pointer           tx, core                 gray code, two-flop synchronizer            skew
+FIFO RAM read data             write side, read side    read only behind a synchronized pointer     none
+FIFO reset handshake           each side to the other   two-flop synchronizer per direction         single bit
+port event pulses              ``rxc[n]`` or tx, core   toggle, two-flop synchronizer               single bit
+PAUSE request and quanta       core, tx                 request toggle, acknowledge, held payload   data
+received PAUSE quanta          ``rxc[n]``, tx           request toggle, acknowledge, held payload   data
+TX idle for the PAUSE debt     tx, core                 two-flop synchronizer, level                single bit
+clock monitor                  ``rxc[n]``, core         RXC divided by 8, two-flop synchronizer     single bit
+``rx_rst[n]``                  core, ``rxc[n]``         asynchronous assert, synchronized release   single bit
+``core_rst``, ``tx_rst``       PLL lock, core and tx    asynchronous assert, three-flop release     single bit
+SPI access request             ``spi_sck``, core        toggle, two-flop synchronizer, held payload data
+SPI read data                  core, ``spi_sck``        holding register, no synchronizer           turnaround
+SPI status bits                core, ``spi_miso``       quasi-static single bits                    single bit
+MDIO input                     pin, core                two-flop synchronizer                       single bit
+============================== ======================== =========================================== ==============
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+below can happen alone; a test must cover each alone, in mid traffic, and an
+access in the first cycle after it ends.
+
+======== ========================== ============================================================
+Domain   Asserted by                Effect
+======== ========================== ============================================================
+core     power-up, PLL unlock       Core logic and the core side of all 16 FIFOs are reset.
+         (asynchronous), soft reset The SA table, keys and statistics are swept to zero, every
+         (``CONTROL``, stretched    SA is invalid, every channel disabled, every PHY reset pin
+         to 16 cycles)              low and the interrupt low. The SPI slave discards writes
+                                    and reads zero. Every port refuses frames.
+tx       PLL unlock                 Every MAC TX stops at once, so a frame in progress is cut
+                                    short on the wire and fails its FCS. Both sides of every TX
+                                    FIFO are reset: committed ingress frames are lost and
+                                    egress frames in the lane are cut (OutPktsAborted). The
+                                    channels are down until the handshake completes.
+rx ``n`` RXC lost, core reset       MAC RX ``n`` is held and its RX FIFO reset on both sides. A
+                                    partial frame is closed with an END marking lost clock and
+                                    counts as aborted. Frames at the pins are ignored and not
+                                    counted. A WAN port takes its channel down in both
+                                    directions; a client port stops only that channel's egress
+                                    input.
+sck      ``spi_cs_n`` high          The shift logic is cleared and a partial word has no effect.
+                                    Words already completed stand.
+======== ========================== ============================================================
+
+A PLL unlock resets core and tx together; a tx reset alone occurs only in a
+testbench, and the table says what it must do.
+
+**Readiness.** EBR and LUT RAM have no reset. After a core reset ends,
+``kd_sa_table`` and ``kd_stats`` zero their RAMs, which must take at most
+1,024 core cycles. The core counts as in reset until both have finished, and
+"core ready" (``STATUS[0]``, status byte bit 0) rises only then. Until then the
+SPI slave discards writes, reads return zero, and every port refuses frames.
+The round-key stores are not swept. Every context is invalid after the sweep
+and is overwritten by the install that validates it.
+
+**FIFO handshake.** Both sides of a FIFO are reset together. A reset of either
+side reaches the other through a two-flop synchronizer, and each side holds
+its pointers cleared until it has seen the other side out of reset. The side
+not in reset refuses transfers meanwhile. A MAC TX whose FIFO is reset in the
+middle of a frame ends the frame with TX_ER and an inverted FCS, unless its
+own reset stops it first.
+
+**End status.** Every frame carries an END word (good, FCS error, too long,
+overflow or lost clock) through the FIFOs and lanes. A writer that loses a
+frame part way still closes it with an END, and an abort clears the channel's
+residue, holdback and GHASH state.
+
+**Fail closed.**
+
+* A protected channel never emits plaintext: the WAN carries only DA, SA, tag,
+  SecTAG, clear offset bytes, ciphertext and ICV, and the client receives only
+  committed frames.
+* A core reset invalidates every SA and disables every channel, so egress
+  stops until the host reinstalls keys and no PN is reused.
+* A lost WAN RX clock takes down only its own channel. Egress frames of a down
+  channel are dropped before a PN is assigned, and the SA state is kept.
+* An aborted egress frame leaves with an inverted ICV, an inverted FCS and
+  TX_ER, so no receiver accepts it.
+* Only a released ingress frame advances the replay state.
+
+Monitors and slow paths
+-----------------------
+
+A monitor per RX clock counts edges of RXC divided by 8 in the core domain. A
+channel whose WAN RX clock returns resumes with its SA state intact, within
+the figure below, far inside the 1 ms limit. The monitor checks that a clock
+toggles, not its frequency, so a PHY must be held at 1000 Mb/s through MDIO.
+
+.. BEGIN GENERATED BY scripts/budget.py: slow
+
+=========================== =========== ========================================
+Figure                      Value       Derivation
+=========================== =========== ========================================
+RX clock loss detected      2.73 us     256 core cycles without an RXC/8 edge
+RX clock accepted again     100.0 us    9375 core cycles of steady edges
+channel back up             <= 100.7 us plus the FIFO reset handshake
+MDC                         2.467 MHz   core clock / 38
+MDIO transfer               25.9 us     64 MDC periods
+SPI read, core side         128 ns      sync 3 + issue 1 + timeout 8 core cycles
+SPI turnaround              340 ns      8.5 SCK periods at 25 MHz
+read holding register bound 212 ns      turnaround - core side
+=========================== =========== ========================================
+
+.. END GENERATED BY scripts/budget.py: slow
+
+The SPI protocol, MDIO (clause 22 on two buses, client and WAN), the eight PHY
+reset pins and the interrupt pin are specified in the interface document.
+
+Pins, banks and floorplan
+-------------------------
+
+The pin plan lists every pin with its ball, site and standard. In summary:
+
+====== ====== ============== ========================================================
+Bank   Side   VCCIO          Contents
+====== ====== ============== ========================================================
+7      left   2.5 V          C0 and C1 RGMII, client MDIO, PHY resets of C0 and C1
+6      left   2.5 V          C2 and C3 RGMII, PHY resets of C2 and C3
+2      right  2.5 V          W0 and W1 RGMII, WAN MDIO, PHY resets of W0 and W1
+3      right  2.5 V          W2 and W3 RGMII, PHY resets of W2 and W3
+0      top    3.3 V assumed  oscillator on the PLL input pin, SPI, interrupt
+====== ====== ============== ========================================================
+
+Each port's 12 pins stay in one bank and its RXC uses one of the bank's PCLKT
+pins. The design uses 114 user pins.
+
+The placement regions are written once in a pre-place script that both
+variants use. Columns and rows are nextpnr-ecp5 grid coordinates, and the SA
+table rectangle is cut out of both lanes. The lane regions are sized for XPN,
+and STD uses the same regions. EBR rows 22 and 46 serve the egress lane and
+rows 70 and 82 the ingress lane. The site counts were taken from the
+nextpnr-ecp5 database of the LFE5U-85F.
+
+.. BEGIN GENERATED BY scripts/budget.py: regions
+
+============ ======= ===== ========== ========= =================== =============
+Region       Columns Rows  LUT4 sites EBR sites LUT4 fill STD / XPN EBR STD / XPN
+============ ======= ===== ========== ========= =================== =============
+left strip   1-23    1-94  14960      36        70% / 70%           32 / 32
+right strip  106-125 1-94  12920      28        62% / 62%           8 / 8
+top centre   24-105  1-9   5248       0         30% / 30%           0 / 0
+egress lane  24-105  10-49 22176      64        70% / 74%           40 / 56
+ingress lane 24-105  50-94 22256      64        70% / 74%           40 / 56
+SA table     54-73   40-80 6080       16        53% / 59%           6 / 6
+============ ======= ===== ========== ========= =================== =============
+
+.. END GENERATED BY scripts/budget.py: regions
+
+Budgets
+-------
+
+The LUT4 figures are the unit estimates that out-of-context runs are held to.
+Each unit is timed alone at 125 MHz for core logic and 166 MHz for logic on a
+125 MHz clock. The port FIFOs hold the PAUSE and hold buffers (decision 2) and
+there is no VID table (decision 6), so the EBR count is below the first plan's.
+XPN needs 56 EBRs per AES direction for 112 S-box reads per cycle, STD needs 40.
+
+.. BEGIN GENERATED BY scripts/budget.py: units
+
+======================================= ======== ======== ======= ======= ===========
+Unit                                    LUT4 STD LUT4 XPN EBR STD EBR XPN Region
+======================================= ======== ======== ======= ======= ===========
+kd_port, 8 ports (MAC, FIFOs, counters) 16000    16000    40      40      left, right
+formers of both splitters (parsers), 8  4800     4800     0       0       lanes
+PAUSE control and commit logic, 4       2400     2400     0       0       left
+splitter and realigner datapath, 2      6400     6400     0       0       lanes
+kd_aes_pipe, 2                          10000    11600    80      112     lanes
+kd_ghash, 2                             10000    10000    0       0       lanes
+kd_sa_table and kd_stats                3200     3600     6       6       SA table
+kd_host, MDIO, clocks, resets, monitors 1600     1600     0       0       top
+total                                   54400    56400    126     158
+device share                            65.0%    67.4%    60.6%   76.0%
+======================================= ======== ======== ======= ======= ===========
+
+.. END GENERATED BY scripts/budget.py: units
+
+Generated figures
+-----------------
+
+``scripts/budget.py`` recomputes every table marked as generated in this note:
+the PLL and slot rates, the lane demand, the FIFO sizes, the PAUSE law and its
+derivation for all SCI combinations, the recomputed review case, the PAUSE
+simulation, the latency figures, the monitor, MDIO and SPI figures, the unit
+budget and the regions. It exits non-zero when a derived limit is broken, and
+``--check doc/specification.rst`` fails when a table here differs from what it
+prints. It reports the ingress latency behind long frames as a known miss.
+Its inputs are at the top of the script; the assumed ones are the client
+reaction, the egress start, the verdict time and the PHY delay.
+
+The figures come from arithmetic and from a behavioural model of the PAUSE
+loop. None of them has been measured on the RTL yet; the testbench cases
+named in the design review are planned to cover them.

@@ -1,0 +1,725 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import re
+import sys
+
+# INPUTS
+# Sizes are bytes, times are byte times (8 ns at 1 Gb/s) unless the name says
+# otherwise. --set NAME=VALUE overrides one for a what-if run.
+INPUTS = {
+    # clocks
+    "osc_mhz": 25.0,
+    "clki_div": 1,
+    "clkfb_div": 5,
+    "clkop_div": 6,
+    "clkos_div": 8,
+    "vco_min_mhz": 400.0,
+    "vco_max_mhz": 800.0,
+    "channels": 4,
+    "slot_cycles": 2,
+
+    # frames
+    "frame_min": 64,
+    "client_max": 2000,
+    "preamble": 8,
+    "gap": 12,
+    "fcs": 4,
+    "addresses": 12,
+    "vlan_tag": 4,
+    "sectag": 8,
+    "sci": 8,
+    "icv": 16,
+    "block": 16,
+    "reference_frame": 1518,
+
+    # FIFOs, 18-bit words of two bytes
+    "client_fifo_words": 4096,
+    "wan_fifo_words": 1024,
+    "low_water_words": 128,
+    "hold_room_words": 1072,
+
+    # lane, core cycles
+    "aes_latency_std": 28,
+    "aes_latency_xpn": 38,
+    "ghash_latency": 6,
+
+    # latency budget
+    "latency_limit_us": 16.0,
+    "egress_start_us": 1.5,
+    "egress_slack_us": 0.1,
+    "verdict_us": 1.0,
+
+    # PAUSE
+    "quantum": 64,
+    "request_delay": 6,
+    "client_stop_us": 1.5,
+    "client_return": 60,
+    "publish_step": 64,
+    "debt_floor_frames": 2,
+
+    # monitors, MDIO, SPI
+    "monitor_lost_cycles": 256,
+    "monitor_stable_cycles": 9375,
+    "resume_limit_ms": 1.0,
+    "mdc_half_cycles": 19,
+    "mdc_max_mhz": 2.5,
+    "sck_max_mhz": 25.0,
+    "spi_request_cycles": 3,
+    "spi_issue_cycles": 1,
+    "spi_timeout_cycles": 8,
+
+    # simulation of the PAUSE loop
+    "simulate_us": 1500.0,
+    "warmup_us": 200.0,
+}
+
+DEVICE_LUTS = 83640
+DEVICE_EBRS = 208
+PRIMARY_CLOCKS = 16
+
+# Unit budgets in LUT4 and EBR, (STD, XPN). The lanes' formers hold the
+# parsers, the client port FIFOs are the PAUSE and hold buffers.
+UNITS = [
+    ("kd_port, 8 ports (MAC, FIFOs, counters)", (16000, 16000), (40, 40), "left, right"),
+    ("formers of both splitters (parsers), 8", (4800, 4800), (0, 0), "lanes"),
+    ("PAUSE control and commit logic, 4", (2400, 2400), (0, 0), "left"),
+    ("splitter and realigner datapath, 2", (6400, 6400), (0, 0), "lanes"),
+    ("kd_aes_pipe, 2", (10000, 11600), (80, 112), "lanes"),
+    ("kd_ghash, 2", (10000, 10000), (0, 0), "lanes"),
+    ("kd_sa_table and kd_stats", (3200, 3600), (6, 6), "SA table"),
+    ("kd_host, MDIO, clocks, resets, monitors", (1600, 1600), (0, 0), "top"),
+]
+
+# Region rectangles (columns, rows) and their LUT4 and EBR sites, counted from
+# the nextpnr-ecp5 database of the LFE5U-85F. The SA table rectangle is cut out
+# of both lanes. Needs are (STD, XPN) LUT4 and EBR.
+REGIONS = [
+    ("left strip", "1-23", "1-94", 14960, 36, (10400, 10400), (32, 32)),
+    ("right strip", "106-125", "1-94", 12920, 28, (8000, 8000), (8, 8)),
+    ("top centre", "24-105", "1-9", 5248, 0, (1600, 1600), (0, 0)),
+    ("egress lane", "24-105", "10-49", 22176, 64, (15600, 16400), (40, 56)),
+    ("ingress lane", "24-105", "50-94", 22256, 64, (15600, 16400), (40, 56)),
+    ("SA table", "54-73", "40-80", 6080, 16, (3200, 3600), (6, 6)),
+]
+
+
+class Budget:
+    def __init__(self, values):
+        self.v = values
+        self.blocks = {}
+        self.checks = []
+
+    def check(self, name, ok, detail):
+        self.checks.append((name, bool(ok), detail))
+
+    def table(self, block, header, rows):
+        widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+        rule = " ".join("=" * width for width in widths)
+        lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+        for row in rows:
+            lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+        lines.append(rule)
+        self.blocks.setdefault(block, []).append("\n".join(lines))
+
+    # CLOCKS
+
+    def clocks(self):
+        v = self.v
+        pfd = v["osc_mhz"] / v["clki_div"]
+        self.tx_mhz = pfd * v["clkfb_div"]
+        vco = self.tx_mhz * v["clkop_div"]
+        self.core_mhz = vco / v["clkos_div"]
+        self.core_ns = 1000.0 / self.core_mhz
+        self.slot_rate = self.core_mhz / (v["slot_cycles"] * v["channels"])
+        self.byte_ns = 8.0
+        self.check("VCO inside the EHXPLLL range", v["vco_min_mhz"] <= vco <= v["vco_max_mhz"], "%.1f MHz" % vco)
+        self.check("tx clock is the RGMII rate", abs(self.tx_mhz - 125.0) < 1e-9, "%.3f MHz" % self.tx_mhz)
+        self.check("core clock is 3/4 of the tx clock", abs(self.core_mhz * 4 - self.tx_mhz * 3) < 1e-9,
+                   "%.3f MHz" % self.core_mhz)
+        self.table("clocks", ["Figure", "Value", "Derivation"], [
+            ["PFD", "%g MHz" % pfd, "25 MHz / CLKI_DIV %d" % v["clki_div"]],
+            ["VCO", "%g MHz" % vco, "tx clock x CLKOP_DIV %d" % v["clkop_div"]],
+            ["tx clock (CLKOP)", "%g MHz" % self.tx_mhz, "PFD x CLKFB_DIV %d, feedback from CLKOP" % v["clkfb_div"]],
+            ["core clock (CLKOS)", "%g MHz" % self.core_mhz, "VCO / CLKOS_DIV %d" % v["clkos_div"]],
+            ["slots per channel", "%.2f M/s" % self.slot_rate, "core clock / (2 cycles x 4 channels)"],
+            ["pause quantum", "%d core cycles" % round(v["quantum"] * self.byte_ns / self.core_ns),
+             "512 bit times = 512 ns"],
+        ])
+
+    # LANE DEMAND
+
+    def frame_slots(self, wan, tag, sci, offset):
+        v = self.v
+        secure = wan - v["fcs"] - v["addresses"] - tag - v["sectag"] - sci - v["icv"]
+        if secure < 0:
+            return None
+        clear = min(offset, secure)
+        a_len = v["addresses"] + v["sectag"] + sci + clear
+        c_len = secure - clear
+        slots = math.ceil(a_len / v["block"]) + math.ceil(c_len / v["block"]) + 1
+        aes = 1 + math.ceil(c_len / v["block"])
+        return slots, aes, a_len, c_len
+
+    def lane(self):
+        v = self.v
+        wan_max = v["client_max"] + v["sectag"] + v["sci"] + v["icv"]
+        self.wan_max = wan_max
+        rate = 1000.0 / self.byte_ns  # M byte times per second
+        worst = {}
+        for direction in ("egress", "ingress"):
+            best = (0.0, None)
+            aes_best = (0.0, None)
+            for tag in (0, v["vlan_tag"]):
+                for sci in (0, v["sci"]):
+                    for offset in (0, 30, 50):
+                        if direction == "egress":
+                            lengths = [client + v["sectag"] + sci + v["icv"]
+                                       for client in range(v["frame_min"], v["client_max"] + 1)]
+                        else:
+                            lengths = range(v["frame_min"], wan_max + 1)
+                        for wan in lengths:
+                            result = self.frame_slots(wan, tag, sci, offset)
+                            if result is None:
+                                continue
+                            slots, aes, a_len, c_len = result
+                            time = wan + v["preamble"] + v["gap"]
+                            demand = slots * rate / time
+                            key = (wan, tag, sci, offset, slots, time, c_len)
+                            if demand > best[0] + 1e-12:
+                                best = (demand, key)
+                            if aes * rate / time > aes_best[0] + 1e-12:
+                                aes_best = (aes * rate / time, key)
+            worst[direction] = (best, aes_best)
+        demand, key = worst["ingress"][0]
+        wan, tag, sci, offset, slots, time, c_len = key
+        self.worst_slots = demand
+        egress_demand, egress_key = worst["egress"][0]
+        aes_demand = max(worst[d][1][0] for d in worst)
+        margin = self.slot_rate / demand
+        self.check("slot demand within the slot rate", demand <= self.slot_rate,
+                   "%.3f M/s of %.3f M/s" % (demand, self.slot_rate))
+        self.check("AES demand within the slot rate", aes_demand <= self.slot_rate, "%.3f M/s" % aes_demand)
+        described = "%d-byte WAN frame, %s, %s, offset %d, %d byte%s of C: %d slots in %d byte times" % (
+            wan, "tagged" if tag else "untagged", "SCI" if sci else "no SCI", offset, c_len,
+            "" if c_len == 1 else "s", slots, time)
+        e = egress_key
+        egress_described = "%d-byte client frame, %s, %s, offset %d: %d slots in %d byte times" % (
+            e[0] - v["sectag"] - e[2] - v["icv"], "tagged" if e[1] else "untagged", "SCI" if e[2] else "no SCI",
+            e[3], e[4], e[5])
+        self.table("lane", ["Figure", "Value", "Case"], [
+            ["slot capacity per channel", "%.2f M/s" % self.slot_rate, "one slot in 8 core cycles"],
+            ["worst slot demand, ingress", "%.2f M/s" % demand, described],
+            ["worst slot demand, egress", "%.2f M/s" % egress_demand, egress_described],
+            ["slot margin", "%.2f" % margin, "capacity / worst demand"],
+            ["worst AES demand", "%.2f M/s" % aes_demand, "E(K, J0) and one keystream block per C block"],
+            ["largest WAN frame", "{:,} bytes".format(wan_max), "client maximum + SecTAG with SCI + ICV"],
+        ])
+
+        # FIFO sizes
+        wan_words = 1 + (wan_max - v["fcs"] + 1) // 2 + 1
+        client_out_words = (v["client_max"] - v["fcs"] + 1) // 2 + 1
+        lane_cycles = 8 + v["aes_latency_xpn"] + 16
+        lane_bytes = lane_cycles * self.core_ns / self.byte_ns
+        self.check("WAN RX FIFO holds the largest WAN frame", wan_words <= v["wan_fifo_words"],
+                   "%d of %d words" % (wan_words, v["wan_fifo_words"]))
+        self.check("hold room covers the largest ingress output frame", client_out_words <= v["hold_room_words"],
+                   "%d of %d words" % (client_out_words, v["hold_room_words"]))
+        self.check("low watermark covers the lane delay", 2 * v["low_water_words"] >= lane_bytes,
+                   "%d bytes against %.0f" % (2 * v["low_water_words"], lane_bytes))
+        self.table("fifos", ["Figure", "Value", "Derivation"], [
+            ["WAN RX FIFO need", "%d words" % wan_words, "HEAD, largest WAN frame without FCS, END"],
+            ["hold room", "%d words" % v["hold_room_words"], "%d words for a {:,}-byte output frame".format(v["client_max"]) % client_out_words],
+            ["hold buffer limit", "%d words" % (v["client_fifo_words"] - v["hold_room_words"]),
+             "a frame starts only below this fill"],
+            ["WAN TX low watermark", "%d bytes" % (2 * v["low_water_words"]),
+             "covers %.0f bytes of lane delay (%d core cycles)" % (lane_bytes, lane_cycles)],
+        ])
+
+    # PAUSE
+
+    def pause_law(self):
+        v = self.v
+        self.pause_frame = v["frame_min"] + v["preamble"] + v["gap"]
+        self.limit = math.floor((v["latency_limit_us"] - v["egress_slack_us"]) * 1000 / self.byte_ns)
+        self.stop = math.ceil(v["client_stop_us"] * 1000 / self.byte_ns)
+        self.wait = v["preamble"] + v["client_max"] + v["gap"]
+        skid = v["request_delay"] + self.wait + v["preamble"] + v["frame_min"] + self.stop
+        self.skid = skid
+        self.skid_frames = math.ceil(skid / self.pause_frame) + 1
+        start = math.ceil(v["egress_start_us"] * 1000 / self.byte_ns)
+        self.resume = math.ceil((start + v["quantum"]) / v["quantum"]) * v["quantum"]
+        lead = v["request_delay"] + self.wait + v["preamble"] + v["frame_min"]
+        self.lead = math.ceil(lead / v["quantum"]) * v["quantum"]
+        free = {}
+        for peer in (v["sectag"], v["sectag"] + v["sci"]):
+            expansion = peer + v["icv"]
+            free[peer] = expansion / (v["client_max"] + expansion + v["preamble"] + v["gap"])
+        self.free = free
+        self.free_min = min(free.values())
+        exact = self.pause_frame / self.free_min
+        self.spacing = math.ceil(exact / v["quantum"]) * v["quantum"]
+        self.spacing_exact = exact
+        self.debt_floor_frames = v["debt_floor_frames"]
+        self.threshold = {}
+        self.growth = {}
+        for own in (v["sectag"], v["sectag"] + v["sci"]):
+            expansion = own + v["icv"]
+            growth = self.skid_frames * expansion
+            self.growth[own] = growth
+            self.threshold[own] = (self.limit - v["publish_step"] - growth) // 16 * 16
+        self.check("PAUSE debt rate within the free client TX time",
+                   self.pause_frame / self.spacing <= self.free_min,
+                   "%.4f%% of %.4f%%" % (100.0 * self.pause_frame / self.spacing, 100.0 * self.free_min))
+        self.check("refresh lead covers the longest wait", self.lead >= lead, "%d >= %d" % (self.lead, lead))
+        for own, threshold in self.threshold.items():
+            bound = threshold + v["publish_step"] + self.growth[own]
+            self.check("egress backlog bound, %s" % ("SCI" if own > v["sectag"] else "no SCI"),
+                       bound * self.byte_ns / 1000 + v["egress_slack_us"] <= v["latency_limit_us"],
+                       "%.2f us" % (bound * self.byte_ns / 1000 + v["egress_slack_us"]))
+            self.check("threshold above the resume level", threshold > self.resume, "%d > %d" % (threshold, self.resume))
+
+    def pause_tables(self):
+        v = self.v
+        us = lambda byte_times: byte_times * self.byte_ns / 1000.0
+        cycles = lambda byte_times: round(byte_times * self.byte_ns / self.core_ns)
+        rows = []
+        for own in (v["sectag"], v["sectag"] + v["sci"]):
+            threshold = self.threshold[own]
+            rows.append(["threshold T, egress %s" % ("with SCI" if own > v["sectag"] else "without SCI"),
+                         "%d byte times" % threshold, "%.2f us" % us(threshold)])
+        rows += [
+            ["resume level R", "%d byte times" % self.resume, "%.2f us" % us(self.resume)],
+            ["refresh lead", "%d byte times" % self.lead, "%.2f us" % us(self.lead)],
+            ["spacing D", "%d byte times" % self.spacing, "%.2f us, %d core cycles" % (us(self.spacing),
+                                                                                    cycles(self.spacing))],
+            ["debt floor", "-%dD" % self.debt_floor_frames, "%d PAUSE frames saved" % self.debt_floor_frames],
+            ["debt fall", "1 per byte time", "always"],
+            ["fast debt fall", "%.2f per byte time" % (self.spacing / self.pause_frame),
+             "while the client TX has nothing to send"],
+            ["skid", "%d byte times" % self.skid, "request, one {:,}-byte frame, PAUSE frame, client stop".format(v["client_max"])],
+            ["client frames in the skid", "%d" % self.skid_frames, "ceil(skid / 84) + 1"],
+        ]
+        self.table("pause_law", ["Parameter", "Value", "Time"], rows)
+
+        rows = []
+        self.worst_rate = {}
+        for own in (v["sectag"], v["sectag"] + v["sci"]):
+            own_e = own + v["icv"]
+            growth_rate = own_e / self.pause_frame
+            paused = own_e / (self.pause_frame + own_e)
+            threshold = self.threshold[own]
+            bound = threshold + v["publish_step"] + self.growth[own]
+            worst = (threshold + growth_rate * (v["preamble"] + v["frame_min"] + v["request_delay"])) / (
+                paused * self.spacing)
+            self.worst_rate[own] = min(1.0, worst)
+            for peer in (v["sectag"], v["sectag"] + v["sci"]):
+                peer_free = self.free[peer]
+                pause_min = self.pause_frame * paused / peer_free
+                rows.append([
+                    "with" if own > v["sectag"] else "without",
+                    "with" if peer > v["sectag"] else "without",
+                    "%.2f%%" % (100 * peer_free),
+                    "%.1f%%" % (100 * paused),
+                    "%.2f us" % us(pause_min),
+                    "%.2f us" % us(paused * self.spacing),
+                    "%d" % threshold,
+                    "%.2f us" % (us(bound) + v["egress_slack_us"]),
+                    "%.1f%%" % (100 * min(1.0, worst)),
+                ])
+        self.table("pause_sci", ["Egress SCI", "Peer SCI", "Free TX", "Paused", "Least pause", "Pause at D",
+                                 "T", "Latency bound", "Worst WAN rate"], rows)
+
+        # the review case, recomputed
+        no_sci = self.free[v["sectag"]]
+        paused_64 = (v["sectag"] + v["icv"]) / (self.pause_frame + v["sectag"] + v["icv"])
+        period = 12.0 / paused_64
+        share = us(self.pause_frame) / period
+        excess = (share - no_sci) * 125e6
+        room = (v["client_fifo_words"] - v["hold_room_words"]) * 2
+        self.table("pause_case", ["Figure of the case", "Stated", "Recomputed"], [
+            ["free client TX, 2,000-byte ingress without SCI", "1.17%", "%.3f%%" % (100 * no_sci)],
+            ["paused share, 64-byte egress without SCI", "22%", "%.1f%%" % (100 * paused_64)],
+            ["PAUSE period with 12 us pauses", "54 us", "%.1f us" % period],
+            ["client TX taken by PAUSE frames", "1.24%", "%.3f%%" % (100 * share)],
+            ["excess into the hold buffer", "88 kB/s", "%.1f kB/s" % (excess / 1000)],
+            ["time to fill 8 KB", "< 0.1 s", "%.3f s" % (8192 / excess)],
+            ["time to reach the hold limit", "", "%.3f s" % (room / excess)],
+            ["least pause, both without SCI", "12.7 us", "%.2f us" % (us(self.pause_frame) * paused_64 / no_sci)],
+            ["least pause, peer without SCI", "15.8 us", "%.2f us" % (
+                us(self.pause_frame) * (v["sectag"] + v["sci"] + v["icv"]) /
+                (self.pause_frame + v["sectag"] + v["sci"] + v["icv"]) / no_sci)],
+            ["backlog growth behind one 2,000-byte frame", "", "%.2f us / %.2f us" % (
+                us(self.wait * (v["sectag"] + v["icv"]) / self.pause_frame),
+                us(self.wait * (v["sectag"] + v["sci"] + v["icv"]) / self.pause_frame))],
+        ])
+
+    # SIMULATION OF THE PAUSE LOOP
+
+    def simulate(self, own, peer, client_bytes, ingress_bytes, phase):
+        v = self.v
+        own_e = own + v["icv"]
+        peer_e = peer + v["icv"]
+        threshold = self.threshold[own]
+        extra = own_e + v["preamble"] + v["gap"]
+        start_delay = math.ceil(v["egress_start_us"] * 1000 / self.byte_ns)
+        verdict = math.ceil(v["verdict_us"] * 1000 / self.byte_ns)
+        end = int(v["simulate_us"] * 1000 / self.byte_ns)
+        warm = int(v["warmup_us"] * 1000 / self.byte_ns)
+        fast = self.spacing / self.pause_frame
+
+        queue = []            # egress frames [arrival, work left, started, complete]
+        head = 0
+        client_pos = None
+        client_stop_from = None
+        client_resume = 0
+        wan_busy = 0
+        latency = 0
+        debt = -self.debt_floor_frames * self.spacing
+        busy = False
+        pending = None
+        estimate_end = 0
+        tx_job = None
+        tx_left = 0
+        tx_queue = []
+        hold = 0
+        hold_max = 0
+        drops = 0
+        pauses = 0
+        pause_time = 0
+        in_period = ingress_bytes + peer_e + v["preamble"] + v["gap"] if ingress_bytes else 0
+        in_length = ingress_bytes + peer_e
+        verifying = 0
+        commits = []
+        hold_limit = 2 * (v["client_fifo_words"] - v["hold_room_words"])
+
+        for now in range(end):
+            # ingress arrivals and commits
+            if in_period:
+                position = (now - phase) % in_period
+                if now >= phase and position == 0:
+                    verifying += 1
+                    if hold + verifying * ingress_bytes > hold_limit:
+                        drops += 1
+                if now >= phase and position == in_length + v["preamble"] - 1:
+                    commits.append(now + verdict)
+            while commits and commits[0] <= now:
+                commits.pop(0)
+                verifying -= 1
+                tx_queue.append(ingress_bytes)
+
+            # client TX
+            if tx_left == 0:
+                tx_job = None
+                if pending is not None:
+                    tx_job = ("pause", pending)
+                    tx_left = self.pause_frame
+                    pending = None
+                    pauses += 1
+                elif tx_queue:
+                    tx_job = ("frame", tx_queue.pop(0))
+                    tx_left = tx_job[1] + v["preamble"] + v["gap"]
+            if tx_job is not None:
+                tx_left -= 1
+                if tx_job[0] == "pause":
+                    if now >= warm:
+                        pause_time += 1
+                    if tx_left == v["gap"]:
+                        quanta = tx_job[1]
+                        estimate_end = now + quanta * v["quantum"]
+                        if client_stop_from is not None and client_stop_from <= now < client_resume:
+                            client_resume = now + v["client_return"] + quanta * v["quantum"]
+                        else:
+                            client_stop_from = now + self.stop
+                            client_resume = now + v["client_return"] + quanta * v["quantum"]
+                        busy = False
+                if tx_left == 0:
+                    tx_job = None
+            hold = sum(tx_queue) + (tx_left if tx_job is not None and tx_job[0] == "frame" else 0)
+            hold_max = max(hold_max, hold)
+            idle = tx_job is None and not tx_queue
+
+            # client
+            if client_pos is None:
+                paused = client_stop_from is not None and client_stop_from <= now < client_resume
+                if not paused:
+                    client_pos = 0
+                    queue.append([now, 0, False, False])
+            if client_pos is not None:
+                client_pos += 1
+                frame = queue[-1]
+                if client_pos == v["preamble"] + v["frame_min"]:
+                    frame[1] = v["frame_min"] + extra
+                elif v["preamble"] + v["frame_min"] < client_pos <= v["preamble"] + client_bytes:
+                    frame[1] += 1
+                if client_pos == v["preamble"] + client_bytes:
+                    frame[3] = True
+                if client_pos == client_bytes + v["preamble"] + v["gap"]:
+                    client_pos = None
+
+            # WAN
+            if head < len(queue):
+                frame = queue[head]
+                if not frame[2] and frame[1] and now >= frame[0] + start_delay:
+                    frame[2] = True
+                    if now >= warm:
+                        latency = max(latency, now - frame[0])
+                if frame[2] and frame[1]:
+                    frame[1] -= 1
+                    if now >= warm:
+                        wan_busy += 1
+                if frame[2] and frame[3] and not frame[1]:
+                    head += 1
+
+            # backlog and PAUSE decision
+            backlog = sum(frame[1] for frame in queue[head:])
+            if client_pos is not None and client_pos < v["preamble"] + v["frame_min"]:
+                backlog += max(0, client_pos - v["preamble"]) + extra
+            debt = max(debt - (fast if idle else 1), -self.debt_floor_frames * self.spacing)
+            remaining = max(0, estimate_end - now)
+            if not busy and remaining <= self.lead and backlog - remaining >= threshold:
+                debt += self.spacing
+                scarce = debt > -self.spacing
+                current = max(0, client_pos - v["preamble"]) if client_pos is not None and scarce else 0
+                quanta = max(math.ceil((backlog - self.resume + current) / v["quantum"]),
+                             math.ceil(max(debt, 0) / v["quantum"]))
+                pending = min(quanta, 0xFFFF)
+                busy = True
+            if len(queue) > 4096:
+                del queue[:head]
+                head = 0
+
+        span = end - warm
+        return {
+            "latency_us": latency * self.byte_ns / 1000.0,
+            "wan": wan_busy / span,
+            "pause_share": pause_time / span,
+            "hold_max": hold_max,
+            "drops": drops,
+            "pauses": pauses,
+        }
+
+    def simulations(self):
+        v = self.v
+        no, yes = v["sectag"], v["sectag"] + v["sci"]
+        cases = [(size, yes, no, 2000) for size in (64, 128, 300, 500, 1518, 2000)]
+        cases += [(size, no, no, 2000) for size in (64, 128, 300, 500, 1518)]
+        cases += [(64, yes, yes, 2000), (64, no, yes, 2000), (64, yes, yes, 1518), (1518, yes, yes, 1518),
+                  (64, yes, yes, 0), (64, no, no, 0), (1518, yes, yes, 0)]
+        rows = []
+        for client, own, peer, ingress in cases:
+            results = [self.simulate(own, peer, client, ingress, phase) for phase in (0, 997)]
+            worst_latency = max(r["latency_us"] for r in results)
+            wan = min(r["wan"] for r in results)
+            share = max(r["pause_share"] for r in results)
+            hold = max(r["hold_max"] for r in results)
+            drops = sum(r["drops"] for r in results)
+            label = "{:,} / %s / %s / %s".format(client) % ( "SCI" if own == yes else "no SCI",
+                                          "SCI" if peer == yes else "no SCI",
+                                          "{:,}".format(ingress) if ingress else "none")
+            rows.append([label, "%.2f us" % worst_latency, "%.1f%%" % (100 * wan), "%.2f%%" % (100 * share),
+                         "%d" % hold, "%d" % drops])
+            self.check("simulated latency, %s" % label, worst_latency <= v["latency_limit_us"],
+                       "%.2f us" % worst_latency)
+            self.check("no ingress drop, %s" % label, drops == 0, "%d dropped" % drops)
+            if ingress:
+                self.check("PAUSE share within the free TX time, %s" % label,
+                           share <= self.free[peer] + 1e-3, "%.3f%%" % (100 * share))
+            else:
+                self.check("line rate without ingress, %s" % label, wan >= 0.999, "%.1f%%" % (100 * wan))
+            if client == v["frame_min"]:
+                self.check("WAN rate above the worst-case bound, %s" % label, wan >= self.worst_rate[own] - 1e-3,
+                           "%.1f%% against %.1f%%" % (100 * wan, 100 * self.worst_rate[own]))
+        self.table("pause_sim", ["Egress bytes / egress SCI / peer SCI / ingress bytes", "Latency", "WAN rate",
+                                 "PAUSE share", "Hold bytes", "Drops"], rows)
+
+    # LATENCY
+
+    def latency(self):
+        v = self.v
+        us = lambda byte_times: byte_times * self.byte_ns / 1000.0
+        ref_wan = v["reference_frame"] + v["sectag"] + v["sci"] + v["icv"]
+        receive = us(v["preamble"] + ref_wan)
+        pause_block = us((self.debt_floor_frames + 1) * self.pause_frame)
+        stream = receive + v["verdict_us"] + pause_block
+        hold_after = v["preamble"] + v["client_max"] + v["gap"]
+        floor = us(hold_after - v["gap"])
+        budget_bytes = (v["latency_limit_us"] - v["verdict_us"]) * 1000 / self.byte_ns
+        predecessor = math.floor(budget_bytes - v["preamble"])
+        predecessor_pause = math.floor(budget_bytes - v["preamble"] - self.pause_frame)
+        self.check("ingress stream of {:,}-byte frames".format(v["reference_frame"]), stream <= v["latency_limit_us"],
+                   "%.2f us" % stream)
+        self.check("egress start within the limit", v["egress_start_us"] <= v["latency_limit_us"],
+                   "%.2f us" % v["egress_start_us"])
+        self.floor = floor
+        self.table("latency", ["Case", "Latency", "Arithmetic"], [
+            ["egress, no backlog", "%.2f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
+            ["egress, any mix", "<= %.2f us" % max(us(t + v["publish_step"] + self.growth[o]) + v["egress_slack_us"]
+                                                  for o, t in self.threshold.items()),
+             "T + 64 + skid growth, see the PAUSE tables"],
+            ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
+             "%.3f us receive + %.1f us verdict + %.3f us for %d PAUSE frames" % (
+                 receive, v["verdict_us"], pause_block, self.debt_floor_frames + 1)],
+            ["ingress, behind a {:,}-byte frame".format(v["client_max"]), "%.3f us + verdict" % floor,
+             "(8 + {:,} + 12 - 12) byte times".format(v["client_max"])],
+            ["longest predecessor for %.0f us" % v["latency_limit_us"], "{:,} bytes".format(predecessor),
+             "{:,} bytes if a PAUSE frame intervenes".format(predecessor_pause)],
+        ])
+        self.known = [("ingress latency behind a frame longer than %d bytes" % predecessor,
+                       "%.3f us + verdict" % floor)]
+
+    # MONITORS, MDIO, SPI
+
+    def slow_paths(self):
+        v = self.v
+        lost_us = v["monitor_lost_cycles"] * self.core_ns / 1000
+        stable_us = v["monitor_stable_cycles"] * self.core_ns / 1000
+        resume_us = stable_us + 64 * self.core_ns / 1000
+        mdc = self.core_mhz / (2 * v["mdc_half_cycles"])
+        sck_ns = 1000.0 / v["sck_max_mhz"]
+        turnaround = 8.5 * sck_ns
+        core_side = (v["spi_request_cycles"] + v["spi_issue_cycles"] + v["spi_timeout_cycles"]) * self.core_ns
+        self.check("channel resumes within the limit", resume_us <= v["resume_limit_ms"] * 1000, "%.1f us" % resume_us)
+        self.check("MDC within the clause 22 limit", mdc <= v["mdc_max_mhz"], "%.3f MHz" % mdc)
+        self.check("SPI read settles in the turnaround byte", core_side < turnaround,
+                   "%.0f ns of %.0f ns" % (core_side, turnaround))
+        self.table("slow", ["Figure", "Value", "Derivation"], [
+            ["RX clock loss detected", "%.2f us" % lost_us, "%d core cycles without an RXC/8 edge" %
+             v["monitor_lost_cycles"]],
+            ["RX clock accepted again", "%.1f us" % stable_us, "%d core cycles of steady edges" %
+             v["monitor_stable_cycles"]],
+            ["channel back up", "<= %.1f us" % resume_us, "plus the FIFO reset handshake"],
+            ["MDC", "%.3f MHz" % mdc, "core clock / %d" % (2 * v["mdc_half_cycles"])],
+            ["MDIO transfer", "%.1f us" % (64 * 2 * v["mdc_half_cycles"] * self.core_ns / 1000), "64 MDC periods"],
+            ["SPI read, core side", "%.0f ns" % core_side, "sync %d + issue %d + timeout %d core cycles" % (
+                v["spi_request_cycles"], v["spi_issue_cycles"], v["spi_timeout_cycles"])],
+            ["SPI turnaround", "%.0f ns" % turnaround, "8.5 SCK periods at %g MHz" % v["sck_max_mhz"]],
+            ["read holding register bound", "%.0f ns" % (turnaround - core_side), "turnaround - core side"],
+        ])
+
+    # RESOURCES
+
+    def resources(self):
+        rows = []
+        totals = [[0, 0], [0, 0]]
+        for name, luts, ebrs, region in UNITS:
+            rows.append([name, luts[0], luts[1], ebrs[0], ebrs[1], region])
+            for variant in (0, 1):
+                totals[0][variant] += luts[variant]
+                totals[1][variant] += ebrs[variant]
+        rows.append(["total", totals[0][0], totals[0][1], totals[1][0], totals[1][1], ""])
+        rows.append(["device share", "%.1f%%" % (100.0 * totals[0][0] / DEVICE_LUTS),
+                     "%.1f%%" % (100.0 * totals[0][1] / DEVICE_LUTS),
+                     "%.1f%%" % (100.0 * totals[1][0] / DEVICE_EBRS),
+                     "%.1f%%" % (100.0 * totals[1][1] / DEVICE_EBRS), ""])
+        for variant, label in ((0, "STD"), (1, "XPN")):
+            self.check("%s LUT4 within the device" % label, totals[0][variant] <= DEVICE_LUTS, "%d" % totals[0][variant])
+            self.check("%s EBR within the device" % label, totals[1][variant] <= DEVICE_EBRS, "%d" % totals[1][variant])
+        self.table("units", ["Unit", "LUT4 STD", "LUT4 XPN", "EBR STD", "EBR XPN", "Region"], rows)
+
+        rows = []
+        for name, columns, region_rows, luts, ebrs, need_luts, need_ebrs in REGIONS:
+            rows.append([name, columns, region_rows, luts, ebrs,
+                         "%.0f%% / %.0f%%" % (100.0 * need_luts[0] / luts, 100.0 * need_luts[1] / luts),
+                         "%d / %d" % need_ebrs])
+            self.check("%s holds its LUT4" % name, max(need_luts) <= luts, "%d of %d" % (max(need_luts), luts))
+            self.check("%s holds its EBR" % name, max(need_ebrs) <= ebrs, "%d of %d" % (max(need_ebrs), ebrs))
+        need = [sum(r[5][variant] for r in REGIONS) for variant in (0, 1)]
+        self.check("region needs add up to the unit budget", need == totals[0], "%s against %s" % (need, totals[0]))
+        self.table("regions", ["Region", "Columns", "Rows", "LUT4 sites", "EBR sites", "LUT4 fill STD / XPN",
+                               "EBR STD / XPN"], rows)
+        self.check("primary clocks", 11 <= PRIMARY_CLOCKS, "11 of %d" % PRIMARY_CLOCKS)
+
+    def run(self, simulate):
+        self.clocks()
+        self.lane()
+        self.pause_law()
+        self.pause_tables()
+        if simulate:
+            self.simulations()
+        self.latency()
+        self.slow_paths()
+        self.resources()
+
+
+def generated(block):
+    return ".. BEGIN GENERATED BY scripts/budget.py: %s" % block, ".. END GENERATED BY scripts/budget.py: %s" % block
+
+
+def compare(path, blocks):
+    with open(path) as handle:
+        text = handle.read()
+    faults = []
+    for block, tables in blocks.items():
+        begin, end = generated(block)
+        match = re.search(re.escape(begin) + r"\n\n(.*?)\n\n" + re.escape(end), text, re.DOTALL)
+        if not match:
+            faults.append("%s: block %s missing" % (path, block))
+        elif match.group(1) != "\n\n".join(tables):
+            faults.append("%s: block %s differs from the figures" % (path, block))
+    for found in re.findall(r"\.\. BEGIN GENERATED BY scripts/budget\.py: (\S+)", text):
+        if found not in blocks:
+            faults.append("%s: block %s is not produced" % (path, found))
+    return faults
+
+
+def rewrite(path, blocks):
+    with open(path) as handle:
+        text = handle.read()
+    for block, tables in blocks.items():
+        begin, end = generated(block)
+        pattern = re.escape(begin) + r"\n.*?\n" + re.escape(end)
+        replacement = begin + "\n\n" + "\n\n".join(tables) + "\n\n" + end
+        text, count = re.subn(pattern, lambda match: replacement, text, flags=re.DOTALL)
+        if count != 1:
+            sys.exit("budget: %s has %d copies of block %s" % (path, count, block))
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Recompute the framer's rate, PAUSE, latency and resource figures.")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE", help="override one input")
+    parser.add_argument("--rst", action="store_true", help="print the generated tables")
+    parser.add_argument("--check", metavar="DOC", help="fail if the generated blocks in DOC differ")
+    parser.add_argument("--write", metavar="DOC", help="rewrite the generated blocks in DOC")
+    parser.add_argument("--no-simulation", action="store_true", help="skip the PAUSE loop simulation")
+    arguments = parser.parse_args()
+
+    values = dict(INPUTS)
+    for item in arguments.set:
+        name, _, text = item.partition("=")
+        if name not in values or not text:
+            parser.error("unknown input or missing value: %s" % item)
+        values[name] = type(values[name])(float(text)) if isinstance(values[name], int) else float(text)
+
+    budget = Budget(values)
+    budget.run(not arguments.no_simulation)
+
+    if arguments.rst:
+        for block, tables in budget.blocks.items():
+            begin, end = generated(block)
+            print(begin + "\n\n" + "\n\n".join(tables) + "\n\n" + end + "\n")
+    if arguments.write:
+        rewrite(arguments.write, budget.blocks)
+    if arguments.check:
+        faults = compare(arguments.check, budget.blocks)
+        for fault in faults:
+            budget.check("generated tables", False, fault)
+        if not faults:
+            budget.check("generated tables match %s" % arguments.check, True, "%d blocks" % len(budget.blocks))
+
+    passed = failed = 0
+    for name, ok, detail in budget.checks:
+        print("%-4s %s: %s" % ("ok" if ok else "FAIL", name, detail))
+        passed += ok
+        failed += not ok
+    for name, figure in getattr(budget, "known", []):
+        print("known miss, %s: %s" % (name, figure))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
