@@ -33,8 +33,8 @@
 `define KD_ETYPE_VLAN   16'h8100
 
 // PIPELINE LATENCIES, CORE CYCLES
-`define KD_AES_LAT_STD 24
-`define KD_AES_LAT_XPN 32
+`define KD_AES_LAT_STD 34
+`define KD_AES_LAT_XPN 46
 `define KD_GHASH_LAT   6
 
 `endif
