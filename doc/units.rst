@@ -63,28 +63,104 @@ the FCS, and frames into a MAC TX never contain one either.
 Frame FIFOs and publishing
 --------------------------
 
-Every clock crossing of frame data is a dual-clock RAM with gray-coded
-pointers. The writer keeps a private write pointer and a published pointer,
-and only published words are visible to the reader.
+Every clock crossing of frame data is a dual-clock RAM, ``kd_frame_fifo``. The
+writer keeps a private write pointer and a published pointer, and only
+published words are visible to the reader.
 
 - MAC RX (every port) publishes a frame once its first 32 data words or its
-  END word are written. Its HEAD word is rewritten at that moment, so the
-  reader always finds the final HEAD. A frame shorter than 64 bytes with FCS
-  (runt) and a received PAUSE frame are rolled back and never seen.
+  END word are written, then every word. Its HEAD word is rewritten at that
+  moment, so the reader always finds the final HEAD. A frame shorter than 64
+  bytes with FCS (runt) and a received PAUSE frame are rolled back and never
+  seen. A frame whose DA, EtherType and opcode still match a PAUSE frame is
+  not published early.
 - The WAN TX FIFO (egress output, core to ``clk_tx``) publishes a frame once
   ``TX_START_WORDS`` words or its END are written, then every word. A MAC TX
   therefore starts a frame as soon as any of it is visible.
 - The client TX FIFO is the ingress verify-and-hold buffer. Its writer
-  publishes a frame only on ``commit`` and rolls it back on ``drop``. The MAC
-  TX never sees an unverified byte.
+  publishes a frame only on ``commit``, and the MAC TX never sends an
+  unverified byte. The rules are given below.
 
-Both sides of a FIFO are reset together. A reset on either side is carried to
-the other through a two-flop synchronizer, and each side holds its pointers
-cleared until it has seen the other side out of reset. A writer cut off in the
-middle of a frame discards the rest of that frame.
+Pointer crossings
+~~~~~~~~~~~~~~~~~
 
-The FIFO also carries a gray-coded count of published END words, so the reader
-knows how many complete frames it holds (``frames``).
+The read pointer moves one word at a time and crosses to the writer in gray
+code through ``kd_sync``. The published pointer jumps by whole frames (a
+commit can publish 1,000 words at once), so it cannot cross as gray code. It
+crosses together with the count of published END words as one bundle under a
+two-phase handshake, and the bundle is held still while its request is in
+flight. A round trip takes about three cycles of each clock, so the reader sees
+the published pointer advance in steps of a few words about every 60 ns.
+``rx_words`` and ``rx_frames`` come from the same bundle and always agree.
+
+The RAM has two cycles of read latency, because every EBR output is
+registered in the fabric. The read side prefetches up to four words into a
+small buffer, and the writer counts those words as free. The writer's room
+flags are two cycles old and keep two words spare. A FIFO of ``2^AW`` words
+therefore holds between ``2^AW`` and ``2^AW + 4`` words, and ``rx_words``
+includes the buffered ones. A client TX FIFO shows no word in the cycle after
+an END is taken, while the next frame's commit bit is read.
+
+Resets
+~~~~~~
+
+Both sides of a FIFO are reset together. Each side announces its own reset
+with a ``down`` flag that stays high for 15 of its own cycles after the reset
+ends. Each side holds its pointers, its half of the handshake and its prefetch
+buffer cleared while its own flag or the other side's flag (through
+``kd_sync``) is high. Both sides are therefore cleared together for several
+cycles, and every synchronizer stage is flushed, before either side moves
+again. The room flags read the full depth in the first cycle after the hold,
+so a word can be written in that cycle.
+
+The RX side reset is asserted asynchronously, so a FIFO whose RX clock has
+stopped is still cleared. For the same reason the port feeds ``core_rst`` into
+that reset as well as ``rx_rst``.
+
+A reader caught inside a frame by a FIFO reset (it has taken the HEAD or a
+data word but not the END) gets one END word with ``good`` clear, bit 12 set
+and ``[11:0]`` the number of frame bytes it has taken. This state is cleared
+only by the reader's own reset (``core_rst`` for the RX FIFO, ``tx_rst`` for
+the TX FIFO).
+
+A writer cut off in the middle of a frame discards the rest of that frame.
+The MAC RX drops a frame whose SFD arrives while its FIFO is held, without an
+event. The TX writer discards every word of a frame that meets ``tx_ok`` low,
+up to and including its END.
+
+Overflow
+~~~~~~~~
+
+Every data word needs room for itself and for the END. A published RX frame
+that meets a full FIFO is closed with an END with ``good`` clear and bit 12
+set, and an unpublished one is rolled back. A frame that finds no room for its
+HEAD, one word and the END is dropped. All three count ``ev_rx_overflow``. A
+TX writer that meets a full FIFO inside a frame writes the same END in the
+word kept for it and discards the rest of the frame. The lanes' flow control
+should never let that happen.
+
+Verify-and-hold on client ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The client TX FIFO keeps each frame unpublished until its verdict, a one-cycle
+pulse on ``tx_commit`` or ``tx_drop``.
+
+- A verdict applies to the oldest frame whose END has been written and which
+  has no verdict yet. A verdict in the same cycle as an END applies to that
+  END's frame when no older frame is waiting.
+- At most one frame waits. The verdict of a frame must arrive before the END
+  of the next frame is written. If an END is written while a frame still
+  waits, the waiting frame is dropped and the new one waits, so a late verdict
+  would then apply to the wrong frame.
+- A verdict with no frame waiting, or while ``tx_ok`` is low, is ignored. A
+  FIFO reset forgets a waiting frame.
+- Words of the next frame may be written while a frame waits. They stay
+  unpublished.
+- A committed frame is published up to and including its END.
+- A dropped frame is rolled back when nothing has been written after its END.
+  Otherwise it is published with its commit bit clear, and the MAC TX reads
+  and discards it without sending. The commit bits are kept per frame number
+  (modulo 256) in LUT RAM beside the FIFO, because the RAM's only write port
+  may be busy with the next frame in that cycle.
 
 Port unit ``kd_port``
 ---------------------
@@ -94,7 +170,7 @@ PAUSE sender and the PAUSE honour logic. Parameters: ``CLIENT`` (1 for ports 0
 to 3), ``RX_AW`` (RX FIFO address bits: 12 for client ports, the 8 KB PAUSE
 buffer, 10 for WAN ports), ``TX_AW`` (12 for client ports, the 8 KB hold
 buffer, 10 for WAN ports), ``MAX_BYTES`` (largest frame with FCS: 2000 client,
-2032 WAN).
+2032 WAN) and ``TX_START_WORDS`` (48).
 
 =================== ===== ======= =================================================
 Port                Dir   Clock   Meaning
@@ -110,39 +186,144 @@ clk_tx, clk_core    in    --
 tx_rst              in    tx      MAC TX reset
 rx_rst              in    async   MAC RX reset, asserted asynchronously, released
                                   on ``rxc`` inside the unit
-core_rst            in    core    core-side reset of both FIFOs
+core_rst            in    core    core-side reset of both FIFOs, also carried
+                                  asynchronously into the RX side
 rx_valid..rx_ctl    out   core    RX stream towards the lane (or PAUSE buffer
                                   reader); ``rx_ready`` in
-rx_words[RX_AW:0]   out   core    published words not yet read
+rx_words[RX_AW:0]   out   core    published words not yet taken by the reader
 rx_frames[7:0]      out   core    published complete frames not yet read
 tx_valid, tx_data,  in    core    TX stream from the realigner; ``tx_ready`` is
 tx_ctl                            constant 1 while ``tx_ok``; words that arrive
-                                  while not ``tx_ok`` are discarded
-tx_commit, tx_drop  in    core    client port only: publish or roll back the
-                                  frame whose END was written last
+                                  while not ``tx_ok`` are discarded, and HEAD
+                                  words are ignored
+tx_commit, tx_drop  in    core    client port only: verdict pulses, see
+                                  verify-and-hold above
 tx_ok               out   core    both sides of the TX FIFO out of reset
 tx_words[TX_AW:0]   out   core    words written and not yet read (uncommitted
-                                  words included)
+                                  and dropped words included)
 pause_req           in    core    pulse: send one PAUSE frame with
-                                  ``pause_quanta`` at the next frame boundary
+                                  ``pause_quanta`` at the next frame boundary;
+                                  ignored while ``pause_busy``
 pause_quanta[15:0]  in    core
-pause_busy          out   core    a request is pending
+pause_busy          out   core    a request is pending, or the TX side is in
+                                  reset
 mac_addr[47:0]      in    core    source address of PAUSE frames. Quasi-static:
                                   changed only while the channel is disabled
 ev_*                out   core    one-cycle event pulses, see below
 =================== ===== ======= =================================================
 
-Events: ``ev_rx_frame`` (frame published with good END), ``ev_rx_fcs``,
-``ev_rx_runt``, ``ev_rx_long``, ``ev_rx_overflow``, ``ev_rx_pause``,
-``ev_tx_frame``, ``ev_tx_underrun``, ``ev_tx_pause``. Each crosses to the core
-by a toggle synchronizer. Events of one kind are at least one minimum frame
-apart, far longer than the synchronizer.
+Events: ``ev_rx_frame`` (frame published with good END), ``ev_rx_fcs`` (FCS
+error or RX_ER), ``ev_rx_runt``, ``ev_rx_long``, ``ev_rx_overflow``,
+``ev_rx_pause``, ``ev_tx_frame`` (every data frame sent, aborted ones
+included), ``ev_tx_underrun``, ``ev_tx_pause``. Each crosses to the core by a
+toggle synchronizer. Events of one kind are at least one minimum frame apart,
+far longer than the synchronizer, except runts of a few bytes sent back to
+back, which can merge into one count.
 
-The MAC TX pads every frame to 60 bytes and appends the FCS. For an END with
-``good`` clear, it inverts the FCS and asserts TX_ER (TX_CTL high with TX_EN
-low on the second edge) on the last FCS byte. If the FIFO runs empty inside a
-frame it ends the frame the same way, counts an underrun and discards the rest
-of that frame from the FIFO.
+The MAC RX accepts any number of preamble bytes before the SFD and strips the
+FCS through a 4-byte delay. A PAUSE frame is recognised by DA
+01-80-C2-00-00-01, EtherType 0x8808, opcode 0x0001, a good FCS and at least 64
+bytes. Its quanta goes to the same port's MAC TX, which starts no data frame
+for quanta x 512 bit times from the moment it arrives. A new PAUSE restarts
+the count and quanta 0 ends it. PAUSE frames are still sent while paused. A
+frame with the PAUSE header and a bad FCS is delivered with the FCS bit set
+and is not honoured. A frame longer than ``MAX_BYTES`` is cut at that length
+and closed with an END with ``good`` clear and bit 13 set.
+
+The MAC TX pads every frame to 60 bytes, appends the FCS and leaves a gap of
+12 bytes. For an END with ``good`` clear, it inverts the FCS and asserts TX_ER
+(TX_CTL high, then low on the second edge) on the last FCS byte. If the FIFO
+runs empty inside a frame it ends the frame the same way, counts an underrun
+and discards the rest of that frame from the FIFO. An END with no data before
+it is discarded. A PAUSE request is sent at the next frame boundary, ahead of
+waiting data, as DA 01-80-C2-00-00-01, SA ``mac_addr``, 0x8808, 0x0001, the
+quanta, zero padding and the FCS.
+
+Clock crossings of the port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is asynchronous. The bound is what the post-route check must
+show for the routed delay.
+
+=============================== ============ ======================== ===================
+Crossing                        Direction    Synchronizer             Bound
+=============================== ============ ======================== ===================
+RX FIFO data                    rxc, core    EBR, read after publish  none
+RX FIFO published bundle        rxc to core  handshake, toggles in    bundle < 10.7 ns
+                                             ``kd_sync``
+RX FIFO read pointer            core to rxc  gray code, ``kd_sync``   skew < 10.7 ns
+RX FIFO ``down`` flags          both ways    ``kd_sync``              none
+RX side reset                   async to rxc ``kd_rst_sync``          none
+TX FIFO data                    core, tx     EBR, read after publish  none
+TX FIFO published bundle        core to tx   handshake, toggles in    bundle < 8 ns
+                                             ``kd_sync``
+TX FIFO read pointer            tx to core   gray code, ``kd_sync``   skew < 8 ns
+TX FIFO ``down`` flags          both ways    ``kd_sync``              none
+TX commit bits (client)         core to tx   LUT RAM, written before  write to read
+                                             the bundle that          < 8 ns
+                                             publishes the frame
+PAUSE request and quanta        core to tx   ``kd_handshake``         bundle < 8 ns
+PAUSE honour quanta             rxc to tx    ``kd_handshake``         bundle < 8 ns
+``mac_addr``                    core to tx   quasi-static register    none
+RX events (6)                   rxc to core  ``kd_pulse_sync``        none
+TX events (3)                   tx to core   ``kd_pulse_sync``        none
+=============================== ============ ======================== ===================
+
+A bundle is bounded by one destination period and a gray pointer by one
+source period.
+
+Shared synchronizers
+--------------------
+
+Every unit crosses clocks only through these modules.
+
+=================== =========================================== ==============================
+Module              Ports                                       Behaviour
+=================== =========================================== ==============================
+``kd_sync #(W)``    clk, d[W-1:0], q[W-1:0]                     two flops with ``ASYNC_REG``,
+                                                                for levels and gray codes
+``kd_pulse_sync``   src_clk, src_rst, src_pulse, dst_clk,       toggle; source pulses at least
+                    dst_rst, dst_pulse                          three destination cycles
+                                                                apart. The toggle is never
+                                                                reset, so no reset makes a
+                                                                pulse; a pulse in source
+                                                                reset is dropped
+``kd_rst_sync``     clk, arst_in, rst_out; ``STAGES`` (2)       asserted asynchronously,
+                                                                released after ``STAGES``
+                                                                edges of ``clk``
+``kd_handshake``    src_clk, src_rst, src_valid, src_data,      two-phase request and
+``#(W)``            src_busy, dst_clk, dst_rst, dst_valid,      acknowledge; taken while
+                    dst_data, dst_ready                         ``src_busy`` is low,
+                                                                ``dst_valid`` held until
+                                                                ``dst_ready``; a request seen
+                                                                in destination reset is
+                                                                dropped
+=================== =========================================== ==============================
+
+RX clock monitor ``kd_clk_monitor``
+-----------------------------------
+
+One per RX clock, in the core domain. A divide-by-8 counter on ``rxc``, never
+reset, is synchronized into the core and its edges are timed. ``present``
+falls after ``LOST_CYCLES`` core cycles without an edge and rises again after
+``STABLE_CYCLES`` cycles in which no gap reached ``GAP_CYCLES``. ``rx_arst`` is
+registered from ``core_rst``, ``!present`` and ``!enable`` and goes to the
+port's ``rx_rst``. With the defaults a lost clock is declared within about
+3 us, and a channel resumes about 100 us after its clock returns, well within
+the specification's 1 ms.
+
+=================== ===== ======= =================================================
+Port or parameter   Dir   Clock   Meaning
+=================== ===== ======= =================================================
+clk_core, core_rst  in    core
+enable              in    core    port enabled; low holds the RX side in reset
+rxc                 in    rxc     the port's ``rxc_out``
+present             out   core    RX clock present
+rx_arst             out   core    to the port's ``rx_rst``
+LOST_CYCLES         --    --      256 (2.7 us)
+GAP_CYCLES          --    --      16
+STABLE_CYCLES       --    --      9375 (100 us)
+=================== ===== ======= =================================================
 
 Lane
 ----
@@ -151,13 +332,58 @@ Each direction has one lane, ``kd_lane`` with ``DIR`` 0 (egress) or 1
 (ingress). It contains the splitter, the AES pipeline, the GHASH engine and the
 realigner.
 
+Parameters: ``VARIANT``, ``DIR``, ``TX_AW`` (address bits of the TX FIFO
+behind the lane: 10 egress, 12 ingress), ``TX_LOW_WATER_WORDS`` (egress, 128)
+and ``HOLD_ROOM_WORDS`` (ingress, 1080, see below). Per-channel buses carry
+channel ``n`` in slice ``n``: ``rx_data[16n+15:16n]``, ``rx_ctl[2n+1:2n]``,
+``tx_words[(TX_AW+1)(n+1)-1:(TX_AW+1)n]``, ``ev_out_octets[12n+11:12n]``.
+Ports of the other direction are left open by the top level; outputs of the
+unused direction are constant 0.
+
+=========================== ===== ===============================================
+Port                        Dir   Meaning
+=========================== ===== ===============================================
+clk, rst                    in    ``clk_core`` and core reset; ``rx_ready`` is 0
+                                  during reset
+phase[2:0]                  in    slot counter shared by both lanes
+rx_valid[3:0], rx_ready     in,   frame stream from port n (egress: client RX
+[3:0], rx_ctl[7:0],         out   FIFO, the PAUSE buffer; ingress: WAN RX FIFO)
+rx_data[63:0]
+tx_valid[3:0], tx_ctl[7:0], out   frame stream into the TX FIFO of port n+4
+tx_data[63:0]                     (egress) or port n (ingress); no HEAD word.
+                                  ``tx_ready`` is not used, see ``tx_ok``
+tx_ok[3:0]                  in    from the port; a frame that sees ``tx_ok``
+                                  low is not written from then on
+tx_words[4*TX_AW+3:0]       in    TX FIFO fill, for the egress low watermark and
+                                  the ingress room check
+tx_commit[3:0],             out   ingress: publish or roll back the frame whose
+tx_drop[3:0]                      END was written last
+txq_*, txr_*, txd_*         --    egress SA table interface below
+rxq_*, rxr_*, rxv_*, rxa_*  --    ingress SA table interface below
+kx_valid, kx_ctx[2:0],      in    key installation, passed to ``kd_aes_pipe``
+kx_key[255:0]
+kx_ready, kx_done           out   from ``kd_aes_pipe``; on ``kx_done`` the lane
+                                  stores ``kx_h`` as H of ``kx_ctx``
+ev_out_drop_down[3:0],      out   egress, one-cycle pulses per channel
+ev_out_drop_nosa[3:0],
+ev_out_frame[3:0],
+ev_out_aborted[3:0],
+ev_out_octets[47:0]
+ev_in_notag[3:0],           out   ingress, one-cycle pulses per channel
+ev_in_badtag[3:0],
+ev_in_nosa[3:0],
+ev_in_nosci[3:0],
+ev_in_overrun[3:0]
+=========================== ===== ===============================================
+
 Slot schedule
 ~~~~~~~~~~~~~
 
 A free-running 3-bit counter ``phase`` runs in the core domain. Slot ``k``
 covers ``phase`` values ``2k`` and ``2k+1`` and belongs to channel ``k``. A
-channel's block enters the AES and GHASH units only on ``phase == 2k``. Both
-lanes use the same counter.
+channel's block enters the AES pipeline only on ``phase == 2k``. The same block
+enters the GHASH engine ``LATENCY + 1`` cycles later, on an odd phase, once its
+keystream has been applied. Both lanes use the same counter.
 
 Splitter
 ~~~~~~~~
@@ -176,17 +402,30 @@ Block kinds issued into the lane:
 ======= ===== ===========================================================
 kind    Code  Content
 ======= ===== ===========================================================
-A       2'd0  additional data: DA, SA, SecTAG, offset bytes, zero padded.
-                The first A block of a frame also starts E(K, J0)
+A       2'd0  additional data: DA, SA, SecTAG, offset bytes, zero padded
 C       2'd1  confidential data, zero padded past ``bytes``
-L       2'd2  length block ``len(A)*8 || len(C)*8``, 64 bits each
+L       2'd2  length block ``len(A)*8 || len(C)*8``, 64 bits each. Its slot
+              also computes E(K, J0)
 ======= ===== ===========================================================
 
-Slot fields carried alongside each block: ``kind``, ``bytes`` (1 to 16 valid
-bytes), ``ch``, ``ctx`` (SA context, ``2*ch + slot``), ``gen`` (SA generation),
-``first`` (first block of a frame), ``last`` (the L block), ``ctr`` (32-bit
-counter for C blocks, 2 for the first C block), ``iv[95:0]`` is held per
-channel and frame in the former.
+E(K, J0) is computed in the L slot rather than in the first A slot. The AES
+pipeline is idle in both, but in the L slot the mask comes out of the pipeline
+together with the L block, so no per-channel store is needed for it.
+
+Slot fields carried alongside each block: ``kind``, ``ch``, ``ctx`` (SA
+context, ``2*ch + slot``), ``first`` (first block of a frame) and one 26-bit
+field whose meaning depends on the kind. A and C blocks carry ``bytes`` (1 to
+16 valid bytes), the number of SecTAG halfwords the ingress realigner skips
+and, on the first block, the 802.1Q tag. The L block carries ``len(A)``,
+``len(C)``, the END flags, whether the output ends on an odd byte, the late
+tag fault and a 2-bit frame number. The counter block is ``IV || ctr``, with
+``ctr`` 2 for the first C block and 1 in the L slot. The L block passes
+through the same two registers as the data blocks; on ingress the held back
+ICV is written into the fill register as its data, realigned by one byte when
+the frame ends on an odd byte. The IV and context are
+held per channel and frame parity in distributed RAM, written with the SA
+response and read at issue. The ingress L block carries the received ICV in
+place of data, so the tag check is ``S ^ E(K, J0) ^ ICV == 0``.
 
 Ingress formers hold the last 16 bytes of every frame back, so those bytes
 become the received ICV and never enter GHASH or AES. The 802.1Q tag is kept
@@ -217,6 +456,14 @@ kx_done, kx_h[127:0]         out   pulse when the round keys are stored; ``kx_h`
 never writes a context that has a block in the pipeline; the SA table
 guarantees this (see the commit rules).
 
+``LATENCY`` is 34 cycles for STD and 46 for XPN, and it is even. It holds for
+any spacing of two cycles or more between blocks. An install reads ``kx_key``
+for 4 (STD) or 8 (XPN) cycles before it raises ``kx_ready``, and ``kx_done``
+is high 479 (STD) or 659 (XPN) cycles after the first cycle of ``kx_valid``.
+``kx_h`` holds H until the next install is accepted. A reset drops the blocks
+in flight and abandons a running install, whose context must be installed
+again before use. Round keys survive a reset.
+
 GHASH engine ``kd_ghash``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -245,18 +492,55 @@ blocks of its channel and writes the output frame 16 bits per cycle into the
 port's TX stream: DA and SA, the 802.1Q tag if the frame had one, then
 (egress) the SecTAG, offset bytes, ciphertext and ICV, or (ingress) the offset
 bytes and plaintext. A one-byte residue register handles an odd number of
-confidential bytes. Its output rate, 2 bytes per cycle, is above the slot rate
-of 16 bytes per 8 cycles, so it never falls behind.
+confidential bytes. Each block reaches its output former in the cycle in which
+the GHASH result of an L block would appear, so the ICV is ready when the L
+block is.
 
-Egress ICV is ``T = S ^ E(K, J0)``. Ingress compares ``T`` with the held
-back ICV and sends the verdict to the SA table before it commits or drops the
-frame in the hold buffer.
+Ingress output never exceeds 8 halfwords per slot, because the SecTAG that is
+removed is longer than the tag that is put back. Egress output can: the first
+block carries 10 halfwords with the tag, and the L block carries the ICV and
+the END word. The egress output former therefore holds two blocks, and each
+egress former keeps an exact model of its output former's backlog, which
+drains by one halfword per cycle. A block is held back for a slot when it
+would raise the backlog above 16 halfwords. In the worst case (tag, SCI,
+offset 50, whole blocks of C) this costs one slot in about four frames, well
+inside the slot margin.
+
+Egress ICV is ``T = S ^ E(K, J0)``, inverted for an aborted frame, whose END
+keeps ``good`` clear. Ingress compares ``T`` with the held back ICV and sends
+the verdict (``rxv``) when it writes the frame's END. ``rxv_good`` is END good,
+FCS good and ``tx_ok`` high throughout the frame. The hold buffer resolves the
+frame whose END came last, so a channel's next END is written only after the
+``rxa`` of the frame before has been applied. To keep that wait from blocking
+later blocks, the first block of a frame is issued only while at most one
+verdict of its channel is open. The verdict loop, from the L block's issue to
+its ``rxa`` reaching the former, is ``LATENCY + KD_GHASH_LAT + 7`` cycles plus
+the SA table's ``rxv`` to ``rxa`` time, and the ``rxq`` to ``rxr`` time delays
+every frame's first block. The lane testbench holds line rate on every ingress
+channel with 71-byte and 64-byte WAN frames when both SA table times are 12
+cycles or less. With 16 cycles both variants fall behind on 71-byte frames,
+because the former waits for ``rxr`` before it releases any secure data, so
+the SA table must answer within 12 cycles. Egress keeps the WAN busy with
+16 cycles.
 
 Flow control into the lane: the egress splitter issues a channel's blocks only
 while that channel's WAN TX FIFO holds fewer than ``TX_LOW_WATER_WORDS``
-words. The ingress splitter starts a frame only when the hold buffer has room
-for the largest ingress output frame. Blocks in flight are then always
-accepted.
+words. The ingress splitter checks the hold buffer at each HEAD and drops the
+frame, counted as ``ev_in_overrun``, unless at least ``HOLD_ROOM_WORDS`` words
+are free. That is the largest ingress output frame (2032 bytes with FCS less
+FCS, SecTAG and ICV: 1,002 words and the END) plus what the previous frame can
+still have inside the lane when the next HEAD is read. In the XPN variant
+that is nine blocks of at most 8 words (one in the issue queue, six in the
+46-cycle AES wait, one in the hash wait, one in the output former) and its
+END, 73 words, so the default of 1,080 leaves 4 words spare. Blocks in
+flight are then always accepted.
+
+Frames dropped at parse are read to their END and never reach the lane. An
+ingress frame whose END shows an abort before its SecTAG is complete is
+dropped without an event, because the port counts it. An egress frame that
+ends before its DA and SA are complete leaves without a SecTAG, with the ICV
+inverted and ``good`` clear. ``ev_out_frame`` is not raised for a frame that
+``tx_ok`` cut off, because it never left.
 
 SA table interface
 ------------------
@@ -320,13 +604,100 @@ block through one-cycle pulses per channel: ``ev_out_drop_down``,
 ``ev_in_nosci``, ``ev_in_overrun``. Egress frames that leave report
 ``ev_out_frame`` with ``ev_out_octets`` and ``ev_out_aborted``.
 
+SA table ports
+~~~~~~~~~~~~~~
+
+``kd_sa_table`` has the parameter ``VARIANT``. Per-channel buses carry channel
+``n`` in slice ``n``. Besides the interfaces above it has these ports.
+
+=========================== ===== ==============================================
+Port                        Dir   Meaning
+=========================== ===== ==============================================
+clk, rst                    in    ``clk_core`` and core reset
+core_ready                  in    from ``kd_reset``
+sweep_done                  out   RAMs zeroed after the last core reset
+bus_*                       --    register bus slave, 0x0010 to 0x03FF
+ch_up[3:0]                  in    channel up, from the WAN RX clock monitors
+pn_warn[63:0]               in    ``{PN_WARN_HI, PN_WARN_LO}`` from ``kd_host``
+mac_addr[191:0]             out   ``{MAC_HI[15:0], MAC_LO}`` of channel n at
+                                  ``[48n+47:48n]``
+ch_sci[3:0]                 out   ``CH_CONTROL[3]`` of each channel
+tx_kx_valid, tx_kx_ctx[2:0] out   key installation into the egress lane,
+tx_kx_key[255:0]                  held until ``tx_kx_ready``
+tx_kx_ready, tx_kx_done     in    from the egress lane
+rx_kx_*                     --    the same for the ingress lane
+ev_changeover[3:0]          out   pulse, TX SA changed over (command or
+                                  exhaustion)
+ev_pn_warn[3:0]             out   pulse, a TX PN at or above ``pn_warn`` was
+                                  assigned
+ev_in_ok[3:0]               out   pulse per verdict class, see the
+ev_in_octets[47:0]                specification for the classes; octets are
+ev_in_late[3:0]                   valid with ``ev_in_ok``
+ev_in_notvalid[3:0]
+ev_in_stale[3:0]                  SA invalidated between parse and verdict,
+                                  counted as InPktsNoSA
+ev_in_tagerr[3:0]                 ``rxv_badtag``, counted as InPktsBadTag
+ev_in_aborted[3:0]                ``rxv_good`` low, counted as InPktsAborted
+=========================== ===== ==============================================
+
+Every frame that received ``txr`` without ``txr_drop`` must report exactly one
+``txd``, and every frame that received ``rxr`` without ``rxr_nosa`` or
+``rxr_nosci`` exactly one ``rxv``, aborted frames included. The in-flight
+counters that guard key installation depend on this.
+
+``txq_ready`` and ``rxq_ready`` can stay low for several cycles while the
+table serves other requests or a register access. Verdicts are taken on
+every cycle that ``rxv_valid`` is high and queued.
+
+Statistics ports
+~~~~~~~~~~~~~~~~
+
+``kd_stats`` has no parameters. Event inputs are one-cycle pulses, and any
+number of them can coincide.
+
+=========================== ===== ==============================================
+Port                        Dir   Meaning
+=========================== ===== ==============================================
+clk, rst                    in    ``clk_core`` and core reset
+sweep_done                  out   counters zeroed after the last core reset
+bus_*                       --    register bus slave, 0x0400 to 0x07FF
+port_events[71:0]           in    port ``p`` at ``[9p+8:9p]``, from bit 0:
+                                  ``ev_rx_frame``, ``ev_rx_fcs``,
+                                  ``ev_rx_runt``, ``ev_rx_long``,
+                                  ``ev_rx_overflow``, ``ev_rx_pause``,
+                                  ``ev_tx_frame``, ``ev_tx_underrun``,
+                                  ``ev_tx_pause``
+ev_out_frame[3:0],          in    from the egress lane; ``ev_out_aborted`` and
+ev_out_aborted[3:0],              ``ev_out_octets`` qualify ``ev_out_frame``
+ev_out_octets[47:0]
+ev_out_drop_nosa[3:0],      in    from the egress lane
+ev_out_drop_down[3:0]
+ev_out_pause[3:0]           in    PAUSE frame sent on client port n
+ev_in_notag[3:0],           in    from the ingress lane
+ev_in_badtag[3:0],
+ev_in_nosa[3:0],
+ev_in_nosci[3:0],
+ev_in_overrun[3:0]
+ev_in_ok[3:0],              in    verdict classes from ``kd_sa_table``
+ev_in_octets[47:0],
+ev_in_late[3:0],
+ev_in_notvalid[3:0],
+ev_in_stale[3:0],
+ev_in_tagerr[3:0],
+ev_in_aborted[3:0]
+=========================== ===== ==============================================
+
+InPktsBadTag counts ``ev_in_badtag`` and ``ev_in_tagerr``, InPktsNoSA counts
+``ev_in_nosa`` and ``ev_in_stale``. A counter gains 2 when both of its
+events come in one cycle.
+
 Key installation
 ----------------
 
 The SA table owns the shadow registers. On a commit it writes the SA fields,
 then passes ``{ctx, key}`` to the AES pipeline of the SA's direction
-(``kx_*``) and stores ``kx_h`` for the lane's GHASH. The SA becomes valid only
-after ``kx_done``.
+(``kx_*``). The lane keeps ``kx_h`` as H of that context for its GHASH. The SA
+becomes valid only after ``kx_done``.
 
 Register bus
 ------------
@@ -358,3 +729,124 @@ Core readiness
 ``kd_sa_table`` and ``kd_stats`` zero their RAMs after every core reset and
 raise ``sweep_done`` when finished. The core is ready when both are done.
 Until then the SPI slave discards writes and every port refuses frames.
+
+Shell units
+-----------
+
+``kd_top`` holds the pins, the slot counter and the glue between the units
+below. The data path (every ``kd_port`` core side, both lanes and the PAUSE
+controllers) is reset by ``path_rst``, which is ``core_rst`` extended until
+``core_ready``, so no port or lane takes a frame during the sweeps.
+
+Clocks ``kd_clocks``
+~~~~~~~~~~~~~~~~~~~~
+
+One EHXPLLL with a 25 MHz reference, CLKI_DIV 1, feedback from CLKOP with
+CLKFB_DIV 5, VCO 750 MHz. CLKOP (divide 6) is ``clk_tx`` at 125 MHz and
+CLKOS (divide 8) is ``clk_core`` at 93.75 MHz. ``pll_lock`` is the PLL's
+LOCK output. Outside synthesis a behavioural model with delays in ns replaces
+the PLL.
+
+Resets ``kd_reset``
+~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+pll_lock            in    async
+soft_reset          in    core    pulse from ``CONTROL[0]``
+sa_sweep_done,      in    core    from ``kd_sa_table`` and ``kd_stats``
+stats_sweep_done
+core_rst            out   core    asserted at once while the PLL is unlocked,
+                                  released 3 core cycles after lock; held 16
+                                  cycles after a soft reset
+core_ready          out   core    core out of reset and both sweeps done;
+                                  cleared at once when lock is lost
+tx_rst              out   tx      asserted at once while unlocked, released 3
+                                  ``clk_tx`` cycles after lock
+=================== ===== ======= =================================================
+
+Each port's ``rx_rst`` is the ``rx_arst`` output of its ``kd_clk_monitor``,
+which covers clock loss and the core reset.
+
+Host ``kd_host``
+~~~~~~~~~~~~~~~~
+
+The SPI slave of the interface document, the register bus master of
+"Register bus" above and the global registers 0x0000 to 0x000F. The shift
+logic runs on ``spi_sck`` with ``spi_cs_n`` as its asynchronous reset.
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+spi_sck, spi_cs_n,  in,   sck     SPI pins; ``spi_miso`` shows ``irq`` while
+spi_mosi, spi_miso  out           ``spi_cs_n`` is high
+core_rst,           in    core
+core_ready
+pll_lock            in    async   for the status byte
+bus_*               --    core    master side of the register bus; ``bus_rack``
+                                  and ``bus_rdata`` in are the OR of the other
+                                  blocks
+rx_present[7:0]     in    core    from the clock monitors, for ``STATUS``
+ch_up[3:0]          in    core    for ``STATUS``
+irq_set[15:0]       in    core    one-cycle pulses setting ``IRQ_STATUS`` bits
+irq                 out   core    registered OR of the enabled status bits
+soft_reset          out   core    pulse on a write of 1 to ``CONTROL[0]``
+phy_reset_n[7:0]    out   core    ``PHY_RESET_N``
+pn_warn[63:0]       out   core    ``{PN_WARN_HI, PN_WARN_LO}``, to the SA table
+mdio_start[1:0]     out   core    pulse per bus on an accepted ``MDIOx_CMD`` write
+mdio_command[27:0]  out   core    op, PHY address, register, write data
+mdio_busy[1:0],     in    core    from the two MDIO masters
+mdio_rdata[31:0]
+=================== ===== ======= =================================================
+
+``kd_top`` drives ``irq_set`` with ``{ev_out_drop_nosa, channel down,
+ev_pn_warn, ev_changeover}``, where channel down is the falling edge of
+``ch_up``.
+
+MDIO ``kd_mdio``
+~~~~~~~~~~~~~~~~
+
+One clause 22 master per bus, MDC of 19 core cycles high and 19 low.
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+start               in    core    accepted while not busy
+op[1:0], phy[4:0],  in    core    taken on ``start``
+register[4:0],
+wdata[15:0]
+busy, rdata[15:0]   out   core    ``rdata`` holds the last read
+mdc, mdio_oe        out   core    registered; ``mdio_oe`` drives the pin low
+mdio_in             in    async   through a two-flop synchronizer
+=================== ===== ======= =================================================
+
+PAUSE controller ``kd_pause_ctrl``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One per channel, implementing the PAUSE law of the specification. Parameters
+are its figures in byte times: ``THRESHOLD`` and ``THRESHOLD_SCI`` (T),
+``OVERHEAD`` and ``OVERHEAD_SCI`` (X), ``RESUME`` (R), ``LEAD`` and
+``SPACING`` (D).
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+sci                 in    core    ``CH_CONTROL[3]`` of the channel
+buffer_words,       in    core    ``rx_words`` and ``rx_frames`` of the client port
+buffer_frames
+wan_words           in    core    ``tx_words`` of the WAN port
+lane_in,            in    core    egress lane input word of the channel
+lane_in_ctl                       (``rx_valid`` and ``rx_ready``)
+lane_out,           in    core    egress lane output word of the channel
+lane_out_ctl                      (``tx_valid``)
+client_idle         in    core    client TX FIFO empty (``tx_words`` zero)
+pause_sent          in    core    ``ev_tx_pause`` of the client port
+pause_busy          in    core    from the client port
+pause_req,          out   core    to the client port
+pause_quanta[15:0]
+=================== ===== ======= =================================================
+
+Lane bytes are counted as bytes taken minus bytes written, held at zero. The
+bytes of the client frame in progress (``r`` of the law) are not visible
+outside ``kd_port`` and count as zero.

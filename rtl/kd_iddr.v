@@ -1,0 +1,42 @@
+// Input DDR register on an IDDRX1F, with a behavioural model for simulation.
+module kd_iddr (
+  input  wire clk,
+  input  wire d,
+  output wire q_rise,    // sampled on the rising edge
+  output wire q_fall     // sampled on the following falling edge
+);
+
+`ifdef KD_OOC
+  // Fabric stand-in for out-of-context runs, where nextpnr has no pad to
+  // place an IDDRX1F next to. The I/O timing is budgeted separately.
+  reg rise = 1'b0;
+  reg fall = 1'b0;
+
+  always @(posedge clk) begin
+    rise <= d;
+    fall <= d;
+  end
+
+  assign q_rise = rise;
+  assign q_fall = fall;
+`elsif SYNTHESIS
+  IDDRX1F ddr (.D(d), .SCLK(clk), .RST(1'b0), .Q0(q_rise), .Q1(q_fall));
+`else
+  reg rise = 1'b0;
+  reg fall = 1'b0;
+  reg out_rise = 1'b0;
+  reg out_fall = 1'b0;
+
+  always @(posedge clk) rise <= d;
+  always @(negedge clk) fall <= d;
+
+  always @(posedge clk) begin
+    out_rise <= rise;
+    out_fall <= fall;
+  end
+
+  assign q_rise = out_rise;
+  assign q_fall = out_fall;
+`endif
+
+endmodule

@@ -1,0 +1,272 @@
+// Transmit MAC: preamble, padding, FCS, PAUSE send and PAUSE honour.
+`include "kd_defs.vh"
+
+module kd_mac_tx #(
+  parameter CLIENT = 0
+) (
+  input  wire        clk,
+  input  wire        rst,
+
+  // FIFO READ SIDE
+  input  wire        rd_valid,
+  input  wire [17:0] rd_data,
+  input  wire        rd_commit,
+  output reg         rd_ready,
+
+  input  wire        pause_valid,     // send one PAUSE frame
+  input  wire [15:0] pause_quanta,
+  output reg         pause_ready,
+
+  input  wire        hold_valid,      // PAUSE received on this port
+  input  wire [15:0] hold_quanta,
+
+  input  wire [47:0] mac_addr,
+
+  output reg         tx_en,
+  output reg         tx_er,
+  output reg  [7:0]  tx_data,
+
+  output reg         ev_frame,
+  output reg         ev_underrun,
+  output reg         ev_pause
+);
+
+  localparam [2:0] S_IDLE = 3'd0, S_PREAMBLE = 3'd1, S_PAYLOAD = 3'd2, S_PAUSE = 3'd3,
+                   S_PAD = 3'd4, S_FCS = 3'd5, S_GAP = 3'd6;
+
+  localparam [11:0] MIN_PAYLOAD = `KD_MIN_FRAME - 4;
+
+  reg  [2:0]  state;
+  reg  [3:0]  step;            // preamble, FCS and gap byte counter
+  reg  [15:0] word;
+  reg         two_left;
+  reg  [11:0] bytes;           // payload and pad bytes sent
+  reg  [31:0] crc;
+  reg         bad;
+  reg         pause_frame;
+  reg  [15:0] quanta;
+  reg         skip;            // discard FIFO words up to the next END
+  reg  [21:0] hold;            // PAUSE honour, byte times left
+  reg         hold_zero;
+
+  wire [1:0]  rd_ctl = rd_data[17:16];
+  wire        rd_end = rd_ctl == `KD_CTL_END;
+
+  // BYTE SELECT
+  // The PAUSE byte is looked up one cycle ahead to keep the index mux off the
+  // CRC path.
+  reg  [7:0] pause_byte;
+  reg  [7:0] pause_next;
+  reg  [4:0] pause_index;      // byte after the one being sent
+
+  always @(*)
+    case (pause_index)
+      5'd0:  pause_next = 8'h01;
+      5'd1:  pause_next = 8'h80;
+      5'd2:  pause_next = 8'hC2;
+      5'd3:  pause_next = 8'h00;
+      5'd4:  pause_next = 8'h00;
+      5'd5:  pause_next = 8'h01;
+      5'd6:  pause_next = mac_addr[47:40];
+      5'd7:  pause_next = mac_addr[39:32];
+      5'd8:  pause_next = mac_addr[31:24];
+      5'd9:  pause_next = mac_addr[23:16];
+      5'd10: pause_next = mac_addr[15:8];
+      5'd11: pause_next = mac_addr[7:0];
+      5'd12: pause_next = 8'h88;
+      5'd13: pause_next = 8'h08;
+      5'd14: pause_next = 8'h00;
+      5'd15: pause_next = 8'h01;
+      5'd16: pause_next = quanta[15:8];
+      default: pause_next = quanta[7:0];
+    endcase
+
+  always @(posedge clk) begin
+    pause_byte <= pause_next;
+    if (state == S_PAUSE || (state == S_PREAMBLE && step == 4'd7))
+      pause_index <= pause_index + 5'd1;
+    else
+      pause_index <= 5'd0;
+  end
+
+  initial begin
+    pause_byte  = 8'h00;
+    pause_index = 5'd0;
+  end
+
+  wire [31:0] fcs = bad ? crc : ~crc;
+
+  reg [7:0] out_byte;
+
+  always @(*)
+    case (state)
+      S_PREAMBLE: out_byte = (step == 4'd7) ? 8'hD5 : 8'h55;
+      S_PAYLOAD:  out_byte = word[15:8];
+      S_PAUSE:    out_byte = pause_byte;
+      S_FCS:
+        case (step[1:0])
+          2'd0:    out_byte = fcs[7:0];
+          2'd1:    out_byte = fcs[15:8];
+          2'd2:    out_byte = fcs[23:16];
+          default: out_byte = fcs[31:24];
+        endcase
+      default:    out_byte = 8'h00;
+    endcase
+
+  // Only payload, PAUSE and pad bytes enter the CRC
+  wire [7:0] crc_byte = (state == S_PAYLOAD) ? word[15:8] : (state == S_PAUSE) ? pause_byte : 8'h00;
+
+  wire [31:0] crc_next;
+  kd_crc32 crc_unit (.crc(crc), .data(crc_byte), .next(crc_next));
+
+  wire sending = state == S_PREAMBLE || state == S_PAYLOAD || state == S_PAUSE ||
+                 state == S_PAD || state == S_FCS;
+
+  // FIFO POP
+  // The ready depends on this unit's registers only, not on the FIFO's valid
+  // or data, to keep the pop path short.
+  wire need_word    = state == S_PAYLOAD && !two_left;
+  wire idle_free    = state == S_IDLE && !pause_valid;
+  wire want_start   = idle_free && !skip && hold_zero && (rd_commit || !CLIENT);
+  wire want_discard = (skip && state != S_PAYLOAD) || (CLIENT && idle_free && !skip && !rd_commit);
+  wire start_data   = want_start && rd_valid;
+  wire discard      = want_discard && rd_valid;
+
+  always @(*) begin
+    rd_ready    = need_word || want_start || want_discard;
+    pause_ready = state == S_IDLE && pause_valid;
+  end
+
+  wire [11:0] bytes_next = bytes + 12'd1;
+
+  // SEQUENCE
+  always @(posedge clk)
+    if (rst) begin
+      state       <= S_IDLE;
+      step        <= 4'd0;
+      word        <= 16'd0;
+      two_left    <= 1'b0;
+      bytes       <= 12'd0;
+      crc         <= 32'hFFFFFFFF;
+      bad         <= 1'b0;
+      pause_frame <= 1'b0;
+      quanta      <= 16'd0;
+      skip        <= 1'b0;
+      hold        <= 22'd0;
+      hold_zero   <= 1'b1;
+      tx_en       <= 1'b0;
+      tx_er       <= 1'b0;
+      tx_data     <= 8'h00;
+      ev_frame    <= 1'b0;
+      ev_underrun <= 1'b0;
+      ev_pause    <= 1'b0;
+    end else begin
+      ev_frame    <= 1'b0;
+      ev_underrun <= 1'b0;
+      ev_pause    <= 1'b0;
+
+      tx_en   <= sending;
+      tx_er   <= state == S_FCS && step == 4'd3 && bad;
+      tx_data <= out_byte;
+
+      // PAUSE honour, quanta of 512 bit times
+      if (hold_valid) begin
+        hold      <= {hold_quanta, 6'd0};
+        hold_zero <= hold_quanta == 16'd0;
+      end else if (!hold_zero) begin
+        hold      <= hold - 22'd1;
+        hold_zero <= hold == 22'd1;
+      end
+
+      // Discarding words, up to and including an END
+      if (discard && rd_end)
+        skip <= 1'b0;
+      else if (discard && !skip)
+        skip <= 1'b1;
+
+      case (state)
+        S_IDLE: begin
+          step  <= 4'd0;
+          bytes <= 12'd0;
+          bad   <= 1'b0;
+          crc   <= 32'hFFFFFFFF;
+          if (pause_valid) begin
+            state       <= S_PREAMBLE;
+            pause_frame <= 1'b1;
+            quanta      <= pause_quanta;
+          end else if (start_data) begin
+            // An empty frame is dropped, a lone HEAD is ignored
+            if (rd_ctl == `KD_CTL_DATA2 || rd_ctl == `KD_CTL_DATA1) begin
+              state       <= S_PREAMBLE;
+              pause_frame <= 1'b0;
+              word        <= rd_data[15:0];
+              two_left    <= rd_ctl == `KD_CTL_DATA2;
+            end
+          end
+        end
+
+        S_PREAMBLE: begin
+          step <= step + 4'd1;
+          if (step == 4'd7) begin
+            state <= pause_frame ? S_PAUSE : S_PAYLOAD;
+            step  <= 4'd0;
+          end
+        end
+
+        S_PAYLOAD: begin
+          crc   <= crc_next;
+          bytes <= bytes_next;
+          if (two_left) begin
+            word     <= {word[7:0], 8'h00};
+            two_left <= 1'b0;
+          end else if (!rd_valid) begin
+            // Underrun, the rest of the frame is discarded
+            bad         <= 1'b1;
+            skip        <= 1'b1;
+            ev_underrun <= 1'b1;
+            state       <= (bytes_next < MIN_PAYLOAD) ? S_PAD : S_FCS;
+            step        <= 4'd0;
+          end else if (rd_ctl == `KD_CTL_DATA2 || rd_ctl == `KD_CTL_DATA1) begin
+            word     <= rd_data[15:0];
+            two_left <= rd_ctl == `KD_CTL_DATA2;
+          end else begin
+            bad   <= rd_ctl != `KD_CTL_END || !rd_data[`KD_END_GOOD];
+            state <= (bytes_next < MIN_PAYLOAD) ? S_PAD : S_FCS;
+            step  <= 4'd0;
+          end
+        end
+
+        S_PAUSE: begin
+          crc   <= crc_next;
+          bytes <= bytes_next;
+          if (bytes == 12'd17)
+            state <= S_PAD;
+        end
+
+        S_PAD: begin
+          crc   <= crc_next;
+          bytes <= bytes_next;
+          if (bytes_next == MIN_PAYLOAD)
+            state <= S_FCS;
+        end
+
+        S_FCS: begin
+          step <= step + 4'd1;
+          if (step == 4'd3) begin
+            state       <= S_GAP;
+            step        <= 4'd0;
+            ev_frame    <= !pause_frame;
+            ev_pause    <= pause_frame;
+          end
+        end
+
+        default: begin
+          // The IDLE cycle that follows is the twelfth byte of the gap
+          step <= step + 4'd1;
+          if (step == 4'd10)
+            state <= S_IDLE;
+        end
+      endcase
+    end
+
+endmodule

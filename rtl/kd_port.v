@@ -1,0 +1,244 @@
+// One RGMII port: I/O cells, MAC RX and TX, frame FIFOs and PAUSE.
+`include "kd_defs.vh"
+
+module kd_port #(
+  parameter CLIENT         = 0,
+  parameter RX_AW          = 10,
+  parameter TX_AW          = 10,
+  parameter MAX_BYTES      = `KD_WAN_MAX,
+  parameter TX_START_WORDS = 48
+) (
+  // PINS
+  input  wire              rgmii_rxc,
+  input  wire              rgmii_rx_ctl,
+  input  wire [3:0]        rgmii_rxd,
+  output wire              rgmii_txc,
+  output wire              rgmii_tx_ctl,
+  output wire [3:0]        rgmii_txd,
+  output wire              rxc_out,
+
+  input  wire              clk_tx,
+  input  wire              clk_core,
+  input  wire              tx_rst,
+  input  wire              rx_rst,         // asynchronous
+  input  wire              core_rst,
+
+  // RX STREAM
+  output wire              rx_valid,
+  output wire [15:0]       rx_data,
+  output wire [1:0]        rx_ctl,
+  input  wire              rx_ready,
+  output wire [RX_AW:0]    rx_words,
+  output wire [7:0]        rx_frames,
+
+  // TX STREAM
+  input  wire              tx_valid,
+  input  wire [15:0]       tx_data,
+  input  wire [1:0]        tx_ctl,
+  output wire              tx_ready,
+  input  wire              tx_commit,
+  input  wire              tx_drop,
+  output wire              tx_ok,
+  output wire [TX_AW:0]    tx_words,
+
+  // PAUSE
+  input  wire              pause_req,
+  input  wire [15:0]       pause_quanta,
+  output wire              pause_busy,
+  input  wire [47:0]       mac_addr,
+
+  // EVENTS
+  output wire              ev_rx_frame,
+  output wire              ev_rx_fcs,
+  output wire              ev_rx_runt,
+  output wire              ev_rx_long,
+  output wire              ev_rx_overflow,
+  output wire              ev_rx_pause,
+  output wire              ev_tx_frame,
+  output wire              ev_tx_underrun,
+  output wire              ev_tx_pause
+);
+
+  wire rxc = rgmii_rxc;
+  assign rxc_out = rgmii_rxc;
+
+  // RX RESET
+  // The core reset also clears the RX side asynchronously, because a dead
+  // RX clock could not carry it there.
+  wire rx_side_rst;
+  kd_rst_sync rx_reset (.clk(rxc), .arst_in(rx_rst | core_rst), .rst_out(rx_side_rst));
+
+  // RGMII RX AND MAC RX
+  wire       rx_dv;
+  wire       rx_er;
+  wire [7:0] rx_byte;
+
+  kd_rgmii_rx rgmii_rx (
+    .rxc(rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+    .dv(rx_dv), .er(rx_er), .data(rx_byte)
+  );
+
+  wire             rxf_ok;
+  wire [RX_AW:0]   rxf_ptr;
+  wire             rxf_room;
+  wire             rxf_room_head;
+  wire             rxf_en;
+  wire [17:0]      rxf_data;
+  wire             rxf_poke;
+  wire [RX_AW:0]   rxf_poke_addr;
+  wire [17:0]      rxf_poke_data;
+  wire             rxf_publish;
+  wire [RX_AW:0]   rxf_publish_ptr;
+  wire             rxf_publish_frame;
+  wire             rxf_rewind;
+
+  wire        honour_valid;
+  wire [15:0] honour_quanta;
+  wire        rx_ev_frame, rx_ev_fcs, rx_ev_runt, rx_ev_long, rx_ev_overflow, rx_ev_pause;
+
+  kd_mac_rx #(.AW(RX_AW), .MAX_BYTES(MAX_BYTES)) mac_rx (
+    .clk(rxc), .arst(rx_side_rst),
+    .dv(rx_dv), .er(rx_er), .data(rx_byte),
+    .fifo_ok(rxf_ok), .fifo_ptr(rxf_ptr), .fifo_room(rxf_room), .fifo_room_head(rxf_room_head),
+    .fifo_en(rxf_en), .fifo_data(rxf_data),
+    .fifo_poke(rxf_poke), .fifo_poke_addr(rxf_poke_addr), .fifo_poke_data(rxf_poke_data),
+    .fifo_publish(rxf_publish), .fifo_publish_ptr(rxf_publish_ptr),
+    .fifo_publish_frame(rxf_publish_frame), .fifo_rewind(rxf_rewind),
+    .pause_valid(honour_valid), .pause_quanta(honour_quanta),
+    .ev_frame(rx_ev_frame), .ev_fcs(rx_ev_fcs), .ev_runt(rx_ev_runt),
+    .ev_long(rx_ev_long), .ev_overflow(rx_ev_overflow), .ev_pause(rx_ev_pause)
+  );
+
+  // RX FIFO
+  wire rx_commit_unused;
+
+  kd_frame_fifo #(.AW(RX_AW), .VERDICT(0)) rx_fifo (
+    .wr_clk(rxc), .wr_arst(rx_side_rst), .wr_ok(rxf_ok), .wr_ptr(rxf_ptr),
+    .wr_room(rxf_room), .wr_room_head(rxf_room_head), .wr_used(), .wr_published(),
+    .wr_en(rxf_en), .wr_data(rxf_data),
+    .wr_poke(rxf_poke), .wr_poke_addr(rxf_poke_addr), .wr_poke_data(rxf_poke_data),
+    .wr_publish(rxf_publish), .wr_publish_ptr(rxf_publish_ptr),
+    .wr_publish_frame(rxf_publish_frame), .wr_publish_commit(1'b1), .wr_rewind(rxf_rewind),
+    .rd_clk(clk_core), .rd_rst(core_rst), .rd_ok(),
+    .rd_valid(rx_valid), .rd_data({rx_ctl, rx_data}), .rd_commit(rx_commit_unused),
+    .rd_ready(rx_ready), .rd_words(rx_words), .rd_frames(rx_frames)
+  );
+
+  // TX FIFO
+  wire             txf_ok;
+  wire [TX_AW:0]   txf_ptr;
+  wire             txf_room;
+  wire             txf_en;
+  wire [17:0]      txf_data;
+  wire             txf_publish;
+  wire [TX_AW:0]   txf_publish_ptr;
+  wire             txf_publish_frame;
+  wire             txf_publish_commit;
+  wire             txf_rewind;
+
+  assign tx_ok    = txf_ok;
+  assign tx_ready = txf_ok;
+
+  kd_frame_fifo_writer #(.AW(TX_AW), .CLIENT(CLIENT), .START_WORDS(TX_START_WORDS)) tx_writer (
+    .clk(clk_core), .rst(core_rst),
+    .tx_valid(tx_valid), .tx_ctl(tx_ctl), .tx_data(tx_data),
+    .tx_commit(tx_commit), .tx_drop(tx_drop),
+    .fifo_ok(txf_ok), .fifo_ptr(txf_ptr), .fifo_room(txf_room),
+    .fifo_en(txf_en), .fifo_data(txf_data),
+    .fifo_publish(txf_publish), .fifo_publish_ptr(txf_publish_ptr),
+    .fifo_publish_frame(txf_publish_frame), .fifo_publish_commit(txf_publish_commit),
+    .fifo_rewind(txf_rewind)
+  );
+
+  wire        txr_valid;
+  wire [17:0] txr_data;
+  wire        txr_commit;
+  wire        txr_ready;
+
+  kd_frame_fifo #(.AW(TX_AW), .VERDICT(CLIENT)) tx_fifo (
+    .wr_clk(clk_core), .wr_arst(core_rst), .wr_ok(txf_ok), .wr_ptr(txf_ptr),
+    .wr_room(txf_room), .wr_room_head(), .wr_used(tx_words), .wr_published(),
+    .wr_en(txf_en), .wr_data(txf_data),
+    .wr_poke(1'b0), .wr_poke_addr({(TX_AW+1){1'b0}}), .wr_poke_data(18'd0),
+    .wr_publish(txf_publish), .wr_publish_ptr(txf_publish_ptr),
+    .wr_publish_frame(txf_publish_frame), .wr_publish_commit(txf_publish_commit),
+    .wr_rewind(txf_rewind),
+    .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_ok(),
+    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit),
+    .rd_ready(txr_ready), .rd_words(), .rd_frames()
+  );
+
+  // PAUSE REQUEST, CORE TO TX
+  wire        pause_crossing_busy;
+  wire        pause_valid_tx;
+  wire [15:0] pause_quanta_tx;
+  wire        pause_ready_tx;
+
+  assign pause_busy = pause_crossing_busy || !txf_ok;
+
+  kd_handshake #(.W(16)) pause_crossing (
+    .src_clk(clk_core), .src_rst(core_rst), .src_valid(pause_req && txf_ok),
+    .src_data(pause_quanta), .src_busy(pause_crossing_busy),
+    .dst_clk(clk_tx), .dst_rst(tx_rst), .dst_valid(pause_valid_tx),
+    .dst_data(pause_quanta_tx), .dst_ready(pause_ready_tx)
+  );
+
+  // PAUSE HONOUR, RX TO TX
+  wire        hold_valid_tx;
+  wire [15:0] hold_quanta_tx;
+
+  kd_handshake #(.W(16)) honour_crossing (
+    .src_clk(rxc), .src_rst(rx_side_rst), .src_valid(honour_valid),
+    .src_data(honour_quanta), .src_busy(),
+    .dst_clk(clk_tx), .dst_rst(tx_rst), .dst_valid(hold_valid_tx),
+    .dst_data(hold_quanta_tx), .dst_ready(1'b1)
+  );
+
+  // Quasi-static, changed only while the channel is disabled
+  reg [47:0] mac_addr_tx = 48'd0;
+
+  always @(posedge clk_tx)
+    mac_addr_tx <= mac_addr;
+
+  // MAC TX AND RGMII TX
+  wire       tx_en;
+  wire       tx_er;
+  wire [7:0] tx_byte;
+  wire       tx_ev_frame, tx_ev_underrun, tx_ev_pause;
+
+  kd_mac_tx #(.CLIENT(CLIENT)) mac_tx (
+    .clk(clk_tx), .rst(tx_rst),
+    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit), .rd_ready(txr_ready),
+    .pause_valid(pause_valid_tx), .pause_quanta(pause_quanta_tx), .pause_ready(pause_ready_tx),
+    .hold_valid(hold_valid_tx), .hold_quanta(hold_quanta_tx),
+    .mac_addr(mac_addr_tx),
+    .tx_en(tx_en), .tx_er(tx_er), .tx_data(tx_byte),
+    .ev_frame(tx_ev_frame), .ev_underrun(tx_ev_underrun), .ev_pause(tx_ev_pause)
+  );
+
+  kd_rgmii_tx rgmii_tx (
+    .clk(clk_tx), .en(tx_en), .er(tx_er), .data(tx_byte),
+    .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
+  );
+
+  // EVENTS TO THE CORE
+  kd_pulse_sync rx_frame_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_frame),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_frame));
+  kd_pulse_sync rx_fcs_event      (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_fcs),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_fcs));
+  kd_pulse_sync rx_runt_event     (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_runt),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_runt));
+  kd_pulse_sync rx_long_event     (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_long),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_long));
+  kd_pulse_sync rx_overflow_event (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_overflow),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_overflow));
+  kd_pulse_sync rx_pause_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_pause),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_pause));
+  kd_pulse_sync tx_frame_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_frame),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_frame));
+  kd_pulse_sync tx_underrun_event (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_underrun),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_underrun));
+  kd_pulse_sync tx_pause_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_pause),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_pause));
+
+endmodule

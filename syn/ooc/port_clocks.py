@@ -1,0 +1,3 @@
+ctx.addClock("rgmii_rxc", 166.0)
+ctx.addClock("clk_tx", 166.0)
+ctx.addClock("clk_core", 125.0)

@@ -1,0 +1,99 @@
+# RGMII port, out-of-context runs
+
+`kd_port` was placed and routed alone in both configurations, client
+(`CLIENT=1`, 8 KB RX and TX FIFOs, `MAX_BYTES` 2000) and WAN (`CLIENT=0`,
+2 KB FIFOs, 2032). The targets are 166 MHz for the two 125 MHz domains
+(`rgmii_rxc`, `clk_tx`) and 125 MHz for `clk_core`.
+
+```
+yosys -s syn/ooc/port_client.ys        # and port_wan.ys
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+  --json build/port/kd_port_client.json --freq 125 --placer static --seed 1 \
+  --pre-pack syn/ooc/port_clocks.py --report build/port/report_client_s1.json
+```
+
+`syn/ooc/port_clocks.py` sets the three clocks. The scripts define `KD_OOC`,
+which replaces IDDRX1F and ODDRX1F by fabric registers, because nextpnr packs
+those cells only next to a top-level pad. Their timing belongs to the I/O
+budget, not to this record. nextpnr reports the RX clock under its net name
+`rxc_out`.
+
+## Result
+
+| Configuration, seed | clk_core | rxc | clk_tx | COMB | FF | RAMW | EBR |
+|---|---|---|---|---|---|---|---|
+| client, 1 | 157.8 | 192.9 | 159.9 | 2005 | 1279 | 16 | 8 |
+| client, 2 | 150.0 | 181.4 | 156.0 | | | | |
+| client, 3 | 158.2 | 203.7 | 159.0 | | | | |
+| WAN, 1 | 165.0 | 204.5 | 161.1 | 1678 | 1101 | 0 | 2 |
+| WAN, 2 | 164.9 | 200.0 | 161.8 | | | | |
+
+Frequencies are in MHz. The core clock passes with at least 20% margin and
+the RX clock passes its 166 MHz target. `clk_tx` misses 166 MHz by about 4% in
+every run:
+
+```
+Info: Max frequency for clock   'clk_tx': 159.87 MHz (FAIL at 166.00 MHz)
+   clk-to-q 5.05 tx_fifo.ram.bank[3].mem.0.0
+   setup    0.00 tx_fifo.ram.bank[3].held_TRELLIS_FF_Q_14
+```
+
+That path is a single net from an EBR read port to the fabric register behind
+it. An EBR without its output register has 5.05 ns clock to output in this
+timing model, which leaves about 1 ns for the route at 166 MHz. Yosys 0.69
+maps DP16KD with `REGMODE` NOREG only, and the project infers its RAMs, so
+the EBR output register is not used. The domain runs at 125 MHz, where the
+path has 1.8 ns of slack.
+
+The eight ports need 4 x 2005 + 4 x 1678 = 14,732 COMB cells, against 16,000
+in the plan. They use 4 x 8 + 4 x 2 = 40 EBR of the 48 budgeted for the ports.
+
+The largest register-to-register delay between domains was 1.45 ns, well
+inside the bounds listed under "Clock crossings of the port" in the unit
+interfaces note.
+
+## History
+
+The first run failed all three clocks. Every long path had a late control
+(write enable, rewind, the reader's pop) in front of an adder and then a
+second subtraction for the free space. We computed each outcome ahead of the
+controls, so that they only steer muxes, and made the PAUSE hold test a
+register.
+
+The static placer did not converge on the client configuration. The RAM
+overlap stayed at 25 to 50% for more than 30 minutes and the runs were
+stopped. Moving the commit bits from LUT RAM into registers did not change
+this, and cost 570 LUT4, so it was undone. Splitting each FIFO RAM into
+explicit 1K-word banks, each with a fabric register behind its EBR, made the
+placer converge and also took the 5 ns EBR output off the logic behind it.
+The read latency became two cycles and the prefetch buffer grew to four
+words, so that reads are issued without waiting for the reader's ready.
+
+The remaining fixes moved decisions one cycle earlier: registered room flags
+taken from a free count two cycles old (two words of capacity spent), a
+registered flag for unread published words, a registered 64-byte flag and
+byte-position flags in the MAC RX, a MAC TX ready that depends only on its own
+registers, and a registered hold in both halves of each FIFO.
+
+| Step | Config | clk_core | rxc | clk_tx |
+|---|---|---|---|---|
+| first run | WAN | 113.8 | 103.7 | 111.8 |
+| outcomes ahead of controls | WAN | 143.8 | 128.1 | 132.8 |
+| registered RAM write, narrow CRC input | WAN | 156.4 | 139.0 | 147.7 |
+| same, heap placer | client | 122.7 | 121.7 | 84.6 |
+| banked RAM, registered EBR outputs | client | 135.2 | 147.6 | 120.7 |
+| single carry chain per free count, 4-word buffer | client | 123.9 | 168.0 | 142.3 |
+| MAC TX ready from own registers | client | 132.0 | 154.5 | 153.7 |
+| room flags two cycles ahead | client | 157.1 | 154.3 | 157.6 |
+| registered FIFO hold (final) | client | 157.8 | 192.9 | 159.9 |
+
+One intermediate synthesis failed (`free_seen` had an initial value different
+from its asynchronous reset value, which ECP5 cannot hold). The place and
+route after it read the previous netlist and its figures are not in the
+table.
+
+## Not checked
+
+- Hold time. nextpnr printed no hold analysis for these runs.
+- The I/O cells and the pin timing, which need the top level and its pads.
+- Placement inside the floorplan regions of the top level.
