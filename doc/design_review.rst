@@ -4,13 +4,17 @@ Design review
 The plan was read against the requirements before design work, and every
 fault below was shown with a concrete case. Rows R1 to R10 were found in the
 first plan, R11 to R13 in the plan as amended. The fixes are in the
-specification and the unit interfaces. Testbench cases named here do not exist
-yet and are marked planned. Of the runs named, only ``scripts/budget.py`` has
-been run; it passes.
+specification and the unit interfaces.
+
+The last column names what covers each row. Top-level cases are the functions
+of ``tests/top/cases.py``. They are written but have not yet been run against
+the RTL, so none of them counts as passed. The SA model checks were run with
+``model/murphi/run.sh`` and ``scripts/budget.py`` was run; their results are
+given where they are cited. A row marked planned has no test yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 32 17
+   :widths: 5 36 8 30 21
 
    * - ID
      - Failing case
@@ -24,26 +28,29 @@ been run; it passes.
        watch. After about 60 frames each frame sees about 18 us.
      - serious
      - The egress splitter issues blocks only while the WAN TX FIFO holds
-       fewer than 256 bytes. The backlog counts the PAUSE buffer, the lane and
-       the WAN TX FIFO.
-     - ``tb_case_egress_stream`` (planned)
+       fewer than 256 bytes. The backlog counts the PAUSE buffer, the lane,
+       the WAN TX FIFO and the overhead of every frame not yet sent.
+     - long case ``rate1518`` (written, not run)
    * - R2
      - A threshold of about 1,500 bytes holds 25 frames of 64 bytes, which
        need 23 us of WAN time. A PAUSE waiting behind a 2,000-byte ingress
        frame adds more, and a 1,518-byte frame then sees about 31 us.
      - serious
      - The backlog is counted in WAN byte times, and the threshold is derived
-       from the 16 us limit less the skid growth.
-     - ``tb_case_pause_short_burst`` (planned)
+       from the 16 us limit less the skid growth and what the backlog cannot
+       see.
+     - long case ``pausemix`` (written, not run); ``scripts/budget.py``
+       simulation, worst 14.56 us
    * - R3
      - 2,000-byte ingress frames leave 1.6% of the client TX free while
        64-byte egress needs the client paused 22% of the time. Short pauses
        make PAUSE frames crowd out ingress, and the hold buffer overflows.
      - serious
      - PAUSE frames are paid from a debt that allows one per spacing ``D``
-       under full ingress; pauses are extended instead of sent more often.
-       Nothing is dropped.
-     - ``tb_case_pause_budget`` (planned), ``scripts/budget.py``
+       while the hold buffer holds data; pauses are extended instead of sent
+       more often. Nothing is dropped.
+     - long cases ``pausemix`` and ``rate2000`` (written, not run);
+       ``scripts/budget.py`` simulation, no drop in 18 mixes
    * - R4
      - A 2,000-byte ingress frame followed by a 1,518-byte one. The first
        holds the client TX for 2,008 byte times after its verdict, so the
@@ -52,7 +59,7 @@ been run; it passes.
      - None possible: verify-and-hold is required to fail closed. The
        arithmetic is in the specification, the verdict-to-TX time is one
        pointer crossing, and the miss is a known issue.
-     - ``tb_case_ingress_long_predecessor`` (planned)
+     - long case ``ingress_pair`` (written, not run)
    * - R5
      - A client frame with a bad FCS is 1,400 bytes out on the WAN when the
        FCS fails, and a good ICV would follow. A WAN RXC lost mid-frame leaves
@@ -61,8 +68,7 @@ been run; it passes.
      - Every frame carries an END status. Aborted egress frames leave with an
        inverted ICV, an inverted FCS and TX_ER. The ingress verdict needs a
        good END and FCS. An abort clears the channel's lane state.
-     - ``tb_case_abort_client_fcs``, ``tb_case_wan_clock_loss``,
-       ``tb_case_clear_tag_error`` (planned)
+     - short cases ``errors`` and ``clock`` (written, not run)
    * - R6
      - A soft reset clears the core write pointer of a TX FIFO while the tx
        read pointer stays, so old frames, old ciphertext included, go out
@@ -70,7 +76,8 @@ been run; it passes.
      - serious
      - Both sides of every FIFO reset together through a handshake, and the
        side not in reset refuses transfers until both are out.
-     - ``tb_case_reset_each_domain`` (planned)
+     - short cases ``reset`` and ``pll`` (written, not run); a tx reset alone
+       is planned
    * - R7
      - The host rewrites the next TX SA in two writes; between them the
        current SA exhausts and frames go out under a half-written key. A late
@@ -79,8 +86,10 @@ been run; it passes.
      - Shadow registers and one command, refusal rules, a generation per SA
        slot carried with every frame, and key expansion only into the context
        being installed.
-     - SA protocol model, ``tb_case_commit_race``,
-       ``tb_case_late_frame_replaced_sa`` (all planned)
+     - SA protocol model, passed (1,159,557 states); planted faults
+       ``planted-rx-install-inflight`` and ``planted-tx-install-inflight``
+       caught;
+       short case ``sa`` (written, not run)
    * - R8
      - RAM has no reset, so the sweep runs after the reset signal ends. A key
        written on an early ready status is partly zeroed, and early counts are
@@ -88,21 +97,22 @@ been run; it passes.
      - serious
      - The core counts as in reset until the sweep ends, for the host and
        every port.
-     - ``tb_case_first_access_after_reset`` (planned)
+     - short case ``reset`` (written, not run)
    * - R9
      - The TX SA changed only on exhaustion, which 2^64 PNs never reach, so a
        rekey could not take effect.
      - major
      - Host-commanded changeover for the next frame, with exhaustion as a
        backstop.
-     - ``tb_case_changeover`` (planned)
+     - short case ``sa`` (written, not run)
    * - R10
      - A schoolbook 128 x 64 carry-less multiply needs at least 5,398 LUT4
        before reduction, 10,796 for two engines against 10,000.
      - major
      - Two-level Karatsuba: nine 32 x 32 products over a slot's two cycles on
        five multipliers, about 4,700 LUT4 per engine.
-     - out-of-context run of ``kd_ghash`` (planned)
+     - out-of-context run of ``kd_ghash`` in ``runs/ooc-ghash.md``: 4,449
+       LUT4, 171.59 MHz
    * - R11
      - PAUSE budget without SCI. 2,000-byte ingress without SCI leaves 1.17%
        of the client TX free, not 1.6%. With 64-byte egress, 12 us pauses cost
@@ -116,7 +126,8 @@ been run; it passes.
        and is kept, and nothing is dropped. Where ingress saturates the client
        TX and egress frames are short, the WAN egress rate falls below line
        rate; the figures are in the specification.
-     - ``tb_case_pause_budget_nosci`` (planned), ``scripts/budget.py``
+     - ``scripts/budget.py``, all checks pass; a top-level case without SCI
+       on both sides is planned
    * - R12
      - TX key commit behind the last frame. Current TX SA is slot 0, the host
        changes over to slot 1 and then installs a new key in slot 0. Frame F's
@@ -125,15 +136,22 @@ been run; it passes.
      - serious
      - Each TX slot counts its frames until their ICV has left the lane, and
        an install into a slot with frames in flight is refused (result 2).
-     - ``tb_case_tx_commit_in_flight``, SA protocol model (both planned)
+     - planted fault ``planted-tx-install-inflight`` of the SA protocol
+       model, caught; case file ``tests/cases/murphi-tx-install-in-flight.txt`` (no
+       runner yet, planned)
    * - R13
      - Replay and ICV counts depend on frame spacing. Window 0, next PN 100,
        a good frame with PN 100, then a copy with a damaged payload and a
        valid FCS. At minimum gap a parse-time check passes the copy and it
        fails its ICV; a few microseconds later it is rejected as a replay.
      - major
-     - The parse-time lookup neither drops on PN nor counts. Each frame is
-       classified once at its verdict with the state left by the channel's
-       preceding frame; XPN re-derives the PN there. The counters then match
-       the untimed model at any spacing.
-     - ``tb_case_replay_spacing`` (planned)
+     - The parse-time lookup never drops on PN. Each frame is classified
+       once at its verdict with the state left by the channel's preceding
+       frame; XPN re-derives the PN there. The counters then match the
+       untimed model at any spacing.
+     - SA-table pipeline model, passed for XPN (2,683,227 states) and STD
+       (2,556,051); planted faults ``planted-no-stall-std``,
+       ``planted-no-stall-xpn`` and ``planted-no-recheck`` caught; case files
+       ``tests/cases/murphi-verdict-stall.txt`` and
+       ``murphi-xpn-recover-at-verdict.txt`` (no runner yet, planned); short
+       case ``loop`` (written, not run)

@@ -170,7 +170,8 @@ Address  Name           Acc  Reset        Fields
 ======== ============== ==== ============ =========================================================
 0x0000   ID             RO   --           0x4B440100 OR variant (bit 0: 0 STD, 1 XPN)
 0x0001   STATUS         RO   --           [0] core ready, [1] PLL locked, [9:2] RX clock present
-                                          for ports 0 to 7, [13:10] channel up
+                                          for ports 0 to 7, [13:10] channel up (its WAN RX clock
+                                          present)
 0x0002   CONTROL        WO   --           [0] write 1 for a core soft reset; reads zero
 0x0003   IRQ_STATUS     W1C  0            [3:0] TX SA changed over, [7:4] TX PN above
                                           ``PN_WARN``, [11:8] channel went down, [15:12] egress
@@ -180,10 +181,12 @@ Address  Name           Acc  Reset        Fields
                                           status bits
 0x0005   PHY_RESET_N    RW   0x00         [7:0] level of ``phy_reset_n`` for ports 0 to 7
 0x0006   PN_WARN_LO     RW   0xC0000000   TX PN warning level, low word
-0x0007   PN_WARN_HI     RW   0xFFFFFFFF   high word, used by XPN only
+0x0007   PN_WARN_HI     RW   0xFFFFFFFF   high word; reads back in both variants, and only XPN
+                                          compares it
 0x0008   MDIO0_CMD      WO   --           client bus. [31:30] op (01 write, 10 read), [29:25]
                                           PHY address, [24:20] register, [15:0] write data.
-                                          Writing starts a clause 22 transfer
+                                          Writing starts a clause 22 transfer. Other op values
+                                          are sent as given and handled as a write
 0x0009   MDIO0_STAT     RO   0            [31] busy, [15:0] data of the last read
 0x000A   MDIO1_CMD      WO   --           WAN bus, as ``MDIO0_CMD``
 0x000B   MDIO1_STAT     RO   0            as ``MDIO0_STAT``
@@ -195,8 +198,8 @@ The interrupt bits are set as follows:
   exhaustion;
 * PN warning: an egress frame is assigned a PN above ``PN_WARN`` (64 bits for
   XPN, the low word for STD), once per such frame;
-* channel down: the channel goes from up to down for any reason, the host
-  clearing its enable included;
+* channel down: the channel's WAN RX clock is lost. Clearing the enable bit
+  does not set it;
 * no SA: an egress frame counts as OutPktsSANotInUse.
 
 SA commands and shadow registers
@@ -209,10 +212,10 @@ Address  Name           Acc  Reset        Fields
                                           1 install TX SA, 2 install RX SA, 3 change over TX to
                                           the slot, 4 invalidate TX SA, 5 invalidate RX SA;
                                           other values are ignored
-0x0011   SA_CMD_STAT    RO   0            [31] busy, [30] discarded, [2:0] result of the last
-                                          accepted command: 0 done, 1 refused (slot current),
-                                          2 refused (frames in flight), 3 refused (target slot
-                                          not usable), 4 refused (core not ready)
+0x0011   SA_CMD_STAT    RO   0            [31] busy, [2:0] result of the last command: 0 done,
+                                          1 refused (slot current), 2 refused (frames in flight),
+                                          3 refused (target slot not usable), 4 refused (core not
+                                          ready)
 0x0020   SH_KEY0..7     WO   0            0x0020 to 0x0027, key words from the most significant;
                                           STD uses ``SH_KEY0`` to ``SH_KEY3``
 0x0028   SH_PN_LO       WO   0            TX: next PN to send; RX: next PN expected
@@ -223,15 +226,17 @@ Address  Name           Acc  Reset        Fields
 0x002E   SH_AN          WO   0            [1:0] association number
 ======== ============== ==== ============ =========================================================
 
-The command rules are in the specification. A command is checked when it is
-written: a refusal shows in the result at once and leaves busy clear. An
-accepted command sets busy until it is applied. A changeover or invalidate is
-applied within 4 core cycles; an install is applied when the round keys and H
-are ready, within 192 core cycles. The shadow registers keep their values
-after a command, so one key can be installed into several slots. Bit 30 is set
-when an ``SA_CMD`` or shadow write arrives while busy; that write is
-discarded. The next accepted command clears bit 30. Result 4 is never seen
-over SPI, because the SPI slave discards writes until the core is ready.
+The command rules are in the specification. A write of a known command sets
+busy, and busy stays set until the command is applied or refused. The table
+takes the command once the frame request in hand is answered, so a refusal,
+a changeover and an invalidate are done within 32 core cycles, before the
+next SPI transfer can read ``SA_CMD_STAT``. An install is done when the round
+keys and H are ready, within 600 core cycles for STD and 800 for XPN. While
+busy is set, writes to ``SA_CMD`` and to the shadow registers are ignored and
+leave no trace, so the host polls busy before each command and before it
+rewrites the shadow registers. The shadow registers keep their values after
+a command, so one key can be installed into several slots. Result 4 is never
+seen over SPI, because the SPI slave discards writes until the core is ready.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -244,8 +249,8 @@ Offset Name           Acc  Reset Fields
 0x00   CH_CONTROL     RW   0     [0] enable, [2:1] offset code (0: 0, 1: 30, 2: 50 bytes, 3
                                  acts as 0), [3] include the SCI in the egress SecTAG, [4]
                                  replay protection
-0x01   CH_STATUS      RO   --    [0] up, [1] current TX slot, [3:2] TX slot valid, [5:4] RX slot
-                                 valid, [7:6] TX slot exhausted
+0x01   CH_STATUS      RO   --    [0] up (WAN RX clock present), [1] current TX slot, [3:2] TX
+                                 slot valid, [5:4] RX slot valid, [7:6] TX slot exhausted
 0x02   TX_SCI_HI      RW   0     egress SCI, most significant word
 0x03   TX_SCI_LO      RW   0     egress SCI, least significant word
 0x04   RX_SCI_HI      RW   0     SCI expected from the peer, most significant word
@@ -264,7 +269,7 @@ Offset Name           Acc  Reset Fields
 Each frame takes its channel settings once. An egress frame takes enable,
 offset, SCI bit and ``TX_SCI`` when it asks for its SA. An ingress frame takes
 the offset and ``RX_SCI`` at parse time and the replay bit and window at its
-verdict. A 64-bit SCI or address takes two writes, so the host changes the
+verdict. The enable bit does not act on ingress. A 64-bit SCI or address takes two writes, so the host changes the
 SCIs and the address only while the channel is disabled. The PN registers are
 read live: for a consistent 64-bit value the host reads high, low, high and
 repeats if the high words differ. For STD the high word is 1 only for a TX SA
@@ -274,9 +279,11 @@ Statistics
 ~~~~~~~~~~
 
 Channel ``c`` at ``0x0400 + 0x40 * c``. Every counter is 64 bits, low word at
-the even address. Reading a low word loads one latch, shared by all counters,
-with the high word of the same value; reading any high word returns the latch.
-The host therefore reads low then high with no other low read between.
+the even address. Reading a low word loads one latch, shared by all channel
+counters, with the high word of the same value. Reading a high word returns
+the latch when the last low word read was of the same counter, and the
+counter's current high word otherwise. The host reads low then high with no
+other statistics read between, and then gets one consistent 64-bit value.
 
 ====== ========================= =======================================================
 Offset Name                      Counts
@@ -326,23 +333,32 @@ table lists every other pair that can meet on one address or resource.
 ==================================== ==========================================================
 Requests                             Outcome
 ==================================== ==========================================================
-host read and a counter update in    The read returns the value before or after the update;
-the same cycle                       the order is free. The update is never lost, and the
+host read and a counter update in    The order is free: the read returns the value before or
+the same cycle                       after the update. The update is never lost, and the
                                      latched high word belongs to the value returned.
 two updates of one counter in the    Both are counted.
 same cycle
-SA command and a frame asking for    The frame is served first and uses the state before the
-its SA in the same cycle             command.
-SA command and a verdict of the same The verdict is served first. An RX command on a slot with
-channel                              a frame in flight is refused anyway.
+statistics high read after another   Returns the current high word of the counter read, not
+counter's low read                   the latch.
+SA command and a frame asking for    The order is free: the frame uses the state before or
+its SA                               after the command. A frame whose request is already
+                                     accepted is served first.
+SA command and a verdict of the same The verdict is served first. An RX install or invalidate
+channel                              on the slot of a frame still in the lane is refused (2).
+TX invalidate of the slot not in use The slot is invalidated at once. Its frames in the lane
+and its frames in the lane           keep their round keys and leave normally.
 changeover command and exhaustion in One switch. A changeover to the other slot and the
 the same frame                       switch on exhaustion both give the frame the other slot,
                                      the changeover bit is set once and the result is done. A
                                      changeover to the exhausted slot is refused (3).
-two SA commands back to back         The second is discarded while the first is busy, and
-                                     ``SA_CMD_STAT[30]`` is set. The host polls busy between
-                                     commands.
-shadow write while a command is busy Discarded, ``SA_CMD_STAT[30]`` set.
+install into the slot not in use     The order is free (see the SA command row). If the
+while the slot in use exhausts       install comes first, the next frame finds no usable SA
+                                     and counts as OutPktsSANotInUse. If the switch comes
+                                     first, the install meets the slot now in use and is
+                                     refused (1).
+two SA commands back to back         The second is ignored while the first is busy. The host
+                                     polls busy between commands.
+shadow write while a command is busy Ignored.
 host write during the sweep          Discarded, and a read returns zero.
 SPI transfer across a core reset     Words completed before the reset are applied and then
                                      cleared by the sweep where they hit swept state. Words
@@ -353,22 +369,26 @@ soft reset written in a burst        The following words of the burst are discar
 soft reset and a busy SA command     The reset wins; the command is lost with every SA.
 ``IRQ_STATUS`` clear and a new event The new event wins and the bit stays set.
 on the same bit in the same cycle
-``IRQ_ENABLE`` write and an event    The pin follows the registered OR of both within 2 core
-                                     cycles; the order is free.
+``IRQ_ENABLE`` write and an event    The order is free. The pin follows the registered OR of
+                                     both within 2 core cycles.
 ``PHY_RESET_N`` write during an MDIO The order is free. The transfer completes on its own
 transfer                             timing; a PHY held in reset does not answer, and a read
                                      returns what the pull-up gives (0xFFFF).
 MDIO command while busy              Ignored. ``MDIOx_STAT`` keeps busy and the last data.
-``PN_WARN`` write and a PN           The frame compares with the old or the new level; the
-assignment                           order is free.
-``CH_CONTROL`` or SCI write and      Frames that took their settings before the write keep
-frames in the lane                   them.
+``PN_WARN`` write and a PN           The order is free: the frame compares with the old or the
+assignment                           new level.
+read of a PN register and a frame    The order is free: the read returns the PN before or
+that updates it                      after the frame.
+``CH_CONTROL``, ``REPLAY_WINDOW`` or Frames that took their settings before the write keep
+SCI write and frames in the lane     them. A frame that takes a setting in the same cycle sees
+                                     the old or the new value; the order is free.
 PAUSE request and an ingress frame   The PAUSE frame goes out at the next frame boundary, ahead
 ready on the client TX               of the waiting frame.
+PAUSE request while one is pending   The PAUSE logic holds its request until the pending one
+                                     has been sent.
 PAUSE received and a frame ready on  The MAC TX finishes the frame in progress and starts no
-the same port's TX                   new one until the pause ends.
+the same port's TX                   new data frame until the pause ends. PAUSE frames are
+                                     still sent.
 RX clock loss and a frame in the     The frame ends aborted and counts as aborted.
 lane
-statistics high read after another   Returns the latch of the other counter.
-counter's low read
 ==================================== ==========================================================

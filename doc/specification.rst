@@ -51,10 +51,9 @@ interfaces and is recorded here with its reason.
    carries its length in its HEAD word. The egress SL is therefore known before
    the SecTAG is built, and runts never reach the core.
 4. **Ingress classified once, at the verdict.** The parse-time SA lookup
-   neither drops on PN nor counts. Every ingress frame is counted once, at its
-   END, in the fixed order of `Ingress classification`_, using the PN state
-   left by the channel's preceding frame. See `Replay state and frame
-   spacing`_.
+   never drops on PN. Every ingress frame is counted once, in the fixed order
+   of `Ingress classification`_, and its PN is judged against the state left
+   by the channel's preceding frame. See `Replay state and frame spacing`_.
 5. **TX commit refused while the slot is in use.** A command that writes a TX
    SA slot is refused while the slot is current or while any frame that used
    it is still in the lane. See `Key commit behind the last frame`_.
@@ -111,9 +110,10 @@ authenticated only: C is empty and the TCI still has E and C set.
 frame from 64 to 2,000 bytes is protected, whatever its EtherType, including
 frames that already carry a SecTAG. A PAUSE frame (DA 01-80-C2-00-00-01,
 EtherType 0x8808, opcode 0x0001, good FCS) is honoured by the port and never
-reaches the lane. Other MAC control frames are protected like data. Runts are
-dropped by the MAC RX. A frame longer than 2,000 bytes is cut at 2,000 bytes
-and ends aborted.
+reaches the lane. Other MAC control frames, and frames with that EtherType and
+opcode sent to another DA, are protected like data. Runts are dropped by the
+MAC RX. A frame longer than 2,000 bytes with FCS is passed on with its first
+1,996 bytes and ends aborted (too long), and the rest of it is ignored.
 
 Ingress frame
 ~~~~~~~~~~~~~
@@ -123,39 +123,49 @@ SCI setting. The SCI of a frame is the SCI it carries when SC is set, SA
 followed by 0x0001 when ES is set, and ``RX_SCI`` otherwise. The released
 frame is DA, SA, the tag as received, the clear offset bytes and the
 plaintext, padded to 60 bytes, with a new FCS. WAN frames from 64 to 2,032
-bytes are accepted. PAUSE frames from the WAN are honoured by the WAN port.
+bytes are accepted, and a longer one is cut after 2,028 bytes as on the client
+side. PAUSE frames from the WAN are honoured by the WAN port.
 
 Ingress classification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every frame published by a WAN RX FIFO is counted exactly once, when its END
-has been seen, by the first line that applies. Frames dropped at parse time
-are read to their END before they are counted.
+Every frame published by a WAN RX FIFO is counted exactly once, in the first
+line that applies. A frame dropped at parse time is read to its END, and it is
+counted there, because an END that is not good overrides every fault found
+in the frame's content.
 
 ===== ============================================================ ===================
 Order Condition                                                    Counter
 ===== ============================================================ ===================
-1     END not good: FCS error, RX_ER, too long, RX FIFO overflow,  InPktsAborted
-      lost clock
-2     the hold buffer was above its limit when the frame started   InPktsOverrun
+1     the hold buffer was above its limit when the frame started,  InPktsOverrun
+      so the frame is not examined
+2     END not good (FCS error, RX_ER, too long, RX FIFO overflow,  InPktsAborted
+      lost clock), or the client TX FIFO was out of service
+      (``tx_ok`` low) while the frame was written
 3     no EtherType 0x88E5 after SA, or after one 0x8100 tag        InPktsNoTag
 4     SecTAG fault: frame ends inside the SecTAG or before a full  InPktsBadTag
-      ICV; V set; E or C clear; ES with SC; SC with SCB; SL not as
-      in the egress rule; PN field zero (STD only)
+      ICV; V set; E or C clear; ES with SC; SC with SCB; SL above
+      63 or not as in the egress rule; PN field zero (STD only)
 5     the frame's SCI differs from ``RX_SCI``                      InPktsNoSCI
-6     no valid RX SA with the frame's AN, or the SA was replaced   InPktsNoSA
-      while the frame was in the lane
-7     PN beyond the largest PN, or replay protection on and PN     InPktsLate
-      below the lowest acceptable PN
+6     no valid RX SA holds the frame's AN, or the SA was           InPktsNoSA
+      invalidated or replaced while the frame was in the lane
+7     XPN: the recovered PN is above 2^64 - 1. STD: replay         InPktsLate
+      protection is on and the PN is below the lowest acceptable
+      PN
 8     ICV mismatch, or (XPN) the PN recovered at the verdict       InPktsNotValid
       differs from the one used to decrypt
 9     none of the above: released                                  InPktsOK
 ===== ============================================================ ===================
 
 A released frame adds its confidential bytes to InOctetsDecrypted. Line 6
-finds slot 0 before slot 1 when both RX SAs hold the same AN. A channel that
-is disabled still verifies ingress frames with the SAs it holds; after a core
-reset it holds none, so its frames count as InPktsNoSA.
+finds slot 0 before slot 1 when both RX SAs hold the same AN. The enable bit
+does not act on ingress: a disabled channel still verifies and releases
+frames with the RX SAs it holds. After a core reset it holds none, so its
+frames count as InPktsNoSA.
+
+Only line 1 is decided when the frame starts. An untimed model never sees it,
+because its hold buffer never fills, so a testbench compares InPktsOverrun
+with zero unless it loads the client TX on purpose.
 
 Egress classification
 ~~~~~~~~~~~~~~~~~~~~~
@@ -163,8 +173,8 @@ Egress classification
 ===== ============================================================ ===================
 Order Condition                                                    Counter
 ===== ============================================================ ===================
-1     the channel was not up when the frame asked for its SA;      OutPktsChannelDown
-      no PN is used
+1     the channel was disabled or not up when the frame asked for  OutPktsChannelDown
+      its SA; no PN is used
 2     no usable TX SA after the switch on exhaustion; no PN is     OutPktsSANotInUse
       used
 3     the frame leaves aborted: END not good, or cut by a reset    OutPktsAborted
@@ -173,13 +183,18 @@ Order Condition                                                    Counter
 ===== ============================================================ ===================
 
 A frame on line 4 adds its confidential bytes to OutOctetsEncrypted. A channel
-is up while it is enabled, the core is ready, its WAN RX clock is present and
-the WAN TX FIFO is out of reset. An aborted egress frame has its ICV inverted
-bitwise, and the MAC TX inverts its FCS and asserts TX_ER on its last FCS byte.
+is up while its WAN RX clock is present (``STATUS[13:10]``, ``CH_STATUS[0]``
+and the channel-down interrupt). Line 1 applies when the channel is disabled
+or not up, or when its WAN TX FIFO is out of service. The enable bit is the
+host's own, so clearing it raises no channel-down interrupt. An aborted egress
+frame has its ICV inverted bitwise, and the MAC TX inverts its FCS and asserts
+TX_ER on its last FCS byte.
 
-Port counters count every frame at the MAC once, in one of RxTooLong,
-RxFcsErrors, RxRunts, RxOverflow, RxPause or RxFrames (in this order), and
-TxFrames, TxUnderrun, TxPause on the transmit side.
+Port counters count every frame at the MAC once. A frame that runs past the
+port's maximum or meets a full RX FIFO counts as RxTooLong or RxOverflow,
+whichever happens first. Any other frame counts at its end as RxRunts, RxPause
+(good FCS only), RxFcsErrors or RxFrames, in this order. The transmit side
+counts TxFrames, TxUnderrun and TxPause.
 
 GCM inputs
 ----------
@@ -209,10 +224,11 @@ GCM). The XPN salt is 96 bits, ``SH_SALT0`` most significant, and the SSCI is
 
 **Upper PN half (XPN).** The receiver recovers the full PN as the unique value
 in [lowest, lowest + 2^32) whose low half equals the received PN field:
-``PN = lowest + ((field - lowest) mod 2^32)``. Because the recovered PN is
-never below the lowest acceptable PN, an XPN frame is late only when its PN
-would pass 2^64 - 1. A replayed XPN frame below the window is recovered 2^32
-higher, fails its ICV and counts as InPktsNotValid, not InPktsLate.
+``PN = lowest + ((field - lowest) mod 2^32)``. The recovered PN is never below
+the lowest acceptable PN, so an XPN frame is late only when its recovered PN
+would pass 2^64 - 1, whether or not replay protection is on. A replayed XPN
+frame below the window is recovered 2^32 higher, fails its ICV and counts as
+InPktsNotValid, not InPktsLate.
 
 Lane
 ----
@@ -281,12 +297,23 @@ Backlog
 The PAUSE logic of a channel measures its egress backlog ``B`` in WAN byte
 times, every core cycle::
 
-  B = 2 x (PAUSE buffer words + WAN TX FIFO words) + X x (PAUSE buffer frames
-      + 1 if a frame is being received) + lane bytes
+  B = 2 x (PAUSE buffer words + WAN TX FIFO words) + lane bytes
+      + X x (PAUSE buffer frames + 1 while the PAUSE buffer holds a word
+             + frames past the buffer)
 
 ``X`` is 48 without SCI and 56 with SCI (SecTAG, ICV, FCS, preamble and gap).
-A count in bytes would fail behind short frames: 25 frames of 64 bytes fit in
-1,500 bytes of buffer (the FCS is not stored) but need 23 us of WAN time.
+Lane bytes are the bytes the lane has taken from the PAUSE buffer less those it
+has written to the WAN TX FIFO, held at zero. Frames past the buffer are those
+whose END the lane has taken and which the WAN MAC TX has not yet finished
+(``ev_tx_frame`` of the WAN port) and which were not dropped at their SA
+request. Without that term ``B`` would miss the overhead of up to seven short
+frames in the lane, the WAN TX FIFO and the MAC, about 3 us. A count in bytes
+would fail behind short frames as well: 25 frames of 64 bytes fit in 1,500
+bytes of buffer (the FCS is not stored) but need 23 us of WAN time.
+
+``B`` cannot see two things, and the threshold below is lowered by both: the
+first 64 bytes of a frame being received, which are not yet published, and up
+to 10 bytes that the WAN MAC TX has already taken from its FIFO.
 
 Law
 ~~~
@@ -297,24 +324,26 @@ Law
   there is none. Outside a pause this is simply ``B >= T``. Near the end of a
   pause it sends the next PAUSE early enough to arrive before the client
   resumes, so a backlog that did not drain never resumes the client.
-* **Quanta.** ``Q = max(ceil((B - R + r) / 64), ceil(E / 64))``. ``R`` is the
-  resume level. ``r`` is the number of bytes already received of the client
-  frame in progress. It is counted only when the debt after the request is
-  above ``-D`` (less than one PAUSE frame saved), because a pause shorter than
-  the rest of that frame has no effect and wastes a scarce PAUSE. ``E`` is
-  the extension from the debt below. The port takes ``Q`` with the request.
+* **Quanta.** ``Q = max(ceil((B - R) / 64), ceil(E / 64))``, where ``R`` is
+  the resume level and ``E`` the extension from the debt below. The port takes
+  ``Q`` with the request.
 * **Pause estimate.** When the PAUSE frame has been sent, the logic takes the
   client to be paused for ``Q x 64`` byte times from then.
-* **Debt.** A PAUSE debt counts in byte times. Each request adds ``D``. The
+* **Debt.** A PAUSE debt counts in byte times and starts at its floor of
+  ``-2D`` (two PAUSE frames saved) after a reset. Each request adds ``D``. The
   debt falls by 1 per byte time, and by D/84 per byte time while the client TX
-  has nothing to send, down to a floor of ``-2D`` (two PAUSE frames saved).
-  When the debt is above 0 after a request, the pause is extended to ``E`` =
-  the debt. Over any interval, PAUSE frames then use no more client TX time
-  than ingress leaves free, plus three frames.
+  FIFO holds no word, down to the floor. It is held below 12 D, which the law
+  does not reach in service. When the debt is above 0 after a request, the
+  pause is extended to ``E`` = the debt.
 
-Idle client TX time pays for PAUSE frames at 84 byte times apiece. The slow
-fall assumes the worst ingress, 2,000-byte frames at line rate, which leave
-the least free time.
+The slow fall alone allows one PAUSE frame per ``D``, which is the free client
+TX time that the worst ingress leaves (2,000-byte frames at line rate). The
+client TX FIFO counts an ingress frame from its first decrypted word, long
+before its verdict, so the fast fall runs only while the hold buffer is empty.
+The hold buffer can then only grow while the debt falls at the slow rate, and
+over any such interval PAUSE frames take no more client TX time than ingress
+leaves free, plus three frames. Idle time is thereby measured in the core
+domain from the FIFO fill, and no level crosses from the tx clock.
 
 .. BEGIN GENERATED BY scripts/budget.py: pause_law
 
@@ -322,13 +351,13 @@ the least free time.
 Parameter                       Value               Time
 =============================== =================== =======================================================
 threshold T, egress without SCI 1216 byte times     9.73 us
-threshold T, egress with SCI    992 byte times      7.94 us
+threshold T, egress with SCI    976 byte times      7.81 us
 resume level R                  256 byte times      2.05 us
 refresh lead                    2112 byte times     16.90 us
 spacing D                       7168 byte times     57.34 us, 5376 core cycles
 debt floor                      -2D                 2 PAUSE frames saved
 debt fall                       1 per byte time     always
-fast debt fall                  85.33 per byte time while the client TX has nothing to send
+fast debt fall                  85.33 per byte time while the client TX FIFO holds no word
 skid                            2286 byte times     request, one 2,000-byte frame, PAUSE frame, client stop
 client frames in the skid       29                  ceil(skid / 84) + 1
 =============================== =================== =======================================================
@@ -355,8 +384,9 @@ Derivation
   reaction plus PHY and cable delay, assumed). At most 29 client frames are in
   progress or start in that skid, each adding its expansion to ``B``.
 * **Threshold.** ``T`` is the latency limit, less 0.1 us of slack, less one
-  publish step of 64 bytes, less the skid growth, rounded down to 16. The
-  peak backlog is then below 16 us for every client mix. The refresh
+  publish step of 64 bytes, less the 10 bytes prefetched by the WAN MAC TX,
+  less the skid growth, rounded down to 16. The peak backlog is then below
+  16 us for every client mix. The refresh
   guarantees that a pause that leaves ``B`` high never lets the client resume,
   so the skid is paid once per burst.
 * **Resume level.** ``R`` covers the egress start (1.5 us) and one quantum of
@@ -367,10 +397,10 @@ Derivation
 ========== ======== ======= ====== =========== ========== ==== ============= ==============
 Egress SCI Peer SCI Free TX Paused Least pause Pause at D T    Latency bound Worst WAN rate
 ========== ======== ======= ====== =========== ========== ==== ============= ==============
-without    without  1.17%   22.2%  12.72 us    12.74 us   1216 15.91 us      77.7%
-without    with     1.56%   22.2%  9.58 us     12.74 us   1216 15.91 us      77.7%
-with       without  1.17%   27.6%  15.79 us    15.82 us   992  15.97 us      51.7%
-with       with     1.56%   27.6%  11.89 us    15.82 us   992  15.97 us      51.7%
+without    without  1.17%   22.2%  12.72 us    12.74 us   1216 15.99 us      77.7%
+without    with     1.56%   22.2%  9.58 us     12.74 us   1216 15.99 us      77.7%
+with       without  1.17%   27.6%  15.79 us    15.82 us   976  15.92 us      50.9%
+with       with     1.56%   27.6%  11.89 us    15.82 us   976  15.92 us      50.9%
 ========== ======== ======= ====== =========== ========== ==== ============= ==============
 
 .. END GENERATED BY scripts/budget.py: pause_sci
@@ -428,40 +458,44 @@ in the corner the client is paused longer and the WAN egress carries less than
 line rate.
 
 We simulated the law at byte-time resolution with a client that honours PAUSE
-within the assumed reaction time and ingress at line rate. The model is not
-the RTL. Each mix was run with two phases between egress and ingress, and the
-table gives the worst of the two.
+within the assumed reaction time and ingress at line rate. The simulation
+sees ``B`` as the PAUSE logic does, without the unpublished start of a frame
+and without the prefetched bytes. It takes the client TX FIFO as empty while
+a PAUSE frame and the last 26 byte times of a data frame go out, but never
+while an ingress frame is between its first byte and its end on the client
+TX. It is not the RTL. Each mix was run with two phases between egress and ingress, and
+the table gives the worst of the two.
 
 .. BEGIN GENERATED BY scripts/budget.py: pause_sim
 
 ==================================================== ======== ======== =========== ========== =====
 Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Hold bytes Drops
 ==================================================== ======== ======== =========== ========== =====
-64 / SCI / no SCI / 2,000                            14.30 us 63.8%    1.19%       2179       0
-128 / SCI / no SCI / 2,000                           11.23 us 82.5%    1.14%       2167       0
-300 / SCI / no SCI / 2,000                           9.18 us  93.0%    1.19%       2179       0
-500 / SCI / no SCI / 2,000                           8.58 us  99.9%    1.24%       2143       0
-1,518 / SCI / no SCI / 2,000                         8.16 us  98.7%    0.47%       2095       0
-2,000 / SCI / no SCI / 2,000                         8.03 us  98.3%    0.57%       2167       0
-64 / no SCI / no SCI / 2,000                         13.98 us 87.5%    1.19%       2167       0
-128 / no SCI / no SCI / 2,000                        12.45 us 97.2%    1.24%       2143       0
-300 / no SCI / no SCI / 2,000                        10.69 us 100.0%   0.83%       2035       0
-500 / no SCI / no SCI / 2,000                        10.09 us 100.0%   0.47%       2035       0
-1,518 / no SCI / no SCI / 2,000                      9.95 us  99.1%    0.26%       2095       0
-64 / SCI / SCI / 2,000                               14.05 us 69.8%    1.34%       2143       0
-64 / no SCI / SCI / 2,000                            14.50 us 86.2%    1.34%       2111       0
-64 / SCI / SCI / 1,518                               13.14 us 67.6%    1.65%       1629       0
-1,518 / SCI / SCI / 1,518                            7.90 us  100.0%   0.72%       1589       0
-64 / SCI / SCI / none                                8.54 us  100.0%   4.08%       0          0
-64 / no SCI / no SCI / none                          10.14 us 100.0%   2.27%       0          0
-1,518 / SCI / SCI / none                             7.79 us  100.0%   1.71%       0          0
+64 / SCI / no SCI / 2,000                            14.56 us 63.1%    1.19%       2119       0
+128 / SCI / no SCI / 2,000                           11.49 us 82.1%    1.14%       2167       0
+300 / SCI / no SCI / 2,000                           9.44 us  95.2%    1.24%       2155       0
+500 / SCI / no SCI / 2,000                           8.74 us  100.0%   1.19%       2131       0
+1,518 / SCI / no SCI / 2,000                         8.55 us  98.0%    0.62%       2155       0
+2,000 / SCI / no SCI / 2,000                         8.16 us  96.7%    0.57%       2155       0
+64 / no SCI / no SCI / 2,000                         13.98 us 86.5%    1.19%       2167       0
+128 / no SCI / no SCI / 2,000                        12.58 us 98.0%    1.24%       2155       0
+300 / no SCI / no SCI / 2,000                        11.04 us 100.0%   0.88%       2035       0
+500 / no SCI / no SCI / 2,000                        10.28 us 100.0%   0.47%       2035       0
+1,518 / no SCI / no SCI / 2,000                      10.23 us 99.2%    0.31%       2155       0
+64 / SCI / SCI / 2,000                               14.56 us 60.2%    1.19%       2071       0
+64 / no SCI / SCI / 2,000                            14.56 us 87.2%    1.14%       2111       0
+64 / SCI / SCI / 1,518                               13.28 us 60.7%    1.19%       1629       0
+1,518 / SCI / SCI / 1,518                            8.16 us  96.6%    0.72%       1641       0
+64 / SCI / SCI / none                                8.55 us  100.0%   3.67%       0          0
+64 / no SCI / no SCI / none                          10.27 us 100.0%   2.07%       0          0
+1,518 / SCI / SCI / none                             7.74 us  100.0%   1.24%       0          0
 ==================================================== ======== ======== =========== ========== =====
 
 .. END GENERATED BY scripts/budget.py: pause_sim
 
 * Without ingress load, every egress mix runs at line rate.
 * With ingress at line rate, egress frames of 500 bytes and more lose at most
-  2% of WAN rate. Shorter egress frames lose more, down to the figures of the
+  3.5% of WAN rate. Shorter egress frames lose more, down to the figures of the
   64-byte rows. Latency stays below 16 us and nothing is dropped.
 * The WAN peer can pause our WAN TX. The 16 us limit does not hold while it
   does, and the PAUSE logic then keeps the client paused.
@@ -487,7 +521,7 @@ bit of an ingress frame to the first preamble bit of its output.
 Case                                 Latency             Arithmetic
 ==================================== =================== ================================================================
 egress, no backlog                   1.50 us             64 bytes to publish, lane, TX start
-egress, any mix                      <= 15.97 us         T + 64 + skid growth, see the PAUSE tables
+egress, any mix                      <= 15.99 us         T + 64 + 10 + skid growth, see the PAUSE tables
 ingress, stream of 1,518-byte frames 15.48 us            12.464 us receive + 1.0 us verdict + 2.016 us for 3 PAUSE frames
 ingress, behind a 2,000-byte frame   16.064 us + verdict (8 + 2,000 + 12 - 12) byte times
 longest predecessor for 16 us        1,867 bytes         1,783 bytes if a PAUSE frame intervenes
@@ -529,28 +563,35 @@ install RX SA into slot s  refused (2) while a frame matched to s at parse
 change over TX to slot s   refused (3) unless s is valid and not exhausted;
                            frames that ask for an SA after the command use s
 invalidate TX SA s         refused (1) while s is current and valid
-invalidate RX SA s         refused (2) while a frame matched to s is in the
-                           lane
+invalidate RX SA s         refused (2) while a frame matched to s at parse
+                           time has not had its verdict
 ========================== ==================================================
 
 Every command is refused (4) while the core is not ready. An install writes
-the SA fields, expands the round keys, computes H and sets the slot valid, and
-increments the slot's generation. An install or invalidate of an RX slot
-increments its generation too. Refusals appear at once; the host retries a
-refused command.
+the SA fields, expands the round keys, computes H, sets the slot valid and
+increments the slot's generation. The host installs a next PN of at least 1.
+An install of 0 is taken as it is, and an STD frame sent with PN 0 counts as
+InPktsBadTag at the far end. An invalidate of an RX slot increments its
+generation too. An invalidate of a TX slot that is not current
+leaves the frames that used it to finish with their own round keys. A
+refused command leaves the table as it was, and the host retries it.
 
 Changeover and exhaustion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The PN is assigned when a frame asks for its SA: the frame gets the current
-slot's next PN and the next PN is incremented. A TX SA is exhausted when its
-next PN passes 2^32 - 1 (STD) or 2^64 - 1 (XPN). When a frame asks for an SA
-and the current slot is not usable (invalid or exhausted), the table switches
-to the other slot if that is usable, and sets the changeover interrupt bit.
-Otherwise the frame is dropped as OutPktsSANotInUse. A host changeover is the
+slot's next PN and the next PN is incremented. A TX SA is exhausted once it
+has sent PN 2^32 - 1 (STD) or 2^64 - 1 (XPN), and it stays valid. When a frame
+asks for an SA and the current slot is exhausted while the other is valid and
+not exhausted, the table switches to the other slot and sets the changeover
+interrupt bit. It never switches away from a slot that is merely invalid,
+because the host chooses the slot in use and an install into the other slot
+must not take effect before the host commands it. When the slot in use is not
+usable, the frame is dropped as OutPktsSANotInUse. A host changeover is the
 normal way to rekey, because 2^64 PNs are never exhausted in service and 2^32
-last about 15 hours of 1,518-byte frames. A frame whose PN is above
-``PN_WARN`` sets the channel's PN warning bit.
+last about 15 hours of 1,518-byte frames. A frame assigned a PN above
+``PN_WARN`` sets the channel's PN warning bit. STD compares the low word
+only.
 
 Replay rule
 ~~~~~~~~~~~
@@ -619,14 +660,51 @@ Generations
 
 Every frame carries the generation of its SA slot. A PN or replay write-back
 whose generation no longer matches is dropped, and an ingress frame in that
-state counts as InPktsNoSA. The refusal rules above keep this from happening;
-the check is a backstop.
+state counts as InPktsNoSA. The refusal rules above keep this from happening,
+and the check is a backstop.
 
 Statistics
 ~~~~~~~~~~
 
 Channel counters are 64 bits and port counters 32 bits. All wrap, and only a
 core reset clears them. Names and addresses are in the interface document.
+
+Model checks
+------------
+
+Two Murphi models check the SA rules before the RTL (``make model``, outside
+CI). ``sa_protocol.m`` follows the SA life cycle of one channel between the
+host, the egress lane, a link and the ingress lane. The link may deliver any
+frame ever sent, any number of times and in any order, or a forged frame. It
+checks that no PN is reused under one key, that no replayed or forged frame
+is accepted, that round keys are never overwritten under a frame, that the
+in-flight counts match the lanes, and that every command completes and the
+lanes drain. ``sa_pipeline.m`` runs the two request engines of the SA table
+cycle by cycle with their RAM, and compares every verdict with one taken on
+the untimed state, which is the rule of `Replay state and frame spacing`_.
+
+The models fixed these rules, and each one removed in a copy of a model is
+caught (``model/murphi/run.sh`` plants them):
+
+* The next PN keeps the carry past the last PN, so a slot that has sent or
+  accepted PN 2^32 - 1 does not wrap to 0.
+* An install into a slot with frames in flight is refused (TX and RX).
+* A core reset empties the lanes together with the SA table.
+* Key expansion starts only after the install's RAM writes have landed.
+* A verdict waits while a PN write to its SA is still in the pipeline.
+* XPN recovers the PN again at the verdict.
+* A new TX request is taken only after the previous one has left the
+  pipeline, and a command waits until no request is open.
+* A peer keeps within 2^32 of the lowest acceptable PN. Beyond that, XPN
+  verdicts depend on frame spacing, which we accept (see above).
+
+Each counterexample is written as a case file in ``tests/cases``. The models
+are cut down to one channel, PNs up to 2 (protocol) or 3 (pipeline, with a
+wire half of 2 values standing for 2^32), a window of 1, a lane of one frame
+(two in a safety-only run), a generation modulo 2 and pipelines of three
+stages where the RTL has five. In our last run with two threads, 16 of the 17
+checks passed in at most 63 s each; the safety-only run with two frames per
+lane did not finish within its 300 s limit and is unchecked.
 
 Clocks
 ------
@@ -686,7 +764,6 @@ FIFO reset handshake           each side to the other   two-flop synchronizer pe
 port event pulses              ``rxc[n]`` or tx, core   toggle, two-flop synchronizer               single bit
 PAUSE request and quanta       core, tx                 request toggle, acknowledge, held payload   data
 received PAUSE quanta          ``rxc[n]``, tx           request toggle, acknowledge, held payload   data
-TX idle for the PAUSE debt     tx, core                 two-flop synchronizer, level                single bit
 clock monitor                  ``rxc[n]``, core         RXC divided by 8, two-flop synchronizer     single bit
 ``rx_rst[n]``                  core, ``rxc[n]``         asynchronous assert, synchronized release   single bit
 ``core_rst``, ``tx_rst``       PLL lock, core and tx    asynchronous assert, three-flop release     single bit
@@ -714,8 +791,9 @@ core     power-up, PLL unlock       Core logic and the core side of all 16 FIFOs
 tx       PLL unlock                 Every MAC TX stops at once, so a frame in progress is cut
                                     short on the wire and fails its FCS. Both sides of every TX
                                     FIFO are reset: committed ingress frames are lost and
-                                    egress frames in the lane are cut (OutPktsAborted). The
-                                    channels are down until the handshake completes.
+                                    egress frames in the lane are cut (OutPktsAborted). New
+                                    egress frames count as OutPktsChannelDown until the
+                                    handshake completes.
 rx ``n`` RXC lost, core reset       MAC RX ``n`` is held and its RX FIFO reset on both sides. A
                                     partial frame is closed with an END marking lost clock and
                                     counts as aborted. Frames at the pins are ignored and not

@@ -63,7 +63,7 @@ class Framer:
         self._irq_enable = 0
         self._phy_reset_n = 0
         self._pn_warn_lo = 0xC0000000
-        self._pn_warn_hi = 0xFFFFFFFF if self.xpn else 0
+        self._pn_warn_hi = 0xFFFFFFFF
         self._shadow_key = [0] * 8
         self._shadow_pn_lo = 0
         self._shadow_pn_hi = 0
@@ -72,6 +72,8 @@ class Framer:
         self._shadow_an = 0
         self._sa_result = reg.RESULT_DONE
         self._latch = 0
+        self._latch_address = reg.STATS_BASE
+        self._update_up()
 
     def soft_reset(self):
         self._core_reset()
@@ -86,8 +88,10 @@ class Framer:
         self.trace.append({"event": "port_clock", "port": port, "present": bool(present)})
 
     def _update_up(self):
+        # A channel is up while its WAN RX clock is present. The enable bit is
+        # separate, so clearing it raises no channel-down interrupt.
         for index, channel in enumerate(self.channels):
-            up = bool(channel.control & reg.CONTROL_ENABLE) and self._clock[index + 4]
+            up = self._clock[index + 4]
             if channel.up and not up:
                 self._irq_status |= 1 << (reg.IRQ_DOWN + index)
             channel.up = up
@@ -124,7 +128,7 @@ class Framer:
             return self._read_channel(self.channels[channel], offset)
         if reg.STATS_BASE <= addr < reg.STATS_BASE + CHANNELS * reg.STATS_STRIDE:
             channel, offset = divmod(addr - reg.STATS_BASE, reg.STATS_STRIDE)
-            return self._read_counter(self.channels[channel], offset)
+            return self._read_counter(addr, self.channels[channel], offset)
         if reg.PORT_BASE <= addr < reg.PORT_BASE + PORTS * reg.PORT_STRIDE:
             port, offset = divmod(addr - reg.PORT_BASE, reg.PORT_STRIDE)
             if offset < len(reg.PORT_COUNTERS):
@@ -142,7 +146,7 @@ class Framer:
             self._phy_reset_n = value & 0xFF
         elif addr == reg.PN_WARN_LO:
             self._pn_warn_lo = value
-        elif addr == reg.PN_WARN_HI and self.xpn:
+        elif addr == reg.PN_WARN_HI:
             self._pn_warn_hi = value
 
     def _read_global(self, addr):
@@ -183,7 +187,6 @@ class Framer:
     def _write_channel(self, channel, offset, value):
         if offset == reg.CH_CONTROL:
             channel.control = value & 0x1F
-            self._update_up()
         elif offset == reg.TX_SCI_HI:
             channel.tx_sci = (value << 32) | (channel.tx_sci & WORD)
         elif offset == reg.TX_SCI_LO:
@@ -232,15 +235,17 @@ class Framer:
             return channel.tx[0].an | (channel.tx[1].an << 4) | (channel.rx[0].an << 8) | (channel.rx[1].an << 12)
         return 0
 
-    def _read_counter(self, channel, offset):
-        # Reading a low word loads the one shared latch with the high word; a
-        # high word read returns the latch, whichever counter it belongs to.
+    def _read_counter(self, addr, channel, offset):
+        # Reading a low word loads the one shared latch with the high word. A
+        # high word read returns the latch only when the last low word read was
+        # of the same counter, and the counter's own high word otherwise.
         if offset // 2 >= len(reg.CHANNEL_COUNTERS):
             return 0
-        if offset & 1:
-            return self._latch
         value = channel.stats[reg.CHANNEL_COUNTERS[offset // 2]] & ((1 << 64) - 1)
+        if offset & 1:
+            return self._latch if self._latch_address == addr - 1 else value >> 32
         self._latch = value >> 32
+        self._latch_address = addr
         return value & WORD
 
     # SA COMMANDS
@@ -369,20 +374,23 @@ class Framer:
         stats = channel.stats
 
         # FRAME START
-        if not channel.up:
+        if not (channel.control & reg.CONTROL_ENABLE and channel.up):
             stats["OutPktsChannelDown"] += 1
             record["result"] = "OutPktsChannelDown"
             return
+
+        # The table moves on by itself only from an exhausted slot. An invalid
+        # current slot waits for a changeover command.
         slot = channel.tx_current
+        current = channel.tx[slot]
+        if current.valid and not self._usable(current) and self._usable(channel.tx[1 - slot]):
+            slot = 1 - slot
+            self._change_over(index, slot)
         if not self._usable(channel.tx[slot]):
-            if self._usable(channel.tx[1 - slot]):
-                slot = 1 - slot
-                self._change_over(index, slot)
-            else:
-                stats["OutPktsSANotInUse"] += 1
-                self._irq_status |= 1 << (reg.IRQ_NO_SA + index)
-                record["result"] = "OutPktsSANotInUse"
-                return
+            stats["OutPktsSANotInUse"] += 1
+            self._irq_status |= 1 << (reg.IRQ_NO_SA + index)
+            record["result"] = "OutPktsSANotInUse"
+            return
         association = channel.tx[slot]
         pn = association.next_pn
         association.next_pn += 1
@@ -468,6 +476,8 @@ class Framer:
         details["slot"] = slot
 
         # PN AND REPLAY
+        # A recovered XPN PN is never below the lowest acceptable PN, so an
+        # XPN frame is late only when its PN would pass 2^64 - 1.
         lowest = max(association.next_pn - channel.replay_window, 1)
         pn = sectag.recover_pn(parsed.pn, lowest) if self.xpn else parsed.pn
         details.update(pn=pn, lowest=lowest)

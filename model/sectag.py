@@ -114,9 +114,13 @@ def recover_pn(low_half, lowest):
     return candidate
 
 
+PAUSE_ADDRESS = bytes.fromhex("0180C2000001")
+
+
 def is_pause(frame):
     return (
         len(frame) >= 16
+        and frame[:6] == PAUSE_ADDRESS
         and int.from_bytes(frame[12:14], "big") == ETHERTYPE_MAC_CONTROL
         and int.from_bytes(frame[14:16], "big") == OPCODE_PAUSE
     )

@@ -57,6 +57,7 @@ INPUTS = {
     "client_stop_us": 1.5,
     "client_return": 60,
     "publish_step": 64,
+    "tx_prefetch": 10,
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -268,13 +269,13 @@ class Budget:
             expansion = own + v["icv"]
             growth = self.skid_frames * expansion
             self.growth[own] = growth
-            self.threshold[own] = (self.limit - v["publish_step"] - growth) // 16 * 16
+            self.threshold[own] = (self.limit - v["publish_step"] - v["tx_prefetch"] - growth) // 16 * 16
         self.check("PAUSE debt rate within the free client TX time",
                    self.pause_frame / self.spacing <= self.free_min,
                    "%.4f%% of %.4f%%" % (100.0 * self.pause_frame / self.spacing, 100.0 * self.free_min))
         self.check("refresh lead covers the longest wait", self.lead >= lead, "%d >= %d" % (self.lead, lead))
         for own, threshold in self.threshold.items():
-            bound = threshold + v["publish_step"] + self.growth[own]
+            bound = threshold + v["publish_step"] + v["tx_prefetch"] + self.growth[own]
             self.check("egress backlog bound, %s" % ("SCI" if own > v["sectag"] else "no SCI"),
                        bound * self.byte_ns / 1000 + v["egress_slack_us"] <= v["latency_limit_us"],
                        "%.2f us" % (bound * self.byte_ns / 1000 + v["egress_slack_us"]))
@@ -297,7 +298,7 @@ class Budget:
             ["debt floor", "-%dD" % self.debt_floor_frames, "%d PAUSE frames saved" % self.debt_floor_frames],
             ["debt fall", "1 per byte time", "always"],
             ["fast debt fall", "%.2f per byte time" % (self.spacing / self.pause_frame),
-             "while the client TX has nothing to send"],
+             "while the client TX FIFO holds no word"],
             ["skid", "%d byte times" % self.skid, "request, one {:,}-byte frame, PAUSE frame, client stop".format(v["client_max"])],
             ["client frames in the skid", "%d" % self.skid_frames, "ceil(skid / 84) + 1"],
         ]
@@ -310,7 +311,7 @@ class Budget:
             growth_rate = own_e / self.pause_frame
             paused = own_e / (self.pause_frame + own_e)
             threshold = self.threshold[own]
-            bound = threshold + v["publish_step"] + self.growth[own]
+            bound = threshold + v["publish_step"] + v["tx_prefetch"] + self.growth[own]
             worst = (threshold + growth_rate * (v["preamble"] + v["frame_min"] + v["request_delay"])) / (
                 paused * self.spacing)
             self.worst_rate[own] = min(1.0, worst)
@@ -368,6 +369,7 @@ class Budget:
         end = int(v["simulate_us"] * 1000 / self.byte_ns)
         warm = int(v["warmup_us"] * 1000 / self.byte_ns)
         fast = self.spacing / self.pause_frame
+        idle_tail = v["tx_prefetch"] + v["fcs"] + v["gap"]
 
         queue = []            # egress frames [arrival, work left, started, complete]
         head = 0
@@ -438,7 +440,12 @@ class Budget:
                     tx_job = None
             hold = sum(tx_queue) + (tx_left if tx_job is not None and tx_job[0] == "frame" else 0)
             hold_max = max(hold_max, hold)
-            idle = tx_job is None and not tx_queue
+
+            # The debt sees the client TX FIFO empty. That happens while a
+            # PAUSE frame goes out and during the tail of the last frame, but
+            # never while an ingress frame waits for its verdict.
+            tail = tx_job is None or tx_job[0] == "pause" or tx_left <= idle_tail
+            idle = tail and not tx_queue and not verifying
 
             # client
             if client_pos is None:
@@ -473,16 +480,14 @@ class Budget:
                     head += 1
 
             # backlog and PAUSE decision
-            backlog = sum(frame[1] for frame in queue[head:])
-            if client_pos is not None and client_pos < v["preamble"] + v["frame_min"]:
-                backlog += max(0, client_pos - v["preamble"]) + extra
+            # B misses the unpublished start of the frame being received and
+            # the words the WAN MAC TX has prefetched.
+            backlog = max(0, sum(frame[1] for frame in queue[head:]) - v["tx_prefetch"])
             debt = max(debt - (fast if idle else 1), -self.debt_floor_frames * self.spacing)
             remaining = max(0, estimate_end - now)
             if not busy and remaining <= self.lead and backlog - remaining >= threshold:
                 debt += self.spacing
-                scarce = debt > -self.spacing
-                current = max(0, client_pos - v["preamble"]) if client_pos is not None and scarce else 0
-                quanta = max(math.ceil((backlog - self.resume + current) / v["quantum"]),
+                quanta = max(math.ceil((backlog - self.resume) / v["quantum"]),
                              math.ceil(max(debt, 0) / v["quantum"]))
                 pending = min(quanta, 0xFFFF)
                 busy = True
@@ -555,9 +560,9 @@ class Budget:
         self.floor = floor
         self.table("latency", ["Case", "Latency", "Arithmetic"], [
             ["egress, no backlog", "%.2f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
-            ["egress, any mix", "<= %.2f us" % max(us(t + v["publish_step"] + self.growth[o]) + v["egress_slack_us"]
-                                                  for o, t in self.threshold.items()),
-             "T + 64 + skid growth, see the PAUSE tables"],
+            ["egress, any mix", "<= %.2f us" % max(us(t + v["publish_step"] + v["tx_prefetch"] + self.growth[o])
+                                                  + v["egress_slack_us"] for o, t in self.threshold.items()),
+             "T + 64 + 10 + skid growth, see the PAUSE tables"],
             ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
              "%.3f us receive + %.1f us verdict + %.3f us for %d PAUSE frames" % (
                  receive, v["verdict_us"], pause_block, self.debt_floor_frames + 1)],

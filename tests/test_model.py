@@ -156,13 +156,13 @@ def all_counters(framer, channel):
 def test_reset_values(variant):
     framer = Framer(variant)
     assert framer.read(reg.ID) == 0x4B440100 | (variant == "XPN")
-    assert framer.read(reg.STATUS) == 0x3 | (0xFF << 2)
+    assert framer.read(reg.STATUS) == 0x3 | (0xFF << 2) | (0xF << 10)
     assert framer.read(reg.PN_WARN_LO) == 0xC0000000
-    assert framer.read(reg.PN_WARN_HI) == (0xFFFFFFFF if variant == "XPN" else 0)
+    assert framer.read(reg.PN_WARN_HI) == 0xFFFFFFFF
     assert framer.read(reg.PHY_RESET_N) == 0
     assert framer.read(reg.SA_CMD_STAT) == 0
     for channel in range(4):
-        assert read_channel(framer, channel, reg.CH_STATUS) == 0
+        assert read_channel(framer, channel, reg.CH_STATUS) == 1
         assert read_channel(framer, channel, reg.CH_CONTROL) == 0
 
 
@@ -179,7 +179,7 @@ def test_register_access():
     framer.write(reg.PHY_RESET_N, 0x1FF)
     assert framer.read(reg.PHY_RESET_N) == 0xFF
     framer.write(reg.PN_WARN_HI, 5)
-    assert framer.read(reg.PN_WARN_HI) == 0
+    assert framer.read(reg.PN_WARN_HI) == 5
 
     for write_only in (reg.SH_KEY0, reg.SH_PN_LO, reg.SA_CMD, reg.CONTROL, reg.MDIO0_CMD):
         framer.write(write_only, 0x11)
@@ -212,6 +212,11 @@ def test_counter_high_word_latch():
     assert framer.read(address) == 0
     assert framer.read(address + 1) == 7
 
+    # another counter's high word is read live, not from the latch
+    framer.channels[2].stats["InPktsLate"] = 0x9_0000_0001
+    assert framer.read(reg.channel_counter(2, "InPktsLate") + 1) == 9
+    assert framer.read(address + 1) == 7
+
     framer.ports[6]["TxFrames"] = 0x1_0000_0003
     assert framer.read(reg.port_counter(6, "TxFrames")) == 3
 
@@ -228,7 +233,7 @@ def test_sa_command_results():
     assert framer.read(reg.SA_CMD_STAT) == reg.RESULT_NOT_VALID
     assert install(framer, reg.CMD_INSTALL_TX, 0, 1, second) == reg.RESULT_DONE
     assert install(framer, reg.CMD_INSTALL_RX, 0, 1, second) == reg.RESULT_DONE
-    assert read_channel(framer, 0, reg.CH_STATUS) == 0b00101100
+    assert read_channel(framer, 0, reg.CH_STATUS) == 0b00101101
     assert read_channel(framer, 0, reg.SA_AN) == 0x1010
 
     framer.write(reg.SA_CMD, reg.sa_command(reg.CMD_INVALIDATE_TX, 0, 0))
@@ -236,14 +241,18 @@ def test_sa_command_results():
     framer.write(reg.SA_CMD, reg.sa_command(reg.CMD_INVALIDATE_TX, 0, 1))
     framer.write(reg.SA_CMD, reg.sa_command(reg.CMD_INVALIDATE_RX, 0, 1))
     assert framer.read(reg.SA_CMD_STAT) == reg.RESULT_DONE
-    assert read_channel(framer, 0, reg.CH_STATUS) == 0b00000100
+    assert read_channel(framer, 0, reg.CH_STATUS) == 0b00000101
 
-    # an invalid current slot gives way to a usable other slot at the next frame
+    # an invalid current slot does not give way by itself
     assert install(framer, reg.CMD_INSTALL_TX, 1, 1, second) == reg.RESULT_DONE
     write_channel(framer, 1, reg.CH_CONTROL, control_word())
+    assert framer.frame_in(1, bytes(80))["result"] == "OutPktsSANotInUse"
+    assert framer.read(reg.IRQ_STATUS) == 1 << (reg.IRQ_NO_SA + 1)
+    framer.write(reg.SA_CMD, reg.sa_command(reg.CMD_CHANGEOVER, 1, 1))
+    assert framer.read(reg.SA_CMD_STAT) == reg.RESULT_DONE
     assert framer.frame_in(1, bytes(80))["slot"] == 1
     assert read_channel(framer, 1, reg.CH_STATUS) & 0b10
-    assert framer.read(reg.IRQ_STATUS) == 1 << (reg.IRQ_CHANGEOVER + 1)
+    assert framer.read(reg.IRQ_STATUS) == (1 << (reg.IRQ_NO_SA + 1)) | (1 << (reg.IRQ_CHANGEOVER + 1))
 
 
 # EGRESS FORMAT
@@ -377,6 +386,11 @@ def test_pause_frames_are_consumed():
     record, out = link.send(pause, fcs_good=False)
     assert record["result"] == "OutPktsAborted" and out[0][1] is False
 
+    # the opcode alone does not make a PAUSE frame
+    unicast = bytes.fromhex("020000000001") + pause[6:]
+    assert link.send(unicast)[0]["result"] == "OutPktsEncrypted"
+    assert link.sender.port_counter(0, "RxPause") == 1
+
 
 # INGRESS DROP CLASSES
 
@@ -443,8 +457,10 @@ def test_frame_too_short_for_icv():
 
 
 def test_std_pn_zero_is_bad_tag():
+    # an install of next PN 0 is taken as it is, so the host must not make one
     generator = random.Random(0)
     link = Link("STD", pn=0)
+    assert read_pn(link.sender, 0, reg.TX_PN0_LO) == 0
     wan = link.encrypt(make_frame(generator, 100))
     record, _ = link.deliver(wan)
     assert record["result"] == "InPktsBadTag" and record["fault"] == "PN zero"
@@ -481,7 +497,10 @@ def test_ingress_ignores_channel_enable():
     generator = random.Random(3)
     link = Link("STD")
     wan = link.encrypt(make_frame(generator, 80))
+    link.receiver.write(reg.IRQ_ENABLE, 0xFFFF)
     write_channel(link.receiver, 0, reg.CH_CONTROL, control_word(enable=False))
+    assert not link.receiver.irq
+    assert read_channel(link.receiver, 0, reg.CH_STATUS) & 1 == 1
     assert link.deliver(wan)[0]["result"] == "InPktsOK"
 
 
@@ -557,7 +576,7 @@ def test_pn_warning_level(variant):
     level = 0x1_0000_0010 if variant == "XPN" else 0x10
     link = Link(variant, pn=level)
     link.sender.write(reg.PN_WARN_LO, level & STD_MAX)
-    link.sender.write(reg.PN_WARN_HI, level >> 32)
+    link.sender.write(reg.PN_WARN_HI, (level >> 32) if variant == "XPN" else 0xFFFFFFFF)
     link.encrypt(make_frame(generator, 80))
     assert link.sender.read(reg.IRQ_STATUS) == 0
     link.encrypt(make_frame(generator, 80))
@@ -652,10 +671,10 @@ def test_wan_clock_loss_keeps_sa_state(variant):
 
     frames = [make_frame(generator, 150) for _ in range(3)]
     wans = [link.encrypt(frames[0])]
-    assert sender.read(reg.STATUS) >> 10 == 0b0010
+    assert sender.read(reg.STATUS) >> 10 == 0b1111
 
     sender.port_clock(5, False)
-    assert sender.read(reg.STATUS) == 0x3 | ((0xFF & ~(1 << 5)) << 2)
+    assert sender.read(reg.STATUS) == 0x3 | ((0xFF & ~(1 << 5)) << 2) | (0b1101 << 10)
     assert read_channel(sender, 1, reg.CH_STATUS) & 1 == 0
     assert sender.read(reg.IRQ_STATUS) == 1 << (reg.IRQ_DOWN + 1) and sender.irq
     assert link.send(frames[1])[0]["result"] == "OutPktsChannelDown"
@@ -689,11 +708,12 @@ def test_soft_reset(variant):
     sender.port_clock(2, False)
 
     sender.write(reg.CONTROL, 1)
-    assert sender.read(reg.STATUS) == 0x3 | ((0xFF & ~(1 << 2)) << 2)
+    assert sender.read(reg.STATUS) == 0x3 | ((0xFF & ~(1 << 2)) << 2) | (0xF << 10)
     assert sender.read(reg.IRQ_ENABLE) == 0 and sender.read(reg.PN_WARN_LO) == 0xC0000000
     for channel in range(4):
-        for offset in (reg.CH_CONTROL, reg.CH_STATUS, reg.TX_SCI_HI, reg.SA_AN, reg.TX_PN0_LO):
+        for offset in (reg.CH_CONTROL, reg.TX_SCI_HI, reg.SA_AN, reg.TX_PN0_LO):
             assert read_channel(sender, channel, offset) == 0
+        assert read_channel(sender, channel, reg.CH_STATUS) == 1
         for name in reg.CHANNEL_COUNTERS:
             assert read_counter(sender, channel, name) == 0
     for port in range(8):
@@ -728,6 +748,7 @@ def test_four_channels_interleaved(variant):
         configure(sender, channel, sci, 0, offset_code=offset_code, sci=include_sci)
         configure(receiver, channel, 0, sci, window=2, offset_code=offset_code, sci=include_sci)
         install(sender, reg.CMD_INSTALL_TX, channel, 1, sa)
+        sender.write(reg.SA_CMD, reg.sa_command(reg.CMD_CHANGEOVER, channel, 1))
         install(receiver, reg.CMD_INSTALL_RX, channel, 1, sa)
         associations.append((sci, sa))
 
