@@ -419,13 +419,14 @@ field whose meaning depends on the kind. A and C blocks carry ``bytes`` (1 to
 and, on the first block, the 802.1Q tag. The L block carries ``len(A)``,
 ``len(C)``, the END flags, whether the output ends on an odd byte, the late
 tag fault and a 2-bit frame number. The counter block is ``IV || ctr``, with
-``ctr`` 2 for the first C block and 1 in the L slot. The L block passes
-through the same two registers as the data blocks; on ingress the held back
-ICV is written into the fill register as its data, realigned by one byte when
-the frame ends on an odd byte. The IV and context are
+``ctr`` 2 for the first C block and 1 in the L slot. The IV and context are
 held per channel and frame parity in distributed RAM, written with the SA
-response and read at issue. The ingress L block carries the received ICV in
-place of data, so the tag check is ``S ^ E(K, J0) ^ ICV == 0``.
+response and read at issue.
+
+The L block passes through the same two registers as the data blocks. On
+ingress the held back ICV is written into the fill register as the L block's
+data, realigned by one byte when the frame ends on an odd byte, so the tag
+check is ``S ^ E(K, J0) ^ ICV == 0``.
 
 Ingress formers hold the last 16 bytes of every frame back, so those bytes
 become the received ICV and never enter GHASH or AES. The 802.1Q tag is kept
@@ -518,7 +519,7 @@ its ``rxa`` reaching the former, is ``LATENCY + KD_GHASH_LAT + 7`` cycles plus
 the SA table's ``rxv`` to ``rxa`` time, and the ``rxq`` to ``rxr`` time delays
 every frame's first block. The lane testbench holds line rate on every ingress
 channel with 71-byte and 64-byte WAN frames when both SA table times are 12
-cycles or less. With 16 cycles both variants fall behind on 71-byte frames,
+cycles or less. With 14 cycles both variants fall behind on 71-byte frames,
 because the former waits for ``rxr`` before it releases any secure data, so
 the SA table must answer within 12 cycles. Egress keeps the WAN busy with
 16 cycles.
@@ -628,7 +629,7 @@ tx_kx_ready, tx_kx_done     in    from the egress lane
 rx_kx_*                     --    the same for the ingress lane
 ev_changeover[3:0]          out   pulse, TX SA changed over (command or
                                   exhaustion)
-ev_pn_warn[3:0]             out   pulse, a TX PN at or above ``pn_warn`` was
+ev_pn_warn[3:0]             out   pulse, a TX PN above ``pn_warn`` was
                                   assigned
 ev_in_ok[3:0]               out   pulse per verdict class, see the
 ev_in_octets[47:0]                specification for the classes; octets are
@@ -646,8 +647,11 @@ Every frame that received ``txr`` without ``txr_drop`` must report exactly one
 counters that guard key installation depend on this.
 
 ``txq_ready`` and ``rxq_ready`` can stay low for several cycles while the
-table serves other requests or a register access. Verdicts are taken on
-every cycle that ``rxv_valid`` is high and queued.
+table serves other requests or a register access, and one request of a
+direction is served at a time. Verdicts are taken on every cycle that
+``rxv_valid`` is high and queued four deep, which holds because the lane sends
+at most one verdict in any two cycles. Reads of the SCI and next-PN registers
+are acknowledged 3 cycles after ``bus_rd``, other reads 2 cycles after.
 
 Statistics ports
 ~~~~~~~~~~~~~~~~
@@ -736,7 +740,9 @@ Shell units
 ``kd_top`` holds the pins, the slot counter and the glue between the units
 below. The data path (every ``kd_port`` core side, both lanes and the PAUSE
 controllers) is reset by ``path_rst``, which is ``core_rst`` extended until
-``core_ready``, so no port or lane takes a frame during the sweeps.
+``core_ready``, so no port or lane takes a frame during the sweeps. The SA
+table, the statistics, the host, the MDIO masters and the clock monitors take
+``core_rst``.
 
 Clocks ``kd_clocks``
 ~~~~~~~~~~~~~~~~~~~~
@@ -762,8 +768,10 @@ core_rst            out   core    asserted at once while the PLL is unlocked,
                                   cycles after a soft reset
 core_ready          out   core    core out of reset and both sweeps done;
                                   cleared at once when lock is lost
-tx_rst              out   tx      asserted at once while unlocked, released 3
-                                  ``clk_tx`` cycles after lock
+path_rst            out   core    registered complement of ``core_ready``
+tx_rst[7:0]         out   tx      one synchronizer per port, asserted at once
+                                  while unlocked, released 3 ``clk_tx`` cycles
+                                  after lock
 =================== ===== ======= =================================================
 
 Each port's ``rx_rst`` is the ``rx_arst`` output of its ``kd_clk_monitor``,
@@ -849,4 +857,7 @@ pause_quanta[15:0]
 
 Lane bytes are counted as bytes taken minus bytes written, held at zero. The
 bytes of the client frame in progress (``r`` of the law) are not visible
-outside ``kd_port`` and count as zero.
+outside ``kd_port`` and count as zero. The backlog reaches the request
+decision three cycles after the buffer figures, and ``pause_req`` follows the
+decision by three cycles, with the quanta of the decision cycle. Time inside
+the unit is counted in thirds of a byte time, 4 per core cycle.

@@ -1,15 +1,15 @@
--- SA life cycle of one channel between host, egress, the wire and ingress.
+-- SA life cycle of one channel between host, egress, the link and ingress.
 
--- The framer's egress feeds its own ingress through a wire that reorders,
--- duplicates, drops and corrupts frames. Every install uses a fresh key, so a
--- key identity stands for one SA slot and key generation. Keys are a
--- scalarset and every idle field is undefined to keep the state count down.
+-- The framer's egress feeds its own ingress. Every install uses a fresh key,
+-- so a key identity stands for one SA slot and key generation. The link keeps
+-- every frame ever sent and may deliver any of them at any time, any number of
+-- times, in any order, or deliver a forged frame instead. That covers
+-- reordering, duplication, loss and corruption without a wire buffer.
 
 const
-  MAXPN: 3;               -- last PN an SA may send
+  MAXPN: 2;               -- last PN an SA may send
   WINDOW: 1;              -- replay window
   NKEY: 3;                -- key identities alive at once
-  WIRECAP: 2;             -- frames on the wire
   LANECAP: 1;             -- frames in each lane
   NGEN: 2;                -- RX generation modulus
   NEXT_CARRY: true;       -- next PN keeps the carry past the last PN
@@ -23,7 +23,6 @@ type
   Key: scalarset(NKEY);
   Count: 0..LANECAP;
   LaneIndex: 0..LANECAP-1;
-  WireIndex: 0..WIRECAP-1;
 
   TxSa: record
     valid: boolean;
@@ -45,15 +44,9 @@ type
     inflight: Count;
   end;
 
-  Frame: record
-    key: Key;
-    an: An;
-    pn: Pn;
-    bad: boolean;
-  end;
-
   TxEntry: record
     ctx: Slot;
+    key: Key;                             -- key of the SA that gave the PN
     an: An;
     pn: Pn;
   end;
@@ -61,19 +54,18 @@ type
   RxEntry: record
     ctx: Slot;
     gen: Gen;
-    aborted: boolean;
-    frame: Frame;
+    genuine: boolean;
+    key: Key;                             -- undefined for a forged frame
+    pn: Pn;
   end;
 
   CmdKind: enum { INSTALL_TX, INSTALL_RX, CHANGEOVER, INVALIDATE_TX, INVALIDATE_RX };
-  Result: enum { DONE, REFUSED_CURRENT, REFUSED_INFLIGHT, REFUSED_NOTVALID };
 
   Cmd: record
     kind: CmdKind;
     slot: Slot;
     key: Key;
     an: An;
-    pn: Pn;
   end;
 
 var
@@ -82,7 +74,6 @@ var
   rx: array [Slot] of RxSa;
   txCurrent: Slot;
   busy: boolean;                          -- command applied, key expansion pending
-  chUp: boolean;
 
   -- ROUND KEY STORES IN THE LANES
   txStore: array [Slot] of Key;
@@ -94,29 +85,20 @@ var
   rxLane: array [LaneIndex] of RxEntry;
   rxLaneCount: Count;
 
-  -- WIRE
-  wire: array [WireIndex] of Frame;
-  wireUsed: array [WireIndex] of boolean;
-
   -- MESSAGES
   hostWaiting: boolean;
   cmdFull: boolean;
   cmd: Cmd;
-  resultFull: boolean;
-  result: Result;
   txKxFull: boolean;
   txKxCtx: Slot;
   txKxKey: Key;
-  txKxDoneFull: boolean;
-  txKxDoneCtx: Slot;
   rxKxFull: boolean;
   rxKxCtx: Slot;
   rxKxKey: Key;
-  rxKxDoneFull: boolean;
-  rxKxDoneCtx: Slot;
 
   -- GHOSTS PER KEY
-  sent: array [Key] of array [Pn] of boolean;
+  anOf: array [Key] of An;
+  highestSent: array [Key] of Pn;
   highestAccepted: array [Key] of Pn;
   rxUsed: array [Key] of boolean;
 
@@ -130,11 +112,9 @@ begin
     if !isundefined(txStore[s]) & txStore[s] = k then return true; end;
     if !isundefined(rxStore[s]) & rxStore[s] = k then return true; end;
   end;
-  for i: WireIndex do
-    if wireUsed[i] & wire[i].key = k then return true; end;
-  end;
   for i: LaneIndex do
-    if i < rxLaneCount & rxLane[i].frame.key = k then return true; end;
+    if i < txLaneCount & txLane[i].key = k then return true; end;
+    if i < rxLaneCount & rxLane[i].genuine & rxLane[i].key = k then return true; end;
   end;
   if cmdFull & !isundefined(cmd.key) & cmd.key = k then return true; end;
   if txKxFull & txKxKey = k then return true; end;
@@ -187,29 +167,25 @@ begin
     if i >= txLaneCount then undefine txLane[i]; end;
     if i >= rxLaneCount then undefine rxLane[i]; end;
   end;
-  for i: WireIndex do
-    if !wireUsed[i] then undefine wire[i]; end;
-  end;
   if !cmdFull then undefine cmd; end;
-  if !resultFull then undefine result; end;
   if !txKxFull then undefine txKxCtx; undefine txKxKey; end;
   if !rxKxFull then undefine rxKxCtx; undefine rxKxKey; end;
-  if !txKxDoneFull then undefine txKxDoneCtx; end;
-  if !rxKxDoneFull then undefine rxKxDoneCtx; end;
   for k: Key do
-    if !KeyHeld(k) then
-      for p: Pn do sent[k][p] := false; end;
+    if !exists s: Slot do (rx[s].valid | rx[s].installing) & rx[s].key = k end then
       highestAccepted[k] := 0;
+    end;
+    if !KeyHeld(k) then
+      undefine anOf[k];
+      highestSent[k] := 0;
       rxUsed[k] := false;
     end;
   end;
 end;
 
-procedure Reply(r: Result);
+procedure Reply();
 begin
-  assert !resultFull "second result in flight";
-  resultFull := true;
-  result := r;
+  if !hostWaiting then error "result without a command"; end;
+  hostWaiting := false;
   cmdFull := false;
 end;
 
@@ -228,37 +204,34 @@ begin
   rxLaneCount := 0;
   hostWaiting := false;
   cmdFull := false;
-  resultFull := false;
-  txKxFull := false; txKxDoneFull := false;
-  rxKxFull := false; rxKxDoneFull := false;
+  txKxFull := false;
+  rxKxFull := false;
 end;
 
 startstate
 begin
   undefine tx; undefine rx; undefine txStore; undefine rxStore;
-  undefine txLane; undefine rxLane; undefine wire;
-  undefine cmd; undefine result;
-  for i: WireIndex do wireUsed[i] := false; end;
+  undefine txLane; undefine rxLane; undefine cmd; undefine anOf;
   for k: Key do
-    for p: Pn do sent[k][p] := false; end;
+    highestSent[k] := 0;
     highestAccepted[k] := 0;
     rxUsed[k] := false;
   end;
-  chUp := true;
   Sweep();
   Canonical();
 end;
 
 -- HOST
 
-ruleset s: Slot; k: Key; a: An; p: Pn do
-  rule "host installs TX SA"
-    !hostWaiting & p > 0 & !KeyHeld(k)
+ruleset s: Slot; k: Key do
+  rule "host installs TX SA with a fresh key"
+    !hostWaiting & !KeyHeld(k)
   ==>
   begin
     hostWaiting := true;
     cmdFull := true;
-    cmd.kind := INSTALL_TX; cmd.slot := s; cmd.key := k; cmd.an := a; cmd.pn := p;
+    cmd.kind := INSTALL_TX; cmd.slot := s; cmd.key := k; cmd.an := s;
+    anOf[k] := s;
     Canonical();
   end;
 end;
@@ -271,7 +244,7 @@ ruleset s: Slot; t: Slot do
     rxUsed[tx[t].key] := true;
     hostWaiting := true;
     cmdFull := true;
-    cmd.kind := INSTALL_RX; cmd.slot := s; cmd.key := tx[t].key; cmd.an := tx[t].an; cmd.pn := 1;
+    cmd.kind := INSTALL_RX; cmd.slot := s; cmd.key := tx[t].key; cmd.an := tx[t].an;
     Canonical();
   end;
 end;
@@ -288,16 +261,6 @@ ruleset s: Slot; c: CmdKind do
   end;
 end;
 
-rule "host takes result"
-  resultFull
-==>
-begin
-  if !hostWaiting then error "result without a command"; end;
-  hostWaiting := false;
-  resultFull := false;
-  Canonical();
-end;
-
 -- COMMANDS, APPLIED BETWEEN FRAMES
 
 rule "table applies command"
@@ -309,47 +272,45 @@ begin
   switch cmd.kind
   case INSTALL_TX:
     if s = txCurrent & tx[s].valid then
-      Reply(REFUSED_CURRENT);
+      Reply();                            -- refused, slot current
     elsif tx[s].inflight > 0 then
-      Reply(REFUSED_INFLIGHT);
+      Reply();                            -- refused, frames in flight
     else
       tx[s].valid := false; tx[s].installing := true; tx[s].exhausted := false;
-      tx[s].an := cmd.an; tx[s].key := cmd.key; tx[s].next := cmd.pn;
-      assert !txKxFull "key expansion request overrun";
+      tx[s].an := cmd.an; tx[s].key := cmd.key; tx[s].next := 1;
+      if txKxFull then error "key expansion request overrun"; end;
       txKxFull := true; txKxCtx := s; txKxKey := cmd.key;
       busy := true;
       cmdFull := false;
     end;
   case INSTALL_RX:
     if rx[s].inflight > 0 then
-      Reply(REFUSED_INFLIGHT);
+      Reply();                            -- refused, frames in flight
     else
       rx[s].valid := false; rx[s].installing := true;
-      rx[s].an := cmd.an; rx[s].key := cmd.key; rx[s].next := cmd.pn;
+      rx[s].an := cmd.an; rx[s].key := cmd.key; rx[s].next := 1;
       rx[s].gen := (rx[s].gen + 1) % NGEN;
-      assert !rxKxFull "key expansion request overrun";
+      if rxKxFull then error "key expansion request overrun"; end;
       rxKxFull := true; rxKxCtx := s; rxKxKey := cmd.key;
       busy := true;
       cmdFull := false;
     end;
   case CHANGEOVER:
-    if !tx[s].valid | tx[s].exhausted then
-      Reply(REFUSED_NOTVALID);
-    else
+    if tx[s].valid & !tx[s].exhausted then
       txCurrent := s;
-      Reply(DONE);
     end;
+    Reply();
   case INVALIDATE_TX:
-    if s = txCurrent & tx[s].valid then
-      Reply(REFUSED_CURRENT);
-    else
+    if !(s = txCurrent & tx[s].valid) then
       tx[s].valid := false; tx[s].exhausted := false;
-      Reply(DONE);
     end;
+    Reply();
   case INVALIDATE_RX:
-    rx[s].valid := false;
-    rx[s].gen := (rx[s].gen + 1) % NGEN;
-    Reply(DONE);
+    if rx[s].inflight = 0 then
+      rx[s].valid := false;
+      rx[s].gen := (rx[s].gen + 1) % NGEN;
+    end;
+    Reply();                              -- refused while frames are in flight
   end;
   Canonical();
 end;
@@ -357,58 +318,36 @@ end;
 -- KEY EXPANSION IN THE LANES
 
 rule "egress AES expands key"
-  txKxFull & !txKxDoneFull
+  txKxFull
 ==>
 begin
-  for i: LaneIndex do
-    if i < txLaneCount & txLane[i].ctx = txKxCtx then
-      error "TX round keys overwritten under a frame in the lane";
-    end;
+  if TxInLane(txKxCtx) > 0 then
+    error "TX round keys overwritten under a frame in the lane";
   end;
   txStore[txKxCtx] := txKxKey;
-  txKxDoneFull := true; txKxDoneCtx := txKxCtx;
+  if !busy | !tx[txKxCtx].installing then error "unexpected TX kx_done"; end;
+  tx[txKxCtx].installing := false;
+  tx[txKxCtx].valid := true;
   txKxFull := false;
+  busy := false;
+  Reply();
   Canonical();
 end;
 
 rule "ingress AES expands key"
-  rxKxFull & !rxKxDoneFull
+  rxKxFull
 ==>
 begin
-  for i: LaneIndex do
-    if i < rxLaneCount & rxLane[i].ctx = rxKxCtx then
-      error "RX round keys overwritten under a frame in the lane";
-    end;
+  if RxInLane(rxKxCtx) > 0 then
+    error "RX round keys overwritten under a frame in the lane";
   end;
   rxStore[rxKxCtx] := rxKxKey;
-  rxKxDoneFull := true; rxKxDoneCtx := rxKxCtx;
+  if !busy | !rx[rxKxCtx].installing then error "unexpected RX kx_done"; end;
+  rx[rxKxCtx].installing := false;
+  rx[rxKxCtx].valid := true;
   rxKxFull := false;
-  Canonical();
-end;
-
-rule "table takes TX kx_done"
-  txKxDoneFull
-==>
-begin
-  if !busy | !tx[txKxDoneCtx].installing then error "unexpected TX kx_done"; end;
-  tx[txKxDoneCtx].installing := false;
-  tx[txKxDoneCtx].valid := true;
-  txKxDoneFull := false;
   busy := false;
-  Reply(DONE);
-  Canonical();
-end;
-
-rule "table takes RX kx_done"
-  rxKxDoneFull
-==>
-begin
-  if !busy | !rx[rxKxDoneCtx].installing then error "unexpected RX kx_done"; end;
-  rx[rxKxDoneCtx].installing := false;
-  rx[rxKxDoneCtx].valid := true;
-  rxKxDoneFull := false;
-  busy := false;
-  Reply(DONE);
+  Reply();
   Canonical();
 end;
 
@@ -421,29 +360,26 @@ var c: Slot; o: Slot; p: Pn;
 begin
   c := txCurrent;
   o := 1 - c;
-  if !chUp then
-    -- dropped, reason 0
-  else
-    if tx[c].valid & tx[c].exhausted & tx[o].valid & !tx[o].exhausted then
-      txCurrent := o;
-      c := o;
+  if tx[c].valid & tx[c].exhausted & tx[o].valid & !tx[o].exhausted then
+    txCurrent := o;
+    c := o;
+  end;
+  if tx[c].valid & !tx[c].exhausted then
+    p := tx[c].next;
+    if p = MAXPN then
+      tx[c].exhausted := true;
     end;
-    if tx[c].valid & !tx[c].exhausted then
-      p := tx[c].next;
-      if p = MAXPN then
-        tx[c].exhausted := true;
-      end;
-      if p = MAXPN & !NEXT_CARRY then
-        tx[c].next := 0;
-      else
-        tx[c].next := p + 1;
-      end;
-      tx[c].inflight := tx[c].inflight + 1;
-      txLane[txLaneCount].ctx := c;
-      txLane[txLaneCount].an := tx[c].an;
-      txLane[txLaneCount].pn := p;
-      txLaneCount := txLaneCount + 1;
+    if p = MAXPN & !NEXT_CARRY then
+      tx[c].next := 0;
+    else
+      tx[c].next := p + 1;
     end;
+    tx[c].inflight := tx[c].inflight + 1;
+    txLane[txLaneCount].ctx := c;
+    txLane[txLaneCount].key := tx[c].key;
+    txLane[txLaneCount].an := tx[c].an;
+    txLane[txLaneCount].pn := p;
+    txLaneCount := txLaneCount + 1;
   end;
   Canonical();
 end;
@@ -461,101 +397,55 @@ begin
   end;
   txLaneCount := txLaneCount - 1;
 
+  if isundefined(txStore[e.ctx]) then error "frame encrypted with a swept key"; end;
   k := txStore[e.ctx];
-  assert !isundefined(k) "frame encrypted with a swept key";
-  if e.pn = 0 then error "PN 0 sent"; end;
-  if sent[k][e.pn] then error "PN reused under one key"; end;
-  sent[k][e.pn] := true;
-
-  for i: WireIndex do
-    if !wireUsed[i] then
-      wireUsed[i] := true;
-      wire[i].key := k; wire[i].an := e.an; wire[i].pn := e.pn; wire[i].bad := false;
-      Canonical();
-      return;
-    end;
-  end;
-  Canonical();
-end;
-
--- WIRE
-
-ruleset i: WireIndex do
-  rule "wire drops"
-    wireUsed[i]
-  ==>
-  begin
-    wireUsed[i] := false;
-    Canonical();
-  end;
-
-  rule "wire corrupts"
-    wireUsed[i] & !wire[i].bad
-  ==>
-  begin
-    wire[i].bad := true;
-    Canonical();
-  end;
-
-  rule "wire duplicates"
-    wireUsed[i] & exists j: WireIndex do !wireUsed[j] end
-  ==>
-  begin
-    for j: WireIndex do
-      if !wireUsed[j] then
-        wireUsed[j] := true;
-        wire[j] := wire[i];
-        Canonical();
-        return;
-      end;
-    end;
-  end;
-end;
-
-rule "channel goes down"
-  chUp
-==>
-begin
-  chUp := false;
-  for i: LaneIndex do
-    if i < rxLaneCount then rxLane[i].aborted := true; end;
-  end;
-  Canonical();
-end;
-
-rule "channel comes up"
-  !chUp
-==>
-begin
-  chUp := true;
+  if k != e.key then error "frame encrypted under another SA's key"; end;
+  if e.pn = 0 | e.pn <= highestSent[k] then error "PN reused under one key"; end;
+  highestSent[k] := e.pn;
   Canonical();
 end;
 
 -- INGRESS
 
-ruleset i: WireIndex do
-  rule "ingress parses a frame"
-    wireUsed[i] & chUp & rxLaneCount < LANECAP
+procedure Parse(genuine: boolean; k: Key; a: An; p: Pn);
+var found: boolean; r: Slot;
+begin
+  found := false;
+  for s: Slot do
+    if !found & rx[s].valid & rx[s].an = a then
+      r := s;
+      found := true;
+    end;
+  end;
+  if found then
+    rx[r].inflight := rx[r].inflight + 1;
+    rxLane[rxLaneCount].ctx := r;
+    rxLane[rxLaneCount].gen := rx[r].gen;
+    rxLane[rxLaneCount].genuine := genuine;
+    if genuine then rxLane[rxLaneCount].key := k; end;
+    rxLane[rxLaneCount].pn := p;
+    rxLaneCount := rxLaneCount + 1;
+  end;
+end;
+
+ruleset k: Key; p: Pn do
+  rule "link delivers a frame that was sent"
+    rxLaneCount < LANECAP & p > 0 & p <= highestSent[k]
   ==>
-  var f: Frame; r: Slot; found: boolean;
   begin
-    f := wire[i];
-    wireUsed[i] := false;
-    found := false;
-    for s: Slot do
-      if !found & rx[s].valid & rx[s].an = f.an then
-        r := s;
-        found := true;
-      end;
-    end;
-    if found then
-      rx[r].inflight := rx[r].inflight + 1;
-      rxLane[rxLaneCount].ctx := r;
-      rxLane[rxLaneCount].gen := rx[r].gen;
-      rxLane[rxLaneCount].aborted := false;
-      rxLane[rxLaneCount].frame := f;
-      rxLaneCount := rxLaneCount + 1;
-    end;
+    Parse(true, k, anOf[k], p);
+    Canonical();
+  end;
+end;
+
+ruleset a: An; p: Pn do
+  rule "link delivers a forged frame"
+    rxLaneCount < LANECAP
+  ==>
+  var k: Key;
+  begin
+    undefine k;
+    Parse(false, k, a, p);
     Canonical();
   end;
 end;
@@ -573,29 +463,27 @@ begin
   if rx[e.ctx].inflight = 0 then error "verdict without a frame in flight"; end;
   rx[e.ctx].inflight := rx[e.ctx].inflight - 1;
 
-  icvOk := !e.frame.bad & !isundefined(rxStore[e.ctx]) & rxStore[e.ctx] = e.frame.key;
+  icvOk := e.genuine & !isundefined(rxStore[e.ctx]) & rxStore[e.ctx] = e.key;
 
-  if e.aborted then
-    -- aborted, no update
-  elsif e.gen != rx[e.ctx].gen | !rx[e.ctx].valid then
+  if e.gen != rx[e.ctx].gen | !rx[e.ctx].valid then
     -- SA replaced or invalidated since parse, no update
-  elsif e.frame.pn < Lowest(rx[e.ctx].next) then
+  elsif e.pn < Lowest(rx[e.ctx].next) then
     -- late
   elsif !icvOk then
     -- ICV failure
   else
-    k := e.frame.key;
-    if e.frame.bad then error "corrupted frame accepted"; end;
+    if !e.genuine then error "forged frame accepted"; end;
+    k := e.key;
     if k != rx[e.ctx].key then error "frame of another key written back"; end;
-    if highestAccepted[k] > 0 & e.frame.pn + WINDOW <= highestAccepted[k] then
+    if highestAccepted[k] > 0 & e.pn + WINDOW <= highestAccepted[k] then
       error "replayed frame accepted";
     end;
-    if e.frame.pn > highestAccepted[k] then highestAccepted[k] := e.frame.pn; end;
-    if e.frame.pn + 1 > rx[e.ctx].next then
-      if e.frame.pn = MAXPN & !NEXT_CARRY then
+    if e.pn > highestAccepted[k] then highestAccepted[k] := e.pn; end;
+    if e.pn + 1 > rx[e.ctx].next then
+      if e.pn = MAXPN & !NEXT_CARRY then
         rx[e.ctx].next := 0;
       else
-        rx[e.ctx].next := e.frame.pn + 1;
+        rx[e.ctx].next := e.pn + 1;
       end;
     end;
   end;
@@ -625,11 +513,10 @@ invariant "a valid SA has its own round keys"
   end;
 
 invariant "at most one command in progress"
-  (cmdFull ? 1 : 0) + (resultFull ? 1 : 0) + (busy ? 1 : 0) <= 1
-  & (cmdFull | resultFull | busy -> hostWaiting);
+  !(cmdFull & busy) & (cmdFull | busy -> hostWaiting);
 
 liveness "every command completes"
   !hostWaiting;
 
-liveness "egress lane drains"
+liveness "lanes drain"
   txLaneCount = 0 & rxLaneCount = 0;

@@ -1,0 +1,78 @@
+// Reset generation for the core and transmit domains.
+module kd_reset (
+  input  wire       clk_core,
+  input  wire       clk_tx,
+  input  wire       pll_lock,
+  input  wire       soft_reset,        // core-domain pulse
+  input  wire       sa_sweep_done,
+  input  wire       stats_sweep_done,
+  output wire       core_rst,
+  output reg        core_ready,
+  output reg        path_rst,          // core_rst until core_ready
+  output wire [7:0] tx_rst             // one per port
+);
+
+  localparam STRETCH = 5'd16;
+
+  // CORE RESET
+  // A lost lock asserts the reset at once, because the core clock may have
+  // stopped. Release and the soft-reset stretch run on the core clock.
+  wire lock_rst;
+
+  kd_rst_sync #(.STAGES(3)) core_sync (
+    .clk(clk_core), .arst_in(!pll_lock), .rst_out(lock_rst)
+  );
+
+  reg [4:0] stretch = STRETCH;
+  reg       stretch_rst = 1'b1;
+
+  always @(posedge clk_core or posedge lock_rst)
+    if (lock_rst) begin
+      stretch     <= STRETCH;
+      stretch_rst <= 1'b1;
+    end else if (soft_reset) begin
+      stretch     <= STRETCH;
+      stretch_rst <= 1'b1;
+    end else begin
+      if (stretch != 5'd0)
+        stretch <= stretch - 5'd1;
+      stretch_rst <= stretch != 5'd0;
+    end
+
+  // stretch_rst is set at once by lock_rst and outlasts it, so it is the
+  // core reset on its own and the wide net leaves a flop.
+  assign core_rst = stretch_rst;
+
+  // CORE READY
+  // Block RAM has no reset, so the core stays unready until both sweeps
+  // after the reset have finished. path_rst is the registered complement, so
+  // the data path reset leaves a flop rather than an inverter.
+  wire ready_next = !soft_reset && !stretch_rst && sa_sweep_done && stats_sweep_done;
+
+  initial begin
+    core_ready = 1'b0;
+    path_rst   = 1'b1;
+  end
+
+  always @(posedge clk_core or posedge lock_rst)
+    if (lock_rst) begin
+      core_ready <= 1'b0;
+      path_rst   <= 1'b1;
+    end else begin
+      core_ready <= ready_next;
+      path_rst   <= !ready_next;
+    end
+
+  // TRANSMIT RESETS
+  // One synchronizer per port, so each can sit beside its port instead of
+  // one net crossing the die within a 125 MHz cycle.
+  genvar port;
+  generate
+    for (port = 0; port < 8; port = port + 1) begin : tx_sync
+      kd_rst_sync #(.STAGES(3)) sync (
+        .clk(clk_tx), .arst_in(!pll_lock), .rst_out(tx_rst[port])
+      );
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,114 @@
+# Rectangles (x0, y0, x1, y1), inclusive. Logic spans columns 2 to 124 and
+# rows 2 to 93, block RAM is in rows 22, 46, 70 and 82.
+REGIONS = {
+    "client":  (2, 2, 26, 93),     # left strip, client ports and buffers
+    "wan":     (100, 2, 124, 93),  # right strip, WAN ports
+    "top":     (40, 2, 86, 9),     # host and MDIO
+    "egress":  (23, 2, 103, 47),   # upper half, EBR rows 22 and 46
+    "ingress": (23, 48, 103, 93),  # lower half, EBR rows 70 and 82
+    "centre":  (40, 32, 86, 63),   # SA table and statistics
+}
+
+# First component of the cell name, the kd_top instance, decides the region.
+OWNERS = [
+    ("client[", "client"),
+    ("wan[", "wan"),
+    ("host", "top"),
+    ("mdio_client", "top"),
+    ("mdio_wan", "top"),
+    ("clocks", "top"),
+    ("egress_lane", "egress"),
+    ("ingress_lane", "ingress"),
+    ("sa_table", "centre"),
+    ("stats", "centre"),
+]
+
+# Only fabric cells are placed by region. I/O cells, the PLL and the clock
+# buffers have fixed or dedicated sites.
+PLACEABLE = {
+    "TRELLIS_COMB": "lut",
+    "TRELLIS_FF": "ff",
+    "TRELLIS_RAMW": "lut",
+    "DP16KD": "ebr",
+    "MULT18X18D": "dsp",
+    "ALU54B": "dsp",
+}
+CAPACITY_BEL = {"lut": "TRELLIS_COMB", "ff": "TRELLIS_FF", "ebr": "DP16KD", "dsp": "MULT18X18D"}
+
+
+def owner_of(name):
+    instance = name.split(".", 1)[0] if "." in name else ""
+    for prefix, region in OWNERS:
+        if instance == prefix or (prefix.endswith("[") and instance.startswith(prefix)):
+            return region
+    return None
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+# REGIONS
+for region, box in REGIONS.items():
+    ctx.createRectangularRegion(region, *box)
+
+# CELLS
+# The packer ties a flip-flop to the LUT that drives its DI input into one
+# slice. Where that LUT belongs to another unit (a registered input fed by
+# the neighbour's output logic), the flip-flop follows the LUT's region, or
+# no pair could ever be placed.
+# nextpnr's containers work in for statements only, not in comprehensions.
+region_of = {}
+for name, cell in ctx.cells:
+    region_of[name] = owner_of(name)
+
+followers = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell.name
+        if region_of[driver] != region_of[name]:
+            region_of[name] = region_of[driver]
+            followers += 1
+
+demand = {region: {kind: 0 for kind in CAPACITY_BEL} for region in REGIONS}
+free = {kind: 0 for kind in CAPACITY_BEL}
+for name, cell in ctx.cells:
+    kind = PLACEABLE.get(cell.type)
+    if kind is None:
+        continue
+    region = region_of[name]
+    if region is None:
+        free[kind] += 1
+        continue
+    ctx.constrainCellToRegion(name, region)
+    demand[region][kind] += 1
+
+# CAPACITY
+supply = {region: {kind: 0 for kind in CAPACITY_BEL} for region in REGIONS}
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    for kind, wanted in CAPACITY_BEL.items():
+        if bel_type == wanted:
+            location = ctx.getBelLocation(bel)
+            for region, box in REGIONS.items():
+                if inside(box, location.x, location.y):
+                    supply[region][kind] += 1
+
+print("floorplan: region      LUT used/avail      FF used/avail    EBR used/avail  DSP used/avail")
+overfull = []
+for region in REGIONS:
+    cells = []
+    for kind in ("lut", "ff", "ebr", "dsp"):
+        used, available = demand[region][kind], supply[region][kind]
+        cells.append("%6d/%-6d %3.0f%%" % (used, available, 100.0 * used / available if available else 0.0))
+        if used > available:
+            overfull.append("%s %s %d > %d" % (region, kind, used, available))
+    print("floorplan: %-8s %s" % (region, "  ".join(cells)))
+print("floorplan: unconstrained cells: %s" % ", ".join("%s %d" % item for item in free.items()))
+print("floorplan: %d flip-flops follow a LUT of another unit" % followers)
+if overfull:
+    raise RuntimeError("floorplan: region over capacity: " + "; ".join(overfull))

@@ -1,0 +1,114 @@
+BUILD ?= build
+PYTHON ?= python3
+SEED ?= 1
+
+VARIANTS := std xpn
+VARIANT_std := 0
+VARIANT_xpn := 1
+
+RTL := $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
+LPF := constraints/kd_top.lpf
+
+DEVICE := --85k --package CABGA554 --speed 7
+PNR_OPTIONS := --placer static --seed $(SEED) --detailed-timing-report
+
+YOSYS_VERSION = $(shell yosys -V)
+NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1)
+
+.PHONY: $(addprefix synth-,$(VARIANTS)) $(addprefix pnr-,$(VARIANTS)) \
+        $(addprefix bit-,$(VARIANTS)) $(addprefix pack-check-,$(VARIANTS)) \
+        full ci-synth ci-shell pins-check flow-check unit-host unit-pause unit-mdio FORCE
+.DELETE_ON_ERROR:
+
+# Every stage depends on a stamp file holding the hash of its inputs and
+# settings. The stamp is rewritten only when that hash changes, so a stage is
+# redone for new content and never for a new file date alone.
+# $(call stamp,file,inputs,settings)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+define variant_rules
+# SYNTHESIS
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$@,$(RTL) $(RTL_INCLUDES) syn/synth.tcl,VARIANT=$(VARIANT_$(1)) $$(YOSYS_VERSION))
+
+$(BUILD)/$(1)/kd_top.json: $(BUILD)/$(1)/synth.stamp
+	KD_RTL="$(RTL)" KD_VARIANT=$(VARIANT_$(1)) KD_JSON=$$@ KD_STAT=$(BUILD)/$(1)/synth_stat.txt \
+	  yosys -q -l $(BUILD)/$(1)/synth.log -c syn/synth.tcl
+
+synth-$(1): $(BUILD)/$(1)/kd_top.json
+
+# PACK ONLY, FOR CI
+$(BUILD)/$(1)/pack.stamp: $(BUILD)/$(1)/kd_top.json FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/kd_top.json $(LPF),$(DEVICE) $$(NEXTPNR_VERSION))
+
+$(BUILD)/$(1)/pack.log: $(BUILD)/$(1)/pack.stamp
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/$(1)/kd_top.json --pack-only \
+	  --report $(BUILD)/$(1)/pack_report.json --log $$@.part
+	mv $$@.part $$@
+
+pack-check-$(1): $(BUILD)/$(1)/pack.log
+
+# PLACE AND ROUTE
+$(BUILD)/$(1)/pnr.stamp: $(BUILD)/$(1)/kd_top.json FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/kd_top.json $(LPF) syn/floorplan.py,$(DEVICE) $(PNR_OPTIONS) $$(NEXTPNR_VERSION))
+
+$(BUILD)/$(1)/kd_top.config: $(BUILD)/$(1)/pnr.stamp
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/$(1)/kd_top.json \
+	  --textcfg $$@ $(PNR_OPTIONS) --pre-place syn/floorplan.py \
+	  --report $(BUILD)/$(1)/pnr_report.json --log $(BUILD)/$(1)/pnr.log
+
+pnr-$(1): $(BUILD)/$(1)/kd_top.config
+
+# BITSTREAM
+$(BUILD)/$(1)/kd_top.bit: $(BUILD)/$(1)/kd_top.config
+	ecppack --compress $(BUILD)/$(1)/kd_top.config $$@
+
+bit-$(1): $(BUILD)/$(1)/kd_top.bit
+endef
+
+$(foreach variant,$(VARIANTS),$(eval $(call variant_rules,$(variant))))
+
+FORCE:
+
+# FULL-SIZE RUNS, OUTSIDE CI
+full: bit-std bit-xpn
+
+# CI: WHOLE-DESIGN SYNTHESIS AND PACKING OF BOTH VARIANTS, SHELL CHECKS
+ci-synth: pack-check-std pack-check-xpn
+
+ci-shell: pins-check flow-check unit-host unit-pause unit-mdio
+
+pins-check:
+	$(PYTHON) scripts/pinplan.py --check
+
+# No stage may relax timing or leave a port without a pin. The floorplan
+# runs only inside a full place and route, so CI compiles it at least.
+flow-check:
+	@if grep -n -e '--timing-allow-fai[l]' -e '--lpf-allow-unconstraine[d]' syn/flow.mk syn/*.tcl syn/*.py; then \
+	  echo "flow-check: forbidden nextpnr option in the flow"; exit 1; fi
+	$(PYTHON) -c "import ast; ast.parse(open('syn/floorplan.py').read())"
+	@echo "flow-check: 2 passed, 0 failed"
+
+# UNIT TESTBENCHES
+unit-host:
+	@mkdir -p $(BUILD)/unit/host
+	iverilog -g2005 -Wall -o $(BUILD)/unit/host/tb_host.vvp tb/unit/host/tb_host.v rtl/kd_host.v rtl/kd_sync.v
+	vvp -n $(BUILD)/unit/host/tb_host.vvp | tee $(BUILD)/unit/host/tb_host.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/host/tb_host.log
+
+unit-pause:
+	@mkdir -p $(BUILD)/unit/pause
+	iverilog -g2005 -Irtl -o $(BUILD)/unit/pause/tb_pause.vvp tb/unit/pause/tb_pause.v rtl/kd_pause_ctrl.v
+	vvp -n $(BUILD)/unit/pause/tb_pause.vvp | tee $(BUILD)/unit/pause/tb_pause.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/pause/tb_pause.log
+
+unit-mdio:
+	@mkdir -p $(BUILD)/unit/mdio
+	iverilog -g2005 -o $(BUILD)/unit/mdio/tb_mdio.vvp tb/unit/mdio/tb_mdio.v rtl/kd_mdio.v rtl/kd_sync.v
+	vvp -n $(BUILD)/unit/mdio/tb_mdio.vvp | tee $(BUILD)/unit/mdio/tb_mdio.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/mdio/tb_mdio.log

@@ -1,0 +1,569 @@
+#!/usr/bin/env python3
+"""Build lane test cases, run the testbench in Icarus and check its log."""
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import lane_golden as g  # noqa: E402
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "lane"
+
+LANE_RTL = ["kd_lane.v", "kd_splitter.v", "kd_former_egress.v", "kd_former_ingress.v",
+            "kd_realign.v", "kd_realign_channel.v", "kd_lane_delay.v"]
+
+# bug plants for the check-the-checker run: file, original text, planted text
+PLANTS = {
+    "ctr": ("kd_former_egress.v", "ctr        <= 8'd2;", "ctr        <= 8'd3;"),
+    "sl": ("kd_former_egress.v", "short_len < 7'd48", "short_len < 7'd47"),
+    "holdback": ("kd_former_ingress.v", "(in_two && held_bytes == 5'd14)", "(held_bytes == 5'd14)"),
+}
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+            print(f"PASS {name}")
+        else:
+            self.failed += 1
+            print(f"FAIL {name} {detail}")
+
+
+# CASE GENERATION
+
+def mac(rng):
+    return bytes(rng.randrange(256) for _ in range(12))
+
+
+def client_frame(rng, length, tagged):
+    head = mac(rng)
+    tag = (g.ETYPE_VLAN.to_bytes(2, "big") + rng.randrange(0x10000).to_bytes(2, "big")
+           if tagged else b"")
+    etype = rng.choice([0x0800, 0x86DD, 0x0806]).to_bytes(2, "big")
+    body_len = length - len(head) - len(tag) - 2
+    return head + tag + etype + bytes(rng.randrange(256) for _ in range(body_len))
+
+
+def new_sa(rng, variant, channel, index, sc, offset_code, pn=None):
+    ctx = 2 * channel + (index % 2)
+    return g.Sa(ctx=ctx, gen=rng.randrange(16), an=rng.randrange(4),
+                pn=pn if pn is not None else rng.randrange(1, 2**32 if variant == "std" else 2**64),
+                iv=bytes(rng.randrange(256) for _ in range(12)),
+                sci=bytes(rng.randrange(256) for _ in range(8)),
+                sc=sc, offset_code=offset_code)
+
+
+def make_keys(rng, variant):
+    keys = []
+    for _ in range(8):
+        if variant == "std":
+            keys.append(bytes(rng.randrange(256) for _ in range(16)))
+        else:
+            keys.append(bytes(rng.randrange(256) for _ in range(32)))
+    return keys
+
+
+def key_line(key):
+    return (key + bytes(32 - len(key))).hex()
+
+
+def mixed_specs(rng):
+    lengths = [60, 61, 63, 64, 71, 77, 98, 99, 128, 129, 200, 301, 1500]
+    specs = []
+    for offset_code in (0, 1, 2):
+        for tagged in (False, True):
+            for sc in (False, True):
+                specs.append((rng.choice(lengths), tagged, sc, offset_code))
+    rng.shuffle(specs)
+    return specs
+
+
+def egress_case(rng, variant, kind):
+    keys = make_keys(rng, variant)
+    channels = []
+    txok = {}
+    for c in range(4):
+        frames = []
+        if kind == "func":
+            specs = mixed_specs(rng)
+        else:
+            shapes = [(True, 1, False), (False, 0, False), (True, 2, True), (False, 1, True)]
+            sc, offset_code, tagged = shapes[c]
+            specs = [(60 if not tagged else 64, tagged, sc, offset_code)] * 40
+        for i, (length, tagged, sc, offset_code) in enumerate(specs):
+            sa = new_sa(rng, variant, c, i, sc, offset_code)
+            f = g.Frame(client=client_frame(rng, length, tagged), sa=sa, asked=True)
+            if kind == "func" and c == 1 and i == 5:
+                f.good = False
+            if kind == "func" and c == 2 and i in (3, 8):
+                sa.drop = True
+                sa.reason = 0 if i == 3 else 1
+                f.event = "out_drop_down" if i == 3 else "out_drop_nosa"
+            if not sa.drop:
+                f.expect = g.egress_expect(keys[sa.ctx], f)
+            frames.append(f)
+        channels.append(frames)
+        if kind == "func" and c == 3:
+            txok[c] = (600, 40)
+    return keys, channels, txok
+
+
+def ingress_case(rng, variant, kind):
+    keys = make_keys(rng, variant)
+    channels = []
+    txok = {}
+    for c in range(4):
+        frames = []
+        if kind == "func":
+            specs = mixed_specs(rng)
+        else:
+            specs = [(67 - 24, False, False, 1)] * 40 if c < 2 else [(60 - 24, False, False, 0)] * 40
+        for i, (length, tagged, sc, offset_code) in enumerate(specs):
+            sa = new_sa(rng, variant, c, i, sc, offset_code)
+            f = g.Frame(client=client_frame(rng, max(length, 16), tagged), sa=sa, asked=True)
+            fault = None
+            if kind == "func" and c == 1:
+                fault = {1: "icv", 3: "notag", 5: "badtci", 7: "sl", 9: "abort"}.get(i)
+            if kind == "func" and c == 2:
+                fault = {2: "nosa", 4: "nosci", 6: "pn0", 8: "short", 10: "runt"}.get(i)
+                if fault == "pn0" and variant != "std":
+                    fault = None
+            if fault == "pn0":
+                sa.pn = rng.randrange(1, 2**16) << 32 if variant != "std" else 0
+            f.wan = g.ingress_build(keys[sa.ctx], f, fault if fault in ("icv", "notag", "badtci", "sl") else None)
+            head, tag, secure = g.split_client(f.client)
+            octets = max(0, len(secure) - g.OFFSETS[offset_code])
+            verdict = dict(ctx=sa.ctx, gen=sa.gen, pn=sa.pn, icv_ok=1, good=1, badtag=0, octets=octets)
+            if fault == "icv":
+                verdict["icv_ok"] = 0
+            if fault == "sl":
+                verdict["icv_ok"] = 0
+                verdict["badtag"] = 1
+            if fault == "abort":
+                f.good = False
+                verdict["good"] = 0
+            if fault == "short":
+                # SecTAG complete, one byte short of an ICV behind it
+                f.wan = f.wan[:len(head) + len(tag) + (16 if sc else 8) + 15]
+                verdict.update(icv_ok=None, badtag=1, octets=None)
+            if fault == "runt":
+                f.wan = f.wan[:len(head) + len(tag) + 5]
+                f.asked = False
+                f.event = "in_badtag"
+            if fault in ("notag", "badtci"):
+                f.asked = False
+                f.event = "in_notag" if fault == "notag" else "in_badtag"
+            if fault == "pn0":
+                f.asked = False
+                f.event = "in_badtag"
+            if fault == "nosa":
+                sa.nosa = True
+                f.event = "in_nosa"
+            if fault == "nosci":
+                sa.nosci = True
+                f.event = "in_nosci"
+            if f.asked and not sa.nosa and not sa.nosci:
+                f.verdict = verdict
+                if verdict["icv_ok"] == 1 and verdict["good"] and not verdict["badtag"]:
+                    f.expect = f.client
+            frames.append(f)
+        channels.append(frames)
+        if kind == "func" and c == 3:
+            txok[c] = (700, 40)
+    return keys, channels, txok
+
+
+def write_case(path, direction, keys, channels, txok, backlogged):
+    path.mkdir(parents=True, exist_ok=True)
+    (path / "keys.hex").write_text("".join(key_line(k) + "\n" for k in keys))
+    for c, frames in enumerate(channels):
+        stream = [(f.client if direction == "egress" else f.wan, f.good) for f in frames]
+        words = g.stream_from_line(stream, backlogged=backlogged)
+        (path / f"in{c}.txt").write_text("".join(f"{ctl:x} {data:04x} {t:x}\n" for ctl, data, t in words))
+        lines = [(g.egress_line if direction == "egress" else g.ingress_line)(f.sa)
+                 for f in frames if f.asked]
+        (path / f"sa{c}.txt").write_text("".join(x + "\n" for x in lines))
+        txok_file = path / f"txok{c}.txt"
+        if c in txok:
+            txok_file.write_text(f"{txok[c][0]} {txok[c][1]}\n")
+        elif txok_file.exists():
+            txok_file.unlink()
+
+
+# LOG CHECKING
+
+def parse_log(path):
+    log = {"W": {c: [] for c in range(4)}, "events": [], "V": [], "T": [], "Q": [],
+           "S": {}, "U": [], "X": [], "R": [], "C": [], "D": [], "end": None}
+    seq = {c: [] for c in range(4)}
+    for line in path.read_text().splitlines():
+        p = line.split()
+        if not p:
+            continue
+        if p[0] == "W":
+            c = int(p[1])
+            if "x" in p[3] or "z" in p[3]:
+                log["X"].append(["unknown-data", p[1], p[4]])
+                p[3] = "0"
+            seq[c].append(("W", int(p[2]), int(p[3], 16), int(p[4])))
+        elif p[0] in ("C", "D", "R"):
+            seq[int(p[1])].append((p[0], int(p[2])))
+            log[p[0]].append((int(p[1]), int(p[2])))
+        elif p[0] == "E":
+            log["events"].append((p[1], int(p[2]), int(p[3]), p[4:]))
+        elif p[0] == "V":
+            log["V"].append(dict(ch=int(p[1]), ctx=int(p[2]), gen=int(p[3]), pn=int(p[4], 16),
+                                 icv_ok=int(p[5]), good=int(p[6]), badtag=int(p[7]),
+                                 octets=int(p[8]), cycle=int(p[9])))
+        elif p[0] == "T":
+            log["T"].append((int(p[1]), int(p[2])))
+        elif p[0] == "Q":
+            log["Q"].append(p[1:])
+        elif p[0] == "S":
+            log["S"][int(p[1])] = dict(backlog=int(p[2]), first=int(p[3]), last=int(p[4]),
+                                       units=int(p[5]), underruns=int(p[6]))
+        elif p[0] == "U":
+            log["U"].append((int(p[1]), int(p[2])))
+        elif p[0] == "X":
+            log["X"].append(p[1:])
+        elif p[0] == "end":
+            log["end"] = (int(p[1]), int(p[2]))
+        elif p[0] == "start":
+            log["start"] = int(p[1])
+    log["seq"] = seq
+    return log
+
+
+def frames_out(seq, direction):
+    """Frames the port would keep: completed (egress) or committed (ingress)."""
+    frames = []
+    current = []
+    pending = []
+    for item in seq:
+        if item[0] == "W":
+            _, ctl, data, cycle = item
+            current.append((ctl, data, cycle))
+            if ctl == g.CTL_END:
+                if direction == "egress":
+                    frames.append(current)
+                else:
+                    pending.append(current)
+                current = []
+        elif item[0] == "R":
+            current = []
+            pending = []
+        elif item[0] == "C":
+            frames.extend(pending)
+            pending = []
+        elif item[0] == "D":
+            pending = []
+    return frames
+
+
+def frame_bytes(words):
+    data = bytearray()
+    for ctl, value, _ in words[:-1]:
+        if ctl == g.CTL_DATA2:
+            data += value.to_bytes(2, "big")
+        elif ctl == g.CTL_DATA1:
+            data.append(value >> 8)
+        else:
+            return None, None
+    return bytes(data), words[-1][1]
+
+
+def match_frames(res, label, got, expected, allow_missing):
+    """Output frames must be the expected ones in order; a few may be missing."""
+    missing = 0
+    j = 0
+    errors = []
+    for words in got:
+        data, end = frame_bytes(words)
+        while j < len(expected) and expected[j][0] != data and missing < allow_missing:
+            missing += 1
+            j += 1
+        if j >= len(expected) or expected[j][0] != data:
+            errors.append(f"unexpected frame of {0 if data is None else len(data)} bytes")
+            break
+        want_end = expected[j][1]
+        if end != want_end:
+            errors.append(f"END {end:04x} expected {want_end:04x}")
+        j += 1
+    missing += len(expected) - j
+    if missing > allow_missing:
+        errors.append(f"{missing} frames missing")
+    res.check(label, not errors, "; ".join(errors[:3]))
+    return missing
+
+
+def check_egress(res, name, keys, channels, log, txok, kind):
+    for c, frames in enumerate(channels):
+        kept = [f for f in frames if f.expect is not None]
+        expected = []
+        for f in kept:
+            end = (int(f.good) << 15) | (len(f.expect) & 0xFFF)
+            expected.append((f.expect, end))
+        got = frames_out(log["seq"][c], "egress")
+        match_frames(res, f"{name} ch{c} frames", got, expected, 2 if c in txok else 0)
+
+        # independent decryption of every good frame that left, found by its
+        # addresses, which are unique in a case
+        by_head = {f.client[:12]: f for f in kept}
+        bad = 0
+        checked = 0
+        for words in got:
+            data, _ = frame_bytes(words)
+            f = by_head.get(data[:12] if data else None)
+            if f is None:
+                bad += 1
+                continue
+            if not f.good:
+                continue
+            plain, ok = g.egress_check(keys[f.sa.ctx], f.sa, data)
+            checked += 1
+            if not ok or plain != f.client:
+                bad += 1
+        res.check(f"{name} ch{c} decrypt", bad == 0 and checked > 0, f"{bad} of {checked} failed")
+
+        want = {}
+        for f in frames:
+            if f.event:
+                want[f.event] = want.get(f.event, 0) + 1
+        seen = {}
+        for ev, ch, _, _ in log["events"]:
+            if ch == c and ev.startswith("out_drop"):
+                seen[ev] = seen.get(ev, 0) + 1
+        res.check(f"{name} ch{c} drop events", want == seen, f"{seen} expected {want}")
+
+        sent = [e for e in log["events"] if e[0] == "out_frame" and e[1] == c]
+        aborted = sum(1 for e in sent if e[3][0] == "1")
+        got_aborted = sum(1 for words in got if not words[-1][1] >> 15)
+        res.check(f"{name} ch{c} frame events", len(sent) == len(got) and aborted == got_aborted,
+                  f"{len(sent)} events for {len(got)} frames, {aborted} aborted")
+
+    asked = sum(1 for frames in channels for f in frames if f.asked and not f.sa.drop)
+    res.check(f"{name} txd count", len(log["T"]) == asked, f"{len(log['T'])} expected {asked}")
+
+
+def check_ingress(res, name, keys, channels, log, txok, variant):
+    verdicts = {c: [v for v in log["V"] if v["ch"] == c] for c in range(4)}
+    queries = {c: [q for q in log["Q"] if int(q[0]) == c] for c in range(4)}
+    for c, frames in enumerate(channels):
+        expected = [(f.expect, None) for f in frames if f.expect is not None]
+        got = frames_out(log["seq"][c], "ingress")
+        for words in got:
+            pass
+        missing = match_frames_ingress(res, f"{name} ch{c} frames", got, expected,
+                                       2 if c in txok else 0)
+
+        want = [f.verdict for f in frames if f.verdict]
+        seen = verdicts[c]
+        errors = []
+        if len(seen) != len(want):
+            errors.append(f"{len(seen)} verdicts, expected {len(want)}")
+        for w, s in zip(want, seen):
+            for k, v in w.items():
+                if v is None:
+                    continue
+                if k == "pn" and variant == "std":
+                    v &= 0xFFFFFFFF
+                if k == "good" and c in txok and s[k] == 0:
+                    continue
+                if s[k] != v:
+                    errors.append(f"{k} {s[k]} expected {v}")
+        res.check(f"{name} ch{c} verdicts", not errors, "; ".join(errors[:4]))
+
+        asked = [f for f in frames if f.asked]
+        errors = []
+        if len(queries[c]) != len(asked):
+            errors.append(f"{len(queries[c])} requests, expected {len(asked)}")
+        for f, q in zip(asked, queries[c]):
+            an, pn, sc, sci = int(q[2], 16), int(q[3], 16), int(q[4], 16), int(q[5], 16)
+            if an != f.sa.an or pn != f.sa.pn & 0xFFFFFFFF or sc != int(f.sa.sc):
+                errors.append(f"request an {an} pn {pn:x} sc {sc}")
+            elif f.sa.sc and sci != int.from_bytes(f.sa.sci, "big"):
+                errors.append("request sci")
+        res.check(f"{name} ch{c} requests", not errors, "; ".join(errors[:3]))
+
+        want_ev = {}
+        for f in frames:
+            if f.event:
+                want_ev[f.event] = want_ev.get(f.event, 0) + 1
+        seen_ev = {}
+        for ev, ch, _, _ in log["events"]:
+            if ch == c and ev.startswith("in_"):
+                seen_ev[ev] = seen_ev.get(ev, 0) + 1
+        res.check(f"{name} ch{c} drop events", want_ev == seen_ev, f"{seen_ev} expected {want_ev}")
+
+
+def match_frames_ingress(res, label, got, expected, allow_missing):
+    exp = [(e[0], None) for e in expected]
+    missing = 0
+    j = 0
+    errors = []
+    for words in got:
+        data, end = frame_bytes(words)
+        while j < len(exp) and exp[j][0] != data and missing < allow_missing:
+            missing += 1
+            j += 1
+        if j >= len(exp) or exp[j][0] != data:
+            errors.append(f"unexpected frame of {0 if data is None else len(data)} bytes")
+            break
+        if not end >> 15 or (end & 0xFFF) != len(data):
+            errors.append(f"END {end:04x}")
+        j += 1
+    missing += len(exp) - j
+    if missing > allow_missing:
+        errors.append(f"{missing} frames missing")
+    res.check(label, not errors, "; ".join(errors[:3]))
+    return missing
+
+
+def slots_of(direction, f):
+    head, tag, secure = g.split_client(f.client)
+    tag_len = 16 if f.sa.sc else 8
+    offset = g.OFFSETS[f.sa.offset_code]
+    a = 12 + tag_len + min(offset, len(secure))
+    c = max(0, len(secure) - offset)
+    return -(-a // 16) + -(-c // 16) + 1
+
+
+def check_rate(res, name, direction, channels, log, kind):
+    for c, frames in enumerate(channels):
+        s = log["S"].get(c)
+        if s is None:
+            res.check(f"{name} ch{c} stats", False, "no statistics line")
+            continue
+        if kind == "rate":
+            if direction == "egress":
+                span = (s["last"] - s["first"]) * 4
+                use = s["units"] / span if span > 0 else 0
+                res.check(f"{name} ch{c} WAN busy {use:.4f}", use >= 0.995 and s["underruns"] == 0,
+                          f"underruns {s['underruns']}")
+            else:
+                res.check(f"{name} ch{c} input backlog {s['backlog']} words", s["backlog"] <= 64)
+        else:
+            ends = [w[3] for w in log["seq"][c] if w[0] == "W" and w[1] == g.CTL_END]
+            slots = sum(slots_of(direction, f) for f in frames) / len(frames)
+            if len(ends) < 10:
+                res.check(f"{name} ch{c} lane rate", False, "too few frames")
+                continue
+            per_frame = (ends[-1] - ends[4]) / (len(ends) - 5)
+            # the lane must beat the line, which delivers a frame per line time
+            f = frames[0]
+            wire = len(f.client) if direction == "egress" else len(f.wan)
+            line = (wire + 4 + 20) * g.UNITS_PER_BYTE / g.UNITS_PER_CYCLE
+            res.check(f"{name} ch{c} {per_frame:.1f} cycles per frame, {8 * slots:.0f} in slots, "
+                      f"{line:.2f} on the line", per_frame < line)
+
+
+# RUN
+
+def compile_tb(variant, direction, out, rtl_dir, use_model):
+    sources = [str(rtl_dir / f) for f in LANE_RTL]
+    sources += sorted(str(p) for p in (ROOT / "rtl").glob("kd_ghash*.v"))
+    if use_model:
+        sources.append(str(HERE / "kd_aes_pipe_model.v"))
+    else:
+        sources += sorted(str(p) for p in (ROOT / "rtl").glob("kd_aes_*.v"))
+    sources.append(str(HERE / "tb_lane.v"))
+    cmd = ["iverilog", "-g2012", "-I", str(ROOT / "rtl"), "-s", "tb_lane",
+           f"-Ptb_lane.VARIANT={0 if variant == 'std' else 1}",
+           f"-Ptb_lane.DIR={0 if direction == 'egress' else 1}", "-o", str(out)] + sources
+    r = subprocess.run(cmd, capture_output=True, text=True)
+    return r.returncode == 0, r.stderr
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("--variant", choices=["std", "xpn", "all"], default="all")
+    ap.add_argument("--dir", choices=["egress", "ingress", "all"], default="all")
+    ap.add_argument("--case", choices=["func", "rate", "peak", "all"], default="all")
+    ap.add_argument("--plant", choices=sorted(PLANTS))
+    ap.add_argument("--seed", type=int, default=1)
+    ap.add_argument("--sa-latency", type=int, default=5, help="SA table response time, cycles")
+    args = ap.parse_args()
+
+    res = Results()
+    rtl_dir = ROOT / "rtl"
+    build = BUILD
+    if args.plant:
+        build = BUILD / f"plant-{args.plant}"
+        rtl_dir = build / "rtl"
+        rtl_dir.mkdir(parents=True, exist_ok=True)
+        for f in LANE_RTL:
+            shutil.copy(ROOT / "rtl" / f, rtl_dir / f)
+        fname, old, new = PLANTS[args.plant]
+        text = (rtl_dir / fname).read_text()
+        if old not in text:
+            res.check(f"plant {args.plant} applies", False, "text not found")
+            print(f"{res.passed} passed, {res.failed} failed")
+            return 1
+        (rtl_dir / fname).write_text(text.replace(old, new))
+
+    use_model = not (ROOT / "rtl" / "kd_aes_pipe.v").exists()
+    print(f"AES pipeline: {'testbench model' if use_model else 'rtl/kd_aes_pipe.v'}")
+
+    variants = ["std", "xpn"] if args.variant == "all" else [args.variant]
+    directions = ["egress", "ingress"] if args.dir == "all" else [args.dir]
+    kinds = ["func", "rate", "peak"] if args.case == "all" else [args.case]
+
+    for variant in variants:
+        for direction in directions:
+            vvp = build / f"tb_{variant}_{direction}.vvp"
+            vvp.parent.mkdir(parents=True, exist_ok=True)
+            ok, err = compile_tb(variant, direction, vvp, rtl_dir, use_model)
+            res.check(f"{variant} {direction} compile", ok, err.strip()[:400])
+            if not ok:
+                continue
+            for kind in kinds:
+                name = f"{variant} {direction} {kind}"
+                rng = random.Random(f"{args.seed}-{variant}-{direction}-{kind}")
+                make = egress_case if direction == "egress" else ingress_case
+                keys, channels, txok = make(rng, variant, "func" if kind == "func" else "rate")
+                case = build / f"{variant}_{direction}_{kind}"
+                write_case(case, direction, keys, channels, txok, backlogged=(kind == "peak"))
+                plus = [f"+case={case}", f"+sa_latency={args.sa_latency}"]
+                if kind == "peak":
+                    plus.append("+wan_units=0")
+                try:
+                    r = subprocess.run(["vvp", "-n", str(vvp)] + plus, capture_output=True,
+                                       text=True, timeout=1800)
+                except subprocess.TimeoutExpired:
+                    res.check(f"{name} simulation", False, "time-out")
+                    continue
+                diag = [l for l in r.stdout.splitlines() if "tb_lane.dut" in l]
+                logf = case / "out.log"
+                if r.returncode != 0 or not logf.exists():
+                    res.check(f"{name} simulation", False, (r.stdout + r.stderr)[-400:])
+                    continue
+                log = parse_log(logf)
+                res.check(f"{name} simulation ends quietly",
+                          log["end"] is not None and log["end"][1] == 1 and not log["X"] and not diag,
+                          f"end {log['end']} {log['X'][:2]} {diag[:2]}")
+                if direction == "egress":
+                    check_egress(res, name, keys, channels, log, txok, kind)
+                else:
+                    check_ingress(res, name, keys, channels, log, txok, variant)
+                if kind != "func":
+                    check_rate(res, name, direction, channels, log, kind)
+
+    print(f"{res.passed} passed, {res.failed} failed")
+    return 1 if res.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,288 @@
+// Unit testbench of the egress PAUSE law against a cycle model of the law.
+`timescale 1ns / 1ps
+
+module tb_pause;
+
+  localparam T_PLAIN = 1216;
+  localparam T_SCI   = 992;
+  localparam R       = 256;
+  localparam LEAD    = 2112;
+  localparam D       = 7168;
+
+  reg clk = 1'b0;
+  always #(16.0 / 3.0) clk = ~clk;
+
+  reg         rst = 1'b1;
+  reg         sci = 1'b0;
+  reg  [12:0] buffer_words = 13'd0;
+  reg  [7:0]  buffer_frames = 8'd0;
+  reg  [10:0] wan_words = 11'd0;
+  reg         lane_in = 1'b0;
+  reg  [1:0]  lane_in_ctl = 2'b00;
+  reg         lane_out = 1'b0;
+  reg  [1:0]  lane_out_ctl = 2'b00;
+  reg         client_idle = 1'b0;
+  reg         pause_sent = 1'b0;
+  reg         pause_busy = 1'b0;
+  wire        pause_req;
+  wire [15:0] pause_quanta;
+
+  kd_pause_ctrl #(.RX_AW(12), .TX_AW(10)) dut (
+    .clk(clk), .rst(rst), .sci(sci),
+    .buffer_words(buffer_words), .buffer_frames(buffer_frames), .wan_words(wan_words),
+    .lane_in(lane_in), .lane_in_ctl(lane_in_ctl), .lane_out(lane_out), .lane_out_ctl(lane_out_ctl),
+    .client_idle(client_idle), .pause_sent(pause_sent), .pause_busy(pause_busy),
+    .pause_req(pause_req), .pause_quanta(pause_quanta)
+  );
+
+  // CHECKS
+  integer requests = 0;
+  integer passed = 0;
+  integer failed = 0;
+
+  task check(input [511:0] name, input ok);
+    begin
+      if (ok)
+        passed = passed + 1;
+      else begin
+        failed = failed + 1;
+        $display("FAIL %0s at %0t (requests %0d, quanta %0d)", name, $time, requests, pause_quanta);
+      end
+    end
+  endtask
+
+  // MODEL OF THE LAW
+  // The model runs in step with the unit's registers. The backlog reaches
+  // the request three cycles after the buffer figures and four after a lane
+  // word, the threshold two cycles after sci, and the quanta of a request
+  // reach the port four cycles after it.
+  integer lane_model = 0;
+  integer words_history [0:3];
+  integer lane_history [0:3];
+  integer model_debt;
+  integer model_remaining = 0;
+  integer model_third = 0;
+  integer model_quanta = 0;
+  integer expected_quanta [0:3];
+  integer max_quanta = 0;
+  integer bad_quanta = 0;
+  integer mismatches = 0;
+  integer k;
+  reg     pending_model = 1'b0;
+
+  function integer ceil_div(input integer value, input integer divisor);
+    ceil_div = (value <= 0) ? 0 : (value + divisor - 1) / divisor;
+  endfunction
+
+  integer b;
+  integer after;
+  integer threshold_now;
+  reg     eligible;
+  reg     sci_seen;
+  reg     sci_history [0:2];
+  integer due_quanta;
+
+  always @(posedge clk)
+    if (rst) begin
+      model_debt      = -6 * D;
+      model_remaining = 0;
+      model_third     = 0;
+      pending_model   = 1'b0;
+      lane_model      = 0;
+      for (k = 0; k < 4; k = k + 1) begin
+        lane_history[k] = 0;
+        words_history[k] = 0;
+        expected_quanta[k] = -1;
+      end
+      for (k = 0; k < 3; k = k + 1)
+        sci_history[k] = 1'b0;
+    end else begin
+      // quanta of the request decided four edges earlier
+      due_quanta = expected_quanta[3];
+      expected_quanta[3] = expected_quanta[2];
+      expected_quanta[2] = expected_quanta[1];
+      expected_quanta[1] = expected_quanta[0];
+      expected_quanta[0] = -1;
+      if ((due_quanta >= 0) !== pause_req)
+        bad_quanta = bad_quanta + 1;
+      if (due_quanta >= 0) begin
+        requests = requests + 1;
+        if (pause_quanta != due_quanta) begin
+          bad_quanta = bad_quanta + 1;
+          $display("quanta %0d, model %0d at %0t", pause_quanta, due_quanta, $time);
+        end
+        if (pause_quanta > max_quanta)
+          max_quanta = pause_quanta;
+      end
+
+      // backlog as the unit sees it now
+      words_history[3] = words_history[2];
+      words_history[2] = words_history[1];
+      words_history[1] = words_history[0];
+      words_history[0] = 2 * buffer_words + 2 * wan_words +
+                         (buffer_frames + (buffer_words != 0)) * (sci ? 56 : 48);
+      sci_history[2] = sci_history[1];
+      sci_history[1] = sci_history[0];
+      sci_history[0] = sci;
+      b = words_history[3] + lane_history[3];
+      sci_seen = sci_history[2];
+      threshold_now = sci_seen ? T_SCI : T_PLAIN;
+
+      eligible = !pending_model && !pause_busy && model_remaining <= 3 * LEAD &&
+                 3 * b - model_remaining >= 3 * threshold_now;
+      if (eligible !== dut.request) begin
+        mismatches = mismatches + 1;
+        if (mismatches < 5)
+          $display("request %0b, model %0b at %0t (backlog %0d, remaining %0d)",
+                   dut.request, eligible, $time, b, model_remaining);
+      end
+
+      // state updates of this edge, as in the unit
+      if (pause_sent)
+        model_remaining = model_quanta * 192;
+      else if (model_remaining > 4)
+        model_remaining = model_remaining - 4;
+      else
+        model_remaining = 0;
+      if (pause_sent)
+        pending_model = 1'b0;
+
+      if (eligible) begin
+        after = model_debt + 3 * D;
+        expected_quanta[0] = ceil_div(b - R, 64);
+        if (after > 0 && ceil_div(after, 192) > expected_quanta[0])
+          expected_quanta[0] = ceil_div(after, 192);
+        model_quanta  = expected_quanta[0];
+        model_debt    = after;
+        pending_model = 1'b1;
+      end else begin
+        model_debt = model_debt - 4 - (client_idle ? (model_third == 2 ? 342 : 341) : 0);
+        if (model_debt < -6 * D)
+          model_debt = -6 * D;
+      end
+      model_third = (model_third + 1) % 3;
+
+      lane_history[3] = lane_history[2];
+      lane_history[2] = lane_history[1];
+      lane_history[1] = lane_history[0];
+      if (lane_in)
+        lane_model = lane_model + (lane_in_ctl == 2'b00 ? 2 : lane_in_ctl == 2'b01 ? 1 : 0);
+      if (lane_out)
+        lane_model = lane_model - (lane_out_ctl == 2'b00 ? 2 : lane_out_ctl == 2'b01 ? 1 : 0);
+      if (lane_model < 0)
+        lane_model = 0;
+      lane_history[0] = lane_model;
+    end
+
+  // PORT MODEL
+  // Busy for 200 cycles after a request, then the sent event 3 cycles later.
+  integer busy_count = 0;
+
+  always @(posedge clk) begin
+    pause_sent <= 1'b0;
+    if (pause_req) begin
+      pause_busy <= 1'b1;
+      busy_count <= 200;
+    end else if (busy_count > 1) begin
+      busy_count <= busy_count - 1;
+    end else if (busy_count == 1) begin
+      busy_count <= 0;
+      pause_busy <= 1'b0;
+      repeat (3) @(posedge clk);
+      pause_sent <= 1'b1;
+    end
+  end
+
+  // STIMULUS
+  // Inputs change 1 ns after a clock edge.
+  task wait_cycles(input integer count);
+    begin
+      repeat (count) @(posedge clk);
+      #1;
+    end
+  endtask
+
+  integer start;
+  integer first_gap;
+  integer i;
+
+  initial begin
+    wait_cycles(5);
+    rst = 1'b0;
+
+    // below the threshold
+    buffer_words = 13'd500;
+    buffer_frames = 8'd1;
+    wait_cycles(2000);
+    check("no request below the threshold", requests == 0);
+
+    // above the threshold, one request, then a refresh near the end
+    buffer_words = 13'd700;
+    wait_cycles(20);
+    check("request above the threshold", requests == 1);
+    check("first quanta from the backlog", pause_quanta == 16'd20);
+    start = requests;
+    wait_cycles(300);
+    check("no request while one is pending", requests == start);
+    wait_cycles(700);
+    check("refresh before the pause ends", requests == start + 1);
+
+    // short pauses close together build debt, which extends the pause
+    wait_cycles(10000);
+    check("debt extends the pause beyond the backlog", max_quanta > 20);
+
+    // SCI lowers the threshold and raises the overhead
+    buffer_words = 13'd0;
+    wait_cycles(20000);
+    start = requests;
+    buffer_words = 13'd430;
+    buffer_frames = 8'd3;
+    wait_cycles(3000);
+    check("no request without SCI at 1,052 byte times", requests == start);
+    sci = 1'b1;
+    wait_cycles(50);
+    check("request with SCI at 1,084 byte times", requests == start + 1);
+    sci = 1'b0;
+
+    // lane bytes count towards the backlog
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+    wait_cycles(20000);
+    start = requests;
+    wan_words = 13'd500;
+    for (i = 0; i < 130; i = i + 1) begin
+      @(posedge clk);
+      lane_in <= 1'b1;
+    end
+    @(posedge clk) lane_in <= 1'b0;
+    wait_cycles(50);
+    check("lane bytes raise the backlog", requests == start + 1);
+    for (i = 0; i < 200; i = i + 1) begin
+      @(posedge clk);
+      lane_out <= 1'b1;
+    end
+    @(posedge clk) lane_out <= 1'b0;
+    check("lane count held at zero", dut.lane_bytes == 0);
+    wan_words = 13'd0;
+
+    // a long backlog, then an idle client TX pays the debt back to its floor
+    wait_cycles(20000);
+    buffer_words = 13'd4000;
+    buffer_frames = 8'd40;
+    wait_cycles(30000);
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+    client_idle = 1'b1;
+    wait_cycles(2000);
+    check("idle client TX returns the debt to the floor", dut.debt == -6 * D);
+    client_idle = 1'b0;
+
+    wait_cycles(10000);
+    check("every request's quanta match the model", bad_quanta == 0);
+    check("requests in the cycles the law gives", mismatches == 0);
+    $display("%0d requests", requests);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

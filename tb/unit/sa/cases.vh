@@ -1,0 +1,594 @@
+  // TEST CASES
+
+  reg [2:0]  result;
+  reg [63:0] pn64, count64;
+  reg [31:0] word;
+  reg [3:0]  gen_a, gen_b;
+  reg [63:0] pn_a, pn_b;
+  reg [31:0] pn_log [0:7];
+  integer    pn_log_count = 0;
+  integer    start, ok_before, late_before, notvalid_before, stale_before;
+  integer    drops_before;
+  reg        tagerr_sync = 0;
+
+  always @(posedge clk)
+    if (txr_valid && !txr_drop && pn_log_count < 8) begin
+      pn_log[pn_log_count] = txr_pn;
+      pn_log_count = pn_log_count + 1;
+    end
+
+  // An event from the splitter that meets a verdict event of the same counter.
+  always @* ev_in_badtag[2] = tagerr_sync && ev_in_tagerr[2];
+
+  // The install writes must have landed before key expansion starts.
+  reg [64:0] expected_next;
+  integer    early_kx = 0;
+  always @(posedge clk) begin
+    if (tx_kx_valid && tx_kx_ready &&
+        {dut.tx.ram.high[{2'b00, tx_kx_ctx}][32:0], dut.tx.ram.low[{2'b00, tx_kx_ctx}][31:0]} != expected_next)
+      early_kx = early_kx + 1;
+    if (rx_kx_valid && rx_kx_ready &&
+        {dut.rx.ram.high[{2'b00, rx_kx_ctx}][32:0], dut.rx.ram.low[{2'b00, rx_kx_ctx}][31:0]} != expected_next)
+      early_kx = early_kx + 1;
+  end
+
+  // Every read that meets a write of its word must return the written word.
+  integer bypass_hits = 0, bypass_errors = 0;
+  always @(posedge clk) begin
+    if (dut.rx.bypass_hit && dut.rx.kind_r != 4'd0) begin
+      bypass_hits = bypass_hits + 1;
+      if (dut.rx.rword !== {dut.rx.ram.high[dut.rx.addr_r], dut.rx.ram.low[dut.rx.addr_r]})
+        bypass_errors = bypass_errors + 1;
+    end
+    if (dut.tx.bypass_hit && dut.tx.kind_r != 4'd0) begin
+      bypass_hits = bypass_hits + 1;
+      if (dut.tx.rword !== {dut.tx.ram.high[dut.tx.addr_r], dut.tx.ram.low[dut.tx.addr_r]})
+        bypass_errors = bypass_errors + 1;
+    end
+  end
+
+  task install_checked;
+    input  [3:0]   kind;
+    input  [1:0]   ch;
+    input          slot;
+    input  [63:0]  pn;
+    input  [1:0]   an;
+    output [2:0]   result_out;
+    begin
+      expected_next = XPN ? {1'b0, pn} : {33'd0, pn[31:0]};
+      install(kind, ch, slot, pn, an, KEY, result_out);
+    end
+  endtask
+
+  initial begin : run
+    #200000000;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst = 0;
+
+    // SWEEP
+    begin_case("sweep then access in the first cycle");
+    start = $time;
+    while (!(sa_sweep_done && st_sweep_done)) @(negedge clk);
+    read(chan(0, 6'h01), word);
+    check(word[7:1] == 7'd0, "channel status after sweep");
+    read_pn(chan(0, 6'h14), pn64);
+    check(pn64 == 64'd0, "RX next PN swept");
+    read(16'h0400, word);
+    check(word == 32'd0, "counter swept");
+    check(($time - start) / 10 < 400, "sweep length");
+    end_case;
+
+    // REGISTERS
+    begin_case("channel registers");
+    write(chan(1, 6'h00), 32'h0000_001F);
+    read(chan(1, 6'h00), word);
+    check(word == 32'h1F, "CH_CONTROL");
+    check(ch_sci[1] == 1'b1, "ch_sci output");
+    write(chan(1, 6'h07), 32'h0000_0A0B);
+    write(chan(1, 6'h08), 32'h0C0D_0E0F);
+    read(chan(1, 6'h07), word);
+    check(word == 32'h0A0B, "MAC_HI");
+    check(mac_addr[95:48] == 48'h0A0B_0C0D_0E0F, "mac_addr output");
+    write(chan(1, 6'h02), 32'h1111_2222);
+    write(chan(1, 6'h03), 32'h3333_4444);
+    write(chan(1, 6'h04), 32'h5555_6666);
+    write(chan(1, 6'h05), 32'h7777_8888);
+    read(chan(1, 6'h02), word);
+    check(word == 32'h1111_2222, "TX_SCI_HI");
+    read(chan(1, 6'h03), word);
+    check(word == 32'h3333_4444, "TX_SCI_LO");
+    read(chan(1, 6'h05), word);
+    check(word == 32'h7777_8888, "RX_SCI_LO");
+    read(chan(1, 6'h04), word);
+    check(word == 32'h5555_6666, "RX_SCI_HI");
+    write(chan(1, 6'h06), 32'd77);
+    read(chan(1, 6'h06), word);
+    check(word == 32'd77, "REPLAY_WINDOW");
+    read(16'h0020, word);
+    check(word == 32'd0, "key reads zero");
+    read(16'h0300, word);
+    check(word == 32'd0, "unused address reads zero");
+    write(chan(1, 6'h00), 32'd0);
+    end_case;
+
+    // EGRESS
+    begin_case("TX install and PN assignment");
+    setup_channel(0, 0);
+    install_checked(1, 0, 0, 64'd1, 2'd1, result);
+    check(result == 3'd0, "install done");
+    check(tx_kx_count == 1 && last_tx_key == KEY, "key passed to the egress lane");
+    read(chan(0, 6'h01), word);
+    check(word[2] == 1'b1 && word[1] == 1'b0, "slot 0 valid and current");
+    frame_start(0);
+    check(!r_drop && r_ctx == 3'd0 && r_an == 2'd1 && r_pn == 64'd1, "first frame");
+    check(r_iv == expected_iv(SCI0, 64'd1), "IV of the first frame");
+    check(r_sci == SCI0 && r_sc && r_offset == 2'd1, "SCI and offset");
+    frame_start(0);
+    check(r_pn == 64'd2, "second frame");
+    frame_done(0);
+    frame_done(0);
+    read_pn(chan(0, 6'h10), pn64);
+    check(pn64 == 64'd3, "TX next PN readback");
+    end_case;
+
+    begin_case("frame starts back to back");
+    pn_log_count = 0;
+    @(negedge clk);
+    txq_valid = 1; txq_ch = 0;
+    while (pn_log_count < 3) @(negedge clk);
+    txq_valid = 0;
+    repeat (10) @(negedge clk);
+    check(pn_log[0] == 32'd3 && pn_log[1] == 32'd4 && pn_log[2] == 32'd5, "consecutive PNs");
+    frame_done(0); frame_done(0); frame_done(0);
+    while (pn_log_count > 3) begin frame_done(0); pn_log_count = pn_log_count - 1; end
+    end_case;
+
+    begin_case("channel down or disabled");
+    ch_up[0] = 1'b0;
+    frame_start(0);
+    check(r_drop && r_reason == 2'd0, "down drops with reason 0");
+    ch_up[0] = 1'b1;
+    write(chan(0, 6'h00), 32'h0000_001A);
+    frame_start(0);
+    check(r_drop && r_reason == 2'd0, "disabled drops with reason 0");
+    write(chan(0, 6'h00), 32'h0000_001B);
+    frame_start(0);
+    check(!r_drop, "enabled again");
+    frame_done(0);
+    end_case;
+
+    begin_case("commanded changeover");
+    install_checked(1, 0, 1, 64'd1, 2'd2, result);
+    check(result == 3'd0, "install next SA");
+    start = n_changeover[0];
+    command(4'd3, 0, 1, result);
+    check(result == 3'd0 && n_changeover[0] == start + 1, "changeover done");
+    read(chan(0, 6'h01), word);
+    check(word[1] == 1'b1, "slot 1 current");
+    frame_start(0);
+    check(!r_drop && r_ctx == 3'd1 && r_an == 2'd2 && r_pn == 64'd1, "frame on the new SA");
+    frame_done(1);
+    install_checked(1, 0, 1, 64'd1, 2'd2, result);
+    check(result == 3'd1, "install into the current SA refused");
+    command(4'd4, 0, 1, result);
+    check(result == 3'd1, "invalidating the current SA refused");
+    end_case;
+
+    begin_case("install refused while frames in flight");
+    frame_start(0);
+    check(r_ctx == 3'd1, "frame on slot 1");
+    install_checked(1, 0, 0, 64'd100, 2'd3, result);
+    check(result == 3'd0, "slot 0 reinstalled");
+    command(4'd3, 0, 0, result);
+    check(result == 3'd0, "back to slot 0");
+    install_checked(1, 0, 1, 64'd1, 2'd2, result);
+    check(result == 3'd2, "slot 1 refused while its frame is in the lane");
+    frame_done(1);
+    install_checked(1, 0, 1, 64'd7, 2'd2, result);
+    check(result == 3'd0, "slot 1 accepted after its ICV left");
+    frame_start(0);
+    check(r_ctx == 3'd0 && r_pn == 64'd100, "first PN after reinstall");
+    frame_done(0);
+    end_case;
+
+    begin_case("commit racing exhaustion");
+    install_checked(1, 0, 1, 64'd1, 2'd2, result);
+    install_checked(1, 2, 0, LAST_PN, 2'd0, result);
+    setup_channel(2, 0);
+    install_checked(1, 2, 0, LAST_PN, 2'd0, result);
+    install_checked(1, 2, 1, 64'd1, 2'd1, result);
+    frame_start(2);
+    check(r_ctx == 3'd4 && r_pn[31:0] == LAST_PN[31:0], "last PN used");
+    frame_done(4);
+    for (i = 0; i < 8; i = i + 1)
+      write(16'h0020 + i, KEY[255 - 32*i -: 32]);
+    write(16'h0028, 32'd1);
+    write(16'h0029, 32'd0);
+    expected_next = 65'd1;
+    drops_before = txr_count;
+    fork
+      write(SA_CMD, {4'd1, 22'd0, 2'd2, 3'd0, 1'b1});
+      begin
+        @(negedge clk);
+        txq_valid = 1; txq_ch = 2;
+        @(posedge clk);
+        while (!txq_ready) @(posedge clk);
+        @(negedge clk);
+        txq_valid = 0;
+      end
+    join
+    while (txr_count == drops_before) @(negedge clk);
+    value = 32'h8000_0000;
+    while (value[31]) read(SA_CMD_STAT, value);
+    if (r_drop)
+      check(r_reason == 2'd1 && value[2:0] == 3'd0, "install first, frame dropped");
+    else
+      check(r_ctx == 3'd5 && value[2:0] == 3'd1, "switch first, install refused");
+    if (!r_drop) frame_done(5);
+    end_case;
+
+    begin_case("exhaustion and backstop switch");
+    setup_channel(3, 0);
+    install_checked(1, 3, 0, LAST_PN - 1, 2'd0, result);
+    install_checked(1, 3, 1, 64'd1, 2'd1, result);
+    start = n_warn[3];
+    frame_start(3);
+    check(r_pn[31:0] == LAST_PN[31:0] - 1 && r_iv == expected_iv(SCI0 + 64'h3_0000_0000, LAST_PN - 1),
+          "next to last PN");
+    frame_start(3);
+    check(r_pn[31:0] == LAST_PN[31:0] && r_iv == expected_iv(SCI0 + 64'h3_0000_0000, LAST_PN), "last PN");
+    check(n_warn[3] == start + 2, "PN warning events");
+    read(chan(3, 6'h01), word);
+    check(word[6] == 1'b1, "slot 0 exhausted");
+    start = n_changeover[3];
+    frame_start(3);
+    check(!r_drop && r_ctx == 3'd7 && r_pn == 64'd1 && n_changeover[3] == start + 1, "switched on exhaustion");
+    frame_done(6); frame_done(6); frame_done(7);
+    command(4'd4, 3, 1, result);
+    check(result == 3'd1, "current slot kept");
+    install_checked(1, 3, 0, LAST_PN, 2'd0, result);
+    command(4'd3, 3, 0, result);
+    frame_start(3);
+    check(!r_drop && r_pn[31:0] == LAST_PN[31:0], "last PN of the new SA");
+    frame_done(6);
+    command(4'd4, 3, 1, result);
+    check(result == 3'd0, "other slot invalidated");
+    frame_start(3);
+    check(r_drop && r_reason == 2'd1, "no usable SA");
+    end_case;
+
+    // INGRESS
+    begin_case("RX install and parse lookup");
+    install_checked(2, 0, 0, 64'd1, 2'd3, result);
+    check(result == 3'd0 && rx_kx_count == 1, "RX install done");
+    read(chan(0, 6'h01), word);
+    check(word[4] == 1'b1, "RX slot 0 valid");
+    parse(0, 3, 32'd1, 1, PEER);
+    check(!r_nosa && !r_nosci && r_ctx == 3'd0 && r_pn == 64'd1, "lookup");
+    check(r_iv == expected_iv(PEER, 64'd1) && r_offset == 2'd1, "IV and offset");
+    gen_a = r_gen;
+    verdict(0, 0, gen_a, 64'd1, 1, 1, 0);
+    check(a_ok && n_ok[0] == 1, "good frame committed");
+    read_pn(chan(0, 6'h14), pn64);
+    check(pn64 == 64'd2, "next PN after the verdict");
+    parse(0, 3, 32'd2, 1, PEER ^ 64'h1);
+    check(r_nosci && !r_nosa, "unknown SCI");
+    parse(0, 2, 32'd2, 0, 64'd0);
+    check(r_nosa, "no SA for AN 2");
+    parse(1, 3, 32'd2, 0, 64'd0);
+    check(r_nosa, "channel without SAs");
+    write(chan(0, 6'h00), 32'h0000_001A);
+    parse(0, 3, 32'd2, 0, 64'd0);
+    check(!r_nosa && !r_nosci, "disabled channel still verifies");
+    verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+    check(a_ok, "and releases");
+    write(chan(0, 6'h00), 32'h0000_001B);
+    end_case;
+
+    begin_case("verdict classes in priority");
+    parse(0, 3, 32'd3, 0, 64'd0);
+    gen_a = r_gen;
+    start = n_aborted[0];
+    verdict(0, 0, gen_a, 64'd3, 0, 0, 1);
+    check(!a_ok && n_aborted[0] == start + 1, "aborted first");
+    parse(0, 3, 32'd3, 0, 64'd0);
+    start = n_tagerr[0];
+    verdict(0, 0, gen_a, 64'd3, 0, 1, 1);
+    check(!a_ok && n_tagerr[0] == start + 1, "bad tag next");
+    parse(0, 3, 32'd3, 0, 64'd0);
+    start = n_notvalid[0];
+    verdict(0, 0, gen_a, 64'd3, 0, 1, 0);
+    check(!a_ok && n_notvalid[0] == start + 1, "ICV failure");
+    read_pn(chan(0, 6'h14), pn64);
+    check(pn64 == 64'd3, "no update on a failed frame");
+    end_case;
+
+    begin_case("replay window");
+    write(chan(0, 6'h06), 32'd2);
+    parse(0, 3, 32'd5, 0, 64'd0);
+    verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+    check(a_ok, "PN 5 accepted");
+    parse(0, 3, 32'd3, 0, 64'd0);
+    late_before = n_late[0];
+    notvalid_before = n_notvalid[0];
+    if (XPN) begin
+      check(r_pn == 64'h1_0000_0003, "PN 3 recovered above the window");
+      verdict(0, 0, r_gen, r_pn, 0, 1, 0);
+      check(!a_ok && n_notvalid[0] == notvalid_before + 1, "XPN replay fails its ICV");
+    end else begin
+      verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+      check(!a_ok && n_late[0] == late_before + 1, "PN 3 late");
+    end
+    parse(0, 3, 32'd4, 0, 64'd0);
+    verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+    check(a_ok, "PN 4 inside the window");
+    read_pn(chan(0, 6'h14), pn64);
+    check(pn64 == 64'd6, "next PN kept at the maximum");
+    write(chan(0, 6'h00), 32'h0000_000B);
+    parse(0, 3, 32'd1, 0, 64'd0);
+    verdict(0, 0, r_gen, r_pn, XPN ? 0 : 1, 1, 0);
+    check(a_ok == !XPN, "replay protection off");
+    write(chan(0, 6'h00), 32'h0000_001B);
+    end_case;
+
+    begin_case("stale generation and RX refusal");
+    parse(0, 3, 32'd7, 0, 64'd0);
+    gen_a = r_gen;
+    pn_a = r_pn;
+    install_checked(2, 0, 0, 64'd1, 2'd3, result);
+    check(result == 3'd2, "RX install refused while a frame is in flight");
+    command(4'd5, 0, 0, result);
+    check(result == 3'd2, "RX invalidate refused while a frame is in flight");
+    stale_before = n_stale[0];
+    read_pn(chan(0, 6'h14), pn64);
+    verdict(0, 0, gen_a - 4'd1, pn_a, 1, 1, 0);
+    check(!a_ok && n_stale[0] == stale_before + 1, "verdict of an older generation counted as no SA");
+    read_pn(chan(0, 6'h14), count64);
+    check(count64 == pn64, "stale write-back dropped");
+    install_checked(2, 0, 0, 64'd1, 2'd3, result);
+    check(result == 3'd0, "RX install after the verdict");
+    end_case;
+
+    begin_case("next PN past the last PN");
+    write(chan(0, 6'h06), 32'd0);
+    install_checked(2, 0, 1, XPN ? LAST_PN : 64'hFFFF_FFFF, 2'd1, result);
+    parse(0, 1, 32'hFFFF_FFFF, 0, 64'd0);
+    verdict(0, 1, r_gen, r_pn, 1, 1, 0);
+    check(a_ok, "last PN accepted");
+    read_pn(chan(0, 6'h16), pn64);
+    check(pn64 == (XPN ? 64'd0 : 64'h1_0000_0000), "carry kept");
+    parse(0, 1, 32'hFFFF_FFFF, 0, 64'd0);
+    late_before = n_late[0];
+    notvalid_before = n_notvalid[0];
+    verdict(0, 1, r_gen, r_pn, XPN ? 0 : 1, 1, 0);
+    check(!a_ok && n_late[0] + n_notvalid[0] == late_before + notvalid_before + 1,
+          "replay of the last PN refused");
+    command(4'd5, 0, 1, result);
+    end_case;
+
+    begin_case("XPN recovery across 2^32");
+    write(chan(0, 6'h06), 32'd1);
+    install_checked(2, 0, 0, 64'hFFFF_FFFF, 2'd3, result);
+    parse(0, 3, 32'h0000_0001, 0, 64'd0);
+    if (XPN) begin
+      check(r_pn == 64'h1_0000_0001 && r_iv == expected_iv(PEER, 64'h1_0000_0001), "upper half recovered");
+      verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+      check(a_ok, "accepted");
+      read_pn(chan(0, 6'h14), pn64);
+      check(pn64 == 64'h1_0000_0002, "next PN across 2^32");
+    end else begin
+      verdict(0, 0, r_gen, r_pn, 1, 1, 0);
+      check(!a_ok, "STD PN 1 below the window");
+    end
+    end_case;
+
+    begin_case("verdicts back to back and spaced");
+    for (start = 0; start < 2; start = start + 1) begin
+      write(chan(0, 6'h06), 32'd1);
+      command(4'd5, 0, 0, result);
+      install_checked(2, 0, 0, 64'd1, 2'd3, result);
+      ok_before = n_ok[0];
+      late_before = n_late[0];
+      notvalid_before = n_notvalid[0];
+      parse(0, 3, 32'd2, 0, 64'd0);
+      gen_a = r_gen; pn_a = r_pn;
+      if (start == 0) begin
+        parse(0, 3, 32'd1, 0, 64'd0);
+        pn_b = r_pn;
+        verdict_pulse(0, 0, gen_a, pn_a, 1, 1, 0);
+        verdict_pulse(0, 0, gen_a, pn_b, XPN ? 1 : 0, 1, 0);
+        wait_answers(rxa_count + 2);
+      end else begin
+        verdict(0, 0, gen_a, pn_a, 1, 1, 0);
+        repeat (50) @(negedge clk);
+        parse(0, 3, 32'd1, 0, 64'd0);
+        pn_b = r_pn;
+        verdict(0, 0, gen_a, pn_b, 0, 1, 0);
+      end
+      check(n_ok[0] == ok_before + 1, "first frame accepted");
+      if (XPN)
+        check(n_notvalid[0] == notvalid_before + 1 && n_late[0] == late_before, "second frame fails its ICV");
+      else
+        check(n_late[0] == late_before + 1 && n_notvalid[0] == notvalid_before, "second frame late");
+    end
+    end_case;
+
+    if (XPN) begin
+      begin_case("XPN parse and verdict recover apart");
+      for (start = 0; start < 2; start = start + 1) begin
+        command(4'd5, 0, 0, result);
+        install_checked(2, 0, 0, 64'hFFFF_FFFF, 2'd3, result);
+        ok_before = n_ok[0];
+        notvalid_before = n_notvalid[0];
+        parse(0, 3, 32'h0000_0000, 0, 64'd0);
+        gen_a = r_gen; pn_a = r_pn;
+        check(pn_a == 64'h1_0000_0000, "first frame above 2^32");
+        if (start == 0) begin
+          parse(0, 3, 32'hFFFF_FFFF, 0, 64'd0);
+          pn_b = r_pn;
+          check(pn_b == 64'h0_FFFF_FFFF, "second frame parsed below 2^32");
+          verdict(0, 0, gen_a, pn_a, 1, 1, 0);
+          verdict(0, 0, gen_a, pn_b, 1, 1, 0);
+        end else begin
+          verdict(0, 0, gen_a, pn_a, 1, 1, 0);
+          parse(0, 3, 32'hFFFF_FFFF, 0, 64'd0);
+          pn_b = r_pn;
+          check(pn_b == 64'h1_FFFF_FFFF, "second frame parsed above 2^32");
+          verdict(0, 0, gen_a, pn_b, 0, 1, 0);
+        end
+        check(n_ok[0] == ok_before + 1 && n_notvalid[0] == notvalid_before + 1, "same counts either way");
+      end
+      end_case;
+
+      begin_case("XPN sender beyond the recovery range");
+      write(chan(0, 6'h06), 32'd1);
+      command(4'd5, 0, 0, result);
+      install_checked(2, 0, 0, 64'd1, 2'd3, result);
+      notvalid_before = n_notvalid[0];
+      parse(0, 3, 32'h0000_0000, 0, 64'd0);
+      gen_a = r_gen; pn_a = r_pn;
+      parse(0, 3, 32'h0000_0001, 0, 64'd0);
+      pn_b = r_pn;
+      check(pn_a == 64'h1_0000_0000 && pn_b == 64'd1, "second frame recovered 2^32 low");
+      verdict(0, 0, gen_a, pn_a, 1, 1, 0);
+      verdict(0, 0, gen_a, pn_b, 0, 1, 0);
+      check(n_notvalid[0] == notvalid_before + 1, "counted as an ICV failure");
+      end_case;
+    end
+
+    begin_case("reads that meet a write of their word");
+    write(chan(0, 6'h06), 32'd0);
+    command(4'd5, 0, 0, result);
+    install_checked(2, 0, 0, 64'd10, 2'd3, result);
+    start = bypass_hits;
+    for (i = 0; i < 12; i = i + 1) begin
+      parse(0, 3, 32'd10 + i, 0, 64'd0);
+      verdict_pulse(0, 0, r_gen, r_pn, 1, 1, 0);
+      repeat (i) @(negedge clk);
+      read(chan(0, 6'h14), word);
+      check(word == 32'd10 + i || word == 32'd11 + i, "next PN read as before or after the write");
+      wait_answers(rxa_count);
+    end
+    read_pn(chan(0, 6'h14), pn64);
+    check(pn64 == 64'd22, "every verdict written");
+    check(bypass_hits > start, "a read met a write");
+    end_case;
+
+    begin_case("core reset with a frame in the lane");
+    frame_start(3);
+    frame_start(0);
+    check(!r_drop, "frame in flight");
+    reset_core;
+    read(chan(0, 6'h01), word);
+    check(word[7:1] == 7'd0, "every SA invalid after the sweep");
+    read_pn(chan(0, 6'h10), pn64);
+    check(pn64 == 64'd0, "TX next PN swept");
+    frame_start(0);
+    check(r_drop && r_reason == 2'd0, "channel disabled after reset");
+    setup_channel(0, 0);
+    frame_start(0);
+    check(r_drop && r_reason == 2'd1, "no SA after reset");
+    install_checked(1, 0, 0, 64'd1, 2'd0, result);
+    check(result == 3'd0, "install after reset");
+    end_case;
+
+    // STATISTICS
+    begin_case("port counters with coincident events");
+    for (i = 0; i < 3; i = i + 1) begin
+      @(negedge clk);
+      port_events = {72{1'b1}};
+      @(negedge clk);
+      port_events = 72'd0;
+      repeat (70) @(negedge clk);
+    end
+    repeat (300) @(negedge clk);
+    for (i = 0; i < 72; i = i + 1) begin
+      read(16'h0600 + 16'h10 * (i / 9) + (i % 9), word);
+      check(word == 32'd3, "port counter");
+    end
+    end_case;
+
+    begin_case("channel counters against the verdict tally");
+    @(negedge clk);
+    ev_out_frame = 4'hF; ev_out_octets = {12'd100, 12'd200, 12'd300, 12'd400};
+    ev_out_drop_nosa = 4'hF; ev_out_drop_down = 4'hF; ev_out_pause = 4'hF;
+    ev_in_notag = 4'hF; ev_in_nosa = 4'hF; ev_in_nosci = 4'hF; ev_in_overrun = 4'hF;
+    @(negedge clk);
+    ev_out_aborted = 4'h1;
+    ev_out_drop_nosa = 0; ev_out_drop_down = 0; ev_out_pause = 0;
+    ev_in_notag = 0; ev_in_nosa = 0; ev_in_nosci = 0; ev_in_overrun = 0;
+    @(negedge clk);
+    ev_out_frame = 0; ev_out_aborted = 0;
+    repeat (300) @(negedge clk);
+    for (i = 0; i < 4; i = i + 1) begin
+      read_counter(16'h0400 + 16'h40 * i + 16'h00, count64);
+      check(count64 == (i == 0 ? 1 : 2), "OutPktsEncrypted");
+      read_counter(16'h0400 + 16'h40 * i + 16'h02, count64);
+      check(count64 == (i == 0 ? 400 : 2 * (400 - 100 * i)), "OutOctetsEncrypted");
+      read_counter(16'h0400 + 16'h40 * i + 16'h04, count64);
+      check(count64 == (i == 0 ? 1 : 0), "OutPktsAborted");
+      read_counter(16'h0400 + 16'h40 * i + 16'h06, count64);
+      check(count64 == 1, "OutPktsSANotInUse");
+      read_counter(16'h0400 + 16'h40 * i + 16'h0C, count64);
+      check(count64 == n_ok[i], "InPktsOK");
+      read_counter(16'h0400 + 16'h40 * i + 16'h0E, count64);
+      check(count64 == 100 * n_ok[i], "InOctetsDecrypted");
+      read_counter(16'h0400 + 16'h40 * i + 16'h10, count64);
+      check(count64 == n_late[i], "InPktsLate");
+      read_counter(16'h0400 + 16'h40 * i + 16'h12, count64);
+      check(count64 == n_notvalid[i], "InPktsNotValid");
+      read_counter(16'h0400 + 16'h40 * i + 16'h18, count64);
+      check(count64 == n_stale[i] + 1, "InPktsNoSA");
+      read_counter(16'h0400 + 16'h40 * i + 16'h1C, count64);
+      check(count64 == n_aborted[i], "InPktsAborted");
+    end
+    end_case;
+
+    begin_case("two events of one counter in a cycle");
+    setup_channel(2, 0);
+    write(chan(2, 6'h00), 32'h0000_001B);
+    install_checked(2, 2, 0, 64'd1, 2'd0, result);
+    read_counter(16'h0400 + 16'h80 + 16'h16, pn64);
+    tagerr_sync = 1;
+    parse(2, 0, 32'd1, 0, 64'd0);
+    verdict(2, 4, r_gen, r_pn, 1, 1, 1);
+    tagerr_sync = 0;
+    repeat (300) @(negedge clk);
+    read_counter(16'h0400 + 16'h80 + 16'h16, count64);
+    check(count64 == pn64 + 2, "InPktsBadTag gains 2");
+    end_case;
+
+    begin_case("64-bit carry and high word latch");
+    stats.counters[8'd48] = 64'h0000_0000_FFFF_FFFF;
+    @(negedge clk);
+    ev_out_frame[3] = 1'b1;
+    @(negedge clk);
+    ev_out_frame[3] = 1'b0;
+    repeat (300) @(negedge clk);
+    read_counter(16'h04C0, count64);
+    check(count64 == 64'h1_0000_0000, "carry into the high word");
+    stats.counters[8'd48] = 64'h0000_0005_FFFF_FFFF;
+    read(16'h04C0, word);
+    stats.counters[8'd48] = 64'h0000_0009_0000_0000;
+    read(16'h04C1, value);
+    check(word == 32'hFFFF_FFFF && value == 32'd5, "high word latched by the low read");
+    read(16'h0441, value);
+    check(value == 32'd0, "another counter's high word read live");
+    end_case;
+
+    begin_case("bus timing and key expansion");
+    check(slow_reads == 0, "every read answered within 4 cycles");
+    check(kx_overwrites == 0, "no key installed under a frame in its lane");
+    check(early_kx == 0, "key expansion only after the install writes");
+    check(bypass_errors == 0, "reads meeting writes took the written word");
+    end_case;
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end

@@ -1,0 +1,129 @@
+import tempfile
+
+import pytest
+
+from tests.top import bfm, cases, casefile
+from tests.top.check import Check, parse_results
+from tests.top.emulate import emulate
+from tests.top.run import report, run_suite
+from tests.top.scenario import load
+
+VARIANTS = ["STD", "XPN"]
+
+
+NATIVE = sorted(name for name in cases.SHORT if not name.startswith("murphi-"))
+CASE_FILES = sorted(name for name in cases.SHORT if name.startswith("murphi-"))
+
+
+def emulated(name, variant):
+    scenario = cases.SHORT[name](variant)
+    scenario.notes.pop("expect_pause", None)
+    meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
+    return meta, emulate(meta)
+
+
+# CHECKER AGAINST THE MODEL
+
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("name", NATIVE)
+def test_checker_accepts_model_output(name, variant):
+    meta, text = emulated(name, variant)
+    check = Check(meta, parse_results(text))
+    assert check.run(), "\n".join(check.failures[:10])
+
+
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("name", CASE_FILES)
+def test_case_file_translates(name, variant):
+    # The expect lines need a timed framer; only the model comparison can
+    # pass on the untimed emulation.
+    scenario = cases.SHORT[name](variant)
+    if scenario is None:
+        assert variant not in casefile.variants(casefile.CASES / (name.removesuffix("-spaced") + ".txt"))
+        return
+    assert scenario.notes["expect"]
+    scenario.notes["expect"] = []
+    meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
+    check = Check(meta, parse_results(emulate(meta)))
+    assert check.run(), "\n".join(check.failures[:10])
+
+
+def test_case_file_expectations_are_checked():
+    # The untimed emulation never refuses a command with frames in flight,
+    # so the expected refusal must be reported.
+    meta, text = emulated("murphi-rx-install-in-flight", "STD")
+    check = Check(meta, parse_results(text))
+    assert not check.run()
+    assert any("expected result 2" in failure for failure in check.failures)
+
+
+def corrupt_frame(text, port):
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "tx" and fields[1] == str(port) and int(fields[6]) == 0:
+            data = bytearray(bytes.fromhex(fields[10]))
+            data[len(data) // 2] ^= 0x20
+            fields[10] = data.hex()
+            lines[index] = " ".join(fields)
+            return "\n".join(lines) + "\n"
+    raise AssertionError(f"no good frame on port {port}")
+
+
+def corrupt_counter(text, name):
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "spi_r" and fields[2] == "0400" and int(fields[5], 16):
+            fields[5] = f"{int(fields[5], 16) + 1:08x}"
+            lines[index] = " ".join(fields)
+            return "\n".join(lines) + "\n"
+    raise AssertionError("no nonzero counter read")
+
+
+def drop_frame(text, port):
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith(f"tx {port} 3 "):
+            del lines[index]
+            return "\n".join(lines) + "\n"
+    raise AssertionError(f"no fourth frame on port {port}")
+
+
+@pytest.mark.parametrize("damage", ["wan byte", "client byte", "counter", "dropped frame", "no end"])
+def test_checker_rejects_corrupted_output(damage):
+    meta, text = emulated("traffic", "STD")
+    if damage == "wan byte":
+        text = corrupt_frame(text, 5)
+    elif damage == "client byte":
+        text = corrupt_frame(text, 2)
+    elif damage == "counter":
+        text = corrupt_counter(text, "OutPktsEncrypted")
+    elif damage == "dropped frame":
+        text = drop_frame(text, 7)
+    else:
+        text = "\n".join(line for line in text.splitlines() if not line.startswith("end")) + "\n"
+    check = Check(meta, parse_results(text))
+    assert not check.run()
+    assert check.failures
+
+
+# TESTBENCH AGAINST ITSELF
+
+@pytest.mark.top
+@pytest.mark.parametrize("simulator", ["verilator", "icarus"])
+def test_bfm_loopback(simulator, tmp_path):
+    failures, results, _ = bfm.run(simulator, tmp_path)
+    assert not failures, "\n".join(failures[:10])
+
+
+# FRAMER, SHORT SUITE
+
+@pytest.mark.top
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_top_short(variant):
+    lines = []
+    records = run_suite([variant], "short", out=lines.append)
+    print("\n".join(lines))
+    failed = [record for record in records if not record["passed"]]
+    assert records and not failed, "\n".join(report(record) for record in failed)

@@ -1,0 +1,582 @@
+from model import registers as reg
+from model import sectag
+from tests.top import casefile
+from tests.top.bench import Bench
+
+WORD = 0xFFFFFFFF
+
+
+# COMMON SET-UP
+
+def drifting_clocks(bench):
+    """Every PHY RX clock gets its own offset and a slow drift, all within 100 ppm."""
+    rng = bench.rng
+    for port in range(8):
+        base = rng.uniform(-80, 80)
+        bench.s.ppm(port, base, rng.uniform(2, 20 - abs(base) / 10), rng.randrange(40, 200))
+    bench.s.osc_ppm(rng.uniform(-30, 30))
+
+
+def standard(bench, settings, window=0, tx_channels=range(4)):
+    """Bring the framer up with every channel enabled, TX and RX SA in slot 0.
+    settings holds (offset code, include SCI) per channel."""
+    bench.bring_up()
+    bench.write(reg.IRQ_ENABLE, 0x0F00)
+    for n, (offset_code, sci) in enumerate(settings):
+        bench.channel(n, offset_code, sci, replay=True, window=window)
+    sas = []
+    for n in range(4):
+        tx = bench.new_sa(an=n)
+        rx = bench.new_sa(an=3 - n)
+        if n in tx_channels:
+            bench.install(n, "tx", 0, tx)
+        bench.install(n, "rx", 0, rx)
+        sas.append((tx, rx))
+    bench.wait_up(range(4))
+    bench.s.barrier()
+    return sas
+
+
+MIXED = [(0, True), (1, False), (2, True), (1, True)]
+
+
+# SHORT SUITE
+
+def case_traffic(variant, seed=1):
+    """All four channels in both directions at once, mixed offsets, SCI and
+    tags, short frames back to back with a few long ones."""
+    bench = Bench("traffic", variant, seed)
+    drifting_clocks(bench)
+    standard(bench, MIXED, window=4)
+    # Some frames come with a preamble shortened by the PHY.
+    for n in range(4):
+        for index in range(22):
+            length = {7: 1514, 15: 1996}.get(index)
+            bench.egress(n, length, preamble=bench.rng.choice([7, 7, 7, 6, 5]))
+    for n in range(4):
+        for index in range(22):
+            length = {5: 1996, 13: 1514}.get(index)
+            bench.ingress(n, length, preamble=bench.rng.choice([7, 7, 7, 6, 5]))
+    bench.s.barrier()
+    bench.s.read_counters()
+    return bench.s
+
+
+def case_loop(variant, seed=2):
+    """Egress output of each channel fed to the ingress of its partner, which
+    holds the same SA: it must decrypt to the client frames. Copies sent again
+    are late and a flipped ciphertext bit fails the ICV."""
+    bench = Bench("loop", variant, seed)
+    drifting_clocks(bench)
+    bench.bring_up()
+    pairs = [(0, 1), (1, 0), (2, 3), (3, 2)]
+    settings = [(1, True), (1, False), (2, False), (2, True)]
+    for n, (offset_code, sci) in enumerate(settings):
+        partner = dict(pairs)[n]
+        bench.channel(n, offset_code, sci, replay=True, window=0, rx_sci=bench.tx_sci[partner])
+    for n, partner in pairs:
+        sa = bench.new_sa(an=(n + 1) % 4)
+        bench.install(n, "tx", 0, sa, peer=False)
+        bench.install(partner, "rx", 0, sa, peer=False)
+    bench.wait_up(range(4))
+    bench.s.barrier()
+
+    sent = {n: [] for n in range(4)}
+    for n in range(4):
+        for index in range(13):
+            data, wan = bench.egress(n, 1400 if index == 6 else None)
+            sent[n].append((data, wan))
+    bench.s.barrier()
+
+    for n, partner in pairs:
+        frames = sent[n]
+        for data, wan in frames[:12]:
+            bench.ingress(partner, data=wan, plain=data)
+        held, held_wan = frames[12]
+        corrupt = bytearray(held_wan)
+        corrupt[-20] ^= 0x10
+        bench.ingress(partner, data=bytes(corrupt), known=False)
+        bench.ingress(partner, data=held_wan, plain=held)
+        bench.ingress(partner, data=frames[2][1], known=False)
+        bench.ingress(partner, data=frames[11][1], known=False)
+    bench.s.barrier()
+    bench.s.read_counters()
+    return bench.s
+
+
+def tag_flip(frame):
+    data = bytearray(frame)
+    data[15] ^= 0x04
+    return bytes(data)
+
+
+def case_errors(variant, seed=3):
+    """Ingress drop classes and egress aborts, each followed by a good frame."""
+    bench = Bench("errors", variant, seed)
+    drifting_clocks(bench)
+    sas = standard(bench, [(0, True), (1, True), (2, False), (0, False)], window=0, tx_channels=(0, 1, 2))
+    s = bench.s
+
+    # INGRESS, CHANNEL 0
+    good = lambda: bench.ingress(0)
+    first = good()
+    bench.ingress(0, data=first, known=False)                       # replay
+    wan, plain = bench.wan_frame(0)
+    flipped = bytearray(wan)
+    flipped[40] ^= 0x01
+    bench.ingress(0, data=bytes(flipped), known=False)              # ICV failure
+    bench.ingress(0, data=wan, plain=plain)                          # same PN, intact
+    bench.ingress(0, badfcs=True)                                    # bad FCS
+    good()
+    wan, plain = bench.wan_frame(0, 200, tagged=True)
+    bench.ingress(0, data=tag_flip(wan), plain=tag_flip(plain))      # clear tag error, good FCS
+    wan, plain = bench.wan_frame(0, 200, tagged=True)
+    bench.ingress(0, data=tag_flip(wan), badfcs=True)                # clear tag error, bad FCS
+    good()
+    bench.ingress(0, data=bench.client_frame(40), known=False)       # runt
+    long_wan, _ = bench.wan_frame(0, 1996)
+    bench.ingress(0, data=long_wan + bench.rng.randbytes(20), known=False)   # longer than the WAN maximum
+    good()
+    bench.ingress(0, data=bench.client_frame(300), known=False)      # no SecTAG
+
+    # INGRESS, CHANNEL 1: SECTAG FAULTS
+    wan, _ = bench.wan_frame(1, 150)
+    body = 16 if wan[12:14] == b"\x81\x00" else 12
+    bad = bytearray(wan)
+    bad[body + 2] |= sectag.TCI_V
+    bench.ingress(1, data=bytes(bad), known=False)                   # V bit
+    bad = bytearray(wan)
+    bad[body + 3] = 20
+    bench.ingress(1, data=bytes(bad), known=False)                   # SL against the length
+    bad = bytearray(wan)
+    bad[body + 8 + 7] ^= 0x01
+    bench.ingress(1, data=bytes(bad), known=False)                   # unknown SCI
+    bad = bytearray(wan)
+    bad[body + 2] = (bad[body + 2] & ~3) | ((sas[1][1].an + 1) & 3)
+    bench.ingress(1, data=bytes(bad), known=False)                   # AN without an SA
+    if variant == "STD":
+        bad = bytearray(wan)
+        bad[body + 4:body + 8] = bytes(4)
+        bench.ingress(1, data=bytes(bad), known=False)               # PN zero
+    bench.ingress(1, data=wan, known=False)
+    bench.ingress(1)
+
+    # EGRESS, CHANNEL 2: CLIENT ERRORS
+    bench.egress(2)
+    bench.egress(2, 900, badfcs=True)                                # bad FCS, leaves aborted
+    bench.egress(2)
+    bench.egress(2, data=bench.client_frame(50))                     # runt
+    bench.egress(2, 2010)                                            # longer than the client maximum
+    bench.egress(2)
+    bench.egress(2, 64, badfcs=True)
+    bench.egress(2)
+    s.barrier()
+    s.read_counters((0, 1, 2))
+
+    # EGRESS, CHANNEL 3: NO SA, THEN SA COMMANDS, THEN DISABLED
+    for _ in range(3):
+        bench.egress(3)
+    s.barrier()
+    s.read(reg.IRQ_STATUS)
+    bench.command(reg.CMD_INVALIDATE_TX, 3, 1)
+    bench.install(3, "tx", 0, bench.new_sa(an=1))
+    bench.install(3, "tx", 0, bench.new_sa(an=3))                   # refused, slot current
+    sa = bench.new_sa(an=2)
+    bench.install(3, "tx", 1, sa)
+    bench.command(reg.CMD_CHANGEOVER, 3, 1)
+    bench.command(reg.CMD_INVALIDATE_TX, 3, 0)
+    bench.command(reg.CMD_CHANGEOVER, 3, 0)                          # refused, slot not valid
+    bench.command(reg.CMD_INVALIDATE_RX, 3, 1)
+    s.barrier()
+    for _ in range(3):
+        bench.egress(3)
+    s.barrier()
+    bench.channel_write(3, reg.CH_CONTROL, 0)
+    for _ in range(3):
+        bench.egress(3)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def case_sa(variant, seed=4):
+    """Changeover mid-stream, PN exhaustion with and without a next SA, an
+    install racing exhaustion and an RX SA replaced under late frames."""
+    bench = Bench("sa", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    top = bench.pn_max
+    bench.bring_up()
+    bench.write(reg.IRQ_ENABLE, 0xFFFF)
+    for n, (offset_code, sci) in enumerate(MIXED):
+        bench.channel(n, offset_code, sci, replay=True, window=0)
+
+    # CHANNEL 0: HOST CHANGEOVER, FAR END CHANGES AN AND CROSSES A 2^32 BOUNDARY
+    rx_start = (1 << 33) - 3 if bench.xpn else 1
+    bench.install(0, "tx", 0, bench.new_sa(an=0))
+    bench.install(0, "tx", 1, bench.new_sa(an=1))
+    bench.install(0, "rx", 0, bench.new_sa(an=2, pn=rx_start))
+    bench.install(0, "rx", 1, bench.new_sa(an=3))
+
+    # CHANNEL 1: EXHAUSTION WITH A VALID NEXT SA, BOTH DIRECTIONS
+    bench.install(1, "tx", 0, bench.new_sa(an=2, pn=top - 5))
+    bench.install(1, "tx", 1, bench.new_sa(an=3))
+    bench.install(1, "rx", 0, bench.new_sa(an=0, pn=top - 5))
+    bench.install(1, "rx", 1, bench.new_sa(an=1))
+
+    # CHANNEL 2: EXHAUSTION WITHOUT A NEXT SA
+    bench.install(2, "tx", 0, bench.new_sa(an=1, pn=top - 2))
+    bench.install(2, "rx", 0, bench.new_sa(an=1))
+
+    # CHANNEL 3: RX SA REPLACED WHILE ITS FRAMES ARRIVE
+    bench.install(3, "tx", 0, bench.new_sa(an=0))
+    old = bench.new_sa(an=2)
+    bench.install(3, "rx", 0, old)
+    bench.wait_up(range(4))
+    s.barrier()
+    s.read_counters(())
+
+    for index in range(40):
+        bench.egress(0)
+    for index in range(16):
+        if index == 8:
+            bench.peer_changeover(0, 1)
+        bench.ingress(0)
+    for index in range(14):
+        bench.egress(1)
+    for index in range(12):
+        bench.ingress(1)
+    for index in range(8):
+        bench.egress(2)
+    s.wait_sent(0, 15)
+    bench.command(reg.CMD_CHANGEOVER, 0, 1, kind="float")
+    s.barrier()
+    s.read_counters((0, 1, 2))
+
+    # CHANNEL 3: RX SA INVALIDATED UNDER ITS OWN TRAFFIC, THEN REPLACED
+    for index in range(30):
+        bench.ingress(3, 100)
+    s.wait_sent(7, 12)
+    s.sa_command(reg.CMD_INVALIDATE_RX, 3, 0, kind="float")
+    s.barrier()
+    new = bench.new_sa(an=2)
+    bench.install(3, "rx", 0, new, peer=False)
+    old_frames = [bench.wan_frame(3, 100)[0] for _ in range(3)]
+    bench.peer_install(3, "tx", 1, new)
+    bench.peer_changeover(3, 1)
+    for wan in old_frames:
+        bench.ingress(3, data=wan, known=False)
+    for index in range(15):
+        bench.ingress(3, 100)
+    s.barrier()
+    s.read_counters((3,))
+
+    # CHANNEL 2: INSTALL AND CHANGEOVER, THEN AN INSTALL RACING EXHAUSTION
+    bench.install(2, "tx", 1, bench.new_sa(an=2, pn=top - 6))
+    bench.command(reg.CMD_CHANGEOVER, 2, 1)
+    s.barrier()
+    racing = bench.new_sa(an=3)
+    for index in range(16):
+        bench.egress(2, 200)
+    s.wait_sent(2, 11)
+    s.shadow(racing)
+    s.sa_command(reg.CMD_INSTALL_TX, 2, 0, kind="float")
+    s.barrier()
+    s.read_counters()
+    s.write(reg.IRQ_STATUS, 0xFFFF)
+    s.read(reg.IRQ_STATUS)
+    s.pins()
+    return s
+
+
+def case_clock(variant, seed=5):
+    """A WAN RX clock lost mid-frame and restored, and a client RX clock lost
+    mid-frame, while the other channels carry traffic."""
+    bench = Bench("clock", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, MIXED, window=0)
+    bench.write(reg.IRQ_ENABLE, 0x0F00)
+
+    for n in (0, 3):
+        for _ in range(40):
+            bench.egress(n)
+            bench.ingress(n)
+    for _ in range(3):
+        bench.ingress(1)
+        bench.egress(1)
+    kept = bench.ingress(1)
+    wan, plain = bench.wan_frame(1, 1500)
+    s.frame(5, wan, cut=700)
+    for _ in range(2):
+        bench.egress(2)
+    data = bench.client_frame(1000)
+    s.frame(2, data, cut=600)
+    s.wait_sent(5)
+    s.wait_sent(2)
+    s.poll(reg.STATUS, 1 << 11, 0, 100, compare_mask=0xFFFFFFFF)
+    s.pins()
+    for _ in range(4):
+        s.frame(1, bench.client_frame(bench.short_length()))
+    s.wait_us(4)
+    s.clock_start(2)
+    s.poll(reg.STATUS, 1 << 4, 1 << 4, 1000)
+    for _ in range(4):
+        s.frame(2, bench.client_frame(bench.short_length()))
+        s.frame(6, bench.wan_frame(2)[0])
+    s.barrier()
+    s.read_counters((1, 2))
+
+    # WAN CLOCK BACK
+    s.clock_start(5)
+    s.frame(5, bench.wan_frame(1)[0], tag={"ignored": True})
+    s.poll(reg.STATUS, 1 << 11, 1 << 11, 1000, compare_mask=0xFFFFFFFF)
+    for _ in range(6):
+        s.frame(5, bench.wan_frame(1)[0])
+        s.frame(1, bench.client_frame(bench.short_length()))
+    s.frame(5, kept)
+    for _ in range(3):
+        s.frame(5, bench.wan_frame(1)[0])
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def case_reset(variant, seed=6):
+    """Core soft reset in mid-traffic, an access and a frame as soon as the
+    core is ready, then keys installed again and traffic resumed."""
+    bench = Bench("reset", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, MIXED, window=0)
+    for n in range(4):
+        for _ in range(30):
+            bench.egress(n)
+            bench.ingress(n)
+    s.wait_sent(0, 12)
+    s.write(reg.CONTROL, 1, kind="reset")
+    s.flush()
+    s.wait_ready(200)
+    # Sweep of at most 1,024 core cycles after a 16-cycle reset, plus polling.
+    s.notes["reset_ready_us"] = 12.5
+
+    # The RX ports stay held until their clocks are accepted again, so these
+    # two frames are ignored. The SPI access is the first after core ready.
+    s.frame(0, bench.client_frame(100), tag={"ignored": True})
+    s.frame(4, bench.wan_frame(0)[0], tag={"ignored": True})
+    s.write(reg.IRQ_ENABLE, 0x0F0F)
+    s.read(reg.IRQ_ENABLE)
+    bench.clocks_present()
+    s.frame(0, bench.client_frame(100))
+    s.frame(4, bench.wan_frame(0)[0])
+    s.barrier()
+    s.read_counters()
+
+    bench.mirror.soft_reset()
+    bench.write(reg.PHY_RESET_N, 0xFF)
+    for n, (offset_code, sci) in enumerate(MIXED):
+        bench.channel(n, offset_code, sci, replay=True)
+        tx = bench.new_sa(an=(n + 1) % 4)
+        rx = bench.new_sa(an=(n + 2) % 4)
+        bench.install(n, "tx", 0, tx)
+        bench.install(n, "rx", 1, rx)
+        bench.peer_changeover(n, 1)
+    bench.wait_up(range(4))
+    s.barrier()
+    for n in range(4):
+        for _ in range(10):
+            bench.egress(n)
+            bench.ingress(n)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def case_pll(variant, seed=7):
+    """Oscillator stopped in mid-traffic: the PLL unlocks, which resets the tx
+    and core domains. The core must come back ready with every SA cleared."""
+    bench = Bench("pll", variant, seed)
+    s = bench.s
+    standard(bench, MIXED)
+    for n in range(4):
+        for _ in range(20):
+            bench.egress(n)
+            bench.ingress(n)
+    s.wait_sent(0, 8)
+    s.osc_stop()
+    s.flush()
+    s.wait_us(5)
+    s.osc_start()
+    s.wait_ready(2000)
+    s.barrier()
+    bench.clocks_present()
+    s.read_counters()
+    return s
+
+
+def case_pause(variant, seed=8):
+    """PAUSE from a client honoured on its TX, and client bursts that the
+    framer must pause without dropping a frame."""
+    bench = Bench("pause", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, MIXED)
+    s.notes["expect_pause"] = [0, 1, 2, 3]
+
+    # CLIENT PAUSE
+    for _ in range(40):
+        bench.ingress(0)
+        bench.ingress(1)
+    s.frame(0, bench.pause_frame(80), gap=2000)
+    s.frame(1, bench.pause_frame(400), gap=2000)
+    s.frame(1, bench.pause_frame(0), gap=1200)
+    s.barrier()
+    s.read_counters((0, 1))
+
+    # BURSTS INTO THE EGRESS
+    for n in range(4):
+        for index in range(40):
+            bench.egress(n, 60 if index % 20 < 15 else 1514, tagged=bool(index & 1))
+        for _ in range(6):
+            bench.ingress(n, 1514)
+    s.frame(6, bench.pause_frame(100), gap=3000)
+    s.barrier(idle_us=10)
+    s.read_counters()
+    return s
+
+
+def case_regs(variant, seed=9):
+    """Host registers, SPI framing corners, MDIO on both buses, IRQ and PHY reset pins."""
+    bench = Bench("regs", variant, seed)
+    s = bench.s
+    bench.bring_up()
+    s.read(reg.ID, 12)
+    s.pins()
+    bench.write(reg.PHY_RESET_N, 0xA5)
+    bench.write(reg.PN_WARN_LO, [0x12345678, 0x9ABCDEF0])
+    s.read(reg.PHY_RESET_N, 3)
+    s.pins()
+
+    # SPI CORNERS
+    s.spi_period(100)
+    s.read(reg.PN_WARN_LO, 2)
+    s.spi_raw([0x02, 0x00, reg.IRQ_ENABLE, 0x00, 0x00, 0xFF, 0xFF], bits=52)
+    s.read(reg.IRQ_ENABLE)
+    s.spi_raw([0x05, 0x00, reg.IRQ_ENABLE, 0x00, 0x00, 0x0F, 0x0F])
+    s.read(reg.IRQ_ENABLE)
+    s.spi_period(40)
+    bench.write(reg.IRQ_ENABLE, [0x0F0F, 0xC3])
+    s.read(reg.IRQ_STATUS, 3)
+
+    # CHANNEL REGISTERS
+    for n in range(4):
+        bench.channel(n, n % 3, bool(n & 1), replay=bool(n & 2), window=17 * n)
+        s.read(reg.channel_register(n, 0), 9)
+
+    # SA COMMAND RESULTS
+    bench.install(0, "tx", 0, bench.new_sa(an=1))
+    bench.install(0, "tx", 0, bench.new_sa(an=2))                    # refused, slot current
+    bench.command(reg.CMD_CHANGEOVER, 0, 1)                          # refused, slot not valid
+    bench.command(reg.CMD_INVALIDATE_TX, 0, 0)                       # refused, slot current
+    bench.install(0, "rx", 1, bench.new_sa(an=3, pn=77))
+    bench.command(reg.CMD_INVALIDATE_RX, 0, 1)
+    s.read(reg.channel_register(0, reg.CH_STATUS))
+    s.read(reg.channel_register(0, reg.TX_PN0_LO), 9)
+    s.read(reg.SA_CMD_STAT)
+
+    # MDIO
+    bench.write(reg.PHY_RESET_N, 0xFF)
+    for bus, command, status in ((0, reg.MDIO0_CMD, reg.MDIO0_STAT), (1, reg.MDIO1_CMD, reg.MDIO1_STAT)):
+        s.write(command, (2 << 30) | (3 << 25) | (2 << 20))
+        s.poll(status, 0x80000000, 0, 200, compare_mask=0x8000FFFF)
+        s.write(command, (1 << 30) | (1 << 25) | (4 << 20) | (0x1234 + bus))
+        s.poll(status, 0x80000000, 0, 200, compare_mask=0x80000000)
+        s.write(command, (2 << 30) | (1 << 25) | (4 << 20))
+        s.poll(status, 0x80000000, 0, 200, compare_mask=0x8000FFFF)
+
+    # IRQ PIN, FROM A HOST CHANGEOVER
+    bench.write(reg.IRQ_ENABLE, 0)
+    bench.install(0, "tx", 1, bench.new_sa(an=2))
+    bench.command(reg.CMD_CHANGEOVER, 0, 1)
+    s.pins()
+    bench.write(reg.IRQ_ENABLE, 1)
+    s.pins()
+    s.read(reg.IRQ_STATUS)
+    s.write(reg.IRQ_STATUS, 1)
+    s.pins()
+    s.read(reg.STATUS)
+    s.barrier()
+    return s
+
+
+def case_smoke(variant, seed=10):
+    """A few frames each way on every channel, for four-state and netlist runs."""
+    bench = Bench("smoke", variant, seed, timeout_us=3000)
+    s = bench.s
+    standard(bench, MIXED)
+    for n in range(4):
+        for length in (60, 200, 61):
+            bench.egress(n, length)
+            bench.ingress(n, length)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+SMOKE = {"smoke": case_smoke}
+
+SHORT = {
+    "traffic": case_traffic,
+    "loop": case_loop,
+    "errors": case_errors,
+    "sa": case_sa,
+    "clock": case_clock,
+    "reset": case_reset,
+    "pll": case_pll,
+    "pause": case_pause,
+    "regs": case_regs,
+    **casefile.short_cases(),
+}
+
+
+# LONG SUITE
+
+def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, latency=None, tagged=False):
+    """Back-to-back frames on all eight ports for duration_us."""
+    bench = Bench(name, variant, seed, timeout_us=duration_us * 6 + 3000)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, [(0, True)] * 4, window=64)
+    if latency:
+        s.notes["latency_limit_us"] = latency
+    for n in range(4):
+        for kind, length in (("egress", egress_length), ("ingress", ingress_length)):
+            if length is None:
+                continue
+            lengths = length if isinstance(length, list) else [length]
+            elapsed = 0.0
+            index = 0
+            while elapsed < duration_us:
+                size = lengths[index % len(lengths)]
+                if kind == "egress":
+                    bench.egress(n, size - 4, tagged=tagged)
+                    elapsed += (size + 20) * 0.008
+                else:
+                    wan = bench.ingress(n, size - 4, tagged=tagged)
+                    elapsed += (len(wan) + 24) * 0.008
+                index += 1
+    s.barrier(idle_us=20)
+    s.read_counters()
+    return s
+
+
+LONG = {
+    "rate64": lambda v, seed=11: line_rate("rate64", v, seed, 64, 64, 300),
+    "rate1518": lambda v, seed=12: line_rate("rate1518", v, seed, 1518, 1518, 600,
+                                             latency={"egress": 16, "ingress": 16, "size": 1518}),
+    "rate2000": lambda v, seed=13: line_rate("rate2000", v, seed, 2000, 2000, 600),
+    "pausemix": lambda v, seed=14: line_rate("pausemix", v, seed, [64] * 20 + [1518], 2000, 600,
+                                             latency={"egress": 16, "size": 1518}),
+    "ingress_pair": lambda v, seed=15: line_rate("ingress_pair", v, seed, None, [2000, 1518], 400,
+                                                 latency={"report": True, "size": 1518}),
+}

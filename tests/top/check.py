@@ -1,0 +1,1110 @@
+import copy
+import itertools
+from dataclasses import dataclass, field
+
+from cryptography.hazmat.primitives.ciphers.aead import AESGCM
+
+from model import registers as reg
+from model import sectag
+from model.framer import Framer
+from tests.top.scenario import STAT_MASK
+
+# Timing rules of the checker, in picoseconds.
+#
+# A host SA command sent while its channel carries traffic acts at one frame
+# boundary of the affected stream (client RX for TX commands, WAN RX for RX
+# commands). Every frame whose first byte reaches the RX pins later than
+# FLOAT_MARGIN after the last SCK edge of the command uses the new state, and
+# no frame whose first byte left a TX pin before that edge does. The margin
+# covers the SCK to core crossing.
+FLOAT_MARGIN = 1_000_000
+
+# An install acts once its round keys and H are ready, within 800 core cycles
+# (interface document, SA commands), so its margin is longer by that much.
+INSTALL_MARGIN = FLOAT_MARGIN + 800 * 10_667
+
+# PAUSE honour on a client TX, IEEE 802.3 Annex 31B.3.7 (1000 Mb/s): no new
+# data frame may start later than 1024 bit times after the last bit of a
+# received PAUSE frame and before its quanta have run out.
+PAUSE_RESPONSE = 1_024_000
+PAUSE_QUANTUM = 512_000
+
+# A frame may straddle the end of a core reset only by being refused or
+# counted after it; frames ending this close to the ready point get both
+# readings.
+STRADDLE_MARGIN = 2_000_000
+
+# After a soft reset no TX may start a frame later than this after the reset
+# command, because every FIFO is flushed.
+RESET_STOP = 2_000_000
+
+# A PAUSE frame carries the address the channel held when it was requested,
+# at most one 2,000-byte frame and a PAUSE frame before it starts.
+PAUSE_SOURCE_AGE = 20_000_000
+
+MAX_CANDIDATES = 4000
+
+PAUSE_DA = bytes.fromhex("0180c2000001")
+
+FLAG_FCS_BAD = 1
+FLAG_TX_ER = 2
+FLAG_PREAMBLE = 4
+FLAG_IFG = 8
+FLAG_X = 16
+FLAG_FCS_INVERTED = 32
+FLAG_TOO_LONG = 64
+
+PORT_NAMES = ["C0", "C1", "C2", "C3", "W0", "W1", "W2", "W3"]
+
+
+# RESULTS FILE
+
+@dataclass
+class TxFrame:
+    port: int
+    seq: int
+    t_start: float              # first preamble byte
+    t_first: float              # first byte after the SFD
+    t_last: float
+    flags: int
+    preamble: int
+    ifg: int
+    data: bytes
+
+    @property
+    def good(self):
+        return not self.flags & (FLAG_FCS_BAD | FLAG_TX_ER | FLAG_PREAMBLE | FLAG_X | FLAG_TOO_LONG)
+
+    @property
+    def aborted(self):
+        """TX_ER with an inverted FCS, the MAC TX end of an aborted frame."""
+        return bool(self.flags & FLAG_TX_ER and self.flags & FLAG_FCS_INVERTED)
+
+    @property
+    def cut_off(self):
+        return bool(self.flags & FLAG_TX_ER and self.flags & FLAG_FCS_BAD)
+
+    @property
+    def is_pause(self):
+        return self.port < 4 and len(self.data) >= 14 and self.data[12:14] == b"\x88\x08"
+
+
+@dataclass
+class RxFrame:
+    port: int
+    t_first: float
+    t_last: float
+    status: str
+
+
+@dataclass
+class Results:
+    started: bool = False
+    ended: bool = False
+    end_time: float = 0.0
+    rx: dict = field(default_factory=dict)
+    tx: list = field(default_factory=lambda: [[] for _ in range(8)])
+    spi_r: dict = field(default_factory=dict)
+    spi_w: dict = field(default_factory=dict)
+    poll: dict = field(default_factory=dict)
+    ready: dict = field(default_factory=dict)
+    barrier: dict = field(default_factory=dict)
+    flush: dict = field(default_factory=dict)
+    pins: dict = field(default_factory=dict)
+    mark: dict = field(default_factory=dict)
+    clock: list = field(default_factory=list)
+    irq: list = field(default_factory=list)
+    mdio: list = field(default_factory=list)
+    spi_raw: dict = field(default_factory=dict)
+    spi_cmd: dict = field(default_factory=dict)
+    osc: list = field(default_factory=list)
+    problems: list = field(default_factory=list)
+
+
+def parse_results(text):
+    results = Results()
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
+            if kind == "start":
+                results.started = True
+            elif kind == "end":
+                results.ended = True
+                results.end_time = float(fields[1])
+            elif kind == "rx":
+                results.rx[int(fields[1])] = RxFrame(int(fields[2]), float(fields[3]), float(fields[4]), fields[5])
+            elif kind == "tx":
+                port = int(fields[1])
+                data = bytes.fromhex(fields[10]) if len(fields) > 10 else b""
+                if len(fields) > 11 or int(fields[9]) != len(data) and int(fields[9]) >= 0:
+                    raise ValueError("length field differs from the data")
+                results.tx[port].append(TxFrame(port, int(fields[2]), float(fields[3]), float(fields[4]),
+                                                float(fields[5]), int(fields[6]), int(fields[7]), int(fields[8]),
+                                                data))
+            elif kind == "spi_r":
+                count = int(fields[3])
+                values = [int(v, 16) for v in fields[5:5 + count]]
+                if len(values) != count or len(fields) != 6 + count:
+                    raise ValueError("word count")
+                results.spi_r[int(fields[1])] = (int(fields[2], 16), int(fields[4], 16), values, float(fields[-1]))
+            elif kind == "spi_w":
+                results.spi_w[int(fields[1])] = (int(fields[2], 16), int(fields[4], 16), float(fields[5]))
+            elif kind == "poll":
+                results.poll[int(fields[1])] = (int(fields[3], 16), float(fields[4]), float(fields[5]),
+                                                int(fields[6]), fields[7] == "ok")
+            elif kind == "ready":
+                results.ready[int(fields[1])] = (float(fields[2]), int(fields[3], 16), int(fields[4]),
+                                                 fields[5] == "ok")
+            elif kind == "barrier":
+                results.barrier[int(fields[1])] = (float(fields[2]), float(fields[3]))
+            elif kind == "flush":
+                results.flush[int(fields[1])] = float(fields[2])
+            elif kind == "pins":
+                results.pins[int(fields[1])] = (float(fields[2]), int(fields[3], 2), int(fields[4], 2),
+                                                int(fields[5], 2))
+            elif kind == "mark":
+                results.mark[int(fields[1])] = float(fields[2])
+            elif kind == "clock":
+                results.clock.append((int(fields[1]), int(fields[2]), float(fields[3])))
+            elif kind == "irq":
+                results.irq.append((float(fields[1]), fields[2]))
+            elif kind == "spi_cmd":
+                results.spi_cmd[int(fields[1])] = (int(fields[2], 16), int(fields[3]), float(fields[4]),
+                                                   fields[5] == "ok")
+            elif kind == "spi_raw":
+                results.spi_raw[int(fields[1])] = (int(fields[2], 16), float(fields[3]))
+            elif kind == "osc":
+                results.osc.append((int(fields[1]), float(fields[2])))
+            elif kind == "mdio":
+                results.mdio.append((int(fields[1]), fields[2], int(fields[3]), int(fields[4]),
+                                     int(fields[5], 16), float(fields[6])))
+            elif kind in ("xstate", "txidle", "error"):
+                results.problems.append(f"simulation reports: {line.strip()[:200]}")
+            else:
+                raise ValueError("unknown record")
+        except (ValueError, IndexError) as error:
+            results.problems.append(f"results line {number} unparsed ({error}): {line.strip()[:160]}")
+    return results
+
+
+# NAMES FOR MESSAGES
+
+def register_name(addr):
+    if addr < 0x0010:
+        names = ["ID", "STATUS", "CONTROL", "IRQ_STATUS", "IRQ_ENABLE", "PHY_RESET_N", "PN_WARN_LO",
+                 "PN_WARN_HI", "MDIO0_CMD", "MDIO0_STAT", "MDIO1_CMD", "MDIO1_STAT"]
+        return names[addr] if addr < len(names) else f"0x{addr:04x}"
+    if reg.STATS_BASE <= addr < reg.STATS_BASE + 4 * reg.STATS_STRIDE:
+        channel, offset = divmod(addr - reg.STATS_BASE, reg.STATS_STRIDE)
+        if offset // 2 < len(reg.CHANNEL_COUNTERS):
+            return f"ch{channel} {reg.CHANNEL_COUNTERS[offset // 2]} {'high' if offset & 1 else 'low'}"
+    if reg.PORT_BASE <= addr < reg.PORT_BASE + 8 * reg.PORT_STRIDE:
+        port, offset = divmod(addr - reg.PORT_BASE, reg.PORT_STRIDE)
+        if offset < len(reg.PORT_COUNTERS):
+            return f"{PORT_NAMES[port]} {reg.PORT_COUNTERS[offset]}"
+    if reg.CHANNEL_BASE <= addr < reg.CHANNEL_BASE + 4 * reg.CHANNEL_STRIDE:
+        channel, offset = divmod(addr - reg.CHANNEL_BASE, reg.CHANNEL_STRIDE)
+        names = {0x00: "CH_CONTROL", 0x01: "CH_STATUS", 0x10: "TX_PN0_LO", 0x11: "TX_PN0_HI",
+                 0x12: "TX_PN1_LO", 0x13: "TX_PN1_HI", 0x14: "RX_PN0_LO", 0x15: "RX_PN0_HI",
+                 0x16: "RX_PN1_LO", 0x17: "RX_PN1_HI", 0x18: "SA_AN"}
+        return f"ch{channel} {names.get(offset, hex(offset))}"
+    return f"0x{addr:04x}"
+
+
+def frame_field(data, index):
+    """Rough name of the part of a WAN or client frame that holds byte index."""
+    if index < 12:
+        return "DA/SA"
+    body = 12
+    if data[12:14] == b"\x81\x00":
+        if index < 16:
+            return "802.1Q tag"
+        body = 16
+    if data[body:body + 2] == b"\x88\xe5":
+        length = 16 if data[body + 2] & sectag.TCI_SC else 8
+        if index < body + length:
+            return "SecTAG"
+        if index >= len(data) - 16:
+            return "ICV"
+        return "secure data"
+    return "payload"
+
+
+# MODEL SIDE
+
+@dataclass
+class Expected:
+    data: bytes
+    good: bool
+    source: int                 # scenario id of the input frame
+    pre_reset: bool = False
+    decrypt: tuple = None       # (key, iv, aad length, confidential length) of an egress frame
+    plain: bytes = None         # client frame that an egress frame carries
+    cut: bool = False           # from a client frame whose RX clock stopped inside it
+
+
+class KeyBook:
+    """Keys and IV material of every SA the host installed, kept apart from
+    the model so egress output can be decrypted independently."""
+
+    def __init__(self):
+        self.sa = {}
+
+    def install(self, model, channel, direction, slot):
+        key_bytes = 32 if model.xpn else 16
+        key = b"".join(w.to_bytes(4, "big") for w in model._shadow_key[: key_bytes // 4])
+        salt = (model._shadow_salt[0] << 64) | (model._shadow_salt[1] << 32) | model._shadow_salt[2]
+        self.sa[(channel, direction, slot)] = (key, model._shadow_ssci, salt)
+
+
+class MdioMirror:
+    def __init__(self):
+        self.registers = {}
+        self.expected = [[], []]     # transactions each bus must show
+        self.read_data = [None, None]
+
+    def value(self, bus, phy, register):
+        return self.registers.get((bus, phy, register), (bus << 15) | (phy << 10) | (register << 5) | 0b10101)
+
+    def command(self, bus, word):
+        op = (word >> 30) & 3
+        phy = (word >> 25) & 31
+        register = (word >> 20) & 31
+        if op == 2:
+            data = self.value(bus, phy, register)
+            self.read_data[bus] = data
+            self.expected[bus].append(("read", phy, register, data))
+        elif op == 1:
+            self.registers[(bus, phy, register)] = word & 0xFFFF
+            self.read_data[bus] = None
+            self.expected[bus].append(("write", phy, register, word & 0xFFFF))
+
+
+@dataclass
+class State:
+    model: Framer
+    book: KeyBook
+    mdio: MdioMirror
+    pause_sent: list            # observed PAUSE frame start times per client port
+    underrun: set               # WAN ports whose TX may have run dry under a lost client clock
+
+
+def clone(state):
+    memo = {}
+    for channel in state.model.channels:
+        for association in channel.tx + channel.rx:
+            if association.gcm is not None:
+                memo[id(association.gcm)] = association.gcm
+    return copy.deepcopy(state, memo)
+
+
+class Check:
+    def __init__(self, meta, results):
+        self.meta = meta
+        self.r = results
+        self.variant = meta["variant"]
+        self.failures = []
+        self.latency = {"egress": [], "ingress": []}
+        self.pause_frames = [0] * 4
+        self.frames_checked = 0
+        self.reads_checked = 0
+        self.commands = {c["id"]: c for c in meta["commands"]}
+        self.reset_times = []
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    # MAIN
+
+    def run(self):
+        r = self.r
+        if not r.started:
+            self.fail("simulation did not start")
+        if not r.ended:
+            self.fail("simulation did not reach the end of the scenario")
+        for problem in r.problems:
+            self.fail(problem)
+        for c in self.meta["commands"]:
+            if c["op"] == "frame" and c["id"] not in r.rx and r.ended:
+                self.fail(f"frame {c['id']} on {PORT_NAMES[c['port']]} was never sent")
+        for ident, (addr, status, _) in r.spi_w.items():
+            if status & 0x7C or status & 3 != 3:
+                self.fail(f"write {ident} to {register_name(addr)}: SPI status byte {status:02x}")
+        for ident, (t, status, polls, ok) in r.ready.items():
+            if not ok:
+                self.fail(f"core not ready after {polls} polls (status byte {status:02x})")
+
+        pause_times = [[f.t_first for f in r.tx[p] if f.is_pause] for p in range(4)]
+        resets = []
+        for c in self.meta["commands"]:
+            if c["op"] == "spi_w" and c["kind"] == "reset" and c["id"] in r.spi_w:
+                resets.append(r.spi_w[c["id"]][2])
+            elif c["op"] == "osc_stop" and self.osc_time(c["id"]) is not None:
+                resets.append(self.osc_time(c["id"]))
+            elif c["op"] == "wait_ready" and resets and c["id"] in r.ready:
+                self.reset_times.append((resets.pop(), r.ready[c["id"]][0]))
+        state = State(Framer(self.variant), KeyBook(), MdioMirror(), pause_times, set())
+        start = 0.0
+        for segment in self.segments():
+            last = segment[-1]
+            if last["op"] == "barrier":
+                if last["id"] not in r.barrier:
+                    self.fail(f"barrier {last['id']} not reached")
+                    break
+                end = r.barrier[last["id"]][1]
+            else:
+                end = float("inf")
+            observed = [[f for f in r.tx[p] if start <= f.t_first < end] for p in range(8)]
+            if self.meta.get("notes", {}).get("model_compare", True):
+                state = self.check_segment(state, segment, observed)
+            state.model.trace = []
+            start = end
+
+        self.check_outputs()
+        self.check_mdio(state.mdio)
+        self.check_notes()
+        return not self.failures
+
+    def check_expectations(self, checks):
+        """Expect lines of a case file, checked on the observed pins."""
+        outputs = [[f for f in self.r.tx[port] if not f.is_pause] for port in range(8)]
+
+        def holds(condition):
+            kind = condition["kind"]
+            if kind == "result":
+                ident = condition["command"]
+                observed = self.r.poll.get(ident, self.r.spi_cmd.get(ident))
+                if observed is None:
+                    return False, f"result of command {ident} missing"
+                return observed[0] & 7 == condition["value"], \
+                    f"SA_CMD_STAT {observed[0]:08x}, expected result {condition['value']}"
+            if kind == "read":
+                observed = self.r.spi_r.get(condition["read"])
+                if observed is None:
+                    return False, f"read of {condition['name']} missing"
+                words = observed[2]
+                value = words[0] | (words[1] << 32 if len(words) > 1 else 0)
+                mask = condition["mask"]
+                return value & mask == condition["value"] & mask, \
+                    f"{condition['name']} is {value:#x}, expected {condition['value']:#x} under {mask:#x}"
+            port, first, pns = condition["port"], condition["first"], condition["pns"]
+            frames = outputs[port][first:first + len(pns)]
+            seen = []
+            for frame in frames:
+                address, tag, body = sectag.split_header(frame.data)
+                parsed = sectag.parse(body) if frame.good else None
+                seen.append((parsed.an, parsed.pn) if parsed else None)
+            wanted = [(condition["an"], pn & 0xFFFFFFFF) for pn in pns]
+            return seen == wanted, f"{PORT_NAMES[port]} frames {first} on carry (AN, PN) {seen}, expected {wanted}"
+
+        for check in checks:
+            if check["kind"] == "either":
+                results = [[holds(condition) for condition in alternative] for alternative in check["alternatives"]]
+                if not any(all(ok for ok, _ in result) for result in results):
+                    reasons = "; or ".join(", ".join(text for ok, text in result if not ok) for result in results)
+                    self.fail(f"case file: no alternative holds: {reasons}")
+            else:
+                ok, text = holds(check)
+                if not ok:
+                    self.fail(f"case file: {text}")
+
+    def check_notes(self):
+        notes = self.meta.get("notes", {})
+        self.check_expectations(notes.get("expect", []))
+        limit = notes.get("reset_ready_us")
+        reset_at = None
+        for c in self.meta["commands"]:
+            if c["op"] == "spi_w" and c["kind"] == "reset" and c["id"] in self.r.spi_w:
+                reset_at = self.r.spi_w[c["id"]][2]
+            elif c["op"] == "wait_ready" and reset_at is not None and limit and c["id"] in self.r.ready:
+                ready = self.r.ready[c["id"]][0]
+                if ready - reset_at > limit * 1e6:
+                    self.fail(f"core ready {(ready - reset_at) / 1e6:.2f} us after the soft reset, "
+                              f"above {limit} us")
+                reset_at = None
+        for port in notes.get("expect_pause", []):
+            if not self.pause_frames[port]:
+                self.fail(f"{PORT_NAMES[port]}: the framer sent no PAUSE frame, the case needs at least one")
+        limits = notes.get("latency_limit_us", {})
+        size = limits.get("size")
+        for direction in ("egress", "ingress"):
+            values = [v for v, length in self.latency[direction] if length == size]
+            self.latency_report = getattr(self, "latency_report", {})
+            if values:
+                self.latency_report[direction] = (len(values), max(values), sum(values) / len(values))
+            limit = limits.get(direction)
+            if limit is None:
+                continue
+            if not values:
+                self.fail(f"no {size}-byte {direction} frame to measure latency on")
+            elif max(values) > limit * 1e6:
+                self.fail(f"{direction} latency of {size}-byte frames reaches {max(values) / 1e6:.2f} us, "
+                          f"above {limit} us")
+
+    def segments(self):
+        segment = []
+        for command in self.meta["commands"]:
+            segment.append(command)
+            if command["op"] == "barrier":
+                yield segment
+                segment = []
+        if segment:
+            yield segment
+
+    # CHOICES A SEGMENT LEAVES TO THE DESIGN
+
+    def choices(self, segment):
+        names = []
+        options = []
+        frames = [[c for c in segment if c["op"] == "frame" and c["port"] == p
+                   and self.r.rx.get(c["id"]) and self.r.rx[c["id"]].status != "flushed"] for p in range(8)]
+        reset_ready = None
+        reset_at = None
+        for c in segment:
+            if c["op"] == "spi_cmd":
+                port = self.float_port(c)
+                written = self.r.spi_cmd.get(c["id"])
+                if written is None:
+                    continue
+                install = (c["value"] >> 28) in (reg.CMD_INSTALL_TX, reg.CMD_INSTALL_RX)
+                limit = written[2] + (INSTALL_MARGIN if install else FLOAT_MARGIN)
+                high = sum(1 for f in frames[port] if self.r.rx[f["id"]].t_first < limit)
+                ideal = sum(1 for f in frames[port] if self.r.rx[f["id"]].t_first < written[2])
+                order = sorted(range(high + 1), key=lambda k: (abs(k - ideal), -k))
+                # Sent once, an install or RX invalidate may meet a frame in flight.
+                if not c.get("retry", True) and (c["value"] >> 28) in (
+                        reg.CMD_INSTALL_TX, reg.CMD_INSTALL_RX, reg.CMD_INVALIDATE_RX):
+                    order.append("refused")
+                names.append(("float", c["id"]))
+                options.append(order)
+            elif c["op"] == "spi_w" and c["kind"] == "reset":
+                written = self.r.spi_w.get(c["id"])
+                reset_at = written[2] if written else None
+            elif c["op"] == "osc_stop":
+                reset_at = self.osc_time(c["id"])
+            elif c["op"] == "wait_ready" and reset_at is not None:
+                ready = self.r.ready.get(c["id"])
+                reset_ready = ready[0] if ready else None
+            elif c["op"] == "frame" and c["cut"] is not None:
+                rx = self.r.rx.get(c["id"])
+                if rx and rx.status == "cut":
+                    names.append(("cut", c["id"]))
+                    options.append([True, False])
+        if reset_ready is not None:
+            for c in segment:
+                rx = self.r.rx.get(c["id"]) if c["op"] == "frame" else None
+                if rx and rx.status != "flushed" and rx.t_first < reset_ready and \
+                        rx.t_last > reset_ready - STRADDLE_MARGIN:
+                    names.append(("straddle", c["id"]))
+                    options.append([False, True])
+        return names, options, frames
+
+    def osc_time(self, ident):
+        stops = [c["id"] for c in self.meta["commands"] if c["op"] == "osc_stop"]
+        times = [t for value, t in self.r.osc if value == 0]
+        index = stops.index(ident)
+        return times[index] if index < len(times) else None
+
+    def float_port(self, command):
+        value = command["value"]
+        channel = (value >> 4) & 3
+        return channel if (value >> 28) in (reg.CMD_INSTALL_TX, reg.CMD_CHANGEOVER, reg.CMD_INVALIDATE_TX) \
+            else channel + 4
+
+    def check_segment(self, state, segment, observed):
+        names, options, frames = self.choices(segment)
+        total = 1
+        for option in options:
+            total *= len(option)
+        if total > MAX_CANDIDATES:
+            self.fail(f"segment ending with command {segment[-1]['id']} leaves {total} readings, "
+                      f"more than {MAX_CANDIDATES}")
+            options = [option[:1] for option in options]
+
+        def attempt(values):
+            trial = clone(state)
+            replay = Replay(self, trial, dict(zip(names, values)))
+            replay.run(segment)
+            problems, score = replay.compare(observed)
+            return trial, replay, problems, score
+
+        best = None
+        if total <= 64:
+            for values in itertools.product(*options):
+                outcome = attempt(values)
+                if best is None or outcome[3] > best[3]:
+                    best = outcome
+                if not outcome[2]:
+                    best = outcome
+                    break
+        else:
+            # Too many readings to try them all: settle one choice at a time,
+            # keeping the value that matches most frames and words.
+            current = [option[0] for option in options]
+            for dimension, option in enumerate(options):
+                for value in option:
+                    values = current[:dimension] + [value] + current[dimension + 1:]
+                    outcome = attempt(values)
+                    if best is None or outcome[3] > best[3] or not outcome[2]:
+                        best = outcome
+                        current = values
+                    if not outcome[2]:
+                        break
+                if not best[2]:
+                    break
+        trial, replay, problems, _ = best
+        for problem in problems:
+            self.fail(problem)
+        if not problems:
+            replay.after_match(observed)
+        return trial
+
+    # WHOLE-RUN CHECKS
+
+    def check_outputs(self):
+        stops = [t for value, t in self.r.osc if value == 0]
+        for port in range(8):
+            for frame in self.r.tx[port]:
+                name = f"{PORT_NAMES[port]} frame {frame.seq} at {frame.t_start / 1e6:.3f} us"
+                if any(frame.t_start < t < frame.t_last for t in stops):
+                    # Every MAC TX stops at once when the PLL unlocks.
+                    if frame.good:
+                        self.fail(f"{name}: stopped by the PLL unlock yet leaves with a good FCS")
+                    continue
+                if frame.flags & FLAG_PREAMBLE:
+                    self.fail(f"{name}: preamble is {frame.preamble} bytes of 0x55 without a good SFD")
+                if frame.flags & FLAG_IFG:
+                    self.fail(f"{name}: inter-frame gap of {frame.ifg} bytes, below 12")
+                if frame.flags & FLAG_X:
+                    self.fail(f"{name}: unknown value on TXD or TX_CTL")
+                if frame.flags & FLAG_TOO_LONG:
+                    self.fail(f"{name}: longer than the capture buffer")
+                if frame.flags & FLAG_TX_ER and not frame.flags & FLAG_FCS_BAD:
+                    self.fail(f"{name}: TX_ER with a good FCS")
+                if frame.good and len(frame.data) < 60:
+                    self.fail(f"{name}: {len(frame.data)} bytes, below the 60-byte minimum")
+                if port >= 4 and len(frame.data) >= 14:
+                    body = 16 if frame.data[12:14] == b"\x81\x00" else 12
+                    if frame.data[body:body + 2] != b"\x88\xe5":
+                        self.fail(f"{name}: WAN frame without a SecTAG")
+                if frame.is_pause:
+                    self.check_pause_frame(frame, name)
+
+        # PAUSE HONOUR ON EVERY TX
+        for command in self.meta["commands"]:
+            if command["op"] != "frame" or command["badfcs"]:
+                continue
+            data = bytes.fromhex(command["data"])
+            rx = self.r.rx.get(command["id"])
+            if not sectag.is_pause(data) or rx is None or rx.status != "sent" or len(data) < 18:
+                continue
+            quanta = int.from_bytes(data[16:18], "big")
+            start = rx.t_last + PAUSE_RESPONSE
+            stop = rx.t_last + quanta * PAUSE_QUANTUM
+            later = [self.r.rx[c["id"]].t_last for c in self.meta["commands"]
+                     if c["op"] == "frame" and c["port"] == command["port"] and c["id"] in self.r.rx
+                     and self.r.rx[c["id"]].t_last > rx.t_last and sectag.is_pause(bytes.fromhex(c["data"]))]
+            if later:
+                stop = min(stop, min(later))
+            for frame in self.r.tx[command["port"]]:
+                if not frame.is_pause and start < frame.t_first < stop:
+                    self.fail(f"{PORT_NAMES[command['port']]} frame {frame.seq} starts "
+                              f"{(frame.t_first - rx.t_last) / 1e6:.3f} us after a PAUSE of {quanta} quanta "
+                              f"(frame {command['id']}) ended")
+
+    def check_pause_frame(self, frame, name):
+        data = frame.data
+        channel = frame.port
+        if data[:6] != PAUSE_DA:
+            self.fail(f"{name}: PAUSE to {data[:6].hex()}, not 0180c2000001")
+        if data[14:16] != b"\x00\x01":
+            self.fail(f"{name}: MAC control opcode {data[14:16].hex()}, not PAUSE")
+        if len(data) != 60 or any(data[18:]):
+            self.fail(f"{name}: PAUSE frame of {len(data)} bytes or non-zero padding")
+        if not frame.good:
+            self.fail(f"{name}: PAUSE frame with flags {frame.flags}")
+        allowed = self.mac_addresses(channel, frame.t_start - PAUSE_SOURCE_AGE, frame.t_start)
+        if data[6:12] not in allowed:
+            self.fail(f"{name}: PAUSE source {data[6:12].hex()}, channel address "
+                      f"{' or '.join(mac.hex() for mac in sorted(allowed))}")
+        self.pause_frames[channel] += 1
+
+    def mac_addresses(self, channel, start, end):
+        """Values that the channel's MAC_HI and MAC_LO held between start and end."""
+        events = []
+        for c in self.meta["commands"]:
+            if c["op"] == "spi_w" and c["id"] in self.r.spi_w:
+                when = self.r.spi_w[c["id"]][2]
+                if c["kind"] == "reset":
+                    events.append((when, None, None))
+                for index, value in enumerate(c["values"]):
+                    offset = c["addr"] + index - reg.channel_register(channel, 0)
+                    if offset in (reg.MAC_HI, reg.MAC_LO):
+                        events.append((when, offset, value))
+            elif c["op"] == "osc_stop" and self.osc_time(c["id"]) is not None:
+                events.append((self.osc_time(c["id"]), None, None))
+        mac = bytes(6)
+        values = set()
+        for when, offset, value in sorted(events, key=lambda event: event[0]):
+            if when > end:
+                break
+            if when >= start:
+                values.add(mac)
+            if offset is None:
+                mac = bytes(6)
+            elif offset == reg.MAC_HI:
+                mac = (value & 0xFFFF).to_bytes(2, "big") + mac[2:]
+            else:
+                mac = mac[:2] + value.to_bytes(4, "big")
+        values.add(mac)
+        return values
+
+    def check_mdio(self, mirror):
+        for bus in range(2):
+            seen = [(op, phy, register, data) for b, op, phy, register, data, _ in self.r.mdio if b == bus]
+            if seen != mirror.expected[bus]:
+                self.fail(f"MDIO bus {bus}: transactions {seen}, expected {mirror.expected[bus]}")
+
+    def summary(self):
+        lines = []
+        for direction, values in self.latency.items():
+            if values:
+                longest = max(values, key=lambda item: item[0])
+                lines.append(f"{direction} latency: {len(values)} frames, max {longest[0] / 1e6:.2f} us "
+                             f"({longest[1]} byte frame), mean {sum(v for v, _ in values) / len(values) / 1e6:.2f} us")
+        lines.append(f"{self.frames_checked} frames and {self.reads_checked} register words compared, "
+                     f"{sum(self.pause_frames)} PAUSE frames seen")
+        rates = []
+        for port in range(8):
+            frames = [f for f in self.r.tx[port] if not f.is_pause]
+            if len(frames) >= 20:
+                wire = sum(len(f.data) + 24 for f in frames) * 8000.0
+                span = frames[-1].t_last - frames[0].t_first + 8000.0 * 21
+                rates.append(f"{PORT_NAMES[port]} {100.0 * wire / span:.1f}%")
+        if rates:
+            lines.append("TX busy between first and last frame: " + ", ".join(rates))
+        return lines
+
+
+class Replay:
+    """One reading of a segment: the model fed in scenario order, with the
+    choices the design may make fixed by choice."""
+
+    def __init__(self, check, state, choice):
+        self.check = check
+        self.r = check.r
+        self.state = state
+        self.model = state.model
+        self.choice = choice
+        self.pending = [[] for _ in range(8)]
+        self.fed = [0] * 8
+        self.out = [[] for _ in range(8)]
+        self.reads = []
+        self.polls = []
+        self.pins = []
+        self.floats = [[] for _ in range(8)]
+        self.float_results = {}
+        self.float_times = {}
+        self.reset_at = None
+        self.ready_at = None
+        self.relaxed = False
+        self.deferred = []
+        for (kind, ident), value in choice.items():
+            if kind == "float":
+                self.float_times[ident] = self.r.spi_cmd[ident][2]
+
+    # FEEDING THE MODEL
+
+    def run(self, segment):
+        self.segment_frames = [c for c in segment if c["op"] == "frame" and c["id"] in self.r.rx
+                               and self.r.rx[c["id"]].status != "flushed"]
+        for c in segment:
+            op = c["op"]
+            if op == "frame":
+                rx = self.r.rx.get(c["id"])
+                if rx is not None and rx.status != "flushed":
+                    if self.choice.get(("straddle", c["id"])):
+                        self.deferred.append(c)
+                    else:
+                        self.pending[c["port"]].append(c)
+            elif op == "spi_cmd":
+                if ("float", c["id"]) in self.choice:
+                    self.floats[self.check.float_port(c)].append((self.choice[("float", c["id"])], c))
+            elif op == "spi_w":
+                if c["kind"] == "sync":
+                    self.flush()
+                    self.write(c)
+                elif c["kind"] == "static":
+                    self.write(c)
+                elif c["kind"] == "reset":
+                    self.flush(pre_reset=True)
+                    self.write(c)
+                    written = self.r.spi_w.get(c["id"])
+                    self.reset_at = written[2] if written else 0.0
+            elif op == "spi_r":
+                if c["kind"] == "sync":
+                    self.flush()
+                self.read(c)
+            elif op == "poll":
+                if c["kind"] == "sync":
+                    self.flush()
+                self.polls.append((c, self.model.read(c["addr"]), self.mdio_read_data(c["addr"])))
+            elif op == "wait_ready":
+                if self.reset_at is not None:
+                    ready = self.r.ready.get(c["id"])
+                    self.ready_at = ready[0] if ready else None
+                    for frame in self.deferred:
+                        self.pending[frame["port"]].append(frame)
+                    self.deferred = []
+            elif op == "osc_stop":
+                self.flush(pre_reset=True)
+                self.model.soft_reset()
+                self.reset_at = self.check.osc_time(c["id"]) or 0.0
+                self.relaxed = True
+            elif op in ("clock_stop", "clock_start"):
+                self.flush()
+                self.model.port_clock(c["port"], op == "clock_start")
+            elif op == "pins":
+                self.flush()
+                self.pins.append((c, self.model._phy_reset_n, int(self.model.irq)))
+            elif op == "barrier":
+                self.flush(final=True)
+        self.flush(final=True)
+
+    def write(self, c):
+        for index, value in enumerate(c["values"]):
+            addr = c["addr"] + index
+            if addr in (reg.MDIO0_CMD, reg.MDIO1_CMD):
+                self.state.mdio.command(0 if addr == reg.MDIO0_CMD else 1, value)
+            if addr == reg.SA_CMD:
+                self.sa_command(value)
+            else:
+                self.model.write(addr, value)
+
+    def sa_command(self, value):
+        command = value >> 28
+        channel = (value >> 4) & 3
+        slot = value & 1
+        self.model.write(reg.SA_CMD, value)
+        if command in (reg.CMD_INSTALL_TX, reg.CMD_INSTALL_RX) and \
+                self.model.read(reg.SA_CMD_STAT) == reg.RESULT_DONE:
+            self.state.book.install(self.model, channel, "tx" if command == reg.CMD_INSTALL_TX else "rx", slot)
+
+    def mdio_read_data(self, addr):
+        if addr == reg.MDIO0_STAT:
+            return self.state.mdio.read_data[0]
+        if addr == reg.MDIO1_STAT:
+            return self.state.mdio.read_data[1]
+        return None
+
+    def read(self, c):
+        words = []
+        for index in range(c["count"]):
+            addr = c["addr"] + index
+            words.append((addr, self.model.read(addr), self.mdio_read_data(addr)))
+        self.reads.append((c, words))
+
+    def apply_floats(self, port, final):
+        remaining = []
+        for k, command in self.floats[port]:
+            if k == "refused":
+                self.model._sa_result = reg.RESULT_IN_FLIGHT
+                self.float_results[command["id"]] = reg.RESULT_IN_FLIGHT
+            elif k <= self.fed[port] or final:
+                self.sa_command(command["value"])
+                self.float_results[command["id"]] = self.model.read(reg.SA_CMD_STAT)
+            else:
+                remaining.append((k, command))
+        self.floats[port] = remaining
+
+    def flush(self, pre_reset=False, final=False):
+        for port in range(8):
+            for c in self.pending[port]:
+                self.apply_floats(port, False)
+                self.feed(c, pre_reset)
+                self.fed[port] += 1
+            self.pending[port] = []
+            if final:
+                self.apply_floats(port, True)
+
+    def feed(self, c, pre_reset):
+        port = c["port"]
+        data = bytes.fromhex(c["data"])
+        rx = self.r.rx[c["id"]]
+        good = not c["badfcs"] and c["rxer"] is None
+        record = None
+        if (c.get("tag") or {}).get("ignored"):
+            return
+        cut = rx.status == "cut"
+        if cut:
+            # The MAC RX closes no frame when its clock stops, so no port
+            # counter counts it (specification, Resets, rx n). The model has no
+            # such call, so its count is taken back. The lane may also have
+            # run its WAN TX dry before the abort arrived.
+            if self.choice.get(("cut", c["id"])):
+                record = self.model.frame_in(port, data[:c["cut"] + 1], fcs_good=False)
+                self.model.ports[port]["RxFcsErrors"] -= 1
+                if port < 4:
+                    self.state.underrun.add(port + 4)
+            self.model.port_clock(port, False)
+        else:
+            record = self.model.frame_in(port, data, fcs_good=good)
+        decrypt = None
+        if record is not None and record.get("result") in ("OutPktsEncrypted", "OutPktsAborted"):
+            decrypt = self.egress_keys(port, record, data)
+        for out_port in range(8):
+            for frame, frame_good in self.model.frames_out(out_port):
+                plain = data if out_port >= 4 else None
+                self.out[out_port].append(Expected(frame, frame_good, c["id"], pre_reset, decrypt, plain, cut))
+
+    def egress_keys(self, port, record, data):
+        key, ssci, salt = self.state.book.sa.get((port, "tx", record["slot"]), (None, 0, 0))
+        if key is None:
+            return None
+        pn = record["pn"]
+        channel = self.model.channels[port]
+        if self.model.xpn:
+            iv = sectag.xpn_iv(ssci, pn, salt)
+        else:
+            iv = sectag.std_iv(channel.tx_sci, pn)
+        return (key, iv, record["offset"], record["confidential"])
+
+    # COMPARISON WITH THE SIMULATION
+
+    def compare(self, observed):
+        problems = []
+        self.score = 0
+        for port in range(8):
+            frames = [f for f in observed[port] if not f.is_pause]
+            expected = self.out[port]
+            if self.reset_at is not None:
+                problems += self.compare_reset(port, expected, frames)
+            else:
+                problems += self.compare_list(port, expected, frames)
+        problems += self.compare_floats(observed)
+        problems += self.compare_reads()
+        return problems, self.score
+
+    def compare_list(self, port, expected, frames):
+        problems = []
+        for index, (e, o) in enumerate(zip(expected, frames)):
+            problem = self.compare_frame(port, e, o)
+            if problem:
+                problems.append(problem)
+                break
+            self.score += 1
+        if len(expected) != len(frames):
+            sources = [e.source for e in expected]
+            problems.append(f"{PORT_NAMES[port]}: {len(frames)} frames out where the model sends {len(expected)} "
+                            f"(from input frames {sources[:12]}{'...' if len(sources) > 12 else ''})")
+        return problems
+
+    def compare_frame(self, port, e, o):
+        where = f"{PORT_NAMES[port]} frame {o.seq} (input frame {e.source}, out at {o.t_first / 1e6:.3f} us)"
+        if e.cut:
+            # Cut short by the lost clock or by an empty WAN TX FIFO: aborted,
+            # and everything before its last 16 bytes is ciphertext the model
+            # also sends.
+            body = len(o.data) - 16
+            if not (o.flags & FLAG_TX_ER and o.flags & FLAG_FCS_BAD):
+                return f"{where}: frame cut by a lost RX clock leaves with flags {o.flags}, needs TX_ER and a bad FCS"
+            if body < 0 or len(o.data) > len(e.data) or o.data[:body] != e.data[:body]:
+                return f"{where}: frame cut by a lost RX clock is not the start of the model's frame"
+            return None
+        if e.good and not o.good:
+            return f"{where}: leaves with flags {o.flags}, model sends it good"
+        if not e.good and not o.aborted:
+            return f"{where}: model aborts it, design sends flags {o.flags} (needs TX_ER and an inverted FCS)"
+        if e.data != o.data:
+            first = next((i for i, (a, b) in enumerate(zip(e.data, o.data)) if a != b),
+                         min(len(e.data), len(o.data)))
+            return (f"{where}: {len(o.data)} bytes, model {len(e.data)}; first difference at byte {first} "
+                    f"({frame_field(e.data, first) if first < len(e.data) else 'past the end'}): "
+                    f"design {o.data[first:first + 8].hex()} model {e.data[first:first + 8].hex()}")
+        return None
+
+    def compare_reset(self, port, expected, frames):
+        problems = []
+        ready = self.ready_at if self.ready_at is not None else float("inf")
+        before = [e for e in expected if e.pre_reset]
+        after = [e for e in expected if not e.pre_reset]
+        early = [f for f in frames if f.t_first < ready]
+        late = [f for f in frames if f.t_first >= ready]
+        for index, o in enumerate(early):
+            where = f"{PORT_NAMES[port]} frame {o.seq} around the reset"
+            if o.t_start > self.reset_at + RESET_STOP:
+                problems.append(f"{where}: starts {(o.t_start - self.reset_at) / 1e6:.3f} us after the reset")
+            if index >= len(before):
+                problems.append(f"{where}: no such frame before the reset in the model (stale or duplicate)")
+                break
+            e = before[index]
+            cut = o.cut_off or o.aborted or (self.relaxed and o.flags & FLAG_FCS_BAD)
+            if index == len(early) - 1 and cut and not o.good:
+                # The MAC TX pads a frame cut short below 60 bytes with zeros.
+                same = next((i for i, (a, b) in enumerate(zip(o.data, e.data)) if a != b),
+                            min(len(o.data), len(e.data)))
+                padded = not any(o.data[same:]) and (same == len(o.data) or len(o.data) <= 60)
+                if not padded:
+                    problems.append(f"{where}: cut-off frame is not a prefix of input frame {e.source}'s output")
+            else:
+                problem = self.compare_frame(port, e, o)
+                if problem:
+                    problems.append(problem)
+                    break
+        problems += self.compare_list(port, after, late)
+        return problems
+
+    def compare_floats(self, observed):
+        problems = []
+        for (kind, ident), k in self.choice.items():
+            if kind != "float" or k == "refused":
+                continue
+            command = self.check.commands[ident]
+            port = self.check.float_port(command)
+            when = self.float_times[ident]
+            sources = [c["id"] for c in self.check_frames(port)][k:]
+            outputs = {}
+            for out_port in range(8):
+                frames = [f for f in observed[out_port] if not f.is_pause]
+                for e, o in zip(self.out[out_port], frames):
+                    outputs.setdefault(e.source, o.t_first)
+            for source in sources:
+                if source in outputs and outputs[source] < when:
+                    problems.append(f"SA command {ident} placed before input frame {source}, whose output "
+                                    f"left {(when - outputs[source]) / 1e6:.3f} us before the command")
+        return problems
+
+    def check_frames(self, port):
+        return [c for c in self.segment_frames if c["port"] == port]
+
+    def compare_reads(self):
+        problems = []
+        r = self.r
+        for c, words in self.reads:
+            result = r.spi_r.get(c["id"])
+            if result is None:
+                problems.append(f"read {c['id']} of {register_name(c['addr'])} missing from the results")
+                continue
+            _, status, values, when = result
+            if status & 3 != 3 or status & 0x7C:
+                problems.append(f"read {c['id']}: SPI status byte {status:02x}")
+            if not c["compare"]:
+                continue
+            for (addr, expected, mdio_data), value in zip(words, values):
+                problem = self.compare_word(addr, expected, mdio_data, value, when, f"read {c['id']}")
+                if problem:
+                    problems.append(problem)
+                else:
+                    self.score += 1
+        for c, expected, mdio_data in self.polls:
+            result = r.poll.get(c["id"])
+            if result is None:
+                problems.append(f"poll {c['id']} of {register_name(c['addr'])} missing from the results")
+                continue
+            value, t0, t1, polls, ok = result
+            if not ok:
+                problems.append(f"poll {c['id']}: {register_name(c['addr'])} still {value:08x} after "
+                                f"{c['timeout_us']} us, waiting for {c['value']:08x} under mask {c['mask']:08x}")
+                continue
+            if c["compare_mask"] is None or expected is None:
+                continue
+            problem = self.compare_word(c["addr"], expected, mdio_data, value, t1, f"poll {c['id']}",
+                                        mask=c["compare_mask"])
+            if problem:
+                problems.append(problem)
+        for c, phy_reset_n, irq in self.pins:
+            result = r.pins.get(c["id"])
+            if result is None:
+                problems.append(f"pin sample {c['id']} missing from the results")
+            elif result[1:] != (phy_reset_n, irq, irq):
+                problems.append(f"pins {c['id']}: phy_reset_n {result[1]:08b} irq {result[2]} MISO {result[3]}, "
+                                f"model {phy_reset_n:08b} and irq {irq}")
+        for ident, expected in self.float_results.items():
+            result = r.spi_cmd.get(ident)
+            if result is None:
+                problems.append(f"SA command {ident} missing from the results")
+            elif not result[3]:
+                problems.append(f"SA command {ident}: SA_CMD_STAT {result[0]:08x} after {result[1]} tries")
+            elif (result[0] ^ expected) & STAT_MASK:
+                problems.append(f"SA command {ident}: SA_CMD_STAT {result[0]:08x}, model result {expected}")
+            else:
+                self.score += 1
+        return problems
+
+    def compare_word(self, addr, expected, mdio_data, value, when, what, mask=0xFFFFFFFF):
+        name = register_name(addr)
+        if addr in (reg.MDIO0_STAT, reg.MDIO1_STAT):
+            mask &= 0x8000FFFF if mdio_data is not None else 0x80000000
+            expected = mdio_data or 0
+        elif addr in reg.UNPREDICTED:
+            port = None
+            for channel in range(4):
+                if addr == reg.channel_counter(channel, "OutPktsPaused"):
+                    port = channel
+                elif addr == reg.port_counter(channel, "TxPause"):
+                    port = channel
+                elif addr == reg.channel_counter(channel, "OutPktsPaused") + 1:
+                    expected = 0
+            if port is not None:
+                # PAUSE frames between a reset and core ready may fall in the sweep.
+                since, ready = max([(t, r) for t, r in self.check.reset_times if t < when], default=(0.0, 0.0))
+                expected = sum(1 for t in self.state.pause_sent[port] if ready < t < when)
+                swept = sum(1 for t in self.state.pause_sent[port] if since < t <= ready)
+                if expected <= value <= expected + swept:
+                    expected = value
+        for port in self.state.underrun:
+            if addr == reg.port_counter(port, "TxUnderrun") and value == expected + 1:
+                return None
+        if (value ^ expected) & mask:
+            return f"{what}: {name} is {value:#x}, model {expected:#x}"
+        return None
+
+    # AFTER A MATCH
+
+    def after_match(self, observed):
+        check = self.check
+        rx = self.r.rx
+        check.reads_checked += sum(len(words) for _, words in self.reads) + len(self.polls)
+        for port in range(8):
+            frames = [f for f in observed[port] if not f.is_pause]
+            for e, o in zip(self.out[port], frames):
+                check.frames_checked += 1
+                source = rx.get(e.source)
+                if source is not None and o.good:
+                    direction = "egress" if port >= 4 else "ingress"
+                    client = len(check.commands[e.source]["data"]) // 2 if port >= 4 else len(o.data)
+                    check.latency[direction].append((o.t_first - source.t_first, client + 4))
+                if port >= 4 and o.good and e.decrypt is not None and e.plain is not None:
+                    problem = decrypt_egress(o.data, e.decrypt, e.plain)
+                    if problem:
+                        check.fail(f"{PORT_NAMES[port]} frame {o.seq}: {problem}")
+                if port < 4 and o.good:
+                    plain = check.commands[e.source].get("tag") or {}
+                    if "plain" in plain and bytes.fromhex(plain["plain"]) != o.data:
+                        check.fail(f"{PORT_NAMES[port]} frame {o.seq}: released plaintext differs from the "
+                                   f"frame that the far end encrypted (input frame {e.source})")
+
+
+def decrypt_egress(data, decrypt, plain):
+    """Open an egress frame with the cryptography package's GCM, apart from
+    the model, and compare it with the client frame."""
+    key, iv, offset, confidential = decrypt
+    address, tag, body = sectag.split_header(data)
+    parsed = sectag.parse(body)
+    if parsed is None:
+        return "no SecTAG"
+    header = body[:parsed.length]
+    secure = body[parsed.length:len(body) - sectag.ICV_BYTES]
+    clear = secure[:offset]
+    sealed = secure[offset:] + body[len(body) - sectag.ICV_BYTES:]
+    try:
+        opened = AESGCM(key).decrypt(iv, sealed, address + header + clear)
+    except Exception:
+        return "ICV does not verify with the installed key"
+    recovered = address + tag + clear + opened
+    if recovered != plain:
+        return "decrypts to a frame other than the client sent"
+    return None

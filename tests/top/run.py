@@ -1,0 +1,111 @@
+import argparse
+import json
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from tests.top import cases, sim
+from tests.top.check import Check, parse_results
+from tests.top.scenario import load
+
+SUITES = {"short": cases.SHORT, "long": cases.LONG, "smoke": cases.SMOKE}
+WALL_SECONDS = {"short": 900, "smoke": 900, "long": 4 * 3600}   # per case
+
+
+def run_case(name, factory, variant, simulator, image, folder, wall_limit):
+    """Generate, simulate and check one case. Returns a result record."""
+    started = time.time()
+    scenario = factory(variant)
+    if scenario is None:
+        return None
+    directory = scenario.save(folder / name)
+    meta = load(directory)
+    text, wall, code = sim.run(image, directory, meta["timeout_us"], meta["frame_bytes"],
+                               wall_limit=wall_limit)
+    results = parse_results(text)
+    check = Check(meta, results)
+    passed = check.run()
+    record = {
+        "case": name, "variant": variant, "simulator": simulator, "passed": passed,
+        "failures": check.failures, "summary": check.summary(),
+        "sim_us": last_time(results) / 1e6, "wall_s": wall, "total_s": time.time() - started,
+        "latency": getattr(check, "latency_report", {}),
+    }
+    (directory / "check.json").write_text(json.dumps(record, indent=1))
+    return record
+
+
+def last_time(results):
+    """Simulated time of the last record, for runs that stopped early."""
+    if results.ended:
+        return results.end_time
+    times = [t for t, *_ in results.ready.values()] + [t for _, t in results.barrier.values()]
+    times += [frame.t_last for frames in results.tx for frame in frames]
+    times += [rx.t_last for rx in results.rx.values()]
+    return max(times, default=0.0)
+
+
+def report(record, limit=12):
+    status = "PASS" if record["passed"] else "FAIL"
+    speed = record["sim_us"] / record["wall_s"] if record["wall_s"] else 0.0
+    lines = [f"{status} {record['case']} {record['variant']} ({record['simulator']}): "
+             f"{record['sim_us']:.1f} us simulated in {record['wall_s']:.1f} s ({speed:.1f} us/s)"]
+    lines += ["    " + line for line in record["summary"]]
+    for failure in record["failures"][:limit]:
+        lines.append("    " + failure)
+    if len(record["failures"]) > limit:
+        lines.append(f"    ... {len(record['failures']) - limit} more")
+    return "\n".join(lines)
+
+
+def run_suite(variants, suite="short", simulator="verilator", names=None, jobs=8, out=print):
+    """Run a suite for the variants; returns the list of result records."""
+    records = []
+    for variant in variants:
+        folder = sim.BUILD / variant / f"{suite}-{simulator}"
+        selected = {name: factory for name, factory in SUITES[suite].items() if not names or name in names}
+        try:
+            image = sim.build(variant, simulator)
+        except sim.BuildError as error:
+            for name in selected:
+                record = {"case": name, "variant": variant, "simulator": simulator, "passed": False,
+                          "failures": [f"testbench not built: {error}"], "summary": [], "sim_us": 0.0,
+                          "wall_s": 0.0}
+                records.append(record)
+                out(report(record))
+            continue
+        with ThreadPoolExecutor(max_workers=jobs) as pool:
+            futures = [pool.submit(run_case, name, factory, variant, simulator, image, folder, WALL_SECONDS[suite])
+                       for name, factory in selected.items()]
+            for future in futures:
+                try:
+                    record = future.result()
+                except Exception as error:
+                    record = {"case": "?", "variant": variant, "simulator": simulator, "passed": False,
+                              "failures": [f"runner error: {error!r}"], "summary": [], "sim_us": 0.0,
+                              "wall_s": 0.0}
+                if record is not None:
+                    records.append(record)
+                    out(report(record))
+    return records
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Top-level testbench of the framer")
+    parser.add_argument("--variant", choices=["STD", "XPN", "both"], default="both")
+    parser.add_argument("--suite", choices=sorted(SUITES), default="short")
+    parser.add_argument("--sim", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--case", action="append", help="run only this case (repeatable)")
+    parser.add_argument("--jobs", type=int, default=8)
+    args = parser.parse_args(argv)
+    variants = ["STD", "XPN"] if args.variant == "both" else [args.variant]
+    records = run_suite(variants, args.suite, args.sim, args.case, args.jobs)
+    passed = sum(1 for record in records if record["passed"])
+    failed = len(records) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and records else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

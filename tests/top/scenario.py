@@ -1,0 +1,261 @@
+import json
+from pathlib import Path
+
+from model import registers as reg
+
+FLAG_BADFCS = 1
+FLAG_RXER = 2
+FLAG_CUT = 4
+
+IFG_BYTES = 12
+STAT_MASK = 0xFFFFFFFF          # SA_CMD_STAT: busy, result, unused bits zero
+
+# SPI COMMAND KINDS
+# sync    every frame queued so far has been handled before the command acts
+# static  the command touches nothing that frames in flight change
+# float   SA command issued during traffic, placed by the checker at a frame boundary
+# reset   core soft reset issued during traffic
+KINDS = ("sync", "static", "float", "reset")
+
+
+class Scenario:
+    """Command list for the top-level testbench, written as plain text for
+    the simulator and as JSON for the checker."""
+
+    def __init__(self, name, variant, seed=0, timeout_us=4000):
+        self.name = name
+        self.variant = variant
+        self.seed = seed
+        self.timeout_us = timeout_us
+        self.commands = []
+        self.data = bytearray()
+        self.sent = [0] * 8
+        self._next_id = 1
+        self.notes = {}
+
+    def _add(self, op, **fields):
+        command = {"op": op, "id": self._next_id, **fields}
+        self._next_id += 1
+        self.commands.append(command)
+        return command["id"]
+
+    # PORTS
+
+    def frame(self, port, data, gap=IFG_BYTES, badfcs=False, cut=None, rxer=None, tag=None, preamble=7):
+        data = bytes(data)
+        if not 0 <= port < 8:
+            raise ValueError(f"port {port}")
+        if gap < IFG_BYTES:
+            raise ValueError(f"gap {gap} is below the minimum of {IFG_BYTES} bytes")
+        if cut is not None and not 0 <= cut < len(data):
+            raise ValueError(f"cut {cut} outside a {len(data)} byte frame")
+        offset = len(self.data)
+        self.data += data
+        self.sent[port] += 1
+        if not 1 <= preamble <= 7:
+            raise ValueError(f"preamble of {preamble} bytes")
+        return self._add("frame", port=port, gap=gap, offset=offset, data=data.hex(), badfcs=bool(badfcs),
+                         cut=cut, rxer=rxer, tag=tag, preamble=preamble)
+
+    def wait_sent(self, port, count=None):
+        """Wait until the port has sent count frames of its queue (all by default)."""
+        target = self.sent[port] if count is None else self.sent[port] - count
+        return self._add("wait_sent", port=port, target=target)
+
+    def clock_stop(self, port):
+        return self._add("clock_stop", port=port)
+
+    def clock_start(self, port):
+        return self._add("clock_start", port=port)
+
+    def ppm(self, port, base, amplitude=0.0, period_us=0):
+        if abs(base) + abs(amplitude) > 100:
+            raise ValueError("PHY clocks stay within 100 ppm")
+        return self._add("ppm", port=port, base=round(base * 100), amplitude=round(amplitude * 100),
+                         period_us=period_us)
+
+    def osc_ppm(self, ppm):
+        return self._add("osc_ppm", ppm=round(ppm * 100))
+
+    # HOST
+
+    def spi_period(self, ns):
+        return self._add("spi_period", ns=ns)
+
+    def write(self, addr, values, kind="sync"):
+        if kind not in KINDS:
+            raise ValueError(kind)
+        if isinstance(values, int):
+            values = [values]
+        return self._add("spi_w", addr=addr, values=[v & 0xFFFFFFFF for v in values], kind=kind)
+
+    def read(self, addr, count=1, kind="sync", compare=True):
+        if kind not in ("sync", "static") or not 1 <= count <= 256:
+            raise ValueError((kind, count))
+        return self._add("spi_r", addr=addr, count=count, kind=kind, compare=compare)
+
+    def poll(self, addr, mask, value, timeout_us, compare_mask=None, kind="sync"):
+        """Read addr until (word & mask) == value. The final word is compared
+        with the model under compare_mask."""
+        return self._add("poll", addr=addr, mask=mask, value=value, timeout_us=timeout_us,
+                         compare_mask=compare_mask, kind=kind)
+
+    def spi_raw(self, data, bits=None):
+        """Send bits of data MSB first in one CS_N low period."""
+        data = bytes(data)
+        bits = 8 * len(data) if bits is None else bits
+        return self._add("spi_raw", data=data.hex(), bits=bits)
+
+    def osc_stop(self):
+        return self._add("osc_stop")
+
+    def osc_start(self):
+        return self._add("osc_start")
+
+    def wait_ready(self, timeout_us=1000):
+        return self._add("wait_ready", timeout_us=timeout_us)
+
+    def flush(self):
+        return self._add("flush")
+
+    def pins(self):
+        return self._add("pins")
+
+    # TIME
+
+    def barrier(self, idle_us=5):
+        return self._add("barrier", idle_us=idle_us)
+
+    def wait_us(self, us):
+        return self._add("wait_us", us=us)
+
+    def wait_ns(self, ns):
+        return self._add("wait_ns", ns=ns)
+
+    def wait_start(self, port, count=None):
+        """Wait until the port has begun count frames of its queue (all by default)."""
+        return self._add("wait_start", port=port, target=self.sent[port] if count is None else count)
+
+    def mark(self, label):
+        return self._add("mark", label=label)
+
+    # REGISTER HELPERS
+
+    def sa_command(self, command, channel, slot, kind="sync", timeout_us=200):
+        """Issue an SA command and poll SA_CMD_STAT until it is no longer
+        busy. A float command, sent during traffic, is written again while it
+        is refused with frames in flight, as the host is expected to do."""
+        value = reg.sa_command(command, channel, slot)
+        if kind in ("float", "once"):
+            return self._add("spi_cmd", value=value, timeout_us=timeout_us, retry=kind == "float")
+        write_id = self.write(reg.SA_CMD, value, kind=kind)
+        self.poll(reg.SA_CMD_STAT, 0x80000000, 0, timeout_us, compare_mask=STAT_MASK, kind=kind)
+        return write_id
+
+    def shadow(self, sa, kind="static"):
+        """Shadow writes for sa. STD skips the XPN-only registers."""
+        words = [int.from_bytes(sa.key[i:i + 4], "big") for i in range(0, len(sa.key), 4)]
+        self.write(reg.SH_KEY0, words, kind=kind)
+        if len(sa.key) == 16:
+            self.write(reg.SH_PN_LO, sa.pn & 0xFFFFFFFF, kind=kind)
+            self.write(reg.SH_AN, sa.an, kind=kind)
+            return
+        salt = [(sa.salt >> (64 - 32 * i)) & 0xFFFFFFFF for i in range(3)]
+        self.write(reg.SH_PN_LO, [sa.pn & 0xFFFFFFFF, sa.pn >> 32, sa.ssci] + salt + [sa.an], kind=kind)
+
+    def install(self, channel, direction, slot, sa, kind="sync"):
+        self.shadow(sa)
+        command = reg.CMD_INSTALL_TX if direction == "tx" else reg.CMD_INSTALL_RX
+        return self.sa_command(command, channel, slot, kind=kind)
+
+    def channel_write(self, channel, offset, values, kind="sync"):
+        return self.write(reg.channel_register(channel, offset), values, kind=kind)
+
+    def read_counters(self, channels=range(4)):
+        """Burst reads of the statistics, port counters, SA state and status
+        of the channels given, then the global status and the pins."""
+        for channel in channels:
+            self.read(reg.STATS_BASE + reg.STATS_STRIDE * channel, 2 * len(reg.CHANNEL_COUNTERS))
+            for port in (channel, channel + 4):
+                self.read(reg.PORT_BASE + reg.PORT_STRIDE * port, len(reg.PORT_COUNTERS))
+            self.read(reg.channel_register(channel, reg.CH_STATUS), 1)
+            self.read(reg.channel_register(channel, reg.TX_PN0_LO), 9)
+        self.read(reg.STATUS, 1)
+        self.read(reg.IRQ_STATUS, 2)
+        self.pins()
+
+    def end(self):
+        return self._add("end")
+
+    # OUTPUT
+
+    def text(self):
+        lines = []
+        for c in self.commands:
+            op = c["op"]
+            if op == "frame":
+                flags = (FLAG_BADFCS if c["badfcs"] else 0) | (FLAG_RXER if c["rxer"] is not None else 0) \
+                    | (FLAG_CUT if c["cut"] is not None else 0)
+                length = len(c["data"]) // 2
+                lines.append(f"frame {c['id']} {c['port']} {c['gap']} {c['offset']} {length} {flags} "
+                             f"{c['cut'] if c['cut'] is not None else -1} "
+                             f"{c['rxer'] if c['rxer'] is not None else -1} {c['preamble']}")
+            elif op == "spi_w":
+                words = " ".join(f"{v:08x}" for v in c["values"])
+                lines.append(f"spi_w {c['id']} {c['addr']:04x} {len(c['values'])} {words}")
+            elif op == "spi_r":
+                lines.append(f"spi_r {c['id']} {c['addr']:04x} {c['count']}")
+            elif op == "poll":
+                lines.append(f"poll {c['id']} {c['addr']:04x} {c['mask']:08x} {c['value']:08x} {c['timeout_us']}")
+            elif op == "spi_cmd":
+                lines.append(f"spi_cmd {c['id']} {c['value']:08x} {c['timeout_us']} {int(c['retry'])}")
+            elif op == "spi_raw":
+                data = bytes.fromhex(c["data"])
+                lines.append(f"spi_raw {c['id']} {c['bits']} {len(data)} " + " ".join(f"{b:02x}" for b in data))
+            elif op in ("osc_stop", "osc_start"):
+                lines.append(op)
+            elif op == "wait_ready":
+                lines.append(f"wait_ready {c['id']} {c['timeout_us']}")
+            elif op == "wait_sent":
+                lines.append(f"wait_sent {c['port']} {c['target']}")
+            elif op == "wait_us":
+                lines.append(f"wait_us {c['us']}")
+            elif op == "wait_ns":
+                lines.append(f"wait_ns {c['ns']}")
+            elif op == "wait_start":
+                lines.append(f"wait_start {c['port']} {c['target']}")
+            elif op == "barrier":
+                lines.append(f"barrier {c['id']} {c['idle_us']}")
+            elif op == "flush":
+                lines.append(f"flush {c['id']}")
+            elif op in ("clock_stop", "clock_start"):
+                lines.append(f"{op} {c['port']}")
+            elif op == "ppm":
+                lines.append(f"ppm {c['port']} {c['base']} {c['amplitude']} {c['period_us']}")
+            elif op == "osc_ppm":
+                lines.append(f"osc_ppm {c['ppm']}")
+            elif op == "spi_period":
+                lines.append(f"spi_period {c['ns']}")
+            elif op in ("pins", "mark"):
+                lines.append(f"{op} {c['id']}")
+            elif op == "end":
+                lines.append("end")
+            else:
+                raise ValueError(op)
+        return "\n".join(lines) + "\n"
+
+    def save(self, directory):
+        directory = Path(directory)
+        directory.mkdir(parents=True, exist_ok=True)
+        if not self.commands or self.commands[-1]["op"] != "end":
+            self.end()
+        (directory / "scenario.txt").write_text(self.text())
+        (directory / "frames.hex").write_text("".join(f"{b:02x}\n" for b in self.data))
+        meta = {"name": self.name, "variant": self.variant, "seed": self.seed, "timeout_us": self.timeout_us,
+                "frame_bytes": len(self.data), "notes": self.notes, "commands": self.commands}
+        (directory / "scenario.json").write_text(json.dumps(meta))
+        return directory
+
+
+def load(directory):
+    return json.loads((Path(directory) / "scenario.json").read_text())

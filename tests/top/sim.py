@@ -1,0 +1,114 @@
+import fcntl
+import hashlib
+import os
+import shutil
+import subprocess
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "tb"
+TB = ROOT / "tb" / "top"
+VARIANTS = {"STD": 0, "XPN": 1}
+
+
+class BuildError(RuntimeError):
+    pass
+
+
+def sources(loopback):
+    bench = [TB / "tb_top.sv", TB / "tb_mdio_phy.sv"]
+    if loopback:
+        return bench + [TB / "tb_loopback.sv"], []
+    rtl = sorted((ROOT / "rtl").glob("*.v"))
+    if not (ROOT / "rtl" / "kd_top.v").exists():
+        raise BuildError("rtl/kd_top.v does not exist")
+    return bench + rtl, sorted((ROOT / "rtl").glob("*.vh"))
+
+
+def tool_version(tool):
+    try:
+        result = subprocess.run([tool, "-V" if tool == "iverilog" else "--version"], capture_output=True, text=True)
+    except FileNotFoundError:
+        raise BuildError(f"{tool} is not installed") from None
+    return (result.stdout + result.stderr).splitlines()[0] if (result.stdout + result.stderr) else tool
+
+
+def digest(files, settings):
+    hasher = hashlib.sha256()
+    for path in files:
+        hasher.update(str(path.relative_to(ROOT)).encode())
+        hasher.update(path.read_bytes())
+    hasher.update(repr(settings).encode())
+    return hasher.hexdigest()[:16]
+
+
+def build(variant, simulator="verilator", loopback=False, mem_bytes=None):
+    """Compile the testbench for one variant, once per content hash of the
+    sources, and return the path of the runnable image."""
+    files, includes = sources(loopback)
+    value = VARIANTS[variant]
+    if simulator == "verilator":
+        mem_bytes = mem_bytes or (1 << 24)
+        flags = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--top-module", "tb_top",
+                 f"-GVARIANT={value}", f"-GMEM_BYTES={mem_bytes}", "-O3", "--build-jobs", "4", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+    elif simulator == "icarus":
+        mem_bytes = mem_bytes or (1 << 20)
+        flags = ["-g2012", "-s", "tb_top", f"-Ptb_top.VARIANT={value}", f"-Ptb_top.MEM_BYTES={mem_bytes}",
+                 "-Ptb_top.QUEUE=1024"]
+    else:
+        raise ValueError(simulator)
+    if loopback:
+        flags.append("-DTB_LOOPBACK")
+    flags += ["-I" + str(ROOT / "rtl")]
+    key = digest(files + includes, (flags, tool_version(simulator if simulator == "verilator" else "iverilog")))
+    name = "loopback" if loopback else variant
+    folder = BUILD / name / f"{simulator}-{key}"
+    image = folder / ("Vtb_top" if simulator == "verilator" else "tb_top.vvp")
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if image.exists():
+            return image
+        log = folder / "build.log"
+        if simulator == "verilator":
+            command = ["verilator", *flags, "-Mdir", str(folder / "obj"), "-o", str(image),
+                       *[str(f) for f in files]]
+        else:
+            command = ["iverilog", *flags, "-o", str(image), *[str(f) for f in files]]
+        started = time.time()
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=folder)
+        if result.returncode != 0 or not image.exists():
+            tail = log.read_text().splitlines()[-25:]
+            raise BuildError(f"{simulator} build of {name} failed:\n" + "\n".join(tail))
+        (folder / "build_seconds").write_text(f"{time.time() - started:.1f}\n")
+        shutil.rmtree(folder / "obj", ignore_errors=True)
+    return image
+
+
+def run(image, directory, timeout_us, frame_bytes, wall_limit=None):
+    """Run one scenario; returns (results text, wall seconds, exit code)."""
+    directory = Path(directory)
+    results = directory / "results.txt"
+    if results.exists():
+        results.unlink()
+    if image.suffix == ".vvp":
+        command = ["vvp", "-n", str(image)]
+    else:
+        command = [str(image)]
+    command += [f"+scenario={directory / 'scenario.txt'}", f"+frames={directory / 'frames.hex'}",
+                f"+log={results}", f"+timeout_us={timeout_us}", f"+frame_bytes={frame_bytes}"]
+    started = time.time()
+    try:
+        with open(directory / "sim.log", "w") as output:
+            code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=directory,
+                                  timeout=wall_limit).returncode
+    except subprocess.TimeoutExpired:
+        code = "wall-clock limit"
+    wall = time.time() - started
+    text = results.read_text() if results.exists() else ""
+    if code != 0:
+        text += f"error simulator exit {code}\n"
+    return text, wall, code

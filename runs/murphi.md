@@ -1,0 +1,103 @@
+# Murphi runs of the SA protocol and the SA-table pipeline
+
+`make model` runs `model/murphi/run.sh`, which compiles each configuration with
+rumur and `gcc -O2 -mcx16` and runs it with a five-minute limit. The figures
+below are from the last full run, with 10 verifier threads on the 15-core
+development machine while other jobs shared it. Every configuration ended with
+"No error found", and every planted check stopped on its expected error.
+
+| Configuration | Model | States | Time |
+|---|---|---|---|
+| protocol | SA life cycle, lane depth 1, safety and liveness | 1,159,557 | 33 s |
+| protocol-lane2 | lane depth 2, safety only | 13,184,310 | 66 s |
+| pipeline-egress | egress engine, register accesses on | 11,012 | 0 s |
+| pipeline-ingress-xpn | ingress engine, XPN recovery | 2,276,367 | 24 s |
+| pipeline-ingress-std | ingress engine, STD | 2,172,147 | 23 s |
+
+```
+PASS protocol: 1159557 states, 33s
+PASS protocol-lane2: 13184310 states, 66s
+PASS pipeline-ingress-xpn: 2276367 states, 24s
+PASS planted-no-stall-xpn: caught "verdict class depends on frame spacing", 0s
+17 passed, 0 failed
+```
+
+## Cutting the protocol model down
+
+The first protocol model kept a wire of two frames that could reorder,
+duplicate, drop and corrupt, with a ghost bit per key and PN. It passed 186
+million states in ten minutes without finishing. A scalarset wire index and
+per-key maxima instead of PN bits still ran past five minutes. The wire was
+then replaced by an adversarial link: it may deliver any frame ever sent, in
+any order and any number of times, or a forged frame. That link is stronger
+than the buffered one and needs no state beyond the highest PN sent per key.
+The run dropped to 2.1 million states in 54 s. The host's result message and
+the separate `kx_done` message were folded into the table's steps, and the
+channel-down rule was taken out.
+
+| Protocol model | States | Result |
+|---|---|---|
+| wire of 2 frames, PN 1..3 | over 186 million | stopped at 600 s |
+| scalarset wire, PN 1..2 | over 48 million | stopped at 300 s |
+| adversarial link, lane depth 1 | 2,146,463 | passed, 54 s |
+| same, RX invalidate refused in flight | 1,159,557 | passed, 29 s |
+
+The ingress pipeline model first allowed four frames in the lane and queue
+and a PN space of 0..7. Its safety part alone took 31 million states. It now
+bounds the frames open from `rxq` to the end of the verdict at two and uses a
+wire half of two values. The egress and ingress sides are independent, so they
+run separately.
+
+## What the runs found
+
+Every design rule of the specification's SA table section, and every rule
+added for the pipeline, has a planted check. Each one switches a single rule
+off and must stop on its own error. The counterexamples, their fixes and their
+test cases are listed in the protocol note. One of them changed the design
+before the RTL was written. Key expansion started at the command, so an SA
+could turn valid while its next-PN word was still being written. The key now
+goes out after the last install write.
+
+The command rule was first written as "empty pipe and no open request". We
+relaxed it to "no open request", because verdicts of other SAs may keep the
+pipe busy, and the model still passes with the relaxed rule.
+
+Aligning with the specification then changed one rule. An RX invalidate was
+first applied at once, which made stale verdicts reachable. The specification
+refuses it while frames are in flight, as the model now does. With this rule
+no stale verdict is reachable, and the generation check is only a backstop.
+
+Timing closure of the RTL later gave the parse reads precedence over
+verdicts. The pipeline model was changed to the same order and rerun; the
+ingress runs then took 2.28 and 2.17 million states instead of 2.68 and 2.56.
+
+Two rules turned out not to be needed for safety, because the model passes
+without them. One is the generation check. The other refuses an install into
+the current TX slot, which keeps a rekey free of dropped frames.
+
+## What the models leave out
+
+- One channel. Channels share no SA state, and the engines serve them in
+  turn.
+- Protocol model: TX SAs start at PN 1 with a last PN of 2, the window is 1,
+  the AN equals the TX slot, and the generation counts modulo 2. SCIs and
+  channel down are not modelled. The lane depth is 1 when liveness is
+  checked and 2 for safety alone.
+- Pipeline model: three stages, where the RTL has five (I, R, C1, C2, C3).
+  The stall rule is stated by stage, so it holds for any depth. In the model
+  a read at the edge of a write sees the old word. The RTL forwards the new
+  word there, which is another state a parse read may see, and verdict reads
+  never reach that case. The parse's SCI and mask reads are one micro-op. The bad-tag and
+  aborted classes are left out, because they neither read nor write PN
+  state.
+- Register accesses only delay issue by a cycle. They are modelled on the
+  egress side, and on the ingress side they are covered by the free arrival
+  times of `rxq` and `rxv`.
+- The RTL applies a command only after a cycle with no open request, and
+  checks its refusal conditions in that cycle. This is stricter than the
+  model's rule.
+- The command handshake between the register block and the engines, the RAM
+  write timing and the statistics block are not modelled. The unit testbench
+  found one fault in each of them.
+- Nothing checks that the lanes send one `txd` or `rxv` per frame. That is an
+  obligation on the lanes, stated in the unit interfaces.
