@@ -49,8 +49,9 @@ them. The command results are those of the specification, section SA table.
   exhausted, and is dropped with reason 1 otherwise.
 - The next PN of an RX SA is kept one bit wider than the PN, so the carry past
   the last PN is not lost.
-- A verdict is not issued while a write to its SA's next PN is in I to C3.
-  Parse-time reads need no such stall.
+- A verdict is not chosen while a write to its SA's next PN is in stages I
+  to C2, so every earlier write lands before the verdict reads. Parse-time
+  reads need no such stall.
 - The verdict classes, in order, are: aborted, bad tag, stale (generation or
   valid flag changed) as no SA, late, ICV failure, released. Late is STD with
   replay protection on and PN below the lowest acceptable PN, or XPN with a
@@ -79,8 +80,8 @@ The models needed these choices, which the RTL follows.
 - A frame accepted at parse time that is later cut off still gets a verdict
   with ``rxv_good`` low. The lanes must guarantee this, or a slot stays
   locked.
-- A command on a slot whose command is still running is ignored rather than
-  queued. The host polls ``SA_CMD_STAT`` between commands.
+- A command written while another one is still running is ignored rather
+  than queued. The host polls ``SA_CMD_STAT`` between commands.
 
 Findings
 --------
@@ -141,8 +142,8 @@ Step                                                Meaning
 =================================================== ==========================================
 ``case NAME``, ``model FILE CHECK...``              name, and the planted checks it comes from
 ``variant std|xpn|both``                            variants to run
-``set channel C control X window W``                ``CH_CONTROL`` and ``REPLAY_WINDOW``; SCIs
-                                                    as in the testbench's default setup
+``set channel C control X window W``                ``CH_CONTROL`` and ``REPLAY_WINDOW``, with
+                                                    the testbench's default SCIs
 ``shadow tx|rx an A pn P``                          shadow registers with the channel's key
 ``install tx|rx channel C slot S an A pn P``        shadow registers, then the install command
 ``command NAME channel C slot S``                   one ``SA_CMD``: install-tx, install-rx,
@@ -150,8 +151,8 @@ Step                                                Meaning
 ``during STEP``                                     STEP starts while the previous frame is in
                                                     its lane (after its SecTAG, before its end)
 ``frame out channel C length L [count N]``          client frames into egress
-``frame in channel C an A pn P good|corrupt ...``   WAN frame sealed with the channel's RX key;
-                                                    ``corrupt`` flips one ICV byte
+``frame in channel C an A pn P good|corrupt ...``   WAN frame sealed with the channel's RX key,
+                                                    or with one ICV byte flipped (``corrupt``)
 ``back-to-back``                                    minimum gap after the previous frame
 ``reset core``                                      soft reset through ``CONTROL``
 ``expect result R``                                 result of the last command
@@ -159,7 +160,7 @@ Step                                                Meaning
 ``expect counter channel C NAME N [variant V]``     statistics counter value
 ``expect register channel C NAME V [mask M]``       register value, under a mask if given
 ``expect either ...``, ``expect or ...``            one of two outcomes, each consistent
-``repeat spaced``                                   run again from reset, each frame sent after
-                                                    the previous one was released; the same
-                                                    expectations hold
+``repeat spaced``                                   run again from reset with each frame sent
+                                                    after the previous one was released, and
+                                                    the same expectations must hold
 =================================================== ==========================================

@@ -35,9 +35,10 @@ module kd_stats (
 );
 
   // Counters 0 to 63 are channel counters (16 per channel), 64 to 135 port
-  // counters (9 per port). One scan visits all 136 in 136 cycles, and an event
-  // source fires at most once per minimum frame (63 cycles), so a pending
-  // count of 3 bits holds even for the counters with two sources.
+  // counters (9 per port). One scan takes 136 cycles plus one per register
+  // read, and an event source fires at most once per minimum frame (63
+  // cycles), so a counter gathers at most 3 events between visits from one
+  // source and 6 from two.
   localparam N = 136;
 
   // EVENT INCREMENTS

@@ -233,6 +233,37 @@
     if (!r_drop) frame_done(5);
     end_case;
 
+    begin_case("RX command meets a parse");
+    setup_channel(1, 0);
+    install_checked(2, 1, 0, 64'd1, 2'd0, result);
+    for (i = 0; i < 8; i = i + 1)
+      write(16'h0020 + i, KEY[255 - 32*i -: 32]);
+    write(16'h0028, 32'd1);
+    write(16'h0029, 32'd0);
+    write(16'h002E, 32'd0);
+    expected_next = 65'd1;
+    drops_before = rxr_count;
+    fork
+      write(SA_CMD, {4'd2, 22'd0, 2'd1, 3'd0, 1'b0});
+      begin
+        repeat (2) @(negedge clk);
+        rxq_valid = 1; rxq_ch = 1; rxq_an = 0; rxq_pn = 32'd1; rxq_sc = 0;
+        @(posedge clk);
+        while (!rxq_ready) @(posedge clk);
+        @(negedge clk);
+        rxq_valid = 0;
+      end
+    join
+    while (rxr_count == drops_before) @(negedge clk);
+    value = 32'h8000_0000;
+    while (value[31]) read(SA_CMD_STAT, value);
+    if (r_nosa)
+      check(value[2:0] == 3'd0, "install first, frame finds no SA");
+    else
+      check(value[2:0] == 3'd2 && r_ctx == 3'd2, "parse first, install refused");
+    if (!r_nosa) verdict(1, 2, r_gen, r_pn, 1, 1, 0);
+    end_case;
+
     begin_case("exhaustion and backstop switch");
     setup_channel(3, 0);
     install_checked(1, 3, 0, LAST_PN - 1, 2'd0, result);
@@ -265,8 +296,9 @@
 
     // INGRESS
     begin_case("RX install and parse lookup");
+    start = rx_kx_count;
     install_checked(2, 0, 0, 64'd1, 2'd3, result);
-    check(result == 3'd0 && rx_kx_count == 1, "RX install done");
+    check(result == 3'd0 && rx_kx_count == start + 1, "RX install done");
     read(chan(0, 6'h01), word);
     check(word[4] == 1'b1, "RX slot 0 valid");
     parse(0, 3, 32'd1, 1, PEER);
