@@ -83,7 +83,7 @@ def op_drop_iotype(line):
 
 
 def op_allow_fail(line):
-    if "nextpnr-ecp5" not in line or "--pack-only" in line:
+    if "nextpnr-ecp5" not in line or "--json" not in line or "--pack-only" in line:
         return None
     return line.replace("nextpnr-ecp5", "nextpnr-ecp5 --timing-allow-fail", 1)
 
@@ -99,6 +99,39 @@ OPERATORS = {
     "lpf_iotype": op_drop_iotype,
     "allow_fail": op_allow_fail,
 }
+
+# Each RTL file is checked by the testbench of its unit.
+UNIT_CHECKS = [
+    ("rtl/kd_aes_", "unit-aes"),
+    ("rtl/kd_ghash", "unit-ghash"),
+    ("rtl/kd_sa_", "unit-sa"),
+    ("rtl/kd_stats", "unit-sa"),
+    ("rtl/kd_host", "unit-host"),
+    ("rtl/kd_pause_ctrl", "unit-pause"),
+    ("rtl/kd_lane", "unit-lane"),
+    ("rtl/kd_splitter", "unit-lane"),
+    ("rtl/kd_former", "unit-lane"),
+    ("rtl/kd_realign", "unit-lane"),
+    ("rtl/kd_top", "tb-short-std"),
+    ("rtl/kd_reset", "tb-short-std"),
+    ("rtl/kd_clocks", "tb-short-std"),
+    ("rtl/kd_mdio", "tb-short-std"),
+    ("rtl/kd_", "unit-port"),
+]
+
+
+def check_for(path, scope, check):
+    if check != "auto":
+        return check
+    if scope == "constraints":
+        return "pins-check"
+    if scope == "flow":
+        return "flow-check"
+    for prefix, target in UNIT_CHECKS:
+        if path.startswith(prefix):
+            return target
+    return "tb-short-std"
+
 
 SCOPES = {
     "rtl": (["rtl"], (".v",), ["invert_condition", "swap_equality", "swap_logic",
@@ -150,14 +183,16 @@ def is_code(line, path):
     text = line.strip()
     if not text or text.startswith("//") or text.startswith("#"):
         return False
-    if path.endswith(".v") and (text.startswith("`") or text.startswith("input") or text.startswith("output")):
+    declarations = ("`", "input", "output", "inout", "reg", "wire", "integer", "genvar", "localparam",
+                    "parameter", "module", "function", "end", "case", "default", "begin", ")", "(")
+    if path.endswith(".v") and text.startswith(declarations):
         return False
     return True
 
 
 # DRAW
 
-def draw(scope, count, seed, check):
+def draw(scope, count, seed, check, only):
     folders, endings, operators = SCOPES[scope]
     rows = read_table()
     taken = {(row["file"], row["anchor"], row["nth"]) for row in rows}
@@ -166,8 +201,9 @@ def draw(scope, count, seed, check):
         base = os.path.join(ROOT, folder)
         for name in sorted(os.listdir(base)):
             path = os.path.join(base, name)
-            if os.path.isfile(path) and name.endswith(endings):
-                files.append(os.path.relpath(path, ROOT))
+            relative = os.path.relpath(path, ROOT)
+            if os.path.isfile(path) and name.endswith(endings) and (not only or relative.startswith(tuple(only))):
+                files.append(relative)
     if not files:
         sys.exit("draw: no files in scope %s" % scope)
     generator = random.Random(seed)
@@ -194,7 +230,7 @@ def draw(scope, count, seed, check):
         taken.add(key)
         identifier = "F%03d" % (len(rows) + len(added) + 1)
         added.append({"id": identifier, "file": path, "nth": str(nth), "operator": operator,
-                      "check": check, "anchor": anchor})
+                      "check": check_for(path, scope, check), "anchor": anchor})
     new_file = not os.path.exists(TABLE)
     with open(TABLE, "a") as handle:
         if new_file:
@@ -276,7 +312,8 @@ def main():
     draw_parser.add_argument("--scope", choices=sorted(SCOPES), required=True)
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("--check", default="auto")
+    draw_parser.add_argument("--only", nargs="*", default=[], help="path prefixes to draw from")
     plant_parser = sub.add_parser("plant")
     plant_parser.add_argument("id")
     plant_parser.add_argument("destination")
@@ -285,7 +322,7 @@ def main():
     check_parser.add_argument("--keep", action="store_true")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.scope, arguments.count, arguments.seed, arguments.check)
+        draw(arguments.scope, arguments.count, arguments.seed, arguments.check, arguments.only)
     elif arguments.command == "plant":
         rows = {row["id"]: row for row in read_table()}
         print(plant(rows[arguments.id], arguments.destination))
