@@ -1,5 +1,3 @@
-"""Frame formats and GCM reference for the lane testbench."""
-
 from dataclasses import dataclass, field
 
 from cryptography.hazmat.primitives.ciphers.aead import AESGCM

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Build lane test cases, run the testbench in Icarus and check its log."""
 
 import argparse
-import os
 import random
-import re
 import shutil
 import subprocess
 import sys
@@ -364,9 +361,7 @@ def check_ingress(res, name, keys, channels, log, txok, variant):
     for c, frames in enumerate(channels):
         expected = [(f.expect, None) for f in frames if f.expect is not None]
         got = frames_out(log["seq"][c], "ingress")
-        for words in got:
-            pass
-        missing = match_frames_ingress(res, f"{name} ch{c} frames", got, expected,
+        match_frames_ingress(res, f"{name} ch{c} frames", got, expected,
                                        2 if c in txok else 0)
 
         want = [f.verdict for f in frames if f.verdict]
@@ -472,13 +467,10 @@ def check_rate(res, name, direction, channels, log, kind):
 
 # RUN
 
-def compile_tb(variant, direction, out, rtl_dir, use_model):
+def compile_tb(variant, direction, out, rtl_dir):
     sources = [str(rtl_dir / f) for f in LANE_RTL]
     sources += sorted(str(p) for p in (ROOT / "rtl").glob("kd_ghash*.v"))
-    if use_model:
-        sources.append(str(HERE / "kd_aes_pipe_model.v"))
-    else:
-        sources += sorted(str(p) for p in (ROOT / "rtl").glob("kd_aes_*.v"))
+    sources += sorted(str(p) for p in (ROOT / "rtl").glob("kd_aes_*.v"))
     sources.append(str(HERE / "tb_lane.v"))
     cmd = ["iverilog", "-g2012", "-I", str(ROOT / "rtl"), "-s", "tb_lane",
            f"-Ptb_lane.VARIANT={0 if variant == 'std' else 1}",
@@ -514,8 +506,6 @@ def main():
             return 1
         (rtl_dir / fname).write_text(text.replace(old, new))
 
-    use_model = not (ROOT / "rtl" / "kd_aes_pipe.v").exists()
-    print(f"AES pipeline: {'testbench model' if use_model else 'rtl/kd_aes_pipe.v'}")
 
     variants = ["std", "xpn"] if args.variant == "all" else [args.variant]
     directions = ["egress", "ingress"] if args.dir == "all" else [args.dir]
@@ -525,7 +515,7 @@ def main():
         for direction in directions:
             vvp = build / f"tb_{variant}_{direction}.vvp"
             vvp.parent.mkdir(parents=True, exist_ok=True)
-            ok, err = compile_tb(variant, direction, vvp, rtl_dir, use_model)
+            ok, err = compile_tb(variant, direction, vvp, rtl_dir)
             res.check(f"{variant} {direction} compile", ok, err.strip()[:400])
             if not ok:
                 continue
