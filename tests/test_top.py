@@ -2,6 +2,7 @@ import tempfile
 
 import pytest
 
+from model.framer import Framer
 from tests.top import bfm, cases, casefile
 from tests.top.check import Check, parse_results
 from tests.top.emulate import emulate
@@ -11,8 +12,8 @@ from tests.top.scenario import load
 VARIANTS = ["STD", "XPN"]
 
 
-NATIVE = sorted(name for name in cases.SHORT if not name.startswith("murphi-"))
-CASE_FILES = sorted(name for name in cases.SHORT if name.startswith("murphi-"))
+CASE_FILES = sorted(cases.SHORT.keys() - cases.NATIVE.keys())
+NATIVE = sorted(cases.NATIVE)
 
 
 def emulated(name, variant):
@@ -106,6 +107,23 @@ def test_checker_rejects_corrupted_output(damage):
     check = Check(meta, parse_results(text))
     assert not check.run()
     assert check.failures
+
+
+def test_checker_rejects_corrupted_model(monkeypatch):
+    # The expected side corrupted on purpose: the model flips one byte of
+    # every WAN frame it sends, and the unchanged output no longer matches.
+    meta, text = emulated("traffic", "STD")
+    send = Framer._send
+
+    def corrupted(self, port, frame, good):
+        if port >= 4:
+            frame = frame[:20] + bytes([frame[20] ^ 1]) + frame[21:]
+        send(self, port, frame, good)
+
+    monkeypatch.setattr(Framer, "_send", corrupted)
+    check = Check(meta, parse_results(text))
+    assert not check.run()
+    assert any("first difference at byte 20" in failure for failure in check.failures)
 
 
 # TESTBENCH AGAINST ITSELF

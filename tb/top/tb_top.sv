@@ -73,6 +73,7 @@ module tb_top;
   integer sent    [0:7];                      // frames finished, cut ones included
   integer started [0:7];                      // frames begun
   reg     busy    [0:7];                      // driver inside a frame
+  reg     held    [0:7];                      // driver starts no frame
 
   reg     rx_run  [0:7];                      // PHY RX clock running
   real    ppm_base[0:7];
@@ -136,6 +137,7 @@ module tb_top;
       sent[init_port] = 0;
       started[init_port] = 0;
       busy[init_port] = 0;
+      held[init_port] = 0;
       rx_run[init_port] = 1;
       ppm_base[init_port] = 0.0;
       ppm_amp[init_port] = 0.0;
@@ -220,7 +222,7 @@ module tb_top;
                 q_head[gp] = q_head[gp] + 1;
               end
               slot = q_head[gp] % QUEUE;
-              if (q_head[gp] != q_tail[gp] && idle_bytes >= q_gap[gp][slot] &&
+              if (q_head[gp] != q_tail[gp] && idle_bytes >= q_gap[gp][slot] && !held[gp] &&
                   (gp >= 4 || $realtime >= pause_until[gp % 4])) begin
                 state = 1;
                 index = 0;
@@ -470,9 +472,14 @@ module tb_top;
   integer spi_half;                           // half SCK period, ps
   integer spi_gap;                            // CS_N high time between transfers, ps
   real    spi_last_edge;                      // last rising SCK edge of a transfer
+  integer spi_bits;                           // bits of the current transfer
+  integer release_port;                       // held port freed at bit release_bit
+  integer release_bit;
   initial begin
     spi_half = 20000;
     spi_gap = 80000;
+    spi_bits = 0;
+    release_port = -1;
   end
 
   task spi_byte(input [7:0] out_byte, output [7:0] in_byte);
@@ -483,6 +490,11 @@ module tb_top;
         #(spi_half) spi_sck = 1'b1;
         in_byte[k] = spi_miso;
         spi_last_edge = $realtime;
+        spi_bits = spi_bits + 1;
+        if (release_port >= 0 && spi_bits == release_bit) begin
+          held[release_port] = 1'b0;
+          release_port = -1;
+        end
         #(spi_half) spi_sck = 1'b0;
       end
     end
@@ -492,6 +504,7 @@ module tb_top;
     reg [7:0] dummy;
     begin
       spi_cs_n = 1'b0;
+      spi_bits = 0;
       #(spi_half);
       spi_byte(command, status);
       spi_byte(addr[15:8], dummy);
@@ -703,6 +716,17 @@ module tb_top;
       end else if (command == "wait_sent") begin
         code = $fscanf(fd, "%d %d", port, target);
         wait (sent[port] >= target);
+      end else if (command == "hold") begin
+        code = $fscanf(fd, "%d", port);
+        held[port] = 1'b1;
+      end else if (command == "release_at") begin
+        // The next SPI transfer frees the held port at this bit, so a frame
+        // starts a known time before the transfer's last bit.
+        code = $fscanf(fd, "%d %d", release_port, release_bit);
+        if (release_bit < 1) begin
+          held[release_port] = 1'b0;
+          release_port = -1;
+        end
       end else if (command == "wait_start") begin
         code = $fscanf(fd, "%d %d", port, target);
         wait (started[port] >= target);

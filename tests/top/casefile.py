@@ -31,7 +31,9 @@ class CaseError(ValueError):
 
 
 def paths():
-    return sorted(CASES.glob("murphi-*.txt"))
+    """Every case file, recognised by its first line."""
+    return sorted(path for path in CASES.glob("*.txt")
+                  if path.read_text().lstrip().startswith("case "))
 
 
 def variants(path):
@@ -66,8 +68,9 @@ class Translator:
         self.shadow = {"tx": None, "rx": None}
         self.last_result = None       # id of the command or poll giving the last result
         self.pending = set()          # ports with frames since the last barrier
-        self.outputs = [0] * 8        # egress outputs named so far per WAN port
         self.last_frame = None
+        self.next_words = []
+        self.sent_out = {}            # channel -> ids of its client frames
         self.waited = False
         self.started = False
 
@@ -77,10 +80,11 @@ class Translator:
         return int(text, 0)
 
     def run(self):
-        for number, line in enumerate(self.path.read_text().splitlines(), 1):
-            words = shlex.split(line.split("#", 1)[0])
-            if not words:
-                continue
+        lines = [(number, line, shlex.split(line.split("#", 1)[0]))
+                 for number, line in enumerate(self.path.read_text().splitlines(), 1)]
+        lines = [line for line in lines if line[2]]
+        for index, (number, line, words) in enumerate(lines):
+            self.next_words = lines[index + 1][2] if index + 1 < len(lines) else []
             try:
                 self.line(words)
             except (KeyError, IndexError, ValueError) as error:
@@ -166,10 +170,17 @@ class Translator:
         """Send a command or reset while the last frame is in the framer."""
         if self.last_frame is None:
             raise ValueError("during without a frame")
+        # The frame was held at its port. It is let go during the command's
+        # own SPI transfer, so the command lands about half way through the
+        # frame's time in the framer (56 bits to the end of the first word).
         port, length = self.last_frame
         if not self.waited:
-            self.s.wait_start(port)
-            self.s.wait_ns(int(0.4 * 8 * (length + 20)))
+            lead = 0.5 * (length + 8) * 8 + 400
+            if lead <= 2200:
+                self.s.release_at(port, 56 - round(lead / 40))
+            else:
+                self.s.release_at(port, 0)
+                self.s.wait_ns(int(lead - 2260))
             self.waited = True
         if words[0] == "reset":
             self.s.write(reg.CONTROL, 1, kind="reset")
@@ -187,19 +198,19 @@ class Translator:
         length = self.keyword(words, "length") if "length" in words else 64
         count = self.keyword(words, "count") if "count" in words else 1
         gap = 12 if self.spacing == "back-to-back" else SPACED_GAP
+        port = channel if direction == "out" else channel + 4
+        if self.next_words[:1] == ["during"]:
+            self.s.hold(port)
         if direction == "out":
             for _ in range(count):
                 data = self.bench.client_frame(length - 4, tagged=False)
-                self.s.frame(channel, data, gap=gap)
-            port = channel
+                self.sent_out.setdefault(channel, []).append(self.s.frame(channel, data, gap=gap))
         else:
             an, pn = self.keyword(words, "an"), self.keyword(words, "pn", self.pn)
             for index in range(count):
-                self.s.frame(channel + 4, self.wan_frame(channel, an, pn + index, length, "corrupt" in words),
-                             gap=gap)
-            port = channel + 4
+                self.s.frame(port, self.wan_frame(channel, an, pn + index, length, "corrupt" in words), gap=gap)
         self.pending.add(port)
-        self.last_frame = (port, length + 32)
+        self.last_frame = (port, length if direction == "out" else length + 32)
         self.waited = False
 
     def wan_frame(self, channel, an, pn, length, corrupt):
@@ -228,7 +239,7 @@ class Translator:
         if "variant" in words and words[words.index("variant") + 1].upper() != self.variant:
             return
         if words[0] in ("either", "or"):
-            alternative = self.conditions(words[1:], advance=False)
+            alternative = self.conditions(words[1:])
             if words[0] == "either":
                 self.checks.append({"kind": "either", "alternatives": [alternative]})
             else:
@@ -236,7 +247,7 @@ class Translator:
         else:
             self.checks.extend(self.conditions(words))
 
-    def conditions(self, words, advance=True):
+    def conditions(self, words):
         conditions = []
         index = 0
         while index < len(words):
@@ -272,10 +283,10 @@ class Translator:
                     pns.append(self.pn(words[start]))
                     start += 1
                 self.settle()
-                conditions.append({"kind": "out", "port": channel + 4, "first": self.outputs[channel + 4],
-                                   "an": an, "pns": pns})
-                if advance:
-                    self.outputs[channel + 4] += len(pns)
+                sources = self.sent_out.get(channel, [])[-len(pns):]
+                if len(sources) != len(pns):
+                    raise ValueError("more output frames expected than were sent")
+                conditions.append({"kind": "out", "port": channel + 4, "sources": sources, "an": an, "pns": pns})
                 index = start
             elif word == "variant":
                 index += 2

@@ -314,7 +314,7 @@ def case_clock(variant, seed=5):
     s.frame(2, data, cut=600)
     s.wait_sent(5)
     s.wait_sent(2)
-    s.poll(reg.STATUS, 1 << 11, 0, 100, compare_mask=0xFFFFFFFF)
+    down = s.poll(reg.STATUS, 1 << 11, 0, 100, compare_mask=0xFFFFFFFF)
     s.pins()
     for _ in range(4):
         s.frame(1, bench.client_frame(bench.short_length()))
@@ -330,7 +330,8 @@ def case_clock(variant, seed=5):
     # WAN CLOCK BACK
     s.clock_start(5)
     s.frame(5, bench.wan_frame(1)[0], tag={"ignored": True})
-    s.poll(reg.STATUS, 1 << 11, 1 << 11, 1000, compare_mask=0xFFFFFFFF)
+    up = s.poll(reg.STATUS, 1 << 11, 1 << 11, 1000, compare_mask=0xFFFFFFFF)
+    s.notes["clock_loss"] = {"port": 5, "down": down, "up": up}
     for _ in range(6):
         s.frame(5, bench.wan_frame(1)[0])
         s.frame(1, bench.client_frame(bench.short_length()))
@@ -525,7 +526,7 @@ def case_smoke(variant, seed=10):
 
 SMOKE = {"smoke": case_smoke}
 
-SHORT = {
+NATIVE = {
     "traffic": case_traffic,
     "loop": case_loop,
     "errors": case_errors,
@@ -535,18 +536,20 @@ SHORT = {
     "pll": case_pll,
     "pause": case_pause,
     "regs": case_regs,
-    **casefile.short_cases(),
 }
+
+SHORT = {**NATIVE, **casefile.short_cases()}
 
 
 # LONG SUITE
 
-def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, latency=None, tagged=False):
+def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, latency=None, tagged=False,
+              sci=True):
     """Back-to-back frames on all eight ports for duration_us."""
     bench = Bench(name, variant, seed, timeout_us=duration_us * 6 + 3000)
     drifting_clocks(bench)
     s = bench.s
-    standard(bench, [(0, True)] * 4, window=64)
+    standard(bench, [(0, sci)] * 4, window=64)
     if latency:
         s.notes["latency_limit_us"] = latency
     for n in range(4):
@@ -579,4 +582,6 @@ LONG = {
                                              latency={"egress": 16, "size": 1518}),
     "ingress_pair": lambda v, seed=15: line_rate("ingress_pair", v, seed, None, [2000, 1518], 400,
                                                  latency={"report": True, "size": 1518}),
+    "pausemix_nosci": lambda v, seed=16: line_rate("pausemix_nosci", v, seed, [64] * 20 + [1518], 2000, 600,
+                                                   latency={"egress": 16, "size": 1518}, sci=False),
 }

@@ -44,6 +44,16 @@ PAUSE_SOURCE_AGE = 20_000_000
 
 MAX_CANDIDATES = 4000
 
+# Clock monitor figures of the specification (Monitors and slow paths): a
+# lost RX clock is seen after 256 core cycles, a returning one is accepted
+# after 9,375 and the channel is up by 100.7 us plus the FIFO handshake,
+# taken here as 1 us. One polling read (3.5 us at 25 MHz) is added on the
+# side where polling delays what is seen.
+LOSS_SEEN = 2_730_000
+CLOCK_ACCEPTED = 100_000_000
+CHANNEL_UP = 101_700_000
+POLL_READ = 3_500_000
+
 PAUSE_DA = bytes.fromhex("0180c2000001")
 
 FLAG_FCS_BAD = 1
@@ -313,6 +323,9 @@ class Check:
         self.reads_checked = 0
         self.commands = {c["id"]: c for c in meta["commands"]}
         self.reset_times = []
+        self.output_of = {}             # input frame id -> its matched WAN output
+        self.latency_report = {}        # direction -> (frames, max, mean) at the note's size
+        self.clock_report = None        # (down seen, up again) after a lost WAN clock, us
 
     def fail(self, text):
         self.failures.append(text)
@@ -349,12 +362,12 @@ class Check:
         state = State(Framer(self.variant), KeyBook(), MdioMirror(), pause_times, set())
         start = 0.0
         for segment in self.segments():
-            last = segment[-1]
-            if last["op"] == "barrier":
-                if last["id"] not in r.barrier:
-                    self.fail(f"barrier {last['id']} not reached")
+            barriers = [c for c in segment if c["op"] == "barrier"]
+            if barriers:
+                if barriers[-1]["id"] not in r.barrier:
+                    self.fail(f"barrier {barriers[-1]['id']} not reached")
                     break
-                end = r.barrier[last["id"]][1]
+                end = r.barrier[barriers[-1]["id"]][1]
             else:
                 end = float("inf")
             observed = [[f for f in r.tx[p] if start <= f.t_first < end] for p in range(8)]
@@ -370,8 +383,6 @@ class Check:
 
     def check_expectations(self, checks):
         """Expect lines of a case file, checked on the observed pins."""
-        outputs = [[f for f in self.r.tx[port] if not f.is_pause] for port in range(8)]
-
         def holds(condition):
             kind = condition["kind"]
             if kind == "result":
@@ -390,15 +401,14 @@ class Check:
                 mask = condition["mask"]
                 return value & mask == condition["value"] & mask, \
                     f"{condition['name']} is {value:#x}, expected {condition['value']:#x} under {mask:#x}"
-            port, first, pns = condition["port"], condition["first"], condition["pns"]
-            frames = outputs[port][first:first + len(pns)]
             seen = []
-            for frame in frames:
-                address, tag, body = sectag.split_header(frame.data)
-                parsed = sectag.parse(body) if frame.good else None
+            for source in condition["sources"]:
+                frame = self.output_of.get(source)
+                parsed = sectag.parse(sectag.split_header(frame.data)[2]) if frame and frame.good else None
                 seen.append((parsed.an, parsed.pn) if parsed else None)
-            wanted = [(condition["an"], pn & 0xFFFFFFFF) for pn in pns]
-            return seen == wanted, f"{PORT_NAMES[port]} frames {first} on carry (AN, PN) {seen}, expected {wanted}"
+            wanted = [(condition["an"], pn & 0xFFFFFFFF) for pn in condition["pns"]]
+            return seen == wanted, (f"{PORT_NAMES[condition['port']]} output of input frames {condition['sources']} "
+                                    f"carries (AN, PN) {seen}, expected {wanted}")
 
         for check in checks:
             if check["kind"] == "either":
@@ -414,6 +424,22 @@ class Check:
     def check_notes(self):
         notes = self.meta.get("notes", {})
         self.check_expectations(notes.get("expect", []))
+        loss = notes.get("clock_loss")
+        if loss:
+            stops = [t for port, value, t in self.r.clock if port == loss["port"] and value == 0]
+            starts = [t for port, value, t in self.r.clock if port == loss["port"] and value == 1]
+            down, up = self.r.poll.get(loss["down"]), self.r.poll.get(loss["up"])
+            if not (stops and starts and down and up):
+                self.fail("clock loss times missing from the results")
+            else:
+                if down[2] - stops[0] > LOSS_SEEN + 2 * POLL_READ:
+                    self.fail(f"channel down seen {(down[2] - stops[0]) / 1e6:.2f} us after its WAN clock stopped")
+                if up[2] - starts[0] < CLOCK_ACCEPTED:
+                    self.fail(f"channel up {(up[2] - starts[0]) / 1e6:.2f} us after its clock returned, "
+                              f"before the clock can have been accepted")
+                if up[2] - starts[0] > CHANNEL_UP + POLL_READ:
+                    self.fail(f"channel up {(up[2] - starts[0]) / 1e6:.2f} us after its clock returned")
+                self.clock_report = ((down[2] - stops[0]) / 1e6, (up[2] - starts[0]) / 1e6)
         limit = notes.get("reset_ready_us")
         reset_at = None
         for c in self.meta["commands"]:
@@ -432,7 +458,6 @@ class Check:
         size = limits.get("size")
         for direction in ("egress", "ingress"):
             values = [v for v, length in self.latency[direction] if length == size]
-            self.latency_report = getattr(self, "latency_report", {})
             if values:
                 self.latency_report[direction] = (len(values), max(values), sum(values) / len(values))
             limit = limits.get(direction)
@@ -445,12 +470,19 @@ class Check:
                           f"above {limit} us")
 
     def segments(self):
+        """Commands up to each barrier, with the reads that follow it, so the
+        counters can tell the readings of a segment apart."""
         segment = []
+        closed = False
         for command in self.meta["commands"]:
-            segment.append(command)
-            if command["op"] == "barrier":
+            reading = command["op"] in ("spi_r", "pins") or (command["op"] == "poll" and command["kind"] == "sync")
+            if closed and not reading:
                 yield segment
                 segment = []
+                closed = False
+            segment.append(command)
+            if command["op"] == "barrier":
+                closed = True
         if segment:
             yield segment
 
@@ -470,10 +502,18 @@ class Check:
                 if written is None:
                     continue
                 install = (c["value"] >> 28) in (reg.CMD_INSTALL_TX, reg.CMD_INSTALL_RX)
-                limit = written[2] + (INSTALL_MARGIN if install else FLOAT_MARGIN)
-                high = sum(1 for f in frames[port] if self.r.rx[f["id"]].t_first < limit)
-                ideal = sum(1 for f in frames[port] if self.r.rx[f["id"]].t_first < written[2])
+                starts = [self.r.rx[f["id"]].t_first for f in frames[port]]
+                high = sum(1 for t in starts if t < written[2] + FLOAT_MARGIN)
+                ideal = sum(1 for t in starts if t < written[2])
                 order = sorted(range(high + 1), key=lambda k: (abs(k - ideal), -k))
+                if install:
+                    # An install clears its slot at once and sets it valid when
+                    # the keys are ready: (frames before it starts, frames
+                    # before it is done), atomic readings first.
+                    done = sum(1 for t in starts if t < written[2] + INSTALL_MARGIN)
+                    order = [(k, k) for k in order] + sorted(
+                        ((first, last) for first in range(high + 1) for last in range(first + 1, done + 1)),
+                        key=lambda pair: (pair[1] - pair[0], abs(pair[0] - ideal)))
                 # Sent once, an install or RX invalidate may meet a frame in flight.
                 if not c.get("retry", True) and (c["value"] >> 28) in (
                         reg.CMD_INSTALL_TX, reg.CMD_INSTALL_RX, reg.CMD_INVALIDATE_RX):
@@ -565,14 +605,15 @@ class Check:
     # WHOLE-RUN CHECKS
 
     def check_outputs(self):
-        stops = [t for value, t in self.r.osc if value == 0]
+        # Every MAC TX stops at once when the PLL unlocks, some time after the
+        # oscillator stops, so a frame ending between the stop and core ready
+        # may be cut anywhere, in its preamble too. The reset rule of its
+        # segment still applies to it.
+        windows = [(t, ready) for t, ready in self.reset_times if any(t == stop for value, stop in self.r.osc)]
         for port in range(8):
             for frame in self.r.tx[port]:
                 name = f"{PORT_NAMES[port]} frame {frame.seq} at {frame.t_start / 1e6:.3f} us"
-                if any(frame.t_start < t < frame.t_last for t in stops):
-                    # Every MAC TX stops at once when the PLL unlocks.
-                    if frame.good:
-                        self.fail(f"{name}: stopped by the PLL unlock yet leaves with a good FCS")
+                if not frame.good and any(stop < frame.t_last < ready for stop, ready in windows):
                     continue
                 if frame.flags & FLAG_PREAMBLE:
                     self.fail(f"{name}: preamble is {frame.preamble} bytes of 0x55 without a good SFD")
@@ -586,8 +627,9 @@ class Check:
                     self.fail(f"{name}: TX_ER with a good FCS")
                 if frame.good and len(frame.data) < 60:
                     self.fail(f"{name}: {len(frame.data)} bytes, below the 60-byte minimum")
-                if port >= 4 and len(frame.data) >= 14:
-                    body = 16 if frame.data[12:14] == b"\x81\x00" else 12
+                # A frame cut short and padded with zeros may end before its SecTAG.
+                body = 16 if frame.data[12:14] == b"\x81\x00" else 12
+                if port >= 4 and len(frame.data) >= 14 and any(frame.data[body:]):
                     if frame.data[body:body + 2] != b"\x88\xe5":
                         self.fail(f"{name}: WAN frame without a SecTAG")
                 if frame.is_pause:
@@ -677,6 +719,13 @@ class Check:
                              f"({longest[1]} byte frame), mean {sum(v for v, _ in values) / len(values) / 1e6:.2f} us")
         lines.append(f"{self.frames_checked} frames and {self.reads_checked} register words compared, "
                      f"{sum(self.pause_frames)} PAUSE frames seen")
+        for direction, (count, longest, mean) in sorted(self.latency_report.items()):
+            size = self.meta["notes"]["latency_limit_us"]["size"]
+            lines.append(f"{direction} latency of {size}-byte frames: {count} frames, max {longest / 1e6:.2f} us, "
+                         f"mean {mean / 1e6:.2f} us")
+        if self.clock_report:
+            lines.append("WAN clock lost: channel down seen after %.2f us, up %.2f us after the clock returned"
+                         % self.clock_report)
         rates = []
         for port in range(8):
             frames = [f for f in self.r.tx[port] if not f.is_pause]
@@ -784,6 +833,17 @@ class Replay:
             else:
                 self.model.write(addr, value)
 
+    def clear_slot(self, value):
+        """The slot of an install that has started and is not done yet. A TX
+        install into the current valid slot is refused, so it clears nothing."""
+        channel = self.model.channels[(value >> 4) & 3]
+        slot = value & 1
+        if value >> 28 == reg.CMD_INSTALL_TX:
+            if not (slot == channel.tx_current and channel.tx[slot].valid):
+                channel.tx[slot].valid = False
+        else:
+            channel.rx[slot].valid = False
+
     def sa_command(self, value):
         command = value >> 28
         channel = (value >> 4) & 3
@@ -813,7 +873,12 @@ class Replay:
             if k == "refused":
                 self.model._sa_result = reg.RESULT_IN_FLIGHT
                 self.float_results[command["id"]] = reg.RESULT_IN_FLIGHT
-            elif k <= self.fed[port] or final:
+                continue
+            start, done = k if isinstance(k, tuple) else (k, k)
+            if start < done and (start <= self.fed[port] or final) and not command.get("cleared"):
+                self.clear_slot(command["value"])
+                command = dict(command, cleared=True)
+            if done <= self.fed[port] or final:
                 self.sa_command(command["value"])
                 self.float_results[command["id"]] = self.model.read(reg.SA_CMD_STAT)
             else:
@@ -962,6 +1027,7 @@ class Replay:
         for (kind, ident), k in self.choice.items():
             if kind != "float" or k == "refused":
                 continue
+            k = k[1] if isinstance(k, tuple) else k
             command = self.check.commands[ident]
             port = self.check.float_port(command)
             when = self.float_times[ident]
@@ -1064,14 +1130,25 @@ class Replay:
 
     # AFTER A MATCH
 
+    def pairs(self, port, frames):
+        """Expected and observed frames of a port, matched in order."""
+        if self.reset_at is None:
+            return list(zip(self.out[port], frames))
+        ready = self.ready_at if self.ready_at is not None else float("inf")
+        before = [e for e in self.out[port] if e.pre_reset]
+        after = [e for e in self.out[port] if not e.pre_reset]
+        return list(zip(before, [f for f in frames if f.t_first < ready])) + \
+            list(zip(after, [f for f in frames if f.t_first >= ready]))
+
     def after_match(self, observed):
         check = self.check
         rx = self.r.rx
         check.reads_checked += sum(len(words) for _, words in self.reads) + len(self.polls)
         for port in range(8):
-            frames = [f for f in observed[port] if not f.is_pause]
-            for e, o in zip(self.out[port], frames):
+            for e, o in self.pairs(port, [f for f in observed[port] if not f.is_pause]):
                 check.frames_checked += 1
+                if port >= 4:
+                    check.output_of[e.source] = o
                 source = rx.get(e.source)
                 if source is not None and o.good:
                     direction = "egress" if port >= 4 else "ingress"

@@ -13,6 +13,8 @@ def emulate(meta):
     lines = [f"start {1 if meta['variant'] == 'XPN' else 0}"]
     seq = [0] * 8
     now = 1.0 * US
+    restarted = None
+    stopped = None
 
     def outputs():
         nonlocal now
@@ -45,6 +47,8 @@ def emulate(meta):
             now += 8000 * (len(data) + 20)
             if c["cut"] is not None:
                 lines.append(f"rx {ident} {c['port']} {start:.0f} {now:.0f} cut")
+                lines.append(f"clock {c['port']} 0 {now:.0f}")
+                stopped = now if stopped is None else stopped
                 model.frame_in(c["port"], data[:c["cut"] + 1], fcs_good=False)
                 model.ports[c["port"]]["RxFcsErrors"] -= 1
                 model.port_clock(c["port"], False)
@@ -69,8 +73,13 @@ def emulate(meta):
             now += 3 * US
             lines.append(f"spi_r {ident} {c['addr']:04x} {c['count']} 03 {values} {now:.0f}")
         elif op == "poll":
+            if restarted is not None:
+                now = max(now, restarted + 100 * US)
+                restarted = None
             value = read(c["addr"])
-            lines.append(f"poll {ident} {c['addr']:04x} {value:08x} {now:.0f} {now + US:.0f} 1 ok")
+            seen = now if stopped is None else stopped
+            stopped = None
+            lines.append(f"poll {ident} {c['addr']:04x} {value:08x} {seen:.0f} {seen + US:.0f} 1 ok")
             now += US
         elif op == "wait_ready":
             now += 5 * US
@@ -86,6 +95,7 @@ def emulate(meta):
             lines.append(f"mark {ident} {now:.0f}")
         elif op in ("clock_stop", "clock_start"):
             model.port_clock(c["port"], op == "clock_start")
+            restarted = now if op == "clock_start" else None
             lines.append(f"clock {c['port']} {int(op == 'clock_start')} {now:.0f}")
         elif op == "osc_stop":
             now += 5 * US

@@ -3,7 +3,6 @@ import json
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
-from pathlib import Path
 
 from tests.top import cases, sim
 from tests.top.check import Check, parse_results
@@ -30,7 +29,7 @@ def run_case(name, factory, variant, simulator, image, folder, wall_limit):
         "case": name, "variant": variant, "simulator": simulator, "passed": passed,
         "failures": check.failures, "summary": check.summary(),
         "sim_us": last_time(results) / 1e6, "wall_s": wall, "total_s": time.time() - started,
-        "latency": getattr(check, "latency_report", {}),
+        "latency": check.latency_report,
     }
     (directory / "check.json").write_text(json.dumps(record, indent=1))
     return record
@@ -59,14 +58,14 @@ def report(record, limit=12):
     return "\n".join(lines)
 
 
-def run_suite(variants, suite="short", simulator="verilator", names=None, jobs=8, out=print):
+def run_suite(variants, suite="short", simulator="verilator", names=None, jobs=8, out=print, coverage=False):
     """Run a suite for the variants; returns the list of result records."""
     records = []
     for variant in variants:
-        folder = sim.BUILD / variant / f"{suite}-{simulator}"
+        folder = sim.BUILD / variant / f"{suite}-{simulator}{'-coverage' if coverage else ''}"
         selected = {name: factory for name, factory in SUITES[suite].items() if not names or name in names}
         try:
-            image = sim.build(variant, simulator)
+            image = sim.build(variant, simulator, coverage=coverage)
         except sim.BuildError as error:
             for name in selected:
                 record = {"case": name, "variant": variant, "simulator": simulator, "passed": False,
@@ -98,11 +97,20 @@ def main(argv=None):
     parser.add_argument("--sim", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--case", action="append", help="run only this case (repeatable)")
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--coverage", action="store_true", help="Verilator line coverage of the RTL")
     args = parser.parse_args(argv)
     variants = ["STD", "XPN"] if args.variant == "both" else [args.variant]
-    records = run_suite(variants, args.suite, args.sim, args.case, args.jobs)
+    records = run_suite(variants, args.suite, args.sim, args.case, args.jobs, coverage=args.coverage)
     passed = sum(1 for record in records if record["passed"])
     failed = len(records) - passed
+    if args.coverage:
+        files = sorted(sim.BUILD.glob(f"*/{args.suite}-{args.sim}-coverage/*/coverage.dat"))
+        totals = sim.line_coverage(files, sim.BUILD / f"coverage-{args.suite}.info")
+        hit = sum(h for h, _ in totals.values())
+        lines = sum(n for _, n in totals.values())
+        for name, (h, n) in sorted(totals.items()):
+            print(f"{name:28s} {h:5d} / {n:5d}  {100.0 * h / max(n, 1):5.1f}%")
+        print(f"RTL line coverage {hit} / {lines} = {100.0 * hit / max(lines, 1):.1f}%")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and records else 1
 

@@ -10,12 +10,13 @@ FLAG_CUT = 4
 IFG_BYTES = 12
 STAT_MASK = 0xFFFFFFFF          # SA_CMD_STAT: busy, result, unused bits zero
 
-# SPI COMMAND KINDS
+# SPI WRITE KINDS
 # sync    every frame queued so far has been handled before the command acts
 # static  the command touches nothing that frames in flight change
-# float   SA command issued during traffic, placed by the checker at a frame boundary
 # reset   core soft reset issued during traffic
-KINDS = ("sync", "static", "float", "reset")
+# SA commands sent during traffic are kind float (retried while refused with
+# frames in flight) or once, and the checker places them at a frame boundary.
+KINDS = ("sync", "static", "reset")
 
 
 class Scenario:
@@ -132,6 +133,14 @@ class Scenario:
     def wait_ns(self, ns):
         return self._add("wait_ns", ns=ns)
 
+    def hold(self, port):
+        """Keep the port from starting frames until a release_at fires."""
+        return self._add("hold", port=port)
+
+    def release_at(self, port, bit):
+        """Free the held port when the next SPI transfer reaches this bit."""
+        return self._add("release_at", port=port, bit=bit)
+
     def wait_start(self, port, count=None):
         """Wait until the port has begun count frames of its queue (all by default)."""
         return self._add("wait_start", port=port, target=self.sent[port] if count is None else count)
@@ -146,6 +155,8 @@ class Scenario:
         busy. A float command, sent during traffic, is written again while it
         is refused with frames in flight, as the host is expected to do."""
         value = reg.sa_command(command, channel, slot)
+        if kind not in ("sync", "float", "once"):
+            raise ValueError(kind)
         if kind in ("float", "once"):
             return self._add("spi_cmd", value=value, timeout_us=timeout_us, retry=kind == "float")
         write_id = self.write(reg.SA_CMD, value, kind=kind)
@@ -222,6 +233,10 @@ class Scenario:
                 lines.append(f"wait_us {c['us']}")
             elif op == "wait_ns":
                 lines.append(f"wait_ns {c['ns']}")
+            elif op == "hold":
+                lines.append(f"hold {c['port']}")
+            elif op == "release_at":
+                lines.append(f"release_at {c['port']} {c['bit']}")
             elif op == "wait_start":
                 lines.append(f"wait_start {c['port']} {c['target']}")
             elif op == "barrier":

@@ -1,6 +1,5 @@
 import fcntl
 import hashlib
-import os
 import shutil
 import subprocess
 import time
@@ -43,7 +42,7 @@ def digest(files, settings):
     return hasher.hexdigest()[:16]
 
 
-def build(variant, simulator="verilator", loopback=False, mem_bytes=None):
+def build(variant, simulator="verilator", loopback=False, mem_bytes=None, coverage=False):
     """Compile the testbench for one variant, once per content hash of the
     sources, and return the path of the runnable image."""
     files, includes = sources(loopback)
@@ -52,7 +51,8 @@ def build(variant, simulator="verilator", loopback=False, mem_bytes=None):
         mem_bytes = mem_bytes or (1 << 24)
         flags = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--top-module", "tb_top",
-                 f"-GVARIANT={value}", f"-GMEM_BYTES={mem_bytes}", "-O3", "--build-jobs", "4", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+                 f"-GVARIANT={value}", f"-GMEM_BYTES={mem_bytes}", "-O3", "--build-jobs", "4",
+                 "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
     elif simulator == "icarus":
         mem_bytes = mem_bytes or (1 << 20)
         flags = ["-g2012", "-s", "tb_top", f"-Ptb_top.VARIANT={value}", f"-Ptb_top.MEM_BYTES={mem_bytes}",
@@ -61,10 +61,12 @@ def build(variant, simulator="verilator", loopback=False, mem_bytes=None):
         raise ValueError(simulator)
     if loopback:
         flags.append("-DTB_LOOPBACK")
+    if coverage:
+        flags.append("--coverage-line")
     flags += ["-I" + str(ROOT / "rtl")]
     key = digest(files + includes, (flags, tool_version(simulator if simulator == "verilator" else "iverilog")))
     name = "loopback" if loopback else variant
-    folder = BUILD / name / f"{simulator}-{key}"
+    folder = BUILD / name / f"{simulator}{'-coverage' if coverage else ''}-{key}"
     image = folder / ("Vtb_top" if simulator == "verilator" else "tb_top.vvp")
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "lock", "w") as lock:
@@ -85,7 +87,31 @@ def build(variant, simulator="verilator", loopback=False, mem_bytes=None):
             raise BuildError(f"{simulator} build of {name} failed:\n" + "\n".join(tail))
         (folder / "build_seconds").write_text(f"{time.time() - started:.1f}\n")
         shutil.rmtree(folder / "obj", ignore_errors=True)
+
+    # Images of older sources are dropped, the newest three kept.
+    older = sorted(folder.parent.glob(folder.name.rsplit("-", 1)[0] + "-*"), key=lambda path: path.stat().st_mtime)[:-3]
+    for path in older:
+        shutil.rmtree(path, ignore_errors=True)
     return image
+
+
+def line_coverage(files, output):
+    """Merge coverage files and return (lines hit, lines) per RTL file."""
+    info = Path(output)
+    result = subprocess.run(["verilator_coverage", "--write-info", str(info), *[str(f) for f in files]],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not info.exists():
+        raise BuildError("verilator_coverage failed: " + result.stderr[-500:])
+    totals = {}
+    name = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            name = Path(line[3:]).name
+        elif line.startswith("DA:") and name and name.startswith("kd_"):
+            count = int(line[3:].split(",")[1])
+            hit, lines = totals.get(name, (0, 0))
+            totals[name] = (hit + (count > 0), lines + 1)
+    return totals
 
 
 def run(image, directory, timeout_us, frame_bytes, wall_limit=None):
@@ -98,6 +124,7 @@ def run(image, directory, timeout_us, frame_bytes, wall_limit=None):
         command = ["vvp", "-n", str(image)]
     else:
         command = [str(image)]
+    command += [f"+verilator+coverage+file+{directory / 'coverage.dat'}"] if image.suffix != ".vvp" else []
     command += [f"+scenario={directory / 'scenario.txt'}", f"+frames={directory / 'frames.hex'}",
                 f"+log={results}", f"+timeout_us={timeout_us}", f"+frame_bytes={frame_bytes}"]
     started = time.time()
