@@ -7,10 +7,11 @@ first plan, R11 to R13 in the plan as amended. The fixes are in the
 specification and the unit interfaces.
 
 The last column names what covers each row. Top-level cases are the functions
-of ``tests/top/cases.py``. They are written but have not yet been run against
-the RTL, so none of them counts as passed. The SA model checks were run with
-``model/murphi/run.sh`` and ``scripts/budget.py`` was run; their results are
-given where they are cited. A row marked planned has no test yet.
+of ``tests/top/cases.py`` and the case files in ``tests/cases``, run against
+the RTL of both variants as recorded in the top-level testbench run record.
+The SA model checks were run with ``model/murphi/run.sh`` and
+``scripts/budget.py`` was run; their results are given where they are cited.
+A row marked planned has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ given where they are cited. A row marked planned has no test yet.
      - The egress splitter issues blocks only while the WAN TX FIFO holds
        fewer than 256 bytes. The backlog counts the PAUSE buffer, the lane,
        the WAN TX FIFO and the overhead of every frame not yet sent.
-     - long case ``rate1518`` (written, not run)
+     - long case ``rate1518`` (passes, both variants)
    * - R2
      - A threshold of about 1,500 bytes holds 25 frames of 64 bytes, which
        need 23 us of WAN time. A PAUSE waiting behind a 2,000-byte ingress
@@ -39,7 +40,7 @@ given where they are cited. A row marked planned has no test yet.
      - The backlog is counted in WAN byte times, and the threshold is derived
        from the 16 us limit less the skid growth and what the backlog cannot
        see.
-     - long case ``pausemix`` (written, not run); ``scripts/budget.py``
+     - long case ``pausemix`` (passes, both variants); ``scripts/budget.py``
        simulation, worst 14.56 us
    * - R3
      - 2,000-byte ingress frames leave 1.6% of the client TX free while
@@ -49,7 +50,7 @@ given where they are cited. A row marked planned has no test yet.
      - PAUSE frames are paid from a debt that allows one per spacing ``D``
        while the hold buffer holds data; pauses are extended instead of sent
        more often. Nothing is dropped.
-     - long cases ``pausemix`` and ``rate2000`` (written, not run);
+     - long cases ``pausemix`` and ``rate2000`` (pass, both variants);
        ``scripts/budget.py`` simulation, no drop in 18 mixes
    * - R4
      - A 2,000-byte ingress frame followed by a 1,518-byte one. The first
@@ -59,7 +60,7 @@ given where they are cited. A row marked planned has no test yet.
      - None possible: verify-and-hold is required to fail closed. The
        arithmetic is in the specification, the verdict-to-TX time is one
        pointer crossing, and the miss is a known issue.
-     - long case ``ingress_pair`` (written, not run)
+     - long case ``ingress_pair``: runs, and misses as expected (17.12 us STD, 17.27 us XPN)
    * - R5
      - A client frame with a bad FCS is 1,400 bytes out on the WAN when the
        FCS fails, and a good ICV would follow. A WAN RXC lost mid-frame leaves
@@ -68,7 +69,7 @@ given where they are cited. A row marked planned has no test yet.
      - Every frame carries an END status. Aborted egress frames leave with an
        inverted ICV, an inverted FCS and TX_ER. The ingress verdict needs a
        good END and FCS. An abort clears the channel's lane state.
-     - short cases ``errors`` and ``clock`` (written, not run)
+     - short cases ``errors`` and ``clock`` (pass, both variants)
    * - R6
      - A soft reset clears the core write pointer of a TX FIFO while the tx
        read pointer stays, so old frames, old ciphertext included, go out
@@ -76,7 +77,7 @@ given where they are cited. A row marked planned has no test yet.
      - serious
      - Both sides of every FIFO reset together through a handshake, and the
        side not in reset refuses transfers until both are out.
-     - short cases ``reset`` and ``pll`` (written, not run); a tx reset alone
+     - short cases ``reset`` and ``pll`` (pass, both variants); a tx reset alone
        is planned
    * - R7
      - The host rewrites the next TX SA in two writes; between them the
@@ -89,7 +90,7 @@ given where they are cited. A row marked planned has no test yet.
      - SA protocol model, passed (1,159,557 states); planted faults
        ``planted-rx-install-inflight`` and ``planted-tx-install-inflight``
        caught;
-       short case ``sa`` (written, not run)
+       short case ``sa`` (passes, both variants)
    * - R8
      - RAM has no reset, so the sweep runs after the reset signal ends. A key
        written on an early ready status is partly zeroed, and early counts are
@@ -97,14 +98,14 @@ given where they are cited. A row marked planned has no test yet.
      - serious
      - The core counts as in reset until the sweep ends, for the host and
        every port.
-     - short case ``reset`` (written, not run)
+     - short case ``reset`` (passes, both variants)
    * - R9
      - The TX SA changed only on exhaustion, which 2^64 PNs never reach, so a
        rekey could not take effect.
      - major
      - Host-commanded changeover for the next frame, with exhaustion as a
        backstop.
-     - short case ``sa`` (written, not run)
+     - short case ``sa`` (passes, both variants)
    * - R10
      - A schoolbook 128 x 64 carry-less multiply needs at least 5,398 LUT4
        before reduction, 10,796 for two engines against 10,000.
@@ -154,4 +155,4 @@ given where they are cited. A row marked planned has no test yet.
        ``planted-no-stall-xpn`` and ``planted-no-recheck`` caught; case files
        ``tests/cases/murphi-verdict-stall.txt`` and
        ``murphi-xpn-recover-at-verdict.txt`` (no runner yet, planned); short
-       case ``loop`` (written, not run)
+       case ``loop`` (passes, both variants)
