@@ -127,8 +127,9 @@ A row marked planned has no test yet.
        and is kept, and nothing is dropped. Where ingress saturates the client
        TX and egress frames are short, the WAN egress rate falls below line
        rate; the figures are in the specification.
-     - ``scripts/budget.py``, all checks pass; a top-level case without SCI
-       on both sides is planned
+     - ``scripts/budget.py``, all checks pass; long case ``pausemix_nosci``,
+       SCI off on both sides (passes, both variants, 1,518-byte egress
+       latency 11.98 us STD and 12.62 us XPN, no drop)
    * - R12
      - TX key commit behind the last frame. Current TX SA is slot 0, the host
        changes over to slot 1 and then installs a new key in slot 0. Frame F's
@@ -138,8 +139,8 @@ A row marked planned has no test yet.
      - Each TX slot counts its frames until their ICV has left the lane, and
        an install into a slot with frames in flight is refused (result 2).
      - planted fault ``planted-tx-install-inflight`` of the SA protocol
-       model, caught; case file ``tests/cases/murphi-tx-install-in-flight.txt`` (no
-       runner yet, planned)
+       model, caught; case file ``tests/cases/murphi-tx-install-in-flight.txt`` (passes at
+       the pins, both variants)
    * - R13
      - Replay and ICV counts depend on frame spacing. Window 0, next PN 100,
        a good frame with PN 100, then a copy with a damaged payload and a
@@ -154,5 +155,6 @@ A row marked planned has no test yet.
        (2,556,051); planted faults ``planted-no-stall-std``,
        ``planted-no-stall-xpn`` and ``planted-no-recheck`` caught; case files
        ``tests/cases/murphi-verdict-stall.txt`` and
-       ``murphi-xpn-recover-at-verdict.txt`` (no runner yet, planned); short
+       ``murphi-xpn-recover-at-verdict.txt`` (pass at the pins);
+       ``tests/cases/review-replay-spacing.txt`` at two spacings (passes); short
        case ``loop`` (passes, both variants)
