@@ -5,19 +5,21 @@ export TMPDIR ?= /tmp
 include syn/flow.mk
 
 .PHONY: ci lint test-model budget unit unit-aes unit-ghash unit-port unit-lane unit-sa \
-        tb-short tb-short-std tb-short-xpn faults model release
+        tb-short tb-short-std tb-short-xpn tb-long tb-four-state tb-coverage faults model release
 
 ci: lint test-model budget unit tb-short ci-synth faults
 
 # LINT, BOTH VARIANTS
+# kd_clocks carries its own time unit for its behavioural PLL, the only
+# warning waived.
 lint:
-	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Irtl -DSYNTHESIS_LINT --top-module kd_top -GVARIANT=0 rtl/*.v tb/lint/ecp5_stubs.v
-	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Irtl -DSYNTHESIS_LINT --top-module kd_top -GVARIANT=1 rtl/*.v tb/lint/ecp5_stubs.v
+	verilator --lint-only -Wno-TIMESCALEMOD -Irtl --top-module kd_top -GVARIANT=0 rtl/*.v
+	verilator --lint-only -Wno-TIMESCALEMOD -Irtl --top-module kd_top -GVARIANT=1 rtl/*.v
 	@echo "lint: 2 passed, 0 failed"
 
 # MODEL, GCM AND BUDGET CHECKS
 test-model:
-	$(PYTHON) -m pytest -q tests/test_gcm.py tests/test_model.py
+	$(PYTHON) -m pytest -q -m "not top" tests
 
 budget:
 	$(PYTHON) scripts/budget.py --check doc/specification.rst
@@ -44,10 +46,20 @@ unit-sa:
 tb-short: tb-short-std tb-short-xpn
 
 tb-short-std:
-	$(PYTHON) -m pytest -q -m top tests/test_top.py -k std
+	$(PYTHON) -m tests.top.run --suite short --variant STD --jobs 6
 
 tb-short-xpn:
-	$(PYTHON) -m pytest -q -m top tests/test_top.py -k xpn
+	$(PYTHON) -m tests.top.run --suite short --variant XPN --jobs 6
+
+# RELEASE SIMULATIONS
+tb-long:
+	$(PYTHON) -m tests.top.run --suite long --variant both --jobs 10
+
+tb-four-state:
+	$(PYTHON) -m tests.top.run --suite smoke --sim icarus --variant both
+
+tb-coverage:
+	$(PYTHON) -m tests.top.run --suite short --variant both --jobs 10 --coverage
 
 # PLANTED FAULTS
 faults:
