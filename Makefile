@@ -7,7 +7,7 @@ include syn/flow.mk
 .PHONY: ci lint test-model budget unit unit-aes unit-ghash unit-port unit-lane unit-sa \
         tb-short tb-short-std tb-short-xpn tb-long tb-four-state tb-coverage faults model release
 
-ci: lint test-model budget unit tb-short ci-synth faults
+ci: lint test-model budget unit ci-shell tb-short ci-synth faults
 
 # LINT, BOTH VARIANTS
 # kd_clocks carries its own time unit for its behavioural PLL, the only
@@ -25,7 +25,7 @@ budget:
 	$(PYTHON) scripts/budget.py --check doc/specification.rst
 
 # UNIT TESTBENCHES
-unit: unit-aes unit-ghash unit-port unit-lane unit-sa unit-host unit-pause
+unit: unit-aes unit-ghash unit-port unit-lane unit-sa
 
 unit-aes:
 	$(PYTHON) tb/unit/aes/aes_test.py --build $(BUILD)/unit/aes

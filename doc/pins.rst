@@ -97,14 +97,14 @@ centre      x 40-86, y 32-63  SA table and statistics
 =========== ================= ===============================================
 
 The strips overlap the lane regions by four columns, and the centre and top
-regions overlap them as well. I/O cells, the PLL and
-the clock buffers keep their dedicated sites. The reset unit, the glue cells
-of ``kd_top`` and the carry cells that nextpnr adds when it splits a chain
-(``$nextpnr_CCU2C_*``) are left free. The reset unit is left free so that each
-port's transmit reset synchronizer can sit beside its port. On the first full
-run a single ``tx_rst`` flop in the top region fed all eight ports and made
-the worst ``clk_tx`` path (8.4 ns of routing). The script prints the use of every
-region and stops the run if a region is over capacity.
+regions overlap them as well. I/O cells, the PLL and the clock buffers keep
+their dedicated sites. The reset unit, the glue cells of ``kd_top`` and the
+carry cells that nextpnr adds when it splits a chain (``$nextpnr_CCU2C_*``)
+are left free. The reset unit is left free so that each port's transmit reset
+synchronizer can sit beside its port: on the first full run a single
+``tx_rst`` flop in the top region fed all eight ports and made the worst
+``clk_tx`` path (8.4 ns of routing). The script prints the use of every region
+and stops the run if a region is over capacity.
 
 The packer places a flip-flop in the slice of the LUT that drives its DI
 input. Where that LUT belongs to another unit, as for a lane input register

@@ -369,11 +369,12 @@ ev_out_drop_nosa[3:0],
 ev_out_frame[3:0],
 ev_out_aborted[3:0],
 ev_out_octets[47:0]
-ev_in_notag[3:0],           out   ingress, one-cycle pulses per channel
-ev_in_badtag[3:0],
+ev_in_notag[3:0],           out   ingress, one-cycle pulses per channel, raised
+ev_in_badtag[3:0],                at the END of a frame dropped at parse
 ev_in_nosa[3:0],
 ev_in_nosci[3:0],
-ev_in_overrun[3:0]
+ev_in_overrun[3:0],
+ev_in_aborted[3:0]                low in every cycle with ``rxa_valid`` high
 =========================== ===== ===============================================
 
 Slot schedule
@@ -396,6 +397,13 @@ of DA and SA, 4 of tag, 8 or 16 of SecTAG, 0, 30 or 50 of offset) are even, so
 halfword positions suffice. Only the frame end can be odd. Each former has two
 block registers, one being filled and one waiting for its slot, so it keeps up
 with one block per slot.
+
+An ingress former takes its stream through a two-word input register. Its
+``rx_ready`` comes from a flop, and the parse conditions of a word (EtherType
+0x8100 or 0x88E5, a TCI fault, a zero halfword) are decoded as the word is
+registered, so the former's state machine starts each cycle from flops. This
+adds one cycle to every ingress frame and leaves the rate at one word per
+cycle.
 
 Block kinds issued into the lane:
 
@@ -536,12 +544,46 @@ that is nine blocks of at most 8 words (one in the issue queue, six in the
 END, 73 words, so the default of 1,080 leaves 4 words spare. Blocks in
 flight are then always accepted.
 
-Frames dropped at parse are read to their END and never reach the lane. An
-ingress frame whose END shows an abort before its SecTAG is complete is
-dropped without an event, because the port counts it. An egress frame that
-ends before its DA and SA are complete leaves without a SecTAG, with the ICV
-inverted and ``good`` clear. ``ev_out_frame`` is not raised for a frame that
-``tx_ok`` cut off, because it never left.
+Ingress frames dropped at parse are read to their END and never reach the
+lane. Each is counted by one event a few cycles after its END is taken, in
+the order of the specification's ingress classification:
+
+- ``ev_in_overrun`` when the hold buffer had no room at its HEAD;
+- ``ev_in_aborted`` when its END is not good (``good`` clear or FCS error),
+  whatever the header held, including a frame that ends inside the header;
+- ``ev_in_notag`` when no EtherType 0x88E5 follows SA or one 0x8100 tag;
+- ``ev_in_badtag`` for a SecTAG fault found at parse (TCI, SL above 63, a
+  frame ending inside the SecTAG, PN zero for STD);
+- for a frame that the SA table refused, ``ev_in_badtag`` when the bytes after
+  the SecTAG leave no room for the ICV or do not match the SL, otherwise
+  ``ev_in_nosci`` or ``ev_in_nosa``.
+
+A frame accepted at parse is counted by the SA table at its verdict. The SA
+table raises its own ``ev_in_aborted`` only together with ``rxa_valid``, and
+the lane holds its ``ev_in_aborted`` back in those cycles, so the top level
+feeds the statistics block the OR of the two.
+
+With ES set and SC clear, the frame's SCI is its MAC SA followed by 0x0001,
+and the former sends that value with ``rxq_sc`` set. It builds the value from
+the address words and overwrites it with the SecTAG's SCI when SC is set.
+
+An egress frame can end at any byte when a reset of the client RX FIFO cuts
+it, because the FIFO then closes the frame that its reader is inside with an
+END of its own (``good`` clear, overflow set). No other cause reaches the lane
+with fewer than 64 bytes, because runts are rolled back in the MAC RX. Such a
+frame still has its SA and PN and leaves aborted, counted as
+``ev_out_frame`` with ``ev_out_aborted``:
+
+- cut before its DA and SA are complete, it leaves without a SecTAG as the
+  address bytes it has, the inverted ICV over them and the END, so no byte
+  beyond the addresses is sent in clear. A frame cut before its first byte
+  has only its L block, which is then marked first;
+- cut inside its 802.1Q tag, it has no tag, and the bytes of the tag go out as
+  secure data behind the SecTAG;
+- the SL of a cut frame is 0, because its HEAD gave no length.
+
+``ev_out_frame`` is not raised for a frame that ``tx_ok`` cut off, because it
+never left.
 
 SA table interface
 ------------------
@@ -572,7 +614,9 @@ Signal                      Dir   Meaning
 =========================== ===== ==============================================
 rxq_valid, rxq_ch           in    held until ``rxq_ready``
 rxq_an[1:0], rxq_pn[31:0]   in    from the SecTAG
-rxq_sc, rxq_sci[63:0]       in    SCI present and its value
+rxq_sc, rxq_sci[63:0]       in    the frame names an SCI, to be checked against
+                                  ``RX_SCI``, and its value: from the SecTAG
+                                  when SC is set, SA and 0x0001 when ES is set
 rxq_ready                   out
 rxr_valid                   out   response pulse, in request order
 rxr_nosa, rxr_nosci         out   no valid SA with that AN, or unknown SCI
@@ -602,7 +646,7 @@ the PN state left by the channel's preceding frame (see the specification).
 Frames dropped by the splitters before the lane report to the statistics
 block through one-cycle pulses per channel: ``ev_out_drop_down``,
 ``ev_out_drop_nosa``, ``ev_in_notag``, ``ev_in_badtag``, ``ev_in_nosa``,
-``ev_in_nosci``, ``ev_in_overrun``. Egress frames that leave report
+``ev_in_nosci``, ``ev_in_overrun``, ``ev_in_aborted``. Egress frames that leave report
 ``ev_out_frame`` with ``ev_out_octets`` and ``ev_out_aborted``.
 
 SA table ports
@@ -682,10 +726,10 @@ ev_in_badtag[3:0],
 ev_in_nosa[3:0],
 ev_in_nosci[3:0],
 ev_in_overrun[3:0]
-ev_in_ok[3:0],              in    verdict classes from ``kd_sa_table``
-ev_in_octets[47:0],
-ev_in_late[3:0],
-ev_in_notvalid[3:0],
+ev_in_ok[3:0],              in    verdict classes from ``kd_sa_table``;
+ev_in_octets[47:0],               ``ev_in_aborted`` is the OR of the SA
+ev_in_late[3:0],                  table's and the ingress lane's, which are
+ev_in_notvalid[3:0],              never high in one cycle
 ev_in_stale[3:0],
 ev_in_tagerr[3:0],
 ev_in_aborted[3:0]
@@ -858,6 +902,6 @@ pause_quanta[15:0]
 Lane bytes are counted as bytes taken minus bytes written, held at zero. The
 bytes of the client frame in progress (``r`` of the law) are not visible
 outside ``kd_port`` and count as zero. The backlog reaches the request
-decision three cycles after the buffer figures, and ``pause_req`` follows the
+decision four cycles after the buffer figures, and ``pause_req`` follows the
 decision by three cycles, with the quanta of the decision cycle. Time inside
 the unit is counted in thirds of a byte time, 4 per core cycle.

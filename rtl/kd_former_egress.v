@@ -63,6 +63,8 @@ module kd_former_egress #(
   reg [3:0]   end_flags;
   reg         held_valid;
   reg [15:0]  held_word;
+  reg         held_one;                                 // held_word has one byte
+  reg         tag_cut, tci_one;                         // frame ended inside its tag
   reg         rsp_got;
   reg         got_drop, got_reason, got_sc;
   reg [1:0]   got_an;
@@ -100,6 +102,7 @@ module kd_former_egress #(
   reg [7:0]   q_ctr;
   reg         q_parity;
   reg         l_valid;
+  reg         l_alone;                                  // the frame has no other block
   reg [25:0]  l_u;
   reg [3:0]   q_cost;                                   // output halfwords of Q
   reg [4:0]   spare;                                    // backlog room at the next slot
@@ -133,17 +136,19 @@ module kd_former_egress #(
   wire       l_first     = l_valid && (!q_valid || q_parity != l_u[24]);
   wire [3:0] head_cost   = l_first ? 4'd9 + {3'b0, l_u[22]} : q_cost;
 
-  // Readiness is registered: the head only changes at this channel's own
-  // grant, and a block or room that appears one cycle early waits a slot.
+  // Readiness and the parity that picks the IV are registered: the head only
+  // changes at this channel's own grant, and a block or room that appears
+  // one cycle early waits a slot.
   reg head_ready;
+  reg head_parity_held;
   assign head_valid = head_ready;
   assign head_l      = l_first;
   assign head_c      = !l_first && q_c;
-  assign head_first  = !l_first && q_first;
+  assign head_first  = l_first ? l_alone : q_first;
   assign head_u      = l_first ? l_u : q_u;
   assign head_ctr    = q_ctr;
   assign head_data   = q_data;
-  assign head_parity = l_first ? l_u[24] : q_parity;
+  assign head_parity = head_parity_held;
 
   wire pop   = grant && head_valid;
   wire pop_q = pop && !l_first;
@@ -191,7 +196,7 @@ module kd_former_egress #(
         if (held_valid) begin
           write        = can_write;
           write_word   = held_word;
-          write_one    = 1'b0;
+          write_one    = held_one;
           write_secure = 1'b1;
         end else if (!ended) begin
           take         = in_valid && (can_write || in_ctl == `KD_CTL_END);
@@ -219,7 +224,7 @@ module kd_former_egress #(
   integer i;
   always @(posedge clk) begin
     for (i = 0; i < 8; i = i + 1)
-      if (write && fill_pos == i)
+      if (write && fill_pos == i[2:0])
         fill[127-16*i -: 16] <= write_word;
 
     if (transfer) begin
@@ -274,7 +279,7 @@ module kd_former_egress #(
       if (fill_c)
         len_c <= len_c + {6'b0, write_bytes};
       else
-        len_a <= len_a + write_bytes[1:0];
+        len_a <= len_a + {5'b0, write_bytes[1:0]};
     end
 
     closing   <= close_request;
@@ -305,6 +310,7 @@ module kd_former_egress #(
     tx_low     <= tx_words < TX_LOW_WATER_WORDS;
     sl_held    <= sl;
     head_ready <= (q_valid || l_valid) && tx_low && {1'b0, head_cost} <= spare;
+    head_parity_held <= l_first ? l_u[24] : q_parity;
     if (grant)
       charged <= pop ? head_cost : 4'd0;
     settle <= grant;
@@ -316,6 +322,8 @@ module kd_former_egress #(
         if (take && in_ctl == `KD_CTL_HEAD) begin
           hint       <= (in_data[15:6] == 10'd0) ? in_data[5:0] : 6'd0;
           has_tag    <= 1'b0;
+          tag_cut    <= 1'b0;
+          tci_one    <= 1'b0;
           ended      <= 1'b0;
           held_valid <= 1'b0;
           rsp_got    <= 1'b0;
@@ -339,13 +347,15 @@ module kd_former_egress #(
             ended     <= 1'b1;
             end_flags <= {1'b0, in_data[14:12]};
             state     <= ST_WAIT;
-          end else if (in_ctl == `KD_CTL_DATA1 || fill_pos == 3'd5) begin
-            state <= (in_ctl == `KD_CTL_DATA1) ? ST_WAIT : ST_TYPE;
+          end else if (fill_pos == 3'd5) begin
+            state <= ST_TYPE;
           end
         end
 
       ST_TYPE:
         if (take) begin
+          held_word <= in_word;
+          held_one  <= in_ctl == `KD_CTL_DATA1;
           if (in_ctl == `KD_CTL_END) begin
             ended     <= 1'b1;
             end_flags <= in_data[15:12];
@@ -355,22 +365,29 @@ module kd_former_egress #(
             state   <= ST_TCI;
           end else begin
             held_valid <= 1'b1;
-            held_word  <= in_word;
             state      <= ST_WAIT;
           end
         end
 
       ST_TCI:
         if (take) begin
-          tci   <= in_word;
-          state <= ST_WAIT;
+          tci     <= in_word;
+          tag_cut <= in_ctl != `KD_CTL_DATA2;
+          tci_one <= in_ctl == `KD_CTL_DATA1;
+          state   <= ST_WAIT;
           if (in_ctl == `KD_CTL_END) begin
             ended     <= 1'b1;
             end_flags <= in_data[15:12];
           end
         end
 
-      ST_WAIT:
+      // A frame cut inside its tag has no tag: 0x8100, still in held_word,
+      // and a lone TCI byte go out as secure data.
+      ST_WAIT: begin
+        if (tag_cut) begin
+          has_tag    <= 1'b0;
+          held_valid <= 1'b1;
+        end
         if (rsp_got && !req) begin
           if (got_drop) begin
             ev_drop_down <= !got_reason;
@@ -386,6 +403,7 @@ module kd_former_egress #(
             state <= ST_SECTAG;
           end
         end
+      end
 
       ST_SECTAG:
         if (write) begin
@@ -396,8 +414,11 @@ module kd_former_egress #(
 
       ST_DATA:
         if (held_valid) begin
-          if (write)
-            held_valid <= 1'b0;
+          if (write) begin
+            held_valid <= tci_one && !held_one;
+            held_word  <= tci;
+            held_one   <= 1'b1;
+          end
         end else if (ended) begin
           state <= ST_FLUSH;
         end else if (take) begin
@@ -414,6 +435,7 @@ module kd_former_egress #(
       ST_LAST:
         if (!fill_full && !closing && !l_valid) begin
           l_valid  <= 1'b1;
+          l_alone  <= len_a == 7'd0;
           l_u      <= {number, 1'b0, odd, end_flags, len_c, len_a};
           state    <= ST_IDLE;
         end

@@ -42,7 +42,8 @@ module kd_former_ingress #(
   output reg         ev_badtag,
   output reg         ev_nosa,
   output reg         ev_nosci,
-  output reg         ev_overrun
+  output reg         ev_overrun,
+  output reg         ev_aborted
 );
 
   localparam ST_IDLE    = 4'd0;
@@ -69,19 +70,24 @@ module kd_former_ingress #(
   reg [15:0]  tci;
   reg [7:0]   tci_an;
   reg [5:0]   sl;
-  reg         ended;
   reg [3:0]   end_flags;
   reg         rsp_got;
   reg         got_nosa, got_nosci;
   reg [5:0]   to_offset;                                // clear bytes still to come
   reg         offset_two, offset_zero;                  // to_offset is 2, is 0
-  reg         pn_high_zero;
+  reg         pn_zero_armed;                            // STD, the PN's high half is zero
   reg         accepted;
   reg [2:0]   word_index;
-  reg [5:0]   secure;                                   // secure bytes, saturating
+  reg [6:0]   tail;                                     // bytes after the SecTAG, up to 64
+  reg         tag_fault;                                // SL or ICV room wrong for tail
   reg [6:0]   len_a;
   reg [10:0]  len_c;
   reg [7:0]   ctr;
+
+  // DROP CLASS, COUNTED AT THE END
+  reg         fault_overrun, fault_notag, fault_badtag, fault_nosci, fault_nosa;
+  reg         report;                                   // END of a dropped frame taken
+  reg         report_good;
 
   // HOLDBACK, NEWEST WORD IN held[8]
   reg [15:0]  held [0:8];
@@ -106,6 +112,8 @@ module kd_former_ingress #(
   reg         closing_a;
   reg         closing_l;
   reg         dropped;
+  reg         fault_pending;                            // a header fault was taken last cycle
+  reg         fault_end;                                // and it was the END
   reg [25:0]  close_lu;
 
   // ISSUE QUEUE
@@ -119,10 +127,57 @@ module kd_former_ingress #(
   reg         q_l;
   reg [1:0]   unanswered;                               // L issued, verdict not back
 
+  // INPUT REGISTER
+  // Two entries, so that in_ready comes from a flop and the parse conditions
+  // of a word are worked out before the state machine sees it.
+  localparam F_TWO = 0, F_ONE = 1, F_END = 2, F_HEAD = 3, F_VLAN = 4, F_MACSEC = 5,
+             F_ZERO = 6, F_TCI_BAD = 7;
+
+  function [7:0] classify;
+    input [1:0]  ctl;
+    input [15:0] data;
+    begin
+      classify[F_TWO]     = ctl == `KD_CTL_DATA2;
+      classify[F_ONE]     = ctl == `KD_CTL_DATA1;
+      classify[F_END]     = ctl == `KD_CTL_END;
+      classify[F_HEAD]    = ctl == `KD_CTL_HEAD;
+      classify[F_VLAN]    = ctl == `KD_CTL_DATA2 && data == `KD_ETYPE_VLAN;
+      classify[F_MACSEC]  = ctl == `KD_CTL_DATA2 && data == `KD_ETYPE_MACSEC;
+      classify[F_ZERO]    = data == 16'h0000;
+      // V set, E or C clear, ES with SC, SC with SCB, SL above 63
+      classify[F_TCI_BAD] = data[15] || !data[11] || !data[10] || (data[14] && data[13])
+                         || (data[13] && data[12]) || data[7:6] != 2'b00;
+    end
+  endfunction
+
+  reg        word_valid, spare_valid;
+  reg [15:0] word_data, spare_data;
+  reg [7:0]  word_flags, spare_flags;
+  wire [7:0] in_flags = classify(in_ctl, in_data);
+
+  assign in_ready = !spare_valid && !rst;
+  wire   accept   = in_valid && in_ready;
+
+  wire w_two     = word_flags[F_TWO];
+  wire w_one     = word_flags[F_ONE];
+  wire w_end     = word_flags[F_END];
+  wire w_head    = word_flags[F_HEAD];
+  wire w_vlan    = word_flags[F_VLAN];
+  wire w_macsec  = word_flags[F_MACSEC];
+  wire w_zero    = word_flags[F_ZERO];
+  wire w_tci_bad = word_flags[F_TCI_BAD];
+  wire w_good    = word_data[`KD_END_GOOD] && !word_data[`KD_END_FCS];
+
+  // SA REQUEST
+  // The SCI register takes the MAC SA and port 1 while the address is read
+  // and the SCI of the SecTAG over them, so that ES without SC needs no
+  // multiplexer.
+  reg [63:0] sci;
+
   assign req_an  = tci_an[1:0];
-  assign req_sc  = tci_an[5];
   assign req_pn  = fill[127:96];
-  assign req_sci = fill[95:32];
+  assign req_sc  = tci_an[5] || tci_an[6];
+  assign req_sci = sci;
 
   // HEAD OF QUEUE
   // A frame starts only when at most one verdict of the channel is open, so
@@ -142,117 +197,129 @@ module kd_former_ingress #(
   wire pop   = grant && head_valid;
   wire pop_l = pop && q_l;
 
-  // PARSE CHECKS
-  wire [7:0] tcisl_an = in_data[15:8];
-  wire       tci_bad  = tcisl_an[7] || !tcisl_an[3] || !tcisl_an[2]
-                     || (tcisl_an[6] && tcisl_an[5]) || (tcisl_an[5] && tcisl_an[4])
-                     || in_data[7:6] != 2'b00;
-  wire       pn_zero  = (VARIANT == `KD_STD) && pn_high_zero && in_data == 16'h0000;
-  wire       in_end   = in_ctl == `KD_CTL_END;
-  wire       in_two   = in_ctl == `KD_CTL_DATA2;
-  wire       room     = tx_words <= ROOM_LIMIT;
-  wire       is_vlan   = in_two && in_data == `KD_ETYPE_VLAN && state == ST_TYPE;
-  wire       is_macsec = in_two && in_data == `KD_ETYPE_MACSEC;
+  // STATE DECODE
+  wire s_idle    = state == ST_IDLE;
+  wire s_addr    = state == ST_ADDR;
+  wire s_type    = state == ST_TYPE;
+  wire s_tci     = state == ST_TCI;
+  wire s_etype   = state == ST_ETYPE;
+  wire s_tcisl   = state == ST_TCISL;
+  wire s_pn      = state == ST_PN;
+  wire s_sci     = state == ST_SCI;
+  wire s_wait    = state == ST_WAIT;
+  wire s_data    = state == ST_DATA;
+  wire s_flush   = state == ST_FLUSH;
+  wire s_icv     = state == ST_ICV;
+  wire s_discard = state == ST_DISCARD;
+  wire s_clear   = state == ST_CLEAR;
 
   // WRITE PATH
+  // Each enable is spelled out per state rather than taken from one case
+  // statement, which keeps the accept, write and close decisions shallow.
   wire transfer  = fill_full && !q_valid;
-  wire can_write = (!fill_full || transfer) && !closing;
+  wire can_write = (!fill_full || !q_valid) && !closing;
+  // A cycle old, which the spare words of HOLD_ROOM_WORDS cover.
+  reg  room;
+  always @(posedge clk)
+    room <= tx_words <= ROOM_LIMIT;
 
-  reg        write;
-  reg [15:0] write_word;
-  reg        write_one;
-  reg        write_secure;
-  reg        take;
-  reg        shift;
+  // Header words wait for the fill register whatever they hold, which
+  // keeps the word's content out of the accept decision.
+  wire header     = s_addr || s_type || s_etype || s_tcisl || s_pn || s_sci;
+  wire take_idle  = s_idle && word_valid && !closing;
+  wire take_head  = ((header && can_write) || s_tci) && word_valid && !fault_pending;
+  // the holdback fills while the SA table answers
+  wire take_wait  = s_wait && word_valid && !held_full && !held_odd && (w_two || w_one)
+                 && !fault_pending;
+  wire take_data  = s_data && word_valid && (can_write || !held_full);
+  wire take_drop  = s_discard && word_valid;
+  wire take       = take_idle || take_head || take_wait || take_data || take_drop;
 
-  always @(*) begin
-    write        = 1'b0;
-    write_word   = in_data;
-    write_one    = 1'b0;
-    write_secure = 1'b0;
-    take         = 1'b0;
-    shift        = 1'b0;
-    case (state)
-      ST_IDLE:
-        take = in_valid && !closing;
-      ST_TCI, ST_DISCARD:
-        take = in_valid;
-      // Header words wait for the fill register whatever they hold, which
-      // keeps the word's content out of the accept decision.
-      ST_TYPE, ST_ETYPE: begin
-        take  = in_valid && can_write;
-        write = take && is_macsec;
-      end
-      ST_ADDR, ST_TCISL, ST_PN, ST_SCI: begin
-        take  = in_valid && can_write;
-        write = take && in_two;
-      end
-      ST_WAIT:
-        // the holdback fills while the SA table answers
-        if (!held_full && !held_odd && (in_two || in_ctl == `KD_CTL_DATA1)) begin
-          take  = in_valid;
-          shift = take;
-        end
-      ST_DATA: begin
-        take         = in_valid && (can_write || !held_full);
-        write        = take && held_full && in_two;
-        write_word   = held[1];
-        write_secure = 1'b1;
-        shift        = take && !in_end;
-      end
-      ST_FLUSH:
-        if (held_odd && !closing) begin
-          write        = can_write;
-          write_word   = {held[0][15:8], 8'h00};
-          write_one    = 1'b1;
-          write_secure = 1'b1;
-        end
-      ST_ICV: begin
-        // the ICV leaves through the fill register as the L block's data,
-        // realigned by a byte when the frame ended on an odd byte
-        write      = can_write;
-        write_word = held_odd ? {held[0][7:0], held[1][15:8]} : held[1];
-        shift      = write;
-      end
-      default: ;
-    endcase
+  wire header_fault = (s_addr && !w_two) || (s_type && !w_vlan && !w_macsec)
+                   || (s_etype && !w_macsec) || (s_tci && !w_two)
+                   || (s_tcisl && (!w_two || w_tci_bad)) || (s_sci && !w_two)
+                   || (s_pn && (!w_two || (pn_zero_armed && w_zero)));
+
+  wire write_head   = word_valid && can_write && !fault_pending
+                   && (((s_addr || s_tcisl || s_pn || s_sci) && w_two)
+                       || ((s_type || s_etype) && w_macsec));
+  wire write_data   = s_data && word_valid && can_write && held_full && w_two;
+  wire write_flush  = s_flush && held_odd && can_write;
+  // the ICV leaves through the fill register as the L block's data
+  wire write_icv    = s_icv && can_write;
+  wire write        = write_head || write_data || write_flush || write_icv;
+  wire write_secure = write_data || write_flush;
+
+  // only the last secure byte can be single, and it comes from the flush
+  wire        write_one = s_flush;
+  reg  [15:0] write_word;
+  always @(*)
+    if (s_data)
+      write_word = held[1];
+    else if (s_flush)
+      write_word = {held[0][15:8], 8'h00};
+    else if (s_icv)
+      // realigned by a byte when the frame ended on an odd byte
+      write_word = held_odd ? {held[0][7:0], held[1][15:8]} : held[1];
+    else
+      write_word = word_data;
+
+  wire hold  = take_wait || (take_data && !w_end);
+  wire shift = hold || write_icv;
+
+  // INPUT REGISTER UPDATE
+  always @(posedge clk) begin
+    if (!word_valid || take) begin
+      word_valid <= spare_valid || accept;
+      word_data  <= spare_valid ? spare_data : in_data;
+      word_flags <= spare_valid ? spare_flags : in_flags;
+    end
+    if (!spare_valid) begin
+      spare_data  <= in_data;
+      spare_flags <= in_flags;
+    end
+    if (spare_valid)
+      spare_valid <= !take;
+    else
+      spare_valid <= accept && word_valid && !take;
+    if (rst) begin
+      word_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end
   end
-
-  assign in_ready = take;
 
   wire [4:0]  write_bytes   = write_one ? 5'd1 : 5'd2;
   wire [4:0]  fill_bytes_wr = fill_bytes + write_bytes;
   // A block is closed the cycle after its last write, which keeps the close
   // bookkeeping out of the input path. No write happens in that cycle.
-  wire        close_a       = !fill_c && ((write && write_secure && offset_two)
-                                       || (state == ST_CLEAR && !closing));
-  wire        close_flush   = state == ST_FLUSH && !closing
-                           && (held_odd ? write : !fill_full && fill_bytes != 5'd0);
+  wire        close_a       = !fill_c && ((write_secure && offset_two) || (s_clear && !closing));
+  wire        close_flush   = s_flush && !closing
+                           && (held_odd ? write_flush : !fill_full && fill_bytes != 5'd0);
   wire        close_request = (write && fill_pos == 3'd7) || close_a || close_flush;
 
-  wire        parse_drop = (take && (
-                              (state == ST_ADDR && !in_two)
-                           || ((state == ST_TYPE || state == ST_ETYPE) && !is_vlan && !is_macsec)
-                           || (state == ST_TCI && !in_two)
-                           || (state == ST_TCISL && (!in_two || tci_bad))
-                           || ((state == ST_PN || state == ST_SCI)
-                               && (!in_two || (state == ST_PN && word_index == 3'd1 && pn_zero)))))
-                        || (state == ST_WAIT && rsp_got && !req && (got_nosa || got_nosci));
+  wire        rsp_drop   = s_wait && rsp_got && !req && (got_nosa || got_nosci);
+  wire        head_drop  = take_head && header_fault;
+  wire        parse_drop = head_drop || rsp_drop;
 
-  wire        too_short = !held_full && !held_odd;
-  wire        sl_bad    = (secure < 6'd48) ? (secure != sl) : (sl != 6'd0);
+  // Bytes after the SecTAG decide the late SecTAG faults: fewer than 16
+  // leave no room for the ICV, and the SL must match what is left.
+  wire [6:0]  tail_step  = tail + (w_two ? 7'd2 : 7'd1);
+  wire [6:0]  tail_next  = tail_step[6] ? 7'd64 : tail_step;
+  wire [6:0]  secure     = tail - 7'd16;
+  wire        tail_short = tail[6:4] == 3'd0;
+  wire        sl_bad     = tail[6] ? sl != 6'd0 : secure[5:0] != sl;
 
   // FILL, HOLDBACK AND QUEUE
   integer i;
   always @(posedge clk) begin
     for (i = 0; i < 8; i = i + 1)
-      if (write && fill_pos == i)
+      if (write && fill_pos == i[2:0])
         fill[127-16*i -: 16] <= write_word;
 
     if (shift) begin
       for (i = 0; i < 8; i = i + 1)
         held[i] <= held[i+1];
-      held[8] <= {in_data[15:8], in_two ? in_data[7:0] : 8'h00};
+      held[8] <= {word_data[15:8], w_two ? word_data[7:0] : 8'h00};
     end
 
     if (transfer) begin
@@ -273,18 +340,12 @@ module kd_former_ingress #(
       close_second <= fill_second;
       close_ctr    <= ctr;
       close_l      <= closing_l;
-      close_lu     <= {number, too_short || sl_bad, held_odd, end_flags, len_c, len_a};
+      close_lu     <= {number, tag_fault, held_odd, end_flags, len_c, len_a};
     end
   end
 
   // CONTROL
   always @(posedge clk) begin
-    ev_notag   <= 1'b0;
-    ev_badtag  <= 1'b0;
-    ev_nosa    <= 1'b0;
-    ev_nosci   <= 1'b0;
-    ev_overrun <= 1'b0;
-
     if (req_ack)
       req <= 1'b0;
 
@@ -305,25 +366,28 @@ module kd_former_ingress #(
         to_offset   <= to_offset - 6'd2;
         offset_two  <= to_offset == 6'd4;
         offset_zero <= to_offset == 6'd2;
-        secure    <= (secure > 6'd61) ? 6'd63 : secure + {4'b0, write_bytes[1:0]};
       end
-      if (state != ST_ICV) begin
+      if (!s_icv) begin
         if (fill_c)
           len_c <= len_c + {6'b0, write_bytes};
         else
-          len_a <= len_a + write_bytes[1:0];
+          len_a <= len_a + {5'b0, write_bytes[1:0]};
       end
     end
 
-    if (shift && state != ST_ICV) begin
-      held_bytes <= (held_full && in_two) ? 5'd16 : held_bytes + (in_two ? 5'd2 : 5'd1);
-      held_full  <= held_full ? in_two : (in_two && held_bytes == 5'd14);
-      held_odd   <= held_full && !in_two;
+    if (hold) begin
+      held_bytes <= (held_full && w_two) ? 5'd16 : held_bytes + (w_two ? 5'd2 : 5'd1);
+      held_full  <= held_full ? w_two : (w_two && held_bytes == 5'd14);
+      held_odd   <= held_full && !w_two;
     end
+
+    if (hold || (take_drop && !w_end))
+      tail <= tail_next;
+    tag_fault <= tail_short || sl_bad;
 
     closing   <= close_request;
     closing_a <= close_a;
-    closing_l <= state == ST_ICV;
+    closing_l <= s_icv;
     if (closing) begin
       fill_pos    <= 3'd0;
       fill_bytes  <= 5'd0;
@@ -350,108 +414,112 @@ module kd_former_ingress #(
     else if (!pop_l && verdict_done)
       unanswered <= unanswered - 2'd1;
 
-    if (take && in_end && state != ST_IDLE && state != ST_DISCARD) begin
-      ended     <= 1'b1;
-      end_flags <= in_data[15:12];
-    end
+    if (take_data && w_end)
+      end_flags <= word_data[15:12];
+
+    // COUNT OF A DROPPED FRAME
+    // Taken at its END, so that a bad END overrides every fault found in
+    // the frame's content. The class is resolved a cycle later.
+    report      <= (take_drop || head_drop) && w_end;
+    report_good <= w_good;
+    ev_overrun  <= report && fault_overrun;
+    ev_aborted  <= report && !fault_overrun && !report_good;
+    ev_notag    <= report && report_good && fault_notag;
+    ev_badtag   <= report && report_good
+                && (fault_badtag || ((fault_nosci || fault_nosa) && tag_fault));
+    ev_nosci    <= report && report_good && fault_nosci && !tag_fault;
+    ev_nosa     <= report && report_good && fault_nosa && !tag_fault;
 
     case (state)
       ST_IDLE:
-        if (take && in_ctl == `KD_CTL_HEAD) begin
-          has_tag     <= 1'b0;
-          ended       <= 1'b0;
-          rsp_got     <= 1'b0;
-          accepted    <= 1'b0;
-          number      <= number + 2'd1;
-          word_index  <= 3'd0;
-          secure      <= 6'd0;
-          len_a       <= 7'd0;
-          len_c       <= 11'd0;
-          ctr         <= 8'd2;
-          held_bytes  <= 5'd0;
-          held_full   <= 1'b0;
-          held_odd    <= 1'b0;
-          fill_pos    <= 3'd0;
-          fill_bytes  <= 5'd0;
-          fill_c      <= 1'b0;
-          fill_first  <= 1'b1;
-          fill_second <= 1'b0;
-          if (room) begin
-            state <= ST_ADDR;
-          end else begin
-            ev_overrun <= 1'b1;
-            state      <= ST_DISCARD;
-          end
+        if (take_idle && w_head) begin
+          has_tag       <= 1'b0;
+          rsp_got       <= 1'b0;
+          accepted      <= 1'b0;
+          number        <= number + 2'd1;
+          word_index    <= 3'd0;
+          pn_zero_armed <= 1'b0;
+          tail          <= 7'd0;
+          len_a         <= 7'd0;
+          len_c         <= 11'd0;
+          ctr           <= 8'd2;
+          held_bytes    <= 5'd0;
+          held_full     <= 1'b0;
+          held_odd      <= 1'b0;
+          fill_pos      <= 3'd0;
+          fill_bytes    <= 5'd0;
+          fill_c        <= 1'b0;
+          fill_first    <= 1'b1;
+          fill_second   <= 1'b0;
+          fault_overrun <= !room;
+          fault_notag   <= 1'b0;
+          fault_badtag  <= 1'b0;
+          fault_nosci   <= 1'b0;
+          fault_nosa    <= 1'b0;
+          state         <= room ? ST_ADDR : ST_DISCARD;
         end
 
       ST_ADDR:
-        if (take) begin
-          if (!in_two) begin
-            ev_notag <= in_end && in_data[`KD_END_GOOD];
-            state    <= in_end ? ST_IDLE : ST_DISCARD;
-          end else if (fill_pos == 3'd5) begin
+        if (take_head) begin
+          case (fill_pos)
+            3'd3:    sci[63:48] <= word_data;
+            3'd4:    sci[47:32] <= word_data;
+            3'd5:    sci[31:0]  <= {word_data, 16'h0001};
+            default: ;
+          endcase
+          if (fill_pos == 3'd5)
             state <= ST_TYPE;
-          end
         end
 
       ST_TYPE, ST_ETYPE:
-        if (take) begin
-          if (is_vlan) begin
+        if (take_head) begin
+          if (w_vlan && state == ST_TYPE) begin
             has_tag <= 1'b1;
             state   <= ST_TCI;
-          end else if (is_macsec) begin
-            state <= ST_TCISL;
           end else begin
-            ev_notag <= !in_end || in_data[`KD_END_GOOD];
-            state    <= in_end ? ST_IDLE : ST_DISCARD;
+            state <= ST_TCISL;
           end
         end
 
       ST_TCI:
-        if (take) begin
-          tci <= in_data;
-          if (in_two) begin
-            state <= ST_ETYPE;
-          end else begin
-            ev_notag <= !in_end || in_data[`KD_END_GOOD];
-            state    <= in_end ? ST_IDLE : ST_DISCARD;
-          end
+        if (take_head) begin
+          tci   <= word_data;
+          state <= ST_ETYPE;
         end
 
       ST_TCISL:
-        if (take) begin
-          tci_an <= in_data[15:8];
-          sl     <= in_data[5:0];
-          if (!in_two || tci_bad) begin
-            ev_badtag <= !in_end || in_data[`KD_END_GOOD];
-            state     <= in_end ? ST_IDLE : ST_DISCARD;
-          end else begin
-            state <= ST_PN;
-          end
+        if (take_head) begin
+          tci_an <= word_data[15:8];
+          sl     <= word_data[5:0];
+          state  <= ST_PN;
         end
 
       ST_PN, ST_SCI:
-        if (take) begin
-          word_index   <= word_index + 3'd1;
-          pn_high_zero <= in_data == 16'h0000;
-          if (!in_two || (state == ST_PN && word_index == 3'd1 && pn_zero)) begin
-            ev_badtag <= !in_end || in_data[`KD_END_GOOD];
-            state     <= in_end ? ST_IDLE : ST_DISCARD;
-          end else if (state == ST_PN && word_index == 3'd1) begin
+        if (take_head) begin
+          if (s_sci)
+            case (word_index[1:0])
+              2'd2:    sci[63:48] <= word_data;
+              2'd3:    sci[47:32] <= word_data;
+              2'd0:    sci[31:16] <= word_data;
+              default: sci[15:0]  <= word_data;
+            endcase
+          word_index    <= word_index + 3'd1;
+          pn_zero_armed <= (VARIANT == `KD_STD) && s_pn && word_index == 3'd0 && w_zero;
+          if (state == ST_PN && word_index == 3'd1) begin
             state <= tci_an[5] ? ST_SCI : ST_WAIT;
-            req   <= !tci_an[5];
+            req   <= !tci_an[5] && !header_fault;
           end else if (state == ST_SCI && word_index == 3'd5) begin
             state <= ST_WAIT;
-            req   <= 1'b1;
+            req   <= !header_fault;
           end
         end
 
       ST_WAIT:
         if (rsp_got && !req) begin
           if (got_nosa || got_nosci) begin
-            ev_nosa  <= got_nosa;
-            ev_nosci <= !got_nosa && got_nosci;
-            state    <= ended ? ST_IDLE : ST_DISCARD;
+            fault_nosa  <= got_nosa;
+            fault_nosci <= !got_nosa && got_nosci;
+            state       <= ST_DISCARD;
           end else begin
             accepted <= 1'b1;
             state    <= offset_zero ? ST_CLEAR : ST_DATA;
@@ -464,24 +532,36 @@ module kd_former_ingress #(
           state <= ST_DATA;
 
       ST_DATA:
-        if (take && in_end)
+        if (take_data && w_end)
           state <= ST_FLUSH;
 
       ST_FLUSH:
-        if (!closing && (!held_odd || write))
+        if (!closing && (!held_odd || write_flush))
           state <= ST_ICV;
 
       ST_ICV:
-        if (write && fill_pos == 3'd7)
+        if (write_icv && fill_pos == 3'd7)
           state <= ST_IDLE;
 
       ST_DISCARD:
-        if (take && in_end)
+        if (take_drop && w_end)
           state <= ST_IDLE;
 
       default:
         state <= ST_IDLE;
     endcase
+
+    // A header fault leaves the frame one cycle late, so that the state and
+    // the wide per-frame registers never wait for the parse checks. Nothing
+    // is taken or written in that cycle.
+    fault_pending <= head_drop;
+    fault_end     <= w_end;
+    if (head_drop) begin
+      fault_notag  <= s_addr || s_type || s_tci || s_etype;
+      fault_badtag <= s_tcisl || s_pn || s_sci;
+    end
+    if (fault_pending)
+      state <= fault_end ? ST_IDLE : ST_DISCARD;
 
     // A frame dropped at parse takes its first block with it, one cycle
     // later so that the parse checks stay off the fill path. The L block of
@@ -503,8 +583,16 @@ module kd_former_ingress #(
       fill_full    <= 1'b0;
       closing      <= 1'b0;
       dropped      <= 1'b0;
+      fault_pending <= 1'b0;
       q_valid      <= 1'b0;
       unanswered   <= 2'd0;
+      report       <= 1'b0;
+      ev_notag     <= 1'b0;
+      ev_badtag    <= 1'b0;
+      ev_nosa      <= 1'b0;
+      ev_nosci     <= 1'b0;
+      ev_overrun   <= 1'b0;
+      ev_aborted   <= 1'b0;
     end
   end
 

@@ -88,7 +88,8 @@ module kd_lane #(
   output     [3:0]         ev_in_badtag,
   output     [3:0]         ev_in_nosa,
   output     [3:0]         ev_in_nosci,
-  output     [3:0]         ev_in_overrun
+  output     [3:0]         ev_in_overrun,
+  output     [3:0]         ev_in_aborted
 );
 
   localparam AES_LAT   = (VARIANT == `KD_XPN) ? `KD_AES_LAT_XPN : `KD_AES_LAT_STD;
@@ -105,6 +106,7 @@ module kd_lane #(
   wire [1:0]   rsp_number;
   wire [1:0]   rsp_ch;
   wire [3:0]   verdict_done;
+  wire [3:0]   parse_aborted;
 
   kd_splitter #(
     .VARIANT(VARIANT), .DIR(DIR), .TX_AW(TX_AW),
@@ -126,8 +128,22 @@ module kd_lane #(
     .iss_ctx(iss_ctx), .iss_u(iss_u), .iss_data(iss_data), .iss_block(iss_block),
     .ev_out_drop_down(ev_out_drop_down), .ev_out_drop_nosa(ev_out_drop_nosa),
     .ev_in_notag(ev_in_notag), .ev_in_badtag(ev_in_badtag), .ev_in_nosa(ev_in_nosa),
-    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun)
+    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun),
+    .ev_in_aborted(parse_aborted)
   );
+
+  // ABORTED FRAMES DROPPED AT PARSE
+  // Held back in every cycle with rxa_valid, the only cycles in which the SA
+  // table raises its own ev_in_aborted, so the top level can OR the two.
+  reg [3:0] aborted_wait;
+
+  assign ev_in_aborted = aborted_wait & {4{!rxa_valid}};
+
+  always @(posedge clk) begin
+    aborted_wait <= (aborted_wait & {4{rxa_valid}}) | parse_aborted;
+    if (rst)
+      aborted_wait <= 4'b0000;
+  end
 
   // AES
   // A blocks need no keystream. The L block's slot computes E(K, J0), so the
@@ -155,8 +171,24 @@ module kd_lane #(
       h_store[kx_ctx_held] <= kx_h;
   end
 
+  // OUTPUT SHAPE
+  // Halfwords the realigner writes for the block: the last step, none at
+  // all, an odd end and the 802.1Q tag in front. Worked out at issue so that
+  // the realigner's arrival path does no arithmetic.
+  wire       i_l         = iss_kind == `KD_KIND_L;
+  wire [4:0] i_bytes     = iss_u[4:0];
+  wire [2:0] i_start     = DIR ? iss_u[7:5] : 3'd0;
+  wire       i_tag       = !i_l && iss_first && iss_u[24];
+  wire [3:0] i_halfwords = (DIR && iss_first) ? 4'd6 : i_bytes[4:1] + {3'b0, i_bytes[0]};
+  wire [4:0] i_span      = {1'b0, i_halfwords} - {2'b0, i_start} + (i_tag ? 5'd2 : 5'd0);
+  wire       i_none      = !i_l && (i_span == 5'd0 || i_span[4]);
+  wire [3:0] i_last      = i_l ? (DIR ? 4'd0 : iss_u[22] ? 4'd9 : 4'd8)
+                         : i_none ? 4'd0 : i_span[3:0] - 4'd1;
+  wire       i_odd       = i_l ? iss_u[22] : i_bytes[0] && !(DIR && iss_first);
+  wire [6:0] iss_shape   = {i_last, i_none, i_odd, i_tag};
+
   // KEYSTREAM WAIT
-  localparam DELAY_W = 1 + 2 + 2 + 3 + 1 + 26 + 128;
+  localparam DELAY_W = 1 + 2 + 2 + 3 + 1 + 7 + 26 + 128;
 
   wire [DELAY_W-1:0] delay_out;
 
@@ -164,7 +196,7 @@ module kd_lane #(
     .WIDTH(DELAY_W), .STEPS(AES_LAT / 2)
   ) keystream_wait (
     .clk(clk), .step(!phase[0]),
-    .in({iss_valid, iss_kind, iss_ch, iss_ctx, iss_first, iss_u, iss_data}),
+    .in({iss_valid, iss_kind, iss_ch, iss_ctx, iss_first, iss_shape, iss_u, iss_data}),
     .out(delay_out)
   );
 
@@ -173,6 +205,7 @@ module kd_lane #(
   wire [1:0]   x_ch    = delay_out[DELAY_W-4 -: 2];
   wire [2:0]   x_ctx   = delay_out[DELAY_W-6 -: 3];
   wire         x_first = delay_out[DELAY_W-9];
+  wire [6:0]   x_shape = delay_out[160:154];
   wire [25:0]  x_u     = delay_out[153:128];
   wire [127:0] x_data  = delay_out[127:0];
 
@@ -187,10 +220,19 @@ module kd_lane #(
     end
   endgenerate
 
-  wire [15:0] data_g = (x_l)       ? 16'h0000 : byte_mask;
-  wire [15:0] ks_g   = (!DIR && x_c) ? byte_mask : 16'h0000;
-  wire [15:0] data_x = (!DIR && x_l) ? 16'h0000 : 16'hFFFF;
-  wire [15:0] ks_x   = x_l ? 16'hFFFF : x_c ? byte_mask : 16'h0000;
+  // The delay line shows a block for an odd and then an even cycle, and the
+  // block is used in the even one. Its byte masks and length block are
+  // registered from the odd cycle, so the even cycle only applies them.
+  reg [15:0]  data_g, ks_g, data_x, ks_x;
+  reg [127:0] lengths;
+
+  always @(posedge clk) begin
+    data_g  <= x_l ? 16'h0000 : byte_mask;
+    ks_g    <= (!DIR && x_c) ? byte_mask : 16'h0000;
+    data_x  <= (!DIR && x_l) ? 16'h0000 : 16'hFFFF;
+    ks_x    <= x_l ? 16'hFFFF : x_c ? byte_mask : 16'h0000;
+    lengths <= x_l ? {54'd0, x_u[6:0], 3'd0, 50'd0, x_u[17:7], 3'd0} : 128'd0;
+  end
 
   function [127:0] spread;
     input [15:0] mask;
@@ -201,15 +243,14 @@ module kd_lane #(
     end
   endfunction
 
-  wire [127:0] lengths = {54'd0, x_u[6:0], 3'd0, 50'd0, x_u[17:7], 3'd0};
-  wire [127:0] x_hash  = (x_data & spread(data_g)) ^ (ks & spread(ks_g))
-                       | (x_l ? lengths : 128'd0);
+  wire [127:0] x_hash  = (x_data & spread(data_g)) ^ (ks & spread(ks_g)) | lengths;
   wire [127:0] x_out   = (x_data & spread(data_x)) ^ (ks & spread(ks_x));
 
   reg          e_valid, e_first;
   reg  [1:0]   e_kind, e_ch;
   reg  [2:0]   e_ctx;
   reg  [25:0]  e_u;
+  reg  [6:0]   e_shape;
   reg  [127:0] e_hash, e_out;
 
   always @(posedge clk) begin
@@ -219,6 +260,7 @@ module kd_lane #(
     e_ctx   <= x_ctx;
     e_first <= x_first;
     e_u     <= x_u;
+    e_shape <= x_shape;
     e_hash  <= x_hash;
     e_out   <= x_out;
     if (rst)
@@ -240,9 +282,9 @@ module kd_lane #(
   // HASH WAIT
   // The realigner sees each block in the cycle its GHASH result would
   // appear, so an L block meets its S there.
-  localparam PIPE_W = 1 + 2 + 2 + 3 + 1 + 26 + 128;
+  localparam PIPE_W = 1 + 2 + 2 + 3 + 1 + 7 + 26 + 128;
 
-  wire [PIPE_W-1:0] pipe_in = {e_valid, e_kind, e_ch, e_ctx, e_first, e_u, e_out};
+  wire [PIPE_W-1:0] pipe_in = {e_valid, e_kind, e_ch, e_ctx, e_first, e_shape, e_u, e_out};
   wire [PIPE_W-1:0] pipe_out;
 
   generate
@@ -273,6 +315,7 @@ module kd_lane #(
   wire [1:0]   p_ch    = pipe_out[PIPE_W-4 -: 2];
   wire [2:0]   p_ctx   = pipe_out[PIPE_W-6 -: 3];
   wire         p_first = pipe_out[PIPE_W-9];
+  wire [6:0]   p_shape = pipe_out[160:154];
   wire [25:0]  p_u     = pipe_out[153:128];
   wire [127:0] p_out   = pipe_out[127:0];
   wire         p_l     = p_kind == `KD_KIND_L;
@@ -293,18 +336,26 @@ module kd_lane #(
   endgenerate
 
   // REALIGNER
-  wire [3:0] overflow;
+  // The verdict store is written with the splitter's response a cycle late.
+  reg  [3:0]  stored_gen;
+  reg  [63:0] stored_pn;
+  wire [3:0]  overflow;
+
+  always @(posedge clk) begin
+    stored_gen <= rxr_gen;
+    stored_pn  <= rxr_pn;
+  end
 
   kd_realign #(.DIR(DIR), .RW(RW)) realign (
     .clk(clk), .rst(rst),
     .arrive(p_valid), .arrive_ch(p_ch), .arrive_r(arrive_r), .arrive_l(p_l),
-    .arrive_first(p_first), .arrive_u(p_u), .arrive_ctx(p_ctx),
+    .arrive_first(p_first), .arrive_u(p_u), .arrive_shape(p_shape), .arrive_ctx(p_ctx),
     .arrive_icv_ok(tag == 128'd0),
     .tx_ok(tx_ok), .tx_valid(tx_valid), .tx_ctl(tx_ctl), .tx_data(tx_data),
     .tx_commit(tx_commit), .tx_drop(tx_drop),
     .txd_valid(txd_valid), .txd_ctx(txd_ctx),
     .rsp_valid(rsp_valid), .rsp_ch(rsp_ch), .rsp_number(rsp_number),
-    .rxr_gen(rxr_gen), .rxr_pn(rxr_pn),
+    .rxr_gen(stored_gen), .rxr_pn(stored_pn),
     .rxv_valid(rxv_valid), .rxv_ch(rxv_ch), .rxv_ctx(rxv_ctx), .rxv_gen(rxv_gen),
     .rxv_pn(rxv_pn), .rxv_icv_ok(rxv_icv_ok), .rxv_good(rxv_good), .rxv_badtag(rxv_badtag),
     .rxv_octets(rxv_octets), .rxa_valid(rxa_valid), .rxa_ok(rxa_ok),

@@ -39,6 +39,8 @@ module kd_pause_ctrl #(
   localparam signed [DEBT_W-1:0] DEBT_STEP  = 3 * SPACING;
   localparam signed [DEBT_W-1:0] DEBT_FLOOR = -6 * SPACING;
   localparam signed [DEBT_W-1:0] DEBT_CEIL  = 1 << 18;
+  localparam [DEBT_W-1:0]        LEVEL_CEIL = DEBT_CEIL - DEBT_FLOOR;
+  localparam [DEBT_W-1:0]        LEVEL_STEP = DEBT_STEP;
 
   // Constant products as shifts and adds, to keep them out of multipliers.
   function [B_W-1:0] frames_times;
@@ -81,9 +83,16 @@ module kd_pause_ctrl #(
       lane_bytes <= lane_next[LANE_W-1:0];
 
   // BACKLOG
-  // A frame still arriving is counted with its overhead as well, so the
-  // backlog never lags the buffer.
-  wire [8:0] frames = {1'b0, buffer_frames} + {8'd0, buffer_words != 0};
+  // The port's figures leave its pointer arithmetic unregistered, so they are
+  // registered on entry. A frame still arriving is counted with its overhead
+  // as well, so the backlog never lags the buffer.
+  reg [RX_AW:0] words_in;
+  reg           nonempty_in;
+  reg [7:0]     frames_in;
+  reg [TX_AW:0] wan_in;
+  reg           sci_in;
+
+  wire [8:0] frames = {1'b0, frames_in} + {8'd0, nonempty_in};
 
   reg [B_W-1:0] word_bytes;
   reg [B_W-1:0] overhead_bytes;
@@ -92,17 +101,27 @@ module kd_pause_ctrl #(
 
   always @(posedge clk)
     if (rst) begin
+      words_in       <= {(RX_AW+1){1'b0}};
+      nonempty_in    <= 1'b0;
+      frames_in      <= 8'd0;
+      wan_in         <= {(TX_AW+1){1'b0}};
+      sci_in         <= 1'b0;
       word_bytes     <= {B_W{1'b0}};
       overhead_bytes <= {B_W{1'b0}};
       backlog        <= {B_W{1'b0}};
       threshold      <= THRESHOLD[B_W-1:0];
     end else begin
-      word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, buffer_words, 1'b0} +
-                        {{(B_W-TX_AW-2){1'b0}}, wan_words, 1'b0} +
+      words_in       <= buffer_words;
+      nonempty_in    <= buffer_words != 0;
+      frames_in      <= buffer_frames;
+      wan_in         <= wan_words;
+      sci_in         <= sci;
+      word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, words_in, 1'b0} +
+                        {{(B_W-TX_AW-2){1'b0}}, wan_in, 1'b0} +
                         {{(B_W-LANE_W){1'b0}}, lane_bytes};
-      overhead_bytes <= sci ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
+      overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
       backlog        <= word_bytes + overhead_bytes;
-      threshold      <= sci ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
+      threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
     end
 
   // PAUSE IN FORCE
@@ -118,11 +137,13 @@ module kd_pause_ctrl #(
   // fall of D/84 byte times per byte time is 1024/3 ticks per core cycle,
   // taken as 341, 341, 342 over three cycles.
   reg  [1:0]               third;
-  reg  signed [DEBT_W-1:0] debt;
+  reg                      idle;          // client_idle, registered
+  reg  [8:0]               fall;          // applied one cycle after it is formed
+  // The debt is held as its height above the floor, so the floor is the
+  // borrow of the fall and the ceiling a compare done beside the step.
+  reg  [DEBT_W-1:0]        level;
 
-  wire signed [DEBT_W-1:0] fall = TICKS_PER_CYCLE +
-                                  (client_idle ? (third == 2'd2 ? 342 : 341) : 0);
-  wire signed [DEBT_W-1:0] debt_after = debt + DEBT_STEP;
+  wire [DEBT_W:0]          level_fallen = {1'b0, level} - {{(DEBT_W-8){1'b0}}, fall};
 
   // REQUEST
   // Ticks on both sides: 3 B - 3 T >= remaining. The margin is registered
@@ -181,7 +202,7 @@ module kd_pause_ctrl #(
 
       stage <= {stage[1:0], request};
       if (request) begin
-        debt_taken  <= debt_after;
+        debt_taken  <= $signed(level) + DEBT_FLOOR + DEBT_STEP;
         above_taken <= above_resume;
       end
       debt_blocks    <= debt_taken[DEBT_W-2:6] + {{(DEBT_W-7){1'b0}}, debt_taken[5:0] != 6'd0} +
@@ -195,7 +216,9 @@ module kd_pause_ctrl #(
   always @(posedge clk)
     if (rst) begin
       third        <= 2'd0;
-      debt         <= DEBT_FLOOR;
+      idle         <= 1'b0;
+      fall         <= 9'd0;
+      level        <= {DEBT_W{1'b0}};
       remaining    <= {REM_W{1'b0}};
       quanta_sent  <= 13'd0;
       pending      <= 1'b0;
@@ -204,15 +227,17 @@ module kd_pause_ctrl #(
       pause_quanta <= 16'd0;
     end else begin
       third     <= (third == 2'd2) ? 2'd0 : third + 2'd1;
+      idle      <= client_idle;
+      fall      <= TICKS_PER_CYCLE + (idle ? (third == 2'd2 ? 9'd342 : 9'd341) : 9'd0);
       pause_req <= 1'b0;
 
       // debt, one step per request, falling to its floor
       if (request)
-        debt <= (debt_after > DEBT_CEIL) ? DEBT_CEIL : debt_after;
-      else if (debt - fall < DEBT_FLOOR)
-        debt <= DEBT_FLOOR;
+        level <= (level > LEVEL_CEIL - LEVEL_STEP) ? LEVEL_CEIL : level + LEVEL_STEP;
+      else if (level_fallen[DEBT_W])
+        level <= {DEBT_W{1'b0}};
       else
-        debt <= debt - fall;
+        level <= level_fallen[DEBT_W-1:0];
 
       if (pause_sent)
         remaining <= pause_ticks;

@@ -14,6 +14,7 @@ module kd_realign #(
   input               arrive_l,
   input               arrive_first,
   input      [25:0]   arrive_u,
+  input      [6:0]    arrive_shape,
   input      [2:0]    arrive_ctx,
   input               arrive_icv_ok,
 
@@ -65,7 +66,8 @@ module kd_realign #(
       kd_realign_channel #(.DIR(DIR), .RW(RW)) unit (
         .clk(clk), .rst(rst),
         .arrive(arrive && arrive_ch == c), .arrive_r(arrive_r), .arrive_l(arrive_l),
-        .arrive_first(arrive_first), .arrive_u(arrive_u), .arrive_ctx(arrive_ctx),
+        .arrive_first(arrive_first), .arrive_u(arrive_u), .arrive_shape(arrive_shape),
+        .arrive_ctx(arrive_ctx),
         .arrive_icv_ok(arrive_icv_ok),
         .tx_ok(tx_ok[c]), .hold_end(verdict_open[c]), .tx_valid(tx_valid[c]), .tx_ctl(tx_ctl[2*c +: 2]),
         .tx_data(tx_data[16*c +: 16]),
@@ -92,7 +94,7 @@ module kd_realign #(
     pick_valid = 1'b0;
     for (n = 3; n >= 0; n = n - 1)
       if (pending[n]) begin
-        pick       = n;
+        pick       = n[1:0];
         pick_valid = 1'b1;
       end
   end
@@ -120,7 +122,7 @@ module kd_realign #(
       end
       if (done[k])
         pending[k] <= 1'b1;
-      else if (pick_valid && pick == k)
+      else if (pick_valid && pick == k[1:0])
         pending[k] <= 1'b0;
     end
 

@@ -15,6 +15,7 @@ module kd_realign_channel #(
   input               arrive_l,
   input               arrive_first,
   input      [25:0]   arrive_u,
+  input      [6:0]    arrive_shape,                     // {last, none, odd, tag}
   input      [2:0]    arrive_ctx,
   input               arrive_icv_ok,
 
@@ -33,16 +34,13 @@ module kd_realign_channel #(
 );
 
   // ITEM SHAPE
-  // Worked out on arrival so that the emit path only compares registers.
-  wire [4:0] a_bytes     = arrive_u[4:0];
-  wire [2:0] a_start     = DIR ? arrive_u[7:5] : 3'd0;
-  wire       a_tag       = !arrive_l && arrive_first && arrive_u[24];
-  wire [3:0] a_halfwords = (DIR && arrive_first) ? 4'd6 : a_bytes[4:1] + {3'b0, a_bytes[0]};
-  wire [4:0] a_span      = {1'b0, a_halfwords} - {2'b0, a_start} + (a_tag ? 5'd2 : 5'd0);
-  wire       a_none      = !arrive_l && (a_span == 5'd0 || a_span[4]);
-  wire [3:0] a_last      = arrive_l ? (DIR ? 4'd0 : arrive_u[22] ? 4'd9 : 4'd8)
-                         : a_none ? 4'd0 : a_span[3:0] - 4'd1;
-  wire       a_odd       = arrive_l ? arrive_u[22] : a_bytes[0] && !(DIR && arrive_first);
+  // Worked out by the lane before the hash wait, so that neither the arrival
+  // nor the emit path does arithmetic.
+  wire [2:0] a_start = DIR ? arrive_u[7:5] : 3'd0;
+  wire [3:0] a_last  = arrive_shape[6:3];
+  wire       a_none  = arrive_shape[2];
+  wire       a_odd   = arrive_shape[1];
+  wire       a_tag   = arrive_shape[0];
 
   // ENTRIES
   // Kept in registers: two words of a 16-deep RAM cell would waste the rest.
@@ -157,7 +155,8 @@ module kd_realign_channel #(
   reg  [15:0] out_other;
   reg         out_use_other, out_high_only, out_with_residue;
 
-  wire frame_start = cur_valid && !cur_l && cur_first && step == 4'd0;
+  // an egress frame cut before its first byte has only its L block
+  wire frame_start = cur_valid && cur_first && step == 4'd0;
   wire cut_now     = frame_start ? !tx_ok : (cut || !tx_ok);
 
   // EMIT
@@ -182,7 +181,7 @@ module kd_realign_channel #(
     cut <= cut_now;
 
     if (frame_start)
-      length <= (emit_ctl == `KD_CTL_DATA1) ? 12'd1 : 12'd2;
+      length <= !emit ? 12'd0 : (emit_ctl == `KD_CTL_DATA1) ? 12'd1 : 12'd2;
     else if (emit && !emit_end)
       length <= length + ((emit_ctl == `KD_CTL_DATA1) ? 12'd1 : 12'd2);
 
@@ -236,9 +235,9 @@ module kd_realign_channel #(
   integer e;
   always @(posedge clk) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
-      if (arrive && write_index == e)
+      if (arrive && write_index == e[0])
         entry_valid[e] <= 1'b1;
-      else if (finish && read_index == e)
+      else if (finish && read_index == e[0])
         entry_valid[e] <= 1'b0;
     end
     if (rst)

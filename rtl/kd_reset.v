@@ -65,10 +65,12 @@ module kd_reset (
 
   // TRANSMIT RESETS
   // One synchronizer per port, so each can sit beside its port instead of
-  // one net crossing the die within a 125 MHz cycle.
+  // one net crossing the die within a 125 MHz cycle. Each keeps its own
+  // hierarchy level, or synthesis merges the eight identical chains.
   genvar port;
   generate
     for (port = 0; port < 8; port = port + 1) begin : tx_sync
+      (* keep_hierarchy *)
       kd_rst_sync #(.STAGES(3)) sync (
         .clk(clk_tx), .arst_in(!pll_lock), .rst_out(tx_rst[port])
       );

@@ -49,7 +49,7 @@ module kd_splitter #(
   input      [1:0]         rxr_offset,
   input      [3:0]         verdict_done,
 
-  // responses, for the verdict store
+  // responses a cycle late, for the verdict store
   output                   rsp_valid,
   output     [1:0]         rsp_ch,
   output     [1:0]         rsp_number,
@@ -70,7 +70,8 @@ module kd_splitter #(
   output     [3:0]         ev_in_badtag,
   output     [3:0]         ev_in_nosa,
   output     [3:0]         ev_in_nosci,
-  output     [3:0]         ev_in_overrun
+  output     [3:0]         ev_in_overrun,
+  output     [3:0]         ev_in_aborted
 );
 
   // SLOT SELECT
@@ -123,6 +124,7 @@ module kd_splitter #(
         assign ev_in_nosa[c]    = 1'b0;
         assign ev_in_nosci[c]   = 1'b0;
         assign ev_in_overrun[c] = 1'b0;
+        assign ev_in_aborted[c] = 1'b0;
       end else begin : ingress
         kd_former_ingress #(
           .VARIANT(VARIANT), .TX_AW(TX_AW), .HOLD_ROOM_WORDS(HOLD_ROOM_WORDS)
@@ -140,7 +142,8 @@ module kd_splitter #(
           .head_data(head_data[128*c +: 128]), .head_parity(head_parity[c]),
           .tx_words(tx_words[(TX_AW+1)*c +: TX_AW+1]), .verdict_done(verdict_done[c]),
           .ev_notag(ev_in_notag[c]), .ev_badtag(ev_in_badtag[c]), .ev_nosa(ev_in_nosa[c]),
-          .ev_nosci(ev_in_nosci[c]), .ev_overrun(ev_in_overrun[c])
+          .ev_nosci(ev_in_nosci[c]), .ev_overrun(ev_in_overrun[c]),
+          .ev_aborted(ev_in_aborted[c])
         );
         assign ev_out_drop_down[c] = 1'b0;
         assign ev_out_drop_nosa[c] = 1'b0;
@@ -234,25 +237,42 @@ module kd_splitter #(
     rxq_valid = (DIR == 1) && out_busy;
   end
 
-  assign rsp_valid  = r_valid;
-  assign rsp_ch     = order[order_read];
-  assign rsp_number = number[2*rsp_ch +: 2];
+  wire [1:0] r_ch = order[order_read];
 
   always @(*) begin
     rsp = 4'b0000;
-    rsp[rsp_ch] = r_valid;
+    rsp[r_ch] = r_valid;
   end
+
+  // RESPONSE STORE
+  // The IV store and the realigner's verdict store are written a cycle after
+  // the response, which keeps the order lookup off their write addresses. A
+  // frame's first block issues two cycles after its response at the earliest.
+  wire [2:0]  r_ctx = DIR ? rxr_ctx : txr_ctx;
+  wire [95:0] r_iv  = DIR ? rxr_iv : txr_iv;
+  reg         stored_valid;
+  reg [1:0]   stored_ch, stored_number;
+  reg [98:0]  stored_iv;
+
+  always @(posedge clk) begin
+    stored_valid  <= r_valid && !rst;
+    stored_ch     <= r_ch;
+    stored_number <= number[2*r_ch +: 2];
+    stored_iv     <= {r_ctx, r_iv};
+  end
+
+  assign rsp_valid  = stored_valid;
+  assign rsp_ch     = stored_ch;
+  assign rsp_number = stored_number;
 
   // IV STORE
   // Two frames of a channel can be in the former at once, so the IV and
   // context are kept per channel and frame parity.
   reg [98:0] iv_store [0:7];
-  wire [2:0]  r_ctx = DIR ? rxr_ctx : txr_ctx;
-  wire [95:0] r_iv  = DIR ? rxr_iv : txr_iv;
 
   always @(posedge clk)
-    if (r_valid)
-      iv_store[{rsp_ch, rsp_number[0]}] <= {r_ctx, r_iv};
+    if (stored_valid)
+      iv_store[{stored_ch, stored_number[0]}] <= stored_iv;
 
   wire [98:0] iv_read = iv_store[{slot_ch, head_parity[slot_ch]}];
 

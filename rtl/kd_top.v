@@ -227,6 +227,7 @@ module kd_top #(
   wire [3:0]  ev_out_drop_down, ev_out_drop_nosa, ev_out_frame, ev_out_aborted;
   wire [47:0] ev_out_octets;
   wire [3:0]  ev_in_notag, ev_in_badtag, ev_in_nosa, ev_in_nosci, ev_in_overrun;
+  wire [3:0]  ev_lane_aborted;
 
   // EGRESS LANE
   // Client RX streams in, WAN TX streams out.
@@ -256,7 +257,8 @@ module kd_top #(
     .ev_out_drop_down(ev_out_drop_down), .ev_out_drop_nosa(ev_out_drop_nosa),
     .ev_out_frame(ev_out_frame), .ev_out_aborted(ev_out_aborted),
     .ev_out_octets(ev_out_octets),
-    .ev_in_notag(), .ev_in_badtag(), .ev_in_nosa(), .ev_in_nosci(), .ev_in_overrun()
+    .ev_in_notag(), .ev_in_badtag(), .ev_in_nosa(), .ev_in_nosci(), .ev_in_overrun(),
+    .ev_in_aborted()
   );
 
   // INGRESS LANE
@@ -290,7 +292,7 @@ module kd_top #(
     .ev_out_drop_down(), .ev_out_drop_nosa(), .ev_out_frame(), .ev_out_aborted(),
     .ev_out_octets(),
     .ev_in_notag(ev_in_notag), .ev_in_badtag(ev_in_badtag), .ev_in_nosa(ev_in_nosa),
-    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun)
+    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun), .ev_in_aborted(ev_lane_aborted)
   );
 
   // REGISTER BUS
@@ -354,7 +356,7 @@ module kd_top #(
     .ev_in_notvalid(ev_in_notvalid), .ev_in_notag(ev_in_notag),
     .ev_in_badtag(ev_in_badtag), .ev_in_nosa(ev_in_nosa), .ev_in_nosci(ev_in_nosci),
     .ev_in_overrun(ev_in_overrun), .ev_in_stale(ev_in_stale), .ev_in_tagerr(ev_in_tagerr),
-    .ev_in_aborted(ev_in_aborted)
+    .ev_in_aborted(ev_in_aborted | ev_lane_aborted)
   );
 
   // HOST

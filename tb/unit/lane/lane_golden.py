@@ -24,6 +24,7 @@ class Sa:
     sci: bytes
     sc: bool
     offset_code: int
+    es: bool = False        # ES set, SC clear: the SCI is the MAC SA and 0x0001
     drop: bool = False
     reason: int = 0
     nosa: bool = False
@@ -40,6 +41,7 @@ class Frame:
     event: str | None = None          # drop counted by the lane
     verdict: dict = field(default_factory=dict)
     asked: bool = False               # reaches the SA table
+    cut: bool = False                 # ended by a FIFO reset: HEAD 0, END with overflow set
 
 
 def split_client(client):
@@ -50,18 +52,19 @@ def split_client(client):
     return head, tag, secure
 
 
-def sectag(sa, secure_len):
-    sl = secure_len if secure_len < 48 else 0
-    tci = (0x20 if sa.sc else 0) | 0x08 | 0x04 | (sa.an & 3)
+def sectag(sa, secure_len, cut=False):
+    # a cut frame's HEAD gives no length, so its SL is 0
+    sl = secure_len if secure_len < 48 and not cut else 0
+    tci = (0x40 if sa.es else 0) | (0x20 if sa.sc else 0) | 0x08 | 0x04 | (sa.an & 3)
     body = bytes([tci, sl]) + (sa.pn & 0xFFFFFFFF).to_bytes(4, "big")
     if sa.sc:
         body += sa.sci
     return ETYPE_MACSEC.to_bytes(2, "big") + body
 
 
-def gcm_parts(key, sa, head, secure):
+def gcm_parts(key, sa, head, secure, cut=False):
     """Return (sectag, clear offset part, ciphertext, tag)."""
-    tagbytes = sectag(sa, len(secure))
+    tagbytes = sectag(sa, len(secure), cut)
     offset = OFFSETS[sa.offset_code]
     clear, confidential = secure[:offset], secure[offset:]
     aad = head + tagbytes + clear
@@ -70,11 +73,24 @@ def gcm_parts(key, sa, head, secure):
 
 
 def egress_expect(key, frame):
+    if len(frame.client) < 12:
+        # no SecTAG: the address bytes alone are A, and the ICV is inverted
+        icv = AESGCM(key).encrypt(frame.sa.iv, b"", frame.client)
+        return frame.client + bytes(b ^ 0xFF for b in icv)
     head, tag, secure = split_client(frame.client)
-    tagbytes, clear, cipher, icv = gcm_parts(key, frame.sa, head, secure)
+    tagbytes, clear, cipher, icv = gcm_parts(key, frame.sa, head, secure, frame.cut)
     if not frame.good:
         icv = bytes(b ^ 0xFF for b in icv)
     return head + tag + tagbytes + clear + cipher + icv
+
+
+def sci_of(sa, frame_bytes):
+    """SCI the ingress former names in its request, or None."""
+    if sa.sc:
+        return int.from_bytes(sa.sci, "big")
+    if sa.es:
+        return (int.from_bytes(frame_bytes[6:12], "big") << 16) | 0x0001
+    return None
 
 
 def egress_check(key, sa, wan):
@@ -115,15 +131,15 @@ def ingress_build(key, frame, fault=None):
     return head + tag + tagbytes + clear + cipher + icv
 
 
-def words(frame_bytes, good=True, fcs_error=False):
+def words(frame_bytes, good=True, fcs_error=False, cut=False):
     """Frame stream words of one frame from a MAC RX, (ctl, data)."""
     length = len(frame_bytes)
-    out = [(CTL_HEAD, length if length < 64 else 0)]
+    out = [(CTL_HEAD, length if length < 64 and not cut else 0)]
     for i in range(0, length - 1, 2):
         out.append((CTL_DATA2, int.from_bytes(frame_bytes[i:i + 2], "big")))
     if length % 2:
         out.append((CTL_DATA1, frame_bytes[-1] << 8))
-    end = (int(good) << 15) | (int(fcs_error) << 14) | (length & 0xFFF)
+    end = (int(good) << 15) | (int(fcs_error) << 14) | (int(cut) << 12) | (length & 0xFFF)
     out.append((CTL_END, end))
     return out
 
@@ -135,8 +151,8 @@ def stream_from_line(frames, start_unit=0, gap_units=0, publish_words=32, backlo
     """
     out = []
     t = start_unit
-    for frame_bytes, good in frames:
-        ws = words(frame_bytes, good)
+    for frame_bytes, good, cut in frames:
+        ws = words(frame_bytes, good and not cut, cut=cut)
         data_start = t + 8 * UNITS_PER_BYTE
         arrive = []
         for i in range(1, len(ws) - 1):

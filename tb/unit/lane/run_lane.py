@@ -21,7 +21,11 @@ LANE_RTL = ["kd_lane.v", "kd_splitter.v", "kd_former_egress.v", "kd_former_ingre
 PLANTS = {
     "ctr": ("kd_former_egress.v", "ctr        <= 8'd2;", "ctr        <= 8'd3;"),
     "sl": ("kd_former_egress.v", "short_len < 7'd48", "short_len < 7'd47"),
-    "holdback": ("kd_former_ingress.v", "(in_two && held_bytes == 5'd14)", "(held_bytes == 5'd14)"),
+    "holdback": ("kd_former_ingress.v", "held_odd   <= held_full && !w_two;", "held_odd   <= 1'b0;"),
+    "es_sci": ("kd_former_ingress.v", "assign req_sc  = tci_an[5] || tci_an[6];", "assign req_sc  = tci_an[5];"),
+    "end_class": ("kd_former_ingress.v", "ev_aborted  <= report && !fault_overrun && !report_good;",
+                  "ev_aborted  <= 1'b0;"),
+    "cut_alone": ("kd_former_egress.v", "l_alone  <= len_a == 7'd0;", "l_alone  <= 1'b0;"),
 }
 
 
@@ -92,6 +96,7 @@ def egress_case(rng, variant, kind):
     keys = make_keys(rng, variant)
     channels = []
     txok = {}
+    cut_lengths = list(CUT_LENGTHS)
     for c in range(4):
         frames = []
         if kind == "func":
@@ -112,10 +117,26 @@ def egress_case(rng, variant, kind):
             if not sa.drop:
                 f.expect = g.egress_expect(keys[sa.ctx], f)
             frames.append(f)
+            if kind == "func" and c == 0 and cut_lengths:
+                frames.append(cut_frame(rng, variant, keys, c, i, cut_lengths.pop(0)))
         channels.append(frames)
         if kind == "func" and c == 3:
             txok[c] = (600, 40)
     return keys, channels, txok
+
+
+# A client RX FIFO reset ends the frame being read with an END of its own,
+# after any number of bytes, even none. Such a frame leaves aborted, and
+# below 12 bytes without a SecTAG, so only address bytes go out in clear.
+CUT_LENGTHS = [0, 1, 7, 10, 11, 12, 13, 14, 15, 16, 17, 20]
+
+
+def cut_frame(rng, variant, keys, channel, index, length):
+    sa = new_sa(rng, variant, channel, index + 1, rng.random() < 0.5, rng.randrange(3))
+    full = client_frame(rng, 64, True)
+    f = g.Frame(client=full[:length], sa=sa, asked=True, good=False, cut=True)
+    f.expect = g.egress_expect(keys[sa.ctx], f)
+    return f
 
 
 def ingress_case(rng, variant, kind):
@@ -125,22 +146,30 @@ def ingress_case(rng, variant, kind):
     for c in range(4):
         frames = []
         if kind == "func":
-            specs = mixed_specs(rng)
+            specs = mixed_specs(rng) + mixed_specs(rng)[:6]
         else:
             specs = [(67 - 24, False, False, 1)] * 40 if c < 2 else [(60 - 24, False, False, 0)] * 40
         for i, (length, tagged, sc, offset_code) in enumerate(specs):
             sa = new_sa(rng, variant, c, i, sc, offset_code)
             f = g.Frame(client=client_frame(rng, max(length, 16), tagged), sa=sa, asked=True)
             fault = None
+            if kind == "func" and c == 0:
+                fault = {2: "es", 6: "es_nosci"}.get(i)
             if kind == "func" and c == 1:
-                fault = {1: "icv", 3: "notag", 5: "badtci", 7: "sl", 9: "abort"}.get(i)
+                fault = {1: "icv", 3: "notag", 5: "badtci", 7: "sl", 9: "abort",
+                         11: "notag_abort", 13: "cut_header", 15: "badtci_abort"}.get(i)
             if kind == "func" and c == 2:
-                fault = {2: "nosa", 4: "nosci", 6: "pn0", 8: "short", 10: "runt"}.get(i)
+                fault = {2: "nosa", 4: "nosci", 6: "pn0", 8: "short", 10: "runt",
+                         12: "nosa_abort", 14: "nosci_sl", 16: "nosa_short"}.get(i)
                 if fault == "pn0" and variant != "std":
                     fault = None
             if fault == "pn0":
                 sa.pn = rng.randrange(1, 2**16) << 32 if variant != "std" else 0
-            f.wan = g.ingress_build(keys[sa.ctx], f, fault if fault in ("icv", "notag", "badtci", "sl") else None)
+            if fault in ("es", "es_nosci"):
+                sa.sc, sa.es = False, True
+            build_fault = {"notag_abort": "notag", "badtci_abort": "badtci", "nosci_sl": "sl"}.get(fault, fault)
+            f.wan = g.ingress_build(keys[sa.ctx], f,
+                                    build_fault if build_fault in ("icv", "notag", "badtci", "sl") else None)
             head, tag, secure = g.split_client(f.client)
             octets = max(0, len(secure) - g.OFFSETS[offset_code])
             verdict = dict(ctx=sa.ctx, gen=sa.gen, pn=sa.pn, icv_ok=1, good=1, badtag=0, octets=octets)
@@ -152,10 +181,25 @@ def ingress_case(rng, variant, kind):
             if fault == "abort":
                 f.good = False
                 verdict["good"] = 0
-            if fault == "short":
+            if fault in ("short", "nosa_short"):
                 # SecTAG complete, one byte short of an ICV behind it
                 f.wan = f.wan[:len(head) + len(tag) + (16 if sc else 8) + 15]
                 verdict.update(icv_ok=None, badtag=1, octets=None)
+            # Frames dropped before the lane count at their END: a bad END
+            # is InPktsAborted whatever the header held, and a late SecTAG
+            # fault comes before a missing SCI or SA.
+            if fault in ("notag_abort", "badtci_abort", "cut_header", "nosa_abort"):
+                f.good = False
+                f.event = "in_aborted"
+                f.asked = fault == "nosa_abort"
+                if fault == "nosa_abort":
+                    sa.nosa = True
+                if fault == "cut_header":
+                    f.wan = f.wan[:7]
+            if fault in ("nosci_sl", "nosa_short"):
+                f.event = "in_badtag"
+                sa.nosci = fault == "nosci_sl"
+                sa.nosa = fault == "nosa_short"
             if fault == "runt":
                 f.wan = f.wan[:len(head) + len(tag) + 5]
                 f.asked = False
@@ -169,7 +213,7 @@ def ingress_case(rng, variant, kind):
             if fault == "nosa":
                 sa.nosa = True
                 f.event = "in_nosa"
-            if fault == "nosci":
+            if fault in ("nosci", "es_nosci"):
                 sa.nosci = True
                 f.event = "in_nosci"
             if f.asked and not sa.nosa and not sa.nosci:
@@ -187,7 +231,7 @@ def write_case(path, direction, keys, channels, txok, backlogged):
     path.mkdir(parents=True, exist_ok=True)
     (path / "keys.hex").write_text("".join(key_line(k) + "\n" for k in keys))
     for c, frames in enumerate(channels):
-        stream = [(f.client if direction == "egress" else f.wan, f.good) for f in frames]
+        stream = [(f.client if direction == "egress" else f.wan, f.good, f.cut) for f in frames]
         words = g.stream_from_line(stream, backlogged=backlogged)
         (path / f"in{c}.txt").write_text("".join(f"{ctl:x} {data:04x} {t:x}\n" for ctl, data, t in words))
         lines = [(g.egress_line if direction == "egress" else g.ingress_line)(f.sa)
@@ -311,19 +355,18 @@ def check_egress(res, name, keys, channels, log, txok, kind):
         kept = [f for f in frames if f.expect is not None]
         expected = []
         for f in kept:
-            end = (int(f.good) << 15) | (len(f.expect) & 0xFFF)
+            end = (int(f.good) << 15) | (int(f.cut) << 12) | (len(f.expect) & 0xFFF)
             expected.append((f.expect, end))
         got = frames_out(log["seq"][c], "egress")
         match_frames(res, f"{name} ch{c} frames", got, expected, 2 if c in txok else 0)
 
-        # independent decryption of every good frame that left, found by its
-        # addresses, which are unique in a case
-        by_head = {f.client[:12]: f for f in kept}
+        # independent decryption of every good frame that left
+        by_expect = {f.expect: f for f in kept}
         bad = 0
         checked = 0
         for words in got:
             data, _ = frame_bytes(words)
-            f = by_head.get(data[:12] if data else None)
+            f = by_expect.get(data)
             if f is None:
                 bad += 1
                 continue
@@ -350,6 +393,15 @@ def check_egress(res, name, keys, channels, log, txok, kind):
         got_aborted = sum(1 for words in got if not words[-1][1] >> 15)
         res.check(f"{name} ch{c} frame events", len(sent) == len(got) and aborted == got_aborted,
                   f"{len(sent)} events for {len(got)} frames, {aborted} aborted")
+
+        cut = [f for f in frames if f.cut]
+        if cut:
+            # below 12 bytes only the address bytes and the inverted ICV leave
+            short = [f for f in cut if len(f.client) < 12]
+            left = {frame_bytes(words)[0] for words in got}
+            missing = [len(f.client) for f in cut if f.expect not in left]
+            res.check(f"{name} ch{c} cut frames leave aborted ({len(cut)}, {len(short)} without SecTAG)",
+                      not missing and aborted >= len(cut), f"lengths {missing} missing")
 
     asked = sum(1 for frames in channels for f in frames if f.asked and not f.sa.drop)
     res.check(f"{name} txd count", len(log["T"]) == asked, f"{len(log['T'])} expected {asked}")
@@ -387,10 +439,11 @@ def check_ingress(res, name, keys, channels, log, txok, variant):
             errors.append(f"{len(queries[c])} requests, expected {len(asked)}")
         for f, q in zip(asked, queries[c]):
             an, pn, sc, sci = int(q[2], 16), int(q[3], 16), int(q[4], 16), int(q[5], 16)
-            if an != f.sa.an or pn != f.sa.pn & 0xFFFFFFFF or sc != int(f.sa.sc):
+            want_sci = g.sci_of(f.sa, f.wan)
+            if an != f.sa.an or pn != f.sa.pn & 0xFFFFFFFF or sc != int(want_sci is not None):
                 errors.append(f"request an {an} pn {pn:x} sc {sc}")
-            elif f.sa.sc and sci != int.from_bytes(f.sa.sci, "big"):
-                errors.append("request sci")
+            elif want_sci is not None and sci != want_sci:
+                errors.append(f"request sci {sci:016x} expected {want_sci:016x}")
         res.check(f"{name} ch{c} requests", not errors, "; ".join(errors[:3]))
 
         want_ev = {}
@@ -487,13 +540,14 @@ def main():
     ap.add_argument("--plant", choices=sorted(PLANTS))
     ap.add_argument("--seed", type=int, default=1)
     ap.add_argument("--sa-latency", type=int, default=5, help="SA table response time, cycles")
+    ap.add_argument("--build", type=Path, default=BUILD, help="folder for the simulations")
     args = ap.parse_args()
 
     res = Results()
     rtl_dir = ROOT / "rtl"
-    build = BUILD
+    build = args.build.resolve()
     if args.plant:
-        build = BUILD / f"plant-{args.plant}"
+        build = build / f"plant-{args.plant}"
         rtl_dir = build / "rtl"
         rtl_dir.mkdir(parents=True, exist_ok=True)
         for f in LANE_RTL:

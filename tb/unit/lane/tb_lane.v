@@ -78,6 +78,7 @@ module tb_lane;
   wire [3:0]   ev_out_drop_down, ev_out_drop_nosa, ev_out_frame, ev_out_aborted;
   wire [47:0]  ev_out_octets;
   wire [3:0]   ev_in_notag, ev_in_badtag, ev_in_nosa, ev_in_nosci, ev_in_overrun;
+  wire [3:0]   ev_in_aborted;
 
   kd_lane #(.VARIANT(VARIANT), .DIR(DIR)) dut (
     .clk(clk), .rst(rst), .phase(phase),
@@ -101,7 +102,8 @@ module tb_lane;
     .ev_out_frame(ev_out_frame), .ev_out_aborted(ev_out_aborted),
     .ev_out_octets(ev_out_octets),
     .ev_in_notag(ev_in_notag), .ev_in_badtag(ev_in_badtag), .ev_in_nosa(ev_in_nosa),
-    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun)
+    .ev_in_nosci(ev_in_nosci), .ev_in_overrun(ev_in_overrun),
+    .ev_in_aborted(ev_in_aborted)
   );
 
   // STIMULUS FILES
@@ -324,7 +326,11 @@ module tb_lane;
       if (ev_in_nosa[c])       $fdisplay(log, "E in_nosa %0d %0d", c, cycle);
       if (ev_in_nosci[c])      $fdisplay(log, "E in_nosci %0d %0d", c, cycle);
       if (ev_in_overrun[c])    $fdisplay(log, "E in_overrun %0d %0d", c, cycle);
+      if (ev_in_aborted[c])    $fdisplay(log, "E in_aborted %0d %0d", c, cycle);
     end
+    // the top level ORs this with the SA table's count, raised only with rxa
+    if (|ev_in_aborted && rxa_valid)
+      $fdisplay(log, "X aborted-with-rxa %0d", cycle);
   end
 
   // TX FIFO AND MAC TX MODEL

@@ -53,11 +53,12 @@ module tb_pause;
 
   // MODEL OF THE LAW
   // The model runs in step with the unit's registers. The backlog reaches
-  // the request three cycles after the buffer figures and four after a lane
-  // word, the threshold two cycles after sci, and the quanta of a request
-  // reach the port four cycles after it.
+  // the request four cycles after the buffer figures and after a lane word,
+  // the threshold three cycles after sci, the debt follows client_idle
+  // one cycle late, and the quanta of a request reach the port four cycles
+  // after it.
   integer lane_model = 0;
-  integer words_history [0:3];
+  integer words_history [0:4];
   integer lane_history [0:3];
   integer model_debt;
   integer model_remaining = 0;
@@ -69,6 +70,8 @@ module tb_pause;
   integer mismatches = 0;
   integer k;
   reg     pending_model = 1'b0;
+  reg     idle_seen = 1'b0;                // client_idle one cycle late
+  integer model_fall = 0;                  // debt fall formed one cycle ahead
 
   function integer ceil_div(input integer value, input integer divisor);
     ceil_div = (value <= 0) ? 0 : (value + divisor - 1) / divisor;
@@ -79,7 +82,7 @@ module tb_pause;
   integer threshold_now;
   reg     eligible;
   reg     sci_seen;
-  reg     sci_history [0:2];
+  reg     sci_history [0:3];
   integer due_quanta;
 
   always @(posedge clk)
@@ -91,11 +94,11 @@ module tb_pause;
       lane_model      = 0;
       for (k = 0; k < 4; k = k + 1) begin
         lane_history[k] = 0;
-        words_history[k] = 0;
         expected_quanta[k] = -1;
-      end
-      for (k = 0; k < 3; k = k + 1)
         sci_history[k] = 1'b0;
+      end
+      for (k = 0; k < 5; k = k + 1)
+        words_history[k] = 0;
     end else begin
       // quanta of the request decided four edges earlier
       due_quanta = expected_quanta[3];
@@ -116,16 +119,18 @@ module tb_pause;
       end
 
       // backlog as the unit sees it now
+      words_history[4] = words_history[3];
       words_history[3] = words_history[2];
       words_history[2] = words_history[1];
       words_history[1] = words_history[0];
       words_history[0] = 2 * buffer_words + 2 * wan_words +
                          (buffer_frames + (buffer_words != 0)) * (sci ? 56 : 48);
+      sci_history[3] = sci_history[2];
       sci_history[2] = sci_history[1];
       sci_history[1] = sci_history[0];
       sci_history[0] = sci;
-      b = words_history[3] + lane_history[3];
-      sci_seen = sci_history[2];
+      b = words_history[4] + lane_history[3];
+      sci_seen = sci_history[3];
       threshold_now = sci_seen ? T_SCI : T_PLAIN;
 
       eligible = !pending_model && !pause_busy && model_remaining <= 3 * LEAD &&
@@ -156,11 +161,13 @@ module tb_pause;
         model_debt    = after;
         pending_model = 1'b1;
       end else begin
-        model_debt = model_debt - 4 - (client_idle ? (model_third == 2 ? 342 : 341) : 0);
+        model_debt = model_debt - model_fall;
         if (model_debt < -6 * D)
           model_debt = -6 * D;
       end
+      model_fall = 4 + (idle_seen ? (model_third == 2 ? 342 : 341) : 0);
       model_third = (model_third + 1) % 3;
+      idle_seen = client_idle;
 
       lane_history[3] = lane_history[2];
       lane_history[2] = lane_history[1];
@@ -274,7 +281,7 @@ module tb_pause;
     buffer_frames = 8'd0;
     client_idle = 1'b1;
     wait_cycles(2000);
-    check("idle client TX returns the debt to the floor", dut.debt == -6 * D);
+    check("idle client TX returns the debt to the floor", dut.level == 0);
     client_idle = 1'b0;
 
     wait_cycles(10000);

@@ -311,6 +311,13 @@
     check(pn64 == 64'd2, "next PN after the verdict");
     parse(0, 3, 32'd2, 1, PEER ^ 64'h1);
     check(r_nosci && !r_nosa, "unknown SCI");
+    // ES set and SC clear: the lane names the MAC SA and port 1 as the SCI
+    parse(0, 3, 32'd2, 1, {48'h00AA_BBCC_DDEE, 16'h0001});
+    check(!r_nosa && !r_nosci, "SCI from the MAC SA");
+    verdict(0, 0, r_gen, r_pn, 0, 1, 0);
+    check(!a_ok, "and its ICV failure");
+    parse(0, 3, 32'd2, 1, {48'h00AA_BBCC_DDEF, 16'h0001});
+    check(r_nosci && !r_nosa, "another MAC SA");
     parse(0, 2, 32'd2, 0, 64'd0);
     check(r_nosa, "no SA for AN 2");
     parse(1, 3, 32'd2, 0, 64'd0);
