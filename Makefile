@@ -68,3 +68,31 @@ faults:
 # PROTOCOL MODELS, OUTSIDE CI
 model:
 	sh model/murphi/run.sh
+
+# RELEASE: FULL-SIZE RUNS ON FOUR SEEDS, OUTSIDE CI
+# Run with -j so the seeds place and route side by side. A missed clock makes
+# nextpnr exit non-zero after writing its report, so check_pnr decides.
+RELEASE_SEEDS ?= 1 2 3 4
+CLOCKS := clk_core,clk_tx,spi_sck,$(shell echo rgmii_rxc[0],rgmii_rxc[1],rgmii_rxc[2],rgmii_rxc[3],rgmii_rxc[4],rgmii_rxc[5],rgmii_rxc[6],rgmii_rxc[7])
+
+define release_run
+$(BUILD)/release/$(1)-s$(2)/report.json: $(BUILD)/$(1)/kd_top.json
+	@mkdir -p $$(dir $$@)
+	-nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/$(1)/kd_top.json \
+	  --textcfg $$(dir $$@)kd_top.config --placer static --seed $(2) --detailed-timing-report \
+	  --pre-place syn/floorplan.py --report $$@.part --write $$(dir $$@)routed.json \
+	  --log $$(dir $$@)pnr.log
+	mv $$@.part $$@
+
+release-$(1)-s$(2): $(BUILD)/release/$(1)-s$(2)/report.json
+	$(PYTHON) scripts/check_pnr.py $$< --clocks '$(CLOCKS)' --crossings $$(dir $$<)crossings.tsv \
+	  > $$(dir $$<)check.txt; status=$$$$?; cat $$(dir $$<)check.txt; exit $$$$status
+	$(PYTHON) scripts/placement_png.py $$(dir $$<)routed.json $$(dir $$<)placement.png
+	ecppack --compress $$(dir $$<)kd_top.config $$(dir $$<)kd_top.bit
+endef
+
+$(foreach v,std xpn,$(foreach s,$(RELEASE_SEEDS),$(eval $(call release_run,$(v),$(s)))))
+
+release-pnr: $(foreach v,std xpn,$(foreach s,$(RELEASE_SEEDS),release-$(v)-s$(s)))
+
+release: release-pnr tb-long tb-four-state tb-coverage model

@@ -6,9 +6,26 @@ import re
 import sys
 from collections import defaultdict
 
-# Crossing endpoints must be the first flop of a synchronizer or a register
-# that is read only after a bounded handshake. The patterns name them.
-SYNC_ENDPOINT = re.compile(r"(sync|meta|cdc)", re.IGNORECASE)
+# Every crossing endpoint must belong to one of these classes. Each is bounded
+# by the shorter of the two clock periods.
+CROSSING_CLASSES = [
+    ("synchronizer", re.compile(r"(\.meta|_sync\.|sync\.stage|sync_meta)")),
+    ("handshake data", re.compile(r"(dst_data|visible_ptr|visible_frames|host\.\w+_cdc)")),
+    ("reset synchronizer", re.compile(r"(rx_reset\.chain|src_rst|dst_rst|rst_sync)")),
+    ("quasi-static", re.compile(r"mac_addr_tx")),
+    ("spi read hold", re.compile(r"word_cdc")),
+]
+
+
+def crossing_class(cell):
+    for name, pattern in CROSSING_CLASSES:
+        if pattern.search(cell):
+            return name
+    return None
+
+
+def plain(clock):
+    return re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
 
 
 def clock_of(event):
@@ -41,7 +58,7 @@ def main():
     for clock, figures in fmax.items():
         period[clock] = 1000.0 / figures["constraint"]
     for name in wanted:
-        matches = [clock for clock in fmax if clock == name or clock.startswith(name + "$")]
+        matches = [clock for clock in fmax if plain(clock) == name]
         if not matches:
             print("MISSING clock %s in report" % name)
             failures += 1
@@ -52,9 +69,9 @@ def main():
             state = "met" if achieved >= constraint else "FAILED"
             if achieved < constraint:
                 failures += 1
-            print("clock %-40s %8.2f MHz achieved, %8.2f MHz constraint, %s" % (clock, achieved, constraint, state))
+            print("clock %-16s %8.2f MHz achieved, %8.2f MHz constraint, %s" % (plain(clock), achieved, constraint, state))
     for clock in fmax:
-        if not any(clock == name or clock.startswith(name + "$") for name in wanted):
+        if plain(clock) not in wanted:
             print("UNEXPECTED clock %s in report" % clock)
             failures += 1
 
@@ -70,18 +87,21 @@ def main():
                 continue
             delay = max(endpoint["delay"])
             bound = min(period.get(source, 0.0), period.get(destination, 0.0)) - arguments.margin
-            named = bool(SYNC_ENDPOINT.search(endpoint["cell"]))
+            kind = crossing_class(endpoint["cell"])
+            named = kind is not None
             direct = net["driver"].endswith("_Q") or "TRELLIS_FF" in net["driver"] or "DP16KD" in net["driver"]
             state = "ok"
             if not named:
                 state = "UNLISTED"
-            elif not direct:
+            elif not direct and kind != "reset synchronizer":
+                # A reset is asserted asynchronously, so an OR ahead of the
+                # synchronizer is allowed there and nowhere else.
                 state = "LOGIC"
             elif delay > bound:
                 state = "SLOW"
             if state != "ok":
                 failures += 1
-            rows.append((source, destination, net["net"], endpoint["cell"], delay, bound, state))
+            rows.append((source, destination, net["net"], endpoint["cell"], delay, bound, state, kind or "-"))
 
     by_pair = defaultdict(list)
     for row in rows:
@@ -96,9 +116,9 @@ def main():
 
     if arguments.crossings:
         with open(arguments.crossings, "w") as handle:
-            handle.write("source\tdestination\tnet\tendpoint\tdelay_ns\tbound_ns\tstate\n")
+            handle.write("source\tdestination\tnet\tendpoint\tdelay_ns\tbound_ns\tstate\tclass\n")
             for row in rows:
-                handle.write("%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\n" % row)
+                handle.write("%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\n" % row)
 
     print("check_pnr: %d passed, %d failed" % (len(rows) + len(wanted) - failures, failures))
     return 1 if failures else 0
