@@ -85,10 +85,10 @@ $(BUILD)/release/$(1)-s$(2)/report.json: $(BUILD)/$(1)/kd_top.json
 	mv $$@.part $$@
 
 release-$(1)-s$(2): $(BUILD)/release/$(1)-s$(2)/report.json
-	$(PYTHON) scripts/check_pnr.py $$< --clocks '$(CLOCKS)' --crossings $$(dir $$<)crossings.tsv \
-	  > $$(dir $$<)check.txt; status=$$$$?; cat $$(dir $$<)check.txt; exit $$$$status
 	$(PYTHON) scripts/placement_png.py $$(dir $$<)routed.json $$(dir $$<)placement.png
 	ecppack --compress $$(dir $$<)kd_top.config $$(dir $$<)kd_top.bit
+	$(PYTHON) scripts/check_pnr.py $$< --clocks '$(CLOCKS)' --crossings $$(dir $$<)crossings.tsv \
+	  > $$(dir $$<)check.txt; status=$$$$?; cat $$(dir $$<)check.txt; exit $$$$status
 endef
 
 $(foreach v,std xpn,$(foreach s,$(RELEASE_SEEDS),$(eval $(call release_run,$(v),$(s)))))
