@@ -536,13 +536,13 @@ Flow control into the lane: the egress splitter issues a channel's blocks only
 while that channel's WAN TX FIFO holds fewer than ``TX_LOW_WATER_WORDS``
 words. The ingress splitter checks the hold buffer at each HEAD and drops the
 frame, counted as ``ev_in_overrun``, unless at least ``HOLD_ROOM_WORDS`` words
-are free. That is the largest ingress output frame (2032 bytes with FCS less
-FCS, SecTAG and ICV: 1,002 words and the END) plus what the previous frame can
-still have inside the lane when the next HEAD is read. In the XPN variant
-that is nine blocks of at most 8 words (one in the issue queue, six in the
-46-cycle AES wait, one in the hash wait, one in the output former) and its
-END, 73 words, so the default of 1,080 leaves 4 words spare. Blocks in
-flight are then always accepted.
+were free one cycle before. That is the largest ingress output frame (2032
+bytes with FCS less FCS, SecTAG and ICV: 1,002 words and the END) plus what
+the previous frame can still have inside the lane when the next HEAD is read.
+In the XPN variant that is nine blocks of at most 8 words (one in the issue
+queue, six in the 46-cycle AES wait, one in the hash wait, one in the output
+former) and its END, 73 words, so the default of 1,080 leaves 4 words spare.
+Blocks in flight are then always accepted.
 
 Ingress frames dropped at parse are read to their END and never reach the
 lane. Each is counted by one event a few cycles after its END is taken, in
@@ -902,6 +902,6 @@ pause_quanta[15:0]
 Lane bytes are counted as bytes taken minus bytes written, held at zero. The
 bytes of the client frame in progress (``r`` of the law) are not visible
 outside ``kd_port`` and count as zero. The backlog reaches the request
-decision four cycles after the buffer figures, and ``pause_req`` follows the
+decision four cycles after the buffer figures and five after a lane word, and ``pause_req`` follows the
 decision by three cycles, with the quanta of the decision cycle. Time inside
 the unit is counted in thirds of a byte time, 4 per core cycle.

@@ -4,64 +4,119 @@
 GHASH engine of the tree inside it, for both variants and both directions.
 Every run used the same commands:
 
-    yosys: read all sources, chparam VARIANT/DIR, scratchpad -set abc9.D 8000,
-           synth_ecp5 -top kd_lane -json
+    yosys: read all sources, chparam VARIANT/DIR, synth_ecp5 -top kd_lane -json
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json F
-                 --freq 125 --placer static --report R.json
+                 --freq 125 --placer static [--seed N] --report R.json
 
-`tb/unit/lane/ooc/run_ooc.sh VARIANT DIR NAME` repeats one of them, and
+`tb/unit/lane/ooc/run_ooc.sh VARIANT DIR NAME [SEED...]` repeats one of them
+for each seed given (nextpnr's default seed when none is), and
 `tb/unit/lane/ooc/lane_logic.ys` gives the size of the lane's own logic with
 the AES and GHASH units as black boxes. The target is 125 MHz, a third above
-the 93.75 MHz core clock. We kept the default seed and tried no other.
+the 93.75 MHz core clock.
+
+Runs 1 to 11 below set the ABC delay target to 8 ns (`abc9.D 8000`). From
+run 12 on the script leaves it at its default, as the top-level synthesis
+script does, so the lane is mapped here as it is in the whole design. Each
+lane is now placed with three seeds, because the spread between seeds is
+10 to 20 MHz.
 
 ## Result
 
-| Lane | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | RAMW | DP16KD |
-|---|---|---|---|---|---|
-| STD egress | 135.6 | 13,684 | 9,812 | 307 | 40 |
-| STD ingress | 115.9 | 12,852 | 9,365 | 307 | 40 |
-| XPN egress | 125.6 | 14,975 | 11,478 | 371 | 56 |
-| XPN ingress | 108.7 | 14,094 | 11,027 | 371 | 56 |
+| Lane | Default seed | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|
+| STD egress | 133.0 | 136.1 | 133.6 | 13,866 | 10,090 | 309 | 40 |
+| STD ingress | 130.1 | 139.4 | 133.4 | 13,132 | 10,114 | 309 | 40 |
+| XPN egress | 142.9 | 133.8 | 128.9 | 15,184 | 11,798 | 373 | 56 |
+| XPN ingress | 141.2 | 141.6 | 139.5 | 14,467 | 11,810 | 373 | 56 |
 
-Both egress lanes meet 125 MHz. The ingress lanes do not: they reach 115.9
-and 108.7 MHz, 24% and 16% above the core clock instead of a third. This is
-a known issue. The XPN egress lane is limited by the AES key expansion
-(`aes.expand.step` to `aes.expand.sbox_in`, 7 levels), not by lane logic,
-and the STD egress lane by the output former's arrival path from the hash
-wait stage (6 levels, 5.7 ns of 7.4 ns in routing):
+Fmax in MHz. All twelve runs meet 125 MHz:
 
-    Info: Max frequency for clock 'clk': 135.63 MHz (PASS at 125.00 MHz)
-    ERROR: Max frequency for clock 'clk': 115.89 MHz (FAIL at 125.00 MHz)
-    Info: Max frequency for clock 'clk': 125.63 MHz (PASS at 125.00 MHz)
-    ERROR: Max frequency for clock 'clk': 108.66 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock 'clk': 130.06 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock 'clk': 141.22 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock 'clk': 128.87 MHz (PASS at 125.00 MHz)
 
-The STD figures include the AES pipeline (40 EBR) and the GHASH engine
-(about 4,450 LUT4), the XPN ones the longer AES chain (56 EBR).
+Eight of the twelve are limited by the AES key expansion (`aes.expand.step`
+or `aes.expand.round` into `aes.expand.sbox_in`, `newest` or `state`), which
+is not lane logic. The lane's own worst paths are the ingress former's
+block close into the fill register (130.1 and 133.4 MHz, 5 and 6 levels),
+the GHASH result into the egress output former's ICV flag (133.0 MHz) and the
+egress former's close into its END flags (133.8 MHz). Routing is 68 to 83% of
+every critical path.
 
-## Size of the lane's own logic
+## The ingress lanes, cause and fix
 
-LUT4 from `lane_logic.ys` (STD, hierarchy kept, so the figures are a little
-above the flattened ones). Carry cells (CCU2C) are not counted in LUT4; there
-are 176 in the egress lane and 188 in the ingress lane.
+The ingress lanes failed at 115.9 MHz (STD) and 108.7 MHz (XPN) in run 8.
+The critical path stayed inside one ingress block former: the registered
+state and fill flags decided whether the input word was taken, the parse
+checks of that word and the clear-offset close followed, and the result
+landed in the state register or the holdback flags, 10 levels. The accept
+decision also went out through `rx_ready` to the port FIFO.
 
-| Part | Egress | Ingress |
-|---|---|---|
-| Splitter: issue stage, SA requests, IV store | 566 | 871 |
-| Four block formers | 1,604 | 1,848 |
-| Realigner: frame reports, verdict store | 119 | 147 |
-| Four output formers | 1,544 | 836 |
-| Splitter and realigner | 3,833 | 3,702 |
-| Lane core: masks, keystream XOR, tag path, H store | 850 | 424 |
-| Distributed RAM (DPR16X4) | 115 | 115 |
+We took the former apart at that point:
 
-The two splitter and realigner pairs take 7,535 LUT4 against the 6,400 of the
-plan, 18% over. The largest items are the per-channel halfword write and
-select logic (four formers and four output formers per lane) and the 4:1
-issue multiplexer over 170 bits. The egress output former holds two blocks
-because the tag, ICV and END make egress output exceed 8 halfwords per slot;
-its 18-way halfword select is 160 LUT4 per channel. The ingress splitter
-carries the 99-bit SA request multiplexer. We did not find a cheaper structure
-that keeps one block per slot, and the overrun stays open.
+- The input word passes a two-word register. `rx_ready` comes from a flop,
+  and the word's parse conditions (DATA2, END, HEAD, 0x8100, 0x88E5, a TCI
+  fault, zero) are decoded as it is registered.
+- The accept, write and close enables are written out per state instead of
+  coming from one case statement, so that ABC sees each as a small function.
+- A header fault takes effect one cycle after the word that caused it, and
+  nothing is taken or written in that cycle. The state and the wide
+  per-frame registers never wait for the parse checks, at one cycle per
+  dropped frame.
+- The hold-buffer room is compared a cycle ahead of the HEAD. The 4 spare
+  words of `HOLD_ROOM_WORDS` cover the older figure.
+
+As the former got shorter, other lane paths came up and were fixed the same
+way: the splitter's response order lookup into the IV store's write address
+(the IV and verdict stores are now written a cycle after the response), the
+realigner's arrival arithmetic (the output shape is worked out at issue and
+carried with the block), the exit stage's byte masks (registered in the odd
+cycle, in which the delay line already shows the block), and the egress IV
+parity (registered like the head's readiness).
+
+We then placed the original RTL again with the same flow and seeds. Without
+the 8 ns ABC target it already meets 125 MHz on ingress, so most of the
+failure was the delay target, which let ABC trade depth for area on paths
+that routing then made the longest. The RTL changes raise the worst of the
+three seeds from 126.7 to 130.1 MHz on STD ingress and from 125.1 to 139.5 MHz
+on XPN ingress, where the margin had been 0.1 MHz, and remove the STD egress
+failure on the default seed. Single seeds can still come out lower than
+before (STD ingress on the default seed and seed 3, XPN egress on seed 3),
+which is the placement spread.
+
+| Lane | Seed | Before | After | Limiting path after |
+|---|---|---|---|---|
+| STD egress | default | 111.5 | 133.0 | GHASH result into output former |
+| STD egress | 2 | 133.1 | 136.1 | AES key expansion |
+| STD egress | 3 | 123.6 | 133.6 | AES key expansion |
+| STD ingress | default | 130.9 | 130.1 | ingress former close into fill |
+| STD ingress | 2 | 126.7 | 139.4 | AES key expansion |
+| STD ingress | 3 | 137.8 | 133.4 | ingress former close into fill |
+| XPN egress | default | 129.8 | 142.9 | AES key expansion |
+| XPN egress | 2 | 124.2 | 133.8 | egress former close into END flags |
+| XPN egress | 3 | 131.7 | 128.9 | AES key expansion |
+| XPN ingress | default | 126.7 | 141.2 | AES key expansion |
+| XPN ingress | 2 | 126.0 | 141.6 | AES key expansion |
+| XPN ingress | 3 | 125.1 | 139.5 | AES key expansion |
+
+Before is the RTL of run 8, after is run 13, both with the default ABC
+target. With the former 8 ns target the final RTL still fails on ingress:
+118.1 and 117.1 MHz (STD, XPN) on the default seed against 115.9 and 108.7 in
+run 8, and 124.9 and 106.9 MHz on seed 2, with the ingress former's block
+close at 8 to 9 levels. The lane therefore meets 125 MHz only as the
+top-level flow maps it, and an OOC run with the 8 ns target is no guide.
+
+The original STD egress failure on the default seed (111.5 MHz) ran from
+the splitter's response order through the channel's frame number into the
+IV store's write address:
+
+    ERROR: Max frequency for clock 'clk': 111.46 MHz (FAIL at 125.00 MHz)
+
+The changes cost 749 flip-flops per ingress lane (the input registers, the
+fault and SCI registers of four formers, the exit masks and the response
+store) and 278 per egress lane. LUT use moved by less than 1.2% in either
+direction: 13,207 to 13,132 on STD ingress and 13,712 to 13,866 on STD
+egress with the same flow.
 
 ## What decided the timing
 
@@ -80,25 +135,57 @@ longest paths apart:
 | 6 | holdback fill kept as two flags; offset counted in byte pairs | 135.6 | 115.1 | 125.6 | 111.0 |
 | 7 | one-hot former states | 135.6 | 113.3 | 125.6 | 113.8 |
 | 8 | ingress header words accepted without looking at their content | 135.6 | 115.9 | 125.6 | 108.7 |
+| 9 | ingress input register with decoded parse flags; drops counted at the END | 123.5 | 110.7 | 114.9 | 119.7 |
+| 10 | header faults kept off the per-frame registers; egress accept as in run 8 | 134.4 | 114.0 | 115.0 | 122.1 |
+| 11 | per-state enables in the ingress former; output shape worked out at issue | 124.6 | 115.9 | 119.1 | 114.6 |
+| 12 | header fault acted on a cycle late; room registered; default ABC target | 128.3 | 136.5 | 125.3 | 124.4 |
+| 13 | response store a cycle late; exit masks from the odd cycle; SCI register; egress IV parity registered | 133.0 | 130.1 | 142.9 | 141.2 |
 
-Runs 2 to 6 cost a few cycles of former throughput per frame (a cycle per
-block close and per ICV word on ingress). The unit testbench still shows line
-rate on every channel with minimum frames, and the lane alone at 48 to 64
-cycles per frame where the line needs 63 to 68.
+All figures are for the default seed. Runs 2 to 6 cost a few cycles of
+former throughput per frame (a cycle per block close and per ICV word on
+ingress), run 9 a cycle of latency per ingress frame and run 12 a cycle per
+frame dropped at parse. The unit testbench still
+shows line rate on every channel with minimum frames, and the lane alone at
+48 to 64 cycles per frame where the line needs 63 to 68.
 
-The ingress critical path stays inside one block former: the registered
-state and fill flags decide whether the input word is taken, the parse
-checks and the clear-offset close follow from that, and the result lands in
-the holdback flags or the state register, 10 levels with 60 to 70% of the
-delay in routing. Between runs 7 and 8 the XPN ingress figure moved from
-113.8 to 108.7 MHz with a change that shortened the logic, so placement
-spread is of the same order as the remaining gap. The next step is to
-register the input word in a two-entry skid buffer, so that the parse and
-close decisions start from registers rather than from the accept decision of
-the same cycle. That has not been done.
+In run 9 the egress former's accept decision looked at the word to handle
+frames cut inside their tag, and the egress lanes lost 10 MHz. Run 10 went
+back to the accept of run 8 and handles those frames after the word is
+taken. In runs 10 and 11 the ingress former was still the longest lane path
+under the 8 ns target (114.6 to 124.2 MHz over the seeds run), at 8 to 9
+levels.
+
+## Size of the lane's own logic
+
+LUT4 from `lane_logic.ys` (STD, hierarchy kept, so the figures are a little
+above the flattened ones). Carry cells (CCU2C) are not counted in LUT4; there
+are 176 in the egress lane and 171 in the ingress lane.
+
+| Part | Egress | Ingress |
+|---|---|---|
+| Splitter: issue stage, SA requests, IV store | 567 | 910 |
+| Four block formers | 1,708 | 2,396 |
+| Realigner: frame reports, verdict store | 119 | 151 |
+| Four output formers | 1,516 | 696 |
+| Splitter and realigner | 3,910 | 4,153 |
+| Lane core: masks, keystream XOR, tag path, H store | 878 | 470 |
+| Distributed RAM (DPR16X4) | 117 | 117 |
+
+The two splitter and realigner pairs take 8,063 LUT4 against the 6,400 of the
+plan, 26% over, and 528 more than before run 9. With the hierarchy kept the
+ingress former maps to 599 LUT4 against 462 before, although the same former
+synthesized alone maps to 505 against 482, and the flattened ingress lanes
+are no larger than before (see above). The largest items remain the
+per-channel halfword write and select logic and the 4:1 issue multiplexer
+over 170 bits. The egress output former holds two blocks because the tag,
+ICV and END make egress output exceed 8 halfwords per slot. The overrun
+against the plan stays open.
 
 ## Not checked
 
-Only the default placer seed was run. The runs are out of context, so the
-lane's ports carry no I/O timing and the paths into the port FIFOs are not
-seen. Hold time is reported by nextpnr but not examined here.
+Only three placer seeds were run per lane. The runs are out of context, so
+the lane's ports carry no I/O timing and the paths into the port FIFOs are
+not seen. The two-word input register takes the ingress former's accept
+decision off the FIFO's read path, but that was not measured here. Hold time
+is reported by nextpnr but not examined. The AES key expansion, which limits
+eight of the twelve runs, belongs to the AES unit and was not changed.
