@@ -59,14 +59,25 @@ module kd_pause_ctrl #(
   // Bytes taken minus bytes written, held at zero. The SecTAG and ICV leave
   // more than came in, so the count can fall short of the true figure by
   // one frame's expansion at most.
+  // The byte counts are registered first, because lane_in carries the
+  // lane's combinational ready.
   localparam LANE_W = 10;
 
-  wire [1:0] bytes_in  = !lane_in ? 2'd0 :
-                         lane_in_ctl == `KD_CTL_DATA2 ? 2'd2 :
-                         lane_in_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
-  wire [1:0] bytes_out = !lane_out ? 2'd0 :
-                         lane_out_ctl == `KD_CTL_DATA2 ? 2'd2 :
-                         lane_out_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+  reg [1:0] bytes_in;
+  reg [1:0] bytes_out;
+
+  always @(posedge clk)
+    if (rst) begin
+      bytes_in  <= 2'd0;
+      bytes_out <= 2'd0;
+    end else begin
+      bytes_in  <= !lane_in ? 2'd0 :
+                   lane_in_ctl == `KD_CTL_DATA2 ? 2'd2 :
+                   lane_in_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+      bytes_out <= !lane_out ? 2'd0 :
+                   lane_out_ctl == `KD_CTL_DATA2 ? 2'd2 :
+                   lane_out_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+    end
 
   reg  [LANE_W-1:0] lane_bytes;
   wire [LANE_W+1:0] lane_next = {2'b00, lane_bytes} + {{LANE_W{1'b0}}, bytes_in} -

@@ -53,13 +53,13 @@ module tb_pause;
 
   // MODEL OF THE LAW
   // The model runs in step with the unit's registers. The backlog reaches
-  // the request four cycles after the buffer figures and after a lane word,
+  // the request four cycles after the buffer figures, five after a lane word,
   // the threshold three cycles after sci, the debt follows client_idle
   // one cycle late, and the quanta of a request reach the port four cycles
   // after it.
   integer lane_model = 0;
   integer words_history [0:4];
-  integer lane_history [0:3];
+  integer lane_history [0:4];
   integer model_debt;
   integer model_remaining = 0;
   integer model_third = 0;
@@ -93,12 +93,13 @@ module tb_pause;
       pending_model   = 1'b0;
       lane_model      = 0;
       for (k = 0; k < 4; k = k + 1) begin
-        lane_history[k] = 0;
         expected_quanta[k] = -1;
         sci_history[k] = 1'b0;
       end
-      for (k = 0; k < 5; k = k + 1)
+      for (k = 0; k < 5; k = k + 1) begin
         words_history[k] = 0;
+        lane_history[k] = 0;
+      end
     end else begin
       // quanta of the request decided four edges earlier
       due_quanta = expected_quanta[3];
@@ -129,7 +130,7 @@ module tb_pause;
       sci_history[2] = sci_history[1];
       sci_history[1] = sci_history[0];
       sci_history[0] = sci;
-      b = words_history[4] + lane_history[3];
+      b = words_history[4] + lane_history[4];
       sci_seen = sci_history[3];
       threshold_now = sci_seen ? T_SCI : T_PLAIN;
 
@@ -169,6 +170,7 @@ module tb_pause;
       model_third = (model_third + 1) % 3;
       idle_seen = client_idle;
 
+      lane_history[4] = lane_history[3];
       lane_history[3] = lane_history[2];
       lane_history[2] = lane_history[1];
       lane_history[1] = lane_history[0];
