@@ -53,31 +53,33 @@ committed. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit 55346e2 (place and route, run record
-`runs/pnr-full.md`) and commit 69e26e8 (simulation and CI). Later commits
-change only documents and scripts unless the run records say otherwise.
+Simulation and CI figures come from commit a720596. Place-and-route figures
+name their run and commit in `runs/pnr-full.md`.
 
 Met:
 
-- Both variants pass the short top-level testbench (20 STD and 22 XPN cases:
-  all four channels in both directions at the pins, mixed offsets, SCI and
-  tags, SA changeover mid-stream, PN and XPN exhaustion, replayed and
-  corrupted frames, a WAN clock lost and restored, each reset mid-traffic,
-  PAUSE in both directions, every frame and counter compared with the
-  model). The long suite (every port at line rate, 12 runs) passed on the
-  RTL as integrated just before 69e26e8; see `runs/tb-top.md`.
+- Both variants pass the short top-level testbench in CI (20 STD and 22 XPN
+  cases: all four channels in both directions at the pins with drifting PHY
+  clocks, mixed offsets, SCI and tags, SA changeover mid-stream, PN and XPN
+  exhaustion, replayed and corrupted frames, a WAN clock lost and restored,
+  each reset mid-traffic, PAUSE in both directions, every frame and counter
+  compared with the model). The long suite (every port at line rate,
+  12 runs) passed on the RTL just before 69e26e8; see `runs/tb-top.md`.
 - The GCM of the model matches the `cryptography` package on 1,200 random
   cases and the IEEE 802.1AE-2018 Annex C vectors for GCM-AES-128 and
   GCM-AES-XPN-256.
 - `make model` runs both Murphi models to completion (`runs/murphi.md`).
 - Every port has its pin and I/O standard (`doc/pins.rst`, checked by
   `scripts/pinplan.py --check`).
-- clk_tx, the eight RX clocks and sck meet their constraints at full size on
-  STD seed 1. Every clock crossing of that run is classified and its routed
-  delay is within one period of the faster clock (`scripts/check_pnr.py`,
-  1,182 endpoints).
+- STD meets every clock at full size, clk_core at 98.5 MHz (run G1), and its
+  configuration packs. clk_tx, the eight RX clocks
+  and sck meet on every routed run since 69e26e8.
+- Every clock crossing of the routed runs is classified and its routed delay
+  is within one period of the faster clock (`scripts/check_pnr.py`).
+- All four lanes reach 125 MHz or better out of context on three seeds
+  (`runs/ooc-lane.md`), as do AES, GHASH, the SA table and statistics.
 - Line coverage of the RTL by the short suite was 97.2% in the run of
-  `runs/tb-top.md`, on the same RTL as the long suite.
+  `runs/tb-top.md`.
 - CI plants five faults (three RTL, one pin constraint, one flow setting)
   from `tests/faults.tsv` and catches each.
 
@@ -85,21 +87,20 @@ Open (known issues):
 
 | Item | State | Reason |
 |---|---|---|
-| clk_core 93.75 MHz at full size | missed: 72.8 MHz STD seed 1, 64.0 MHz XPN seed 1 | the PAUSE controller's backlog sum was the worst path; its inputs are registered since 69e26e8, which is not routed yet |
-| clk_tx at full size | met on STD seed 1 (125.2 MHz), missed on STD seed 2 and both XPN seeds (84 to 90 MHz) | the worst tx paths of those seeds have not been read yet |
-| bitstream | not packed | nextpnr stops at a missed clock, so no configuration is written |
-| ingress lane out of context | 115.9 MHz STD, 108.7 MHz XPN against 125 | parse checks and block close in one cycle of the ingress former |
+| clk_core 93.75 MHz on four seeds | met on STD seed 1 (run G1, 98.5 MHz); the release runs of both variants on four seeds from a clean checkout of a720596 had not finished routing at this commit | the last critical path, the PAUSE controller, was fixed in a720596 |
+| XPN clk_core | missed on every XPN run so far (73.7 MHz in run D, before the PAUSE fixes) | the paths behind the PAUSE controller have not been read for XPN; the AES key expansion limits the XPN lanes out of context |
+| XPN bitstream | not packed yet | waits for a routed XPN run of a720596 |
 | ingress latency behind a 2,032-byte frame | 17.12 us STD, 17.27 us XPN against 16 us | no store-and-forward design can meet it; arithmetic in the specification |
 | WAN rate, 64-byte egress beside 64-byte ingress | WAN TX 61 to 67% busy | cause not analysed |
-| LUT budgets | SA table and statistics 4,230 (STD) and 4,930 (XPN) against 3,200; splitter and realigner 7,535 against 6,400; XPN AES 5,127 against 5,000 | see the out-of-context records |
-| port clk_tx out of context | 156 to 162 MHz against 166 | inferred FIFO RAM has no output register |
+| LUT budgets | SA table and statistics 4,230 (STD) and 4,930 (XPN) against 3,200; splitter and realigner 8,063 against 6,400; XPN AES 5,127 against 5,000 | see the out-of-context records |
+| port clk_tx out of context | 156 to 162 MHz against 166 | inferred FIFO RAM has no output register; met at full size |
 | synthesized netlist smoke test | not run | ECP5 primitive models for the whole netlist are not in place |
 | hold timing | not reported | nextpnr 0.11 reports setup per clock only |
 | planted-fault probe | 5 of 8 constant changes in kd_rgmii_rx, kd_pause_ctrl, kd_clk_monitor, kd_mac_rx and kd_rst_sync were not caught by the short suite | testbench weakness, not yet analysed |
 | a tx-domain reset alone | tested only through PLL unlock | the tx reset has no other source |
 | a frame cut by a lost RX clock | counted in no port counter; the model counts RxFcsErrors, the checker subtracts it | the model has no call for a cut frame |
 | RX reset | flushes the whole RX FIFO, complete frames included | chosen to keep the reset handshake simple |
-| PAUSE backlog | does not count the overhead of frames already in the lane, the WAN TX FIFO and the MAC (up to about 390 byte times) | found by reading the RTL against the specification; the simulated latencies stay below 16 us, but the margin is smaller than derived |
-| ingress SCI with ES set | the SCI derived from the MAC SA is not compared with RX_SCI, so such a frame from a foreign peer counts InPktsNotValid instead of InPktsNoSCI | found by reading the RTL against the specification |
+| PAUSE backlog | does not count the overhead of frames already in the lane, the WAN TX FIFO and the MAC (up to about 390 byte times) | found by reading the RTL against the specification; simulated latencies stay below 16 us, with less margin than derived |
 | egress while the WAN TX FIFO is out of service | frames get a PN and are discarded uncounted | arises only from a tx reset alone, which only PLL unlock causes |
 | Murphi pipeline model | counts an XPN PN recovered past 2^64-1 as NotValid where the RTL, model and specification count Late | the model checks a looser rule there |
+| CI packing | `--pack-only` does not run the floorplan script | the floorplan runs only in full place and route |

@@ -7,10 +7,9 @@ Every run below used the whole design with the real pins and the LPF of
 allow-unconstrained option. nextpnr stops with an error when a clock misses
 its FREQUENCY, so a failing run writes no bitstream.
 
-The first four runs were made from the working tree while the units were
-being integrated, before the state they routed was committed. They are kept
-because each one decided the next fix. The release runs at the end name
-their commit.
+Runs A to D were made from the working tree while the units were being
+integrated, before the state they routed was committed. They are kept
+because each one decided the next fix. Runs E onwards name their commit.
 
 ## Runs during integration
 
@@ -20,6 +19,10 @@ their commit.
 | B | STD | 73.2 FAIL | 124.6 FAIL | 157.8 | 105.3 | | 126 |
 | C | STD | 75.9 FAIL | 128.1 | 149.2 | 104.6 | 49,710 | 126 |
 | D | XPN | 73.7 FAIL | 130.1 | 157.5 | 88.0 | 52,799 | 158 |
+| E1 | STD, 55346e2, seed 1 | 72.8 FAIL | 125.2 | 168.0 | 112.0 | 49,458 | 126 |
+| F1 | STD, 69e26e8, seed 1 | 92.1 FAIL | 143.8 | 176.5 | 109.6 | | 126 |
+| F2 | STD, 69e26e8, seed 2 | 92.2 FAIL | 135.6 | 153.8 | 101.2 | | 126 |
+| G1 | STD, a720596, seed 1 | 98.5 | 133.8 | 159.5 | 115.9 | 49,574 | 126 |
 
 Run A. The worst core path was the statistics read-modify-write: the scan
 address, a 64-bit add and the RAM address mux in one cycle (14.5 ns):
@@ -49,16 +52,47 @@ logic   10.48  client[0].pause.frames_CCU2C_...      (backlog sum)
 setup   13.18  client[0].pause.overhead_bytes_TRELLIS_FF_Q_8
 ```
 
-The backlog only has to be right to within a few cycles, so the fix is to
-register the fill and the frame count at the port and to split the sum over
-two cycles. That fix is not in the routed state yet (see the known issues in
-the README). The next paths behind it are not known, because nextpnr reports
-only the worst path per clock. The out-of-context figures suggest the ingress
-lane (115.9 MHz STD, 108.7 MHz XPN alone) is next.
+The backlog only has to be right to within a few cycles, so its inputs were
+registered at entry and the debt was kept as a height above its floor
+(commit 69e26e8).
+
+Run E repeats the state of C on a committed tree. Its tx path showed why
+seed 2 and both XPN seeds of that commit missed clk_tx by a wide margin: the
+eight per-port tx reset synchronizers had been merged back into one by
+synthesis, so `resets.tx_sync[0]` drove every port across the die. Keeping
+each synchronizer in its own hierarchy (69e26e8) fixed it.
+
+Runs F1 and F2 (69e26e8) meet every clock but clk_core, which misses by
+under 2%. The path is still in the PAUSE controller, through the lane's
+combinational ready:
+
+```
+clk-to-q 0.46  client[3].port.rx_fifo.count_TRELLIS_FF_Q
+routing  1.02  3.47 client[3].port.rx_valid_LUT4_Z
+routing  1.18  8.16 client[3].pause.lane_in_..._CCU2C_CIN
+setup    0.36 10.85 client[3].pause.lane_bytes_TRELLIS_FF_Q_5
+```
+
+Registering the byte counts taken from the lane (a720596) removed it. Run
+G1 was made from a working tree whose RTL is that of a720596. It meets every
+clock, clk_core at 98.5 MHz, and its configuration packs with `ecppack`.
+
+Every crossing of E1, F1 and F2 was classified and found within its bound by
+`scripts/check_pnr.py` (1,182 endpoints each; bound 8 ns for the 125 MHz
+pairs, 10.67 ns towards the SPI clock):
+
+| Class | Endpoints | Worst E1 | Worst F1 | Worst F2 |
+|---|---|---|---|---|
+| synchronizer first stage | 369 | 1.71 ns | 1.80 ns | 1.67 ns |
+| handshake data (FIFO pointers, PAUSE quanta, SPI request) | 595 | 1.76 ns | 2.79 ns | 2.84 ns |
+| quasi-static (PAUSE source address) | 192 | 3.03 ns | 3.18 ns | 2.62 ns |
+| reset synchronizer, asynchronous assert | 16 | 6.36 ns | 5.32 ns | 5.89 ns |
 
 Hold was not reported separately. nextpnr 0.11 reports setup paths per clock
 and clock pair only.
 
 ## Release runs
 
-RELEASE_PLACEHOLDER
+`make -j8 release-pnr` was started on a clean checkout of a720596 for both
+variants on seeds 1 to 4. The runs had not finished routing when this record
+was written, so no figure of theirs is given here.
