@@ -71,9 +71,9 @@ Met:
 - `make model` runs both Murphi models to completion (`runs/murphi.md`).
 - Every port has its pin and I/O standard (`doc/pins.rst`, checked by
   `scripts/pinplan.py --check`).
-- STD meets every clock at full size, clk_core at 98.5 MHz (run G1), and its
-  configuration packs. clk_tx, the eight RX clocks
-  and sck meet on every routed run since 69e26e8.
+- STD meets every clock at full size on all four release seeds of a720596
+  (clk_core 98.5 to 109.9 MHz, clk_tx 130.7 to 134.6 MHz), and every seed's
+  bitstream packs.
 - Every clock crossing of the routed runs is classified and its routed delay
   is within one period of the faster clock (`scripts/check_pnr.py`).
 - All four lanes reach 125 MHz or better out of context on three seeds
@@ -87,9 +87,8 @@ Open (known issues):
 
 | Item | State | Reason |
 |---|---|---|
-| clk_core 93.75 MHz on four seeds | met on STD seed 1 (run G1, 98.5 MHz); the release runs of both variants on four seeds from a clean checkout of a720596 had not finished routing at this commit | the last critical path, the PAUSE controller, was fixed in a720596 |
-| XPN clk_core | missed on every XPN run so far (73.7 MHz in run D, before the PAUSE fixes) | the paths behind the PAUSE controller have not been read for XPN; the AES key expansion limits the XPN lanes out of context |
-| XPN bitstream | not packed yet | waits for a routed XPN run of a720596 |
+| XPN clk_core and clk_tx | missed: placement estimates of 66.7 to 70.6 MHz and 100 to 107 MHz on the four release seeds of a720596, which were still routing at this commit | the XPN paths have not been read yet; the AES key expansion limits the XPN lanes out of context |
+| XPN bitstream | not packed yet | waits for the routed XPN runs |
 | ingress latency behind a 2,032-byte frame | 17.12 us STD, 17.27 us XPN against 16 us | no store-and-forward design can meet it; arithmetic in the specification |
 | WAN rate, 64-byte egress beside 64-byte ingress | WAN TX 61 to 67% busy | cause not analysed |
 | LUT budgets | SA table and statistics 4,230 (STD) and 4,930 (XPN) against 3,200; splitter and realigner 8,063 against 6,400; XPN AES 5,127 against 5,000 | see the out-of-context records |

@@ -93,6 +93,25 @@ and clock pair only.
 
 ## Release runs
 
-`make -j8 release-pnr` was started on a clean checkout of a720596 for both
-variants on seeds 1 to 4. The runs had not finished routing when this record
-was written, so no figure of theirs is given here.
+`make -j8 release-pnr` on a clean checkout of a720596, both variants, seeds
+1 to 4, all eight side by side. The committed seed is 1.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | rxc worst (125) | sck (25) | crossings | bitstream |
+|---|---|---|---|---|---|---|
+| STD 1 | 98.5 | 133.8 | 159.5 | 115.9 | 1,182 within bound | packed |
+| STD 2 | 105.0 | 130.7 | 149.0 | 98.9 | 1,182 within bound | packed |
+| STD 3 | 109.9 | 134.6 | 167.9 | 106.0 | 1,182 within bound | packed |
+| STD 4 | 101.9 | 132.2 | 165.8 | 113.8 | 1,182 within bound | packed |
+
+STD uses 49,574 LUT4 (59%), 35,951 flip-flops, 126 EBR, 114 I/O, 11 global
+clocks and 4 multipliers (the PAUSE controller's quanta). Seed 1 reproduces
+run G1 exactly. The worst crossing of the four runs is 6.05 ns on an
+asynchronous reset assert against 8 ns; the worst data crossing is 2.83 ns.
+`runs/placement-std.png` is the placement of STD seed 1: client ports blue
+on the left, WAN ports red on the right, egress lane orange above, ingress
+lane green below, SA table and statistics purple in the centre, host and
+clocks black at the top.
+
+The XPN runs were still routing when this record was written. Their
+placement estimates were 66.7 to 70.6 MHz for clk_core and 100 to 107 MHz
+for clk_tx, so XPN will not close on this commit.
