@@ -73,7 +73,8 @@ Met:
   `scripts/pinplan.py --check`).
 - STD meets every clock at full size on all four release seeds of a720596
   (clk_core 98.5 to 109.9 MHz, clk_tx 130.7 to 134.6 MHz), and every seed's
-  bitstream packs.
+  bitstream packs. XPN meets every clock but clk_core and packs on all four
+  seeds.
 - Every clock crossing of the routed runs is classified and its routed delay
   is within one period of the faster clock (`scripts/check_pnr.py`).
 - All four lanes reach 125 MHz or better out of context on three seeds
@@ -87,8 +88,7 @@ Open (known issues):
 
 | Item | State | Reason |
 |---|---|---|
-| XPN clk_core and clk_tx | missed: placement estimates of 66.7 to 70.6 MHz and 100 to 107 MHz on the four release seeds of a720596, which were still routing at this commit | the XPN paths have not been read yet; the AES key expansion limits the XPN lanes out of context |
-| XPN bitstream | not packed yet | waits for the routed XPN runs |
+| XPN clk_core | missed by 1% to 5%: 89.3 to 92.9 MHz on the four release seeds of a720596; every other XPN clock meets and every seed packs | the register bus decode from the host block to the SA table; the fix (register the bus at the SA table's entry) is not made yet, see `runs/pnr-full.md` |
 | ingress latency behind a 2,032-byte frame | 17.12 us STD, 17.27 us XPN against 16 us | no store-and-forward design can meet it; arithmetic in the specification |
 | WAN rate, 64-byte egress beside 64-byte ingress | WAN TX 61 to 67% busy | cause not analysed |
 | LUT budgets | SA table and statistics 4,230 (STD) and 4,930 (XPN) against 3,200; splitter and realigner 8,063 against 6,400; XPN AES 5,127 against 5,000 | see the out-of-context records |

@@ -112,6 +112,32 @@ on the left, WAN ports red on the right, egress lane orange above, ingress
 lane green below, SA table and statistics purple in the centre, host and
 clocks black at the top.
 
-The XPN runs were still routing when this record was written. Their
-placement estimates were 66.7 to 70.6 MHz for clk_core and 100 to 107 MHz
-for clk_tx, so XPN will not close on this commit.
+| Variant, seed | clk_core (93.75) | clk_tx (125) | rxc worst (125) | sck (25) | crossings | bitstream |
+|---|---|---|---|---|---|---|
+| XPN 1 | 90.1 FAIL | 131.3 | 163.3 | 101.2 | 1,182 within bound | packed |
+| XPN 2 | 92.9 FAIL | 134.8 | 162.5 | 94.5 | 1,182 within bound | packed |
+| XPN 3 | 89.3 FAIL | 145.7 | 163.3 | 108.5 | 1,182 within bound | packed |
+| XPN 4 | 90.1 FAIL | 136.1 | 163.9 | 97.2 | 1,182 within bound | packed |
+
+XPN uses 52,924 LUT4 (63%), 40,286 flip-flops and 158 EBR in the same
+regions as STD. Every XPN clock but clk_core meets. Make stopped after
+seeds 2 and 3 because their check failed on clk_core, so the packing and the
+crossing check of seeds 1 and 4 were run by hand with the same commands.
+`runs/placement-xpn.png` is XPN seed 2.
+
+XPN misses clk_core by 1% to 5%. The worst path on seeds 1 and 2 is the
+register bus decode into the SA table, not the lane:
+
+```
+clk-to-q 0.46  host.bus_addr_TRELLIS_FF_Q_8
+routing  2.19  2.65 sa_table.bus_wr_LUT4_C_Z_PFUMX_Z_C0_LUT4_Z
+routing  1.21  4.66 sa_table.bus_rd_LUT4_C_Z_LUT4_C
+routing  1.20  8.34 sa_table.tx.cmd_done_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C
+setup    0.00 10.76 sa_table.tx.write_step_TRELLIS_FF_Q
+```
+
+The bus address is decoded across the die from the host block at the top
+to the SA table in the centre, inside one cycle. The fix is to register the
+strobes and address at the SA table's entry, which the bus contract allows
+(a read is acknowledged within 4 cycles, and the table answers in 2 or 3).
+It is not made yet.
