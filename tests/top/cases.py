@@ -919,44 +919,74 @@ SHORT = {**NATIVE, **casefile.short_cases()}
 
 # LONG SUITE
 
-# WAN TX busy share that every WAN port must reach, in percent of line rate.
-# Each figure is the rate limit of the specification (PAUSE, Long ingress
-# beside short egress) for the same mix, 97 where the limit is line rate and
-# the limit less 3 points where it is lower. Our peer sends the SCI when we
-# do.
-WAN_RATE_BARS = {
-    "rate64": 97.0,                 # 64 / SCI / SCI / 64
-    "mix64_300": 97.0,              # 64 / SCI / SCI / 300
-    "mix64_1518": 97.0,             # 64 / SCI / SCI / 1,518
-    "mix64_2000": 97.0,             # 64 / SCI / SCI / 2,000
-    "rate1518": 97.0,               # 1,518 / SCI / SCI / 1,518
-    "rate2000": 97.0,               # 2,000 / SCI / SCI / 2,000
-    "rate64_nosci": 97.0,           # 64 / no SCI / no SCI / 64
-    "mix64_2000_nosci": 96.8,       # 64 / no SCI / no SCI / 2,000, limit 99.8
-    "pausemix": 97.0,               # 20 x 64 + 1,518 / SCI / SCI / 2,000
-    "pausemix_nosci": 97.0,         # 20 x 64 + 1,518 / no SCI / no SCI / 2,000
-    "burst1518": 97.0,              # 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000
+# Rate limit of each mix in the specification's table of limits (PAUSE, Long
+# ingress beside short egress), in percent of line rate. Our peer sends the
+# SCI when we do.
+RATE_LIMITS = {
+    "rate64": 100.0,                # 64 / SCI / SCI / 64
+    "mix64_300": 100.0,             # 64 / SCI / SCI / 300
+    "mix64_1518": 100.0,            # 64 / SCI / SCI / 1,518
+    "mix64_2000": 100.0,            # 64 / SCI / SCI / 2,000
+    "rate1518": 100.0,              # 1,518 / SCI / SCI / 1,518
+    "rate2000": 100.0,              # 2,000 / SCI / SCI / 2,000
+    "rate64_nosci": 100.0,          # 64 / no SCI / no SCI / 64
+    "mix64_2000_nosci": 99.8,       # 64 / no SCI / no SCI / 2,000
+    "pausemix": 100.0,              # 20 x 64 + 1,518 / SCI / SCI / 2,000
+    "pausemix_nosci": 100.0,        # 20 x 64 + 1,518 / no SCI / no SCI / 2,000
+    "burst1518": 100.0,             # 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000
+    "mix64_500": 100.0,             # 64 / SCI / SCI / 500
+    "mix64_1518_nosci": 100.0,      # 64 / no SCI / no SCI / 1,518
 }
 
 # Tagged client frames give as many WAN bytes as untagged ones of the same
-# length, so the untagged bars stand.
-WAN_RATE_BARS.update(rate64_stag=WAN_RATE_BARS["rate64"], pausemix_stag=WAN_RATE_BARS["pausemix"])
+# length, so the untagged limits stand.
+RATE_LIMITS.update(rate64_stag=RATE_LIMITS["rate64"], pausemix_stag=RATE_LIMITS["pausemix"])
+
+
+def wan_bar(limit):
+    """WAN TX busy share that every WAN port must reach: 97% where the rate
+    limit is line rate, and the limit less 3 points where it is lower."""
+    return 97.0 if limit >= 100.0 else round(limit - 3.0, 1)
+
+
+WAN_RATE_BARS = {name: wan_bar(limit) for name, limit in RATE_LIMITS.items()}
+
+
+def bounded_size(latency, direction):
+    """Frame size whose latency the case bounds in a direction, if any."""
+    if latency.get(direction) is None:
+        return None
+    return latency.get(f"{direction}_size", latency.get("size"))
+
+
+def twin_name(name, client):
+    return f"{name}_react" if client else name
+
+
+def reacting_clients(scenario, client):
+    if client:
+        for n in range(4):
+            scenario.client_reaction(n, *client)
 
 
 def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, latency=None, tagged=False,
               sci=True, stag=False, client=None):
     """Back-to-back frames on all eight ports for duration_us. client gives
-    the reaction and return of every client in ns, none by default."""
-    bench = Bench(name, variant, seed, timeout_us=duration_us * 6 + 3000)
+    the reaction and return of every client in ns, none by default; the
+    case is then the budgeted-client twin of name and keeps its bar."""
+    bench = Bench(twin_name(name, client), variant, seed, timeout_us=duration_us * 6 + 3000)
     drifting_clocks(bench)
     s = bench.s
-    if client:
-        for n in range(4):
-            s.client_reaction(n, *client)
+    reacting_clients(s, client)
     standard(bench, [(0, sci, stag)] * 4, window=64)
-    s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS.get(name)}
+    s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS[name] if egress_length else None}
     if latency:
         s.notes["latency_limit_us"] = latency
+    # Every PAUSE mix bounds the latency of its 1,518-byte frames.
+    for direction, length in (("egress", egress_length), ("ingress", ingress_length)):
+        lengths = length if isinstance(length, list) else [length]
+        if egress_length and 1518 in lengths and bounded_size(latency or {}, direction) != 1518:
+            raise ValueError(f"{name}: {direction} frames of 1,518 bytes without a latency bound")
     for n in range(4):
         for kind, length in (("egress", egress_length), ("ingress", ingress_length)):
             if length is None:
@@ -980,31 +1010,45 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
 
 BURSTS = [length for count in (8, 16, 24, 32, 48) for length in [64] * count + [1518]]
 BURST_LATENCY = pause_check.LIMITS["burst_latency_us"]
+EGRESS_64 = {sci: {"egress": BURST_LATENCY[sci], "size": 64} for sci in (False, True)}
 INGRESS_1518 = {"ingress": 16, "size": 1518}
 
+# Every case takes client, so that its budgeted-client twin differs from it
+# in nothing else.
 LONG = {
-    "rate64": lambda v, seed=11: line_rate("rate64", v, seed, 64, 64, 300),
-    "rate1518": lambda v, seed=12: line_rate("rate1518", v, seed, 1518, 1518, 600,
-                                             latency={"egress": 16, "ingress": 16, "size": 1518}),
-    "rate2000": lambda v, seed=13: line_rate("rate2000", v, seed, 2000, 2000, 600),
-    "pausemix": lambda v, seed=14: line_rate("pausemix", v, seed, [64] * 20 + [1518], 2000, 600,
-                                             latency={"egress": BURST_LATENCY[True], "size": 1518}),
+    "rate64": lambda v, seed=11, client=None: line_rate("rate64", v, seed, 64, 64, 300, latency=EGRESS_64[True],
+                                                        client=client),
+    "rate1518": lambda v, seed=12, client=None: line_rate("rate1518", v, seed, 1518, 1518, 600, client=client,
+                                                          latency={"egress": 16, "ingress": 16, "size": 1518}),
+    "rate2000": lambda v, seed=13, client=None: line_rate("rate2000", v, seed, 2000, 2000, 600, client=client),
+    "pausemix": lambda v, seed=14, client=None: line_rate("pausemix", v, seed, [64] * 20 + [1518], 2000, 600,
+                                                          latency={"egress": BURST_LATENCY[True], "size": 1518},
+                                                          client=client),
     "ingress_pair": lambda v, seed=15: line_rate("ingress_pair", v, seed, None, [2000, 1518], 400,
                                                  latency={"report": True, "size": 1518}),
-    "pausemix_nosci": lambda v, seed=16: line_rate("pausemix_nosci", v, seed, [64] * 20 + [1518], 2000, 600,
-                                                   latency={"egress": BURST_LATENCY[False], "size": 1518},
-                                                   sci=False),
-    "mix64_300": lambda v, seed=17: line_rate("mix64_300", v, seed, 64, 300, 400),
-    "mix64_1518": lambda v, seed=18: line_rate("mix64_1518", v, seed, 64, 1518, 400, latency=INGRESS_1518),
-    "mix64_2000": lambda v, seed=19: line_rate("mix64_2000", v, seed, 64, 2000, 400),
-    "rate64_nosci": lambda v, seed=20: line_rate("rate64_nosci", v, seed, 64, 64, 400, sci=False),
-    "mix64_2000_nosci": lambda v, seed=21: line_rate("mix64_2000_nosci", v, seed, 64, 2000, 400, sci=False),
-    "burst1518": lambda v, seed=22: line_rate("burst1518", v, seed, BURSTS, 2000, 600,
-                                              latency={"egress": BURST_LATENCY[True], "size": 1518}),
-    "rate64_stag": lambda v, seed=25: line_rate("rate64_stag", v, seed, 64, 64, 300, tagged=STAG_C, stag=True),
-    "pausemix_stag": lambda v, seed=26: line_rate("pausemix_stag", v, seed, [64] * 20 + [1518], 2000, 600,
-                                                  latency={"egress": BURST_LATENCY[True], "size": 1518},
-                                                  tagged=STAG_C, stag=True),
+    "pausemix_nosci": lambda v, seed=16, client=None: line_rate(
+        "pausemix_nosci", v, seed, [64] * 20 + [1518], 2000, 600, sci=False, client=client,
+        latency={"egress": BURST_LATENCY[False], "size": 1518}),
+    "mix64_300": lambda v, seed=17, client=None: line_rate("mix64_300", v, seed, 64, 300, 400,
+                                                           latency=EGRESS_64[True], client=client),
+    "mix64_1518": lambda v, seed=18, client=None: line_rate(
+        "mix64_1518", v, seed, 64, 1518, 400, client=client,
+        latency={"egress": BURST_LATENCY[True], "egress_size": 64, "ingress": 16, "ingress_size": 1518}),
+    "mix64_2000": lambda v, seed=19, client=None: line_rate("mix64_2000", v, seed, 64, 2000, 400,
+                                                            latency=EGRESS_64[True], client=client),
+    "rate64_nosci": lambda v, seed=20, client=None: line_rate("rate64_nosci", v, seed, 64, 64, 400, sci=False,
+                                                              latency=EGRESS_64[False], client=client),
+    "mix64_2000_nosci": lambda v, seed=21, client=None: line_rate("mix64_2000_nosci", v, seed, 64, 2000, 400,
+                                                                  sci=False, latency=EGRESS_64[False],
+                                                                  client=client),
+    "burst1518": lambda v, seed=22, client=None: line_rate("burst1518", v, seed, BURSTS, 2000, 600,
+                                                           latency={"egress": BURST_LATENCY[True], "size": 1518},
+                                                           client=client),
+    "rate64_stag": lambda v, seed=25, client=None: line_rate("rate64_stag", v, seed, 64, 64, 300, tagged=STAG_C,
+                                                             stag=True, latency=EGRESS_64[True], client=client),
+    "pausemix_stag": lambda v, seed=26, client=None: line_rate(
+        "pausemix_stag", v, seed, [64] * 20 + [1518], 2000, 600, tagged=STAG_C, stag=True, client=client,
+        latency={"egress": BURST_LATENCY[True], "size": 1518}),
 }
 
 
@@ -1049,15 +1093,16 @@ def queue(bench, n, kind, length, duration_us):
     return frames
 
 
-def case_wan64(variant, seed=23, duration_us=20000):
+def case_wan64(variant, seed=23, duration_us=20000, client=None):
     """64-byte egress at line rate beside 64-byte WAN ingress at line rate
     from a far end without SCI, channels 0 and 1 with our SCI and 2 and 3
     without. The client TX has no free time, so once the hold buffer is full
     each PAUSE frame may cost one ingress frame, counted as InPktsOverrun.
     With one PAUSE frame per 100 us the buffer is full after about 16 ms."""
-    bench = Bench("wan64", variant, seed, timeout_us=duration_us * 6 + 3000)
+    bench = Bench(twin_name("wan64", client), variant, seed, timeout_us=duration_us * 6 + 3000)
     drifting_clocks(bench)
     s = bench.s
+    reacting_clients(s, client)
     corner_setup(bench, [True, True, False, False], peer_sci=False)
     s.notes["line_rate"] = {"wan_bar": [WAN_RATE_BARS["wan64"][sci] for sci in (True, True, False, False)]}
     s.notes["latency_limit_us"] = {"egress": BURST_LATENCY[True], "size": 64}
@@ -1144,25 +1189,18 @@ def case_client_pause(variant, seed=24):
     return s
 
 
-# WAN TX busy share of the corner cases, from the specification's rate limit
-# of each mix (PAUSE, Long ingress beside short egress), 97 where it is line
-# rate. The specification gives no limit beside 64-byte WAN ingress, so those
-# bars are the law simulation's rate less 3 points (scripts/budget.py, rows
-# 64 / SCI / no SCI / 64 WAN and 64 / no SCI / no SCI / 64 WAN), keyed by the
-# channel's own SCI setting.
-WAN_RATE_BARS.update({
-    "mix64_500": 97.0,                          # 64 / SCI / SCI / 500
-    "mix64_1518_nosci": 97.0,                   # 64 / no SCI / no SCI / 1,518
-    "wan64": {True: 23.8, False: 33.3},
-})
+# The specification gives no rate limit beside 64-byte WAN ingress, so the
+# bars of wan64 are the law simulation's rate less 3 points
+# (scripts/budget.py, rows 64 / SCI / no SCI / 64 WAN and 64 / no SCI / no SCI
+# / 64 WAN), keyed by the channel's own SCI setting.
+WAN_RATE_BARS["wan64"] = {True: 23.8, False: 33.3}
 
 LONG.update({
-    "mix64_500": lambda v, seed=25: line_rate("mix64_500", v, seed, 64, 500, 400,
-                                              latency={"egress": BURST_LATENCY[True], "size": 64}),
-    "mix64_1518_nosci": lambda v, seed=26: line_rate("mix64_1518_nosci", v, seed, 64, 1518, 400,
-                                                     latency={"egress": BURST_LATENCY[False], "egress_size": 64,
-                                                              "ingress": 16, "ingress_size": 1518},
-                                                     sci=False),
+    "mix64_500": lambda v, seed=25, client=None: line_rate("mix64_500", v, seed, 64, 500, 400,
+                                                           latency=EGRESS_64[True], client=client),
+    "mix64_1518_nosci": lambda v, seed=26, client=None: line_rate(
+        "mix64_1518_nosci", v, seed, 64, 1518, 400, sci=False, client=client,
+        latency={"egress": BURST_LATENCY[False], "egress_size": 64, "ingress": 16, "ingress_size": 1518}),
     "wan64": case_wan64,
     "client_pause": case_client_pause,
 })
@@ -1175,38 +1213,16 @@ LONG.update({
 # starts again 60 byte times after its quanta have run out.
 BUDGETED_CLIENT = (3004, 480)
 
-# From the column "Stop, budgeted client" of the specification's table of
-# stops at a release (PAUSE, Long ingress beside short egress): 97 where the
-# rate at the mean stop is line rate, and that rate less 3 points where it
-# is lower.
-WAN_RATE_BARS.update({
-    "mix64_1518_react": 97.0,                   # 64 / SCI / SCI / 1,518, 100.0
-    "mix64_2000_react": 75.5,                   # 64 / SCI / SCI / 2,000, 78.5
-    "mix64_2000_nosci_react": 75.9,             # 64 / no SCI / no SCI / 2,000, 78.9
-    "pausemix_react": 97.0,                     # 20 x 64 + 1,518 / SCI / SCI / 2,000, 100.0
-    "pausemix_nosci_react": 97.0,               # 20 x 64 + 1,518 / no SCI / no SCI / 2,000, 100.0
-    "burst1518_react": 97.0,                    # 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000, 100.0
-})
+# Every mix that loads egress and ingress through clients that honour PAUSE
+# also runs with the budgeted client. The twin keeps the seed, the checks and
+# the WAN rate bar of its namesake, because the bar comes from the mix alone.
+PAUSE_MIXES = ["rate64", "rate64_nosci", "rate64_stag", "mix64_300", "mix64_500", "mix64_1518", "mix64_1518_nosci",
+               "mix64_2000", "mix64_2000_nosci", "rate1518", "rate2000", "pausemix", "pausemix_nosci",
+               "pausemix_stag", "burst1518", "wan64"]
 
-# Same seeds as the cases with a client that stops at once, so that only the
-# client differs.
-LONG.update({
-    "mix64_1518_react": lambda v, seed=18: line_rate(
-        "mix64_1518_react", v, seed, 64, 1518, 400, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[True], "egress_size": 64, "ingress": 16, "ingress_size": 1518}),
-    "mix64_2000_react": lambda v, seed=19: line_rate(
-        "mix64_2000_react", v, seed, 64, 2000, 400, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[True], "size": 64}),
-    "mix64_2000_nosci_react": lambda v, seed=21: line_rate(
-        "mix64_2000_nosci_react", v, seed, 64, 2000, 400, sci=False, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[False], "size": 64}),
-    "pausemix_react": lambda v, seed=14: line_rate(
-        "pausemix_react", v, seed, [64] * 20 + [1518], 2000, 600, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[True], "size": 1518}),
-    "pausemix_nosci_react": lambda v, seed=16: line_rate(
-        "pausemix_nosci_react", v, seed, [64] * 20 + [1518], 2000, 600, sci=False, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[False], "size": 1518}),
-    "burst1518_react": lambda v, seed=22: line_rate(
-        "burst1518_react", v, seed, BURSTS, 2000, 600, client=BUDGETED_CLIENT,
-        latency={"egress": BURST_LATENCY[True], "size": 1518}),
-})
+
+def budgeted_twin(name):
+    return lambda variant: LONG[name](variant, client=BUDGETED_CLIENT)
+
+
+LONG.update({twin_name(name, BUDGETED_CLIENT): budgeted_twin(name) for name in PAUSE_MIXES})

@@ -214,6 +214,8 @@ def run(check, limits=LIMITS):
     lines.append("TX busy while every input is loaded: " + ", ".join(figures))
     lines.append(f"frames dropped per channel: egress {' '.join(str(d) for d in drops[0::2])}, "
                  f"ingress {' '.join(str(d) for d in drops[1::2])}")
+    if no_drop_expected(check):
+        lines += no_drop(check, drops)
     bars = rate.get("wan_bar")
     if bars is not None:
         for port in range(4, 8):
@@ -224,6 +226,43 @@ def run(check, limits=LIMITS):
             elif shares[port] < bar:
                 check.fail(f"{NAMES[port]}: WAN TX busy {shares[port]:.1f}%, below the bar of {bar}%")
     return lines
+
+
+# NO DROP
+
+SHORTEST_KEPT_WAN = 65              # bytes with FCS
+
+
+def no_drop_expected(check):
+    """Specification, PAUSE, No drop: every WAN frame has 65 bytes or more
+    and no client pauses the client TX."""
+    lengths = [len(command["data"]) // 2 + 4 for command in check.meta["commands"]
+               if command["op"] == "frame" and command["port"] >= 4]
+    return lengths and min(lengths) >= SHORTEST_KEPT_WAN and not any(check.holds)
+
+
+def no_drop(check, drops):
+    """No frame lost at the pins in either direction, and InPktsOverrun read
+    as zero wherever the channel counters were read."""
+    for channel in range(4):
+        for direction, lost in (("egress", drops[2 * channel]), ("ingress", drops[2 * channel + 1])):
+            if lost:
+                check.fail(f"ch{channel}: {lost} {direction} frames lost with every WAN frame of "
+                           f"{SHORTEST_KEPT_WAN} bytes or more")
+    index = reg.CHANNEL_COUNTERS.index("InPktsOverrun")
+    reads = 0
+    for ident, (addr, _, words, _) in sorted(check.r.spi_r.items()):
+        channel, offset = divmod(addr - reg.STATS_BASE, reg.STATS_STRIDE)
+        if not (0 <= channel < 4 and offset == 0 and len(words) == 2 * len(reg.CHANNEL_COUNTERS)):
+            continue
+        reads += 1
+        overruns = words[2 * index] | words[2 * index + 1] << 32
+        if overruns:
+            check.fail(f"read {ident}: ch{channel} InPktsOverrun is {overruns} with every WAN frame of "
+                       f"{SHORTEST_KEPT_WAN} bytes or more")
+    if not reads:
+        check.fail("no channel counters read, so InPktsOverrun is not checked")
+    return [f"no drop: InPktsOverrun zero in {reads} counter reads"] if reads else []
 
 
 # PAUSE FRAMES WHILE THE CLIENT HOLDS THE CLIENT TX
