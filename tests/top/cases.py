@@ -919,23 +919,24 @@ SHORT = {**NATIVE, **casefile.short_cases()}
 
 # LONG SUITE
 
-# Rate limit of each mix in the specification's table of limits (PAUSE, Long
-# ingress beside short egress), in percent of line rate. Our peer sends the
-# SCI when we do.
+# Mix of each case as the specification's table of limits (PAUSE, Long
+# ingress beside short egress) names it, and its rate limit there in percent
+# of line rate. Our peer sends the SCI when we do. The checker compares both
+# with the table.
 RATE_LIMITS = {
-    "rate64": 100.0,                # 64 / SCI / SCI / 64
-    "mix64_300": 100.0,             # 64 / SCI / SCI / 300
-    "mix64_1518": 100.0,            # 64 / SCI / SCI / 1,518
-    "mix64_2000": 100.0,            # 64 / SCI / SCI / 2,000
-    "rate1518": 100.0,              # 1,518 / SCI / SCI / 1,518
-    "rate2000": 100.0,              # 2,000 / SCI / SCI / 2,000
-    "rate64_nosci": 100.0,          # 64 / no SCI / no SCI / 64
-    "mix64_2000_nosci": 99.8,       # 64 / no SCI / no SCI / 2,000
-    "pausemix": 100.0,              # 20 x 64 + 1,518 / SCI / SCI / 2,000
-    "pausemix_nosci": 100.0,        # 20 x 64 + 1,518 / no SCI / no SCI / 2,000
-    "burst1518": 100.0,             # 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000
-    "mix64_500": 100.0,             # 64 / SCI / SCI / 500
-    "mix64_1518_nosci": 100.0,      # 64 / no SCI / no SCI / 1,518
+    "rate64": ("64 / SCI / SCI / 64", 100.0),
+    "mix64_300": ("64 / SCI / SCI / 300", 100.0),
+    "mix64_500": ("64 / SCI / SCI / 500", 100.0),
+    "mix64_1518": ("64 / SCI / SCI / 1,518", 100.0),
+    "mix64_2000": ("64 / SCI / SCI / 2,000", 100.0),
+    "rate1518": ("1,518 / SCI / SCI / 1,518", 100.0),
+    "rate2000": ("2,000 / SCI / SCI / 2,000", 100.0),
+    "rate64_nosci": ("64 / no SCI / no SCI / 64", 100.0),
+    "mix64_1518_nosci": ("64 / no SCI / no SCI / 1,518", 100.0),
+    "mix64_2000_nosci": ("64 / no SCI / no SCI / 2,000", 99.8),
+    "pausemix": ("20 x 64 + 1,518 / SCI / SCI / 2,000", 100.0),
+    "pausemix_nosci": ("20 x 64 + 1,518 / no SCI / no SCI / 2,000", 100.0),
+    "burst1518": ("8 to 48 x 64 + 1,518 / SCI / SCI / 2,000", 100.0),
 }
 
 # Tagged client frames give as many WAN bytes as untagged ones of the same
@@ -949,7 +950,7 @@ def wan_bar(limit):
     return 97.0 if limit >= 100.0 else round(limit - 3.0, 1)
 
 
-WAN_RATE_BARS = {name: wan_bar(limit) for name, limit in RATE_LIMITS.items()}
+WAN_RATE_BARS = {name: wan_bar(limit) for name, (_, limit) in RATE_LIMITS.items()}
 
 
 def bounded_size(latency, direction):
@@ -979,7 +980,9 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
     s = bench.s
     reacting_clients(s, client)
     standard(bench, [(0, sci, stag)] * 4, window=64)
-    s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS[name] if egress_length else None}
+    s.notes["line_rate"] = {"wan_bar": None}
+    if egress_length:
+        s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS[name], "mix": RATE_LIMITS[name]}
     if latency:
         s.notes["latency_limit_us"] = latency
     # Every PAUSE mix bounds the latency of its 1,518-byte frames.
@@ -1213,12 +1216,11 @@ LONG.update({
 # starts again 60 byte times after its quanta have run out.
 BUDGETED_CLIENT = (3004, 480)
 
-# Every mix that loads egress and ingress through clients that honour PAUSE
-# also runs with the budgeted client. The twin keeps the seed, the checks and
-# the WAN rate bar of its namesake, because the bar comes from the mix alone.
-PAUSE_MIXES = ["rate64", "rate64_nosci", "rate64_stag", "mix64_300", "mix64_500", "mix64_1518", "mix64_1518_nosci",
-               "mix64_2000", "mix64_2000_nosci", "rate1518", "rate2000", "pausemix", "pausemix_nosci",
-               "pausemix_stag", "burst1518", "wan64"]
+# Every mix that loads egress and ingress through clients that honour PAUSE,
+# which is every case with a rate limit and wan64, also runs with the
+# budgeted client. The twin keeps the seed, the checks and the WAN rate bar
+# of its namesake, because the bar comes from the mix alone.
+PAUSE_MIXES = [*RATE_LIMITS, "wan64"]
 
 
 def budgeted_twin(name):
