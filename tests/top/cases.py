@@ -1014,7 +1014,9 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
 BURSTS = [length for count in (8, 16, 24, 32, 48) for length in [64] * count + [1518]]
 BURST_LATENCY = pause_check.LIMITS["burst_latency_us"]
 EGRESS_64 = {sci: {"egress": BURST_LATENCY[sci], "size": 64} for sci in (False, True)}
-INGRESS_1518 = {"ingress": 16, "size": 1518}
+EGRESS_1518 = {sci: {"egress": BURST_LATENCY[sci], "size": 1518} for sci in (False, True)}
+MIX64_1518 = {sci: {"egress": BURST_LATENCY[sci], "egress_size": 64, "ingress": 16, "ingress_size": 1518}
+              for sci in (False, True)}
 
 # Every case takes client, so that its budgeted-client twin differs from it
 # in nothing else.
@@ -1022,21 +1024,20 @@ LONG = {
     "rate64": lambda v, seed=11, client=None: line_rate("rate64", v, seed, 64, 64, 300, latency=EGRESS_64[True],
                                                         client=client),
     "rate1518": lambda v, seed=12, client=None: line_rate("rate1518", v, seed, 1518, 1518, 600, client=client,
-                                                          latency={"egress": 16, "ingress": 16, "size": 1518}),
+                                                          latency={"egress": BURST_LATENCY[True], "ingress": 16,
+                                                                   "size": 1518}),
     "rate2000": lambda v, seed=13, client=None: line_rate("rate2000", v, seed, 2000, 2000, 600, client=client),
     "pausemix": lambda v, seed=14, client=None: line_rate("pausemix", v, seed, [64] * 20 + [1518], 2000, 600,
-                                                          latency={"egress": BURST_LATENCY[True], "size": 1518},
-                                                          client=client),
+                                                          latency=EGRESS_1518[True], client=client),
     "ingress_pair": lambda v, seed=15: line_rate("ingress_pair", v, seed, None, [2000, 1518], 400,
                                                  latency={"report": True, "size": 1518}),
     "pausemix_nosci": lambda v, seed=16, client=None: line_rate(
-        "pausemix_nosci", v, seed, [64] * 20 + [1518], 2000, 600, sci=False, client=client,
-        latency={"egress": BURST_LATENCY[False], "size": 1518}),
+        "pausemix_nosci", v, seed, [64] * 20 + [1518], 2000, 600, sci=False, latency=EGRESS_1518[False],
+        client=client),
     "mix64_300": lambda v, seed=17, client=None: line_rate("mix64_300", v, seed, 64, 300, 400,
                                                            latency=EGRESS_64[True], client=client),
-    "mix64_1518": lambda v, seed=18, client=None: line_rate(
-        "mix64_1518", v, seed, 64, 1518, 400, client=client,
-        latency={"egress": BURST_LATENCY[True], "egress_size": 64, "ingress": 16, "ingress_size": 1518}),
+    "mix64_1518": lambda v, seed=18, client=None: line_rate("mix64_1518", v, seed, 64, 1518, 400,
+                                                            latency=MIX64_1518[True], client=client),
     "mix64_2000": lambda v, seed=19, client=None: line_rate("mix64_2000", v, seed, 64, 2000, 400,
                                                             latency=EGRESS_64[True], client=client),
     "rate64_nosci": lambda v, seed=20, client=None: line_rate("rate64_nosci", v, seed, 64, 64, 400, sci=False,
@@ -1045,13 +1046,12 @@ LONG = {
                                                                   sci=False, latency=EGRESS_64[False],
                                                                   client=client),
     "burst1518": lambda v, seed=22, client=None: line_rate("burst1518", v, seed, BURSTS, 2000, 600,
-                                                           latency={"egress": BURST_LATENCY[True], "size": 1518},
-                                                           client=client),
+                                                           latency=EGRESS_1518[True], client=client),
     "rate64_stag": lambda v, seed=25, client=None: line_rate("rate64_stag", v, seed, 64, 64, 300, tagged=STAG_C,
                                                              stag=True, latency=EGRESS_64[True], client=client),
     "pausemix_stag": lambda v, seed=26, client=None: line_rate(
-        "pausemix_stag", v, seed, [64] * 20 + [1518], 2000, 600, tagged=STAG_C, stag=True, client=client,
-        latency={"egress": BURST_LATENCY[True], "size": 1518}),
+        "pausemix_stag", v, seed, [64] * 20 + [1518], 2000, 600, tagged=STAG_C, stag=True,
+        latency=EGRESS_1518[True], client=client),
 }
 
 
@@ -1201,9 +1201,9 @@ WAN_RATE_BARS["wan64"] = {True: 23.8, False: 33.3}
 LONG.update({
     "mix64_500": lambda v, seed=25, client=None: line_rate("mix64_500", v, seed, 64, 500, 400,
                                                            latency=EGRESS_64[True], client=client),
-    "mix64_1518_nosci": lambda v, seed=26, client=None: line_rate(
-        "mix64_1518_nosci", v, seed, 64, 1518, 400, sci=False, client=client,
-        latency={"egress": BURST_LATENCY[False], "egress_size": 64, "ingress": 16, "ingress_size": 1518}),
+    "mix64_1518_nosci": lambda v, seed=26, client=None: line_rate("mix64_1518_nosci", v, seed, 64, 1518, 400,
+                                                                  sci=False, latency=MIX64_1518[False],
+                                                                  client=client),
     "wan64": case_wan64,
     "client_pause": case_client_pause,
 })
@@ -1216,11 +1216,14 @@ LONG.update({
 # starts again 60 byte times after its quanta have run out.
 BUDGETED_CLIENT = (3004, 480)
 
-# Every mix that loads egress and ingress through clients that honour PAUSE,
-# which is every case with a rate limit and wan64, also runs with the
-# budgeted client. The twin keeps the seed, the checks and the WAN rate bar
-# of its namesake, because the bar comes from the mix alone.
-PAUSE_MIXES = [*RATE_LIMITS, "wan64"]
+# Every mix that loads egress and ingress through clients that honour PAUSE
+# also runs with the budgeted client, which is every case with a rate limit
+# and wan64. The twin keeps the seed, the checks and the WAN rate bar of its
+# namesake, because the bar comes from the mix alone. rate1518 and rate2000
+# have no twin: their clients start a frame every 12 to 16 us and get one to
+# four PAUSE frames in 600 us, so none starts a frame within the 3.004 us
+# reaction and a twin would not exercise it.
+PAUSE_MIXES = [name for name in RATE_LIMITS if name not in ("rate1518", "rate2000")] + ["wan64"]
 
 
 def budgeted_twin(name):

@@ -231,6 +231,10 @@ frames that the framer sends. They use the bounds of the specification
   [Qmin, Qmax], with Qmin taken for the SCI setting that the channel held
   when the frame was requested.
 
+Every case also compares that table with the specification's generated
+table of bounds at the pins, and fails when a bound differs or the table
+cannot be read, so the checker cannot keep bounds of an older law.
+
 The specification gives no bound on the number of PAUSE frames, because a
 PAUSE frame sent on an idle client TX repays its own debt. The debt is seen
 through its purpose instead: every case compares InPktsOverrun with the
@@ -244,64 +248,82 @@ line gives each port's PAUSE frames and their range of quanta.
 
 ## Long suite
 
-The input ports carry back-to-back frames for 300 to 600 us, and every frame
-is compared with the model as in the short suite. Each case reports, per port,
-the TX busy share while the channel is loaded, the frames lost in each
-direction and the PAUSE frames seen. The busy share counts the preamble and
-gap of every frame, and PAUSE frames on a client TX. It is taken from the
-first frame on the port to the end of the channel's input stream that
-finishes first, so the drain of a paused client after the ingress has stopped
-is left out. The latency of 1,518-byte frames is reported wherever there are
-any.
+The input ports carry back-to-back frames for 300 to 600 us (20 ms in
+`wan64`), and every frame is compared with the model as in the short suite.
+Each case reports, per port, the TX busy share while the channel is loaded,
+the frames lost in each direction and the PAUSE frames seen. The busy share
+counts the preamble and gap of every frame, and PAUSE frames on a client TX.
+It is taken from the first frame on the port to the end of the channel's
+input stream that finishes first, so the drain of a paused client after the
+ingress has stopped is left out.
 
-A case with a WAN rate bar fails when the busy share of any WAN TX is below
-its bar. The bars are listed in `WAN_RATE_BARS` in `tests/top/cases.py`. Each
-is the specification's rate limit of the case's mix (PAUSE, Long ingress
-beside short egress), 97% where the limit is line rate and the limit less 3
-points where it is lower.
+A PAUSE mix is a case that loads egress and ingress at line rate through
+clients that honour PAUSE and never pause the client TX, which is every
+case below but `ingress_pair` and `client_pause`. The checker applies these
+bars to every PAUSE mix at the pins, whatever its client:
 
-| Case | Egress bytes | Ingress bytes | SCI | Checks beyond the comparison |
+- **WAN rate.** The busy share of every WAN TX must reach 97% where the
+  specification's rate limit of the mix (PAUSE, Long ingress beside short
+  egress, column "Rate limit") is line rate, and the limit less 3 points
+  where it is lower. `RATE_LIMITS` in `tests/top/cases.py` names each case's
+  mix as that table does, with its limit, and the bars are derived from it.
+  The checker compares the mix and limit with the table on every run. A case
+  with egress and no rate limit fails when its scenario is made.
+- **No drop.** Where every WAN frame has 65 bytes or more and no client
+  pauses the client TX, a frame lost at the pins in either direction, or an
+  InPktsOverrun other than zero in any counter read, fails the case
+  (specification, PAUSE, No drop). Without a counter read the check fails.
+- **Latency.** Every 1,518-byte egress frame stays within the
+  specification's bound at the pins for the channel's SCI setting (15.96 us
+  with SCI, 15.88 us without), and every 1,518-byte ingress frame within
+  16 us. The egress bound holds for any mix, so every case with 64-byte
+  egress applies it to those frames too. A PAUSE mix with 1,518-byte frames
+  in a direction and no bound for them fails when its scenario is made.
+- **Quanta.** Every PAUSE frame carries quanta within [Qmin, Qmax] (above).
+
+| Case | Egress bytes | Ingress bytes | SCI | Checks beyond the comparison and the bars above |
 |---|---|---|---|---|
-| rate64 | 64 | 64 | on | WAN rate bar |
-| rate64_nosci | 64 | 64 | off | WAN rate bar |
-| mix64_300 | 64 | 300 | on | WAN rate bar |
-| mix64_1518 | 64 | 1,518 | on | WAN rate bar, ingress latency within 16 us |
-| mix64_2000 | 64 | 2,000 | on | WAN rate bar |
-| mix64_2000_nosci | 64 | 2,000 | off | WAN rate bar |
-| rate1518 | 1,518 | 1,518 | on | WAN rate bar, latency within 16 us both ways |
-| rate2000 | 2,000 | 2,000 | on | WAN rate bar |
-| pausemix | 20 of 64, then 1,518 | 2,000 | on | WAN rate bar, egress latency within the bound at the pins |
-| pausemix_nosci | 20 of 64, then 1,518 | 2,000 | off | WAN rate bar, egress latency within the bound at the pins |
-| burst1518 | bursts of 8, 16, 24, 32 and 48 of 64, each followed by 1,518 | 2,000 | on | egress latency within the bound at the pins |
-| ingress_pair | none | 2,000 and 1,518 in turn | on | ingress latency reported |
-| mix64_500 | 64 | 500 | on | WAN rate bar, latency of every egress frame within the bound at the pins |
-| mix64_1518_nosci | 64 | 1,518 | off | WAN rate bar, latency of every egress frame within the bound at the pins, ingress latency within 16 us |
-| wan64 | 64 | 64-byte WAN frames from a peer without SCI, 20 ms | on for C0 and C1, off for C2 and C3 | WAN rate bar per channel, latency of every egress frame within the bound at the pins, some ingress frames lost on every channel, no more than PAUSE frames and none before the hold buffer is near its limit |
+| rate64 | 64 | 64 | on | |
+| rate64_nosci | 64 | 64 | off | |
+| rate64_stag | 64, S+C tags | 64, S+C tags | on | |
+| mix64_300 | 64 | 300 | on | |
+| mix64_500 | 64 | 500 | on | |
+| mix64_1518 | 64 | 1,518 | on | |
+| mix64_1518_nosci | 64 | 1,518 | off | |
+| mix64_2000 | 64 | 2,000 | on | |
+| mix64_2000_nosci | 64 | 2,000 | off | |
+| rate1518 | 1,518 | 1,518 | on | |
+| rate2000 | 2,000 | 2,000 | on | |
+| pausemix | 20 of 64, then 1,518 | 2,000 | on | |
+| pausemix_nosci | 20 of 64, then 1,518 | 2,000 | off | |
+| pausemix_stag | 20 of 64, then 1,518, S+C tags | 2,000, S+C tags | on | |
+| burst1518 | bursts of 8, 16, 24, 32 and 48 of 64, each followed by 1,518 | 2,000 | on | |
+| wan64 | 64 | 64-byte WAN frames from a peer without SCI, 20 ms | on for C0 and C1, off for C2 and C3 | WAN rate bar per channel, some ingress frames lost on every channel, no more than PAUSE frames and none before the hold buffer is near its limit |
+| ingress_pair | none | 2,000 and 1,518 in turn | on | ingress latency reported, no WAN rate bar |
 | client_pause | 64 | 600, stopped around a client PAUSE of 0xFFFF quanta | on | latency of every egress frame within the bound at the pins, PAUSE honoured, PAUSE frames sent while held, the overruns predicted exactly, no WAN rate bar |
-| mix64_1518_react | 64 | 1,518 | on | budgeted client, WAN rate bar, latency of every egress frame within the bound at the pins, ingress latency within 16 us |
-| mix64_2000_react | 64 | 2,000 | on | budgeted client, WAN rate bar, latency of every egress frame within the bound at the pins |
-| mix64_2000_nosci_react | 64 | 2,000 | off | budgeted client, WAN rate bar, latency of every egress frame within the bound at the pins |
-| pausemix_react | 20 of 64, then 1,518 | 2,000 | on | budgeted client, WAN rate bar, egress latency within the bound at the pins |
-| pausemix_nosci_react | 20 of 64, then 1,518 | 2,000 | off | budgeted client, WAN rate bar, egress latency within the bound at the pins |
-| burst1518_react | bursts of 8, 16, 24, 32 and 48 of 64, each followed by 1,518 | 2,000 | on | budgeted client, WAN rate bar, egress latency within the bound at the pins |
 
-The specification gives no limit beside 64-byte WAN ingress, so the bars of
-`wan64` are the law simulation's rate less 3 points (`scripts/budget.py`,
+Every PAUSE mix but `rate1518` and `rate2000` also runs as a twin named
+with `_react` (`mix64_500_react`, for example), in which every client reacts
+as the specification budgets (3,004 and 480 ns, see `Client reaction to
+PAUSE`). The twin is its namesake's scenario with the client added, seed
+and checks included, and its bar is the namesake's, because the bar comes
+from the mix alone. The egress latency bound at the pins is derived for that
+client, so only the twins show it with the skid that it assumes.
+A twin fails when no client starts a frame within its reaction, because it
+would then not exercise the reaction. The clients of `rate1518` and
+`rate2000` start a frame every 12 to 16 us and get one to four PAUSE frames
+in 600 us, so their twins failed only that way and were dropped.
+`client_pause` has no twin because its client pauses the client TX, and
+`ingress_pair` has no egress to pause.
+
+The specification gives no rate limit beside 64-byte WAN ingress, so the bars
+of `wan64` are the law simulation's rate less 3 points (`scripts/budget.py`,
 rows 64 / SCI / no SCI / 64 WAN and 64 / no SCI / no SCI / 64 WAN, for the
-channels with and without SCI). `client_pause` has no bar, because the law
-assumes a client that never pauses the client TX. The latency bound of the
-specification's Latency section holds for any mix, so `mix64_500`,
-`mix64_1518_nosci`, `wan64`, `client_pause` and the 64-byte `_react` cases
-apply it to every 64-byte egress frame as well.
-
-The `_react` cases repeat their namesakes, seed included, with every client
-reacting as the specification budgets (3,004 and 480 ns, see `Client
-reaction to PAUSE`). The egress latency bound at the pins is derived for
-that client, so only these cases show it with the skid that it assumes.
-Their bars come from the specification's table of stops at a release
-(PAUSE, Long ingress beside short egress), column "Stop, budgeted client":
-97% where the rate at the mean stop is line rate, and that rate less 3
-points where it is lower.
+channels with and without SCI), and its WAN frames of 64 bytes put it outside
+the no-drop bar. `client_pause` has no bar, because the law assumes a client
+that never pauses the client TX. A 1,518-byte frame behind a 2,000-byte
+one cannot meet 16 us (specification, Latency), so `ingress_pair` only
+reports that latency and the miss is listed among the known issues.
 
 `tests/test_top.py` feeds the checker an emulated run laid out at line rate.
 The checker rejects PAUSE frames with quanta below Qmin or above Qmax and WAN
