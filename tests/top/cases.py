@@ -894,6 +894,26 @@ def case_stag_sa(variant, seed=24):
     return s
 
 
+def case_egress_start(variant, seed=28):
+    """Frames with no tag, a C-tag and an S- and a C-tag in clear, each sent
+    alone on all four channels at slightly different times, so every frame
+    finds its WAN idle. Each latency is an egress start and is held to the
+    bound of the specification (Latency)."""
+    bench = Bench("egress_start", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, [(0, True, True), (1, False, True), (2, True, True), (2, False, True)])
+    s.notes["egress_start_us"] = 2.55
+    for tagged in ((), (C_TAG,), STAG_C):
+        for length in (60, 61, 67, 75, 124, 301, 1514, 1996):
+            for n in bench.rng.sample(range(4), 4):
+                bench.egress(n, length, tagged=tagged)
+                s.wait_ns(bench.rng.randrange(0, 90))
+            s.barrier(idle_us=2)
+    s.read_counters()
+    return s
+
+
 SMOKE = {"smoke": case_smoke}
 
 NATIVE = {
@@ -912,6 +932,7 @@ NATIVE = {
     "regs": case_regs,
     "stag": case_stag,
     "stag_sa": case_stag_sa,
+    "egress_start": case_egress_start,
 }
 
 SHORT = {**NATIVE, **casefile.short_cases()}

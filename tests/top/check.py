@@ -362,6 +362,8 @@ class Check:
         self.reset_times = []
         self.output_of = {}             # input frame id -> its matched WAN output
         self.latency_report = {}        # direction -> (frames, max, mean) at the note's size
+        self.starts = []                # (egress latency, tags in clear) of frames sent alone
+        self.start_report = []
         self.clock_report = None        # (down seen, up again) after a lost WAN clock, us
         self.end_cut_report = None      # (attempts that cut an END, attempts, core cycles after tx_ok fell)
         self.pin_report = []            # PAUSE and line-rate figures
@@ -555,6 +557,26 @@ class Check:
             elif max(values) > limit * 1e6:
                 self.fail(f"{direction} latency of {size}-byte frames reaches {max(values) / 1e6:.2f} us, "
                           f"above {limit} us")
+
+        bound = notes.get("egress_start_us")
+        if bound is not None:
+            self.check_starts(bound)
+
+    def check_starts(self, bound):
+        """Every egress frame of the case finds its WAN idle, so each latency
+        is an egress start."""
+        if not self.starts:
+            self.fail("no egress frame to measure the start on")
+        for tags in range(3):
+            values = [v for v, count in self.starts if count == tags]
+            if not values:
+                self.fail(f"no egress frame with {tags} tags in clear to measure the start on")
+                continue
+            self.start_report.append(f"egress start, {tags} tags in clear: {len(values)} frames, "
+                                   f"max {max(values) / 1e6:.3f} us, mean {sum(values) / len(values) / 1e6:.3f} us")
+        for value, tags in self.starts:
+            if value > bound * 1e6:
+                self.fail(f"egress start of {value / 1e6:.3f} us with {tags} tags in clear, above {bound} us")
 
     def check_end_cut(self, attempts):
         """A frame whose END reached its client TX FIFO after tx_ok fell never
@@ -967,7 +989,7 @@ class Check:
             hits, attempts, cycles = self.end_cut_report
             lines.append(f"tx reset after tx_ok fell and before the END: {hits} of {attempts} attempts, END offered "
                          f"{', '.join(str(c) for c in cycles) or '-'} core cycles after the fall")
-        return lines + self.pin_report
+        return lines + self.start_report + self.pin_report
 
 
 class Replay:
@@ -1508,6 +1530,8 @@ class Replay:
                     direction = "egress" if port >= 4 else "ingress"
                     client = len(check.commands[e.source]["data"]) // 2 if port >= 4 else len(o.data)
                     check.latency[direction].append((o.t_first - source.t_first, client + 4))
+                    if port >= 4:
+                        check.starts.append((o.t_first - source.t_first, tags_in_clear(o.data)))
                 if port >= 4 and o.good and e.decrypt is not None and e.plain is not None:
                     problem = decrypt_egress(o.data, e.decrypt, e.plain)
                     if problem:
@@ -1517,6 +1541,14 @@ class Replay:
                     if "plain" in plain and pause_check.padded(bytes.fromhex(plain["plain"])) != o.data:
                         check.fail(f"{PORT_NAMES[port]} frame {o.seq}: released plaintext differs from the "
                                    f"frame that the far end encrypted (input frame {e.source})")
+
+
+def tags_in_clear(data):
+    """Tags between SA and the SecTAG of a WAN frame."""
+    count = 0
+    while count < 2 and data[12 + 4 * count:14 + 4 * count] in (b"\x88\xa8", b"\x81\x00"):
+        count += 1
+    return count
 
 
 def decrypt_egress(data, decrypt, plain):
