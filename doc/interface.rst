@@ -443,7 +443,7 @@ a lane. The rules below are exact, so a model can count the same way.
 * **TxFlushed** adds, at a tx reset, every data frame that had been made
   visible to the MAC TX and that the MAC TX had not finished. A frame is
   visible once it is committed (client port) or published (WAN port, at its
-  END or after its first 48 words). It is finished when its last FCS byte is
+  END or after its first 16 words). It is finished when its last FCS byte is
   sent, and it then counts as TxFrames. The frame cut on the wire is thus
   counted here, and so are queued frames that it had not begun. PAUSE frames
   are never counted. A client frame whose END was in the hold buffer when

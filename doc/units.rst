@@ -179,7 +179,7 @@ PAUSE sender and the PAUSE honour logic. Parameters: ``CLIENT`` (1 for ports 0
 to 3), ``RX_AW`` (RX FIFO address bits: 12 for client ports, the 8 KB PAUSE
 buffer, 10 for WAN ports), ``TX_AW`` (12 for client ports, the 8 KB hold
 buffer, 10 for WAN ports), ``MAX_BYTES`` (largest frame with FCS: 2000 client,
-2032 WAN) and ``TX_START_WORDS`` (48).
+2032 WAN) and ``TX_START_WORDS`` (16, see the specification, WAN TX start).
 
 =================== ===== ======= =================================================
 Port                Dir   Clock   Meaning

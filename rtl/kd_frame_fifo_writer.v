@@ -4,7 +4,7 @@
 module kd_frame_fifo_writer #(
   parameter AW          = 10,
   parameter CLIENT      = 0,
-  parameter START_WORDS = 48
+  parameter START_WORDS = 16
 ) (
   input  wire          clk,
   input  wire          rst,

@@ -6,7 +6,7 @@ module kd_port #(
   parameter RX_AW          = 10,
   parameter TX_AW          = 10,
   parameter MAX_BYTES      = `KD_WAN_MAX,
-  parameter TX_START_WORDS = 48
+  parameter TX_START_WORDS = 16
 ) (
   // PINS
   input  wire              rgmii_rxc,

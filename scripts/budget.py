@@ -42,6 +42,10 @@ INPUTS = {
     "wan_fifo_words": 1024,
     "low_water_words": 128,
     "hold_room_words": 1080,
+    "tx_start_words": 16,        # WAN TX FIFO shows a frame from this many words
+    "handshake_tx_cycles": 5,    # round trip of a published pointer, reader side
+    "handshake_core_cycles": 4,  # and writer side
+    "sa_response_cycles": 11,    # fastest SA answer to a frame start
 
     # realigner output former, halfwords
     "realign_capacity": 16,
@@ -55,7 +59,7 @@ INPUTS = {
 
     # latency budget
     "latency_limit_us": 16.0,
-    "egress_start_us": 2.02,     # measured at the pins, see the PAUSE law record
+    "egress_start_us": 2.17,     # largest start measured at the pins, see the egress start record
     "simulated_start_us": 2.1,   # egress start in the PAUSE loop simulation
     "resume_level": 336,         # R, byte times
     "egress_slack_us": 0.1,
@@ -234,6 +238,91 @@ class Budget:
         cycle = totals[seen[backlog]:]
         return sum(cycle) / len(cycle), len(costs)
 
+    def start_words(self, client, tag, sci, offset, phase):
+        """Least words that the WAN TX FIFO must hold before the MAC TX starts
+        an egress frame that finds it empty, for one frame format and slot
+        phase, and the least lead of a later word with tx_start_words, in
+        byte times. Time counts core cycles from the HEAD at the former."""
+        v = self.v
+        core, byte = self.core_ns, self.byte_ns
+        jitter = v["handshake_tx_cycles"] * 1000.0 / self.tx_mhz + v["handshake_core_cycles"] * core
+        size = client - v["fcs"]
+        step = v["publish_step_stag"] if tag == 2 * v["vlan_tag"] else v["publish_step"]
+
+        # after the publish, client bytes reach the former at line rate
+        def ready(last_byte):
+            if size < step or last_byte < step:
+                return 0.0
+            return ((last_byte + 1 - step) * byte + jitter) / core
+
+        # former writes: DA and SA, the SecTAG once the SA is known, the
+        # secure data; the tags are read without a write
+        secure = size - v["addresses"] - tag
+        a_words = (v["addresses"] + v["sectag"] + sci + min(offset, secure) + 1) // 2
+        writes = [0] * (v["addresses"] // 2) + [None] * ((v["sectag"] + sci) // 2)
+        writes += [v["addresses"] + tag + k for k in range(0, secure, 2)]
+        end_byte = size + v["fcs"] - 1
+
+        grants, costs = [], []
+        backlog = 0
+        now = 0.0
+        floor = 0.0
+        fill = 0
+
+        def issue(ready_at, cost):
+            nonlocal backlog
+            if grants:
+                grant = grants[-1] + 8 * max(1, math.ceil((ready_at - grants[-1]) / 8))
+                backlog = max(0, backlog - v["realign_drain"] * ((grant - grants[-1]) // 8 - 1))
+            else:
+                grant = math.ceil((ready_at - phase) / 8) * 8 + phase
+            while cost > v["realign_capacity"] - backlog:
+                backlog = max(0, backlog - v["realign_drain"])
+                grant += 8
+            backlog = max(0, backlog + cost - v["realign_drain"])
+            grants.append(grant)
+            costs.append(cost)
+
+        for index, byte_at in enumerate(writes):
+            if byte_at is None and writes[index - 1] is not None:
+                now = max(now + 1 + tag // 2, v["sa_response_cycles"]) + 1
+            elif byte_at is None or byte_at < v["addresses"]:
+                now = max(now + 1, floor)
+            else:
+                now = max(now + 1, floor, ready(min(byte_at + 1, size - 1)))
+            fill += 1
+            last = index == len(writes) - 1
+            if fill == 8 or index + 1 == a_words or last:
+                closing = now + 1
+                if last:
+                    end = max(now + 1, ready(end_byte))
+                    if fill < 8:
+                        closing = end + 2
+                transfer = max(closing + 1, grants[-1] + 1 if grants else 0)
+                issue(transfer + 2, fill + (tag // 2 if not grants else 0))
+                floor = max(closing + 1, transfer)
+                fill = 0
+        issue(max(end + 3, transfer + 3, grants[-1] + 3), v["realign_l_block"] + secure % 2)
+
+        # the realigner writes one word per core cycle, the lane delay is common
+        written = []
+        at = -1.0
+        for grant, cost in zip(grants, costs):
+            for k in range(cost):
+                at = max(at + 1, grant + k)
+                written.append(at * core)
+
+        # the MAC TX takes word 0 once it is seen, and needs word i 8 + 2 i
+        # byte times later
+        def lead(count):
+            if count >= len(written):
+                return float("inf")
+            base = written[count - 1]
+            return min((8 + 2 * i) * byte - jitter - (written[i] - base) for i in range(count, len(written))) / byte
+
+        need = next(count for count in range(1, len(written) + 1) if lead(count) >= 0)
+        return need, lead(v["tx_start_words"])
+
     def lane(self):
         v = self.v
         wan_max = v["client_max"] + v["sectag"] + v["sci"] + v["icv"]
@@ -357,6 +446,23 @@ class Budget:
                    "%d of %d words" % (client_out_words, v["hold_room_words"]))
         self.check("low watermark covers the lane delay", 2 * v["low_water_words"] >= lane_bytes,
                    "%d bytes against %.0f" % (2 * v["low_water_words"], lane_bytes))
+        # WAN TX start: the whole start-up for short frames, the first block
+        # of C at line rate and the ICV behind it for long ones
+        lengths = list(range(v["frame_min"], v["frame_min"] + 97)) + list(range(v["frame_min"] + 97, v["client_max"], 61))
+        need, lead = (0, None), (float("inf"), None)
+        for tag in tags:
+            for sci in (0, v["sci"]):
+                for offset in (0, 30, 50):
+                    for client in lengths + [v["client_max"]]:
+                        for phase in range(8):
+                            words, ahead = self.start_words(client, tag, sci, offset, phase)
+                            case = (client, tag_names[tag], "SCI" if sci else "no SCI", offset)
+                            if words > need[0]:
+                                need = (words, case)
+                            if ahead < lead[0]:
+                                lead = (ahead, case)
+        self.check("WAN TX start covers the lane's start-up", need[0] <= v["tx_start_words"] and lead[0] >= 0,
+                   "%d words needed, %d shown, least lead %.1f byte times" % (need[0], v["tx_start_words"], lead[0]))
         self.table("fifos", ["Figure", "Value", "Derivation"], [
             ["WAN RX FIFO need", "%d words" % wan_words, "HEAD, largest WAN frame without FCS, END"],
             ["hold room", "%d words" % v["hold_room_words"], "%d words for a {:,}-byte output frame, 73 in the lane (XPN), 4 spare".format(client_out) % client_out_words],
@@ -364,6 +470,11 @@ class Budget:
              "a frame starts only below this fill"],
             ["WAN TX low watermark", "%d bytes" % (2 * v["low_water_words"]),
              "covers %.0f bytes of lane delay (%d core cycles)" % (lane_bytes, lane_cycles)],
+            ["WAN TX start, needed", "%d words" % need[0],
+             "%d-byte client frame, %s, %s, offset %d" % need[1]],
+            ["WAN TX start", "%d words" % v["tx_start_words"],
+             "least lead of a later word %.0f byte times (%d-byte client frame, %s, %s, offset %d)"
+             % ((lead[0],) + lead[1])],
         ])
 
     # PAUSE

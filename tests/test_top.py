@@ -20,7 +20,9 @@ NATIVE = sorted(cases.NATIVE)
 
 def emulated(name, variant):
     scenario = cases.SHORT[name](variant)
+    # the emulation's times are made up, so nothing timed is checked on it
     scenario.notes.pop("expect_pause", None)
+    scenario.notes.pop("egress_start_us", None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
 
@@ -292,7 +294,7 @@ def released_and_lost(model):
 
 
 def lane_cut_published(model):
-    # Cut in the lane after 48 words reached the WAN TX FIFO.
+    # Cut in the lane after 16 words reached the WAN TX FIFO.
     record = last_record(model, 0, "OutPktsEncrypted")
     stats = model.channels[0].stats
     stats["OutPktsEncrypted"] -= 1

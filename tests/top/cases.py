@@ -655,7 +655,7 @@ def case_pause(variant, seed=8):
     # Long enough that every channel reaches its threshold while the
     # ingress frames hold the client TX.
     for n in range(4):
-        for index in range(60):
+        for index in range(100):
             bench.egress(n, 60 if index % 20 < 15 else 1514, tagged=bool(index & 1))
         for _ in range(6):
             bench.ingress(n, 1514)
@@ -903,7 +903,7 @@ def case_egress_start(variant, seed=28):
     drifting_clocks(bench)
     s = bench.s
     standard(bench, [(0, True, True), (1, False, True), (2, True, True), (2, False, True)])
-    s.notes["egress_start_us"] = 2.55
+    s.notes["egress_start_us"] = {"STD": 2.15, "XPN": 2.36}[variant]
     for tagged in ((), (C_TAG,), STAG_C):
         for length in (60, 61, 67, 75, 124, 301, 1514, 1996):
             for n in bench.rng.sample(range(4), 4):

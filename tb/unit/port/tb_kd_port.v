@@ -81,7 +81,7 @@ module tb_kd_port;
   wire ev_rx_clock_lost, ev_rx_flushed, ev_tx_flushed;
 
   kd_port #(
-    .CLIENT(CLIENT), .RX_AW(RX_AW), .TX_AW(TX_AW), .MAX_BYTES(MAX_BYTES), .TX_START_WORDS(48)
+    .CLIENT(CLIENT), .RX_AW(RX_AW), .TX_AW(TX_AW), .MAX_BYTES(MAX_BYTES), .TX_START_WORDS(16)
   ) dut (
     .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl_pin), .rgmii_rxd(rxd_pin),
     .rgmii_txc(txc_pin), .rgmii_tx_ctl(tx_ctl_pin), .rgmii_txd(txd_pin), .rxc_out(rxc_out),

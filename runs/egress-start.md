@@ -1,0 +1,141 @@
+# Egress start
+
+The egress start is the time from the first preamble bit of a client frame at
+the client RX pins to the first preamble bit of its WAN frame, for a frame
+that finds its WAN idle and nothing ahead of it in the PAUSE buffer. The
+resume level of the PAUSE law must cover it. Release 1.1 measured it in the
+long cases on frames with at most one tag (2.02 to 2.28 us STD, 2.17 to
+2.49 us XPN) and in the smoke case (up to 2.55 us).
+
+We measured it with the new short case `egress_start`: 24 rounds of one frame
+per channel, sent 0 to 90 ns apart so that the four SA requests meet, with
+no tag, a C-tag and an S- and a C-tag in clear, client lengths 64, 65, 71,
+79, 128, 305, 1,518 and 2,000 bytes, and the four channels at offset 0 with
+SCI, 30 without, 50 with and 50 without, all with `CH_CONTROL[5]` set. Every
+frame finds its WAN idle, so every egress latency of the case is a start.
+
+## Pieces
+
+A monitor in a scratch copy of `tb/top/tb_top.sv` (not committed) wrote the
+time of each step of every frame of `egress_start`. Figures in ns, least to
+most over the 96 frames, and the mean.
+
+| Piece | Where | STD before | STD after | XPN after |
+|---|---|---|---|---|
+| pins to the publish | preamble and 64 bytes (68 with an S-tag), RGMII input, MAC RX | 625 to 690, 648 | same | same |
+| RX FIFO crossing | published pointer handshake | 40 to 51, 46 | same | same |
+| HEAD to the SA request | RX prefetch, slice, former | 64 | 64 | 64 |
+| SA answer | `kd_sa_tx`, one frame start at a time | 117 to 363, 192 | same | 139 to 448, 231 |
+| SecTAG and slot | SecTAG words, close, queue, slot wait | 75 to 149, 111 | same | 75 to 149, 116 |
+| lane | AES, exit stage, GHASH wait, realigner | 469 | 469 | 597 |
+| WAN TX start | `START_WORDS` words written | 448 to 693, 564 | 160 to 245, 169 | 160 to 245, 167 |
+| TX FIFO crossing | published pointer handshake | 35 to 43, 39 | same | 35 to 42, 38 |
+| MAC TX start | prefetch | 40 | 40 | 40 |
+| MAC TX to the pins | tx registers, output DDR | 17 | 17 | 17 |
+| total | | 2,029 to 2,365, 2,190 | 1,678 to 1,961, 1,795 | 1,820 to 2,168, 1,964 |
+
+What each piece needs:
+
+- The publish at the 64th byte (68th with an S-tag) gives the SL of a short
+  frame before the SecTAG is built, and it is kept.
+- The SA answer is the largest variable piece. `kd_sa_tx` reads the SCI, the
+  two halves of the IV mask and the PN of a frame start one after another, 11 core
+  cycles for STD and 13 for XPN, and takes the next start 8 (10) cycles
+  later. Four channels that publish together wait up to three answers. We
+  left it alone.
+- The slot wait is at most 7 core cycles.
+- The lane is the AES pipeline (28 or 38 cycles), the exit stage, the
+  GHASH wait (6) and the realigner registers.
+- `START_WORDS` of 48 waited for the 96th byte of the WAN frame, beyond the
+  64 bytes published together, so the start waited for client bytes arriving
+  at line rate. It was 26% of the start.
+- The crossings, the prefetch and the output are the shell's and stay.
+
+The splitter's low watermark (128 words, 256 bytes) keeps the backlog in the
+PAUSE buffer. It does not act on a start: a frame that finds the WAN TX FIFO
+empty puts at most 51 words ahead of the MAC TX.
+
+## What START_WORDS must cover
+
+With `START_WORDS` of 1 in a scratch copy, `egress_start` lost three STD
+frames to an underrun (W1, offset 30 without SCI, and W2, offset 50 with
+SCI), and the least fill of the WAN TX FIFO before a frame's END went down to
+2 to 6 words in frames that did not underrun. The lane is faster than the WAN over the bytes
+published together, but a short A block takes a whole slot, the former needs
+9 cycles a block, the realigner may hold a block, and the MAC TX sees the
+published pointer up to one handshake round trip (83 ns) later for a later
+word than for word 0. Client bytes beyond the publish arrive at line rate,
+and the END and ICV follow the last byte by the FCS, the flush and two slots,
+with a lead set by the first block's trip through the SA table and the lane.
+
+`scripts/budget.py` now models this (specification, Lane, WAN TX start): the
+former's writes one per core cycle after the client bytes arrive, the queue,
+the slot grid and the realigner hold, the realigner writing one word a cycle,
+and the MAC TX taking word `i` 8 + 2i byte times after word 0. Over every
+client length from 64 to 160 bytes, every 61st up to 2,000, each tag count,
+SCI, offset and slot phase, the worst format needs 8 words (64-byte client
+frame, no tag, no SCI, offset 30, whose A and C blocks end with one word).
+It fails with `--set tx_start_words=6` (least lead -2.3 byte times) and
+passes at 8 (0.3). We set 16: every later word then leads by at least 11
+byte times. A scratch build with 16 kept at least 14 words (STD) and 15 (XPN)
+in the FIFO before the END in `egress_start`, and 20 in `traffic`.
+
+## Change
+
+`TX_START_WORDS` of `kd_port` (and the default of `kd_frame_fifo_writer`) is
+16 instead of 48. The model publishes a WAN frame to the MAC TX from 32 bytes
+for the TxFlushed rule, and the interface document says so.
+
+The shorter start lets the WAN TX begin the next frame of a burst sooner, so
+the egress backlog grows less. The short case `pause` no longer brought
+channel 1 (no SCI) to its PAUSE threshold with 60 frames per channel (0
+PAUSE frames, 3 before), and its burst is now 100 frames (1 PAUSE frame at
+80).
+
+## Measured start
+
+`python3 -m tests.top.run --suite short --case egress_start --variant both`.
+Before is the RTL of 806ec12 with the case of 9ae0fee, after the RTL of
+COMMIT. Worst and mean over 32 frames each, in us.
+
+| Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean |
+|---|---|---|---|---|---|
+| STD | 0 | 2.331 | 2.200 | 1.959 | 1.787 |
+| STD | 1 | 2.363 | 2.187 | 1.954 | 1.787 |
+| STD | 2 | 2.325 | 2.175 | 1.926 | 1.802 |
+| XPN | 0 | 2.578 | 2.368 | 2.159 | 1.963 |
+| XPN | 1 | 2.562 | 2.329 | 2.162 | 1.942 |
+| XPN | 2 | 2.585 | 2.352 | 2.166 | 1.980 |
+
+The start falls by 0.39 to 0.40 us (about 50 byte times) in the mean and by
+0.40 to 0.42 us at the worst. Two tags add 15 to 17 ns to the mean, from the
+later publish of S-tagged frames (32 ns for those of 68 bytes or more). Before the
+change XPN reached 2.585 us, above the 2.55 us that the specification gave,
+and the case failed there.
+
+The case now holds every start to the specification's bound (Latency, Egress
+start), the sum of the largest pieces with three SA requests ahead: 2.15 us
+for STD and 2.36 us for XPN.
+
+## Out-of-context timing
+
+`kd_port` as the WAN port (`syn/ooc/port_wan.ys`), seeds 1 to 3, 166 MHz for
+`rgmii_rxc` and `clk_tx`, 125 MHz for `clk_core`, as in the port record.
+MHz after routing.
+
+| Seed | clk_core before | after | rxc before | after | clk_tx before | after |
+|---|---|---|---|---|---|---|
+| 1 | 146.1 | 147.7 | 168.6 | 187.8 | 166.7 | 164.4 |
+| 2 | 146.4 | 147.7 | 166.0 | 166.0 | 161.6 | 161.9 |
+| 3 | 149.7 | 146.5 | 187.5 | 169.2 | 165.7 | 165.4 |
+
+The writer's core domain passes 125 MHz by 17% or more on every seed before
+and after. `clk_tx` stays below 166 MHz as in the port record (the EBR output
+net, listed in the known issues), and the writer is not on that clock. The
+port maps to 1,273 LUT4 instead of 1,276, with 1,182 flip-flops and 2 EBR
+both times. The egress lane is unchanged and was not run.
+
+## Runs
+
+| Run | Result |
+|---|---|
