@@ -1166,7 +1166,7 @@ The egress start runs from the first preamble bit of a client frame to the
 first preamble bit of its WAN frame, for a frame that finds its WAN idle and
 nothing ahead of it in its PAUSE buffer. Its pieces are given in the table,
 with the least and the most that a trace of the short case ``egress_start``
-saw for each (RTL of COMMIT).
+saw for each (RTL of 3a1ab2b).
 
 ============================== ======================= ================== ==================
 Piece                          RTL                     STD, ns            XPN, ns

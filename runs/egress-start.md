@@ -3,9 +3,9 @@
 The egress start is the time from the first preamble bit of a client frame at
 the client RX pins to the first preamble bit of its WAN frame, for a frame
 that finds its WAN idle and nothing ahead of it in the PAUSE buffer. The
-resume level of the PAUSE law must cover it. Release 1.1 measured it in the
-long cases on frames with at most one tag (2.02 to 2.28 us STD, 2.17 to
-2.49 us XPN) and in the smoke case (up to 2.55 us).
+resume level of the PAUSE law must cover it. The specification took it from
+the long cases of release 1.0, on frames with at most one tag (2.02 to
+2.28 us STD, 2.17 to 2.49 us XPN), and from the smoke case (up to 2.55 us).
 
 We measured it with the new short case `egress_start`: 24 rounds of one frame
 per channel, sent 0 to 90 ns apart so that the four SA requests meet, with
@@ -17,8 +17,9 @@ frame finds its WAN idle, so every egress latency of the case is a start.
 ## Pieces
 
 A monitor in a scratch copy of `tb/top/tb_top.sv` (not committed) wrote the
-time of each step of every frame of `egress_start`. Figures in ns, least to
-most over the 96 frames, and the mean.
+time of each step of every frame of `egress_start`, on the RTL of 806ec12
+(before) and of 3a1ab2b (after). Figures in ns, least to most over the 96
+frames, and the mean. XPN before was not traced.
 
 | Piece | Where | STD before | STD after | XPN after |
 |---|---|---|---|---|
@@ -60,8 +61,8 @@ empty puts at most 51 words ahead of the MAC TX.
 With `START_WORDS` of 1 in a scratch copy, `egress_start` lost three STD
 frames to an underrun (W1, offset 30 without SCI, and W2, offset 50 with
 SCI), and the least fill of the WAN TX FIFO before a frame's END went down to
-2 to 6 words in frames that did not underrun. The lane is faster than the WAN over the bytes
-published together, but a short A block takes a whole slot, the former needs
+2 to 6 words in frames that did not underrun. The lane is faster than the WAN
+over the bytes published together, but a short A block takes a whole slot, the former needs
 9 cycles a block, the realigner may hold a block, and the MAC TX sees the
 published pointer up to one handshake round trip (83 ns) later for a later
 word than for word 0. Client bytes beyond the publish arrive at line rate,
@@ -89,14 +90,14 @@ for the TxFlushed rule, and the interface document says so.
 The shorter start lets the WAN TX begin the next frame of a burst sooner, so
 the egress backlog grows less. The short case `pause` no longer brought
 channel 1 (no SCI) to its PAUSE threshold with 60 frames per channel (0
-PAUSE frames, 3 before), and its burst is now 100 frames (1 PAUSE frame at
-80).
+PAUSE frames, 3 before). Its burst is now 100 frames, and channel 1 sends one
+PAUSE frame of 22 quanta in both variants (one at 80 frames as well).
 
 ## Measured start
 
 `python3 -m tests.top.run --suite short --case egress_start --variant both`.
 Before is the RTL of 806ec12 with the case of 9ae0fee, after the RTL of
-COMMIT. Worst and mean over 32 frames each, in us.
+3a1ab2b. Worst and mean over 32 frames each, in us.
 
 | Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean |
 |---|---|---|---|---|---|
@@ -116,6 +117,39 @@ and the case failed there.
 The case now holds every start to the specification's bound (Latency, Egress
 start), the sum of the largest pieces with three SA requests ahead: 2.15 us
 for STD and 2.36 us for XPN.
+
+## Long suite
+
+`python3 -m tests.top.run --suite long --variant both --jobs 3` on 3a1ab2b:
+26 of 48 runs pass, and each of the 22 failures is a WAN-rate bar only. No
+run reports an underrun, a counter that differs from the model, a latency
+above its bound or a lost egress frame. Release 1.1 (the same RTL as 806ec12)
+passed 25. WAN TX busy in percent, release against 3a1ab2b:
+
+| Case | STD, release | STD, now | XPN, release | XPN, now |
+|---|---|---|---|---|
+| `pausemix` | 79.9 to 89.8 | 92.9 to 95.5 | 81.1 to 85.4 | 85.0 to 89.9 |
+| `pausemix_nosci` | 84.5 to 94.7 | 94.8 to 95.3 | 89.8 to 91.8 | 92.7 to 95.0 |
+| `pausemix_stag` | 78.7 to 89.8 | 95.2 to 95.5 | 84.3 to 86.3 | 85.4 to 90.2 |
+| `burst1518` | 93.3 to 93.4 | 93.4 to 93.5 | 93.1 to 93.4 | 93.3 to 93.5 |
+| `mix64_1518` | 90.2 to 90.5 | 90.8 to 92.4 | 89.9 to 91.3 | 90.4 to 91.5 |
+| `mix64_1518_nosci` | 95.0 to 98.6 | 95.1 to 95.7 | 96.0 to 98.5 | 95.1 to 97.5 |
+| `mix64_2000` | 73.9 to 76.9 | 73.9 to 77.3 | 70.8 to 76.4 | 76.4 to 79.3 |
+| `mix64_2000_nosci` | 91.8 to 92.0 | 92.4 to 92.9 | 91.7 to 92.0 | 92.1 to 92.8 |
+| `mix64_500` | 98.9 to 99.1 | 98.1 to 98.2 | 98.5 to 99.0 | 99.0 to 99.2 |
+| `mix64_2000_react` | 83.0 to 90.1 | 86.8 to 90.9 | 85.4 to 88.2 | 86.2 to 90.5 |
+| `pausemix_react` | 79.9 to 86.3 | 80.8 to 91.4 | 81.4 to 88.9 | 82.9 to 90.1 |
+| `pausemix_nosci_react` | 95.1 to 97.3 | 96.4 to 99.6 | 90.1 to 95.3 | 90.9 to 99.8 |
+| `burst1518_react` | 85.2 to 91.2 | 85.2 to 91.4 | 85.8 to 94.5 | 82.6 to 91.2 |
+| `wan64` | 24.5 to 34.1 | 25.5 to 34.9 | 23.7 to 33.5 | 25.1 to 34.6 |
+
+The burst mixes gain most, because a frame that follows a pause now reaches
+the WAN 0.4 us sooner. `wan64` XPN now passes its bars (W1 25.1% against
+23.8%, 23.7% at the release). The largest egress latency of any frame is 15.92 us in
+`burst1518_react` XPN, a 64-byte frame behind the budgeted client's skid
+(14.06 us at the release), below the 15.96 us bound of the PAUSE law; its
+1,518-byte frames reach 14.14 us. Every other case stays at or below
+14.49 us. The PAUSE law was not retuned for the shorter start.
 
 ## Out-of-context timing
 
@@ -137,5 +171,29 @@ both times. The egress lane is unchanged and was not run.
 
 ## Runs
 
+On 3a1ab2b unless the row says otherwise, at up to three jobs.
+
 | Run | Result |
 |---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make test-model` | 214 passed, 0 failed; on 9ae0fee the checker's run of `egress_start` on the untimed emulation failed on the start bound, and the emulated runs no longer hold their made-up times to it |
+| `make budget` | 231 passed, 0 failed, 4 known misses |
+| `budget.py --no-simulation --set tx_start_words=6` | the start check fails (least lead -2.3 byte times) |
+| `make unit-port` | 1556 passed, 0 failed (WAN and client port) |
+| `make unit-lane` | 276 passed, 0 failed (both variants) |
+| `--suite short --variant both --jobs 3` | 58 passed, 0 failed, with `egress_start` still bounded at 2.55 us |
+| `--suite short --case egress_start --variant both` with the bounds of 2.15 and 2.36 us | 2 passed |
+| `--suite short --variant STD`, before `pause` was lengthened | 26 passed, 1 failed (`pause`, no PAUSE frame on C1) |
+| `egress_start` with the new bounds on the RTL of 806ec12 | fails in both variants, STD starts up to 2.363 us against 2.15, XPN up to 2.585 us against 2.36 |
+| `egress_start` with `START_WORDS` 1 (scratch) | 3 frames cut by an underrun, TxUnderrun 2 on W1 and 1 on W2 |
+| `--suite long --variant both --jobs 3` | 26 passed, 22 failed, every failure a WAN-rate bar (above) |
+| `yosys -s syn/ooc/port_client.ys`, before and after | the same netlist but for the parameter value and one module name, 1,495 LUT4 and 1,364 flip-flops both times |
+
+Not run: place and route of the client port (its netlist is unchanged), the
+egress lane out of context (unchanged), CI synthesis and packing of the whole
+design, full-size place and route, the four-state and netlist smoke runs,
+coverage, and `make faults` (no planted fault is in the changed files). The
+start model in `scripts/budget.py` is a cycle count of the RTL as we read
+it, not the RTL itself: it leaves out the realigner's output registers and
+the prefetch, which delay every word alike, and takes the handshake jitter
+once for the whole frame.
