@@ -1208,7 +1208,7 @@ behind DA and SA as part of the first block.
 =============================================== ================ ================================================================================
 Case                                            Latency          Arithmetic
 =============================================== ================ ================================================================================
-egress, no backlog                              2.17 us          64 bytes to publish, lane, TX start
+egress, no backlog                              2.19 us          64 bytes to publish, lane, TX start
 egress, any mix                                 <= 15.96 us      T + 64 + 18 + skid growth, see the PAUSE tables
 ingress, stream of 1,518-byte frames            15.61 us         12.464 us receive + 1.0 us verdict + 0.128 us hold + 2.016 us for 3 PAUSE frames
 ingress, stream of 1,518-byte frames, lag bound 16.06 us         12.464 us receive + 1.0 us verdict + 0.128 us hold + 309 byte times of lag

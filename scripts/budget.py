@@ -59,7 +59,7 @@ INPUTS = {
 
     # latency budget
     "latency_limit_us": 16.0,
-    "egress_start_us": 2.17,     # largest start measured at the pins, see the egress start record
+    "egress_start_us": 2.19,     # largest start measured at the pins, see the egress start record
     "simulated_start_us": 2.1,   # egress start in the PAUSE loop simulation
     "resume_level": 336,         # R, byte times
     "egress_slack_us": 0.1,

@@ -97,16 +97,18 @@ PAUSE frame of 22 quanta in both variants (one at 80 frames as well).
 
 `python3 -m tests.top.run --suite short --case egress_start --variant both`.
 Before is the RTL of 806ec12 with the case of 9ae0fee, after the RTL of
-3a1ab2b. Worst and mean over 32 frames each, in us.
+3a1ab2b, both with the case's seed 28 (32 frames per row). The last two
+columns add seeds 29 to 31 of the same case (`case_egress_start(variant,
+seed)` from a scratch script, 128 frames per row). Worst and mean in us.
 
-| Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean |
-|---|---|---|---|---|---|
-| STD | 0 | 2.331 | 2.200 | 1.959 | 1.787 |
-| STD | 1 | 2.363 | 2.187 | 1.954 | 1.787 |
-| STD | 2 | 2.325 | 2.175 | 1.926 | 1.802 |
-| XPN | 0 | 2.578 | 2.368 | 2.159 | 1.963 |
-| XPN | 1 | 2.562 | 2.329 | 2.162 | 1.942 |
-| XPN | 2 | 2.585 | 2.352 | 2.166 | 1.980 |
+| Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean | After, seeds 28 to 31, worst | mean |
+|---|---|---|---|---|---|---|---|
+| STD | 0 | 2.331 | 2.200 | 1.959 | 1.787 | 1.959 | 1.784 |
+| STD | 1 | 2.363 | 2.187 | 1.954 | 1.787 | 1.954 | 1.780 |
+| STD | 2 | 2.325 | 2.175 | 1.926 | 1.802 | 2.011 | 1.803 |
+| XPN | 0 | 2.578 | 2.368 | 2.159 | 1.963 | 2.160 | 1.957 |
+| XPN | 1 | 2.562 | 2.329 | 2.162 | 1.942 | 2.162 | 1.944 |
+| XPN | 2 | 2.585 | 2.352 | 2.166 | 1.980 | 2.186 | 1.983 |
 
 The start falls by 0.39 to 0.40 us (about 50 byte times) in the mean and by
 0.40 to 0.42 us at the worst. Two tags add 15 to 17 ns to the mean, from the
@@ -186,8 +188,13 @@ On 3a1ab2b unless the row says otherwise, at up to three jobs.
 | `--suite short --variant STD`, before `pause` was lengthened | 26 passed, 1 failed (`pause`, no PAUSE frame on C1) |
 | `egress_start` with the new bounds on the RTL of 806ec12 | fails in both variants, STD starts up to 2.363 us against 2.15, XPN up to 2.585 us against 2.36 |
 | `egress_start` with `START_WORDS` 1 (scratch) | 3 frames cut by an underrun, TxUnderrun 2 on W1 and 1 on W2 |
+| `egress_start` with seeds 29, 30 and 31, both variants (scratch script) | 6 passed, starts up to 2.011 us (STD) and 2.186 us (XPN) |
 | `--suite long --variant both --jobs 3` | 26 passed, 22 failed, every failure a WAN-rate bar (above) |
 | `yosys -s syn/ooc/port_client.ys`, before and after | the same netlist but for the parameter value and one module name, 1,495 LUT4 and 1,364 flip-flops both times |
+
+CI gains `egress_start` in the short suite (10 to 14 s of simulation per
+variant, beside the other cases), 2 s more in `pause`, and about 4 s in
+`make budget` for the start model.
 
 Not run: place and route of the client port (its netlist is unchanged), the
 egress lane out of context (unchanged), CI synthesis and packing of the whole
