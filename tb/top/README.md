@@ -331,6 +331,21 @@ length, so the tagged long cases keep the bars of their untagged forms.
 `test_top.py` checks that the checker rejects an emulated framer that
 ignores the bit, in `stag`, `stag_sa` and `smoke`.
 
+## Egress start
+
+The short case `egress_start` sends one frame per channel at a time, 0 to
+90 ns apart so that the SA requests of the four channels meet, and waits
+until every port is idle before the next round. Every frame then finds its
+WAN idle, and its latency is an egress start. It covers no tag, a C-tag and
+an S-tag with a C-tag in clear, client frames of 64 to 2,000 bytes, and
+offsets 0, 30 and 50 with and without SCI.
+
+The note `egress_start_us` makes the checker hold every egress latency of
+the case to that bound, the specification's (Latency, Egress start), and
+report the worst and mean start per number of tags in clear. The tags are
+counted behind SA in the WAN frame. `tests/test_top.py` drops the note
+before it runs the case on the untimed emulation.
+
 ## Netlist run
 
 With `--netlist` the same testbench and checker drive the synthesized design
