@@ -190,6 +190,7 @@ On 3a1ab2b unless the row says otherwise, at up to three jobs.
 | `egress_start` with `START_WORDS` 1 (scratch) | 3 frames cut by an underrun, TxUnderrun 2 on W1 and 1 on W2 |
 | `egress_start` with seeds 29, 30 and 31, both variants (scratch script) | 6 passed, starts up to 2.011 us (STD) and 2.186 us (XPN) |
 | `--suite long --variant both --jobs 3` | 26 passed, 22 failed, every failure a WAN-rate bar (above) |
+| `make -j2 ci-synth` (f20bdb4) | both variants synthesized, packed and floorplanned, exit 0 |
 | `yosys -s syn/ooc/port_client.ys`, before and after | the same netlist but for the parameter value and one module name, 1,495 LUT4 and 1,364 flip-flops both times |
 
 CI gains `egress_start` in the short suite (10 to 14 s of simulation per
@@ -197,8 +198,7 @@ variant, beside the other cases), 2 s more in `pause`, and about 4 s in
 `make budget` for the start model.
 
 Not run: place and route of the client port (its netlist is unchanged), the
-egress lane out of context (unchanged), CI synthesis and packing of the whole
-design, full-size place and route, the four-state and netlist smoke runs,
+egress lane out of context (unchanged), full-size place and route, the four-state and netlist smoke runs,
 coverage, and `make faults` (no planted fault is in the changed files). The
 start model in `scripts/budget.py` is a cycle count of the RTL as we read
 it, not the RTL itself: it leaves out the realigner's output registers and
