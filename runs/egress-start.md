@@ -190,6 +190,8 @@ On 3a1ab2b unless the row says otherwise, at up to three jobs.
 | `egress_start` with `START_WORDS` 1 (scratch) | 3 frames cut by an underrun, TxUnderrun 2 on W1 and 1 on W2 |
 | `egress_start` with seeds 29, 30 and 31, both variants (scratch script) | 6 passed, starts up to 2.011 us (STD) and 2.186 us (XPN) |
 | `--suite long --variant both --jobs 3` | 26 passed, 22 failed, every failure a WAN-rate bar (above) |
+| `make ci-shell`, `make io-budget` (fc5098b) | pass, io_budget 19 passed, 0 failed |
+| `scripts/faults.py check --jobs 3` (fc5098b) | 8 passed, 0 failed, 1 listed as equivalent |
 | `make -j2 ci-synth` (f20bdb4) | both variants synthesized, packed and floorplanned, exit 0 |
 | `yosys -s syn/ooc/port_client.ys`, before and after | the same netlist but for the parameter value and one module name, 1,495 LUT4 and 1,364 flip-flops both times |
 
@@ -199,7 +201,7 @@ variant, beside the other cases), 2 s more in `pause`, and about 4 s in
 
 Not run: place and route of the client port (its netlist is unchanged), the
 egress lane out of context (unchanged), full-size place and route, the four-state and netlist smoke runs,
-coverage, and `make faults` (no planted fault is in the changed files). The
+coverage, and the unit benches of AES, GHASH and the SA table. The
 start model in `scripts/budget.py` is a cycle count of the RTL as we read
 it, not the RTL itself: it leaves out the realigner's output registers and
 the prefetch, which delay every word alike, and takes the handshake jitter
