@@ -200,9 +200,9 @@ variant, beside the other cases), 2 s more in `pause`, and about 4 s in
 `make budget` for the start model.
 
 Not run: place and route of the client port (its netlist is unchanged), the
-egress lane out of context (unchanged), full-size place and route, the four-state and netlist smoke runs,
-coverage, and the unit benches of AES, GHASH and the SA table. The
-start model in `scripts/budget.py` is a cycle count of the RTL as we read
-it, not the RTL itself: it leaves out the realigner's output registers and
-the prefetch, which delay every word alike, and takes the handshake jitter
-once for the whole frame.
+egress lane out of context (unchanged), full-size place and route, the
+four-state and netlist smoke runs, coverage, and the unit benches of AES,
+GHASH and the SA table. The start model in `scripts/budget.py` is a cycle
+count of the RTL as we read it, not the RTL itself: it leaves out the
+realigner's output registers and the prefetch, which delay every word alike,
+and takes the handshake jitter once for the whole frame.
