@@ -35,6 +35,7 @@ module kd_frame_fifo #(
   output wire          rd_valid,
   output wire [17:0]   rd_data,
   output wire          rd_commit,            // commit bit of the frame at the output
+  output wire          rd_commit_next,       // rd_commit after the next edge
   input  wire          rd_ready,
   output wire [AW:0]   rd_words,
   output wire [7:0]    rd_frames,
@@ -284,6 +285,11 @@ module kd_frame_fifo #(
   wire        valid_kept = !rd_hold_next && count_kept != 3'd0;
   wire        valid_taken = !rd_hold_next && count_taken != 3'd0 && !(VERDICT && head_end);
 
+  // The RAM word arrives late from the EBR column, so it enters each slot
+  // through the last mux. A word that was not read lands past the count.
+  wire [3:0]  land = pop ? {1'b1, count == 3'd3, count == 3'd2, count == 3'd1} :
+                           {count >= 3'd3, count == 3'd2, count == 3'd1, count == 3'd0};
+
   wire [AW:0] read_plus = read_ptr + {{AW{1'b0}}, 1'b1};
   wire [AW:0] read_plus_gray = read_plus ^ (read_plus >> 1);
 
@@ -311,18 +317,10 @@ module kd_frame_fifo #(
       buffer_valid <= pop ? valid_taken : valid_kept;
 
       // Slot k holds the word k places behind the head
-      if (pop) begin
-        slot_0 <= (count == 3'd1) ? ram_rd_data : slot_1;
-        slot_1 <= (count == 3'd2) ? ram_rd_data : slot_2;
-        slot_2 <= (count == 3'd3) ? ram_rd_data : slot_3;
-        slot_3 <= ram_rd_data;
-      end else
-        case (count)
-          3'd0:    slot_0 <= ram_rd_data;
-          3'd1:    slot_1 <= ram_rd_data;
-          3'd2:    slot_2 <= ram_rd_data;
-          default: slot_3 <= ram_rd_data;
-        endcase
+      slot_0 <= land[0] ? ram_rd_data : pop ? slot_1 : slot_0;
+      slot_1 <= land[1] ? ram_rd_data : pop ? slot_2 : slot_1;
+      slot_2 <= land[2] ? ram_rd_data : pop ? slot_3 : slot_2;
+      slot_3 <= land[3] ? ram_rd_data : slot_3;
     end
 
   // FRAME TRACKING AND ABORT
@@ -403,22 +401,41 @@ module kd_frame_fifo #(
   // COMMIT BITS
   // A bit is written one core cycle before the bundle that publishes its
   // frame, and sampled at least two read cycles after that bundle arrives, so
-  // the LUT RAM read needs no synchronizer.
+  // the LUT RAM read needs no synchronizer. The next value of rd_commit
+  // comes from registers, so that the MAC TX can register it. Even and odd
+  // frames have a RAM each, so that the bits of the frame at the output and
+  // of the one after it are both read with one read port per RAM.
   generate
     if (VERDICT) begin : verdict
-      reg commit_bits [0:255];
-      reg commit_now = 1'b0;
+      reg       commit_even [0:127];
+      reg       commit_odd [0:127];
+      reg       even_read = 1'b0;        // even frame of frames_read and the one after
+      reg       odd_read = 1'b0;         // odd frame of the two
+      reg       odd_frame = 1'b0;        // frames_read was odd
+      reg       commit_now = 1'b0;
+      wire [7:0] frames_after = frames_read + 8'd1;
+      wire       commit_next = (odd_frame ^ end_taken) ? odd_read : even_read;
 
       always @(posedge wr_clk)
-        if (wr_ok && wr_publish && wr_publish_frame)
-          commit_bits[publish_frames] <= wr_publish_commit;
+        if (wr_ok && wr_publish && wr_publish_frame) begin
+          if (publish_frames[0])
+            commit_odd[publish_frames[7:1]] <= wr_publish_commit;
+          else
+            commit_even[publish_frames[7:1]] <= wr_publish_commit;
+        end
 
-      always @(posedge rd_clk)
-        commit_now <= commit_bits[frames_read];
+      always @(posedge rd_clk) begin
+        even_read  <= commit_even[frames_after[7:1]];
+        odd_read   <= commit_odd[frames_read[7:1]];
+        odd_frame  <= frames_read[0];
+        commit_now <= commit_next;
+      end
 
-      assign rd_commit = commit_now;
+      assign rd_commit      = commit_now;
+      assign rd_commit_next = commit_next;
     end else begin : no_verdict
-      assign rd_commit = 1'b1;
+      assign rd_commit      = 1'b1;
+      assign rd_commit_next = 1'b1;
     end
   endgenerate
 

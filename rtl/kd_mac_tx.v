@@ -11,6 +11,7 @@ module kd_mac_tx #(
   input  wire        rd_valid,
   input  wire [17:0] rd_data,
   input  wire        rd_commit,
+  input  wire        rd_commit_next,
   output reg         rd_ready,
 
   input  wire        pause_valid,     // send one PAUSE frame
@@ -51,6 +52,7 @@ module kd_mac_tx #(
   reg         skip;            // discard FIFO words up to the next END
   reg  [21:0] hold;            // PAUSE honour, byte times left
   reg         hold_zero;
+  reg         hold_one;        // hold at 1, one cycle ahead of the compare
 
   wire [1:0]  rd_ctl = rd_data[17:16];
   wire        rd_end = rd_ctl == `KD_CTL_END;
@@ -127,26 +129,36 @@ module kd_mac_tx #(
 
   // FIFO POP
   // The ready depends on this unit's registers only, not on the FIFO's valid
-  // or data, to keep the pop path short. Its two state decodes are registered
+  // or data, to keep the pop path short. Its state decodes are registered
   // one cycle ahead, because the FIFO's read bookkeeping behind the pop sits
-  // along the EBR column, far from this unit. Skip is never set in the
-  // payload, so it needs no decode.
+  // along the EBR column, far from this unit. The PAUSE hold and the commit
+  // bit enter through idle_take, taken from their next values, so that the
+  // ready is one LUT. The hold counter is placed by the receive side's
+  // handshake, and its flag was the far end of the pop path. Skip is never
+  // set in the payload, so it needs no decode.
   reg  word_due;               // payload word taken this cycle
   reg  idle;                   // state is S_IDLE
+  reg  idle_open;              // idle and no PAUSE honoured
+  reg  idle_take;              // idle and free to start or discard
 
   wire idle_free    = idle && !pause_valid;
-  wire want_start   = idle_free && !skip && hold_zero && (rd_commit || !CLIENT);
+  wire want_start   = idle_open && !pause_valid && !skip && (rd_commit || !CLIENT);
   wire want_discard = skip || (CLIENT && idle_free && !skip && !rd_commit);
   wire start_data   = want_start && rd_valid;
   wire discard      = want_discard && rd_valid;
   wire data_head    = rd_ctl == `KD_CTL_DATA2 || rd_ctl == `KD_CTL_DATA1;
 
   always @(*) begin
-    rd_ready    = word_due || skip || (idle_free && (hold_zero || (CLIENT && !rd_commit)));
+    rd_ready    = word_due || skip || (!pause_valid && idle_take);
     pause_ready = state == S_IDLE && pause_valid;
   end
 
   wire [11:0] bytes_next = bytes + 12'd1;
+
+  // PAUSE honour, quanta of 512 bit times
+  wire hold_zero_next = hold_valid ? hold_quanta == 16'd0 : hold_zero || hold_one;
+  wire idle_next      = (state == S_IDLE && !pause_valid && !(start_data && data_head)) ||
+                        (state == S_GAP && step == 4'd10);
 
   // SEQUENCE
   always @(posedge clk)
@@ -166,8 +178,11 @@ module kd_mac_tx #(
       skip        <= 1'b0;
       word_due    <= 1'b0;
       idle        <= 1'b1;
+      idle_open   <= 1'b1;
+      idle_take   <= 1'b1;
       hold        <= 22'd0;
       hold_zero   <= 1'b1;
+      hold_one    <= 1'b0;
       tx_en       <= 1'b0;
       tx_er       <= 1'b0;
       tx_data     <= 8'h00;
@@ -183,20 +198,19 @@ module kd_mac_tx #(
       tx_er   <= state == S_FCS && step == 4'd3 && bad;
       tx_data <= out_byte;
 
-      // PAUSE honour, quanta of 512 bit times
-      if (hold_valid) begin
-        hold      <= {hold_quanta, 6'd0};
-        hold_zero <= hold_quanta == 16'd0;
-      end else if (!hold_zero) begin
-        hold      <= hold - 22'd1;
-        hold_zero <= hold == 22'd1;
-      end
+      hold_zero <= hold_zero_next;
+      hold_one  <= !hold_valid && hold == 22'd2;
+      if (hold_valid)
+        hold <= {hold_quanta, 6'd0};
+      else if (!hold_zero)
+        hold <= hold - 22'd1;
 
       // Ready decodes of the next state
       word_due <= (state == S_PREAMBLE && step == 4'd7 && !pause_frame && !two_left) ||
                   (state == S_PAYLOAD && (two_left || (rd_valid && rd_ctl == `KD_CTL_DATA1)));
-      idle     <= (state == S_IDLE && !pause_valid && !(start_data && data_head)) ||
-                  (state == S_GAP && step == 4'd10);
+      idle      <= idle_next;
+      idle_open <= idle_next && hold_zero_next;
+      idle_take <= idle_next && (hold_zero_next || (CLIENT && !rd_commit_next));
 
       // Byte count flags, one cycle ahead of the compares they replace
       if (state == S_IDLE) begin

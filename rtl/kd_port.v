@@ -131,7 +131,7 @@ module kd_port #(
     .wr_publish_frame(rxf_publish_frame), .wr_publish_commit(1'b1), .wr_rewind(rxf_rewind),
     .wr_hold_publish(1'b0),
     .rd_clk(clk_core), .rd_rst(core_rst), .rd_ok(),
-    .rd_valid(rx_valid), .rd_data({rx_ctl, rx_data}), .rd_commit(rx_commit_unused),
+    .rd_valid(rx_valid), .rd_data({rx_ctl, rx_data}), .rd_commit(rx_commit_unused), .rd_commit_next(),
     .rd_ready(rx_ready), .rd_words(rx_words), .rd_frames(rx_frames),
     .rd_flush(rx_flush), .rd_flush_frames(rx_flush_frames)
   );
@@ -167,6 +167,7 @@ module kd_port #(
   wire        txr_valid;
   wire [17:0] txr_data;
   wire        txr_commit;
+  wire        txr_commit_next;
   wire        txr_ready;
 
   kd_frame_fifo #(.AW(TX_AW), .VERDICT(CLIENT), .HOLD(CLIENT ? 12 : 0)) tx_fifo (
@@ -179,7 +180,7 @@ module kd_port #(
     .wr_publish_frame(txf_publish_frame), .wr_publish_commit(txf_publish_commit),
     .wr_rewind(txf_rewind), .wr_hold_publish(tx_publish_hold),
     .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_ok(),
-    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit),
+    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit), .rd_commit_next(txr_commit_next),
     .rd_ready(txr_ready), .rd_words(), .rd_frames(), .rd_flush(), .rd_flush_frames()
   );
 
@@ -223,7 +224,8 @@ module kd_port #(
 
   kd_mac_tx #(.CLIENT(CLIENT)) mac_tx (
     .clk(clk_tx), .rst(tx_rst),
-    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit), .rd_ready(txr_ready),
+    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit), .rd_commit_next(txr_commit_next),
+    .rd_ready(txr_ready),
     .pause_valid(pause_valid_tx), .pause_quanta(pause_quanta_tx), .pause_ready(pause_ready_tx),
     .hold_valid(hold_valid_tx), .hold_quanta(hold_quanta_tx),
     .mac_addr(mac_addr_tx),

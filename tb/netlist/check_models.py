@@ -77,6 +77,7 @@ FAULTS = [
     ("dp16kd.v", "memory[16 * row + column] = row_bits[20 * column +: 18];",
      "memory[16 * row + column] = row_bits[18 * column +: 18];", ["sbox_rom"]),
     ("dp16kd.v", "REGMODE_A == \"OUTREG\" ? register_a : latch_a;", "latch_a;", ["sbox_rom"]),
+    ("dp16kd.v", "REGMODE_B == \"OUTREG\" ? register_b : latch_b;", "latch_b;", ["fifo_ram", "sbox_rom"]),
     ("dp16kd.v", "wide_latch <= {memory[{wide_read, 1'b1}], memory[{wide_read, 1'b0}]};",
      "wide_latch <= {memory[{wide_read, 1'b0}], memory[{wide_read, 1'b1}]};", ["sa_ram"]),
     ("dp16kd.v", "      else if (WRITEMODE_A == \"READBEFOREWRITE\")\n        latch_a <= memory[word_a];",

@@ -141,6 +141,10 @@ module tb_kd_port;
           dut.mac_tx.rd_ready !== (tx_need_word || tx_want_start || tx_want_discard) ||
           dut.mac_tx.word_due !== tx_need_word ||
           dut.mac_tx.idle !== (dut.mac_tx.state == dut.mac_tx.S_IDLE) ||
+          dut.mac_tx.idle_open !== (dut.mac_tx.state == dut.mac_tx.S_IDLE && dut.mac_tx.hold_zero) ||
+          dut.mac_tx.hold_one !== (dut.mac_tx.hold == 22'd1) ||
+          dut.mac_tx.idle_take !== (dut.mac_tx.state == dut.mac_tx.S_IDLE &&
+                                    (dut.mac_tx.hold_zero || (CLIENT && !dut.mac_tx.rd_commit))) ||
           dut.tx_fifo.buffer_valid !== tx_buffer_valid ||
           dut.mac_tx.pad_needed !== (dut.mac_tx.bytes_next < dut.mac_tx.MIN_PAYLOAD) ||
           dut.mac_tx.pad_filled !== (dut.mac_tx.bytes_next == dut.mac_tx.MIN_PAYLOAD) ||
