@@ -98,8 +98,8 @@ flight. A round trip takes about three cycles of each clock, so the reader sees
 the published pointer advance in steps of a few words about every 60 ns.
 ``rx_words`` and ``rx_frames`` come from the same bundle and always agree.
 
-The RAM has two cycles of read latency, because every EBR output is
-registered in the fabric. The read side prefetches up to four words into a
+The RAM has two cycles of read latency, because every EBR uses its own
+output register. The read side prefetches up to four words into a
 small buffer, and the writer counts those words as free. The writer's room
 flags are two cycles old and keep two words spare. A FIFO of ``2^AW`` words
 therefore holds between ``2^AW`` and ``2^AW + 4`` words, and ``rx_words``
@@ -169,7 +169,10 @@ pulse on ``tx_commit`` or ``tx_drop``.
   Otherwise it is published with its commit bit clear, and the MAC TX reads
   and discards it without sending. The commit bits are kept per frame number
   (modulo 256) in LUT RAM beside the FIFO, because the RAM's only write port
-  may be busy with the next frame in that cycle.
+  may be busy with the next frame in that cycle. Even and odd frame numbers
+  have a LUT RAM each, so that the bits of the frame at the output and of the
+  next one are read in the same cycle and the MAC TX can register the next
+  value of the bit.
 
 Port unit ``kd_port``
 ---------------------

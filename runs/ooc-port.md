@@ -212,3 +212,174 @@ MAC TX ready into the shift enable of the FIFO's prefetch slots:
 Not run: XPN and other seeds of the full device, the shell check, and seeds
 beyond those listed out of context. The out-of-context runs print no hold
 analysis.
+
+## EBR output register and registered ready terms
+
+At release 1.1 (4e8bff1) seven of the eight full-size runs have their
+`clk_tx` critical path in a client port's MAC TX pop, and two of them miss
+125 MHz on it (STD seed 4 at 124.9 MHz, XPN seed 3 at 121.1 MHz). STD seed 4:
+
+```
+  clk-to-q  0.46  0.46 Source client[0].port.mac_tx.hold_zero_TRELLIS_FF_Q.Q
+     logic  0.21  3.85 Source client[0].port.mac_tx.word_due_LUT4_B_D_LUT4_Z.F
+     logic  0.21  4.24 Source client[0].port.mac_tx.word_due_LUT4_B.F
+     logic  0.21  5.83 Source client[0].port.mac_tx.word_due_LUT4_B_Z_LUT4_D.F
+     logic  0.21  7.43 Source client[0].port.tx_fifo.end_popped_LUT4_Z.F
+     setup  0.00  8.01 Source client[0].port.tx_fifo.frames_read_TRELLIS_FF_Q_4.CE
+1.29 ns logic, 6.71 ns routing
+```
+
+The first net alone takes 3.18 ns (2.69 ns on XPN seed 3). `hold_zero` is
+placed with the PAUSE hold counter, next to the handshake from the receive
+side, far from the other terms of the ready. The ready was a function of six
+registers in two LUT levels, and the pop behind it adds two more before any
+of the FIFO's read registers (`frames_read`, `buffer_valid`, the slots).
+The port alone at 806ec12 (the RTL of release 1.1) shows the same path on
+client seeds 2 and 3, ending on `buffer_valid`, and the EBR output on the
+other four runs:
+
+```
+  clk-to-q  5.05  5.05 Source tx_fifo.ram.bank[3].mem.0.0.DOB10
+     setup  0.00  6.13 Source tx_fifo.ram.bank[3].held_TRELLIS_FF_Q_9.M
+5.05 ns logic, 1.09 ns routing
+```
+
+Of the three candidates, taking the count update off the clock enable would
+only move the endpoint, because the same pop also steers `buffer_valid`, the
+count and the slots. We kept the structure of the pop and shortened both
+paths instead:
+
+- The FIFO RAM instantiates its banks as DP16KD with `REGMODE_B` OUTREG.
+  The EBR's output register takes the place of the fabric register `held`,
+  so the read latency stays at two cycles and the prefetch, the frame count
+  and every cycle at the pins are unchanged. Clock to output falls from
+  5.05 ns to 0.84 ns in the timing model. The behavioural branch is kept for
+  simulation and is checked against the netlist on the DP16KD model.
+- The RAM word enters each prefetch slot through the last mux (`land`), since
+  the bank select now follows the EBR directly.
+- The MAC TX registers `idle_take` (idle, and either no PAUSE hold or an
+  uncommitted head) from next values, and the ready becomes
+  `word_due || skip || (!pause_valid && idle_take)`, one LUT of four
+  registers. The hold enters through `hold_zero_next`, with the 22-bit
+  compare kept one cycle ahead in `hold_one`. The commit bit enters through
+  the FIFO's new `rd_commit_next`, which is a mux of registers: the commit
+  bits are kept in two LUT RAMs, even and odd frames, so the bits of the
+  frame at the output and of the one after it are both sampled with one read
+  port per RAM. `rd_commit` is that value registered, so it samples the LUT
+  RAM one cycle earlier than before, still at least two read cycles after
+  the bundle that publishes the frame.
+
+The read latency did not change, so the specification's egress and ingress
+latency figures, the 12-cycle hold of a client TX FIFO and the MAC TX read
+26 byte times ahead of the frame end all stand.
+
+| Step | client 1 | client 2 | client 3 | WAN 1 | WAN 2 | WAN 3 |
+|---|---|---|---|---|---|---|
+| before (806ec12) | 163.1 | 147.3 | 162.9 | 166.7 | 161.6 | 165.7 |
+| EBR output register, `idle_open` (idle and no hold) in the ready | 159.3 | 177.0 | 155.0 | 180.2 | 181.0 | 175.3 |
+| `idle_take` from `commit_bits[frames_read]` | 170.4 | 166.7 | 158.0 | 175.7 | | |
+| two read ports on the commit RAM, `hold_one`, RAM word through the last slot mux | no convergence | no convergence | no convergence | 175.7 | | |
+| even and odd commit RAMs (kept) | 167.8 | 173.9 | 169.7 | 175.7 | 178.7 | 182.0 |
+| zero test of the PAUSE quanta sent across the honour handshake (not kept) | no convergence | no convergence | no convergence | 186.1 | | |
+
+Frequencies of `clk_tx` in MHz, from `syn/ooc/port_client.ys` and
+`port_wan.ys` and the nextpnr command under Result, seeds as listed. The kept
+step is commit 7a71e20, and the table below compares it with 806ec12. With the
+EBR output register the bank select and the slot mux became the path on
+client seed 1 (6.28 ns, EBR to `slot_1`), and `idle_open` still reached the
+ready through three LUTs (client seed 3, 6.45 ns). With `idle_take` read from
+the commit LUT RAM directly, the path ran from `frames_read` through the LUT
+RAM into `idle_take` (client seed 3, 6.33 ns), and from the hold compare into
+it (client seed 2, 6.00 ns). A second read port doubled the commit RAM to 32
+TRELLIS_DPR16X4, and the static placer held the RAM overlap at 25% for more
+than three minutes on all three client seeds, so the runs were stopped; the
+even and odd split keeps 16. The last step followed the full-size run below.
+It passed the port unit testbench and matched the MAC TX trace, but the
+static placer again held the RAM overlap at 25% on all three client seeds for
+more than three minutes (over 3,400 iterations, where a converging run leaves
+25% within 15), so it was not kept.
+
+| Configuration, seed | clk_core before | after | rxc before | after | clk_tx before | after |
+|---|---|---|---|---|---|---|
+| client, 1 | 143.0 | 141.3 | 179.6 | 159.6 | 163.1 | 167.8 |
+| client, 2 | 139.4 | 142.1 | 176.3 | 170.3 | 147.3 | 173.9 |
+| client, 3 | 145.6 | 144.6 | 172.4 | 183.2 | 162.9 | 169.7 |
+| WAN, 1 | 146.1 | 149.8 | 168.6 | 173.0 | 166.7 | 175.7 |
+| WAN, 2 | 146.4 | 133.8 | 166.0 | 165.2 | 161.6 | 178.7 |
+| WAN, 3 | 149.7 | 136.9 | 187.5 | 161.2 | 165.7 | 182.0 |
+
+`clk_tx` now passes 166 MHz on every seed of both ports. Its critical paths
+are local to the FIFO's read side (`read_ptr` through its increment into
+`available`, 5.6 to 6.0 ns, and `frames_read` through the commit RAM into
+`even_read`) or to the MAC TX's PAUSE byte lookup. No path from the MAC TX
+into the FIFO's read bookkeeping is critical. The client port uses 2,010
+COMB, 1,227 FF and 16 RAMW cells (2,111, 1,364 and 16 before), the WAN port
+1,685 COMB and 1,147 FF (1,796 and 1,182), on seed 1. The FIFO's fabric
+registers behind the EBR are gone, and the slot muxes map to fewer LUTs.
+
+`rgmii_rxc` misses 166 MHz on three of the six runs after the change (159.6,
+165.2 and 161.2 MHz) against one before (WAN seed 2, 166.0 MHz, reported as a
+miss). Every one of these paths runs from the MAC RX through the write
+enable or the poke of the RX FIFO into `write_ptr` or `ram_wr_addr`, the same
+family as the rxc critical path of most runs before the change. None of that
+logic changed, and the RX FIFO's write port is registered ahead of the EBR as
+before, so we take it for placement spread. It is left to the writer side.
+
+The port unit testbench checks every `clk_tx` cycle after the first reset
+that `idle_open`, `idle_take` and `hold_one` equal the decodes they replace.
+A copy whose `idle_open` ignored the hold failed that check and the PAUSE
+honour cases (6 failures, on the first step), a copy whose `idle_take`
+ignored the commit bit failed that check in the client port, and a copy
+whose commit mux ignored `end_taken` failed 8 checks of the client port. A trace of the MAC TX outputs, its ready
+and `frames_read`, and the RGMII TX pins, over the whole port unit
+testbench in both configurations, matches 806ec12 in every `clk_tx` cycle
+(177,970 and 189,556 cycles), except that the ready reads unknown rather
+than 0 in one cycle of the client run, while the FIFO output is not valid and
+the commit bit of a frame not yet published is unknown in simulation. The
+DP16KD model check passes on the instantiated banks (`fifo_ram`, 2,611,980
+output bits compared), and a model whose port B ignores its output register
+is now caught by `fifo_ram` as well as `sbox_rom`.
+
+One full-size run was made on the kept change, `make release-std-s4` (STD,
+seed 4, the seed that missed at release 1.1). Every clock met its constraint
+and `check_pnr` gave 1204 passed, 0 failed, worst crossing 5.99 ns, with no
+hold violation reported.
+
+| STD seed 4 | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | COMB | FF |
+|---|---|---|---|---|---|---|
+| release 1.1 (4e8bff1) | 114.4 | 124.9 | 152.3 | 99.7 | 54,174 | 38,810 |
+| this change | 100.5 | 130.5 | 144.3 | 95.8 | 53,390 | 38,122 |
+
+The clk_tx critical path is now the zero test of the PAUSE quanta, from the
+honour handshake through a chain of five LUTs into `hold_zero_next` and one
+2.35 ns net to `idle_take`:
+
+```
+  clk-to-q  0.46  0.46 Source client[2].port.honour_crossing.dst_data_TRELLIS_FF_Q_1.Q
+     logic  0.21  4.35 Source client[2].port.mac_tx.hold_zero_next_LUT4_Z.F
+     logic  0.21  6.91 Source client[2].port.mac_tx.hold_zero_next_LUT4_D.F
+     logic  0.21  7.54 Source client[2].port.mac_tx.idle_take_TRELLIS_FF_Q_DI_LUT4_Z.F
+     setup  0.00  7.66 Source client[2].port.mac_tx.idle_take_TRELLIS_FF_Q.DI
+1.92 ns logic, 5.75 ns routing
+```
+
+Sending the zero test across the handshake with the quanta takes that chain
+off the path, which is the step that was not kept above. clk_core fell from
+114.4 to 100.5 MHz on this seed and still passes. Its critical path is in
+the egress splitter (`load_ch` into the reset of `local_drop`, 8.29 ns of
+routing), not in a port, so we read it as placement spread of one run.
+
+At the top level the short suite passed in both variants (STD 26 passed,
+XPN 30 passed, 0 failed, every reset case among them), run as
+`python3 -m tests.top.run --suite short --variant STD --jobs 2` and the same
+for XPN. Lint, the model and budget checks, the shell checks, every unit
+testbench (port 1,556 passed), synthesis with packing and floorplan of both
+variants and the planted faults (8 caught, 1 listed as equivalent) passed,
+each run as its own `make` target. `tb/netlist/check_models.py` passed 22 of
+22 (21 before, plus the new fault).
+
+Not run: `make ci` as one command (its short suites take six jobs) and so
+its total time, although CI gains no step; the netlist smoke test of the
+whole design, the four-state run, coverage and the long suite; full-size
+runs of the other STD seeds and of XPN beyond the one named below, and the
+shell check. The out-of-context runs print no hold analysis.
