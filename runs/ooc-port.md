@@ -327,8 +327,8 @@ before, so we take it for placement spread. It is left to the writer side.
 
 The port unit testbench checks every `clk_tx` cycle after the first reset
 that `idle_open`, `idle_take` and `hold_one` equal the decodes they replace.
-A copy whose `idle_open` ignored the hold failed that check and the PAUSE
-honour cases (6 failures, on the first step), a copy whose `idle_take`
+A copy whose `idle_open` ignored the hold failed that check, the PAUSE
+honour cases and the testbench's watchdog, a copy whose `idle_take`
 ignored the commit bit failed that check in the client port, and a copy
 whose commit mux ignored `end_taken` failed 8 checks of the client port. A trace of the MAC TX outputs, its ready
 and `frames_read`, and the RGMII TX pins, over the whole port unit
@@ -376,10 +376,11 @@ for XPN. Lint, the model and budget checks, the shell checks, every unit
 testbench (port 1,556 passed), synthesis with packing and floorplan of both
 variants and the planted faults (8 caught, 1 listed as equivalent) passed,
 each run as its own `make` target. `tb/netlist/check_models.py` passed 22 of
-22 (21 before, plus the new fault).
+22 (21 before, plus the new fault). The four-state run passed in both
+variants (`python3 -m tests.top.run --suite smoke --sim icarus`).
 
 Not run: `make ci` as one command (its short suites take six jobs) and so
 its total time, although CI gains no step; the netlist smoke test of the
-whole design, the four-state run, coverage and the long suite; full-size
+whole design, coverage and the long suite; full-size
 runs of the other STD seeds and of XPN beyond the one named below, and the
 shell check. The out-of-context runs print no hold analysis.
