@@ -340,19 +340,23 @@ DP16KD model check passes on the instantiated banks (`fifo_ram`, 2,611,980
 output bits compared), and a model whose port B ignores its output register
 is now caught by `fifo_ram` as well as `sbox_rom`.
 
-One full-size run was made on the kept change, `make release-std-s4` (STD,
-seed 4, the seed that missed at release 1.1). Every clock met its constraint
-and `check_pnr` gave 1204 passed, 0 failed, worst crossing 5.99 ns, with no
-hold violation reported.
+Two full-size runs were made on the kept change, `make release-std-s4` and
+`make release-xpn-s3`, the two seeds that missed at release 1.1. Every clock
+met its constraint in both, `check_pnr` gave 1204 passed, 0 failed (worst
+crossing 5.99 ns STD, 5.94 ns XPN), and no hold violation was reported. XPN
+routed in 1,506 s.
 
-| STD seed 4 | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | COMB | FF |
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | COMB | FF |
 |---|---|---|---|---|---|---|
-| release 1.1 (4e8bff1) | 114.4 | 124.9 | 152.3 | 99.7 | 54,174 | 38,810 |
-| this change | 100.5 | 130.5 | 144.3 | 95.8 | 53,390 | 38,122 |
+| STD 4, release 1.1 (4e8bff1) | 114.4 | 124.9 | 152.3 | 99.7 | 54,174 | 38,810 |
+| STD 4, this change | 100.5 | 130.5 | 144.3 | 95.8 | 53,390 | 38,122 |
+| XPN 3, release 1.1 (4e8bff1) | 103.5 | 121.1 | 145.9 | 100.6 | 57,383 | 43,255 |
+| XPN 3, this change | 97.5 | 125.7 | 134.8 | 103.2 | 56,599 | 42,567 |
 
-The clk_tx critical path is now the zero test of the PAUSE quanta, from the
-honour handshake through a chain of five LUTs into `hold_zero_next` and one
-2.35 ns net to `idle_take`:
+The clk_tx critical path of both runs is now the zero test of the PAUSE
+quanta, from the honour handshake through a chain of five LUTs into
+`hold_zero_next` and one long net to `idle_take` (7.66 ns STD, 7.96 ns XPN,
+which leaves XPN seed 3 only 0.04 ns of slack). STD:
 
 ```
   clk-to-q  0.46  0.46 Source client[2].port.honour_crossing.dst_data_TRELLIS_FF_Q_1.Q
@@ -364,10 +368,11 @@ honour handshake through a chain of five LUTs into `hold_zero_next` and one
 ```
 
 Sending the zero test across the handshake with the quanta takes that chain
-off the path, which is the step that was not kept above. clk_core fell from
-114.4 to 100.5 MHz on this seed and still passes. Its critical path is in
-the egress splitter (`load_ch` into the reset of `local_drop`, 8.29 ns of
-routing), not in a port, so we read it as placement spread of one run.
+off the path, which is the step that was not kept above. clk_core fell on
+both seeds and still passes. Its STD critical path is in the egress splitter
+(`load_ch` into the reset of `local_drop`, 8.29 ns of routing), not in a
+port, so we read it as placement spread. The COMB counts of release 1.1 are
+of seed 1 for XPN.
 
 At the top level the short suite passed in both variants (STD 26 passed,
 XPN 30 passed, 0 failed, every reset case among them), run as
@@ -382,5 +387,4 @@ variants (`python3 -m tests.top.run --suite smoke --sim icarus`).
 Not run: `make ci` as one command (its short suites take six jobs) and so
 its total time, although CI gains no step; the netlist smoke test of the
 whole design, coverage and the long suite; full-size
-runs of the other STD seeds and of XPN beyond the one named below, and the
-shell check. The out-of-context runs print no hold analysis.
+runs of the other seeds, and the shell check. The out-of-context runs print no hold analysis.
