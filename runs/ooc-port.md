@@ -371,8 +371,7 @@ Sending the zero test across the handshake with the quanta takes that chain
 off the path, which is the step that was not kept above. clk_core fell on
 both seeds and still passes. Its STD critical path is in the egress splitter
 (`load_ch` into the reset of `local_drop`, 8.29 ns of routing), not in a
-port, so we read it as placement spread. The COMB counts of release 1.1 are
-of seed 1 for XPN.
+port, so we read it as placement spread.
 
 At the top level the short suite passed in both variants (STD 26 passed,
 XPN 30 passed, 0 failed, every reset case among them), run as
