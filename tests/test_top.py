@@ -381,13 +381,18 @@ def set_word(lines, addr, value):
             lines[index] = " ".join(fields)
 
 
-def line_rate_results(share=80.0, bar=None, pauses=(), sci=True, egress=64, ingress=64, latency=None):
+def line_rate_results(share=80.0, bar=None, pauses=(), sci=True, egress=64, ingress=64, latency=None,
+                      any_frame=False):
     """Emulated results of a 40 us line-rate case. The frames of its loaded
     segment are laid back to back on every port from one start, the WAN TX
     ports kept busy for share percent. pauses holds (data frame index,
-    quanta) of PAUSE frames sent on C0 after that data frame."""
+    quanta) of PAUSE frames sent on C0 after that data frame. The bound for
+    any egress frame is left out unless any_frame is set, because a WAN TX
+    below line rate lets every queue grow."""
     scenario = cases.line_rate("rate64", "STD", 11, egress, ingress, 40, latency=latency, sci=sci)
     scenario.notes["line_rate"]["wan_bar"] = bar
+    if not any_frame:
+        del scenario.notes["latency_limit_us"]["egress_any"]
     meta = load(scenario.save(tempfile.mkdtemp(prefix="top-line-rate-")))
     lines = emulate(meta).splitlines()
     lengths = {c["id"]: len(c["data"]) // 2 for c in meta["commands"] if c["op"] == "frame"}
@@ -483,6 +488,20 @@ def test_burst_latency(share, passed):
         assert not check.failures, "\n".join(check.failures[:10])
     else:
         assert check.failures and all(f"above {limit} us" in failure for failure in check.failures)
+
+
+@pytest.mark.parametrize("share, passed", [(100.0, True), (50.0, False)])
+def test_egress_latency_of_any_frame(share, passed):
+    # The bound by size is far off, so the bound for any egress frame alone
+    # must catch the WAN TX at half rate.
+    limit = cases.BURST_LATENCY[True]
+    check = checked(*line_rate_results(share=share, egress=[64] * 8 + [1518], ingress=2000, any_frame=True,
+                                       latency={"egress": 1000, "size": 1518}))
+    if passed:
+        assert not check.failures, "\n".join(check.failures[:10])
+    else:
+        assert check.failures and all(f"above {limit} us for any egress frame" in failure
+                                      for failure in check.failures)
 
 
 @pytest.mark.parametrize("reaction_ns, passed", [(60_000, True), (3004, False)])

@@ -1005,7 +1005,9 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
     if egress_length:
         s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS[name], "mix": RATE_LIMITS[name]}
     if latency:
-        s.notes["latency_limit_us"] = latency
+        s.notes["latency_limit_us"] = dict(latency)
+    if egress_length:
+        s.notes.setdefault("latency_limit_us", {})["egress_any"] = BURST_LATENCY[sci]
     # Every PAUSE mix bounds the latency of its 1,518-byte frames.
     for direction, length in (("egress", egress_length), ("ingress", ingress_length)):
         lengths = length if isinstance(length, list) else [length]

@@ -558,6 +558,18 @@ class Check:
                 self.fail(f"{direction} latency of {size}-byte frames reaches {max(values) / 1e6:.2f} us, "
                           f"above {limit} us")
 
+        # The bound for any egress frame holds whatever its length, because a
+        # frame's first bit leaves after the same backlog at any length.
+        any_limit = limits.get("egress_any")
+        if any_limit is not None:
+            if not self.latency["egress"]:
+                self.fail("no egress frame to measure latency on")
+            else:
+                value, length = max(self.latency["egress"], key=lambda item: item[0])
+                if value > any_limit * 1e6:
+                    self.fail(f"egress latency of a {length}-byte frame reaches {value / 1e6:.2f} us, "
+                              f"above {any_limit} us for any egress frame")
+
         bound = notes.get("egress_start_us")
         if bound is not None:
             self.check_starts(bound)

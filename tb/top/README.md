@@ -277,8 +277,11 @@ bars to every PAUSE mix at the pins, whatever its client:
   specification's bound at the pins for the channel's SCI setting (15.96 us
   with SCI, 15.88 us without), and every 1,518-byte ingress frame within
   16 us. The egress bound holds for any mix, so every case with 64-byte
-  egress applies it to those frames too. A PAUSE mix with 1,518-byte frames
-  in a direction and no bound for them fails when its scenario is made.
+  egress applies it to those frames too. A frame's first bit leaves after
+  the same backlog at any length, so every PAUSE mix also holds its largest
+  egress latency, whatever the frame's length, to the same bound (note
+  `egress_any`). A PAUSE mix with 1,518-byte frames in a direction and no
+  bound for them fails when its scenario is made.
 - **Quanta.** Every PAUSE frame carries quanta within [Qmin, Qmax] (above).
 
 | Case | Egress bytes | Ingress bytes | SCI | Checks beyond the comparison and the bars above |
