@@ -723,7 +723,7 @@ ingress frame. Each run covers 1.7 ms, the warm-up included.
 ======================================== ======================== ============ ======== =============== ========== ===== ==========
 Law                                      Ingress bytes / peer SCI PAUSE frames Quanta   Ingress latency Hold bytes Drops First drop
 ======================================== ======================== ============ ======== =============== ========== ===== ==========
-law                                      2,000 / no SCI           28           24 to 94 19.23 us        2223       0
+law                                      2,000 / no SCI           29           24 to 78 19.81 us        2293       0
 PAUSE frame ahead of every ingress frame 2,000 / no SCI           89           21 to 24 34.40 us        4019       2     572 us
 law                                      1,518 / SCI              40           25 to 28 14.29 us        1581       0
 PAUSE frame ahead of every ingress frame 1,518 / SCI              115          21 to 21 38.42 us        4444       2     741 us
@@ -987,13 +987,13 @@ free time and sends ingress frames fastest.
 ==================================================== ======== ======== =========== =============== ========== =====
 Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Ingress latency Hold bytes Drops
 ==================================================== ======== ======== =========== =============== ========== =====
-64 / SCI / no SCI / 2,000                            13.88 us 56.8%    1.19%       19.23 us        2223       0
-128 / SCI / no SCI / 2,000                           10.55 us 75.2%    1.24%       19.10 us        2205       0
+64 / SCI / no SCI / 2,000                            13.88 us 58.4%    1.24%       19.81 us        2293       0
+128 / SCI / no SCI / 2,000                           10.81 us 74.8%    1.24%       19.38 us        2240       0
 300 / SCI / no SCI / 2,000                           7.74 us  99.0%    1.03%       18.06 us        2076       0
 500 / SCI / no SCI / 2,000                           7.48 us  98.9%    0.67%       18.08 us        2076       0
 1,518 / SCI / no SCI / 2,000                         7.37 us  99.6%    0.57%       18.56 us        2132       0
-2,000 / SCI / no SCI / 2,000                         7.36 us  99.2%    0.52%       19.04 us        2199       0
-64 / no SCI / no SCI / 2,000                         14.01 us 83.4%    1.24%       19.10 us        2205       0
+2,000 / SCI / no SCI / 2,000                         7.22 us  99.2%    0.52%       19.02 us        2188       0
+64 / no SCI / no SCI / 2,000                         14.01 us 83.9%    1.24%       19.58 us        2263       0
 128 / no SCI / no SCI / 2,000                        11.13 us 99.4%    1.03%       18.07 us        2076       0
 300 / no SCI / no SCI / 2,000                        9.98 us  98.6%    0.62%       18.08 us        2076       0
 500 / no SCI / no SCI / 2,000                        9.53 us  100.0%   0.47%       18.07 us        2076       0
@@ -1002,25 +1002,25 @@ Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE sha
 64 / SCI / no SCI / 128                              14.29 us 100.0%   2.27%       3.15 us         213        0
 64 / SCI / no SCI / 300                              14.45 us 100.0%   2.22%       4.53 us         379        0
 64 / SCI / no SCI / 500                              14.64 us 100.0%   2.17%       6.05 us         569        0
-64 / SCI / no SCI / 1,518                            14.14 us 80.6%    1.60%       15.16 us        1714       0
+64 / SCI / no SCI / 1,518                            14.14 us 82.6%    1.60%       15.35 us        1736       0
 64 / no SCI / no SCI / 64                            14.22 us 100.0%   1.81%       2.58 us         141        0
 64 / no SCI / no SCI / 128                           14.06 us 100.0%   1.81%       3.10 us         206        0
 64 / no SCI / no SCI / 300                           14.35 us 100.0%   1.71%       4.46 us         373        0
 64 / no SCI / no SCI / 500                           14.45 us 100.0%   1.71%       6.05 us         571        0
-64 / no SCI / no SCI / 1,518                         14.22 us 100.0%   1.50%       14.76 us        1663       0
-2,000 / no SCI / no SCI / 2,000                      9.40 us  99.6%    0.31%       18.89 us        2177       0
-64 / SCI / SCI / 2,000                               14.14 us 73.7%    1.55%       19.20 us        2195       0
+64 / no SCI / no SCI / 1,518                         14.22 us 99.9%    1.55%       14.86 us        1669       0
+2,000 / no SCI / no SCI / 2,000                      9.40 us  99.7%    0.62%       18.89 us        2177       0
+64 / SCI / SCI / 2,000                               14.14 us 81.3%    1.55%       19.26 us        2203       0
 64 / no SCI / SCI / 2,000                            12.66 us 98.3%    1.34%       18.14 us        2065       0
 64 / SCI / SCI / 1,518                               12.86 us 99.0%    1.81%       14.30 us        1581       0
 64 / SCI / SCI / 64                                  14.10 us 100.0%   2.38%       2.72 us         138        0
 1,518 / SCI / SCI / 1,518                            8.25 us  100.0%   0.62%       14.29 us        1581       0
-20 x 64 + 1,518 / SCI / SCI / 2,000                  12.60 us 76.1%    1.60%       19.33 us        2209       0
-20 x 64 + 1,518 / no SCI / no SCI / 2,000            13.61 us 86.8%    1.19%       19.40 us        2238       0
+20 x 64 + 1,518 / SCI / SCI / 2,000                  11.22 us 87.1%    1.60%       19.23 us        2204       0
+20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.86 us 90.0%    1.19%       19.32 us        2233       0
 64 / SCI / SCI / none                                14.07 us 100.0%   2.33%                       0          0
 64 / no SCI / no SCI / none                          14.20 us 100.0%   1.81%                       0          0
 1,518 / SCI / SCI / none                             13.11 us 100.0%   0.36%                       0          0
-64 / SCI / no SCI / 64 WAN                           13.11 us 26.9%    0.76%       62.93 us        5913       162
-64 / no SCI / no SCI / 64 WAN                        13.82 us 36.4%    0.68%       62.93 us        5913       124
+64 / SCI / no SCI / 64 WAN                           13.37 us 27.0%    0.76%       62.93 us        5913       164
+64 / no SCI / no SCI / 64 WAN                        13.62 us 36.5%    0.68%       62.93 us        5913       126
 ==================================================== ======== ======== =========== =============== ========== =====
 
 .. END GENERATED BY scripts/budget.py: pause_sim

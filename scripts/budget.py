@@ -80,6 +80,8 @@ INPUTS = {
     "resume_start_us": 2.55,     # worst egress start after an idle WAN, see the PAUSE law record
     "held_cycles": 160,          # unread released words that mark the client TX held
     "debt_floor_frames": 2,
+    "extension_refill": 1,       # 0 gives the extension of release 1.1, D / 84 per byte time of lag
+    "refill_margin": 21,         # byte times of lag that a refill extension also works off
 
     # monitors, MDIO, SPI
     "monitor_lost_cycles": 256,
@@ -483,6 +485,30 @@ class Budget:
         self.quanta_min = {own: math.ceil((t - self.resume) / v["quantum"]) for own, t in self.threshold.items()}
         self.check("largest quanta within 13 bits", self.quanta_max < 8192, "%d" % self.quanta_max)
 
+        # Extension with the refill. The lag asks for the spacing D / 84 per
+        # byte time of excess. After a pause that drains B below the lowest
+        # request level the client refills B at no more than G / 128 per byte
+        # time beyond the egress start, and no request comes before B is back
+        # at that level, so the pause needs only the part of the spacing that
+        # the refill does not cover. Fixed point as in the RTL: lift in 64ths per byte time of
+        # excess, the level as one constant and 1 / (1 + g) rounded up in
+        # 64ths.
+        self.refill_lift = {}
+        self.refill_level = {}
+        self.refill_scale = {}
+        self.lowest_level = {}
+        for own in (v["sectag"], v["sectag"] + v["sci"]):
+            growth = self.word_growth[own]
+            self.refill_lift[own] = math.ceil(self.spacing * growth * 64 / (self.pause_frame * 128))
+            lowest = self.threshold[own] - math.ceil(self.wait_cap * growth / 64)
+            self.lowest_level[own] = lowest
+            # B(t) <= B_r + g t + start after a resume, since the WAN is dry
+            # for the egress start at most
+            self.refill_level[own] = lowest - self.growth[own] - self.resume_start
+            self.refill_scale[own] = math.ceil(64 * 128 / (128 + growth))
+            self.check("refill extension level above zero, %s" % ("SCI" if own > v["sectag"] else "no SCI"),
+                       self.refill_level[own] > 0, "%d byte times" % self.refill_level[own])
+
     def pause_tables(self):
         v = self.v
         us = lambda byte_times: byte_times * self.byte_ns / 1000.0
@@ -708,6 +734,7 @@ class Budget:
         verifying = 0
         commits = []
         hold_limit = 2 * (v["client_fifo_words"] - v["hold_room_words"])
+        dipped = False        # B below the lowest request level since the last request
 
         for now in range(end):
             # ingress arrivals and verdicts
@@ -860,10 +887,20 @@ class Budget:
             if not busy and remaining <= self.lead and predicted - remaining >= threshold:
                 extension = min(max(self.spacing * (lag - free_lag) / self.pause_frame, 0), self.debt_top) \
                     if debt_law else 0
-                quanta = max(math.ceil((predicted - self.resume) / v["quantum"]),
-                             math.ceil(extension / v["quantum"]))
+                extension_quanta = math.ceil(extension / v["quantum"])
+                if debt_law and v["extension_refill"] and free_lag < lag < free_lag + 255 and dipped:
+                    # B is back at the lowest request level no sooner than
+                    # the refill allows, so the pause covers only the rest
+                    excess = min(lag - free_lag, 255) + v["refill_margin"]
+                    lifted = max(0, excess * self.refill_lift[own] // 64 + predicted - self.refill_level[own])
+                    extension_quanta = min(math.ceil(lifted * self.refill_scale[own] / (64 * 64)),
+                                           self.quanta_max)
+                quanta = max(math.ceil((predicted - self.resume) / v["quantum"]), extension_quanta)
                 pending = (min(quanta, 0xFFFF), now + v["request_delay"])
                 busy = True
+                dipped = False
+            elif backlog < self.lowest_level[own]:
+                dipped = True
             if len(queue) > 4096:
                 del queue[:head]
                 head = 0
