@@ -26,6 +26,7 @@ module kd_pause_ctrl #(
   parameter LOWEST_SCI       = 870,    // with SCI
   parameter SPACING_LIFT     = 5461,   // D/84 in 64ths, the extension without the refill
   parameter REFILL_MARGIN    = 21,     // lag that a refill extension also works off, byte times
+  parameter CREDIT_LIMIT     = 60,     // excess lag below which the refill is credited, byte times
   parameter HELD_CYCLES      = 160     // unread released words that mark the client TX held
 ) (
   input  wire             clk,
@@ -416,7 +417,8 @@ module kd_pause_ctrl #(
   // spacing, D/84 per byte time of excess lag, that the refill does not:
   //   E = ((excess + REFILL_MARGIN) x D/84 x G/128 + B + G W - LEVEL) / (1 + G/128)
   // 1/(1 + G/128) is rounded up to 47/64 with SCI and 50/64 without. With no
-  // such drain, or with the lag at its clamp, E is the whole spacing. A
+  // such drain, or with CREDIT_LIMIT of excess or more, E is the whole
+  // spacing, which bounds the lag whether or not the refill comes. A
   // request takes the figures of the lag four cycles and of B + G W three
   // cycles before it, which their slow change makes harmless.
   reg              dipped;           // B below the lowest request level since the last request
@@ -427,7 +429,7 @@ module kd_pause_ctrl #(
   reg  [1:0]       credit_seen;      // refill credited, one bit per stage
   reg  [7:0]       lag_quanta;
 
-  wire             credit = dipped && lag_excess != 8'hFF;
+  wire             credit = dipped && lag_excess < CREDIT_LIMIT[7:0];
   wire [12:0]      lift = !credit ? SPACING_LIFT[12:0] : sci_in ? LIFT_SCI[12:0] : LIFT[12:0];
   wire [8:0]       lift_excess = {1'b0, lag_excess} + (credit ? REFILL_MARGIN[8:0] : 9'd0);
   wire [10:0]      level = sci_in ? LEVEL_SCI[10:0] : LEVEL[10:0];

@@ -82,6 +82,7 @@ INPUTS = {
     "debt_floor_frames": 2,
     "extension_refill": 1,       # 0 gives the extension of release 1.1, D / 84 per byte time of lag
     "refill_margin": 21,         # byte times of lag that a refill extension also works off
+    "credit_limit": 60,          # excess lag below which the refill is credited, byte times
 
     # monitors, MDIO, SPI
     "monitor_lost_cycles": 256,
@@ -467,10 +468,13 @@ class Budget:
         self.check("held client TX beyond every stop of a working MAC TX", held > longest,
                    "%.0f > %d byte times" % (held, longest))
 
-        # No drop. The lag settles below two PAUSE frames and the lead's share
-        # of free time at a request, and one more PAUSE frame and one frame's
-        # free time above that at most.
-        self.lag_settle = 2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing)
+        # No drop. After a request with the whole extension the lag settles
+        # below two PAUSE frames and the lead's share of free time. A credited
+        # request has less than one PAUSE frame and the credit limit of lag
+        # and may be followed at once by the next. The lag stays below one
+        # more PAUSE frame and one frame's free time above either.
+        self.lag_settle = max(2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing),
+                              2 * self.pause_frame + v["credit_limit"])
         self.lag_max = self.lag_settle + self.pause_frame + max(
             (peer + v["icv"]) for peer in (v["sectag"], v["sectag"] + v["sci"]))
         fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"]
@@ -527,6 +531,7 @@ class Budget:
              "%d PAUSE frame" % (self.debt_floor_frames - 1)],
             ["extension E", "%.2f per byte time of lag beyond it" % (self.spacing / self.pause_frame),
              "D / 84, at most %d quanta" % math.ceil((self.spacing + self.lead) / v["quantum"])],
+
             ["growth per wait word G, egress without SCI", "%d/64 byte times" % self.word_growth[v["sectag"]],
              "2 x 24 / 84, rounded up"],
             ["growth per wait word G, egress with SCI", "%d/64 byte times" % self.word_growth[v["sectag"] + v["sci"]],
@@ -540,6 +545,20 @@ class Budget:
             ["skid after a largest frame", "%d byte times" % self.skid, "one {:,}-byte frame more".format(
                 v["client_max"])],
         ]
+        for own in (v["sectag"], v["sectag"] + v["sci"]):
+            setting = "with SCI" if own > v["sectag"] else "without SCI"
+            rows += [
+                ["lowest request level L, egress %s" % setting, "%d byte times" % self.lowest_level[own],
+                 "T - ceil(G x %d / 64)" % self.wait_cap],
+                ["refill lift, egress %s" % setting, "%d/64 byte times" % self.refill_lift[own],
+                 "D / 84 x G / 128 per byte time of excess lag, rounded up"],
+                ["refill level, egress %s" % setting, "%d byte times" % self.refill_level[own],
+                 "L less skid growth %d and start %d" % (self.growth[own], self.resume_start)],
+                ["refill scale, egress %s" % setting, "%d/64" % self.refill_scale[own],
+                 "1 / (1 + G / 128), rounded up"],
+            ]
+        rows.append(["refill margin", "%d byte times" % v["refill_margin"],
+                     "lag that a credited extension also works off"])
         self.table("pause_law", ["Parameter", "Value", "Time"], rows)
 
         rows = []
@@ -888,7 +907,7 @@ class Budget:
                 extension = min(max(self.spacing * (lag - free_lag) / self.pause_frame, 0), self.debt_top) \
                     if debt_law else 0
                 extension_quanta = math.ceil(extension / v["quantum"])
-                if debt_law and v["extension_refill"] and free_lag < lag < free_lag + 255 and dipped:
+                if debt_law and v["extension_refill"] and free_lag < lag < free_lag + v["credit_limit"] and dipped:
                     # B is back at the lowest request level no sooner than
                     # the refill allows, so the pause covers only the rest
                     excess = min(lag - free_lag, 255) + v["refill_margin"]

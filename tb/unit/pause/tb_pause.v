@@ -20,6 +20,7 @@ module tb_pause;
   localparam LOWEST_SCI = 870;
   localparam SPACING_LIFT = 5461;
   localparam REFILL_MARGIN = 21;
+  localparam CREDIT_LIMIT = 60;
 
   reg clk = 1'b0;
   always #(16.0 / 3.0) clk = ~clk;
@@ -130,13 +131,13 @@ module tb_pause;
     integer lifted;
     integer scaled;
     begin
-      if (credit && excess < 255)
+      if (credit && excess < CREDIT_LIMIT)
         lifted = (excess + REFILL_MARGIN) * (with_sci ? LIFT_SCI : LIFT) / 64 + predicted_then -
                  (with_sci ? LEVEL_SCI : LEVEL);
       else
         lifted = excess * SPACING_LIFT / 64;
       lifted = (lifted < 0) ? 0 : (lifted > 65535) ? 65535 : lifted;
-      scaled = lifted * ((!credit || excess == 255) ? 64 : with_sci ? 47 : 50);
+      scaled = lifted * ((!credit || excess >= CREDIT_LIMIT) ? 64 : with_sci ? 47 : 50);
       refill_quanta = (excess == 0) ? 0 : (ceil_div(scaled, 4096) > LAG_MAX) ? LAG_MAX : ceil_div(scaled, 4096);
     end
   endfunction
@@ -306,7 +307,7 @@ module tb_pause;
       lag_quanta_model = refill_quanta(excess_history[4], predicted_history[3], sci_history[3], dipped_history[3]);
 
       if (eligible) begin
-        if (dipped_history[3] && excess_history[4] > 0) begin
+        if (dipped_history[3] && excess_history[4] > 0 && excess_history[4] < CREDIT_LIMIT) begin
           refill_requests = refill_requests + 1;
           if (lag_quanta_model < ceil_div(4 * excess_history[4], 3))
             refill_shorter = refill_shorter + 1;
