@@ -480,19 +480,18 @@ Law
   ingress allows (below). The extension ``E`` is that whole wait, unless the
   refill is credited. With no excess ``E`` is 0.
 * **Refill credit.** The refill is credited when ``B`` has been below the
-  lowest request level ``L`` since the last request and the lag is below its
-  clamp of 84 + 255 byte times. A pause that drained ``B`` below ``L`` is
-  followed by a refill, and the next request waits for ``B`` to climb back
-  to ``L`` (see `Derivation`_), so the pause covers only the rest of the
-  wait::
+  lowest request level ``L`` since the last request and the excess lag
+  (``lag - 84``) is below the credit limit of 60 byte times. The extension is
+  then::
 
     E = (g x D / 84 x (lag - 84 + M) + B + G W - V) / (1 + g)
 
-  ``g = G / 128`` is the fastest refill, ``M`` the refill margin and ``V``
-  the refill level, ``L`` less the largest skid growth and the worst egress
-  start. The logic forms ``E`` every cycle with the fixed-point figures of
-  the table (lift, level and scale), and a request takes the ``E`` of the
-  lag four cycles and of ``B + G W`` three cycles before its decision.
+  ``g = G / 128`` is the fastest refill of ``B``, ``M`` the refill margin and
+  ``V`` the refill level, ``L`` less the largest skid growth and the worst
+  egress start. The logic forms ``E`` every cycle with the fixed-point
+  figures of the table (lift, level and scale), and a request takes the
+  ``E`` of the lag five cycles and of ``B + G W`` three cycles before its
+  decision.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -614,6 +613,23 @@ Derivation
   above the worst of these. The longer figures of the smoke case (2.94 us
   for a 65-byte frame) are not starts: those frames wait behind the
   channel's own earlier frames on the WAN.
+* **Refill credit.** ``L`` is the lowest ``B`` at which a request can
+  come, ``T`` less ``G`` times the largest wait of 1,036 words. After a pause
+  the WAN runs dry for the egress start at most, and the client adds at most
+  ``1 + g`` byte times of WAN work per byte time, so ``t`` byte times after
+  the client resumes ``B`` is at most ``B_r + g t + start``, where ``B_r`` is
+  ``B`` at the resume. If the client adds no more than the skid growth after
+  the PAUSE frame, ``B_r`` is at most ``B + G W`` at the request plus that
+  growth, less ``E``, and the next request comes no sooner than
+  ``E + (L - start - B_r) / g``. With ``E`` as above that is the wait
+  ``D / 84 x (lag - 84 + M)``. A client that keeps a long frame going
+  through the pause adds more than the skid growth, and a WAN TX paused by
+  its peer does not drain ``B`` at all, so the credit can be wrong. The
+  credit limit bounds what a wrong credit costs (see `No drop`_), and the
+  margin ``M`` of 21 byte times keeps the lag of the credited steady state
+  near that of the whole wait (the law simulation of 64 / no SCI / no SCI /
+  2,000 put PAUSE frames 0.12 points above the free share in 1.5 ms without
+  it).
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -636,17 +652,21 @@ bounds what they can cost the hold buffer.
 While the lag is above zero it falls by the free time of the ingress, at
 least ``84 / D`` per byte time over any stretch, less one frame's free time
 (at most 32 byte times) at the start of the stretch. A request at lag ``l``
-gets a pause of at least ``E = D / 84 x (l - 84)``, or ``D + lead`` when that
-is shorter, and the next request waits until that pause ends within the lead.
-Until then the lag falls by at least ``l - 84 - 25`` (``lead x 84 / D`` is 25),
-or by 84 at the ceiling. Each PAUSE frame adds 84, so the lag settles below
-``84 + 84 + 25`` = 193 byte times at a request and stays below
-193 + 84 + 32 = 309 byte times, 3.7 PAUSE frames.
+without the refill credit gets a pause of at least ``E = D / 84 x (l - 84)``,
+or ``D + lead`` when that is shorter, and the next request waits until that
+pause ends within the lead. Until then the lag falls by at least
+``l - 84 - 25`` (``lead x 84 / D`` is 25), or by 84 at the ceiling. Each
+PAUSE frame adds 84, so after such a request the lag is below
+``84 + 84 + 25`` = 193 byte times at the next one. A request with the refill
+credit has a lag below 84 + 60, and even if its refill never comes and the
+next request follows at once, that one has a lag below 84 + 60 + 84 = 228.
+The lag therefore stays below 228 at a request and below
+228 + 84 + 32 = 344 byte times, 4.1 PAUSE frames.
 
 When a frame starts to arrive, two frames can still wait for their verdict
 only if the newer of them is under 93 bytes, because a verdict follows the
 last byte by 1.0 us. The fill at a frame start is therefore at most
-2,000 + 309 + 26 + 2,000 + 64 = 4,399 bytes, below the hold buffer limit of
+2,000 + 344 + 26 + 2,000 + 64 = 4,434 bytes, below the hold buffer limit of
 6,048 bytes, so no frame is dropped.
 
 * A PAUSE frame sent on an idle client TX adds 84 to the lag, which falls
@@ -699,7 +719,7 @@ any ingress mix and from the end of every reset, given:
   frame has 65 bytes or more (see `No drop`_).
 * **Ingress latency.** A stream of 1,518-byte ingress frames at line rate sees
   at most 16 us beside any egress. The `Latency`_ section gives 15.61 us with
-  three PAUSE frames ahead of a frame and 16.06 us at the lag bound, the
+  three PAUSE frames ahead of a frame and 16.34 us at the lag bound, the
   known miss below.
 
 .. BEGIN GENERATED BY scripts/budget.py: pause_pins
@@ -722,10 +742,9 @@ that honours PAUSE keeps ``B`` below 2,000 byte times and
 
 The ingress figure allows three PAUSE frames ahead of a frame and the hold
 of 12 core cycles before the frame is shown to the MAC TX. The lag bound of
-`No drop`_, 309 byte times (3.7 PAUSE frames), gives 16.06 us, so the bound
-that the law proves misses 16 us by 0.06 us and stays a known miss. The law
-simulation gives 15.16 us at most beside 1,518-byte ingress, and the long
-cases 14.31 us (STD) and 14.47 us (XPN).
+`No drop`_, 344 byte times (4.1 PAUSE frames), gives 16.34 us, so the bound
+that the law proves misses 16 us by 0.34 us and stays a known miss. The law
+simulation gives 15.35 us at most beside 1,518-byte ingress.
 
 No bound on the number of PAUSE frames is given. A PAUSE frame sent on an
 idle client TX adds lag that is gone before it delays anything, so the law
@@ -1054,13 +1073,14 @@ Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE sha
   lag credits exactly the free time of such ingress (5.8% of the client TX
   with 500-byte frames), so the spacing follows it.
 * Beside 1,518-byte ingress 64-byte egress reaches 99.0% when the peer sends
-  the SCI and 80.6% and 100.0% when it does not. Beside 2,000-byte ingress the
-  rows stay between 56.8% and 83.4% for 64-byte egress, and 76.1% and 86.8%
-  for the burst mixes, because the client can only be stopped between two
-  long ingress frames (see `Long ingress beside short egress`_). Egress of
-  300 bytes or more runs at 98.6% or more beside any ingress.
+  the SCI and 79.4% and 99.9% when it does not. Beside 2,000-byte ingress the
+  rows stay between 63.0% and 82.3% for 64-byte egress, 71.0% for 128-byte
+  egress with SCI beside a peer without it, and 84.1% and 90.0% for the
+  burst mixes, because the client can only be stopped between two long
+  ingress frames (see `Long ingress beside short egress`_). Egress of 300
+  bytes or more runs at 98.6% or more beside any ingress.
 * Ingress latency stays within the figures of the `Latency`_ section beside
-  1,518-byte ingress (15.16 us at most). Behind 2,000-byte frames it exceeds
+  1,518-byte ingress (15.35 us at most). Behind 2,000-byte frames it exceeds
   16 us in every row, the known miss of that section.
 * Latency stays below 16 us in every row, and nothing is dropped except
   beside 64-byte WAN ingress.

@@ -419,37 +419,45 @@ module kd_pause_ctrl #(
   // 1/(1 + G/128) is rounded up to 47/64 with SCI and 50/64 without. With no
   // such drain, or with CREDIT_LIMIT of excess or more, E is the whole
   // spacing, which bounds the lag whether or not the refill comes. A
-  // request takes the figures of the lag four cycles and of B + G W three
+  // request takes the figures of the lag six cycles and of B + G W five
   // cycles before it, which their slow change makes harmless.
   reg              dipped;           // B below the lowest request level since the last request
+  reg  [8:0]       lift_excess_in;
+  reg  [12:0]      lift_in;
+  reg  [10:0]      level;
+  reg  [10:0]      lowest;
+  reg  signed [B_W+1:0] above_level;    // B + G W - level
   reg  [21:0]      lift_product;
   reg  [15:0]      lifted;
   reg  [21:0]      scaled;
-  reg  [2:0]       excess_seen;      // lag beyond FREE_LAG, one bit per stage
-  reg  [1:0]       credit_seen;      // refill credited, one bit per stage
+  reg  [9:0]       scaled_quanta;
+  reg  [4:0]       excess_seen;      // lag beyond FREE_LAG, one bit per stage
+  reg  [2:0]       credit_seen;      // refill credited, one bit per stage
   reg  [7:0]       lag_quanta;
 
   wire             credit = dipped && lag_excess < CREDIT_LIMIT[7:0];
   wire [12:0]      lift = !credit ? SPACING_LIFT[12:0] : sci_in ? LIFT_SCI[12:0] : LIFT[12:0];
   wire [8:0]       lift_excess = {1'b0, lag_excess} + (credit ? REFILL_MARGIN[8:0] : 9'd0);
-  wire [10:0]      level = sci_in ? LEVEL_SCI[10:0] : LEVEL[10:0];
-  wire [10:0]      lowest = sci_in ? LOWEST_SCI[10:0] : LOWEST[10:0];
   wire signed [B_W+2:0] lifted_next = $signed({5'd0, lift_product[21:6]}) +
-                                      (credit_seen[0] ? $signed({2'b00, predicted}) -
-                                                       $signed({{(B_W-9){1'b0}}, level}) : {(B_W+3){1'b0}});
-  wire [21:0]      scaled_next = !credit_seen[1] ? {lifted, 6'd0} :
+                                      (credit_seen[1] ? {above_level[B_W+1], above_level} : {(B_W+3){1'b0}});
+  wire [21:0]      scaled_next = !credit_seen[2] ? {lifted, 6'd0} :
                                  sci_in ? ({1'b0, lifted, 5'd0} + {2'b00, lifted, 4'd0} - {6'd0, lifted}) :
                                           ({1'b0, lifted, 5'd0} + {2'b00, lifted, 4'd0} + {5'd0, lifted, 1'b0});
-  wire [9:0]       scaled_quanta = scaled[21:12] + {9'd0, scaled[11:0] != 12'd0};
 
   always @(posedge clk)
     if (rst) begin
       dipped       <= 1'b0;
+      lift_excess_in <= 9'd0;
+      lift_in      <= 13'd0;
+      level        <= 11'd0;
+      lowest       <= 11'd0;
+      above_level  <= {(B_W+2){1'b0}};
+      scaled_quanta <= 10'd0;
       lift_product <= 22'd0;
       lifted       <= 16'd0;
       scaled       <= 22'd0;
-      excess_seen  <= 3'd0;
-      credit_seen  <= 2'd0;
+      excess_seen  <= 5'd0;
+      credit_seen  <= 3'd0;
       lag_quanta   <= 8'd0;
     end else begin
       if (request)
@@ -457,12 +465,18 @@ module kd_pause_ctrl #(
       else if (backlog < {{(B_W-11){1'b0}}, lowest})
         dipped <= 1'b1;
 
-      lift_product <= {13'd0, lift_excess} * {9'd0, lift};
+      lift_excess_in <= lift_excess;
+      lift_in      <= lift;
+      level        <= sci_in ? LEVEL_SCI[10:0] : LEVEL[10:0];
+      lowest       <= sci_in ? LOWEST_SCI[10:0] : LOWEST[10:0];
+      above_level  <= $signed({1'b0, predicted}) - $signed({{(B_W-10){1'b0}}, level});
+      lift_product <= {13'd0, lift_excess_in} * {9'd0, lift_in};
       lifted       <= lifted_next[B_W+2] ? 16'd0 : (lifted_next[B_W+1:16] != 0) ? 16'hFFFF : lifted_next[15:0];
       scaled       <= scaled_next;
-      excess_seen  <= {excess_seen[1:0], lag_excess != 8'd0};
-      credit_seen  <= {credit_seen[0], credit};
-      lag_quanta   <= !excess_seen[2] ? 8'd0 :
+      scaled_quanta <= scaled[21:12] + {9'd0, scaled[11:0] != 12'd0};
+      excess_seen  <= {excess_seen[3:0], lag_excess != 8'd0};
+      credit_seen  <= {credit_seen[1:0], credit};
+      lag_quanta   <= !excess_seen[4] ? 8'd0 :
                       (scaled_quanta > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[7:0] : scaled_quanta[7:0];
     end
 

@@ -110,15 +110,15 @@ module tb_pause;
   integer lag_model;
   integer add_words;
   integer excess_model = 0;
-  integer excess_history [0:4];
-  integer predicted_history [0:3];
+  integer excess_history [0:6];
+  integer predicted_history [0:5];
   reg     dipped_model = 1'b0;
   reg     [1:0] eligible_before = 2'b00;
   reg     dipped_seen = 1'b0;
   integer refill_requests = 0;
   integer refill_shorter = 0;
   integer settle = 0;                      // cycles since reset, before the flag is compared
-  reg     dipped_history [0:4];
+  reg     dipped_history [0:6];
   integer lag_quanta_model;
 
   function integer ceil_div(input integer value, input integer divisor);
@@ -176,10 +176,12 @@ module tb_pause;
         expected_quanta[k] = -1;
         predicted_history[k] = 0;
       end
-      for (k = 0; k < 5; k = k + 1) begin
+      for (k = 0; k < 7; k = k + 1) begin
         excess_history[k] = 0;
         dipped_history[k] = 1'b0;
       end
+      for (k = 4; k < 6; k = k + 1)
+        predicted_history[k] = 0;
       dipped_model = 1'b0;
       eligible_before = 2'b00;
       dipped_seen = 1'b0;
@@ -277,12 +279,12 @@ module tb_pause;
       model_low = (pause_busy || pause_req || dut.request || dut.stage != 0) ? 0 :
                   (model_low == 127) ? 127 : model_low + 1;
 
-      // the extension of a request comes from the lag four cycles and
-      // B + G W three cycles before it
-      for (k = 4; k > 0; k = k - 1)
+      // the extension of a request comes from the lag six cycles and
+      // B + G W five cycles before it
+      for (k = 6; k > 0; k = k - 1)
         excess_history[k] = excess_history[k-1];
       excess_history[0] = excess_model;
-      for (k = 3; k > 0; k = k - 1)
+      for (k = 5; k > 0; k = k - 1)
         predicted_history[k] = predicted_history[k-1];
       predicted_history[0] = predicted;
       // b is the unit's backlog of two cycles before, so the model follows
@@ -301,15 +303,15 @@ module tb_pause;
           $display("dipped %0b, model %0b at %0t", dipped_seen, dipped_model, $time);
       end
       dipped_seen = dut.dipped;
-      for (k = 4; k > 0; k = k - 1)
+      for (k = 6; k > 0; k = k - 1)
         dipped_history[k] = dipped_history[k-1];
       dipped_history[0] = dipped_model;
-      lag_quanta_model = refill_quanta(excess_history[4], predicted_history[3], sci_history[3], dipped_history[3]);
+      lag_quanta_model = refill_quanta(excess_history[6], predicted_history[5], sci_history[3], dipped_history[5]);
 
       if (eligible) begin
-        if (dipped_history[3] && excess_history[4] > 0 && excess_history[4] < CREDIT_LIMIT) begin
+        if (dipped_history[5] && excess_history[6] > 0 && excess_history[6] < CREDIT_LIMIT) begin
           refill_requests = refill_requests + 1;
-          if (lag_quanta_model < ceil_div(4 * excess_history[4], 3))
+          if (lag_quanta_model < ceil_div(4 * excess_history[6], 3))
             refill_shorter = refill_shorter + 1;
         end
         expected_quanta[0] = ceil_div(predicted - R, 64);
