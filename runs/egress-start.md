@@ -1,0 +1,208 @@
+# Egress start
+
+The egress start is the time from the first preamble bit of a client frame at
+the client RX pins to the first preamble bit of its WAN frame, for a frame
+that finds its WAN idle and nothing ahead of it in the PAUSE buffer. The
+resume level of the PAUSE law must cover it. The specification took it from
+the long cases of release 1.0, on frames with at most one tag (2.02 to
+2.28 us STD, 2.17 to 2.49 us XPN), and from the smoke case (up to 2.55 us).
+
+We measured it with the new short case `egress_start`: 24 rounds of one frame
+per channel, sent 0 to 90 ns apart so that the four SA requests meet, with
+no tag, a C-tag and an S- and a C-tag in clear, client lengths 64, 65, 71,
+79, 128, 305, 1,518 and 2,000 bytes, and the four channels at offset 0 with
+SCI, 30 without, 50 with and 50 without, all with `CH_CONTROL[5]` set. Every
+frame finds its WAN idle, so every egress latency of the case is a start.
+
+## Pieces
+
+A monitor in a scratch copy of `tb/top/tb_top.sv` (not committed) wrote the
+time of each step of every frame of `egress_start`, on the RTL of 806ec12
+(before) and of 3a1ab2b (after). Figures in ns, least to most over the 96
+frames, and the mean. XPN before was not traced.
+
+| Piece | Where | STD before | STD after | XPN after |
+|---|---|---|---|---|
+| pins to the publish | preamble and 64 bytes (68 with an S-tag), RGMII input, MAC RX | 625 to 690, 648 | same | same |
+| RX FIFO crossing | published pointer handshake | 40 to 51, 46 | same | same |
+| HEAD to the SA request | RX prefetch, slice, former | 64 | 64 | 64 |
+| SA answer | `kd_sa_tx`, one frame start at a time | 117 to 363, 192 | same | 139 to 448, 231 |
+| SecTAG and slot | SecTAG words, close, queue, slot wait | 75 to 149, 111 | same | 75 to 149, 116 |
+| lane | AES, exit stage, GHASH wait, realigner | 469 | 469 | 597 |
+| WAN TX start | `START_WORDS` words written | 448 to 693, 564 | 160 to 245, 169 | 160 to 245, 167 |
+| TX FIFO crossing | published pointer handshake | 35 to 43, 39 | same | 35 to 42, 38 |
+| MAC TX start | prefetch | 40 | 40 | 40 |
+| MAC TX to the pins | tx registers, output DDR | 17 | 17 | 17 |
+| total | | 2,029 to 2,365, 2,190 | 1,678 to 1,961, 1,795 | 1,820 to 2,168, 1,964 |
+
+What each piece needs:
+
+- The publish at the 64th byte (68th with an S-tag) gives the SL of a short
+  frame before the SecTAG is built, and it is kept.
+- The SA answer is the largest variable piece. `kd_sa_tx` reads the SCI, the
+  two halves of the IV mask and the PN of a frame start one after another, 11 core
+  cycles for STD and 13 for XPN, and takes the next start 8 (10) cycles
+  later. Four channels that publish together wait up to three answers. We
+  left it alone.
+- The slot wait is at most 7 core cycles.
+- The lane is the AES pipeline (28 or 38 cycles), the exit stage, the
+  GHASH wait (6) and the realigner registers.
+- `START_WORDS` of 48 waited for the 96th byte of the WAN frame, beyond the
+  64 bytes published together, so the start waited for client bytes arriving
+  at line rate. It was 26% of the start.
+- The crossings, the prefetch and the output are the shell's and stay.
+
+The splitter's low watermark (128 words, 256 bytes) keeps the backlog in the
+PAUSE buffer. It does not act on a start: a frame that finds the WAN TX FIFO
+empty puts at most 51 words ahead of the MAC TX.
+
+## What START_WORDS must cover
+
+With `START_WORDS` of 1 in a scratch copy, `egress_start` lost three STD
+frames to an underrun (W1, offset 30 without SCI, and W2, offset 50 with
+SCI), and the least fill of the WAN TX FIFO before a frame's END went down to
+2 to 6 words in frames that did not underrun. The lane is faster than the WAN
+over the bytes published together, but a short A block takes a whole slot, the former needs
+9 cycles a block, the realigner may hold a block, and the MAC TX sees the
+published pointer up to one handshake round trip (83 ns) later for a later
+word than for word 0. Client bytes beyond the publish arrive at line rate,
+and the END and ICV follow the last byte by the FCS, the flush and two slots,
+with a lead set by the first block's trip through the SA table and the lane.
+
+`scripts/budget.py` now models this (specification, Lane, WAN TX start): the
+former's writes one per core cycle after the client bytes arrive, the queue,
+the slot grid and the realigner hold, the realigner writing one word a cycle,
+and the MAC TX taking word `i` 8 + 2i byte times after word 0. Over every
+client length from 64 to 160 bytes, every 61st up to 2,000, each tag count,
+SCI, offset and slot phase, the worst format needs 8 words (64-byte client
+frame, no tag, no SCI, offset 30, whose A and C blocks end with one word).
+It fails with `--set tx_start_words=6` (least lead -2.3 byte times) and
+passes at 8 (0.3). We set 16: every later word then leads by at least 11
+byte times. A scratch build with 16 kept at least 14 words (STD) and 15 (XPN)
+in the FIFO before the END in `egress_start`, and 20 in `traffic`.
+
+## Change
+
+`TX_START_WORDS` of `kd_port` (and the default of `kd_frame_fifo_writer`) is
+16 instead of 48. The model publishes a WAN frame to the MAC TX from 32 bytes
+for the TxFlushed rule, and the interface document says so.
+
+The shorter start lets the WAN TX begin the next frame of a burst sooner, so
+the egress backlog grows less. The short case `pause` no longer brought
+channel 1 (no SCI) to its PAUSE threshold with 60 frames per channel (0
+PAUSE frames, 3 before). Its burst is now 100 frames, and channel 1 sends one
+PAUSE frame of 22 quanta in both variants (one at 80 frames as well).
+
+## Measured start
+
+`python3 -m tests.top.run --suite short --case egress_start --variant both`.
+Before is the RTL of 806ec12 with the case of 9ae0fee, after the RTL of
+3a1ab2b, both with the case's seed 28 (32 frames per row). The last two
+columns add seeds 29 to 31 of the same case (`case_egress_start(variant,
+seed)` from a scratch script, 128 frames per row). Worst and mean in us.
+
+| Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean | After, seeds 28 to 31, worst | mean |
+|---|---|---|---|---|---|---|---|
+| STD | 0 | 2.331 | 2.200 | 1.959 | 1.787 | 1.959 | 1.784 |
+| STD | 1 | 2.363 | 2.187 | 1.954 | 1.787 | 1.954 | 1.780 |
+| STD | 2 | 2.325 | 2.175 | 1.926 | 1.802 | 2.011 | 1.803 |
+| XPN | 0 | 2.578 | 2.368 | 2.159 | 1.963 | 2.160 | 1.957 |
+| XPN | 1 | 2.562 | 2.329 | 2.162 | 1.942 | 2.162 | 1.944 |
+| XPN | 2 | 2.585 | 2.352 | 2.166 | 1.980 | 2.186 | 1.983 |
+
+The start falls by 0.39 to 0.40 us (about 50 byte times) in the mean and by
+0.40 to 0.42 us at the worst. Two tags add 15 to 17 ns to the mean, from the
+later publish of S-tagged frames (32 ns for those of 68 bytes or more). Before the
+change XPN reached 2.585 us, above the 2.55 us that the specification gave,
+and the case failed there.
+
+The case now holds every start to the specification's bound (Latency, Egress
+start), the sum of the largest pieces with three SA requests ahead: 2.15 us
+for STD and 2.36 us for XPN.
+
+## Long suite
+
+`python3 -m tests.top.run --suite long --variant both --jobs 3` on 3a1ab2b:
+26 of 48 runs pass, and each of the 22 failures is a WAN-rate bar only. No
+run reports an underrun, a counter that differs from the model, a latency
+above its bound or a lost egress frame. Release 1.1 (the same RTL as 806ec12)
+passed 25. WAN TX busy in percent, release against 3a1ab2b:
+
+| Case | STD, release | STD, now | XPN, release | XPN, now |
+|---|---|---|---|---|
+| `pausemix` | 79.9 to 89.8 | 92.9 to 95.5 | 81.1 to 85.4 | 85.0 to 89.9 |
+| `pausemix_nosci` | 84.5 to 94.7 | 94.8 to 95.3 | 89.8 to 91.8 | 92.7 to 95.0 |
+| `pausemix_stag` | 78.7 to 89.8 | 95.2 to 95.5 | 84.3 to 86.3 | 85.4 to 90.2 |
+| `burst1518` | 93.3 to 93.4 | 93.4 to 93.5 | 93.1 to 93.4 | 93.3 to 93.5 |
+| `mix64_1518` | 90.2 to 90.5 | 90.8 to 92.4 | 89.9 to 91.3 | 90.4 to 91.5 |
+| `mix64_1518_nosci` | 95.0 to 98.6 | 95.1 to 95.7 | 96.0 to 98.5 | 95.1 to 97.5 |
+| `mix64_2000` | 73.9 to 76.9 | 73.9 to 77.3 | 70.8 to 76.4 | 76.4 to 79.3 |
+| `mix64_2000_nosci` | 91.8 to 92.0 | 92.4 to 92.9 | 91.7 to 92.0 | 92.1 to 92.8 |
+| `mix64_500` | 98.9 to 99.1 | 98.1 to 98.2 | 98.5 to 99.0 | 99.0 to 99.2 |
+| `mix64_2000_react` | 83.0 to 90.1 | 86.8 to 90.9 | 85.4 to 88.2 | 86.2 to 90.5 |
+| `pausemix_react` | 79.9 to 86.3 | 80.8 to 91.4 | 81.4 to 88.9 | 82.9 to 90.1 |
+| `pausemix_nosci_react` | 95.1 to 97.3 | 96.4 to 99.6 | 90.1 to 95.3 | 90.9 to 99.8 |
+| `burst1518_react` | 85.2 to 91.2 | 85.2 to 91.4 | 85.8 to 94.5 | 82.6 to 91.2 |
+| `wan64` | 24.5 to 34.1 | 25.5 to 34.9 | 23.7 to 33.5 | 25.1 to 34.6 |
+
+The burst mixes gain most, because a frame that follows a pause now reaches
+the WAN 0.4 us sooner. `wan64` XPN now passes its bars (W1 25.1% against
+23.8%, 23.7% at the release). The largest egress latency of any frame is 15.92 us in
+`burst1518_react` XPN, a 64-byte frame behind the budgeted client's skid
+(14.06 us at the release), below the 15.96 us bound of the PAUSE law; its
+1,518-byte frames reach 14.14 us. Every other case stays at or below
+14.49 us. The PAUSE law was not retuned for the shorter start.
+
+## Out-of-context timing
+
+`kd_port` as the WAN port (`syn/ooc/port_wan.ys`), seeds 1 to 3, 166 MHz for
+`rgmii_rxc` and `clk_tx`, 125 MHz for `clk_core`, as in the port record.
+MHz after routing.
+
+| Seed | clk_core before | after | rxc before | after | clk_tx before | after |
+|---|---|---|---|---|---|---|
+| 1 | 146.1 | 147.7 | 168.6 | 187.8 | 166.7 | 164.4 |
+| 2 | 146.4 | 147.7 | 166.0 | 166.0 | 161.6 | 161.9 |
+| 3 | 149.7 | 146.5 | 187.5 | 169.2 | 165.7 | 165.4 |
+
+The writer's core domain passes 125 MHz by 17% or more on every seed before
+and after. `clk_tx` stays below 166 MHz as in the port record (the EBR output
+net, listed in the known issues), and the writer is not on that clock. The
+port maps to 1,273 LUT4 instead of 1,276, with 1,182 flip-flops and 2 EBR
+both times. The egress lane is unchanged and was not run.
+
+## Runs
+
+On 3a1ab2b unless the row says otherwise, at up to three jobs.
+
+| Run | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make test-model` | 214 passed, 0 failed; on 9ae0fee the checker's run of `egress_start` on the untimed emulation failed on the start bound, and the emulated runs no longer hold their made-up times to it |
+| `make budget` | 231 passed, 0 failed, 4 known misses |
+| `budget.py --no-simulation --set tx_start_words=6` | the start check fails (least lead -2.3 byte times) |
+| `make unit-port` | 1556 passed, 0 failed (WAN and client port) |
+| `make unit-lane` | 276 passed, 0 failed (both variants) |
+| `--suite short --variant both --jobs 3` | 58 passed, 0 failed, with `egress_start` still bounded at 2.55 us |
+| `--suite short --case egress_start --variant both` with the bounds of 2.15 and 2.36 us | 2 passed |
+| `--suite short --variant STD`, before `pause` was lengthened | 26 passed, 1 failed (`pause`, no PAUSE frame on C1) |
+| `egress_start` with the new bounds on the RTL of 806ec12 | fails in both variants, STD starts up to 2.363 us against 2.15, XPN up to 2.585 us against 2.36 |
+| `egress_start` with `START_WORDS` 1 (scratch) | 3 frames cut by an underrun, TxUnderrun 2 on W1 and 1 on W2 |
+| `egress_start` with seeds 29, 30 and 31, both variants (scratch script) | 6 passed, starts up to 2.011 us (STD) and 2.186 us (XPN) |
+| `--suite long --variant both --jobs 3` | 26 passed, 22 failed, every failure a WAN-rate bar (above) |
+| `make ci-shell`, `make io-budget` (fc5098b) | pass, io_budget 19 passed, 0 failed |
+| `scripts/faults.py check --jobs 3` (fc5098b) | 8 passed, 0 failed, 1 listed as equivalent |
+| `make -j2 ci-synth` (f20bdb4) | both variants synthesized, packed and floorplanned, exit 0 |
+| `yosys -s syn/ooc/port_client.ys`, before and after | the same netlist but for the parameter value and one module name, 1,495 LUT4 and 1,364 flip-flops both times |
+
+CI gains `egress_start` in the short suite (10 to 14 s of simulation per
+variant, beside the other cases), 2 s more in `pause`, and about 4 s in
+`make budget` for the start model.
+
+Not run: place and route of the client port (its netlist is unchanged), the
+egress lane out of context (unchanged), full-size place and route, the
+four-state and netlist smoke runs, coverage, and the unit benches of AES,
+GHASH and the SA table. The start model in `scripts/budget.py` is a cycle
+count of the RTL as we read it, not the RTL itself: it leaves out the
+realigner's output registers and the prefetch, which delay every word alike,
+and takes the handshake jitter once for the whole frame.
