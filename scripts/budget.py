@@ -60,8 +60,8 @@ INPUTS = {
     # latency budget
     "latency_limit_us": 16.0,
     "egress_start_us": 2.19,     # largest start measured at the pins, see the egress start record
-    "simulated_start_us": 2.1,   # egress start in the PAUSE loop simulation
-    "resume_level": 336,         # R, byte times
+    "simulated_start_us": 1.8,   # egress start in the PAUSE loop simulation, STD mean measured
+    "resume_level": 292,         # R, byte times, the largest start and 17 more
     "egress_slack_us": 0.1,
     "verdict_us": 1.0,
 
@@ -81,7 +81,6 @@ INPUTS = {
     "client_tail": 26,
     "wait_tail_words": 42,       # prefetch, pad, FCS and gap of the frame in progress, words
     "wait_margin_words": 16,     # rest of an older frame that still lets a PAUSE frame overtake the last one
-    "resume_start_us": 2.55,     # worst egress start after an idle WAN, see the PAUSE law record
     "held_cycles": 160,          # unread released words that mark the client TX held
     "debt_floor_frames": 2,
     "extension_refill": 1,       # 0 gives the extension of release 1.1, D / 84 per byte time of lag
@@ -490,7 +489,7 @@ class Budget:
         # and the client's last frame comes back the same way.
         self.reaction_ns = (v["client_mac_bits"] + 2 * v["cable_ns"] + 2 * (v["phy_tx_ns"] + v["phy_rx_ns"]))
         self.stop = math.ceil(self.reaction_ns / self.byte_ns)
-        self.resume_start = math.ceil(v["resume_start_us"] * 1000 / self.byte_ns)
+        self.resume_start = math.ceil(v["egress_start_us"] * 1000 / self.byte_ns)
         self.simulated_start = math.ceil(v["simulated_start_us"] * 1000 / self.byte_ns)
         self.wait = v["preamble"] + v["client_max"] + v["gap"]
 
