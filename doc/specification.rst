@@ -581,7 +581,7 @@ Parameter                                  Value                                
 ========================================== ==================================== ============================================================================
 threshold T, egress without SCI            1712 byte times                      13.70 us, B + G W at the request
 threshold T, egress with SCI               1664 byte times                      13.31 us, B + G W at the request
-resume level R                             292 byte times                       2.34 us
+resume level R                             296 byte times                       2.37 us
 refresh lead                               2112 byte times                      16.90 us
 spacing D                                  7168 byte times                      57.34 us, 5376 core cycles
 lag without extension                      84 byte times                        1 PAUSE frame
@@ -594,11 +594,11 @@ skid without a wait                        458 byte times                       
 skid after a largest frame                 2478 byte times                      one 2,000-byte frame more
 lowest request level L, egress without SCI 1113 byte times                      T - ceil(G x 1036 / 64)
 refill lift, egress without SCI            1579/64 byte times                   D / 84 x G / 128 per byte time of excess lag, rounded up
-refill level, egress without SCI           661 byte times                       L less skid growth 178 and start 274
+refill level, egress without SCI           639 byte times                       L less skid growth 178 and R
 refill scale, egress without SCI           50/64                                1 / (1 + G / 128), rounded up
 lowest request level L, egress with SCI    870 byte times                       T - ceil(G x 1036 / 64)
 refill lift, egress with SCI               2091/64 byte times                   D / 84 x G / 128 per byte time of excess lag, rounded up
-refill level, egress with SCI              359 byte times                       L less skid growth 237 and start 274
+refill level, egress with SCI              337 byte times                       L less skid growth 237 and R
 refill scale, egress with SCI              47/64                                1 / (1 + G / 128), rounded up
 refill margin                              21 byte times                        lag that a credited extension also works off
 ========================================== ==================================== ============================================================================
@@ -1074,38 +1074,38 @@ free time and sends ingress frames fastest.
 ==================================================== ======== ======== =========== =============== ========== =====
 Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Ingress latency Hold bytes Drops
 ==================================================== ======== ======== =========== =============== ========== =====
-64 / SCI / no SCI / 2,000                            13.83 us 64.3%    1.19%       19.29 us        2228       0
-128 / SCI / no SCI / 2,000                           11.02 us 76.5%    1.24%       19.29 us        2228       0
+64 / SCI / no SCI / 2,000                            13.83 us 62.7%    1.19%       19.29 us        2228       0
+128 / SCI / no SCI / 2,000                           11.02 us 76.4%    1.24%       19.29 us        2228       0
 300 / SCI / no SCI / 2,000                           7.43 us  98.8%    1.03%       18.06 us        2075       0
 500 / SCI / no SCI / 2,000                           7.18 us  99.0%    0.67%       18.08 us        2076       0
 1,518 / SCI / no SCI / 2,000                         7.18 us  99.6%    0.41%       18.50 us        2121       0
 2,000 / SCI / no SCI / 2,000                         7.69 us  99.3%    0.57%       19.01 us        2188       0
-64 / no SCI / no SCI / 2,000                         14.09 us 80.9%    1.24%       19.27 us        2228       0
+64 / no SCI / no SCI / 2,000                         14.09 us 80.8%    1.24%       19.27 us        2228       0
 128 / no SCI / no SCI / 2,000                        10.82 us 99.4%    1.03%       18.06 us        2076       0
 300 / no SCI / no SCI / 2,000                        10.03 us 98.5%    0.62%       18.08 us        2076       0
 500 / no SCI / no SCI / 2,000                        9.65 us  99.9%    0.47%       18.08 us        2076       0
 1,518 / no SCI / no SCI / 2,000                      8.92 us  99.9%    0.21%       18.08 us        2076       0
-64 / SCI / no SCI / 64                               14.30 us 100.0%   2.17%       2.64 us         146        0
-64 / SCI / no SCI / 128                              14.21 us 100.0%   2.12%       3.14 us         202        0
-64 / SCI / no SCI / 300                              14.19 us 100.0%   2.12%       4.49 us         379        0
-64 / SCI / no SCI / 500                              14.43 us 100.0%   1.91%       6.05 us         569        0
-64 / SCI / no SCI / 1,518                            13.83 us 84.4%    1.60%       15.26 us        1724       0
+64 / SCI / no SCI / 64                               14.27 us 100.0%   2.22%       2.64 us         146        0
+64 / SCI / no SCI / 128                              14.24 us 100.0%   2.12%       3.12 us         202        0
+64 / SCI / no SCI / 300                              14.28 us 100.0%   2.12%       4.49 us         379        0
+64 / SCI / no SCI / 500                              14.46 us 100.0%   2.02%       6.05 us         569        0
+64 / SCI / no SCI / 1,518                            13.83 us 84.4%    1.60%       15.26 us        1725       0
 64 / no SCI / no SCI / 64                            14.23 us 100.0%   1.71%       2.45 us         118        0
 64 / no SCI / no SCI / 128                           14.40 us 100.0%   1.71%       2.96 us         202        0
-64 / no SCI / no SCI / 300                           14.46 us 100.0%   1.65%       4.47 us         376        0
+64 / no SCI / no SCI / 300                           14.46 us 100.0%   1.71%       4.47 us         376        0
 64 / no SCI / no SCI / 500                           14.38 us 100.0%   1.65%       6.06 us         571        0
 64 / no SCI / no SCI / 1,518                         13.98 us 100.0%   1.34%       14.22 us        1592       0
-2,000 / no SCI / no SCI / 2,000                      9.29 us  100.0%   0.83%       18.84 us        2169       0
-64 / SCI / SCI / 2,000                               13.83 us 78.9%    1.55%       19.23 us        2201       0
+2,000 / no SCI / no SCI / 2,000                      9.29 us  96.6%    0.83%       19.35 us        2232       0
+64 / SCI / SCI / 2,000                               13.83 us 82.8%    1.55%       19.20 us        2199       0
 64 / no SCI / SCI / 2,000                            12.36 us 98.3%    1.34%       18.14 us        2076       0
 64 / SCI / SCI / 1,518                               12.55 us 99.0%    1.81%       14.30 us        1581       0
-64 / SCI / SCI / 64                                  13.98 us 100.0%   2.17%       2.45 us         107        0
+64 / SCI / SCI / 64                                  13.98 us 100.0%   2.22%       2.45 us         107        0
 1,518 / SCI / SCI / 1,518                            8.27 us  99.9%    0.47%       14.29 us        1581       0
 20 x 64 + 1,518 / SCI / SCI / 2,000                  11.53 us 84.0%    1.60%       19.30 us        2214       0
-20 x 64 + 1,518 / no SCI / no SCI / 2,000            13.32 us 87.8%    1.24%       19.36 us        2233       0
+20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.36 us 93.1%    1.24%       19.22 us        2221       0
 64 / SCI / SCI / none                                14.09 us 100.0%   2.27%                       0          0
 64 / no SCI / no SCI / none                          14.22 us 100.0%   1.68%                       0          0
-1,518 / SCI / SCI / none                             13.06 us 99.9%    0.72%                       0          0
+1,518 / SCI / SCI / none                             13.14 us 100.0%   0.36%                       0          0
 64 / SCI / no SCI / 64 WAN                           13.32 us 27.8%    0.75%       62.93 us        5913       160
 64 / no SCI / no SCI / 64 WAN                        13.70 us 37.2%    0.67%       62.93 us        5913       122
 ==================================================== ======== ======== =========== =============== ========== =====

@@ -9,7 +9,7 @@ module kd_pause_ctrl #(
   parameter THRESHOLD_SCI    = 1664,   // byte times, egress with SCI
   parameter OVERHEAD         = 48,     // per frame without SCI
   parameter OVERHEAD_SCI     = 56,     // per frame with SCI
-  parameter RESUME           = 292,    // resume level R, byte times
+  parameter RESUME           = 296,    // resume level R, byte times
   parameter GROWTH           = 37,     // growth G per wait word, 64ths, without SCI
   parameter GROWTH_SCI       = 49,     // with SCI
   parameter WAIT_TAIL        = 42,     // words added to the rest of the frame in progress
@@ -20,8 +20,8 @@ module kd_pause_ctrl #(
   parameter LAG_QUANTA_MAX   = 145,    // longest extension, ceil((D + lead) / 64)
   parameter LIFT             = 1579,   // refill per byte time of excess lag, 64ths, without SCI
   parameter LIFT_SCI         = 2091,   // with SCI
-  parameter LEVEL            = 661,    // lowest request level less skid growth and egress start, without SCI
-  parameter LEVEL_SCI        = 359,    // with SCI
+  parameter LEVEL            = 639,    // lowest request level less skid growth and R, without SCI
+  parameter LEVEL_SCI        = 337,    // with SCI
   parameter LOWEST           = 1113,   // lowest request level, T - G x WAIT_CAP, without SCI
   parameter LOWEST_SCI       = 870,    // with SCI
   parameter SPACING_LIFT     = 5461,   // D/84 in 64ths, the extension without the refill

@@ -61,7 +61,7 @@ INPUTS = {
     "latency_limit_us": 16.0,
     "egress_start_us": 2.19,     # largest start measured at the pins, see the egress start record
     "simulated_start_us": 1.8,   # egress start in the PAUSE loop simulation, STD mean measured
-    "resume_level": 292,         # R, byte times, the largest start and 17 more
+    "resume_level": 296,         # R, byte times, above the start bound of 2.36 us
     "egress_slack_us": 0.1,
     "verdict_us": 1.0,
 
@@ -616,9 +616,9 @@ class Budget:
             self.refill_lift[own] = math.ceil(self.spacing * growth * 64 / (self.pause_frame * 128))
             lowest = self.threshold[own] - math.ceil(self.wait_cap * growth / 64)
             self.lowest_level[own] = lowest
-            # B(t) <= B_r + g t + start after a resume, since the WAN is dry
-            # for the egress start at most
-            self.refill_level[own] = lowest - self.growth[own] - self.resume_start
+            # B(t) <= B_r + g t + R after a resume, since the WAN is dry for
+            # the egress start at most and R covers it
+            self.refill_level[own] = lowest - self.growth[own] - self.resume
             self.refill_scale[own] = math.ceil(64 * 128 / (128 + growth))
             self.check("refill extension level above zero, %s" % ("SCI" if own > v["sectag"] else "no SCI"),
                        self.refill_level[own] > 0, "%d byte times" % self.refill_level[own])
@@ -663,7 +663,7 @@ class Budget:
                 ["refill lift, egress %s" % setting, "%d/64 byte times" % self.refill_lift[own],
                  "D / 84 x G / 128 per byte time of excess lag, rounded up"],
                 ["refill level, egress %s" % setting, "%d byte times" % self.refill_level[own],
-                 "L less skid growth %d and start %d" % (self.growth[own], self.resume_start)],
+                 "L less skid growth %d and R" % self.growth[own]],
                 ["refill scale, egress %s" % setting, "%d/64" % self.refill_scale[own],
                  "1 / (1 + G / 128), rounded up"],
             ]

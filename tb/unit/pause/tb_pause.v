@@ -5,7 +5,7 @@ module tb_pause;
 
   localparam T_PLAIN  = 1712;
   localparam T_SCI    = 1664;
-  localparam R        = 292;
+  localparam R        = 296;
   localparam LEAD     = 2112;
   localparam TAIL     = 42;
   localparam CAP      = 1036;
@@ -14,8 +14,8 @@ module tb_pause;
   localparam LAG_MAX  = 145;
   localparam LIFT     = 1579;             // refill extension, without SCI
   localparam LIFT_SCI = 2091;
-  localparam LEVEL    = 661;
-  localparam LEVEL_SCI = 359;
+  localparam LEVEL    = 639;
+  localparam LEVEL_SCI = 337;
   localparam LOWEST   = 1113;
   localparam LOWEST_SCI = 870;
   localparam SPACING_LIFT = 5461;
