@@ -18,15 +18,6 @@ module kd_pause_ctrl #(
   parameter LEAD             = 2112,   // refresh lead, byte times
   parameter FREE_LAG         = 84,     // lag that extends no pause, byte times
   parameter LAG_QUANTA_MAX   = 145,    // longest extension, ceil((D + lead) / 64)
-  parameter LIFT             = 1579,   // refill per byte time of excess lag, 64ths, without SCI
-  parameter LIFT_SCI         = 2091,   // with SCI
-  parameter LEVEL            = 639,    // lowest request level less skid growth and R, without SCI
-  parameter LEVEL_SCI        = 337,    // with SCI
-  parameter LOWEST           = 1113,   // lowest request level, T - G x WAIT_CAP, without SCI
-  parameter LOWEST_SCI       = 870,    // with SCI
-  parameter SPACING_LIFT     = 5461,   // D/84 in 64ths, the extension without the refill
-  parameter REFILL_MARGIN    = 21,     // lag that a refill extension also works off, byte times
-  parameter CREDIT_LIMIT     = 60,     // excess lag below which the refill is credited, byte times
   parameter HELD_CYCLES      = 160     // unread released words that mark the client TX held
 ) (
   input  wire             clk,
@@ -410,89 +401,26 @@ module kd_pause_ctrl #(
   wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, remaining};
   wire           request = !pending && !pause_busy && ends_soon && over;
 
-  // EXTENSION
-  // After a pause that drains B below the lowest request level, B refills
-  // at G/128 per byte time at most beyond the egress start, and no request
-  // comes before it is back there. Such a pause covers only the part of the
-  // spacing, D/84 per byte time of excess lag, that the refill does not:
-  //   E = ((excess + REFILL_MARGIN) x D/84 x G/128 + B + G W - LEVEL) / (1 + G/128)
-  // 1/(1 + G/128) is rounded up to 47/64 with SCI and 50/64 without. With no
-  // such drain, or with CREDIT_LIMIT of excess or more, E is the whole
-  // spacing, which bounds the lag whether or not the refill comes. A
-  // request takes the figures of the lag six cycles and of B + G W five
-  // cycles before it, which their slow change makes harmless.
-  reg              dipped;           // B below the lowest request level since the last request
-  reg  [8:0]       lift_excess_in;
-  reg  [12:0]      lift_in;
-  reg  [10:0]      level;
-  reg  [10:0]      lowest;
-  reg  signed [B_W+1:0] above_level;    // B + G W - level
-  reg  [21:0]      lift_product;
-  reg  [15:0]      lifted;
-  reg  [21:0]      scaled;
-  reg  [9:0]       scaled_quanta;
-  reg  [4:0]       excess_seen;      // lag beyond FREE_LAG, one bit per stage
-  reg  [2:0]       credit_seen;      // refill credited, one bit per stage
-  reg  [7:0]       lag_quanta;
-
-  wire             credit = dipped && lag_excess < CREDIT_LIMIT[7:0];
-  wire [12:0]      lift = !credit ? SPACING_LIFT[12:0] : sci_in ? LIFT_SCI[12:0] : LIFT[12:0];
-  wire [8:0]       lift_excess = {1'b0, lag_excess} + (credit ? REFILL_MARGIN[8:0] : 9'd0);
-  wire signed [B_W+2:0] lifted_next = $signed({5'd0, lift_product[21:6]}) +
-                                      (credit_seen[1] ? {above_level[B_W+1], above_level} : {(B_W+3){1'b0}});
-  wire [21:0]      scaled_next = !credit_seen[2] ? {lifted, 6'd0} :
-                                 sci_in ? ({1'b0, lifted, 5'd0} + {2'b00, lifted, 4'd0} - {6'd0, lifted}) :
-                                          ({1'b0, lifted, 5'd0} + {2'b00, lifted, 4'd0} + {5'd0, lifted, 1'b0});
-
-  always @(posedge clk)
-    if (rst) begin
-      dipped       <= 1'b0;
-      lift_excess_in <= 9'd0;
-      lift_in      <= 13'd0;
-      level        <= 11'd0;
-      lowest       <= 11'd0;
-      above_level  <= {(B_W+2){1'b0}};
-      scaled_quanta <= 10'd0;
-      lift_product <= 22'd0;
-      lifted       <= 16'd0;
-      scaled       <= 22'd0;
-      excess_seen  <= 5'd0;
-      credit_seen  <= 3'd0;
-      lag_quanta   <= 8'd0;
-    end else begin
-      if (request)
-        dipped <= 1'b0;
-      else if (backlog < {{(B_W-11){1'b0}}, lowest})
-        dipped <= 1'b1;
-
-      lift_excess_in <= lift_excess;
-      lift_in      <= lift;
-      level        <= sci_in ? LEVEL_SCI[10:0] : LEVEL[10:0];
-      lowest       <= sci_in ? LOWEST_SCI[10:0] : LOWEST[10:0];
-      above_level  <= $signed({1'b0, predicted}) - $signed({{(B_W-10){1'b0}}, level});
-      lift_product <= {13'd0, lift_excess_in} * {9'd0, lift_in};
-      lifted       <= lifted_next[B_W+2] ? 16'd0 : (lifted_next[B_W+1:16] != 0) ? 16'hFFFF : lifted_next[15:0];
-      scaled       <= scaled_next;
-      scaled_quanta <= scaled[21:12] + {9'd0, scaled[11:0] != 12'd0};
-      excess_seen  <= {excess_seen[3:0], lag_excess != 8'd0};
-      credit_seen  <= {credit_seen[1:0], credit};
-      lag_quanta   <= !excess_seen[4] ? 8'd0 :
-                      (scaled_quanta > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[7:0] : scaled_quanta[7:0];
-    end
-
   // QUANTA
-  // Q = max(ceil((B + G W - R) / 64), extension). The quanta take three
-  // cycles, so the request reaches the port three cycles after the decision
-  // with the figures of the decision.
+  // Q = max(ceil((B + G W - R) / 64), ceil(E / 64)), where the extension E
+  // is D/84 per byte time of lag beyond FREE_LAG. ceil(E / 64) is
+  // ceil(4 x / 3) for an excess of x byte times, and ceil(n / 3) is
+  // (n + 2) x 10923 / 2^15, exact far beyond the clamp. The spare
+  // multiplier block takes the product. The quanta take three cycles, so
+  // the request reaches the port three cycles after the decision with the
+  // figures of the decision.
   reg  [2:0]   stage;
-  reg  [7:0]   lag_taken;
+  reg  [7:0]   excess_taken;
   reg  [B_W:0] above_taken;
   reg  [B_W-6:0] quanta_backlog;
+  reg  [9:0]   lag_blocks;           // 4 x + 2
+  reg  [27:0]  lag_product;
   reg  [15:0]  quanta_b;
-  reg  [7:0]   quanta_lag;
 
-  wire [15:0] quanta = (quanta_b > {8'd0, quanta_lag}) ? quanta_b : {8'd0, quanta_lag};
-  wire [5:0]  unused_fraction = lift_product[5:0];
+  wire [8:0]  lag_quanta_full = lag_product[23:15];
+  wire [15:0] quanta_lag = (lag_quanta_full > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[15:0] : {7'd0, lag_quanta_full};
+  wire [15:0] quanta = (quanta_b > quanta_lag) ? quanta_b : quanta_lag;
+  wire [18:0] unused_product = {lag_product[27:24], lag_product[14:0]};
   wire        unused_top = real_next[LAG_W] ^ plain_next[LAG_W];
 
   always @(posedge clk)
@@ -500,23 +428,25 @@ module kd_pause_ctrl #(
       margin         <= {1'b1, {(B_W+3){1'b0}}};  // below any threshold
       above_resume   <= {(B_W+1){1'b0}};
       stage          <= 3'd0;
-      lag_taken      <= 8'd0;
+      excess_taken   <= 8'd0;
       above_taken    <= {(B_W+1){1'b0}};
       quanta_backlog <= {(B_W-5){1'b0}};
+      lag_blocks     <= 10'd0;
+      lag_product    <= 28'd0;
       quanta_b       <= 16'd0;
-      quanta_lag     <= 8'd0;
     end else begin
       margin       <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
       above_resume <= quanta_bytes[B_W+1] ? {(B_W+1){1'b0}} : quanta_bytes[B_W:0];
 
       stage <= {stage[1:0], request};
       if (request) begin
-        lag_taken   <= lag_quanta;
-        above_taken <= above_resume;
+        excess_taken <= lag_excess;
+        above_taken  <= above_resume;
       end
+      lag_blocks     <= (excess_taken == 8'd0) ? 10'd0 : {excess_taken, 2'b00} + 10'd2;
       quanta_backlog <= above_taken[B_W:6] + {{(B_W-6){1'b0}}, above_taken[5:0] != 6'd0};
+      lag_product    <= {18'd0, lag_blocks} * 28'd10923;
       quanta_b       <= {{(21-B_W){1'b0}}, quanta_backlog};
-      quanta_lag     <= lag_taken;
     end
 
   always @(posedge clk)

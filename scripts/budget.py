@@ -83,9 +83,6 @@ INPUTS = {
     "wait_margin_words": 16,     # rest of an older frame that still lets a PAUSE frame overtake the last one
     "held_cycles": 160,          # unread released words that mark the client TX held
     "debt_floor_frames": 2,
-    "extension_refill": 1,       # 0 gives the extension of release 1.1, D / 84 per byte time of lag
-    "refill_margin": 21,         # byte times of lag that a refill extension also works off
-    "credit_limit": 60,          # excess lag below which the refill is credited, byte times
 
     # monitors, MDIO, SPI
     "monitor_lost_cycles": 256,
@@ -578,13 +575,10 @@ class Budget:
         self.check("held client TX beyond every stop of a working MAC TX", held > longest,
                    "%.0f > %d byte times" % (held, longest))
 
-        # No drop. After a request with the whole extension the lag settles
-        # below two PAUSE frames and the lead's share of free time. A credited
-        # request has less than one PAUSE frame and the credit limit of lag
-        # and may be followed at once by the next. The lag stays below one
-        # more PAUSE frame and one frame's free time above either.
-        self.lag_settle = max(2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing),
-                              2 * self.pause_frame + v["credit_limit"])
+        # No drop. The lag settles below two PAUSE frames and the lead's share
+        # of free time at a request, and one more PAUSE frame and one frame's
+        # free time above that at most.
+        self.lag_settle = 2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing)
         self.lag_max = self.lag_settle + self.pause_frame + max(
             (peer + v["icv"]) for peer in (v["sectag"], v["sectag"] + v["sci"]))
         fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"]
@@ -598,30 +592,6 @@ class Budget:
         self.quanta_max = math.ceil(self.debt_top / v["quantum"])
         self.quanta_min = {own: math.ceil((t - self.resume) / v["quantum"]) for own, t in self.threshold.items()}
         self.check("largest quanta within 13 bits", self.quanta_max < 8192, "%d" % self.quanta_max)
-
-        # Extension with the refill. The lag asks for the spacing D / 84 per
-        # byte time of excess. After a pause that drains B below the lowest
-        # request level the client refills B at no more than G / 128 per byte
-        # time beyond the egress start, and no request comes before B is back
-        # at that level, so the pause needs only the part of the spacing that
-        # the refill does not cover. Fixed point as in the RTL: lift in 64ths per byte time of
-        # excess, the level as one constant and 1 / (1 + g) rounded up in
-        # 64ths.
-        self.refill_lift = {}
-        self.refill_level = {}
-        self.refill_scale = {}
-        self.lowest_level = {}
-        for own in (v["sectag"], v["sectag"] + v["sci"]):
-            growth = self.word_growth[own]
-            self.refill_lift[own] = math.ceil(self.spacing * growth * 64 / (self.pause_frame * 128))
-            lowest = self.threshold[own] - math.ceil(self.wait_cap * growth / 64)
-            self.lowest_level[own] = lowest
-            # B(t) <= B_r + g t + R after a resume, since the WAN is dry for
-            # the egress start at most and R covers it
-            self.refill_level[own] = lowest - self.growth[own] - self.resume
-            self.refill_scale[own] = math.ceil(64 * 128 / (128 + growth))
-            self.check("refill extension level above zero, %s" % ("SCI" if own > v["sectag"] else "no SCI"),
-                       self.refill_level[own] > 0, "%d byte times" % self.refill_level[own])
 
     def pause_tables(self):
         v = self.v
@@ -641,7 +611,6 @@ class Budget:
              "%d PAUSE frame" % (self.debt_floor_frames - 1)],
             ["extension E", "%.2f per byte time of lag beyond it" % (self.spacing / self.pause_frame),
              "D / 84, at most %d quanta" % math.ceil((self.spacing + self.lead) / v["quantum"])],
-
             ["growth per wait word G, egress without SCI", "%d/64 byte times" % self.word_growth[v["sectag"]],
              "2 x 24 / 84, rounded up"],
             ["growth per wait word G, egress with SCI", "%d/64 byte times" % self.word_growth[v["sectag"] + v["sci"]],
@@ -655,20 +624,6 @@ class Budget:
             ["skid after a largest frame", "%d byte times" % self.skid, "one {:,}-byte frame more".format(
                 v["client_max"])],
         ]
-        for own in (v["sectag"], v["sectag"] + v["sci"]):
-            setting = "with SCI" if own > v["sectag"] else "without SCI"
-            rows += [
-                ["lowest request level L, egress %s" % setting, "%d byte times" % self.lowest_level[own],
-                 "T - ceil(G x %d / 64)" % self.wait_cap],
-                ["refill lift, egress %s" % setting, "%d/64 byte times" % self.refill_lift[own],
-                 "D / 84 x G / 128 per byte time of excess lag, rounded up"],
-                ["refill level, egress %s" % setting, "%d byte times" % self.refill_level[own],
-                 "L less skid growth %d and R" % self.growth[own]],
-                ["refill scale, egress %s" % setting, "%d/64" % self.refill_scale[own],
-                 "1 / (1 + G / 128), rounded up"],
-            ]
-        rows.append(["refill margin", "%d byte times" % v["refill_margin"],
-                     "lag that a credited extension also works off"])
         self.table("pause_law", ["Parameter", "Value", "Time"], rows)
 
         rows = []
@@ -863,7 +818,6 @@ class Budget:
         verifying = 0
         commits = []
         hold_limit = 2 * (v["client_fifo_words"] - v["hold_room_words"])
-        dipped = False        # B below the lowest request level since the last request
 
         for now in range(end):
             # ingress arrivals and verdicts
@@ -1016,20 +970,10 @@ class Budget:
             if not busy and remaining <= self.lead and predicted - remaining >= threshold:
                 extension = min(max(self.spacing * (lag - free_lag) / self.pause_frame, 0), self.debt_top) \
                     if debt_law else 0
-                extension_quanta = math.ceil(extension / v["quantum"])
-                if debt_law and v["extension_refill"] and free_lag < lag < free_lag + v["credit_limit"] and dipped:
-                    # B is back at the lowest request level no sooner than
-                    # the refill allows, so the pause covers only the rest
-                    excess = min(lag - free_lag, 255) + v["refill_margin"]
-                    lifted = max(0, excess * self.refill_lift[own] // 64 + predicted - self.refill_level[own])
-                    extension_quanta = min(math.ceil(lifted * self.refill_scale[own] / (64 * 64)),
-                                           self.quanta_max)
-                quanta = max(math.ceil((predicted - self.resume) / v["quantum"]), extension_quanta)
+                quanta = max(math.ceil((predicted - self.resume) / v["quantum"]),
+                             math.ceil(extension / v["quantum"]))
                 pending = (min(quanta, 0xFFFF), now + v["request_delay"])
                 busy = True
-                dipped = False
-            elif backlog < self.lowest_level[own]:
-                dipped = True
             if len(queue) > 4096:
                 del queue[:head]
                 head = 0

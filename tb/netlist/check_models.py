@@ -57,7 +57,7 @@ CHECKS = {
                    "wan_sent": (0.01, 0.5), "lane_drop": (0.002, 0.5), "hold_released": (0.02, None),
                    "hold_published": (0.02, None), "pause_sent": (0.05, 0.2), "client_pause": (0.001, 0.5),
                    "pause_busy": (0.05, 0.3)},
-        "reset": "rst", "probes": [("lift_product[21:6]", 16)],
+        "reset": "rst", "probes": [("lag_product[23:15]", 9)],
         "steps": 400000,
     },
 }

@@ -954,7 +954,7 @@ RATE_LIMITS = {
     "rate2000": ("2,000 / SCI / SCI / 2,000", 100.0),
     "rate64_nosci": ("64 / no SCI / no SCI / 64", 100.0),
     "mix64_1518_nosci": ("64 / no SCI / no SCI / 1,518", 100.0),
-    "mix64_2000_nosci": ("64 / no SCI / no SCI / 2,000", 99.8),
+    "mix64_2000_nosci": ("64 / no SCI / no SCI / 2,000", 100.0),
     "pausemix": ("20 x 64 + 1,518 / SCI / SCI / 2,000", 100.0),
     "pausemix_nosci": ("20 x 64 + 1,518 / no SCI / no SCI / 2,000", 100.0),
     "burst1518": ("8 to 48 x 64 + 1,518 / SCI / SCI / 2,000", 100.0),

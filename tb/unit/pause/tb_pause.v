@@ -12,15 +12,6 @@ module tb_pause;
   localparam MARGIN   = 16;
   localparam FREE_LAG = 84;
   localparam LAG_MAX  = 145;
-  localparam LIFT     = 1579;             // refill extension, without SCI
-  localparam LIFT_SCI = 2091;
-  localparam LEVEL    = 639;
-  localparam LEVEL_SCI = 337;
-  localparam LOWEST   = 1113;
-  localparam LOWEST_SCI = 870;
-  localparam SPACING_LIFT = 5461;
-  localparam REFILL_MARGIN = 21;
-  localparam CREDIT_LIMIT = 60;
 
   reg clk = 1'b0;
   always #(16.0 / 3.0) clk = ~clk;
@@ -110,36 +101,9 @@ module tb_pause;
   integer lag_model;
   integer add_words;
   integer excess_model = 0;
-  integer excess_history [0:6];
-  integer predicted_history [0:5];
-  reg     dipped_model = 1'b0;
-  reg     [1:0] eligible_before = 2'b00;
-  reg     dipped_seen = 1'b0;
-  integer refill_requests = 0;
-  integer refill_shorter = 0;
-  integer settle = 0;                      // cycles since reset, before the flag is compared
-  reg     dipped_history [0:6];
-  integer lag_quanta_model;
 
   function integer ceil_div(input integer value, input integer divisor);
     ceil_div = (value <= 0) ? 0 : (value + divisor - 1) / divisor;
-  endfunction
-
-  // extension with the refill, in the unit's fixed point
-  function integer refill_quanta(input integer excess, input integer predicted_then, input reg with_sci,
-                                 input reg credit);
-    integer lifted;
-    integer scaled;
-    begin
-      if (credit && excess < CREDIT_LIMIT)
-        lifted = (excess + REFILL_MARGIN) * (with_sci ? LIFT_SCI : LIFT) / 64 + predicted_then -
-                 (with_sci ? LEVEL_SCI : LEVEL);
-      else
-        lifted = excess * SPACING_LIFT / 64;
-      lifted = (lifted < 0) ? 0 : (lifted > 65535) ? 65535 : lifted;
-      scaled = lifted * ((!credit || excess >= CREDIT_LIMIT) ? 64 : with_sci ? 47 : 50);
-      refill_quanta = (excess == 0) ? 0 : (ceil_div(scaled, 4096) > LAG_MAX) ? LAG_MAX : ceil_div(scaled, 4096);
-    end
   endfunction
 
   function integer wait_words(input integer released, input integer newest);
@@ -172,20 +136,8 @@ module tb_pause;
       add_now         = 1'b0;
       excess_model    = 0;
       newest_model    = 0;
-      for (k = 0; k < 4; k = k + 1) begin
+      for (k = 0; k < 4; k = k + 1)
         expected_quanta[k] = -1;
-        predicted_history[k] = 0;
-      end
-      for (k = 0; k < 7; k = k + 1) begin
-        excess_history[k] = 0;
-        dipped_history[k] = 1'b0;
-      end
-      for (k = 4; k < 6; k = k + 1)
-        predicted_history[k] = 0;
-      dipped_model = 1'b0;
-      eligible_before = 2'b00;
-      dipped_seen = 1'b0;
-      settle = 0;
       for (k = 0; k < 6; k = k + 1)
         sci_history[k] = 1'b0;
       for (k = 0; k < 7; k = k + 1) begin
@@ -279,44 +231,10 @@ module tb_pause;
       model_low = (pause_busy || pause_req || dut.request || dut.stage != 0) ? 0 :
                   (model_low == 127) ? 127 : model_low + 1;
 
-      // the extension of a request comes from the lag six cycles and
-      // B + G W five cycles before it
-      for (k = 6; k > 0; k = k - 1)
-        excess_history[k] = excess_history[k-1];
-      excess_history[0] = excess_model;
-      for (k = 5; k > 0; k = k - 1)
-        predicted_history[k] = predicted_history[k-1];
-      predicted_history[0] = predicted;
-      // b is the unit's backlog of two cycles before, so the model follows
-      // the unit's dipped flag one cycle late, and a request clears it two
-      // cycles after the model's decision
-      if (eligible_before[1])
-        dipped_model = 1'b0;
-      else if (b < (sci_history[3] ? LOWEST_SCI : LOWEST))
-        dipped_model = 1'b1;
-      eligible_before = {eligible_before[0], eligible};
-      if (settle < 4)
-        settle = settle + 1;
-      else if (dipped_model !== dipped_seen) begin
-        mismatches = mismatches + 1;
-        if (mismatches < 5)
-          $display("dipped %0b, model %0b at %0t", dipped_seen, dipped_model, $time);
-      end
-      dipped_seen = dut.dipped;
-      for (k = 6; k > 0; k = k - 1)
-        dipped_history[k] = dipped_history[k-1];
-      dipped_history[0] = dipped_model;
-      lag_quanta_model = refill_quanta(excess_history[6], predicted_history[5], sci_history[3], dipped_history[5]);
-
       if (eligible) begin
-        if (dipped_history[5] && excess_history[6] > 0 && excess_history[6] < CREDIT_LIMIT) begin
-          refill_requests = refill_requests + 1;
-          if (lag_quanta_model < ceil_div(4 * excess_history[6], 3))
-            refill_shorter = refill_shorter + 1;
-        end
         expected_quanta[0] = ceil_div(predicted - R, 64);
-        if (lag_quanta_model > expected_quanta[0])
-          expected_quanta[0] = lag_quanta_model;
+        if (excess_model > 0 && ceil_div(4 * excess_model, 3) > expected_quanta[0])
+          expected_quanta[0] = (ceil_div(4 * excess_model, 3) > LAG_MAX) ? LAG_MAX : ceil_div(4 * excess_model, 3);
         model_quanta  = expected_quanta[0];
         pending_model = 1'b1;
       end
@@ -647,23 +565,6 @@ module tb_pause;
     check("the lag returns to zero", dut.work_real == dut.work_plain);
     hold_released = 13'd0;
 
-    // a backlog that drains between PAUSE frames gets the refill credited,
-    // which shortens the extension
-    start = refill_requests;
-    lag_then = refill_shorter;
-    for (i = 0; i < 30; i = i + 1) begin
-      publish(1000);
-      buffer_words = (i % 2) ? 13'd850 : 13'd0;
-      buffer_frames = (i % 2) ? 8'd1 : 8'd0;
-      wait_cycles(1540);
-    end
-    buffer_words = 13'd0;
-    buffer_frames = 8'd0;
-    check("a backlog that drains gets the refill credited", refill_requests > start);
-    check("the refill shortens the extension", refill_shorter > lag_then);
-    hold_released = 13'd0;
-    wait_cycles(20000);
-
     // a request that expires unsent adds no lag
     wait_cycles(100);
     port_sends = 1'b0;
@@ -706,7 +607,7 @@ module tb_pause;
     check("requests in the cycles the law gives", mismatches == 0);
     check("lag as the law gives", lag_mismatches == 0);
     check("publish held from each decision until the port has the request", hold_bad == 0);
-    $display("%0d requests, %0d with the refill credited", requests, refill_requests);
+    $display("%0d requests", requests);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
