@@ -309,8 +309,9 @@ A row marked planned has no test yet.
      - The SCI table used an egress start of 2.02 us while the long-ingress
        part used 2.55 us.
      - medium
-     - Both use 2.55 us; the worst WAN rate with SCI becomes 29.4% and the
-       rate limit at ``D`` 80.2%.
+     - Both use the largest start measured, 2.55 us at the time and 2.19 us
+       since the WAN TX starts at 16 words; the worst WAN rate with SCI is
+       31.7% and the rate limit at ``D`` 82.5%.
      - ``scripts/budget.py``
    * - K7
      - ``Qmax`` was 146 while the law caps the extension at 145 quanta

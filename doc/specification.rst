@@ -966,7 +966,7 @@ client.
   since the last request and the excess lag is below 60 byte times. The
   limit keeps the lag below 344 byte times at most, whether or not the
   refill comes, against 309 without the credit. It was built in the RTL
-  and the law simulation (commit 247de1d), with the figures below at the STD
+  and the law simulation (commit 4437a01), with the figures below at the STD
   start of 1.8 us and ``R`` of 296 (means, and ranges where the runs differ
   by more than a point).
 
@@ -987,7 +987,7 @@ client.
   frame in progress does not do. With 2,000-byte egress beside 2,000-byte
   ingress without SCI one phase of the endless simulation fell from 99.6%
   to 96.6%, with 16 PAUSE frames of up to 127 quanta instead of 4. The long
-  suite on 247de1d put every mix with 2,000-byte ingress within the ranges
+  suite on 4437a01 put every mix with 2,000-byte ingress within the ranges
   of the law without the credit. The credit is therefore not part of the
   law.
 * **A shorter egress start.** Every byte time taken off the start lets ``R``
