@@ -739,7 +739,15 @@ of 12 core cycles before the frame is shown to the MAC TX. The lag bound of
 `No drop`_, 309 byte times (3.7 PAUSE frames), gives 16.06 us, so the bound
 that the law proves misses 16 us by 0.06 us and stays a known miss. The law
 simulation gives 15.16 us at most beside 1,518-byte ingress, and the long
-cases 14.31 us (STD) and 14.47 us (XPN).
+cases 14.32 us (STD) and 14.47 us (XPN) on 2c28cba.
+
+The egress figure is a bound on the backlog at the stop. On 2c28cba the
+long case ``burst1518_react`` (XPN) measured a 64-byte frame of W1 at
+16.21 us, above the bound of 15.96 us, at the end of a run of 64-byte frames
+whose latency rose by 0.26 us each. Its 1,518-byte frames stayed within
+14.18 us. The run of the same case on 3a1ab2b,
+with ``R`` of 336, reached 15.92 us. We have not traced which term of the
+bound the client's skid exceeds there, and the miss is listed.
 
 No bound on the number of PAUSE frames is given. A PAUSE frame sent on an
 idle client TX adds lag that is gone before it delays anything, so the law
@@ -940,8 +948,8 @@ client.
   whole frames, and the WAN TX low watermark) and the unpublished start of
   each frame, so the stops stayed spread. 64 / SCI / SCI / 2,000 went from
   77.8% to 76.2% with a client that stops at once and from 87.1% to 82.8%
-  with the budgeted client. A prediction good to a few
-  tens of byte times would need a model of ``B`` that follows the lane and
+  with the budgeted client. A prediction good to a few tens of byte times
+  would need a model of ``B`` that follows the lane and
   the WAN TX FIFO frame by frame, which we have not built.
 * **Quanta that follow the client's stop.** The pause ends at ``R`` for any
   client when the quanta also cover the WAN work that the client adds after
@@ -951,45 +959,29 @@ client.
   times, so that every pause ends at ``R``. The cycles then shorten, PAUSE
   frames come faster than the free time allows, and the lag extends them.
   64 / SCI / SCI / 1,518 with the budgeted client fell from 99.1% to 88.3%,
-  and no mix beside 2,000-byte ingress gained more than 2.3 points. With the quanta also leaving out the held frame (the likely
-  wait below), 64 / SCI / SCI / 1,518 reached 96.9% with a client that
+  and no mix beside 2,000-byte ingress gained more than 2.3 points. With
+  the quanta also leaving out the held frame (the likely wait below),
+  64 / SCI / SCI / 1,518 reached 96.9% with a client that
   stops at once, but 64 / no SCI / no SCI / 2,000 fell from 92.2% to 86.6%.
   ``T`` stays sized for the slowest client, so the lever cannot raise the
   stop of a fast client.
 * **Extension that counts the refill.** After a pause that drains ``B``
-  below the lowest request level ``L = T - ceil(G x 1,036 / 64)``, the
-  client refills ``B`` at no more than ``g = G / 128`` per byte time beyond
-  the egress start, and no request comes before ``B`` is back at ``L``. Such
-  a pause need cover only the part of the wait ``D / 84 x (lag - 84)`` that
-  the refill does not, ``E = (g D / 84 (lag - 84 + 21) + B + G W + skid
-  growth + R - L) / (1 + g)``, given only while ``B`` has been below ``L``
-  since the last request and the excess lag is below 60 byte times. The
-  limit keeps the lag below 344 byte times at most, whether or not the
-  refill comes, against 309 without the credit. It was built in the RTL
-  and the law simulation (commit 4437a01), with the figures below at the STD
-  start of 1.8 us and ``R`` of 296 (means, and ranges where the runs differ
-  by more than a point).
-
-  ========================================= =================== =================== =================== ===================
-  Mix                                       At once, without    At once, with       Budgeted, without   Budgeted, with
-  ========================================= =================== =================== =================== ===================
-  64 / SCI / SCI / 1,518                    90.3 (89.5 - 90.8)  90.3 (89.5 - 90.8)  99.0                99.0
-  64 / SCI / SCI / 2,000                    77.3 (74.2 - 82.5)  79.1 (75.4 - 84.3)  86.0 (83.3 - 89.5)  88.8 (81.0 - 90.5)
-  64 / no SCI / no SCI / 2,000              92.2 (92.0 - 93.2)  92.2 (92.0 - 93.2)  99.2                99.2
-  20 x 64 + 1,518 / SCI / SCI / 2,000       85.8 (81.1 - 89.8)  86.4 (80.7 - 89.6)  86.5 (80.3 - 89.5)  89.0 (85.3 - 91.3)
-  20 x 64 + 1,518 / no SCI / no SCI / 2,000 94.6 (91.3 - 96.1)  94.7 (93.9 - 96.1)  95.3 (87.4 - 99.5)  96.1 (89.5 - 99.5)
-  8 to 48 x 64 + 1,518 / SCI / SCI / 2,000  91.8 (84.8 - 93.6)  92.3 (90.4 - 93.6)  92.0 (84.4 - 98.0)  93.4 (86.4 - 98.0)
-  ========================================= =================== =================== =================== ===================
-
-  The credit gains up to 2.8 points on average beside 2,000-byte ingress,
-  less than the spread over phases. It rests on the client adding no more
-  than the skid growth after our PAUSE frame, which a client with a long
-  frame in progress does not do. With 2,000-byte egress beside 2,000-byte
-  ingress without SCI one phase of the endless simulation fell from 99.6%
-  to 96.6%, with 16 PAUSE frames of up to 127 quanta instead of 4. The long
-  suite on 4437a01 put every mix with 2,000-byte ingress within the ranges
-  of the law without the credit. The credit is therefore not part of the
-  law.
+  below the lowest request level ``L``, the next request waits until the
+  client has refilled ``B`` to ``L``, so such a pause need cover only the
+  part of the wait ``D / 84 x (lag - 84)`` that the refill does not. We
+  built this credit in the RTL and the law simulation (commit 4437a01),
+  limited to an excess lag below 60 byte times, so that the lag stays below
+  344 byte times whether or not the refill comes. At the start of 1.8 us it
+  raised the means of the finite mixes beside 2,000-byte ingress by 0.1 to
+  2.8 points (32 runs each, both clients), less than their spread over
+  phases, and left the mixes beside 1,518-byte ingress as they were. It
+  rests on the client adding no more than the skid growth after our PAUSE
+  frame, which a client with a long frame in progress does not do, and one
+  phase of 2,000-byte egress beside 2,000-byte ingress without SCI fell from
+  99.6% to 96.6%. At the pins the long suite on that commit moved the
+  lowest WAN port of each PAUSE mix by -4.9 to +6.1 points against the law
+  without the credit, both ways (PAUSE law record). The credit is therefore
+  not part of the law.
 * **A shorter egress start.** Every byte time taken off the start lets ``R``
   fall by as much. The WAN TX now starts a frame at 16 words instead of 48,
   which took the mean start from 2.1 us to 1.8 us (STD) and the largest from
@@ -1192,7 +1184,7 @@ client TX, and its free time is zero. A peer with SCI sends 64-byte frames
 with 16 bytes of secure data and gives the same result.
 
 With 64-byte egress at line rate beside this ingress the lag never falls.
-The first two requests carry quanta from the backlog (21 with SCI, 22
+The first two requests carry quanta from the backlog (22 with SCI, 23
 without), the third 112 and every later one the longest extension, 145
 quanta. Each pause then ends, the client refills the backlog to ``T``, and
 the next PAUSE frame follows, so in the law simulation they come every 10,900

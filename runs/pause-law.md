@@ -949,3 +949,250 @@ Not run: the rest of the long suite with the new testbench (`rate64`,
 `rate1518`, `wan64`, `client_pause` and the others have no client reaction,
 and the two cases compared above ran unchanged), and a client with a
 reaction beside a client that pauses the client TX.
+
+## The burst mixes, four levers and the shorter start
+
+The burst mixes missed their bar with the budgeted client by more than the
+mean stop predicted, and the mixes beside 2,000-byte ingress missed it with
+either client. We traced the first cause in the law simulation, worked four
+levers there before touching the RTL, built one of them in the RTL and
+withdrew it, and set the resume level from the egress start that the WAN TX
+now reaches with 16 words.
+
+### Cause in the burst mixes
+
+A copy of `scripts/budget.py` with a trace at every request, PAUSE frame,
+long client frame and dry WAN ran 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000
+with the budgeted client (law and start of release 1.1, phase 0, grid offset
+0, 81.8% in that run):
+
+```
+REQ t=12427 B=1440 pred=2234 W=1036 lag=45 qb=30 ql=0 rem=0
+   SENT t=12553 quanta=30 client stops starting at 12929, resumes 14533
+   client starts 1518-byte frame at 12713
+REQ t=14527 B=1382 pred=2176 W=1036 lag=90 qb=29 ql=8 rem=0
+REQ t=18651 B=1014 pred=1808 W=1036 lag=118 qb=23 ql=46 rem=0
+  DRY t=20432 len=1617
+```
+
+The client honours a pause only after the frame in progress, and the
+budgeted client starts frames for 3.004 us after our PAUSE frame. The burst
+mix spends 42% of the client's time in 1,518-byte frames, so one often
+starts in the reaction and runs most of the pause. `B` does not fall while
+it runs, so the pause ends with `B` at 1,382 byte times instead of `R`, and
+the next request comes one ingress frame later. Two PAUSE frames in two
+2,000-byte ingress frames take 104 byte times more than the free time, the
+lag passes one PAUSE frame, and the extension (85 byte times of pause per
+byte time of excess) then set pauses of 32 to 82 quanta with the WAN dry for
+800 to 3,000 byte times in each. The specification's table of stops assumes
+that every pause drains `B`, which is why it gave these mixes line rate at
+the mean stop.
+
+### Arithmetic of placed pauses
+
+Beside 2,000-byte ingress with SCI a PAUSE frame can only leave at a frame
+end, and the free share asks for 2.62 frames per PAUSE frame, so five cycles
+in eight are three frames long. A cycle that stops at the top of the spread
+and ends its refill there again needs a pause of `k x 2,052 x 32 / 116`,
+1,132 byte times for two frames and 1,698 for three. The top is about 1,716
+byte times for a client that stops at once and 1,876 for the budgeted
+client, so the WAN runs dry for `1,698 - (top - start)` in each three-frame
+cycle:
+
+| Client | Start | Dry per three-frame cycle | WAN rate |
+|---|---|---|---|
+| stops at once | 2.19 us (largest) | 256 | 97.0% |
+| stops at once | 1.8 us (STD mean) | 207 | 97.6% |
+| budgeted | 2.19 us | 96 | 98.9% |
+| budgeted | 1.8 us | 47 | 99.5% |
+
+Placement therefore clears 97% with a client that stops at once only by a
+few tenths of a point, and only if every stop lands at the top.
+
+### Levers in the law simulation
+
+Placement and the quanta that follow the client's stop ran in a scratch copy
+of `scripts/budget.py` at the law and start of release 1.1 (2.1 us, `R` of
+336), four ingress phases and two grid offsets, 8 runs per mix and client,
+means in percent. F is the client that stops at once, B the budgeted one.
+
+| Mix | none F / B | quanta with the client's work F / B | likely wait and client's work F / B | placed pauses F / B |
+|---|---|---|---|---|
+| 64 / SCI / SCI / 1,518 | 90.7 / 99.1 | 88.7 / 88.3 | 96.9 / 98.1 | 94.7 / 99.1 |
+| 64 / SCI / SCI / 2,000 | 77.8 / 87.1 | 75.4 / 82.0 | 76.2 / 81.4 | 76.2 / 82.8 |
+| 64 / no SCI / no SCI / 2,000 | 92.2 / 99.3 | 91.6 / 91.3 | 86.6 / 94.9 | 80.0 / 90.3 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000 | 84.7 / 84.9 | 84.8 / 87.2 | 83.3 / 85.2 | 82.6 / 84.5 |
+| 20 x 64 + 1,518 / no SCI / no SCI / 2,000 | 91.4 / 96.0 | 91.3 / 93.1 | 93.9 / 94.1 | 88.6 / 92.8 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000 | 92.8 / 87.7 | 84.2 / 86.5 | 85.8 / 88.6 | 81.7 / 89.0 |
+
+- Quanta with the client's work add the WAN work that the client added
+  after the previous PAUSE frame, which the client RX side shows, so every
+  pause ends at `R` for any client. The budgeted client's pauses grow by
+  about 600 byte times, the cycles shorten, PAUSE frames come faster than
+  the free time and the lag extends them.
+- Placement aims the refill at `L` less 16 byte times at a predicted
+  ingress frame end, from the ingress period of the last two releases and
+  the client's work after the previous PAUSE frame. Its prediction of `B`
+  at the target was off by 200 to 300 byte times in the traces (`B` at the
+  first target 593 against 854 predicted), from the steps of `B` (the
+  overhead counted while the PAUSE buffer holds whole frames, the WAN TX low
+  watermark) and the unpublished start of each frame. The stops stayed
+  spread and the lever lost up to 12 points (64 / no SCI / no SCI / 2,000
+  with a client that stops at once).
+
+The extension that counts the refill ran in `scripts/budget.py` itself
+(`--finite MIX`, 32 runs, with and without `--budgeted-client`), at the
+measured start of 1.8 us and `R` of 296, against `--set
+extension_refill=0` on the same commit (4437a01):
+
+| Mix | without F / B | with F / B |
+|---|---|---|
+| 64 / SCI / SCI / 1,518 | 90.3 / 99.0 | 90.3 / 99.0 |
+| 64 / SCI / SCI / 2,000 | 77.3 / 86.0 | 79.1 / 88.8 |
+| 64 / no SCI / no SCI / 2,000 | 92.2 / 99.2 | 92.2 / 99.2 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000 | 85.8 / 86.5 | 86.4 / 89.0 |
+| 20 x 64 + 1,518 / no SCI / no SCI / 2,000 | 94.6 / 95.3 | 94.7 / 96.1 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000 | 91.8 / 92.0 | 92.3 / 93.4 |
+| 64 / no SCI / no SCI / 1,518 | 94.7 / 100.0 | 94.7 / 100.0 |
+| 64 / SCI / SCI / 500 | 97.8 / 100.0 | 97.8 / 100.0 |
+
+The shorter start alone, with the law of release 1.1 (2.1 us and `R` 336
+against 1.8 us and 296, 32 runs each), moved the same mixes by -0.6 to +2.9
+points: 64 / SCI / SCI / 2,000 77.9 / 85.6 to 77.3 / 86.0, the burst mix
+with SCI 84.0 / 86.3 to 85.8 / 86.5, without SCI 92.1 / 95.2 to 94.6 / 95.3,
+the bursts 91.5 / 89.1 to 91.8 / 92.0.
+
+### The refill credit in the RTL, withdrawn
+
+The extension asked the pause to last the whole spacing `D / 84 x (lag -
+84)`, although the next request cannot come before the client has refilled
+`B` to the lowest request level `L`. We built the credit in `kd_pause_ctrl`
+and `scripts/budget.py` (1a86a55 to 4437a01). After a pause that took `B`
+below `L`, and below 60 byte times of excess lag, the extension is
+`(g D / 84 (lag - 84 + 21) + B + G W + skid growth + R - L) / (1 + g)`,
+formed every cycle with the spare multiplier. A first version without margin
+or limit let the lag reach 214 byte times in the endless simulation of 64 /
+no SCI / no SCI / 2,000 and put PAUSE frames 0.12 points above the free
+share, and without the dip condition it shortened the extensions of a
+backlog that never drains. The limit keeps the lag below 228 at a request
+and 344 at most (309 before), whether or not the refill comes. The unit
+bench modelled the credit cycle by cycle. The first build reached 105.6 MHz
+out of context, on the multiplier's operands formed in the same cycle, and
+with registered operands, level and ceiling it reached 148.3, 146.5 and
+142.8 MHz.
+
+We withdrew it. Its gains in the table above are smaller than the spread over
+phases, the long suite on 4437a01 showed none (below), one phase of the
+endless simulation of 2,000-byte egress beside 2,000-byte ingress without
+SCI fell from 99.6% to 96.6% (16 PAUSE frames of up to 127 quanta instead of
+4, because a 2,000-byte frame in the skid keeps `B` from draining), and it
+weakens the proven lag bound. The law is that of release 1.1, with the
+resume level of the shorter start.
+
+### Resume level from the egress start
+
+The WAN TX now starts a frame at 16 words. The egress start record measured
+1.78 to 1.80 us mean and 2.011 us worst for STD, 1.94 to 1.98 us and 2.186
+us for XPN, and the specification bounds it at 2.15 and 2.36 us. `R` falls
+from 336 to 296 byte times (2.37 us), above both bounds, so `Qmin` rises to
+22 with SCI and 23 without (`tests/top/pause_check.py` and one expected
+value of the unit bench follow). The rate limits take the largest start
+measured, 2.19 us, as `start`: 64 / no SCI / no SCI / 2,000 reaches line
+rate (99.8% before), so its bar is 97%, and 64 / SCI / no SCI / 2,000 and 65-byte WAN
+ingress rise to 82.6% and 82.8%. `scripts/budget.py` has one input for the
+start (`egress_start_us`, the latency table's figure) and one for `R`, and
+the simulation takes 1.8 us (`simulated_start_us`, 2.0 us for XPN by
+`--set`).
+
+### Long suite
+
+`python3 -m tests.top.run --suite long --variant both --jobs 5` on 2c28cba
+(the law of release 1.1 with `R` of 296 on the RTL with the shorter start):
+38 of 64 runs passed. WAN TX busy is the range over the four WAN ports. The
+simulation is `python3 scripts/budget.py --finite MIX` on the same commit,
+32 runs, with `--budgeted-client` for the `_react` cases and `--set
+simulated_start_us=2.0` for XPN. The S-tagged mix is simulated untagged.
+
+| Case | STD | Simulation, STD | XPN | Simulation, XPN | Result, STD / XPN |
+|---|---|---|---|---|---|
+| `rate64` | 100.0 |  | 99.5 to 99.8 |  | pass / pass |
+| `rate64_react` | 100.0 |  | 100.0 |  | pass / pass |
+| `rate64_nosci` | 99.7 to 100.0 |  | 99.8 to 100.0 |  | pass / pass |
+| `rate64_nosci_react` | 100.0 |  | 100.0 |  | pass / pass |
+| `rate64_stag` | 100.0 |  | 100.0 |  | pass / pass |
+| `rate64_stag_react` | 100.0 |  | 100.0 |  | pass / pass |
+| `mix64_300` | 99.3 to 99.9 |  | 99.2 to 99.5 |  | pass / pass |
+| `mix64_300_react` | 100.0 |  | 100.0 |  | pass / pass |
+| `mix64_500` | 97.8 to 98.0 | 96.7 to 98.4 | 97.8 to 99.0 | 96.7 to 98.1 | pass / pass |
+| `mix64_500_react` | 100.0 | 100.0 | 100.0 | 100.0 | pass / pass |
+| `mix64_1518` | 90.4 to 90.9 | 89.5 to 90.8 | 89.5 to 89.9 | 89.3 to 90.8 | fail / fail |
+| `mix64_1518_react` | 99.2 to 99.7 | 98.8 to 99.6 | 99.2 to 99.7 | 98.7 to 99.8 | pass / pass |
+| `mix64_1518_nosci` | 94.2 to 95.3 | 93.7 to 95.3 | 94.1 to 95.3 | 93.2 to 94.3 | fail / fail |
+| `mix64_1518_nosci_react` | 100.0 | 100.0 | 99.8 to 100.0 | 100.0 | pass / pass |
+| `mix64_2000` | 73.9 to 76.8 | 74.2 to 82.5 | 76.1 to 79.6 | 73.3 to 82.2 | fail / fail |
+| `mix64_2000_react` | 86.8 to 90.5 | 83.3 to 89.5 | 85.8 to 90.1 | 82.9 to 89.4 | fail / fail |
+| `mix64_2000_nosci` | 92.3 to 92.6 | 92.0 to 93.2 | 91.9 to 92.2 | 91.6 to 92.5 | fail / fail |
+| `mix64_2000_nosci_react` | 99.1 to 99.6 | 98.9 to 99.6 | 98.4 to 98.7 | 98.6 to 99.4 | pass / pass |
+| `pausemix` | 87.6 to 95.3 | 81.1 to 89.8 | 83.5 to 89.9 | 81.5 to 88.4 | fail / fail |
+| `pausemix_react` | 80.8 to 91.4 | 80.3 to 89.5 | 82.7 to 90.4 | 80.3 to 92.7 | fail / fail |
+| `pausemix_stag` | 95.1 to 95.5 | 81.1 to 89.8 | 84.2 to 91.0 | 81.5 to 88.4 | fail / fail |
+| `pausemix_stag_react` | 88.8 to 93.4 | 80.3 to 89.5 | 86.3 to 91.4 | 80.3 to 92.7 | fail / fail |
+| `pausemix_nosci` | 94.3 to 95.2 | 91.3 to 96.1 | 91.6 to 94.8 | 83.1 to 94.9 | fail / fail |
+| `pausemix_nosci_react` | 96.2 to 99.8 | 87.4 to 99.5 | 95.6 to 99.6 | 87.7 to 97.6 | fail / fail |
+| `burst1518` | 93.2 to 93.3 | 84.8 to 93.6 | 92.9 to 93.3 | 85.8 to 93.6 | fail / fail |
+| `burst1518_react` | 85.2 to 91.5 | 84.4 to 98.0 | 81.8 to 87.3 | 80.0 to 97.0 | fail / fail |
+| `rate1518` | 100.0 |  | 99.9 to 100.0 |  | pass / pass |
+| `rate2000` | 100.0 |  | 100.0 |  | pass / pass |
+| `wan64` | 25.5 to 34.9 |  | 25.0 to 34.6 |  | pass / pass |
+| `wan64_react` | 30.3 to 38.9 |  | 29.9 to 38.5 |  | pass / pass |
+
+Every failure is a WAN-rate bar, except the egress latency below. No frame
+was dropped in any case with WAN frames of 65 bytes or more, every PAUSE
+frame carried 22 to 145 quanta (`Qmin` 22 and 23), 1,518-byte egress frames
+left within 14.18 us, and the 1,518-byte ingress stream reached 14.32 us
+(STD) and 14.47 us (XPN). Behind a 2,032-byte WAN frame `ingress_pair` gives
+17.27 and 17.43 us, the known miss. Every port is within 3 points of the
+simulation of its mix or above it. `pausemix` and `pausemix_stag` of STD
+reach 95.3% and 95.5%, 5.5 and 5.7 points above the top of their simulation,
+which we have not traced.
+
+`burst1518_react` XPN measured a 64-byte frame of W1 at 16.21 us, above the
+specification's bound of 15.96 us for any egress frame, at the end of a run
+of 64-byte frames whose latency rose by 0.26 us each (16.21, 15.96, 15.70,
+15.45 and 15.19 us, at 1,039 us). The case bounds its 1,518-byte frames
+only, which stayed at 14.18 us, so the checker does not fail on it. The same
+case reached 15.92 us on 3a1ab2b (`R` of 336) and 14.38 us on 4437a01. We
+have not traced it.
+
+The long suite on 4437a01 (the refill credit) against 2c28cba, lowest WAN
+port of each PAUSE mix with a failing bar, in percent:
+
+| Case | STD, credit | STD, without | XPN, credit | XPN, without |
+|---|---|---|---|---|
+| `mix64_2000` | 74.7 | 73.9 | 74.5 | 76.1 |
+| `mix64_2000_react` | 84.7 | 86.8 | 84.1 | 85.8 |
+| `pausemix` | 83.2 | 87.6 | 87.4 | 83.5 |
+| `pausemix_react` | 86.9 | 80.8 | 82.6 | 82.7 |
+| `pausemix_nosci` | 94.3 | 94.3 | 90.4 | 91.6 |
+| `pausemix_nosci_react` | 98.5 | 96.2 | 90.7 | 95.6 |
+| `burst1518_react` | 84.5 | 85.2 | 82.6 | 81.8 |
+
+### Other runs
+
+| Run | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 44 passed, 0 failed; with the credit 46, and three wrong copies of the credit (always credited, a wrong level, no reset of the dip at a request) and one without the limit failed 3, 1, 3 and 2 checks |
+| `make budget` | 231 passed, 0 failed, 4 known misses |
+| `kd_pause_ctrl` out of context (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`), seeds 1, 2, 3 | 147.5, 141.3, 139.5 MHz; 379 LUT4, 279 CCU2C, 598 FF, 1 MULT18X18D |
+| the same with the credit, on f03617b and on 87043c3 (registered multiplier operands, level and ceiling) | 105.6, 105.8, 103.6 MHz, then 148.3, 146.5, 142.8 MHz with 466 LUT4, 343 CCU2C, 706 FF, 1 MULT18X18D |
+| `tb/netlist/check_models.py --check pause_mult --no-faults` with the credit's product as the probe | 1 passed |
+| `--suite short --variant both --jobs 4` on 2c28cba | 58 passed, 0 failed (56 passed on 1a86a55, with the credit) |
+| `python3 -m pytest -q -m "not top" tests` on 2c28cba | 214 passed |
+
+Not run: full-size place and route, the four-state run, coverage, the
+netlist smoke test and `make ci` as a whole. The lever of placed pauses and
+the quanta with the client's work were run in a scratch copy of the law
+simulation only, and neither went into the RTL. A feedback that shortens
+each pause by the distance of the last stop below the top of the spread
+would not need an absolute model of `B`, and was not tried.
