@@ -924,13 +924,15 @@ We worked four levers in the law simulation, and none of them reached the
 bar. The first two ran in a copy of ``scripts/budget.py`` with the law of
 release 1.1 and the earlier start of 2.1 us, over four ingress phases and
 two grid offsets (eight runs per mix and client). The last two ran in
-``scripts/budget.py --finite MIX`` itself, with 32 runs each (eight ingress
+``scripts/budget.py --finite MIX``, with 32 runs each (eight ingress
 phases, four grid offsets) and ``--budgeted-client`` for the budgeted
 client.
 
 * **Pauses placed on ingress frame ends.** The quanta set the end of the
-  pause, so the law can aim the refill at a level just below ``L`` at a
-  predicted ingress frame end. The request then comes at the next frame end,
+  pause, so the law can aim the refill at a predicted ingress frame end,
+  just below the lowest request level ``L``. ``L`` is ``T`` less ``G`` times
+  the largest wait of 1,036 words (870 byte times with SCI, 1,113 without),
+  the lowest ``B`` at which a request can come. The request then comes at the next frame end,
   at the top of the spread. With stops at the top, balanced cycles of two
   and three 2,000-byte ingress frames with SCI need pauses of 1,132 and
   1,698 byte times, and five cycles in eight must be three frames long. A
@@ -942,15 +944,15 @@ client.
   a few tenths of a point with a client that stops at once, before any error
   of placement. We built it in a copy of the law simulation, with the
   ingress period measured between the last two releases and the client's
-  skid taken from the previous PAUSE frame. Its prediction of ``B`` at the
-  target frame end was off by 200 to 300 byte times, mostly from the steps
-  of ``B`` (the overhead that ``B`` counts while the PAUSE buffer holds only
-  whole frames, and the WAN TX low watermark) and the unpublished start of
-  each frame, so the stops stayed spread. 64 / SCI / SCI / 2,000 went from
-  77.8% to 76.2% with a client that stops at once and from 87.1% to 82.8%
-  with the budgeted client. A prediction good to a few tens of byte times
-  would need a model of ``B`` that follows the lane and
-  the WAN TX FIFO frame by frame, which we have not built.
+  skid taken from the previous PAUSE frame. In the traces its prediction of
+  ``B`` at the target frame end was off by 200 to 300 byte times. ``B``
+  rose in steps of about 130 byte times rather than evenly, and the client's
+  work after the PAUSE frame exceeded the rise of ``B`` that it caused by
+  about 90 byte times, so the stops stayed spread. 64 / SCI / SCI / 2,000
+  went from 77.8% to 76.2% with a client that stops at once and from 87.1%
+  to 82.8% with the budgeted client. A prediction good to a few tens of
+  byte times would need a model of ``B`` that follows the lane and the WAN
+  TX FIFO frame by frame, which we have not built.
 * **Quanta that follow the client's stop.** The pause ends at ``R`` for any
   client when the quanta also cover the WAN work that the client adds after
   our PAUSE frame, which the client RX side shows. With that work taken from
@@ -961,8 +963,8 @@ client.
   64 / SCI / SCI / 1,518 with the budgeted client fell from 99.1% to 88.3%,
   and no mix beside 2,000-byte ingress gained more than 2.3 points. With
   the quanta also leaving out the held frame (the likely wait below),
-  64 / SCI / SCI / 1,518 reached 96.9% with a client that
-  stops at once, but 64 / no SCI / no SCI / 2,000 fell from 92.2% to 86.6%.
+  64 / SCI / SCI / 1,518 reached 96.9% with a client that stops at once,
+  but 64 / no SCI / no SCI / 2,000 fell from 92.2% to 86.6%.
   ``T`` stays sized for the slowest client, so the lever cannot raise the
   stop of a fast client.
 * **Extension that counts the refill.** After a pause that drains ``B``

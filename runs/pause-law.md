@@ -1034,9 +1034,9 @@ means in percent. F is the client that stops at once, B the budgeted one.
   ingress frame end, from the ingress period of the last two releases and
   the client's work after the previous PAUSE frame. Its prediction of `B`
   at the target was off by 200 to 300 byte times in the traces (`B` at the
-  first target 593 against 854 predicted), from the steps of `B` (the
-  overhead counted while the PAUSE buffer holds whole frames, the WAN TX low
-  watermark) and the unpublished start of each frame. The stops stayed
+  first target 593 against 854 predicted). `B` rose in steps of about 130
+  byte times, and the client's work after the PAUSE frame (696 byte times)
+  exceeded the rise of `B` it caused by about 90. The stops stayed
   spread and the lever lost up to 12 points (64 / no SCI / no SCI / 2,000
   with a client that stops at once).
 
