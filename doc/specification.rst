@@ -741,13 +741,13 @@ that the law proves misses 16 us by 0.06 us and stays a known miss. The law
 simulation gives 15.16 us at most beside 1,518-byte ingress, and the long
 cases 14.32 us (STD) and 14.47 us (XPN) on 2c28cba.
 
-The egress figure is a bound on the backlog at the stop. On 2c28cba the
-long case ``burst1518_react`` (XPN) measured a 64-byte frame of W1 at
-16.21 us, above the bound of 15.96 us, at the end of a run of 64-byte frames
-whose latency rose by 0.26 us each. Its 1,518-byte frames stayed within
-14.18 us. The run of the same case on 3a1ab2b,
-with ``R`` of 336, reached 15.92 us. We have not traced which term of the
-bound the client's skid exceeds there, and the miss is listed.
+The egress figure is a bound on the backlog at the stop, and the `Latency`_
+section gives it for egress in any mix. On 2c28cba the long case
+``burst1518_react`` (XPN) measured a 64-byte frame of W1 at 16.21 us, above
+15.96 us, at the end of a run of 64-byte frames whose latency rose by
+0.26 us each. Its 1,518-byte frames, which the bound at the pins concerns,
+stayed within 14.18 us. The same case reached 15.92 us on 3a1ab2b, with
+``R`` of 336. We have not traced it, and the miss is listed.
 
 No bound on the number of PAUSE frames is given. A PAUSE frame sent on an
 idle client TX adds lag that is gone before it delays anything, so the law
