@@ -745,9 +745,31 @@ The egress figure is a bound on the backlog at the stop, and the `Latency`_
 section gives it for egress in any mix. On 2c28cba the long case
 ``burst1518_react`` (XPN) measured a 64-byte frame of W1 at 16.21 us, above
 15.96 us, at the end of a run of 64-byte frames whose latency rose by
-0.26 us each. Its 1,518-byte frames, which the bound at the pins concerns,
-stayed within 14.18 us. The same case reached 15.92 us on 3a1ab2b, with
-``R`` of 336. We have not traced it, and the miss is listed.
+0.26 us each. Its 1,518-byte frames stayed within 14.18 us, but a
+1,518-byte frame at the same place in the queue would have seen the same
+latency, since latency runs to the first bit out. The PAUSE logic and the
+client RX pins of C1 show the cause:
+
+* a PAUSE frame of 22 quanta (11.26 us) ended at 1,003.14 us, at the gap
+  between two 2,000-byte ingress frames;
+* the budgeted client began a 1,518-byte frame 2.69 us later, inside its
+  reaction, and sent it until 1,017.97 us, after its pause had run out
+  (about 1,014.9 us), so the client never paused and ``B`` did not fall;
+* the refresh requested at 1,009.35 us counted the remaining pause
+  (637 byte times) as drain, and its PAUSE frame could leave only after the
+  ingress frame in progress, at 1,019.98 us;
+* the client sent 64-byte frames from 1,018 us until its reaction to that
+  frame ran out, about 1,023 us, and ``B`` reached about 2,050 byte times.
+
+A pause shorter than the reaction plus the longest client frame (2,404 byte
+times, 38 quanta) can be lost whole to a frame begun in the reaction, and
+beside 2,000-byte ingress the next PAUSE frame can follow only one ingress
+frame later. ``T`` allows for the growth of the skid but not for a lost
+pause followed by that wait. A ``Qmin`` of 38 quanta, or a ``T`` lower by
+the growth of one lost pause, would close it at a cost in WAN rate that we
+have not simulated, so the miss is listed. A client that stops at once can
+lose a pause the same way to a frame of 1,518 bytes or more that is in
+progress when our PAUSE frame ends.
 
 No bound on the number of PAUSE frames is given. A PAUSE frame sent on an
 idle client TX adds lag that is gone before it delays anything, so the law

@@ -1161,8 +1161,42 @@ specification's bound of 15.96 us for any egress frame, at the end of a run
 of 64-byte frames whose latency rose by 0.26 us each (16.21, 15.96, 15.70,
 15.45 and 15.19 us, at 1,039 us). The case bounds its 1,518-byte frames
 only, which stayed at 14.18 us, so the checker does not fail on it. The same
-case reached 15.92 us on 3a1ab2b (`R` of 336) and 14.38 us on 4437a01. We
-have not traced it.
+case reached 15.92 us on 3a1ab2b (`R` of 336) and 14.38 us on 4437a01.
+
+We traced it on a scratch copy of 2c28cba with a `$display` in
+`kd_pause_ctrl` (every request, quanta and `ev_tx_pause`, and every 256 core
+cycles from 990 to 1,045 us), and the client frames and PAUSE frames of C1
+from `results.txt`. Times in us, `rem` and `B` in byte times:
+
+```
+PAUSE on C1 TX at 1002.640 to 1003.144 us, quanta 22
+client frame 1005.834 to 1017.969 us (12.14 us)
+PT 1006.09 B 1784 pred 2448 words 867 rem 1045 lag 152
+PR 1009.35 B 1794 pred 2304 words 663 released 620 newest 999 rem 637 lag 152 thr 1664
+PQ 1009.39 quanta 91 qb 32 ql 91
+PAUSE on C1 TX at 1019.472 to 1019.976 us, quanta 91
+PT 1022.47 B 2016 pred 2705 words 895 rem 5517 lag 208
+```
+
+The pause of 22 quanta ended at our pins at 1,003.14 us, and the budgeted
+client began a 1,518-byte frame 2.69 us later, inside its reaction. The
+frame ran until 1,017.97 us, past the end of the pause (about 1,014.9 us
+with the return), so the client never paused and `B` stayed near 1,790
+instead of falling. The refresh at 1,009.35 us counted the remaining 637
+byte times as drain, and its PAUSE frame waited for the 2,000-byte ingress
+frame in progress (663 words, as `W` said) and left at 1,019.98 us. The
+client sent 64-byte frames from 1,018 us until its reaction ran out, near
+1,023 us, and `B` reached about 2,050 byte times. A request without the
+drain credit would have come at 1,003.4 us, but its PAUSE frame could not
+have left before the same ingress frame ended, so the refresh rule is not
+the cause. The cause is a pause shorter than the reaction plus the longest
+client frame (2,404 byte times, 38 quanta), which a frame begun in the
+reaction can void, followed by one ingress frame's wait for the next PAUSE
+frame. `T` covers the skid's growth, not a lost pause. A `Qmin` of 38
+quanta or a `T` lowered by the growth of a lost pause would close it, at a
+cost in WAN rate that we did not simulate in the time left. A 1,518-byte
+frame at the same place in the queue would have seen the same 16.2 us, so
+this is a miss of the 16 us requirement with the budgeted client.
 
 The long suite on 4437a01 (the refill credit) against 2c28cba, lowest WAN
 port of each PAUSE mix with a failing bar, in percent:
