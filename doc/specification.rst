@@ -765,9 +765,13 @@ A pause shorter than the reaction plus the longest client frame (2,404 byte
 times, 38 quanta) can be lost whole to a frame begun in the reaction, and
 beside 2,000-byte ingress the next PAUSE frame can follow only one ingress
 frame later. ``T`` allows for the growth of the skid but not for a lost
-pause followed by that wait. A ``Qmin`` of 38 quanta, or a ``T`` lower by
-the growth of one lost pause, would close it at a cost in WAN rate that we
-have not simulated, so the miss is listed. A client that stops at once can
+pause followed by that wait. The law simulation of the finite long mixes
+did not meet the case (its longest egress latency over 32 runs per mix was
+14.64 us). A floor of 38 quanta on every pause would close it, but in that
+simulation it took 64 / SCI / SCI / 1,518 from 90.3% to 71.3% with a client
+that stops at once and 64 / SCI / SCI / 500 from 97.8% to 84.4%. A ``T``
+lower by the growth of one lost pause was not simulated. The miss is
+listed. A client that stops at once can
 lose a pause the same way to a frame of 1,518 bytes or more that is in
 progress when our PAUSE frame ends.
 

@@ -1192,9 +1192,22 @@ have left before the same ingress frame ended, so the refresh rule is not
 the cause. The cause is a pause shorter than the reaction plus the longest
 client frame (2,404 byte times, 38 quanta), which a frame begun in the
 reaction can void, followed by one ingress frame's wait for the next PAUSE
-frame. `T` covers the skid's growth, not a lost pause. A `Qmin` of 38
-quanta or a `T` lowered by the growth of a lost pause would close it, at a
-cost in WAN rate that we did not simulate in the time left. A 1,518-byte
+frame. `T` covers the skid's growth, not a lost pause. The law
+simulation of the eight finite mixes above, 32 runs each with either client,
+never met the case: its longest egress latency was 14.64 us. A floor of 38
+quanta on every pause (a scratch input of the simulation) would close it,
+but cost line rate everywhere:
+
+| Mix | at once, floor 0 / 38 | budgeted, floor 0 / 38 |
+|---|---|---|
+| 64 / SCI / SCI / 1,518 | 90.3 / 71.3 | 99.0 / 87.9 |
+| 64 / SCI / SCI / 2,000 | 77.3 / 63.8 | 86.0 / 91.7 |
+| 64 / no SCI / no SCI / 2,000 | 92.2 / 80.2 | 99.2 / 85.4 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000 | 85.8 / 84.1 | 86.5 / 87.0 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000 | 91.8 / 77.1 | 92.0 / 86.2 |
+| 64 / SCI / SCI / 500 | 97.8 / 84.4 | 100.0 / 91.8 |
+
+A `T` lowered by the growth of one lost pause was not simulated. A 1,518-byte
 frame at the same place in the queue would have seen the same 16.2 us, so
 this is a miss of the 16 us requirement with the budgeted client.
 
