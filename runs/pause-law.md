@@ -1236,9 +1236,11 @@ port of each PAUSE mix with a failing bar, in percent:
 | `tb/netlist/check_models.py --check pause_mult --no-faults` with the credit's product as the probe | 1 passed |
 | `--suite short --variant both --jobs 4` on 2c28cba | 58 passed, 0 failed (56 passed on 1a86a55, with the credit) |
 | `python3 -m pytest -q -m "not top" tests` on 2c28cba | 214 passed |
+| `make -k io-budget unit ci-shell ci-synth faults` on 66467af | all passed in 8 min 30 s (unit-port 1,556, unit-lane 276, unit-pause 44 checks; both variants synthesized and packed; faults 8 passed, 1 listed as equivalent) |
 
 Not run: full-size place and route, the four-state run, coverage, the
-netlist smoke test and `make ci` as a whole. The lever of placed pauses and
+netlist smoke test, and `make ci` in one piece (its parts ran as above, the
+short suite with 4 jobs instead of 6). The lever of placed pauses and
 the quanta with the client's work were run in a scratch copy of the law
 simulation only, and neither went into the RTL. A feedback that shortens
 each pause by the distance of the last stop below the top of the spread
