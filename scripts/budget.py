@@ -97,6 +97,7 @@ INPUTS = {
 
     # simulation of the PAUSE loop
     "simulate_us": 1500.0,
+    "padded_simulate_us": 20000.0,   # 64-byte WAN ingress, long enough to reach the hold buffer limit
     "warmup_us": 200.0,
 }
 
@@ -466,7 +467,8 @@ class Budget:
             ["WAN RX FIFO need", "%d words" % wan_words, "HEAD, largest WAN frame without FCS, END"],
             ["hold room", "%d words" % v["hold_room_words"], "%d words for a {:,}-byte output frame, 73 in the lane (XPN), 4 spare".format(client_out) % client_out_words],
             ["hold buffer limit", "%d words" % (v["client_fifo_words"] - v["hold_room_words"]),
-             "a frame starts only below this fill"],
+             "{:,} bytes, the largest fill at which a frame starts".format(
+                 2 * (v["client_fifo_words"] - v["hold_room_words"]))],
             ["WAN TX low watermark", "%d bytes" % (2 * v["low_water_words"]),
              "covers %.0f bytes of lane delay (%d core cycles)" % (lane_bytes, lane_cycles)],
             ["WAN TX start, needed", "%d words" % need[0],
@@ -577,10 +579,13 @@ class Budget:
 
         # No drop. The lag settles below two PAUSE frames and the lead's share
         # of free time at a request, and one more PAUSE frame and one frame's
-        # free time above that at most.
+        # free time above that at most. Releases fall on the slot grid, so
+        # one frame's free time can exceed the peer's expansion by a step.
         self.lag_settle = 2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing)
-        self.lag_max = self.lag_settle + self.pause_frame + max(
-            (peer + v["icv"]) for peer in (v["sectag"], v["sectag"] + v["sci"]))
+        self.release_step = v["channels"] * v["slot_cycles"] * self.core_ns / self.byte_ns
+        self.free_piece = math.ceil(max(peer + v["icv"] for peer in (v["sectag"], v["sectag"] + v["sci"]))
+                                    + self.release_step)
+        self.lag_max = self.lag_settle + self.pause_frame + self.free_piece
         fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"]
         self.check("hold buffer fill at a frame start below the limit",
                    fill <= 2 * (v["client_fifo_words"] - v["hold_room_words"]),
@@ -802,7 +807,7 @@ class Budget:
         shown = []            # released frames not yet visible to the MAC TX, (time, bytes)
         newest = 0            # bytes of the frame released last
         client_end = 0
-        hold = 0
+        fill = 0
         hold_max = 0
         drops = 0
         pauses = 0
@@ -817,14 +822,20 @@ class Budget:
         dropping = False
         verifying = 0
         commits = []
+        # The ingress former starts a frame only while the client TX FIFO
+        # holds at most the limit in written and unread words, frames that
+        # wait for their verdict included. A frame is stored without its
+        # FCS and padding, with an END word.
         hold_limit = 2 * (v["client_fifo_words"] - v["hold_room_words"])
+        client_bytes_in = in_length - peer_e
+        stored = 2 * (math.ceil((client_bytes_in - v["fcs"]) / 2) + 1) if ingress_bytes else 0
 
         for now in range(end):
             # ingress arrivals and verdicts
             if in_period and (ingress_until is None or now < ingress_until):
                 position = (now - phase) % in_period
                 if now >= phase and position == 0:
-                    dropping = hold + (verifying + 1) * ingress_bytes > hold_limit
+                    dropping = fill > hold_limit
                     if dropping:
                         drops += 1
                         first_drop = now if first_drop is None else first_drop
@@ -885,15 +896,14 @@ class Budget:
                         busy = False
                 if tx_left == 0:
                     tx_job = None
-            hold = sum(tx_queue) + sum(size for _, size in shown) + (tx_left if tx_job is not None and tx_job[0] == "frame" else 0)
-            hold_max = max(hold_max, hold)
-
             # Released words are those of verdict-passed frames that the MAC
             # TX has not read. The MAC reads the last word a tail before the
             # frame ends on the wire.
             released = sum(tx_queue) + sum(size for _, size in shown)
             if tx_job is not None and tx_job[0] == "frame":
                 released += max(0, tx_left - v["client_tail"])
+            fill = math.ceil((released + verifying * ingress_bytes) * stored / ingress_bytes) if ingress_bytes else 0
+            hold_max = max(hold_max, fill)
 
             # client
             if client_pos is None and (egress_frames is None or sent < egress_frames):
@@ -1018,14 +1028,14 @@ class Budget:
             wan = None
             length = None
             if ingress < 0:
-                ingress, wan, length = padded, padded, 10 * v["simulate_us"]
+                ingress, wan, length = padded, padded, v["padded_simulate_us"]
             results = [self.simulate(own, peer, egress, ingress, phase, ingress_wan=wan, simulate_us=length)
                        for phase in (0, 997)]
             worst_latency = max(r["latency_us"] for r in results)
             wan_rate = lambda results: min(r["wan"] for r in results)
             share = max(r["pause_share"] for r in results)
             hold = max(r["hold_max"] for r in results)
-            drops = sum(r["drops"] for r in results)
+            drops = max(r["drops"] for r in results)
             size = "20 x 64 + 1,518" if len(egress) > 1 else "{:,}".format(egress[0])
             label = "%s / %s / %s / %s" % (size, "SCI" if own == yes else "no SCI", "SCI" if peer == yes else "no SCI",
                                            "{:,}".format(ingress) if ingress else "none")
@@ -1047,11 +1057,14 @@ class Budget:
                            "%d to %d" % (low, high))
             if wan:
                 # no law keeps both no drop and the egress pause here
-                pauses = sum(r["pauses"] for r in results)
-                self.check("at most one ingress drop per PAUSE frame, %s" % label, 0 < drops <= pauses,
-                           "%d dropped, %d PAUSE frames" % (drops, pauses))
+                for r in results:
+                    self.check("at most one ingress drop per PAUSE frame, %s" % label, 0 < r["drops"] <= r["pauses"],
+                               "%d dropped, %d PAUSE frames" % (r["drops"], r["pauses"]))
+                worst = max(results, key=lambda r: r["drops"])
+                first = "%.2f ms" % (worst["first_drop_us"] / 1000) if worst["drops"] else "none"
                 self.known.append(("ingress drops beside 64-byte WAN ingress, %s" % label,
-                                   "%d frames in %.0f us" % (drops, 2 * length)))
+                                   "%d frames in %.0f us, the first at %s, %d PAUSE frames" % (
+                                       drops, length, first, worst["pauses"])))
                 continue
             self.check("no ingress drop, %s" % label, drops == 0, "%d dropped" % drops)
             if ingress:
@@ -1154,7 +1167,7 @@ class Budget:
         self.stream_latency = stream
         self.table("latency", ["Case", "Latency", "Arithmetic"], [
             ["egress, no backlog", "%.2f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
-            ["egress, any mix", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
+            ["egress, any mix without a lost pause", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
                                                   + v["egress_slack_us"] for o, t in self.threshold.items()),
              "T + 64 + 18 + skid growth, see the PAUSE tables"],
             ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
