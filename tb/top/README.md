@@ -276,8 +276,10 @@ bars to every PAUSE mix at the pins, whatever its client:
 - **Latency.** Every 1,518-byte egress frame stays within the
   specification's bound at the pins for the channel's SCI setting (15.96 us
   with SCI, 15.88 us without), and every 1,518-byte ingress frame within
-  16 us. The egress bound holds for any mix, so every case with 64-byte
-  egress applies it to those frames too. A frame's first bit leaves after
+  16 us. The egress bound holds for any mix in which the client pauses at
+  each PAUSE frame, so every case with 64-byte egress applies it to those
+  frames too. A budgeted client that outlasts a short pause with a frame
+  begun in its reaction breaks it, a listed miss (`burst1518_react` XPN). A frame's first bit leaves after
   the same backlog at any length, so every PAUSE mix also holds its largest
   egress latency, whatever the frame's length, to the same bound (note
   `egress_any`). A PAUSE mix with 1,518-byte frames in a direction and no
