@@ -5,8 +5,9 @@ The plan was read against the requirements before design work, and every
 fault below was shown with a concrete case. Rows R1 to R10 were found in the
 first plan, R11 to R13 in the plan as amended, P1 to P6 in the rewritten
 PAUSE law, K1 to K9 in the known-wait law that replaced it, and S1 to S6 in
-the S-tag change. The fixes are in the
-specification and the unit interfaces.
+the S-tag change. Rows L1 to L6 were found in the law as built, from the
+requirements and the PAUSE and Latency sections of the specification alone.
+The fixes are in the specification and the unit interfaces.
 
 The last column names what covers each row. Top-level cases are the functions
 of ``tests/top/cases.py`` and the case files in ``tests/cases``, run against
@@ -387,6 +388,94 @@ A row marked planned has no test yet.
        of 1,080, which also covers 73 words still in the lane). The frame is
        accepted as before.
      - ``scripts/budget.py``, hold room check
+   * - L1
+     - A budgeted client begins a 1,518-byte frame in its reaction to a
+       pause of 22 quanta and sends it past the end of that pause, while
+       the refresh waits behind a 2,000-byte ingress frame, so the client
+       never pauses. Worked by hand for 64-byte egress with SCI beside
+       2,000-byte ingress without peer SCI, a 1,518-byte frame then finds
+       2,048 byte times of WAN work ahead (16.38 us, 17.04 us with what
+       ``B`` cannot see) against the bound of 15.96 us, which the text
+       claimed for every client mix.
+     - high
+     - None built. A floor of 38 quanta on every pause (the reaction and
+       the longest client frame) closes it in the law simulation but costs
+       up to 19 points of WAN rate (64 / SCI / SCI / 1,518 from 90.3% to
+       71.3% with a client that stops at once). Without the refresh credit
+       the worked case passes, but the traced one does not, because its
+       PAUSE frame still waits for the same ingress frame. The
+       specification states the corner in the threshold derivation, the
+       checks at the pins and the latency table, and it is a listed miss
+       of the 16 us limit.
+     - long case ``burst1518_react`` with the bound for any egress frame
+       (XPN fails, a 64-byte frame at 16.21 us on 2c28cba, traced in the
+       PAUSE law record); ``tests/test_top.py``
+       ``test_egress_latency_of_any_frame``
+   * - L2
+     - Beside 64-byte WAN ingress the simulation table gave 160 and 122
+       drops and the text 162 and 124 in 30 ms at 26.9% and 36.4%, below
+       the table's worst phase of 27.8% and 37.2%. At the stated 19 words
+       per PAUSE frame and PAUSE shares of 0.75% and 0.67%, 15 ms gives
+       about 8 and 0 drops.
+     - medium
+     - The simulation counted a released 64-byte frame as 64 bytes, not the
+       19 words stored, charged the starting frame whole and summed the
+       drops of its two phases. It now counts stored words by the rule of
+       the RTL (L3), runs 20 ms and gives the worse phase: 226 and 202
+       PAUSE frames, the first drop after 156 of them (13.84 and 15.54 ms),
+       70 and 46 drops, and 27.4% and 36.9% of WAN rate. The text gives
+       the same figures.
+     - ``scripts/budget.py`` (a drop in each phase, at most one per PAUSE
+       frame; at 15 ms the row without SCI drops nothing and the check
+       fails); long case ``wan64`` (first loss after about 158 PAUSE
+       frames, at 14.3 and 16.0 ms under the known-wait law)
+   * - L3
+     - The hold buffer limit read 6,048 bytes in No drop and 3,016 words
+       elsewhere, and the debt table dropped at a fill of 4,019 bytes while
+       No drop called 4,399 bytes safe.
+     - medium
+     - The RTL rule is stated once: a frame starts only while the client TX
+       FIFO holds at most 3,016 written and unread words (6,032 bytes),
+       frames waiting for their verdict included. The simulation had
+       compared released bytes plus every waiting frame plus the whole new
+       frame, one frame stricter than the RTL, and reported the released
+       bytes alone. It now applies the RTL rule and reports that fill, which
+       reaches 4,316 bytes for the law against the bound of 4,410. The
+       broken law of the debt table first drops at 1,161 and 1,130 us.
+     - ``scripts/budget.py`` (fill at a frame start 4,410 of 6,032 bytes,
+       no drop in any row with WAN frames of 65 bytes or more); the
+       top-level no-drop check
+   * - L4
+     - The lag bound took one frame's free time as 32 byte times, but
+       releases fall on the slot grid, so the pieces are 28 and 38.7 beside
+       2,000-byte ingress with SCI and up to 32 + 10.67 in a mix of lengths.
+     - medium
+     - The piece is taken as 43 byte times. The lag bound is 320 byte times
+       (was 309), the ingress stream at the lag bound 16.15 us (was
+       16.06 us, still a known miss) and the no-drop fill 4,410 bytes (was
+       4,399).
+     - ``scripts/budget.py`` (fill check, known miss printed)
+   * - L5
+     - The checks at the pins hold from the end of every reset. A client TX
+       reset of 1,000 core cycles in a 64-byte burst with SCI would let the
+       unpaused client add 508 byte times to ``B`` and give about 19.4 us
+       after the reset.
+     - low
+     - None needed. Only a tx reset takes the client TX FIFO out of
+       service, and it takes the WAN TX FIFO out as well, so the splitter
+       answers every egress frame of the reset as a channel that is down
+       (OutPktsChannelDown) and ``B`` falls. The specification now gives
+       this reason.
+     - short case ``txreset`` (every frame lost in the reset counted, both
+       variants); no PAUSE mix is run across a tx reset
+   * - L6
+     - ``ceil((B + G W - R) / 64)`` with ``B`` = 1,999 and ``W`` = 1,036 is
+       40 with SCI, not 39. The simulation summary gave 60.1% to 83.2% for
+       64-byte egress beside 2,000-byte ingress, where the row without our
+       SCI and with the peer's reads 98.3%.
+     - low
+     - Both corrected. ``Qmax`` stays 145.
+     - arithmetic in the specification, no test
 
 Resets at the pins
 ------------------
