@@ -1245,3 +1245,44 @@ the quanta with the client's work were run in a scratch copy of the law
 simulation only, and neither went into the RTL. A feedback that shortens
 each pause by the distance of the last stop below the top of the spread
 would not need an absolute model of `B`, and was not tried.
+
+## Hold buffer rule and lag piece in the law simulation
+
+Design review rows L2 to L4 found the hold buffer figures of the
+specification at odds with each other. The RTL rule is in
+`kd_former_ingress`: a frame starts while `tx_words`, the words written to
+the client TX FIFO and not yet read, is at most 3,016 (4,096 less the hold
+room of 1,080), frames that wait for their verdict included. The law
+simulation instead compared the released bytes, every waiting frame and the
+whole new frame with 6,032 bytes, charged a 64-byte WAN frame as 64 bytes
+where the FIFO stores 19 words, summed the drops of its two phases and
+reported the released bytes alone as *Hold bytes*. It now counts the stored
+words of released and waiting frames, drops a frame that starts above the
+limit, and reports that fill.
+
+The lag bound also took one frame's free time as the peer's expansion,
+32 byte times, while releases on the slot grid spread it by up to one step
+of 10.67 byte times. The piece is now 43 byte times.
+
+`python3 scripts/budget.py --write doc/specification.rst` on 6a12b2e with
+these changes, against the same command before them:
+
+| Figure | Before | After |
+|---|---|---|
+| lag bound | 309 byte times | 320 byte times |
+| ingress stream at the lag bound | 16.06 us | 16.15 us |
+| fill at a frame start, No drop | 4,399 bytes | 4,410 of 6,032 |
+| largest fill of the law, WAN frames of 65 bytes or more | 2,228 (released only) | 4,316 |
+| 64 WAN, SCI egress: drops, first drop, WAN rate | 160 in 2 x 15 ms, 27.8% | 70 in 20 ms from 13.84 ms, 27.4% |
+| 64 WAN, no SCI egress: drops, first drop, WAN rate | 122 in 2 x 15 ms, 37.2% | 46 in 20 ms from 15.54 ms, 36.9% |
+| broken law of the debt table: drops, first drop | 2 at 572 us, 2 at 741 us | 1 at 1,161 us, 1 at 1,130 us |
+
+Both phases of the 64-byte WAN rows give the same figures. With SCI egress
+226 PAUSE frames leave the limit reached after 156 of them, and without SCI
+202 do, so each later PAUSE frame costs one ingress frame. At 15 ms the row
+without SCI egress never reaches the limit, and the check that each phase
+drops at least one frame and at most one per PAUSE frame failed on it
+(`--set padded_simulate_us=15000`, 230 passed, 2 failed), so the rows run
+20 ms. `make budget` takes 68 s, as before. The RTL was not changed or run.
+The reference model drops a frame at a hold fill of 3,016 words or more,
+one word before the RTL, and was left alone.
