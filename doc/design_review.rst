@@ -461,11 +461,11 @@ A row marked planned has no test yet.
        unpaused client add 508 byte times to ``B`` and give about 19.4 us
        after the reset.
      - low
-     - None needed. Only a tx reset takes the client TX FIFO out of
-       service, and it takes the WAN TX FIFO out as well, so the splitter
-       answers every egress frame of the reset as a channel that is down
-       (OutPktsChannelDown) and ``B`` falls. The specification now gives
-       this reason.
+     - None needed. A tx reset takes the WAN TX FIFO out of service with
+       the client TX FIFO, so the splitter answers every egress frame of
+       the reset as a channel that is down (OutPktsChannelDown) and ``B``
+       falls. A core reset disables every channel until the keys are
+       installed again. The specification now gives this reason.
      - short case ``txreset`` (every frame lost in the reset counted, both
        variants); no PAUSE mix is run across a tx reset
    * - L6

@@ -724,12 +724,13 @@ any ingress mix, given:
 
 They hold from the end of every reset. While the client TX FIFO is out of
 service no PAUSE frame can leave, and a client that is not paused keeps
-sending. The only reset that takes that FIFO out of service is a tx reset,
-alone or with the core, and it takes the channel's WAN TX FIFO out with it.
-The splitter then answers every egress frame that asks for its SA as a
-channel that is down (OutPktsChannelDown), so the frames that the client
-sends during the reset are dropped and counted, and ``B`` falls instead of
-growing. Both FIFOs leave the reset through their own handshakes of a few
+sending. Two resets take that FIFO out of service. A tx reset takes the
+channel's WAN TX FIFO out with it, and the splitter then answers every
+egress frame that asks for its SA as a channel that is down
+(OutPktsChannelDown). A core reset refuses every frame and leaves every
+channel disabled until the host installs its keys again. Either way the
+frames that the client sends meanwhile are dropped, and ``B`` falls instead
+of growing. The FIFOs leave a tx reset through their own handshakes of a few
 tx and core cycles, so the law starts again from a small ``B``.
 
 * **Quanta.** Every PAUSE frame on the client TX carries quanta ``Q`` with

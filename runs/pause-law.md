@@ -1264,8 +1264,8 @@ The lag bound also took one frame's free time as the peer's expansion,
 32 byte times, while releases on the slot grid spread it by up to one step
 of 10.67 byte times. The piece is now 43 byte times.
 
-`python3 scripts/budget.py --write doc/specification.rst` on 6a12b2e with
-these changes, against the same command before them:
+`python3 scripts/budget.py --write doc/specification.rst` at e65ca9e,
+against the same command on 6a12b2e:
 
 | Figure | Before | After |
 |---|---|---|
