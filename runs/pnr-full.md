@@ -484,3 +484,34 @@ the SA table outside the centre region, which no check looks at. The shell
 check passes on all four seeds (101,034 checks each: 33,528 shell cells, 203
 I/O and 12 clock sites). `runs/placement-std.png` and `runs/placement-xpn.png`
 are seed 1 of these runs.
+
+## Seed 1 of 60b6786 before release 1.2
+
+60b6786 brings two changes that the release runs had not yet seen: the WAN
+TX FIFO shows an egress frame after 16 words instead of 48 (a parameter of
+the port and its FIFO writer), and the client and WAN TX FIFOs read through
+the EBR output register, with the MAC TX ready taken from four registers
+(`runs/ooc-port.md`). We ran seed 1 of both variants at full size with
+`make -k -j4 release-std-s1 release-xpn-s1 release-shell-s1` into a separate
+build folder, beside other work on the machine.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 106.0 | 138.1 | 157.8 | 97.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.46 ns | packed |
+| XPN 1 | 102.9 | 128.4 | 142.9 | 97.2 | no violations reported | 1204 passed, 0 failed, worst crossing 5.78 ns | packed |
+
+Both variants close every clock on seed 1. STD routed in 804 s and XPN in
+2,049 s on the loaded machine. The EBR output register replaces a fabric
+register behind each FIFO RAM, so STD uses 53,370 LUT4 and 38,122
+flip-flops (54,174 and 38,810 at release 1.1) and XPN 56,579 and 42,567
+(57,383 and 43,255). The shell check passes with 96,558 checks, fewer than
+the 101,034 of release 1.1 because the shell has fewer cells. The worst
+clk_tx path of XPN now starts at the PAUSE quanta that cross from the
+client RX side:
+
+```
+Source client[1].port.honour_crossing.dst_data_TRELLIS_FF_Q.Q
+Net    client[1].port.hold_quanta_tx[0] (5,3) -> (8,3)
+```
+
+The other seeds of these changes were run only in the release runs below.
