@@ -53,6 +53,8 @@ module kd_mac_tx #(
   reg  [21:0] hold;            // PAUSE honour, byte times left
   reg         hold_zero;
   reg         hold_one;        // hold at 1, one cycle ahead of the compare
+  reg         hold_load;       // PAUSE received in the last cycle
+  reg         hold_load_zero;  // its quanta are zero
 
   wire [1:0]  rd_ctl = rd_data[17:16];
   wire        rd_end = rd_ctl == `KD_CTL_END;
@@ -156,7 +158,11 @@ module kd_mac_tx #(
   wire [11:0] bytes_next = bytes + 12'd1;
 
   // PAUSE honour, quanta of 512 bit times
-  wire hold_zero_next = hold_valid ? hold_quanta == 16'd0 : hold_zero || hold_one;
+  // A received PAUSE is loaded one cycle after it crosses, with its zero test
+  // registered, because the test of all 16 bits in front of the ready decode
+  // was the longest clk_tx path at full size. The crossing holds the quanta
+  // until its next transfer, many cycles later.
+  wire hold_zero_next = hold_load ? hold_load_zero : hold_zero || hold_one;
   wire idle_next      = (state == S_IDLE && !pause_valid && !(start_data && data_head)) ||
                         (state == S_GAP && step == 4'd10);
 
@@ -183,6 +189,7 @@ module kd_mac_tx #(
       hold        <= 22'd0;
       hold_zero   <= 1'b1;
       hold_one    <= 1'b0;
+      hold_load   <= 1'b0;
       tx_en       <= 1'b0;
       tx_er       <= 1'b0;
       tx_data     <= 8'h00;
@@ -198,9 +205,11 @@ module kd_mac_tx #(
       tx_er   <= state == S_FCS && step == 4'd3 && bad;
       tx_data <= out_byte;
 
-      hold_zero <= hold_zero_next;
-      hold_one  <= !hold_valid && hold == 22'd2;
-      if (hold_valid)
+      hold_load      <= hold_valid;
+      hold_load_zero <= hold_quanta == 16'd0;
+      hold_zero      <= hold_zero_next;
+      hold_one       <= !hold_load && hold == 22'd2;
+      if (hold_load)
         hold <= {hold_quanta, 6'd0};
       else if (!hold_zero)
         hold <= hold - 22'd1;
