@@ -54,6 +54,120 @@ Outside CI:
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed. Every stage is redone when the content of its inputs changes.
 
+## Release 1.2
+
+Release 1.2 is commit d0d17f4. Since release 1.1 it shows an egress frame to
+the WAN MAC TX after 16 words instead of 48, which takes about 0.4 us off the
+egress start (`runs/egress-start.md`), reads the client and WAN TX FIFOs
+through the EBR output register and registers the MAC TX's ready terms and
+its PAUSE quanta zero test (`runs/ooc-port.md`), and lowers the PAUSE law's
+resume level from 336 to 296 byte times to follow the shorter start
+(`runs/pause-law.md`). The long suite has one bar per mix, taken from the
+specification's rate limits, and a twin with a client that reacts as
+budgeted for every PAUSE mix, and every PAUSE mix holds its largest egress
+latency of any frame length to the specification's bound
+(`runs/tb-long-bars.md`). `make -k -j12 release` ran on a clean clone of
+d0d17f4 with an empty build folder and an empty HOME and took 60
+minutes.
+
+A fresh design review of the PAUSE law (rows L1 to L6) corrected the law
+simulation's count of 64-byte WAN frames, its hold buffer rule and the lag
+bound in `scripts/budget.py` and the specification, and found the lost pause
+listed under the known issues. Later commits change only documents, run
+records and the figures that the release rewrites (the I/O budget figures
+and tables, the floorplan table and the placement pictures).
+
+A first release run, of 6a12b2e, missed clk_tx on XPN seed 1 (119.2 MHz),
+XPN seed 2 and STD seed 4, every time on the zero test of the PAUSE quanta
+that cross from the client RX side. d0d17f4 registers that test. The record
+of both runs is in `runs/pnr-full.md`.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 108.6 | 150.5 | 147.3 | 96.9 | no violations reported | 1204 passed, 0 failed, worst crossing 6.11 ns | packed |
+| STD 2 | 106.8 | 150.7 | 150.0 | 99.2 | no violations reported | 1204 passed, 0 failed, worst crossing 5.64 ns | packed |
+| STD 3 | 101.0 | 147.8 | 142.9 | 93.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.71 ns | packed |
+| STD 4 | 107.8 | 152.4 | 147.1 | 98.0 | no violations reported | 1204 passed, 0 failed, worst crossing 5.65 ns | packed |
+| XPN 1 | 101.8 | 150.0 | 148.4 | 97.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.20 ns | packed |
+| XPN 2 | 103.2 | 137.4 | 146.6 | 95.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.74 ns | packed |
+| XPN 3 | 104.5 | 147.8 | 150.2 | 104.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.95 ns | packed |
+| XPN 4 | 99.5 | 148.6 | 154.8 | 96.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.94 ns | packed |
+
+Both variants meet every clock, hold included, on all four seeds: STD
+clk_core 101.0 to 108.6 MHz and clk_tx 147.8 to 152.4 MHz, XPN clk_core
+99.5 to 104.5 MHz and clk_tx 137.4 to 150.0 MHz. The registered zero test took
+clk_tx on the worst seed from 119.2 MHz (6a12b2e) to 137.4 MHz. The worst
+clk_tx paths are now the FCS of a PAUSE frame being sent, the commit RAM
+read of a client TX FIFO and the PAUSE request crossing, 6.6 to 7.3 ns. No run reports a hold
+violation, every crossing is within its bound (worst 6.20 ns against
+8 ns), and every bitstream packs. The shell check passes on all four seeds:
+the same region for all 32,132 shell cells and the same 203 I/O and 12 clock
+sites in both variants, no shell cell outside its region (96,846 checks per
+seed). The EBR output register replaces a fabric register behind each FIFO
+RAM, so the shell has fewer cells than at release 1.1 (33,528). XPN routed in
+1,652 to 2,076 s and STD in 596 to 937 s. STD uses 53,466 LUT4 (64%), 38,138
+flip-flops and 126 EBR, XPN 56,675 LUT4 (68%), 42,583 flip-flops and 158
+EBR. Coverage is 97.2% (3,099 of 3,187 lines), the four-state run and the
+netlist smoke test (an S+C tagged frame each way, 22 model checks first)
+pass on both variants, and the Murphi models pass their 18 checks.
+
+### Long suite
+
+WAN TX busy is the range over the four WAN ports while every input is
+loaded, and the bar is the specification's rate limit for the mix less
+3 points, or 97% where the limit is line rate. Egress latency is the largest
+of any frame. The cases named `_react` use a client that keeps sending for
+the specification's budgeted reaction of 3.004 us after each PAUSE frame; the
+others use a client that stops at once. The twins of `rate1518` and
+`rate2000` were dropped because their clients start too few frames to
+exercise the reaction (`runs/tb-long-bars.md`).
+
+| Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
+|---|---|---|---|---|---|---|---|
+| `rate64` | 64 / 64 | 100.0 | 99.5 to 99.8 | 97.0 | 13.17 / 13.20 us | 0 / 0 | pass / pass |
+| `rate1518` | 1,518 / 1,518 | 100.0 | 99.9 to 100.0 | 97.0 | 8.61 / 8.63 us | 0 / 0 | pass / pass |
+| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 7.06 / 7.25 us | 0 / 0 | pass / pass |
+| `pausemix` | 20 x 64 + 1,518 / 2,000 | 87.6 to 95.3 | 83.5 to 89.9 | 97.0 | 13.21 / 13.14 us | 0 / 0 | fail / fail |
+| `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
+| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 94.3 to 95.2 | 91.6 to 94.8 | 97.0 | 13.46 / 13.46 us | 0 / 0 | fail / fail |
+| `mix64_300` | 64 / 300 | 99.3 to 99.9 | 99.2 to 99.5 | 97.0 | 13.31 / 13.46 us | 0 / 0 | pass / pass |
+| `mix64_1518` | 64 / 1,518 | 90.4 to 90.9 | 89.5 to 89.9 | 97.0 | 12.91 / 13.15 us | 0 / 0 | fail / fail |
+| `mix64_2000` | 64 / 2,000 | 73.9 to 76.8 | 76.1 to 79.6 | 97.0 | 13.10 / 13.22 us | 0 / 0 | fail / fail |
+| `rate64_nosci` | 64 / 64, no SCI | 99.7 to 100.0 | 99.8 to 100.0 | 97.0 | 13.38 / 13.64 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci` | 64 / 2,000, no SCI | 92.3 to 92.6 | 91.9 to 92.2 | 97.0 | 13.39 / 13.58 us | 0 / 0 | fail / fail |
+| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 93.2 to 93.3 | 92.9 to 93.3 | 97.0 | 13.33 / 13.14 us | 0 / 0 | fail / fail |
+| `rate64_stag` | 64 / 64, S+C tags | 100.0 | 100.0 | 97.0 | 13.05 / 13.22 us | 0 / 0 | pass / pass |
+| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 95.1 to 95.5 | 84.2 to 91.0 | 97.0 | 13.19 / 13.21 us | 0 / 0 | fail / fail |
+| `mix64_500` | 64 / 500 | 97.8 to 98.0 | 97.8 to 99.0 | 97.0 | 12.91 / 13.18 us | 0 / 0 | pass / pass |
+| `mix64_1518_nosci` | 64 / 1,518, no SCI | 94.2 to 95.3 | 94.1 to 95.3 | 97.0 | 13.36 / 13.59 us | 0 / 0 | fail / fail |
+| `wan64` | 64 / 64-byte WAN frames, paused egress | 25.5 to 34.9 | 25.0 to 34.6 | 23.8 / 33.3 | 13.26 / 13.25 us | 220 / 224 | pass / pass |
+| `client_pause` | 64 / 604, client pauses the client TX | 44.3 to 48.3 | 44.1 to 44.2 | none | 13.23 / 13.56 us | 20 / 20 | pass / pass |
+| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.09 / 14.17 us | 0 / 0 | pass / pass |
+| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.55 / 14.79 us | 0 / 0 | pass / pass |
+| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.63 / 14.50 us | 0 / 0 | pass / pass |
+| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.2 to 99.7 | 99.2 to 99.7 | 97.0 | 14.04 / 14.18 us | 0 / 0 | pass / pass |
+| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 86.8 to 90.5 | 85.8 to 90.1 | 97.0 | 14.48 / 14.49 us | 0 / 0 | fail / fail |
+| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.33 / 14.28 us | 0 / 0 | pass / pass |
+| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 100.0 | 99.8 to 100.0 | 97.0 | 14.14 / 14.35 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 99.1 to 99.6 | 98.4 to 98.7 | 97.0 | 14.21 / 14.35 us | 0 / 0 | pass / pass |
+| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 80.8 to 91.4 | 82.7 to 90.4 | 97.0 | 14.33 / 14.16 us | 0 / 0 | fail / fail |
+| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 96.2 to 99.8 | 95.6 to 99.6 | 97.0 | 14.34 / 14.35 us | 0 / 0 | fail / fail |
+| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 85.2 to 91.5 | 81.8 to 87.3 | 97.0 | 14.32 / 16.21 us | 0 / 0 | fail / fail |
+| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.05 / 14.20 us | 0 / 0 | pass / pass |
+| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 88.8 to 93.4 | 86.3 to 91.4 | 97.0 | 14.22 / 14.17 us | 0 / 0 | fail / fail |
+| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 30.3 to 38.9 | 29.9 to 38.5 | 23.8 / 33.3 | 14.22 / 14.29 us | 214 / 219 | pass / pass |
+
+The long suite passes 38 of its 64 runs. Every failure is a WAN-rate bar
+of a mix with short egress beside 1,518 or 2,000-byte ingress or a burst
+mix, and `burst1518_react` XPN also fails the bound for any egress frame
+(a 64-byte frame at 16.21 us after a lost pause). No frame is lost in any
+case whose WAN frames have 65 bytes or more, and every PAUSE frame carries
+22 to 145 quanta. The figures are those of the PAUSE law record's run of
+2c28cba, whose RTL differs only in the clk_tx changes, to within 0.1 point in
+one case (`client_pause`). The egress start of the short suite's
+`egress_start` case is at most 1.959 us (STD) and 2.162 us (XPN) on this
+run.
+
 ## Release 1.1
 
 Release 1.1 is commit 4e8bff1. It adds the S-tag in clear to both variants
@@ -104,41 +218,9 @@ model checks first) pass on both variants, and the Murphi models pass their
 18 checks. The long suite passes 25 of its 48 runs, and every failure is a
 WAN-rate bar.
 
-### Long suite
-
-WAN TX busy is the range over the four WAN ports while every input is
-loaded, and the bar is the specification's rate limit for the mix less
-3 points, or 97% where the limit is line rate. Egress latency is the largest
-of any frame. The cases marked "client reacts in 3.004 us" use a client that
-keeps sending for the specification's budgeted reaction after each PAUSE
-frame; the others use a client that stops at once.
-
-| Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
-|---|---|---|---|---|---|---|---|
-| `rate64` | 64 / 64 | 99.9 to 100.0 | 99.8 to 100.0 | 97.0 | 12.98 / 13.17 us | 0 / 0 | pass / pass |
-| `rate1518` | 1,518 / 1,518 | 100.0 | 99.9 to 100.0 | 97.0 | 8.77 / 8.73 us | 0 / 0 | pass / pass |
-| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 7.27 / 7.25 us | 0 / 0 | pass / pass |
-| `pausemix` | 20 x 64 + 1,518 / 2,000 | 79.9 to 89.8 | 81.1 to 85.4 | 97.0 | 13.16 / 13.23 us | 0 / 0 | fail / fail |
-| `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
-| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 84.5 to 94.7 | 89.8 to 91.8 | 97.0 | 13.56 / 13.72 us | 0 / 0 | fail / fail |
-| `mix64_300` | 64 / 300 | 99.7 to 99.9 | 99.1 to 99.5 | 97.0 | 13.56 / 13.50 us | 0 / 0 | pass / pass |
-| `mix64_1518` | 64 / 1,518 | 90.2 to 90.5 | 89.9 to 91.3 | 97.0 | 12.96 / 13.16 us | 0 / 0 | fail / fail |
-| `mix64_2000` | 64 / 2,000 | 73.9 to 76.9 | 70.8 to 76.4 | 97.0 | 12.95 / 13.19 us | 0 / 0 | fail / fail |
-| `rate64_nosci` | 64 / 64, no SCI | 99.9 to 100.0 | 99.8 to 99.9 | 97.0 | 13.44 / 13.56 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci` | 64 / 2,000, no SCI | 91.8 to 92.0 | 91.7 to 92.0 | 96.8 | 13.44 / 13.57 us | 0 / 0 | fail / fail |
-| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 93.3 to 93.4 | 93.1 to 93.4 | 97.0 | 13.17 / 13.29 us | 0 / 0 | fail / fail |
-| `rate64_stag` | 64 / 64, S+C tags | 99.9 to 100.0 | 99.8 to 100.0 | 97.0 | 13.08 / 13.14 us | 0 / 0 | pass / pass |
-| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 78.7 to 89.8 | 84.3 to 86.3 | 97.0 | 13.56 / 13.16 us | 0 / 0 | fail / fail |
-| `mix64_500` | 64 / 500 | 98.9 to 99.1 | 98.5 to 99.0 | 97.0 | 13.61 / 13.42 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci` | 64 / 1,518, no SCI | 95.0 to 98.6 | 96.0 to 98.5 | 97.0 | 13.35 / 13.60 us | 0 / 0 | fail / fail |
-| `wan64` | 64 / 64-byte WAN frames, paused egress | 24.5 to 34.1 | 23.7 to 33.5 | 23.8 / 33.3 | 13.34 / 13.36 us | 228 / 235 | pass / fail |
-| `client_pause` | 64 / 604, client pauses the client TX | 42.4 to 42.5 | 42.1 to 42.4 | none | 13.10 / 13.23 us | 20 / 20 | pass / pass |
-| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.1 to 99.5 | 98.7 to 99.3 | 97.0 | 14.01 / 14.18 us | 0 / 0 | pass / pass |
-| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 83.0 to 90.1 | 85.4 to 88.2 | 75.5 | 14.64 / 14.24 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 99.1 to 99.5 | 98.5 to 98.9 | 75.9 | 14.14 / 14.31 us | 0 / 0 | pass / pass |
-| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 79.9 to 86.3 | 81.4 to 88.9 | 97.0 | 14.19 / 14.26 us | 0 / 0 | fail / fail |
-| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 95.1 to 97.3 | 90.1 to 95.3 | 97.0 | 14.43 / 14.28 us | 0 / 0 | fail / fail |
-| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 85.2 to 91.2 | 85.8 to 94.5 | 97.0 | 14.33 / 14.06 us | 0 / 0 | fail / fail |
+The long suite of release 1.1 passed 25 of its 48 runs, every failure a
+WAN-rate bar. With one bar per mix and a twin for every PAUSE mix, the same
+RTL passes 37 of 64 runs (a907a1e, `runs/tb-long-bars.md`).
 
 ### Tag growth
 
@@ -192,50 +274,53 @@ WAN-rate bars, so `make release` ended with errors.
 
 ## Targets
 
-Figures of release 1.1 (4e8bff1) unless a row says otherwise.
+Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.5 to 100% busy with 64-byte frames both ways (also with S+C tags and without SCI), beside 300 and 500-byte ingress, and 99.9 to 100% with 1,518 and 2,000-byte frames; short egress beside 1,518 or 2,000-byte ingress 70.8 to 98.6% against a bar of 97% with a client that stops at once, and 98.5 to 99.5% beside 1,518 and 2,000-byte ingress with a client that reacts as budgeted; burst mixes 79.9 to 97.3% (see the known issues) | long suite of the release | met in part |
-| added latency, 1,518-byte frame, 16 us | egress at most 13.72 us for any frame of any long case, and 14.64 us with a client that keeps sending for the budgeted 3.004 us; ingress stream of 1,518-byte frames 14.47 us at most; 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met, except behind long ingress frames |
-| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more; 64-byte WAN ingress beside paused egress loses 46 to 71 frames per channel in 20 ms, at most one per PAUSE frame | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | STD on seeds 1, 2 and 3 (clk_core 105.5 to 114.4 MHz against 93.75, clk_tx 125.7 to 138.5 against 125), seed 4 misses clk_tx at 124.9; XPN on seeds 1, 2 and 4 (clk_core 100.5 to 108.8, clk_tx 126.4 to 127.7), seed 3 misses clk_tx at 121.1; no hold violation reported on any seed | release place and route | met |
-| every crossing listed, synchronized and bounded | 1,204 checks per run, every crossing endpoint classified, worst routed delay 6.57 ns against 8 ns | `scripts/check_pnr.py` on every release run | met |
-| same pins and shell regions in both variants | same region for all 33,528 shell cells and the same 203 I/O and 12 clock sites on every seed, no shell cell outside its region after the pre-route repair | `scripts/check_shell.py` per seed | met |
+| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.8 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags and without SCI), 100% there with the budgeted client, and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 89.5 to 95.3% with a client that stops at once and 99.2 to 100% with the budgeted client; beside 2,000-byte ingress 73.9 to 92.6% with a client that stops at once, 98.4 to 99.6% with the budgeted client without SCI and 85.8 to 90.5% with SCI; burst mixes 80.8 to 99.8%; every bar 97% | long suite of the release | met in part (38 of 64 runs; every miss in the known issues) |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.18 us for a 1,518-byte frame in any long case with either client; every frame of every long case within 14.79 us except one 64-byte frame of `burst1518_react` XPN at 16.21 us after a lost pause; ingress stream of 1,518-byte frames 14.47 us at most; 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met, except behind long ingress frames and after a lost pause with the budgeted client |
+| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 42 to 69 frames per channel in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
+| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 101.0 to 108.6 MHz against 93.75, clk_tx 147.8 to 152.4 against 125), XPN on all four seeds (clk_core 99.5 to 104.5, clk_tx 137.4 to 150.0); no hold violation reported on any seed | release place and route | met on every seed |
+| every crossing listed, synchronized and bounded | 1,204 checks per run, every crossing endpoint classified, worst routed delay 6.20 ns against 8 ns | `scripts/check_pnr.py` on every release run | met |
+| same pins and shell regions in both variants | same region for all 32,132 shell cells and the same 203 I/O and 12 clock sites on every seed, no shell cell outside its region after the pre-route repair | `scripts/check_shell.py` per seed | met |
 | bitstream packs | all eight runs pack | release place and route | met |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
-| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
-| line coverage of the RTL by the testbench, 90% | 97.2% (3,085 of 3,173 lines) | short suite with coverage in the release | met |
-| smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (21 model checks passed first) | `make tb-netlist` in the release | met |
+| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.92 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
+| line coverage of the RTL by the testbench, 90% | 97.2% (3,099 of 3,187 lines) | short suite with coverage in the release | met |
+| smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first) | `make tb-netlist` in the release | met |
 | four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
 | SA, PN and replay protocol | 18 model checks passed, planted faults caught | `make model` in the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
-| S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
-| size, about 54,000 LUTs | STD 54,174 LUT4 (64%), 38,810 flip-flops, 126 EBR; XPN 57,383 LUT4 (68%), 43,255 flip-flops, 158 EBR | release place and route, seed 1 | met |
+| S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
+| size, about 54,000 LUTs | STD 53,466 LUT4 (64%), 38,138 flip-flops, 126 EBR; XPN 56,675 LUT4 (68%), 42,583 flip-flops, 158 EBR | release place and route, seed 1 | met |
 | CI plants at least three bugs, one in constraints or flow | eight planted faults caught, one more listed as equivalent | CI | met |
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| clk_tx of client port 0 on two seeds | STD seed 4 misses clk_tx at 124.9 MHz and XPN seed 3 at 121.1 MHz; every other clock and seed meets | the path from the MAC TX's `hold_zero` through four LUTs into the clock enable of the TX FIFO's `frames_read` has about 7 ns of routing between the MAC TX and the FIFO's EBR column; the registered ready took it from 119.4 to 134.8 MHz on one seed, and the EBR output net caps the port alone at 159 to 165 MHz |
-| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.1, both variants, bar 97%: `mix64_1518` 89.9 to 91.3%, `mix64_1518_nosci` 95.0 to 98.6%, `mix64_2000` 70.8 to 76.9%, `mix64_2000_nosci` 91.7 to 92.0% (bar 96.8%), `pausemix` 79.9 to 89.8%, `pausemix_stag` 78.7 to 89.8%, `pausemix_nosci` 84.5 to 94.7%, `burst1518` 93.1 to 93.4%; every port within 3 points of the law simulation of its finite mix | three laws have been tried (release 1.0, the known-wait law, and its second step). A PAUSE frame can leave only between two ingress frames, and the request threshold is sized for a client that reacts in the budgeted 3.0 us, while the testbench's client stops at once unless a case sets a reaction, about 160 byte times lower. With a client that reacts in the budgeted 3.004 us, `mix64_1518_react` and `mix64_2000_nosci_react` reach 98.5 to 99.5% and `mix64_2000_react` 83.0 to 90.1% (bar 75.5%), all passing (release 1.1). For such a client the specification gives, at the mean stop, 96.2%, 98.8%, 67.7%, 71.3%, 89.1% (also with tags), 100% and 84.3% for these mixes in their order, and 94.0% at best beside 2,000-byte ingress; with a client that reacts as budgeted the law simulation reaches 99.1% beside 1,518-byte ingress. A pause ended at an ingress frame boundary would reach about 96% and is not built (specification, PAUSE; `runs/pause-law.md`) |
-| WAN rate of the burst mixes with a client that reacts as budgeted | `pausemix_react` 79.9 to 88.9%, `pausemix_nosci_react` 90.1 to 97.3%, `burst1518_react` 85.2 to 94.5% against 97%, both variants, within 0.5 points of the law simulation | after a burst the pauses run 42 to 56 quanta and leave the WAN idle; the specification's stop table gives these mixes 100% at the mean stop, which the law simulation contradicts; the cause within the law is not traced (`runs/pause-law.md`, Client that reacts as budgeted) |
-| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 46 to 71 ingress frames per channel in 20 ms from about 14 ms on, at most one per PAUSE frame after the first; XPN misses its WAN-rate bar on W1 by 0.1 point (23.7% against 23.8%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; one to three losses per channel beyond one per PAUSE frame are not traced (`runs/tb-pause-corners.md`) |
-| ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.06 us at the law's lag bound | no store-and-forward design can meet it; arithmetic in the specification (Latency) |
-| client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag now carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
+| clk_tx margin at full size | every seed of both variants meets clk_tx (137.4 to 152.4 MHz); the first release run of 6a12b2e missed it on XPN seeds 1 and 2 and STD seed 4 | the zero test of the PAUSE quanta was registered in d0d17f4 (`runs/pnr-full.md`); the margin of 10% on XPN seed 2 is the least |
+| egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`) |
+| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.2, both variants: `mix64_1518` 89.5 to 90.9%, `mix64_1518_nosci` 94.1 to 95.3%, `mix64_2000` 73.9 to 79.6%, `mix64_2000_nosci` 91.9 to 92.6%, `pausemix` 83.5 to 95.3%, `pausemix_stag` 84.2 to 95.5%, `pausemix_nosci` 91.6 to 95.2%, `burst1518` 92.9 to 93.3%, against 97%; every port within 3 points of the law simulation of its finite mix or above it | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
+| WAN rate with a client that reacts as budgeted | release 1.2, both variants: `mix64_2000_react` 85.8 to 90.5%, `pausemix_react` 80.8 to 91.4%, `pausemix_stag_react` 86.3 to 93.4%, `pausemix_nosci_react` 95.6 to 99.8%, `burst1518_react` 81.8 to 91.5%; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.4 to 100%), against 97% | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |
+| WAN rate above the law simulation | `pausemix` and `pausemix_stag` of STD run 5.5 and 5.7 points above the top of their law simulation | not traced; every other port is within 3 points of its simulation |
+| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 42 to 69 ingress frames per channel in 20 ms, the first after 14.4 to 16.2 ms, at most one per PAUSE frame after the first, and `wan64_react` the same; both pass their WAN-rate bars (25.0 to 38.9%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
+| ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
+| client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
-| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; the PAUSE controller has since grown from 319 to 340 LUT4 and 393 to 561 flip-flops per channel | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; the design as a whole stays within the specification's totals |
+| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000 | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; the design as a whole stays within the specification's totals (STD 53,466 LUT4 at release 1.2) |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
-| port clk_tx out of context | client port 159.0 to 164.3 MHz against 166 (WAN port 165.9) | the inferred FIFO RAM has no output register, so one EBR output net decides it; at full size two of the eight release runs miss clk_tx (listed above) |
-| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; the egress start with two tags has not been measured on its own |
+| client port clk_tx out of context | 158.9 MHz on seed 1 against 166 (167.7 and 169.8 on seeds 2 and 3, 62c1030); rxc 170.4 to 191.8 | seed 1 is limited by the commit RAM read of the TX FIFO (6.29 ns, 3.3 ns of routing), which is not the worst clk_tx path in any full-size run (`runs/ooc-port.md`) |
+| egress start | at most 2.011 us (STD) and 2.186 us (XPN) over zero, one and two tags, against the specification's bound of 2.15 and 2.36 us | the SA table answers one frame start at a time, so four channels that publish together wait up to 246 ns (STD) or about 300 ns (XPN); it is now the largest variable piece of the start and was left alone (`runs/egress-start.md`) |
+| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
 | egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
 | testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | survivors are listed in `runs/probe.md`; F006 widens a sum that is cut to the 16-bit address |
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | the latch comes out of reset naming that counter |
 | tx-domain reset alone | exists only in the testbench (forced) | the design has no source of it; a PLL unlock resets core and tx together |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | the case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns |
-| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run | the cases and checks named in `runs/tb-pause-corners.md` and `runs/tb-stag.md` |
+| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack; the long suite's checks were shown to fail on doctored result files by a script outside the repository, except the bound for any egress frame, which `tests/test_top.py` covers | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
-| cells outside their region in lanes and centre | 5 to 27 cells per release run before the pre-route repair, which moves them; on STD seed 4 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest); cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| XPN routing time | 1,094 to 2,014 s per seed at release 1.1 (release 1.0: 2,298 to 2,595 s); with the floorplan of 99d7a95 XPN did not route in more than 5,100 s | the egress realigner packs against the WAN strip; the lanes now end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |
+| cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
+| XPN routing time | 1,652 to 2,076 s per seed at release 1.2 (release 1.1: 1,094 to 2,014 s) | the egress realigner packs against the WAN strip; the lanes end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |

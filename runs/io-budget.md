@@ -207,3 +207,23 @@ The MISO margin is 0.26 ns smaller because the eight runs route the SCK to
 MISO path differently, up to 10.445 ns (XPN seed 3). The I/O cells and
 constraints are those of fc2f133, so the figures of that record still
 describe the design.
+
+## Release runs of d0d17f4
+
+`make release-io` rewrote `runs/io-figures.tsv` and the specification's
+tables from the eight release runs of 1.2 (label d0d17f4); the runs of
+4e8bff1 were then taken out of the file. `make io-budget` passes (19 checks):
+
+| Margin, ns | 4e8bff1, worst of eight runs | d0d17f4, worst of eight runs |
+|---|---|---|
+| RGMII RX setup / hold | 0.580 / 0.580 | 0.580 / 0.580 |
+| SPI MOSI setup / hold | 4.723 / 0.916 | 4.723 / 0.916 |
+| SPI CS_N lead / lag | 53.776 / 16.827 | 53.875 / 16.822 |
+| SPI MISO | 4.555 | 4.916 |
+| MDIO out setup / hold | 87.3 / 190.3 | 87.9 / 190.1 |
+| MDIO in setup / hold | 70.9 / 28.7 | 70.6 / 28.8 |
+
+The I/O cells and constraints did not change. The shell's figures moved by
+routing alone: the longest SCK to MISO path is 10.084 ns (STD seed 4)
+against 10.445 ns, which gives MISO 0.36 ns more, and the MDIO and CS_N
+paths moved by up to 0.6 ns, all far inside their margins.

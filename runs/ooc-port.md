@@ -387,3 +387,41 @@ Not run: `make ci` as one command (its short suites take six jobs) and so
 its total time, although CI gains no step; the netlist smoke test of the
 whole design, coverage and the long suite; full-size
 runs of the other seeds, and the shell check. The out-of-context runs print no hold analysis.
+
+## PAUSE quanta zero test registered
+
+The release runs of 6a12b2e missed clk_tx on STD seed 4 (124.2 MHz), XPN
+seed 1 (119.2 MHz) and XPN seed 2 (123.4 MHz), every time on the chain shown
+above: the zero test of the 16 quanta bits from the honour crossing, five
+LUTs deep, then 2.2 to 2.6 ns of routing to the ready decode of `idle_take`.
+
+```
+Source client[0].port.honour_crossing.dst_data_TRELLIS_FF_Q.Q           (XPN seed 1)
+Net    client[0].port.mac_tx.hold_zero_next (4,19) -> (5,55)   2.55 ns
+Sink   client[0].port.mac_tx.idle_take_TRELLIS_FF_Q.DI        8.39 ns in all
+```
+
+The MAC TX now loads a received PAUSE one cycle after the crossing presents
+it, with the zero test registered in that cycle (`hold_load`,
+`hold_load_zero`). The crossing keeps its data until the next transfer,
+which needs a full request and acknowledge round trip, so the registered
+test always belongs to the quanta being loaded. The client honours a PAUSE
+8 ns later, far inside the 512 bit times that IEEE 802.3 Annex 31B allows.
+The quanta still cross as 16 bits, so the handshake is unchanged. Sending
+the test across the handshake had made the static placer stall above.
+
+`make unit-port` passes 1,556 checks; a copy that tests the quanta against 1
+instead of 0 fails 2 of them. Client port out of context (same commands as
+above, 62c1030):
+
+| Seed | clk_core | rxc | clk_tx | clk_tx path |
+|---|---|---|---|---|
+| 1 | 141.9 | 191.8 | 158.9 FAIL | `frames_read` through the commit RAM read into `even_read` |
+| 2 | 146.9 | 173.8 | 167.7 | |
+| 3 | 150.6 | 170.4 | 169.8 | |
+
+The quanta chain no longer appears among the reported paths. Seed 1 now
+misses 166 MHz on the commit RAM read of the TX FIFO (6.29 ns, 3.3 ns of it
+routing), which the previous step added; at full size that path has not
+been the worst one on any run. The WAN port carries the same change and was
+not rerun out of context.

@@ -284,3 +284,22 @@ seed 4 it left three SA table flip-flops outside the centre region ("no legal
 site among the 400 nearest"); they are not shell cells, and no check covers
 lane or centre regions. `check_pnr.py` reports no hold violation on any run
 and fails STD seed 4 and XPN seed 3 on clk_tx only (1,203 passed, 1 failed).
+
+## Release runs of d0d17f4
+
+The shell check passes on all four seeds of release 1.2. The EBR output
+register of the FIFO RAMs replaces a fabric register behind each EBR, so the
+shell has fewer cells than at release 1.1 (33,528):
+
+```
+shell: 32132 cells compared, 31917 fabric (51 unconstrained in both), 203 I/O sites, 12 clock sites
+check_shell: 96846 passed, 0 failed
+```
+
+The repair moved 4 to 8 cells per STD run and 5 to 16 per XPN run. On STD
+seed 2 it left three SA table flip-flops outside the centre region ("no
+legal site among the 400 nearest"); they are not shell cells, and no check
+covers lane or centre regions. `check_pnr.py` passes every run (1,204
+checks) and reports no hold violation. The first release run, of 6a12b2e,
+also passed the shell check on all four seeds (96,618 checks each) and
+failed `check_pnr.py` on clk_tx of XPN seeds 1 and 2 and STD seed 4.

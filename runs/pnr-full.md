@@ -515,3 +515,81 @@ Net    client[1].port.hold_quanta_tx[0] (5,3) -> (8,3)
 ```
 
 The other seeds of these changes were run only in the release runs below.
+
+## Release runs of 6a12b2e
+
+`make -k -j12 release` on a clean clone of 6a12b2e with an empty build
+folder and an empty HOME. The RTL is that of 60b6786 with the resume level
+of the PAUSE law lowered from 336 to 296 byte times.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 104.5 | 132.3 | 139.8 | 98.8 | no violations reported | 1204 passed, 0 failed, worst crossing 6.14 ns | packed |
+| STD 2 | 102.3 | 136.2 | 141.9 | 102.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.88 ns | packed |
+| STD 3 | 105.3 | 129.0 | 150.0 | 94.3 | no violations reported | 1204 passed, 0 failed, worst crossing 5.80 ns | packed |
+| STD 4 | 111.7 | 124.2 FAIL | 144.1 | 98.5 | no violations reported | 1203 passed, 1 failed, worst crossing 5.65 ns | packed |
+| XPN 1 | 104.2 | 119.2 FAIL | 134.1 | 98.8 | no violations reported | 1203 passed, 1 failed, worst crossing 5.53 ns | packed |
+| XPN 2 | 106.7 | 123.4 FAIL | 140.7 | 101.4 | no violations reported | 1203 passed, 1 failed, worst crossing 6.67 ns | packed |
+| XPN 3 | 102.4 | 129.4 | 137.7 | 98.4 | no violations reported | 1204 passed, 0 failed, worst crossing 6.01 ns | packed |
+| XPN 4 | 105.3 | 127.9 | 153.9 | 98.0 | no violations reported | 1204 passed, 0 failed, worst crossing 5.96 ns | packed |
+
+XPN misses clk_tx on the committed seed, so this run is not a release. The
+seed 1 run of 60b6786 above had met it at 128.4 MHz with the same netlist
+apart from one constant of the PAUSE logic. All three misses are the same
+chain, the 16-bit zero test of the PAUSE quanta that cross from the client
+RX side, five LUTs, then 2.2 to 2.6 ns of routing into the ready decode of
+the MAC TX:
+
+```
+Source client[0].port.honour_crossing.dst_data_TRELLIS_FF_Q.Q            (XPN seed 1)
+Net    client[0].port.mac_tx.hold_zero_next (4,19) -> (5,55)   2.55 ns
+Sink   client[0].port.mac_tx.idle_take_TRELLIS_FF_Q.DI         8.39 ns in all
+```
+
+The fix (62c1030) loads the quanta one cycle later with the zero test
+registered (`runs/ooc-port.md`). Everything else of the run passed: no hold
+violation, every crossing within its bound (worst 6.67 ns against 8 ns),
+every bitstream packed, the shell check on all four seeds (96,618 checks
+each), coverage 97.2% (3,096 of 3,184 lines), the four-state run, the
+netlist smoke test and the Murphi models (18 passed). STD routed in 562 to
+699 s and XPN in 1,215 to 2,226 s. The long suite passed 38 of its 64 runs,
+with the same figures as the PAUSE law record's run of 2c28cba.
+
+## Release runs of d0d17f4 (Release 1.2)
+
+`make -k -j12 release` on a clean clone of d0d17f4 with an empty build
+folder and an empty HOME. The RTL is that of 6a12b2e with the PAUSE quanta
+zero test of the MAC TX registered (62c1030).
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 108.6 | 150.5 | 147.3 | 96.9 | no violations reported | 1204 passed, 0 failed, worst crossing 6.11 ns | packed |
+| STD 2 | 106.8 | 150.7 | 150.0 | 99.2 | no violations reported | 1204 passed, 0 failed, worst crossing 5.64 ns | packed |
+| STD 3 | 101.0 | 147.8 | 142.9 | 93.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.71 ns | packed |
+| STD 4 | 107.8 | 152.4 | 147.1 | 98.0 | no violations reported | 1204 passed, 0 failed, worst crossing 5.65 ns | packed |
+| XPN 1 | 101.8 | 150.0 | 148.4 | 97.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.20 ns | packed |
+| XPN 2 | 103.2 | 137.4 | 146.6 | 95.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.74 ns | packed |
+| XPN 3 | 104.5 | 147.8 | 150.2 | 104.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.95 ns | packed |
+| XPN 4 | 99.5 | 148.6 | 154.8 | 96.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.94 ns | packed |
+
+Both variants meet every clock on all four seeds, which no earlier release
+run did. clk_tx of the worst seed rose from 119.2 MHz (6a12b2e) to
+137.4 MHz, and the clk_tx paths that remain are the FCS of a PAUSE frame
+being sent, the commit RAM read of a client TX FIFO and the PAUSE request
+crossing, 6.6 to 7.3 ns:
+
+```
+Source client[3].port.mac_tx.pause_byte_TRELLIS_FF_Q_5.Q                  (XPN seed 2)
+Sink   client[3].port.mac_tx.crc_TRELLIS_FF_Q_29.DI               7.28 ns
+```
+
+The worst clk_core path is unchanged in kind, the egress splitter's channel
+load into the reset of `local_drop` across the lane (3.2 ns in one net on
+STD seed 3). No run reports a hold violation, every crossing is within its
+bound (worst 6.20 ns against 8 ns), and every bitstream packs. STD routed in
+596 to 937 s and XPN in 1,652 to 2,076 s, beside the long suite on the same
+machine. The pre-route repair moved 4 to 16 cells per run; on STD seed 2 it
+left three SA table flip-flops outside the centre region, as on STD seed 4
+of release 1.1. The shell check passes on all four seeds with 96,846 checks
+each (32,132 shell cells, 203 I/O and 12 clock sites). `runs/placement-std.png`
+and `runs/placement-xpn.png` are seed 1 of these runs.
