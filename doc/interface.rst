@@ -104,8 +104,10 @@ client RX   into framer    client frames of 64 to 2,000 bytes at line rate; PAUS
                            consumed
 client TX   out of framer  released ingress frames, and PAUSE frames of the PAUSE law
 WAN RX      into framer    MACsec frames of 64 to 2,032 bytes at line rate; PAUSE frames
-                           are honoured by the WAN TX and consumed
-WAN TX      out of framer  protected egress frames
+                           are honoured by the WAN TX and consumed; EAPOL frames
+                           (EtherType 0x888E after SA and the tags in clear) go to the
+                           host RX buffer
+WAN TX      out of framer  protected egress frames, and host frames in clear between them
 =========== ============== ============================================================
 
 A PAUSE frame sent on a client port has DA 01-80-C2-00-00-01, SA from
@@ -234,9 +236,11 @@ Address  Name           Acc  Reset        Fields
 0x0002   CONTROL        WO   --           [0] write 1 for a core soft reset
 0x0003   IRQ_STATUS     W1C  0            [3:0] TX SA changed over, [7:4] TX PN above
                                           ``PN_WARN``, [11:8] channel went down, [15:12] egress
-                                          frame dropped for lack of a usable SA; bit ``n`` of
-                                          each group is channel ``n``
-0x0004   IRQ_ENABLE     RW   0            [15:0], same bits; ``irq`` is the OR of the enabled
+                                          frame dropped for lack of a usable SA, [19:16] frame
+                                          waiting in the host RX buffer (read only, the level of
+                                          ``HOST_RX_STAT[0]``); bit ``n`` of each group is channel
+                                          ``n``
+0x0004   IRQ_ENABLE     RW   0            [19:0], same bits; ``irq`` is the OR of the enabled
                                           status bits
 0x0005   PHY_RESET_N    RW   0x00         [7:0] level of ``phy_reset_n`` for ports 0 to 7
 0x0006   PN_WARN_LO     RW   0xC0000000   TX PN warning level, low word
@@ -261,7 +265,9 @@ The interrupt bits are set as follows:
   XPN, the low word for STD), once per such frame;
 * channel down: the channel's WAN RX clock is lost. Clearing the enable bit
   does not set it;
-* no SA: an egress frame counts as OutPktsSANotInUse.
+* no SA: an egress frame counts as OutPktsSANotInUse;
+* host frame waiting: set while the channel's host RX buffer holds a frame.
+  Writing 1 does not clear it, and releasing the frame does.
 
 A soft reset keeps the core out of service for about 280 core cycles (3 us)
 after the ``CONTROL`` write, which covers the 16 reset cycles and the sweep of
@@ -306,6 +312,58 @@ leave no trace, so the host polls busy before each command and before it
 rewrites the shadow registers. The shadow registers keep their values after
 a command, so one key can be installed into several slots. Result 4 is never
 seen over SPI, because the SPI slave discards writes until the core is ready.
+
+Host frames
+~~~~~~~~~~~
+
+Channel ``c`` at ``0x0200 + 0x10 * c``. The path is described in the
+specification (Key agreement frames).
+
+====== ================ ==== ===== ================================================================
+Offset Name             Acc  Reset Fields
+====== ================ ==== ===== ================================================================
+0x0    HOST_TX_CTRL     WO   --    [9:0] frame length in bytes without FCS. A write commits the
+                                   frame in ``HOST_TX_BUF``
+0x1    HOST_TX_STAT     RO   0     [0] busy, [3:1] result of the last commit: 0 none, 1 sent,
+                                   2 refused (EtherType), 3 refused (length), 4 discarded by a
+                                   tx reset of the WAN port
+0x2    HOST_RX_STAT     RO   0     [0] frame waiting, [26:16] its length in bytes without FCS
+0x3    HOST_RX_CTRL     WO   --    [0] write 1 to release the waiting frame
+0x4    HostTxFrames     RO   0     host frames sent, counted at the last FCS byte
+0x5    HostTxRefused    RO   0     commits refused (results 2 and 3)
+0x6    HostTxFlushed    RO   0     committed host frames discarded by a tx reset of the WAN port
+0x7    HostRxFrames     RO   0     EAPOL frames stored in the host RX buffer
+0x8    HostRxErrors     RO   0     EAPOL frames dropped with an END not good
+0x9    HostRxTooLong    RO   0     EAPOL frames dropped with a good END and more than 2,000
+                                   bytes with FCS
+0xA    HostRxFull       RO   0     EAPOL frames dropped because a frame was waiting when their
+                                   EtherType was read
+====== ================ ==== ===== ================================================================
+
+======================== ==== ==================================================================
+Address                  Acc  Content
+======================== ==== ==================================================================
+``0x0800 + 0x80 * c``    WO   ``HOST_TX_BUF``, 128 words: frame bytes ``4i`` to ``4i + 3`` in
+                              word ``i``, the first byte in bits [31:24]
+``0x1000 + 0x200 * c``   RO   ``HOST_RX_BUF``, 500 words, laid out as ``HOST_TX_BUF``. Words
+                              past the frame's length return bytes of earlier frames
+======================== ==== ==================================================================
+
+An accepted commit sets busy within 2 core cycles of the write, and busy
+clears when the frame's last FCS byte has been sent or a tx reset has
+discarded it. While busy is set, writes to ``HOST_TX_CTRL`` and
+``HOST_TX_BUF`` are ignored. A refused commit leaves busy clear and sets the
+result at once. A commit is refused with result 3 when the length is below 14
+or above 512 bytes, or ends before the EtherType that follows the tags in
+clear, and otherwise with result 2 when that EtherType is not 0x888E. The
+frame waiting bit rises within 4 core cycles of the stored frame's END
+leaving the WAN RX FIFO, about 1 us after its last FCS byte at the pins. The
+counters are 32 bits, wrap, are read live, and only a core reset clears
+them.
+
+Host frames count at their WAN port like other frames. TxFrames counts every
+host frame sent, and RxFrames, RxFcsErrors and the other receive counters
+count EAPOL frames at the MAC. TxFlushed never counts a host frame.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -439,7 +497,10 @@ a lane. The rules below are exact, so a model can count the same way.
 * **RxFlushed** adds, at an RX reset, the number of frames whose END had been
   written into the RX FIFO and of which the lane had read no word. A frame
   that the lane had begun is the channel's, and it counts there (aborted
-  when the reset cuts it).
+  when the reset cuts it). On a WAN port the host frame path reads every
+  frame ahead of the lane, and a frame that it had begun counts as the lane's
+  when it was not an EAPOL frame, and as HostRxErrors when the path had
+  taken it.
 * **TxFlushed** adds, at a tx reset, every data frame that had been made
   visible to the MAC TX and that the MAC TX had not finished. A frame is
   visible once it is committed (client port) or published (WAN port, at its
@@ -501,6 +562,50 @@ A testbench can check these counts as follows:
 A clock that stops within 4 byte times of an SFD or of the end of RX_DV, and
 a tx reset within one ``clk_tx`` cycle of a frame's last FCS byte, may count
 either way, so a testbench keeps its resets clear of those points.
+
+Key agreement sequences
+-----------------------
+
+The host runs MACsec Key Agreement for each channel through the host frame
+registers. Every access below is one SPI transfer, and a burst covers a
+buffer.
+
+To send a frame on channel ``c``:
+
+1. Read ``HOST_TX_STAT`` until busy is clear.
+2. Write the frame, without FCS, as a burst from ``0x0800 + 0x80 * c``.
+3. Write its length to ``HOST_TX_CTRL``.
+4. Read ``HOST_TX_STAT`` until busy is clear, and check the result (1 sent).
+
+To receive a frame on channel ``c``:
+
+1. Wait for ``irq`` with ``IRQ_ENABLE[16 + c]`` set, or read ``HOST_RX_STAT``
+   until its bit 0 is set.
+2. Read the length from ``HOST_RX_STAT`` and ``ceil(length / 4)`` words as a
+   burst from ``0x1000 + 0x200 * c``.
+3. Write 1 to ``HOST_RX_CTRL``. The buffer then takes the next EAPOL frame
+   whose EtherType arrives after this write.
+
+To install and change over an SA that key agreement has distributed, with
+the new AN in the slots that the current SA does not use:
+
+1. Install the RX SA with the new key and AN and next PN 1 into the RX slot
+   not in use (``SA_CMD`` 2, after the shadow writes), and poll
+   ``SA_CMD_STAT`` until busy clears with result 0.
+2. Send the MKPDU that tells the peer the SA is installed for receive, and
+   wait until the peer's MKPDUs report the same.
+3. Install the TX SA with the same key and AN and next PN 1 into the TX slot
+   that is not current (``SA_CMD`` 1), then change over to it (``SA_CMD`` 3).
+   The changeover interrupt shows the first frame sent under it.
+4. Once the peer's frames arrive under the new AN, invalidate the old RX SA
+   (``SA_CMD`` 5). A refusal with result 2 means frames of it are still in
+   the lane, and the host repeats the command.
+
+Before the exhaustion of a TX SA, which takes 48 minutes for a 32-bit PN at
+line rate with 64-byte frames, the host agrees the next SA the same way. The
+``PN_WARN`` interrupt tells it when to start. After a core reset the host
+first agrees an SA over the host frame path, while egress is blocked, and
+then installs it and enables the channel.
 
 Concurrent requests
 -------------------
@@ -606,6 +711,36 @@ shadow write while a command is busy         Ignored.
 channel going down and an egress frame       A frame that asked for its SA while the channel was up is sent
                                              normally. A frame that asks later counts as OutPktsChannelDown
                                              and takes no PN.
+============================================ ==============================================================
+
+Host frames
+~~~~~~~~~~~
+
+============================================ ==============================================================
+Requests                                     Outcome
+============================================ ==============================================================
+commit while the WAN TX is inside a frame    The host frame waits for the frame's end and gap.
+host frame and an egress frame ready at once The host frame goes first when the channel's ``B`` is at or
+                                             below ``T`` or it has waited 262 us, and otherwise the egress
+                                             frame goes first and the host frame takes a later boundary.
+host frame and a PAUSE received from the WAN The host frame waits for the pause to end, like every data
+                                             frame.
+commit or buffer write while busy            Ignored.
+EAPOL frame arriving while the host reads    The buffer holds its frame until the release, so the new frame
+the buffer                                   is dropped and counts as HostRxFull.
+release and an EAPOL frame arriving          A frame whose EtherType is read after the release is stored.
+                                             One read before it is dropped as HostRxFull.
+release with no frame waiting                Ignored.
+core reset in the middle of a buffer read    Words completed during the reset read zero. After it the buffer
+                                             is empty and the counters are zero.
+tx reset of the WAN port and a host frame    A committed frame not yet finished is discarded, counted as
+                                             HostTxFlushed and reported as result 4. A frame whose last FCS
+                                             byte is sent in the same ``clk_tx`` cycle counts as
+                                             HostTxFrames or HostTxFlushed, never both.
+commit during a tx reset of the WAN port     Accepted. The frame is sent once the WAN TX is back in
+                                             service.
+WAN RX clock lost while a frame is stored    The frame ends with a bad END and counts as HostRxErrors. A
+                                             frame already waiting stays.
 ============================================ ==============================================================
 
 MDIO and PHY resets

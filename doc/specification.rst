@@ -29,7 +29,7 @@ tables marked as generated are printed by ``scripts/budget.py`` (see
 Design decisions
 ----------------
 
-We depart from the first plan in six places. Each is fixed in the unit
+We depart from the first plan in seven places. Each is fixed in the unit
 interfaces and is recorded here with its reason.
 
 1. **Halfword block formers.** Each channel has its own block former that
@@ -69,6 +69,11 @@ interfaces and is recorded here with its reason.
    required to carry a valid SecTAG on ingress. There is no per-VID bypass or
    per-VID key. A user who expects some VLANs in clear must separate them
    before the framer.
+7. **Key agreement frames in the shell.** EAPOL frames between the host and
+   the WAN peer take a path of their own beside each WAN port, so the host
+   can agree and renew SAs with the far end. The path is part of the shell,
+   and it checks the EtherType of every host frame, so nothing but a key
+   agreement frame leaves in clear. See `Key agreement frames`_.
 
 Frame formats
 -------------
@@ -191,8 +196,9 @@ interface document lists every sequence at each port.
 Ingress classification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every frame published by a WAN RX FIFO is counted exactly once, in the first
-line that applies. A frame dropped at parse time is read to its END, and it is
+Every frame published by a WAN RX FIFO and not taken by the host frame path
+(`Key agreement frames`_) is counted exactly once, in the first line that
+applies. A frame dropped at parse time is read to its END, and it is
 counted there, because an END that is not good overrides every fault found
 in the frame's content.
 
@@ -266,6 +272,106 @@ reset takes from the MAC TX before it has finished. RxFlushed counts the
 complete frames that an RX reset discards before the lane has begun them, so
 those frames are counted twice at their port. The interface document gives
 the exact rules.
+
+Key agreement frames
+--------------------
+
+The host agrees SAs with the far-end unit by MACsec Key Agreement (IEEE
+802.1X), whose EAPOL frames carry EtherType 0x888E. Each channel therefore has
+a host frame path beside its protected traffic, in clear, in both directions.
+It belongs to the shell: it sits beside the WAN port of its channel and is the
+same code in both variants. The registers and the host's sequences are in the
+interface document.
+
+* **Host to WAN.** The host writes one frame at a time into the channel's
+  host TX buffer (DA, SA, the tags in clear, EtherType 0x888E and the body)
+  and commits it with its length. The framer adds preamble, padding to
+  60 bytes and FCS. A commit is refused and counted when the EtherType after
+  SA and the tags in clear is not 0x888E, or when the length does not hold
+  that header or exceeds 512 bytes. Nothing of a refused frame reaches the
+  WAN.
+* **WAN to host.** A WAN frame with EtherType 0x888E after SA and the tags in
+  clear goes to the channel's host RX buffer and never reaches the lane or
+  the client. It is stored when the buffer is free when its EtherType is
+  read, its END is good and it has at most 2,000 bytes. Otherwise it is
+  dropped and counted once, in this order: buffer full, END not good, too
+  long. A frame that carries a SecTAG takes the protected path whatever its
+  inner EtherType, and client frames with EtherType 0x888E are protected like
+  any other.
+* **Tags in clear.** Both directions use the sequences of the ingress table
+  in the interface document: an S-tag and a C-tag, an S-tag alone, a C-tag
+  alone or none, with the S-tag only when ``CH_CONTROL[5]`` is set. Any other
+  sequence ahead of 0x888E makes a host frame a refused one and sends a WAN
+  frame to the lane, where it counts as InPktsNoTag.
+* **SA state.** The path does not look at the SA table. Host frames pass
+  before any SA is installed, while the channel is disabled or down, and
+  after a core reset while egress is blocked, because key agreement runs
+  then.
+
+The host TX frames are the only plaintext that a protected channel emits, and
+only the host can write them. Every frame from the client is protected.
+
+Sizes
+~~~~~
+
+A host TX frame holds up to 512 bytes without FCS. An MKPDU that distributes
+a 256-bit SAK needs about 170 bytes (EAPOL header, basic parameter set with a
+32-byte CKN, a live peer list of one, SAK use, the 40-byte wrapped SAK and
+the ICV), and 230 with two tags in clear, so 512 bytes leave room for larger
+peer lists. The host RX buffer holds one frame of up to 2,000 bytes with FCS,
+the largest client frame, and a WAN frame up to 2,032 bytes with a good END
+is counted as too long. Each buffer is one EBR per channel, eight in all.
+
+Host TX and the egress latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host frame takes WAN TX time ahead of the egress frames that the MAC TX has
+not begun, so it adds to the backlog that ``T`` bounds. The PAUSE logic counts
+it in ``B`` from its commit until the MAC TX has sent its last FCS byte, as
+``2 x`` its padded words ``+ 24``. The MAC TX starts a committed host frame at
+a frame boundary, ahead of the waiting egress frames, but only while the
+channel's ``B`` is at or below ``T``. Every egress frame that the host frame
+overtakes was in ``B`` when it started, and ``B`` included the host frame, so
+the work ahead of that frame is at most ``T`` and the latency bound of the
+PAUSE tables holds whatever the host TX rate. A frame that arrives later sees
+the host frame in ``B`` like any egress work.
+
+The PAUSE law keeps ``B`` below ``T`` for most of each pause, so a host frame
+normally waits for one frame boundary. A client that ignores PAUSE frames
+could hold ``B`` above ``T``, and a host frame is therefore also started
+after it has waited 2^15 core cycles (262 us), so key agreement is never
+starved. That exit never acts while the client obeys the law, because every
+pause of the law brings ``B`` back to ``R`` within one spacing ``D`` and the
+refresh lead (74 us).
+
+The host TX rate is bounded by the SPI bus. A 64-byte host frame takes at
+least 63 bytes of burst write, a 7-byte commit and an 8-byte status read, or
+25 us at 25 MHz, so the host sends at most 40,000 host frames per second over
+all channels. Each takes 84 byte times of WAN, so host frames take at most
+2.7% of one WAN port's time from egress. Key agreement sends about one MKPDU
+per channel every 2 s. The no-drop rule of the egress side is unchanged,
+because the law pauses the client for the host frame's time like for any
+egress work. Host frames sent during a long case count as WAN work in its
+WAN rate.
+
+Resets and clock loss
+~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ===================================================================
+Event                               Host TX buffer and host RX buffer
+=================================== ===================================================================
+core reset (soft reset included)    Both buffers are emptied and the counters cleared. A host frame on
+                                    the wire is cut, because the core reset also resets the MAC TX.
+tx reset of the WAN port            A committed host frame that the MAC TX has not finished is
+                                    discarded, cut on the wire if it had begun, and counted as
+                                    HostTxFlushed. The commit result reads 4 and busy clears. The host
+                                    RX buffer is unaffected.
+WAN RX clock lost (RX reset)        A frame being stored ends with a bad END and counts as
+                                    HostRxErrors. A stored frame stays. A complete EAPOL frame that
+                                    the host path had not begun counts as RxFlushed. Host TX frames are
+                                    still sent while the channel is down.
+client port resets                  No effect.
+=================================== ===================================================================
 
 GCM inputs
 ----------
