@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 include syn/flow.mk
 
 .PHONY: ci lint test-model budget io-budget release-io release-floorplan unit unit-aes unit-ghash unit-port \
-        unit-lane unit-sa unit-pause tb-short tb-short-std tb-short-xpn tb-long tb-four-state tb-coverage tb-netlist \
+        unit-lane unit-sa unit-pause unit-hostpath tb-short tb-short-std tb-short-xpn tb-long tb-four-state tb-coverage tb-netlist \
         faults model release
 
 ci: lint test-model budget io-budget unit ci-shell tb-short ci-synth faults
@@ -29,7 +29,7 @@ io-budget:
 	$(PYTHON) scripts/io_budget.py check
 
 # UNIT TESTBENCHES
-unit: unit-aes unit-ghash unit-port unit-lane unit-sa unit-pause
+unit: unit-aes unit-ghash unit-port unit-lane unit-sa unit-pause unit-hostpath
 
 unit-aes:
 	$(PYTHON) tb/unit/aes/aes_test.py --build $(BUILD)/unit/aes
@@ -52,6 +52,18 @@ unit-pause:
 	vvp -n $(BUILD)/unit/pause/tb_pause.vvp > $(BUILD)/unit/pause/tb_pause.log
 	tail -n 2 $(BUILD)/unit/pause/tb_pause.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/pause/tb_pause.log
+
+HOSTPATH_RTL := kd_host_frames.v kd_host_tap.v kd_host_tx.v kd_port.v kd_sync.v kd_rst_sync.v kd_pulse_sync.v \
+  kd_handshake.v kd_iddr.v kd_oddr.v kd_crc32.v kd_rgmii_rx.v kd_rgmii_tx.v kd_mac_rx.v kd_mac_tx.v \
+  kd_frame_fifo.v kd_frame_fifo_ram.v kd_frame_fifo_writer.v
+
+unit-hostpath:
+	mkdir -p $(BUILD)/unit/hostpath
+	iverilog -g2012 -Irtl -o $(BUILD)/unit/hostpath/tb_host_path.vvp tb/unit/hostpath/tb_host_path.v \
+	  $(addprefix rtl/,$(HOSTPATH_RTL))
+	vvp -n $(BUILD)/unit/hostpath/tb_host_path.vvp > $(BUILD)/unit/hostpath/tb_host_path.log
+	tail -n 2 $(BUILD)/unit/hostpath/tb_host_path.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/hostpath/tb_host_path.log
 
 # TOP-LEVEL TESTBENCH, SHORT SUITE
 tb-short: tb-short-std tb-short-xpn

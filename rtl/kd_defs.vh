@@ -28,11 +28,14 @@
 `define KD_WAN_MAX    2032
 `define KD_MIN_FRAME  64
 `define KD_HEAD_STAG  68                                 // S-tagged frames below this give their length in HEAD
+`define KD_HOST_TX_MAX 512                                // host TX frame without FCS
+`define KD_HOST_RX_MAX 2000                               // host RX frame with FCS
 
 // SECTAG
 `define KD_ETYPE_MACSEC 16'h88E5
 `define KD_ETYPE_VLAN   16'h8100
 `define KD_ETYPE_STAG   16'h88A8
+`define KD_ETYPE_EAPOL  16'h888E
 
 // PIPELINE LATENCIES, CORE CYCLES
 `define KD_AES_LAT_STD 34

@@ -25,6 +25,7 @@ module kd_host #(
   input  wire [7:0]  rx_present,
   input  wire [3:0]  ch_up,
   input  wire [15:0] irq_set,           // one-cycle pulses, IRQ_STATUS bits
+  input  wire [3:0]  irq_level,         // levels, IRQ_STATUS[19:16]
   output reg         irq,
   output reg         soft_reset,
   output reg  [7:0]  phy_reset_n,
@@ -297,8 +298,8 @@ module kd_host #(
   wire own_wr  = bus_wr && own;
   wire own_rd  = bus_rd && own;
 
-  reg [15:0] irq_status;
-  reg [15:0] irq_enable;
+  reg [19:0] irq_status;
+  reg [19:0] irq_enable;
   reg [31:0] pn_warn_lo;
   reg [31:0] pn_warn_hi;
 
@@ -307,8 +308,8 @@ module kd_host #(
 
   always @(posedge clk_core)
     if (core_rst) begin
-      irq_status   <= 16'd0;
-      irq_enable   <= 16'd0;
+      irq_status   <= 20'd0;
+      irq_enable   <= 20'd0;
       phy_reset_n  <= 8'd0;
       pn_warn_lo   <= 32'hC000_0000;
       pn_warn_hi   <= 32'hFFFF_FFFF;
@@ -326,7 +327,7 @@ module kd_host #(
       if (own_wr)
         case (bus_addr[3:0])
           4'h2: soft_reset <= bus_wdata[0];
-          4'h4: irq_enable <= bus_wdata[15:0];
+          4'h4: irq_enable <= bus_wdata[19:0];
           4'h5: phy_reset_n <= bus_wdata[7:0];
           4'h6: pn_warn_lo <= bus_wdata;
           4'h7: pn_warn_hi <= bus_wdata;
@@ -341,8 +342,11 @@ module kd_host #(
           default: ;
         endcase
 
-      // A new event wins over a clear of the same bit in the same cycle.
-      irq_status <= (irq_status & ~(own_wr && bus_addr[3:0] == 4'h3 ? bus_wdata[15:0] : 16'd0)) | irq_set;
+      // A new event wins over a clear of the same bit in the same cycle. The
+      // host frame bits follow their levels and ignore the clear.
+      irq_status[15:0]  <= (irq_status[15:0] & ~(own_wr && bus_addr[3:0] == 4'h3 ? bus_wdata[15:0] : 16'd0)) |
+                           irq_set;
+      irq_status[19:16] <= irq_level;
       irq        <= |(irq_status & irq_enable);
 
       // reads
@@ -352,8 +356,8 @@ module kd_host #(
         case (bus_addr[3:0])
           4'h0: rdata_reg <= ID | VARIANT;
           4'h1: rdata_reg <= {18'd0, ch_up, rx_present, pll_lock, core_ready};
-          4'h3: rdata_reg <= {16'd0, irq_status};
-          4'h4: rdata_reg <= {16'd0, irq_enable};
+          4'h3: rdata_reg <= {12'd0, irq_status};
+          4'h4: rdata_reg <= {12'd0, irq_enable};
           4'h5: rdata_reg <= {24'd0, phy_reset_n};
           4'h6: rdata_reg <= pn_warn_lo;
           4'h7: rdata_reg <= pn_warn_hi;

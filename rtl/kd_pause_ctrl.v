@@ -37,9 +37,11 @@ module kd_pause_ctrl #(
   input  wire             pause_sent,     // client port's ev_tx_pause
   input  wire             client_pause,   // client port's ev_rx_pause
   input  wire             pause_busy,
+  input  wire [8:0]       host_words,     // committed host frame, padded words plus 12
   output reg              pause_req,
   output reg  [15:0]      pause_quanta,
-  output reg              publish_hold    // keeps new frames from the client MAC TX
+  output reg              publish_hold,   // keeps new frames from the client MAC TX
+  output reg              backlog_low     // B at or below T, for the host frame
 );
 
   localparam B_W = 18;                   // backlog, byte times
@@ -105,6 +107,7 @@ module kd_pause_ctrl #(
   reg           nonempty_in;
   reg [7:0]     frames_in;
   reg [TX_AW:0] wan_in;
+  reg [8:0]     host_in;
   reg           sci_in;
 
   // FRAMES PAST THE BUFFER
@@ -187,23 +190,28 @@ module kd_pause_ctrl #(
       nonempty_in    <= 1'b0;
       frames_in      <= 8'd0;
       wan_in         <= {(TX_AW+1){1'b0}};
+      host_in        <= 9'd0;
       sci_in         <= 1'b0;
       word_bytes     <= {B_W{1'b0}};
       overhead_bytes <= {B_W{1'b0}};
       backlog        <= {B_W{1'b0}};
       threshold      <= THRESHOLD[B_W-1:0];
+      backlog_low    <= 1'b1;
     end else begin
       words_in       <= buffer_words;
       nonempty_in    <= buffer_words != 0;
       frames_in      <= buffer_frames;
       wan_in         <= wan_words;
+      host_in        <= host_words;
       sci_in         <= sci;
       word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, words_in, 1'b0} +
                         {{(B_W-TX_AW-2){1'b0}}, wan_in, 1'b0} +
-                        {{(B_W-LANE_W){1'b0}}, lane_bytes};
+                        {{(B_W-LANE_W){1'b0}}, lane_bytes} +
+                        {{(B_W-10){1'b0}}, host_in, 1'b0};
       overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
       backlog        <= word_bytes + overhead_bytes + tail_bytes;
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
+      backlog_low    <= backlog <= threshold;
     end
 
   // WAIT FOR THE CLIENT TX

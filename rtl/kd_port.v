@@ -50,6 +50,15 @@ module kd_port #(
   output wire              pause_busy,
   input  wire [47:0]       mac_addr,
 
+  // HOST FRAMES, WAN PORT ONLY
+  input  wire              host_write,
+  input  wire [7:0]        host_write_addr,
+  input  wire [15:0]       host_write_data,
+  input  wire              host_commit,
+  input  wire [9:0]        host_length,
+  input  wire              host_admit,
+  output wire              host_flushed,
+
   // EVENTS
   output wire              ev_rx_frame,
   output wire              ev_rx_fcs,
@@ -58,6 +67,7 @@ module kd_port #(
   output wire              ev_rx_overflow,
   output wire              ev_rx_pause,
   output wire              ev_tx_frame,
+  output wire              ev_tx_host,     // host frame sent, also in ev_tx_frame
   output wire              ev_tx_underrun,
   output wire              ev_tx_pause,
   output reg               ev_rx_clock_lost,
@@ -216,16 +226,56 @@ module kd_port #(
   always @(posedge clk_tx)
     mac_addr_tx <= mac_addr;
 
+  // HOST FRAME SOURCE
+  // A WAN MAC TX reads either the TX FIFO or the host TX buffer, one whole
+  // frame at a time.
+  wire        mac_valid;
+  wire [17:0] mac_data;
+  wire        mac_ready;
+  wire        tx_ev_frame;
+  wire        tx_frame_fifo;
+  wire        tx_frame_host;
+
+  generate
+    if (CLIENT) begin : fifo_only
+      assign mac_valid     = txr_valid;
+      assign mac_data      = txr_data;
+      assign txr_ready     = mac_ready;
+      assign tx_frame_fifo = tx_ev_frame;
+      assign tx_frame_host = 1'b0;
+      assign host_flushed  = 1'b0;
+    end else begin : host_source
+      wire        host_read;
+      wire [7:0]  host_read_addr;
+      wire [15:0] host_read_data;
+
+      kd_frame_fifo_ram #(.AW(8), .W(16)) host_buffer (
+        .wr_clk(clk_core), .wr_en(host_write), .wr_addr(host_write_addr), .wr_data(host_write_data),
+        .rd_clk(clk_tx), .rd_en(host_read), .rd_addr(host_read_addr), .rd_data(host_read_data)
+      );
+
+      kd_host_tx host_tx (
+        .clk_core(clk_core), .core_rst(core_rst), .commit(host_commit), .length(host_length),
+        .admit(host_admit), .flushed(host_flushed),
+        .clk(clk_tx), .rst(tx_rst),
+        .ram_read(host_read), .ram_addr(host_read_addr), .ram_data(host_read_data),
+        .fifo_valid(txr_valid), .fifo_data(txr_data), .fifo_ready(txr_ready),
+        .mac_valid(mac_valid), .mac_data(mac_data), .mac_ready(mac_ready),
+        .mac_frame(tx_ev_frame), .frame_host(tx_frame_host), .frame_fifo(tx_frame_fifo)
+      );
+    end
+  endgenerate
+
   // MAC TX AND RGMII TX
   wire       tx_en;
   wire       tx_er;
   wire [7:0] tx_byte;
-  wire       tx_ev_frame, tx_ev_underrun, tx_ev_pause;
+  wire       tx_ev_underrun, tx_ev_pause;
 
   kd_mac_tx #(.CLIENT(CLIENT)) mac_tx (
     .clk(clk_tx), .rst(tx_rst),
-    .rd_valid(txr_valid), .rd_data(txr_data), .rd_commit(txr_commit), .rd_commit_next(txr_commit_next),
-    .rd_ready(txr_ready),
+    .rd_valid(mac_valid), .rd_data(mac_data), .rd_commit(txr_commit), .rd_commit_next(txr_commit_next),
+    .rd_ready(mac_ready),
     .pause_valid(pause_valid_tx), .pause_quanta(pause_quanta_tx), .pause_ready(pause_ready_tx),
     .hold_valid(hold_valid_tx), .hold_quanta(hold_quanta_tx),
     .mac_addr(mac_addr_tx),
@@ -239,6 +289,8 @@ module kd_port #(
   );
 
   // EVENTS TO THE CORE
+  wire ev_tx_fifo;
+
   kd_pulse_sync rx_frame_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_frame),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_frame));
   kd_pulse_sync rx_fcs_event      (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_fcs),
@@ -251,12 +303,24 @@ module kd_port #(
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_overflow));
   kd_pulse_sync rx_pause_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_pause),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_pause));
-  kd_pulse_sync tx_frame_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_frame),
-                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_frame));
+  kd_pulse_sync tx_frame_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_frame_fifo),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_fifo));
   kd_pulse_sync tx_underrun_event (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_underrun),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_underrun));
   kd_pulse_sync tx_pause_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_pause),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_pause));
+
+  // Host frames count as TxFrames but never enter the TX FIFO bookkeeping
+  generate
+    if (CLIENT) begin : no_host_event
+      assign ev_tx_host = 1'b0;
+    end else begin : host_event
+      kd_pulse_sync tx_host_event (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_frame_host),
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_host));
+    end
+  endgenerate
+
+  assign ev_tx_frame = ev_tx_fifo || ev_tx_host;
 
   // FRAME CUT BY AN RX RESET
   // rx_rst comes from the clock monitor's core-domain register. The open
@@ -284,7 +348,7 @@ module kd_port #(
   reg [5:0] drain_tick = 6'd0;
 
   wire       tx_back = txf_ok && !tx_ok_seen;
-  wire       tx_finished = ev_tx_frame && (tx_held != 10'd0 || txf_entered);
+  wire       tx_finished = ev_tx_fifo && (tx_held != 10'd0 || txf_entered);
   wire [9:0] tx_held_next = tx_held + {9'd0, txf_entered} - {9'd0, tx_finished};
 
   // FLUSH COUNTS, ONE EVENT PER 64 CORE CYCLES

@@ -164,7 +164,8 @@ module kd_sa_table #(
   end
 
   // ADDRESS DECODE
-  wire       in_range = address[15:10] == 6'd0 && address[9:4] != 6'd0;
+  // 0x0200 to 0x023F belong to the host frame registers
+  wire       in_range = address[15:10] == 6'd0 && address[9:4] != 6'd0 && address[9:6] != 4'b1000;
   wire       channel_space = address[15:8] == 8'h01;
   wire [1:0] channel = address[7:6];
   wire [5:0] offset = address[5:0];

@@ -103,10 +103,22 @@ module kd_top #(
   wire [3:0]   ch_sci;         // channel sends the SCI in its SecTAG
   wire [3:0]   ch_stag;        // channel keeps an S-tag in clear
 
+  wire         bus_wr, bus_rd; // register bus, mastered by the host block
+  wire [15:0]  bus_addr;
+  wire [31:0]  bus_wdata;
+
   wire [71:0]  port_events;    // 9 per port, order of kd_stats
   wire [23:0]  port_losses;    // 3 per port: RX clock lost, RX flushed, TX flushed
   wire [3:0]   ev_out_drop_down;
   wire [3:0]   ev_out_drop_nosa;
+
+  // Host frame path, per channel
+  wire [35:0]  host_words;     // host frame term of B
+  wire [3:0]   backlog_low;    // B at or below T
+  wire [3:0]   host_sent;      // ev_tx_host of the WAN ports
+  wire [3:0]   host_waiting;
+  wire [3:0]   host_rack;
+  wire [127:0] host_rdata;
 
   // CLIENT PORTS
   genvar n;
@@ -134,10 +146,12 @@ module kd_top #(
         .tx_publish_hold(publish_hold[n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
         .pause_busy(pause_busy[n]), .mac_addr(mac_addr[48*n+47:48*n]),
+        .host_write(1'b0), .host_write_addr(8'd0), .host_write_data(16'd0), .host_commit(1'b0),
+        .host_length(10'd0), .host_admit(1'b0), .host_flushed(),
         .ev_rx_frame(port_events[9*n]), .ev_rx_fcs(port_events[9*n+1]),
         .ev_rx_runt(port_events[9*n+2]), .ev_rx_long(port_events[9*n+3]),
         .ev_rx_overflow(port_events[9*n+4]), .ev_rx_pause(port_events[9*n+5]),
-        .ev_tx_frame(port_events[9*n+6]), .ev_tx_underrun(port_events[9*n+7]),
+        .ev_tx_frame(port_events[9*n+6]), .ev_tx_host(), .ev_tx_underrun(port_events[9*n+7]),
         .ev_tx_pause(port_events[9*n+8]),
         .ev_rx_clock_lost(port_losses[3*n]), .ev_rx_flushed(port_losses[3*n+1]),
         .ev_tx_flushed(port_losses[3*n+2])
@@ -160,20 +174,34 @@ module kd_top #(
         .wan_words(wan_tx_words[(WAN_AW+1)*(n+1)-1:(WAN_AW+1)*n]),
         .lane_in(rx_valid[n] && rx_ready[n]), .lane_in_ctl(rx_ctl[2*n+1:2*n]),
         .lane_out(tx_valid[n+4]), .lane_out_ctl(tx_ctl[2*(n+4)+1:2*(n+4)]),
-        .wan_sent(port_events[9*n+42]), .lane_drop(ev_out_drop_down[n] || ev_out_drop_nosa[n]),
+        .wan_sent(port_events[9*n+42] && !host_sent[n]),
+        .lane_drop(ev_out_drop_down[n] || ev_out_drop_nosa[n]),
         .hold_released(client_tx_released[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .hold_published(client_tx_published[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .pause_sent(port_events[9*n+8]), .client_pause(port_events[9*n+5]), .pause_busy(pause_busy[n]),
+        .host_words(host_words[9*n+8:9*n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
-        .publish_hold(publish_hold[n])
+        .publish_hold(publish_hold[n]), .backlog_low(backlog_low[n])
       );
     end
   endgenerate
 
   // WAN PORTS
-  // WAN ports send no PAUSE frames and have no hold buffer.
+  // WAN ports send no PAUSE frames and have no hold buffer. Each RX stream
+  // passes the host frame path on its way to the ingress lane.
   generate
     for (n = 0; n < 4; n = n + 1) begin : wan
+      wire        port_rx_valid;
+      wire        port_rx_ready;
+      wire [17:0] port_rx_word;
+      wire        host_write;
+      wire [7:0]  host_write_addr;
+      wire [15:0] host_write_data;
+      wire        host_commit;
+      wire [9:0]  host_length;
+      wire        host_admit;
+      wire        host_flushed;
+
       (* keep_hierarchy *)
       kd_port #(
         .CLIENT(0), .RX_AW(WAN_AW), .TX_AW(WAN_AW), .MAX_BYTES(`KD_WAN_MAX)
@@ -185,8 +213,8 @@ module kd_top #(
         .rxc_out(rxc_buffered[n+4]),
         .clk_tx(clk_tx), .clk_core(clk_core),
         .tx_rst(tx_rst[n+4]), .rx_rst(rx_rst[n+4]), .core_rst(path_rst),
-        .rx_valid(rx_valid[n+4]), .rx_ready(rx_ready[n+4]),
-        .rx_data(rx_data[16*n+79:16*n+64]), .rx_ctl(rx_ctl[2*n+9:2*n+8]),
+        .rx_valid(port_rx_valid), .rx_ready(port_rx_ready),
+        .rx_data(port_rx_word[15:0]), .rx_ctl(port_rx_word[17:16]),
         .rx_words(),
         .rx_frames(),
         .tx_valid(tx_valid[n+4]), .tx_data(tx_data[16*n+79:16*n+64]), .tx_ctl(tx_ctl[2*n+9:2*n+8]),
@@ -196,13 +224,33 @@ module kd_top #(
         .tx_published(), .tx_publish_hold(1'b0),
         .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(),
         .mac_addr(48'd0),
+        .host_write(host_write), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
+        .host_commit(host_commit), .host_length(host_length), .host_admit(host_admit),
+        .host_flushed(host_flushed),
         .ev_rx_frame(port_events[9*n+36]), .ev_rx_fcs(port_events[9*n+37]),
         .ev_rx_runt(port_events[9*n+38]), .ev_rx_long(port_events[9*n+39]),
         .ev_rx_overflow(port_events[9*n+40]), .ev_rx_pause(port_events[9*n+41]),
-        .ev_tx_frame(port_events[9*n+42]), .ev_tx_underrun(port_events[9*n+43]),
+        .ev_tx_frame(port_events[9*n+42]), .ev_tx_host(host_sent[n]), .ev_tx_underrun(port_events[9*n+43]),
         .ev_tx_pause(port_events[9*n+44]),
         .ev_rx_clock_lost(port_losses[3*n+12]), .ev_rx_flushed(port_losses[3*n+13]),
         .ev_tx_flushed(port_losses[3*n+14])
+      );
+
+      (* keep_hierarchy *)
+      kd_host_frames #(
+        .CHANNEL(n)
+      ) host (
+        .clk(clk_core), .rst(path_rst),
+        .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+        .bus_rack(host_rack[n]), .bus_rdata(host_rdata[32*n+31:32*n]),
+        .stag(ch_stag[n]), .backlog_low(backlog_low[n]), .backlog_words(host_words[9*n+8:9*n]),
+        .rx_waiting(host_waiting[n]),
+        .port_valid(port_rx_valid), .port_data(port_rx_word), .port_ready(port_rx_ready),
+        .lane_valid(rx_valid[n+4]), .lane_data({rx_ctl[2*n+9:2*n+8], rx_data[16*n+79:16*n+64]}),
+        .lane_ready(rx_ready[n+4]),
+        .tx_write(host_write), .tx_write_addr(host_write_addr), .tx_write_data(host_write_data),
+        .tx_commit(host_commit), .tx_length(host_length), .tx_admit(host_admit),
+        .tx_sent(host_sent[n]), .tx_flushed(host_flushed)
       );
 
       (* keep_hierarchy *)
@@ -335,9 +383,6 @@ module kd_top #(
   );
 
   // REGISTER BUS
-  wire        bus_wr, bus_rd;
-  wire [15:0] bus_addr;
-  wire [31:0] bus_wdata;
   wire        sa_rack, stats_rack;
   wire [31:0] sa_rdata, stats_rdata;
 
@@ -417,9 +462,11 @@ module kd_top #(
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .clk_core(clk_core), .core_rst(core_rst), .core_ready(core_ready), .pll_lock(pll_lock),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_rack(sa_rack | stats_rack), .bus_rdata(sa_rdata | stats_rdata),
+    .bus_rack(sa_rack | stats_rack | (|host_rack)),
+    .bus_rdata(sa_rdata | stats_rdata | host_rdata[31:0] | host_rdata[63:32] | host_rdata[95:64] |
+               host_rdata[127:96]),
     .rx_present(rx_present), .ch_up(ch_up),
-    .irq_set({ev_out_drop_nosa, ch_down, ev_pn_warn, ev_changeover}),
+    .irq_set({ev_out_drop_nosa, ch_down, ev_pn_warn, ev_changeover}), .irq_level(host_waiting),
     .irq(irq), .soft_reset(soft_reset), .phy_reset_n(phy_reset_n), .pn_warn(pn_warn),
     .mdio_start(mdio_start), .mdio_command(mdio_command),
     .mdio_busy(mdio_busy), .mdio_rdata(mdio_rdata)

@@ -19,6 +19,7 @@ module tb_host;
   reg core_ready = 1'b0;
   reg pll_lock = 1'b1;
   reg [15:0] irq_set = 16'd0;
+  reg [3:0]  irq_level = 4'd0;
 
   wire        bus_wr, bus_rd;
   wire [15:0] bus_addr;
@@ -37,7 +38,7 @@ module tb_host;
     .clk_core(clk_core), .core_rst(core_rst), .core_ready(core_ready), .pll_lock(pll_lock),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(slave_rack), .bus_rdata(slave_rdata),
-    .rx_present(8'hA5), .ch_up(4'h9), .irq_set(irq_set), .irq(irq),
+    .rx_present(8'hA5), .ch_up(4'h9), .irq_set(irq_set), .irq_level(irq_level), .irq(irq),
     .soft_reset(soft_reset), .phy_reset_n(phy_reset_n), .pn_warn(pn_warn),
     .mdio_start(mdio_start), .mdio_command(mdio_command),
     .mdio_busy(2'b00), .mdio_rdata(32'h1234_5678)

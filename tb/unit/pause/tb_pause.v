@@ -35,6 +35,8 @@ module tb_pause;
   wire        pause_req;
   wire [15:0] pause_quanta;
   wire        publish_hold;
+  reg  [8:0]  host_words = 9'd0;
+  wire        backlog_low;
 
   kd_pause_ctrl #(.RX_AW(12), .TX_AW(10)) dut (
     .clk(clk), .rst(rst), .sci(sci),
@@ -42,7 +44,9 @@ module tb_pause;
     .lane_in(lane_in), .lane_in_ctl(lane_in_ctl), .lane_out(lane_out), .lane_out_ctl(lane_out_ctl),
     .wan_sent(wan_sent), .lane_drop(lane_drop), .hold_released(hold_released), .hold_published(hold_published),
     .pause_sent(pause_sent), .client_pause(client_pause), .pause_busy(pause_busy),
-    .pause_req(pause_req), .pause_quanta(pause_quanta), .publish_hold(publish_hold)
+    .host_words(host_words),
+    .pause_req(pause_req), .pause_quanta(pause_quanta), .publish_hold(publish_hold),
+    .backlog_low(backlog_low)
   );
 
   // CHECKS

@@ -10,7 +10,7 @@ mkdir -p "$BUILD"
 
 PORT_RTL="kd_port.v kd_sync.v kd_rst_sync.v kd_pulse_sync.v kd_handshake.v kd_iddr.v kd_oddr.v
   kd_crc32.v kd_rgmii_rx.v kd_rgmii_tx.v kd_mac_rx.v kd_mac_tx.v kd_frame_fifo.v
-  kd_frame_fifo_ram.v kd_frame_fifo_writer.v kd_clk_monitor.v"
+  kd_frame_fifo_ram.v kd_frame_fifo_writer.v kd_clk_monitor.v kd_host_tx.v"
 CDC_RTL="kd_sync.v kd_rst_sync.v kd_pulse_sync.v kd_handshake.v kd_clk_monitor.v"
 
 total_passed=0

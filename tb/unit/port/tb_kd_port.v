@@ -92,9 +92,11 @@ module tb_kd_port;
     .tx_commit(tx_commit), .tx_drop(tx_drop), .tx_ok(tx_ok), .tx_words(tx_words),
     .tx_released(), .tx_published(), .tx_publish_hold(1'b0),
     .pause_req(pause_req), .pause_quanta(pause_quanta), .pause_busy(pause_busy), .mac_addr(mac_addr),
+    .host_write(1'b0), .host_write_addr(8'd0), .host_write_data(16'd0), .host_commit(1'b0),
+    .host_length(10'd0), .host_admit(1'b0), .host_flushed(),
     .ev_rx_frame(ev_rx_frame), .ev_rx_fcs(ev_rx_fcs), .ev_rx_runt(ev_rx_runt),
     .ev_rx_long(ev_rx_long), .ev_rx_overflow(ev_rx_overflow), .ev_rx_pause(ev_rx_pause),
-    .ev_tx_frame(ev_tx_frame), .ev_tx_underrun(ev_tx_underrun), .ev_tx_pause(ev_tx_pause),
+    .ev_tx_frame(ev_tx_frame), .ev_tx_host(), .ev_tx_underrun(ev_tx_underrun), .ev_tx_pause(ev_tx_pause),
     .ev_rx_clock_lost(ev_rx_clock_lost), .ev_rx_flushed(ev_rx_flushed), .ev_tx_flushed(ev_tx_flushed)
   );
 

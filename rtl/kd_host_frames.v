@@ -1,0 +1,291 @@
+// Host frame registers, counters and host RX buffer of one channel, beside its WAN port.
+`include "kd_defs.vh"
+
+module kd_host_frames #(
+  parameter CHANNEL = 0
+) (
+  input  wire        clk,
+  input  wire        rst,
+
+  // REGISTER BUS
+  input  wire        bus_wr,
+  input  wire        bus_rd,
+  input  wire [15:0] bus_addr,
+  input  wire [31:0] bus_wdata,
+  output reg         bus_rack,
+  output reg  [31:0] bus_rdata,
+
+  input  wire        stag,              // CH_CONTROL[5]
+  input  wire        backlog_low,       // B at or below T
+  output reg  [8:0]  backlog_words,     // host frame in B, padded words plus 12
+  output wire        rx_waiting,
+
+  // WAN RX STREAM, PORT AND LANE SIDES
+  input  wire        port_valid,
+  input  wire [17:0] port_data,
+  output wire        port_ready,
+  output wire        lane_valid,
+  output wire [17:0] lane_data,
+  input  wire        lane_ready,
+
+  // HOST TX, TO THE WAN PORT
+  output reg         tx_write,
+  output reg  [7:0]  tx_write_addr,
+  output reg  [15:0] tx_write_data,
+  output reg         tx_commit,
+  output reg  [9:0]  tx_length,
+  output reg         tx_admit,
+  input  wire        tx_sent,
+  input  wire        tx_flushed
+);
+
+  localparam [15:0] REG_BASE     = 16'h0200 + 16'h0010 * CHANNEL;
+  localparam [15:0] TX_BUF_BASE  = 16'h0800 + 16'h0080 * CHANNEL;
+  localparam [15:0] RX_BUF_BASE  = 16'h1000 + 16'h0200 * CHANNEL;
+  localparam [8:0]  RX_BUF_WORDS = 9'd500;                  // 2,000 bytes
+
+  localparam [2:0] SENT = 3'd1, BAD_TYPE = 3'd2, BAD_LENGTH = 3'd3, FLUSHED = 3'd4;
+
+  // BUS ENTRY
+  // The host block sits at the top of the die, so the bus is registered here
+  // and decoded from the registers.
+  reg        write_strobe;
+  reg        read_strobe;
+  reg [15:0] address;
+  reg [31:0] write_data;
+
+  always @(posedge clk) begin
+    write_strobe <= bus_wr && !rst;
+    read_strobe  <= bus_rd && !rst;
+    address      <= bus_addr;
+    write_data   <= bus_wdata;
+  end
+
+  wire own_regs   = address[15:4] == REG_BASE[15:4];
+  wire own_tx_buf = address[15:7] == TX_BUF_BASE[15:7];
+  wire own_rx_buf = address[15:9] == RX_BUF_BASE[15:9];
+
+  wire write_regs   = write_strobe && own_regs;
+  wire write_tx_buf = write_strobe && own_tx_buf;
+
+  // HOST TX BUFFER WRITES AND HEADER CAPTURE
+  // A bus word is written as two halfwords in consecutive cycles. The type
+  // fields behind SA are kept as they are written, for the commit check.
+  reg        tx_busy;
+  reg        low_due;
+  reg [6:0]  low_word;
+  reg [15:0] low_half;
+  reg [15:0] type_first;        // bytes 12 and 13
+  reg [15:0] type_second;       // bytes 16 and 17
+  reg [15:0] type_third;        // bytes 20 and 21
+
+  wire buffer_write = write_tx_buf && !tx_busy;
+
+  always @(posedge clk)
+    if (rst) begin
+      low_due     <= 1'b0;
+      tx_write    <= 1'b0;
+      type_first  <= 16'd0;
+      type_second <= 16'd0;
+      type_third  <= 16'd0;
+    end else begin
+      tx_write <= buffer_write || low_due;
+      low_due  <= buffer_write;
+      if (buffer_write) begin
+        tx_write_addr <= {address[6:0], 1'b0};
+        tx_write_data <= write_data[31:16];
+        low_word      <= address[6:0];
+        low_half      <= write_data[15:0];
+        case (address[6:0])
+          7'd3: type_first  <= write_data[31:16];
+          7'd4: type_second <= write_data[31:16];
+          7'd5: type_third  <= write_data[31:16];
+          default: ;
+        endcase
+      end else begin
+        tx_write_addr <= {low_word, 1'b1};
+        tx_write_data <= low_half;
+      end
+    end
+
+  // COMMIT CHECK
+  // The EtherType behind the tags in clear that the channel allows, and the
+  // bytes that a frame needs to hold it, follow the captured fields by one
+  // cycle. The host writes its commit in a later SPI transfer.
+  reg [4:0] type_end;
+  reg       type_eapol;
+
+  always @(posedge clk)
+    if (type_first == `KD_ETYPE_VLAN) begin
+      type_end   <= 5'd18;
+      type_eapol <= type_second == `KD_ETYPE_EAPOL;
+    end else if (type_first == `KD_ETYPE_STAG && stag && type_second == `KD_ETYPE_VLAN) begin
+      type_end   <= 5'd22;
+      type_eapol <= type_third == `KD_ETYPE_EAPOL;
+    end else if (type_first == `KD_ETYPE_STAG && stag) begin
+      type_end   <= 5'd18;
+      type_eapol <= type_second == `KD_ETYPE_EAPOL;
+    end else begin
+      type_end   <= 5'd14;
+      type_eapol <= type_first == `KD_ETYPE_EAPOL;
+    end
+
+  wire [9:0] commit_length = write_data[9:0];
+  wire       commit        = write_regs && address[3:0] == 4'h0 && !tx_busy;
+  wire       length_bad    = commit_length < 10'd14 || commit_length > `KD_HOST_TX_MAX ||
+                             commit_length < {5'd0, type_end};
+
+  // HOST TX STATE
+  // A host frame waits for B at or below T, or for 2^15 cycles after its
+  // commit, before the WAN port may start it.
+  reg  [2:0]  tx_result;
+  reg  [15:0] tx_wait;
+  reg         backlog_low_in;
+  reg         ev_tx_refused;
+
+  wire [8:0] frame_words  = commit_length[9:1] + {8'd0, commit_length[0]};
+  wire [8:0] padded_words = (frame_words < 9'd30) ? 9'd30 : frame_words;
+
+  always @(posedge clk)
+    if (rst) begin
+      tx_busy        <= 1'b0;
+      tx_result      <= 3'd0;
+      tx_commit      <= 1'b0;
+      tx_length      <= 10'd0;
+      tx_wait        <= 16'd0;
+      tx_admit       <= 1'b0;
+      backlog_low_in <= 1'b0;
+      backlog_words  <= 9'd0;
+      ev_tx_refused  <= 1'b0;
+    end else begin
+      tx_commit      <= 1'b0;
+      ev_tx_refused  <= 1'b0;
+      backlog_low_in <= backlog_low;
+      tx_admit       <= backlog_low_in || tx_wait[15];
+      if (tx_busy && !tx_wait[15])
+        tx_wait <= tx_wait + 16'd1;
+
+      if (commit) begin
+        if (length_bad || !type_eapol) begin
+          tx_result     <= length_bad ? BAD_LENGTH : BAD_TYPE;
+          ev_tx_refused <= 1'b1;
+        end else begin
+          tx_busy       <= 1'b1;
+          tx_result     <= 3'd0;
+          tx_commit     <= 1'b1;
+          tx_length     <= commit_length;
+          tx_wait       <= 16'd0;
+          backlog_words <= padded_words + 9'd12;
+        end
+      end else if (tx_busy && (tx_sent || tx_flushed)) begin
+        tx_busy       <= 1'b0;
+        tx_result     <= tx_sent ? SENT : FLUSHED;
+        tx_wait       <= 16'd0;
+        backlog_words <= 9'd0;
+      end
+    end
+
+  // WAN RX TAP AND HOST RX BUFFER
+  wire        release_frame = write_regs && address[3:0] == 4'h3 && write_data[0];
+  wire        store_en;
+  wire [9:0]  store_addr;
+  wire [15:0] store_data;
+  wire [10:0] rx_length;
+  wire        ev_rx_stored, ev_rx_error, ev_rx_too_long, ev_rx_full;
+
+  kd_host_tap tap (
+    .clk(clk), .rst(rst), .stag(stag),
+    .in_valid(port_valid), .in_data(port_data), .in_ready(port_ready),
+    .out_valid(lane_valid), .out_data(lane_data), .out_ready(lane_ready),
+    .store_en(store_en), .store_addr(store_addr), .store_data(store_data),
+    .release_frame(release_frame), .waiting(rx_waiting), .length(rx_length),
+    .ev_stored(ev_rx_stored), .ev_error(ev_rx_error), .ev_too_long(ev_rx_too_long),
+    .ev_full(ev_rx_full)
+  );
+
+  // A bus word is read as two halfwords, issued in consecutive cycles. The
+  // RAM answers two cycles after each, so the read is acknowledged five
+  // cycles after bus_rd.
+  reg        rx_read_second;
+  reg  [8:0] rx_read_word;
+  reg  [2:0] rx_read_stage;
+  reg        rx_read_inside;
+  reg [15:0] rx_read_high;
+
+  wire        rx_read_first = read_strobe && own_rx_buf;
+  wire [9:0]  rx_read_addr  = rx_read_second ? {rx_read_word, 1'b1} : {address[8:0], 1'b0};
+  wire [15:0] rx_read_data;
+
+  kd_frame_fifo_ram #(.AW(10), .W(16)) rx_buffer (
+    .wr_clk(clk), .wr_en(store_en), .wr_addr(store_addr), .wr_data(store_data),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(rx_read_addr), .rd_data(rx_read_data)
+  );
+
+  always @(posedge clk)
+    if (rst) begin
+      rx_read_second <= 1'b0;
+      rx_read_stage  <= 3'd0;
+    end else begin
+      rx_read_second <= rx_read_first;
+      rx_read_stage  <= {rx_read_stage[1:0], rx_read_first};
+      if (rx_read_first) begin
+        rx_read_word   <= address[8:0];
+        rx_read_inside <= address[8:0] < RX_BUF_WORDS;
+      end
+      if (rx_read_stage[1])
+        rx_read_high <= rx_read_data;
+    end
+
+  // COUNTERS
+  reg [31:0] tx_frames, tx_refused, tx_flushes, rx_frames, rx_errors, rx_too_long, rx_full;
+
+  always @(posedge clk)
+    if (rst) begin
+      tx_frames   <= 32'd0;
+      tx_refused  <= 32'd0;
+      tx_flushes  <= 32'd0;
+      rx_frames   <= 32'd0;
+      rx_errors   <= 32'd0;
+      rx_too_long <= 32'd0;
+      rx_full     <= 32'd0;
+    end else begin
+      tx_frames   <= tx_frames + {31'd0, tx_busy && tx_sent};
+      tx_refused  <= tx_refused + {31'd0, ev_tx_refused};
+      tx_flushes  <= tx_flushes + {31'd0, tx_busy && tx_flushed && !tx_sent};
+      rx_frames   <= rx_frames + {31'd0, ev_rx_stored};
+      rx_errors   <= rx_errors + {31'd0, ev_rx_error};
+      rx_too_long <= rx_too_long + {31'd0, ev_rx_too_long};
+      rx_full     <= rx_full + {31'd0, ev_rx_full};
+    end
+
+  // REGISTER READS
+  reg [31:0] register_value;
+
+  always @(*)
+    case (address[3:0])
+      4'h1:    register_value = {28'd0, tx_result, tx_busy};
+      4'h2:    register_value = {5'd0, rx_length, 15'd0, rx_waiting};
+      4'h4:    register_value = tx_frames;
+      4'h5:    register_value = tx_refused;
+      4'h6:    register_value = tx_flushes;
+      4'h7:    register_value = rx_frames;
+      4'h8:    register_value = rx_errors;
+      4'h9:    register_value = rx_too_long;
+      4'hA:    register_value = rx_full;
+      default: register_value = 32'd0;
+    endcase
+
+  wire register_read = read_strobe && own_regs;
+  wire buffer_read   = rx_read_stage[2];
+
+  always @(posedge clk)
+    if (rst) begin
+      bus_rack  <= 1'b0;
+      bus_rdata <= 32'd0;
+    end else begin
+      bus_rack  <= register_read || buffer_read;
+      bus_rdata <= register_read ? register_value :
+                   (buffer_read && rx_read_inside) ? {rx_read_high, rx_read_data} : 32'd0;
+    end
+
+endmodule
