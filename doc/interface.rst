@@ -361,9 +361,11 @@ leaving the WAN RX FIFO, about 1 us after its last FCS byte at the pins. The
 counters are 32 bits, wrap, are read live, and only a core reset clears
 them.
 
-Host frames count at their WAN port like other frames. TxFrames counts every
-host frame sent, and RxFrames, RxFcsErrors and the other receive counters
-count EAPOL frames at the MAC. TxFlushed never counts a host frame.
+The port counters of a WAN port count EAPOL frames at the MAC like any other
+frame (RxFrames, RxFcsErrors and the rest), because the MAC RX does not know
+the EtherType. TxFrames and TxFlushed never count a host frame, which counts
+only in HostTxFrames or HostTxFlushed, so the identities of `Frames lost to a
+reset`_ hold with egress frames alone on the transmit side.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -520,7 +522,7 @@ a lane. The rules below are exact, so a model can count the same way.
   start of a tx or core reset until both sides of that FIFO have finished
   the reset handshake. The frame takes no PN and is read to its END and
   discarded. A frame that got its PN before the reset and is cut in the lane
-  counts as OutPktsAborted. If 48 of its words had reached the WAN TX FIFO
+  counts as OutPktsAborted. If 16 of its words had reached the WAN TX FIFO
   it had been published, so it also counts as TxFlushed.
 * A core reset clears every counter when its sweep ends, so frames lost to a
   core reset are not counted.
@@ -540,16 +542,18 @@ A testbench can check these counts as follows:
   RxPause or RxClockLost. Frames that start while the RX side is in reset, or
   before its FIFO handshake has finished, count nowhere.
 * Every frame written with its END into the RX FIFO is either begun by the
-  lane or counted in RxFlushed, never both. These are the frames counted as
+  channel (its host frame path or its lane) or counted in RxFlushed, never
+  both. These are the frames counted as
   RxFrames, RxFcsErrors and RxTooLong, and the RxOverflow frames that the RX
   FIFO had already published (after their first 64 bytes). With no overflow
   and the clock lost between frames, RxFlushed equals those frames less the
-  frames that the channel's lane classified.
+  frames that the channel's lane classified and the EAPOL frames that its
+  host frame path counted.
 * Every frame made visible to the MAC TX counts exactly once in TxFrames or
   TxFlushed once the port is idle. On a client port these are the frames
   counted as InPktsOK, so InPktsOK equals TxFrames plus TxFlushed. On a WAN
   port they are the frames counted as OutPktsEncrypted or OutPktsAborted,
-  except a frame that a tx reset cuts in the lane before 48 of its words
+  except a frame that a tx reset cuts in the lane before 16 of its words
   have reached the FIFO. Such a frame counts as OutPktsAborted only. TxFrames
   plus TxFlushed of a WAN port thus lies between OutPktsEncrypted and
   OutPktsEncrypted plus OutPktsAborted.
@@ -591,12 +595,17 @@ the new AN in the slots that the current SA does not use:
 
 1. Install the RX SA with the new key and AN and next PN 1 into the RX slot
    not in use (``SA_CMD`` 2, after the shadow writes), and poll
-   ``SA_CMD_STAT`` until busy clears with result 0.
+   ``SA_CMD_STAT`` until busy clears with result 0. For XPN, ``SH_SSCI``
+   holds the peer's SSCI for this install.
 2. Send the MKPDU that tells the peer the SA is installed for receive, and
    wait until the peer's MKPDUs report the same.
-3. Install the TX SA with the same key and AN and next PN 1 into the TX slot
-   that is not current (``SA_CMD`` 1), then change over to it (``SA_CMD`` 3).
-   The changeover interrupt shows the first frame sent under it.
+3. For XPN, write the unit's own SSCI to ``SH_SSCI``. The peer uses the same
+   key and salt, so a TX SA with the peer's SSCI would repeat the peer's
+   nonces. Install the TX SA with the same key and AN and next PN 1 into the
+   TX slot that is not current (``SA_CMD`` 1), poll ``SA_CMD_STAT`` until
+   busy clears with result 0, then change over to it (``SA_CMD`` 3) and poll
+   again. The changeover interrupt shows that the current slot has changed,
+   and the next egress frame is sent under it.
 4. Once the peer's frames arrive under the new AN, invalidate the old RX SA
    (``SA_CMD`` 5). A refusal with result 2 means frames of it are still in
    the lane, and the host repeats the command.
@@ -720,14 +729,15 @@ Host frames
 Requests                                     Outcome
 ============================================ ==============================================================
 commit while the WAN TX is inside a frame    The host frame waits for the frame's end and gap.
-host frame and an egress frame ready at once The host frame goes first when the channel's ``B`` is at or
-                                             below ``T`` or it has waited 262 us, and otherwise the egress
-                                             frame goes first and the host frame takes a later boundary.
+host frame and an egress frame ready at once The host frame goes first once every egress frame that began
+                                             before its commit has left (specification, Host TX and the
+                                             egress latency) or it has waited 349.5 us, and otherwise the
+                                             egress frame goes first.
 host frame and a PAUSE received from the WAN The host frame waits for the pause to end, like every data
                                              frame.
 commit or buffer write while busy            Ignored.
 EAPOL frame arriving while the host reads    The buffer holds its frame until the release, so the new frame
-the buffer                                   is dropped and counts as HostRxFull.
+the buffer                                   is dropped and counts as HostRxFull, once, whatever its END.
 release and an EAPOL frame arriving          A frame whose EtherType is read after the release is stored.
                                              One read before it is dropped as HostRxFull.
 release with no frame waiting                Ignored.

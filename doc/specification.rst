@@ -294,8 +294,9 @@ interface document.
   clear goes to the channel's host RX buffer and never reaches the lane or
   the client. It is stored when the buffer is free when its EtherType is
   read, its END is good and it has at most 2,000 bytes. Otherwise it is
-  dropped and counted once, in this order: buffer full, END not good, too
-  long. A frame that carries a SecTAG takes the protected path whatever its
+  dropped and counted once, by the first of these that applies: buffer full
+  when its EtherType is read, END not good, too long. A frame counted as
+  buffer full is never counted again, whatever its END. A frame that carries a SecTAG takes the protected path whatever its
   inner EtherType, and client frames with EtherType 0x888E are protected like
   any other.
 * **Tags in clear.** Both directions use the sequences of the ingress table
@@ -325,24 +326,36 @@ is counted as too long. Each buffer is one EBR per channel, eight in all.
 Host TX and the egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host frame takes WAN TX time ahead of the egress frames that the MAC TX has
-not begun, so it adds to the backlog that ``T`` bounds. The PAUSE logic counts
-it in ``B`` from its commit until the MAC TX has sent its last FCS byte, as
-``2 x`` its padded words ``+ 24``. The MAC TX starts a committed host frame at
-a frame boundary, ahead of the waiting egress frames, but only while the
-channel's ``B`` is at or below ``T``. Every egress frame that the host frame
-overtakes was in ``B`` when it started, and ``B`` included the host frame, so
-the work ahead of that frame is at most ``T`` and the latency bound of the
-PAUSE tables holds whatever the host TX rate. A frame that arrives later sees
-the host frame in ``B`` like any egress work.
+A host frame takes WAN TX time, so it adds to the backlog that ``T`` bounds.
+The PAUSE logic counts it in ``B`` from its commit until the MAC TX has sent
+its last FCS byte or a tx reset has discarded it, as ``max(length, 60) + 24``
+byte times, and a core reset clears the term. Every egress frame that begins
+after the commit therefore finds the host frame in ``B``, and the latency
+bound of the PAUSE tables holds for it.
 
-The PAUSE law keeps ``B`` below ``T`` for most of each pause, so a host frame
-normally waits for one frame boundary. A client that ignores PAUSE frames
-could hold ``B`` above ``T``, and a host frame is therefore also started
-after it has waited 2^15 core cycles (262 us), so key agreement is never
-starved. That exit never acts while the client obeys the law, because every
-pause of the law brings ``B`` back to ``R`` within one spacing ``D`` and the
-refresh lead (74 us).
+A host frame never overtakes an egress frame that began before its commit,
+because such a frame may already have waited for up to ``T`` of work. The
+PAUSE logic takes a count of the egress frames ahead 96 core cycles (1.02 us)
+after the commit, by which time every frame whose first byte reached the
+client RX pins before the commit has been published (at most 0.74 us, see
+`Egress start`_). The count is the frames of the PAUSE buffer, one more while
+it holds a word, the frames in the lane and the frames past the lane, the same
+counts that ``B`` uses. It falls by one for each frame that the WAN MAC TX
+finishes (its own end event, never a host frame's), for each frame dropped at
+its SA request, and for each frame that an RX reset flushes from the PAUSE
+buffer. It is cleared with the other counts once the PAUSE buffer and the WAN
+TX FIFO have been empty for 127 core cycles. Once it is zero the MAC TX starts
+the host frame at its next frame boundary, ahead of the egress frames then
+waiting, which all began after the commit. The count can only overstate the
+frames ahead, so a host frame waits at most for the backlog that it found,
+about 16 us, and then takes ``max(length, 60) + 24`` byte times. While egress
+is blocked every egress frame is dropped at its SA request, so a host frame
+then waits only for the frames already in the lane.
+
+A backstop starts a host frame that has waited 2^15 core cycles (349.5 us),
+in case the count misses a frame that leaves by a path it does not watch. The
+count watches every path of release 1.3, so the backstop acts in no case of
+the testbench.
 
 The host TX rate is bounded by the SPI bus. A 64-byte host frame takes at
 least 63 bytes of burst write, a 7-byte commit and an 8-byte status read, or
@@ -542,8 +555,10 @@ times, every core cycle::
       + X x (PAUSE buffer frames + 1 while the PAUSE buffer holds a word
              + frames in the lane)
       + 24 x frames past the lane
+      + max(host frame length, 60) + 24 while a host frame is committed
 
-``X`` is 48 without SCI and 56 with SCI (SecTAG, ICV, FCS, preamble and gap).
+``X`` is 48 without SCI and 56 with SCI (SecTAG, ICV, FCS, preamble and gap). The
+host frame term is that of `Host TX and the egress latency`_.
 Lane bytes are the bytes the lane has taken from the PAUSE buffer less those it
 has written to the WAN TX FIFO, held at zero. Frames in the lane are those
 whose END the lane has taken but not yet written to the WAN TX FIFO and which
