@@ -290,7 +290,10 @@ module kd_frame_fifo #(
   wire [3:0]  land = pop ? {1'b1, count == 3'd3, count == 3'd2, count == 3'd1} :
                            {count >= 3'd3, count == 3'd2, count == 3'd1, count == 3'd0};
 
-  wire [AW:0] read_plus = read_ptr + {{AW{1'b0}}, 1'b1};
+  // A client TX FIFO keeps the pointer after the next read in a register of
+  // its own, so that the compare behind available starts from a register.
+  reg  [AW:0] read_next = {{AW{1'b0}}, 1'b1};
+  wire [AW:0] read_plus = VERDICT ? read_next : read_ptr + {{AW{1'b0}}, 1'b1};
   wire [AW:0] read_plus_gray = read_plus ^ (read_plus >> 1);
 
   assign ram_rd_en   = issue;
@@ -299,6 +302,7 @@ module kd_frame_fifo #(
   always @(posedge rd_clk)
     if (rd_hold) begin
       read_ptr  <= {(AW+1){1'b0}};
+      read_next <= {{AW{1'b0}}, 1'b1};
       read_gray <= {(AW+1){1'b0}};
       available <= 1'b0;
       flight_1  <= 1'b0;
@@ -308,6 +312,7 @@ module kd_frame_fifo #(
     end else begin
       if (issue) begin
         read_ptr  <= read_plus;
+        read_next <= read_plus + {{AW{1'b0}}, 1'b1};
         read_gray <= read_plus_gray;
       end
       available <= issue ? visible_ptr != read_plus : visible_ptr != read_ptr;
@@ -405,16 +410,24 @@ module kd_frame_fifo #(
   // comes from registers, so that the MAC TX can register it. Even and odd
   // frames have a RAM each, so that the bits of the frame at the output and
   // of the one after it are both read with one read port per RAM.
+  // The even RAM is read for frames_read + 1, which is kept as a counter of
+  // its own so that the increment stays off the LUT RAM address.
   generate
     if (VERDICT) begin : verdict
       reg       commit_even [0:127];
       reg       commit_odd [0:127];
+      reg [6:0] even_addr = 7'd0;        // frames_read + 1, halved
       reg       even_read = 1'b0;        // even frame of frames_read and the one after
       reg       odd_read = 1'b0;         // odd frame of the two
       reg       odd_frame = 1'b0;        // frames_read was odd
       reg       commit_now = 1'b0;
-      wire [7:0] frames_after = frames_read + 8'd1;
       wire       commit_next = (odd_frame ^ end_taken) ? odd_read : even_read;
+
+      always @(posedge rd_clk)
+        if (rd_rst || rd_hold)
+          even_addr <= 7'd0;
+        else if (end_popped && !frames_read[0])
+          even_addr <= even_addr + 7'd1;
 
       always @(posedge wr_clk)
         if (wr_ok && wr_publish && wr_publish_frame) begin
@@ -425,7 +438,7 @@ module kd_frame_fifo #(
         end
 
       always @(posedge rd_clk) begin
-        even_read  <= commit_even[frames_after[7:1]];
+        even_read  <= commit_even[even_addr];
         odd_read   <= commit_odd[frames_read[7:1]];
         odd_frame  <= frames_read[0];
         commit_now <= commit_next;

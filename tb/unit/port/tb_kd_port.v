@@ -133,6 +133,14 @@ module tb_kd_port;
   wire tx_buffer_valid = !dut.tx_fifo.rd_hold && dut.tx_fifo.count != 3'd0 &&
                          !(CLIENT && dut.tx_fifo.end_taken);
 
+  // The client TX FIFO keeps its next read pointer and the even commit RAM's
+  // address as counters of their own.
+  wire fifo_counters_agree = dut.tx_fifo.read_plus === dut.tx_fifo.read_ptr + 1'b1
+`ifdef CLIENT_PORT
+                             && dut.tx_fifo.verdict.even_addr === (dut.tx_fifo.frames_read + 8'd1) >> 1
+`endif
+                             ;
+
   always @(posedge clk_tx) begin
     // The commit bit reads X until its LUT RAM entry is first written
     if (tx_reset_seen && ^{tx_want_start, tx_want_discard, tx_buffer_valid} !== 1'bx) begin
@@ -145,7 +153,7 @@ module tb_kd_port;
           dut.mac_tx.hold_one !== (dut.mac_tx.hold == 22'd1) ||
           dut.mac_tx.idle_take !== (dut.mac_tx.state == dut.mac_tx.S_IDLE &&
                                     (dut.mac_tx.hold_zero || (CLIENT && !dut.mac_tx.rd_commit))) ||
-          dut.tx_fifo.buffer_valid !== tx_buffer_valid ||
+          dut.tx_fifo.buffer_valid !== tx_buffer_valid || !fifo_counters_agree ||
           dut.mac_tx.pad_needed !== (dut.mac_tx.bytes_next < dut.mac_tx.MIN_PAYLOAD) ||
           dut.mac_tx.pad_filled !== (dut.mac_tx.bytes_next == dut.mac_tx.MIN_PAYLOAD) ||
           dut.mac_tx.pause_last !== (dut.mac_tx.bytes == 12'd17)) begin
