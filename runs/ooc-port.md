@@ -425,3 +425,120 @@ misses 166 MHz on the commit RAM read of the TX FIFO (6.29 ns, 3.3 ns of it
 routing), which the previous step added; at full size that path has not
 been the worst one on any run. The WAN port carries the same change and was
 not rerun out of context.
+
+## Commit RAM address and next read pointer
+
+After the quanta change, client seed 1 missed `clk_tx` at 158.9 MHz on the
+read of the even commit RAM. The address of that read was `frames_read + 1`,
+so an 8-bit carry chain sat between `frames_read` and the LUT RAM address,
+followed by the RAM's output mux. Seed 2 passed with 0.1 ns to spare on a
+path of the same kind, `read_ptr` through its increment into the compare
+behind `available`. Seed 1 at e6dfc4d:
+
+```
+  clk-to-q  0.46  0.46 Source tx_fifo.frames_read_TRELLIS_FF_Q_7.Q
+     logic  0.40  1.85 Source tx_fifo.verdict.frames_after_CCU2C_S1_3$CCU2_COMB0.FCO
+     logic  0.38  2.30 Source tx_fifo.verdict.frames_after_CCU2C_S1$CCU2_COMB0.F
+     logic  0.21  3.48 Source tx_fifo.verdict.commit_even.0.1$DPRAM_COMB0.F
+     logic  0.21  4.56 Source tx_fifo.verdict.commit_even.0.2_DO_LUT4_Z.F
+     logic  0.22  5.37 Source tx_fifo.verdict.commit_even.0.5_DO_LUT4_B_Z_PFUMX_Z_BLUT_LUT4_Z.OFX
+     logic  0.21  6.17 Source tx_fifo.verdict.even_read_TRELLIS_FF_Q_DI_LUT4_Z.F
+     setup  0.00  6.29 Source tx_fifo.verdict.even_read_TRELLIS_FF_Q.DI
+2.16 ns logic, 4.14 ns routing
+```
+
+Both increments now live in counters of their own, and only in the client
+TX FIFO (`VERDICT`):
+
+- `even_addr` holds `(frames_read + 1) / 2`. It is cleared with
+  `frames_read` and steps on an END popped from an even frame count, so the
+  even commit RAM is addressed straight from a register. The odd RAM was
+  already read at `frames_read / 2`.
+- `read_next` holds `read_ptr + 1`. It is cleared to 1 with the read
+  pointer and loaded with its own increment on every read issued, and it
+  replaces the adder in front of `read_ptr`, `read_gray` and the compare
+  behind `available`. In the other FIFOs it has no load and synthesis
+  removes it.
+
+No cycle changes at the FIFO's ports, so the port and the MAC TX see the
+same sequence as before. The port unit testbench checks in every `clk_tx`
+cycle after the first reset that `read_plus` equals `read_ptr + 1` and,
+in the client port, that `even_addr` equals `(frames_read + 1) / 2`. A copy
+whose `even_addr` stepped on odd counts failed that check and nothing else
+(client port 722 passed, 1 failed), so the other checks of the testbench do
+not see a wrong even address. A copy whose `read_next` was cleared to 0
+failed that check and three frame checks (719 passed, 4 failed).
+
+| Seed | clk_core before | after | rxc before | after | clk_tx before | after |
+|---|---|---|---|---|---|---|
+| client, 1 | 141.9 | 137.8 | 191.8 | 168.4 | 158.9 FAIL | 184.1 |
+| client, 2 | 146.9 | 140.4 | 173.8 | 195.9 | 167.7 | 196.3 |
+| client, 3 | 150.6 | 137.8 | 170.4 | 173.6 | 169.8 | 169.9 |
+| WAN, 1 | 144.6 | 140.8 | 207.0 | 178.9 | 184.8 | 177.4 |
+| WAN, 2 | 150.5 | 144.7 | 189.9 | 190.6 | 179.1 | 180.6 |
+| WAN, 3 | 150.6 | 141.5 | 191.0 | 181.8 | 186.3 | 174.4 |
+
+Frequencies in MHz, from `syn/ooc/port_client.ys` and `port_wan.ys` and the
+nextpnr command under Result, before at e6dfc4d and after at 52b1dca.
+Every clock of both ports now meets its target on seeds 1 to 3 (166 MHz for
+`rgmii_rxc` and `clk_tx`, 125 MHz for `clk_core`). The client port uses
+2,017 COMB, 1,249 FF and 16 RAMW cells (2,027, 1,229 and 16 before). The
+WAN port's logic is the same as before, but synthesis maps it into 1,683
+COMB cells instead of 1,669 (1,149 FF both), so its placement moved too.
+
+No FIFO path is critical on `clk_tx` after the change. The client's worst
+paths are in the MAC TX, from `word`, `state` or `step` through the data
+mux into `crc` (seeds 1 and 2, 5.43 and 5.09 ns) or into the reset of
+`pause_index` (seed 3):
+
+```
+  clk-to-q  0.46  0.46 Source mac_tx.step_TRELLIS_FF_Q_1.Q
+     logic  0.21  1.45 Source mac_tx.pad_filled_LUT4_C_D_LUT4_D_Z_LUT4_Z_1.F
+     logic  0.21  2.22 Source mac_tx.bad_TRELLIS_FF_Q_CE_LUT4_Z_C_LUT4_Z_1.F
+     logic  0.21  3.07 Source mac_tx.pad_filled_LUT4_C_Z_LUT4_D_Z_LUT4_Z_3_C_LUT4_Z.F
+     logic  0.21  3.66 Source mac_tx.pad_filled_LUT4_C_Z_LUT4_D_Z_LUT4_Z_3_C_LUT4_D.F
+     logic  0.21  4.99 Source mac_tx.pause_index_TRELLIS_FF_Q_LSR_LUT4_Z.F
+     setup  0.36  5.89 Source mac_tx.pause_index_TRELLIS_FF_Q_3.LSR
+1.86 ns logic, 4.03 ns routing
+```
+
+The lower figures on the other clocks are on logic that did not change.
+The `clk_core` path of every client run, before and after, is the RX FIFO's
+flush count (`frames_read` through the subtraction into `rd_flush_frames`,
+6.64 to 7.05 ns before, 7.12 to 7.26 ns after). The `rgmii_rxc` path of
+client seed 1 and of every WAN run is the MAC RX into the write enable or
+the poke mux of the RX FIFO (`write_ptr` or `ram_wr_addr`, 5.25 to 5.94 ns),
+the family described under the EBR output register step. The WAN `clk_tx`
+paths are in the MAC TX on seeds 1 and 2, and on seed 3 the WAN TX FIFO's
+`read_ptr` into `available` (5.73 ns, 5.37 ns before), which keeps its adder
+in that FIFO. We read these moves as placement spread, and the WAN port
+still meets every target. The rxc margin of the MAC RX family is thin,
+though: one variant below missed rxc on client seed 2 at 157.1 MHz on that
+path.
+
+The variants we placed are below (`clk_tx` of the client, and the lowest
+other clock of the six runs). The even address alone lifted seed 1 to 166.8
+MHz, where the PAUSE byte lookup of the MAC TX (`pause_index` into
+`pause_byte`, 6.00 ns) became the path, and left the WAN netlist untouched,
+so its figures matched e6dfc4d exactly. A next read pointer in every FIFO
+gave the best client margins but changes the RX FIFOs and the WAN TX FIFO
+for a path that is critical only in the client TX FIFO. Keeping the adder
+for `read_ptr` and registering only the compare's operand met `clk_tx`, but
+that run missed rxc on client seed 2 as described above.
+
+| Variant | client 1 | client 2 | client 3 | lowest rxc | lowest clk_core |
+|---|---|---|---|---|---|
+| before (e6dfc4d) | 158.9 | 167.7 | 169.8 | 170.4 | 141.9 |
+| `even_addr` alone | 166.8 | 174.5 | 168.3 | 172.7 | 144.6 |
+| `even_addr`, next read pointer in every FIFO | 181.8 | 193.2 | 180.3 | 173.9 | 140.3 |
+| `even_addr`, next read pointer for the compare only, client TX FIFO | 184.0 | 179.3 | 167.2 | 157.1 FAIL | 143.2 |
+| `even_addr`, next read pointer in the client TX FIFO (kept, 52b1dca) | 184.1 | 196.3 | 169.9 | 168.4 | 137.8 |
+
+The lowest figures are over the client and WAN runs of seeds 1 to 3 of
+each variant. `make unit-port` passed 1,556 checks and `make lint` passed.
+At the top level the short suite passed on both variants, run as
+`python3 -m tests.top.run --suite short --variant STD --jobs 3` (27 passed,
+0 failed) and the same for XPN (31 passed, 0 failed). Not run: other seeds
+out of context, a full-size place and route of this change, the netlist
+smoke test, the long suite, and hold analysis, which the out-of-context runs
+do not print.
