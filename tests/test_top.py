@@ -1,12 +1,17 @@
+import copy
+import functools
 import tempfile
+from types import SimpleNamespace
 
 import pytest
 
 from model import registers as reg
 from model.framer import Framer
 from tests.top import bfm, cases, casefile, pause_check
+from tests.top import check as check_module
+from tests.top import emulate as emulate_module
 from tests.top.bench import Bench
-from tests.top.check import Check, parse_results
+from tests.top.check import Check, KeyBook, RxFrame, TxFrame, parse_results
 from tests.top.emulate import emulate
 from tests.top.run import report, run_suite
 from tests.top.scenario import load
@@ -564,10 +569,454 @@ def test_end_cut_checked(damage):
         assert any("advanced the replay state" in failure for failure in failures)
 
 
+@functools.lru_cache(maxsize=None)
+def client_pause_run():
+    meta = load(cases.case_client_pause("STD").save(tempfile.mkdtemp(prefix="top-client-pause-")))
+    return meta, emulate(meta)
+
+
 def test_pause_while_held():
     # The emulated framer never sends PAUSE frames, so each held client TX
     # is reported, and nothing else is.
-    meta = load(cases.case_client_pause("STD").save(tempfile.mkdtemp(prefix="top-client-pause-")))
-    passed, failures = verdict(meta, emulate(meta))
+    meta, text = client_pause_run()
+    passed, failures = verdict(meta, text)
     assert not passed and len(failures) == 4
     assert all("no PAUSE frame left while its client held it" in failure for failure in failures)
+
+
+# LONG-SUITE CHECKS ON BAD INPUTS
+# The run below applies every check of a line-rate long case at once, and
+# each damage breaks one of them.
+
+LONG_LATENCY = {"egress": cases.BURST_LATENCY[True], "ingress": 16, "size": 300}
+QMIN = pause_check.LIMITS["quanta_min"][True]
+QMAX = pause_check.LIMITS["quanta_max"]
+
+
+@functools.lru_cache(maxsize=None)
+def long_run():
+    return line_rate_results(share=100.0, bar=97.0, egress=300, ingress=300, latency=LONG_LATENCY, any_frame=True,
+                             pauses=[(3, QMIN), (10, QMAX)])
+
+
+def long_input():
+    meta, text = long_run()
+    return copy.deepcopy(meta), text.splitlines()
+
+
+def records(lines, kind, port=None):
+    """Indices of the results lines of a kind, on one port where given."""
+    return [index for index, line in enumerate(lines) if line.split()[0] == kind and
+            (port is None or line.split()[1 if kind == "tx" else 2] == str(port))]
+
+
+def tx_fields(lines, port, pause=False):
+    index = next(i for i in records(lines, "tx", port) if (lines[i].split()[10][24:28] == "8808") == pause)
+    return index, lines[index].split()
+
+
+def set_tx(lines, port, flags=None, data=None, pause=False, preamble=None, gap=None):
+    index, fields = tx_fields(lines, port, pause)
+    if flags is not None:
+        fields[6] = str(flags)
+    if preamble is not None:
+        fields[7] = str(preamble)
+    if gap is not None:
+        fields[8] = str(gap)
+    if data is not None:
+        fields[9:11] = [str(len(data)), data.hex()]
+    lines[index] = " ".join(fields)
+
+
+def tx_data(lines, port, pause=False):
+    return bytearray(bytes.fromhex(tx_fields(lines, port, pause)[1][10]))
+
+
+def flip(data, index):
+    data[index] ^= 0x01
+    return data
+
+
+def delete(lines, indices):
+    for index in sorted(indices, reverse=True):
+        del lines[index]
+
+
+def set_field(lines, kind, position, value):
+    index = records(lines, kind)[0]
+    fields = lines[index].split()
+    fields[position] = value
+    lines[index] = " ".join(fields)
+
+
+def add_to_word(lines, addr, delta):
+    for index in records(lines, "spi_r"):
+        fields = lines[index].split()
+        start, count = int(fields[2], 16), int(fields[3])
+        if start <= addr < start + count:
+            fields[5 + addr - start] = f"{int(fields[5 + addr - start], 16) + delta:08x}"
+            lines[index] = " ".join(fields)
+            return
+    raise AssertionError(f"no read of {addr:#06x}")
+
+
+def counter_reads(lines):
+    return [index for index in records(lines, "spi_r") if lines[index].split()[2] in
+            {f"{reg.STATS_BASE + reg.STATS_STRIDE * channel:04x}" for channel in range(4)}]
+
+
+def first_input(meta, port):
+    return next(c for c in meta["commands"] if c["op"] == "frame" and c["port"] == port)
+
+
+def change_plaintext(meta, port):
+    tag = first_input(meta, port)["tag"]
+    tag["plain"] = flip(bytearray(bytes.fromhex(tag["plain"])), 40).hex()
+
+
+def data_frames(lines, port):
+    return [i for i in records(lines, "tx", port) if lines[i].split()[10][24:28] != "8808"]
+
+
+def set_latency(meta, **bounds):
+    meta["notes"]["latency_limit_us"].update(bounds)
+
+
+def set_mix(meta, mix, limit):
+    meta["notes"]["line_rate"]["mix"] = [mix, limit]
+
+
+PAUSE_DATA = pause_check.PAUSE_DA + Bench("", "STD", 0).mac[0] + bytes.fromhex("88080001") + QMIN.to_bytes(2, "big")
+
+# name: (damage to the meta and the results lines, failure it must cause)
+LONG_DAMAGES = {
+    # results file
+    "no start": (lambda meta, lines: delete(lines, records(lines, "start")), "simulation did not start"),
+    "no end": (lambda meta, lines: delete(lines, records(lines, "end")),
+               "simulation did not reach the end of the scenario"),
+    "unparsed line": (lambda meta, lines: lines.append("tx 4 zz"), "unparsed (list index out of range): tx 4 zz"),
+    "simulator exit": (lambda meta, lines: lines.append("error simulator exit wall-clock limit"),
+                       "simulation reports: error simulator exit wall-clock limit"),
+    "input not sent": (lambda meta, lines: delete(lines, records(lines, "rx", 4)[:1]), "on W0 was never sent"),
+    "barrier not reached": (lambda meta, lines: delete(lines, records(lines, "barrier")[-1:]), " not reached"),
+    "SPI write status": (lambda meta, lines: set_field(lines, "spi_w", 4, "07"), "SPI status byte 07"),
+    "core not ready": (lambda meta, lines: set_field(lines, "ready", 5, "fail"), "core not ready after 4 polls"),
+    # comparison with the model
+    "WAN byte": (lambda meta, lines: set_tx(lines, 5, data=flip(tx_data(lines, 5), 40)),
+                 "first difference at byte 40"),
+    "client byte": (lambda meta, lines: set_tx(lines, 2, data=flip(tx_data(lines, 2), 40)),
+                    "first difference at byte 40"),
+    "frame flags": (lambda meta, lines: set_tx(lines, 6, flags=1), "leaves with flags 1, model sends it good"),
+    "frame lost": (lambda meta, lines: delete(lines, data_frames(lines, 3)[-1:]), "frames out where the model sends"),
+    "counter word": (lambda meta, lines: add_to_word(lines, reg.channel_counter(1, "OutPktsEncrypted"), 1),
+                     "ch1 OutPktsEncrypted low is"),
+    "read missing": (lambda meta, lines: delete(lines, records(lines, "spi_r")[-1:]), "missing from the results"),
+    "SPI read status": (lambda meta, lines: set_field(lines, "spi_r", 4, "07"), "SPI status byte 07"),
+    "poll timed out": (lambda meta, lines: set_field(lines, "poll", 7, "timeout"), "still 00003fff after"),
+    "poll missing": (lambda meta, lines: delete(lines, records(lines, "poll")[:1]), "missing from the results"),
+    "pins": (lambda meta, lines: set_field(lines, "pins", 4, "1"), "phy_reset_n 11111111 irq 1"),
+    "pins missing": (lambda meta, lines: delete(lines, records(lines, "pins")), "pin sample"),
+    "far-end plaintext": (lambda meta, lines: change_plaintext(meta, 5),
+                          "released plaintext differs from the frame that the far end encrypted"),
+    # wire format
+    "preamble": (lambda meta, lines: set_tx(lines, 4, flags=4, preamble=6), "preamble is 6 bytes of 0x55"),
+    "gap": (lambda meta, lines: set_tx(lines, 1, flags=8, gap=11), "inter-frame gap of 11 bytes, below 12"),
+    "unknown value": (lambda meta, lines: set_tx(lines, 7, flags=16), "unknown value on TXD or TX_CTL"),
+    "too long": (lambda meta, lines: set_tx(lines, 0, flags=64), "longer than the capture buffer"),
+    "TX_ER with good FCS": (lambda meta, lines: set_tx(lines, 3, flags=2), "TX_ER with a good FCS"),
+    "short frame": (lambda meta, lines: set_tx(lines, 1, data=tx_data(lines, 1)[:59]), "below the 60-byte minimum"),
+    "no SecTAG": (lambda meta, lines: set_tx(lines, 4, data=bytes(tx_data(lines, 4)[:12]) + b"\x08\x00" +
+                                             bytes(tx_data(lines, 4)[14:])), "WAN frame without a SecTAG"),
+    # counting rules
+    "egress classified": (lambda meta, lines: add_to_word(lines, reg.port_counter(0, "RxFrames"), 1),
+                          "ch0 classifies"),
+    "ingress released": (lambda meta, lines: add_to_word(lines, reg.port_counter(1, "TxFrames"), 1),
+                         "ch1 released"),
+    "egress reached": (lambda meta, lines: add_to_word(lines, reg.port_counter(6, "TxFrames"), 1), "W2 sent"),
+    "MDIO": (lambda meta, lines: lines.append("mdio 0 read 1 2 0000 1000000"), "MDIO bus 0: transactions"),
+    # latency
+    "egress latency": (lambda meta, lines: set_latency(meta, egress=0.5),
+                       "egress latency of 300-byte frames reaches"),
+    "ingress latency": (lambda meta, lines: set_latency(meta, ingress=0.5),
+                        "ingress latency of 300-byte frames reaches"),
+    "no frame of the size": (lambda meta, lines: set_latency(meta, size=301),
+                             "no 301-byte egress frame to measure latency on"),
+    "any egress frame": (lambda meta, lines: set_latency(meta, egress_any=0.5), "above 0.5 us for any egress frame"),
+    "no egress frame": (lambda meta, lines: meta["notes"].update(model_compare=False),
+                        "no egress frame to measure latency on"),
+    # PAUSE frames
+    "PAUSE address": (lambda meta, lines: set_tx(lines, 0, pause=True, data=bytes(6) + PAUSE_DATA[6:] + bytes(42)),
+                      "PAUSE to 000000000000"),
+    "PAUSE opcode": (lambda meta, lines: set_tx(lines, 0, pause=True, data=PAUSE_DATA[:15] + b"\x02" +
+                                                PAUSE_DATA[16:] + bytes(42)), "MAC control opcode 0002, not PAUSE"),
+    "PAUSE padding": (lambda meta, lines: set_tx(lines, 0, pause=True, data=PAUSE_DATA + bytes(41) + b"\x01"),
+                      "PAUSE frame of 60 bytes or non-zero padding"),
+    "PAUSE FCS": (lambda meta, lines: set_tx(lines, 0, pause=True, flags=1), "PAUSE frame with flags 1"),
+    "PAUSE source": (lambda meta, lines: set_tx(lines, 0, pause=True, data=PAUSE_DATA[:6] + bytes(6) +
+                                                PAUSE_DATA[12:] + bytes(42)), "PAUSE source 000000000000"),
+    "quanta below Qmin": (lambda meta, lines: set_tx(lines, 0, pause=True, data=PAUSE_DATA[:16] +
+                                                     (QMIN - 1).to_bytes(2, "big") + bytes(42)),
+                          f"PAUSE of {QMIN - 1} quanta, outside [{QMIN}, {QMAX}]"),
+    "quanta above Qmax": (lambda meta, lines: set_tx(lines, 0, pause=True, data=PAUSE_DATA[:16] +
+                                                     (QMAX + 1).to_bytes(2, "big") + bytes(42)),
+                          f"PAUSE of {QMAX + 1} quanta, outside [{QMIN}, {QMAX}]"),
+    # WAN rate and mix
+    "WAN rate": (lambda meta, lines: meta["notes"]["line_rate"].update(wan_bar=100.5), "below the bar of 100.5%"),
+    "WAN rate of one channel": (lambda meta, lines: meta["notes"]["line_rate"].update(wan_bar=[97.0] * 3 + [100.5]),
+                                "W3: WAN TX busy 100.0%, below the bar of 100.5%"),
+    "no loaded window": (lambda meta, lines: delete(lines, records(lines, "tx", 5)),
+                         "W1: no loaded window of 20 us to measure the WAN rate on"),
+    "rate limit": (lambda meta, lines: set_mix(meta, "64 / SCI / SCI / 64", 99.0),
+                   "rate limit 99.0% of mix 64 / SCI / SCI / 64, the specification gives 100.0%"),
+    "mix": (lambda meta, lines: set_mix(meta, "64 / SCI / SCI / 65", 100.0),
+            "rate limit 100.0% of mix 64 / SCI / SCI / 65, the specification gives none"),
+    # no drop
+    "egress frame dropped": (lambda meta, lines: delete(lines, data_frames(lines, 4)[-1:]),
+                             "ch0: 1 egress frames lost with every WAN frame of 65 bytes or more"),
+    "ingress frame dropped": (lambda meta, lines: delete(lines, data_frames(lines, 1)[-1:]),
+                              "ch1: 1 ingress frames lost with every WAN frame of 65 bytes or more"),
+    "overrun counted": (lambda meta, lines: add_to_word(lines, reg.channel_counter(2, "InPktsOverrun"), 1),
+                        "ch2 InPktsOverrun is 1 with every WAN frame of 65 bytes or more"),
+    "counters not read": (lambda meta, lines: delete(lines, counter_reads(lines)),
+                          "no channel counters read, so InPktsOverrun is not checked"),
+}
+
+
+def test_long_input_accepted():
+    meta, lines = long_input()
+    check = checked(meta, "\n".join(lines) + "\n")
+    assert not check.failures, "\n".join(check.failures[:10])
+    summary = "\n".join(check.summary())
+    for line in ("TX busy while every input is loaded: C0", "no drop: InPktsOverrun zero in 4 counter reads",
+                 f"PAUSE frames: C0 2 ({QMIN} to {QMAX} quanta)", "egress latency of 300-byte frames",
+                 "ingress latency of 300-byte frames"):
+        assert line in summary
+
+
+@pytest.mark.parametrize("damage", sorted(LONG_DAMAGES))
+def test_long_check_fails_on_bad_input(damage):
+    change, failure = LONG_DAMAGES[damage]
+    meta, lines = long_input()
+    change(meta, lines)
+    check = checked(meta, "\n".join(lines) + "\n")
+    assert any(failure in text for text in check.failures), "\n".join(check.failures[:10])
+
+
+def pause_line(port, seq, start, quanta, source):
+    data = pause_check.PAUSE_DA + source + bytes.fromhex("88080001") + quanta.to_bytes(2, "big")
+    data += bytes(60 - len(data))
+    return f"tx {port} {seq} {start:.0f} {start + 64000:.0f} {start + 64000 + 63 * BYTE:.0f} 0 7 12 60 {data.hex()}"
+
+
+@pytest.mark.parametrize("held", [4, 3])
+def test_pause_sent_while_held(held):
+    # One PAUSE frame inside every hold of the first held ports, counted as
+    # the framer counts it.
+    meta, text = client_pause_run()
+    lines = text.splitlines()
+    holds = Check(meta, parse_results(text)).holds
+    mac = Bench("", "STD", 0).mac
+    for port in range(held):
+        for number, (start, _) in enumerate(holds[port]):
+            lines.insert(records(lines, "end")[0], pause_line(port, 900 + number, start + US, QMIN, mac[port]))
+        for addr in (reg.channel_counter(port, "OutPktsPaused"), reg.port_counter(port, "TxPause")):
+            set_word(lines, addr, len(holds[port]))
+    passed, failures = verdict(meta, "\n".join(lines) + "\n")
+    if held == 4:
+        assert passed, "\n".join(failures[:10])
+    else:
+        assert [failure.split(":")[0] for failure in failures] == ["C3"]
+        assert "no PAUSE frame left while its client held it" in failures[0]
+
+
+@pytest.mark.parametrize("quanta, passed", [(1, True), (100, False)])
+def test_client_pause_honoured(quanta, passed):
+    # A client PAUSE of one quantum ends before the 1,024 bit times in which
+    # C0 may still start a frame, and one of 100 quanta holds C0 for 51.2 us.
+    meta, lines = long_input()
+    start = float(lines[records(lines, "tx", 0)[0]].split()[3])
+    data = Bench("", "STD", 0).pause_frame(quanta)
+    ident = max(c["id"] for c in meta["commands"]) + 1
+    position = meta["commands"].index(first_input(meta, 0))
+    meta["commands"].insert(position, {"op": "frame", "id": ident, "port": 0, "gap": 12, "offset": 0,
+                                       "data": data.hex(), "badfcs": False, "cut": None, "rxer": None, "tag": None,
+                                       "preamble": 7})
+    lines.insert(records(lines, "rx")[0], f"rx {ident} 0 {start - 2 * US:.0f} {start - US:.0f} sent")
+    add_to_word(lines, reg.port_counter(0, "RxPause"), 1)
+    failures = checked(meta, "\n".join(lines) + "\n").failures
+    if passed:
+        assert not failures, "\n".join(failures[:10])
+    else:
+        assert failures and all(f"after a PAUSE of {quanta} quanta (frame {ident}) ended" in failure
+                                for failure in failures)
+
+
+def test_client_starts_no_frame_in_its_reaction():
+    # The PAUSE frame follows the last frame that C0 receives, after the
+    # last frame that its client starts, so nothing begins in the reaction.
+    meta, text = line_rate_results(egress=300, ingress=1000)
+    lines = text.splitlines()
+    loaded = float(lines[records(lines, "barrier")[0]].split()[3])
+    received = [float(lines[i].split()[5]) for i in records(lines, "tx", 0) if float(lines[i].split()[3]) > loaded]
+    started = max(float(lines[i].split()[3]) for i in records(lines, "rx", 0))
+    assert received[-1] > started + pause_check.PIN_SLACK
+    meta, text = line_rate_results(egress=300, ingress=1000, pauses=[(len(received) - 1, 30)])
+    meta["commands"][:0] = [{"op": "client_reaction", "id": 0, "port": port, "reaction_ns": 3004,
+                             "return_ns": 480} for port in range(4)]
+    assert checked(meta, text).failures == [
+        "C0: no client frame began within the reaction of 3.004 us after any of 1 PAUSE frames"]
+
+
+# BOUNDS AND RATE LIMITS AGAINST THE SPECIFICATION
+
+def without_block(tmp_path, block):
+    text = pause_check.SPECIFICATION.read_text()
+    begin = text.index(f"BEGIN GENERATED BY scripts/budget.py: {block}")
+    end = text.index("END GENERATED", begin)
+    path = tmp_path / "specification.rst"
+    path.write_text(text[:begin] + text[end:])
+    return path
+
+
+def test_checker_bounds_match_specification():
+    assert pause_check.limit_problems(pause_check.LIMITS) == []
+
+
+@pytest.mark.parametrize("bound, key, sci", [("Qmin, egress without SCI", "quanta_min", False),
+                                             ("Qmin, egress with SCI", "quanta_min", True),
+                                             ("Qmax", "quanta_max", None),
+                                             ("latency of a 1,518-byte egress frame, without SCI",
+                                              "burst_latency_us", False),
+                                             ("latency of a 1,518-byte egress frame, with SCI",
+                                              "burst_latency_us", True)])
+def test_checker_bound_differs_from_specification(monkeypatch, bound, key, sci):
+    # One bound of the checker typed one lower, run through the whole check.
+    if sci is None:
+        monkeypatch.setitem(pause_check.LIMITS, key, pause_check.LIMITS[key] - 1)
+        value = pause_check.LIMITS[key]
+    else:
+        monkeypatch.setitem(pause_check.LIMITS[key], sci, pause_check.LIMITS[key][sci] - 1)
+        value = pause_check.LIMITS[key][sci]
+    meta, lines = long_input()
+    failures = checked(meta, "\n".join(lines) + "\n").failures
+    assert f"checker bound {bound} is {value}, the specification gives" in failures[0]
+
+
+def test_checker_bounds_need_their_table(tmp_path):
+    path = without_block(tmp_path, "pause_pins")
+    assert pause_check.limit_problems(pause_check.LIMITS, path) == [f"table pause_pins not found in {path}"]
+
+
+def test_rate_limits_match_specification():
+    for name, (mix, limit) in cases.RATE_LIMITS.items():
+        assert pause_check.rate_limit_problems(mix, limit) == [], name
+        assert cases.WAN_RATE_BARS[name] == (97.0 if limit >= 100.0 else round(limit - 3.0, 1))
+
+
+def test_rate_limits_need_their_table(tmp_path):
+    path = without_block(tmp_path, "pause_limits")
+    mix, limit = cases.RATE_LIMITS["rate64"]
+    assert pause_check.rate_limit_problems(mix, limit, path) == [f"table pause_limits not found in {path}"]
+
+
+# LONG CASES THAT CANNOT BE MADE
+
+def test_line_rate_case_needs_a_rate_limit():
+    with pytest.raises(KeyError, match="mix64_600"):
+        cases.line_rate("mix64_600", "STD", 1, 64, 600, 20)
+    assert cases.line_rate("mix64_500", "STD", 1, 64, 500, 20).notes["line_rate"]["wan_bar"] == 97.0
+
+
+def test_long_frames_need_a_latency_bound():
+    with pytest.raises(ValueError, match="pausemix: egress frames of 1,518 bytes without a latency bound"):
+        cases.line_rate("pausemix", "STD", 14, [64] * 20 + [1518], 2000, 20)
+    latency = cases.line_rate("pausemix", "STD", 14, [64] * 20 + [1518], 2000, 20,
+                              latency=cases.EGRESS_1518[True]).notes["latency_limit_us"]
+    assert latency["size"] == 1518
+
+
+# EGRESS FRAMES OPENED APART FROM THE MODEL
+
+class WithoutSecTag(Framer):
+    def _send(self, port, frame, good):
+        super()._send(port, frame[:12] + b"\x08\x00" + frame[14:] if port >= 4 else frame, good)
+
+
+class OtherPlaintext(Framer):
+    def frame_in(self, port, data, fcs_good=True):
+        return super().frame_in(port, bytes(flip(bytearray(data), 40)) if port < 4 else data, fcs_good)
+
+
+class WrongKey(KeyBook):
+    def install(self, model, channel, direction, slot):
+        super().install(model, channel, direction, slot)
+        key, ssci, salt = self.sa[(channel, direction, slot)]
+        self.sa[(channel, direction, slot)] = (bytes(len(key)), ssci, salt)
+
+
+@pytest.mark.parametrize("framer, book, failure", [
+    (Framer, KeyBook, None),
+    (Framer, WrongKey, "ICV does not verify with the installed key"),
+    (OtherPlaintext, KeyBook, "decrypts to a frame other than the client sent"),
+    (WithoutSecTag, KeyBook, "no SecTAG"),
+], ids=["unchanged", "wrong key", "other plaintext", "no SecTAG"])
+def test_egress_decrypted(monkeypatch, framer, book, failure):
+    # The checker's model and the emulated framer share each fault, and the
+    # far end of the scenario has none, so the frames match and only the
+    # decryption with the cryptography package sees it.
+    monkeypatch.setattr(check_module, "KeyBook", book)
+    monkeypatch.setattr(check_module, "Framer", framer)
+    monkeypatch.setattr(emulate_module, "Framer", framer)
+    meta, text = line_rate_results(share=100.0, egress=300, ingress=300)
+    failures = checked(meta, text).failures
+    if failure is None:
+        assert not failures, "\n".join(failures[:10])
+    else:
+        assert any(failure in message for message in failures)
+        assert all(failure in message or "WAN frame without a SecTAG" in message for message in failures), \
+            "\n".join(failures[:10])
+
+
+# DROPS BESIDE 64-BYTE WAN INGRESS, AT THE HOLD BUFFER LIMIT
+
+def overrun_results(lost=158, pauses=1):
+    """160 ingress frames of 36 bytes per channel. Every frame before the
+    lost one still waits in the hold buffer when it arrives, 3,002 words
+    behind the 158th, and the PAUSE frames come 1 us before the loss."""
+    commands, received, sent = [], {}, [[] for _ in range(8)]
+    for channel in range(4):
+        for number in range(160):
+            ident = 1000 * channel + number
+            plain = bytes([channel, number]) + bytes(34)
+            commands.append({"op": "frame", "id": ident, "port": channel + 4, "tag": {"plain": plain.hex()}})
+            received[ident] = RxFrame(channel + 4, number * 704_000.0, number * 704_000.0 + 600_000, "sent")
+            if number != lost:
+                start = 200 * US + number * 704_000.0
+                sent[channel].append(TxFrame(channel, number, start, start + 64000, start + 600_000, 0, 7, 12,
+                                             pause_check.padded(plain)))
+        for number in range(pauses):
+            start = (lost or 100) * 704_000.0 - US + number * 1000
+            sent[channel].append(TxFrame(channel, 900 + number, start, start + 64000, start + 568_000, 0, 7, 12,
+                                         PAUSE_DATA + bytes(42)))
+    failures = []
+    check = SimpleNamespace(meta={"commands": commands}, r=SimpleNamespace(rx=received, tx=sent),
+                            fail=failures.append)
+    lines = pause_check.overrun_bound(check)
+    return lines, failures
+
+
+@pytest.mark.parametrize("lost, pauses, failure", [
+    (158, 1, None),
+    (158, 0, "1 ingress frames lost against 0 PAUSE frames before the last of them, above one per PAUSE frame"),
+    (10, 1, "first ingress frame lost with 190 words waiting for the client TX, below the hold buffer limit"),
+    (None, 1, "no ingress frame lost, so the hold buffer never reached its limit"),
+])
+def test_overrun_bound_at_the_limit(lost, pauses, failure):
+    lines, failures = overrun_results(lost, pauses)
+    assert len(lines) == 4
+    if failure is None:
+        assert not failures, "\n".join(failures)
+        assert "1 ingress frames lost, 1 PAUSE frames up to the last loss" in lines[0]
+        assert "with 3002 words waiting" in lines[0]
+    else:
+        assert len(failures) == 4 and all(failure in text for text in failures), "\n".join(failures)

@@ -320,7 +320,7 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | the latch comes out of reset naming that counter |
 | tx-domain reset alone | exists only in the testbench (forced) | the design has no source of it; a PLL unlock resets core and tx together |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | the case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns |
-| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack; the long suite's checks were shown to fail on doctored result files by a script outside the repository, except the bound for any egress frame, which `tests/test_top.py` covers | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
+| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
 | XPN routing time | 1,652 to 2,076 s per seed at release 1.2 (release 1.1: 1,094 to 2,014 s) | the egress realigner packs against the WAN strip; the lanes end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |

@@ -176,5 +176,115 @@ specification's limit (96.8%) decides nothing there.
 
 `make ci` was not run as a whole, nor the netlist, coverage or four-state
 runs, because the change touches only the testbench's Python. The emulated
-checks of `tests/test_top.py` still feed the checker the old way and do not
+checks of `tests/test_top.py` still fed the checker the old way and did not
 cover the new checks, which were seen to fail only by the re-checks above.
+The bad-input tests below have since replaced those re-checks.
+
+## Bad-input tests
+
+Every check that the long suite applies now fails on a bad input in
+`tests/test_top.py`, which `make test-model` runs. The inputs are made in
+the test, mostly from one emulated line-rate run (`long_run()`): 40 us of
+300-byte frames both ways at full WAN rate, a bar of 97%, the mix and
+limit of `rate64`, two PAUSE frames on C0 at Qmin and Qmax, latency bounds
+of 15.96 us egress and 16 us ingress for 300-byte frames, the bound for any
+egress frame, and the counters read at the end. That run passes every
+check (`test_long_input_accepted`, whose summary must show the busy shares,
+the no-drop line, both PAUSE frames and both latencies), and each damage of
+`LONG_DAMAGES` breaks one thing and must produce the failure named.
+Damages in the wire format or the counters also upset the comparison with
+the model, so a test asks for its own check's failure among the others,
+not for it alone.
+
+The checks with their own input have a good case beside the bad ones in
+the same test: the client PAUSE of one quantum, the hold buffer at 3,002
+words, a PAUSE frame in every hold, the checker's bounds and the rate
+limits as they are, a case with its rate limit or latency bound, and the
+unchanged framer.
+
+In the table, `bad[...]` stands for `test_long_check_fails_on_bad_input[...]`.
+
+| Check | Bad input | Failure expected | Test |
+|---|---|---|---|
+| simulation started | no `start` line | `simulation did not start` | `bad[no start]` |
+| simulation reached the end | no `end` line | `simulation did not reach the end of the scenario` | `bad[no end]` |
+| every results line parsed | a line `tx 4 zz` | `results line ... unparsed` | `bad[unparsed line]` |
+| simulator reports and exit | `error simulator exit wall-clock limit` appended | `simulation reports: error simulator exit wall-clock limit` | `bad[simulator exit]` |
+| every input frame sent | first W0 `rx` line removed | `frame ... on W0 was never sent` | `bad[input not sent]` |
+| every barrier reached | last `barrier` line removed | `barrier ... not reached` | `bad[barrier not reached]` |
+| SPI status of writes | status byte 07 on the first write | `SPI status byte 07` | `bad[SPI write status]` |
+| core ready | `ready` line not ok | `core not ready after 4 polls` | `bad[core not ready]` |
+| WAN frames equal the model's | one bit of a W1 frame flipped | `first difference at byte 40` | `bad[WAN byte]` |
+| client frames equal the model's | one bit of a C2 frame flipped | `first difference at byte 40` | `bad[client byte]` |
+| frame sent good where the model sends it good | W2 frame with a bad FCS | `leaves with flags 1, model sends it good` | `bad[frame flags]` |
+| frame count per port | last C3 data frame removed | `frames out where the model sends` | `bad[frame lost]` |
+| register words equal the model's | ch1 OutPktsEncrypted one higher | `ch1 OutPktsEncrypted low is` | `bad[counter word]` |
+| every read present | last read removed | `missing from the results` | `bad[read missing]` |
+| SPI status of reads | status byte 07 on the first read | `SPI status byte 07` | `bad[SPI read status]` |
+| polls end in time | first poll timed out | `STATUS still 00003fff after` | `bad[poll timed out]` |
+| every poll present | first poll removed | `missing from the results` | `bad[poll missing]` |
+| pins equal the model's | irq sampled high | `phy_reset_n 11111111 irq 1` | `bad[pins]` |
+| every pin sample present | pin sample removed | `pin sample ... missing` | `bad[pins missing]` |
+| egress frame opens with the installed key | key book holds zero keys | `ICV does not verify with the installed key` | `test_egress_decrypted[wrong key]` |
+| egress frame opens to the client frame | model and framer encrypt a frame with one bit flipped | `decrypts to a frame other than the client sent` | `test_egress_decrypted[other plaintext]` |
+| egress frame has a SecTAG to open | model and framer send WAN frames without a SecTAG | `no SecTAG` | `test_egress_decrypted[no SecTAG]` |
+| ingress frame equals the far end's plaintext | plaintext recorded for a W1 input changed | `released plaintext differs from the frame that the far end encrypted` | `bad[far-end plaintext]` |
+| preamble | W0 frame flagged, 6 bytes of preamble | `preamble is 6 bytes of 0x55` | `bad[preamble]` |
+| inter-frame gap | C1 frame flagged, gap of 11 | `inter-frame gap of 11 bytes, below 12` | `bad[gap]` |
+| no unknown value on TXD or TX_CTL | W3 frame flagged | `unknown value on TXD or TX_CTL` | `bad[unknown value]` |
+| frame fits the capture buffer | C0 frame flagged | `longer than the capture buffer` | `bad[too long]` |
+| TX_ER only with a bad FCS | C3 frame with TX_ER and a good FCS | `TX_ER with a good FCS` | `bad[TX_ER with good FCS]` |
+| 60-byte minimum | C1 frame cut to 59 bytes | `below the 60-byte minimum` | `bad[short frame]` |
+| SecTAG on every WAN frame | EtherType 0x0800 in place of 0x88E5 on W0 | `WAN frame without a SecTAG` | `bad[no SecTAG]` |
+| PAUSE honoured on every TX | client PAUSE of 100 quanta ahead of C0's frames (1 quantum passes) | `after a PAUSE of 100 quanta (frame ...) ended` | `test_client_pause_honoured` |
+| egress frames classified as the port counts them | C0 RxFrames one higher | `ch0 classifies` | `bad[egress classified]` |
+| released ingress frames sent or flushed | C1 TxFrames one higher | `ch1 released` | `bad[ingress released]` |
+| encrypted frames reach the WAN MAC TX | W2 TxFrames one higher | `W2 sent` | `bad[egress reached]` |
+| MDIO transactions | an MDIO read no command asked for | `MDIO bus 0: transactions` | `bad[MDIO]` |
+| egress latency of the bounded size | bound 0.5 us | `egress latency of 300-byte frames reaches` | `bad[egress latency]` |
+| ingress latency of the bounded size | bound 0.5 us | `ingress latency of 300-byte frames reaches` | `bad[ingress latency]` |
+| a frame of the bounded size exists | bounded size 301 bytes | `no 301-byte egress frame to measure latency on` | `bad[no frame of the size]` |
+| largest egress latency of any frame | bound 0.5 us | `above 0.5 us for any egress frame` | `bad[any egress frame]` |
+| an egress frame exists for that bound | model comparison off, so no frame is matched | `no egress frame to measure latency on` | `bad[no egress frame]` |
+| PAUSE destination | DA zero | `PAUSE to 000000000000` | `bad[PAUSE address]` |
+| PAUSE opcode | opcode 0002 | `MAC control opcode 0002, not PAUSE` | `bad[PAUSE opcode]` |
+| PAUSE length and padding | last padding byte 01 | `PAUSE frame of 60 bytes or non-zero padding` | `bad[PAUSE padding]` |
+| PAUSE sent good | PAUSE frame with a bad FCS | `PAUSE frame with flags 1` | `bad[PAUSE FCS]` |
+| PAUSE source is the channel address | SA zero | `PAUSE source 000000000000` | `bad[PAUSE source]` |
+| quanta at least Qmin | 21 quanta with SCI | `PAUSE of 21 quanta, outside [22, 145]` | `bad[quanta below Qmin]`, `test_pause_quanta_out_of_range` |
+| quanta at most Qmax | 146 quanta | `PAUSE of 146 quanta, outside [22, 145]` | `bad[quanta above Qmax]`, `test_pause_quanta_out_of_range` |
+| checker's bounds equal the specification's | each of Qmin without and with SCI, Qmax and the two 1,518-byte latencies typed one lower | `checker bound ... is ..., the specification gives ...` | `test_checker_bound_differs_from_specification` (5 cases) |
+| table of bounds present | a copy of the specification without it | `table pause_pins not found` | `test_checker_bounds_need_their_table` |
+| PAUSE frames while the client holds its TX | no PAUSE frame in any hold of `client_pause`, or none in C3's (one in every hold passes) | `no PAUSE frame left while its client held it` | `test_pause_while_held`, `test_pause_sent_while_held[3]` |
+| no client frame inside its pause | emulated clients send through the pause | `inside the pause` | `test_client_reaction_checked` |
+| a client frame begins in the reaction | the only PAUSE frame after the client's last frame | `no client frame began within the reaction of 3.004 us after any of 1 PAUSE frames` | `test_client_starts_no_frame_in_its_reaction` |
+| at most one ingress frame lost per PAUSE frame | no PAUSE frame before the loss | `1 ingress frames lost against 0 PAUSE frames` | `test_overrun_bound_at_the_limit`, `test_overrun_bound` |
+| first loss only at the hold buffer limit | the 11th frame lost, 190 words waiting | `first ingress frame lost with 190 words waiting` | `test_overrun_bound_at_the_limit`, `test_overrun_bound` |
+| the case reaches the limit | no frame lost | `no ingress frame lost, so the hold buffer never reached its limit` | `test_overrun_bound_at_the_limit`, `test_overrun_bound` |
+| no egress frame lost | last W0 frame removed | `ch0: 1 egress frames lost with every WAN frame of 65 bytes or more` | `bad[egress frame dropped]` |
+| no ingress frame lost | last C1 data frame removed | `ch1: 1 ingress frames lost with every WAN frame of 65 bytes or more` | `bad[ingress frame dropped]` |
+| InPktsOverrun zero | ch2 InPktsOverrun read as 1 | `ch2 InPktsOverrun is 1 with every WAN frame of 65 bytes or more` | `bad[overrun counted]` |
+| channel counters read | the four channel counter reads removed | `no channel counters read, so InPktsOverrun is not checked` | `bad[counters not read]` |
+| rate limit of the mix equals the specification's | limit typed as 99.0 | `rate limit 99.0% of mix 64 / SCI / SCI / 64, the specification gives 100.0%` | `bad[rate limit]` |
+| mix is in the specification's table | mix 64 / SCI / SCI / 65 | `the specification gives none` | `bad[mix]` |
+| table of limits present | a copy of the specification without it | `table pause_limits not found` | `test_rate_limits_need_their_table` |
+| WAN TX busy at least the bar | bar of 100.5% at 100% busy, and 80% busy against 85% | `below the bar of 100.5%` | `bad[WAN rate]`, `test_wan_rate_under_the_bar` |
+| bar per channel (`wan64`) | bar of 100.5% on W3 only | `W3: WAN TX busy 100.0%, below the bar of 100.5%` | `bad[WAN rate of one channel]` |
+| a loaded window to measure on | every W1 frame removed | `W1: no loaded window of 20 us to measure the WAN rate on` | `bad[no loaded window]` |
+| a case with egress has a rate limit | case `mix64_600` | `KeyError('mix64_600')` | `test_line_rate_case_needs_a_rate_limit` |
+| a PAUSE mix with 1,518-byte frames bounds them | `pausemix` without a latency bound | `pausemix: egress frames of 1,518 bytes without a latency bound` | `test_long_frames_need_a_latency_bound` |
+
+`test_rate_limits_match_specification` also holds every entry of
+`RATE_LIMITS` to the specification's table and its bar to the rule of
+`wan_bar()`.
+
+The checker has checks that no long case applies, because no long case sets
+their notes or has the events behind them: case-file expectations, the
+clock-loss times, core ready after a soft reset, a PAUSE frame required per
+port, the egress start bound, a tx reset at an END, the end of a reset,
+SA commands placed by the design, the cap on readings per segment, and the
+comparisons across a reset or a tx reset. They are not in the table, and
+this change adds no test for them.
+
+The 77 new tests add about 6 s to `make test-model`, which gave 293 passed,
+0 failed (216 before).

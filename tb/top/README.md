@@ -330,9 +330,10 @@ that never pauses the client TX. A 1,518-byte frame behind a 2,000-byte
 one cannot meet 16 us (specification, Latency), so `ingress_pair` only
 reports that latency and the miss is listed among the known issues.
 
-`tests/test_top.py` feeds the checker an emulated run laid out at line rate.
-The checker rejects PAUSE frames with quanta below Qmin or above Qmax and WAN
-TX busy shares below the bar.
+`tests/test_top.py` feeds the checker an emulated run laid out at line rate,
+which passes every check of a long case, and a damaged copy of it for each
+check, which must fail with that check's message. The checks and their bad
+inputs are listed in `runs/tb-long-bars.md`.
 
 ## S-tag cases
 
