@@ -312,7 +312,7 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
 | LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000 | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; the design as a whole stays within the specification's totals (STD 53,466 LUT4 at release 1.2) |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
-| client port clk_tx out of context | 158.9 MHz on seed 1 against 166 (167.7 and 169.8 on seeds 2 and 3, 62c1030); rxc 170.4 to 191.8 | seed 1 is limited by the commit RAM read of the TX FIFO (6.29 ns, 3.3 ns of routing), which is not the worst clk_tx path in any full-size run (`runs/ooc-port.md`) |
+| client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
 | egress start | at most 2.011 us (STD) and 2.186 us (XPN) over zero, one and two tags, against the specification's bound of 2.15 and 2.36 us | the SA table answers one frame start at a time, so four channels that publish together wait up to 246 ns (STD) or about 300 ns (XPN); it is now the largest variable piece of the start and was left alone (`runs/egress-start.md`) |
 | S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
 | egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
@@ -320,7 +320,7 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | the latch comes out of reset naming that counter |
 | tx-domain reset alone | exists only in the testbench (forced) | the design has no source of it; a PLL unlock resets core and tx together |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | the case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns |
-| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack; the long suite's checks were shown to fail on doctored result files by a script outside the repository, except the bound for any egress frame, which `tests/test_top.py` covers | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
+| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
 | XPN routing time | 1,652 to 2,076 s per seed at release 1.2 (release 1.1: 1,094 to 2,014 s) | the egress realigner packs against the WAN strip; the lanes end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |
