@@ -28,7 +28,6 @@
 `define KD_WAN_MAX    2032
 `define KD_MIN_FRAME  64
 `define KD_HEAD_STAG  68                                 // S-tagged frames below this give their length in HEAD
-`define KD_HOST_TX_MAX 512                                // host TX frame without FCS
 `define KD_HOST_RX_MAX 2000                               // host RX frame with FCS
 
 // SECTAG

@@ -16,8 +16,8 @@ module kd_host_frames #(
   output reg  [31:0] bus_rdata,
 
   input  wire        stag,              // CH_CONTROL[5]
-  input  wire        backlog_low,       // B at or below T
-  output reg  [8:0]  backlog_words,     // host frame in B, padded words plus 12
+  input  wire        host_clear,        // no egress frame ahead, from the PAUSE logic
+  output reg  [9:0]  backlog_bytes,     // host frame term of B
   output wire        rx_waiting,
 
   // WAN RX STREAM, PORT AND LANE SIDES
@@ -48,17 +48,28 @@ module kd_host_frames #(
 
   // BUS ENTRY
   // The host block sits at the top of the die, so the bus is registered here
-  // and decoded from the registers.
+  // and decoded from the registers. The length compares of a commit are
+  // made ahead of the register, which keeps them off the commit decision.
   reg        write_strobe;
   reg        read_strobe;
   reg [15:0] address;
   reg [31:0] write_data;
+  reg        length_lt14;
+  reg        length_lt18;
+  reg        length_lt22;
+  reg        length_lt60;
+  reg        length_gt512;
 
   always @(posedge clk) begin
     write_strobe <= bus_wr && !rst;
     read_strobe  <= bus_rd && !rst;
     address      <= bus_addr;
     write_data   <= bus_wdata;
+    length_lt14  <= bus_wdata[9:0] < 10'd14;
+    length_lt18  <= bus_wdata[9:0] < 10'd18;
+    length_lt22  <= bus_wdata[9:0] < 10'd22;
+    length_lt60  <= bus_wdata[9:0] < 10'd60;
+    length_gt512 <= bus_wdata[9:0] > 10'd512;
   end
 
   wire own_regs   = address[15:4] == REG_BASE[15:4];
@@ -112,39 +123,50 @@ module kd_host_frames #(
   // The EtherType behind the tags in clear that the channel allows, and the
   // bytes that a frame needs to hold it, follow the captured fields by one
   // cycle. The host writes its commit in a later SPI transfer.
-  reg [4:0] type_end;
-  reg       type_eapol;
+  reg type_18;                  // the frame must hold 18 bytes
+  reg type_22;                  // or 22
+  reg type_eapol;
 
   always @(posedge clk)
     if (type_first == `KD_ETYPE_VLAN) begin
-      type_end   <= 5'd18;
+      type_18    <= 1'b1;
+      type_22    <= 1'b0;
       type_eapol <= type_second == `KD_ETYPE_EAPOL;
     end else if (type_first == `KD_ETYPE_STAG && stag && type_second == `KD_ETYPE_VLAN) begin
-      type_end   <= 5'd22;
+      type_18    <= 1'b0;
+      type_22    <= 1'b1;
       type_eapol <= type_third == `KD_ETYPE_EAPOL;
     end else if (type_first == `KD_ETYPE_STAG && stag) begin
-      type_end   <= 5'd18;
+      type_18    <= 1'b1;
+      type_22    <= 1'b0;
       type_eapol <= type_second == `KD_ETYPE_EAPOL;
     end else begin
-      type_end   <= 5'd14;
+      type_18    <= 1'b0;
+      type_22    <= 1'b0;
       type_eapol <= type_first == `KD_ETYPE_EAPOL;
     end
 
   wire [9:0] commit_length = write_data[9:0];
-  wire       commit        = write_regs && address[3:0] == 4'h0 && !tx_busy;
-  wire       length_bad    = commit_length < 10'd14 || commit_length > `KD_HOST_TX_MAX ||
-                             commit_length < {5'd0, type_end};
+  wire       control_write = write_regs && address[3:0] == 4'h0;
+  wire       commit        = control_write && !tx_busy;
+  wire       length_bad    = length_lt14 || length_gt512 || (type_18 && length_lt18) ||
+                             (type_22 && length_lt22);
 
   // HOST TX STATE
-  // A host frame waits for B at or below T, or for 2^15 cycles after its
-  // commit, before the WAN port may start it.
+  // A host frame waits until no egress frame that began before its commit is
+  // ahead of it, or for 2^15 cycles, before the WAN port may start it. The
+  // PAUSE logic clears its flag within a few cycles of the commit, so the
+  // flag is ignored for the first 16, and a flag left from the frame before
+  // cannot start this one. The length and the term of B are taken from every
+  // control write while no frame is committed, so only the busy flag waits
+  // for the check.
   reg  [2:0]  tx_result;
   reg  [15:0] tx_wait;
-  reg         backlog_low_in;
+  reg  [9:0]  commit_bytes;
+  reg         host_clear_in;
   reg         ev_tx_refused;
 
-  wire [8:0] frame_words  = commit_length[9:1] + {8'd0, commit_length[0]};
-  wire [8:0] padded_words = (frame_words < 9'd30) ? 9'd30 : frame_words;
+  wire [9:0] padded_length = length_lt60 ? 10'd60 : commit_length;
 
   always @(posedge clk)
     if (rst) begin
@@ -154,39 +176,47 @@ module kd_host_frames #(
       tx_length      <= 10'd0;
       tx_wait        <= 16'd0;
       tx_admit       <= 1'b0;
-      backlog_low_in <= 1'b0;
-      backlog_words  <= 9'd0;
+      host_clear_in  <= 1'b0;
+      commit_bytes   <= 10'd0;
+      backlog_bytes  <= 10'd0;
       ev_tx_refused  <= 1'b0;
     end else begin
       tx_commit      <= 1'b0;
       ev_tx_refused  <= 1'b0;
-      backlog_low_in <= backlog_low;
-      tx_admit       <= backlog_low_in || tx_wait[15];
+      host_clear_in  <= host_clear;
+      tx_admit       <= (host_clear_in && tx_wait[15:4] != 12'd0) || tx_wait[15];
+      backlog_bytes  <= tx_busy ? commit_bytes : 10'd0;
       if (tx_busy && !tx_wait[15])
         tx_wait <= tx_wait + 16'd1;
+
+      if (commit) begin
+        tx_length    <= commit_length;
+        commit_bytes <= padded_length + 10'd24;
+      end
 
       if (commit) begin
         if (length_bad || !type_eapol) begin
           tx_result     <= length_bad ? BAD_LENGTH : BAD_TYPE;
           ev_tx_refused <= 1'b1;
         end else begin
-          tx_busy       <= 1'b1;
-          tx_result     <= 3'd0;
-          tx_commit     <= 1'b1;
-          tx_length     <= commit_length;
-          tx_wait       <= 16'd0;
-          backlog_words <= padded_words + 9'd12;
+          tx_busy   <= 1'b1;
+          tx_result <= 3'd0;
+          tx_commit <= 1'b1;
+          tx_wait   <= 16'd0;
         end
       end else if (tx_busy && (tx_sent || tx_flushed)) begin
-        tx_busy       <= 1'b0;
-        tx_result     <= tx_sent ? SENT : FLUSHED;
-        tx_wait       <= 16'd0;
-        backlog_words <= 9'd0;
+        tx_busy   <= 1'b0;
+        tx_result <= tx_sent ? SENT : FLUSHED;
+        tx_wait   <= 16'd0;
       end
     end
 
   // WAN RX TAP AND HOST RX BUFFER
-  wire        release_frame = write_regs && address[3:0] == 4'h3 && write_data[0];
+  reg         release_frame;
+
+  always @(posedge clk)
+    release_frame <= !rst && write_regs && address[3:0] == 4'h3 && write_data[0];
+
   wire        store_en;
   wire [9:0]  store_addr;
   wire [15:0] store_data;
@@ -275,17 +305,24 @@ module kd_host_frames #(
       default: register_value = 32'd0;
     endcase
 
-  wire register_read = read_strobe && own_regs;
-  wire buffer_read   = rx_read_stage[2];
+  // The value is registered once more before it leaves, so a register read
+  // is acknowledged three cycles after bus_rd.
+  reg        register_read;
+  reg [31:0] register_held;
+  wire       buffer_read = rx_read_stage[2];
 
   always @(posedge clk)
     if (rst) begin
-      bus_rack  <= 1'b0;
-      bus_rdata <= 32'd0;
+      register_read <= 1'b0;
+      register_held <= 32'd0;
+      bus_rack      <= 1'b0;
+      bus_rdata     <= 32'd0;
     end else begin
-      bus_rack  <= register_read || buffer_read;
-      bus_rdata <= register_read ? register_value :
-                   (buffer_read && rx_read_inside) ? {rx_read_high, rx_read_data} : 32'd0;
+      register_read <= read_strobe && own_regs;
+      register_held <= register_value;
+      bus_rack      <= register_read || buffer_read;
+      bus_rdata     <= register_read ? register_held :
+                       (buffer_read && rx_read_inside) ? {rx_read_high, rx_read_data} : 32'd0;
     end
 
 endmodule

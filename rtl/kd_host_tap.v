@@ -35,11 +35,9 @@ module kd_host_tap (
 
   localparam [11:0] MAX_LENGTH = `KD_HOST_RX_MAX - 4;
 
-  localparam [1:0] AT_TYPE = 2'd0, AFTER_C = 2'd1, AFTER_S = 2'd2, AFTER_SC = 2'd3;
-
   // INPUT STAGE
-  // The type compares are made as a word is taken, so the parse below starts
-  // from flops.
+  // The type compares and the length compare of an END are made as a word
+  // is taken, so the parse and the drop decision start from flops.
   wire push = in_valid && in_ready;
 
   reg        stage_valid;
@@ -47,6 +45,7 @@ module kd_host_tap (
   reg        stage_eapol;
   reg        stage_ctag;
   reg        stage_stag;
+  reg        stage_long;
 
   wire [1:0] stage_ctl  = stage_word[17:16];
   wire       stage_head = stage_valid && stage_ctl == `KD_CTL_HEAD;
@@ -60,12 +59,14 @@ module kd_host_tap (
       stage_eapol <= 1'b0;
       stage_ctag  <= 1'b0;
       stage_stag  <= 1'b0;
+      stage_long  <= 1'b0;
     end else begin
       stage_valid <= push;
       stage_word  <= in_data;
       stage_eapol <= in_data == {`KD_CTL_DATA2, `KD_ETYPE_EAPOL};
       stage_ctag  <= in_data == {`KD_CTL_DATA2, `KD_ETYPE_VLAN};
       stage_stag  <= in_data == {`KD_CTL_DATA2, `KD_ETYPE_STAG};
+      stage_long  <= in_data[11:0] > MAX_LENGTH;
     end
 
   // ROUTE PER FRAME
@@ -81,50 +82,54 @@ module kd_host_tap (
   // An EAPOL frame has EtherType 0x888E behind SA and the tags in clear that
   // the channel allows: S and C, S (both with stag only), C or none. Any
   // other word at a type position, a short word there or an END first sends
-  // the frame to the lane.
+  // the frame to the lane. The next type position is kept as a flag, so each
+  // decision is one LUT of flops.
   reg       decided;
   reg       in_host;          // input frame is an EAPOL frame
   reg       frame_stag;
   reg [3:0] index;            // data words of the frame taken so far
-  reg [1:0] tag_state;
+  reg [3:0] type_at;          // data word of the next type field: 6, 8 or 10
+  reg       type_next;        // the next data word is at type_at
+  reg       first_type;
+  reg       after_stag;
 
-  wire at_type = stage_data && !decided &&
-                 ((tag_state == AT_TYPE && index == 4'd6) ||
-                  ((tag_state == AFTER_C || tag_state == AFTER_S) && index == 4'd8) ||
-                  (tag_state == AFTER_SC && index == 4'd10));
+  wire at_type   = stage_data && type_next && !decided;
   wire take_host = at_type && stage_eapol;
-  wire go_on     = at_type && ((tag_state == AT_TYPE && (stage_ctag || (stage_stag && frame_stag))) ||
-                               (tag_state == AFTER_S && stage_ctag));
+  wire go_on     = at_type && ((first_type && (stage_ctag || (stage_stag && frame_stag))) ||
+                               (after_stag && stage_ctag));
   wire take_lane = (at_type && !stage_eapol && !go_on) || (stage_end && !decided);
 
   always @(posedge clk)
-    if (rst) begin
+    if (rst || stage_head || stage_end) begin
       decided    <= 1'b0;
+      index      <= 4'd0;
+      type_at    <= 4'd6;
+      type_next  <= 1'b0;
+      first_type <= 1'b1;
+      after_stag <= 1'b0;
+    end else if (stage_data) begin
+      if (index != 4'd15)
+        index <= index + 4'd1;
+      if (take_host || take_lane)
+        decided <= 1'b1;
+      if (go_on) begin
+        type_at    <= type_at + 4'd2;
+        first_type <= 1'b0;
+        after_stag <= first_type && stage_stag;
+      end
+      type_next <= !go_on && index + 4'd1 == type_at;
+    end
+
+  always @(posedge clk)
+    if (rst) begin
       in_host    <= 1'b0;
       frame_stag <= 1'b0;
-      index      <= 4'd0;
-      tag_state     <= AT_TYPE;
       in_parity  <= 1'b0;
     end else begin
-      if (stage_head) begin
-        decided    <= 1'b0;
+      if (stage_head)
         frame_stag <= stag;
-        index      <= 4'd0;
-        tag_state     <= AT_TYPE;
-      end else if (stage_end) begin
-        decided   <= 1'b0;
-        index     <= 4'd0;
-        tag_state    <= AT_TYPE;
+      if (stage_end)
         in_parity <= !in_parity;
-      end else if (stage_data) begin
-        if (index != 4'd15)
-          index <= index + 4'd1;
-        if (take_host || take_lane)
-          decided <= 1'b1;
-        if (go_on)
-          tag_state <= (tag_state == AT_TYPE && stage_ctag) ? AFTER_C : (tag_state == AT_TYPE) ? AFTER_S : AFTER_SC;
-      end
-
       if (take_host)
         in_host <= 1'b1;
       else if (stage_end)
@@ -132,50 +137,56 @@ module kd_host_tap (
     end
 
   // HEAD BUFFER
-  reg  [17:0]   buffer [0:DEPTH-1];
+  // Each word keeps its length flag in a bit of its own.
+  reg  [18:0]   buffer [0:DEPTH-1];
   reg  [AW-1:0] write_ptr;
   reg  [AW-1:0] read_ptr;
-  reg  [AW:0]   count;
+  reg  [AW:0]   count;          // words in the buffer
+  reg  [AW:0]   held;           // and in the stage
   reg  [1:0]    ends;
   reg           have;           // count is not zero
 
   always @(posedge clk)
     if (stage_valid)
-      buffer[write_ptr] <= stage_word;
+      buffer[write_ptr] <= {stage_long, stage_word};
 
-  wire [17:0] head = buffer[read_ptr];
+  wire [18:0] head = buffer[read_ptr];
   wire        head_known = out_parity ? known[1] : known[0];
   wire        head_host  = out_parity ? to_host[1] : to_host[0];
   wire        head_end   = head[17:16] == `KD_CTL_END;
 
   assign out_valid = have && head_known && !head_host;
-  assign out_data  = head;
+  assign out_data  = head[17:0];
 
   wire host_pop = have && head_known && head_host;
   wire pop      = host_pop || (out_valid && out_ready);
 
   // The lane's ready arrives from the register slice between port and lane,
-  // so the next count is formed for both outcomes and the pop only selects.
-  wire [AW:0] count_kept  = count + {{AW{1'b0}}, stage_valid};
-  wire [AW:0] count_taken = count_kept - 1'b1;
-  wire [AW:0] count_next  = pop ? count_taken : count_kept;
+  // so the next figures are formed for both outcomes and the pop only
+  // selects.
+  wire [AW:0] count_kept = count + {{AW{1'b0}}, stage_valid};
+  wire [AW:0] held_kept  = held + {{AW{1'b0}}, push};
+  wire        have_kept  = have || stage_valid;
+  wire        have_taken = count[AW:1] != 0 || (have && stage_valid);
 
-  // Lane pops are left out of the room check, which only makes it cautious.
-  // Once a frame is known to be EAPOL, words are taken only while at most
-  // two are held, the steady state of one taken and one stored per cycle.
-  // Its END then leaves within two cycles of entering, so the waiting bit
-  // follows the END's read from the FIFO by three.
-  wire [AW+1:0] held_next = {1'b0, count_kept} + {{(AW+1){1'b0}}, push} -
-                            {{(AW+1){1'b0}}, host_pop};
-  wire [2:0]    ends_next = {1'b0, ends} + {2'b00, stage_end} +
-                            {2'b00, push && in_data[17:16] == `KD_CTL_END};
-  wire          host_next = take_host || (in_host && !stage_end);
+  // ROOM
+  // Lane pops are left out, which only makes the ready cautious. Once a
+  // frame is known to be EAPOL, words are taken only while at most two are
+  // held, the steady state of one taken and one stored per cycle. Its END
+  // then leaves within two cycles of entering, so the waiting bit follows
+  // the END's read from the FIFO by three. At most two frames' ENDs are held.
+  wire take_in  = push && !host_pop;
+  wire room     = held <= DEPTH - 3 || (held == DEPTH - 2 && !take_in);
+  wire host_low = held <= 1 || (held == 2 && !take_in) || (held == 3 && !push && host_pop);
+  wire end_in   = push && in_data[17:16] == `KD_CTL_END;
+  wire ends_low = ends == 2'd0 ? !(stage_end && end_in) : ends == 2'd1 && !stage_end && !end_in;
 
   always @(posedge clk)
     if (rst) begin
       write_ptr  <= {AW{1'b0}};
       read_ptr   <= {AW{1'b0}};
       count      <= {(AW+1){1'b0}};
+      held       <= {(AW+1){1'b0}};
       ends       <= 2'd0;
       have       <= 1'b0;
       out_parity <= 1'b0;
@@ -185,18 +196,19 @@ module kd_host_tap (
         write_ptr <= write_ptr + 1'b1;
       if (pop)
         read_ptr <= read_ptr + 1'b1;
-      count <= count_next;
-      have  <= pop ? count_taken != 0 : count_kept != 0;
-      ends  <= ends + {1'b0, stage_end} - {1'b0, pop && head_end};
+      count    <= pop ? count_kept - 1'b1 : count_kept;
+      held     <= pop ? held_kept - 1'b1 : held_kept;
+      have     <= pop ? have_taken : have_kept;
+      ends     <= ends + {1'b0, stage_end} - {1'b0, pop && head_end};
       if (pop && head_end)
         out_parity <= !out_parity;
-      in_ready <= held_next <= DEPTH - 2 && ends_next < 3'd2 && !(host_next && held_next > 2);
+      in_ready <= room && ends_low && (host_low || !(take_host || (in_host && !stage_end)));
     end
 
   always @(posedge clk)
     if (rst) begin
-      known    <= 2'b00;
-      to_host  <= 2'b00;
+      known   <= 2'b00;
+      to_host <= 2'b00;
     end else begin
       if (pop && head_end)
         known[out_parity] <= 1'b0;
@@ -209,13 +221,15 @@ module kd_host_tap (
   // HOST RX BUFFER
   // The buffer is taken when the frame's HEAD leaves, which follows the read
   // of its EtherType by one cycle unless a lane frame is still ahead. Frames
-  // leave in order, so an EAPOL frame before it has its verdict by then.
-  // Data words are written from address 0, and writes stop at the RAM's end.
-  // A frame cut there is too long anyway.
+  // leave in order, so an EAPOL frame before it has its verdict by then. A
+  // frame that finds the buffer full counts at once and never again. Data
+  // words are written from address 0, and writes stop at the RAM's end. A
+  // frame cut there is too long anyway.
   reg         storing;
   reg  [10:0] store_next;
 
   wire        head_good = head[`KD_END_GOOD] && !head[`KD_END_FCS];
+  wire        head_head = head[17:16] == `KD_CTL_HEAD;
 
   always @(posedge clk)
     if (rst) begin
@@ -237,9 +251,9 @@ module kd_host_tap (
       ev_stored   <= 1'b0;
       ev_error    <= 1'b0;
       ev_too_long <= 1'b0;
-      ev_full     <= 1'b0;
+      ev_full     <= host_pop && head_head && waiting;
 
-      if (host_pop && head[17:16] == `KD_CTL_HEAD) begin
+      if (host_pop && head_head) begin
         storing    <= !waiting;
         store_next <= 11'd0;
       end else if (host_pop && !head[17] && !store_next[10])
@@ -248,13 +262,10 @@ module kd_host_tap (
       if (release_frame)
         waiting <= 1'b0;
 
-      // Drops count once, the full buffer first
-      if (host_pop && head_end) begin
-        if (!storing)
-          ev_full <= 1'b1;
-        else if (!head_good)
+      if (host_pop && head_end && storing) begin
+        if (!head_good)
           ev_error <= 1'b1;
-        else if (head[11:0] > MAX_LENGTH)
+        else if (head[18])
           ev_too_long <= 1'b1;
         else begin
           ev_stored <= 1'b1;

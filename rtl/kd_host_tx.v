@@ -98,21 +98,15 @@ module kd_host_tx (
   // The first cycle of a tx reset discards a frame committed before it, and
   // a frame that ends in that cycle is discarded as well, like its event.
   reg rst_seen;
-  reg odd;
-  reg [8:0] last_word;
-
-  wire [8:0] words_tx = length_tx[9:1] + {8'd0, length_tx[0]};
 
   always @(posedge clk) begin
     rst_seen <= rst;
     flush_tx <= 1'b0;
     if (core_rst_tx)
       pending <= 1'b0;
-    else if (commit_tx) begin
-      pending   <= 1'b1;
-      odd       <= length_tx[0];
-      last_word <= words_tx - 9'd1;
-    end else if (rst && !rst_seen) begin
+    else if (commit_tx)
+      pending <= 1'b1;
+    else if (rst && !rst_seen) begin
       pending  <= 1'b0;
       flush_tx <= pending;
     end else if (frame_host && !rst)
@@ -128,21 +122,30 @@ module kd_host_tx (
   // READER
   // Up to three words wait for the MAC TX, with the head in slot 0. Reads
   // are issued without the MAC TX's ready, two cycles ahead of their data,
-  // and the END is made here. A core reset inside the frame ends it with an
-  // END whose good bit is clear, so the MAC TX cuts it.
+  // and the END is made here. The words left to issue count down, and the
+  // kind of the next one is kept in flags, so the issue is one LUT of flops.
+  // The reader starts again from the first word during a tx reset, so a
+  // frame committed then is sent after it. A core reset inside the frame
+  // ends it with an END whose good bit is clear, so the MAC TX cuts it.
   reg        flight_1, flight_2;
   reg [1:0]  kind_1, kind_2;
-  reg [9:0]  index;              // next word to issue
+  reg [7:0]  address;
+  reg [8:0]  left;               // words still to issue, the END included
+  reg        left_any;
+  reg        end_due;            // the next word is the END
+  reg        last_due;           // the next word is the last data word
+  reg        odd;
   reg [1:0]  count;
   reg [17:0] slot_1, slot_2;
 
-  wire [2:0] in_use = {1'b0, count} + {2'b00, flight_1} + {2'b00, flight_2};
-  wire       issue  = pending && !commit_tx && index <= {1'b0, last_word} + 10'd1 && in_use < 3'd3;
-  wire       last   = index[8:0] == last_word;
-  wire [1:0] kind   = index[8:0] > last_word ? KIND_END : (last && odd) ? KIND_DATA1 : KIND_DATA2;
+  wire [8:0] words_tx = length_tx[9:1] + {8'd0, length_tx[0]};
+  wire       room     = count == 2'd0 || (count == 2'd1 && !(flight_1 && flight_2)) ||
+                        (count == 2'd2 && !flight_1 && !flight_2);
+  wire       issue    = pending && left_any && room;
+  wire [1:0] kind     = end_due ? KIND_END : (last_due && odd) ? KIND_DATA1 : KIND_DATA2;
 
-  assign ram_read = issue && kind != KIND_END;
-  assign ram_addr = index[7:0];
+  assign ram_read = issue && !end_due;
+  assign ram_addr = address;
 
   wire [17:0] arrived = (kind_2 == KIND_END)   ? {`KD_CTL_END, 4'b1000, 2'b00, length_tx} :
                         (kind_2 == KIND_DATA1) ? {`KD_CTL_DATA1, ram_data} : {`KD_CTL_DATA2, ram_data};
@@ -153,16 +156,30 @@ module kd_host_tx (
                                {count == 2'd2, count == 2'd1, count == 2'd0};
 
   always @(posedge clk)
+    if (rst || core_rst_tx || commit_tx) begin
+      address  <= 8'd0;
+      left     <= words_tx + 9'd1;
+      left_any <= !core_rst_tx && (commit_tx || pending);
+      end_due  <= 1'b0;
+      last_due <= words_tx == 9'd1;
+      odd      <= length_tx[0];
+    end else if (issue) begin
+      address  <= address + 8'd1;
+      left     <= left - 9'd1;
+      left_any <= left != 9'd1;
+      end_due  <= left == 9'd2;
+      last_due <= left == 9'd3;
+    end
+
+  always @(posedge clk)
     if (rst || (core_rst_tx && !host_open)) begin
-      index     <= 10'd0;
       flight_1  <= 1'b0;
       flight_2  <= 1'b0;
       count     <= 2'd0;
       out_valid <= 1'b0;
     end else if (core_rst_tx) begin
-      index     <= 10'd0;
-      flight_1  <= 1'b0;
-      flight_2  <= 1'b0;
+      flight_1 <= 1'b0;
+      flight_2 <= 1'b0;
       if (host_pop && slot_0[17:16] == `KD_CTL_END) begin
         count     <= 2'd0;
         out_valid <= 1'b0;
@@ -172,10 +189,6 @@ module kd_host_tx (
         slot_0    <= {`KD_CTL_END, 16'h1000};
       end
     end else begin
-      if (commit_tx)
-        index <= 10'd0;
-      else if (issue)
-        index <= index + 10'd1;
       flight_1  <= issue;
       kind_1    <= kind;
       flight_2  <= flight_1;

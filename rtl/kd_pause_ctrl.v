@@ -37,11 +37,13 @@ module kd_pause_ctrl #(
   input  wire             pause_sent,     // client port's ev_tx_pause
   input  wire             client_pause,   // client port's ev_rx_pause
   input  wire             pause_busy,
-  input  wire [8:0]       host_words,     // committed host frame, padded words plus 12
+  input  wire             client_flushed, // client port's ev_rx_flushed
+  input  wire             host_commit,    // host frame committed on the WAN port
+  input  wire [9:0]       host_bytes,     // its term of B while committed
   output reg              pause_req,
   output reg  [15:0]      pause_quanta,
   output reg              publish_hold,   // keeps new frames from the client MAC TX
-  output reg              backlog_low     // B at or below T, for the host frame
+  output reg              host_clear      // no egress frame ahead of the host frame
 );
 
   localparam B_W = 18;                   // backlog, byte times
@@ -107,7 +109,7 @@ module kd_pause_ctrl #(
   reg           nonempty_in;
   reg [7:0]     frames_in;
   reg [TX_AW:0] wan_in;
-  reg [8:0]     host_in;
+  reg [9:0]     host_in;
   reg           sci_in;
 
   // FRAMES PAST THE BUFFER
@@ -190,28 +192,69 @@ module kd_pause_ctrl #(
       nonempty_in    <= 1'b0;
       frames_in      <= 8'd0;
       wan_in         <= {(TX_AW+1){1'b0}};
-      host_in        <= 9'd0;
+      host_in        <= 10'd0;
       sci_in         <= 1'b0;
       word_bytes     <= {B_W{1'b0}};
       overhead_bytes <= {B_W{1'b0}};
       backlog        <= {B_W{1'b0}};
       threshold      <= THRESHOLD[B_W-1:0];
-      backlog_low    <= 1'b1;
     end else begin
       words_in       <= buffer_words;
       nonempty_in    <= buffer_words != 0;
       frames_in      <= buffer_frames;
       wan_in         <= wan_words;
-      host_in        <= host_words;
+      host_in        <= host_bytes;
       sci_in         <= sci;
       word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, words_in, 1'b0} +
                         {{(B_W-TX_AW-2){1'b0}}, wan_in, 1'b0} +
                         {{(B_W-LANE_W){1'b0}}, lane_bytes} +
-                        {{(B_W-10){1'b0}}, host_in, 1'b0};
+                        {{(B_W-10){1'b0}}, host_in};
       overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
       backlog        <= word_bytes + overhead_bytes + tail_bytes;
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
-      backlog_low    <= backlog <= threshold;
+    end
+
+  // EGRESS FRAMES AHEAD OF A HOST FRAME
+  // Taken 96 cycles after the commit, when every frame that began at the
+  // client RX pins before it has been published, from the same counts as
+  // the backlog. Each frame that leaves by the WAN MAC TX, a drop at its SA
+  // request or an RX flush of the PAUSE buffer takes one off. The count can
+  // only overstate the frames ahead.
+  reg       commit_in;
+  reg       flushed_in;
+  reg [6:0] host_age;
+  reg       host_taken;
+  reg [9:0] ahead;
+
+  wire [9:0] ahead_now   = {1'b0, frames} + {5'd0, wan_frames};
+  wire [1:0] ahead_gone  = {1'b0, sent_in} + {1'b0, drop_in} + {1'b0, flushed_in};
+  wire [9:0] ahead_left  = ahead - {8'd0, ahead_gone};
+
+  always @(posedge clk)
+    if (rst) begin
+      commit_in  <= 1'b0;
+      flushed_in <= 1'b0;
+      host_age   <= 7'd0;
+      host_taken <= 1'b0;
+      ahead      <= 10'd0;
+      host_clear <= 1'b0;
+    end else begin
+      commit_in  <= host_commit;
+      flushed_in <= client_flushed;
+      if (commit_in) begin
+        host_age   <= 7'd0;
+        host_taken <= 1'b0;
+      end else if (!host_taken) begin
+        host_age   <= host_age + 7'd1;
+        host_taken <= host_age == 7'd95;
+      end
+      if (!host_taken && host_age == 7'd95)
+        ahead <= ahead_now;
+      else if (quiet == 7'h7F || ahead < {8'd0, ahead_gone})
+        ahead <= 10'd0;
+      else
+        ahead <= ahead_left;
+      host_clear <= host_taken && !commit_in && ahead == 10'd0;
     end
 
   // WAIT FOR THE CLIENT TX

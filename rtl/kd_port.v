@@ -67,7 +67,7 @@ module kd_port #(
   output wire              ev_rx_overflow,
   output wire              ev_rx_pause,
   output wire              ev_tx_frame,
-  output wire              ev_tx_host,     // host frame sent, also in ev_tx_frame
+  output wire              ev_tx_host,     // host frame sent, never in ev_tx_frame
   output wire              ev_tx_underrun,
   output wire              ev_tx_pause,
   output reg               ev_rx_clock_lost,
@@ -289,8 +289,6 @@ module kd_port #(
   );
 
   // EVENTS TO THE CORE
-  wire ev_tx_fifo;
-
   kd_pulse_sync rx_frame_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_frame),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_frame));
   kd_pulse_sync rx_fcs_event      (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_fcs),
@@ -304,13 +302,13 @@ module kd_port #(
   kd_pulse_sync rx_pause_event    (.src_clk(rxc), .src_rst(rx_side_rst), .src_pulse(rx_ev_pause),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_rx_pause));
   kd_pulse_sync tx_frame_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_frame_fifo),
-                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_fifo));
+                                   .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_frame));
   kd_pulse_sync tx_underrun_event (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_underrun),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_underrun));
   kd_pulse_sync tx_pause_event    (.src_clk(clk_tx), .src_rst(tx_rst), .src_pulse(tx_ev_pause),
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_pause));
 
-  // Host frames count as TxFrames but never enter the TX FIFO bookkeeping
+  // Host frames count apart from TxFrames and the TX FIFO bookkeeping
   generate
     if (CLIENT) begin : no_host_event
       assign ev_tx_host = 1'b0;
@@ -319,8 +317,6 @@ module kd_port #(
                                    .dst_clk(clk_core), .dst_rst(core_rst), .dst_pulse(ev_tx_host));
     end
   endgenerate
-
-  assign ev_tx_frame = ev_tx_fifo || ev_tx_host;
 
   // FRAME CUT BY AN RX RESET
   // rx_rst comes from the clock monitor's core-domain register. The open
@@ -348,7 +344,7 @@ module kd_port #(
   reg [5:0] drain_tick = 6'd0;
 
   wire       tx_back = txf_ok && !tx_ok_seen;
-  wire       tx_finished = ev_tx_fifo && (tx_held != 10'd0 || txf_entered);
+  wire       tx_finished = ev_tx_frame && (tx_held != 10'd0 || txf_entered);
   wire [9:0] tx_held_next = tx_held + {9'd0, txf_entered} - {9'd0, tx_finished};
 
   // FLUSH COUNTS, ONE EVENT PER 64 CORE CYCLES

@@ -113,8 +113,9 @@ module kd_top #(
   wire [3:0]   ev_out_drop_nosa;
 
   // Host frame path, per channel
-  wire [35:0]  host_words;     // host frame term of B
-  wire [3:0]   backlog_low;    // B at or below T
+  wire [39:0]  host_bytes;     // host frame term of B
+  wire [3:0]   host_commit;
+  wire [3:0]   host_clear;     // no egress frame ahead of the host frame
   wire [3:0]   host_sent;      // ev_tx_host of the WAN ports
   wire [3:0]   host_waiting;
   wire [3:0]   host_rack;
@@ -174,21 +175,22 @@ module kd_top #(
         .wan_words(wan_tx_words[(WAN_AW+1)*(n+1)-1:(WAN_AW+1)*n]),
         .lane_in(rx_valid[n] && rx_ready[n]), .lane_in_ctl(rx_ctl[2*n+1:2*n]),
         .lane_out(tx_valid[n+4]), .lane_out_ctl(tx_ctl[2*(n+4)+1:2*(n+4)]),
-        .wan_sent(port_events[9*n+42] && !host_sent[n]),
-        .lane_drop(ev_out_drop_down[n] || ev_out_drop_nosa[n]),
+        .wan_sent(port_events[9*n+42]), .lane_drop(ev_out_drop_down[n] || ev_out_drop_nosa[n]),
         .hold_released(client_tx_released[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .hold_published(client_tx_published[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .pause_sent(port_events[9*n+8]), .client_pause(port_events[9*n+5]), .pause_busy(pause_busy[n]),
-        .host_words(host_words[9*n+8:9*n]),
+        .client_flushed(port_losses[3*n+1]), .host_commit(host_commit[n]),
+        .host_bytes(host_bytes[10*n+9:10*n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
-        .publish_hold(publish_hold[n]), .backlog_low(backlog_low[n])
+        .publish_hold(publish_hold[n]), .host_clear(host_clear[n])
       );
     end
   endgenerate
 
   // WAN PORTS
   // WAN ports send no PAUSE frames and have no hold buffer. Each RX stream
-  // passes the host frame path on its way to the ingress lane.
+  // passes the host frame path on its way to the ingress lane, and each MAC
+  // TX sends host frames between egress frames.
   generate
     for (n = 0; n < 4; n = n + 1) begin : wan
       wire        port_rx_valid;
@@ -197,7 +199,6 @@ module kd_top #(
       wire        host_write;
       wire [7:0]  host_write_addr;
       wire [15:0] host_write_data;
-      wire        host_commit;
       wire [9:0]  host_length;
       wire        host_admit;
       wire        host_flushed;
@@ -225,7 +226,7 @@ module kd_top #(
         .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(),
         .mac_addr(48'd0),
         .host_write(host_write), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
-        .host_commit(host_commit), .host_length(host_length), .host_admit(host_admit),
+        .host_commit(host_commit[n]), .host_length(host_length), .host_admit(host_admit),
         .host_flushed(host_flushed),
         .ev_rx_frame(port_events[9*n+36]), .ev_rx_fcs(port_events[9*n+37]),
         .ev_rx_runt(port_events[9*n+38]), .ev_rx_long(port_events[9*n+39]),
@@ -243,13 +244,13 @@ module kd_top #(
         .clk(clk_core), .rst(path_rst),
         .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rack(host_rack[n]), .bus_rdata(host_rdata[32*n+31:32*n]),
-        .stag(ch_stag[n]), .backlog_low(backlog_low[n]), .backlog_words(host_words[9*n+8:9*n]),
+        .stag(ch_stag[n]), .host_clear(host_clear[n]), .backlog_bytes(host_bytes[10*n+9:10*n]),
         .rx_waiting(host_waiting[n]),
         .port_valid(port_rx_valid), .port_data(port_rx_word), .port_ready(port_rx_ready),
         .lane_valid(rx_valid[n+4]), .lane_data({rx_ctl[2*n+9:2*n+8], rx_data[16*n+79:16*n+64]}),
         .lane_ready(rx_ready[n+4]),
         .tx_write(host_write), .tx_write_addr(host_write_addr), .tx_write_data(host_write_data),
-        .tx_commit(host_commit), .tx_length(host_length), .tx_admit(host_admit),
+        .tx_commit(host_commit[n]), .tx_length(host_length), .tx_admit(host_admit),
         .tx_sent(host_sent[n]), .tx_flushed(host_flushed)
       );
 

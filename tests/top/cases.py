@@ -536,8 +536,9 @@ def case_rxreset(variant, seed=18):
 # Waits from the end of the WAN frame at the pins to the forced tx reset,
 # around the END of a 136-byte frame in each variant (XPN has four more AES
 # rounds). The drifting clocks move the END by a few core cycles from one
-# attempt to the next.
-END_CUT_NS = {"STD": range(980, 1100, 3), "XPN": range(1140, 1260, 3)}
+# attempt to the next. The host frame path holds each frame's head until its
+# EtherType is read, which moved the END about 0.1 us later (0.15 us on XPN).
+END_CUT_NS = {"STD": range(1088, 1208, 3), "XPN": range(1268, 1388, 3)}
 
 
 def case_txreset_end(variant, seed=27, offsets=None):

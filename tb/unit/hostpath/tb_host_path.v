@@ -21,7 +21,7 @@ module tb_host_path;
   reg rst = 1'b1;
   reg tx_rst = 1'b1;
   reg stag = 1'b0;
-  reg backlog_low = 1'b1;
+  reg host_clear = 1'b1;
 
   // CHECKS
   integer passed = 0;
@@ -57,14 +57,14 @@ module tb_host_path;
   wire [7:0]  tx_write_addr;
   wire [15:0] tx_write_data;
   wire [9:0]  tx_length;
-  wire [8:0]  backlog_words;
+  wire [9:0]  backlog_bytes;
   wire        rx_waiting;
 
   kd_host_frames #(.CHANNEL(CH)) dut (
     .clk(clk_core), .rst(rst),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(bus_rack), .bus_rdata(bus_rdata),
-    .stag(stag), .backlog_low(backlog_low), .backlog_words(backlog_words), .rx_waiting(rx_waiting),
+    .stag(stag), .host_clear(host_clear), .backlog_bytes(backlog_bytes), .rx_waiting(rx_waiting),
     .port_valid(port_valid), .port_data(port_data), .port_ready(port_ready),
     .lane_valid(lane_valid), .lane_data(lane_data), .lane_ready(lane_ready),
     .tx_write(tx_write), .tx_write_addr(tx_write_addr), .tx_write_data(tx_write_data),
@@ -426,7 +426,7 @@ module tb_host_path;
     // RESET STATE
     read_reg(TX_STAT, value);
     check("reset: HOST_TX_STAT zero", value === 32'd0);
-    check("reset: register read answered in 2 cycles", rack_cycles == 2);
+    check("reset: register read answered in 3 cycles", rack_cycles == 3);
     read_reg(RX_STAT, value);
     check("reset: HOST_RX_STAT zero", value === 32'd0);
     for (i = 4; i <= 10; i = i + 1) begin
@@ -602,12 +602,12 @@ module tb_host_path;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 14, 8'h70);
     write_tx_buffer;
     bus_write(REGS + TX_CTRL, 14);
-    check("accepted commit puts its frame in B", backlog_words == 9'd42);
+    check("accepted commit puts its frame in B", backlog_bytes == 10'd84);
     wait_idle_tx(50);
     read_reg(TX_STAT, value);
     check("14-byte frame sent (1)", value === {28'd0, 3'd1, 1'b0});
     check("14-byte frame on the wire, padded", host_frames_seen == 1 && sent_matches(14));
-    check("B term cleared", backlog_words == 9'd0);
+    check("B term cleared", backlog_bytes == 10'd0);
 
     stag = 1'b1;
     build_frame(`KD_ETYPE_STAG, `KD_ETYPE_VLAN, `KD_ETYPE_EAPOL, 3, 512, 8'h71);
@@ -633,37 +633,38 @@ module tb_host_path;
     check("odd length frame on the wire", host_frames_seen == 3 && sent_matches(77));
     read_reg(TX_FRAMES, value);
     check("HostTxFrames", value === 32'd3);
-    check("TxFrames counts host frames", tx_frame_events == 3);
+    check("TxFrames does not count host frames", tx_frame_events == 0);
 
     // HOST FRAMES BETWEEN FIFO FRAMES
-    // With B above T the host frame waits while FIFO frames leave. Once B
-    // falls to T it takes the next frame boundary.
-    backlog_low = 1'b0;
+    // While egress frames are ahead of it the host frame waits and FIFO
+    // frames leave. Once none is ahead it takes the next frame boundary.
+    host_clear = 1'b0;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 100, 8'h80);
     write_tx_buffer;
     bus_write(REGS + TX_CTRL, 100);
     for (i = 0; i < 6; i = i + 1)
       fifo_frame(300, i);
     repeat (2000) @(posedge clk_core);
-    check("host frame waits while B is above T", host_frames_seen == 3 && fifo_frames_seen == 6);
+    check("host frame waits while frames are ahead", host_frames_seen == 3 && fifo_frames_seen == 6);
     fork
       for (i = 6; i < 16; i = i + 1)
         fifo_frame(300, i);
       begin
         repeat (100) @(posedge clk_core);
         fifo_since_commit = 0;
-        backlog_low = 1'b1;
+        host_clear = 1'b1;
       end
     join
     wait_idle_tx(100);
-    check("host frame goes at the next boundary once B is at T",
+    check("host frame goes at the next boundary once none is ahead",
           host_frames_seen == 4 && sent_matches(100) && fifo_before_host <= 2);
     repeat (3000) @(posedge clk_core);
     check("every FIFO frame sent, none cut", fifo_frames_seen == 16 && bad_wire_frames == 0 && cut_frames == 0);
+    check("TxFrames counts the FIFO frames only", tx_frame_events == 16);
     check("TxFlushed untouched", tx_flushed_events == 0);
 
     // The wait ends after 2^15 core cycles
-    backlog_low = 1'b0;
+    host_clear = 1'b0;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 64, 8'h81);
     write_tx_buffer;
     started = core_cycle;
@@ -672,13 +673,13 @@ module tb_host_path;
       @(posedge clk_core);
     check("host frame sent after waiting 2^15 cycles",
           host_frames_seen == 5 && core_cycle - started > 32768 && core_cycle - started < 33000 && sent_matches(64));
-    backlog_low = 1'b1;
+    host_clear = 1'b1;
     wait_idle_tx(10);
 
     // TX RESET
     // A waiting frame is discarded as result 4. A commit during the reset is
     // sent after it.
-    backlog_low = 1'b0;
+    host_clear = 1'b0;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 64, 8'h90);
     write_tx_buffer;
     bus_write(REGS + TX_CTRL, 64);
@@ -690,7 +691,7 @@ module tb_host_path;
     read_reg(TX_FLUSHED, value);
     check("HostTxFlushed", value === 32'd1);
     check("TxFlushed does not count a host frame", tx_flushed_events == 0);
-    backlog_low = 1'b1;
+    host_clear = 1'b1;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 90, 8'h91);
     write_tx_buffer;
     bus_write(REGS + TX_CTRL, 90);
@@ -723,7 +724,7 @@ module tb_host_path;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 64, 8'hA0);
     queue_frame(GOOD, 0);
     drain;
-    backlog_low = 1'b0;
+    host_clear = 1'b0;
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 64, 8'hA1);
     write_tx_buffer;
     bus_write(REGS + TX_CTRL, 64);
@@ -731,7 +732,7 @@ module tb_host_path;
     rst <= 1'b1;
     repeat (30) @(posedge clk_core);
     rst <= 1'b0;
-    backlog_low = 1'b1;
+    host_clear = 1'b1;
     repeat (3000) @(posedge clk_core);
     check("core reset: the waiting host frame is not sent", host_frames_seen == 6);
     read_reg(TX_STAT, value);

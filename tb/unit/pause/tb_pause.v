@@ -35,8 +35,10 @@ module tb_pause;
   wire        pause_req;
   wire [15:0] pause_quanta;
   wire        publish_hold;
-  reg  [8:0]  host_words = 9'd0;
-  wire        backlog_low;
+  reg         client_flushed = 1'b0;
+  reg         host_commit = 1'b0;
+  reg  [9:0]  host_bytes = 10'd0;
+  wire        host_clear;
 
   kd_pause_ctrl #(.RX_AW(12), .TX_AW(10)) dut (
     .clk(clk), .rst(rst), .sci(sci),
@@ -44,9 +46,9 @@ module tb_pause;
     .lane_in(lane_in), .lane_in_ctl(lane_in_ctl), .lane_out(lane_out), .lane_out_ctl(lane_out_ctl),
     .wan_sent(wan_sent), .lane_drop(lane_drop), .hold_released(hold_released), .hold_published(hold_published),
     .pause_sent(pause_sent), .client_pause(client_pause), .pause_busy(pause_busy),
-    .host_words(host_words),
+    .client_flushed(client_flushed), .host_commit(host_commit), .host_bytes(host_bytes),
     .pause_req(pause_req), .pause_quanta(pause_quanta), .publish_hold(publish_hold),
-    .backlog_low(backlog_low)
+    .host_clear(host_clear)
   );
 
   // CHECKS
@@ -605,6 +607,48 @@ module tb_pause;
     wait_cycles(100);
     check("the lag falls once the client TX reads again", dut.work_real - dut.work_plain < lag_then);
     hold_released = 13'd0;
+
+    // A host frame's term of B, and the egress frames ahead of it: those of
+    // the PAUSE buffer, one more for its words, and those in the lane, taken
+    // 96 cycles after the commit. Each leaves by the WAN, a drop or a flush.
+    wait_cycles(20000);
+    host_bytes = 10'd124;
+    wait_cycles(10);
+    check("host frame term in B", dut.backlog == 124);
+    host_bytes = 10'd0;
+    wan_words = 11'd50;
+    buffer_words = 13'd100;
+    buffer_frames = 8'd2;
+    frame_end;
+    @(posedge clk) host_commit <= 1'b1;
+    @(posedge clk) host_commit <= 1'b0;
+    wait_cycles(20);
+    check("no clear before the count is taken", host_clear == 1'b0);
+    wait_cycles(90);
+    check("four frames ahead of the host frame", dut.ahead == 4 && host_clear == 1'b0);
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+    @(posedge clk) lane_drop <= 1'b1;
+    @(posedge clk) lane_drop <= 1'b0;
+    @(posedge clk) client_flushed <= 1'b1;
+    @(posedge clk) client_flushed <= 1'b0;
+    pulse_sent;
+    wait_cycles(5);
+    check("drop, flush and send each take one off", dut.ahead == 1 && host_clear == 1'b0);
+    pulse_sent;
+    wait_cycles(5);
+    check("clear once none is ahead", dut.ahead == 0 && host_clear == 1'b1);
+    @(posedge clk) host_commit <= 1'b1;
+    @(posedge clk) host_commit <= 1'b0;
+    wait_cycles(2);
+    check("a new commit lowers the clear", host_clear == 1'b0);
+    frame_end;
+    frame_end;
+    wait_cycles(120);
+    check("two frames in the lane ahead", dut.ahead == 2 && host_clear == 1'b0);
+    wan_words = 11'd0;
+    wait_cycles(150);
+    check("count cleared when the channel has been quiet", dut.ahead == 0 && host_clear == 1'b1);
 
     wait_cycles(10000);
     check("every request's quanta match the model", bad_quanta == 0);
