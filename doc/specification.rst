@@ -374,7 +374,7 @@ Resets and clock loss
 Event                               Host TX buffer and host RX buffer
 =================================== ===================================================================
 core reset (soft reset included)    Both buffers are emptied and the counters cleared. A host frame on
-                                    the wire is cut, because the core reset also resets the MAC TX.
+                                    the wire is cut like an egress frame, with an inverted FCS.
 tx reset of the WAN port            A committed host frame that the MAC TX has not finished is
                                     discarded, cut on the wire if it had begun, and counted as
                                     HostTxFlushed. The commit result reads 4 and busy clears. The host

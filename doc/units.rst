@@ -227,13 +227,26 @@ pause_busy          out   core    a request is pending, or the TX side is in
                                   reset
 mac_addr[47:0]      in    core    source address of PAUSE frames. Quasi-static:
                                   changed only while the channel is disabled
+host_write,         in    core    WAN port only: write port of the host TX
+host_write_addr                   buffer, one halfword per cycle
+[7:0],
+host_write_data
+[15:0]
+host_commit         in    core    WAN port only: pulse, send the host frame of
+                                  ``host_length[9:0]`` bytes without FCS; held
+                                  until the frame is sent or discarded
+host_admit          in    core    WAN port only: the host frame may start
+host_flushed        out   core    WAN port only: pulse, a tx reset discarded the
+                                  host frame
+ev_tx_host          out   core    WAN port only: pulse, a host frame was sent
 ev_*                out   core    one-cycle event pulses, see below
 =================== ===== ======= =================================================
 
 Events, one per port counter: ``ev_rx_frame`` (frame published with good
 END), ``ev_rx_fcs`` (FCS error or RX_ER), ``ev_rx_runt``, ``ev_rx_long``,
-``ev_rx_overflow``, ``ev_rx_pause``, ``ev_tx_frame`` (every data frame sent,
-aborted ones included), ``ev_tx_underrun``, ``ev_tx_pause``,
+``ev_rx_overflow``, ``ev_rx_pause``, ``ev_tx_frame`` (every data frame of the
+TX FIFO sent, aborted ones included, never a host frame), ``ev_tx_underrun``,
+``ev_tx_pause``,
 ``ev_rx_clock_lost``, ``ev_rx_flushed`` and ``ev_tx_flushed``. The first nine
 cross to the core by a toggle synchronizer, and the last three are raised in
 the core domain. Events of one kind are at least one minimum frame apart,
@@ -284,9 +297,14 @@ TX commit bits (client)         core to tx   LUT RAM, written before  write to r
                                              publishes the frame
 PAUSE request and quanta        core to tx   ``kd_handshake``         bundle < 8 ns
 PAUSE honour quanta             rxc to tx    ``kd_handshake``         bundle < 8 ns
+Host TX buffer data             core, tx     EBR, read after commit   none
+Host frame commit and length    core to tx   ``kd_handshake``, never  bundle < 8 ns
+                                             dropped at the tx side
+Core reset and host admission   core to tx   ``kd_sync``              none
+Host frame discarded            tx to core   ``kd_pulse_sync``        none
 ``mac_addr``                    core to tx   quasi-static register    none
 RX events (6)                   rxc to core  ``kd_pulse_sync``        none
-TX events (3)                   tx to core   ``kd_pulse_sync``        none
+TX events (3), host frame sent  tx to core   ``kd_pulse_sync``        none
 =============================== ============ ======================== ===================
 
 A bundle is bounded by one destination period and a gray pointer by one
@@ -870,15 +888,18 @@ bus_rd              m->s  one-cycle read strobe
 bus_addr[15:0]      m->s  word address
 bus_wdata[31:0]     m->s
 bus_rack            s->m  one-cycle acknowledge of a read, at most 4 cycles
-                          after ``bus_rd``, only from the block that owns the
-                          address
+                          after ``bus_rd`` (5 for a host RX buffer), only
+                          from the block that owns the address
 bus_rdata[31:0]     s->m  valid with ``bus_rack``, zero otherwise, so the
                           master can OR all blocks
 =================== ===== ===================================================
 
 A read that no block acknowledges within 8 cycles returns zero. Address
-ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF,
-``kd_stats`` 0x0400 to 0x07FF.
+ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF
+except 0x0200 to 0x023F, ``kd_stats`` 0x0400 to 0x07FF, and the
+``kd_host_frames`` of channel ``c`` 0x0200 + 0x10 ``c`` to 0x020F + 0x10
+``c``, 0x0800 + 0x80 ``c`` to 0x087F + 0x80 ``c`` (writes only) and 0x1000 +
+0x200 ``c`` to 0x11FF + 0x200 ``c``.
 
 Core readiness
 --------------
@@ -902,7 +923,8 @@ Every port's RX stream reaches its lane through a register slice
 slice adds one cycle to the stream, keeps full rate, and is reset by
 ``path_rst``. The PAUSE controller counts the words the port hands to the
 slice. The floorplan leaves the slices unconstrained, so they are placed
-between port and lane.
+between port and lane. A WAN port's stream passes its channel's
+``kd_host_frames`` on the way to the slice.
 
 Clocks ``kd_clocks``
 ~~~~~~~~~~~~~~~~~~~~
@@ -958,6 +980,7 @@ bus_*               --    core    master side of the register bus; ``bus_rack``
 rx_present[7:0]     in    core    from the clock monitors, for ``STATUS``
 ch_up[3:0]          in    core    for ``STATUS``
 irq_set[15:0]       in    core    one-cycle pulses setting ``IRQ_STATUS`` bits
+irq_level[3:0]      in    core    levels shown as ``IRQ_STATUS[19:16]``
 irq                 out   core    registered OR of the enabled status bits
 soft_reset          out   core    pulse on a write of 1 to ``CONTROL[0]``
 phy_reset_n[7:0]    out   core    ``PHY_RESET_N``
@@ -970,7 +993,8 @@ mdio_rdata[31:0]
 
 ``kd_top`` drives ``irq_set`` with ``{ev_out_drop_nosa, channel down,
 ev_pn_warn, ev_changeover}``, where channel down is the falling edge of
-``ch_up``.
+``ch_up``, and ``irq_level`` with the frame waiting bits of the four
+``kd_host_frames``.
 
 MDIO ``kd_mdio``
 ~~~~~~~~~~~~~~~~
@@ -1011,7 +1035,8 @@ lane_in,            in    core    egress lane input word of the channel
 lane_in_ctl                       (``rx_valid`` and ``rx_ready``)
 lane_out,           in    core    egress lane output word of the channel
 lane_out_ctl                      (``tx_valid``)
-wan_sent            in    core    ``ev_tx_frame`` of the WAN port
+wan_sent            in    core    ``ev_tx_frame`` of the WAN port, host frames
+                                  excluded
 lane_drop           in    core    frame dropped at its SA request
 hold_released       in    core    ``tx_released`` of the client port
 hold_published      in    core    ``tx_published`` of the client port
@@ -1021,6 +1046,13 @@ pause_busy          in    core    from the client port
 pause_req,          out   core    to the client port
 pause_quanta[15:0]
 publish_hold        out   core    ``tx_publish_hold`` of the client port
+client_flushed      in    core    ``ev_rx_flushed`` of the client port
+host_commit         in    core    pulse, a host frame was committed on the WAN
+                                  port
+host_bytes[9:0]     in    core    ``max(length, 60) + 24`` while a host frame is
+                                  committed, otherwise 0
+host_clear          out   core    no egress frame that began before the last
+                                  host commit is ahead of the host frame
 =================== ===== ======= =================================================
 
 Lane bytes are counted as bytes taken minus bytes written, held at zero. The
@@ -1037,3 +1069,80 @@ pointer (``hold_published`` less ``hold_released``) has stood still for
 ``HELD_CYCLES`` with words released, and falls again once it moves, both
 about five cycles after the inputs. Time inside the unit is counted in
 thirds of a byte time, 4 per core cycle.
+
+``host_commit`` is registered on entry. The count of frames ahead is taken
+96 cycles later from the figures of the backlog, and ``host_clear`` is low
+from the second cycle after ``host_commit`` until the count has been taken
+and is zero.
+
+Host frames ``kd_host_frames``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One per channel, in the WAN generate block of ``kd_top`` beside the WAN port,
+so the floorplan places it in the WAN strip. It holds the host frame
+registers and counters, the host RX buffer (one EBR, 1,024 halfwords) and the
+WAN RX tap ``kd_host_tap``. The host TX buffer and its reader ``kd_host_tx``
+sit in the WAN ``kd_port``, next to the MAC TX. Parameter: ``CHANNEL``.
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+clk, rst            in    core    ``clk_core`` and ``path_rst``
+bus_*               --    core    register bus slave, its channel's ranges
+stag                in    core    ``CH_CONTROL[5]`` of the channel
+host_clear          in    core    from the channel's PAUSE controller
+backlog_bytes[9:0]  out   core    ``host_bytes`` of the PAUSE controller
+rx_waiting          out   core    ``HOST_RX_STAT[0]``, to ``irq_level``
+port_valid,         in,   core    RX stream of the WAN port
+port_data[17:0],    out
+port_ready
+lane_valid,         out,  core    RX stream towards the register slice
+lane_data[17:0],    in
+lane_ready
+tx_write,           out   core    to ``host_write`` of the WAN port
+tx_write_addr[7:0],
+tx_write_data[15:0]
+tx_commit,          out   core    to ``host_commit`` of the WAN port and of the
+tx_length[9:0]                    PAUSE controller
+tx_admit            out   core    to ``host_admit``: ``host_clear`` from 16
+                                  cycles after the commit, or 2^15 cycles
+tx_sent, tx_flushed in    core    ``ev_tx_host`` and ``host_flushed``
+=================== ===== ======= =================================================
+
+The bus is registered on entry, because the host block is at the top of the
+die. A register read is acknowledged 3 cycles after ``bus_rd``, and a read of
+the host RX buffer 5 cycles after, because it reads two halfwords from the
+RAM. A ``HOST_TX_BUF`` word is written into the host TX buffer as two
+halfwords in the two cycles after its entry register. The tag and EtherType
+fields at bytes 12, 16 and 20 are captured as they are written, and the
+commit is checked from them and from length compares made ahead of the entry
+register, so busy is set in the cycle after the entry register.
+
+The tap ``kd_host_tap`` reads every frame of the WAN RX FIFO through a
+one-word input stage into a 16-word head buffer in distributed RAM. It parses
+the tags in clear that ``stag`` allows and decides at the EtherType, or at
+the frame's END if that comes first. A lane frame then leaves from the head
+buffer in order, one word per cycle, and an EAPOL frame's words are written
+into the host RX buffer at one per cycle. The head of a frame waits for its
+decision, at most the HEAD and 11 data words. Routes are kept per frame
+parity, and the buffer takes no third frame's HEAD while two ENDs are held.
+The ready towards the FIFO is a register. Once a frame is known to be EAPOL
+the tap takes words only while at most two are held, so the frame's END
+leaves the head buffer within two cycles of entering it. The full, error and
+length decisions count as in the specification, full at the frame's HEAD and
+the others at its END.
+
+The reader ``kd_host_tx`` takes a commit through ``kd_handshake`` into
+``clk_tx``, reads the host TX buffer two cycles ahead of the MAC TX into
+three slots, and adds the END itself. A registered select gives the MAC TX
+either the TX FIFO's words or the reader's, and changes only while neither
+stream is inside a frame and no word is taken. It turns to the host frame
+when the frame is committed and admitted and its first word is ready, and
+back when the frame has been sent or discarded. The FIFO's ready is the MAC
+TX's ready gated by the select. ``ev_frame`` of the MAC TX is split by the
+source of the frame it ends, so ``ev_tx_frame`` and ``ev_tx_host`` never count
+the same frame. The first cycle of a tx reset discards a committed frame and
+raises ``host_flushed``. A commit that arrives during the tx reset is kept and
+sent after it. A core reset, seen through ``kd_sync``, discards the frame, and
+if the MAC TX is inside it the reader ends it with an END whose good bit is
+clear.

@@ -42,7 +42,6 @@ module kd_host_frames #(
   localparam [15:0] REG_BASE     = 16'h0200 + 16'h0010 * CHANNEL;
   localparam [15:0] TX_BUF_BASE  = 16'h0800 + 16'h0080 * CHANNEL;
   localparam [15:0] RX_BUF_BASE  = 16'h1000 + 16'h0200 * CHANNEL;
-  localparam [8:0]  RX_BUF_WORDS = 9'd500;                  // 2,000 bytes
 
   localparam [2:0] SENT = 3'd1, BAD_TYPE = 3'd2, BAD_LENGTH = 3'd3, FLUSHED = 3'd4;
 
@@ -80,43 +79,43 @@ module kd_host_frames #(
   wire write_tx_buf = write_strobe && own_tx_buf;
 
   // HOST TX BUFFER WRITES AND HEADER CAPTURE
-  // A bus word is written as two halfwords in consecutive cycles. The type
-  // fields behind SA are kept as they are written, for the commit check.
+  // A bus word is written as two halfwords in consecutive cycles, the second
+  // from the entry register, which holds the word until the next access. The
+  // type fields behind SA are compared as they are written, for the commit
+  // check.
   reg        tx_busy;
   reg        low_due;
-  reg [6:0]  low_word;
-  reg [15:0] low_half;
-  reg [15:0] type_first;        // bytes 12 and 13
-  reg [15:0] type_second;       // bytes 16 and 17
-  reg [15:0] type_third;        // bytes 20 and 21
+  reg        first_vlan, first_stag, first_eapol;   // bytes 12 and 13
+  reg        second_vlan, second_eapol;              // bytes 16 and 17
+  reg        third_eapol;                            // bytes 20 and 21
 
   wire buffer_write = write_tx_buf && !tx_busy;
+  wire write_vlan   = write_data[31:16] == `KD_ETYPE_VLAN;
+  wire write_stag   = write_data[31:16] == `KD_ETYPE_STAG;
+  wire write_eapol  = write_data[31:16] == `KD_ETYPE_EAPOL;
 
   always @(posedge clk)
     if (rst) begin
-      low_due     <= 1'b0;
-      tx_write    <= 1'b0;
-      type_first  <= 16'd0;
-      type_second <= 16'd0;
-      type_third  <= 16'd0;
+      low_due      <= 1'b0;
+      tx_write     <= 1'b0;
+      first_vlan   <= 1'b0;
+      first_stag   <= 1'b0;
+      first_eapol  <= 1'b0;
+      second_vlan  <= 1'b0;
+      second_eapol <= 1'b0;
+      third_eapol  <= 1'b0;
     end else begin
-      tx_write <= buffer_write || low_due;
-      low_due  <= buffer_write;
-      if (buffer_write) begin
-        tx_write_addr <= {address[6:0], 1'b0};
-        tx_write_data <= write_data[31:16];
-        low_word      <= address[6:0];
-        low_half      <= write_data[15:0];
+      tx_write      <= buffer_write || low_due;
+      low_due       <= buffer_write;
+      tx_write_addr <= {address[6:0], low_due};
+      tx_write_data <= low_due ? write_data[15:0] : write_data[31:16];
+      if (buffer_write)
         case (address[6:0])
-          7'd3: type_first  <= write_data[31:16];
-          7'd4: type_second <= write_data[31:16];
-          7'd5: type_third  <= write_data[31:16];
+          7'd3: {first_vlan, first_stag, first_eapol} <= {write_vlan, write_stag, write_eapol};
+          7'd4: {second_vlan, second_eapol} <= {write_vlan, write_eapol};
+          7'd5: third_eapol <= write_eapol;
           default: ;
         endcase
-      end else begin
-        tx_write_addr <= {low_word, 1'b1};
-        tx_write_data <= low_half;
-      end
     end
 
   // COMMIT CHECK
@@ -128,22 +127,22 @@ module kd_host_frames #(
   reg type_eapol;
 
   always @(posedge clk)
-    if (type_first == `KD_ETYPE_VLAN) begin
+    if (first_vlan) begin
       type_18    <= 1'b1;
       type_22    <= 1'b0;
-      type_eapol <= type_second == `KD_ETYPE_EAPOL;
-    end else if (type_first == `KD_ETYPE_STAG && stag && type_second == `KD_ETYPE_VLAN) begin
+      type_eapol <= second_eapol;
+    end else if (first_stag && stag && second_vlan) begin
       type_18    <= 1'b0;
       type_22    <= 1'b1;
-      type_eapol <= type_third == `KD_ETYPE_EAPOL;
-    end else if (type_first == `KD_ETYPE_STAG && stag) begin
+      type_eapol <= third_eapol;
+    end else if (first_stag && stag) begin
       type_18    <= 1'b1;
       type_22    <= 1'b0;
-      type_eapol <= type_second == `KD_ETYPE_EAPOL;
+      type_eapol <= second_eapol;
     end else begin
       type_18    <= 1'b0;
       type_22    <= 1'b0;
-      type_eapol <= type_first == `KD_ETYPE_EAPOL;
+      type_eapol <= first_eapol;
     end
 
   wire [9:0] commit_length = write_data[9:0];
@@ -260,33 +259,65 @@ module kd_host_frames #(
       rx_read_stage  <= {rx_read_stage[1:0], rx_read_first};
       if (rx_read_first) begin
         rx_read_word   <= address[8:0];
-        rx_read_inside <= address[8:0] < RX_BUF_WORDS;
+        rx_read_inside <= !(&address[8:4] && |address[3:2]);   // below word 500
       end
       if (rx_read_stage[1])
         rx_read_high <= rx_read_data;
     end
 
   // COUNTERS
-  reg [31:0] tx_frames, tx_refused, tx_flushes, rx_frames, rx_errors, rx_too_long, rx_full;
+  // The seven counters sit in distributed RAM at their register offsets and
+  // share one incrementer. An event marks its counter due. The lowest due
+  // counter is read in a cycle that no register read uses the read port,
+  // known a cycle ahead from bus_rd, and written back incremented in the
+  // next, so a counter lags its event by a few cycles at most. A count
+  // starts every other cycle, so no count reads a value still being
+  // written. The reset zeroes the RAM, one word a cycle, within its 16
+  // cycles.
+  reg  [31:0] counters [0:15];
+  reg  [10:4] count_due;
+  reg  [3:0]  count_pick;
+  reg         count_turn;
+  reg         count_write;
+  reg  [3:0]  count_slot;
+  reg  [31:0] count_held;
+  reg  [3:0]  sweep;
+
+  wire [3:0]  count_addr  = count_turn ? count_pick : address[3:0];
+  wire [31:0] count_value = counters[count_addr];
+  wire [10:4] count_events = {ev_rx_full, ev_rx_too_long, ev_rx_error, ev_rx_stored,
+                              tx_busy && tx_flushed && !tx_sent, ev_tx_refused, tx_busy && tx_sent};
+  wire [10:4] count_left = (count_due & ~(count_turn ? 7'd1 << (count_pick - 4'd4) : 7'd0)) | count_events;
+
+  always @(posedge clk)
+    if (rst || count_write)
+      counters[rst ? sweep : count_slot] <= rst ? 32'd0 : count_held + 32'd1;
+
+  always @(posedge clk) begin
+    count_held <= count_value;
+    count_slot <= count_pick;
+  end
+
+  integer k;
 
   always @(posedge clk)
     if (rst) begin
-      tx_frames   <= 32'd0;
-      tx_refused  <= 32'd0;
-      tx_flushes  <= 32'd0;
-      rx_frames   <= 32'd0;
-      rx_errors   <= 32'd0;
-      rx_too_long <= 32'd0;
-      rx_full     <= 32'd0;
+      count_due   <= 7'd0;
+      count_pick  <= 4'd4;
+      count_turn  <= 1'b0;
+      count_write <= 1'b0;
+      sweep       <= sweep + 4'd1;
     end else begin
-      tx_frames   <= tx_frames + {31'd0, tx_busy && tx_sent};
-      tx_refused  <= tx_refused + {31'd0, ev_tx_refused};
-      tx_flushes  <= tx_flushes + {31'd0, tx_busy && tx_flushed && !tx_sent};
-      rx_frames   <= rx_frames + {31'd0, ev_rx_stored};
-      rx_errors   <= rx_errors + {31'd0, ev_rx_error};
-      rx_too_long <= rx_too_long + {31'd0, ev_rx_too_long};
-      rx_full     <= rx_full + {31'd0, ev_rx_full};
+      count_due   <= count_left;
+      count_turn  <= count_left != 7'd0 && !count_turn && !bus_rd;
+      count_write <= count_turn;
+      count_pick  <= 4'd4;
+      for (k = 10; k >= 4; k = k - 1)
+        if (count_left[k])
+          count_pick <= k[3:0];
     end
+
+  initial sweep = 4'd0;
 
   // REGISTER READS
   reg [31:0] register_value;
@@ -295,34 +326,22 @@ module kd_host_frames #(
     case (address[3:0])
       4'h1:    register_value = {28'd0, tx_result, tx_busy};
       4'h2:    register_value = {5'd0, rx_length, 15'd0, rx_waiting};
-      4'h4:    register_value = tx_frames;
-      4'h5:    register_value = tx_refused;
-      4'h6:    register_value = tx_flushes;
-      4'h7:    register_value = rx_frames;
-      4'h8:    register_value = rx_errors;
-      4'h9:    register_value = rx_too_long;
-      4'hA:    register_value = rx_full;
+      4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA:
+               register_value = count_value;
       default: register_value = 32'd0;
     endcase
 
-  // The value is registered once more before it leaves, so a register read
-  // is acknowledged three cycles after bus_rd.
-  reg        register_read;
-  reg [31:0] register_held;
-  wire       buffer_read = rx_read_stage[2];
+  wire register_read = read_strobe && own_regs;
+  wire buffer_read   = rx_read_stage[2];
 
   always @(posedge clk)
     if (rst) begin
-      register_read <= 1'b0;
-      register_held <= 32'd0;
-      bus_rack      <= 1'b0;
-      bus_rdata     <= 32'd0;
+      bus_rack  <= 1'b0;
+      bus_rdata <= 32'd0;
     end else begin
-      register_read <= read_strobe && own_regs;
-      register_held <= register_value;
-      bus_rack      <= register_read || buffer_read;
-      bus_rdata     <= register_read ? register_held :
-                       (buffer_read && rx_read_inside) ? {rx_read_high, rx_read_data} : 32'd0;
+      bus_rack  <= register_read || buffer_read;
+      bus_rdata <= register_read ? register_value :
+                   (buffer_read && rx_read_inside) ? {rx_read_high, rx_read_data} : 32'd0;
     end
 
 endmodule

@@ -108,6 +108,7 @@ UNIT_CHECKS = [
     ("rtl/kd_ghash", "unit-ghash"),
     ("rtl/kd_sa_", "unit-sa"),
     ("rtl/kd_stats", "unit-sa"),
+    ("rtl/kd_host_", "unit-hostpath"),
     ("rtl/kd_host", "unit-host"),
     ("rtl/kd_pause_ctrl", "unit-pause"),
     ("rtl/kd_lane", "unit-lane"),

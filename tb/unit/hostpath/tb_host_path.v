@@ -414,6 +414,28 @@ module tb_host_path;
   integer    bad_expected = 0;
   integer    i;
 
+  // Sends a 400-byte host frame and resets the core or the WAN TX 100 byte
+  // times into it
+  task cut_on_wire(input core, input [7:0] fill);
+    begin
+      build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 400, fill);
+      write_tx_buffer;
+      bus_write(REGS + TX_CTRL, 400);
+      wait (port.tx_en);
+      repeat (100) @(posedge clk_tx);
+      bad_expected = bad_expected + 1;
+      if (core) begin
+        rst <= 1'b1;
+        repeat (30) @(posedge clk_core);
+        rst <= 1'b0;
+      end else begin
+        tx_rst <= 1'b1;
+        repeat (20) @(posedge clk_tx);
+        tx_rst <= 1'b0;
+      end
+    end
+  endtask
+
   initial begin
     for (i = 0; i < 2048; i = i + 1)
       frame[i] = 8'h00;
@@ -426,7 +448,7 @@ module tb_host_path;
     // RESET STATE
     read_reg(TX_STAT, value);
     check("reset: HOST_TX_STAT zero", value === 32'd0);
-    check("reset: register read answered in 3 cycles", rack_cycles == 3);
+    check("reset: register read answered in 2 cycles", rack_cycles == 2);
     read_reg(RX_STAT, value);
     check("reset: HOST_RX_STAT zero", value === 32'd0);
     for (i = 4; i <= 10; i = i + 1) begin
@@ -703,15 +725,7 @@ module tb_host_path;
     check("that frame on the wire", host_frames_seen == 6 && sent_matches(90));
 
     // A tx reset in the middle of a host frame cuts it on the wire
-    build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 400, 8'h92);
-    write_tx_buffer;
-    bus_write(REGS + TX_CTRL, 400);
-    wait (port.tx_en);
-    repeat (100) @(posedge clk_tx);
-    bad_expected = bad_expected + 1;
-    tx_rst <= 1'b1;
-    repeat (20) @(posedge clk_tx);
-    tx_rst <= 1'b0;
+    cut_on_wire(1'b0, 8'h92);
     repeat (200) @(posedge clk_core);
     read_reg(TX_STAT, value);
     check("tx reset inside the frame (4)", value === {28'd0, 3'd4, 1'b0});
@@ -742,6 +756,15 @@ module tb_host_path;
     read_reg(TX_FRAMES, value);
     check("core reset: counters zero", value === 32'd0);
     check("core reset: interrupt level low", rx_waiting === 1'b0);
+
+    // A core reset inside a host frame on the wire cuts it
+    started = cut_frames;
+    cut_on_wire(1'b1, 8'hA4);
+    repeat (3000) @(posedge clk_core);
+    check("core reset inside a host frame cuts it on the wire",
+          host_frames_seen == 6 && bad_wire_frames == bad_expected && cut_frames == started + 1);
+    read_reg(TX_STAT, value);
+    check("core reset inside a host frame: HOST_TX_STAT zero", value === 32'd0);
 
     // and the path works after it
     build_frame(`KD_ETYPE_EAPOL, 0, 0, 1, 64, 8'hA2);
