@@ -1110,9 +1110,12 @@ tx_sent, tx_flushed in    core    ``ev_tx_host`` and ``host_flushed``
 =================== ===== ======= =================================================
 
 The bus is registered on entry, because the host block is at the top of the
-die. A register read is acknowledged 3 cycles after ``bus_rd``, and a read of
+die. A register read is acknowledged 2 cycles after ``bus_rd``, and a read of
 the host RX buffer 5 cycles after, because it reads two halfwords from the
-RAM. A ``HOST_TX_BUF`` word is written into the host TX buffer as two
+RAM. The seven counters are kept in distributed RAM at their offsets with one
+incrementer, which takes the lowest counter with an event due in every
+other cycle that no register read needs the RAM. A counter thus lags its
+event by a few cycles, and a core reset zeroes the RAM in 16 cycles. A ``HOST_TX_BUF`` word is written into the host TX buffer as two
 halfwords in the two cycles after its entry register. The tag and EtherType
 fields at bytes 12, 16 and 20 are captured as they are written, and the
 commit is checked from them and from length compares made ahead of the entry

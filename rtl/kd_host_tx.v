@@ -65,11 +65,13 @@ module kd_host_tx (
   reg        out_valid;
   reg [17:0] slot_0;
 
-  wire host_pop = select && mac_ready && out_valid;
+  reg  host_turn;                // select and out_valid, from the cycle after select rises
+
+  wire host_pop = host_turn && mac_ready;
   wire fifo_pop = !select && mac_ready && fifo_valid;
 
   assign fifo_ready = mac_ready && !select;
-  assign mac_valid  = select ? out_valid : fifo_valid;
+  assign mac_valid  = select ? host_turn : fifo_valid;
   assign mac_data   = select ? slot_0 : fifo_data;
   assign frame_host = mac_frame && mac_host;
   assign frame_fifo = mac_frame && !mac_host;
@@ -152,6 +154,8 @@ module kd_host_tx (
 
   wire [1:0] count_kept  = count + {1'b0, flight_2};
   wire [1:0] count_taken = count_kept - 2'd1;
+  wire       valid_kept  = count_kept != 2'd0;
+  wire       valid_taken = count_taken != 2'd0;
   wire [2:0] land = host_pop ? {count == 2'd3, count == 2'd2, count == 2'd1} :
                                {count == 2'd2, count == 2'd1, count == 2'd0};
 
@@ -177,15 +181,18 @@ module kd_host_tx (
       flight_2  <= 1'b0;
       count     <= 2'd0;
       out_valid <= 1'b0;
+      host_turn <= 1'b0;
     end else if (core_rst_tx) begin
       flight_1 <= 1'b0;
       flight_2 <= 1'b0;
       if (host_pop && slot_0[17:16] == `KD_CTL_END) begin
         count     <= 2'd0;
         out_valid <= 1'b0;
+        host_turn <= 1'b0;
       end else begin
         count     <= 2'd1;
         out_valid <= 1'b1;
+        host_turn <= select;
         slot_0    <= {`KD_CTL_END, 16'h1000};
       end
     end else begin
@@ -194,7 +201,8 @@ module kd_host_tx (
       flight_2  <= flight_1;
       kind_2    <= kind_1;
       count     <= host_pop ? count_taken : count_kept;
-      out_valid <= host_pop ? count_taken != 2'd0 : count_kept != 2'd0;
+      out_valid <= host_pop ? valid_taken : valid_kept;
+      host_turn <= select && (host_pop ? valid_taken : valid_kept);
       if (flight_2 && land[0])
         slot_0 <= arrived;
       else if (host_pop)
