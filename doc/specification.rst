@@ -327,17 +327,22 @@ Host TX and the egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A host frame takes WAN TX time, so it adds to the backlog that ``T`` bounds.
-The PAUSE logic counts it in ``B`` from its commit until the MAC TX has sent
-its last FCS byte or a tx reset has discarded it, as ``max(length, 60) + 24``
-byte times, and a core reset clears the term. Every egress frame that begins
-after the commit therefore finds the host frame in ``B``, and the latency
-bound of the PAUSE tables holds for it.
+The PAUSE logic counts it in ``B`` as ``max(length, 60) + 24`` byte times
+until the MAC TX has sent its last FCS byte or a tx reset has discarded it,
+and a core reset clears the term. The term must not lift ``B`` past ``T`` at
+once, because the request and its skid would then start above ``T`` and the
+frames behind would exceed the bound by the term. The PAUSE logic therefore
+enters the term only in a cycle where ``B + G W`` plus the term is below
+``T``. The law brings ``B`` down to ``R`` in every pause, and ``R`` plus the
+largest term (536) is below ``T``, so a committed frame enters within one
+pause. From its entry every egress frame finds the host frame in ``B``, and
+the latency bound of the PAUSE tables holds for it.
 
-A host frame never overtakes an egress frame that began before its commit,
+A host frame never overtakes an egress frame that began before its entry,
 because such a frame may already have waited for up to ``T`` of work. The
 PAUSE logic takes a count of the egress frames ahead 96 core cycles (1.02 us)
-after the commit, by which time every frame whose first byte reached the
-client RX pins before the commit has been published (at most 0.74 us, see
+after the entry, by which time every frame whose first byte reached the
+client RX pins before the entry has been published (at most 0.74 us, see
 `Egress start`_). The count is the frames of the PAUSE buffer, one more while
 it holds a word, the frames in the lane and the frames past the lane, the same
 counts that ``B`` uses. It falls by one for each frame that the WAN MAC TX
@@ -346,14 +351,15 @@ its SA request, and for each frame that an RX reset flushes from the PAUSE
 buffer. It is cleared with the other counts once the PAUSE buffer and the WAN
 TX FIFO have been empty for 127 core cycles. Once it is zero the MAC TX starts
 the host frame at its next frame boundary, ahead of the egress frames then
-waiting, which all began after the commit. The count can only overstate the
+waiting, which all began after the entry. The count can only overstate the
 frames ahead, so a host frame waits at most for the backlog that it found,
 about 16 us, and then takes ``max(length, 60) + 24`` byte times. While egress
 is blocked every egress frame is dropped at its SA request, so a host frame
 then waits only for the frames already in the lane.
 
-A backstop starts a host frame that has waited 2^15 core cycles (349.5 us),
-in case the count misses a frame that leaves by a path it does not watch. The
+A backstop enters the term and starts a host frame that has waited 2^15
+core cycles (349.5 us) from its commit, in case the count misses a frame
+that leaves by a path it does not watch, or the client ignores PAUSE frames. The
 count watches every path of release 1.3, so the backstop acts in no case of
 the testbench.
 
