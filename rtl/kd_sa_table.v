@@ -141,6 +141,8 @@ module kd_sa_table #(
   // every bus input is registered here. The engines' strobes for the SCI and
   // next-PN registers are decoded ahead of the register, which keeps the
   // decode off their issue path. A read of these answers 4 cycles after bus_rd.
+  // The TX engine also takes the decoded read a cycle early, to keep its
+  // table read stage free of frame starts for it.
   reg        write_strobe, read_strobe;
   reg [15:0] address;
   reg [31:0] write_data;
@@ -151,13 +153,14 @@ module kd_sa_table #(
   wire entry_rx_sci = entry_channel && bus_addr[5:1] == 5'b00010;
   wire entry_tx = entry_tx_sci || (entry_channel && bus_addr[5:2] == 4'b0100);
   wire entry_rx = entry_rx_sci || (entry_channel && bus_addr[5:2] == 4'b0101);
+  wire entry_tx_rd = bus_rd && !rst && entry_tx;
 
   always @(posedge clk) begin
     write_strobe <= bus_wr && !rst;
     read_strobe <= bus_rd && !rst;
     address <= bus_addr;
     write_data <= bus_wdata;
-    tx_reg_rd <= bus_rd && !rst && entry_tx;
+    tx_reg_rd <= entry_tx_rd;
     rx_reg_rd <= bus_rd && !rst && entry_rx;
     tx_reg_wr <= bus_wr && !rst && core_ready && entry_tx_sci;
     rx_reg_wr <= bus_wr && !rst && core_ready && entry_rx_sci;
@@ -199,8 +202,8 @@ module kd_sa_table #(
     .kx_valid(tx_kx_valid), .kx_ctx(tx_kx_ctx), .kx_ready(tx_kx_ready), .kx_done(tx_kx_done),
     .sa_valid(tx_valid), .sa_exhausted(tx_exhausted), .current(tx_current), .sa_an(tx_an),
     .ev_changeover(ev_changeover), .ev_pn_warn(ev_pn_warn),
-    .reg_rd(tx_reg_rd), .reg_wr(tx_reg_wr), .reg_addr(ram_word), .reg_high(ram_high),
-    .reg_wdata(write_data), .reg_rack(tx_reg_rack), .reg_rdata(tx_reg_rdata)
+    .reg_rd_next(entry_tx_rd), .reg_rd(tx_reg_rd), .reg_wr(tx_reg_wr), .reg_addr(ram_word),
+    .reg_high(ram_high), .reg_wdata(write_data), .reg_rack(tx_reg_rack), .reg_rdata(tx_reg_rdata)
   );
 
   kd_sa_rx #(.VARIANT(VARIANT)) rx (

@@ -1,4 +1,4 @@
-// Egress request engine of the SA table: PN assignment, changeover and TX SA commands.
+// Egress side of the SA table: frame starts, PN assignment, changeover and TX SA commands.
 `include "kd_defs.vh"
 
 module kd_sa_tx #(
@@ -18,7 +18,7 @@ module kd_sa_tx #(
   // FRAME START
   input  wire         txq_valid,
   input  wire [1:0]   txq_ch,
-  output reg          txq_ready,
+  output reg          txq_ready,          // depends on no input
   output reg          txr_valid,
   output reg          txr_drop,
   output reg  [1:0]   txr_reason,
@@ -55,10 +55,11 @@ module kd_sa_tx #(
   output reg  [3:0]   ev_changeover,
   output reg  [3:0]   ev_pn_warn,
 
-  // REGISTER ACCESS
+  // REGISTER ACCESS, DATA THREE CYCLES AFTER reg_rd
+  input  wire         reg_rd_next,        // reg_rd of the next cycle
   input  wire         reg_rd,
-  input  wire         reg_wr,
-  input  wire [4:0]   reg_addr,
+  input  wire         reg_wr,             // SCI words only
+  input  wire [4:0]   reg_addr,           // next PN {00,ctx}, SCI {110,ch}
   input  wire         reg_high,
   input  wire [31:0]  reg_wdata,
   output reg          reg_rack,
@@ -67,21 +68,6 @@ module kd_sa_tx #(
 
   localparam XPN = (VARIANT == `KD_XPN);
   localparam PW  = XPN ? 64 : 32;
-
-  // MICRO-OPS
-  localparam K_NONE   = 4'd0;
-  localparam K_DROP   = 4'd1;
-  localparam K_SCI    = 4'd2;
-  localparam K_MASKHI = 4'd3;
-  localparam K_MASKLO = 4'd4;
-  localparam K_PN     = 4'd5;
-  localparam K_WR_PN  = 4'd6;
-  localparam K_WR_HI  = 4'd7;
-  localparam K_WR_LO  = 4'd8;
-  localparam K_BUS_RD = 4'd9;
-  localparam K_BUS_WR = 4'd10;
-
-  // RAM WORDS: next PN {00,ctx}, mask high {01,ctx}, mask low {10,ctx}, SCI {110,ch}
 
   // SA STATE
   reg [1:0]  an       [0:7];
@@ -95,52 +81,6 @@ module kd_sa_tx #(
     end
   endgenerate
 
-  // RAM
-  reg  [4:0]  raddr;
-  wire [64:0] rvalue;
-  reg  [4:0]  waddr;
-  reg  [1:0]  we;
-  reg  [64:0] wdata;
-
-  kd_sa_ram #(.AW(5)) ram (
-    .clk(clk), .raddr(raddr), .rdata(rvalue), .waddr(waddr), .we(we), .wdata(wdata)
-  );
-
-  // PIPELINE, STAGES I R C1 C2 C3; the RAM address is registered in I
-  reg [3:0]    kind_i, kind_r, kind_c1, kind_c2, kind_c3;
-  reg [4:0]    addr_i, addr_r, addr_c1, addr_c2, addr_c3;
-  reg [PW-1:0] pn_c1, pn_c2, pn_c3;
-  reg          last_c2, last_c3;
-  reg          warn_c2, warn_c3;
-  reg [64:0]   pn_plus_c2, pn_plus_c3;
-
-  // FRAME IN PROGRESS
-  reg         txq_open;
-  reg [2:0]   frame_step;                 // 0 SCI or drop, 1 and 2 masks, 3 PN, 4 done
-  reg [1:0]   frame_ch;
-  reg [2:0]   frame_ctx;
-  reg         frame_drop;
-  reg [1:0]   frame_reason;
-  reg [63:0]  sci_word;
-  reg [63:0]  mask_hi;
-  reg [31:0]  mask_lo;
-
-  // COMMAND IN PROGRESS
-  reg         cmd_busy;
-  reg [1:0]   write_step;
-  reg [2:0]   write_ctx;
-  reg         kx_wait;
-
-  // BUS REQUEST HELD DURING THE SWEEP
-  reg         bus_pending;
-  reg         bus_write;
-  reg [4:0]   bus_addr;
-  reg         bus_high;
-  reg [31:0]  bus_wdata;
-
-  reg         sweeping;
-  reg [4:0]   sweep_addr;
-
   // SA CHOICE AT FRAME START, the exhaustion backstop included
   wire       start_slot = current[txq_ch];
   wire [2:0] start_ctx  = {txq_ch, start_slot};
@@ -150,111 +90,101 @@ module kd_sa_tx #(
                           sa_valid[other_ctx] && !sa_exhausted[other_ctx];
   wire [2:0] use_ctx    = backstop ? other_ctx : start_ctx;
   wire       usable     = sa_valid[use_ctx] && !sa_exhausted[use_ctx];
+  wire       take       = txq_valid && txq_ready;
 
-  // ISSUE SELECTION
-  reg [3:0] issue_kind;
-  reg [4:0] issue_addr;
-  reg       take_bus, take_frame, take_write, take_command, take_txq;
-  wire      command_waiting = cmd_valid && !cmd_busy && !cmd_done;   // cmd_valid drops a cycle after cmd_done
+  // PIPELINE, STAGES A (table read) AND B (next PN written, answer registered)
+  // A register read takes stage A in a cycle that txq_ready kept free.
+  reg          a_valid, b_valid;
+  reg          a_read, b_read;
+  reg          a_sci_word, b_sci_word;
+  reg          a_swept, b_swept;             // read during the sweep, answered as zero
+  reg [1:0]    a_ch, b_ch;
+  reg [2:0]    a_ctx, b_ctx;
+  reg          a_drop, b_drop;
+  reg [1:0]    a_reason, b_reason;
+  reg [PW:0]   b_pn;
+  reg [63:0]   b_sci;
 
-  // The refusal checks are registered a cycle ahead. A command applies only
-  // after a cycle with no open frame start, because only a frame start raises
-  // a count or moves the current slot.
+  wire          b_past   = b_pn[PW];
+  wire          b_assign = b_valid && !b_drop && !b_past;
+  wire [PW:0]   b_next   = b_pn + {{PW{1'b0}}, 1'b1};
+  wire          b_last   = &b_pn[PW-1:0];
+  wire          b_warn   = b_pn[PW-1:0] > pn_warn[PW-1:0];
+  wire [95:0]   b_iv;
+  reg  [64:0]   read_pn;
+
+  always @* begin
+    read_pn = 65'd0;
+    read_pn[PW:0] = b_pn;
+  end
+
+  // A start of a channel whose previous start is in B takes that one's next
+  // PN from B, because the write of B lands at the edge that ends the read.
+  // The lane asks once per frame and waits for the answer, so this is a
+  // backstop against PN reuse rather than a path of normal traffic.
+  wire          forward  = b_assign && b_ctx == a_ctx;
+
+  // COMMANDS
+  // A command applies only after a cycle with no frame start taken or in A
+  // or B, and txq_ready is low from the cycle after it arrives, so the
+  // refusal checks registered a cycle ahead see settled counts and slots.
+  // An install writes the slot in the cycle after, in which no start can be
+  // taken either, to keep the command decode off the table write port.
+  reg       cmd_busy;
+  reg       install_write;
+  reg [2:0] write_ctx;
+  reg       kx_wait;
   reg       command_ready;
   reg       check_current, check_inflight, check_usable, check_switch;
+  wire      command_waiting = cmd_valid && !cmd_busy && !cmd_done;   // cmd_valid drops a cycle after cmd_done
+  wire      take_command    = command_waiting && command_ready;
 
-  always @* begin
-    take_bus = 1'b0; take_frame = 1'b0; take_write = 1'b0;
-    take_command = 1'b0; take_txq = 1'b0;
-    issue_kind = K_NONE;
-    issue_addr = 5'd0;
+  // SWEEP, the tables are zeroed after a core reset
+  reg       sweeping;
+  reg [2:0] sweep_addr;
 
-    if (sweeping) begin
-      issue_kind = K_NONE;
-    end else if (bus_pending) begin
-      take_bus = 1'b1;
-      issue_kind = bus_write ? K_BUS_WR : K_BUS_RD;
-      issue_addr = bus_addr;
-    end else if (reg_rd || reg_wr) begin
-      take_bus = 1'b1;
-      issue_kind = reg_wr ? K_BUS_WR : K_BUS_RD;
-      issue_addr = reg_addr;
-    end else if (txq_open && frame_step != 3'd4) begin
-      case (frame_step)
-        3'd0:    begin issue_kind = frame_drop ? K_DROP : K_SCI; issue_addr = {3'b110, frame_ch}; end
-        3'd1:    begin issue_kind = K_MASKHI; issue_addr = {2'b01, frame_ctx}; end
-        3'd2:    begin issue_kind = K_MASKLO; issue_addr = {2'b10, frame_ctx}; end
-        default: begin issue_kind = K_PN;     issue_addr = {2'b00, frame_ctx}; end
-      endcase
-      take_frame = 1'b1;
-    end else if (write_step != 2'd0) begin
-      take_write = 1'b1;
-      case (write_step)
-        2'd1:    begin issue_kind = K_WR_PN; issue_addr = {2'b00, write_ctx}; end
-        2'd2:    begin issue_kind = K_WR_HI; issue_addr = {2'b01, write_ctx}; end
-        default: begin issue_kind = K_WR_LO; issue_addr = {2'b10, write_ctx}; end
-      endcase
-    end else if (command_waiting && !txq_open && command_ready) begin
-      take_command = 1'b1;
+  // TABLES IN LUT RAM, read in stage A
+  (* ram_style = "distributed" *) reg [PW:0] table_pn  [0:7];     // next PN, the top bit is the carry past the last PN
+  (* ram_style = "distributed" *) reg [31:0] table_sci_high [0:3];
+  (* ram_style = "distributed" *) reg [31:0] table_sci_low  [0:3];
+
+  // A next PN is written by B, by an install, or by the sweep, never two at once.
+  wire       pn_write   = b_assign || install_write || sweeping;
+  wire [2:0] pn_address = sweeping ? sweep_addr : install_write ? write_ctx : b_ctx;
+  wire [PW:0] pn_data   = sweeping ? {(PW+1){1'b0}} : install_write ? {1'b0, cmd_pn[PW-1:0]} : b_next;
+
+  always @(posedge clk) begin
+    if (pn_write)
+      table_pn[pn_address] <= pn_data;
+    if (sweeping || (reg_wr && reg_high))
+      table_sci_high[sweeping ? sweep_addr[1:0] : reg_addr[1:0]] <= sweeping ? 32'd0 : reg_wdata;
+    if (sweeping || (reg_wr && !reg_high))
+      table_sci_low[sweeping ? sweep_addr[1:0] : reg_addr[1:0]] <= sweeping ? 32'd0 : reg_wdata;
+    b_pn <= forward ? b_next : table_pn[a_ctx];
+    b_sci <= {table_sci_high[a_ch], table_sci_low[a_ch]};
+  end
+
+  // IV MASKS AND IV
+  generate
+    if (XPN) begin : masks
+      (* ram_style = "distributed" *) reg [95:0] table_mask [0:7];
+      reg [95:0] b_mask;
+
+      always @(posedge clk) begin
+        if (install_write)
+          table_mask[write_ctx] <= cmd_mask;
+        b_mask <= table_mask[a_ctx];
+      end
+
+      assign b_iv = {b_mask[95:64], b_pn[63:32] ^ b_mask[63:32], b_pn[31:0] ^ b_mask[31:0]};
+    end else begin : sci_iv
+      assign b_iv = {b_sci, b_pn[31:0]};
     end
+  endgenerate
 
-    // A frame start is taken into the frame registers and read from the next cycle.
-    take_txq = txq_valid && !txq_open && !command_waiting && !sweeping;
-  end
-
-  always @* begin
-    raddr = addr_i;
-  end
-
-  // C1 ARITHMETIC
-  wire [PW-1:0] pn_r = rvalue[PW-1:0];
-  wire          pn_last = &pn_c1;
-  wire          pn_warning = pn_c1 > pn_warn[PW-1:0];
-
-  wire [95:0] frame_iv = XPN ? {mask_hi[63:32], pn_c3[PW-1:PW-32] ^ mask_hi[31:0],
-                                pn_c3[31:0] ^ mask_lo}
-                             : {sci_word, pn_c3[31:0]};
-
-  // RAM WRITE, at the edge that ends C3
-  always @* begin
-    we = 2'b00;
-    waddr = addr_c3;
-    wdata = 65'd0;
-    if (sweeping) begin
-      we = 2'b11;
-      waddr = sweep_addr;
-    end else
-      case (kind_c3)
-        K_PN: begin
-          we = 2'b11;
-          wdata = pn_plus_c3;
-        end
-        K_WR_PN: begin
-          we = 2'b11;
-          wdata = {{(65-PW){1'b0}}, cmd_pn[PW-1:0]};
-        end
-        K_WR_HI: begin
-          we = 2'b11;
-          wdata = {1'b0, cmd_mask[95:32]};
-        end
-        K_WR_LO: begin
-          we = 2'b11;
-          wdata = {33'd0, cmd_mask[31:0]};
-        end
-        K_BUS_WR: begin
-          we = bus_high ? 2'b10 : 2'b01;
-          wdata = {1'b0, bus_wdata, bus_wdata};
-        end
-        default: ;
-      endcase
-  end
-
-  // IN-FLIGHT COUNT, a frame start and a txd can meet in one cycle
-  wire       frame_counted = kind_c3 == K_PN;
   integer i;
 
   always @(posedge clk) begin
-    txq_ready <= 1'b0;
     txr_valid <= 1'b0;
     cmd_done <= 1'b0;
     reg_rack <= 1'b0;
@@ -264,7 +194,8 @@ module kd_sa_tx #(
     if (rst) begin
       sweep_done <= 1'b0;
       sweeping <= 1'b1;
-      sweep_addr <= 5'd0;
+      sweep_addr <= 3'd0;
+      txq_ready <= 1'b0;
       sa_valid <= 8'd0;
       sa_exhausted <= 8'd0;
       current <= 4'd0;
@@ -273,65 +204,89 @@ module kd_sa_tx #(
         gen[i] <= 4'd0;
         inflight[i] <= 4'd0;
       end
-      kind_i <= K_NONE; kind_r <= K_NONE; kind_c1 <= K_NONE; kind_c2 <= K_NONE; kind_c3 <= K_NONE;
-      txq_open <= 1'b0;
+      a_valid <= 1'b0;
+      a_read <= 1'b0;
+      b_valid <= 1'b0;
+      b_read <= 1'b0;
       cmd_busy <= 1'b0;
-      write_step <= 2'd0;
+      install_write <= 1'b0;
       kx_valid <= 1'b0;
       kx_wait <= 1'b0;
-      bus_pending <= 1'b0;
       command_ready <= 1'b0;
     end else begin
 
       // SWEEP
       if (sweeping) begin
         sweep_addr <= sweep_addr + 1'b1;
-        if (sweep_addr == 5'd31) begin
+        if (sweep_addr == 3'd7) begin
           sweeping <= 1'b0;
           sweep_done <= 1'b1;
         end
       end
 
-      // BUS REQUESTS
-      // a request held back by the sweep waits here
-      if (reg_rd || reg_wr) begin
-        bus_write <= reg_wr;
-        bus_addr <= reg_addr;
-        bus_high <= reg_high;
-        bus_wdata <= reg_wdata;
-      end
-      if ((reg_rd || reg_wr) && !take_bus)
-        bus_pending <= 1'b1;
-      else if (take_bus)
-        bus_pending <= 1'b0;
-
-      // ISSUE
-      kind_i <= issue_kind;
-      addr_i <= issue_addr;
-      kind_r <= kind_i;
-      addr_r <= addr_i;
-      if (take_frame)
-        frame_step <= (frame_drop || frame_step == 3'd3) ? 3'd4 :
-                      (frame_step == 3'd0 && !XPN) ? 3'd3 : frame_step + 1'b1;
-      if (take_write)
-        write_step <= (write_step == 2'd1 && XPN) ? 2'd2 :
-                      (write_step == 2'd2) ? 2'd3 : 2'd0;
-      if (take_txq) begin
-        txq_ready <= 1'b1;
-        txq_open <= 1'b1;
-        frame_ch <= txq_ch;
-        frame_ctx <= use_ctx;
-        frame_drop <= !(channel_ok && usable);
-        frame_reason <= channel_ok ? 2'd1 : 2'd0;
-        frame_step <= 3'd0;
+      // TAKE
+      txq_ready <= !command_waiting && !reg_rd_next && !sweeping;
+      a_valid <= take;
+      a_read <= reg_rd;
+      if (take) begin
+        a_ch <= txq_ch;
+        a_ctx <= use_ctx;
+        a_drop <= !(channel_ok && usable);
+        a_reason <= channel_ok ? 2'd1 : 2'd0;
         if (channel_ok && backstop) begin
           current[txq_ch] <= !start_slot;
           ev_changeover[txq_ch] <= 1'b1;
         end
+      end else if (reg_rd) begin
+        a_ch <= reg_addr[1:0];
+        a_ctx <= reg_addr[2:0];
+        a_sci_word <= reg_addr[4];
+        a_swept <= sweeping;
       end
 
+      // STAGE A
+      b_valid <= a_valid;
+      b_read <= a_read;
+      b_sci_word <= a_sci_word;
+      b_swept <= a_swept;
+      b_ch <= a_ch;
+      b_ctx <= a_ctx;
+      b_drop <= a_drop;
+      b_reason <= a_reason;
+
+      // STAGE B
+      // A next PN past the last PN is met only behind a start that took the
+      // last PN from B, and that start is dropped with reason 1.
+      if (b_valid) begin
+        txr_valid <= 1'b1;
+        txr_drop <= !b_assign;
+        txr_reason <= b_drop ? b_reason : 2'd1;
+        txr_ctx <= b_ctx;
+        txr_gen <= gen[b_ctx];
+        txr_an <= an[b_ctx];
+        txr_pn <= b_pn[31:0];
+        txr_iv <= b_iv;
+        txr_sci <= b_sci;
+        txr_sc <= ch_sc[b_ch];
+        txr_offset <= ch_offset[2*b_ch +: 2];
+      end
+      if (b_assign) begin
+        if (b_last)
+          sa_exhausted[b_ctx] <= 1'b1;
+        ev_pn_warn[b_ch] <= b_warn;
+      end
+      reg_rack <= b_read;
+      if (b_read)
+        reg_rdata <= b_swept ? 64'd0 : b_sci_word ? b_sci : read_pn[63:0];
+
+      // IN-FLIGHT COUNT, a frame start and a txd can meet in one cycle
+      for (i = 0; i < 8; i = i + 1)
+        inflight[i] <= inflight[i] + {3'd0, b_assign && b_ctx == i[2:0]}
+                                   - {3'd0, txd_valid && txd_ctx == i[2:0]};
+
       // COMMANDS
-      command_ready <= command_waiting && !txq_open && !take_command;
+      install_write <= 1'b0;
+      command_ready <= command_waiting && !take && !a_valid && !b_valid && !take_command;
       check_current <= cmd_ctx[0] == current[cmd_ctx[2:1]] && sa_valid[cmd_ctx];
       check_inflight <= inflight[cmd_ctx] != 4'd0;
       check_usable <= sa_valid[cmd_ctx] && !sa_exhausted[cmd_ctx];
@@ -347,12 +302,8 @@ module kd_sa_tx #(
               cmd_result <= 3'd2;
             end else begin
               cmd_done <= 1'b0;
-              sa_valid[cmd_ctx] <= 1'b0;
-              sa_exhausted[cmd_ctx] <= 1'b0;
-                  gen[cmd_ctx] <= gen[cmd_ctx] + 1'b1;
-              an[cmd_ctx] <= cmd_an;
               cmd_busy <= 1'b1;
-              write_step <= 2'd1;
+              install_write <= 1'b1;
               write_ctx <= cmd_ctx;
             end
           end
@@ -375,6 +326,16 @@ module kd_sa_tx #(
         endcase
       end
 
+      // INSTALL, the key follows the words written at this edge
+      if (install_write) begin
+        sa_valid[write_ctx] <= 1'b0;
+        sa_exhausted[write_ctx] <= 1'b0;
+        gen[write_ctx] <= gen[write_ctx] + 1'b1;
+        an[write_ctx] <= cmd_an;
+        kx_valid <= 1'b1;
+        kx_ctx <= write_ctx;
+      end
+
       // KEY EXPANSION
       if (kx_valid && kx_ready) begin
         kx_valid <= 1'b0;
@@ -388,80 +349,13 @@ module kd_sa_tx #(
         cmd_result <= 3'd0;
       end
 
-      // STAGE R TO C1
-      kind_c1 <= kind_r;
-      addr_c1 <= addr_r;
-      pn_c1 <= pn_r;
-      case (kind_r)
-        K_SCI:    sci_word <= rvalue[63:0];
-        K_MASKHI: mask_hi <= rvalue[63:0];
-        K_MASKLO: mask_lo <= rvalue[31:0];
-        default: ;
-      endcase
-      if (kind_r == K_BUS_RD) begin
-        reg_rack <= 1'b1;
-        reg_rdata <= rvalue[63:0];
-      end
-
-      // STAGE C1 TO C2
-      kind_c2 <= kind_c1;
-      addr_c2 <= addr_c1;
-      pn_c2 <= pn_c1;
-      last_c2 <= pn_last;
-      warn_c2 <= pn_warning;
-      pn_plus_c2 <= {{(65-PW){1'b0}}, pn_c1} + 65'd1;
-
-      // STAGE C2 TO C3
-      kind_c3 <= kind_c2;
-      addr_c3 <= addr_c2;
-      pn_c3 <= pn_c2;
-      last_c3 <= last_c2;
-      warn_c3 <= warn_c2;
-      pn_plus_c3 <= pn_plus_c2;
-
-      // STAGE C3
-      for (i = 0; i < 8; i = i + 1)
-        inflight[i] <= inflight[i] + {3'd0, frame_counted && frame_ctx == i[2:0]}
-                                   - {3'd0, txd_valid && txd_ctx == i[2:0]};
-
-      case (kind_c3)
-        K_DROP, K_PN: begin
-          txr_valid <= 1'b1;
-          txr_drop <= frame_drop;
-          txr_reason <= frame_reason;
-          txr_ctx <= frame_ctx;
-          txr_gen <= gen[frame_ctx];
-          txr_an <= an[frame_ctx];
-          txr_pn <= pn_c3[31:0];
-          txr_iv <= frame_iv;
-          txr_sci <= sci_word;
-          txr_sc <= ch_sc[frame_ch];
-          txr_offset <= ch_offset[2*frame_ch +: 2];
-          txq_open <= 1'b0;
-          if (kind_c3 == K_PN) begin
-            if (last_c3)
-              sa_exhausted[frame_ctx] <= 1'b1;
-            ev_pn_warn[frame_ch] <= warn_c3;
-          end
-        end
-        K_WR_PN: begin
-          if (!XPN) begin
-            kx_valid <= 1'b1;
-            kx_ctx <= write_ctx;
-          end
-        end
-        K_WR_LO: begin
-          kx_valid <= 1'b1;
-          kx_ctx <= write_ctx;
-        end
-        default: ;
-      endcase
-
 `ifndef SYNTHESIS
       if (txd_valid && inflight[txd_ctx] == 4'd0)
         $display("%t kd_sa_tx: txd without a frame in flight", $time);
       if (kx_done && !kx_wait)
         $display("%t kd_sa_tx: unexpected kx_done", $time);
+      if (reg_rd && take)
+        $display("%t kd_sa_tx: register read met a frame start", $time);
 `endif
     end
   end

@@ -216,6 +216,16 @@ module kd_splitter #(
   wire q_ready = DIR ? rxq_ready : txq_ready;
   wire q_fire  = out_busy && q_ready;
 
+  // The egress table takes a request in any cycle with txq_ready high, so
+  // the next pick is loaded while the one ahead waits, and requests of four
+  // channels go out on consecutive cycles. The ingress table answers one at
+  // a time, and its picks wait for the output to clear.
+  wire out_free  = !out_busy || q_fire;
+  wire load_drop = DIR == 0 && loading && !tx_open[load_ch];
+  wire load_move = loading && out_free && !load_drop;
+  wire load_free = !loading || load_drop || load_move;
+  wire pick_ok   = pick_valid && (DIR == 0 ? load_free : !out_busy && !loading);
+
   // responses come back in request order
   reg [1:0] order [0:3];
   reg [1:0] order_write, order_read;
@@ -223,18 +233,20 @@ module kd_splitter #(
 
   always @(posedge clk) begin
     req_ack    <= 4'b0000;
-    loading    <= 1'b0;
     local_drop <= 4'b0000;
     tx_open    <= tx_ok;
-    if (!out_busy && !loading && pick_valid) begin
+    if (pick_ok) begin
       loading       <= 1'b1;
       load_ch       <= pick;
       req_ack[pick] <= 1'b1;
       rotate        <= pick + 2'd1;
+    end else if (load_free) begin
+      loading       <= 1'b0;
     end
-    if (loading && DIR == 0 && !tx_open[load_ch]) begin
+    if (load_drop) begin
       local_drop[load_ch] <= 1'b1;
-    end else if (loading) begin
+    end
+    if (load_move) begin
       out_busy <= 1'b1;
       txq_ch   <= load_ch;
       rxq_ch   <= load_ch;

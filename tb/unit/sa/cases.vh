@@ -24,8 +24,7 @@
   reg [64:0] expected_next;
   integer    early_kx = 0;
   always @(posedge clk) begin
-    if (tx_kx_valid && tx_kx_ready &&
-        {dut.tx.ram.high[{2'b00, tx_kx_ctx}][32:0], dut.tx.ram.low[{2'b00, tx_kx_ctx}][31:0]} != expected_next)
+    if (tx_kx_valid && tx_kx_ready && {1'b0, dut.tx.table_pn[tx_kx_ctx]} != expected_next)
       early_kx = early_kx + 1;
     if (rx_kx_valid && rx_kx_ready &&
         {dut.rx.ram.high[{2'b00, rx_kx_ctx}][32:0], dut.rx.ram.low[{2'b00, rx_kx_ctx}][31:0]} != expected_next)
@@ -34,21 +33,66 @@
 
   // Every read that meets a write of its word must return the written word.
   integer bypass_hits = 0, bypass_errors = 0;
-  reg     rx_met = 1'b0, tx_met = 1'b0;
+  reg     rx_met = 1'b0;
   always @(posedge clk) begin
     if (rx_met && dut.rx.kind_r != 4'd0) begin
       bypass_hits = bypass_hits + 1;
       if (dut.rx.rvalue !== {dut.rx.ram.high[dut.rx.addr_r], dut.rx.ram.low[dut.rx.addr_r]})
         bypass_errors = bypass_errors + 1;
     end
-    if (tx_met && dut.tx.kind_r != 4'd0) begin
-      bypass_hits = bypass_hits + 1;
-      if (dut.tx.rvalue !== {dut.tx.ram.high[dut.tx.addr_r], dut.tx.ram.low[dut.tx.addr_r]})
-        bypass_errors = bypass_errors + 1;
-    end
     rx_met <= dut.rx.ram.we != 2'b00 && dut.rx.ram.waddr == dut.rx.ram.raddr;
-    tx_met <= dut.tx.ram.we != 2'b00 && dut.tx.ram.waddr == dut.tx.ram.raddr;
   end
+
+  // Takes and answers of frame starts, as seen at the clock edge.
+  integer    takes = 0, answers = 0;
+  integer    take_time [0:15];
+  reg [1:0]  take_channel [0:15];
+  integer    answer_time [0:15];
+  reg        answer_drop [0:15];
+  reg [1:0]  answer_reason [0:15];
+  reg [2:0]  answer_ctx [0:15];
+  reg [31:0] answer_pn [0:15];
+  reg [95:0] answer_iv [0:15];
+  reg [63:0] answer_sci [0:15];
+  always @(posedge clk) begin
+    if (txq_valid && txq_ready && takes < 16) begin
+      take_time[takes] = $time;
+      take_channel[takes] = txq_ch;
+      takes = takes + 1;
+    end
+    if (txr_valid && answers < 16) begin
+      answer_time[answers] = $time;
+      answer_drop[answers] = txr_drop;
+      answer_reason[answers] = txr_reason;
+      answer_ctx[answers] = txr_ctx;
+      answer_pn[answers] = txr_pn;
+      answer_iv[answers] = txr_iv;
+      answer_sci[answers] = txr_sci;
+      answers = answers + 1;
+    end
+  end
+
+  // One request per channel in the given order, each held until taken, and
+  // the number of cycles in which txq_ready was low.
+  integer stalls;
+
+  task four_starts;
+    input [7:0] order;
+    integer k;
+    begin
+      stalls = 0;
+      @(negedge clk);
+      for (k = 0; k < 4; k = k + 1) begin
+        txq_valid = 1; txq_ch = order[2*k +: 2];
+        while (!txq_ready) begin
+          stalls = stalls + 1;
+          @(negedge clk);
+        end
+        @(negedge clk);
+      end
+      txq_valid = 0;
+    end
+  endtask
 
   task install_checked;
     input  [3:0]   kind;
@@ -217,14 +261,7 @@
     drops_before = txr_count;
     fork
       write(SA_CMD, {4'd1, 22'd0, 2'd2, 3'd0, 1'b1});
-      begin
-        @(negedge clk);
-        txq_valid = 1; txq_ch = 2;
-        @(posedge clk);
-        while (!txq_ready) @(posedge clk);
-        @(negedge clk);
-        txq_valid = 0;
-      end
+      frame_request(2);
     join
     while (txr_count == drops_before) @(negedge clk);
     value = 32'h8000_0000;
@@ -538,6 +575,63 @@
     check(r_drop && r_reason == 2'd1, "no SA after reset");
     install_checked(1, 0, 0, 64'd1, 2'd0, result);
     check(result == 3'd0, "install after reset");
+    end_case;
+
+    begin_case("one channel's starts across the last PN");
+    setup_channel(1, 0);
+    install_checked(1, 1, 0, LAST_PN - 1, 2'd0, result);
+    install_checked(1, 1, 1, 64'd1, 2'd1, result);
+    start = n_changeover[1];
+    takes = 0; answers = 0;
+    @(negedge clk);
+    txq_valid = 1; txq_ch = 1;
+    repeat (6) @(negedge clk);
+    txq_valid = 0;
+    repeat (6) @(negedge clk);
+    check(takes == 6 && answers == 6, "a start taken in each of six cycles");
+    check(!answer_drop[0] && answer_ctx[0] == 3'd2 && answer_pn[0] == LAST_PN[31:0] - 1, "next to last PN");
+    check(!answer_drop[1] && answer_ctx[1] == 3'd2 && answer_pn[1] == LAST_PN[31:0], "last PN forwarded");
+    check(answer_drop[2] && answer_reason[2] == 2'd1 && answer_drop[3] && answer_reason[3] == 2'd1,
+          "starts chosen before the exhaustion was seen dropped");
+    check(!answer_drop[4] && answer_ctx[4] == 3'd3 && answer_pn[4] == 32'd1, "switched on exhaustion");
+    check(!answer_drop[5] && answer_ctx[5] == 3'd3 && answer_pn[5] == 32'd2, "next PN forwarded");
+    check(n_changeover[1] == start + 1, "one changeover");
+    frame_done(2); frame_done(2); frame_done(3); frame_done(3);
+    end_case;
+
+    begin_case("four channels' starts in consecutive cycles");
+    for (i = 2; i < 4; i = i + 1) begin
+      setup_channel(i, 0);
+      install_checked(1, i, 0, 64'd10 * i, i, result);
+    end
+    for (start = 0; start < 2; start = start + 1) begin
+      takes = 0; answers = 0;
+      if (start == 0) begin
+        four_starts(8'b11_10_01_00);
+        check(stalls == 0, "taken in four consecutive cycles");
+      end else begin
+        fork
+          four_starts(8'b00_01_10_11);
+          read(chan(2, 6'h10), word);
+        join
+        check(stalls == 1, "a register read holds one cycle");
+      end
+      repeat (6) @(negedge clk);
+      check(takes == 4 && answers == 4, "four starts taken and answered");
+      for (i = 0; i < 4; i = i + 1) begin
+        check(answer_time[i] - take_time[i] == 30, "every answer 3 cycles after its take");
+        check(!answer_drop[i] && answer_ctx[i] == (take_channel[i] == 2'd1 ? 3'd3 : {take_channel[i], 1'b0}),
+              "answer in request order on the current SA");
+        check(answer_pn[i] == (take_channel[i] == 2'd0 ? 32'd1 : take_channel[i] == 2'd1 ? 32'd3 :
+                               32'd10 * take_channel[i]) + start, "PN of its channel");
+        check(answer_sci[i] == SCI0 + {30'd0, take_channel[i], 32'd0} &&
+              answer_iv[i] == expected_iv(answer_sci[i], {32'd0, answer_pn[i]}), "SCI and IV of its channel");
+      end
+    end
+    check(word == 32'd20 || word == 32'd21, "next PN read beside the starts");
+    for (i = 0; i < 2; i = i + 1) begin
+      frame_done(0); frame_done(3); frame_done(4); frame_done(6);
+    end
     end_case;
 
     // STATISTICS

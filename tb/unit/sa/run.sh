@@ -1,5 +1,5 @@
 #!/bin/sh
-# SA table and statistics testbench, both variants, then one planted fault.
+# SA table and statistics testbench, both variants, then two planted faults.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -44,22 +44,33 @@ for variant in 0 1; do
   fi
 done
 
-# PLANTED FAULT: the verdict no longer waits for a write to its SA
-planted=$out/planted
-mkdir -p "$planted"
-sed 's/queue_count != 3'"'"'d0 \&\& !verdict_blocked/queue_count != 3'"'"'d0/' \
-  rtl/kd_sa_rx.v >"$planted/kd_sa_rx.v"
-if cmp -s rtl/kd_sa_rx.v "$planted/kd_sa_rx.v"; then
-  echo "FAIL planted: the fault did not apply"
-  failed=$((failed + 1))
-elif simulate planted 0 rtl/kd_sa_table.v rtl/kd_sa_tx.v "$planted/kd_sa_rx.v" rtl/kd_sa_ram.v rtl/kd_stats.v &&
-     grep -q '^FAIL verdicts back to back and spaced' "$out/planted.log"; then
-  echo "PASS planted: missing verdict stall caught by \"verdicts back to back and spaced\""
-  passed=$((passed + 1))
-else
-  echo "FAIL planted: missing verdict stall not caught"
-  failed=$((failed + 1))
-fi
+# PLANTED FAULTS
+# plant NAME FILE EDIT WHAT CASE: with EDIT applied to rtl/FILE, the STD run
+# must fail CASE
+plant() {
+  name=$1; file=$2; edit=$3; what=$4; expect=$5
+  planted=$out/$name
+  mkdir -p "$planted"
+  sed "$edit" "rtl/$file" >"$planted/$file"
+  if cmp -s "rtl/$file" "$planted/$file"; then
+    echo "FAIL $name: the fault did not apply"
+    failed=$((failed + 1))
+    return
+  fi
+  files=$(for f in $rtl; do if [ "$f" = "rtl/$file" ]; then echo "$planted/$file"; else echo "$f"; fi; done)
+  if simulate $name 0 $files && grep -q "^FAIL $expect" "$out/$name.log"; then
+    echo "PASS $name: $what caught by \"$expect\""
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: $what not caught"
+    failed=$((failed + 1))
+  fi
+}
+
+plant planted kd_sa_rx.v 's/queue_count != 3'"'"'d0 \&\& !verdict_blocked/queue_count != 3'"'"'d0/' \
+  "missing verdict stall" "verdicts back to back and spaced"
+plant planted-forward kd_sa_tx.v 's/forward  = b_assign \&\& b_ctx == a_ctx;/forward  = 1'"'"'b0;/' \
+  "missing next-PN forward" "frame starts back to back"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -346,17 +346,25 @@ module tb_sa;
   endfunction
 
   // FRAME REQUESTS
+  // A request is taken at the edge after a negedge that sees txq_valid and
+  // txq_ready high.
+  task frame_request;
+    input [1:0] ch;
+    begin
+      @(negedge clk);
+      txq_valid = 1; txq_ch = ch;
+      while (!txq_ready) @(negedge clk);
+      @(negedge clk);
+      txq_valid = 0;
+    end
+  endtask
+
   task frame_start;
     input [1:0] ch;
     integer count_before;
     begin
       count_before = txr_count;
-      @(negedge clk);
-      txq_valid = 1; txq_ch = ch;
-      @(posedge clk);
-      while (!txq_ready) @(posedge clk);
-      @(negedge clk);
-      txq_valid = 0;
+      frame_request(ch);
       while (txr_count == count_before) @(posedge clk);
       @(negedge clk);
     end
