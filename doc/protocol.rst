@@ -14,16 +14,30 @@ run are in ``runs/murphi.md``.
 Request engines
 ---------------
 
-Each direction has one engine in ``kd_sa_table`` with its own RAM. It issues
-one micro-op per cycle through the stages I, R, C1, C2 and C3. The RAM address
-is registered in I, the word is read at the end of I and written at the end of
-C3. A read that meets the write of its own word at that edge takes the written
-word instead of the EBR output. Issue priority is: a register access, the
-next read of an open request, a verdict, an install write, a new command. A
-new ``rxq`` or ``txq`` is taken into the request registers whenever none is
-open and no command waits. A command applies only after a full cycle with no
-open request of its direction, and its refusal checks are registered in that
-cycle.
+Each direction has one engine in ``kd_sa_table``.
+
+The ingress engine has its own RAM. It issues one micro-op per cycle through
+the stages I, R, C1, C2 and C3. The RAM address is registered in I, the word
+is read at the end of I and written at the end of C3. A read that meets the
+write of its own word at that edge takes the written word instead of the EBR
+output. Issue priority is: a register access, the next read of an open
+request, a verdict, an install write, a new command. A new ``rxq`` is taken
+into the request registers whenever none is open and no command waits.
+
+The egress engine keeps the next PN of every TX slot, the TX SCI of every
+channel and, for XPN, the IV mask of every slot in LUT RAM. It takes a
+``txq`` of any channel in every cycle in which ``txq_ready`` is high, so four
+channels that ask together are taken in four consecutive cycles. The SA is
+chosen in the cycle of the take, stage A reads the tables, and at the end of
+stage B the next PN is written and the answer registered. ``txr_valid``
+follows its take by 3 cycles for every frame. A register read of the tables
+uses stage A, and ``txq_ready`` is low for the one cycle that keeps A free for
+it. ``txq_ready`` also falls in the cycle after a command arrives.
+
+A command applies only after a full cycle with no open request of its
+direction, and its refusal checks are registered in that cycle. An egress
+install writes its slot at the edge after the command, in a cycle in which no
+``txq`` can be taken.
 
 Rules
 -----
@@ -33,20 +47,28 @@ them. The command results are those of the specification, section SA table.
 
 - A command takes the shadow values when it is applied. While a command runs,
   writes to ``SA_CMD`` and to the shadow registers are ignored.
-- A TX command is applied only while no ``txq`` is open and an RX command only
-  while no ``rxq`` is open. The RTL waits one cycle longer than the models
-  require.
+- A TX command is applied only while no ``txq`` is taken or in stages A and
+  B, and an RX command only while no ``rxq`` is open. The ingress RTL waits
+  one cycle longer than its model requires.
 - Installing a TX slot is refused while it is current and valid, or while a
   frame that used it has not reported ``txd``. Installing or invalidating an RX
   slot is refused while a frame matched to it has not finished its verdict.
 - An install writes the SA words first. The key goes to the lane's AES only
-  once the last write has left C3, and the SA is valid only after
-  ``kx_done``.
-- Only one ``txq`` is open at a time, so each frame reads the next PN that the
-  previous frame wrote.
+  once the last write has landed (left C3 on the ingress side), and the SA is
+  valid only after ``kx_done``.
+- A ``txq`` in stage A whose SA has a frame in stage B takes the next PN that
+  B writes at the end of that cycle. Each frame of an SA therefore reads the
+  next PN that the previous one wrote, however close the two are taken. The
+  lane asks once per frame and waits for the answer, so only the models and
+  the unit testbench use this path.
 - A TX SA is exhausted once it has sent 2^32 - 1 (STD) or 2^64 - 1 (XPN). The
   next frame switches to the other slot if that one is valid and not
   exhausted, and is dropped with reason 1 otherwise.
+- The next PN of a TX SA is kept one bit wider than the PN as well. A frame
+  that reads a next PN past the last PN is dropped with reason 1. Only a
+  ``txq`` taken before the exhaustion of its SA was seen, one or two cycles
+  behind the frame that took the last PN, can read one, and it is dropped
+  where a later frame would switch slots.
 - The next PN of an RX SA is kept one bit wider than the PN, so the carry past
   the last PN is not lost.
 - A verdict is not chosen while a write to its SA's next PN is in stages I
@@ -87,8 +109,8 @@ The models needed these choices, which the RTL follows.
 Findings
 --------
 
-Each counterexample is kept as a test case in ``tests/cases`` and as a
-planted check in ``make model``.
+Each counterexample is kept as a planted check in ``make model`` and, where
+traffic at the pins can reach it, as a test case in ``tests/cases``.
 
 =============================== ========================================== ===============================
 Counterexample                  Fix                                        Test case
@@ -112,8 +134,13 @@ first one wrote it
 XPN frame parsed below 2^32     recover again at the verdict, count a      murphi-xpn-recover-at-verdict
 and accepted after the window   mismatch as an ICV failure
 moved past it
-two frame starts overlap and    one ``txq`` open at a time                 murphi-txq-overlap
-read the same next PN
+two frame starts overlap and    forward the next PN from stage B to a      murphi-txq-overlap
+read the same next PN           ``txq`` of the same SA in stage A (first
+                                fixed by one ``txq`` open at a time)
+a ``txq`` chosen before the     drop a frame whose next PN is past the     none at the pins, the lane
+exhaustion of its SA was seen   last PN                                    never asks before its answer;
+takes the PN past the last                                                 unit testbench
+one
 command applied between a       commands wait for open requests            murphi-command-meets-frame
 request's lookup and its count
 =============================== ========================================== ===============================

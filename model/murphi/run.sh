@@ -93,8 +93,10 @@ check planted-no-stall-xpn sa_pipeline.m "verdict class depends on frame spacing
   "$ingress_only" "$no_bus" 's/^  STALL_ON_WRITE: true;/  STALL_ON_WRITE: false;/'
 check planted-no-stall-std sa_pipeline.m "verdict class depends on frame spacing" \
   "$ingress_only" "$no_bus" "$std" 's/^  STALL_ON_WRITE: true;/  STALL_ON_WRITE: false;/'
-check planted-txq-overlap sa_pipeline.m "PN reused under one key" \
-  "$egress_only" 's/^  ONE_TXQ: true;/  ONE_TXQ: false;/'
+check planted-no-forward sa_pipeline.m "PN reused under one key" \
+  "$egress_only" 's/^  FORWARD: true;/  FORWARD: false;/'
+check planted-no-past-drop sa_pipeline.m "TX PN out of range" \
+  "$egress_only" 's/^  PAST_DROP: true;/  PAST_DROP: false;/'
 check planted-tx-command-early sa_pipeline.m "TX round keys overwritten" \
   "$egress_only" 's/^  CMD_WAITS: true;/  CMD_WAITS: false;/'
 check planted-rx-command-early sa_pipeline.m "RX round keys overwritten" \

@@ -1,11 +1,13 @@
 -- Cycle model of the SA-table request pipelines of one channel.
 
--- Each direction has one request engine. It issues one micro-op per cycle
--- into three stages (R, C1, C2). The RAM is read at issue and written at the
--- end of C2, and a read at the same edge as a write sees the old word. Only
--- the "cycle" rule advances time. The other rules are inputs that appear
--- between two clock edges. PNs are scaled down: a wire half of LO values
--- stands for 2^32.
+-- The ingress engine issues one micro-op per cycle into three stages (R, C1,
+-- C2). Its RAM is read at issue and written at the end of C2, and a read at
+-- the same edge as a write sees the old word. The egress engine takes a frame
+-- start in a cycle with txq_ready high, reads its next PN in stage A and
+-- writes it and answers at the end of stage B, and a start may follow another
+-- of its channel in every cycle. Only the "cycle" rule advances time. The
+-- other rules are inputs that appear between two clock edges. PNs are scaled
+-- down: a wire half of LO values stands for 2^32.
 
 const
   XPN: true;
@@ -17,14 +19,15 @@ const
   EGRESS_FRAMES: 2;       -- egress frames between txr and txd
   INGRESS: true;
   EGRESS: true;
-  REGISTER_ACCESS: true;  -- register accesses take issue slots
+  REGISTER_ACCESS: true;  -- register accesses take issue slots and stage A
 
   -- DESIGN RULES UNDER CHECK
   STALL_ON_WRITE: true;   -- a verdict waits while a write to its SA is in the pipe
   RECHECK_AT_VERDICT: true; -- XPN PN recovered again at the verdict
-  ONE_TXQ: true;          -- next txq only after the previous one has left C2
+  FORWARD: true;          -- a start in A takes the next PN written by B
+  PAST_DROP: true;        -- a start that reads a next PN past the last PN is dropped
   CMD_WAITS: true;        -- commands wait until no txq or rxq is open
-  KX_AFTER_WRITE: true;   -- key expansion starts once the install write has left C2
+  KX_AFTER_WRITE: true;   -- RX key expansion starts once the install write has left C2
   RECOVERY_RANGE: true;   -- sender stays within 2^32 of the lowest acceptable PN
 
 type
@@ -42,7 +45,7 @@ type
   EgressCount: 0..EGRESS_FRAMES;
   Inflight: 0..FRAMES+FIFO+3;
 
-  OpKind: enum { NONE, VERDICT, PARSE_DATA, PARSE_PN, INSTALL_WRITE, TXQ_PN };
+  OpKind: enum { NONE, VERDICT, PARSE_DATA, PARSE_PN, INSTALL_WRITE };
   Class: enum { OK, NOSA, LATE, NOTVALID };
   Command: enum { INSTALL_TX, CHANGEOVER, INVALIDATE_TX, INSTALL_RX, INVALIDATE_RX };
 
@@ -63,6 +66,13 @@ type
   end;
 
   Pipe: array [0..2] of Op;
+
+  Start: record
+    valid: boolean;
+    ctx: Slot;
+    drop: boolean;                        -- no usable SA at the take
+    data: NextPn;                         -- next PN read in A, held in B
+  end;
 
   EgressFrame: record
     ctx: Slot;
@@ -97,15 +107,19 @@ var
   rxKxCtx: Slot;
 
   -- EGRESS ENGINE
-  txPipe: Pipe;
-  txRam: array [Slot] of NextPn;
+  txA: Start;
+  txB: Start;
+  txNext: array [Slot] of NextPn;
   txValid: array [Slot] of boolean;
   txInstalling: array [Slot] of boolean;
   txExhausted: array [Slot] of boolean;
   txCurrent: Slot;
   txInflight: array [Slot] of Inflight;
+  txReady: boolean;                       -- txq_ready, registered
+  txCommandReady: boolean;                -- a cycle without starts has passed
+  txWrite: boolean;                       -- install write at the next edge
+  txWriteSlot: Slot;
   txqFull: boolean;
-  txqOpen: boolean;                       -- accepted, response not yet given
   egress: array [EgressIndex] of EgressFrame;
   egressCount: EgressCount;
   txKxFull: boolean;
@@ -212,6 +226,22 @@ begin
   return n;
 end;
 
+function TxStarted(s: Slot): boolean;
+begin
+  return (txA.valid & !txA.drop & txA.ctx = s) | (txB.valid & !txB.drop & txB.ctx = s);
+end;
+
+function TxStarts(): 0..2;
+begin
+  return (txA.valid ? 1 : 0) + (txB.valid ? 1 : 0);
+end;
+
+procedure ClearStart(var st: Start);
+begin
+  undefine st;
+  st.valid := false;
+end;
+
 procedure ClearOp(var op: Op);
 begin
   undefine op;
@@ -222,12 +252,13 @@ procedure Canonical();
 begin
   for i: 0..2 do
     if rxPipe[i].kind = NONE then ClearOp(rxPipe[i]); end;
-    if txPipe[i].kind = NONE then ClearOp(txPipe[i]); end;
     if rxPipe[i].kind != VERDICT then undefine rxPipe[i].frame; end;
-    if txPipe[i].kind = INSTALL_WRITE then undefine txPipe[i].data; end;
     if rxPipe[i].kind = INSTALL_WRITE then undefine rxPipe[i].data; end;
-    undefine txPipe[i].frame;
   end;
+  if !txA.valid then ClearStart(txA); else undefine txA.data; end;
+  if !txB.valid then ClearStart(txB); end;
+  if txB.valid & txB.drop then undefine txB.data; end;
+  if !txWrite then undefine txWriteSlot; end;
   for i: FifoIndex do
     if i >= fifoCount then undefine fifo[i]; end;
   end;
@@ -251,23 +282,25 @@ begin
     end;
     if !txValid[s] & !txInstalling[s] then
       txExhausted[s] := false;
-      if TxHeld(s) = 0 then undefine txRam[s]; undefine highestSent[s]; end;
+      if TxHeld(s) = 0 & !TxStarted(s) then undefine txNext[s]; undefine highestSent[s]; end;
     end;
   end;
 end;
 
 startstate
 begin
-  undefine rxPipe; undefine txPipe; undefine fifo; undefine lane; undefine egress;
-  for i: 0..2 do ClearOp(rxPipe[i]); ClearOp(txPipe[i]); end;
+  undefine rxPipe; undefine fifo; undefine lane; undefine egress;
+  for i: 0..2 do ClearOp(rxPipe[i]); end;
+  ClearStart(txA); ClearStart(txB);
   for s: Slot do
     rxValid[s] := false; rxInstalling[s] := false; rxGen[s] := 0; rxInflight[s] := 0;
     txValid[s] := false; txInstalling[s] := false; txExhausted[s] := false; txInflight[s] := 0;
   end;
-  undefine rxRam; undefine txRam; undefine rxAn; undefine refNext; undefine highestSent;
+  undefine rxRam; undefine txNext; undefine rxAn; undefine refNext; undefine highestSent;
   fifoCount := 0; laneCount := 0; egressCount := 0;
   rxqFull := false; parseActive := false; rxKxFull := false;
-  txqFull := false; txqOpen := false; txKxFull := false; txCurrent := 0;
+  txqFull := false; txKxFull := false; txCurrent := 0;
+  txReady := false; txCommandReady := false; txWrite := false;
   cmdFull := false; cmdBusy := false; busNext := false;
   Canonical();
 end;
@@ -331,8 +364,10 @@ begin
   Canonical();
 end;
 
+-- The lane asks again without waiting for the answer, which the RTL's lane
+-- never does, so that starts of the channel follow each other in A and B.
 rule "lane raises txq"
-  EGRESS & !txqFull & egressCount + (txqOpen ? 1 : 0) < EGRESS_FRAMES
+  EGRESS & !txqFull & egressCount + TxStarts() < EGRESS_FRAMES
 ==>
 begin
   txqFull := true;
@@ -377,7 +412,7 @@ rule "egress AES takes key"
   txKxFull
 ==>
 begin
-  if TxHeld(txKxCtx) > 0 then error "TX round keys overwritten under a frame"; end;
+  if TxHeld(txKxCtx) > 0 | TxStarted(txKxCtx) then error "TX round keys overwritten under a frame"; end;
   if !txInstalling[txKxCtx] then error "unexpected TX kx_done"; end;
   txInstalling[txKxCtx] := false;
   txValid[txKxCtx] := true;
@@ -440,28 +475,28 @@ begin
   end;
 end;
 
-procedure TxComplete(op: Op);
+-- A start that B does not drop takes its PN and writes the next one.
+function TxAssigns(st: Start): boolean;
+begin
+  return st.valid & !st.drop & !(PAST_DROP & st.data > MAXPN);
+end;
+
+procedure TxComplete(st: Start);
 var c: Slot;
 begin
-  switch op.kind
-  case TXQ_PN:
-    c := op.ctx;
-    if op.data = 0 | op.data > MAXPN then error "TX PN out of range"; end;
-    if !isundefined(highestSent[c]) & op.data <= highestSent[c] then
+  if TxAssigns(st) then
+    c := st.ctx;
+    if st.data = 0 | st.data > MAXPN then error "TX PN out of range"; end;
+    if !isundefined(highestSent[c]) & st.data <= highestSent[c] then
       error "PN reused under one key";
     end;
-    highestSent[c] := op.data;
-    if op.data = MAXPN then txExhausted[c] := true; end;
-    txRam[c] := op.data + 1;
+    highestSent[c] := st.data;
+    if st.data = MAXPN then txExhausted[c] := true; end;
+    txNext[c] := st.data + 1;
     txInflight[c] := txInflight[c] + 1;
     egress[egressCount].ctx := c;
-    egress[egressCount].pn := op.data;
+    egress[egressCount].pn := st.data;
     egressCount := egressCount + 1;
-    txqOpen := false;
-  case INSTALL_WRITE:
-    txRam[op.ctx] := 1;
-    if KX_AFTER_WRITE then txKxFull := true; txKxCtx := op.ctx; end;
-  else
   end;
 end;
 
@@ -488,10 +523,7 @@ begin
     end;
   case INSTALL_TX:
     if !(s = txCurrent & txValid[s]) & txInflight[s] = 0 then
-      txValid[s] := false; txInstalling[s] := true; txExhausted[s] := false;
-      undefine highestSent[s];
-      txPipe[0].kind := INSTALL_WRITE; txPipe[0].ctx := s;
-      if !KX_AFTER_WRITE then txKxFull := true; txKxCtx := s; end;
+      txWrite := true; txWriteSlot := s;
       cmdBusy := true;
     end;
   case CHANGEOVER:
@@ -511,16 +543,15 @@ end;
 rule "cycle"
   true
 ==>
-var rxDone: Op; txDone: Op; issued: boolean; c: Slot; o: Slot; bus: boolean;
+var rxDone: Op; txDone: Start; issued: boolean; c: Slot; o: Slot; bus: boolean;
+    take: boolean; applied: boolean; waiting: boolean; writing: boolean; w: Slot;
 begin
   bus := busNext;
   busNext := false;
 
   -- C2 COMPLETES
   rxDone := rxPipe[2];
-  txDone := txPipe[2];
   rxPipe[2] := rxPipe[1]; rxPipe[1] := rxPipe[0]; ClearOp(rxPipe[0]);
-  txPipe[2] := txPipe[1]; txPipe[1] := txPipe[0]; ClearOp(txPipe[0]);
 
   -- INGRESS ISSUE, reads see the RAM before this edge's write
   issued := bus;
@@ -567,14 +598,32 @@ begin
     end;
   end;
 
-  -- EGRESS ISSUE
-  issued := bus;
-  if !issued & cmdFull & !IsRxCommand()
-     & (!CMD_WAITS | !txqOpen) then
-    ApplyCommand();
-    issued := true;
+  -- EGRESS, every choice on the state before this edge
+  -- A register read stops takes for a cycle, so that it has stage A to itself.
+  txDone := txB;
+  writing := txWrite;
+  if writing then w := txWriteSlot; end;
+  txWrite := false;
+  waiting := cmdFull & !IsRxCommand();
+  take := txqFull & txReady;
+  applied := waiting & (!CMD_WAITS | txCommandReady);
+  txCommandReady := waiting & !take & !txA.valid & !txB.valid & !applied;
+  txReady := !waiting & !bus;
+  if TxAssigns(txDone) & (txDone.data = 0 | txDone.data > MAXPN) then error "TX PN out of range"; end;
+
+  -- stage A reads the next PN, or takes the one B writes at this edge
+  txB := txA;
+  if txA.valid & !txA.drop then
+    if FORWARD & TxAssigns(txDone) & txDone.ctx = txA.ctx then
+      txB.data := txDone.data + 1;
+    else
+      txB.data := txNext[txA.ctx];
+    end;
   end;
-  if !issued & txqFull & (!ONE_TXQ | !txqOpen) then
+
+  -- the take chooses the SA, the exhaustion backstop included
+  ClearStart(txA);
+  if take then
     txqFull := false;
     c := txCurrent;
     o := 1 - c;
@@ -582,17 +631,24 @@ begin
       txCurrent := o;
       c := o;
     end;
-    if txValid[c] & !txExhausted[c] then
-      txqOpen := true;
-      txPipe[0].kind := TXQ_PN;
-      txPipe[0].ctx := c;
-      txPipe[0].data := txRam[c];
-    end;
+    txA.valid := true;
+    txA.ctx := c;
+    txA.drop := !(txValid[c] & !txExhausted[c]);
   end;
+
+  -- B writes, and a command applies at the same edge. An install writes the
+  -- slot at the edge after its command, and the key follows.
+  TxComplete(txDone);
+  if writing then
+    txValid[w] := false; txInstalling[w] := true; txExhausted[w] := false;
+    undefine highestSent[w];
+    txNext[w] := 1;
+    txKxFull := true; txKxCtx := w;
+  end;
+  if applied then ApplyCommand(); end;
 
   -- C2 WRITES
   RxComplete(rxDone);
-  TxComplete(txDone);
   Canonical();
 end;
 
