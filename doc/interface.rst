@@ -586,8 +586,11 @@ RX command and a verdict                     Verdicts are served ahead of comman
                                              verdict never sees its SA change.
 two verdicts of one SA back to back          The second is judged on the state that the first left, at any
                                              spacing.
-two egress frames of one SA back to back     They take consecutive PNs. Requests are served one at a time,
-                                             so no PN is used twice.
+two egress frames of one SA back to back     They take consecutive PNs. A request reads the next PN that the
+                                             one before it writes, so no PN is used twice.
+egress frames of several channels at once    The order is free. The SA table takes one request per cycle in
+                                             the arbiter's order, and each frame gets its own channel's SA
+                                             3 core cycles after it is taken, whatever is ahead of it.
 TX invalidate and frames of the slot in lane For a slot not in use the invalidate is done at once. Its
                                              frames keep their round keys and leave normally, and an
                                              install into the slot is refused (2) until they have left.

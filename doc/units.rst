@@ -422,6 +422,13 @@ are even, so halfword positions suffice. Only the frame end can be odd. Each for
 block registers, one being filled and one waiting for its slot, so it keeps up
 with one block per slot.
 
+A former asks for its frame's SA once, at the HEAD, and waits for the answer.
+The four formers' requests meet in a round-robin arbiter, whose pick is
+registered before it is presented to the SA table. The egress splitter loads
+the next pick while the one ahead waits for ``txq_ready``, so four requests
+reach the table on consecutive cycles. The ingress splitter presents one
+``rxq`` at a time, because the ingress engine serves one at a time.
+
 An ingress former takes its stream through a two-word input register. Its
 ``rx_ready`` comes from a flop, and the parse conditions of a word (EtherType
 0x8100, 0x88A8 or 0x88E5, a TCI fault, a zero halfword) are decoded as the
@@ -661,14 +668,15 @@ even though the reset then discards it from the FIFO.
 SA table interface
 ------------------
 
-Egress, per frame, valid/ready request and a response some cycles later:
+Egress, per frame, valid/ready request and a response 3 cycles after it is
+taken:
 
 =========================== ===== ==============================================
 Signal                      Dir   Meaning
 =========================== ===== ==============================================
 txq_valid, txq_ch[1:0]      in    frame start on channel ``ch``; held until
-                                  ``txq_ready``
-txq_ready                   out
+                                  taken in a cycle with ``txq_ready`` high
+txq_ready                   out   register, depends on no input
 txr_valid                   out   response pulse, in request order
 txr_drop, txr_reason[1:0]   out   drop the frame: 0 channel disabled or down,
                                   1 no usable SA
@@ -766,9 +774,14 @@ Every frame that received ``txr`` without ``txr_drop`` must report exactly one
 ``rxr_nosci`` exactly one ``rxv``, aborted frames included. The in-flight
 counters that guard key installation depend on this.
 
-``txq_ready`` and ``rxq_ready`` can stay low for several cycles while the
-table serves other requests or a register access, and one request of a
-direction is served at a time. Verdicts are taken on every cycle that
+The egress table takes a ``txq`` in every cycle in which ``txq_ready`` is
+high, from any channel, and answers each one 3 cycles after it was taken.
+``txq_ready`` is low in the cycle after a read of a TX SCI or next-PN register
+enters the table, from the cycle after a TX command arrives until the cycle
+after it applies (at most 5 cycles), and during the sweep. A channel asks
+again only after its answer. ``rxq_ready`` can stay low for several cycles
+while the table serves other requests or a register access, and one ingress
+request is served at a time. Verdicts are taken on every cycle that
 ``rxv_valid`` is high and queued four deep, which holds because the lane sends
 at most one verdict in any two cycles. The table registers every bus input
 where it enters, because the host block is at the top of the die. Reads of
