@@ -28,7 +28,12 @@ check() {
   if [ $# -gt 0 ] && cmp -s "$here/$model" "$src"; then
     echo "FAIL $name: configuration edit did not apply"; failed=$((failed + 1)); return
   fi
-  if ! rumur --threads "$threads" --output "$out/$name.c" "$src" >"$out/$name.gen.log" 2>&1 ||
+  # A planted or reach check runs on one thread, because with several the
+  # first error found depends on their timing, and a rule switched off can
+  # break more than one property.
+  workers=$threads
+  [ "$expect" = pass ] || workers=1
+  if ! rumur --threads "$workers" --output "$out/$name.c" "$src" >"$out/$name.gen.log" 2>&1 ||
      ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >>"$out/$name.gen.log" 2>&1; then
     echo "FAIL $name: does not build, see $out/$name.gen.log"; failed=$((failed + 1)); return
   fi
