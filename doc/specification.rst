@@ -406,11 +406,11 @@ included, so they do not decide the start.
 hold, and the realigner writing one word per core cycle. It takes every client
 length from 64 to 160 bytes and every 61st beyond it up to 2,000, each tag
 count, both SecTAG forms, the three offsets and every slot phase. Client bytes
-reach the former at line rate after the publish, the SA answers in 11 core
-cycles (its fastest), and the crossing jitter counts against the start. The
-worst format needs 8 words (table above). The FIFO shows a frame at 16, twice
-that, and every later word is then written at least 11 byte times before the
-MAC TX takes it.
+reach the former at line rate after the publish, the former sees the SA answer
+6 core cycles after its request (its fastest), and the crossing jitter counts
+against the start. The worst format needs 8 words (table above). The FIFO
+shows a frame at 16, twice that, and every later word is then written at
+least 11 byte times before the MAC TX takes it.
 
 The low watermark does not act on a start. A frame that finds the WAN TX FIFO
 empty puts at most its published bytes, its SecTAG and its ICV into it ahead
@@ -628,9 +628,11 @@ Derivation
   pins and the client's pause starts a cable and two PHYs later, which only
   adds margin.
 * **Resume level.** ``R`` should cover the egress start, so the WAN does not
-  run dry when the client resumes. The start is at most 2.15 us for STD and
-  2.36 us for XPN by the bound of `Egress start`_, and the largest measured
-  is 2.19 us. ``R`` is 296 byte times (2.37 us), above both bounds.
+  run dry when the client resumes. The start is at most 1.88 us for STD and
+  2.01 us for XPN by the bound of `Egress start`_. ``R`` is 296 byte times
+  (2.37 us), above both bounds. It was set for the earlier bounds of 2.15 and
+  2.36 us, and the law still takes the start at 2.19 us, the largest measured
+  before the SA table took frame starts without a queue.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -1174,7 +1176,8 @@ simulation follows the RTL in these points:
 * a request reaches the port 10 byte times after the decision, and the MAC TX
   sends a PAUSE frame ahead of any data frame that it has not started;
 * egress starts 1.8 us after the first byte of a frame, the mean STD start
-  of the short case ``egress_start`` (2.0 us for XPN).
+  of the short case ``egress_start`` (2.0 us for XPN) before the SA table took
+  frame starts without a queue, which brought the means to 1.69 and 1.81 us.
 
 It is not the RTL. Each mix was run with two phases between egress and
 ingress and the slot grid at one offset, and the table gives the worst of the
@@ -1339,7 +1342,8 @@ The egress start runs from the first preamble bit of a client frame to the
 first preamble bit of its WAN frame, for a frame that finds its WAN idle and
 nothing ahead of it in its PAUSE buffer. Its pieces are given in the table,
 with the least and the most that a trace of the short case ``egress_start``
-saw for each (RTL of 3a1ab2b).
+saw for each (RTL of 26026f2 from the SA request to the first block, of
+3a1ab2b for the other pieces, which did not change since).
 
 ============================== ======================= ================== ==================
 Piece                          RTL                     STD, ns            XPN, ns
@@ -1350,11 +1354,13 @@ client pins to the publish     preamble, 64 bytes (68  625 to 690         625 to
 RX FIFO crossing               published pointer       40 to 51           40 to 51
                                handshake
 HEAD to the SA request         prefetch, slice, former 64                 64
-SA answer                      STD 11 core cycles, XPN 117 to 363         139 to 448
-                               13, and 8 (10) for
-                               each request ahead
-SecTAG and slot                4 or 8 SecTAG words,    75 to 149          75 to 149
-                               close, queue, slot wait
+SA request to the SecTAG       DA, SA and tags read,   85 to 117          85 to 117
+                               7 to 10 core cycles;
+                               SA answer, 5 core
+                               cycles and 1 for each
+                               request ahead
+SecTAG to the first block      SecTAG words, close,    64 to 139          64 to 139
+                               queue, slot wait
 lane                           STD 44 core cycles, XPN 469                597
                                56: AES, GHASH wait,
                                realigner
@@ -1366,15 +1372,27 @@ MAC TX to the pins             2 tx cycles and the     17                 17
                                output DDR
 ============================== ======================= ================== ==================
 
-The SA table answers one frame start at a time, so four channels that publish
-within a slot of each other wait for up to three answers ahead of their own.
-The sum of the largest pieces, with the SA wait taken at its bound of three
-requests ahead, gives the bound that ``egress_start`` holds every start to:
-2.15 us for STD and 2.36 us for XPN. The case measures the start with no tag,
-one tag and two tags in clear, and the run record of the egress start gives
-the figures. An S-tag delays the publish by 4 byte times, and the tags
-themselves add nothing to the start, because the realigner writes them
-behind DA and SA as part of the first block.
+The former reads DA, SA and the tags of a frame while the SA table answers,
+and writes the SecTAG in the cycle after it has both. The SA table takes one
+request per core cycle, so four channels that ask in the same cycle have their
+answers 5, 6, 7 and 8 core cycles after their requests. The former needs 7
+core cycles for an untagged frame, 8 with one tag and 10 with two, so the
+answer can hold back the SecTAG of the last of four frames that ask together
+by up to 2 cycles, to 107 ns, and never that of a frame with two tags. The
+piece is therefore at most 117 ns, the read of two tags. A read of a TX SCI or
+next-PN register holds ``txq_ready`` low for one cycle, which the same margin
+covers. A TX command holds it low for up to 5 cycles and can take that piece
+to 160 ns for a start that asks then. The bound leaves this case out, as it
+leaves out the timing of the host.
+
+The sum of the largest pieces gives the bound that ``egress_start`` holds
+every start to: 1,875 ns for STD and 2,002 ns for XPN, taken as 1.88 us and
+2.01 us. That is 235 byte times for STD and 252 for XPN, rounded up. The
+case measures the start with no tag, one tag and two tags in clear, and the
+run record of the egress start gives the figures. An S-tag delays the
+publish by 4 byte times, and the tags themselves add nothing to the start,
+because the realigner writes them behind DA and SA as part of the first
+block.
 
 .. BEGIN GENERATED BY scripts/budget.py: latency
 
@@ -1463,6 +1481,12 @@ last about 15 hours of 1,518-byte frames. A frame assigned a PN above
 ``PN_WARN`` sets the channel's PN warning bit. STD compares the low word
 only.
 
+The lane asks for a frame's SA only after the answer for the channel's frame
+before, so every frame sees the exhaustion that the one before caused. The
+table does not rely on this. A frame start taken before that exhaustion was
+visible reads a next PN past the last PN and is dropped as
+OutPktsSANotInUse, so no PN is ever sent twice.
+
 Replay rule
 ~~~~~~~~~~~
 
@@ -1550,7 +1574,7 @@ checks that no PN is reused under one key, that no replayed or forged frame
 is accepted, that round keys are never overwritten under a frame, that the
 in-flight counts match the lanes, and that every command completes and the
 lanes drain. ``sa_pipeline.m`` runs the two request engines of the SA table
-cycle by cycle with their RAM, and compares every verdict with one taken on
+cycle by cycle with their tables, and compares every verdict with one taken on
 the untimed state, which is the rule of `Replay state and frame spacing`_.
 
 The models fixed these rules, and each one removed in a copy of a model is
@@ -1560,11 +1584,12 @@ caught (``model/murphi/run.sh`` plants them):
   accepted PN 2^32 - 1 does not wrap to 0.
 * An install into a slot with frames in flight is refused (TX and RX).
 * A core reset empties the lanes together with the SA table.
-* Key expansion starts only after the install's RAM writes have landed.
+* Key expansion starts only after the install's writes have landed.
 * A verdict waits while a PN write to its SA is still in the pipeline.
 * XPN recovers the PN again at the verdict.
-* A new TX request is taken only after the previous one has left the
-  pipeline, and a command waits until no request is open.
+* A TX request whose SA has a request one stage ahead takes the next PN that
+  one writes, and a request that reads a next PN past the last PN is dropped.
+  A command waits until no request is open.
 * A peer keeps within 2^32 of the lowest acceptable PN. Beyond that, XPN
   verdicts depend on frame spacing, which we accept (see above).
 

@@ -45,7 +45,7 @@ INPUTS = {
     "tx_start_words": 16,        # WAN TX FIFO shows a frame from this many words
     "handshake_tx_cycles": 5,    # round trip of a published pointer, reader side
     "handshake_core_cycles": 4,  # and writer side
-    "sa_response_cycles": 11,    # fastest SA answer to a frame start
+    "sa_response_cycles": 6,     # fastest SA answer to a frame start, as the former sees it
 
     # realigner output former, halfwords
     "realign_capacity": 16,

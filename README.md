@@ -313,7 +313,7 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000 | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; the design as a whole stays within the specification's totals (STD 53,466 LUT4 at release 1.2) |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port clk_tx out of context | 158.9 MHz on seed 1 against 166 (167.7 and 169.8 on seeds 2 and 3, 62c1030); rxc 170.4 to 191.8 | seed 1 is limited by the commit RAM read of the TX FIFO (6.29 ns, 3.3 ns of routing), which is not the worst clk_tx path in any full-size run (`runs/ooc-port.md`) |
-| egress start | at most 2.011 us (STD) and 2.186 us (XPN) over zero, one and two tags, against the specification's bound of 2.15 and 2.36 us | the SA table answers one frame start at a time, so four channels that publish together wait up to 246 ns (STD) or about 300 ns (XPN); it is now the largest variable piece of the start and was left alone (`runs/egress-start.md`) |
+| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; the PAUSE law's resume level of 296 byte times and its start figure of 2.19 us still follow the earlier bound of 2.36 us, and lowering them is a change to the law (`runs/egress-start.md`) |
 | S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
 | egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
 | testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | survivors are listed in `runs/probe.md`; F006 widens a sum that is cut to the 16-bit address |
