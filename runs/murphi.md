@@ -2,31 +2,84 @@
 
 `make model` runs `model/murphi/run.sh`, which compiles each configuration with
 rumur and `gcc -O2 -mcx16` and runs it with a five-minute limit. The figures
-below are from the last full run, `MODEL_THREADS=4 make model` on the
-15-core development machine while testbench runs shared it, on the tree
-after 8c14e0b with the late rule of the next section. Every configuration
-ended with "No error found", and every planted or reach check stopped on its
-expected error.
+below are from the last full run, `MODEL_THREADS=3 make model` on three cores
+of the 15-core development machine, on d37f711 with the egress model of the
+next section. Every configuration ended with "No error found", and every
+planted or reach check stopped on its expected error.
 
 | Configuration | Model | States | Time |
 |---|---|---|---|
-| protocol | SA life cycle, lane depth 1, safety and liveness | 1,159,557 | 35 s |
-| protocol-lane2 | lane depth 2, safety only | 13,184,310 | 184 s |
-| pipeline-egress | egress engine, register accesses on | 11,012 | 0 s |
-| pipeline-ingress-xpn | ingress engine, XPN recovery | 2,276,367 | 33 s |
-| pipeline-ingress-std | ingress engine, STD | 2,172,147 | 33 s |
+| protocol | SA life cycle, lane depth 1, safety and liveness | 1,159,557 | 39 s |
+| protocol-lane2 | lane depth 2, safety only | 13,184,310 | 200 s |
+| pipeline-egress | egress engine, register accesses on | 24,812 | 0 s |
+| pipeline-ingress-xpn | ingress engine, XPN recovery | 2,276,402 | 33 s |
+| pipeline-ingress-std | ingress engine, STD | 2,172,182 | 32 s |
 
 ```
-PASS protocol: 1159557 states, 35s
-PASS protocol-lane2: 13184310 states, 184s
-PASS pipeline-ingress-xpn: 2276367 states, 33s
-PASS planted-no-stall-xpn: caught "verdict class depends on frame spacing", 1s
-PASS reach-xpn-late: caught "recovered PN past the last PN", 5s
-18 passed, 0 failed
+PASS protocol: 1159557 states, 39s
+PASS protocol-lane2: 13184310 states, 200s
+PASS pipeline-egress: 24812 states, 0s
+PASS planted-no-forward: caught "PN reused under one key", 0s
+PASS planted-no-past-drop: caught "TX PN out of range", 0s
+PASS reach-xpn-late: caught "recovered PN past the last PN", 12s
+19 passed, 0 failed
 ```
 
-With 4 threads protocol-lane2 uses 184 of its 300 s. The earlier run with 10
-threads took 66 s.
+With 3 threads protocol-lane2 uses 200 to 237 s of its 300 s, depending on
+what else runs on the machine. An earlier run with 10 threads took 66 s,
+and one with 4 threads 184 s.
+
+Planted and reach checks run on one thread. With three threads,
+`planted-rx-command-early` stopped in 2 of 15 runs on a read of an undefined
+value instead of "RX round keys overwritten", both on main (e6dfc4d) and on
+the new model, because its switched-off rule breaks two properties and the
+threads race to the first one. On one thread every planted check stopped on
+its own error in three runs, and `reach-xpn-late` takes 12 s instead of 5 s.
+
+## Egress engine without a queue
+
+The egress engine used to serve one frame start at a time. It read the SCI,
+the IV mask and the next PN of a start one after another through the RAM
+pipeline of the ingress engine's kind, and the rule "only one `txq` open at a
+time" kept two starts from reading the same next PN. Four channels that asked
+together waited for up to three answers.
+
+The engine now keeps its tables in LUT RAM and takes a start of any channel in
+every cycle. A start is chosen in the take cycle, reads in stage A and writes
+its next PN at the end of stage B. The model was rewritten to the same
+stages, with the registered `txq_ready`, the cycle that a register read takes
+from the starts, the command wait and the install write one edge after the
+command. Its lane now raises a new `txq` in any cycle, also before the answer
+to the previous one, so that two starts of the channel are in A and B at once.
+The RTL's lane never does that, but the table does not rely on it.
+
+With the old rule switched off in that model, two starts of the SA read the
+same next PN ("PN reused under one key"). A start in A now takes the next PN
+that B writes at the end of the same cycle. Switching that forward off
+(`planted-no-forward`) stops on the same error. Overlapping starts bring a
+second case. A start taken one or two cycles after the one that takes the
+last PN chose its SA before the exhaustion was visible, and it reads a next
+PN past the last PN. The next PN keeps its carry bit on the egress side too,
+and a start that reads the carry is dropped with reason 1. Without that drop
+the model sends the PN ("TX PN out of range", `planted-no-past-drop`). The unit testbench runs both cases on the
+RTL ("frame starts back to back", "one channel's starts across the last PN").
+
+| Check | Before | After |
+|---|---|---|
+| pipeline-egress | 11,012 states, passed | 24,812 states, passed |
+| planted-txq-overlap (one `txq` open) | caught "PN reused under one key" | removed with the rule |
+| planted-no-forward | not present | caught "PN reused under one key" |
+| planted-no-past-drop | not present | caught "TX PN out of range" |
+| planted-tx-command-early | caught "TX round keys overwritten" | caught "TX round keys overwritten" |
+| planted-kx-before-write | caught "read of undefined value" | caught, on the ingress side only |
+| pipeline-ingress-xpn, -std | 2,276,367 and 2,172,147 states | 2,276,402 and 2,172,182 states |
+
+The egress install writes its next PN at the same edge that raises the key
+request, so `KX_AFTER_WRITE` now applies to the ingress engine alone. The
+ingress runs gained 35 states each from the egress engine's registered
+`txq_ready`, which starts low and is the only egress state left in them.
+Case `murphi-txq-overlap` now names the planted forward. The drop past the
+last PN has no case at the pins, because the lane asks only after its answer.
 
 ## Late past the last PN
 
@@ -112,25 +165,29 @@ the current TX slot, which keeps a rekey free of dropped frames.
 
 ## What the models leave out
 
-- One channel. Channels share no SA state, and the engines serve them in
-  turn.
+- One channel. Channels share no SA state. The ingress engine serves them in
+  turn, and the egress engine takes their starts in other cycles, which only
+  delays a command, as a later host write would.
 - Protocol model: TX SAs start at PN 1 with a last PN of 2, the window is 1,
   the AN equals the TX slot, and the generation counts modulo 2. SCIs and
   channel down are not modelled. The lane depth is 1 when liveness is
   checked and 2 for safety alone.
-- Pipeline model: three stages, where the RTL has five (I, R, C1, C2, C3).
+- Ingress pipeline model: three stages, where the RTL has five (I, R, C1, C2,
+  C3).
   The stall rule is stated by stage, so it holds for any depth. In the model
   a read at the edge of a write sees the old word. The RTL forwards the new
   word there, which is another state a parse read may see, and verdict reads
   never reach that case. The parse's SCI and mask reads are one micro-op. The bad-tag and
   aborted classes are left out, because they neither read nor write PN
   state.
-- Register accesses only delay issue by a cycle. They are modelled on the
-  egress side, and on the ingress side they are covered by the free arrival
-  times of `rxq` and `rxv`.
-- The RTL applies a command only after a cycle with no open request, and
-  checks its refusal conditions in that cycle. This is stricter than the
-  model's rule.
+- Register accesses only delay issue by a cycle, or hold `txq_ready` low for
+  a cycle. They are modelled on the egress side, and on the ingress side they
+  are covered by the free arrival times of `rxq` and `rxv`.
+- The ingress RTL applies a command only after a cycle with no open request,
+  and checks its refusal conditions in that cycle. This is stricter than the
+  model's rule. The egress model has the RTL's command wait, but checks the
+  refusal conditions in the cycle that applies the command, a cycle later
+  than the RTL.
 - The command handshake between the register block and the engines, the RAM
   write timing and the statistics block are not modelled. The unit testbench
   found one fault in each of them.
