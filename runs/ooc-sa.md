@@ -137,3 +137,45 @@ finds a read that meets a write from the RAM ports themselves, not from the
 bypass registers. With the low-half bypass removed it fails in both variants.
 With only the high-half bypass removed it still passes, because no case makes
 a read meet a write that changes the upper 33 bits. That half is unchecked.
+
+## Egress engine without a queue
+
+The egress engine of 26026f2 keeps its next PNs, TX SCIs and XPN IV masks in
+LUT RAM instead of its two EBRs, and takes a frame start in every cycle (see
+the egress start record). We ran the same scripts on the RTL of e6dfc4d
+(before) and of 26026f2 (after), seeds 1 to 3 with `--freq 125`, which is a
+third above the 93.75 MHz core clock as in the rest of this record. Figures
+are nextpnr's after routing.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | FF | LUT RAM (RAMW) | EBR |
+|---|---|---|---|---|---|---|---|
+| kd_sa_table STD, before | 137.3 | 139.3 | 136.9 MHz | 2,642 | 2,784 | 15 | 4 |
+| kd_sa_table STD, after | 138.2 | 135.0 | 138.6 MHz | 2,668 | 2,517 | 40 | 2 |
+| kd_sa_table XPN, before | 128.4 | 132.9 | 131.5 MHz | 3,480 | 3,715 | 22 | 4 |
+| kd_sa_table XPN, after | 130.4 | 130.9 | 132.1 MHz | 3,706 | 3,320 | 79 | 2 |
+
+```
+Info: Max frequency for clock 'clk': 130.94 MHz (PASS at 125.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source rx.writing_c1_TRELLIS_FF_Q.Q
+```
+
+Every run meets 125 MHz, and the worst path of every run after the change is
+in the ingress engine (its EBR output into `mask_hi`, `mask_lo` or `next_c1`,
+or its verdict stall into the issue), which did not change. None of the runs,
+before or after, reaches 166 MHz.
+
+A first version kept the next PNs and SCIs in flip-flops. Its egress engine
+alone took 1,528 LUT4 (STD) and 2,285 (XPN) against 673 and 814 before, and
+XPN missed 125 MHz on two of three seeds (111.0 and 119.1 MHz). The worst
+path ran from the command decode into the clock enables of the 520 next-PN
+flip-flops. The install now writes its slot a cycle after the command, and
+the tables moved to LUT RAM, whose single read port serves the frame starts
+and the register reads in stage A. A register read holds `txq_ready` low for
+one cycle to get it. Synthesized alone, the egress engine now takes 549 LUT4
+and 25 LUT RAM cells (STD) and 737 LUT4 and 57 cells (XPN), with no EBR.
+
+The SA table and statistics now use 4 EBRs against a budget of 6. Their
+logic stays above the budget of about 3,200 LUT4, the known issue above. STD
+is level (+26 TRELLIS_COMB) and XPN grew by 226, with 57 more LUT RAM cells.
+
+Not run: seed 4, and the full design at full size.
