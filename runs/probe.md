@@ -144,6 +144,12 @@ copy. It fails on P002, P012, P016 and P023 (WIDTHTRUNC or WIDTHEXPAND) and
 on P013 and P024 (SELRANGE), so CI as a whole rejects those six. It passes on
 P001, P003 to P008 and P018. The clean tree passes.
 
+## Rows taken out
+
+P015 left the table with 26026f2, whose egress SA engine has no frame step
+register any more, so its line is gone. Its outcome above is that of the
+earlier RTL.
+
 ## Not checked
 
 - No XPN run was made on any row.
