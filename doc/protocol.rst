@@ -64,13 +64,13 @@ them. The command results are those of the specification, section SA table.
 - A TX SA is exhausted once it has sent 2^32 - 1 (STD) or 2^64 - 1 (XPN). The
   next frame switches to the other slot if that one is valid and not
   exhausted, and is dropped with reason 1 otherwise.
-- The next PN of a TX SA is kept one bit wider than the PN as well. A frame
-  that reads a next PN past the last PN is dropped with reason 1. Only a
-  ``txq`` taken before the exhaustion of its SA was seen, one or two cycles
-  behind the frame that took the last PN, can read one, and it is dropped
-  where a later frame would switch slots.
 - The next PN of an RX SA is kept one bit wider than the PN, so the carry past
   the last PN is not lost.
+- The next PN of a TX SA is kept one bit wider too. A frame that reads a next
+  PN past the last PN is dropped with reason 1. Only a ``txq`` taken before
+  the exhaustion of its SA was seen, one or two cycles behind the frame that
+  took the last PN, can read one, and it is dropped where a later frame would
+  switch slots.
 - A verdict is not chosen while a write to its SA's next PN is in stages I
   to C2, so every earlier write lands before the verdict reads. Parse-time
   reads need no such stall.
