@@ -189,3 +189,40 @@ not seen. The two-word input register takes the ingress former's accept
 decision off the FIFO's read path, but that was not measured here. Hold time
 is reported by nextpnr but not examined. The AES key expansion, which limits
 eight of the twelve runs, belongs to the AES unit and was not changed.
+
+## Egress splitter with overlapped SA requests
+
+The egress splitter of 26026f2 loads its next SA request pick while the one
+ahead waits for `txq_ready`, so four requests reach the SA table on
+consecutive cycles (egress start record, SA answer without a queue). We
+placed both egress lanes with `run_ooc.sh`, default seed and seeds 2 and 3,
+on the RTL of e6dfc4d (before) and 26026f2 (after). The ingress splitter
+keeps its one request at a time and was not run. Fmax in MHz.
+
+| Lane | Default seed | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| STD egress, before | 122.5 | 132.3 | 142.5 | 14,231 | 10,356 |
+| STD egress, after | 132.0 | 129.1 | 130.5 | 14,245 | 10,356 |
+| XPN egress, before | 134.1 | 129.2 | 113.2 | 15,528 | 12,173 |
+| XPN egress, after | 103.0 | 117.5 | 126.0 | 15,533 | 12,173 |
+
+```
+ERROR: Max frequency for clock 'clk': 102.98 MHz (FAIL at 125.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source aes.expand.step_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.71 Source aes.expand.sbox_in_TRELLIS_FF_Q_5.DI
+```
+
+The change adds 14 TRELLIS_COMB (STD) and 5 (XPN) and no flip-flop. Five of
+the twelve runs miss 125 MHz, two before and three after, and every one of
+the five is limited by the AES key expansion (`aes.expand.step` into
+`aes.expand.sbox_in`), which neither change touched. The other critical paths
+are the AES S-box RAM and the egress formers' close and spare logic. The
+splitter's arbiter is the critical path of no run. These runs report one
+path per clock, so they cannot show how close it came on the runs that the
+key expansion limits.
+
+The key expansion missing 125 MHz out of context on two of six seeds of
+main is a weakness of the tree, not of this change, and it was not pursued
+here. `txq_ready` enters the lane as a port, which an out-of-context run
+does not time, so the path from the SA table's `txq_ready` flop into the
+splitter's pick is timed only at full size, which was not run.
