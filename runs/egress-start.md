@@ -206,3 +206,137 @@ GHASH and the SA table. The start model in `scripts/budget.py` is a cycle
 count of the RTL as we read it, not the RTL itself: it leaves out the
 realigner's output registers and the prefetch, which delay every word alike,
 and takes the handshake jitter once for the whole frame.
+
+# SA answer without a queue
+
+The SA answer was the largest variable piece left. Since 26026f2 the SA
+table takes a frame start of any channel in every core cycle and answers it 3
+cycles after the take, and the egress splitter presents the four formers'
+requests on consecutive cycles (protocol note, Request engines; the unit,
+model and out-of-context records are `runs/ooc-sa.md` and `runs/murphi.md`).
+
+## Pieces
+
+A monitor in a scratch copy of `tb/top/tb_top.sv` (not committed) wrote, for
+every frame of `egress_start` with seed 28, the cycle in which the former
+raised its request, reached the wait for the answer after reading DA, SA and
+the tags, saw the answer, began the SecTAG, and issued its first block. Before
+is the RTL of e6dfc4d, after that of 26026f2. Figures in ns, least to most
+over the 96 frames, and the mean. This monitor counts the answer up to the
+cycle in which it is offered, one cycle less than the trace of the first
+section, which counted to the former's register (107 ns here is 117 there).
+
+| Piece | STD before | STD after | XPN before | XPN after |
+|---|---|---|---|---|
+| request to the former's wait | 75 to 107, 89 | same | same | same |
+| request to the answer | 107 to 352, 181 | 53 to 64, 54 | 128 to 437, 220 | 53 to 64, 54 |
+| request to the SecTAG | 128 to 373, 202 | 85 to 117, 100 | 149 to 459, 242 | 85 to 117, 100 |
+| SecTAG to the first block | 64 to 139, 100 | 64 to 139, 107 | 64 to 139, 105 | 64 to 139, 101 |
+| request to the first block | 192 to 480 | 160 to 256 | 213 to 565 | 149 to 256 |
+
+Before, every one of the 96 frames waited for its answer after reading its
+addresses and tags. After, none did. The former needs 7 core cycles for an
+untagged frame, 8 with one tag and 10 with two, and the answer comes 5 cycles
+after the request, 1 more for each request ahead. The SecTAG begins the cycle
+after the later of the two, so the answer can delay it only when four frames
+ask in the same cycle: the third and fourth untagged one by 1 and 2 cycles,
+the fourth with one tag by 1. The case did not produce that (its answers
+reached 75 ns at most, on seed 30 of STD and seed 29 of XPN). The piece
+from the SecTAG to the first block is the slot wait and kept its range.
+
+## Measured start
+
+`python3 -m tests.top.run --suite short --case egress_start --variant both`,
+and seeds 29 to 31 of the same case from a scratch script, on the RTL of
+e6dfc4d (before) and 26026f2 (after). Worst and mean in us, 32 frames per row
+with seed 28 and 128 with seeds 28 to 31.
+
+| Variant | Tags in clear | Before, worst | Before, mean | After, worst | After, mean | Seeds 28 to 31, before | Seeds 28 to 31, after |
+|---|---|---|---|---|---|---|---|
+| STD | 0 | 1.959 | 1.787 | 1.720 | 1.676 | 1.959, 1.784 | 1.720, 1.674 |
+| STD | 1 | 1.954 | 1.787 | 1.713 | 1.677 | 1.954, 1.779 | 1.716, 1.676 |
+| STD | 2 | 1.926 | 1.802 | 1.768 | 1.723 | 2.011, 1.803 | 1.777, 1.719 |
+| XPN | 0 | 2.159 | 1.963 | 1.848 | 1.796 | 2.160, 1.957 | 1.848, 1.800 |
+| XPN | 1 | 2.162 | 1.942 | 1.842 | 1.798 | 2.162, 1.944 | 1.842, 1.800 |
+| XPN | 2 | 2.166 | 1.980 | 1.897 | 1.849 | 2.186, 1.983 | 1.906, 1.848 |
+
+Over seeds 28 to 31 the worst start falls by 0.23 to 0.24 us (STD) and 0.28
+to 0.32 us (XPN), 29 to 40 byte times, and the mean by 0.08 to 0.17 us. The
+before figures are those of the run at 3a1ab2b in the first section, to the
+nanosecond.
+
+## Bound
+
+The specification's bound (Latency, Egress start) now sums these pieces,
+the others as measured at 3a1ab2b:
+
+| Piece | STD, ns | XPN, ns |
+|---|---|---|
+| client pins to the publish | 690 | 690 |
+| RX FIFO crossing | 51 | 51 |
+| HEAD to the SA request | 64 | 64 |
+| SA request to the SecTAG | 117 | 117 |
+| SecTAG to the first block | 139 | 139 |
+| lane | 469 | 597 |
+| WAN TX start | 245 | 245 |
+| TX FIFO crossing | 43 | 42 |
+| MAC TX start and output | 57 | 57 |
+| total | 1,875 | 2,002 |
+
+The bound is 1.88 us (235 byte times) for STD and 2.01 us (252 byte times)
+for XPN, against 2.15 us and 2.36 us before, which took the SA answer at 35
+and 43 core cycles with three requests ahead. The largest start measured is
+1.777 us (STD) and 1.906 us (XPN). A TX command that the host writes just
+before a start holds `txq_ready` low for up to 5 cycles and can add up to
+43 ns to that start. The bound leaves that case out, as the earlier one left
+out the host's commands and register accesses.
+
+`egress_start` now holds every start to 1.88 and 2.01 us. With these bounds
+and the RTL of e6dfc4d the case fails in both variants, with 12 STD starts
+above 1.88 us and 25 XPN starts above 2.01 us:
+
+```
+egress start of 1.959 us with 0 tags in clear, above 1.88 us
+egress start of 2.159 us with 0 tags in clear, above 2.01 us
+```
+
+The PAUSE law was not changed. `R` stays at 296 byte times and the law's
+start figure at 2.19 us. Both stand above the new bound, and following it
+with `R` is a change to the law. `scripts/budget.py` now takes the fastest SA
+answer that the former sees as 6 core cycles instead of 11 in its model of
+the WAN TX start, which leaves every generated table as it was, because the
+bytes of the worst format arrive at line rate after the answer either way.
+
+## Runs
+
+On d37f711 with the bounds of 7a8dbc6 unless the row says otherwise, at up
+to three jobs on three cores.
+
+| Run | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-sa` | 56 passed, 0 failed, both planted faults caught |
+| `make unit-lane` | 276 passed, 0 failed |
+| `run_lane.py --plant pn_when_out` | 262 passed, 14 failed, the plant moved to the splitter's new `load_drop` line |
+| `make test-model` | 216 passed, 0 failed |
+| `make budget` (7a8dbc6) | 233 passed, 0 failed |
+| `make model` | 19 passed, 0 failed (`runs/murphi.md`) |
+| `--suite short --variant STD --jobs 3` | 27 passed, 0 failed |
+| `--suite short --variant XPN --jobs 3` | 31 passed, 0 failed |
+| `egress_start` with the new bounds on the RTL of e6dfc4d | fails in both variants, 12 STD and 25 XPN starts above the bound |
+| `egress_start` with seeds 28 to 31, both variants, before and after (scratch script) | 8 runs before and 8 after, each passed against the bounds of its own tree, figures above |
+| `scripts/faults.py check F007 F009` | 2 passed, 0 failed |
+| unit testbench with the forward removed (scratch copy) | "frame starts back to back", "one channel's starts across the last PN" and "four channels' starts in consecutive cycles" fail in both variants |
+| unit testbench with `txq_ready` held low in the cycle after every take (scratch copy) | the last two of those cases fail in both variants |
+
+The short suites gain no case.
+
+The SA table and both egress lanes were placed out of context before and
+after (`runs/ooc-sa.md`, `runs/ooc-lane.md`). Not run: place and route at
+full size, so the path from the SA table's `txq_ready` flop, which now also
+enables the splitter's next pick, into the lane is not timed at all. Nor
+were the long suite, the four-state and netlist runs, coverage, and the unit
+benches of AES and GHASH. No case at the pins asks for four SAs in the same cycle or holds a
+start behind a command. The largest SA request to SecTAG piece rests on the
+unit testbench's four starts in consecutive cycles and on the cycle count
+above, not on a measurement at the pins.
