@@ -336,7 +336,7 @@ after (`runs/ooc-sa.md`, `runs/ooc-lane.md`). Not run: place and route at
 full size, so the path from the SA table's `txq_ready` flop, which now also
 enables the splitter's next pick, into the lane is not timed at all. Nor
 were the long suite, the four-state and netlist runs, coverage, and the unit
-benches of AES and GHASH. No case at the pins asks for four SAs in the same cycle or holds a
-start behind a command. The largest SA request to SecTAG piece rests on the
-unit testbench's four starts in consecutive cycles and on the cycle count
-above, not on a measurement at the pins.
+benches of AES and GHASH. No case at the pins asks for four SAs in the same
+cycle or holds a start behind a command. The largest SA request to SecTAG
+piece rests on the unit testbench's four starts in consecutive cycles and on
+the cycle count above, not on a measurement at the pins.
