@@ -28,7 +28,12 @@ check() {
   if [ $# -gt 0 ] && cmp -s "$here/$model" "$src"; then
     echo "FAIL $name: configuration edit did not apply"; failed=$((failed + 1)); return
   fi
-  if ! rumur --threads "$threads" --output "$out/$name.c" "$src" >"$out/$name.gen.log" 2>&1 ||
+  # A planted or reach check runs on one thread, because with several the
+  # first error found depends on their timing, and a rule switched off can
+  # break more than one property.
+  workers=$threads
+  [ "$expect" = pass ] || workers=1
+  if ! rumur --threads "$workers" --output "$out/$name.c" "$src" >"$out/$name.gen.log" 2>&1 ||
      ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >>"$out/$name.gen.log" 2>&1; then
     echo "FAIL $name: does not build, see $out/$name.gen.log"; failed=$((failed + 1)); return
   fi
@@ -93,8 +98,10 @@ check planted-no-stall-xpn sa_pipeline.m "verdict class depends on frame spacing
   "$ingress_only" "$no_bus" 's/^  STALL_ON_WRITE: true;/  STALL_ON_WRITE: false;/'
 check planted-no-stall-std sa_pipeline.m "verdict class depends on frame spacing" \
   "$ingress_only" "$no_bus" "$std" 's/^  STALL_ON_WRITE: true;/  STALL_ON_WRITE: false;/'
-check planted-txq-overlap sa_pipeline.m "PN reused under one key" \
-  "$egress_only" 's/^  ONE_TXQ: true;/  ONE_TXQ: false;/'
+check planted-no-forward sa_pipeline.m "PN reused under one key" \
+  "$egress_only" 's/^  FORWARD: true;/  FORWARD: false;/'
+check planted-no-past-drop sa_pipeline.m "TX PN out of range" \
+  "$egress_only" 's/^  PAST_DROP: true;/  PAST_DROP: false;/'
 check planted-tx-command-early sa_pipeline.m "TX round keys overwritten" \
   "$egress_only" 's/^  CMD_WAITS: true;/  CMD_WAITS: false;/'
 check planted-rx-command-early sa_pipeline.m "RX round keys overwritten" \
