@@ -327,17 +327,22 @@ Host TX and the egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A host frame takes WAN TX time, so it adds to the backlog that ``T`` bounds.
-The PAUSE logic counts it in ``B`` from its commit until the MAC TX has sent
-its last FCS byte or a tx reset has discarded it, as ``max(length, 60) + 24``
-byte times, and a core reset clears the term. Every egress frame that begins
-after the commit therefore finds the host frame in ``B``, and the latency
-bound of the PAUSE tables holds for it.
+The PAUSE logic counts it in ``B`` as ``max(length, 60) + 24`` byte times
+until the MAC TX has sent its last FCS byte or a tx reset has discarded it,
+and a core reset clears the term. The term must not lift ``B`` past ``T`` at
+once, because the request and its skid would then start above ``T`` and the
+frames behind would exceed the bound by the term. The PAUSE logic therefore
+enters the term only in a cycle where ``B + G W`` plus the term is below
+``T``. The law brings ``B`` down to ``R`` in every pause, and ``R`` plus the
+largest term (536) is below ``T``, so a committed frame enters within one
+pause. From its entry every egress frame finds the host frame in ``B``, and
+the latency bound of the PAUSE tables holds for it.
 
-A host frame never overtakes an egress frame that began before its commit,
+A host frame never overtakes an egress frame that began before its entry,
 because such a frame may already have waited for up to ``T`` of work. The
 PAUSE logic takes a count of the egress frames ahead 96 core cycles (1.02 us)
-after the commit, by which time every frame whose first byte reached the
-client RX pins before the commit has been published (at most 0.74 us, see
+after the entry, by which time every frame whose first byte reached the
+client RX pins before the entry has been published (at most 0.74 us, see
 `Egress start`_). The count is the frames of the PAUSE buffer, one more while
 it holds a word, the frames in the lane and the frames past the lane, the same
 counts that ``B`` uses. It falls by one for each frame that the WAN MAC TX
@@ -346,14 +351,15 @@ its SA request, and for each frame that an RX reset flushes from the PAUSE
 buffer. It is cleared with the other counts once the PAUSE buffer and the WAN
 TX FIFO have been empty for 127 core cycles. Once it is zero the MAC TX starts
 the host frame at its next frame boundary, ahead of the egress frames then
-waiting, which all began after the commit. The count can only overstate the
+waiting, which all began after the entry. The count can only overstate the
 frames ahead, so a host frame waits at most for the backlog that it found,
 about 16 us, and then takes ``max(length, 60) + 24`` byte times. While egress
 is blocked every egress frame is dropped at its SA request, so a host frame
 then waits only for the frames already in the lane.
 
-A backstop starts a host frame that has waited 2^15 core cycles (349.5 us),
-in case the count misses a frame that leaves by a path it does not watch. The
+A backstop enters the term and starts a host frame that has waited 2^15
+core cycles (349.5 us) from its commit, in case the count misses a frame
+that leaves by a path it does not watch, or the client ignores PAUSE frames. The
 count watches every path of release 1.3, so the backstop acts in no case of
 the testbench.
 
@@ -525,11 +531,11 @@ included, so they do not decide the start.
 hold, and the realigner writing one word per core cycle. It takes every client
 length from 64 to 160 bytes and every 61st beyond it up to 2,000, each tag
 count, both SecTAG forms, the three offsets and every slot phase. Client bytes
-reach the former at line rate after the publish, the SA answers in 11 core
-cycles (its fastest), and the crossing jitter counts against the start. The
-worst format needs 8 words (table above). The FIFO shows a frame at 16, twice
-that, and every later word is then written at least 11 byte times before the
-MAC TX takes it.
+reach the former at line rate after the publish, the former sees the SA answer
+6 core cycles after its request (its fastest), and the crossing jitter counts
+against the start. The worst format needs 8 words (table above). The FIFO
+shows a frame at 16, twice that, and every later word is then written at
+least 11 byte times before the MAC TX takes it.
 
 The low watermark does not act on a start. A frame that finds the WAN TX FIFO
 empty puts at most its published bytes, its SecTAG and its ICV into it ahead
@@ -749,9 +755,11 @@ Derivation
   pins and the client's pause starts a cable and two PHYs later, which only
   adds margin.
 * **Resume level.** ``R`` should cover the egress start, so the WAN does not
-  run dry when the client resumes. The start is at most 2.15 us for STD and
-  2.36 us for XPN by the bound of `Egress start`_, and the largest measured
-  is 2.19 us. ``R`` is 296 byte times (2.37 us), above both bounds.
+  run dry when the client resumes. The start is at most 1.88 us for STD and
+  2.01 us for XPN by the bound of `Egress start`_. ``R`` is 296 byte times
+  (2.37 us), above both bounds. It was set for the earlier bounds of 2.15 and
+  2.36 us, and the law still takes the start at 2.19 us, the largest measured
+  before the SA table took frame starts without a queue.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -1295,7 +1303,8 @@ simulation follows the RTL in these points:
 * a request reaches the port 10 byte times after the decision, and the MAC TX
   sends a PAUSE frame ahead of any data frame that it has not started;
 * egress starts 1.8 us after the first byte of a frame, the mean STD start
-  of the short case ``egress_start`` (2.0 us for XPN).
+  of the short case ``egress_start`` (2.0 us for XPN) before the SA table took
+  frame starts without a queue, which brought the means to 1.69 and 1.81 us.
 
 It is not the RTL. Each mix was run with two phases between egress and
 ingress and the slot grid at one offset, and the table gives the worst of the
@@ -1460,7 +1469,8 @@ The egress start runs from the first preamble bit of a client frame to the
 first preamble bit of its WAN frame, for a frame that finds its WAN idle and
 nothing ahead of it in its PAUSE buffer. Its pieces are given in the table,
 with the least and the most that a trace of the short case ``egress_start``
-saw for each (RTL of 3a1ab2b).
+saw for each (RTL of 26026f2 from the SA request to the first block, of
+3a1ab2b for the other pieces, which did not change since).
 
 ============================== ======================= ================== ==================
 Piece                          RTL                     STD, ns            XPN, ns
@@ -1471,11 +1481,13 @@ client pins to the publish     preamble, 64 bytes (68  625 to 690         625 to
 RX FIFO crossing               published pointer       40 to 51           40 to 51
                                handshake
 HEAD to the SA request         prefetch, slice, former 64                 64
-SA answer                      STD 11 core cycles, XPN 117 to 363         139 to 448
-                               13, and 8 (10) for
-                               each request ahead
-SecTAG and slot                4 or 8 SecTAG words,    75 to 149          75 to 149
-                               close, queue, slot wait
+SA request to the SecTAG       DA, SA and tags read,   85 to 117          85 to 117
+                               7 to 10 core cycles;
+                               SA answer, 5 core
+                               cycles and 1 for each
+                               request ahead
+SecTAG to the first block      SecTAG words, close,    64 to 139          64 to 139
+                               queue, slot wait
 lane                           STD 44 core cycles, XPN 469                597
                                56: AES, GHASH wait,
                                realigner
@@ -1487,15 +1499,27 @@ MAC TX to the pins             2 tx cycles and the     17                 17
                                output DDR
 ============================== ======================= ================== ==================
 
-The SA table answers one frame start at a time, so four channels that publish
-within a slot of each other wait for up to three answers ahead of their own.
-The sum of the largest pieces, with the SA wait taken at its bound of three
-requests ahead, gives the bound that ``egress_start`` holds every start to:
-2.15 us for STD and 2.36 us for XPN. The case measures the start with no tag,
-one tag and two tags in clear, and the run record of the egress start gives
-the figures. An S-tag delays the publish by 4 byte times, and the tags
-themselves add nothing to the start, because the realigner writes them
-behind DA and SA as part of the first block.
+The former reads DA, SA and the tags of a frame while the SA table answers,
+and writes the SecTAG in the cycle after it has both. The SA table takes one
+request per core cycle, so four channels that ask in the same cycle have their
+answers 5, 6, 7 and 8 core cycles after their requests. The former needs 7
+core cycles for an untagged frame, 8 with one tag and 10 with two, so the
+answer can hold back the SecTAG of the last of four frames that ask together
+by up to 2 cycles, to 107 ns, and never that of a frame with two tags. The
+piece is therefore at most 117 ns, the read of two tags. A read of a TX SCI or
+next-PN register holds ``txq_ready`` low for one cycle, which the same margin
+covers. A TX command holds it low for up to 5 cycles and can take that piece
+to 160 ns for a start that asks then. The bound leaves this case out, as it
+leaves out the timing of the host.
+
+The sum of the largest pieces gives the bound that ``egress_start`` holds
+every start to: 1,875 ns for STD and 2,002 ns for XPN, taken as 1.88 us and
+2.01 us. That is 235 byte times for STD and 252 for XPN, rounded up. The
+case measures the start with no tag, one tag and two tags in clear, and the
+run record of the egress start gives the figures. An S-tag delays the
+publish by 4 byte times, and the tags themselves add nothing to the start,
+because the realigner writes them behind DA and SA as part of the first
+block.
 
 .. BEGIN GENERATED BY scripts/budget.py: latency
 
@@ -1584,6 +1608,12 @@ last about 15 hours of 1,518-byte frames. A frame assigned a PN above
 ``PN_WARN`` sets the channel's PN warning bit. STD compares the low word
 only.
 
+The lane asks for a frame's SA only after the answer for the channel's frame
+before, so every frame sees the exhaustion that the one before caused. The
+table does not rely on this. A frame start taken before that exhaustion was
+visible reads a next PN past the last PN and is dropped as
+OutPktsSANotInUse, so no PN is ever sent twice.
+
 Replay rule
 ~~~~~~~~~~~
 
@@ -1671,7 +1701,7 @@ checks that no PN is reused under one key, that no replayed or forged frame
 is accepted, that round keys are never overwritten under a frame, that the
 in-flight counts match the lanes, and that every command completes and the
 lanes drain. ``sa_pipeline.m`` runs the two request engines of the SA table
-cycle by cycle with their RAM, and compares every verdict with one taken on
+cycle by cycle with their tables, and compares every verdict with one taken on
 the untimed state, which is the rule of `Replay state and frame spacing`_.
 
 The models fixed these rules, and each one removed in a copy of a model is
@@ -1681,11 +1711,12 @@ caught (``model/murphi/run.sh`` plants them):
   accepted PN 2^32 - 1 does not wrap to 0.
 * An install into a slot with frames in flight is refused (TX and RX).
 * A core reset empties the lanes together with the SA table.
-* Key expansion starts only after the install's RAM writes have landed.
+* Key expansion starts only after the install's writes have landed.
 * A verdict waits while a PN write to its SA is still in the pipeline.
 * XPN recovers the PN again at the verdict.
-* A new TX request is taken only after the previous one has left the
-  pipeline, and a command waits until no request is open.
+* A TX request whose SA has a request one stage ahead takes the next PN that
+  one writes, and a request that reads a next PN past the last PN is dropped.
+  A command waits until no request is open.
 * A peer keeps within 2^32 of the lowest acceptable PN. Beyond that, XPN
   verdicts depend on frame spacing, which we accept (see above).
 
