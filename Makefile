@@ -53,7 +53,7 @@ unit-pause:
 	tail -n 2 $(BUILD)/unit/pause/tb_pause.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/pause/tb_pause.log
 
-HOSTPATH_RTL := kd_host_frames.v kd_host_tap.v kd_host_tx.v kd_port.v kd_sync.v kd_rst_sync.v kd_pulse_sync.v \
+HOSTPATH_RTL := kd_host_frames.v kd_host_rx.v kd_host_tap.v kd_host_tx.v kd_port.v kd_sync.v kd_rst_sync.v kd_pulse_sync.v \
   kd_handshake.v kd_iddr.v kd_oddr.v kd_crc32.v kd_rgmii_rx.v kd_rgmii_tx.v kd_mac_rx.v kd_mac_tx.v \
   kd_frame_fifo.v kd_frame_fifo_ram.v kd_frame_fifo_writer.v
 

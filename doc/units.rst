@@ -901,18 +901,19 @@ bus_rd              m->s  one-cycle read strobe
 bus_addr[15:0]      m->s  word address
 bus_wdata[31:0]     m->s
 bus_rack            s->m  one-cycle acknowledge of a read, at most 4 cycles
-                          after ``bus_rd`` (5 for a host RX buffer), only
-                          from the block that owns the address
+                          after ``bus_rd`` at the slave (6 for a host RX
+                          buffer), only from the block that owns the address
 bus_rdata[31:0]     s->m  valid with ``bus_rack``, zero otherwise, so the
                           master can OR all blocks
 =================== ===== ===================================================
 
-A read that no block acknowledges within 8 cycles returns zero. Address
+``kd_top`` ORs the answers of the slaves and registers them once before they
+reach ``kd_host``, so every answer arrives one cycle after the slave gives
+it. A read that no answer reaches within 8 cycles returns zero. Address
 ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF
-except 0x0200 to 0x023F, ``kd_stats`` 0x0400 to 0x07FF, and the
-``kd_host_frames`` of channel ``c`` 0x0200 + 0x10 ``c`` to 0x020F + 0x10
-``c``, 0x0800 + 0x80 ``c`` to 0x087F + 0x80 ``c`` (writes only) and 0x1000 +
-0x200 ``c`` to 0x11FF + 0x200 ``c``.
+except 0x0200 to 0x023F, ``kd_stats`` 0x0400 to 0x07FF, and
+``kd_host_frames`` 0x0200 to 0x023F, 0x0800 to 0x09FF (writes only) and
+0x1000 to 0x17FF.
 
 Core readiness
 --------------
@@ -937,7 +938,7 @@ slice adds one cycle to the stream, keeps full rate, and is reset by
 ``path_rst``. The PAUSE controller counts the words the port hands to the
 slice. The floorplan leaves the slices unconstrained, so they are placed
 between port and lane. A WAN port's stream passes its channel's
-``kd_host_frames`` on the way to the slice.
+``kd_host_rx`` on the way to the slice.
 
 Clocks ``kd_clocks``
 ~~~~~~~~~~~~~~~~~~~~
@@ -1007,7 +1008,7 @@ mdio_rdata[31:0]
 ``kd_top`` drives ``irq_set`` with ``{ev_out_drop_nosa, channel down,
 ev_pn_warn, ev_changeover}``, where channel down is the falling edge of
 ``ch_up``, and ``irq_level`` with the frame waiting bits of the four
-``kd_host_frames``.
+``kd_host_rx``.
 
 MDIO ``kd_mdio``
 ~~~~~~~~~~~~~~~~
@@ -1062,6 +1063,7 @@ publish_hold        out   core    ``tx_publish_hold`` of the client port
 client_flushed      in    core    ``ev_rx_flushed`` of the client port
 host_commit         in    core    pulse, a host frame was committed on the WAN
                                   port
+host_force          in    core    the host frame has waited 2^15 cycles
 host_bytes[9:0]     in    core    ``max(length, 60) + 24`` while a host frame is
                                   committed, otherwise 0
 host_clear          out   core    no egress frame that began before the last
@@ -1083,56 +1085,77 @@ pointer (``hold_published`` less ``hold_released``) has stood still for
 about five cycles after the inputs. Time inside the unit is counted in
 thirds of a byte time, 4 per core cycle.
 
-``host_commit`` is registered on entry. The count of frames ahead is taken
-96 cycles later from the figures of the backlog, and ``host_clear`` is low
-from the second cycle after ``host_commit`` until the count has been taken
-and is zero.
+``host_commit``, ``host_force`` and ``host_bytes`` are registered on entry.
+The term enters the backlog in the first cycle after the commit in which
+``B + G W`` of the request rule plus the term is below the threshold, or in
+the cycle after ``host_force`` rises, and leaves it when ``host_bytes``
+returns to zero. The count of frames ahead is taken 96 cycles after the
+entry from the figures of the backlog, and ``host_clear`` is low from the
+second cycle after ``host_commit`` until the count has been taken and is
+zero.
 
-Host frames ``kd_host_frames``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Host frames ``kd_host_frames`` and ``kd_host_rx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One per channel, in the WAN generate block of ``kd_top`` beside the WAN port,
-so the floorplan places it in the WAN strip. It holds the host frame
-registers and counters, the host RX buffer (one EBR, 1,024 halfwords) and the
-WAN RX tap ``kd_host_tap``. The host TX buffer and its reader ``kd_host_tx``
-sit in the WAN ``kd_port``, next to the MAC TX. Parameter: ``CHANNEL``.
+The host frame path has one register slave for the four channels,
+``kd_host_frames``, beside the host block in the top strip, and per channel
+a ``kd_host_rx`` in the WAN generate block of ``kd_top``, which holds the WAN
+RX tap ``kd_host_tap`` and the host RX buffer (one EBR, 1,024 halfwords). The
+host TX buffer and its reader ``kd_host_tx`` sit in the WAN ``kd_port``, next
+to the MAC TX. Buses carry channel ``c`` in slice ``c``.
 
 =================== ===== ======= =================================================
 Port                Dir   Clock   Meaning
 =================== ===== ======= =================================================
 clk, rst            in    core    ``clk_core`` and ``path_rst``
-bus_*               --    core    register bus slave, its channel's ranges
-stag                in    core    ``CH_CONTROL[5]`` of the channel
-host_clear          in    core    from the channel's PAUSE controller
-backlog_bytes[9:0]  out   core    ``host_bytes`` of the PAUSE controller
-rx_waiting          out   core    ``HOST_RX_STAT[0]``, to ``irq_level``
-port_valid,         in,   core    RX stream of the WAN port
-port_data[17:0],    out
-port_ready
-lane_valid,         out,  core    RX stream towards the register slice
-lane_data[17:0],    in
-lane_ready
-tx_write,           out   core    to ``host_write`` of the WAN port
-tx_write_addr[7:0],
-tx_write_data[15:0]
-tx_commit,          out   core    to ``host_commit`` of the WAN port and of the
-tx_length[9:0]                    PAUSE controller
-tx_admit            out   core    to ``host_admit``: ``host_clear`` from 16
+bus_*               --    core    register bus slave, 0x0200 to 0x023F, 0x0800 to
+                                  0x09FF (writes only) and 0x1000 to 0x17FF
+stag[3:0]           in    core    ``CH_CONTROL[5]``
+rx_release[3:0]     out   core    pulse, ``HOST_RX_CTRL[0]`` written with 1
+rx_read_addr[9:0]   out   core    halfword address, to every host RX buffer
+rx_read_data[63:0]  in    core    from the host RX buffers
+rx_waiting[3:0],    in    core    frame waiting and its length, from the taps
+rx_length[43:0]
+rx_stored[3:0],     in    core    pulses from the taps, for the counters
+rx_error[3:0],
+rx_too_long[3:0],
+rx_full[3:0]
+tx_write[3:0],      out   core    to ``host_write`` of the WAN ports; the address
+tx_write_addr[7:0],               and data are shared
+tx_write_data
+[15:0]
+tx_commit[3:0],     out   core    to ``host_commit`` of the WAN ports and the
+tx_length[9:0]                    PAUSE controllers; the length is shared
+tx_admit[3:0]       out   core    to ``host_admit``: ``host_clear`` from 16
                                   cycles after the commit, or 2^15 cycles
-tx_sent, tx_flushed in    core    ``ev_tx_host`` and ``host_flushed``
+host_bytes[39:0],   out   core    to the PAUSE controllers
+host_force[3:0]
+host_clear[3:0]     in    core    from the PAUSE controllers
+tx_sent[3:0],       in    core    ``ev_tx_host`` and ``host_flushed`` of the WAN
+tx_flushed[3:0]                   ports
 =================== ===== ======= =================================================
 
-The bus is registered on entry, because the host block is at the top of the
-die. A register read is acknowledged 2 cycles after ``bus_rd``, and a read of
-the host RX buffer 5 cycles after, because it reads two halfwords from the
-RAM. The seven counters are kept in distributed RAM at their offsets with one
-incrementer, which takes the lowest counter with an event due in every
-other cycle that no register read needs the RAM. A counter thus lags its
-event by a few cycles, and a core reset zeroes the RAM in 16 cycles. A ``HOST_TX_BUF`` word is written into the host TX buffer as two
-halfwords in the two cycles after its entry register. The tag and EtherType
-fields at bytes 12, 16 and 20 are captured as they are written, and the
-commit is checked from them and from length compares made ahead of the entry
-register, so busy is set in the cycle after the entry register.
+``kd_host_rx`` has ``clk``, ``rst`` and ``stag`` of its channel, the WAN RX
+stream on both sides (``port_*`` from the port, ``lane_*`` towards the
+register slice), ``release_frame``, ``read_addr`` and ``read_data`` (two
+cycles after the address), ``waiting``, ``length`` and the four event pulses.
+
+Every input from the WAN strip and the PAUSE logic is registered on entry to
+``kd_host_frames``. A register read is acknowledged 2 cycles after
+``bus_rd``, and a read of a host RX buffer 6 cycles after: the two halfwords
+are read in consecutive cycles from the entry register, which holds the
+address until the next access, and their answers are registered as they
+arrive from the WAN strip. Write-only and unused offsets and buffer words from
+500 on are not acknowledged, so they read zero after the bus time-out. The 28
+counters are kept in distributed RAM, eight words per channel, with one
+incrementer, which takes the lowest counter with an event due in every other
+cycle that no register read needs the RAM. A counter thus lags its event by
+some cycles, and a core reset zeroes the RAM in its first 33 cycles. A
+``HOST_TX_BUF`` word is written into the host TX buffer as two halfwords in
+the two cycles after its entry register. The tag and EtherType fields at
+bytes 12, 16 and 20 are compared as they are written, and the commit is
+checked from them and from length compares made ahead of the entry register,
+so busy is set in the cycle after the entry register.
 
 The tap ``kd_host_tap`` reads every frame of the WAN RX FIFO through a
 one-word input stage into a 16-word head buffer in distributed RAM. It parses

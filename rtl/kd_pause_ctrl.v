@@ -39,6 +39,7 @@ module kd_pause_ctrl #(
   input  wire             pause_busy,
   input  wire             client_flushed, // client port's ev_rx_flushed
   input  wire             host_commit,    // host frame committed on the WAN port
+  input  wire             host_force,     // it has waited 2^15 cycles
   input  wire [9:0]       host_bytes,     // its term of B while committed
   output reg              pause_req,
   output reg  [15:0]      pause_quanta,
@@ -110,6 +111,7 @@ module kd_pause_ctrl #(
   reg [7:0]     frames_in;
   reg [TX_AW:0] wan_in;
   reg [9:0]     host_in;
+  reg [9:0]     host_term;               // host_in once it has entered B
   reg           sci_in;
 
   // FRAMES PAST THE BUFFER
@@ -208,53 +210,10 @@ module kd_pause_ctrl #(
       word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, words_in, 1'b0} +
                         {{(B_W-TX_AW-2){1'b0}}, wan_in, 1'b0} +
                         {{(B_W-LANE_W){1'b0}}, lane_bytes} +
-                        {{(B_W-10){1'b0}}, host_in};
+                        {{(B_W-10){1'b0}}, host_term};
       overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
       backlog        <= word_bytes + overhead_bytes + tail_bytes;
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
-    end
-
-  // EGRESS FRAMES AHEAD OF A HOST FRAME
-  // Taken 96 cycles after the commit, when every frame that began at the
-  // client RX pins before it has been published, from the same counts as
-  // the backlog. Each frame that leaves by the WAN MAC TX, a drop at its SA
-  // request or an RX flush of the PAUSE buffer takes one off. The count can
-  // only overstate the frames ahead.
-  reg       commit_in;
-  reg       flushed_in;
-  reg [6:0] host_age;
-  reg       host_taken;
-  reg [9:0] ahead;
-
-  wire [9:0] ahead_now   = {1'b0, frames} + {5'd0, wan_frames};
-  wire [1:0] ahead_gone  = {1'b0, sent_in} + {1'b0, drop_in} + {1'b0, flushed_in};
-  wire [9:0] ahead_left  = ahead - {8'd0, ahead_gone};
-
-  always @(posedge clk)
-    if (rst) begin
-      commit_in  <= 1'b0;
-      flushed_in <= 1'b0;
-      host_age   <= 7'd0;
-      host_taken <= 1'b0;
-      ahead      <= 10'd0;
-      host_clear <= 1'b0;
-    end else begin
-      commit_in  <= host_commit;
-      flushed_in <= client_flushed;
-      if (commit_in) begin
-        host_age   <= 7'd0;
-        host_taken <= 1'b0;
-      end else if (!host_taken) begin
-        host_age   <= host_age + 7'd1;
-        host_taken <= host_age == 7'd95;
-      end
-      if (!host_taken && host_age == 7'd95)
-        ahead <= ahead_now;
-      else if (quiet == 7'h7F || ahead < {8'd0, ahead_gone})
-        ahead <= 10'd0;
-      else
-        ahead <= ahead_left;
-      host_clear <= host_taken && !commit_in && ahead == 10'd0;
     end
 
   // WAIT FOR THE CLIENT TX
@@ -330,6 +289,73 @@ module kd_pause_ctrl #(
       wait_growth    <= sci_in ? words_times(wait_words, GROWTH_SCI[5:0]) : words_times(wait_words, GROWTH[5:0]);
       predicted      <= {1'b0, backlog} + {{(B_W-10){1'b0}}, wait_growth[16:6]} +
                         {{B_W{1'b0}}, wait_growth[5:0] != 6'd0};
+    end
+
+  // HOST FRAME TERM AND THE EGRESS FRAMES AHEAD
+  // A committed host frame enters its term of B in a cycle where B + G W and
+  // the term are below T, or at once when the WAN side forces it after 2^15
+  // cycles. The frames ahead of it are taken 96 cycles after the entry,
+  // when every frame that began at the client RX pins before it has been
+  // published, from the same counts as the backlog. Each frame that leaves
+  // by the WAN MAC TX, a drop at its SA request or an RX flush of the PAUSE
+  // buffer takes one off. The count can only overstate the frames ahead.
+  reg       commit_in;
+  reg       force_in;
+  reg       flushed_in;
+  reg       host_wanted;              // committed, term not yet in B
+  reg       host_entered;
+  reg       host_fits;
+  reg [6:0] host_age;
+  reg       host_taken;
+  reg [9:0] ahead;
+
+  wire [9:0] ahead_now   = {1'b0, frames} + {5'd0, wan_frames};
+  wire [1:0] ahead_gone  = {1'b0, sent_in} + {1'b0, drop_in} + {1'b0, flushed_in};
+  wire [9:0] ahead_left  = ahead - {8'd0, ahead_gone};
+
+  always @(posedge clk)
+    if (rst) begin
+      commit_in    <= 1'b0;
+      force_in     <= 1'b0;
+      flushed_in   <= 1'b0;
+      host_wanted  <= 1'b0;
+      host_entered <= 1'b0;
+      host_fits    <= 1'b0;
+      host_term    <= 10'd0;
+      host_age     <= 7'd0;
+      host_taken   <= 1'b0;
+      ahead        <= 10'd0;
+      host_clear   <= 1'b0;
+    end else begin
+      commit_in  <= host_commit;
+      force_in   <= host_force;
+      flushed_in <= client_flushed;
+      host_fits  <= {1'b0, predicted} + {{(B_W-9){1'b0}}, host_in} < {2'b00, threshold};
+      host_term  <= host_entered ? host_in : 10'd0;
+
+      if (commit_in) begin
+        host_wanted  <= 1'b1;
+        host_entered <= 1'b0;
+        host_taken   <= 1'b0;
+      end else if (host_in == 10'd0) begin
+        host_wanted  <= 1'b0;
+        host_entered <= 1'b0;
+      end else if (host_wanted && (host_fits || force_in)) begin
+        host_wanted  <= 1'b0;
+        host_entered <= 1'b1;
+        host_age     <= 7'd0;
+      end else if (host_entered && !host_taken) begin
+        host_age   <= host_age + 7'd1;
+        host_taken <= host_age == 7'd95;
+      end
+
+      if (host_entered && !host_taken && host_age == 7'd95)
+        ahead <= ahead_now;
+      else if (quiet == 7'h7F || ahead < {8'd0, ahead_gone})
+        ahead <= 10'd0;
+      else
+        ahead <= ahead_left;
+      host_clear <= host_taken && !commit_in && ahead == 10'd0;
     end
 
   // CLIENT TX HELD

@@ -115,11 +115,21 @@ module kd_top #(
   // Host frame path, per channel
   wire [39:0]  host_bytes;     // host frame term of B
   wire [3:0]   host_commit;
+  wire [3:0]   host_force;     // host frame waited 2^15 cycles
   wire [3:0]   host_clear;     // no egress frame ahead of the host frame
+  wire [3:0]   host_write;
+  wire [7:0]   host_write_addr;
+  wire [15:0]  host_write_data;
+  wire [9:0]   host_length;
+  wire [3:0]   host_admit;
   wire [3:0]   host_sent;      // ev_tx_host of the WAN ports
+  wire [3:0]   host_flushed;
+  wire [3:0]   host_release;
+  wire [9:0]   host_read_addr;
+  wire [63:0]  host_read_data;
   wire [3:0]   host_waiting;
-  wire [3:0]   host_rack;
-  wire [127:0] host_rdata;
+  wire [43:0]  host_length_rx;
+  wire [3:0]   host_stored, host_error, host_too_long, host_full;
 
   // CLIENT PORTS
   genvar n;
@@ -179,7 +189,7 @@ module kd_top #(
         .hold_released(client_tx_released[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .hold_published(client_tx_published[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .pause_sent(port_events[9*n+8]), .client_pause(port_events[9*n+5]), .pause_busy(pause_busy[n]),
-        .client_flushed(port_losses[3*n+1]), .host_commit(host_commit[n]),
+        .client_flushed(port_losses[3*n+1]), .host_commit(host_commit[n]), .host_force(host_force[n]),
         .host_bytes(host_bytes[10*n+9:10*n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
         .publish_hold(publish_hold[n]), .host_clear(host_clear[n])
@@ -196,12 +206,6 @@ module kd_top #(
       wire        port_rx_valid;
       wire        port_rx_ready;
       wire [17:0] port_rx_word;
-      wire        host_write;
-      wire [7:0]  host_write_addr;
-      wire [15:0] host_write_data;
-      wire [9:0]  host_length;
-      wire        host_admit;
-      wire        host_flushed;
 
       (* keep_hierarchy *)
       kd_port #(
@@ -225,9 +229,9 @@ module kd_top #(
         .tx_published(), .tx_publish_hold(1'b0),
         .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(),
         .mac_addr(48'd0),
-        .host_write(host_write), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
-        .host_commit(host_commit[n]), .host_length(host_length), .host_admit(host_admit),
-        .host_flushed(host_flushed),
+        .host_write(host_write[n]), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
+        .host_commit(host_commit[n]), .host_length(host_length), .host_admit(host_admit[n]),
+        .host_flushed(host_flushed[n]),
         .ev_rx_frame(port_events[9*n+36]), .ev_rx_fcs(port_events[9*n+37]),
         .ev_rx_runt(port_events[9*n+38]), .ev_rx_long(port_events[9*n+39]),
         .ev_rx_overflow(port_events[9*n+40]), .ev_rx_pause(port_events[9*n+41]),
@@ -238,20 +242,16 @@ module kd_top #(
       );
 
       (* keep_hierarchy *)
-      kd_host_frames #(
-        .CHANNEL(n)
-      ) host (
-        .clk(clk_core), .rst(path_rst),
-        .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-        .bus_rack(host_rack[n]), .bus_rdata(host_rdata[32*n+31:32*n]),
-        .stag(ch_stag[n]), .host_clear(host_clear[n]), .backlog_bytes(host_bytes[10*n+9:10*n]),
-        .rx_waiting(host_waiting[n]),
+      kd_host_rx host_rx (
+        .clk(clk_core), .rst(path_rst), .stag(ch_stag[n]),
         .port_valid(port_rx_valid), .port_data(port_rx_word), .port_ready(port_rx_ready),
         .lane_valid(rx_valid[n+4]), .lane_data({rx_ctl[2*n+9:2*n+8], rx_data[16*n+79:16*n+64]}),
         .lane_ready(rx_ready[n+4]),
-        .tx_write(host_write), .tx_write_addr(host_write_addr), .tx_write_data(host_write_data),
-        .tx_commit(host_commit[n]), .tx_length(host_length), .tx_admit(host_admit),
-        .tx_sent(host_sent[n]), .tx_flushed(host_flushed)
+        .release_frame(host_release[n]), .read_addr(host_read_addr),
+        .read_data(host_read_data[16*n+15:16*n]),
+        .waiting(host_waiting[n]), .length(host_length_rx[11*n+10:11*n]),
+        .ev_stored(host_stored[n]), .ev_error(host_error[n]), .ev_too_long(host_too_long[n]),
+        .ev_full(host_full[n])
       );
 
       (* keep_hierarchy *)
@@ -444,6 +444,38 @@ module kd_top #(
     .ev_in_aborted(ev_in_aborted | ev_lane_aborted)
   );
 
+  // HOST FRAME REGISTERS
+  // One slave for the four channels, beside the host block.
+  wire        frames_rack;
+  wire [31:0] frames_rdata;
+
+  (* keep_hierarchy *)
+  kd_host_frames host_frames (
+    .clk(clk_core), .rst(path_rst),
+    .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_rack(frames_rack), .bus_rdata(frames_rdata),
+    .stag(ch_stag),
+    .rx_release(host_release), .rx_read_addr(host_read_addr), .rx_read_data(host_read_data),
+    .rx_waiting(host_waiting), .rx_length(host_length_rx),
+    .rx_stored(host_stored), .rx_error(host_error), .rx_too_long(host_too_long), .rx_full(host_full),
+    .tx_write(host_write), .tx_write_addr(host_write_addr), .tx_write_data(host_write_data),
+    .tx_commit(host_commit), .tx_length(host_length), .tx_admit(host_admit),
+    .host_bytes(host_bytes), .host_force(host_force), .host_clear(host_clear),
+    .tx_sent(host_sent), .tx_flushed(host_flushed)
+  );
+
+  // READ ANSWERS
+  // The answers of the slaves are ORed and registered once here, so no
+  // slave's read mux shares a cycle with the route into the host block. Every
+  // read answer is one cycle later for it.
+  reg        read_rack = 1'b0;
+  reg [31:0] read_rdata = 32'd0;
+
+  always @(posedge clk_core) begin
+    read_rack  <= sa_rack | stats_rack | frames_rack;
+    read_rdata <= sa_rdata | stats_rdata | frames_rdata;
+  end
+
   // HOST
   reg  [3:0]  ch_up_seen = 4'd0;
   wire [3:0]  ch_down = ch_up_seen & ~ch_up;
@@ -463,9 +495,7 @@ module kd_top #(
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .clk_core(clk_core), .core_rst(core_rst), .core_ready(core_ready), .pll_lock(pll_lock),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_rack(sa_rack | stats_rack | (|host_rack)),
-    .bus_rdata(sa_rdata | stats_rdata | host_rdata[31:0] | host_rdata[63:32] | host_rdata[95:64] |
-               host_rdata[127:96]),
+    .bus_rack(read_rack), .bus_rdata(read_rdata),
     .rx_present(rx_present), .ch_up(ch_up),
     .irq_set({ev_out_drop_nosa, ch_down, ev_pn_warn, ev_changeover}), .irq_level(host_waiting),
     .irq(irq), .soft_reset(soft_reset), .phy_reset_n(phy_reset_n), .pn_warn(pn_warn),

@@ -18,6 +18,7 @@ OWNERS = [
     ("client[", "client"),
     ("wan[", "wan"),
     ("host", "top"),
+    ("host_frames", "top"),
     ("mdio_client", "top"),
     ("mdio_wan", "top"),
     ("clocks", "top"),

@@ -53,23 +53,48 @@ module tb_host_path;
   wire [17:0] lane_data;
   reg         lane_ready = 1'b0;
 
-  wire        tx_write, tx_commit, tx_admit, tx_sent, tx_flushed;
+  // The registers serve four channels. Channel CH has its tap, buffers and
+  // WAN port here, and the others stay idle.
+  wire [3:0]  tx_write, tx_commit, tx_admit, host_force;
   wire [7:0]  tx_write_addr;
   wire [15:0] tx_write_data;
   wire [9:0]  tx_length;
-  wire [9:0]  backlog_bytes;
+  wire [39:0] host_bytes;
+  wire [3:0]  rx_release;
+  wire [9:0]  rx_read_addr;
+  wire [15:0] rx_read_data;
   wire        rx_waiting;
+  wire [10:0] rx_length;
+  wire        rx_stored, rx_error, rx_too_long, rx_full;
+  wire        tx_sent, tx_flushed;
+  wire [9:0]  backlog_bytes = host_bytes[10*CH +: 10];
 
-  kd_host_frames #(.CHANNEL(CH)) dut (
+  function [3:0] only_ch(input bit_value);
+    only_ch = {3'd0, bit_value} << CH;
+  endfunction
+
+  kd_host_frames dut (
     .clk(clk_core), .rst(rst),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(bus_rack), .bus_rdata(bus_rdata),
-    .stag(stag), .host_clear(host_clear), .backlog_bytes(backlog_bytes), .rx_waiting(rx_waiting),
-    .port_valid(port_valid), .port_data(port_data), .port_ready(port_ready),
-    .lane_valid(lane_valid), .lane_data(lane_data), .lane_ready(lane_ready),
+    .stag(only_ch(stag)),
+    .rx_release(rx_release), .rx_read_addr(rx_read_addr), .rx_read_data({48'd0, rx_read_data} << (16 * CH)),
+    .rx_waiting(only_ch(rx_waiting)), .rx_length({33'd0, rx_length} << (11 * CH)),
+    .rx_stored(only_ch(rx_stored)), .rx_error(only_ch(rx_error)), .rx_too_long(only_ch(rx_too_long)),
+    .rx_full(only_ch(rx_full)),
     .tx_write(tx_write), .tx_write_addr(tx_write_addr), .tx_write_data(tx_write_data),
     .tx_commit(tx_commit), .tx_length(tx_length), .tx_admit(tx_admit),
-    .tx_sent(tx_sent), .tx_flushed(tx_flushed)
+    .host_bytes(host_bytes), .host_force(host_force), .host_clear(only_ch(host_clear)),
+    .tx_sent(only_ch(tx_sent)), .tx_flushed(only_ch(tx_flushed))
+  );
+
+  kd_host_rx host_rx (
+    .clk(clk_core), .rst(rst), .stag(stag),
+    .port_valid(port_valid), .port_data(port_data), .port_ready(port_ready),
+    .lane_valid(lane_valid), .lane_data(lane_data), .lane_ready(lane_ready),
+    .release_frame(rx_release[CH]), .read_addr(rx_read_addr), .read_data(rx_read_data),
+    .waiting(rx_waiting), .length(rx_length),
+    .ev_stored(rx_stored), .ev_error(rx_error), .ev_too_long(rx_too_long), .ev_full(rx_full)
   );
 
   // The WAN port is used for its TX side. Its RX clock never runs.
@@ -88,8 +113,8 @@ module tb_host_path;
     .tx_commit(1'b0), .tx_drop(1'b0), .tx_ok(tx_ok), .tx_words(), .tx_released(),
     .tx_published(), .tx_publish_hold(1'b0),
     .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(), .mac_addr(48'd0),
-    .host_write(tx_write), .host_write_addr(tx_write_addr), .host_write_data(tx_write_data),
-    .host_commit(tx_commit), .host_length(tx_length), .host_admit(tx_admit),
+    .host_write(tx_write[CH]), .host_write_addr(tx_write_addr), .host_write_data(tx_write_data),
+    .host_commit(tx_commit[CH]), .host_length(tx_length), .host_admit(tx_admit[CH]),
     .host_flushed(tx_flushed),
     .ev_rx_frame(), .ev_rx_fcs(), .ev_rx_runt(), .ev_rx_long(), .ev_rx_overflow(), .ev_rx_pause(),
     .ev_tx_frame(ev_tx_frame), .ev_tx_host(tx_sent), .ev_tx_underrun(), .ev_tx_pause(),
@@ -268,7 +293,7 @@ module tb_host_path;
           wrong = wrong + 1;
       end
       check({name, ": buffer holds the frame"}, wrong == 0);
-      check({name, ": buffer read answered in 5 cycles"}, rack_cycles == 5);
+      check({name, ": buffer read answered in 6 cycles"}, rack_cycles == 6);
     end
   endtask
 
@@ -426,7 +451,7 @@ module tb_host_path;
       bad_expected = bad_expected + 1;
       if (core) begin
         rst <= 1'b1;
-        repeat (30) @(posedge clk_core);
+        repeat (40) @(posedge clk_core);
         rst <= 1'b0;
       end else begin
         tx_rst <= 1'b1;
@@ -439,7 +464,7 @@ module tb_host_path;
   initial begin
     for (i = 0; i < 2048; i = i + 1)
       frame[i] = 8'h00;
-    repeat (20) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
     rst <= 1'b0;
     repeat (5) @(posedge clk_tx);
     tx_rst <= 1'b0;
@@ -456,9 +481,13 @@ module tb_host_path;
       check("reset: counter zero", value === 32'd0);
     end
     bus_read(16'h0200 + 16'h0010 * (CH - 1) + 4, value);
-    check("another channel's registers are not answered", rack_cycles == 0);
-    bus_read(RX_BUF - 16'h0200, value);
-    check("another channel's buffer is not answered", rack_cycles == 0);
+    check("another channel's counter reads zero", rack_cycles == 2 && value === 32'd0);
+    bus_read(REGS + 4'hB, value);
+    check("offset 0xB is not answered", rack_cycles == 0);
+    bus_read(16'h0240, value);
+    check("0x0240 is not answered", rack_cycles == 0);
+    bus_read(RX_BUF + 500, value);
+    check("HOST_RX_BUF word 500 is not answered", rack_cycles == 0);
     bus_read(TX_BUF, value);
     check("HOST_TX_BUF is not read", rack_cycles == 0);
 
@@ -744,7 +773,7 @@ module tb_host_path;
     bus_write(REGS + TX_CTRL, 64);
     repeat (50) @(posedge clk_core);
     rst <= 1'b1;
-    repeat (30) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
     rst <= 1'b0;
     host_clear = 1'b1;
     repeat (3000) @(posedge clk_core);

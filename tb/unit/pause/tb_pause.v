@@ -37,6 +37,7 @@ module tb_pause;
   wire        publish_hold;
   reg         client_flushed = 1'b0;
   reg         host_commit = 1'b0;
+  reg         host_force = 1'b0;
   reg  [9:0]  host_bytes = 10'd0;
   wire        host_clear;
 
@@ -46,7 +47,7 @@ module tb_pause;
     .lane_in(lane_in), .lane_in_ctl(lane_in_ctl), .lane_out(lane_out), .lane_out_ctl(lane_out_ctl),
     .wan_sent(wan_sent), .lane_drop(lane_drop), .hold_released(hold_released), .hold_published(hold_published),
     .pause_sent(pause_sent), .client_pause(client_pause), .pause_busy(pause_busy),
-    .client_flushed(client_flushed), .host_commit(host_commit), .host_bytes(host_bytes),
+    .client_flushed(client_flushed), .host_commit(host_commit), .host_force(host_force), .host_bytes(host_bytes),
     .pause_req(pause_req), .pause_quanta(pause_quanta), .publish_hold(publish_hold),
     .host_clear(host_clear)
   );
@@ -189,6 +190,9 @@ module tb_pause;
       end
       words_history[0] = 2 * buffer_words + 2 * wan_words +
                          (buffer_frames + (buffer_words != 0)) * (sci ? 56 : 48);
+      // A host frame's term is taken from the unit, one stage in, and its
+      // entry is checked on its own below.
+      words_history[1] = words_history[1] + dut.host_term;
       released_history[0] = hold_released;
       published_history[0] = hold_published;
       for (k = 5; k > 0; k = k - 1)
@@ -347,6 +351,15 @@ module tb_pause;
     begin
       @(posedge clk) wan_sent <= 1'b1;
       @(posedge clk) wan_sent <= 1'b0;
+    end
+  endtask
+
+  // A host frame committed on the WAN port with its term of B
+  task commit_host(input integer bytes);
+    begin
+      host_bytes = bytes;
+      @(posedge clk) host_commit <= 1'b1;
+      @(posedge clk) host_commit <= 1'b0;
     end
   endtask
 
@@ -608,21 +621,20 @@ module tb_pause;
     check("the lag falls once the client TX reads again", dut.work_real - dut.work_plain < lag_then);
     hold_released = 13'd0;
 
-    // A host frame's term of B, and the egress frames ahead of it: those of
-    // the PAUSE buffer, one more for its words, and those in the lane, taken
-    // 96 cycles after the commit. Each leaves by the WAN, a drop or a flush.
+    // A host frame's term enters B where B + G W and the term stay below T,
+    // and the egress frames ahead of it are taken 96 cycles after the entry:
+    // those of the PAUSE buffer, one more for its words, and those in the
+    // lane. Each leaves by the WAN, a drop or a flush.
     wait_cycles(20000);
-    host_bytes = 10'd124;
-    wait_cycles(10);
-    check("host frame term in B", dut.backlog == 124);
-    host_bytes = 10'd0;
     wan_words = 11'd50;
     buffer_words = 13'd100;
     buffer_frames = 8'd2;
     frame_end;
-    @(posedge clk) host_commit <= 1'b1;
-    @(posedge clk) host_commit <= 1'b0;
-    wait_cycles(20);
+    commit_host(124);
+    wait_cycles(10);
+    check("host frame term in B once it fits", dut.backlog == 200 + 100 + 4 * 48 + 124 &&
+          dut.host_entered);
+    wait_cycles(10);
     check("no clear before the count is taken", host_clear == 1'b0);
     wait_cycles(90);
     check("four frames ahead of the host frame", dut.ahead == 4 && host_clear == 1'b0);
@@ -638,17 +650,36 @@ module tb_pause;
     pulse_sent;
     wait_cycles(5);
     check("clear once none is ahead", dut.ahead == 0 && host_clear == 1'b1);
-    @(posedge clk) host_commit <= 1'b1;
-    @(posedge clk) host_commit <= 1'b0;
-    wait_cycles(2);
-    check("a new commit lowers the clear", host_clear == 1'b0);
-    frame_end;
-    frame_end;
-    wait_cycles(120);
-    check("two frames in the lane ahead", dut.ahead == 2 && host_clear == 1'b0);
+    host_bytes = 10'd0;
+    wait_cycles(5);
+    check("term leaves B when the frame is done", dut.backlog == 2 * 50 && !dut.host_entered);
     wan_words = 11'd0;
     wait_cycles(150);
-    check("count cleared when the channel has been quiet", dut.ahead == 0 && host_clear == 1'b1);
+
+    // A term that would lift B past T waits, and the backstop enters it
+    wan_words = 11'd790;
+    wait_cycles(10);
+    commit_host(536);
+    wait_cycles(200);
+    check("a term that does not fit waits", !dut.host_entered && dut.host_wanted && dut.backlog == 1580 &&
+          host_clear == 1'b0);
+    wan_words = 11'd500;
+    wait_cycles(10);
+    check("the term enters once it fits", dut.host_entered && dut.backlog == 1000 + 536);
+    host_bytes = 10'd0;
+    wan_words = 11'd790;
+    wait_cycles(20);
+    commit_host(536);
+    wait_cycles(20);
+    check("waits again", !dut.host_entered);
+    host_force = 1'b1;
+    wait_cycles(5);
+    check("the backstop enters the term", dut.host_entered && dut.backlog == 1580 + 536);
+    host_force = 1'b0;
+    host_bytes = 10'd0;
+    wan_words = 11'd0;
+    wait_cycles(150);
+    check("count cleared when the channel has been quiet", dut.ahead == 0);
 
     wait_cycles(10000);
     check("every request's quanta match the model", bad_quanta == 0);
