@@ -227,13 +227,26 @@ pause_busy          out   core    a request is pending, or the TX side is in
                                   reset
 mac_addr[47:0]      in    core    source address of PAUSE frames. Quasi-static:
                                   changed only while the channel is disabled
+host_write,         in    core    WAN port only: write port of the host TX
+host_write_addr                   buffer, one halfword per cycle
+[7:0],
+host_write_data
+[15:0]
+host_commit         in    core    WAN port only: pulse, send the host frame of
+                                  ``host_length[9:0]`` bytes without FCS; held
+                                  until the frame is sent or discarded
+host_admit          in    core    WAN port only: the host frame may start
+host_flushed        out   core    WAN port only: pulse, a tx reset discarded the
+                                  host frame
+ev_tx_host          out   core    WAN port only: pulse, a host frame was sent
 ev_*                out   core    one-cycle event pulses, see below
 =================== ===== ======= =================================================
 
 Events, one per port counter: ``ev_rx_frame`` (frame published with good
 END), ``ev_rx_fcs`` (FCS error or RX_ER), ``ev_rx_runt``, ``ev_rx_long``,
-``ev_rx_overflow``, ``ev_rx_pause``, ``ev_tx_frame`` (every data frame sent,
-aborted ones included), ``ev_tx_underrun``, ``ev_tx_pause``,
+``ev_rx_overflow``, ``ev_rx_pause``, ``ev_tx_frame`` (every data frame of the
+TX FIFO sent, aborted ones included, never a host frame), ``ev_tx_underrun``,
+``ev_tx_pause``,
 ``ev_rx_clock_lost``, ``ev_rx_flushed`` and ``ev_tx_flushed``. The first nine
 cross to the core by a toggle synchronizer, and the last three are raised in
 the core domain. Events of one kind are at least one minimum frame apart,
@@ -284,9 +297,14 @@ TX commit bits (client)         core to tx   LUT RAM, written before  write to r
                                              publishes the frame
 PAUSE request and quanta        core to tx   ``kd_handshake``         bundle < 8 ns
 PAUSE honour quanta             rxc to tx    ``kd_handshake``         bundle < 8 ns
+Host TX buffer data             core, tx     EBR, read after commit   none
+Host frame commit and length    core to tx   ``kd_handshake``, never  bundle < 8 ns
+                                             dropped at the tx side
+Core reset and host admission   core to tx   ``kd_sync``              none
+Host frame discarded            tx to core   ``kd_pulse_sync``        none
 ``mac_addr``                    core to tx   quasi-static register    none
 RX events (6)                   rxc to core  ``kd_pulse_sync``        none
-TX events (3)                   tx to core   ``kd_pulse_sync``        none
+TX events (3), host frame sent  tx to core   ``kd_pulse_sync``        none
 =============================== ============ ======================== ===================
 
 A bundle is bounded by one destination period and a gray pointer by one
@@ -883,15 +901,19 @@ bus_rd              m->s  one-cycle read strobe
 bus_addr[15:0]      m->s  word address
 bus_wdata[31:0]     m->s
 bus_rack            s->m  one-cycle acknowledge of a read, at most 4 cycles
-                          after ``bus_rd``, only from the block that owns the
-                          address
+                          after ``bus_rd`` at the slave (6 for a host RX
+                          buffer), only from the block that owns the address
 bus_rdata[31:0]     s->m  valid with ``bus_rack``, zero otherwise, so the
                           master can OR all blocks
 =================== ===== ===================================================
 
-A read that no block acknowledges within 8 cycles returns zero. Address
-ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF,
-``kd_stats`` 0x0400 to 0x07FF.
+``kd_top`` ORs the answers of the slaves and registers them once before they
+reach ``kd_host``, so every answer arrives one cycle after the slave gives
+it. A read that no answer reaches within 8 cycles returns zero. Address
+ranges: ``kd_host`` 0x0000 to 0x000F, ``kd_sa_table`` 0x0010 to 0x03FF
+except 0x0200 to 0x023F, ``kd_stats`` 0x0400 to 0x07FF, and
+``kd_host_frames`` 0x0200 to 0x023F, 0x0800 to 0x09FF (writes only) and
+0x1000 to 0x17FF.
 
 Core readiness
 --------------
@@ -915,7 +937,8 @@ Every port's RX stream reaches its lane through a register slice
 slice adds one cycle to the stream, keeps full rate, and is reset by
 ``path_rst``. The PAUSE controller counts the words the port hands to the
 slice. The floorplan leaves the slices unconstrained, so they are placed
-between port and lane.
+between port and lane. A WAN port's stream passes its channel's
+``kd_host_rx`` on the way to the slice.
 
 Clocks ``kd_clocks``
 ~~~~~~~~~~~~~~~~~~~~
@@ -971,6 +994,7 @@ bus_*               --    core    master side of the register bus; ``bus_rack``
 rx_present[7:0]     in    core    from the clock monitors, for ``STATUS``
 ch_up[3:0]          in    core    for ``STATUS``
 irq_set[15:0]       in    core    one-cycle pulses setting ``IRQ_STATUS`` bits
+irq_level[3:0]      in    core    levels shown as ``IRQ_STATUS[19:16]``
 irq                 out   core    registered OR of the enabled status bits
 soft_reset          out   core    pulse on a write of 1 to ``CONTROL[0]``
 phy_reset_n[7:0]    out   core    ``PHY_RESET_N``
@@ -983,7 +1007,8 @@ mdio_rdata[31:0]
 
 ``kd_top`` drives ``irq_set`` with ``{ev_out_drop_nosa, channel down,
 ev_pn_warn, ev_changeover}``, where channel down is the falling edge of
-``ch_up``.
+``ch_up``, and ``irq_level`` with the frame waiting bits of the four
+``kd_host_rx``.
 
 MDIO ``kd_mdio``
 ~~~~~~~~~~~~~~~~
@@ -1024,7 +1049,8 @@ lane_in,            in    core    egress lane input word of the channel
 lane_in_ctl                       (``rx_valid`` and ``rx_ready``)
 lane_out,           in    core    egress lane output word of the channel
 lane_out_ctl                      (``tx_valid``)
-wan_sent            in    core    ``ev_tx_frame`` of the WAN port
+wan_sent            in    core    ``ev_tx_frame`` of the WAN port, host frames
+                                  excluded
 lane_drop           in    core    frame dropped at its SA request
 hold_released       in    core    ``tx_released`` of the client port
 hold_published      in    core    ``tx_published`` of the client port
@@ -1034,6 +1060,14 @@ pause_busy          in    core    from the client port
 pause_req,          out   core    to the client port
 pause_quanta[15:0]
 publish_hold        out   core    ``tx_publish_hold`` of the client port
+client_flushed      in    core    ``ev_rx_flushed`` of the client port
+host_commit         in    core    pulse, a host frame was committed on the WAN
+                                  port
+host_force          in    core    the host frame has waited 2^15 cycles
+host_bytes[9:0]     in    core    ``max(length, 60) + 24`` while a host frame is
+                                  committed, otherwise 0
+host_clear          out   core    no egress frame that began before the last
+                                  host commit is ahead of the host frame
 =================== ===== ======= =================================================
 
 Lane bytes are counted as bytes taken minus bytes written, held at zero. The
@@ -1050,3 +1084,104 @@ pointer (``hold_published`` less ``hold_released``) has stood still for
 ``HELD_CYCLES`` with words released, and falls again once it moves, both
 about five cycles after the inputs. Time inside the unit is counted in
 thirds of a byte time, 4 per core cycle.
+
+``host_commit``, ``host_force`` and ``host_bytes`` are registered on entry.
+The term enters the backlog in the first cycle after the commit in which
+``B + G W`` of the request rule plus the term is below the threshold, or in
+the cycle after ``host_force`` rises, and leaves it when ``host_bytes``
+returns to zero. The count of frames ahead is taken 96 cycles after the
+entry from the figures of the backlog, and ``host_clear`` is low from the
+second cycle after ``host_commit`` until the count has been taken and is
+zero.
+
+Host frames ``kd_host_frames`` and ``kd_host_rx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host frame path has one register slave for the four channels,
+``kd_host_frames``, beside the host block in the top strip, and per channel
+a ``kd_host_rx`` in the WAN generate block of ``kd_top``, which holds the WAN
+RX tap ``kd_host_tap`` and the host RX buffer (one EBR, 1,024 halfwords). The
+host TX buffer and its reader ``kd_host_tx`` sit in the WAN ``kd_port``, next
+to the MAC TX. Buses carry channel ``c`` in slice ``c``.
+
+=================== ===== ======= =================================================
+Port                Dir   Clock   Meaning
+=================== ===== ======= =================================================
+clk, rst            in    core    ``clk_core`` and ``path_rst``
+bus_*               --    core    register bus slave, 0x0200 to 0x023F, 0x0800 to
+                                  0x09FF (writes only) and 0x1000 to 0x17FF
+stag[3:0]           in    core    ``CH_CONTROL[5]``
+rx_release[3:0]     out   core    pulse, ``HOST_RX_CTRL[0]`` written with 1
+rx_read_addr[9:0]   out   core    halfword address, to every host RX buffer
+rx_read_data[63:0]  in    core    from the host RX buffers
+rx_waiting[3:0],    in    core    frame waiting and its length, from the taps
+rx_length[43:0]
+rx_stored[3:0],     in    core    pulses from the taps, for the counters
+rx_error[3:0],
+rx_too_long[3:0],
+rx_full[3:0]
+tx_write[3:0],      out   core    to ``host_write`` of the WAN ports; the address
+tx_write_addr[7:0],               and data are shared
+tx_write_data
+[15:0]
+tx_commit[3:0],     out   core    to ``host_commit`` of the WAN ports and the
+tx_length[9:0]                    PAUSE controllers; the length is shared
+tx_admit[3:0]       out   core    to ``host_admit``: ``host_clear`` from 16
+                                  cycles after the commit, or 2^15 cycles
+host_bytes[39:0],   out   core    to the PAUSE controllers
+host_force[3:0]
+host_clear[3:0]     in    core    from the PAUSE controllers
+tx_sent[3:0],       in    core    ``ev_tx_host`` and ``host_flushed`` of the WAN
+tx_flushed[3:0]                   ports
+=================== ===== ======= =================================================
+
+``kd_host_rx`` has ``clk``, ``rst`` and ``stag`` of its channel, the WAN RX
+stream on both sides (``port_*`` from the port, ``lane_*`` towards the
+register slice), ``release_frame``, ``read_addr`` and ``read_data`` (two
+cycles after the address), ``waiting``, ``length`` and the four event pulses.
+
+Every input from the WAN strip and the PAUSE logic is registered on entry to
+``kd_host_frames``. A register read is acknowledged 2 cycles after
+``bus_rd``, and a read of a host RX buffer 6 cycles after: the two halfwords
+are read in consecutive cycles from the entry register, which holds the
+address until the next access, and their answers are registered as they
+arrive from the WAN strip. Write-only and unused offsets and buffer words from
+500 on are not acknowledged, so they read zero after the bus time-out. The 28
+counters are kept in distributed RAM, eight words per channel, with one
+incrementer, which takes the lowest counter with an event due in every other
+cycle that no register read needs the RAM. A counter thus lags its event by
+some cycles, and a core reset zeroes the RAM in its first 33 cycles. A
+``HOST_TX_BUF`` word is written into the host TX buffer as two halfwords in
+the two cycles after its entry register. The tag and EtherType fields at
+bytes 12, 16 and 20 are compared as they are written, and the commit is
+checked from them and from length compares made ahead of the entry register,
+so busy is set in the cycle after the entry register.
+
+The tap ``kd_host_tap`` reads every frame of the WAN RX FIFO through a
+one-word input stage into a 16-word head buffer in distributed RAM. It parses
+the tags in clear that ``stag`` allows and decides at the EtherType, or at
+the frame's END if that comes first. A lane frame then leaves from the head
+buffer in order, one word per cycle, and an EAPOL frame's words are written
+into the host RX buffer at one per cycle. The head of a frame waits for its
+decision, at most the HEAD and 11 data words. Routes are kept per frame
+parity, and the buffer takes no third frame's HEAD while two ENDs are held.
+The ready towards the FIFO is a register. Once a frame is known to be EAPOL
+the tap takes words only while at most two are held, so the frame's END
+leaves the head buffer within two cycles of entering it. The full, error and
+length decisions count as in the specification, full at the frame's HEAD and
+the others at its END.
+
+The reader ``kd_host_tx`` takes a commit through ``kd_handshake`` into
+``clk_tx``, reads the host TX buffer two cycles ahead of the MAC TX into
+three slots, and adds the END itself. A registered select gives the MAC TX
+either the TX FIFO's words or the reader's, and changes only while neither
+stream is inside a frame and no word is taken. It turns to the host frame
+when the frame is committed and admitted and its first word is ready, and
+back when the frame has been sent or discarded. The FIFO's ready is the MAC
+TX's ready gated by the select. ``ev_frame`` of the MAC TX is split by the
+source of the frame it ends, so ``ev_tx_frame`` and ``ev_tx_host`` never count
+the same frame. The first cycle of a tx reset discards a committed frame and
+raises ``host_flushed``. A commit that arrives during the tx reset is kept and
+sent after it. A core reset, seen through ``kd_sync``, discards the frame, and
+if the MAC TX is inside it the reader ends it with an END whose good bit is
+clear.
