@@ -9,6 +9,9 @@ FCS_BYTES = 4
 PAD_BYTES = 60
 PUBLISH_BYTES = 32       # WAN TX FIFO publishes a frame after 16 words
 HOLD_LIMIT_WORDS = 3016  # a frame starts only below this hold buffer fill
+HOST_TX_MIN_BYTES = 14   # host frame lengths, without FCS
+HOST_TX_MAX_BYTES = 512
+HOST_RX_MAX_BYTES = 2000  # with FCS
 PORTS = 8
 CHANNELS = 4
 WORD = 0xFFFFFFFF
@@ -24,6 +27,19 @@ class SecureAssociation:
         self.an = 0
 
 
+class HostPath:
+    """The host frame buffers of one channel and their counters."""
+
+    def __init__(self):
+        self.tx_buffer = bytearray(4 * reg.HOST_TX_BUF_WORDS)
+        self.tx_result = reg.HOST_NONE
+        self.commits = 0
+        self.rx_buffer = bytearray(4 * reg.HOST_RX_BUF_WORDS)
+        self.rx_waiting = False
+        self.rx_length = 0
+        self.counters = dict.fromkeys(reg.HOST_COUNTERS, 0)
+
+
 class Channel:
     def __init__(self):
         self.control = 0
@@ -37,6 +53,7 @@ class Channel:
         self.tx_current = 0
         self.up = False
         self.stats = dict.fromkeys(reg.CHANNEL_COUNTERS, 0)
+        self.host = HostPath()
 
     @property
     def offset(self):
@@ -54,6 +71,7 @@ class Framer:
         self.trace = []
         self._clock = [True] * PORTS
         self._output = [[] for _ in range(PORTS)]
+        self._host_output = [[] for _ in range(CHANNELS)]
         self._held = [False] * CHANNELS
         self._core_reset()
 
@@ -102,8 +120,13 @@ class Framer:
             channel.up = up
 
     @property
+    def irq_status(self):
+        waiting = sum(int(channel.host.rx_waiting) << index for index, channel in enumerate(self.channels))
+        return self._irq_status | (waiting << reg.IRQ_HOST_RX)
+
+    @property
     def irq(self):
-        return bool(self._irq_status & self._irq_enable)
+        return bool(self.irq_status & self._irq_enable)
 
     @property
     def pn_warn(self):
@@ -121,6 +144,8 @@ class Framer:
         elif addr < reg.CHANNEL_BASE + CHANNELS * reg.CHANNEL_STRIDE:
             channel, offset = divmod(addr - reg.CHANNEL_BASE, reg.CHANNEL_STRIDE)
             self._write_channel(self.channels[channel], offset, value)
+        elif reg.host_channel(addr) is not None:
+            self._write_host(addr, value)
 
     def read(self, addr):
         addr &= 0xFFFF
@@ -138,6 +163,8 @@ class Framer:
             port, offset = divmod(addr - reg.PORT_BASE, reg.PORT_STRIDE)
             if offset < len(reg.PORT_COUNTERS):
                 return self.ports[port][reg.PORT_COUNTERS[offset]] & WORD
+        if reg.host_channel(addr) is not None:
+            return self._read_host(addr)
         return 0
 
     def _write_global(self, addr, value):
@@ -146,7 +173,7 @@ class Framer:
         elif addr == reg.IRQ_STATUS:
             self._irq_status &= ~value
         elif addr == reg.IRQ_ENABLE:
-            self._irq_enable = value & 0xFFFF
+            self._irq_enable = value & reg.IRQ_MASK
         elif addr == reg.PHY_RESET_N:
             self._phy_reset_n = value & 0xFF
         elif addr == reg.PN_WARN_LO:
@@ -162,7 +189,7 @@ class Framer:
             up = sum(int(channel.up) << index for index, channel in enumerate(self.channels))
             return 0x3 | (clocks << 2) | (up << 10)
         if addr == reg.IRQ_STATUS:
-            return self._irq_status
+            return self.irq_status
         if addr == reg.IRQ_ENABLE:
             return self._irq_enable
         if addr == reg.PHY_RESET_N:
@@ -252,6 +279,134 @@ class Framer:
         self._latch = value >> 32
         self._latch_address = addr
         return value & WORD
+
+    # HOST FRAME REGISTERS
+
+    def _write_host(self, addr, value):
+        index = reg.host_channel(addr)
+        host = self.channels[index].host
+        if addr >= reg.HOST_RX_BUF:
+            return
+        if addr >= reg.HOST_TX_BUF:
+            word = addr - reg.HOST_TX_BUF - reg.HOST_TX_BUF_STRIDE * index
+            if word < reg.HOST_TX_BUF_WORDS:
+                host.tx_buffer[4 * word:4 * word + 4] = value.to_bytes(4, "big")
+            return
+        offset = addr - reg.host_register(index, 0)
+        if offset == reg.HOST_TX_CTRL:
+            self._host_commit(index, value & reg.HOST_LENGTH_MASK)
+        elif offset == reg.HOST_RX_CTRL and value & 1 and host.rx_waiting:
+            host.rx_waiting = False
+            self.trace.append({"event": "host_release", "channel": index, "length": host.rx_length})
+
+    def _read_host(self, addr):
+        index = reg.host_channel(addr)
+        host = self.channels[index].host
+        if addr >= reg.HOST_RX_BUF:
+            word = addr - reg.HOST_RX_BUF - reg.HOST_RX_BUF_STRIDE * index
+            if word >= reg.HOST_RX_BUF_WORDS:
+                return 0
+            return int.from_bytes(host.rx_buffer[4 * word:4 * word + 4], "big")
+        if addr >= reg.HOST_TX_BUF:
+            return 0
+        offset = addr - reg.host_register(index, 0)
+        if offset == reg.HOST_TX_STAT:
+            return host.tx_result << reg.HOST_RESULT_SHIFT
+        if offset == reg.HOST_RX_STAT:
+            return reg.HOST_RX_WAITING | (host.rx_length << reg.HOST_RX_LENGTH_SHIFT) if host.rx_waiting else 0
+        counter = offset - reg.HOST_COUNTER_BASE
+        if 0 <= counter < len(reg.HOST_COUNTERS):
+            return host.counters[reg.HOST_COUNTERS[counter]] & WORD
+        return 0
+
+    def host_rx_bytes(self, addr):
+        """Bytes of a HOST_RX_BUF word that belong to the frame waiting, as a
+        mask of the word. Bytes past its length are left from earlier frames."""
+        index = reg.host_channel(addr)
+        host = self.channels[index].host
+        word = addr - reg.HOST_RX_BUF - reg.HOST_RX_BUF_STRIDE * index
+        if not host.rx_waiting or addr < reg.HOST_RX_BUF:
+            return 0
+        valid = max(0, min(4, host.rx_length - 4 * word))
+        return (0xFFFFFFFF << (32 - 8 * valid)) & WORD if valid else 0
+
+    def host_frames_out(self, channel):
+        """Host frames sent on the channel's WAN port since the last call, in
+        clear and padded as the MAC TX sends them, each with the number of its
+        commit since the last core reset."""
+        frames, self._host_output[channel] = self._host_output[channel], []
+        return frames
+
+    def host_takes(self, channel, data):
+        """True when a WAN frame of the channel goes to its host RX buffer."""
+        stag = self.channels[channel].control & reg.CONTROL_STAG
+        return sectag.eapol_header(bytes(data), stag) is not None
+
+    def _host_commit(self, index, length):
+        channel = self.channels[index]
+        host = channel.host
+        frame = bytes(host.tx_buffer[:length])
+        header = sectag.eapol_header(frame, channel.control & reg.CONTROL_STAG)
+        if not HOST_TX_MIN_BYTES <= length <= HOST_TX_MAX_BYTES:
+            result = reg.HOST_REFUSED_LENGTH
+        elif header is None:
+            result = reg.HOST_REFUSED_LENGTH if self._host_short(frame, channel) else reg.HOST_REFUSED_TYPE
+        else:
+            result = reg.HOST_SENT
+        host.commits += 1
+        host.tx_result = result
+        record = {"event": "host_commit", "channel": index, "length": length, "result": result,
+                  "commit": host.commits}
+        self.trace.append(record)
+        if result != reg.HOST_SENT:
+            host.counters["HostTxRefused"] += 1
+            return
+        if len(frame) < PAD_BYTES:
+            frame += bytes(PAD_BYTES - len(frame))
+        self._host_output[index].append((frame, host.commits))
+        host.counters["HostTxFrames"] += 1
+        self.ports[index + 4]["TxFrames"] += 1
+
+    @staticmethod
+    def _host_short(frame, channel):
+        """True when frame ends before the EtherType after its tags in clear."""
+        position = sectag.ADDRESS_BYTES
+        tpids = (sectag.ETHERTYPE_STAG, sectag.ETHERTYPE_VLAN) if channel.control & reg.CONTROL_STAG \
+            else (sectag.ETHERTYPE_VLAN,)
+        for tpid in tpids:
+            if int.from_bytes(frame[position:position + 2], "big") == tpid:
+                position += sectag.TAG_BYTES
+        return len(frame) < position + 2
+
+    def host_tx_flushed(self, channel, commit):
+        """The host frame of a commit, which a tx reset of the WAN port
+        discarded before its last FCS byte. It counts as HostTxFlushed, not as
+        a frame sent, and a later commit keeps its own result."""
+        host = self.channels[channel].host
+        last = commit == host.commits
+        host.counters["HostTxFrames"] -= 1
+        host.counters["HostTxFlushed"] += 1
+        self.ports[channel + 4]["TxFrames"] -= 1
+        if last:
+            host.tx_result = reg.HOST_DISCARDED
+        self.trace.append({"event": "host_tx_flushed", "channel": channel, "commit": commit})
+
+    def _host_rx(self, index, data, good, record):
+        host = self.channels[index].host
+        if host.rx_waiting:
+            result = "HostRxFull"
+        elif not good:
+            result = "HostRxErrors"
+        elif len(data) + FCS_BYTES > HOST_RX_MAX_BYTES:
+            result = "HostRxTooLong"
+        else:
+            result = "HostRxFrames"
+            host.rx_buffer[:len(data)] = data
+            host.rx_length = len(data)
+            host.rx_waiting = True
+        host.counters[result] += 1
+        record["result"] = result
+        record["host"] = True
 
     # SA COMMANDS
 
@@ -486,7 +641,9 @@ class Framer:
         return record, data, good
 
     def _lane(self, port, data, good, record, cut=False):
-        if port < 4:
+        if port >= 4 and self.host_takes(port - 4, data):
+            self._host_rx(port - 4, data, good, record)
+        elif port < 4:
             self._egress(port, data, good, record, cut)
         else:
             self._ingress(port - 4, data, good, record)

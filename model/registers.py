@@ -41,6 +41,8 @@ IRQ_CHANGEOVER = 0
 IRQ_PN_WARN = 4
 IRQ_DOWN = 8
 IRQ_NO_SA = 12
+IRQ_HOST_RX = 16
+IRQ_MASK = 0xFFFFF
 
 # CHANNEL REGISTERS
 CHANNEL_BASE = 0x0100
@@ -66,6 +68,42 @@ CONTROL_SCI = 0x08
 CONTROL_REPLAY = 0x10
 CONTROL_STAG = 0x20
 CONTROL_MASK = 0x3F
+
+# HOST FRAMES
+HOST_BASE = 0x0200
+HOST_STRIDE = 0x10
+HOST_TX_CTRL = 0x0
+HOST_TX_STAT = 0x1
+HOST_RX_STAT = 0x2
+HOST_RX_CTRL = 0x3
+HOST_COUNTERS = (
+    "HostTxFrames",
+    "HostTxRefused",
+    "HostTxFlushed",
+    "HostRxFrames",
+    "HostRxErrors",
+    "HostRxTooLong",
+    "HostRxFull",
+)
+HOST_COUNTER_BASE = 0x4
+HOST_TX_BUF = 0x0800
+HOST_TX_BUF_STRIDE = 0x80
+HOST_TX_BUF_WORDS = 128
+HOST_RX_BUF = 0x1000
+HOST_RX_BUF_STRIDE = 0x200
+HOST_RX_BUF_WORDS = 500
+
+HOST_LENGTH_MASK = 0x3FF
+HOST_TX_BUSY = 0x1
+HOST_RESULT_SHIFT = 1
+HOST_RX_WAITING = 0x1
+HOST_RX_LENGTH_SHIFT = 16
+
+HOST_NONE = 0
+HOST_SENT = 1
+HOST_REFUSED_TYPE = 2
+HOST_REFUSED_LENGTH = 3
+HOST_DISCARDED = 4
 
 # STATISTICS
 STATS_BASE = 0x0400
@@ -117,6 +155,25 @@ def channel_counter(channel, name):
 
 def port_counter(port, name):
     return PORT_BASE + PORT_STRIDE * port + PORT_COUNTERS.index(name)
+
+
+def host_register(channel, offset):
+    return HOST_BASE + HOST_STRIDE * channel + offset
+
+
+def host_counter(channel, name):
+    return host_register(channel, HOST_COUNTER_BASE + HOST_COUNTERS.index(name))
+
+
+def host_channel(addr):
+    """Channel of a host frame register or buffer word, or None."""
+    if HOST_BASE <= addr < HOST_BASE + 4 * HOST_STRIDE:
+        return (addr - HOST_BASE) // HOST_STRIDE
+    if HOST_TX_BUF <= addr < HOST_TX_BUF + 4 * HOST_TX_BUF_STRIDE:
+        return (addr - HOST_TX_BUF) // HOST_TX_BUF_STRIDE
+    if HOST_RX_BUF <= addr < HOST_RX_BUF + 4 * HOST_RX_BUF_STRIDE:
+        return (addr - HOST_RX_BUF) // HOST_RX_BUF_STRIDE
+    return None
 
 
 def sa_command(command, channel, slot):

@@ -4,6 +4,7 @@ ETHERTYPE_MACSEC = 0x88E5
 ETHERTYPE_VLAN = 0x8100
 ETHERTYPE_STAG = 0x88A8
 ETHERTYPE_MAC_CONTROL = 0x8808
+ETHERTYPE_EAPOL = 0x888E
 OPCODE_PAUSE = 0x0001
 
 # TCI BITS
@@ -39,6 +40,20 @@ def split_header(frame, stag=False):
                 return frame[:ADDRESS_BYTES], b"", frame[ADDRESS_BYTES:]
             position += TAG_BYTES
     return frame[:ADDRESS_BYTES], frame[ADDRESS_BYTES:position], frame[position:]
+
+
+def eapol_header(frame, stag=False):
+    """Length of DA, SA, the tags in clear and EtherType 0x888E at the start
+    of frame, or None when the frame is not a key agreement frame. A frame
+    that ends inside this header is not one either."""
+    position = ADDRESS_BYTES
+    expected = (ETHERTYPE_STAG, ETHERTYPE_VLAN) if stag else (ETHERTYPE_VLAN,)
+    for tpid in expected:
+        if int.from_bytes(frame[position:position + 2], "big") == tpid:
+            position += TAG_BYTES
+    if len(frame) < position + 2 or int.from_bytes(frame[position:position + 2], "big") != ETHERTYPE_EAPOL:
+        return None
+    return position + 2
 
 
 def short_length(secure_length):
