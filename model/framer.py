@@ -365,7 +365,6 @@ class Framer:
             frame += bytes(PAD_BYTES - len(frame))
         self._host_output[index].append((frame, host.commits))
         host.counters["HostTxFrames"] += 1
-        self.ports[index + 4]["TxFrames"] += 1
 
     @staticmethod
     def _host_short(frame, channel):
@@ -386,7 +385,6 @@ class Framer:
         last = commit == host.commits
         host.counters["HostTxFrames"] -= 1
         host.counters["HostTxFlushed"] += 1
-        self.ports[channel + 4]["TxFrames"] -= 1
         if last:
             host.tx_result = reg.HOST_DISCARDED
         self.trace.append({"event": "host_tx_flushed", "channel": channel, "commit": commit})

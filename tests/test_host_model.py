@@ -79,7 +79,8 @@ def test_host_frame_sent_in_clear(generator, length, tpids, stag):
     assert out == [(frame + bytes(max(0, 60 - len(frame))), 1)]
     assert framer.frames_out(6) == []
     only(framer, 2, HostTxFrames=1)
-    assert framer.port_counter(6, "TxFrames") == 1
+    # The WAN port's TxFrames and TxFlushed count egress frames alone.
+    assert framer.port_counter(6, "TxFrames") == 0
 
 
 def test_host_frame_takes_only_its_length(generator):
@@ -145,7 +146,7 @@ def test_host_frame_flushed_by_tx_reset(generator):
     framer.host_tx_flushed(1, commit=2)
     assert (framer.read(reg.host_register(1, reg.HOST_TX_STAT)) >> 1) & 7 == reg.HOST_DISCARDED
     only(framer, 1, HostTxFrames=1, HostTxFlushed=1)
-    assert framer.port_counter(5, "TxFrames") == 1 and framer.port_counter(5, "TxFlushed") == 0
+    assert framer.port_counter(5, "TxFrames") == 0 and framer.port_counter(5, "TxFlushed") == 0
     # A later commit keeps its own result.
     send(framer, 1, eapol(generator, 64))
     framer.host_tx_flushed(1, commit=2)

@@ -695,7 +695,7 @@ module tb_top;
   reg [31:0] word, value;
   reg [7:0] status, dummy;
   reg [7:0] raw_byte;
-  reg [31:0] read_words [0:255];
+  reg [31:0] read_words [0:511];
   integer nbits, nbytes;
   real t_start, t_quiet, t_latest;
   reg done;

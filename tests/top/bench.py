@@ -1,13 +1,16 @@
 import random
+from collections import deque
 from dataclasses import dataclass
 
 from model import registers as reg
 from model import sectag
 from model.framer import Framer
+from tests.top import bfm
 from tests.top.scenario import Scenario
 
 WORD = 0xFFFFFFFF
 ETHERTYPES = (0x0800, 0x86DD, 0x0806, 0x88B5)
+PAE_GROUP = bytes.fromhex("0180c2000003")
 
 
 @dataclass
@@ -24,17 +27,20 @@ class Bench:
     used only to predict frames that later inputs reuse, and a far end whose
     egress produces the WAN frames sent to the framer's ingress."""
 
-    def __init__(self, name, variant, seed, timeout_us=4000):
+    def __init__(self, name, variant, seed, timeout_us=4000, host=False):
         self.variant = variant
         self.xpn = variant == "XPN"
         self.pn_max = (1 << 64) - 1 if self.xpn else (1 << 32) - 1
         self.rng = random.Random(seed)
         self.s = Scenario(name, variant, seed, timeout_us)
+        if host:
+            self.s.notes["host_frames"] = True
         self.mirror = Framer(variant)
         self.peer = Framer(variant)
         self.tx_sci = [0x0012_3456_7800_0001 + (n << 24) for n in range(4)]
         self.rx_sci = [0x00AB_CDEF_0100_0001 + (n << 24) for n in range(4)]
         self.mac = [bytes([0x02, 0x00, 0x5E, 0x10, 0x20, 0x30 + n]) for n in range(4)]
+        self.host_rx = [deque() for _ in range(4)]      # EAPOL frames each host_receive expects, in order
 
     # HOST ACCESS, MIRRORED
 
@@ -176,6 +182,36 @@ class Bench:
             self.mirror.frame_in(n + 4, data, fcs_good=not badfcs)
         self.mirror.frames_out(n)
         return data
+
+    # HOST FRAMES
+
+    def eapol_frame(self, length, tagged=(), ethertype=sectag.ETHERTYPE_EAPOL):
+        """Key agreement frame of length bytes without FCS, to the PAE group
+        address: the tags with the TPIDs of tagged, the EtherType, an EAPOL
+        header of version 3 and type MKA, and a body of random bytes."""
+        tag = b"".join(tpid.to_bytes(2, "big") + self.tag_control() for tpid in tagged)
+        head = PAE_GROUP + bytes([0x02]) + self.rng.randbytes(5) + tag + ethertype.to_bytes(2, "big")
+        body = max(0, length - len(head) - 4)
+        frame = head + bytes([3, 5]) + body.to_bytes(2, "big") + self.rng.randbytes(body)
+        return frame[:length]
+
+    def eapol_in(self, n, data, gap=12, badfcs=False, cut=None, stored=True):
+        """An EAPOL frame from the far end into port n + 4. A frame marked
+        stored is the one that the next host_receive of the channel expects.
+        The frame is tagged host when the channel's setting sends it to the
+        host path, as the mirror tells."""
+        tag = {"host": True} if self.mirror.host_takes(n, data) else None
+        ident = self.s.frame(n + 4, data, gap=gap, badfcs=badfcs, cut=cut, tag=tag)
+        if stored:
+            self.host_rx[n].append(data)
+        return ident
+
+    def host_send(self, n, frame, length=None, **options):
+        return bfm.host_send(self.s, n, frame, length, **options)
+
+    def host_receive(self, n, **options):
+        """Receive the next stored EAPOL frame of channel n."""
+        return bfm.host_receive(self.s, n, len(self.host_rx[n].popleft()), **options)
 
     def pause_frame(self, quanta, source=None):
         source = source or bytes([0x02, 0x11, 0x22, 0x33, 0x44, 0x55])

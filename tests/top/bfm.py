@@ -11,6 +11,61 @@ from tests.top.scenario import Scenario, load
 STAND_IN_ID = 0x4B440100
 
 
+# HOST FRAME SEQUENCES
+# Interface document, Key agreement sequences: every access is one SPI
+# transfer, and a burst covers a buffer. The accesses are of kind host, so
+# the checker places each among the frames of its channel's WAN RX by time.
+
+HOST_STAT_MASK = 0xFFFFFFFF
+
+
+def host_words(frame):
+    data = bytes(frame) + bytes(-len(frame) % 4)
+    return [int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data), 4)]
+
+
+def host_send(s, channel, frame, length=None, timeout_us=400, result_mask=HOST_STAT_MASK):
+    """The send sequence in one: host_load, host_commit and host_wait.
+    Returns the commit's id."""
+    host_load(s, channel, frame, timeout_us, result_mask)
+    commit = host_commit(s, channel, len(frame) if length is None else length)
+    host_wait(s, channel, timeout_us, result_mask)
+    return commit
+
+
+def host_load(s, channel, frame, timeout_us=400, result_mask=HOST_STAT_MASK):
+    """Wait until the channel's host TX is not busy and write the frame into
+    its buffer. The poll compares the status with the model under
+    result_mask."""
+    host_wait(s, channel, timeout_us, result_mask)
+    return s.write(reg.HOST_TX_BUF + reg.HOST_TX_BUF_STRIDE * channel, host_words(frame), kind="host")
+
+
+def host_commit(s, channel, length):
+    return s.write(reg.host_register(channel, reg.HOST_TX_CTRL), length, kind="host")
+
+
+def host_wait(s, channel, timeout_us=400, result_mask=HOST_STAT_MASK):
+    return s.poll(reg.host_register(channel, reg.HOST_TX_STAT), reg.HOST_TX_BUSY, 0, timeout_us,
+                  compare_mask=result_mask, kind="host")
+
+
+def host_receive(s, channel, length, timeout_us=400, release=True):
+    """Wait until a frame waits in the channel's host RX buffer, read the
+    words that cover its length and release it. The poll's last read gives
+    the length, which the model compares. Returns the buffer read's id."""
+    s.poll(reg.host_register(channel, reg.HOST_RX_STAT), reg.HOST_RX_WAITING, reg.HOST_RX_WAITING, timeout_us,
+           compare_mask=HOST_STAT_MASK, kind="host")
+    read = s.read(reg.HOST_RX_BUF + reg.HOST_RX_BUF_STRIDE * channel, (length + 3) // 4, kind="host")
+    if release:
+        host_release(s, channel)
+    return read
+
+
+def host_release(s, channel):
+    return s.write(reg.host_register(channel, reg.HOST_RX_CTRL), 1, kind="host")
+
+
 def scenario(seed=21):
     rng = random.Random(seed)
     s = Scenario("bfm", "STD", seed, timeout_us=3000)
@@ -68,6 +123,14 @@ def scenario(seed=21):
         s.poll(status, 0x80000000, 0, 100)
         s.write(command, (2 << 30) | (7 << 25) | (30 << 20))
         s.poll(status, 0x80000000, 0, 100)
+
+    # BURSTS OF THE HOST BUFFERS
+    # The stand-in decodes 8 address bits, so a full HOST_TX_BUF write lands
+    # in its registers 0 to 127 and a full HOST_RX_BUF read wraps through
+    # them twice.
+    buffer = [rng.getrandbits(32) for _ in range(reg.HOST_TX_BUF_WORDS)]
+    s.write(reg.HOST_TX_BUF, buffer)
+    s.read(reg.HOST_RX_BUF, reg.HOST_RX_BUF_WORDS)
     s.barrier(idle_us=3)
     s.end()
     return s
@@ -143,8 +206,15 @@ def check(meta, results):
     else:
         writes = [c for c in commands if c["op"] == "spi_w" and c["addr"] == 0x0040][0]["values"]
         expected = [[STAND_IN_ID, 0], [1, 0xA5], [1], writes]
-        if values != expected:
+        if values[:4] != expected:
             fail(f"SPI reads {values[:3]}, expected {expected[:3]}")
+        buffer = [c for c in commands if c["op"] == "spi_w" and c["addr"] == reg.HOST_TX_BUF][0]["values"]
+        burst = values[4]
+        wrong = [index for index, word in enumerate(burst)
+                 if index % 256 < len(buffer) and word != buffer[index % 256]]
+        if len(burst) != reg.HOST_RX_BUF_WORDS or wrong:
+            fail(f"HOST_RX_BUF burst of {len(burst)} words, {len(wrong)} differ from the HOST_TX_BUF burst "
+                 f"written before it")
     statuses = [status for _, status, _, _ in r.spi_r.values()]
     if any(status != 0x03 and status != 0x83 for status in statuses):
         fail(f"SPI status bytes {statuses}")

@@ -1,7 +1,10 @@
+from dataclasses import dataclass
+
 from model import registers as reg
 from model import sectag
-from tests.top import casefile, pause_check
-from tests.top.bench import Bench
+from tests.top import bfm, casefile, pause_check
+from tests.top.bench import Bench, Sa
+from tests.top.scenario import HOST_BLOCK_WORDS, IFG_BYTES
 
 WORD = 0xFFFFFFFF
 
@@ -914,6 +917,421 @@ def case_egress_start(variant, seed=28):
     return s
 
 
+# KEY AGREEMENT FRAMES
+
+EAPOL = sectag.ETHERTYPE_EAPOL
+IRQ_HOST = 0xF << reg.IRQ_HOST_RX
+
+# Offset code, SCI, S-tag in clear
+HOST_MIXED = [(0, True, True), (1, False, False), (2, True, True), (1, True, False)]
+
+# Tags in clear of EAPOL frames that a channel takes, by its S-tag bit
+EAPOL_TAGS = {False: [(), (C_TAG,)], True: [STAG_C, (S_TAG,), (), (C_TAG,)]}
+HOST_TAGS = [EAPOL_TAGS[stag] for _, _, stag in HOST_MIXED]
+
+
+def host_bench(name, variant, seed, irq=0x0F00):
+    """A host case on HOST_MIXED with its SAs installed, and the interrupts
+    of irq and of a frame waiting for the host enabled."""
+    bench = Bench(name, variant, seed, host=True)
+    drifting_clocks(bench)
+    standard(bench, HOST_MIXED)
+    bench.write(reg.IRQ_ENABLE, irq | IRQ_HOST)
+    return bench, bench.s
+
+
+def case_host_errors(variant, seed=36):
+    """The host RX buffer full, a bad FCS, too long and largest EAPOL frames,
+    EAPOL frames behind every tag sequence with the S-tag bit set and clear,
+    EAPOL inside protected frames both ways, and host frames refused for
+    their EtherType, their tags or their length, on every channel."""
+    bench, s = host_bench("host_errors", variant, seed)
+
+    # BUFFER FULL
+    # The second and third frame meet the first in the buffer, the third with
+    # a bad FCS too, which counts as full.
+    for n in range(4):
+        bench.eapol_in(n, bench.eapol_frame(bench.rng.randrange(60, 200), HOST_TAGS[n][-1]))
+        bench.eapol_in(n, bench.eapol_frame(120), stored=False)
+        bench.eapol_in(n, bench.eapol_frame(90), badfcs=True, stored=False)
+        bench.ingress(n)
+    for n in range(4):
+        s.wait_sent(n + 4)
+    s.read(reg.IRQ_STATUS, 2)
+    s.pins()
+    bench.write(reg.IRQ_STATUS, IRQ_HOST)
+    s.read(reg.IRQ_STATUS)
+    for n in range(4):
+        bench.host_receive(n)
+        bfm.host_release(s, n)
+    s.pins()
+    s.barrier()
+    s.read_counters()
+
+    # DROPS AND TAG SEQUENCES AT THE WAN RX
+    # A frame of 2,000 bytes with FCS is the largest stored, 2,001 and 2,032
+    # are too long with a good END, and one past the WAN maximum ends with a
+    # too-long END. A runt never reaches the host path.
+    bench.eapol_in(0, bench.eapol_frame(200), badfcs=True, stored=False)
+    bench.eapol_in(0, bench.eapol_frame(40), stored=False)
+    for length in (1997, 2028, 2040):
+        bench.eapol_in(1, bench.eapol_frame(length), stored=False)
+    for n, lengths in ((0, (100,)), (1, (1996,))):
+        for length in lengths:
+            bench.eapol_in(n, bench.eapol_frame(length))
+            bench.host_receive(n)
+    for n in (2, 3):
+        for tpids in ODD_TAGS + [STAG_C, (C_TAG,), ()]:
+            data = bench.eapol_frame(bench.rng.randrange(64, 300), tpids)
+            taken = bench.mirror.host_takes(n, data)
+            bench.eapol_in(n, data, stored=taken)
+            if taken:
+                bench.host_receive(n)
+
+    # EAPOL INSIDE PROTECTED FRAMES
+    for n in range(4):
+        wan, plain = bench.wan_frame(n, plain=bench.eapol_frame(150, HOST_TAGS[n][1]))
+        bench.ingress(n, data=wan, plain=plain)
+        bench.egress(n, data=bench.eapol_frame(150, HOST_TAGS[n][1]))
+    s.barrier()
+    s.read_counters()
+
+    # REFUSED AND ODD HOST FRAMES
+    # The length field is 10 bits wide, so 0x400 + 100 commits 100 bytes.
+    for n in range(4):
+        bench.host_send(n, bench.eapol_frame(100, ethertype=0x0800))
+        bench.host_send(n, bench.eapol_frame(100, ethertype=sectag.ETHERTYPE_MACSEC))
+        bench.host_send(n, bench.eapol_frame(64), length=13)
+        bench.host_send(n, bench.eapol_frame(512), length=600)
+        bench.host_send(n, bench.eapol_frame(512))
+        bench.host_send(n, bench.eapol_frame(14))
+        bench.host_send(n, bench.eapol_frame(300))
+        bench.host_send(n, bench.eapol_frame(120), length=0x400 | 80)
+        for tpids in ODD_TAGS + [STAG_C]:
+            bench.host_send(n, bench.eapol_frame(bench.rng.randrange(64, 200), tpids))
+        bench.host_send(n, bench.eapol_frame(64, STAG_C), length=20)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def exchange(bench, n, length, turn=0):
+    """The far end's EAPOL frame received and one sent back on channel n,
+    with the tags in clear that the channel takes, in turn."""
+    tags = HOST_TAGS[n]
+    bench.eapol_in(n, bench.eapol_frame(length, tags[turn % len(tags)]))
+    bench.host_receive(n)
+    bench.host_send(n, bench.eapol_frame(length, tags[(turn + 1) % len(tags)]))
+
+
+def disabled(n):
+    """CH_CONTROL of channel n of HOST_MIXED with the enable bit clear."""
+    offset_code, sci, stag = HOST_MIXED[n]
+    return (offset_code << reg.CONTROL_OFFSET_SHIFT) | (reg.CONTROL_SCI if sci else 0) | \
+        (reg.CONTROL_STAG if stag else 0)
+
+
+def blocked_traffic(bench, count):
+    """Frames both ways on every channel while the framer holds no SA for
+    them: the far end sends under an SA that the framer does not hold."""
+    for n in range(4):
+        for _ in range(count):
+            bench.egress(n)
+            bench.ingress(n)
+
+
+def case_host_before_sa(variant, seed=32):
+    """EAPOL frames both ways on every channel before any SA is installed,
+    with channels 2 and 3 disabled, and again after a core reset while
+    egress is blocked. The host then installs the SAs and enables the
+    channels, as the interface document's sequence has it, and protected
+    traffic follows."""
+    bench = Bench("host_presa", variant, seed, host=True)
+    drifting_clocks(bench)
+    s = bench.s
+    bench.bring_up()
+    bench.write(reg.IRQ_ENABLE, 0x0F00 | IRQ_HOST)
+    for n, (offset_code, sci, stag) in enumerate(HOST_MIXED):
+        bench.channel(n, offset_code, sci, stag=stag)
+        bench.peer_install(n, "tx", 0, bench.new_sa(an=n))
+    for n in (2, 3):
+        bench.channel_write(n, reg.CH_CONTROL, disabled(n))
+    bench.wait_up(range(4))
+    s.barrier()
+
+    # NO SA YET
+    blocked_traffic(bench, 3)
+    for n in range(4):
+        exchange(bench, n, 170, turn=n)
+    blocked_traffic(bench, 3)
+    for n in range(4):
+        exchange(bench, n, 64, turn=n + 1)
+    s.barrier()
+    s.read_counters()
+
+    # CORE RESET
+    # Every channel is disabled and holds no SA, so egress is blocked.
+    s.write(reg.CONTROL, 1, kind="reset")
+    bench.mirror.soft_reset()
+    s.wait_ready(200)
+    bench.write(reg.PHY_RESET_N, 0xFF)
+    bench.write(reg.IRQ_ENABLE, 0x0F00 | IRQ_HOST)
+    bench.clocks_present()
+    for n in range(4):
+        bench.channel_write(n, reg.CH_CONTROL, disabled(n))
+    s.barrier()
+    blocked_traffic(bench, 3)
+    for n in range(4):
+        exchange(bench, n, 230, turn=n)
+    blocked_traffic(bench, 3)
+    s.barrier()
+    s.read_counters()
+
+    # SA INSTALLED AND CHANNELS ENABLED
+    for n, (offset_code, sci, stag) in enumerate(HOST_MIXED):
+        bench.install(n, "tx", 0, bench.new_sa(an=(n + 1) % 4))
+        bench.install(n, "rx", 1, bench.new_sa(an=(n + 2) % 4))
+        bench.peer_changeover(n, 1)
+        bench.channel(n, offset_code, sci, stag=stag)
+    s.barrier()
+    for n in range(4):
+        for _ in range(6):
+            bench.egress(n)
+            bench.ingress(n)
+        exchange(bench, n, 100, turn=n + 2)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def case_host_changeover(variant, seed=33):
+    """The interface document's changeover sequence on every channel with
+    traffic both ways: EAPOL exchanges during traffic, the new RX SA
+    installed and announced, the TX SA installed, then the changeover
+    mid-stream with EAPOL frames around it, the far end moving to the new SA
+    in its stream, and the old RX SA invalidated once its frames have
+    passed."""
+    bench, s = host_bench("host_changeover", variant, seed, irq=0x0F0F)
+
+    # KEY AGREEMENT DURING TRAFFIC
+    for n in range(4):
+        for _ in range(20):
+            bench.egress(n, gap=200)
+            bench.ingress(n, gap=200)
+    for n in range(4):
+        exchange(bench, n, 170, turn=n)
+    s.barrier()
+
+    # NEW SA INSTALLED FOR RECEIVE, ANNOUNCED, INSTALLED FOR TRANSMIT
+    # The new SA takes the AN that neither slot of the channel uses, PN 1,
+    # and its own SSCI in each direction.
+    fresh = []
+    for n in range(4):
+        sa = bench.new_sa(an=(n + 2) % 4)
+        bench.install(n, "rx", 1, sa)
+        exchange(bench, n, 170, turn=n + 1)
+        bench.install(n, "tx", 1, Sa(sa.key, 1, sa.an, sa.ssci ^ 0x5A5A5A5A, sa.salt))
+        fresh.append(sa)
+    s.barrier()
+    s.read_counters()
+
+    # CHANGEOVER MID-STREAM
+    # Each far end moves to the new SA half way through its stream, and the
+    # host invalidates the old RX SA once the first frames under the new
+    # one have arrived.
+    moved = []
+    for n in range(4):
+        for index in range(30):
+            bench.egress(n, gap=150)
+        for index in range(30):
+            if index == 15:
+                bench.peer_changeover(n, 1)
+                moved.append(s.sent[n + 4] + 3)
+            bench.ingress(n, gap=150)
+            if index in (5, 22):
+                bench.eapol_in(n, bench.eapol_frame(100, HOST_TAGS[n][index % len(HOST_TAGS[n])]), gap=150)
+    s.wait_sent(0, 4)
+    for n in range(4):
+        bench.command(reg.CMD_CHANGEOVER, n, 1, kind="float")
+        bench.host_receive(n)
+        bench.host_send(n, bench.eapol_frame(100, HOST_TAGS[n][0]))
+    for n in range(4):
+        s.wait_sent(n + 4, s.sent[n + 4] - moved[n])
+        bench.command(reg.CMD_INVALIDATE_RX, n, 0, kind="float")
+        bench.host_receive(n)
+    s.barrier()
+    s.read(reg.IRQ_STATUS)
+    s.read_counters()
+    return s
+
+
+def case_host_clock(variant, seed=34):
+    """Every WAN RX clock lost and restored with a frame in each host
+    buffer. Each channel has a host frame loaded, and channels 0, 2 and 3
+    an EAPOL frame waiting. W0 stops between frames, W1 inside an EAPOL
+    frame with its buffer free, W2 inside one with its buffer full and W3
+    inside a protected frame, the first while channel 1 sends a host frame.
+    The other host frames are committed while their channels are down. The
+    waiting frames must stay and be read back once the clocks return."""
+    bench, s = host_bench("host_clock", variant, seed)
+
+    # A FRAME IN EACH BUFFER
+    for n in range(4):
+        bench.ingress(n)
+        if n != 1:
+            bench.eapol_in(n, bench.eapol_frame(200, HOST_TAGS[n][-1]))
+    sent = [bench.eapol_frame(300, HOST_TAGS[n][0]) for n in range(4)]
+    for n in range(4):
+        bfm.host_load(s, n, sent[n])
+    s.barrier()
+
+    # CLOCKS LOST
+    s.clock_stop(4)
+    for n in (2, 3):
+        data = bench.eapol_frame(600, HOST_TAGS[n][1]) if n == 2 else bench.wan_frame(n, 600)[0]
+        s.frame(n + 4, data, cut=300, tag={"host": True} if n == 2 else None)
+    s.hold(5)
+    s.frame(5, bench.eapol_frame(600, HOST_TAGS[1][1]), cut=500, tag={"host": True})
+    s.release_at(5, 1)
+    bfm.host_commit(s, 1, len(sent[1]))
+    bfm.host_wait(s, 1)
+    for n in range(4, 8):
+        s.wait_sent(n)
+    s.poll(reg.STATUS, 0xF << 10, 0, 100, compare_mask=0xFFFFFFFF)
+    for n in (0, 2, 3):
+        bfm.host_commit(s, n, len(sent[n]))
+        bfm.host_wait(s, n)
+    s.read(reg.IRQ_STATUS)
+    s.barrier()
+    s.read_counters()
+
+    # CLOCKS BACK
+    for port in range(4, 8):
+        s.clock_start(port)
+    bench.clocks_present(timeout_us=1000)
+    bench.wait_up(range(4))
+    for n in (0, 2, 3):
+        bench.host_receive(n)
+    for n in range(4):
+        for _ in range(4):
+            bench.egress(n)
+            bench.ingress(n)
+        exchange(bench, n, 120, turn=n)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def under_host_frame(bench, n, port, data):
+    """The RX clock of port stops 300 bytes into data while channel n sends
+    a 512-byte host frame, and while an EAPOL frame is on the channel's WAN
+    RX: data itself on a WAN port, and one that starts 2.2 us before the
+    commit ends on a client port. Once the clock is back, a frame held for
+    the port starts as its RX side leaves reset, the host reads HOST_TX_STAT
+    in that cycle and then receives the EAPOL frame stored last."""
+    s = bench.s
+    frame = bench.eapol_frame(512, HOST_TAGS[n][0])
+    bfm.host_load(s, n, frame)
+    if port < 4:
+        s.hold(n + 4)
+        bench.eapol_in(n, bench.eapol_frame(1500, HOST_TAGS[n][1]))
+        s.release_at(n + 4, 1)
+    s.hold(port)
+    s.frame(port, data, cut=300, tag={"host": True} if port >= 4 else None)
+    bfm.host_commit(s, n, len(frame))
+    s.release_at(port, 0)
+    s.wait_sent(port)
+    bfm.host_wait(s, n)
+    s.wait_us(2)
+    s.clock_start(port)
+    s.hold(port)
+    if port < 4:
+        bench.egress(port)
+    else:
+        bench.eapol_in(n, bench.eapol_frame(300, HOST_TAGS[n][0]))
+    s.release_end(port)
+    s.wait_end("rx", port)
+    s.read(reg.host_register(n, reg.HOST_TX_STAT), kind="host")
+    bench.host_receive(n)
+    bench.clocks_present()
+    s.barrier()
+    s.read_counters()
+
+
+def case_host_resets(variant, seed=35):
+    """Each reset alone with a host frame on the WAN TX and an EAPOL frame
+    on the WAN RX of its channel, and an access in the first cycle after the
+    reset ends: the client RX clock of C2 lost inside a frame, the WAN RX
+    clock of W1 lost inside an EAPOL frame, the tx reset forced at its
+    synchronizers with a commit during it, and a core soft reset. A port
+    held for it starts a frame as its reset ends."""
+    bench, s = host_bench("host_resets", variant, seed)
+    for n in range(4):
+        exchange(bench, n, 100, turn=n)
+    s.barrier()
+
+    # CLIENT RX RESET AND WAN RX RESET
+    under_host_frame(bench, 2, 2, bench.client_frame(1000))
+    under_host_frame(bench, 1, 5, bench.eapol_frame(1500, HOST_TAGS[1][1]))
+
+    # TX RESET
+    # The host frame of channel 0 is on the wire when the reset comes, and
+    # channel 3 commits while it lasts.
+    frame = bench.eapol_frame(512, HOST_TAGS[0][0])
+    later = bench.eapol_frame(200, HOST_TAGS[3][0])
+    bfm.host_load(s, 0, frame)
+    bfm.host_load(s, 3, later)
+    s.hold(4)
+    bench.eapol_in(0, bench.eapol_frame(1000, HOST_TAGS[0][1]))
+    s.release_at(4, 1)
+    bfm.host_commit(s, 0, len(frame))
+    s.wait_ns(1500)
+    s.tx_reset(True)
+    bfm.host_commit(s, 3, len(later))
+    s.tx_reset(False)
+    s.wait_end("tx")
+    s.read(reg.host_register(3, reg.HOST_TX_STAT), kind="host", compare=False)
+    bfm.host_wait(s, 0, result_mask=reg.HOST_TX_BUSY)
+    bfm.host_wait(s, 3)
+    bench.host_receive(0)
+    s.barrier()
+    s.read_counters()
+
+    # CORE RESET
+    # The EAPOL frame ends within 1 us after the reset, and the host frame,
+    # committed just before the CONTROL write, is on the wire during it.
+    frame = bench.eapol_frame(512, HOST_TAGS[3][1])
+    bfm.host_load(s, 3, frame)
+    s.hold(7)
+    bench.eapol_in(3, bench.eapol_frame(300, HOST_TAGS[3][1]), stored=False)
+    bfm.host_commit(s, 3, len(frame))
+    s.release_at(7, 8)
+    s.write(reg.CONTROL, 1, kind="reset")
+    bench.mirror.soft_reset()
+    s.wait_end("core", timeout_us=200)
+    s.read(reg.host_register(3, reg.HOST_TX_STAT), HOST_BLOCK_WORDS)
+    bench.write(reg.PHY_RESET_N, 0xFF)
+    bench.write(reg.IRQ_ENABLE, 0x0F00 | IRQ_HOST)
+    for n in range(4):
+        bench.channel_write(n, reg.CH_CONTROL, disabled(n))
+    bench.clocks_present()
+    s.barrier()
+    s.read_counters()
+    for n in range(4):
+        exchange(bench, n, 64, turn=n + 1)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+def case_host_traffic(variant, seed=38):
+    """One round of EAPOL exchanges both ways on every channel during
+    egress and ingress at half of line rate, with mixed offsets, SCI and
+    S-tag settings: the short form of host_rate."""
+    return line_rate("host_traffic", variant, seed, 64, 300, 100, settings=HOST_MIXED, host=HOST_ROUNDS[:1],
+                     load=0.5, sci=False, latency=EGRESS_64[False])
+
+
 SMOKE = {"smoke": case_smoke}
 
 NATIVE = {
@@ -933,6 +1351,12 @@ NATIVE = {
     "stag": case_stag,
     "stag_sa": case_stag_sa,
     "egress_start": case_egress_start,
+    "host_errors": case_host_errors,
+    "host_traffic": lambda variant: case_host_traffic(variant),
+    "host_presa": case_host_before_sa,
+    "host_changeover": case_host_changeover,
+    "host_clock": case_host_clock,
+    "host_resets": case_host_resets,
 }
 
 SHORT = {**NATIVE, **casefile.short_cases()}
@@ -964,6 +1388,10 @@ RATE_LIMITS = {
 # length, so the untagged limits stand.
 RATE_LIMITS.update(rate64_stag=RATE_LIMITS["rate64"], pausemix_stag=RATE_LIMITS["pausemix"])
 
+# Host frames count as WAN work in the WAN rate, so the limit of the mix
+# stands beside them.
+RATE_LIMITS.update(host_rate=RATE_LIMITS["mix64_300"])
+
 
 def wan_bar(limit):
     """WAN TX busy share that every WAN port must reach: 97% where the rate
@@ -992,17 +1420,25 @@ def reacting_clients(scenario, client):
 
 
 def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, latency=None, tagged=False,
-              sci=True, stag=False, client=None):
+              sci=True, stag=False, client=None, settings=None, host=None, load=1.0):
     """Back-to-back frames on all eight ports for duration_us. client gives
     the reaction and return of every client in ns, none by default; the
-    case is then the budgeted-client twin of name and keeps its bar."""
-    bench = Bench(twin_name(name, client), variant, seed, timeout_us=duration_us * 6 + 3000)
+    case is then the budgeted-client twin of name and keeps its bar.
+    settings replaces the channel settings, host gives rounds of EAPOL
+    exchanges (host_plan) that run on every channel during the traffic,
+    which lasts as long as they need, and load offers each input at that
+    share of line rate."""
+    settings = settings or [(0, sci, stag)] * 4
+    bench = Bench(twin_name(name, client), variant, seed, host=bool(host))
+    plan, host_us = host_plan(bench, host, settings) if host else ([], 0.0)
+    duration_us = max(duration_us, host_us * HOST_STRETCH)
+    bench.s.timeout_us = duration_us * 6 + 3000
     drifting_clocks(bench)
     s = bench.s
     reacting_clients(s, client)
-    standard(bench, [(0, sci, stag)] * 4, window=64)
+    standard(bench, settings, window=64)
     s.notes["line_rate"] = {"wan_bar": None}
-    if egress_length:
+    if egress_length and load == 1.0:
         s.notes["line_rate"] = {"wan_bar": WAN_RATE_BARS[name], "mix": RATE_LIMITS[name]}
     if latency:
         s.notes["latency_limit_us"] = dict(latency)
@@ -1014,6 +1450,7 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
         if egress_length and 1518 in lengths and bounded_size(latency or {}, direction) != 1518:
             raise ValueError(f"{name}: {direction} frames of 1,518 bytes without a latency bound")
     for n in range(4):
+        arrivals = [(step.arrival_us, step.received) for step in plan if step.channel == n]
         for kind, length in (("egress", egress_length), ("ingress", ingress_length)):
             if length is None:
                 continue
@@ -1022,16 +1459,69 @@ def line_rate(name, variant, seed, egress_length, ingress_length, duration_us, l
             index = 0
             while elapsed < duration_us:
                 size = lengths[index % len(lengths)]
-                if kind == "egress":
-                    bench.egress(n, size - 4, tagged=tagged)
-                    elapsed += (size + 20) * 0.008
+                gap = round(IFG_BYTES + (size + 20) * (1 / load - 1))
+                if kind == "ingress" and arrivals and elapsed >= arrivals[0][0]:
+                    data = arrivals.pop(0)[1]
+                    bench.eapol_in(n, data, gap=gap)
+                    elapsed += (len(data) + 12 + gap) * 0.008
+                elif kind == "egress":
+                    bench.egress(n, size - 4, tagged=tagged, gap=gap)
+                    elapsed += (size + 8 + gap) * 0.008
                 else:
-                    wan = bench.ingress(n, size - 4, tagged=tagged)
-                    elapsed += (len(wan) + 24) * 0.008
+                    wan = bench.ingress(n, size - 4, tagged=tagged, gap=gap)
+                    elapsed += (len(wan) + 12 + gap) * 0.008
                 index += 1
+    for step in plan:
+        bench.host_receive(step.channel)
+        bench.host_send(step.channel, step.sent)
     s.barrier(idle_us=20)
     s.read_counters()
     return s
+
+
+# EAPOL EXCHANGES DURING TRAFFIC
+# The host serves the channels in turn. For each it receives one EAPOL frame
+# from the far end and sends one, of the sizes of a round. Each WAN frame is
+# queued to arrive HOST_LEAD before the host is expected to poll for it, from
+# the SPI time of the accesses before it at 25 MHz, and the traffic lasts
+# HOST_STRETCH times the exchanges' estimate. A host frame waits for a frame
+# boundary and its own time on the wire, taken as HOST_SEND_WAIT.
+
+HOST_LEAD = 10.0            # us
+HOST_STRETCH = 1.25
+HOST_SEND_WAIT = 6.0        # us
+SPI_BIT_US = 0.04
+
+
+@dataclass
+class Exchange:
+    channel: int
+    arrival_us: float
+    received: bytes
+    sent: bytes
+
+
+def transfer_us(words, read=False):
+    """One SPI transfer: command, address, turnaround on a read, the words,
+    and the select edges and gap."""
+    return (24 + 8 * read + 32 * words) * SPI_BIT_US + 0.12
+
+
+def host_plan(bench, rounds, settings):
+    """Exchanges of every round on every channel, and their estimated end.
+    The frames carry the tag sequences that each channel takes, in turn."""
+    plan = []
+    elapsed = HOST_LEAD
+    for index, sizes in enumerate(rounds):
+        for n, length in enumerate(sizes):
+            tags = EAPOL_TAGS[len(settings[n]) > 2 and settings[n][2]]
+            received = bench.eapol_frame(length, tags[index % len(tags)])
+            sent = bench.eapol_frame(length, tags[(index + 1) % len(tags)])
+            plan.append(Exchange(n, max(0.0, elapsed - HOST_LEAD), received, sent))
+            words = (length + 3) // 4
+            elapsed += 2 * transfer_us(1, True) + transfer_us(words, True) + transfer_us(1)
+            elapsed += 2 * transfer_us(1, True) + transfer_us(words) + transfer_us(1) + HOST_SEND_WAIT
+    return plan, elapsed
 
 
 BURSTS = [length for count in (8, 16, 24, 32, 48) for length in [64] * count + [1518]]
@@ -1230,6 +1720,27 @@ LONG.update({
     "wan64": case_wan64,
     "client_pause": case_client_pause,
 })
+
+
+# Sizes of the EAPOL frames of each round, by channel: an MKPDU with a
+# 256-bit SAK is about 170 bytes, 230 with two tags in clear.
+HOST_ROUNDS = [(170, 64, 230, 100), (64, 230, 100, 170), (230, 100, 170, 64), (100, 170, 64, 230)]
+
+# Offset code, SCI, S-tag in clear: mixed offsets, all with SCI, as the mix
+# of the rate limit has it
+HOST_RATE = [(0, True, True), (1, True, False), (2, True, True), (1, True, False)]
+
+
+def case_host_rate(variant, seed=37, client=None):
+    """Four rounds of EAPOL exchanges both ways on every channel during
+    64-byte egress and 300-byte ingress at line rate, with mixed offsets,
+    about one EAPOL frame each way per channel every 400 us. The mix keeps
+    its WAN rate bar, no-drop rule and latency bounds."""
+    return line_rate("host_rate", variant, seed, 64, 300, 400, latency=EGRESS_64[True], client=client,
+                     settings=HOST_RATE, host=HOST_ROUNDS)
+
+
+LONG["host_rate"] = case_host_rate
 
 
 # LONG CASES WITH THE BUDGETED CLIENT

@@ -8,7 +8,7 @@ from model import registers as reg
 from model import sectag
 from model.framer import Framer
 from tests.top import pause_check
-from tests.top.scenario import STAT_MASK
+from tests.top.scenario import HOST_BLOCK_WORDS, STAT_MASK
 
 # Timing rules of the checker, in picoseconds.
 #
@@ -45,7 +45,25 @@ PAUSE_SOURCE_AGE = 20_000_000
 
 MAX_CANDIDATES = 4000
 
+# SPI bit at 25 MHz, and the time from the last SCK edge of a poll's read to
+# the end of its record, select and gap included.
+SPI_BIT = 40_000
+POLL_TAIL = 120_000
+
+# The host path takes a WAN frame when it reads the frame's EtherType, from
+# its first bytes in the RX FIFO to its END, which can wait behind a frame of
+# up to 2,032 bytes that the lane is reading (16.3 us) and leaves the FIFO
+# about 1 us after the last FCS byte. A release that lands in that span of an
+# EAPOL frame may come before or after it.
+HOST_TAKE_LAG = 20_000_000
+
 CORE_PERIOD = 10_667            # ps, 93.75 MHz
+
+# A committed host frame waits for the egress frames that began before its
+# commit and never overtakes one. A backstop starts it after 2^15 core
+# cycles, which acts in no case of the testbench (specification, Host TX and
+# the egress latency), so every host frame starts earlier.
+HOST_WAIT_LIMIT = (1 << 15) * CORE_PERIOD
 
 # An RX reset discards the complete frames that the lane had not begun. They
 # must fit in the port's RX FIFO together (2 bytes a word), and the checker
@@ -116,6 +134,13 @@ class TxFrame:
     @property
     def is_pause(self):
         return self.port < 4 and len(self.data) >= 14 and self.data[12:14] == b"\x88\x08"
+
+    @property
+    def in_clear(self):
+        """A host frame on a WAN TX: EtherType 0x888E behind an S-tag and a
+        C-tag, each optional, which holds for every host frame whatever its
+        channel's setting."""
+        return self.port >= 4 and sectag.eapol_header(self.data, stag=True) is not None
 
 
 @dataclass
@@ -280,6 +305,20 @@ def wan_body(data):
     return sectag.split_header(data, stag=True)[2]
 
 
+def release(command):
+    """A host write that releases the frame waiting in a host RX buffer."""
+    channel = reg.host_channel(command["addr"]) if command["op"] == "spi_w" else None
+    if channel is None:
+        return False
+    offset = reg.host_register(channel, reg.HOST_RX_CTRL) - command["addr"]
+    return 0 <= offset < len(command["values"]) and command["values"][offset] & 1
+
+
+def host_input(command):
+    """A WAN RX frame that the scenario sends to the host path."""
+    return bool((command.get("tag") or {}).get("host"))
+
+
 # MODEL SIDE
 
 @dataclass
@@ -291,6 +330,7 @@ class Expected:
     decrypt: tuple = None       # (key, iv, aad length, confidential length) of an egress frame
     plain: bytes = None         # client frame that an egress frame carries
     cut: bool = False           # from a client frame whose RX clock stopped inside it
+    commit: int = None          # host frame: its commit since the last core reset
 
 
 class KeyBook:
@@ -368,6 +408,8 @@ class Check:
         self.end_cut_report = None      # (attempts that cut an END, attempts, core cycles after tx_ok fell)
         self.pin_report = []            # PAUSE and line-rate figures
         self.flush_candidates = {}      # RX reset -> frames it may have discarded
+        self.host_frames = 0            # host frames in clear matched with their commits
+        self.host_waits = []            # (commit time, frame, outside every reset) of each host frame
         self.phy_gate = {c["port"]: c["id"] for c in meta["commands"] if c["op"] == "phy_gate" and c["on"]}
         self.holds = self.client_holds()
 
@@ -455,13 +497,16 @@ class Check:
                 end = r.barrier[barriers[-1]["id"]][1]
             else:
                 end = float("inf")
-            observed = [[f for f in r.tx[p] if start <= f.t_first < end] for p in range(8)]
+            frames = [[f for f in r.tx[p] if start <= f.t_first < end] for p in range(8)]
+            observed = [[f for f in port if not f.in_clear] for port in frames]
+            clear = [[f for f in port if f.in_clear] for port in frames]
             if self.meta.get("notes", {}).get("model_compare", True):
-                state = self.check_segment(state, segment, observed)
+                state = self.check_segment(state, segment, observed, clear)
             state.model.trace = []
             start = end
 
         self.check_outputs()
+        self.check_host_waits()
         self.check_accounting()
         self.check_mdio(state.mdio)
         self.check_notes()
@@ -690,6 +735,11 @@ class Check:
                 if rx and rx.status == "cut":
                     names.append(("cut", c["id"]))
                     options.append([True, False])
+            elif release(c) and c["id"] in self.r.spi_w:
+                placements = self.release_choices(c, frames)
+                if placements:
+                    names.append(("release", c["id"]))
+                    options.append(placements)
         if reset_ready is not None:
             for c in segment:
                 rx = self.r.rx.get(c["id"]) if c["op"] == "frame" else None
@@ -698,6 +748,22 @@ class Check:
                     names.append(("straddle", c["id"]))
                     options.append([False, True])
         return names, options, frames
+
+    def release_choices(self, command, frames):
+        """Places of a host RX release among the frames of its WAN RX, where
+        an EAPOL frame may have had its EtherType read on either side of it.
+        Every place between two EAPOL frames gives the same state, so one
+        stands for them all. None when the time decides."""
+        when = self.r.spi_w[command["id"]][2]
+        port = reg.host_channel(command["addr"]) + 4
+        arrivals = [self.r.rx[c["id"]] for c in frames[port]]
+        ideal = sum(1 for rx in arrivals if rx.t_last < when)
+        window = [index for index, (c, rx) in enumerate(zip(frames[port], arrivals))
+                  if host_input(c) and rx.t_first <= when <= rx.t_last + HOST_TAKE_LAG]
+        if not window:
+            return None
+        places = {ideal} | {index for index in window} | {index + 1 for index in window}
+        return sorted(places, key=lambda k: (abs(k - ideal), k))
 
     def rx_flush_choices(self, frames, names, options):
         """Each RX clock loss may discard the last complete frames that the
@@ -763,7 +829,7 @@ class Check:
             counts = range(1, min(LANE_CUT_MAX, windows[0][0]) + 1)
             options.append([(0, False)] + [(count, visible) for count in counts for visible in (False, True)])
 
-            fed = [c for c in frames[channel + 4] if not (c.get("tag") or {}).get("ignored")]
+            fed = [c for c in frames[channel + 4] if not (c.get("tag") or {}).get("ignored") and not host_input(c)]
             late = [f for f in observed[channel] if f.t_start >= start and not f.is_pause]
             stop = len(fed) - len(late)
             if stop > 0:
@@ -782,7 +848,7 @@ class Check:
         return channel if (value >> 28) in (reg.CMD_INSTALL_TX, reg.CMD_CHANGEOVER, reg.CMD_INVALIDATE_TX) \
             else channel + 4
 
-    def check_segment(self, state, segment, observed):
+    def check_segment(self, state, segment, observed, clear):
         names, options, frames = self.choices(segment, observed, state)
         total = 1
         for option in options:
@@ -796,7 +862,7 @@ class Check:
         def attempt(values):
             trial = clone(state)
             replay = Replay(self, trial, dict(zip(names, values)))
-            replay.run(segment, observed)
+            replay.run(segment, observed, clear)
             problems, score = replay.compare(observed)
             return trial, replay, problems, score
 
@@ -860,11 +926,15 @@ class Check:
                     self.fail(f"{name}: TX_ER with a good FCS")
                 if frame.good and len(frame.data) < 60:
                     self.fail(f"{name}: {len(frame.data)} bytes, below the 60-byte minimum")
-                # A frame cut short and padded with zeros may end before its SecTAG.
+                # A frame cut short and padded with zeros may end before its
+                # SecTAG. Host frames, the only plaintext, are compared with
+                # their commits.
                 body = len(frame.data) - len(wan_body(frame.data))
                 if port >= 4 and len(frame.data) >= 14 and any(frame.data[body:]):
-                    if frame.data[body:body + 2] != b"\x88\xe5":
-                        self.fail(f"{name}: WAN frame without a SecTAG")
+                    if frame.data[body:body + 2] != b"\x88\xe5" and not frame.in_clear:
+                        self.fail(f"{name}: WAN frame in clear that is not a host frame")
+                if frame.in_clear and not self.meta.get("notes", {}).get("model_compare", True):
+                    self.fail(f"{name}: host frame in clear in a case that the model does not check")
                 if frame.is_pause:
                     self.check_pause_frame(frame, name)
 
@@ -890,6 +960,21 @@ class Check:
                               f"{(frame.t_first - rx.t_last) / 1e6:.3f} us after a PAUSE of {quanta} quanta "
                               f"(frame {command['id']}) ended")
 
+    def check_host_waits(self):
+        """Every host frame starts within HOST_WAIT_LIMIT of its commit,
+        except while its WAN TX is paused by the peer or a core reset falls
+        in its segment."""
+        for committed, frame, bounded in self.host_waits:
+            paused = any(start <= committed < stop or start <= frame.t_start < stop
+                         for start, stop in pause_check.peer_paused(self, frame.port - 4))
+            wait = frame.t_start - committed
+            if wait < 0:
+                self.fail(f"{PORT_NAMES[frame.port]} host frame {frame.seq} starts {-wait / 1e6:.2f} us before its "
+                          f"commit")
+            elif bounded and not paused and wait > HOST_WAIT_LIMIT:
+                self.fail(f"{PORT_NAMES[frame.port]} host frame {frame.seq} starts {wait / 1e6:.2f} us after its "
+                          f"commit, above {HOST_WAIT_LIMIT / 1e6:.2f} us")
+
     def check_accounting(self):
         """The counting rules of the interface document (Frames lost to a
         reset), applied to every burst of a channel's counters and its two
@@ -906,21 +991,31 @@ class Check:
             if not (0 <= channel < 4 and offset == 0 and len(words) == 2 * len(reg.CHANNEL_COUNTERS)):
                 continue
             ports = {}
-            for _, (port_addr, _, port_words, _) in reads[index + 1:index + 3]:
+            host = None
+            for _, (port_addr, _, port_words, _) in reads[index + 1:index + 4]:
                 port, port_offset = divmod(port_addr - reg.PORT_BASE, reg.PORT_STRIDE)
                 if port in (channel, channel + 4) and port_offset == 0 and len(port_words) == len(reg.PORT_COUNTERS):
                     ports[port] = dict(zip(reg.PORT_COUNTERS, port_words))
+                if port_addr == reg.host_register(channel, reg.HOST_TX_STAT) and len(port_words) == HOST_BLOCK_WORDS:
+                    host = dict(zip(reg.HOST_COUNTERS, port_words[reg.HOST_COUNTER_BASE - reg.HOST_TX_STAT:]))
             if len(ports) != 2:
                 continue
+            if host is None:
+                if self.meta.get("notes", {}).get("host_frames"):
+                    self.fail(f"read {ident}: ch{channel} counters read without its host frame counters")
+                    continue
+                host = dict.fromkeys(reg.HOST_COUNTERS, 0)
+            taken = {"egress": 0, "ingress": sum(host[name] for name in reg.HOST_COUNTERS if name.startswith("HostRx"))}
             stats = {name: words[2 * k] for k, name in enumerate(reg.CHANNEL_COUNTERS)}
             for port, names, side in ((channel, egress, "egress"), (channel + 4, ingress, "ingress")):
                 counts = ports[port]
                 low = counts["RxFrames"] + counts["RxFcsErrors"] + counts["RxTooLong"] - counts["RxFlushed"]
                 high = low + counts["RxClockLost"] + counts["RxOverflow"]
-                classified = sum(stats[name] for name in names)
+                classified = sum(stats[name] for name in names) + taken[side]
                 if not low <= classified <= high:
-                    self.fail(f"read {ident}: ch{channel} classifies {classified} {side} frames, "
-                              f"{PORT_NAMES[port]} counters account for {low} to {high}")
+                    self.fail(f"read {ident}: ch{channel} classifies {classified - taken[side]} {side} frames and "
+                              f"its host path takes {taken[side]}, {PORT_NAMES[port]} counters account for {low} "
+                              f"to {high}")
             client = ports[channel]
             if stats["InPktsOK"] != client["TxFrames"] + client["TxFlushed"]:
                 self.fail(f"read {ident}: ch{channel} released {stats['InPktsOK']} ingress frames, "
@@ -989,6 +1084,10 @@ class Check:
                              f"({longest[1]} byte frame), mean {sum(v for v, _ in values) / len(values) / 1e6:.2f} us")
         lines.append(f"{self.frames_checked} frames and {self.reads_checked} register words compared, "
                      f"{sum(self.pause_frames)} PAUSE frames seen")
+        if self.host_waits:
+            waits = [frame.t_start - committed for committed, frame, _ in self.host_waits]
+            lines.append(f"{self.host_frames} host frames in clear matched with their commits, from commit to "
+                         f"first byte {min(waits) / 1e6:.2f} to {max(waits) / 1e6:.2f} us")
         for direction, (count, longest, mean) in sorted(self.latency_report.items()):
             limits = self.meta["notes"]["latency_limit_us"]
             size = limits.get(f"{direction}_size", limits.get("size"))
@@ -1017,6 +1116,8 @@ class Replay:
         self.pending = [[] for _ in range(8)]
         self.fed = [0] * 8
         self.out = [[] for _ in range(8)]
+        self.out_host = [[] for _ in range(8)]
+        self.host_flushed = set()
         self.reads = []
         self.polls = []
         self.pins = []
@@ -1041,8 +1142,9 @@ class Replay:
 
     # FEEDING THE MODEL
 
-    def run(self, segment, observed=None):
+    def run(self, segment, observed=None, clear=None):
         self.observed = observed
+        self.clear = clear
         self.segment_frames = [c for c in segment if c["op"] == "frame" and c["id"] in self.r.rx
                                and self.r.rx[c["id"]].status != "flushed"]
         if observed is not None and self.check.meta.get("notes", {}).get("overrun_seen"):
@@ -1065,6 +1167,9 @@ class Replay:
                     self.write(c)
                 elif c["kind"] == "static":
                     self.write(c)
+                elif c["kind"] == "host":
+                    self.place(c)
+                    self.write(c)
                 elif c["kind"] == "reset":
                     self.flush(pre_reset=True)
                     self.write(c)
@@ -1073,11 +1178,16 @@ class Replay:
             elif op == "spi_r":
                 if c["kind"] == "sync":
                     self.flush()
+                elif c["kind"] == "host":
+                    self.place(c)
                 self.read(c)
             elif op == "poll":
                 if c["kind"] == "sync":
                     self.flush()
-                self.polls.append((c, self.model.read(c["addr"]), self.mdio_read_data(c["addr"])))
+                elif c["kind"] == "host":
+                    self.place(c)
+                self.polls.append((c, self.model.read(c["addr"]), self.mdio_read_data(c["addr"]),
+                                   self.read_mask(c["addr"])))
             elif self.check.waits_ready(c):
                 if self.reset_at is not None and self.ready_at is None:
                     self.ready_at = self.check.ready_time(c)
@@ -1112,6 +1222,51 @@ class Replay:
         self.flush(final=True)
         self.tx_reconcile()
 
+    def place(self, c):
+        """Feed the frames of the channel's WAN RX that came before a host
+        access: those whose last byte was in before it, or the number that a
+        release reading gives."""
+        channel = reg.host_channel(c["addr"])
+        when = self.host_time(c)
+        if channel is None or when is None:
+            return
+        port = channel + 4
+        place = self.choice.get(("release", c["id"]))
+        while self.pending[port]:
+            frame = self.pending[port][0]
+            if place is None and self.r.rx[frame["id"]].t_last >= when:
+                break
+            if place is not None and self.fed[port] >= place:
+                break
+            self.pending[port].pop(0)
+            self.apply_floats(port, False)
+            self.feed(frame, False)
+            self.fed[port] += 1
+
+    def host_time(self, c):
+        """When a host access acts: the last SCK edge of a write, and the
+        fetch of the first word of a read, issued after its address."""
+        if c["op"] == "spi_w" and c["id"] in self.r.spi_w:
+            return self.r.spi_w[c["id"]][2]
+        if c["op"] == "spi_r" and c["id"] in self.r.spi_r:
+            return self.r.spi_r[c["id"]][3] - (32 * c["count"] + 8) * SPI_BIT
+        if c["op"] == "poll" and c["id"] in self.r.poll:
+            return self.r.poll[c["id"]][2] - POLL_TAIL - 40 * SPI_BIT
+        return None
+
+    def read_mask(self, addr):
+        """Bits of a word that the model predicts. HOST_RX_BUF words hold
+        bytes of earlier frames past the waiting frame's length, and the
+        length field of HOST_RX_STAT is defined only while a frame waits."""
+        channel = reg.host_channel(addr)
+        if channel is None:
+            return 0xFFFFFFFF
+        if addr >= reg.HOST_RX_BUF:
+            return self.model.host_rx_bytes(addr)
+        if addr == reg.host_register(channel, reg.HOST_RX_STAT) and not self.model.read(addr) & reg.HOST_RX_WAITING:
+            return reg.HOST_RX_WAITING
+        return 0xFFFFFFFF
+
     def missing_ingress(self, observed):
         """Ingress frames of the segment whose plaintext never left their
         client TX. Where the timing decides which frames meet a full hold
@@ -1140,6 +1295,9 @@ class Replay:
                 self.sa_command(value)
             else:
                 self.model.write(addr, value)
+        for channel in range(4):
+            for frame, commit in self.model.host_frames_out(channel):
+                self.out_host[channel + 4].append(Expected(frame, True, c["id"], self.reset_at is None, commit=commit))
 
     def clear_slot(self, value):
         """The slot of an install that has started and is not done yet. A TX
@@ -1172,7 +1330,7 @@ class Replay:
         words = []
         for index in range(c["count"]):
             addr = c["addr"] + index
-            words.append((addr, self.model.read(addr), self.mdio_read_data(addr)))
+            words.append((addr, self.model.read(addr), self.mdio_read_data(addr), self.read_mask(addr)))
         self.reads.append((c, words))
 
     def apply_floats(self, port, final):
@@ -1214,7 +1372,7 @@ class Replay:
         cut = rx.status == "cut"
         window = self.choice.get(("txwindow", port)) if port < 4 else None
         index = self.egress_index[port] if port < 4 else self.ingress_index[port - 4]
-        held = self.choice.get(("holdcut", port - 4), (0, 0)) if port >= 4 else (0, 0)
+        held = self.choice.get(("holdcut", port - 4), (0, 0)) if port >= 4 and not host_input(c) else (0, 0)
         if window is not None and index == window[0]:
             self.model.tx_service(port, False)
         if window is not None and index == window[1]:
@@ -1239,7 +1397,7 @@ class Replay:
         lane_cut = window is not None and window[0] - lane_count <= index < window[0]
         if port < 4:
             self.egress_index[port] += 1
-        else:
+        elif not host_input(c):
             self.ingress_index[port - 4] += 1
         if lane_cut:
             # Only the first frame cut, the one being written when tx_ok fell,
@@ -1253,10 +1411,11 @@ class Replay:
                 plain = data if out_port >= 4 else None
                 self.out[out_port].append(Expected(frame, frame_good, c["id"], pre_reset, decrypt, plain, cut))
 
-    def tx_split(self, port):
+    def tx_split(self, port, frames=None):
         """Frames of a TX port around a tx reset: those that started before
-        it, the one among them cut on the wire, and those after."""
-        frames = [f for f in self.observed[port] if not f.is_pause]
+        it, the one among them cut on the wire, and those after. Host frames
+        when frames gives them."""
+        frames = [f for f in (self.observed[port] if frames is None else frames) if not f.is_pause]
         early = [f for f in frames if f.t_start < self.tx_reset_at]
         late = [f for f in frames if f.t_start >= self.tx_reset_at]
         cut = bool(early) and not early[-1].good and not early[-1].aborted
@@ -1277,6 +1436,15 @@ class Replay:
             if missing > 0:
                 self.tx_missing[port] += missing
                 self.model.tx_flushed(port, missing)
+
+        # A host frame that did not leave whole was discarded as HostTxFlushed.
+        for port in range(4, 8):
+            early, cut, late = self.tx_split(port, self.clear[port])
+            expected = self.out_host[port]
+            for e in expected[len(early) - int(cut):len(expected) - len(late)]:
+                if id(e) not in self.host_flushed:
+                    self.host_flushed.add(id(e))
+                    self.model.host_tx_flushed(port - 4, e.commit)
 
     def egress_keys(self, port, record, data):
         key, ssci, salt = self.state.book.sa.get((port, "tx", record["slot"]), (None, 0, 0))
@@ -1304,11 +1472,23 @@ class Replay:
                 problems += self.compare_tx_reset(port, expected)
             else:
                 problems += self.compare_list(port, expected, frames)
+        if self.clear is not None:
+            for port in range(4, 8):
+                problems += self.compare_host(port, self.out_host[port], self.clear[port])
         problems += self.compare_floats(observed)
         problems += self.compare_reads()
         return problems, self.score
 
-    def compare_list(self, port, expected, frames):
+    def compare_host(self, port, expected, frames):
+        """Frames in clear at a WAN TX against the host frames committed.
+        Any other frame in clear is one too many."""
+        if self.reset_at is not None:
+            return self.compare_reset(port, expected, frames)
+        if self.tx_reset_at is not None:
+            return self.compare_tx_reset(port, expected, frames)
+        return self.compare_list(port, expected, frames, "host frames in clear", "the commits")
+
+    def compare_list(self, port, expected, frames, what="frames", origin="input frames"):
         problems = []
         for index, (e, o) in enumerate(zip(expected, frames)):
             problem = self.compare_frame(port, e, o)
@@ -1318,8 +1498,8 @@ class Replay:
             self.score += 1
         if len(expected) != len(frames):
             sources = [e.source for e in expected]
-            problems.append(f"{PORT_NAMES[port]}: {len(frames)} frames out where the model sends {len(expected)} "
-                            f"(from input frames {sources[:12]}{'...' if len(sources) > 12 else ''})")
+            problems.append(f"{PORT_NAMES[port]}: {len(frames)} {what} out where the model sends {len(expected)} "
+                            f"(from {origin} {sources[:12]}{'...' if len(sources) > 12 else ''})")
         return problems
 
     def compare_frame(self, port, e, o):
@@ -1377,9 +1557,9 @@ class Replay:
         problems += self.compare_list(port, after, late)
         return problems
 
-    def compare_tx_reset(self, port, expected):
+    def compare_tx_reset(self, port, expected, frames=None):
         problems = []
-        early, cut, late = self.tx_split(port)
+        early, cut, late = self.tx_split(port, frames)
         where = f"{PORT_NAMES[port]} across the tx reset"
         if len(early) + len(late) - int(cut) > len(expected):
             sources = [e.source for e in expected]
@@ -1442,13 +1622,13 @@ class Replay:
                 problems.append(f"read {c['id']}: SPI status byte {status:02x}")
             if not c["compare"]:
                 continue
-            for (addr, expected, mdio_data), value in zip(words, values):
-                problem = self.compare_word(addr, expected, mdio_data, value, when, f"read {c['id']}")
+            for (addr, expected, mdio_data, mask), value in zip(words, values):
+                problem = self.compare_word(addr, expected, mdio_data, value, when, f"read {c['id']}", mask=mask)
                 if problem:
                     problems.append(problem)
                 else:
                     self.score += 1
-        for c, expected, mdio_data in self.polls:
+        for c, expected, mdio_data, mask in self.polls:
             result = r.poll.get(c["id"])
             if result is None:
                 problems.append(f"poll {c['id']} of {register_name(c['addr'])} missing from the results")
@@ -1461,7 +1641,7 @@ class Replay:
             if c["compare_mask"] is None or expected is None:
                 continue
             problem = self.compare_word(c["addr"], expected, mdio_data, value, t1, f"poll {c['id']}",
-                                        mask=c["compare_mask"])
+                                        mask=c["compare_mask"] & mask)
             if problem:
                 problems.append(problem)
         for c, phy_reset_n, irq in self.pins:
@@ -1513,18 +1693,20 @@ class Replay:
 
     # AFTER A MATCH
 
-    def pairs(self, port, frames):
-        """Expected and observed frames of a port, matched in order."""
+    def pairs(self, port, frames, expected=None):
+        """Expected and observed frames of a port, matched in order. The
+        host frames of a WAN port when expected gives them."""
+        clear = expected is not None
+        expected = self.out[port] if expected is None else expected
         if self.reset_at is None and self.tx_reset_at is not None:
-            early, cut, late = self.tx_split(port)
-            expected = self.out[port]
+            early, cut, late = self.tx_split(port, frames if clear else None)
             return list(zip(expected, early[:len(early) - int(cut)])) + \
                 list(zip(expected[len(expected) - len(late):], late))
         if self.reset_at is None:
-            return list(zip(self.out[port], frames))
+            return list(zip(expected, frames))
         ready = self.ready_at if self.ready_at is not None else float("inf")
-        before = [e for e in self.out[port] if e.pre_reset]
-        after = [e for e in self.out[port] if not e.pre_reset]
+        before = [e for e in expected if e.pre_reset]
+        after = [e for e in expected if not e.pre_reset]
         return list(zip(before, [f for f in frames if f.t_first < ready])) + \
             list(zip(after, [f for f in frames if f.t_first >= ready]))
 
@@ -1553,6 +1735,20 @@ class Replay:
                     if "plain" in plain and pause_check.padded(bytes.fromhex(plain["plain"])) != o.data:
                         check.fail(f"{PORT_NAMES[port]} frame {o.seq}: released plaintext differs from the "
                                    f"frame that the far end encrypted (input frame {e.source})")
+        for port in range(4, 8):
+            egress = [(rx[e.source].t_first, o) for e, o in self.pairs(port, observed[port]) if e.source in rx]
+            for e, o in self.pairs(port, self.clear[port], self.out_host[port]):
+                check.frames_checked += 1
+                check.host_frames += 1
+                committed = self.r.spi_w.get(e.source)
+                if committed is None:
+                    continue
+                if o.good:
+                    check.host_waits.append((committed[2], o, self.reset_at is None))
+                ahead = [f for began, f in egress if began < committed[2] and f.t_start > o.t_start]
+                if ahead:
+                    check.fail(f"{PORT_NAMES[port]} host frame {o.seq} of the commit at {committed[2] / 1e6:.3f} us "
+                               f"leaves ahead of egress frame {ahead[0].seq}, whose client frame began before it")
 
 
 def tags_in_clear(data):

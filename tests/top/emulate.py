@@ -1,12 +1,14 @@
 from model import registers as reg
+from model import sectag
 from model.framer import Framer
 from tests.top.check import MdioMirror
 
 US = 1_000_000
+SPI_BIT = 40_000
 
 
 def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as="aborted", overrun=(),
-            client_holds=True):
+            client_holds=True, host_lost=()):
     """Results file of a framer that behaves exactly like the model, with
     made-up but consistent times. Used to check the checker. The frames in
     flushed are discarded from their RX FIFO, tx_lost gives per port the
@@ -18,7 +20,8 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
     InPktsAborted, or as released frames that advance the replay state and
     never leave, counted nowhere else ("lost") or as TxFlushed ("flushed").
     The ingress frames in overrun meet a full hold buffer, and without
-    client_holds a client's PAUSE never keeps frames in the hold buffer."""
+    client_holds a client's PAUSE never keeps frames in the hold buffer.
+    The WAN ports in host_lost lose their last host frame to a tx reset."""
     if end_cut is None:
         end_cut = {first for first, _ in meta.get("notes", {}).get("end_cut", [])[:1]}
     refused = []
@@ -47,7 +50,9 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
         # other ports go on.
         nonlocal now, latest
         for port in range(8):
-            for frame, good in model.frames_out(port):
+            sent = model.frames_out(port) + [(frame, True) for frame, _ in model.host_frames_out(port - 4)] \
+                if port >= 4 else model.frames_out(port)
+            for frame, good in sent:
                 at = max(now, paused[port], waiting[port]) if port < 4 else now
                 flags = 0 if good else 35
                 length = len(frame)
@@ -134,9 +139,10 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
                 model.write(addr, value)
             lines.append(f"spi_w {ident} {c['addr']:04x} {len(c['values'])} 03 {now:.0f}")
             now += 2 * US
+            outputs()
         elif op == "spi_r":
             values = " ".join(f"{read(c['addr'] + index):08x}" for index in range(c["count"]))
-            now += 3 * US
+            now += 3 * US + 32 * c["count"] * SPI_BIT
             lines.append(f"spi_r {ident} {c['addr']:04x} {c['count']} 03 {values} {now:.0f}")
         elif op == "poll":
             if restarted is not None:
@@ -145,8 +151,8 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
             value = read(c["addr"])
             seen = now if stopped is None else stopped
             stopped = None
-            lines.append(f"poll {ident} {c['addr']:04x} {value:08x} {seen:.0f} {seen + US:.0f} 1 ok")
-            now += US
+            lines.append(f"poll {ident} {c['addr']:04x} {value:08x} {seen:.0f} {seen + 2 * US:.0f} 1 ok")
+            now += 2 * US
         elif op == "wait_ready":
             now += 5 * US
             lines.append(f"ready {ident} {now:.0f} 03 4 ok")
@@ -163,6 +169,12 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
                     for index in reversed(sent[len(sent) - count:]):
                         del lines[index]
                     model.tx_flushed(port, count)
+                for port in host_lost:
+                    sent = [index for index, line in enumerate(lines)
+                            if line.startswith(f"tx {port} ")
+                            and sectag.eapol_header(bytes.fromhex(line.split()[10]), stag=True)]
+                    del lines[sent[-1]]
+                    model.host_tx_flushed(port - 4, model.channels[port - 4].host.commits)
             lines.append(f"txrst {ident} {int(c['on'])} {now:.0f}")
             if c["on"]:
                 for channel in refused:

@@ -177,9 +177,11 @@ class Busy:
 # LINE RATE
 
 def input_frames(check, port):
+    """Frames sent into a port for its channel's lane. EAPOL frames go to
+    the host RX buffer instead."""
     frames = []
     for command in check.meta["commands"]:
-        if command["op"] != "frame" or command["port"] != port:
+        if command["op"] != "frame" or command["port"] != port or (command.get("tag") or {}).get("host"):
             continue
         rx = check.r.rx.get(command["id"])
         if rx is not None and rx.status == "sent" and not sectag.is_pause(bytes.fromhex(command["data"])):
@@ -265,7 +267,7 @@ def run(check, limits=LIMITS):
             shares[port] = busy_share(r.tx[port], end) if end is not None else None
         for inport, outport in ((channel, channel + 4), (channel + 4, channel)):
             sent = len(input_frames(check, inport))
-            out = sum(1 for frame in r.tx[outport] if not frame.is_pause)
+            out = sum(1 for frame in r.tx[outport] if not frame.is_pause and not frame.in_clear)
             drops.append(sent - out)
     if notes.get("overrun_seen"):
         lines += overrun_bound(check)
@@ -300,7 +302,7 @@ def no_drop_expected(check):
     """Specification, PAUSE, No drop: every WAN frame has 65 bytes or more
     and no client pauses the client TX."""
     lengths = [len(command["data"]) // 2 + 4 for command in check.meta["commands"]
-               if command["op"] == "frame" and command["port"] >= 4]
+               if command["op"] == "frame" and command["port"] >= 4 and not (command.get("tag") or {}).get("host")]
     return lengths and min(lengths) >= SHORTEST_KEPT_WAN and not any(check.holds)
 
 

@@ -9,14 +9,19 @@ FLAG_CUT = 4
 
 IFG_BYTES = 12
 STAT_MASK = 0xFFFFFFFF          # SA_CMD_STAT: busy, result, unused bits zero
+HOST_BLOCK_WORDS = reg.HOST_COUNTER_BASE + len(reg.HOST_COUNTERS) - reg.HOST_TX_STAT
 
 # SPI WRITE KINDS
 # sync    every frame queued so far has been handled before the command acts
 # static  the command touches nothing that frames in flight change
 # reset   core soft reset issued during traffic
+# host    host frame register or buffer access, placed by its time among the
+#         frames of its channel's WAN RX
 # SA commands sent during traffic are kind float (retried while refused with
 # frames in flight) or once, and the checker places them at a frame boundary.
-KINDS = ("sync", "static", "reset")
+KINDS = ("sync", "static", "reset", "host")
+READ_KINDS = ("sync", "static", "host")
+MAX_BURST = 512
 
 END_KINDS = ("core", "tx", "rx")
 
@@ -37,6 +42,9 @@ class Scenario:
         self.notes = {}
 
     def _add(self, op, **fields):
+        if fields.get("kind") == "host" and not self.notes.get("host_frames"):
+            raise ValueError("host frame access in a case not marked host_frames, whose counter reads leave "
+                             "the host frame registers out")
         command = {"op": op, "id": self._next_id, **fields}
         self._next_id += 1
         self.commands.append(command)
@@ -46,6 +54,8 @@ class Scenario:
 
     def frame(self, port, data, gap=IFG_BYTES, badfcs=False, cut=None, rxer=None, tag=None, preamble=7):
         data = bytes(data)
+        if (tag or {}).get("host") and not self.notes.get("host_frames"):
+            raise ValueError("EAPOL frame in a case not marked host_frames")
         if not 0 <= port < 8:
             raise ValueError(f"port {port}")
         if gap < IFG_BYTES:
@@ -120,13 +130,15 @@ class Scenario:
         return self._add("spi_w", addr=addr, values=[v & 0xFFFFFFFF for v in values], kind=kind)
 
     def read(self, addr, count=1, kind="sync", compare=True):
-        if kind not in ("sync", "static") or not 1 <= count <= 256:
+        if kind not in READ_KINDS or not 1 <= count <= MAX_BURST:
             raise ValueError((kind, count))
         return self._add("spi_r", addr=addr, count=count, kind=kind, compare=compare)
 
     def poll(self, addr, mask, value, timeout_us, compare_mask=None, kind="sync"):
         """Read addr until (word & mask) == value. The final word is compared
         with the model under compare_mask."""
+        if kind not in READ_KINDS:
+            raise ValueError(kind)
         return self._add("poll", addr=addr, mask=mask, value=value, timeout_us=timeout_us,
                          compare_mask=compare_mask, kind=kind)
 
@@ -213,11 +225,14 @@ class Scenario:
 
     def read_counters(self, channels=range(4)):
         """Burst reads of the statistics, port counters, SA state and status
-        of the channels given, then the global status and the pins."""
+        of the channels given, then the global status and the pins. A case
+        with host frames also reads each channel's host frame registers."""
         for channel in channels:
             self.read(reg.STATS_BASE + reg.STATS_STRIDE * channel, 2 * len(reg.CHANNEL_COUNTERS))
             for port in (channel, channel + 4):
                 self.read(reg.PORT_BASE + reg.PORT_STRIDE * port, len(reg.PORT_COUNTERS))
+            if self.notes.get("host_frames"):
+                self.read(reg.host_register(channel, reg.HOST_TX_STAT), HOST_BLOCK_WORDS)
             self.read(reg.channel_register(channel, reg.CH_STATUS), 1)
             self.read(reg.channel_register(channel, reg.TX_PN0_LO), 9)
         self.read(reg.STATUS, 1)
