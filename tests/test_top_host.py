@@ -343,3 +343,26 @@ def test_host_frame_before_its_commit_rejected():
     lines[found[0]] = shifted(lines[found[0]].split(), -40_000_000)
     passed, failures = verdict(meta, "\n".join(lines) + "\n")
     assert not passed and any("before its commit" in failure for failure in failures)
+
+
+def test_cut_eapol_frame_counted():
+    # W1 loses its clock 300 bytes into an EAPOL frame in host_resets, long
+    # after the host path began it, so it must count as HostRxErrors.
+    scenario = cases.SHORT["host_resets"]("STD")
+    meta = load(scenario.save(tempfile.mkdtemp(prefix="top-host-resets-")))
+    text = emulate(meta)
+    passed, failures = verdict(meta, text)
+    assert passed, "\n".join(failures[:10])
+    # Left out until the core reset clears it.
+    reset = next(c["id"] for c in meta["commands"] if c["op"] == "spi_w" and c["kind"] == "reset")
+    addr = reg.host_counter(1, "HostRxErrors")
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "spi_r" and int(fields[1]) < reset and \
+                int(fields[2], 16) <= addr < int(fields[2], 16) + int(fields[3]):
+            word = 5 + addr - int(fields[2], 16)
+            fields[word] = f"{max(0, int(fields[word], 16) - 1):08x}"
+            lines[index] = " ".join(fields)
+    passed, failures = verdict(meta, "\n".join(lines) + "\n")
+    assert not passed and any("0x0218" in failure for failure in failures)

@@ -45,6 +45,11 @@ PAUSE_SOURCE_AGE = 20_000_000
 
 MAX_CANDIDATES = 4000
 
+# The host path reads every WAN frame ahead of the lane once the RX FIFO has
+# published it, after its first 64 bytes. The cases cut EAPOL frames on an
+# idle port, so one cut this far in had been begun.
+HOST_BEGUN = 100
+
 # SPI bit at 25 MHz, and the time from the last SCK edge of a poll's read to
 # the end of its record, select and gap included.
 SPI_BIT = 40_000
@@ -734,7 +739,7 @@ class Check:
                 rx = self.r.rx.get(c["id"])
                 if rx and rx.status == "cut":
                     names.append(("cut", c["id"]))
-                    options.append([True, False])
+                    options.append([True] if host_input(c) and c["cut"] >= HOST_BEGUN else [True, False])
             elif release(c) and c["id"] in self.r.spi_w:
                 placements = self.release_choices(c, frames)
                 if placements:

@@ -80,7 +80,7 @@ slack, because the PHY model sees it up to 14 ns later.
 | Command | Action |
 |---|---|
 | `frame ID PORT GAP OFFSET LENGTH FLAGS CUT ERRPOS PREAMBLE` | Queue a frame on a port. Bytes come from `frames.hex`. FLAGS: 1 bad FCS, 2 RX_ER at byte ERRPOS, 4 RX clock stops after byte CUT. |
-| `spi_w ID ADDR N WORDS` / `spi_r ID ADDR N` | Burst write or read. |
+| `spi_w ID ADDR N WORDS` / `spi_r ID ADDR N` | Burst write or read, up to 512 words. |
 | `spi_cmd ID VALUE TIMEOUT_US RETRY` | Write `SA_CMD` and poll `SA_CMD_STAT` until it is not busy; with RETRY, write again while the result is 2. |
 | `spi_raw ID NBITS NBYTES BYTES` | Send NBITS bits in one CS_N low period. |
 | `poll ID ADDR MASK VALUE TIMEOUT_US` | Read until `(word & MASK) == VALUE`. |
@@ -213,7 +213,8 @@ needs no model, so it names the counter that is off when no reading of the
 model matches.
 
 Over the whole run the checker also asks for good preambles and gaps, a
-SecTAG right after the tags in clear of every WAN frame, PAUSE honoured
+SecTAG right after the tags in clear of every WAN frame other than a host
+frame (see `Key agreement frames`), PAUSE honoured
 within 1,024 bit times on every TX, every good egress frame opened by the
 `cryptography` package's GCM to the client frame it came from, and every MDIO
 transaction seen by the PHY models.
@@ -372,6 +373,94 @@ the case to that bound, the specification's (Latency, Egress start), and
 report the worst and mean start per number of tags in clear. The tags are
 counted behind SA in the WAN frame. `tests/test_top.py` drops the note
 before it runs the case on the untimed emulation.
+
+## Key agreement frames
+
+The host frame path is driven through the SPI pins with the sequences of the
+interface document (Key agreement sequences), written by `bfm.py`:
+
+| Sequence | Accesses |
+|---|---|
+| `host_send` | poll `HOST_TX_STAT` until busy clears, burst the frame into `HOST_TX_BUF`, write the length to `HOST_TX_CTRL`, poll until busy clears |
+| `host_load`, `host_commit`, `host_wait` | the same in three parts, so a commit can fall at a chosen moment |
+| `host_receive` | poll `HOST_RX_STAT` until a frame waits, burst-read the words that cover its length from `HOST_RX_BUF`, release it |
+| `host_release` | write 1 to `HOST_RX_CTRL` |
+
+The final read of every poll is compared with the model, so the result of
+each commit and the length of each frame received are checked.
+`Bench.eapol_frame` makes an EAPOL frame (PAE group address, EtherType
+0x888E, version 3, type MKA) with any tags, and `Bench.eapol_in` sends one
+into a WAN port and tags it `host` when the channel's S-tag bit sends it to
+the host path. A case with host frames is marked `host_frames`, and every
+counter read then includes the channel's host frame registers.
+
+The accesses of a sequence are of kind `host`. The checker feeds the model,
+ahead of each one, the frames of the channel's WAN RX whose last byte came
+before it: before the last SCK edge of a write, and before the fetch of the
+first word of a read. A release acts on the frames whose EtherType is read
+after it, which may be up to 20 us after their last byte (`HOST_TAKE_LAG`),
+so where an EAPOL frame spans a release the place of the release is a
+reading. Accesses to the TX side do not depend on the WAN RX and are placed
+the same way.
+
+The checker rules for the path:
+
+- **Frames in clear.** A WAN TX frame with EtherType 0x888E behind an
+  optional S-tag and an optional C-tag is a host frame. It is taken out of
+  the WAN stream and compared, in order, byte for byte and with its end
+  status, with the frames that the model sends for the commits, padded to
+  60 bytes. Any other frame without a SecTAG at a WAN TX fails the case, and
+  so does a host frame that no commit made.
+- **Order.** A host frame must not leave ahead of an egress frame whose
+  client frame began at the client RX pins before the commit's last SCK
+  edge, and must start after that edge.
+- **Backstop.** A host frame must start within 2^15 core cycles (349.5 us)
+  of its commit, because the backstop acts in no case of the testbench. The
+  bound is not applied while the peer pauses the WAN TX or in a segment with
+  a core reset.
+- **Host RX buffer.** The bytes of `HOST_RX_BUF` within the waiting frame's
+  length are compared, and the rest of the last word is not, because it
+  holds bytes of earlier frames. The length field of `HOST_RX_STAT` is
+  compared only while a frame waits, because the interface document defines
+  it only then.
+- **Clock lost.** An EAPOL frame whose RX clock stops 100 bytes or more into
+  it had been published and begun by the host path, so the reading in which
+  only the port counts it is left out, and it must count as HostRxErrors, or
+  as HostRxFull behind a waiting frame.
+- **tx reset.** A host frame that did not leave whole across a tx reset is
+  counted by the model as HostTxFlushed, with result 4 when it was the last
+  commit of its channel.
+- **Counting rules.** On the WAN RX side the frames that the host path takes
+  (HostRxFrames, HostRxErrors, HostRxTooLong and HostRxFull) count beside
+  the lane's classifications against the port counters. TxFrames and
+  TxFlushed of a WAN port count egress frames alone, so the transmit
+  identity is unchanged.
+- **Line rate.** Host frames are WAN work in the WAN TX busy share. EAPOL
+  frames sent into a WAN port and host frames at a WAN TX are left out of
+  the frames lost and of the no-drop rule's frame sizes.
+
+| Case | Suite | What it covers |
+|---|---|---|
+| host_traffic | short | one round of EAPOL exchanges both ways on every channel (64, 100, 170 and 230 bytes, the tags each channel takes) during egress and ingress at half of line rate, mixed offsets, SCI and S-tag bits |
+| host_presa | short | exchanges on every channel before any SA, with channels 2 and 3 disabled, then after a core reset with every channel disabled and without SA while frames arrive both ways, then the SAs installed, the channels enabled and protected traffic with one more exchange |
+| host_changeover | short | the interface document's changeover sequence on every channel: exchanges during traffic, the RX SA installed and announced by an exchange, the TX SA installed with its own SSCI, the changeover mid-stream with EAPOL frames around it, the far end moving to the new SA in its stream, and the old RX SA invalidated under traffic |
+| host_clock | short | every WAN RX clock lost and restored with a host frame loaded on each channel and an EAPOL frame waiting on three: W0 between frames, W1 inside an EAPOL frame with its buffer free while its host frame is sent, W2 inside one with its buffer full, W3 inside a protected frame; commits while the channels are down, the waiting frames read back after |
+| host_resets | short | each reset alone with a 512-byte host frame on the wire and an EAPOL frame arriving: the client RXC of C2 and the WAN RXC of W1 lost 300 bytes into a frame, the tx reset with a commit during it, and a core soft reset; a held frame and an access in the first cycle after each reset ends |
+| host_errors | short | the buffer full with a good and a bad FCS frame behind the waiting one, the interrupt level and its W1C, a bad FCS, a runt, 2,001, 2,032 and 2,044-byte EAPOL frames and the largest stored (2,000 bytes), EAPOL behind every tag sequence with the S-tag bit set and clear, EAPOL inside protected frames both ways, and host frames refused for their EtherType (0x0800, 0x88E5, tags not taken) or length (13, 600, a header longer than the length), with 14, 512, 0x400 + 80 and a shorter frame behind a longer one sent |
+| host_rate | long | four rounds of exchanges, about one EAPOL frame each way per channel every 400 us, during 64-byte egress and 300-byte ingress at line rate with mixed offsets; the bars of `mix64_300` and its `_react` twin |
+
+`tests/test_top_host.py` shows every rule above failing on one doctored line
+of an emulated run: a host frame byte, a host frame missing, repeated, sent
+for a refused commit or moved ahead of an egress frame or its commit, a
+plaintext frame of another EtherType, a `HOST_RX_BUF` byte within the length,
+the length in `HOST_RX_STAT`, a commit result, each host counter, a frame
+taken by the host path missing from the counting rules, the host counters left
+out of a counter read, a host frame past the backstop, a model that does not
+pad, HostTxFlushed one off across a tx reset, and an EAPOL frame cut by a
+lost clock missing from HostRxErrors. It also shows both readings
+of a release that meets an EAPOL frame accepted, and a count that fits
+neither rejected. `python3 -m tests.top.bfm` writes a whole `HOST_TX_BUF`
+and reads a whole `HOST_RX_BUF` through the loopback stand-in.
 
 ## Netlist run
 
