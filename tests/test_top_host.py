@@ -46,9 +46,11 @@ def test_host_case_accepted(errors):
     meta, text = errors
     passed, failures = verdict(meta, text)
     assert passed, "\n".join(failures[:10])
-    check = Check(meta, parse_results(text))
+    results = parse_results(text)
+    check = Check(meta, results)
     check.run()
-    assert check.host_frames == 20
+    sent = sum(1 for port in range(4, 8) for frame in results.tx[port] if frame.in_clear)
+    assert sent and check.host_frames == sent
 
 
 def test_host_frame_byte_compared(errors):
@@ -210,20 +212,17 @@ def test_host_counters_must_be_read():
     assert not passed and any("without its host frame counters" in failure for failure in failures)
 
 
-def test_host_wait_bounded():
-    meta, text = emulated("host_errors", "STD")
-    lines, found = host_lines(text, 4)
-    late = HOST_WAIT_LIMIT + 1_000_000
-    moved = []
-    for index in found[-1:]:
-        fields = lines[index].split()
-        for column in (3, 4, 5):
-            fields[column] = f"{float(fields[column]) + late:.0f}"
-        moved.append(" ".join(fields))
-        del lines[index]
-    barrier = next(i for i, line in enumerate(lines) if line.startswith("barrier ") and
-                   float(line.split()[3]) > float(moved[0].split()[3]))
-    lines.insert(barrier, moved[0])
+def test_host_wait_bounded(errors):
+    # The commit of the last host frame of W0 put back by the backstop's
+    # time and 1 us.
+    meta, text = errors
+    commit = [c for c in meta["commands"] if c["op"] == "spi_w" and c["addr"] == reg.host_register(0, 0)][-1]
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[:2] == ["spi_w", str(commit["id"])]:
+            fields[5] = f"{float(fields[5]) - HOST_WAIT_LIMIT - 1_000_000:.0f}"
+            lines[index] = " ".join(fields)
     passed, failures = verdict(meta, "\n".join(lines) + "\n")
     assert not passed and any("after its commit, above" in failure for failure in failures)
 

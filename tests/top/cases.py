@@ -921,6 +921,7 @@ def case_egress_start(variant, seed=28):
 
 EAPOL = sectag.ETHERTYPE_EAPOL
 IRQ_HOST = 0xF << reg.IRQ_HOST_RX
+HOST_TIMEOUT_US = 10000
 
 # Offset code, SCI, S-tag in clear
 HOST_MIXED = [(0, True, True), (1, False, False), (2, True, True), (1, True, False)]
@@ -933,7 +934,7 @@ HOST_TAGS = [EAPOL_TAGS[stag] for _, _, stag in HOST_MIXED]
 def host_bench(name, variant, seed, irq=0x0F00):
     """A host case on HOST_MIXED with its SAs installed, and the interrupts
     of irq and of a frame waiting for the host enabled."""
-    bench = Bench(name, variant, seed, host=True)
+    bench = Bench(name, variant, seed, timeout_us=HOST_TIMEOUT_US, host=True)
     drifting_clocks(bench)
     standard(bench, HOST_MIXED)
     bench.write(reg.IRQ_ENABLE, irq | IRQ_HOST)
@@ -997,19 +998,25 @@ def case_host_errors(variant, seed=36):
     s.read_counters()
 
     # REFUSED AND ODD HOST FRAMES
-    # The length field is 10 bits wide, so 0x400 + 100 commits 100 bytes.
+    # Each header is written as its first 28 bytes and committed with 64, so
+    # the bytes past them are those of earlier frames. Only the S-tag alone
+    # on channel 2 is sent. The lengths 13, 600 and 1023 are refused, and 17
+    # is sent padded. The length field is 10 bits wide, so 0x400 + 80 commits
+    # 80 bytes.
+    headers = {0: [0x0800], 1: [sectag.ETHERTYPE_MACSEC], 2: ODD_TAGS + [(C_TAG, S_TAG)], 3: [STAG_C, (S_TAG,)]}
     for n in range(4):
-        bench.host_send(n, bench.eapol_frame(100, ethertype=0x0800))
-        bench.host_send(n, bench.eapol_frame(100, ethertype=sectag.ETHERTYPE_MACSEC))
-        bench.host_send(n, bench.eapol_frame(64), length=13)
-        bench.host_send(n, bench.eapol_frame(512), length=600)
-        bench.host_send(n, bench.eapol_frame(512))
-        bench.host_send(n, bench.eapol_frame(14))
-        bench.host_send(n, bench.eapol_frame(300))
-        bench.host_send(n, bench.eapol_frame(120), length=0x400 | 80)
-        for tpids in ODD_TAGS + [STAG_C]:
-            bench.host_send(n, bench.eapol_frame(bench.rng.randrange(64, 200), tpids))
-        bench.host_send(n, bench.eapol_frame(64, STAG_C), length=20)
+        for kind in headers[n]:
+            tpids = () if isinstance(kind, int) else kind
+            frame = bench.eapol_frame(64, tpids, ethertype=kind if isinstance(kind, int) else EAPOL)
+            bench.host_send(n, frame[:28], length=64)
+        bench.host_send(n, bench.eapol_frame(28), length=(13, 600, 17, 1023)[n])
+    bench.host_send(2, bench.eapol_frame(64, STAG_C)[:28], length=20)
+    bench.host_send(0, bench.eapol_frame(512, STAG_C))
+    bench.host_send(1, bench.eapol_frame(14))
+    bench.host_send(1, bench.eapol_frame(120, (C_TAG,)), length=0x400 | 80)
+    bench.host_send(2, bench.eapol_frame(100, STAG_C))
+    bench.host_send(3, bench.eapol_frame(300, (C_TAG,)))
+    bench.host_send(3, bench.eapol_frame(80))
     s.barrier()
     s.read_counters()
     return s
@@ -1046,7 +1053,7 @@ def case_host_before_sa(variant, seed=32):
     egress is blocked. The host then installs the SAs and enables the
     channels, as the interface document's sequence has it, and protected
     traffic follows."""
-    bench = Bench("host_presa", variant, seed, host=True)
+    bench = Bench("host_presa", variant, seed, timeout_us=HOST_TIMEOUT_US, host=True)
     drifting_clocks(bench)
     s = bench.s
     bench.bring_up()
@@ -1139,18 +1146,21 @@ def case_host_changeover(variant, seed=33):
     # Each far end moves to the new SA half way through its stream, and the
     # host invalidates the old RX SA once the first frames under the new
     # one have arrived.
+    # The host serves the channels in turn, about 90 us each, within the
+    # 530 us of traffic. The second EAPOL frame arrives after every first
+    # one has been released.
     moved = []
     for n in range(4):
-        for index in range(30):
-            bench.egress(n, gap=150)
-        for index in range(30):
-            if index == 15:
+        for index in range(60):
+            bench.egress(n, gap=1000)
+        for index in range(60):
+            if index == 30:
                 bench.peer_changeover(n, 1)
                 moved.append(s.sent[n + 4] + 3)
-            bench.ingress(n, gap=150)
-            if index in (5, 22):
-                bench.eapol_in(n, bench.eapol_frame(100, HOST_TAGS[n][index % len(HOST_TAGS[n])]), gap=150)
-    s.wait_sent(0, 4)
+            bench.ingress(n, gap=1000)
+            if index in (3, 50):
+                bench.eapol_in(n, bench.eapol_frame(100, HOST_TAGS[n][index % len(HOST_TAGS[n])]), gap=1000)
+    s.wait_sent(0, 56)
     for n in range(4):
         bench.command(reg.CMD_CHANGEOVER, n, 1, kind="float")
         bench.host_receive(n)
@@ -1223,21 +1233,21 @@ def case_host_clock(variant, seed=34):
 
 
 def under_host_frame(bench, n, port, data):
-    """The RX clock of port stops 300 bytes into data while channel n sends
-    a 512-byte host frame, and while an EAPOL frame is on the channel's WAN
+    """The RX clock of port stops 200 bytes into data while channel n sends
+    a 400-byte host frame, and while an EAPOL frame is on the channel's WAN
     RX: data itself on a WAN port, and one that starts 2.2 us before the
     commit ends on a client port. Once the clock is back, a frame held for
     the port starts as its RX side leaves reset, the host reads HOST_TX_STAT
     in that cycle and then receives the EAPOL frame stored last."""
     s = bench.s
-    frame = bench.eapol_frame(512, HOST_TAGS[n][0])
+    frame = bench.eapol_frame(400, HOST_TAGS[n][0])
     bfm.host_load(s, n, frame)
     if port < 4:
         s.hold(n + 4)
         bench.eapol_in(n, bench.eapol_frame(1500, HOST_TAGS[n][1]))
         s.release_at(n + 4, 1)
     s.hold(port)
-    s.frame(port, data, cut=300, tag={"host": True} if port >= 4 else None)
+    s.frame(port, data, cut=200, tag={"host": True} if port >= 4 else None)
     bfm.host_commit(s, n, len(frame))
     s.release_at(port, 0)
     s.wait_sent(port)
@@ -1277,7 +1287,7 @@ def case_host_resets(variant, seed=35):
     # TX RESET
     # The host frame of channel 0 is on the wire when the reset comes, and
     # channel 3 commits while it lasts.
-    frame = bench.eapol_frame(512, HOST_TAGS[0][0])
+    frame = bench.eapol_frame(400, HOST_TAGS[0][0])
     later = bench.eapol_frame(200, HOST_TAGS[3][0])
     bfm.host_load(s, 0, frame)
     bfm.host_load(s, 3, later)
@@ -1300,7 +1310,7 @@ def case_host_resets(variant, seed=35):
     # CORE RESET
     # The EAPOL frame ends within 1 us after the reset, and the host frame,
     # committed just before the CONTROL write, is on the wire during it.
-    frame = bench.eapol_frame(512, HOST_TAGS[3][1])
+    frame = bench.eapol_frame(400, HOST_TAGS[3][1])
     bfm.host_load(s, 3, frame)
     s.hold(7)
     bench.eapol_in(3, bench.eapol_frame(300, HOST_TAGS[3][1]), stored=False)
