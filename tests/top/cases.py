@@ -1744,7 +1744,7 @@ HOST_RATE = [(0, True, True), (1, True, False), (2, True, True), (1, True, False
 def case_host_rate(variant, seed=37, client=None):
     """Four rounds of EAPOL exchanges both ways on every channel during
     64-byte egress and 300-byte ingress at line rate, with mixed offsets,
-    about one EAPOL frame each way per channel every 400 us. The mix keeps
+    about one EAPOL frame each way per channel every 460 us. The mix keeps
     its WAN rate bar, no-drop rule and latency bounds."""
     return line_rate("host_rate", variant, seed, 64, 300, 400, latency=EGRESS_64[True], client=client,
                      settings=HOST_RATE, host=HOST_ROUNDS)

@@ -447,7 +447,7 @@ The checker rules for the path:
 | host_clock | short | every WAN RX clock lost and restored with a host frame loaded on each channel and an EAPOL frame waiting on three: W0 between frames, W1 inside an EAPOL frame with its buffer free while its host frame is sent, W2 inside one with its buffer full, W3 inside a protected frame; commits while the channels are down, the waiting frames read back after |
 | host_resets | short | each reset alone with a 400-byte host frame on the wire and an EAPOL frame arriving: the client RXC of C2 and the WAN RXC of W1 lost 200 bytes into a frame, the tx reset with a commit during it, and a core soft reset; a held frame and an access in the first cycle after each reset ends |
 | host_errors | short | the buffer full with a good and a bad FCS frame behind the waiting one, the interrupt level and its W1C, a bad FCS, a runt, 2,001, 2,032 and 2,044-byte EAPOL frames and the largest stored (2,000 bytes), EAPOL behind every tag sequence with the S-tag bit set and clear, EAPOL inside protected frames both ways, and host frames refused for their EtherType (0x0800, 0x88E5, tags not taken) or length (13, 600, a header longer than the length), with 14, 512, 0x400 + 80 and a shorter frame behind a longer one sent |
-| host_rate | long | four rounds of exchanges, about one EAPOL frame each way per channel every 400 us, during 64-byte egress and 300-byte ingress at line rate with mixed offsets; the bars of `mix64_300` and its `_react` twin |
+| host_rate | long | four rounds of exchanges, about one EAPOL frame each way per channel every 460 us, during 64-byte egress and 300-byte ingress at line rate with mixed offsets; the bars of `mix64_300` and its `_react` twin |
 
 `tests/test_top_host.py` shows every rule above failing on one doctored line
 of an emulated run: a host frame byte, a host frame missing, repeated, sent
