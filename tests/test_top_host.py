@@ -89,7 +89,7 @@ def test_other_plaintext_rejected(errors):
         return data
 
     passed, failures = verdict(meta, edit_host_frame(text, 7, ip))
-    assert not passed and any("WAN frame in clear that is not a host frame" in failure for failure in failures)
+    assert not passed and any("WAN frame without a SecTAG, and not a host frame" in failure for failure in failures)
 
 
 def test_refused_frame_sent_in_clear(monkeypatch):
@@ -111,7 +111,7 @@ def test_refused_frame_sent_in_clear(monkeypatch):
         text = emulate(meta)
     passed, failures = verdict(meta, text)
     assert not passed
-    assert any("WAN frame in clear that is not a host frame" in failure for failure in failures)
+    assert any("WAN frame without a SecTAG, and not a host frame" in failure for failure in failures)
 
 
 def doctor_read(text, addr, change):

@@ -937,7 +937,7 @@ class Check:
                 body = len(frame.data) - len(wan_body(frame.data))
                 if port >= 4 and len(frame.data) >= 14 and any(frame.data[body:]):
                     if frame.data[body:body + 2] != b"\x88\xe5" and not frame.in_clear:
-                        self.fail(f"{name}: WAN frame in clear that is not a host frame")
+                        self.fail(f"{name}: WAN frame without a SecTAG, and not a host frame")
                 if frame.in_clear and not self.meta.get("notes", {}).get("model_compare", True):
                     self.fail(f"{name}: host frame in clear in a case that the model does not check")
                 if frame.is_pause:
