@@ -1237,7 +1237,9 @@ def under_host_frame(bench, n, port, data):
     """The RX clock of port stops 200 bytes into data while channel n sends
     a 400-byte host frame, and while an EAPOL frame is on the channel's WAN
     RX: data itself on a WAN port, and one that starts 2.2 us before the
-    commit ends on a client port. Once the clock is back, a frame held for
+    commit ends on a client port. data starts 1.5 us after the commit, once
+    the host frame's count of egress frames ahead has been taken, so a
+    client frame does not go first. Once the clock is back, a frame held for
     the port starts as its RX side leaves reset, the host reads HOST_TX_STAT
     in that cycle and then receives the EAPOL frame stored last."""
     s = bench.s
@@ -1250,6 +1252,7 @@ def under_host_frame(bench, n, port, data):
     s.hold(port)
     s.frame(port, data, cut=200, tag={"host": True} if port >= 4 else None)
     bfm.host_commit(s, n, len(frame))
+    s.wait_ns(1500)
     s.release_at(port, 0)
     s.wait_sent(port)
     bfm.host_wait(s, n)
