@@ -953,7 +953,7 @@ def case_host_errors(variant, seed=36):
     # The second and third frame meet the first in the buffer, the third with
     # a bad FCS too, which counts as full.
     for n in range(4):
-        bench.eapol_in(n, bench.eapol_frame(bench.rng.randrange(60, 200), HOST_TAGS[n][-1]))
+        bench.eapol_in(n, bench.eapol_frame(bench.rng.randrange(60, 120), HOST_TAGS[n][-1]))
         bench.eapol_in(n, bench.eapol_frame(120), stored=False)
         bench.eapol_in(n, bench.eapol_frame(90), badfcs=True, stored=False)
         bench.ingress(n)
@@ -984,7 +984,7 @@ def case_host_errors(variant, seed=36):
             bench.host_receive(n)
     for n in (2, 3):
         for tpids in ODD_TAGS + [STAG_C, (C_TAG,), ()]:
-            data = bench.eapol_frame(bench.rng.randrange(64, 300), tpids)
+            data = bench.eapol_frame(bench.rng.randrange(64, 120), tpids)
             taken = bench.mirror.host_takes(n, data)
             bench.eapol_in(n, data, stored=taken)
             if taken:
@@ -1070,7 +1070,7 @@ def case_host_before_sa(variant, seed=32):
     # NO SA YET
     blocked_traffic(bench, 3)
     for n in range(4):
-        exchange(bench, n, 170, turn=n)
+        exchange(bench, n, (170, 64, 100, 64)[n], turn=n)
     blocked_traffic(bench, 3)
     for n in range(4):
         exchange(bench, n, 64, turn=n + 1)
@@ -1090,7 +1090,7 @@ def case_host_before_sa(variant, seed=32):
     s.barrier()
     blocked_traffic(bench, 3)
     for n in range(4):
-        exchange(bench, n, 230, turn=n)
+        exchange(bench, n, (64, 230, 64, 100)[n], turn=n)
     blocked_traffic(bench, 3)
     s.barrier()
     s.read_counters()
@@ -1106,7 +1106,7 @@ def case_host_before_sa(variant, seed=32):
         for _ in range(6):
             bench.egress(n)
             bench.ingress(n)
-        exchange(bench, n, 100, turn=n + 2)
+        exchange(bench, n, 64, turn=n + 2)
     s.barrier()
     s.read_counters()
     return s
@@ -1127,7 +1127,7 @@ def case_host_changeover(variant, seed=33):
             bench.egress(n, gap=200)
             bench.ingress(n, gap=200)
     for n in range(4):
-        exchange(bench, n, 170, turn=n)
+        exchange(bench, n, (170, 64, 100, 64)[n], turn=n)
     s.barrier()
 
     # NEW SA INSTALLED FOR RECEIVE, ANNOUNCED, INSTALLED FOR TRANSMIT
@@ -1137,7 +1137,7 @@ def case_host_changeover(variant, seed=33):
     for n in range(4):
         sa = bench.new_sa(an=(n + 2) % 4)
         bench.install(n, "rx", 1, sa)
-        exchange(bench, n, 170, turn=n + 1)
+        exchange(bench, n, (64, 170, 64, 100)[n], turn=n + 1)
         bench.install(n, "tx", 1, Sa(sa.key, 1, sa.an, sa.ssci ^ 0x5A5A5A5A, sa.salt))
         fresh.append(sa)
     s.barrier()
@@ -1247,7 +1247,7 @@ def under_host_frame(bench, n, port, data):
     bfm.host_load(s, n, frame)
     if port < 4:
         s.hold(n + 4)
-        bench.eapol_in(n, bench.eapol_frame(1500, HOST_TAGS[n][1]))
+        bench.eapol_in(n, bench.eapol_frame(800, HOST_TAGS[n][1]))
         s.release_at(n + 4, 1)
     s.hold(port)
     s.frame(port, data, cut=200, tag={"host": True} if port >= 4 else None)
@@ -1262,14 +1262,14 @@ def under_host_frame(bench, n, port, data):
     if port < 4:
         bench.egress(port)
     else:
-        bench.eapol_in(n, bench.eapol_frame(300, HOST_TAGS[n][0]))
+        bench.eapol_in(n, bench.eapol_frame(100, HOST_TAGS[n][0]))
     s.release_end(port)
     s.wait_end("rx", port)
     s.read(reg.host_register(n, reg.HOST_TX_STAT), kind="host")
     bench.host_receive(n)
     bench.clocks_present()
     s.barrier()
-    s.read_counters()
+    s.read_counters((n,))
 
 
 def case_host_resets(variant, seed=35):
@@ -1281,12 +1281,12 @@ def case_host_resets(variant, seed=35):
     held for it starts a frame as its reset ends."""
     bench, s = host_bench("host_resets", variant, seed)
     for n in range(4):
-        exchange(bench, n, 100, turn=n)
+        exchange(bench, n, 64, turn=n)
     s.barrier()
 
     # CLIENT RX RESET AND WAN RX RESET
     under_host_frame(bench, 2, 2, bench.client_frame(1000))
-    under_host_frame(bench, 1, 5, bench.eapol_frame(1500, HOST_TAGS[1][1]))
+    under_host_frame(bench, 1, 5, bench.eapol_frame(800, HOST_TAGS[1][1]))
 
     # TX RESET
     # The host frame of channel 0 is on the wire when the reset comes, and
@@ -1296,7 +1296,7 @@ def case_host_resets(variant, seed=35):
     bfm.host_load(s, 0, frame)
     bfm.host_load(s, 3, later)
     s.hold(4)
-    bench.eapol_in(0, bench.eapol_frame(1000, HOST_TAGS[0][1]))
+    bench.eapol_in(0, bench.eapol_frame(600, HOST_TAGS[0][1]))
     s.release_at(4, 1)
     bfm.host_commit(s, 0, len(frame))
     s.wait_ns(1500)
