@@ -946,7 +946,9 @@ def case_host_errors(variant, seed=36):
     """The host RX buffer full, a bad FCS, too long and largest EAPOL frames,
     EAPOL frames behind every tag sequence with the S-tag bit set and clear,
     EAPOL inside protected frames both ways, and host frames refused for
-    their EtherType, their tags or their length, on every channel."""
+    their EtherType, their tags or their length, on every channel. The
+    segments leave no reading to the design, so the counters are read once,
+    at the end, to keep the SPI time down."""
     bench, s = host_bench("host_errors", variant, seed)
 
     # BUFFER FULL
@@ -968,7 +970,6 @@ def case_host_errors(variant, seed=36):
         bfm.host_release(s, n)
     s.pins()
     s.barrier()
-    s.read_counters()
 
     # DROPS AND TAG SEQUENCES AT THE WAN RX
     # A frame of 2,000 bytes with FCS is the largest stored, 2,001 and 2,032
@@ -996,7 +997,6 @@ def case_host_errors(variant, seed=36):
         bench.ingress(n, data=wan, plain=plain)
         bench.egress(n, data=bench.eapol_frame(150, HOST_TAGS[n][1]))
     s.barrier()
-    s.read_counters()
 
     # REFUSED AND ODD HOST FRAMES
     # Each header is written as its first 28 bytes and committed with 64, so
@@ -1093,7 +1093,6 @@ def case_host_before_sa(variant, seed=32):
         exchange(bench, n, (64, 230, 64, 100)[n], turn=n)
     blocked_traffic(bench, 3)
     s.barrier()
-    s.read_counters()
 
     # SA INSTALLED AND CHANNELS ENABLED
     for n, (offset_code, sci, stag) in enumerate(HOST_MIXED):
@@ -1141,7 +1140,6 @@ def case_host_changeover(variant, seed=33):
         bench.install(n, "tx", 1, Sa(sa.key, 1, sa.an, sa.ssci ^ 0x5A5A5A5A, sa.salt))
         fresh.append(sa)
     s.barrier()
-    s.read_counters()
 
     # CHANGEOVER MID-STREAM
     # Each far end moves to the new SA half way through its stream, and the
