@@ -365,3 +365,24 @@ def test_cut_eapol_frame_counted():
             lines[index] = " ".join(fields)
     passed, failures = verdict(meta, "\n".join(lines) + "\n")
     assert not passed and any("0x0218" in failure for failure in failures)
+
+
+@pytest.mark.parametrize("flags, passed", [(35, True), (1, False)])
+def test_host_frame_cut_by_core_reset(flags, passed):
+    # The host frame of W3 committed just before the core reset of
+    # host_resets, cut after 100 bytes: with TX_ER and an inverted FCS as
+    # the specification has it, or with a bad FCS alone.
+    scenario = cases.SHORT["host_resets"]("STD")
+    meta = load(scenario.save(tempfile.mkdtemp(prefix="top-host-resets-")))
+    text = emulate(meta)
+    reset = next(c["id"] for c in meta["commands"] if c["op"] == "spi_w" and c["kind"] == "reset")
+    lines, found = host_lines(text, 7)
+    at = next(float(line.split()[5]) for line in lines if line.startswith(f"spi_w {reset} "))
+    index = [i for i in found if float(lines[i].split()[3]) < at][-1]
+    fields = lines[index].split()
+    fields[6], fields[9], fields[10] = str(flags), "100", fields[10][:200]
+    lines[index] = " ".join(fields)
+    ok, failures = verdict(meta, "\n".join(lines) + "\n")
+    assert ok == passed, "\n".join(failures[:10])
+    if not passed:
+        assert any("without TX_ER and an inverted FCS" in failure for failure in failures)

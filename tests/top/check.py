@@ -1488,7 +1488,7 @@ class Replay:
         """Frames in clear at a WAN TX against the host frames committed.
         Any other frame in clear is one too many."""
         if self.reset_at is not None:
-            return self.compare_reset(port, expected, frames)
+            return self.compare_reset(port, expected, frames, inverted=True)
         if self.tx_reset_at is not None:
             return self.compare_tx_reset(port, expected, frames)
         return self.compare_list(port, expected, frames, "host frames in clear", "the commits")
@@ -1531,7 +1531,10 @@ class Replay:
                     f"design {o.data[first:first + 8].hex()} model {e.data[first:first + 8].hex()}")
         return None
 
-    def compare_reset(self, port, expected, frames):
+    def compare_reset(self, port, expected, frames, inverted=False):
+        """Frames of a port across a core reset. With inverted, the frame cut
+        on the wire must end with TX_ER and an inverted FCS, as a host frame
+        does (specification, Resets and clock loss), unless the PLL unlocked."""
         problems = []
         ready = self.ready_at if self.ready_at is not None else float("inf")
         before = [e for e in expected if e.pre_reset]
@@ -1547,6 +1550,9 @@ class Replay:
                 break
             e = before[index]
             cut = o.cut_off or o.aborted or (self.relaxed and o.flags & FLAG_FCS_BAD)
+            if inverted and not self.relaxed and not o.good and not o.aborted:
+                problems.append(f"{where}: host frame cut by the reset ends with flags {o.flags}, without TX_ER "
+                                f"and an inverted FCS")
             if index == len(early) - 1 and cut and not o.good:
                 # The MAC TX pads a frame cut short below 60 bytes with zeros.
                 same = next((i for i, (a, b) in enumerate(zip(o.data, e.data)) if a != b),

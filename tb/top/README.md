@@ -428,6 +428,8 @@ The checker rules for the path:
   it had been published and begun by the host path, so the reading in which
   only the port counts it is left out, and it must count as HostRxErrors, or
   as HostRxFull behind a waiting frame.
+- **Core reset.** A host frame cut on the wire by a core reset must end with
+  TX_ER and an inverted FCS, like an egress frame, unless the PLL unlocked.
 - **tx reset.** A host frame that did not leave whole across a tx reset is
   counted by the model as HostTxFlushed, with result 4 when it was the last
   commit of its channel.
@@ -457,8 +459,9 @@ plaintext frame of another EtherType, a `HOST_RX_BUF` byte within the length,
 the length in `HOST_RX_STAT`, a commit result, each host counter, a frame
 taken by the host path missing from the counting rules, the host counters left
 out of a counter read, a host frame past the backstop, a model that does not
-pad, HostTxFlushed one off across a tx reset, and an EAPOL frame cut by a
-lost clock missing from HostRxErrors. It also shows both readings
+pad, HostTxFlushed one off across a tx reset, an EAPOL frame cut by a lost
+clock missing from HostRxErrors, and a host frame cut by a core reset with a
+bad FCS alone. It also shows both readings
 of a release that meets an EAPOL frame accepted, and a count that fits
 neither rejected. `python3 -m tests.top.bfm` writes a whole `HOST_TX_BUF`
 and reads a whole `HOST_RX_BUF` through the loopback stand-in.
