@@ -302,6 +302,7 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 |---|---|---|
 | clk_tx margin at full size | every seed of both variants meets clk_tx (137.4 to 152.4 MHz); the first release run of 6a12b2e missed it on XPN seeds 1 and 2 and STD seed 4 | the zero test of the PAUSE quanta was registered in d0d17f4 (`runs/pnr-full.md`); the margin of 10% on XPN seed 2 is the least |
 | egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`) |
+| egress latency behind a host frame, client that reacts as budgeted | `host_rate_react` STD sends a 64-byte frame 15.99 us after its first byte, above the specification's 15.96 us for any egress frame; the frames that leave within 20 us of a host frame reach 15.99 us and the others 14.74 us; XPN reaches 15.51 us and `host_rate` 13.46 and 15.15 us | not traced; the specification has every egress frame begun after a commit find the host frame in `B`, so either the PAUSE logic's host term or that derivation falls short by about 0.03 us (`runs/tb-host-frames.md`) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.2, both variants: `mix64_1518` 89.5 to 90.9%, `mix64_1518_nosci` 94.1 to 95.3%, `mix64_2000` 73.9 to 79.6%, `mix64_2000_nosci` 91.9 to 92.6%, `pausemix` 83.5 to 95.3%, `pausemix_stag` 84.2 to 95.5%, `pausemix_nosci` 91.6 to 95.2%, `burst1518` 92.9 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; every port within 3 points of the law simulation of its finite mix or above it | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
 | WAN rate with a client that reacts as budgeted | release 1.2, both variants: `mix64_2000_react` 85.8 to 90.5%, `pausemix_react` 80.8 to 91.4%, `pausemix_stag_react` 86.3 to 93.4%, `pausemix_nosci_react` 95.6 to 99.8%, `burst1518_react` 81.8 to 91.5%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.4 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |
 | WAN rate above the law simulation | `pausemix` and `pausemix_stag` of STD run 5.5 and 5.7 points above the top of their law simulation | not traced; every other port is within 3 points of its simulation |
