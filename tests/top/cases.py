@@ -1364,7 +1364,7 @@ NATIVE = {
     "stag_sa": case_stag_sa,
     "egress_start": case_egress_start,
     "host_errors": case_host_errors,
-    "host_traffic": lambda variant: case_host_traffic(variant),
+    "host_traffic": case_host_traffic,
     "host_presa": case_host_before_sa,
     "host_changeover": case_host_changeover,
     "host_clock": case_host_clock,
