@@ -6,7 +6,10 @@ fault below was shown with a concrete case. Rows R1 to R10 were found in the
 first plan, R11 to R13 in the plan as amended, P1 to P6 in the rewritten
 PAUSE law, K1 to K9 in the known-wait law that replaced it, and S1 to S6 in
 the S-tag change. Rows L1 to L6 were found in the law as built, from the
-requirements and the PAUSE and Latency sections of the specification alone.
+requirements and the PAUSE and Latency sections of the specification alone. Rows
+H1 to H10 were found in the host frame path for key agreement, from the
+requirements and its sections of the specification and the interface
+document alone, and H11 by its long case ``host_rate_react``.
 The fixes are in the specification and the unit interfaces.
 
 The last column names what covers each row. Top-level cases are the functions
@@ -476,6 +479,95 @@ A row marked planned has no test yet.
      - low
      - Both corrected. ``Qmax`` stays 145.
      - arithmetic in the specification, no test
+   * - H1
+     - A 230-byte host frame is committed while a 1,518-byte egress frame
+       waits with about 1,712 byte times of work ahead. When the frame ahead
+       of it ends, ``B`` is at or below ``T``, so the host frame went first
+       under the first rule (admission at ``B <= T``), and the egress frame
+       left after 2,048 byte times (16.38 us), 18.6 us behind a 512-byte
+       host frame.
+     - high
+     - A host frame waits for every egress frame that began before its
+       entry into ``B``, by a count of the frames ahead taken 96 core
+       cycles after the entry (specification, Host TX and the egress
+       latency).
+     - ``host_traffic``, ``host_rate`` and ``host_rate_react`` (the checker
+       fails a host frame that leaves ahead of an egress frame begun before
+       its commit); ``tests/test_top_host.py``
+   * - H2
+     - XPN install sequence: the RX SA is installed with the peer's SSCI,
+       and the shadow registers keep it, so the TX SA of the same key is
+       installed with it too. Both directions then use the same nonces.
+     - high
+     - The sequence writes the peer's SSCI for the RX install and the
+       unit's own for the TX install, and says why.
+     - ``host_changeover`` (own SSCI per direction)
+   * - H3
+     - A host frame discarded by a tx reset stays in ``B`` under the first
+       text, which ended the term only at the last FCS byte. The real
+       backlog then drains 536 byte times below ``R``.
+     - medium
+     - The term ends at the send, at the discard, and at a core reset.
+     - ``host_resets`` (forced tx reset with a host frame on the wire);
+       unit testbench of the host frame path
+   * - H4
+     - With host frames counted in TxFrames, the end event of a host frame
+       would also lower the count of frames past the lane, by 24 byte times
+       each, until the FIFOs empty.
+     - medium
+     - TxFrames and TxFlushed count egress frames only, and the host frame
+       has an end event of its own.
+     - every host case (TxFrames compared with the model)
+   * - H5
+     - The install sequence wrote ``SA_CMD`` 3 about 2.3 us after
+       ``SA_CMD`` 1, while the install was still busy (up to 8.5 us for
+       XPN), so the changeover was ignored without a trace.
+     - medium
+     - The sequence polls ``SA_CMD_STAT`` after each command.
+     - ``host_changeover``
+   * - H6
+     - The backstop of 2^15 core cycles was given as 262 us, which is 2^15
+       ``clk_tx`` cycles. At 93.75 MHz it is 349.5 us.
+     - low
+     - Corrected to 349.5 us.
+     - the checker's backstop bound in every host case
+   * - H7
+     - One host frame sent and no egress frame breaks the transmit identity
+       of the reset rules (TxFrames plus TxFlushed between OutPktsEncrypted
+       and that plus OutPktsAborted), and a stored EAPOL frame breaks the
+       RxFlushed identity.
+     - low
+     - Host frames are outside TxFrames and TxFlushed, and the RxFlushed
+       identity counts the frames that the host frame path took.
+     - ``host_clock``, ``host_resets`` (counting rules at the pins)
+   * - H8
+     - An EAPOL frame counted as HostRxFull when its EtherType is read and
+       then cut by a lost WAN RX clock would also count as HostRxErrors.
+     - low
+     - HostRxFull is final once counted.
+     - ``host_errors``
+   * - H9
+     - The publish point of a WAN TX frame was 16 words in one rule and 48
+       in two others of the reset rules.
+     - low
+     - 16 words throughout, as built since release 1.2.
+     - ``txreset`` (text only)
+   * - H10
+     - The host term of ``B`` was written as twice the padded words, which
+       reads as 32-bit buffer words and gives 280 byte times for a 512-byte
+       frame instead of 536.
+     - low
+     - The term is ``max(length, 60) + 24`` byte times.
+     - unit testbench of the PAUSE logic
+   * - H11
+     - ``host_rate_react`` STD: a 64-byte egress frame that began 6.1 us
+       after a 230-byte host frame's commit left 15.99 us after its first
+       byte, against the bound of 15.96 us. The commit lifted ``B`` by the
+       term at once, so the request and its skid started above ``T``.
+     - medium
+     - The term enters ``B`` only where ``B + G W`` and the term stay below
+       ``T``, and the frames ahead are counted from that entry.
+     - ``host_rate_react``
 
 Resets at the pins
 ------------------
