@@ -271,6 +271,9 @@ module tb_host;
     read_word(16'h0005, value);
     check("PHY_RESET_N reads back", value, 32'hC3);
 
+    read_word(16'h0003, value);
+    check("IRQ_STATUS clear after reset", value, 32'h0);
+
     // interrupt, W1C and IRQ in the status byte
     write_word(16'h0004, 32'h0000_0100);
     @(posedge clk_core) irq_set = 16'h0101;

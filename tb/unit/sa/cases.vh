@@ -176,8 +176,12 @@
     check(!r_drop && r_ctx == 3'd0 && r_an == 2'd1 && r_pn == 64'd1, "first frame");
     check(r_iv == expected_iv(SCI0, 64'd1), "IV of the first frame");
     check(r_sci == SCI0 && r_sc && r_offset == 2'd1, "SCI and offset");
+    write(16'h002B, ~SALT[95:64]);
+    write(16'h002C, ~SALT[63:32]);
+    write(16'h002D, ~SALT[31:0]);
     frame_start(0);
     check(r_pn == 64'd2, "second frame");
+    check(r_iv == expected_iv(SCI0, 64'd2), "IV kept while another salt is staged");
     frame_done(0);
     frame_done(0);
     read_pn(chan(0, 6'h10), pn64);
@@ -241,7 +245,13 @@
     check(result == 3'd0, "slot 1 accepted after its ICV left");
     frame_start(0);
     check(r_ctx == 3'd0 && r_pn == 64'd100, "first PN after reinstall");
+    command(4'd3, 0, 1, result);
+    check(result == 3'd0, "to slot 1 with a frame of slot 0 in the lane");
+    install_checked(1, 0, 0, 64'd200, 2'd3, result);
+    check(result == 3'd2, "slot 0 refused while its frame is in the lane");
     frame_done(0);
+    command(4'd3, 0, 0, result);
+    check(result == 3'd0, "back to slot 0 again");
     end_case;
 
     begin_case("commit racing exhaustion");
