@@ -161,3 +161,124 @@ earlier RTL.
   that is overwritten before use (P001, P004, P008, P018), and four change a
   width that the assignment undoes (P002, P012, P016, P023). The operator
   spends much of its draw on such lines.
+
+# Faults in the host frame path and the egress SA engine
+
+The CI fault table had one row (F010) in the host frame path and none in the
+egress SA engine as rewritten in `26026f2`. We drew nine new faults from the
+RTL lines that changed since `fcd2c91`, with every RTL operator, six from the
+host frame path and three from the SA engine:
+
+```
+python3 scripts/faults.py draw --scope rtl --since fcd2c91 --count 6 --seed 1230 \
+  --only rtl/kd_host_frames.v rtl/kd_host_rx.v rtl/kd_host_tap.v rtl/kd_host_tx.v rtl/kd_port.v \
+  rtl/kd_mac_tx.v rtl/kd_pause_ctrl.v rtl/kd_top.v rtl/kd_host.v
+python3 scripts/faults.py draw --scope rtl --since fcd2c91 --count 3 --seed 1231 \
+  --only rtl/kd_sa_tx.v rtl/kd_splitter.v
+python3 scripts/faults.py check --keep F011 F012 F013 F014 F015 F016 F017 F018 F019
+```
+
+The draw wrote F011 to F019 into `tests/faults.tsv` with the check that
+`scripts/faults.py` picks for each file. `kd_mac_tx.v` has no line changed
+since `fcd2c91`, so it could not be drawn. F015 and F016 lie on lines of
+`kd_host.v` that were rewritten for IRQ bits 19:16, but both faults act on
+bits 15:0. The draw picked no line of `kd_pause_ctrl.v`, `kd_top.v` or
+`kd_splitter.v`, so no row needs a top-level check.
+
+## Results
+
+| Row | Line | Original | Mutated | Check | Outcome |
+|---|---|---|---|---|---|
+| F011 | `kd_host_frames.v:144` | `first_stag <= 4'd0;` | `4'd1` | unit-hostpath | survived, unobservable |
+| F012 | `kd_port.v:313` | `if (CLIENT)` | `if (!(CLIENT))` | unit-port, then unit-hostpath | missed by unit-port, caught by unit-hostpath |
+| F013 | `kd_host_tx.v:49` | `kd_sync #(.W(2)) core_to_tx` | `.W(3)` | unit-hostpath | survived, equivalent |
+| F014 | `kd_host_tap.v:66` | `in_data == {...EAPOL}` | `!=` | unit-hostpath | caught |
+| F015 | `kd_host.v:311` | `irq_status <= 20'd0;` | `20'd1` | unit-host | missed, caught after the test addition |
+| F016 | `kd_host.v:347` | `own_wr && bus_addr[3:0] == 4'h3` | `\|\|` | unit-host | caught |
+| F017 | `kd_sa_tx.v:242` | `a_ctx <= reg_addr[2:0];` | `reg_addr[3:0]` | unit-sa | survived, equivalent |
+| F018 | `kd_sa_tx.v:174` | `if (install_write)` | `if (!(install_write))` | unit-sa | missed, caught after the test addition |
+| F019 | `kd_sa_tx.v:202` | `for (i = 0; ...` | `for (i = 1; ...` | unit-sa | missed, caught after the test addition |
+
+Some first failures, as the testbenches printed them:
+
+```
+F012  FAIL 14-byte frame sent (1) at 230540000
+F014  FAIL timeout, 0 host frames and 0 FIFO frames seen
+F015  FAIL IRQ_STATUS clear after reset: got 0000000000000001, expected 0000000000000000
+F018  FAIL TX install and PN assignment: IV kept while another salt is staged
+F019  FAIL install refused while frames in flight: slot 0 refused while its frame is in the lane
+```
+
+Of the nine rows, the unit checks caught three as drawn (F014, F016, and
+F012 once it was given the host frame testbench). Three more (F015, F018 and
+F019) are caught after the test additions below. F012 was drawn with `unit-port`, which the draw
+picks for `kd_port.v`. The port testbench leaves `ev_tx_host` unconnected, so we
+moved the row to the host frame testbench, which contains the WAN port and
+reads HostTxFrames. F013 and F017 stay in the table as listed equivalent
+rows, like F006. F011 is not in the table.
+
+## Test additions
+
+- The host register testbench reads IRQ_STATUS after the first reset and
+  expects zero. Before, the first read of IRQ_STATUS followed an event, so a
+  set reset value of bit 0 showed as a set event bit. It went from 42 to 43
+  checks.
+- The SA testbench now also refuses an install into slot 0 while a frame of
+  slot 0 is in the lane, after a changeover to slot 1, and changes back. The
+  existing case tried this only on slot 1. With F019, `inflight[0]` is never
+  reset and stays unknown in Icarus, so the refusal is never taken. In
+  silicon the count would instead keep whatever a core reset found in it.
+  The step runs inside the case "install refused while frames in flight",
+  so the case count stays at 56 in both variants.
+- The SA testbench stages a different salt before the second frame of the
+  case "TX install and PN assignment" and checks that the frame's IV still
+  uses the installed salt. Every SA of the testbench is installed with the
+  same salt, so F018 could not show before. With F018 the salt table is
+  written in every cycle but the install, at the context of the last
+  install, so staging the next SA's salt overwrites the installed one. The
+  check fails in the XPN run. In the STD run the IV holds no salt and the
+  check passes either way.
+
+Both testbenches pass on the clean tree with the additions.
+
+## Survivors
+
+- **F011** sets channel 0's flag "bytes 12 and 13 are an S-tag" at a core
+  reset. The flag is written with word 3 of the TX buffer. Only a commit
+  that follows a core reset before word 3 has been written, on channel 0
+  with S-tags allowed and a length of 14 to 17 bytes, can see it. That
+  commit gets result 3 instead of 2, and both are refusals. The
+  specification defines the result from the frame's bytes, and the bytes
+  of a buffer not written since the reset are undefined. Unobservable in
+  specified use. A test that commits an unwritten buffer after a reset and
+  expects result 2 would catch it, but it would check behaviour that the
+  specification leaves open.
+- **F013** widens the two-bit synchronizer of the host TX reader to three
+  bits. The input is padded with a zero bit and the output drops its top
+  bit, so `core_rst_tx` and `admit_tx` are unchanged. Equivalent.
+- **F017** selects `reg_addr[3:0]` for the 3-bit `a_ctx`, so bit 3 is
+  dropped on assignment. Equivalent.
+
+## Check time
+
+We timed `python3 scripts/faults.py check --jobs 4` on this machine, which
+ran other jobs at the same time.
+
+| Table | Rows planted | Listed as equivalent | Time |
+|---|---|---|---|
+| before (F001 to F010) | 9 | 1 | 41 s |
+| after (F001 to F019) | 15 | 3 | 3 min 36 s |
+
+Every planted row was caught in the run after, and the three listed rows
+were not planted. F012 and F014 end on the host frame testbench's timeout
+of 20 ms of simulated time, which took 2 min 22 s for F012 alone. They run
+side by side, so the table's time is bound by them. The CI run grows by
+about 3 minutes.
+
+## Not checked
+
+- Lint (the commands of `make lint`, both variants) fails on the copies of
+  F013 (WIDTHEXPAND) and F017 (WIDTHTRUNC), so CI as a whole rejects both,
+  and passes on F011. The clean tree passes.
+- The equivalence arguments come from reading the RTL. No formal
+  equivalence check was run.
