@@ -814,7 +814,7 @@ module tb_host_path;
   end
 
   initial begin
-    #20_000_000;
+    #2_000_000;
     $display("FAIL timeout, %0d host frames and %0d FIFO frames seen", host_frames_seen, fifo_frames_seen);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
