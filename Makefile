@@ -66,7 +66,9 @@ unit-hostpath:
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/unit/hostpath/tb_host_path.log
 
 # TOP-LEVEL TESTBENCH, SHORT SUITE
-tb-short: tb-short-std tb-short-xpn
+# CI runs both variants in one pool.
+tb-short:
+	$(PYTHON) -m tests.top.run --suite short --variant both --jobs 12
 
 tb-short-std:
 	$(PYTHON) -m tests.top.run --suite short --variant STD --jobs 6
