@@ -1147,10 +1147,10 @@ are read in consecutive cycles from the entry register, which holds the
 address until the next access, and their answers are registered as they
 arrive from the WAN strip. Write-only and unused offsets and buffer words from
 500 on are not acknowledged, so they read zero after the bus time-out. The 28
-counters are kept in distributed RAM, eight words per channel, with one
-incrementer, which takes the lowest counter with an event due in every other
-cycle that no register read needs the RAM. A counter thus lags its event by
-some cycles, and a core reset zeroes the RAM in its first 33 cycles. A
+counters are kept twice in distributed RAM, eight words per channel, one
+copy for the bus and one for a single incrementer. A scan over the counters
+stops at each one with an event due, so a counter lags its event by 64
+cycles at most, and a core reset zeroes the RAM in its first 33 cycles. A
 ``HOST_TX_BUF`` word is written into the host TX buffer as two halfwords in
 the two cycles after its entry register. The tag and EtherType fields at
 bytes 12, 16 and 20 are compared as they are written, and the commit is

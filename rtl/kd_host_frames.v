@@ -256,11 +256,11 @@ module kd_host_frames (
   // share one incrementer. The RAM is kept twice, one copy read by the
   // incrementer and one by the bus. An event marks its counter due. A scan
   // stops at a due counter, reads it, writes it back incremented in the next
-  // cycle and moves on, so a counter lags its event by 36 cycles at most.
-  // The scan steps past the counter it writes, so no count reads a value
-  // still being written. The
-  // reset sets the held value to all ones and writes it incremented, zero,
-  // into one word a cycle, which clears the RAM within its first 33 cycles.
+  // cycle and moves on, so a counter lags its event by 64 cycles at most. The
+  // scan steps past the counter it writes, so no count reads a value still
+  // being written. The reset sets the held value to all ones and writes it
+  // incremented, zero, into one word a cycle, which clears the RAM within its
+  // first 33 cycles.
   reg  [31:0] counters [0:31];        // read by the incrementer
   reg  [31:0] counters_read [0:31];   // the same words, read by the bus
   reg  [31:0] count_due;

@@ -91,7 +91,7 @@ words on a registered turn flag (164.9, 165.1 and 166.5 MHz):
 The slave first missed 166 MHz (120.6 to 131.3 MHz) on its 32-bit priority
 pick of the next counter. A scan that stops at a due counter and a second
 copy of the counter RAM for the bus took it to the figures above, and a
-counter now lags its event by 36 cycles at most.
+counter now lags its event by 64 cycles at most.
 
 ## Ingress head delay
 
