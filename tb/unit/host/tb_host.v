@@ -286,6 +286,26 @@ module tb_host;
     read_word(16'h0003, value);
     check("W1C leaves other bits", value, 32'h0001);
 
+    // host frame waiting bits follow their levels and ignore W1C
+    irq_level = 4'b0100;
+    settle;
+    read_word(16'h0003, value);
+    check("IRQ_STATUS shows the waiting level", value, 32'h4_0001);
+    check("waiting bit not enabled", irq, 1'b0);
+    write_word(16'h0004, 32'h0004_0000);
+    settle;
+    check("IRQ pin from a waiting bit", irq, 1'b1);
+    read_word(16'h0004, value);
+    check("IRQ_ENABLE holds 20 bits", value, 32'h0004_0000);
+    write_word(16'h0003, 32'h000F_0001);
+    settle;
+    read_word(16'h0003, value);
+    check("W1C leaves the waiting bits", value, 32'h4_0000);
+    irq_level = 4'b0000;
+    settle;
+    check("IRQ pin falls with the level", irq, 1'b0);
+    write_word(16'h0004, 32'h0000_0000);
+
     // MDIO command and status
     write_word(16'h000A, 32'h6123_0000);
     settle;
