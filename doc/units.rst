@@ -926,8 +926,8 @@ Shell units
 -----------
 
 ``kd_top`` holds the pins, the slot counter and the glue between the units
-below. The data path (every ``kd_port`` core side, both lanes and the PAUSE
-controllers) is reset by ``path_rst``, which is ``core_rst`` extended until
+below. The data path (every ``kd_port`` core side, both lanes, the PAUSE
+controllers and the host frame units) is reset by ``path_rst``, which is ``core_rst`` extended until
 ``core_ready``, so no port or lane takes a frame during the sweeps. The SA
 table, the statistics, the host, the MDIO masters and the clock monitors take
 ``core_rst``.
