@@ -7,7 +7,7 @@ import os
 REGIONS = {
     "client":  (2, 2, 26, 93),     # left strip, client ports and buffers
     "wan":     (108, 2, 124, 93),  # right strip, WAN ports
-    "top":     (40, 2, 86, 9),     # host and MDIO
+    "top":     (40, 2, 86, 20),    # host, host frame registers and MDIO
     "egress":  (23, 2, 107, 47),   # upper half, EBR rows 22 and 46
     "ingress": (23, 48, 107, 93),  # lower half, EBR rows 70 and 82
     "centre":  (40, 32, 86, 63),   # SA table and statistics
