@@ -6,10 +6,10 @@ import os
 # did not route while the two shared four columns there.
 REGIONS = {
     "client":  (2, 2, 26, 93),     # left strip, client ports and buffers
-    "wan":     (108, 2, 124, 93),  # right strip, WAN ports
-    "top":     (40, 2, 86, 20),    # host, host frame registers and MDIO
-    "egress":  (23, 2, 107, 47),   # upper half, EBR rows 22 and 46
-    "ingress": (23, 48, 107, 93),  # lower half, EBR rows 70 and 82
+    "wan":     (104, 2, 124, 93),  # right strip, WAN ports and host frame path
+    "top":     (40, 2, 86, 9),     # host and MDIO
+    "egress":  (23, 2, 103, 47),   # upper half, EBR rows 22 and 46
+    "ingress": (23, 48, 103, 93),  # lower half, EBR rows 70 and 82
     "centre":  (40, 32, 86, 63),   # SA table and statistics
 }
 
@@ -18,7 +18,7 @@ OWNERS = [
     ("client[", "client"),
     ("wan[", "wan"),
     ("host", "top"),
-    ("host_frames", "top"),
+    ("host_frames", "wan"),
     ("mdio_client", "top"),
     ("mdio_wan", "top"),
     ("clocks", "top"),
