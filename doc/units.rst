@@ -1098,7 +1098,7 @@ Host frames ``kd_host_frames`` and ``kd_host_rx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The host frame path has one register slave for the four channels,
-``kd_host_frames``, beside the host block in the top strip, and per channel
+``kd_host_frames``, in the WAN strip beside the four channels, and per channel
 a ``kd_host_rx`` in the WAN generate block of ``kd_top``, which holds the WAN
 RX tap ``kd_host_tap`` and the host RX buffer (one EBR, 1,024 halfwords). The
 host TX buffer and its reader ``kd_host_tx`` sit in the WAN ``kd_port``, next

@@ -5,8 +5,8 @@ buffer and a host RX buffer (`kd_host_rx`, under the channel's `wan`
 instance), a host TX buffer and reader beside the WAN MAC TX (`kd_host_tx`
 in the WAN `kd_port`), and the term of `B` with the count of egress frames
 ahead in `kd_pause_ctrl`. One register slave serves the four channels
-(`kd_host_frames`, instance `host_frames`, in the top strip beside the host
-block). `kd_top` now registers the OR of the slaves' read answers once before
+(`kd_host_frames`, instance `host_frames`), placed in the WAN strip since
+5fca7d5 (see Full-size trials below). `kd_top` now registers the OR of the slaves' read answers once before
 `kd_host`.
 
 ## Size
@@ -44,7 +44,8 @@ Counters in distributed RAM and the decodes taken to flops brought it to
 We ran STD seed 1 at full size on that netlist (`make release-std-s1`), and
 routing slowed to 137 s per 1,000 iterations with 168,954 of 267,580 arcs
 left after 1,258 s, so we stopped it. Moving the registers to one slave in
-the top strip gave the figures above.
+the top strip gave the figures above, and the full-size trials below moved
+that slave to the WAN strip.
 
 ## Out of context
 
@@ -128,3 +129,34 @@ Not run: a full-size place and route of 5d35656, the shell check, the long
 suite, the netlist and four-state runs, and hold analysis out of context.
 The top-level cases of the host frame path itself are written apart from
 this record.
+
+## Full-size trials
+
+Seed 1 of both variants at full size (`make -k -j4 release-std-s1
+release-xpn-s1 release-shell-s1`) on integration trees, with the SA table
+change of the same day merged. LUT4 sites of the WAN strip from the
+floorplan after packing.
+
+| Trial | Host frame registers | WAN strip | STD seed 1 | XPN seed 1 |
+|---|---|---|---|---|
+| 6830dcd | four slaves, in the WAN strip | columns 108 to 124, 11,432 (99%) | placer stuck in strict legalisation for 25 min, stopped | same |
+| f81b380 | four slaves, in the WAN strip | columns 104 to 124, lanes end at 103, 10,581 (74%) | routed in about 1,900 s; clk_core 94.97 MHz, clk_tx 154.2 | routed in about 3,000 s; clk_core 85.68 MHz FAIL, clk_tx 144.7 |
+| 5d35656 | one slave, top strip rows 2 to 9 | columns 108 to 124, 8,596 (74%) | router stalled at about 165,000 arcs left after 1,950 s, stopped | router stalled at about 87,000 arcs left after 2,420 s, stopped |
+
+The clk_core misses of the second trial were the read answer: the SA
+table's read mux, the six-input OR of the slaves' answers in `kd_top`,
+placed at (97,50) on XPN, and a 4.1 ns route into `host.read_hold` at
+(56,8):
+
+```
+Source sa_table.read_high_TRELLIS_FF_Q.Q                          (XPN seed 1)
+Net    sa_rdata[17] (73,50) -> (97,50)                 1.43
+Net    host_bus_rdata[17] (97,50) -> (56,8)            4.09
+Sink   host.read_hold_TRELLIS_FF_Q_17.DI              11.67 ns
+```
+
+5d35656 registers that OR once, and the release run of 5fca7d5 keeps the
+single slave and the registered answer but places the slave in the WAN
+strip, with the strip at columns 104 to 124 as in the second trial, the only
+layout of the three that routed. Why the routers stalled with the slave in
+the top strip was not traced.
