@@ -1286,3 +1286,124 @@ drops at least one frame and at most one per PAUSE frame failed on it
 20 ms. `make budget` takes 68 s, as before. The RTL was not changed or run.
 The reference model drops a frame at a hold fill of 3,016 words or more,
 one word before the RTL, and was left alone.
+
+## Lost pause and the pausemix gap, law simulation only
+
+Nothing in the RTL, `scripts/budget.py` or the specification changed in
+this work. Every figure below is from scratch copies of `scripts/budget.py`
+and of the tree at e6dfc4d, run outside the repository. The finite mixes
+are the long-case mixes, 32 runs each (eight ingress phases, four grid
+offsets), means in percent, with a client that stops at once and with the
+budgeted client (3.004 us).
+
+### Lost pause
+
+We added to the law simulation a client that keeps the budget but begins a
+long frame at its last start in every reaction, either 1,518 or 2,000 bytes
+or a frame sized to end exactly as its pause runs out. With the release 1.2
+law it reached 16.14 us beside 2,000-byte ingress, 17.82 us beside 1,000-byte
+ingress (the refresh credit lets `B` ratchet up over several lost pauses),
+17.67 us with the sized frame and 19.46 us beside a 64, 64, 64, 2,000-byte
+ingress pattern (four phases per mix). The traced case of `burst1518_react`
+is one instance of it.
+
+Three pieces close it in the simulation:
+
+- **Credit only for a real pause.** The remaining pause counts as drain
+  only once the client RX is idle after the reaction (sampled 376 + 84 +
+  16 byte times after our PAUSE frame), and not while a frame begun in the
+  reaction is still arriving. A refresh is then requested when the client
+  TX can next take a PAUSE frame (the frame ahead within 64 byte times of
+  its end, or a frame just released and held).
+- **Quanta for the frame behind.** A refresh waits for the frame that
+  follows our PAUSE frame, so it must reach the client before the pause
+  expires (cover + 84 < Q x 64), or the growth of the lost pause,
+  `e (floor((cover + 400 - Q x 64) / 84) + 1)`, must fit in the slack
+  `T - (B + G W_ahead)` left by frames the PAUSE frame goes ahead of. The
+  quanta take `ceil((cover - c) / 64)` with `c = max(-85, (84 / e) slack -
+  484)`, where cover is the frame released behind it, or the longer of the
+  last two released frames plus 48 when the MAC TX is busy.
+- **Guard.** Until the decision, a frame released later whose end on the
+  client TX would pass that allowance is held from the MAC TX (rare, 8
+  holds in 64 runs of 64 / SCI / SCI / 2,000, none elsewhere). Counting the
+  hold in the lag turned one of them into 145-quanta extensions (a run at
+  42.6%), so the hold is not counted, which adds at most 476 byte times to
+  the no-drop fill (4,886 of 6,032 bytes) once per idle client TX.
+
+With all three the adversarial client stays within 14.66 us in every mix
+tried, including mixed ingress. Cost on the finite mixes, at once / budgeted:
+
+| Mix | Release 1.2 law | Credit only | Floor for a 2,000-byte frame behind | Rule above |
+|---|---|---|---|---|
+| 64 / SCI / SCI / 1,518 | 90.3 / 99.0 | 90.3 / 99.0 | 90.1 / 98.9 | 90.3 / 99.0 |
+| 64 / SCI / SCI / 2,000 | 77.3 / 86.0 | 77.3 / 85.8 | 70.0 / 80.4 | 73.3 / 82.0 |
+| 64 / no SCI / no SCI / 2,000 | 92.2 / 99.2 | 92.2 / 99.2 | 86.7 / 93.4 | 90.7 / 97.4 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000 | 85.8 / 86.5 | 84.3 / 81.0 | 80.4 / 81.8 | 85.7 / 87.3 |
+| 20 x 64 + 1,518 / no SCI / no SCI / 2,000 | 94.6 / 95.3 | 93.9 / 89.7 | 90.4 / 89.9 | 94.3 / 96.0 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000 | 91.8 / 92.0 | 80.5 / 81.1 | 73.1 / 78.3 | 90.1 / 90.4 |
+| 64 / no SCI / no SCI / 1,518 | 94.7 / 100.0 | 94.7 / 100.0 | 94.8 / 97.0 | 94.7 / 100.0 |
+| 64 / SCI / SCI / 500 | 97.8 / 100.0 | 97.8 / 100.0 | 97.5 / 96.8 | 97.8 / 100.0 |
+
+"Credit only" requested the refresh at once and lost up to 11 points in the
+burst mixes to extra PAUSE frames. The unconditional floor (40 quanta when
+the frame behind is unknown) also took 64 / SCI / SCI / 64 to 81.7 / 89.5.
+The rule above costs 4 points beside 2,000-byte ingress with SCI and 1.5 to
+2 without, where requests come mid-frame with no slack and the pause must
+outlast the next ingress frame. 64 / no SCI / no SCI / 2,000 with the
+budgeted client then has a mean of 97.4% and runs down to 96.8%, close to
+its bar of 97%. No run dropped a frame and every quanta value stayed within
+22 and 145.
+
+This is the rule we would build next, because it acts only where a pause
+can be lost and costs least of the rules tried. It needs the client RX frame
+flag of the port in `kd_pause_ctrl` (the port already synchronizes it as
+`rx_open_core`), the decision counter after `ev_tx_pause`, the slack and
+cover terms beside the quanta pipeline, and the guard hold, and a new short
+case that fails on the release 1.2 law. None of it was built or run at the
+pins.
+
+### pausemix above its simulation
+
+We traced `pausemix` STD (seed 14) on a scratch copy of e6dfc4d with
+`$display` in `kd_pause_ctrl` and in the client RX FIFO. It reproduced the
+release figures (W0 to W3 87.6, 95.3, 89.5, 91.1%). On C1 the first six
+requests match the law simulation of the same mix at phase 0 in time and
+lag (lag 0, 17, 35, 52, 80, 97 at the pins against 0, 18, 35, 52, 80, 98),
+but `B` at each request is 11 to 31 byte times lower (870 against 899 at
+the sixth). At the release after the sixth PAUSE frame `B` is 862 against
+the 870 needed, so the seventh request comes one ingress frame later, the
+lag falls instead of rising and C1 never takes an extension (quanta 22 to
+31, against up to 54 to 76 in the simulation).
+
+```
+PT 356228000 tb_top.dut.client[1].pause B 838 ... buf 223 wan 125 lane 38 fr 0 lf 0 wf 2 tail 48 ov 56
+FT 356228000 tb_top.dut.client[1].port.rx_fifo wr 948 pub 948 vis 943 rd 724
+```
+
+At 356.23 us the pins give a backlog of 894 byte times (two 64-byte frames
+in the WAN TX FIFO and 606 published bytes of a 1,518-byte frame with its
+overhead), while `B` is 838. The RX FIFO publishes within 5 words, so the
+shortfall is the lane count: the lane writes each SecTAG ahead of the data
+and each ICV after it, and the count of taken less written bytes, held at
+zero, loses those bytes whenever frames overlap in the lane. It fell short
+by 56 to 72 byte times here, more than the one frame's expansion that the
+RTL comment allows, and the specification's list of what `B` cannot see
+omits it, so the latency bound at the pins was short by up to about 0.5 us.
+
+A scratch fix, a signed count to which each frame's expansion (24 or 32) is
+added back when its END is written, put `B` within the unseen bytes of the
+backlog from the pins and gave `pausemix` STD 87.7, 89.8, 80.0, 84.6%,
+inside the simulated 81.1 to 89.8%. A simulation that sees the frame being
+received 48 bytes late instead gave 93.0 to 96.1%, as the RTL did. The RTL
+is therefore what is wrong. The fix was not committed or run on other cases.
+
+### Runs
+
+| Run | Result |
+|---|---|
+| `python3 -m tests.top.run --suite long --variant STD --case pausemix` on the scratch copy, with the trace | W0 to W3 87.6, 95.3, 89.5, 91.1% (as release 1.2) |
+| the same with the lane count fix | W0 to W3 87.7, 89.8, 80.0, 84.6%, quanta 22 to 76 |
+| `python3 -m tests.top.run --suite short --variant STD --case pause` and XPN, unchanged tree | pass, pass |
+
+Not run: any change at the pins for the lost pause, the unit bench, the
+rest of the long suite, and out-of-context timing.
