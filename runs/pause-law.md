@@ -1326,8 +1326,8 @@ Three pieces close it in the simulation:
 - **Guard.** Until the decision, a frame released later whose end on the
   client TX would pass that allowance is held from the MAC TX (rare, 8
   holds in 64 runs of 64 / SCI / SCI / 2,000, none elsewhere). Counting the
-  hold in the lag turned one of them into 145-quanta extensions (a run at
-  42.6%), so the hold is not counted, which adds at most 476 byte times to
+  hold in the lag turned them into 145-quanta extensions (runs down to
+  44.5% and 50.1%), so the hold is not counted, which adds at most 476 byte times to
   the no-drop fill (4,886 of 6,032 bytes) once per idle client TX.
 
 With all three the adversarial client stays within 14.66 us in every mix
