@@ -47,6 +47,51 @@ left after 1,258 s, so we stopped it. Moving the registers to one slave in
 the top strip gave the figures above, and the full-size trials below moved
 that slave to the WAN strip.
 
+## Full size, slave in the top strip
+
+`make release-std-s1`, `make release-xpn-s1` and `make release-std-s2` on the
+netlists of 5d35656, with its floorplan (slave in the top strip, WAN strip
+from column 108), each left to finish (seed 2 on a synthesis of 9beec27,
+which changes comments only):
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | routing |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 95.1 | 138.9 | 137.9 | 101.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.09 ns | 3,709 s |
+| STD 2 | 105.9 | 141.7 | 147.1 | 99.3 | no violations reported | 1268 passed, 0 failed, worst crossing 5.12 ns | 1,782 s |
+| XPN 1 | 105.1 | 150.4 | 140.9 | 93.2 | no violations reported | 1268 passed, 0 failed, worst crossing 5.99 ns | 4,131 s |
+
+Every clock is met and every one of the 1,244 crossing endpoints is
+classified and within its bound. STD seed 1 has the least margin, on a path
+inside the egress splitter that crosses the die twice:
+
+```
+  clk-to-q  0.46  0.46 Source egress_lane.splitter.load_ch_TRELLIS_FF_Q_1.Q
+   routing  3.63  4.09 Net egress_lane.splitter.load_ch[1] (35,45) -> (104,45)
+   routing  3.41  7.86 Net egress_lane.splitter.loading_LUT4_C_D[2] (104,45) -> (37,44)
+     setup  0.36 10.52 Source egress_lane.splitter.local_drop_TRELLIS_FF_Q_2.LSR
+1.79 ns logic, 8.72 ns routing
+```
+
+Routing took two to four times as long as the release runs (other place and
+route jobs shared the machine). A run of main 439e01f on the same machine,
+stopped during routing, had 52,498 arcs left after 369 s, where STD seed 1
+here still had 171,240 after 730 s. A run with `--router router2` and its
+congestion map, outside the flow and stopped at its seventh iteration, lists
+lane nets (GHASH, AES, realigner) as the most overused, none of the host
+frame path.
+
+The shell check of seed 1 (`scripts/check_shell.py build/release/std-s1
+build/release/xpn-s1 --floorplan syn/floorplan.py`) fails: 111,078 passed and
+1,160 failed. Every region holds the same number of shell cells in both images
+(client 20,144, wan 13,924, top 2,830), but cells of the PAUSE controllers
+carry other names in the two netlists, for example
+`client[0].pause.flushed_in_LUT4_B_Z_CCU2C_B1_S0_LUT4_Z_C_CCU2C_COUT` only in
+STD. The two netlists hold the same `kd_pause_ctrl` (one module, the same
+parameter hash, 1,406 cells each) with 71 cells named otherwise. Synthesizing
+`kd_pause_ctrl` alone, once by itself and once after reading `kd_host.v`,
+gives 1,400 and 1,402 cells with 353 names apart, so the names depend on what
+else Yosys has read. This is not fixed here.
+
 ## Out of context
 
 `syn/ooc/host_frames.ys` (the slave), `syn/ooc/host_rx.ys` (tap and host
@@ -125,8 +170,8 @@ frame follows its last byte by about 0.1 us more than before.
   (`python3 -m tests.top.run --suite short --variant STD --jobs 2`, then XPN).
 - `make ci-synth` packed both variants with every region within capacity.
 
-Not run: a full-size place and route of 5d35656, the shell check, the long
-suite, the netlist and four-state runs, and hold analysis out of context.
+Not run: seeds 3 and 4 at full size, XPN seed 2, the long suite, the
+netlist and four-state runs, and hold analysis out of context.
 The top-level cases of the host frame path itself are written apart from
 this record.
 
@@ -158,5 +203,7 @@ Sink   host.read_hold_TRELLIS_FF_Q_17.DI              11.67 ns
 5d35656 registers that OR once, and the release run of 5fca7d5 keeps the
 single slave and the registered answer but places the slave in the WAN
 strip, with the strip at columns 104 to 124 as in the second trial, the only
-layout of the three that routed. Why the routers stalled with the slave in
-the top strip was not traced.
+layout of the three that routed within the trials' time. Left to finish, the
+routers of the third layout completed after 3,709 s (STD) and 4,131 s (XPN)
+and met every clock (Full size, slave in the top strip, above). Why they
+took so long there was not traced.
