@@ -301,11 +301,11 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | Item | State | Reason |
 |---|---|---|
 | clk_tx margin at full size | every seed of both variants meets clk_tx (137.4 to 152.4 MHz); the first release run of 6a12b2e missed it on XPN seeds 1 and 2 and STD seed 4 | the zero test of the PAUSE quanta was registered in d0d17f4 (`runs/pnr-full.md`); the margin of 10% on XPN seed 2 is the least |
-| egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`) |
+| egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built. A law simulation with a client that starts its longest frame at the end of every reaction reached 16.14 us beside 2,000-byte ingress and 17.82 us beside 1,000-byte ingress on the release 1.2 law; a rule of three parts (credit for a pause only once the client RX is idle after the reaction, quanta that outlast the ingress frame behind the PAUSE frame, and a rare hold of a later release) kept every mix tried within 14.66 us at a cost of up to 4 points, and is the next change. It is not built, and R still follows the earlier start bound (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`, Lost pause and the pausemix gap) |
 | egress latency behind a host frame, client that reacts as budgeted | `host_rate_react` STD sends a 64-byte frame 15.99 us after its first byte, above the specification's 15.96 us for any egress frame; the frames that leave within 20 us of a host frame reach 15.99 us and the others 14.74 us; XPN reaches 15.51 us and `host_rate` 13.46 and 15.15 us | not traced; the specification has every egress frame begun after a commit find the host frame in `B`, so either the PAUSE logic's host term or that derivation falls short by about 0.03 us (`runs/tb-host-frames.md`) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.2, both variants: `mix64_1518` 89.5 to 90.9%, `mix64_1518_nosci` 94.1 to 95.3%, `mix64_2000` 73.9 to 79.6%, `mix64_2000_nosci` 91.9 to 92.6%, `pausemix` 83.5 to 95.3%, `pausemix_stag` 84.2 to 95.5%, `pausemix_nosci` 91.6 to 95.2%, `burst1518` 92.9 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; every port within 3 points of the law simulation of its finite mix or above it | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
 | WAN rate with a client that reacts as budgeted | release 1.2, both variants: `mix64_2000_react` 85.8 to 90.5%, `pausemix_react` 80.8 to 91.4%, `pausemix_stag_react` 86.3 to 93.4%, `pausemix_nosci_react` 95.6 to 99.8%, `burst1518_react` 81.8 to 91.5%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.4 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |
-| WAN rate above the law simulation | `pausemix` and `pausemix_stag` of STD run 5.5 and 5.7 points above the top of their law simulation | not traced; every other port is within 3 points of its simulation |
+| WAN rate above the law simulation | `pausemix` and `pausemix_stag` of STD run 5.5 and 5.7 points above the top of their law simulation (release 1.2) | traced to the RTL: the PAUSE logic's lane-byte count is held at zero, so it loses the SecTAG and ICV bytes of frames that overlap in the lane and reads the backlog 11 to 31 byte times low at each request in `pausemix` STD, up to 72 below the backlog at the pins; the specification's list of what `B` cannot see omits this, so its egress bound is short by up to about 0.5 us. A signed count in a scratch copy brought `pausemix` STD to 80.0 to 89.8%, inside its simulation; not built (`runs/pause-law.md`) |
 | 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 42 to 69 ingress frames per channel in 20 ms, the first after 14.4 to 16.2 ms, at most one per PAUSE frame after the first, and `wan64_react` the same; both pass their WAN-rate bars (25.0 to 38.9%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
@@ -324,4 +324,9 @@ Figures of release 1.2 (d0d17f4) unless a row says otherwise.
 | testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
+| shell check of the host frame registers | the shell check of release 1.3 does not compare the cells of `host_frames`, the one register slave of the host frame path, because `scripts/check_shell.py` lists the shell instances by name and `host_frames` is not among them; its taps, buffers and TX sources under `wan[n]` are compared | the name was missed when the slave moved out of the `wan` instances; adding `host_frames` to the list of shell instances is a one-line change that came after the release run began and is not in the release |
+| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame; the length field of `HOST_RX_STAT` with no frame waiting is not defined in the interface document (the RTL keeps the last length) | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
+| planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
+| egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
+| routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; with the slave in the WAN strip from column 104 (release 1.3) seed 1 of both variants had not finished routing when the release run was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
 | XPN routing time | 1,652 to 2,076 s per seed at release 1.2 (release 1.1: 1,094 to 2,014 s) | the egress realigner packs against the WAN strip; the lanes end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |
