@@ -83,14 +83,41 @@ is shown to fail on a damaged input by committed tests
 was worked in the law simulation only (`runs/pause-law.md`).
 
 `make -k -j12 release` ran on a clean clone of 5fca7d5 with an empty build
-folder and an empty HOME. Seed 1 of both variants did not finish routing:
-their routers stalled, as in the full-size trial of 5d35656 with the host
-frame registers in the top strip, and both runs were stopped, so the I/O
-budget, the floorplan table and the placement pictures were made by hand
-from the runs that finished (`runs/pnr-full.md`). Later commits change only
+folder and an empty HOME. XPN seed 1 had not finished routing after 4,577 s
+with 35,379 arcs left and was stopped at 02:24, so the release run did not
+reach its I/O budget and floorplan steps. Those were run by hand on the seven
+finished runs (`scripts/io_budget.py extract` and `write`,
+`scripts/floorplan_doc.py` on the pre-placement tables of seed 1), and the
+placement pictures are STD seed 1 and XPN seed 2. Later commits change only
 documents, run records and those figures.
 
-PNRTABLE_PLACEHOLDER
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 108.6 | 141.6 | 150.3 | 96.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.72 ns | packed |
+| STD 2 | 103.3 | 143.4 | 153.1 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.62 ns | packed |
+| STD 3 | 104.1 | 148.5 | 138.3 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.65 ns | packed |
+| STD 4 | 94.4 | 148.3 | 139.8 | 95.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.88 ns | packed |
+| XPN 1 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 2 | 109.0 | 136.2 | 139.3 | 102.9 | no violations reported | 1268 passed, 0 failed, worst crossing 5.44 ns | packed |
+| XPN 3 | 108.2 | 142.8 | 137.4 | 99.5 | no violations reported | 1268 passed, 0 failed, worst crossing 5.80 ns | packed |
+| XPN 4 | 105.0 | 147.2 | 151.9 | 95.8 | no violations reported | 1268 passed, 0 failed, worst crossing 5.87 ns | packed |
+
+STD meets every clock, hold included, on all four seeds (clk_core 94.4 to
+108.6 MHz, clk_tx 141.6 to 148.5 MHz) and XPN on the three seeds that
+finished (clk_core 105.0 to 109.0 MHz, clk_tx 136.2 to 147.2 MHz); XPN seed
+1, the committed seed, was stopped during routing. Every finished run
+bounds every crossing (1,268 checks, worst 5.88 ns against 8 ns), reports no
+hold violation and packs. The worst clk_core paths are the lanes' splitters,
+as before. STD routed in 40 to 89 minutes and XPN in 80 to 94, two to four
+times as long as at release 1.2. STD uses 56,579 LUT4 (68%), 39,755
+flip-flops and 132 EBR, XPN 60,259 LUT4 (72%), 44,072 flip-flops and 164 EBR.
+The shell check fails on seeds 2 to 4 (106,449 passed, 1,160 failed each):
+every region holds the same number of shell cells in both images (client
+20,144, wan 13,924, top 1,287) and the 203 I/O and 12 clock sites are the
+same, but 1,160 cells of the PAUSE controllers carry other names in the two
+netlists, so the check cannot pair them. Coverage is 97.7% (3,460 of 3,541
+lines), the four-state run and the netlist smoke test (22 model checks
+first) pass on both variants, and the Murphi models pass their 19 checks.
 
 ### Long suite
 
@@ -377,10 +404,10 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.9 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), 100% there with the budgeted client, and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.0 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 71.8 to 92.6% with a client that stops at once, 98.9 to 99.5% with the budgeted client without SCI and 84.4 to 90.1% with SCI; burst and PAUSE mixes 81.2 to 99.8%; every bar 97% | long suite of the release | met in part (43 of 68 runs; every miss in the known issues) |
 | added latency, 1,518-byte frame, 16 us | egress at most 14.76 us for any frame in any long case with either client, host frames included; the law still allows the lost pause of release 1.2 (16.21 us in `burst1518_react` XPN there, 14.11 us in this run); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met in the runs, except behind long ingress frames; a lost pause with the budgeted client can still exceed it |
 | no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 216 to 224 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 101.0 to 108.6 MHz against 93.75, clk_tx 147.8 to 152.4 against 125), XPN on all four seeds (clk_core 99.5 to 104.5, clk_tx 137.4 to 150.0); no hold violation reported on any seed | release place and route | met on every seed |
-| every crossing listed, synchronized and bounded | 1,204 checks per run, every crossing endpoint classified, worst routed delay 6.20 ns against 8 ns | `scripts/check_pnr.py` on every release run | met |
-| same pins and shell regions in both variants | same region for all 32,132 shell cells and the same 203 I/O and 12 clock sites on every seed, no shell cell outside its region after the pre-route repair | `scripts/check_shell.py` per seed | met |
-| bitstream packs | all eight runs pack | release place and route | met |
+| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 94.4 to 108.6 MHz against 93.75, clk_tx 141.6 to 148.5 against 125); XPN on seeds 2 to 4 (clk_core 105.0 to 109.0, clk_tx 136.2 to 147.2), seed 1 stopped during routing; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown on the committed seed |
+| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 5.88 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on seven runs |
+| same pins and shell regions in both variants | the same number of shell cells in every region and the same 203 I/O and 12 clock sites on seeds 2 to 4, but 1,160 cells of the PAUSE controllers are named differently in the two netlists, and the host frame registers are not among the compared instances | `scripts/check_shell.py` per seed | check fails (known issues) |
+| bitstream packs | all seven finished runs pack | release place and route | met on seven runs |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
 | timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.92 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
 | line coverage of the RTL by the testbench, 90% | 97.7% (3,460 of 3,541 lines), every line of the three host frame units | short suite with coverage in the release | met |
@@ -397,7 +424,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 
 | Item | State | Reason |
 |---|---|---|
-| clk_tx margin at full size | every seed of both variants meets clk_tx (137.4 to 152.4 MHz); the first release run of 6a12b2e missed it on XPN seeds 1 and 2 and STD seed 4 | the zero test of the PAUSE quanta was registered in d0d17f4 (`runs/pnr-full.md`); the margin of 10% on XPN seed 2 is the least |
+| clk_tx margin at full size | every finished release 1.3 run meets clk_tx (136.2 to 148.5 MHz), the least margin on XPN seed 2 | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
 | egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built. A law simulation with a client that starts its longest frame at the end of every reaction reached 16.14 us beside 2,000-byte ingress and 17.82 us beside 1,000-byte ingress on the release 1.2 law; a rule of three parts (credit for a pause only once the client RX is idle after the reaction, quanta that outlast the ingress frame behind the PAUSE frame, and a rare hold of a later release) kept every mix tried within 14.66 us at a cost of up to 4 points, and is the next change. It is not built, and R still follows the earlier start bound (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`, Lost pause and the pausemix gap) |
 | egress latency behind a host frame, client that reacts as budgeted | fixed in the RTL of 5fca7d5: `host_rate_react` reaches 14.75 us (STD) and 14.76 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.0 to 90.3%, `mix64_1518_nosci` 94.2 to 94.8%, `mix64_2000` 71.8 to 81.8%, `mix64_2000_nosci` 92.5 to 92.6%, `pausemix` 86.2 to 95.4%, `pausemix_stag` 85.0 to 95.4%, `pausemix_nosci` 94.3 to 94.8%, `burst1518` 93.0 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
@@ -421,10 +448,10 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| shell check of the host frame registers | the shell check of release 1.3 does not compare the cells of `host_frames`, the one register slave of the host frame path, because `scripts/check_shell.py` lists the shell instances by name and `host_frames` is not among them; its taps, buffers and TX sources under `wan[n]` are compared | the name was missed when the slave moved out of the `wan` instances; adding `host_frames` to the list of shell instances is a one-line change that came after the release run began and is not in the release |
+| shell check | fails on seeds 2 to 4 of release 1.3 with 1,160 cells each: every region holds the same number of shell cells in both images and the I/O and clock sites are the same, but cells of the PAUSE controllers carry other names in the STD and XPN netlists (for example `client[0].pause.flushed_in_..._CCU2C_COUT` only in STD), so they cannot be paired; the check also leaves out `host_frames`, the host frame path's register slave, because its name is not in the list of shell instances of `scripts/check_shell.py` | Yosys names these cells according to what else it has read, so the two netlists of one `kd_pause_ctrl` differ by name; not fixed; adding `host_frames` to the list is a one-line change made after the release run began and not in the release (`runs/host-frames.md`) |
 | host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame; the length field of `HOST_RX_STAT` with no frame waiting is not defined in the interface document (the RTL keeps the last length) | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; with the slave in the WAN strip from column 104 (release 1.3) seed 1 of both variants had not finished routing when the release run was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
+| routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; in the release run (slave in the WAN strip from column 104) place and route took 40 to 94 minutes per run, and XPN seed 1 had not finished after 4,577 s of routing when it was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
 | CI time on an idle machine | not measured since the host frame path; 19.4 minutes at 4264c37 and 29.8 minutes at 243dfb9 on a loaded machine | every CI run of this release shared the machine with full-size place and route |
-| XPN routing time | 1,652 to 2,076 s per seed at release 1.2 (release 1.1: 1,094 to 2,014 s) | the egress realigner packs against the WAN strip; the lanes end at column 107 and the WAN strip begins at 108 (`runs/pnr-full.md`) |
+| XPN routing time | 80 to 94 minutes of place and route per finished seed at release 1.3, beside the long suite (release 1.2: 1,652 to 2,076 s of routing) | the egress realigner packs against the WAN strip, and the host frame path added routing that was not traced (`runs/pnr-full.md`) |

@@ -593,3 +593,40 @@ left three SA table flip-flops outside the centre region, as on STD seed 4
 of release 1.1. The shell check passes on all four seeds with 96,846 checks
 each (32,132 shell cells, 203 I/O and 12 clock sites). `runs/placement-std.png`
 and `runs/placement-xpn.png` are seed 1 of these runs.
+
+## Release runs of 5fca7d5 (Release 1.3)
+
+`make -k -j12 release` on a clean clone of 5fca7d5 with an empty build
+folder and an empty HOME, beside the long suite, coverage, the netlist and
+four-state runs and the Murphi models. Against release 1.2 the host frame
+path and the SA engine add 3,113 LUT4, 1,617 flip-flops and 6 EBR to STD and
+3,584 LUT4, 1,489 flip-flops and 6 EBR to XPN, and the WAN strip begins at
+column 104.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 108.6 | 141.6 | 150.3 | 96.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.72 ns | packed |
+| STD 2 | 103.3 | 143.4 | 153.1 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.62 ns | packed |
+| STD 3 | 104.1 | 148.5 | 138.3 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.65 ns | packed |
+| STD 4 | 94.4 | 148.3 | 139.8 | 95.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.88 ns | packed |
+| XPN 1 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 2 | 109.0 | 136.2 | 139.3 | 102.9 | no violations reported | 1268 passed, 0 failed, worst crossing 5.44 ns | packed |
+| XPN 3 | 108.2 | 142.8 | 137.4 | 99.5 | no violations reported | 1268 passed, 0 failed, worst crossing 5.80 ns | packed |
+| XPN 4 | 105.0 | 147.2 | 151.9 | 95.8 | no violations reported | 1268 passed, 0 failed, worst crossing 5.87 ns | packed |
+
+XPN seed 1 had 35,379 arcs left after 4,577 s of routing and was stopped at
+02:24, so the release's I/O budget and floorplan steps did not run, and they
+were run by hand on the seven finished runs. STD seed 1 routed in 3,700 s,
+the longest of the finished runs. Every finished run meets every clock,
+reports no hold violation, bounds every crossing (worst 5.88 ns) and packs.
+The worst clk_core paths are the lanes' splitters, for example:
+
+```
+Source egress_lane.splitter.load_ch_TRELLIS_FF_Q.Q                  (STD seed 4)
+Net    egress_lane.splitter.load_ch[0] (45,43) -> (98,43)      3.04
+```
+
+The shell check fails on seeds 2 to 4 with 1,160 cells each, every one a
+cell of a PAUSE controller that carries another name in the other netlist;
+the region counts and the I/O and clock sites agree. `runs/placement-std.png`
+is STD seed 1 and `runs/placement-xpn.png` XPN seed 2.
