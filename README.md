@@ -453,5 +453,6 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
 | routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; in the release run (slave in the WAN strip from column 104) place and route took 40 to 94 minutes per run, and XPN seed 1 had not finished after 4,577 s of routing when it was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
+| head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
 | CI time on an idle machine | not measured since the host frame path; 19.4 minutes at 4264c37 and 29.8 minutes at 243dfb9 on a loaded machine | every CI run of this release shared the machine with full-size place and route |
 | XPN routing time | 80 to 94 minutes of place and route per finished seed at release 1.3, beside the long suite (release 1.2: 1,652 to 2,076 s of routing) | the egress realigner packs against the WAN strip, and the host frame path added routing that was not traced (`runs/pnr-full.md`) |
