@@ -566,7 +566,12 @@ times, every core cycle::
 ``X`` is 48 without SCI and 56 with SCI (SecTAG, ICV, FCS, preamble and gap). The
 host frame term is that of `Host TX and the egress latency`_.
 Lane bytes are the bytes the lane has taken from the PAUSE buffer less those it
-has written to the WAN TX FIFO, held at zero. Frames in the lane are those
+has written to the WAN TX FIFO, plus the SecTAG and ICV of every frame whose
+END it has written (24 bytes without SCI, 32 with SCI). The lane writes a
+frame's SecTAG ahead of its data, so the count goes below zero for a while
+and is kept signed. Held at zero, it would keep the expansion of each frame
+that overlapped another in the lane as a shortfall until the lane ran empty,
+up to 72 byte times in a mix of 64 and 1,518-byte frames. Frames in the lane are those
 whose END the lane has taken but not yet written to the WAN TX FIFO and which
 were not dropped at their SA request. Frames past the lane have their END in
 the WAN TX FIFO and the WAN MAC TX has not yet finished them (``ev_tx_frame``
@@ -589,6 +594,9 @@ them:
 * up to 10 bytes that the WAN MAC TX has already taken from its FIFO;
 * the gap after a frame whose end the WAN MAC TX has reported, 12 byte times
   less the 4 by which the event crossing delays the count.
+
+The lane itself hides nothing. Its SecTAG and ICV bytes are in the WAN TX
+FIFO words once written, and the lane bytes take them back at the END.
 
 A FIFO that is out of service reports no words and no frames on the side that
 the PAUSE logic reads, so a reset of the client RX side (a lost client RX

@@ -1070,9 +1070,10 @@ host_clear          out   core    no egress frame that began before the last
                                   host commit is ahead of the host frame
 =================== ===== ======= =================================================
 
-Lane bytes are counted as bytes taken minus bytes written, held at zero. The
-backlog reaches the request decision five cycles after the buffer figures and
-six after a lane word, and the client TX FIFO figures reach it eight cycles
+Lane bytes are counted as bytes taken minus bytes written, plus 24 (32 with
+``sci``) at each END written, in a signed count saturated at 1,023 either
+way. The backlog reaches the request decision five cycles after the buffer
+figures and six after a lane word, and the client TX FIFO figures reach it eight cycles
 after they change. ``pause_req`` follows the decision by three cycles, with
 the quanta of the decision cycle. ``publish_hold`` is high from the cycle
 after a decision until the port is no longer busy with its request, and the

@@ -63,42 +63,52 @@ module kd_pause_ctrl #(
   endfunction
 
   // BYTES IN THE LANE
-  // Bytes taken minus bytes written, held at zero. The SecTAG and ICV leave
-  // more than came in, so the count can fall short of the true figure by
-  // one frame's expansion at most. A frame dropped at its SA request leaves
-  // its bytes in the count until the channel has been quiet.
-  // The byte counts are registered first, because lane_in carries the
-  // lane's combinational ready.
-  localparam LANE_W = 10;
+  // Bytes taken minus bytes written, plus the SecTAG and ICV of each frame
+  // whose END has been written. The lane writes a frame's SecTAG ahead of its
+  // data, so the count is signed. Held at zero it would keep the expansion of
+  // every frame that overlapped another in the lane as a shortfall. A frame
+  // dropped at its SA request leaves its bytes in the count until the channel
+  // has been quiet. The byte counts are registered first, because lane_in
+  // carries the lane's combinational ready.
+  localparam LANE_W = 11;
 
   reg [1:0] bytes_in;
   reg [1:0] bytes_out;
+  reg       end_written;
+  reg       sci_lane;
 
   always @(posedge clk)
     if (rst) begin
-      bytes_in  <= 2'd0;
-      bytes_out <= 2'd0;
+      bytes_in    <= 2'd0;
+      bytes_out   <= 2'd0;
+      end_written <= 1'b0;
+      sci_lane    <= 1'b0;
     end else begin
-      bytes_in  <= !lane_in ? 2'd0 :
-                   lane_in_ctl == `KD_CTL_DATA2 ? 2'd2 :
-                   lane_in_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
-      bytes_out <= !lane_out ? 2'd0 :
-                   lane_out_ctl == `KD_CTL_DATA2 ? 2'd2 :
-                   lane_out_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+      bytes_in    <= !lane_in ? 2'd0 :
+                     lane_in_ctl == `KD_CTL_DATA2 ? 2'd2 :
+                     lane_in_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+      bytes_out   <= !lane_out ? 2'd0 :
+                     lane_out_ctl == `KD_CTL_DATA2 ? 2'd2 :
+                     lane_out_ctl == `KD_CTL_DATA1 ? 2'd1 : 2'd0;
+      end_written <= lane_out && lane_out_ctl == `KD_CTL_END;
+      sci_lane    <= sci;
     end
 
-  reg  [LANE_W-1:0] lane_bytes;
-  reg  [6:0]        quiet;         // cycles with no frame in flight
-  wire [LANE_W+1:0] lane_next = {2'b00, lane_bytes} + {{LANE_W{1'b0}}, bytes_in} -
-                                {{LANE_W{1'b0}}, bytes_out};
+  reg  signed [LANE_W-1:0] lane_bytes;
+  reg         [6:0]        quiet;         // cycles with no frame in flight
+  wire        [5:0]        expansion = sci_lane ? 6'd32 : 6'd24;
+  wire signed [LANE_W+1:0] lane_next = {{2{lane_bytes[LANE_W-1]}}, lane_bytes} +
+                                       $signed({{LANE_W{1'b0}}, bytes_in}) -
+                                       $signed({{LANE_W{1'b0}}, bytes_out}) +
+                                       (end_written ? $signed({{(LANE_W-4){1'b0}}, expansion}) : 0);
 
   always @(posedge clk)
     if (rst || quiet == 7'h7F)
       lane_bytes <= {LANE_W{1'b0}};
-    else if (lane_next[LANE_W+1])
-      lane_bytes <= {LANE_W{1'b0}};
-    else if (lane_next[LANE_W])
-      lane_bytes <= {LANE_W{1'b1}};
+    else if (lane_next > $signed({3'b000, {(LANE_W-1){1'b1}}}))
+      lane_bytes <= {1'b0, {(LANE_W-1){1'b1}}};
+    else if (lane_next < -$signed({3'b000, {(LANE_W-1){1'b1}}}))
+      lane_bytes <= {1'b1, {(LANE_W-2){1'b0}}, 1'b1};
     else
       lane_bytes <= lane_next[LANE_W-1:0];
 
@@ -183,6 +193,12 @@ module kd_pause_ctrl #(
 
   wire [8:0] frames = {1'b0, frames_in} + {4'd0, lane_frames} + {8'd0, nonempty_in};
 
+  // The lane count can dip below zero for a few cycles around a SecTAG
+  wire signed [B_W:0] word_sum = $signed({{(B_W-RX_AW-1){1'b0}}, words_in, 1'b0}) +
+                                 $signed({{(B_W-TX_AW-1){1'b0}}, wan_in, 1'b0}) +
+                                 $signed({{(B_W-9){1'b0}}, host_term}) +
+                                 {{(B_W+1-LANE_W){lane_bytes[LANE_W-1]}}, lane_bytes};
+
   reg [B_W-1:0] word_bytes;
   reg [B_W-1:0] overhead_bytes;
   reg [B_W-1:0] backlog;
@@ -207,10 +223,7 @@ module kd_pause_ctrl #(
       wan_in         <= wan_words;
       host_in        <= host_bytes;
       sci_in         <= sci;
-      word_bytes     <= {{(B_W-RX_AW-2){1'b0}}, words_in, 1'b0} +
-                        {{(B_W-TX_AW-2){1'b0}}, wan_in, 1'b0} +
-                        {{(B_W-LANE_W){1'b0}}, lane_bytes} +
-                        {{(B_W-10){1'b0}}, host_term};
+      word_bytes     <= word_sum[B_W] ? {B_W{1'b0}} : word_sum[B_W-1:0];
       overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
       backlog        <= word_bytes + overhead_bytes + tail_bytes;
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];

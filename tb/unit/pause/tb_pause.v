@@ -269,9 +269,8 @@ module tb_pause;
       if (lane_in)
         lane_model = lane_model + (lane_in_ctl == 2'b00 ? 2 : lane_in_ctl == 2'b01 ? 1 : 0);
       if (lane_out)
-        lane_model = lane_model - (lane_out_ctl == 2'b00 ? 2 : lane_out_ctl == 2'b01 ? 1 : 0);
-      if (lane_model < 0)
-        lane_model = 0;
+        lane_model = lane_model - (lane_out_ctl == 2'b00 ? 2 : lane_out_ctl == 2'b01 ? 1 : 0) +
+                     (lane_out_ctl == 2'b10 ? (sci ? 32 : 24) : 0);
       lane_history[0] = lane_model;
 
       for (k = 7; k > 0; k = k - 1)
@@ -471,7 +470,8 @@ module tb_pause;
       lane_out <= 1'b1;
     end
     @(posedge clk) lane_out <= 1'b0;
-    check("lane count held at zero", dut.lane_bytes == 0);
+    wait_cycles(3);
+    check("lane count signed", dut.lane_bytes == -140);
     wan_words = 13'd0;
 
     // frames past the buffer count until the WAN has sent them, with their
@@ -492,8 +492,12 @@ module tb_pause;
     wait_cycles(50);
     check("frames in the lane raise the backlog", requests == start + 1);
     for (i = 0; i < 11; i = i + 1) begin
+      repeat (12) begin
+        @(posedge clk);
+        lane_out <= 1'b1;
+        lane_out_ctl <= 2'b00;
+      end
       @(posedge clk);
-      lane_out <= 1'b1;
       lane_out_ctl <= 2'b10;
       @(posedge clk);
       lane_out <= 1'b0;
@@ -502,6 +506,7 @@ module tb_pause;
     wait_cycles(10);
     check("frames past the lane add 24 byte times each", dut.in_lane == 0 && dut.in_wan == 11 &&
           dut.backlog == 1200 + 11 * 24);
+    check("the END adds back the SecTAG and ICV written", dut.lane_bytes == 0);
     for (i = 0; i < 11; i = i + 1)
       pulse_sent;
     wait_cycles(10);
