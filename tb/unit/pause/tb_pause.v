@@ -5,7 +5,7 @@ module tb_pause;
 
   localparam T_PLAIN  = 1712;
   localparam T_SCI    = 1664;
-  localparam R        = 296;
+  localparam R        = 252;
   localparam LEAD     = 2112;
   localparam TAIL     = 42;
   localparam CAP      = 1036;
@@ -385,7 +385,7 @@ module tb_pause;
     buffer_words = 13'd850;
     wait_cycles(20);
     check("request above the threshold", requests == 1);
-    check("first quanta from the backlog and the tail", pause_quanta == 16'd24);
+    check("first quanta from the backlog and the tail", pause_quanta == 16'd25);
     start = requests;
     wait_cycles(300);
     check("no request while one is pending", requests == start);
@@ -403,7 +403,7 @@ module tb_pause;
     check("no request without SCI at 1,697 byte times", requests == start);
     sci = 1'b1;
     wait_cycles(50);
-    check("request with SCI at 1,737 byte times", requests == start + 1 && pause_quanta == 16'd22);
+    check("request with SCI at 1,737 byte times", requests == start + 1 && pause_quanta == 16'd23);
     sci = 1'b0;
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
@@ -418,7 +418,7 @@ module tb_pause;
     publish(700);
     wait_cycles(20);
     check("a frame in progress of 700 words brings the request forward", requests == start + 1 &&
-          pause_quanta == 16'd23);
+          pause_quanta == 16'd24);
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
 
