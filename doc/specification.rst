@@ -1332,17 +1332,17 @@ free time and sends ingress frames fastest.
 ==================================================== ======== ======== =========== =============== ========== =====
 Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Ingress latency Hold bytes Drops
 ==================================================== ======== ======== =========== =============== ========== =====
-64 / SCI / no SCI / 2,000                            13.83 us 60.1%    1.19%       19.23 us        4305       0
-128 / SCI / no SCI / 2,000                           11.02 us 80.7%    1.24%       19.10 us        4288       0
-300 / SCI / no SCI / 2,000                           7.18 us  94.7%    1.03%       18.06 us        4158       0
-500 / SCI / no SCI / 2,000                           7.18 us  99.0%    0.67%       18.08 us        4161       0
+64 / SCI / no SCI / 2,000                            13.83 us 59.9%    1.19%       19.23 us        4305       0
+128 / SCI / no SCI / 2,000                           11.02 us 78.5%    1.24%       19.10 us        4288       0
+300 / SCI / no SCI / 2,000                           7.18 us  94.7%    1.03%       18.08 us        4161       0
+500 / SCI / no SCI / 2,000                           7.69 us  98.9%    0.72%       18.08 us        4161       0
 1,518 / SCI / no SCI / 2,000                         7.22 us  99.6%    0.47%       18.50 us        4214       0
-2,000 / SCI / no SCI / 2,000                         7.69 us  99.3%    0.57%       19.01 us        4277       0
-64 / no SCI / no SCI / 2,000                         14.28 us 83.1%    1.24%       19.08 us        4286       0
+2,000 / SCI / no SCI / 2,000                         7.69 us  94.9%    0.57%       19.49 us        4337       0
+64 / no SCI / no SCI / 2,000                         14.28 us 82.8%    1.24%       19.08 us        4286       0
 128 / no SCI / no SCI / 2,000                        10.63 us 98.8%    1.03%       18.06 us        4158       0
 300 / no SCI / no SCI / 2,000                        9.82 us  98.5%    0.62%       18.08 us        4161       0
-500 / no SCI / no SCI / 2,000                        9.57 us  99.8%    0.47%       18.14 us        4168       0
-1,518 / no SCI / no SCI / 2,000                      9.18 us  99.9%    0.31%       18.54 us        4219       0
+500 / no SCI / no SCI / 2,000                        9.57 us  98.2%    0.47%       18.08 us        4161       0
+1,518 / no SCI / no SCI / 2,000                      9.26 us  99.8%    0.26%       18.50 us        4213       0
 64 / SCI / no SCI / 64                               14.26 us 100.0%   2.07%       2.56 us         238        0
 64 / SCI / no SCI / 128                              13.97 us 100.0%   2.12%       3.10 us         378        0
 64 / SCI / no SCI / 300                              14.18 us 100.0%   2.02%       4.42 us         753        0
@@ -1353,17 +1353,17 @@ Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE sha
 64 / no SCI / no SCI / 300                           14.66 us 100.0%   1.60%       4.58 us         773        0
 64 / no SCI / no SCI / 500                           14.54 us 100.0%   1.60%       6.05 us         1159       0
 64 / no SCI / no SCI / 1,518                         13.98 us 99.9%    1.34%       14.22 us        3197       0
-2,000 / no SCI / no SCI / 2,000                      9.29 us  99.6%    0.21%       18.83 us        4255       0
-64 / SCI / SCI / 2,000                               13.83 us 75.2%    1.55%       19.17 us        4281       0
+2,000 / no SCI / no SCI / 2,000                      8.90 us  99.5%    0.16%       18.35 us        4195       0
+64 / SCI / SCI / 2,000                               13.83 us 72.2%    1.55%       19.17 us        4281       0
 64 / no SCI / SCI / 2,000                            12.36 us 98.2%    1.34%       18.14 us        4161       0
 64 / SCI / SCI / 1,518                               12.04 us 98.2%    1.81%       14.30 us        3190       0
 64 / SCI / SCI / 64                                  14.21 us 100.0%   2.12%       2.74 us         237        0
 1,518 / SCI / SCI / 1,518                            8.27 us  99.9%    0.41%       14.29 us        3189       0
-20 x 64 + 1,518 / SCI / SCI / 2,000                  12.90 us 80.9%    1.60%       19.30 us        4297       0
-20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.42 us 90.9%    1.24%       19.17 us        4297       0
+20 x 64 + 1,518 / SCI / SCI / 2,000                  10.44 us 81.3%    1.60%       19.20 us        4285       0
+20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.55 us 93.9%    1.14%       18.77 us        4247       0
 64 / SCI / SCI / none                                14.09 us 100.0%   2.12%                       0          0
 64 / no SCI / no SCI / none                          14.22 us 100.0%   1.68%                       0          0
-1,518 / SCI / SCI / none                             12.82 us 100.0%   4.03%                       0          0
+1,518 / SCI / SCI / none                             12.81 us 100.0%   1.34%                       0          0
 64 / SCI / no SCI / 64 WAN                           13.32 us 27.4%    0.75%       107.95 us       6059       70
 64 / no SCI / no SCI / 64 WAN                        13.70 us 36.9%    0.68%       107.95 us       6059       46
 ==================================================== ======== ======== =========== =============== ========== =====

@@ -82,6 +82,10 @@ INPUTS = {
     "wait_tail_words": 42,       # prefetch, pad, FCS and gap of the frame in progress, words
     "wait_margin_words": 16,     # rest of an older frame that still lets a PAUSE frame overtake the last one
     "held_cycles": 160,          # unread released words that mark the client TX held
+    "lost_pause_rule": 1,        # 0 runs the law without the lost pause rule
+    "lost_detect_margin": 16,    # client RX sampled this long after the reaction and a PAUSE frame
+    "lost_late": 64,             # a refresh after a lost pause waits for a frame ahead at most this long
+    "lost_cover_margin": 48,     # added to the frame predicted behind a PAUSE frame on a busy client TX
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -586,17 +590,27 @@ class Budget:
         self.free_piece = math.ceil(max(peer + v["icv"] for peer in (v["sectag"], v["sectag"] + v["sci"]))
                                     + self.release_step)
         self.lag_max = self.lag_settle + self.pause_frame + self.free_piece
-        fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"]
+        # The guard of the lost pause rule holds a released frame until the
+        # client RX sample at most, outside the lag.
+        guard_hold = (v["lost_detect_margin"] + self.stop + self.pause_frame) if v["lost_pause_rule"] else 0
+        fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"] + guard_hold
         self.check("hold buffer fill at a frame start below the limit",
                    fill <= 2 * (v["client_fifo_words"] - v["hold_room_words"]),
-                   "%d of %d bytes, lag %d byte times" % (fill, 2 * (v["client_fifo_words"] - v["hold_room_words"]),
-                                                          self.lag_max))
+                   "%d of %d bytes, lag %d byte times, guard hold %d" % (
+                       fill, 2 * (v["client_fifo_words"] - v["hold_room_words"]), self.lag_max, guard_hold))
 
         # Bounds at the pins. The extension is clamped at D + lead.
         self.debt_top = self.spacing + self.lead
         self.quanta_max = math.ceil(self.debt_top / v["quantum"])
         self.quanta_min = {own: math.ceil((t - self.resume) / v["quantum"]) for own, t in self.threshold.items()}
         self.check("largest quanta within 13 bits", self.quanta_max < 8192, "%d" % self.quanta_max)
+
+        # Lost pause. The client RX is sampled once the reaction after our
+        # PAUSE frame has run out. A refresh must then leave behind the frame
+        # that follows that PAUSE frame and reach the client, our PAUSE frame
+        # and the client's reaction less its return after it.
+        self.lost_detect = self.stop + self.pause_frame + v["lost_detect_margin"]
+        self.lost_reach = 2 * self.pause_frame + self.stop - v["client_return"]
 
     def pause_tables(self):
         v = self.v
@@ -755,7 +769,7 @@ class Budget:
 
     def simulate(self, own, peer, egress, ingress_bytes, phase, egress_frames=None, ingress_until=None,
                  ingress_wan=None, debt_law=True, pause_ahead=False, simulate_us=None, client_stop=None,
-                 client_return=None, slot_offset=0.0):
+                 client_return=None, slot_offset=0.0, adversary=None, ingress_sizes=None):
         """One byte time per step. egress is a list of client frame sizes,
         sent in turn; the finite form stops the client after egress_frames
         and the ingress at ingress_until byte times. ingress_wan gives the
@@ -764,7 +778,10 @@ class Budget:
         PAUSE frame of Qmin quanta ahead of every ingress frame, a broken law
         that the pins must catch. client_stop and client_return replace the
         client's reaction and return. slot_offset places the channel's lane
-        slots, in byte times."""
+        slots, in byte times. adversary makes the client begin a frame of
+        that many bytes at its last start before every stop, or one that
+        ends as its pause runs out when negative. ingress_sizes replaces the
+        ingress frame size by a repeating list."""
         v = self.v
         own_e = own + v["icv"]
         peer_e = peer + v["icv"]
@@ -819,9 +836,24 @@ class Budget:
         first_drop = None
         in_length = ingress_wan if ingress_wan else ingress_bytes + peer_e
         in_period = in_length + v["preamble"] + v["gap"] if ingress_bytes else 0
+        sizes = ingress_sizes or [ingress_bytes]
+        in_count = 0
+        in_next = phase
+        in_start = in_last = None
         dropping = False
-        verifying = 0
+        verifying = []        # client bytes of frames that wait for their verdict
         commits = []
+        wire = lambda size: max(size, v["frame_min"]) + v["preamble"] + v["gap"]
+
+        # lost pause rule
+        rule = v["lost_pause_rule"]
+        detect_at = None      # the client RX is sampled then
+        lost = False          # a frame begun in the reaction is still arriving
+        guard = None          # frames released behind the last request, relative to its PAUSE frame
+        hold_until = -1
+        guard_holds = 0
+        recent = []           # bytes of the last two frames released
+        adversary_stop = None
         # The ingress former starts a frame only while the client TX FIFO
         # holds at most the limit in written and unread words, frames that
         # wait for their verdict included. A frame is stored without its
@@ -832,32 +864,49 @@ class Budget:
 
         for now in range(end):
             # ingress arrivals and verdicts
-            if in_period and (ingress_until is None or now < ingress_until):
-                position = (now - phase) % in_period
-                if now >= phase and position == 0:
-                    dropping = fill > hold_limit
-                    if dropping:
-                        drops += 1
-                        first_drop = now if first_drop is None else first_drop
-                    else:
-                        verifying += 1
-                if now >= phase and position == in_length + v["preamble"] - 1:
-                    ingress_end = now
-                if now >= phase and position == in_length + v["preamble"] - 1 and not dropping:
-                    commits.append(math.ceil(math.ceil((now + verdict - slot_offset) / slot) * slot + slot_offset))
-                    arrivals.append(now - position)
-            while commits and commits[0] <= now:
-                commits.pop(0)
-                verifying -= 1
-                shown.append((now, ingress_bytes))
-                newest = ingress_bytes
-                work = max(ingress_bytes, v["frame_min"]) + v["preamble"] + v["gap"]
-                real += work
-                plain += work
+            if in_period and (ingress_until is None or now < ingress_until) and now == in_next:
+                size = sizes[in_count % len(sizes)]
+                in_count += 1
+                length = ingress_wan if ingress_wan else size + peer_e
+                in_start, in_last = now, now + length + v["preamble"] - 1
+                in_next = now + length + v["preamble"] + v["gap"]
+                dropping = fill > hold_limit
+                if dropping:
+                    drops += 1
+                    first_drop = now if first_drop is None else first_drop
+                else:
+                    verifying.append(size)
+            if now == in_last:
+                ingress_end = now
+                if not dropping:
+                    commits.append((math.ceil(math.ceil((now + verdict - slot_offset) / slot) * slot + slot_offset),
+                                    verifying[-1]))
+                    arrivals.append(in_start)
+            while commits and commits[0][0] <= now:
+                size = commits.pop(0)[1]
+                verifying.pop(0)
+                if guard is not None:
+                    # A frame that would end on the client TX past the
+                    # allowance before the client RX is sampled is held.
+                    start = guard["end"] if guard["sent"] is None else \
+                        max(now + v["publish_delay"] - guard["sent"], guard["end"])
+                    if start < self.lost_detect:
+                        if start + wire(size) > guard["allow"]:
+                            hold_until = math.inf if guard["sent"] is None else \
+                                max(hold_until, guard["sent"] + self.lost_detect + 1)
+                            guard_holds += 1
+                            guard["end"] = self.lost_detect
+                        else:
+                            guard["end"] = start + wire(size)
+                shown.append((now, size))
+                newest = size
+                recent = [size] + recent[:1]
+                real += wire(size)
+                plain += wire(size)
             # A released frame becomes visible to the MAC TX after the law
             # has seen it, and not while a PAUSE request is on its way to the
             # port, so the PAUSE frame waits only for frames that it counted.
-            while shown and shown[0][0] + v["publish_delay"] <= now and pending is None:
+            while shown and shown[0][0] + v["publish_delay"] <= now and pending is None and now >= hold_until:
                 tx_queue.append(shown.pop(0)[1])
 
             # client TX, a PAUSE frame ahead of data
@@ -894,6 +943,12 @@ class Budget:
                             client_stop_from = now + stop
                         client_resume = now + back + quanta * v["quantum"]
                         busy = False
+                        detect_at = now + self.lost_detect
+                        lost = False
+                        if guard is not None and guard["sent"] is None:
+                            guard["sent"] = now
+                            if hold_until == math.inf:
+                                hold_until = detect_at + 1
                 if tx_left == 0:
                     tx_job = None
             # Released words are those of verdict-passed frames that the MAC
@@ -902,7 +957,13 @@ class Budget:
             released = sum(tx_queue) + sum(size for _, size in shown)
             if tx_job is not None and tx_job[0] == "frame":
                 released += max(0, tx_left - v["client_tail"])
-            fill = math.ceil((released + verifying * ingress_bytes) * stored / ingress_bytes) if ingress_bytes else 0
+            if ingress_sizes:
+                fill = sum(2 * (math.ceil((size - v["fcs"]) / 2) + 1) for size in
+                           tx_queue + [size for _, size in shown] + verifying)
+                if tx_job is not None and tx_job[0] == "frame":
+                    fill += max(0, tx_left - v["client_tail"])
+            else:
+                fill = math.ceil((released + sum(verifying)) * stored / ingress_bytes) if ingress_bytes else 0
             hold_max = max(hold_max, fill)
 
             # client
@@ -912,6 +973,11 @@ class Budget:
                     client_pos = 0
                     client_bytes = egress[sent % len(egress)]
                     sent += 1
+                    if adversary and client_stop_from is not None and now <= client_stop_from < now + 84 \
+                            and client_stop_from != adversary_stop:
+                        client_bytes = adversary if adversary > 0 else \
+                            max(v["frame_min"], min(v["client_max"], client_resume - now - v["preamble"] - v["gap"] - adversary))
+                        adversary_stop = client_stop_from
                     queue.append([now, 0, False, False])
             if client_pos is not None:
                 client_pos += 1
@@ -968,6 +1034,28 @@ class Budget:
             plain = max(0, plain - 1)
             lag = real - plain
             remaining = max(0, estimate_end - now)
+
+            # The remaining pause counts as drain only once the client RX is
+            # seen idle after the reaction. A pause lost to a frame begun in
+            # the reaction gives no credit, and its refresh waits until the
+            # client TX can take a PAUSE frame.
+            credit = remaining
+            ready = True
+            if rule and guard is not None and guard["sent"] is not None and now >= guard["sent"] + self.lost_detect:
+                guard = None
+            if rule and detect_at is not None:
+                receiving = client_pos is not None and client_pos <= v["preamble"] + client_bytes
+                if now == detect_at:
+                    lost = receiving
+                lost = lost and receiving
+                if now < detect_at:
+                    credit = max(0, remaining - (detect_at - now))
+                elif lost:
+                    credit = 0
+                    if tx_job is None:
+                        ready = pending is not None or not tx_queue
+                    else:
+                        ready = tx_job[0] == "frame" and tx_left <= v["lost_late"]
             # The PAUSE frame waits for the rest of the frame in progress and a
             # tail. The released words hold it. While they exceed the frame
             # released last by more than a margin, the MAC TX is in an older
@@ -977,11 +1065,40 @@ class Budget:
             waiting = rest if released > newest + margin else released
             words = min(math.ceil(waiting / 2) + v["wait_tail_words"], self.wait_cap)
             predicted = backlog + math.ceil(words * self.word_growth[own] / 64)
-            if not busy and remaining <= self.lead and predicted - remaining >= threshold:
+            if not busy and remaining <= self.lead and predicted - credit >= threshold and ready:
                 extension = min(max(self.spacing * (lag - free_lag) / self.pause_frame, 0), self.debt_top) \
                     if debt_law else 0
                 quanta = max(math.ceil((predicted - self.resume) / v["quantum"]),
                              math.ceil(extension / v["quantum"]))
+                if rule:
+                    # The refresh after a lost pause leaves behind the frames
+                    # that follow this PAUSE frame: the one it goes ahead of,
+                    # then the bytes received of frames that wait for their
+                    # verdict, or on a busy client TX at least the longer of
+                    # the last two released. The pause covers them and the
+                    # refresh, less what the slack below T can take of the
+                    # growth of a lost pause.
+                    behind = [newest] if released > newest + margin or shown else []
+                    ahead = released - newest if behind else released
+                    ahead_words = min(math.ceil(max(0, ahead) / 2) + v["wait_tail_words"], self.wait_cap)
+                    slack = threshold - backlog - math.ceil(ahead_words * self.word_growth[own] / 64)
+                    chain = [wire(size) for size in behind]
+                    unpublished = sum(verifying)
+                    if verifying and now < in_last and not dropping:
+                        unpublished -= verifying[-1] - max(0, min(verifying[-1], now - in_start - v["preamble"]))
+                    following = max(unpublished, max(recent) if ahead > 0 and recent else 0)
+                    if following:
+                        chain.append(wire(following) + v["lost_cover_margin"])
+                    cover = 0
+                    for piece in chain:
+                        if cover >= self.lost_detect:
+                            break
+                        cover += piece
+                    cover = max(cover, self.lost_detect + v["request_delay"])
+                    reach = max(-self.pause_frame - 1, self.pause_frame * slack / own_e - self.lost_reach)
+                    quanta = max(quanta, math.ceil((cover - reach) / v["quantum"]))
+                    guard = {"allow": quanta * v["quantum"] + reach, "end": sum(wire(size) for size in behind),
+                             "sent": None}
                 pending = (min(quanta, 0xFFFF), now + v["request_delay"])
                 busy = True
             if len(queue) > 4096:
@@ -1001,6 +1118,7 @@ class Budget:
             "quanta": (min(quanta_seen), max(quanta_seen)) if quanta_seen else (0, 0),
             "ingress_us": ingress_latency * self.byte_ns / 1000.0,
             "first_drop_us": first_drop * self.byte_ns / 1000.0 if first_drop is not None else None,
+            "guard_holds": guard_holds,
         }
         if egress_frames is not None:
             # as the top-level checker measures it, from the first frame to
@@ -1100,41 +1218,45 @@ class Budget:
         self.table("pause_debt", ["Law", "Ingress bytes / peer SCI", "PAUSE frames", "Quanta", "Ingress latency",
                                   "Hold bytes", "Drops", "First drop"], rows)
 
-    def finite(self, text, phases=8, offsets=4, budgeted_client=False):
+    def finite(self, text, phases=8, offsets=4, budgeted_client=False, adversary=None, only_phase=None):
         """The law on a finite mix as the top-level testbench runs it:
         EGRESS/SCI/SCI/INGRESS/US, with EGRESS 64, 1518, 20x64+1518 or
         bursts. The client stops at the end of each PAUSE frame and resumes
         when its pause ends, or with budgeted_client after the reaction of
         the budget. Ingress phases and slot offsets are taken in every
-        combination."""
+        combination. INGRESS may be a list of sizes joined by "+", sent in
+        turn. adversary is the client of simulate() that begins a long frame
+        at its last start before each stop."""
         v = self.v
         try:
             egress_text, own_text, peer_text, ingress_text, us_text = text.split("/")
             egress = {"20x64+1518": BURST, "bursts": BURSTS}.get(egress_text) or [int(egress_text)]
             own = v["sectag"] + (v["sci"] if own_text == "SCI" else 0)
             peer = v["sectag"] + (v["sci"] if peer_text == "SCI" else 0)
-            ingress = int(ingress_text)
+            sizes = [int(size) for size in ingress_text.split("+")]
             duration = float(us_text)
         except ValueError:
             raise SystemExit("finite mix not understood: %s" % text)
+        ingress = max(sizes)
         frames = 0
         elapsed = 0.0
         while elapsed < duration:
             elapsed += (egress[frames % len(egress)] + v["preamble"] + v["gap"]) * self.byte_ns / 1000
             frames += 1
-        period = ingress + peer + v["icv"] + v["preamble"] + v["gap"]
+        period = sum(sizes) / len(sizes) + peer + v["icv"] + v["preamble"] + v["gap"]
         count = math.ceil(duration * 1000 / self.byte_ns / period)
         slot = v["channels"] * v["slot_cycles"] * self.core_ns / self.byte_ns
-        rates = []
-        for k in range(phases):
-            phase = k * period // phases
+        results = []
+        for k in range(phases) if only_phase is None else [only_phase]:
+            phase = int(k * period // phases)
             for j in range(offsets):
-                r = self.simulate(own, peer, egress, ingress, phase, egress_frames=frames,
-                                  ingress_until=phase + count * period - 1,
-                                  client_stop=None if budgeted_client else 0,
-                                  client_return=None if budgeted_client else 0, slot_offset=j * slot / offsets)
-                rates.append(r["wan"])
-        return rates
+                results.append(self.simulate(own, peer, egress, ingress, phase, egress_frames=frames,
+                                             ingress_until=int(phase + count * period - 1),
+                                             client_stop=None if budgeted_client or adversary else 0,
+                                             client_return=None if budgeted_client or adversary else 0,
+                                             slot_offset=j * slot / offsets, adversary=adversary,
+                                             ingress_sizes=sizes if len(sizes) > 1 else None))
+        return results
 
     # LATENCY
 
@@ -1264,6 +1386,10 @@ def main():
                         help="WAN rate of a finite mix as the testbench runs it, EGRESS/SCI/SCI/INGRESS/US")
     parser.add_argument("--budgeted-client", action="store_true",
                         help="the finite mix with a client that reacts as budgeted instead of at once")
+    parser.add_argument("--adversary", type=int, metavar="BYTES",
+                        help="the finite mix with a budgeted client that begins a frame of BYTES at its last start "
+                             "in every reaction, or one that ends as its pause runs out when BYTES is -1")
+    parser.add_argument("--phases", type=int, default=8, help="ingress phases of a finite mix")
     arguments = parser.parse_args()
 
     values = dict(INPUTS)
@@ -1277,9 +1403,15 @@ def main():
     if arguments.finite:
         budget.run(False)
         for text in arguments.finite:
-            rates = budget.finite(text, budgeted_client=arguments.budgeted_client)
-            print("%s: WAN rate %.1f%% to %.1f%%, mean %.1f%%" % (text, 100 * min(rates), 100 * max(rates),
-                                                                100 * sum(rates) / len(rates)))
+            results = budget.finite(text, phases=arguments.phases, budgeted_client=arguments.budgeted_client,
+                                    adversary=arguments.adversary)
+            rates = [r["wan"] for r in results]
+            low, high = min(r["quanta"][0] for r in results), max(r["quanta"][1] for r in results)
+            print("%s: WAN rate %.1f%% to %.1f%%, mean %.1f%%, egress latency %.2f us, quanta %d to %d, "
+                  "drops %d, hold bytes %d, guard holds %d" % (
+                      text, 100 * min(rates), 100 * max(rates), 100 * sum(rates) / len(rates),
+                      max(r["latency_us"] for r in results), low, high, sum(r["drops"] for r in results),
+                      max(r["hold_max"] for r in results), sum(r["guard_holds"] for r in results)))
         return 0
     budget.run(not arguments.no_simulation)
 
