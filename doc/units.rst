@@ -1035,8 +1035,11 @@ are its figures in byte times and words: ``THRESHOLD`` and ``THRESHOLD_SCI``
 (T), ``OVERHEAD`` and ``OVERHEAD_SCI`` (X), ``RESUME`` (R), ``GROWTH`` and
 ``GROWTH_SCI`` (G, in 64ths), ``WAIT_TAIL``, ``WAIT_CAP`` and ``WAIT_MARGIN``
 (the wait words), ``LEAD``, ``FREE_LAG`` (the lag that extends no pause),
-``LAG_QUANTA_MAX`` (the longest extension, in quanta) and ``HELD_CYCLES``
-(unread released words that mark the client TX held).
+``LAG_QUANTA_MAX`` (the longest extension, in quanta), ``HELD_CYCLES``
+(unread released words that mark the client TX held), and for the lost pause
+``LOST_DETECT`` and ``DETECT_CYCLES`` (the client RX sample), ``LOST_REACH``,
+``LATE_WORDS``, ``COVER_MARGIN``, ``FRESH_CYCLES`` (a publish that the
+request still holds) and ``PUBLISH_DELAY``.
 
 =================== ===== ======= =================================================
 Port                Dir   Clock   Meaning
@@ -1052,11 +1055,14 @@ lane_out_ctl                      (``tx_valid``)
 wan_sent            in    core    ``ev_tx_frame`` of the WAN port, host frames
                                   excluded
 lane_drop           in    core    frame dropped at its SA request
+hold_words          in    core    ``tx_words`` of the client port
 hold_released       in    core    ``tx_released`` of the client port
 hold_published      in    core    ``tx_published`` of the client port
 pause_sent          in    core    ``ev_tx_pause`` of the client port
 client_pause        in    core    ``ev_rx_pause`` of the client port
 pause_busy          in    core    from the client port
+client_rx_open      in    core    ``rx_open`` of the client port, a frame arrives
+                                  at its RX pins
 pause_req,          out   core    to the client port
 pause_quanta[15:0]
 publish_hold        out   core    ``tx_publish_hold`` of the client port
@@ -1074,13 +1080,18 @@ Lane bytes are counted as bytes taken minus bytes written, plus 24 (32 with
 ``sci``) at each END written, in a signed count saturated at 1,023 either
 way. The backlog reaches the request decision five cycles after the buffer
 figures and six after a lane word, and the client TX FIFO figures reach it eight cycles
-after they change. ``pause_req`` follows the decision by three cycles, with
+after they change. ``pause_req`` follows the decision by four cycles, with
 the quanta of the decision cycle. ``publish_hold`` is high from the cycle
 after a decision until the port is no longer busy with its request, and the
 client TX FIFO shows a published frame to the MAC TX no sooner than 12 cycles
 after it was published, so every frame the PAUSE frame can wait for was in
-the figures of the decision. The lag counts follow a publish four cycles
-later. After ``client_pause``, the first count stops falling once the read
+the figures of the decision. A publish counts as held behind the PAUSE frame
+for the first four samples of the released words that contain it, so a
+request that sees it as held is decided at most 12 cycles after the publish
+and its hold reaches the FIFO by the first cycle in which the frame could be
+shown. The guard raises ``publish_hold`` two cycles after a publish that
+would pass its allowance and keeps it until the client RX sample. The lag counts follow a publish four
+cycles later. After ``client_pause``, the first count stops falling once the read
 pointer (``hold_published`` less ``hold_released``) has stood still for
 ``HELD_CYCLES`` with words released, and falls again once it moves, both
 about five cycles after the inputs. Time inside the unit is counted in

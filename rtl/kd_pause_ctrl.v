@@ -18,7 +18,14 @@ module kd_pause_ctrl #(
   parameter LEAD             = 2112,   // refresh lead, byte times
   parameter FREE_LAG         = 84,     // lag that extends no pause, byte times
   parameter LAG_QUANTA_MAX   = 145,    // longest extension, ceil((D + lead) / 64)
-  parameter HELD_CYCLES      = 160     // unread released words that mark the client TX held
+  parameter HELD_CYCLES      = 160,    // unread released words that mark the client TX held
+  parameter LOST_DETECT      = 476,    // client RX sampled after a PAUSE frame, byte times
+  parameter DETECT_CYCLES    = 357,    // the same in core cycles
+  parameter LOST_REACH       = 484,    // a refresh's PAUSE frame, reaction less return, PAUSE frame
+  parameter LATE_WORDS       = 19,     // words ahead that a refresh after a lost pause may wait for
+  parameter COVER_MARGIN     = 48,     // added to the frame predicted behind a PAUSE frame
+  parameter FRESH_CYCLES     = 3,      // a frame published this recently is still held
+  parameter PUBLISH_DELAY    = 16      // a released frame reaches the MAC TX no sooner, byte times
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -32,11 +39,13 @@ module kd_pause_ctrl #(
   input  wire [1:0]       lane_out_ctl,
   input  wire             wan_sent,       // WAN port's ev_tx_frame
   input  wire             lane_drop,      // frame dropped at its SA request
+  input  wire [HOLD_AW:0] hold_words,     // written and unread words in the client TX FIFO
   input  wire [HOLD_AW:0] hold_released,  // released words in the client TX FIFO
   input  wire [HOLD_AW:0] hold_published, // published pointer of the client TX FIFO
   input  wire             pause_sent,     // client port's ev_tx_pause
   input  wire             client_pause,   // client port's ev_rx_pause
   input  wire             pause_busy,
+  input  wire             client_rx_open, // a frame arrives at the client RX pins
   input  wire             client_flushed, // client port's ev_rx_flushed
   input  wire             host_commit,    // host frame committed on the WAN port
   input  wire             host_force,     // it has waited 2^15 cycles
@@ -304,6 +313,126 @@ module kd_pause_ctrl #(
                         {{B_W{1'b0}}, wait_growth[5:0] != 6'd0};
     end
 
+  // FRAMES AROUND A PAUSE FRAME
+  // The released words are split at the frame published last. While the MAC
+  // TX is in an older frame, or the last frame is too recent to be shown
+  // before a request holds it, the PAUSE frame goes ahead of that frame. The
+  // cover runs from the end of the PAUSE frame to the end of the frames
+  // behind it, past the client RX sample: that frame, then the written words
+  // of frames that wait for their verdict, or on a busy MAC TX at least the
+  // longer of the last two published, plus COVER_MARGIN. Each figure is kept
+  // in step with the wait above.
+  localparam W_W = 14;                 // wire times, byte times
+
+  // Word counts are capped at WIRE_CAP a cycle ahead, which covers a
+  // largest frame and a short one behind it.
+  localparam WIRE_CAP = 1100;
+
+  function [W_W-1:0] wire_time;
+    input [10:0] words;
+    begin
+      wire_time = (words < 31) ? 14'd84 : {2'b00, words, 1'b0} + 14'd22;
+    end
+  endfunction
+
+  function [10:0] capped;
+    input [HOLD_AW:0] words;
+    begin
+      capped = (words > WIRE_CAP) ? WIRE_CAP[10:0] : words[10:0];
+    end
+  endfunction
+
+  reg  [3:0]       fresh_age;
+  reg              fresh;
+  reg              older_low;
+  reg  [HOLD_AW:0] previous;           // words of the frame published before the last
+  reg  [HOLD_AW:0] recent;             // the longer of the two
+  reg  [HOLD_AW:0] written_in;
+  reg  [HOLD_AW:0] unpublished;        // words of frames that wait for their verdict
+  reg  [HOLD_AW:0] unpublished_d;
+  reg  [10:0]      following;
+  reg  [10:0]      newest_capped;
+  reg  [10:0]      recent_capped;
+  reg  [10:0]      unpublished_capped;
+  reg  [HOLD_AW:0] front;              // words that the PAUSE frame waits for
+  reg              behind;
+  reg  [10:0]      front_words;
+  reg              front_near;
+  reg  [W_W-1:0]   known_wire;
+  reg  [W_W-1:0]   next_wire;
+  reg  [16:0]      front_growth;
+  reg  [W_W:0]     cover_sum;
+  reg  [W_W-1:0]   known_c;
+  reg              near_c;
+  reg  [B_W:0]     predicted_front;
+  reg  [W_W-1:0]   known_d;
+  reg              near_d;
+
+  always @(posedge clk)
+    if (rst) begin
+      fresh_age       <= 4'hF;
+      fresh           <= 1'b0;
+      older_low       <= 1'b0;
+      previous        <= {(HOLD_AW+1){1'b0}};
+      recent          <= {(HOLD_AW+1){1'b0}};
+      written_in      <= {(HOLD_AW+1){1'b0}};
+      unpublished     <= {(HOLD_AW+1){1'b0}};
+      unpublished_d   <= {(HOLD_AW+1){1'b0}};
+      following       <= 11'd0;
+      newest_capped   <= 11'd0;
+      recent_capped   <= 11'd0;
+      unpublished_capped <= 11'd0;
+      front           <= {(HOLD_AW+1){1'b0}};
+      behind          <= 1'b0;
+      front_words     <= 11'd0;
+      front_near      <= 1'b0;
+      known_wire      <= {W_W{1'b0}};
+      next_wire       <= {W_W{1'b0}};
+      front_growth    <= 17'd0;
+      cover_sum       <= {(W_W+1){1'b0}};
+      known_c         <= {W_W{1'b0}};
+      near_c          <= 1'b0;
+      predicted_front <= {(B_W+1){1'b0}};
+      known_d         <= {W_W{1'b0}};
+      near_d          <= 1'b0;
+    end else begin
+      fresh_age <= published_now ? 4'd0 : (fresh_age == 4'hF) ? fresh_age : fresh_age + 4'd1;
+      if (published_now)
+        previous <= newest;
+      recent    <= (newest > previous) ? newest : previous;
+      newest_capped      <= capped(newest);
+      recent_capped      <= capped(recent);
+      unpublished_capped <= capped(unpublished);
+
+      written_in  <= hold_words;
+      unpublished <= (written_in > released_in) ? written_in - released_in : {(HOLD_AW+1){1'b0}};
+
+      fresh     <= published_now || fresh_age < FRESH_CYCLES;
+      older_low <= older_next[HOLD_AW+1];
+
+      front     <= !(in_older || fresh) ? released_e : older_low ? {(HOLD_AW+1){1'b0}} : older;
+      behind    <= in_older || fresh;
+      unpublished_d <= {{(HOLD_AW-10){1'b0}}, unpublished_capped};
+
+      front_words <= (front > WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : front[10:0] + WAIT_TAIL[10:0];
+      front_near  <= front <= LATE_WORDS;
+      known_wire  <= behind ? wire_time(newest_capped) : {W_W{1'b0}};
+      following   <= (front != 0 && recent_capped > unpublished_d[10:0]) ? recent_capped : unpublished_d[10:0];
+
+      front_growth <= sci_in ? words_times(front_words, GROWTH_SCI[5:0]) : words_times(front_words, GROWTH[5:0]);
+      next_wire    <= (following == 11'd0) ? {W_W{1'b0}} :
+                      (following < 31) ? 14'd84 + COVER_MARGIN[W_W-1:0] :
+                      {2'b00, following, 1'b0} + 14'd22 + COVER_MARGIN[W_W-1:0];
+      known_c      <= known_wire;
+      near_c       <= front_near;
+
+      predicted_front <= {1'b0, backlog} + {{(B_W-10){1'b0}}, front_growth[16:6]} +
+                         {{B_W{1'b0}}, front_growth[5:0] != 6'd0};
+      cover_sum       <= (known_c >= LOST_DETECT) ? {1'b0, known_c} : {1'b0, known_c} + {1'b0, next_wire};
+      known_d         <= known_c;
+      near_d          <= near_c;
+    end
+
   // HOST FRAME TERM AND THE EGRESS FRAMES AHEAD
   // A committed host frame enters its term of B in a cycle where B + G W and
   // the term are below T, or at once when the WAN side forces it after 2^15
@@ -477,29 +606,89 @@ module kd_pause_ctrl #(
 
   wire [REM_W-1:0] pause_ticks = {quanta_sent, 7'd0} + {1'b0, quanta_sent, 6'd0};
 
+  // LOST PAUSE
+  // A client that begins a long frame in its reaction can outlast a short
+  // pause. The client RX is sampled DETECT_CYCLES after our PAUSE frame was
+  // sent, once the reaction has run out. Until then the remaining pause
+  // counts as drain only beyond the sample, and a frame still arriving at
+  // the sample voids the credit until it ends.
+  localparam DETECT_TICKS = TICKS_PER_CYCLE * DETECT_CYCLES;
+
+  // The credit is registered from the next values of its terms, because
+  // it feeds the request compare.
+  reg             open_in;
+  reg [8:0]       detect_count;
+  reg             lost;
+  reg [REM_W-1:0] credit_start;
+  reg [REM_W-1:0] credit_held;
+  reg [REM_W-1:0] credit;
+
+  wire [REM_W-1:0] remaining_next = pause_sent ? pause_ticks :
+                                    (remaining > TICKS_PER_CYCLE) ? remaining - TICKS_PER_CYCLE : {REM_W{1'b0}};
+  wire             lost_next = !pause_sent && ((detect_count == 9'd1) ? open_in : lost && open_in);
+  wire             detect_next = pause_sent || detect_count > 9'd1;
+  wire [REM_W-1:0] held_next = pause_sent ? credit_start : credit_held;
+
+  always @(posedge clk)
+    if (rst) begin
+      open_in      <= 1'b0;
+      detect_count <= 9'd0;
+      lost         <= 1'b0;
+      credit_start <= {REM_W{1'b0}};
+      credit_held  <= {REM_W{1'b0}};
+      credit       <= {REM_W{1'b0}};
+    end else begin
+      open_in      <= client_rx_open;
+      credit_start <= (pause_ticks > DETECT_TICKS) ? pause_ticks - DETECT_TICKS : {REM_W{1'b0}};
+      if (pause_sent)
+        detect_count <= DETECT_CYCLES[8:0];
+      else if (detect_count != 9'd0)
+        detect_count <= detect_count - 9'd1;
+      credit_held <= held_next;
+      lost        <= lost_next;
+      credit      <= lost_next ? {REM_W{1'b0}} : detect_next ? held_next : remaining_next;
+    end
+
   // REQUEST
-  // Ticks on both sides: 3 (B + G W) - 3 T >= remaining.
+  // Ticks on both sides: 3 (B + G W) - 3 T >= credit. After a lost pause
+  // the refresh waits until the client TX can take a PAUSE frame soon.
   reg                    pending;
   reg  [6:0]             busy_low;
   reg  signed [B_W+3:0]  margin;
   reg  [B_W:0]           above_resume;
+  reg  signed [B_W+1:0]  slack;        // T - (B + G W) of the frames ahead
+  reg  [W_W:0]           cover_time;
+  reg  [W_W-1:0]         known;
+  reg                    late_ok;
+  reg                    ready;        // !lost || late_ok, a cycle ahead
 
   wire [B_W+2:0] predicted_ticks = {2'b00, predicted} + {1'b0, predicted, 1'b0};
   wire [B_W+2:0] threshold_ticks = {3'b000, threshold} + {2'b00, threshold, 1'b0};
   wire [B_W+1:0] quanta_bytes    = {1'b0, predicted} - RESUME[B_W+1:0];
   wire           ends_soon = remaining <= 3 * LEAD;
-  wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, remaining};
-  wire           request = !pending && !pause_busy && ends_soon && over;
+  wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
+  wire           request = !pending && !pause_busy && ends_soon && over && ready;
 
   // QUANTA
-  // Q = max(ceil((B + G W - R) / 64), ceil(E / 64)), where the extension E
-  // is D/84 per byte time of lag beyond FREE_LAG. ceil(E / 64) is
-  // ceil(4 x / 3) for an excess of x byte times, and ceil(n / 3) is
-  // (n + 2) x 10923 / 2^15, exact far beyond the clamp. The spare
-  // multiplier block takes the product. The quanta take three cycles, so
-  // the request reaches the port three cycles after the decision with the
-  // figures of the decision.
-  reg  [2:0]   stage;
+  // Q = max(ceil((B + G W - R) / 64), ceil(E / 64), ceil((cover - reach) / 64)),
+  // where the extension E is D/84 per byte time of lag beyond FREE_LAG.
+  // ceil(E / 64) is ceil(4 x / 3) for an excess of x byte times, and
+  // ceil(n / 3) is (n + 2) x 10923 / 2^15, exact far beyond the clamp. The
+  // spare multiplier block takes the product. The reach is
+  // max(-85, 84 / e x slack - LOST_REACH), so a refresh after a lost pause
+  // reaches the client before the pause runs out, or the growth of the lost
+  // pause fits in the slack. The quanta take four cycles, so the request
+  // reaches the port four cycles after the decision with the figures of the
+  // decision.
+  reg  [3:0]   stage;
+  reg  signed [B_W+1:0] slack_taken;
+  reg  [W_W:0] cover_taken;
+  reg  signed [B_W+4:0] scaled;        // slack x 84 / e, rounded down
+  reg  signed [B_W+4:0] cover_low;     // cover + 85 + 63
+  reg  signed [B_W+4:0] cover_high;    // cover + LOST_REACH + 63
+  reg  signed [B_W+4:0] loss;          // cover - reach + 63, so its quanta are a shift
+  reg  signed [B_W+4:0] reach_taken;
+  reg  [15:0]  quanta_floor;
   reg  [7:0]   excess_taken;
   reg  [B_W:0] above_taken;
   reg  [B_W-6:0] quanta_backlog;
@@ -509,7 +698,11 @@ module kd_pause_ctrl #(
 
   wire [8:0]  lag_quanta_full = lag_product[23:15];
   wire [15:0] quanta_lag = (lag_quanta_full > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[15:0] : {7'd0, lag_quanta_full};
-  wire [15:0] quanta = (quanta_b > quanta_lag) ? quanta_b : quanta_lag;
+  wire [15:0] quanta = (quanta_floor > quanta_lag) ? quanta_floor : quanta_lag;
+  wire signed [B_W+4:0] slack_wide = {{3{slack_taken[B_W+1]}}, slack_taken};
+  wire signed [B_W+4:0] cover_wide = {{(B_W+4-W_W){1'b0}}, cover_taken};
+  wire signed [B_W+4:0] loss_high  = cover_high - scaled;
+  wire [15:0] loss_quanta = loss[B_W+4] ? 16'd0 : loss[B_W+3:6];
   wire [18:0] unused_product = {lag_product[27:24], lag_product[14:0]};
   wire        unused_top = real_next[LAG_W] ^ plain_next[LAG_W];
 
@@ -517,26 +710,130 @@ module kd_pause_ctrl #(
     if (rst) begin
       margin         <= {1'b1, {(B_W+3){1'b0}}};  // below any threshold
       above_resume   <= {(B_W+1){1'b0}};
-      stage          <= 3'd0;
+      slack          <= {(B_W+2){1'b0}};
+      cover_time          <= {(W_W+1){1'b0}};
+      known          <= {W_W{1'b0}};
+      late_ok        <= 1'b0;
+      ready          <= 1'b1;
+      stage          <= 4'd0;
       excess_taken   <= 8'd0;
       above_taken    <= {(B_W+1){1'b0}};
+      slack_taken    <= {(B_W+2){1'b0}};
+      cover_taken    <= {(W_W+1){1'b0}};
       quanta_backlog <= {(B_W-5){1'b0}};
       lag_blocks     <= 10'd0;
+      scaled         <= {(B_W+5){1'b0}};
+      cover_low      <= {(B_W+5){1'b0}};
+      cover_high     <= {(B_W+5){1'b0}};
       lag_product    <= 28'd0;
       quanta_b       <= 16'd0;
+      loss           <= {(B_W+5){1'b0}};
+      quanta_floor   <= 16'd0;
+      reach_taken    <= {(B_W+5){1'b0}};
     end else begin
       margin       <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
       above_resume <= quanta_bytes[B_W+1] ? {(B_W+1){1'b0}} : quanta_bytes[B_W:0];
+      slack        <= $signed({2'b00, threshold}) - $signed({1'b0, predicted_front});
+      cover_time   <= (cover_sum < LOST_DETECT + 10) ? LOST_DETECT + 10 : cover_sum;
+      known        <= known_d;
+      late_ok      <= near_d;
+      ready        <= !lost_next || near_d;
 
-      stage <= {stage[1:0], request};
+      stage <= {stage[2:0], request};
       if (request) begin
         excess_taken <= lag_excess;
         above_taken  <= above_resume;
+        slack_taken  <= slack;
+        cover_taken  <= cover_time;
       end
+
       lag_blocks     <= (excess_taken == 8'd0) ? 10'd0 : {excess_taken, 2'b00} + 10'd2;
       quanta_backlog <= above_taken[B_W:6] + {{(B_W-6){1'b0}}, above_taken[5:0] != 6'd0};
+      scaled         <= sci_in ? ((slack_wide <<< 4) + (slack_wide <<< 2) + slack_wide) >>> 3 :
+                                 ((slack_wide <<< 3) - slack_wide) >>> 1;
+      cover_low      <= cover_wide + 85 + 63;
+      cover_high     <= cover_wide + LOST_REACH + 63;
+
       lag_product    <= {18'd0, lag_blocks} * 28'd10923;
       quanta_b       <= {{(21-B_W){1'b0}}, quanta_backlog};
+      loss           <= (loss_high < cover_low) ? loss_high : cover_low;
+
+      quanta_floor   <= (loss_quanta > quanta_b) ? loss_quanta : quanta_b;
+      reach_taken    <= cover_wide + 63 - loss;
+    end
+
+  // GUARD
+  // From a request until the client RX sample, a frame released behind the
+  // PAUSE frame whose end on the client TX would pass 64 Q + reach is kept
+  // from the MAC TX until the sample, so the refresh after a lost pause
+  // never waits longer than its quanta allow. Until the quanta are known the
+  // allowance is the cover, which 64 Q + reach never undercuts. A request
+  // that the port drops ends the guard.
+  reg                  guard_on;
+  reg                  guard_sent;
+  reg  [W_W:0]         guard_elapsed;      // byte times since the PAUSE frame
+  reg  [W_W:0]         guard_end;          // end of the frames behind it
+  reg  signed [B_W+4:0] guard_allow;
+  reg                  guard_seen_now;
+  reg  [10:0]          guard_words;
+  reg                  guard_step;
+  reg  [W_W:0]         guard_start;
+  reg  [W_W-1:0]       guard_wire;
+  reg                  guard_hold;
+
+  wire [W_W:0] guard_seen = guard_elapsed + PUBLISH_DELAY;
+  wire [W_W+1:0] guard_until = {1'b0, guard_start} + {2'b00, guard_wire};
+
+  always @(posedge clk)
+    if (rst) begin
+      guard_on      <= 1'b0;
+      guard_sent    <= 1'b0;
+      guard_elapsed <= {(W_W+1){1'b0}};
+      guard_end     <= {(W_W+1){1'b0}};
+      guard_allow   <= {(B_W+5){1'b0}};
+      guard_seen_now <= 1'b0;
+      guard_words   <= 11'd0;
+      guard_step    <= 1'b0;
+      guard_start   <= {(W_W+1){1'b0}};
+      guard_wire    <= {W_W{1'b0}};
+      guard_hold    <= 1'b0;
+    end else begin
+      if (pause_sent)
+        guard_elapsed <= {(W_W+1){1'b0}};
+      else if (guard_elapsed < LOST_DETECT)
+        guard_elapsed <= guard_elapsed + ((third == 2'd2) ? 2 : 1);
+
+      guard_seen_now <= published_now && guard_on;
+      guard_step  <= guard_seen_now;
+      guard_start <= (guard_sent && guard_seen > guard_end) ? guard_seen : guard_end;
+      guard_words <= capped(newest_words);
+      guard_wire  <= wire_time(guard_words);
+
+      if (pause_req)
+        guard_allow <= $signed({{(B_W-11){1'b0}}, pause_quanta[9:0], 6'd0}) + reach_taken;
+
+      if (request) begin
+        guard_on    <= 1'b1;
+        guard_sent  <= 1'b0;
+        guard_end   <= {1'b0, known};
+        guard_allow <= $signed({{(B_W+4-W_W){1'b0}}, cover_time});
+      end else if (guard_on && (guard_sent ? guard_elapsed >= LOST_DETECT : !pending && stage == 4'd0)) begin
+        guard_on   <= 1'b0;
+        guard_hold <= 1'b0;
+      end else begin
+        if (pause_sent)
+          guard_sent <= 1'b1;
+        if (guard_step && guard_start < LOST_DETECT) begin
+          if ($signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow) begin
+            guard_hold <= 1'b1;
+            guard_end  <= LOST_DETECT;
+          end else begin
+            guard_end  <= guard_until[W_W:0];
+          end
+        end
+      end
+      if (!guard_on)
+        guard_hold <= 1'b0;
     end
 
   always @(posedge clk)
@@ -551,30 +848,28 @@ module kd_pause_ctrl #(
     end else begin
       pause_req <= 1'b0;
 
-      if (pause_sent)
-        remaining <= pause_ticks;
-      else
-        remaining <= (remaining > TICKS_PER_CYCLE) ? remaining - TICKS_PER_CYCLE : {REM_W{1'b0}};
+      remaining <= remaining_next;
 
       // The port may drop a request in its own reset, so a pending request
       // also ends when the port has been idle for 127 cycles. The port is
       // idle while it sends the PAUSE frame, so a shorter wait would let a
       // second request follow the first before its event arrives.
-      busy_low <= (pause_busy || pause_req || request || stage != 3'd0) ? 7'd0 :
+      busy_low <= (pause_busy || pause_req || request || stage != 4'd0) ? 7'd0 :
                   (busy_low == 7'h7F) ? busy_low : busy_low + 7'd1;
       if (pause_sent || busy_low == 7'h7F)
         pending <= 1'b0;
       if (request)
         pending <= 1'b1;
 
-      if (stage[2]) begin
+      if (stage[3]) begin
         pause_req    <= 1'b1;
         pause_quanta <= quanta;
         quanta_sent  <= quanta[12:0];
       end
 
-      // Held from the decision until the port has taken the request
-      publish_hold <= request || stage != 3'd0 || pause_req || (pending && pause_busy);
+      // Held from the decision until the port has taken the request, and
+      // by the guard
+      publish_hold <= request || stage != 4'd0 || pause_req || (pending && pause_busy) || guard_hold;
     end
 
 endmodule

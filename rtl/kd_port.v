@@ -48,6 +48,7 @@ module kd_port #(
   input  wire              pause_req,
   input  wire [15:0]       pause_quanta,
   output wire              pause_busy,
+  output wire              rx_open,        // a frame is arriving at the RX pins, core clock
   input  wire [47:0]       mac_addr,
 
   // HOST FRAMES, WAN PORT ONLY
@@ -326,6 +327,8 @@ module kd_port #(
   reg  rx_rst_seen = 1'b1;
 
   kd_sync #(.W(1)) rx_open_sync (.clk(clk_core), .d(rx_frame_open), .q(rx_open_core));
+
+  assign rx_open = rx_open_core;
 
   always @(posedge clk_core) begin
     rx_rst_seen      <= rx_rst;

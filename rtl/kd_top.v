@@ -99,6 +99,7 @@ module kd_top #(
   wire [3:0]   pause_req;
   wire [63:0]  pause_quanta;
   wire [3:0]   pause_busy;
+  wire [3:0]   client_rx_open;
   wire [191:0] mac_addr;       // from the SA table, per channel
   wire [3:0]   ch_sci;         // channel sends the SCI in its SecTAG
   wire [3:0]   ch_stag;        // channel keeps an S-tag in clear
@@ -156,7 +157,7 @@ module kd_top #(
         .tx_published(client_tx_published[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .tx_publish_hold(publish_hold[n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
-        .pause_busy(pause_busy[n]), .mac_addr(mac_addr[48*n+47:48*n]),
+        .pause_busy(pause_busy[n]), .rx_open(client_rx_open[n]), .mac_addr(mac_addr[48*n+47:48*n]),
         .host_write(1'b0), .host_write_addr(8'd0), .host_write_data(16'd0), .host_commit(1'b0),
         .host_length(10'd0), .host_admit(1'b0), .host_flushed(),
         .ev_rx_frame(port_events[9*n]), .ev_rx_fcs(port_events[9*n+1]),
@@ -186,9 +187,11 @@ module kd_top #(
         .lane_in(rx_valid[n] && rx_ready[n]), .lane_in_ctl(rx_ctl[2*n+1:2*n]),
         .lane_out(tx_valid[n+4]), .lane_out_ctl(tx_ctl[2*(n+4)+1:2*(n+4)]),
         .wan_sent(port_events[9*n+42]), .lane_drop(ev_out_drop_down[n] || ev_out_drop_nosa[n]),
+        .hold_words(client_tx_words[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .hold_released(client_tx_released[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .hold_published(client_tx_published[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .pause_sent(port_events[9*n+8]), .client_pause(port_events[9*n+5]), .pause_busy(pause_busy[n]),
+        .client_rx_open(client_rx_open[n]),
         .client_flushed(port_losses[3*n+1]), .host_commit(host_commit[n]), .host_force(host_force[n]),
         .host_bytes(host_bytes[10*n+9:10*n]),
         .pause_req(pause_req[n]), .pause_quanta(pause_quanta[16*n+15:16*n]),
@@ -227,7 +230,7 @@ module kd_top #(
         .tx_commit(1'b0), .tx_drop(1'b0), .tx_ok(tx_ok[n+4]),
         .tx_words(wan_tx_words[(WAN_AW+1)*(n+1)-1:(WAN_AW+1)*n]), .tx_released(),
         .tx_published(), .tx_publish_hold(1'b0),
-        .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(),
+        .pause_req(1'b0), .pause_quanta(16'd0), .pause_busy(), .rx_open(),
         .mac_addr(48'd0),
         .host_write(host_write[n]), .host_write_addr(host_write_addr), .host_write_data(host_write_data),
         .host_commit(host_commit[n]), .host_length(host_length), .host_admit(host_admit[n]),

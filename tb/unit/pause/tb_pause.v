@@ -12,6 +12,7 @@ module tb_pause;
   localparam MARGIN   = 16;
   localparam FREE_LAG = 84;
   localparam LAG_MAX  = 145;
+  localparam DETECT   = 357;
 
   reg clk = 1'b0;
   always #(16.0 / 3.0) clk = ~clk;
@@ -27,11 +28,13 @@ module tb_pause;
   reg  [1:0]  lane_out_ctl = 2'b00;
   reg         wan_sent = 1'b0;
   reg         lane_drop = 1'b0;
+  reg  [12:0] hold_words = 13'd0;
   reg  [12:0] hold_released = 13'd0;
   reg  [12:0] hold_published = 13'd0;
   reg         pause_sent = 1'b0;
   reg         client_pause = 1'b0;
   reg         pause_busy = 1'b0;
+  reg         client_rx_open = 1'b0;
   wire        pause_req;
   wire [15:0] pause_quanta;
   wire        publish_hold;
@@ -45,8 +48,9 @@ module tb_pause;
     .clk(clk), .rst(rst), .sci(sci),
     .buffer_words(buffer_words), .buffer_frames(buffer_frames), .wan_words(wan_words),
     .lane_in(lane_in), .lane_in_ctl(lane_in_ctl), .lane_out(lane_out), .lane_out_ctl(lane_out_ctl),
-    .wan_sent(wan_sent), .lane_drop(lane_drop), .hold_released(hold_released), .hold_published(hold_published),
+    .wan_sent(wan_sent), .lane_drop(lane_drop), .hold_words(hold_words), .hold_released(hold_released), .hold_published(hold_published),
     .pause_sent(pause_sent), .client_pause(client_pause), .pause_busy(pause_busy),
+    .client_rx_open(client_rx_open),
     .client_flushed(client_flushed), .host_commit(host_commit), .host_force(host_force), .host_bytes(host_bytes),
     .pause_req(pause_req), .pause_quanta(pause_quanta), .publish_hold(publish_hold),
     .host_clear(host_clear)
@@ -88,7 +92,7 @@ module tb_pause;
   integer newest_history [0:6];
   integer model_remaining = 0;
   integer model_quanta = 0;
-  integer expected_quanta [0:3];
+  integer expected_quanta [0:4];
   integer max_quanta = 0;
   integer bad_quanta = 0;
   integer mismatches = 0;
@@ -108,9 +112,31 @@ module tb_pause;
   integer lag_model;
   integer add_words;
   integer excess_model = 0;
+  integer model_detect;
+  reg     model_lost;
+  reg     model_open;
+  integer model_credit;
+  integer credit_now;
+  integer floor_quanta;
 
   function integer ceil_div(input integer value, input integer divisor);
     ceil_div = (value <= 0) ? 0 : (value + divisor - 1) / divisor;
+  endfunction
+
+  // Quanta that let a refresh after a lost pause reach the client in time:
+  // ceil((cover - max(-85, 84 / e x slack - 484)) / 64), the scaled slack
+  // rounded down.
+  function integer lost_floor(input integer slack_now, input integer cover_now, input sci_now);
+    integer scaled_now;
+    integer loss_now;
+    begin
+      scaled_now = sci_now ? 21 * slack_now : 7 * slack_now * 4;
+      scaled_now = (scaled_now >= 0) ? scaled_now / 8 : -((-scaled_now + 7) / 8);
+      loss_now = cover_now + 484 - scaled_now;
+      if (loss_now > cover_now + 85)
+        loss_now = cover_now + 85;
+      lost_floor = ceil_div(loss_now, 64);
+    end
   endfunction
 
   function integer wait_words(input integer released, input integer newest);
@@ -143,8 +169,12 @@ module tb_pause;
       add_now         = 1'b0;
       excess_model    = 0;
       newest_model    = 0;
-      for (k = 0; k < 4; k = k + 1)
+      for (k = 0; k < 5; k = k + 1)
         expected_quanta[k] = -1;
+      model_detect    = 0;
+      model_lost      = 1'b0;
+      model_open      = 1'b0;
+      model_credit    = 0;
       for (k = 0; k < 6; k = k + 1)
         sci_history[k] = 1'b0;
       for (k = 0; k < 7; k = k + 1) begin
@@ -163,8 +193,9 @@ module tb_pause;
       seen_model = 1'b0;
       lag_model = 0;
     end else begin
-      // quanta of the request decided four edges earlier
-      due_quanta = expected_quanta[3];
+      // quanta of the request decided five edges earlier
+      due_quanta = expected_quanta[4];
+      expected_quanta[4] = expected_quanta[3];
       expected_quanta[3] = expected_quanta[2];
       expected_quanta[2] = expected_quanta[1];
       expected_quanta[1] = expected_quanta[0];
@@ -212,8 +243,9 @@ module tb_pause;
       predicted = b + growth_now;
       threshold_now = sci_history[3] ? T_SCI : T_PLAIN;
 
+      credit_now = model_lost ? 0 : (model_detect != 0) ? model_credit : model_remaining;
       eligible = !pending_model && !pause_busy && model_remaining <= 3 * LEAD &&
-                 3 * predicted - model_remaining >= 3 * threshold_now;
+                 3 * predicted - credit_now >= 3 * threshold_now && (!model_lost || dut.late_ok);
       if (eligible !== dut.request) begin
         mismatches = mismatches + 1;
         if (mismatches < 5)
@@ -230,6 +262,14 @@ module tb_pause;
       end
 
       // state updates of this edge, as in the unit
+      model_lost = !pause_sent && ((model_detect == 1) ? model_open : model_lost && model_open);
+      model_open = client_rx_open;
+      if (pause_sent) begin
+        model_detect = DETECT;
+        model_credit = (model_quanta * 192 > 4 * DETECT) ? model_quanta * 192 - 4 * DETECT : 0;
+      end else if (model_detect > 0) begin
+        model_detect = model_detect - 1;
+      end
       if (pause_sent)
         model_remaining = model_quanta * 192;
       else if (model_remaining > 4)
@@ -243,6 +283,9 @@ module tb_pause;
 
       if (eligible) begin
         expected_quanta[0] = ceil_div(predicted - R, 64);
+        floor_quanta = lost_floor(dut.slack, dut.cover_time, dut.sci_in);
+        if (floor_quanta > expected_quanta[0])
+          expected_quanta[0] = floor_quanta;
         if (excess_model > 0 && ceil_div(4 * excess_model, 3) > expected_quanta[0])
           expected_quanta[0] = (ceil_div(4 * excess_model, 3) > LAG_MAX) ? LAG_MAX : ceil_div(4 * excess_model, 3);
         model_quanta  = expected_quanta[0];
@@ -600,6 +643,105 @@ module tb_pause;
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
     port_sends = 1'b1;
+
+    // The remaining pause counts as drain from the client RX sample on, and
+    // not at all while a frame that arrives at the sample lasts.
+    wait_cycles(20000);
+    start = requests;
+    buffer_words = 13'd850;
+    buffer_frames = 8'd1;
+    wait (pause_sent === 1'b1);
+    wait_cycles(2);
+    check("credit up to the sample is the pause beyond it", dut.credit == 25 * 192 - 4 * DETECT &&
+          dut.credit == dut.remaining - 4 * dut.detect_count);
+    wait_cycles(600);
+    check("no refresh while the remaining pause covers the backlog", requests == start + 1 && !dut.lost);
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+
+    wait_cycles(20000);
+    start = requests;
+    client_rx_open = 1'b1;
+    buffer_words = 13'd850;
+    buffer_frames = 8'd1;
+    wait (pause_sent === 1'b1);
+    wait_cycles(DETECT - 5);
+    check("no refresh before the sample", requests == start + 1 && !dut.lost);
+    wait_cycles(20);
+    check("a frame arriving at the sample loses the pause and brings the refresh", dut.lost &&
+          requests == start + 2);
+    client_rx_open = 1'b0;
+    wait_cycles(3);
+    check("the lost pause ends with the frame", !dut.lost);
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+
+    // After a lost pause the refresh waits until the frame in progress on the
+    // client TX is within LATE_WORDS of its end.
+    wait_cycles(20000);
+    start = requests;
+    publish(700);
+    wait_cycles(30);
+    buffer_words = 13'd600;
+    buffer_frames = 8'd1;
+    wait (pause_sent === 1'b1);
+    buffer_words = 13'd850;
+    client_rx_open = 1'b1;
+    wait_cycles(DETECT + 20);
+    check("no refresh while 700 words are ahead", dut.lost && requests == start + 1);
+    hold_released = 13'd30;
+    wait_cycles(20);
+    check("no refresh with 30 words ahead", requests == start + 1);
+    hold_released = 13'd15;
+    wait_cycles(20);
+    check("refresh with 15 words ahead", requests == start + 2);
+    client_rx_open = 1'b0;
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+    hold_released = 13'd0;
+
+    // The cover reaches the sample at least, and takes in a frame that waits
+    // for its verdict, or a frame like the last on a busy client TX.
+    wait_cycles(20000);
+    check("cover of an idle client TX is the sample and the request delay", dut.cover_time == 486);
+    hold_words = 13'd600;
+    wait_cycles(10);
+    check("cover takes the words of a frame that waits for its verdict", dut.cover_time == 2 * 600 + 22 + 48);
+    hold_words = 13'd0;
+    publish(300);
+    wait_cycles(9);
+    check("a frame published too recently to be shown is behind the PAUSE frame", dut.cover_time == 2 * 300 + 22);
+    wait_cycles(21);
+    check("cover takes the last frame again while the client TX is busy with it",
+          dut.cover_time == 2 * 300 + 22 + 48);
+    hold_released = 13'd0;
+    wait_cycles(10);
+
+    // A frame released after the PAUSE frame that would end past 64 Q + reach
+    // before the sample is held until the sample, a short one is not.
+    wait_cycles(20000);
+    start = requests;
+    buffer_words = 13'd850;
+    buffer_frames = 8'd1;
+    wait (pause_req === 1'b1);
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
+    wait_cycles(3);
+    check("allowance 64 Q - 85 with no slack", dut.guard_allow == 25 * 64 - 85);
+    wait (pause_sent === 1'b1);
+    wait_cycles(40);
+    publish(100);
+    wait_cycles(10);
+    check("a short frame behind the PAUSE frame is not held", !publish_hold && dut.guard_end > 200);
+    wait_cycles(40);
+    publish(1000);
+    wait_cycles(10);
+    check("a long frame that would pass the allowance is held", publish_hold);
+    wait_cycles(DETECT - 110);
+    check("held until the sample", publish_hold);
+    wait_cycles(20);
+    check("released after the sample", !publish_hold && !dut.guard_on);
+    hold_released = 13'd0;
 
     // a held client TX counts as lag once the client has sent a PAUSE frame
     wait_cycles(20000);
