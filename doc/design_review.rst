@@ -401,19 +401,22 @@ A row marked planned has no test yet.
        ``B`` cannot see) against the bound of 15.96 us, which the text
        claimed for every client mix.
      - high
-     - None built. A floor of 38 quanta on every pause (the reaction and
-       the longest client frame) closes it in the law simulation but costs
-       up to 19 points of WAN rate (64 / SCI / SCI / 1,518 from 90.3% to
-       71.3% with a client that stops at once). Without the refresh credit
-       the worked case passes, but the traced one does not, because its
-       PAUSE frame still waits for the same ingress frame. The
-       specification states the corner in the threshold derivation, the
-       checks at the pins and the latency table, and it is a listed miss
-       of the 16 us limit.
-     - long case ``burst1518_react`` with the bound for any egress frame
-       (XPN fails, a 64-byte frame at 16.21 us on 2c28cba, traced in the
-       PAUSE law record); ``tests/test_top.py``
-       ``test_egress_latency_of_any_frame``
+     - Fixed. The lost pause rule of the specification (PAUSE, Law and
+       Derivation) samples the client RX after each reaction, gives no
+       credit for a pause that a frame still arriving shows lost, brings the
+       refresh as soon as the client TX can take it, sizes the quanta so that
+       the refresh reaches the client before the pause runs out or the
+       growth fits in the slack, and holds a later frame that would delay the
+       refresh. Worked by hand, the case above gets 34 quanta and is paused
+       again before it can begin another frame, and in the law simulation a
+       client that begins a long frame in every reaction stays within
+       14.66 us. The lane count of ``B`` is a signed count, so ``B`` no
+       longer falls short by up to 72 byte times. The rule costs WAN rate
+       beside 2,000-byte ingress (PAUSE law record).
+     - long case ``burst1518_react`` with the bound for any egress frame;
+       short case ``lost_pause``; unit testbench of the PAUSE law (the
+       sample, the credit, the late refresh, the cover and the guard);
+       ``scripts/budget.py --finite MIX --adversary BYTES``
    * - L2
      - Beside 64-byte WAN ingress the simulation table gave 160 and 122
        drops and the text 162 and 124 in 30 ms at 26.9% and 36.4%, below

@@ -612,9 +612,10 @@ Law
 
 * **Request.** A PAUSE is requested when no request is pending, the pause in
   force (as estimated below) ends within the refresh lead, and
-  ``B + G W - rem >= T``. ``rem`` is the remaining time of the pause in force,
-  0 when there is none. ``W`` is the wait of the PAUSE frame on the client TX
-  in words, and ``G`` the growth of ``B`` per such word. Outside a pause the
+  ``B + G W - rem >= T``. ``rem`` is the part of the pause in force that
+  counts as drain (see the lost pause below), 0 when there is none. ``W`` is
+  the wait of the PAUSE frame on the client TX in words, and ``G`` the growth
+  of ``B`` per such word. Outside a pause the
   rule is ``B + G W >= T``: the backlog that the client will have left behind
   when it stops. Near the end of a pause it sends the next PAUSE early enough
   to arrive before the client resumes, so a backlog that did not drain never
@@ -633,9 +634,10 @@ Law
   sent (``ev_tx_pause``). The port drops a request only in its own reset, so
   a pending request also ends after the port has been idle for 127 core
   cycles, longer than a PAUSE frame and the event crossing.
-* **Quanta.** ``Q = max(ceil((B + G W - R) / 64), min(ceil(E / 64), 145))``,
-  where ``R`` is the resume level and ``E`` the extension from the lag below.
-  The port takes ``Q`` with the request.
+* **Quanta.** ``Q = max(ceil((B + G W - R) / 64), ceil((C - r) / 64),
+  min(ceil(E / 64), 145))``, where ``R`` is the resume level, ``C`` and ``r``
+  the cover and reach of the lost pause below, and ``E`` the extension from
+  the lag below. The port takes ``Q`` with the request.
 * **Pause estimate.** When the PAUSE frame has been sent, the logic takes the
   client to be paused for ``Q x 64`` byte times from then.
 * **Lag.** The lag is the time by which PAUSE frames have delayed the frames
@@ -657,6 +659,30 @@ Law
   frame, and 0 otherwise. ``D`` is the spacing of PAUSE frames that the
   worst ingress allows (below), so ``E`` is the pause in which the worst
   ingress works off the excess.
+* **Lost pause.** The client RX is sampled 476 byte times (357 core cycles)
+  after our PAUSE frame was sent, once the client's reaction has run out.
+  Until the sample ``rem`` is the pause beyond the sample. A frame that is
+  still arriving at the sample was begun in the reaction and may outlast the
+  pause, so ``rem`` is 0 until that frame ends, and a request then also
+  waits until the client TX has at most 19 words of frames ahead of the
+  PAUSE frame (64 byte times with FCS and gap).
+* **Cover and reach.** At a request the released words are split at the
+  frame released last. While the MAC TX is in an older frame, or the last
+  frame was released so shortly before the request that it is still held,
+  the PAUSE frame goes ahead of it and it is *behind*. The cover ``C`` is the
+  wire time of the frame behind, if it is shorter than 476 byte times the
+  wire time of the next frame too, taken as the words of frames that wait
+  for their verdict, or on a busy MAC TX at least the longer of the last two
+  released frames, plus 48, and at least 486 byte times (the sample and the
+  request delay). The reach is ``r = max(-85, 84 / e x S - 484)``, where
+  ``S = T - (B + G W_ahead)`` is the slack left by the frames ahead of the
+  PAUSE frame alone and 484 is our PAUSE frame twice and the client's
+  reaction less its return.
+* **Guard.** From a request until the sample, a frame released behind the
+  PAUSE frame that would end on the client TX later than ``64 Q + r`` byte
+  times after the PAUSE frame is kept from the MAC TX until the sample.
+  Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
+  undercuts. The hold is not counted in the lag.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -758,8 +784,8 @@ Derivation
   every client mix in which the client pauses at each PAUSE frame. A refresh
   is requested within the lead before the estimated end of the pause in
   force, so it normally reaches the client before that pause ends. A client
-  that begins a long frame in its reaction can outlast a short pause, and the
-  bound then fails (see `Checks at the pins`_). The estimate starts at our
+  that begins a long frame in its reaction can outlast a short pause, which
+  the lost pause rule covers (below). The estimate starts at our
   pins and the client's pause starts a cable and two PHYs later, which only
   adds margin.
 * **Resume level.** ``R`` should cover the egress start, so the WAN does not
@@ -768,6 +794,23 @@ Derivation
   the XPN bound rounded up, and one value serves both variants. The rate
   limits take the same 2.01 us as the start. The STD bound of 235 byte times
   would shorten each pause by 17 byte times at most, less than a quantum.
+* **Lost pause.** The client honours a pause only after the frame in
+  progress, so a frame that it begins in its reaction can outlast a short
+  pause (the 23 quanta of ``Qmin`` are 1,472 byte times, a 2,000-byte frame
+  2,020), and the client never pauses. The sample at 476 byte times finds such
+  a frame, because the reaction ends at 376 after our PAUSE frame. The next
+  PAUSE frame waits for the frames behind ours on the client TX, whose wire
+  time from the end of our PAUSE frame is at most ``C`` until the sample, and
+  the guard keeps any later frame from passing ``64 Q + r``. The refresh
+  then ends by ``C + 94`` (request delay and PAUSE frame), and
+  ``64 Q >= C - r`` gives it ``64 Q + 60 - (C + 94) >= -r - 34`` byte times
+  before the lost pause runs out at the client. With ``r`` at its floor of
+  -85 that is at least 51, so the client is paused again before it can
+  begin a frame. A larger ``r`` lets the lost pause run out first, by at most
+  ``r + 34`` byte times. Until the refresh's reaction ends 376 later the
+  client adds at most ``e (floor((r + 410) / 84) + 1)`` to ``B``, which ``r``
+  keeps within the slack ``S``. Either way ``B`` at the stop stays within the
+  bound of the threshold.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -814,10 +857,12 @@ and what the lane still has in flight.
 
 When a frame starts to arrive, two frames can still wait for their verdict
 only if the newer of them is under 93 bytes, because a verdict follows the
-last byte by 1.0 us. The fill at a frame start is therefore at most
-2,000 + 320 + 26 + 2,000 + 64 = 4,410 bytes, below the limit of 6,032
+last byte by 1.0 us. The guard of the lost pause rule keeps a released
+frame from the MAC TX until the client RX sample at most, 476 byte times,
+outside the lag. The fill at a frame start is therefore at most
+2,000 + 320 + 26 + 2,000 + 64 + 476 = 4,886 bytes, below the limit of 6,032
 bytes, so no frame is dropped. The law simulation applies the same rule,
-counting a frame whole from its first byte, and its fill reaches 4,316 bytes
+counting a frame whole from its first byte, and its fill reaches 4,337 bytes
 at most where WAN frames have 65 bytes or more (*Hold bytes* in the
 simulation table).
 
@@ -877,8 +922,8 @@ tx and core cycles, so the law starts again from a small ``B``.
 * **Egress latency.** A 1,518-byte egress frame that follows any burst of
   64-byte frames, with the client TX loaded by ingress at line rate, sees at
   most the latency in the table, first preamble bit in to first preamble bit
-  out, unless the client has lost a pause as described below. That corner
-  is a listed miss of the 16 us limit.
+  out, a pause lost to a frame that the client begins in its reaction
+  included.
 * **No drop.** No ingress frame is counted as InPktsOverrun while every WAN
   frame has 65 bytes or more (see `No drop`_).
 * **Ingress latency.** A stream of 1,518-byte ingress frames at line rate sees
@@ -903,8 +948,10 @@ latency of a 1,518-byte egress frame, with SCI    <= 15.96 us T + 64 + 18 + skid
 ``Qmax`` comes from the extension, whose ceiling is 145 quanta. The backlog
 term stays far below it: with ``B`` below 2,000 byte times and ``W`` at its
 cap, ``ceil((B + G W - R) / 64)`` is at most 40 with SCI
-(``(1,999 + 793.2 - 252) / 64`` = 39.69) and 37 without. A client that has
-lost a pause takes ``B`` to about 2,070 byte times, which gives 41.
+(``(1,999 + 793.2 - 252) / 64`` = 39.69) and 37 without. The cover of the
+lost pause rule is at most 475 + 2,222 + 48 byte times (a frame behind
+shorter than the sample, then one of 1,100 words), so its term is at most
+``ceil((2,745 + 85) / 64)`` = 45.
 
 The ingress figure allows three PAUSE frames ahead of a frame and the hold
 of 12 core cycles before the frame is shown to the MAC TX. The lag bound of
@@ -914,61 +961,49 @@ simulation gives 15.16 us at most beside 1,518-byte ingress, and the long
 cases 14.32 us (STD) and 14.47 us (XPN) on 2c28cba.
 
 The egress figure is a bound on the backlog at the stop. It holds in any mix
-while the client pauses at each of our PAUSE frames, and fails in one corner:
-the client begins a long frame in its reaction that outlasts a short pause,
-and the next PAUSE frame waits behind a long ingress frame. On 2c28cba the
-long case ``burst1518_react`` (XPN) measured a 64-byte frame of W1 at
-16.21 us, above 15.96 us, at the end of a run of 64-byte frames whose
-latency rose by 0.26 us each. Its 1,518-byte frames stayed within 14.18 us, but a
-1,518-byte frame at the same place in the queue would have seen the same
-latency, since latency runs to the first bit out. The PAUSE logic and the
-client RX pins of C1 show the cause:
+while the client stops within its reaction after each of our PAUSE frames,
+a client that loses a pause included. A client honours a pause only after
+the frame in progress, so a frame begun in its reaction can outlast a short
+pause, and beside 2,000-byte ingress the next PAUSE frame can follow only one
+ingress frame later. Under the law of release 1.3 that took the long case
+``burst1518_react`` (XPN, on 2c28cba) to 16.21 us for a 64-byte frame, and
+the law simulation with a client that begins a 2,000-byte frame at its last
+start in every reaction to 16.14 us beside 2,000-byte ingress and 19.46 us
+beside a 64, 64, 64, 2,000-byte ingress pattern. The lost pause rule of
+`Law`_ closes it, as `Derivation`_ shows: it gives no credit for a pause that
+the client RX shows lost, brings the refresh as soon as the client TX can
+take it, and sizes the quanta so that the refresh reaches the client before
+the pause runs out or the growth fits in the slack. The long case
+``burst1518_react`` and the short case ``lost_pause`` check it at the pins.
 
-* a PAUSE frame of 22 quanta (11.26 us) ended at 1,003.14 us, at the gap
-  between two 2,000-byte ingress frames;
-* the budgeted client began a 1,518-byte frame 2.69 us later, inside its
-  reaction, and sent it until 1,017.97 us, after its pause had run out
-  (about 1,014.9 us), so the client never paused and ``B`` did not fall;
-* the refresh requested at 1,009.35 us counted the remaining pause
-  (637 byte times) as drain, and its PAUSE frame could leave only after the
-  ingress frame in progress, at 1,019.98 us;
-* the client sent 64-byte frames from 1,018 us until its reaction to that
-  frame ran out, about 1,023 us, and ``B`` reached about 2,050 byte times.
+The corner can be worked by hand, in byte times at our pins. It takes the
+budgeted client with 64-byte egress and SCI, 2,000-byte ingress from a peer
+without SCI, and a client that sends 56 frames of 64 bytes, one of 1,518
+bytes, seven of 64 bytes, one of 1,518 bytes and so on from idle. Under the
+law of release 1.3 the pause was lost and a 1,518-byte frame that started at
+6,830 found 2,130 byte times of WAN work ahead of it (17.04 us) with what
+``B`` cannot see. With the rule:
 
-A pause shorter than the reaction plus the longest client frame (2,404 byte
-times, 38 quanta) can be lost whole to a frame begun in the reaction, and
-beside 2,000-byte ingress the next PAUSE frame can follow only one ingress
-frame later. ``T`` allows for the growth of the skid but not for a lost
-pause followed by that wait. The law simulation of the finite long mixes
-did not meet the case (its longest egress latency over 32 runs per mix was
-14.64 us). A floor of 38 quanta on every pause would close it, but in that
-simulation it took 64 / SCI / SCI / 1,518 from 90.3% to 71.3% with a client
-that stops at once and 64 / SCI / SCI / 500 from 97.8% to 84.4%. A ``T``
-lower by the growth of one lost pause was not simulated. The miss is
-listed. A client that stops at once can lose a pause the same way to a frame
-of 1,518 bytes or more that is in progress when our PAUSE frame ends.
+* at 2,285 a request sees ``B`` = 871 and ``W`` = 1,036, so ``B + G W`` =
+  1,665 and ``S`` = -1. The frame in progress is ahead of the PAUSE frame,
+  and the client TX is busy, so ``C`` is a 2,000-byte frame and 48, 2,068
+  byte times, and ``r`` is -85. The quanta are ``ceil(2,153 / 64)`` = 34
+  (2,176 byte times) instead of 23;
+* its PAUSE frame ends at 4,357 behind the ingress frame in progress. The
+  client begins a 1,518-byte frame at 4,704, inside its reaction, and sends
+  it until 6,242. The sample at 4,833 finds that frame, so the refresh gets
+  no credit and is requested as soon as the ingress frame behind our PAUSE
+  frame is within 64 byte times of its end;
+* that ingress frame ends by 4,357 + 2,068 = 6,425, the refresh's PAUSE frame
+  by 6,519, and the pause of 34 quanta runs out at the client at
+  4,357 + 2,176 + 60 = 6,593, so the client, which has sent nothing after its
+  1,518-byte frame, is paused again and never begins the frame of 6,830;
+* ``B`` grows after the request by the frames begun in the reaction alone,
+  the skid that ``T`` allows for, so the stop stays within 15.96 us.
 
-The corner can also be worked by hand, in byte times at our pins, outside
-the law simulation. It takes the budgeted client with 64-byte egress and
-SCI, 2,000-byte ingress from a peer without SCI, and a client that sends 56
-frames of 64 bytes, one of 1,518 bytes, seven of 64 bytes, one of 1,518 bytes
-and so on from idle:
-
-* at 2,285 a request sees ``B`` = 871 and ``W`` = 1,036 and asks for 22
-  quanta (1,408 byte times);
-* its PAUSE frame ends at 4,357 behind an ingress frame, and the client
-  begins a 1,518-byte frame at 4,704, inside its reaction, which runs until
-  6,242 while its pause runs out at about 6,013;
-* the refresh decided at 5,118 (``B`` = 1,801, ``W`` = 672, ``rem`` = 651)
-  waits for the next ingress frame and ends at 6,461, and the client sends
-  seven 64-byte frames until its reaction to it runs out;
-* a 1,518-byte frame that starts at 6,830 finds 2,048 byte times of WAN work
-  ahead of its first byte (16.38 us), or 2,130 byte times (17.04 us) with
-  the 82 that ``B`` cannot see.
-
-Later in the sequence ``B`` reaches 2,069 byte times at a request. The same
-sequence without SCI on either side gives 2,022 byte times (16.18 us)
-against 15.88 us.
+The same case under the law simulation, nine ingress phases with the rule
+and without it, gives at most 14.11 us and 14.21 us, because its phases do
+not line up the frames as the hand-worked case does.
 
 No bound on the number of PAUSE frames is given. A PAUSE frame sent on an
 idle client TX adds lag that is gone before it delays anything, so the law
@@ -1312,6 +1347,8 @@ simulation follows the RTL in these points:
   sent, and ``E`` follows it at the request;
 * a request reaches the port 10 byte times after the decision, and the MAC TX
   sends a PAUSE frame ahead of any data frame that it has not started;
+* the lost pause rule samples the client RX 476 byte times after each PAUSE
+  frame, and the guard holds a frame released behind it as the RTL does;
 * egress starts 1.8 us after the first byte of a frame, the mean STD start
   of the short case ``egress_start`` (2.0 us for XPN) before the SA table took
   frame starts without a queue, which brought the means to 1.69 and 1.81 us.
@@ -1536,7 +1573,8 @@ block.
 Case                                            Latency          Arithmetic
 =============================================== ================ ================================================================================
 egress, no backlog                              2.01 us          64 bytes to publish, lane, TX start
-egress, any mix without a lost pause            <= 15.96 us      T + 64 + 18 + skid growth, see the PAUSE tables
+egress, any mix                                 <= 15.96 us      T + 64 + 18 + skid growth, see the PAUSE tables
+egress, the lost pause worked by hand           <= 15.96 us      34 quanta, refresh ends 2162 byte times after the PAUSE frame, the pause at 2236
 ingress, stream of 1,518-byte frames            15.61 us         12.464 us receive + 1.0 us verdict + 0.128 us hold + 2.016 us for 3 PAUSE frames
 ingress, stream of 1,518-byte frames, lag bound 16.15 us         12.464 us receive + 1.0 us verdict + 0.128 us hold + 320 byte times of lag
 ingress, stream of 1,526-byte frames, two tags  15.67 us         12.528 us receive + 1.0 us verdict + 0.128 us hold + 2.016 us for 3 PAUSE frames

@@ -86,6 +86,7 @@ INPUTS = {
     "lost_detect_margin": 16,    # client RX sampled this long after the reaction and a PAUSE frame
     "lost_late": 64,             # a refresh after a lost pause waits for a frame ahead at most this long
     "lost_cover_margin": 48,     # added to the frame predicted behind a PAUSE frame on a busy client TX
+    "lost_cover_recent": 1,      # a busy client TX may start a frame like the last two behind a PAUSE frame
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -1086,7 +1087,7 @@ class Budget:
                     unpublished = sum(verifying)
                     if verifying and now < in_last and not dropping:
                         unpublished -= verifying[-1] - max(0, min(verifying[-1], now - in_start - v["preamble"]))
-                    following = max(unpublished, max(recent) if ahead > 0 and recent else 0)
+                    following = max(unpublished, max(recent) if ahead > 0 and recent and v["lost_cover_recent"] else 0)
                     if following:
                         chain.append(wire(following) + v["lost_cover_margin"])
                     cover = 0
@@ -1287,11 +1288,31 @@ class Budget:
                    "%.2f us" % v["egress_start_us"])
         self.floor = floor
         self.stream_latency = stream
+
+        # The lost pause worked by hand (PAUSE, Checks at the pins): 64-byte
+        # egress with SCI beside 2,000-byte ingress, B and W at the first
+        # request, a busy client TX and nothing known behind the PAUSE frame.
+        own = v["sectag"] + v["sci"]
+        own_bound = us(self.threshold[own] + self.unseen + self.growth[own]) + v["egress_slack_us"]
+        case_b, case_w = 871, 1036
+        case_predicted = case_b + math.ceil(case_w * self.word_growth[own] / 64)
+        case_reach = max(-self.pause_frame - 1, self.pause_frame * (self.threshold[own] - case_predicted) /
+                         (own + v["icv"]) - self.lost_reach)
+        case_cover = v["client_max"] + v["preamble"] + v["gap"] + v["lost_cover_margin"]
+        case_quanta = max(math.ceil((case_predicted - self.resume) / v["quantum"]),
+                          math.ceil((case_cover - case_reach) / v["quantum"]))
+        case_refresh = case_cover + v["request_delay"] + self.pause_frame
+        case_runs_out = case_quanta * v["quantum"] + v["client_return"]
+        self.check("refresh after the hand-worked lost pause before the pause runs out",
+                   case_refresh < case_runs_out, "%d < %d byte times" % (case_refresh, case_runs_out))
         self.table("latency", ["Case", "Latency", "Arithmetic"], [
             ["egress, no backlog", "%.2f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
-            ["egress, any mix without a lost pause", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
+            ["egress, any mix", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
                                                   + v["egress_slack_us"] for o, t in self.threshold.items()),
              "T + 64 + 18 + skid growth, see the PAUSE tables"],
+            ["egress, the lost pause worked by hand", "<= %.2f us" % own_bound,
+             "%d quanta, refresh ends %d byte times after the PAUSE frame, the pause at %d" % (
+                 case_quanta, case_refresh, case_runs_out)],
             ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
              "%.3f us receive + %.1f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
                  receive, v["verdict_us"], hold, pause_block, self.debt_floor_frames + 1)],

@@ -402,7 +402,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | Target | Figure | Run | State |
 |---|---|---|---|
 | line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.9 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), 100% there with the budgeted client, and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.0 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 71.8 to 92.6% with a client that stops at once, 98.9 to 99.5% with the budgeted client without SCI and 84.4 to 90.1% with SCI; burst and PAUSE mixes 81.2 to 99.8%; every bar 97% | long suite of the release | met in part (43 of 68 runs; every miss in the known issues) |
-| added latency, 1,518-byte frame, 16 us | egress at most 14.76 us for any frame in any long case with either client, host frames included; the law still allows the lost pause of release 1.2 (16.21 us in `burst1518_react` XPN there, 14.11 us in this run); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met in the runs, except behind long ingress frames; a lost pause with the budgeted client can still exceed it |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.76 us for any frame in any long case with either client, host frames included; the law still allows the lost pause of release 1.2 (16.21 us in `burst1518_react` XPN there, 14.11 us in this run); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met in the runs, except behind long ingress frames; the lost pause of the budgeted client is bounded by the rule built after release 1.3 |
 | no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 216 to 224 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
 | every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 94.4 to 108.6 MHz against 93.75, clk_tx 141.6 to 148.5 against 125); XPN on seeds 2 to 4 (clk_core 105.0 to 109.0, clk_tx 136.2 to 147.2), seed 1 stopped during routing; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown on the committed seed |
 | every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 5.88 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on seven runs |
@@ -425,11 +425,11 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | Item | State | Reason |
 |---|---|---|
 | clk_tx margin at full size | every finished release 1.3 run meets clk_tx (136.2 to 148.5 MHz), the least margin on XPN seed 2 | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
-| egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built. A law simulation with a client that starts its longest frame at the end of every reaction reached 16.14 us beside 2,000-byte ingress and 17.82 us beside 1,000-byte ingress on the release 1.2 law; a rule of three parts (credit for a pause only once the client RX is idle after the reaction, quanta that outlast the ingress frame behind the PAUSE frame, and a rare hold of a later release) kept every mix tried within 14.66 us at a cost of up to 4 points, and is the next change. It is not built, and R still follows the earlier start bound (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`, Lost pause and the pausemix gap) |
+| egress latency after a lost pause, client that reacts as budgeted | fixed after release 1.3: the lost pause rule keeps every egress frame within the specification's 15.96 us; `burst1518_react` reaches 14.02 us (STD) and 13.84 us (XPN), and the largest egress latency of the 36 PAUSE runs is 14.39 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`, Lost pause rule and lane count, built). It costs 4 to 7 points of WAN rate beside 2,000-byte ingress at the pins, and `mix64_2000_nosci_react` now fails its bar (93.0 to 94.5%) |
 | egress latency behind a host frame, client that reacts as budgeted | fixed in the RTL of 5fca7d5: `host_rate_react` reaches 14.75 us (STD) and 14.76 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.0 to 90.3%, `mix64_1518_nosci` 94.2 to 94.8%, `mix64_2000` 71.8 to 81.8%, `mix64_2000_nosci` 92.5 to 92.6%, `pausemix` 86.2 to 95.4%, `pausemix_stag` 85.0 to 95.4%, `pausemix_nosci` 94.3 to 94.8%, `burst1518` 93.0 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
 | WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 84.4 to 90.1%, `pausemix_react` 81.2 to 92.8%, `pausemix_stag_react` 84.3 to 91.4%, `pausemix_nosci_react` 96.7 to 99.8% (STD fails, XPN passes), `burst1518_react` 81.8 to 91.2%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.9 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |
-| WAN rate above the law simulation | `pausemix` and `pausemix_stag` of STD run 5.5 and 5.7 points above the top of their law simulation (release 1.2) | traced to the RTL: the PAUSE logic's lane-byte count is held at zero, so it loses the SecTAG and ICV bytes of frames that overlap in the lane and reads the backlog 11 to 31 byte times low at each request in `pausemix` STD, up to 72 below the backlog at the pins; the specification's list of what `B` cannot see omits this, so its egress bound is short by up to about 0.5 us. A signed count in a scratch copy brought `pausemix` STD to 80.0 to 89.8%, inside its simulation; not built (`runs/pause-law.md`) |
+| WAN rate above the law simulation | fixed after release 1.3: `pausemix` STD runs 81.4 to 89.7% with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
 | 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 42 to 69 ingress frames per channel in 20 ms, the first after 14.4 to 16.2 ms, at most one per PAUSE frame after the first, and `wan64_react` the same; both pass their WAN-rate bars (25.0 to 38.9%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
@@ -438,7 +438,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; the host frame path of release 1.3 adds about 3,100 LUT4 (STD) to the shell, which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre, and the host frame path the WAN strip; STD uses 56,579 LUT4 at release 1.3 |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
-| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; the PAUSE law's resume level of 296 byte times and its start figure of 2.19 us still follow the earlier bound of 2.36 us, and lowering them is a change to the law (`runs/egress-start.md`) |
+| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; after release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
 | S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
 | egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
 | testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | survivors are listed in `runs/probe.md`; F006 widens a sum that is cut to the 16-bit address |

@@ -1407,3 +1407,204 @@ is therefore what is wrong. The fix was not committed or run on other cases.
 
 Not run: any change at the pins for the lost pause, the unit bench, the
 rest of the long suite, and out-of-context timing.
+
+## Lost pause rule and lane count, built
+
+This work builds what the previous section worked out: the signed lane
+count (94ee061), the resume level of the shorter start (e3b40ef), the lost
+pause rule in the law simulation (ab76c13) and in the RTL (05ef900). The
+long cases ran on a copy of 05ef900 and, for the column without the rule, on
+a copy of e3b40ef.
+
+### Cause
+
+Two faults, both traced in the previous section. The lane count of `B` was
+held at zero, so the SecTAG and ICV of every frame that overlapped another
+in the lane stayed behind as a shortfall of up to 72 byte times, and
+`pausemix` STD ran 5.5 points above its simulation. The law gave full
+credit to a pause in force even when the client had begun a long frame in
+its reaction that outlasted it, and beside 2,000-byte ingress the next PAUSE
+frame could leave only one ingress frame later, so `B` passed the bound of
+15.96 us (`burst1518_react` XPN at 16.21 us on 2c28cba).
+
+### Fix
+
+- The lane bytes are a signed count, and the END of each frame adds its
+  SecTAG and ICV (24 or 32) back. `pausemix` STD on 94ee061 ran 81.4, 86.2,
+  86.2 and 89.7%, inside the simulated 81.1 to 89.8% of release 1.2 (95.1 to
+  95.4% at release 1.3).
+- `R` is 252 byte times for both variants, the XPN start bound of 2.01 us
+  rounded up, and the rate limits take 2.01 us as the start. `Qmin` is 23
+  with and without SCI. The STD bound of 235 would shorten each pause by
+  less than a quantum, so no second value was tried.
+- The lost pause rule, in `kd_pause_ctrl` and `scripts/budget.py` alike:
+  the client RX is sampled 476 byte times (357 core cycles) after
+  `ev_tx_pause`, and until then only the pause beyond the sample counts as
+  drain. A frame still arriving at the sample gives no credit until it ends,
+  and the refresh then waits until at most 19 words are ahead of it on the
+  client TX. The quanta are at least `ceil((C - r) / 64)`, where the cover `C`
+  is the frame behind our PAUSE frame and the next one (unpublished words, or
+  on a busy client TX the longer of the last two released) plus 48, at least
+  486, and `r = max(-85, 84 / e x S - 484)` with `S` the slack left by the
+  frames ahead. The guard holds a later release that would end past
+  `64 Q + r` before the sample, outside the lag.
+
+The RTL differs from the scratch rule of the previous section in these
+points, each conservative or exact:
+
+- the credit is a register loaded from the next values of its terms, so it
+  matches the combinational rule cycle for cycle;
+- the late refresh counts words ahead (19, that is 64 byte times less the
+  tail of 26) where the simulation looks at the frame on the wire;
+- a frame counts as held behind a PAUSE frame for the first four samples
+  of the released words that contain it, the most that leaves its hold in
+  time (units note);
+- until the quanta are known, 4 cycles after the decision, the guard takes
+  the cover as its allowance, which `64 Q + r` never undercuts;
+- the scaled slack is rounded down and word counts are capped at 1,100;
+- the request reaches the port 4 cycles after the decision instead of 3.
+
+Two simplifications failed in the law simulation and were not taken. A
+cover without the unpublished words (the frames that wait for their
+verdict) let the client that begins a frame sized to its pause reach
+17.93 us, and 21.26 us with a 2,000-byte frame, beside 64, 64, 64,
+2,000-byte ingress (scratch copy of the previous section with `R` of 252).
+A cover without the longer of the last two released frames recovered most
+of the cost below (64 / no SCI / no SCI / 2,000 with the budgeted client at
+98.3% instead of 96.8%), but the sized client then reached 21.26 us beside
+the same ingress (`--set lost_cover_recent=0`).
+
+### Law simulation
+
+`python3 scripts/budget.py --finite MIX --adversary BYTES` (the client that
+begins a frame of BYTES at its last start in every reaction, -1 for one
+sized to end as its pause runs out) on ab76c13, four ingress phases and
+four grid offsets, largest egress latency in us, with `--set
+lost_pause_rule=0` for the law without the rule (`R` of 252 both):
+
+| Mix | Client | Without the rule | Rule |
+|---|---|---|---|
+| 64 / SCI / no SCI / 64, 64, 64, 2,000 | 2,000 bytes | 18.63 | 14.09 |
+| 64 / SCI / no SCI / 64, 64, 64, 2,000 | sized | 19.21 | 14.11 |
+| 64 / SCI / no SCI / 2,000 | 2,000 bytes | 14.60 | 14.60 |
+| 64 / SCI / no SCI / 2,000 | sized | 17.16 | 14.60 |
+| 64 / SCI / SCI / 1,000 | 2,000 bytes | 16.58 | 14.09 |
+| 64 / SCI / SCI / 1,000 | sized | 17.82 | 14.21 |
+
+The scratch copy of the previous section with `R` of 252 ran the wider grid
+of 13 ingress patterns and clients of 1,518, 2,000 and sized frames, and
+stayed within 14.66 us. The hand-worked case of the specification, run as a
+sequence in the law simulation over nine ingress phases, gives 14.11 us with
+the rule and 14.21 us without, because no phase lines it up as the hand does.
+The specification bounds it by arithmetic instead: 34 quanta, the refresh
+ends 2,162 byte times after the PAUSE frame and the pause runs to 2,236
+(a check of `scripts/budget.py`, which fails with `--set request_delay=200`).
+
+Cost on the finite mixes, four phases and four offsets, means in percent,
+client that stops at once / budgeted:
+
+| Mix | Without the rule | Rule |
+|---|---|---|
+| 64 / SCI / SCI / 2,000 | 76.3 / 85.2 | 73.4 / 82.3 |
+| 64 / no SCI / no SCI / 2,000 | 92.0 / 98.5 | 90.4 / 96.8 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000 | 86.7 / 87.2 | 86.2 / 87.2 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000 | 92.2 / 88.7 | 91.6 / 88.2 |
+
+No run dropped a frame, and every quanta value stayed within 23 and 145.
+
+### Long cases
+
+`python3 -m tests.top.run --suite long --variant both --case ... --jobs 5`,
+WAN TX busy as the range over the four WAN ports, in percent. Release 1.3 is
+the README's long suite of 5fca7d5, the middle column a copy of e3b40ef
+(lane count and `R`, without the rule), the last two columns a copy of
+05ef900.
+
+| Case | Release 1.3, STD / XPN | Lane count and R, STD / XPN | Rule, STD / XPN | Latency, rule, STD / XPN | Result, rule |
+|---|---|---|---|---|---|
+| `pausemix` | 95.1 to 95.4 / 86.2 to 89.8 | 85.0 to 90.2 / 81.1 to 86.2 | 84.1 to 87.1 / 81.1 to 86.2 | 12.98 / 12.87 us | fail / fail |
+| `pausemix_react` | 88.7 to 92.8 / 81.2 to 91.4 | 86.2 to 87.3 / 81.0 to 87.0 | 81.1 to 89.1 / 81.0 to 89.1 | 13.92 / 13.93 us | fail / fail |
+| `pausemix_nosci` | 94.4 to 94.8 / 94.3 to 94.4 | 92.5 to 94.7 / 86.5 to 91.2 | 93.0 / 91.1 to 92.7 | 13.21 / 13.33 us | fail / fail |
+| `pausemix_nosci_react` | 96.7 to 99.8 / 99.7 | 99.1 / 95.1 to 97.0 | 97.2 to 97.4 / 96.0 | 14.04 / 13.95 us | pass / fail |
+| `pausemix_stag` | 95.1 to 95.4 / 85.0 to 89.9 | 85.1 to 89.7 / 79.9 to 89.7 | 85.1 to 87.1 / 79.9 to 87.1 | 13.01 / 12.85 us | fail / fail |
+| `pausemix_stag_react` | 87.9 to 89.7 / 84.3 to 91.4 | 85.0 to 87.0 / 79.8 to 87.0 | 84.0 to 89.2 / 79.8 to 89.1 | 13.98 / 13.89 us | fail / fail |
+| `burst1518` | 93.0 to 93.3 / 93.3 | 92.8 to 93.2 / 92.8 to 93.2 | 86.4 to 87.0 / 86.4 to 87.0 | 12.80 / 13.05 us | fail / fail |
+| `burst1518_react` | 81.8 to 91.2 / 85.7 to 87.8 | 84.6 to 91.2 / 85.0 to 91.2 | 84.5 to 89.3 / 84.5 to 89.3 | 14.02 / 13.84 us | fail / fail |
+| `mix64_2000` | 75.4 to 81.8 / 71.8 to 76.8 | 71.8 to 75.6 / 70.4 to 76.1 | 65.0 to 69.9 / 64.7 to 71.8 | 12.76 / 12.59 us | fail / fail |
+| `mix64_2000_react` | 84.5 to 90.1 / 84.4 to 90.1 | 80.9 to 84.7 / 83.3 to 88.9 | 73.8 to 77.9 / 76.0 to 82.3 | 13.73 / 14.30 us | fail / fail |
+| `mix64_2000_nosci` | 92.5 to 92.6 / 92.5 to 92.6 | 91.5 to 91.8 / 91.4 to 91.8 | 87.2 to 88.5 / 87.0 to 88.3 | 13.05 / 13.10 us | fail / fail |
+| `mix64_2000_nosci_react` | 98.9 to 99.5 / 99.2 | 98.3 to 98.5 / 98.0 to 98.3 | 93.3 to 94.5 / 93.0 to 94.3 | 13.76 / 13.80 us | fail / fail |
+| `mix64_1518` | 90.0 to 90.3 / 90.1 to 90.3 | 89.1 to 89.7 / 88.7 to 88.8 | 89.1 to 89.7 / 88.7 to 88.9 | 12.79 / 12.59 us | fail / fail |
+| `mix64_1518_react` | 99.2 to 99.8 / 99.1 to 99.5 | 99.0 to 99.3 / 98.4 | 99.0 to 99.3 / 98.4 | 13.68 / 13.58 us | pass / pass |
+| `mix64_1518_nosci` | 94.3 to 94.6 / 94.2 to 94.8 | 93.8 to 94.7 / 94.0 to 96.6 | 93.8 to 94.1 / 93.6 to 94.0 | 13.07 / 13.11 us | fail / fail |
+| `mix64_1518_nosci_react` | 100.0 / 100.0 | 99.4 to 99.6 / 98.9 to 99.6 | 99.4 to 100.0 / 99.9 to 100.0 | 14.39 / 14.30 us | pass / pass |
+| `mix64_500` | 98.0 / 97.9 to 98.2 | 96.9 / 98.1 | 96.9 / 98.1 | 12.70 / 12.56 us | fail / pass |
+| `mix64_500_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 | 14.29 / 14.30 us | pass / pass |
+
+No frame was dropped in any of these runs, and the largest egress latency of
+any frame was 14.39 us (`mix64_1518_nosci_react` STD) with the rule and
+14.37 us without it. `burst1518_react` reached 14.02 us (STD) and 13.84 us
+(XPN), against 14.75 and 14.11 us at release 1.3 and 16.21 us (XPN) on
+2c28cba.
+
+Each loss against release 1.3, with its cause:
+
+- `pausemix`, `pausemix_stag` and `pausemix_nosci` STD lose 5 to 10 points
+  to the lane count. Release 1.3 read `B` up to 72 byte times low, which
+  lifted the stops above the bound; the runs now sit inside their
+  simulation.
+- `mix64_500` STD falls from 98.0% to 96.9%, below its bar of 97%, on
+  e3b40ef already, with the lane count and `R` of 252. We did not separate
+  the two.
+- Every mix beside 2,000-byte ingress loses 4 to 7 points more to the rule:
+  `burst1518` 92.8 to 86.4%, `mix64_2000` 71.8 to 65.0%, `mix64_2000_react`
+  80.9 to 73.8%, `mix64_2000_nosci` 91.5 to 87.0%, and
+  `mix64_2000_nosci_react` 98.3 to 93.0%, which now fails its bar. A trace
+  of `mix64_2000_nosci_react` STD with a `$display` at every request and
+  publish showed the cause. The client TX falls behind its releases by more
+  than the margin of 16 words, so a new release does not count in `W`
+  until the older frame drains, and the request then comes with the whole
+  released frame ahead of the PAUSE frame. The slack is then below zero and
+  the cover is a 2,000-byte frame, so the quanta rise from 27 or 28 to 34,
+  and each pause runs the WAN dry for about 400 byte times more. The first
+  four requests of the trace came within 9 cycles of a publish as the unit
+  sees it, with the frame held behind and a slack of 256 to 289, and their
+  quanta stayed at 28. The law simulation sees such requests less often and puts the cost at
+  0 to 3 points.
+- `pausemix_nosci_react` XPN falls from 99.7% to 96.0%, below its bar; it
+  ran 95.1 to 97.0% on e3b40ef already.
+
+```
+DBGREQ 518597000 tb_top.dut.client[1].pause B 1418 pred 2019 predf 2019 slack 256 cover 2020 known 2020
+DBGREQ 567746000 tb_top.dut.client[1].pause B 1418 pred 2019 predf 2019 slack -309 cover 2068 known 0
+  last publish 567565000, 999 words, 1022 released
+```
+
+### Other runs
+
+| Run | Result |
+|---|---|
+| `make lint` on 05ef900 | 2 passed, 0 failed |
+| `make unit-pause` on 05ef900 | 73 passed, 0 failed (56 before); copies without the sample's credit, without the late refresh, without the guard hold, without the quanta floor and without the unpublished words failed 5, 3, 2, 1 and 1 checks |
+| `python3 scripts/budget.py --check doc/specification.rst` | 233 passed, 0 failed on ab76c13, 234 with the check of the hand-worked case |
+| `python3 -m pytest -q -m "not top" tests` on 05ef900 | 435 passed |
+| `kd_pause_ctrl` out of context (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`), seeds 1, 2, 3, on 05ef900 | 129.2, 135.9, 130.9 MHz; 866 LUT4, 644 CCU2C, 1,256 FF, 1 MULT18X18D |
+| the same synthesis of the controller of main before this work (1519302 to 94de030) | 433 LUT4, 304 CCU2C, 644 FF, 1 MULT18X18D; not placed |
+
+The first builds of the rule reached 94.1 to 117.7 MHz out of context, on
+the credit's multiplexer in front of the request compare, the ceiling of
+the floor's quanta in front of their maximum, the product of the quanta for
+the guard, and the wire time of a publish. Each was moved a cycle earlier or
+later. The controller doubles in size, so four of them take about 3,460
+LUT4, above the budget of 2,400 for the PAUSE control of four channels
+(1,730 before).
+
+Not run: the short suite, the short case `lost_pause` (written elsewhere
+from the specification), full-size place and route, the four-state run,
+coverage, the netlist smoke test, the shell check, the out-of-context timing
+of the controller before this work, and the long suite case by case on
+94ee061 alone. The long cases `wan64`, `wan64_react`, `client_pause`,
+`host_rate` and the remaining `_react` cases of rate mixes ran on the copy
+of 05ef900 as listed below where they finished. No assertion checks the
+window in which a publish counts as held; it rests on the cycle count in
+the units note.
