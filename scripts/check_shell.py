@@ -10,12 +10,19 @@ from pathlib import Path
 
 # Shell instances of kd_top. The reset block has no region in the floorplan,
 # and its cells must stay unconstrained in both images.
-SHELL = ("client[", "wan[", "host", "mdio_client", "mdio_wan", "clocks", "resets")
+SHELL = ("client[", "wan[", "host", "host_frames", "mdio_client", "mdio_wan", "clocks", "resets")
 
 # kd_host returns VARIANT in its ID register, so synthesis names part of its
 # read logic differently in the two images. A cell of these instances found in
 # one image only is listed and must still carry its instance's region.
 VARIANT_DEPENDENT = ("host",)
+
+# Yosys names the cells that it makes from the names of nearby nets, so the
+# same module can come out with some cells named otherwise when the rest of the
+# design differs. A fabric cell found in one image only is therefore matched
+# by count against the other image, within its module instance, type and
+# region.
+INSTANCE_PART = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$")
 
 IO_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
 CLOCK_TYPES = ("EHXPLLL", "DCCA")
@@ -43,6 +50,16 @@ def floorplan_rules(path):
 
 def instance(name):
     return name.split(".", 1)[0] if "." in name else ""
+
+
+def module_path(name):
+    parts = name.split(".")[:-1]
+    path = []
+    for part in parts:
+        if not INSTANCE_PART.match(part):
+            break
+        path.append(part)
+    return ".".join(path)
 
 
 def in_shell(name, cell):
@@ -131,18 +148,25 @@ def main():
     only = {variant: sorted(shell[variant] - shell[other])
             for variant, other in (("std", "xpn"), ("xpn", "std"))}
     unmatched = Counter()
+    renamed = {variant: Counter() for variant in only}
     for variant, names in only.items():
         for name in names:
             cell = designs[variant][name]
-            if instance(name) not in VARIANT_DEPENDENT:
+            if not cell["placeable"]:
                 differ("cells", "%s %s (%s) only in %s" % (cell["type"], name, cell["site"], variant.upper()))
-            elif cell["placeable"] and cell["region"] != rules["owner_of"](name):
+            elif cell["region"] != rules["owner_of"](name):
                 differ("region", "%s only in %s, region %s instead of %s"
                        % (name, variant.upper(), label(cell["region"]), label(rules["owner_of"](name))))
-            elif not cell["placeable"]:
-                differ("cells", "%s %s (%s) only in %s" % (cell["type"], name, cell["site"], variant.upper()))
-            else:
+            elif instance(name) in VARIANT_DEPENDENT:
                 unmatched[(variant, instance(name))] += 1
+            else:
+                renamed[variant][(module_path(name), cell["type"], cell["region"])] += 1
+
+    # RENAMED CELLS
+    for key in sorted(set(renamed["std"]) | set(renamed["xpn"]), key=str):
+        if renamed["std"][key] != renamed["xpn"][key]:
+            differ("cells", "%d %s cells of %s in region %s named in STD only, %d in XPN only"
+                   % (renamed["std"][key], key[1], key[0] or "the top level", label(key[2]), renamed["xpn"][key]))
 
     # REGIONS AND SITES
     fabric = io = clock = unconstrained = 0
@@ -182,6 +206,9 @@ def main():
     for (variant, unit), count in sorted(unmatched.items()):
         print("shell: %d cells of %s only in %s, in its own region (ID register reads VARIANT)"
               % (count, unit, variant.upper()))
+    matched = sum(min(renamed["std"][key], renamed["xpn"][key]) for key in renamed["std"])
+    if matched:
+        print("shell: %d cells named otherwise in each image, matched by module instance, type and region" % matched)
     print("shell: %d cells compared, %d fabric (%d unconstrained in both), %d I/O sites, %d clock sites"
           % (len(common), fabric, unconstrained, io, clock))
     outside = {variant: sum(1 for name, cell in designs[variant].items()

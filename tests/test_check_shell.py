@@ -95,3 +95,19 @@ def test_missing_region_file_fails(tmp_path):
         capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 1, result.stdout
     assert "cannot read the inputs" in result.stdout
+
+
+def test_renamed_cell_in_its_module_passes(tmp_path):
+    xpn = design()
+    xpn["client[0].port.other_LUT4_Z"] = xpn.pop("client[0].port.next_LUT4_Z")
+    status, output = check(tmp_path, design(), xpn)
+    assert status == 0, output
+    assert "1 cells named otherwise in each image, matched by module instance, type and region" in output
+
+
+def test_renamed_cell_in_another_module_fails(tmp_path):
+    xpn = design()
+    xpn["client[0].pause.other_LUT4_Z"] = xpn.pop("client[0].port.next_LUT4_Z")
+    status, output = check(tmp_path, design(), xpn)
+    assert status == 1, output
+    assert "1 TRELLIS_COMB cells of client[0].port in region client named in STD only, 0 in XPN only" in output
