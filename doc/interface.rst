@@ -327,7 +327,9 @@ Offset Name             Acc  Reset Fields
 0x1    HOST_TX_STAT     RO   0     [0] busy, [3:1] result of the last commit: 0 none, 1 sent,
                                    2 refused (EtherType), 3 refused (length), 4 discarded by a
                                    tx reset of the WAN port
-0x2    HOST_RX_STAT     RO   0     [0] frame waiting, [26:16] its length in bytes without FCS
+0x2    HOST_RX_STAT     RO   0     [0] frame waiting, [26:16] its length in bytes without FCS.
+                                   With no frame waiting the length is that of the last frame
+                                   stored, 0 after a core reset
 0x3    HOST_RX_CTRL     WO   --    [0] write 1 to release the waiting frame
 0x4    HostTxFrames     RO   0     host frames sent, counted at the last FCS byte
 0x5    HostTxRefused    RO   0     commits refused (results 2 and 3)

@@ -449,7 +449,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
 | shell check | fails on seeds 2 to 4 of release 1.3 with 1,160 cells each: every region holds the same number of shell cells in both images and the I/O and clock sites are the same, but cells of the PAUSE controllers carry other names in the STD and XPN netlists (for example `client[0].pause.flushed_in_..._CCU2C_COUT` only in STD), so they cannot be paired; the check also leaves out `host_frames`, the host frame path's register slave, because its name is not in the list of shell instances of `scripts/check_shell.py` | Yosys names these cells according to what else it has read, so the two netlists of one `kd_pause_ctrl` differ by name; not fixed; adding `host_frames` to the list is a one-line change made after the release run began and not in the release (`runs/host-frames.md`) |
-| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame; the length field of `HOST_RX_STAT` with no frame waiting is not defined in the interface document (the RTL keeps the last length) | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
+| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
 | routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; in the release run (slave in the WAN strip from column 104) place and route took 40 to 94 minutes per run, and XPN seed 1 had not finished after 4,577 s of routing when it was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
