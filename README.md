@@ -35,20 +35,18 @@ placement regions:
 ## Test command
 
 ```
-make ci
+make -j4 --output-sync=target ci
 ```
 
-CI (`.ci/run`) installs the Python packages it needs and runs `make ci`:
+CI (`.ci/run`) installs the Python packages it needs and runs this command:
 lint of both variants, the model and GCM checks, the budget and I/O budget
 checks of the specification, the unit testbenches, the short top-level
 testbench of both variants, synthesis, packing and floorplan of the whole
-design for both variants, and the planted-fault check. On a clean clone with
-an empty HOME it took 19.4 minutes at 4264c37, beside two full-size runs and
-other simulations, and 29.8 minutes at 243dfb9, beside the release run. It
-was last timed on an idle machine at fcd2c91 (14.5 minutes), before the host
-frame cases (about 75 s more at six jobs) and the planted faults of the host
-frame path, and the short suite now runs both variants in one pool of 12
-jobs.
+design for both variants, and the planted-fault check. The targets share no
+files, so four of them run side by side. Run one after another on a clean
+clone with an empty HOME at 94de030, beside two full-size runs and other
+simulations, they took 19.7 minutes, of which synthesis and packing took 7.0,
+the unit testbenches 4.5 and the short suite 3.9.
 
 Outside CI:
 
