@@ -1,5 +1,7 @@
 // Reset generation for the core and transmit domains.
-module kd_reset (
+module kd_reset #(
+  parameter PATH_COPIES = 11
+) (
   input  wire       clk_core,
   input  wire       clk_tx,
   input  wire       pll_lock,
@@ -8,7 +10,7 @@ module kd_reset (
   input  wire       stats_sweep_done,
   output wire       core_rst,
   output reg        core_ready,
-  output reg        path_rst,          // core_rst until core_ready
+  output wire [PATH_COPIES-1:0] path_rst,  // core_rst until core_ready
   output wire [7:0] tx_rst             // one per port
 );
 
@@ -45,23 +47,32 @@ module kd_reset (
 
   // CORE READY
   // Block RAM has no reset, so the core stays unready until both sweeps
-  // after the reset have finished. path_rst is the registered complement, so
-  // the data path reset leaves a flop rather than an inverter.
+  // after the reset have finished.
   wire ready_next = !soft_reset && !stretch_rst && sa_sweep_done && stats_sweep_done;
 
-  initial begin
-    core_ready = 1'b0;
-    path_rst   = 1'b1;
-  end
+  initial core_ready = 1'b0;
 
   always @(posedge clk_core or posedge lock_rst)
-    if (lock_rst) begin
+    if (lock_rst)
       core_ready <= 1'b0;
-      path_rst   <= 1'b1;
-    end else begin
+    else
       core_ready <= ready_next;
-      path_rst   <= !ready_next;
+
+  // DATA PATH RESET
+  // path_rst is the registered complement of core_ready, one flop for each
+  // region that it resets. A single flop drove about 4,800 sinks from the
+  // client strip to the WAN strip, and the router spent most of its time
+  // ripping up and rerouting arcs of that one net. Each copy keeps its own
+  // hierarchy level, or synthesis merges them.
+  genvar copy;
+  generate
+    for (copy = 0; copy < PATH_COPIES; copy = copy + 1) begin : path_copy
+      (* keep_hierarchy *)
+      kd_reset_copy register (
+        .clk(clk_core), .arst(lock_rst), .rst_next(!ready_next), .rst(path_rst[copy])
+      );
     end
+  endgenerate
 
   // TRANSMIT RESETS
   // One synchronizer per port, so each can sit beside its port instead of

@@ -43,7 +43,7 @@ module kd_top #(
   wire       core_rst;
   wire       core_ready;
   wire [7:0] tx_rst;
-  wire       path_rst;
+  wire [10:0] path_rst;                // client 0-3, WAN 4-7, egress, ingress, host frames
   wire       soft_reset;
   wire       sa_sweep_done;
   wire       stats_sweep_done;
@@ -143,7 +143,7 @@ module kd_top #(
         .rgmii_txc(rgmii_txc[n]), .rgmii_tx_ctl(rgmii_tx_ctl[n]), .rgmii_txd(rgmii_txd[4*n+3:4*n]),
         .rxc_out(rxc_buffered[n]),
         .clk_tx(clk_tx), .clk_core(clk_core),
-        .tx_rst(tx_rst[n]), .rx_rst(rx_rst[n]), .core_rst(path_rst),
+        .tx_rst(tx_rst[n]), .rx_rst(rx_rst[n]), .core_rst(path_rst[n]),
         .rx_valid(rx_valid[n]), .rx_ready(rx_ready[n]),
         .rx_data(rx_data[16*n+15:16*n]), .rx_ctl(rx_ctl[2*n+1:2*n]),
         .rx_words(client_rx_words[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
@@ -179,7 +179,7 @@ module kd_top #(
       kd_pause_ctrl #(
         .RX_AW(CLIENT_AW), .TX_AW(WAN_AW), .HOLD_AW(CLIENT_AW)
       ) pause (
-        .clk(clk_core), .rst(path_rst), .sci(ch_sci[n]),
+        .clk(clk_core), .rst(path_rst[n]), .sci(ch_sci[n]),
         .buffer_words(client_rx_words[(CLIENT_AW+1)*(n+1)-1:(CLIENT_AW+1)*n]),
         .buffer_frames(rx_frames[8*n+7:8*n]),
         .wan_words(wan_tx_words[(WAN_AW+1)*(n+1)-1:(WAN_AW+1)*n]),
@@ -217,7 +217,7 @@ module kd_top #(
         .rgmii_txd(rgmii_txd[4*n+19:4*n+16]),
         .rxc_out(rxc_buffered[n+4]),
         .clk_tx(clk_tx), .clk_core(clk_core),
-        .tx_rst(tx_rst[n+4]), .rx_rst(rx_rst[n+4]), .core_rst(path_rst),
+        .tx_rst(tx_rst[n+4]), .rx_rst(rx_rst[n+4]), .core_rst(path_rst[n+4]),
         .rx_valid(port_rx_valid), .rx_ready(port_rx_ready),
         .rx_data(port_rx_word[15:0]), .rx_ctl(port_rx_word[17:16]),
         .rx_words(),
@@ -243,7 +243,7 @@ module kd_top #(
 
       (* keep_hierarchy *)
       kd_host_rx host_rx (
-        .clk(clk_core), .rst(path_rst), .stag(ch_stag[n]),
+        .clk(clk_core), .rst(path_rst[n+4]), .stag(ch_stag[n]),
         .port_valid(port_rx_valid), .port_data(port_rx_word), .port_ready(port_rx_ready),
         .lane_valid(rx_valid[n+4]), .lane_data({rx_ctl[2*n+9:2*n+8], rx_data[16*n+79:16*n+64]}),
         .lane_ready(rx_ready[n+4]),
@@ -308,7 +308,7 @@ module kd_top #(
   generate
     for (k = 0; k < 8; k = k + 1) begin : rx_slice
       kd_skid #(.W(18)) slice (
-        .clk(clk_core), .rst(path_rst),
+        .clk(clk_core), .rst(path_rst[k]),
         .in_valid(rx_valid[k]), .in_ready(rx_ready[k]),
         .in_data({rx_ctl[2*k+1:2*k], rx_data[16*k+15:16*k]}),
         .out_valid(lane_rx_valid[k]), .out_ready(lane_rx_ready[k]),
@@ -323,7 +323,7 @@ module kd_top #(
   kd_lane #(
     .VARIANT(VARIANT), .DIR(0), .TX_AW(WAN_AW)
   ) egress_lane (
-    .clk(clk_core), .rst(path_rst), .phase(phase), .stag(ch_stag),
+    .clk(clk_core), .rst(path_rst[8]), .phase(phase), .stag(ch_stag),
     .rx_valid(lane_rx_valid[3:0]), .rx_ready(lane_rx_ready[3:0]),
     .rx_ctl(lane_rx_ctl[7:0]), .rx_data(lane_rx_data[63:0]),
     .tx_valid(tx_valid[7:4]), .tx_ctl(tx_ctl[15:8]), .tx_data(tx_data[127:64]),
@@ -355,7 +355,7 @@ module kd_top #(
   kd_lane #(
     .VARIANT(VARIANT), .DIR(1), .TX_AW(CLIENT_AW)
   ) ingress_lane (
-    .clk(clk_core), .rst(path_rst), .phase(phase), .stag(ch_stag),
+    .clk(clk_core), .rst(path_rst[9]), .phase(phase), .stag(ch_stag),
     .rx_valid(lane_rx_valid[7:4]), .rx_ready(lane_rx_ready[7:4]),
     .rx_ctl(lane_rx_ctl[15:8]), .rx_data(lane_rx_data[127:64]),
     .tx_valid(tx_valid[3:0]), .tx_ctl(tx_ctl[7:0]), .tx_data(tx_data[63:0]),
@@ -451,7 +451,7 @@ module kd_top #(
 
   (* keep_hierarchy *)
   kd_host_frames host_frames (
-    .clk(clk_core), .rst(path_rst),
+    .clk(clk_core), .rst(path_rst[10]),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(frames_rack), .bus_rdata(frames_rdata),
     .stag(ch_stag),
