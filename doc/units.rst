@@ -964,7 +964,10 @@ core_rst            out   core    asserted at once while the PLL is unlocked,
                                   cycles after a soft reset
 core_ready          out   core    core out of reset and both sweeps done;
                                   cleared at once when lock is lost
-path_rst            out   core    registered complement of ``core_ready``
+path_rst[10:0]      out   core    registered complement of ``core_ready``, one
+                                  register for each region (client ports 0 to 3,
+                                  WAN ports 4 to 7, egress lane, ingress lane,
+                                  host frame slave)
 tx_rst[7:0]         out   tx      one synchronizer per port, asserted at once
                                   while unlocked, released 3 ``clk_tx`` cycles
                                   after lock
