@@ -1589,7 +1589,9 @@ DBGREQ 567746000 tb_top.dut.client[1].pause B 1418 pred 2019 predf 2019 slack -3
 | `python3 scripts/budget.py --check doc/specification.rst` | 233 passed, 0 failed on ab76c13, 234 with the check of the hand-worked case |
 | `python3 -m pytest -q -m "not top" tests` on 05ef900 | 435 passed |
 | `kd_pause_ctrl` out of context (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`), seeds 1, 2, 3, on 05ef900 | 129.2, 135.9, 130.9 MHz; 866 LUT4, 644 CCU2C, 1,256 FF, 1 MULT18X18D |
-| the same synthesis of the controller of main before this work (1519302 to 94de030) | 433 LUT4, 304 CCU2C, 644 FF, 1 MULT18X18D; not placed |
+| the same of the controller of main before this work (1519302 to 94de030) | 143.6, 143.2, 143.5 MHz; 433 LUT4, 304 CCU2C, 644 FF, 1 MULT18X18D |
+| `python3 -m tests.top.run --suite short --variant both --jobs 4` on 1c3e660 (this work merged with main) | 70 passed, 0 failed |
+| `make lint` and `make unit-pause` on 1c3e660 | 2 passed; 73 passed |
 
 The first builds of the rule reached 94.1 to 117.7 MHz out of context, on
 the credit's multiplexer in front of the request compare, the ceiling of
@@ -1599,12 +1601,34 @@ later. The controller doubles in size, so four of them take about 3,460
 LUT4, above the budget of 2,400 for the PAUSE control of four channels
 (1,730 before).
 
-Not run: the short suite, the short case `lost_pause` (written elsewhere
-from the specification), full-size place and route, the four-state run,
-coverage, the netlist smoke test, the shell check, the out-of-context timing
-of the controller before this work, and the long suite case by case on
-94ee061 alone. The long cases `wan64`, `wan64_react`, `client_pause`,
-`host_rate` and the remaining `_react` cases of rate mixes ran on the copy
-of 05ef900 as listed below where they finished. No assertion checks the
-window in which a publish counts as held; it rests on the cycle count in
-the units note.
+The other long cases ran on the same copy of 05ef900, and every run passed:
+
+| Case | WAN TX busy, STD / XPN | Egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result |
+|---|---|---|---|---|
+| `rate64` | 98.8 to 99.4 / 97.8 to 98.1 | 12.79 / 12.59 us | 0 / 0 | pass / pass |
+| `rate64_react` | 100.0 / 100.0 | 13.89 / 13.86 us | 0 / 0 | pass / pass |
+| `rate64_nosci` | 99.4 to 99.8 / 98.5 to 99.2 | 13.06 / 13.10 us | 0 / 0 | pass / pass |
+| `rate64_nosci_react` | 100.0 / 100.0 | 13.84 / 13.93 us | 0 / 0 | pass / pass |
+| `rate64_stag` | 98.5 to 99.1 / 99.0 to 99.3 | 12.68 / 12.85 us | 0 / 0 | pass / pass |
+| `rate64_stag_react` | 100.0 / 100.0 | 13.85 / 14.00 us | 0 / 0 | pass / pass |
+| `mix64_300` | 97.7 to 98.8 / 97.7 to 97.9 | 12.96 / 13.06 us | 0 / 0 | pass / pass |
+| `mix64_300_react` | 100.0 / 100.0 | 14.40 / 14.51 us | 0 / 0 | pass / pass |
+| `rate1518` | 99.8 to 99.9 / 99.8 | 8.36 / 8.25 us | 0 / 0 | pass / pass |
+| `rate2000` | 100.0 / 100.0 | 6.84 / 6.80 us | 0 / 0 | pass / pass |
+| `host_rate` | 97.9 to 98.5 / 97.8 to 98.0 | 13.47 / 13.08 us | 0 / 0 | pass / pass |
+| `host_rate_react` | 100.0 / 100.0 | 14.55 / 14.52 us | 0 / 0 | pass / pass |
+| `wan64` | 24.7 to 34.6 / 23.9 to 33.8 | 12.91 / 13.01 us | 226 / 233 | pass / pass |
+| `wan64_react` | 29.6 to 38.6 / 28.8 to 37.8 | 13.87 / 13.97 us | 220 / 228 | pass / pass |
+| `client_pause` | 43.8 to 43.9 / 42.1 to 42.4 | 12.79 / 13.08 us | 20 / 20 | pass / pass |
+| `ingress_pair` | - / - | - / - us | 0 / 0 | pass / pass |
+
+`wan64` and `wan64_react` lose frames as the specification allows beside
+64-byte WAN ingress (one per PAUSE frame at most) and pass their bars, `wan64`
+XPN by 0.1 point, and `client_pause` loses the 20 frames it predicts. The
+largest egress latency of all 68 runs is 14.55 us (`host_rate_react` STD).
+
+Not run: the short case `lost_pause` (written elsewhere from the
+specification), full-size place and route, the four-state run, coverage, the
+netlist smoke test, the shell check, the fault table, and the long cases on
+94ee061 alone. No assertion checks the window in which a publish counts as
+held; it rests on the cycle count in the units note.
