@@ -525,6 +525,29 @@ def test_client_reaction_checked(reaction_ns, passed):
         assert check.failures and all("inside the pause" in failure for failure in check.failures)
 
 
+def test_late_client_exercised():
+    # The emulated C0 sends only 64-byte frames, so no long frame begins at
+    # the end of its reaction and the case would not lose a pause to one.
+    meta, text = line_rate_results(pauses=[(5, 30)])
+    meta["commands"][:0] = [{"op": "client_reaction", "id": 0, "port": port, "reaction_ns": 60_000,
+                             "return_ns": 480, "late_bytes": 1518} for port in range(4)]
+    assert checked(meta, text).failures == [
+        "C0: no client frame of 1518 bytes or more began at the end of a reaction, so the case does not exercise "
+        "a pause lost to one"]
+
+
+def test_late_client_arrival_order():
+    # The late client sends two short frames ahead of the long one, so the
+    # model must take them in that order; other clients keep theirs.
+    commands = [{"op": "client_reaction", "id": 0, "port": 1, "late_bytes": 1518}]
+    commands += [{"op": "frame", "id": ident, "port": port} for ident, port in
+                 ((1, 1), (2, 0), (3, 1), (4, 1), (5, 0))]
+    starts = {1: 30.0, 2: 20.0, 3: 10.0, 4: 20.0, 5: 10.0}
+    results = SimpleNamespace(rx={ident: RxFrame(0, t, t + 1.0, "sent") for ident, t in starts.items()})
+    ordered = check_module.arrival_order({"commands": commands}, results)["commands"]
+    assert [c["id"] for c in ordered] == [0, 3, 2, 4, 1, 5]
+
+
 # HOLD BUFFER AND TX RESET AT AN END
 
 def test_hold_overrun_predicted():

@@ -10,6 +10,7 @@ module tb_top;
 
   localparam integer PHY_DELAY_PS = 2000;     // RGMII-ID clock delay of the PHYs
   localparam integer IFG_MIN = 12;
+  localparam real LATE_START = 16000.0;        // last start of a reaction, ps before its end
 
   // PINS
   reg  [7:0]  rgmii_rxc;
@@ -87,6 +88,7 @@ module tb_top;
   real    pause_until[0:3];                   // client holds off new frames until then
   real    reaction[0:3];                      // last new frame after our PAUSE frame, ps
   real    client_return[0:3];                 // end of the quanta to the first frame back, ps
+  integer late_bytes[0:3];                    // frames this long wait for the end of the reaction
   real    last_tx [0:7];                      // last TX byte with TX_EN seen
   real    last_rx [0:7];                      // last RX byte sent
 
@@ -155,6 +157,7 @@ module tb_top;
       pause_until[init_port] = 0.0;
       reaction[init_port] = 0.0;
       client_return[init_port] = 0.0;
+      late_bytes[init_port] = 0;
     end
   end
 
@@ -193,6 +196,9 @@ module tb_top;
       reg dv;
       reg er;
       reg stop_after;
+      reg late;
+      integer next;
+      integer swap;
       real t_first;
       real edge_time;
       real emitted;
@@ -244,7 +250,31 @@ module tb_top;
                 q_head[gp] = q_head[gp] + 1;
               end
               slot = q_head[gp] % QUEUE;
-              if (q_head[gp] != q_tail[gp] && idle_bytes >= q_gap[gp][slot] && !held[gp] &&
+
+              // LONG FRAME AT THE LAST START OF A REACTION
+              // A late client sends the shorter frames behind a long one while
+              // the reaction leaves room for them and the long frame after
+              // them, then starts the long frame in its last byte time, so it
+              // runs as far past the reaction as it can.
+              late = 1'b0;
+              if (gp < 4 && late_bytes[gp % 4] > 0 && $realtime < pause_from[gp % 4] &&
+                  q_head[gp] != q_tail[gp] && q_len[gp][slot] + 4 >= late_bytes[gp % 4]) begin
+                next = (q_head[gp] + 1) % QUEUE;
+                if (q_tail[gp] - q_head[gp] >= 2 && q_len[gp][next] + 4 < late_bytes[gp % 4] &&
+                    $realtime + 8000.0 * (q_pre[gp][next] + q_len[gp][next] + 5 + q_gap[gp][next] + q_gap[gp][slot])
+                    < pause_from[gp % 4]) begin
+                  swap = q_id[gp][slot];    q_id[gp][slot] = q_id[gp][next];         q_id[gp][next] = swap;
+                  swap = q_off[gp][slot];   q_off[gp][slot] = q_off[gp][next];       q_off[gp][next] = swap;
+                  swap = q_len[gp][slot];   q_len[gp][slot] = q_len[gp][next];       q_len[gp][next] = swap;
+                  swap = q_gap[gp][slot];   q_gap[gp][slot] = q_gap[gp][next];       q_gap[gp][next] = swap;
+                  swap = q_flags[gp][slot]; q_flags[gp][slot] = q_flags[gp][next];   q_flags[gp][next] = swap;
+                  swap = q_cut[gp][slot];   q_cut[gp][slot] = q_cut[gp][next];       q_cut[gp][next] = swap;
+                  swap = q_errpos[gp][slot]; q_errpos[gp][slot] = q_errpos[gp][next]; q_errpos[gp][next] = swap;
+                  swap = q_pre[gp][slot];   q_pre[gp][slot] = q_pre[gp][next];       q_pre[gp][next] = swap;
+                end else
+                  late = $realtime < pause_from[gp % 4] - LATE_START;
+              end
+              if (q_head[gp] != q_tail[gp] && idle_bytes >= q_gap[gp][slot] && !held[gp] && !late &&
                   (gp >= 4 || $realtime < pause_from[gp % 4] || $realtime >= pause_until[gp % 4])) begin
                 state = 1;
                 index = 0;
@@ -908,9 +938,10 @@ module tb_top;
         code = $fscanf(fd, "%d", base_cppm);
         osc_ppm = 0.01 * base_cppm;
       end else if (command == "client_reaction") begin
-        code = $fscanf(fd, "%d %d %d", port, count, target);
+        code = $fscanf(fd, "%d %d %d %d", port, count, target, len);
         reaction[port] = 1000.0 * count;
         client_return[port] = 1000.0 * target;
+        late_bytes[port] = len;
       end else if (command == "spi_period") begin
         code = $fscanf(fd, "%d", count);
         spi_half = 500 * count;

@@ -393,8 +393,26 @@ def clone(state):
     return copy.deepcopy(state, memo)
 
 
+def arrival_order(meta, results):
+    """Scenario commands with the frames of every late client in the order
+    in which they began at the pins. Such a client sends the shorter frames
+    behind a long one first while it reacts to a PAUSE frame, and the model
+    takes the frames in the order in which the framer sees them."""
+    late = {c["port"] for c in meta["commands"] if c["op"] == "client_reaction" and c.get("late_bytes")}
+    commands = list(meta["commands"])
+    for port in late:
+        places = [index for index, c in enumerate(commands) if c["op"] == "frame" and c["port"] == port]
+        frames = [commands[index] for index in places]
+        if all(c["id"] in results.rx and results.rx[c["id"]].status == "sent" for c in frames):
+            frames.sort(key=lambda c: results.rx[c["id"]].t_first)
+            for index, c in zip(places, frames):
+                commands[index] = c
+    return dict(meta, commands=commands)
+
+
 class Check:
     def __init__(self, meta, results):
+        meta = arrival_order(meta, results)
         self.meta = meta
         self.r = results
         self.variant = meta["variant"]
@@ -408,6 +426,7 @@ class Check:
         self.output_of = {}             # input frame id -> its matched WAN output
         self.latency_report = {}        # direction -> (frames, max, mean) at the note's size
         self.starts = []                # (egress latency, tags in clear) of frames sent alone
+        self.egress_outputs = []        # (egress latency, input frame, WAN frame) of every egress frame
         self.start_report = []
         self.clock_report = None        # (down seen, up again) after a lost WAN clock, us
         self.end_cut_report = None      # (attempts that cut an END, attempts, core cycles after tx_ok fell)
@@ -615,10 +634,14 @@ class Check:
             if not self.latency["egress"]:
                 self.fail("no egress frame to measure latency on")
             else:
-                value, length = max(self.latency["egress"], key=lambda item: item[0])
+                value, source, frame = max(self.egress_outputs, key=lambda item: item[0])
+                length = len(self.commands[source]["data"]) // 2 + 4
                 if value > any_limit * 1e6:
+                    above = sum(1 for latency, _, _ in self.egress_outputs if latency > any_limit * 1e6)
                     self.fail(f"egress latency of a {length}-byte frame reaches {value / 1e6:.2f} us, "
-                              f"above {any_limit} us for any egress frame")
+                              f"above {any_limit} us for any egress frame: input frame {source} of "
+                              f"{PORT_NAMES[frame.port - 4]} at {self.r.rx[source].t_first / 1e6:.3f} us, "
+                              f"{PORT_NAMES[frame.port]} frame {frame.seq}, {above} frames above the bound")
 
         bound = notes.get("egress_start_us")
         if bound is not None:
@@ -1737,6 +1760,7 @@ class Replay:
                     check.latency[direction].append((o.t_first - source.t_first, client + 4))
                     if port >= 4:
                         check.starts.append((o.t_first - source.t_first, tags_in_clear(o.data)))
+                        check.egress_outputs.append((o.t_first - source.t_first, e.source, o))
                 if port >= 4 and o.good and e.decrypt is not None and e.plain is not None:
                     problem = decrypt_egress(o.data, e.decrypt, e.plain)
                     if problem:

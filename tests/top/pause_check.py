@@ -359,14 +359,15 @@ def client_reaction(check):
     it, or the case does not exercise it."""
     from tests.top.check import PAUSE_QUANTUM
 
-    settings = {c["port"]: (c["reaction_ns"] * 1000, c["return_ns"] * 1000)
+    settings = {c["port"]: (c["reaction_ns"] * 1000, c["return_ns"] * 1000, c.get("late_bytes", 0))
                 for c in check.meta["commands"] if c["op"] == "client_reaction"}
     lines = []
     for port in range(4):
-        reaction, back = settings.get(port, (0, 0))
+        reaction, back, late_bytes = settings.get(port, (0, 0, 0))
         ends = [(frame.t_last + BYTE, quanta(frame)) for frame in check.r.tx[port]
                 if frame.is_pause and frame.good and quanta(frame) is not None]
-        starts = sorted(check.r.rx[c["id"]].t_first - PHY_DELAY - (c["preamble"] + 1) * BYTE
+        frames = sorted((check.r.rx[c["id"]].t_first - PHY_DELAY - (c["preamble"] + 1) * BYTE,
+                         check.r.rx[c["id"]].t_last, len(c["data"]) // 2 + 4)
                         for c in check.meta["commands"]
                         if c["op"] == "frame" and c["port"] == port and c["id"] in check.r.rx
                         and check.r.rx[c["id"]].status == "sent")
@@ -381,7 +382,9 @@ def client_reaction(check):
             windows.append((end, stop, until))
         skid = late = 0
         latest = 0.0
-        for start in starts:
+        long_starts = []
+        lost = []
+        for start, last, length in frames:
             index = bisect.bisect_left(windows, (start - PIN_SLACK,)) - 1
             if index < 0:
                 continue
@@ -394,6 +397,11 @@ def client_reaction(check):
             elif reaction and start <= stop + PIN_SLACK and start < until - PIN_SLACK:
                 skid += 1
                 latest = max(latest, start - end)
+                if late_bytes and length >= late_bytes and start >= stop - 2 * PIN_SLACK:
+                    long_starts.append(start)
+                # The frame outlasts the pause, so the client never pauses.
+                if late_bytes and last > until:
+                    lost.append((end, windows[index], start, last, length))
         if not ends:
             continue
         lines.append(f"{NAMES[port]} client behind {len(ends)} PAUSE frames: reaction {reaction / 1e6:.3f} us, "
@@ -402,6 +410,27 @@ def client_reaction(check):
         if reaction and not skid:
             check.fail(f"{NAMES[port]}: no client frame began within the reaction of {reaction / 1e6:.3f} us "
                        f"after any of {len(ends)} PAUSE frames")
+        if late_bytes:
+            lines += lost_pauses(check, port, late_bytes, long_starts, lost)
+    return lines
+
+
+def lost_pauses(check, port, late_bytes, long_starts, lost):
+    """Report of a client that begins its long frames at the end of its
+    reaction, with every pause that such a frame outlasted."""
+    from tests.top.check import PAUSE_QUANTUM
+
+    lines = [f"{NAMES[port]} client began {len(long_starts)} frames of {late_bytes} bytes or more at the end of "
+             f"its reaction, and frames begun in the reaction outlasted {len(lost)} pauses"]
+    for end, (_, _, until), start, last, length in lost:
+        pause = next(frame for frame in check.r.tx[port] if frame.is_pause and frame.t_last + BYTE == end)
+        lines.append(f"{NAMES[port]} pause lost: PAUSE frame {pause.seq} of {quanta(pause)} quanta "
+                     f"({quanta(pause) * PAUSE_QUANTUM / 1e6:.2f} us) ended at {end / 1e6:.3f} us, a {length}-byte "
+                     f"client frame began {(start - end) / 1e6:.3f} us later and ran until {last / 1e6:.3f} us, "
+                     f"past the end of the pause at {until / 1e6:.3f} us")
+    if not long_starts:
+        check.fail(f"{NAMES[port]}: no client frame of {late_bytes} bytes or more began at the end of a reaction, "
+                   f"so the case does not exercise a pause lost to one")
     return lines
 
 

@@ -90,11 +90,14 @@ class Scenario:
     def osc_ppm(self, ppm):
         return self._add("osc_ppm", ppm=round(ppm * 100))
 
-    def client_reaction(self, port, reaction_ns, return_ns):
+    def client_reaction(self, port, reaction_ns, return_ns, late_bytes=0):
         """Make the client of a port keep starting frames for reaction_ns after
         the end of each PAUSE frame from the framer, and start again return_ns
-        after its quanta have run out."""
-        return self._add("client_reaction", port=port, reaction_ns=reaction_ns, return_ns=return_ns)
+        after its quanta have run out. With late_bytes, a frame of that many
+        bytes or more that comes up in the reaction waits for its last byte
+        time and begins then."""
+        return self._add("client_reaction", port=port, reaction_ns=reaction_ns, return_ns=return_ns,
+                         late_bytes=late_bytes)
 
     def phy_gate(self, port, on=True):
         """Make the PHY model of a port stop its RXC while its reset pin is low."""
@@ -296,7 +299,8 @@ class Scenario:
             elif op == "spi_period":
                 lines.append(f"spi_period {c['ns']}")
             elif op == "client_reaction":
-                lines.append(f"client_reaction {c['port']} {c['reaction_ns']} {c['return_ns']}")
+                lines.append(f"client_reaction {c['port']} {c['reaction_ns']} {c['return_ns']} "
+                             f"{c.get('late_bytes', 0)}")
             elif op == "phy_gate":
                 lines.append(f"phy_gate {c['port']} {int(c['on'])}")
             elif op == "tx_reset":

@@ -45,8 +45,8 @@ This matters only under Icarus.
 
 By default a client starts no new frame from the end of the framer's PAUSE
 frame at our pins until its quanta have run out, counted from that end.
-`client_reaction PORT REACTION_NS RETURN_NS` gives the client of a port a
-reaction instead:
+`client_reaction PORT REACTION_NS RETURN_NS LATE_BYTES` gives the client of a
+port a reaction instead:
 
 - it starts new frames until REACTION_NS after the end of the PAUSE frame,
   and finishes the frame in progress at that moment;
@@ -65,15 +65,27 @@ way. Because the timer runs from the reception, the pause ends at our pins
 the round trip after Q x 512 ns. The specification's law simulation returns
 the client 60 byte times after its quanta, the earliest return and the worst
 case for the WAN running dry, and the cases with the budgeted client take the
-same 480 ns so that they compare with it. With both figures at 0 (the
+same 480 ns so that they compare with it. With every figure at 0 (the
 default) the rule is that of a client that stops at once, and the cases
 without the command run exactly as before.
+
+With LATE_BYTES above 0 the client also begins its long frames as late as
+the reaction allows. When a frame of LATE_BYTES or more (FCS included) comes
+up in the reaction, the client sends the shorter frames queued behind it
+first, as long as the long frame can still start after them, and then starts
+the long frame within two byte times of the end of the reaction. This is the
+client of the lost pause (specification, PAUSE, Checks at the pins), and the
+checker feeds the model the frames of such a client in the order in which
+they began at the pins.
 
 In a case with the command, `pause_check.py` checks every frame start of
 every client against the rule. No frame may begin inside a pause, and some
 must begin within the reaction, or the case does not exercise it. The end of
 a PAUSE frame is taken one byte time after its last byte, with 16 ns of
-slack, because the PHY model sees it up to 14 ns later.
+slack, because the PHY model sees it up to 14 ns later. A client with
+LATE_BYTES must begin at least one long frame at the end of a reaction, and
+every pause that a frame begun in the reaction outlasted is reported with
+its PAUSE frame, quanta and times.
 
 ## Scenario commands
 
@@ -93,7 +105,7 @@ slack, because the PHY model sees it up to 14 ns later.
 | `wait_end ID KIND PORT TIMEOUT_US` | Return in the cycle in which a reset ends: kind 0 core, 1 tx, 2 the RX side of a port. |
 | `release_end ID PORT` | Free a held port in the cycle in which its RX side leaves reset. |
 | `phy_gate PORT ON` | RXC of the port follows its PHY reset pin. |
-| `client_reaction PORT REACTION_NS RETURN_NS` | Reaction and return of the client of a port to the framer's PAUSE frames, 0 and 0 by default (see above). |
+| `client_reaction PORT REACTION_NS RETURN_NS LATE_BYTES` | Reaction and return of the client of a port to the framer's PAUSE frames, and the length from which it begins frames at the end of its reaction, all 0 by default (see above). |
 | `flush ID` | Drop every queued frame that has not started. |
 | `clock_stop PORT`, `clock_start PORT` | Stop or restart a PHY RX clock. |
 | `osc_stop`, `osc_start` | Stop or restart the oscillator. |
