@@ -1777,3 +1777,50 @@ def budgeted_twin(name):
 
 
 LONG.update({twin_name(name, BUDGETED_CLIENT): budgeted_twin(name) for name in PAUSE_MIXES})
+
+
+# SHORT CASE OF THE LOST PAUSE
+
+# Specification, PAUSE, Checks at the pins: a client that keeps the reaction
+# budget can begin a 1,518-byte frame at the end of its reaction to a short
+# pause and send it past the end of that pause, and the next PAUSE frame then
+# waits behind a 2,000-byte ingress frame.
+LATE_CLIENT = BUDGETED_CLIENT + (1518,)
+
+# The first PAUSE frame of each channel is requested from idle and waits for
+# most of an ingress frame, so its pause is short (22 quanta) and ends with
+# the backlog near T. The 1,518-byte frame comes up in the reaction to it.
+# Ingress starts 13.5 to 16 us after egress for the lost pause to reach the
+# bound on the law of release 1.3; each channel takes its own offset in that span.
+LOST_PAUSE_LEAD = 44                                    # 64-byte frames ahead of the long one
+LOST_PAUSE_OFFSETS_NS = [14000, 14500, 15000, 15500]
+
+
+def case_lost_pause(variant, seed=39):
+    """64-byte egress with one 1,518-byte frame beside 2,000-byte ingress
+    at line rate on every channel, from a budgeted client that begins the
+    long frame at the end of its reaction to the first PAUSE frame. Every
+    egress frame keeps the bound for any egress frame, and no frame is
+    lost."""
+    bench = Bench("lost_pause", variant, seed, timeout_us=3000)
+    drifting_clocks(bench)
+    s = bench.s
+    for n in range(4):
+        s.client_reaction(n, *LATE_CLIENT)
+    standard(bench, [(0, True)] * 4, window=64)
+    s.notes["line_rate"] = {"wan_bar": None}
+    s.notes["latency_limit_us"] = {"egress": BURST_LATENCY[True], "size": 1518, "egress_any": BURST_LATENCY[True]}
+    for n in range(4):
+        for length in [64] * LOST_PAUSE_LEAD + [1518] + [64] * 60:
+            bench.egress(n, length - 4, tagged=False)
+    started = 0
+    for n, offset in enumerate(LOST_PAUSE_OFFSETS_NS):
+        s.wait_ns(offset - started)
+        started = offset
+        queue(bench, n, "ingress", 2000, 100)
+    s.barrier(idle_us=20)
+    s.read_counters()
+    return s
+
+
+NATIVE["lost_pause"] = SHORT["lost_pause"] = case_lost_pause
