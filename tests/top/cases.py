@@ -1790,8 +1790,8 @@ LATE_CLIENT = BUDGETED_CLIENT + (1518,)
 # The first PAUSE frame of each channel is requested from idle and waits for
 # most of an ingress frame, so its pause is short (22 quanta) and ends with
 # the backlog near T. The 1,518-byte frame comes up in the reaction to it.
-# Ingress starts 13.5 to 16 us after egress for the lost pause to reach the
-# bound on the law of release 1.3; each channel takes its own offset in that span.
+# Ingress that starts 14 to 16 us after egress makes the lost pause pass the
+# bound on the law of release 1.3, and each channel takes its own offset there.
 LOST_PAUSE_LEAD = 44                                    # 64-byte frames ahead of the long one
 LOST_PAUSE_OFFSETS_NS = [14000, 14500, 15000, 15500]
 

@@ -1,0 +1,167 @@
+# Lost pause at the pins
+
+The specification (PAUSE, Checks at the pins) lists one corner in which the
+egress bound fails with a client that keeps its reaction budget: the client
+begins a 1,518-byte frame at the end of its reaction to a short pause, the
+frame runs past the end of that pause, so the client never pauses, and the
+next PAUSE frame waits behind a 2,000-byte ingress frame. Until now only the
+long case `burst1518_react` had met it, once, on XPN at release 1.2
+(16.21 us), and not again at release 1.3. The short case `lost_pause` makes
+it on purpose.
+
+## Case
+
+Every channel carries our SCI and 2,000-byte ingress at line rate from a
+peer with SCI. Each client sends 44 frames of 64 bytes, one of 1,518 bytes
+and 60 more of 64 bytes, and reacts as budgeted (3.004 us, return 480 ns).
+The first request of each channel comes from idle, and its PAUSE frame waits
+for most of an ingress frame while the 64-byte frames grow the backlog, so
+its pause is 22 quanta and ends with the backlog near `T`. The 1,518-byte
+frame comes up in the reaction to that PAUSE frame.
+
+The client of the testbench sent its queue in order, so a long frame began
+in a reaction only where the queue happened to put it. `client_reaction`
+now takes a fourth figure, the length from which a frame is begun late. Such
+a frame, when it comes up in a reaction, lets the shorter frames behind it go
+first while the reaction leaves room for them, and then starts within two
+byte times of the end of the reaction (testbench README, Client reaction to
+PAUSE). The default of 0 leaves every other case as it was. The checker
+feeds the model the frames of that client in the order in which they began
+at the pins, so the PNs still match.
+
+The case checks the specification's bound for any egress frame (15.96 us
+with SCI) on every egress frame and names the worst one, the same bound on
+the 1,518-byte frames, no drop, and every client frame start against its
+reaction. A client with the late option must begin at least one long frame
+at the end of a reaction, or the case fails as not exercised. Every pause
+that a frame begun in the reaction outlasted is reported with its PAUSE
+frame and times.
+
+The ingress of channel `n` starts 14.0, 14.5, 15.0 and 15.5 us after the
+egress. That offset sets where the second PAUSE frame falls among the
+ingress frames. Scratch copies of the case with other offsets (same seed,
+STD, not committed) gave the largest egress latency of the channel as
+follows:
+
+| Ingress offset | Largest egress latency |
+|---|---|
+| 11.0 us | 15.16 us |
+| 12.0 us | 15.35 us |
+| 13.0 us | 15.63 us |
+| 13.5 us | 15.93 us |
+| 14.0 us | 16.12 to 16.19 us |
+| 14.5 us | 16.38 us |
+| 15.0 us | 16.40 to 16.44 us |
+| 15.5 us | 16.63 to 16.67 us |
+| 16.0 us | 16.91 us |
+| 16.5 to 18.0 us | 13.40 to 13.47 us |
+
+From 16.5 us on the first pause is still lost, but the client TX carries no
+ingress frame yet when the refresh is requested, so its PAUSE frame leaves at
+once (371.77 us on C0, during the long frame), the client pauses after the
+long frame, and the latency stays below 13.5 us. The span that fails thus
+begins between 13.5 and 14.0 us and ends between 16.0 and 16.5 us, and the
+committed offsets lie inside it.
+
+Before this we ran line-rate burst mixes with the late client (7 to 40
+frames of 64 bytes per 1,518-byte frame, 250 to 800 us of traffic). They
+lost one to eight pauses per channel, of 22 to 30 quanta, but the backlog at
+those PAUSE frames was lower, and the largest egress latency stayed at 13.7
+to 15.8 us, except once at 16.27 us, where the long frame had begun as the
+PAUSE frame ended. A lost pause reaches the bound only when its pause ends
+with the backlog near `T`.
+
+## Run on main
+
+`python3 -m tests.top.run --suite short --variant STD --case lost_pause` and
+the same for XPN, on 1519302 with this testbench, Verilator 5.046:
+
+```
+FAIL lost_pause STD (verilator): 877.9 us simulated in 12.3 s (71.5 us/s)
+    egress latency: 420 frames, max 16.67 us (64 byte frame), mean 7.57 us
+    PAUSE frames: C0 3 (22 to 33 quanta), C1 3 (22 to 34 quanta), C2 3 (22 to 34 quanta), C3 3 (22 to 35 quanta)
+    C3 pause lost: PAUSE frame 0 of 22 quanta (11.26 us) ended at 366.688 us, a 1518-byte client frame began 2.999 us later and ran until 381.888 us, past the end of the pause at 378.432 us
+    frames dropped per channel: egress 0 0 0 0, ingress 0 0 0 0
+    egress latency of a 64-byte frame reaches 16.67 us, above 15.96 us for any egress frame: input frame 445 of C3 at 390.120 us, W3 frame 60, 8 frames above the bound
+FAIL lost_pause XPN (verilator): 983.0 us simulated in 10.6 s (92.6 us/s)
+    egress latency: 420 frames, max 16.80 us (64 byte frame), mean 7.68 us
+    C3 pause lost: PAUSE frame 0 of 22 quanta (11.26 us) ended at 471.640 us, a 1518-byte client frame began 2.995 us later and ran until 486.837 us, past the end of the pause at 483.384 us
+    egress latency of a 64-byte frame reaches 16.80 us, above 15.96 us for any egress frame: input frame 437 of C3 at 495.068 us, W3 frame 60, 13 frames above the bound
+```
+
+Every channel lost its first pause of 22 quanta in both variants, and every
+channel went above the bound:
+
+| Channel | Largest egress latency, STD | XPN | Frames above 15.96 us, STD / XPN |
+|---|---|---|---|
+| 0 | 16.19 us | 16.29 us | 1 / 2 |
+| 1 | 16.38 us | 16.49 us | 2 / 3 |
+| 2 | 16.40 us | 16.77 us | 2 / 4 |
+| 3 | 16.67 us | 16.80 us | 3 / 4 |
+
+The 1,518-byte frames themselves left at 13.37 us (STD) and 13.48 us (XPN)
+at most, because each began before the backlog peaked, and no frame was
+lost. On C3 of STD the frames at the pins follow the trace of the
+specification:
+
+- the PAUSE frame of 22 quanta ended at 366.68 us, with the 64-byte frames
+  at about 12.4 us of latency;
+- the client sent two more 64-byte frames, then the 1,518-byte frame from
+  369.75 us, 2.999 us after the PAUSE frame, until 381.89 us, while the
+  pause ran out at 378.43 us;
+- the next PAUSE frame (35 quanta) could leave only after the ingress frame
+  in progress on C3 (370.84 to 386.83 us), and ended at 387.50 us;
+- the client sent 64-byte frames from 382.06 us until its reaction to it
+  ran out, and their latency rose by 0.26 us each, to 16.67 us for the one
+  that began at 390.12 us.
+
+## Release 1.2
+
+We checked out release 1.2 (d0d17f4) beside this tree, applied the changes
+of the testbench, its checker and the case to it, and ran the same two
+commands there. The RTL and the law were those of the release. The case
+fails there too, a little further above the bound:
+
+```
+FAIL lost_pause STD (verilator): 877.9 us simulated in 7.9 s (111.2 us/s)
+    egress latency of a 64-byte frame reaches 16.90 us, above 15.96 us for any egress frame: input frame 445 of C3 at 390.144 us, W3 frame 60, 11 frames above the bound
+FAIL lost_pause XPN (verilator): 983.0 us simulated in 12.3 s (79.8 us/s)
+    egress latency of a 64-byte frame reaches 17.15 us, above 15.96 us for any egress frame: input frame 437 of C3 at 495.068 us, W3 frame 60, 15 frames above the bound
+```
+
+| Channel | Largest egress latency, STD | XPN |
+|---|---|---|
+| 0 | 16.19 us | 16.29 us |
+| 1 | 16.55 us | 16.65 us |
+| 2 | 16.65 us | 17.02 us |
+| 3 | 16.90 us | 17.15 us |
+
+Every channel lost its first pause there as well, of 22 quanta, or 23 on
+C2 and C3 of XPN.
+
+## Limits of the case
+
+The case depends on the timing of the law. It needs the first pause of a
+channel to be short and to end with the backlog near `T`, and the second
+PAUSE frame to fall where the ingress offset puts it. A change of `T`, `R`,
+the request rule or the egress start that has nothing to do with the lost
+pause can move the span of offsets that fails, and the case may then pass
+without the corner being closed. It fails as not exercised only when no long
+frame begins at the end of a reaction. It does not fail when no pause is
+lost, because a law that closes the corner may well keep the pause, so the
+lost pauses are reported and must be read. The case has one seed and one set
+of offsets.
+
+## Other runs
+
+| Run | Result |
+|---|---|
+| `python3 -m tests.top.run --suite short --variant both --jobs 3` | 70 passed, 2 failed (`lost_pause` of both variants, as above) in 7 min 43 s |
+| `python3 -m pytest -q -m "not top" tests` | 439 passed, two of them new: a late client that never begins a long frame at the end of a reaction fails as not exercised, and the frames of a late client reach the model in the order in which they began |
+| `make lint` | 2 passed, 0 failed |
+
+## Not run
+
+The long suite was not run with the late client. The case was not run on
+the law change that is being built, so whether it passes there is not
+known. `make ci` fails at its short suite while the case fails.
