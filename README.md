@@ -424,7 +424,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 |---|---|---|
 | clk_tx margin at full size | every finished release 1.3 run meets clk_tx (136.2 to 148.5 MHz), the least margin on XPN seed 2 | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
 | egress latency after a lost pause, client that reacts as budgeted | `burst1518_react` XPN sends a 64-byte frame 16.21 us after its first byte, above the specification's 15.96 us for any egress frame; a frame of 1,518 bytes in the same place would see the same, so this misses the 16 us limit; a case worked by hand from the specification gives 16.38 us (2,048 byte times of WAN work ahead) | the budgeted client may begin a 1,518-byte frame in its 3.004 us reaction to a pause of 22 quanta and send it past the end of that pause, so it never pauses, and the next PAUSE frame waits behind a 2,000-byte ingress frame; a floor of 38 quanta on every pause closes it in the law simulation but costs up to 19 points of WAN rate, so it was not built. A law simulation with a client that starts its longest frame at the end of every reaction reached 16.14 us beside 2,000-byte ingress and 17.82 us beside 1,000-byte ingress on the release 1.2 law; a rule of three parts (credit for a pause only once the client RX is idle after the reaction, quanta that outlast the ingress frame behind the PAUSE frame, and a rare hold of a later release) kept every mix tried within 14.66 us at a cost of up to 4 points, and is the next change. It is not built, and R still follows the earlier start bound (specification, PAUSE, Checks at the pins; design review row L1; `runs/pause-law.md`, Lost pause and the pausemix gap) |
-| `lost_pause`, a failing short case | on 1519302 every channel of both variants loses its first pause of 22 quanta to a 1,518-byte frame that its budgeted client begins at the end of its reaction, and a 64-byte frame then leaves 16.67 us (STD) and 16.80 us (XPN) after its first byte, above the specification's 15.96 us for any egress frame, so `make ci` fails at its short suite | the lost pause of the row above, made on purpose; the case stays in as a listed miss until the law change lands (`runs/lost-pause.md`) |
+| `lost_pause`, a failing short case | on 1519302 and 3c645bf every channel of both variants loses its first pause of 22 quanta to a 1,518-byte frame that its budgeted client begins at the end of its reaction, and a 64-byte frame then leaves 16.67 us (STD) and 16.80 us (XPN) after its first byte, above the specification's 15.96 us for any egress frame, so `make ci` fails at its short suite | the lost pause of the row above, made on purpose; the case stays in as a listed miss until the law change lands (`runs/lost-pause.md`) |
 | egress latency behind a host frame, client that reacts as budgeted | fixed in the RTL of 5fca7d5: `host_rate_react` reaches 14.75 us (STD) and 14.76 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.0 to 90.3%, `mix64_1518_nosci` 94.2 to 94.8%, `mix64_2000` 71.8 to 81.8%, `mix64_2000_nosci` 92.5 to 92.6%, `pausemix` 86.2 to 95.4%, `pausemix_stag` 85.0 to 95.4%, `pausemix_nosci` 94.3 to 94.8%, `burst1518` 93.0 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
 | WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 84.4 to 90.1%, `pausemix_react` 81.2 to 92.8%, `pausemix_stag_react` 84.3 to 91.4%, `pausemix_nosci_react` 96.7 to 99.8% (STD fails, XPN passes), `burst1518_react` 81.8 to 91.2%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.9 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |

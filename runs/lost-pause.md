@@ -74,7 +74,9 @@ with the backlog near `T`.
 ## Run on main
 
 `python3 -m tests.top.run --suite short --variant STD --case lost_pause` and
-the same for XPN, on 1519302 with this testbench, Verilator 5.046:
+the same for XPN, on 1519302 with this testbench, Verilator 5.046. The case
+gave the same figures again on main at 3c645bf, whose RTL adds the copies
+of the data path reset:
 
 ```
 FAIL lost_pause STD (verilator): 877.9 us simulated in 12.3 s (71.5 us/s)
@@ -156,7 +158,7 @@ of offsets.
 
 | Run | Result |
 |---|---|
-| `python3 -m tests.top.run --suite short --variant both --jobs 3` | 70 passed, 2 failed (`lost_pause` of both variants, as above) in 7 min 43 s |
+| `python3 -m tests.top.run --suite short --variant both --jobs 3` | 70 passed, 2 failed (`lost_pause` of both variants, as above) in 7 min 43 s on 1519302 and 7 min 57 s on 3c645bf |
 | `python3 -m pytest -q -m "not top" tests` | 439 passed, two of them new: a late client that never begins a long frame at the end of a reaction fails as not exercised, and the frames of a late client reach the model in the order in which they began |
 | `make lint` | 2 passed, 0 failed |
 
