@@ -665,11 +665,13 @@ Law
   still arriving at the sample was begun in the reaction and may outlast the
   pause, so ``rem`` is 0 until that frame ends, and a request then also
   waits until the client TX has at most 19 words of frames ahead of the
-  PAUSE frame (64 byte times with FCS and gap).
+  PAUSE frame (64 byte times with FCS and gap). A frame that the guard
+  holds is not ahead.
 * **Cover and reach.** At a request the released words are split at the
   frame released last. While the MAC TX is in an older frame, or the last
   frame was released so shortly before the request that it is still held,
-  the PAUSE frame goes ahead of it and it is *behind*. The cover ``C`` is the
+  or the guard holds it, the PAUSE frame goes ahead of it and it is
+  *behind*. The cover ``C`` is the
   wire time of the frame behind, if it is shorter than 476 byte times the
   wire time of the next frame too, taken as the words of frames that wait
   for their verdict, or on a busy MAC TX at least the longer of the last two
@@ -682,7 +684,10 @@ Law
   PAUSE frame that would end on the client TX later than ``64 Q + r`` byte
   times after the PAUSE frame is kept from the MAC TX until the sample.
   Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
-  undercuts. The hold is not counted in the lag.
+  undercuts. The hold is not counted in the lag. A request ends the hold,
+  and its own hold keeps the frame behind until the port has taken the
+  request, so a refresh requested at the sample goes ahead of the held
+  frame.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -801,7 +806,9 @@ Derivation
   a frame, because the reaction ends at 376 after our PAUSE frame. The next
   PAUSE frame waits for the frames behind ours on the client TX, whose wire
   time from the end of our PAUSE frame is at most ``C`` until the sample, and
-  the guard keeps any later frame from passing ``64 Q + r``. The refresh
+  the guard keeps any later frame from passing ``64 Q + r``. A frame that
+  the guard holds stays behind the refresh, because it is not ahead of it
+  at the sample and the refresh's own hold follows the guard's. The refresh
   then ends by ``C + 94`` (request delay and PAUSE frame), and
   ``64 Q >= C - r`` gives it ``64 Q + 60 - (C + 94) >= -r - 34`` byte times
   before the lost pause runs out at the client. With ``r`` at its floor of

@@ -1093,7 +1093,12 @@ for the first four samples of the released words that contain it, so a
 request that sees it as held is decided at most 12 cycles after the publish
 and its hold reaches the FIFO by the first cycle in which the frame could be
 shown. The guard raises ``publish_hold`` two cycles after a publish that
-would pass its allowance and keeps it until the client RX sample. The lag counts follow a publish four
+would pass its allowance and keeps it until the client RX sample. While it
+holds a frame, that frame is behind for the words ahead and the cover, so a
+refresh after a lost pause is decided one cycle after the sample, ahead of
+it. A decision ends the guard's hold a cycle after its own hold has begun,
+so ``publish_hold`` does not fall between them (unit testbench, the
+lost pause with a frame held). The lag counts follow a publish four
 cycles later. After ``client_pause``, the first count stops falling once the read
 pointer (``hold_published`` less ``hold_released``) has stood still for
 ``HELD_CYCLES`` with words released, and falls again once it moves, both

@@ -315,13 +315,13 @@ module kd_pause_ctrl #(
 
   // FRAMES AROUND A PAUSE FRAME
   // The released words are split at the frame published last. While the MAC
-  // TX is in an older frame, or the last frame is too recent to be shown
-  // before a request holds it, the PAUSE frame goes ahead of that frame. The
-  // cover runs from the end of the PAUSE frame to the end of the frames
-  // behind it, past the client RX sample: that frame, then the written words
-  // of frames that wait for their verdict, or on a busy MAC TX at least the
-  // longer of the last two published, plus COVER_MARGIN. Each figure is kept
-  // in step with the wait above.
+  // TX is in an older frame, the last frame is too recent to be shown
+  // before a request holds it, or the guard holds it, the PAUSE frame goes
+  // ahead of that frame. The cover runs from the end of the PAUSE frame to
+  // the end of the frames behind it, past the client RX sample: that frame,
+  // then the written words of frames that wait for their verdict, or on a
+  // busy MAC TX at least the longer of the last two published, plus
+  // COVER_MARGIN. Each figure is kept in step with the wait above.
   localparam W_W = 14;                 // wire times, byte times
 
   // Word counts are capped at WIRE_CAP a cycle ahead, which covers a
@@ -356,6 +356,7 @@ module kd_pause_ctrl #(
   reg  [10:0]      unpublished_capped;
   reg  [HOLD_AW:0] front;              // words that the PAUSE frame waits for
   reg              behind;
+  reg              guard_hold;         // frames published since are held, see GUARD
   reg  [10:0]      front_words;
   reg              front_near;
   reg  [W_W-1:0]   known_wire;
@@ -410,8 +411,8 @@ module kd_pause_ctrl #(
       fresh     <= published_now || fresh_age < FRESH_CYCLES;
       older_low <= older_next[HOLD_AW+1];
 
-      front     <= !(in_older || fresh) ? released_e : older_low ? {(HOLD_AW+1){1'b0}} : older;
-      behind    <= in_older || fresh;
+      front     <= !(in_older || fresh || guard_hold) ? released_e : older_low ? {(HOLD_AW+1){1'b0}} : older;
+      behind    <= in_older || fresh || guard_hold;
       unpublished_d <= {{(HOLD_AW-10){1'b0}}, unpublished_capped};
 
       front_words <= (front > WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : front[10:0] + WAIT_TAIL[10:0];
@@ -768,7 +769,9 @@ module kd_pause_ctrl #(
   // from the MAC TX until the sample, so the refresh after a lost pause
   // never waits longer than its quanta allow. Until the quanta are known the
   // allowance is the cover, which 64 Q + reach never undercuts. A request
-  // that the port drops ends the guard.
+  // that the port drops ends the guard. A frame held at the sample counts as
+  // behind, so the refresh after a lost pause goes ahead of it, and the
+  // refresh request takes over the hold until the port has taken it.
   reg                  guard_on;
   reg                  guard_sent;
   reg  [W_W:0]         guard_elapsed;      // byte times since the PAUSE frame
@@ -779,7 +782,6 @@ module kd_pause_ctrl #(
   reg                  guard_step;
   reg  [W_W:0]         guard_start;
   reg  [W_W-1:0]       guard_wire;
-  reg                  guard_hold;
 
   wire [W_W:0] guard_seen = guard_elapsed + PUBLISH_DELAY;
   wire [W_W+1:0] guard_until = {1'b0, guard_start} + {2'b00, guard_wire};
@@ -821,6 +823,9 @@ module kd_pause_ctrl #(
         guard_on   <= 1'b0;
         guard_hold <= 1'b0;
       end else begin
+        // a decision's own hold has begun, so the earlier frame is behind it
+        if (stage[0])
+          guard_hold <= 1'b0;
         if (pause_sent)
           guard_sent <= 1'b1;
         if (guard_step && guard_start < LOST_DETECT) begin

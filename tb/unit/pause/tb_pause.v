@@ -377,6 +377,7 @@ module tb_pause;
   integer start;
   integer i;
   integer lag_then;
+  integer hold_gaps;
 
   task frame_end;
     begin
@@ -741,6 +742,35 @@ module tb_pause;
     check("held until the sample", publish_hold);
     wait_cycles(20);
     check("released after the sample", !publish_hold && !dut.guard_on);
+    hold_released = 13'd0;
+
+    // A pause lost with a frame held by the guard: the held frame counts as
+    // behind, so the refresh is requested at the sample and goes ahead of
+    // it, and the hold never lapses until the port has taken the refresh.
+    wait_cycles(20000);
+    start = requests;
+    buffer_words = 13'd850;
+    buffer_frames = 8'd1;
+    wait (pause_sent === 1'b1);
+    client_rx_open = 1'b1;
+    wait_cycles(40);
+    publish(1000);
+    wait_cycles(10);
+    check("a long frame behind a pause that may be lost is held", publish_hold && dut.guard_hold);
+    hold_gaps = 0;
+    for (i = 0; i < DETECT + 300 && pause_sent !== 1'b1; i = i + 1) begin
+      if (!publish_hold && !(dut.pending && !pause_busy && dut.stage == 0 && !pause_req))
+        hold_gaps = hold_gaps + 1;
+      wait_cycles(1);
+    end
+    check("the refresh after the lost pause is requested at the sample", requests == start + 2);
+    check("the held frame is behind the refresh", dut.cover_taken >= 2 * 1000 + 22);
+    check("the hold lasts until the port has taken the refresh", hold_gaps == 0 && pause_sent === 1'b1);
+    wait_cycles(5);
+    check("the held frame follows the refresh", !publish_hold && !dut.guard_hold);
+    client_rx_open = 1'b0;
+    buffer_words = 13'd0;
+    buffer_frames = 8'd0;
     hold_released = 13'd0;
 
     // a held client TX counts as lag once the client has sent a PAUSE frame
