@@ -412,7 +412,11 @@ A row marked planned has no test yet.
        client that begins a long frame in every reaction stays within
        14.66 us. The lane count of ``B`` is a signed count, so ``B`` no
        longer falls short by up to 72 byte times. The rule costs WAN rate
-       beside 2,000-byte ingress (PAUSE law record).
+       beside 2,000-byte ingress (PAUSE law record). A frame that the guard
+       holds counts as behind, so the refresh leaves at the sample ahead of
+       it, which the short case ``lost_pause`` needed (13.47 us STD,
+       14.32 us XPN, from 16.68 and 16.54 us, PAUSE law record, Lost pause
+       with a frame held by the guard).
      - long case ``burst1518_react`` with the bound for any egress frame;
        short case ``lost_pause``; unit testbench of the PAUSE law (the
        sample, the credit, the late refresh, the cover and the guard);

@@ -117,6 +117,34 @@ specification:
   ran out, and their latency rose by 0.26 us each, to 16.67 us for the one
   that began at 390.12 us.
 
+## With the lost pause rule
+
+On 0baf260, with the lost pause rule built, the case still failed. The first
+pause of each channel grew to 25 to 28 quanta and was still lost, and the
+egress latency reached 16.68 us (STD, 9 frames above the bound) and 16.54 us
+(XPN, 6 frames). The guard held the ingress frame behind the lost PAUSE
+frame, but the RTL counted that frame as ahead of the refresh, so the
+refresh missed the client RX sample and waited behind it (PAUSE law record,
+Lost pause with a frame held by the guard). With the fix of 39c0114 the
+refresh leaves at the sample, ahead of the held frame, and the case passes:
+
+```
+PASS lost_pause STD (verilator): 879.0 us simulated in 7.9 s (111.9 us/s)
+    egress latency: 420 frames, max 13.47 us (64 byte frame), mean 6.78 us
+    PAUSE frames: C0 4 (28 to 36 quanta), C1 4 (27 to 36 quanta), C2 4 (26 to 36 quanta), C3 5 (25 to 34 quanta)
+PASS lost_pause XPN (verilator): 986.5 us simulated in 9.4 s (104.9 us/s)
+    egress latency: 420 frames, max 14.32 us (64 byte frame), mean 6.96 us
+```
+
+| Variant | 0baf260 | 39c0114 |
+|---|---|---|
+| STD | 16.68 us, fail | 13.47 us, pass |
+| XPN | 16.54 us, fail | 14.32 us, pass |
+
+Every channel still loses its first pause, as the case reports, so the case
+still meets the corner that it was written for. The scratch table of
+ingress offsets above was not run again.
+
 ## Release 1.2
 
 We checked out release 1.2 (d0d17f4) beside this tree, applied the changes
@@ -164,6 +192,6 @@ of offsets.
 
 ## Not run
 
-The long suite was not run with the late client. The case was not run on
-the law change that is being built, so whether it passes there is not
-known. `make ci` fails at its short suite while the case fails.
+The long suite was not run with the late client. The case has been run
+with the lost pause rule on 0baf260 and 39c0114 only, with its one seed and
+set of offsets.

@@ -1632,3 +1632,120 @@ specification), full-size place and route, the four-state run, coverage, the
 netlist smoke test, the shell check, the fault table, and the long cases on
 94ee061 alone. No assertion checks the window in which a publish counts as
 held; it rests on the cycle count in the units note.
+
+## Lost pause with a frame held by the guard
+
+The short case `lost_pause` failed on main (0baf260) with the rule built, on
+every channel of both variants. Its egress latency reached 16.68 us (STD) and
+16.54 us (XPN) against the bound of 15.96 us for any egress frame. The fix is
+in the RTL alone. The law simulation, the quanta and every constant are
+unchanged.
+
+### Cause
+
+We traced C0 of `lost_pause` STD with `$display` at each request, quanta,
+PAUSE frame sent, client RX sample and guard hold in `kd_pause_ctrl` (a
+scratch copy, not committed, fields shortened here):
+
+```
+DBGREQ 366020000 B 1652 pred 1687 slack -25 cover 1694 front 0 behind 0 unpub 818 released 0 written 819
+DBGQ 366062000 quanta 28 floor 28 qb 23 loss 28 reach -85
+DBGSENT 366724000 B 1682 pred 1717
+DBGGUARD 369102000
+DBGSAMPLE 370532000 open 1 B 1750 pred 2546
+DBGLOSTEND 381987000 B 1708 pred 1969 near 0 front 293
+DBGREQ 381997000 B 1708 pred 1967 slack -305 cover 2068 front 293
+DBGSENT 387405000 B 2050 pred 2724
+```
+
+The first request comes from an idle client TX while 819 words of the next
+ingress frame wait for their verdict, so the cover is 1,694 byte times and
+the pause 28 quanta. That frame is released 2.4 us after our PAUSE frame and
+would end past `64 Q + r`, so the guard holds it, as the rule intends. At the
+sample the client is inside its 1,518-byte frame, so the pause is lost, the
+credit is zero and `B + G W` is far above `T`. The refresh must still wait
+until at most 19 words are ahead, and the RTL counted the released words,
+which include the frame that the guard holds. The test failed, the guard
+ended at the sample, the held 2,000-byte frame went to the MAC TX, and the
+refresh left only after the client's long frame and most of that ingress
+frame, 20.7 us after the lost PAUSE frame. The client then sent 64-byte
+frames at line rate for another 3 us.
+
+The law simulation does what the rule says. A frame that the guard holds is
+not yet visible to the MAC TX, so the refresh at the sample goes ahead of it.
+A scratch driver of `scripts/budget.py` ran the case's egress sequence beside
+2,000-byte ingress with SCI, ingress offsets of 13.5 to 16.0 us and four slot
+offsets, with a client that begins a 1,518-byte frame (or one sized to its
+pause) at its last start in every reaction. It stayed within 14.09 us. The
+RTL therefore differed from the rule. The case, its client and its bound
+follow the specification.
+
+A second difference showed once the first was fixed. A request during the
+guard did not end the guard's hold, so each refresh kept the frame held
+while the samples kept finding the same long client frame. On that scratch
+build the case passed at 13.47 us, but the ingress frame waited 15 us, W0
+fell from 93.4% to 65.3% and the lag raised the quanta to 112. In the
+simulation a new request replaces the guard, and the held frame follows the
+refresh.
+
+### Fix
+
+- A frame that the guard holds counts as behind the PAUSE frame, both for
+  the words ahead of a refresh and for the cover.
+- A request ends the guard's hold one cycle after its own `publish_hold`
+  has begun. Taken in the cycle of the request, the clear put the request
+  compare in front of the reset of `guard_hold`, and seed 2 reached only
+  123.44 MHz out of context. The clear now comes from the first pipeline
+  stage.
+- The specification says so in the lost pause, cover and guard items of the
+  law and in the lost pause derivation, and the units note gives the cycles.
+
+The unit bench adds a lost pause with a frame held by the guard (5 checks,
+78 in all). A copy that leaves the held frame ahead fails 3 of them, and a
+copy that never ends the hold at a request fails 1.
+
+| Run | Before (0baf260) | After (39c0114) |
+|---|---|---|
+| `lost_pause` STD, egress latency | 16.68 us, 9 frames above 15.96 us, fail | 13.47 us, pass |
+| `lost_pause` XPN, egress latency | 16.54 us, 6 frames above 15.96 us, fail | 14.32 us, pass |
+| `lost_pause` STD, ingress latency | 19.48 us | 19.89 us |
+| `lost_pause` STD, W0 to W3 | 93.4, 93.4, 93.5, 82.6% | 89.9, 89.8, 89.8, 82.6% |
+
+Every channel still loses its first pause (25 to 28 quanta STD, 24 to 27
+XPN), and each refresh now leaves at the sample with 34 to 36 quanta.
+
+### Long cases and other runs
+
+`python3 -m tests.top.run --suite long --variant both --case burst1518_react
+--case mix64_2000_react --case mix64_2000_nosci_react --case pausemix_react
+--jobs 4` on 39c0114 gave every figure of the rule column above again, to
+the digit. No frame was dropped, and the only faults are the WAN bars that
+already failed there, so the fix changed no PAUSE frame that mattered to
+these runs.
+
+| Case | WAN TX busy, before, STD / XPN | After, STD / XPN | Egress latency, before | After |
+|---|---|---|---|---|
+| `burst1518_react` | 84.5 to 89.3 / 84.5 to 89.3 | 84.5 to 89.3 / 84.5 to 89.3 | 14.02 / 13.84 us | 14.02 / 13.84 us |
+| `mix64_2000_react` | 73.8 to 77.9 / 76.0 to 82.3 | 73.8 to 77.9 / 76.0 to 82.3 | 13.73 / 14.30 us | 13.73 / 14.30 us |
+| `mix64_2000_nosci_react` | 93.3 to 94.5 / 93.0 to 94.3 | 93.3 to 94.5 / 93.0 to 94.3 | 13.76 / 13.80 us | 13.76 / 13.80 us |
+| `pausemix_react` | 81.1 to 89.1 / 81.0 to 89.1 | 81.1 to 89.1 / 81.0 to 89.1 | 13.92 / 13.93 us | 13.92 / 13.93 us |
+
+The before column is the run of the copy of 05ef900 above. These four cases
+were not run again on 0baf260 itself.
+
+| Run | Result |
+|---|---|
+| `make lint` on 39c0114 | 2 passed, 0 failed |
+| `make unit-pause` on 39c0114 | 78 passed, 0 failed |
+| `make budget` on 39c0114 | 234 passed, 0 failed |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3, as above, on 39c0114 | 131.9, 128.9, 139.0 MHz; 873 LUT4, 647 CCU2C, 1,256 FF, 1 MULT18X18D |
+| the same with the clear taken in the cycle of the request (scratch) | 135.5, 123.4 (fail), 136.9 MHz |
+
+Not run: the rest of the long suite, full-size place and route and the
+netlist simulation. One gap is left open. If a second frame is released
+while the guard holds one, the words of the first count as ahead of the
+refresh again, so the refresh after a lost pause may wait for it. Beside
+2,000-byte ingress a second release within the 476 byte times of the guard
+cannot happen, but no case or unit check covers shorter ingress frames here.
+The controller stays near 130 MHz out of context, below the margin of a
+third over 125 MHz that the other units keep.
