@@ -1668,8 +1668,9 @@ until at most 19 words are ahead, and the RTL counted the released words,
 which include the frame that the guard holds. The test failed, the guard
 ended at the sample, the held 2,000-byte frame went to the MAC TX, and the
 refresh left only after the client's long frame and most of that ingress
-frame, 20.7 us after the lost PAUSE frame. The client then sent 64-byte
-frames at line rate for another 3 us.
+frame, 20.7 us after the lost PAUSE frame. The client sent 64-byte frames
+at line rate from the end of its long frame until its reaction to that
+refresh ran out, 8.5 us in all.
 
 The law simulation does what the rule says. A frame that the guard holds is
 not yet visible to the MAC TX, so the refresh at the sample goes ahead of it.
@@ -1712,7 +1713,8 @@ copy that never ends the hold at a request fails 1.
 | `lost_pause` STD, W0 to W3 | 93.4, 93.4, 93.5, 82.6% | 89.9, 89.8, 89.8, 82.6% |
 
 Every channel still loses its first pause (25 to 28 quanta STD, 24 to 27
-XPN), and each refresh now leaves at the sample with 34 to 36 quanta.
+XPN). On C0 of STD the refresh now leaves 0.71 us after the sample with 36
+quanta, ahead of the held frame.
 
 ### Long cases and other runs
 
@@ -1738,6 +1740,8 @@ were not run again on 0baf260 itself.
 | `make lint` on 39c0114 | 2 passed, 0 failed |
 | `make unit-pause` on 39c0114 | 78 passed, 0 failed |
 | `make budget` on 39c0114 | 234 passed, 0 failed |
+| `python3 -m tests.top.run --suite short --variant both --jobs 5` on 39c0114 | 72 passed, 0 failed (`lost_pause` of both variants among them) |
+| `python3 -m pytest -q -m "not top" tests` on 39c0114 | 441 passed |
 | `kd_pause_ctrl` out of context, seeds 1, 2, 3, as above, on 39c0114 | 131.9, 128.9, 139.0 MHz; 873 LUT4, 647 CCU2C, 1,256 FF, 1 MULT18X18D |
 | the same with the clear taken in the cycle of the request (scratch) | 135.5, 123.4 (fail), 136.9 MHz |
 
