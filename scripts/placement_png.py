@@ -9,6 +9,10 @@ import zlib
 
 # Colour by kd_top instance, the same grouping as the floorplan regions.
 OWNERS = [
+    ("client[0].pause.", (40, 190, 200)),
+    ("client[1].pause.", (40, 190, 200)),
+    ("client[2].pause.", (40, 190, 200)),
+    ("client[3].pause.", (40, 190, 200)),
     ("client[", (40, 110, 220)),
     ("wan[", (220, 60, 60)),
     ("egress_lane", (250, 170, 30)),

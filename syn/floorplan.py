@@ -6,6 +6,7 @@ import os
 # did not route while the two shared four columns there.
 REGIONS = {
     "client":  (2, 2, 26, 93),     # left strip, client ports and buffers
+    "pause":   (23, 2, 42, 93),    # PAUSE controllers, beside the client strip
     "wan":     (104, 2, 124, 93),  # right strip, WAN ports and host frame path
     "top":     (40, 2, 86, 9),     # host and MDIO
     "egress":  (23, 2, 103, 47),   # upper half, EBR rows 22 and 46
@@ -41,7 +42,12 @@ PLACEABLE = {
 CAPACITY_BEL = {"lut": "TRELLIS_COMB", "ff": "TRELLIS_FF", "ebr": "DP16KD", "dsp": "MULT18X18D"}
 
 
+# The PAUSE controllers outgrew the client strip with the lost pause rule, so
+# they take a band of their own that overlaps the lanes' first columns.
 def owner_of(name):
+    parts = name.split(".")
+    if len(parts) > 2 and parts[0].startswith("client[") and parts[1] == "pause":
+        return "pause"
     instance = name.split(".", 1)[0] if "." in name else ""
     for prefix, region in OWNERS:
         if instance == prefix or (prefix.endswith("[") and instance.startswith(prefix)):
