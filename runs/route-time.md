@@ -1,0 +1,56 @@
+# Routing time and the data path reset
+
+Since the host frame path, router1 took 1,250 to 4,464 s per run in the
+release runs of 5fca7d5, and XPN seed 1 was stopped after 4,577 s with 35,379
+arcs still to route. The time did not fall evenly. In stretches of a few
+thousand arcs the router spent 30 to 430 s per thousand arcs, against 1 to 5 s
+elsewhere:
+
+```
+Info:     300000 |    60646     235554 |  510   490 |     90084|     351.30    1698.05|   STD seed 1
+Info:     301000 |    61160     236040 |  514   486 |     90023|     339.27    2037.32|
+Info:     606000 |   176729     422463 |  454   546 |     51945|     429.69    4206.99|   XPN seed 1
+```
+
+## Cause
+
+We placed and routed the XPN netlist of 5fca7d5 again on seed 1 with
+`--debug-router`, timing each arc from the router's log, and stopped it
+after about 3,600 s of routing. Of the 1,943 s spent in arcs that took
+longer than 0.5 s, 1,819 s went to 1,134 arcs of one net, `path_rst`. The
+next net took 18 s.
+
+`path_rst` was one flop in `kd_reset` that drove 4,782 sinks across the
+whole die: about 700 in each client port and its PAUSE controller, about 240
+in each WAN port with its host RX path, 298 in the host frame slave, and the
+lanes and register slices. Router1 routes each arc of a net from every wire
+the net already holds, so an arc of this net searched from a tree spanning
+the die, and every rip-up in a congested corner rerouted some of its arcs.
+The host frame path added sinks at the far right edge, which is where the
+stretches began.
+
+## Fix
+
+`path_rst` is now one register for each region it resets (client ports 0 to
+3, WAN ports 0 to 3, egress lane, ingress lane, host frame slave). Each copy
+is a `kd_reset_copy` with its own hierarchy level, because Yosys merges equal
+flops even with a `keep` attribute, and each copy has the same input, so
+every unit leaves reset in the same cycle as before. The short suite passed
+on both variants (70 cases).
+
+## Runs
+
+Seed 1 of 5993662 (5fca7d5 with the reset copies and no other RTL change),
+`make release-std-s1 release-xpn-s1 release-shell-s1`, beside other runs:
+
+| Run | Router1 | clk_core | clk_tx | Crossings | Shell check |
+|---|---|---|---|---|---|
+| STD seed 1, 5fca7d5 | 3,976 s | 108.57 MHz | | 1,268 passed | |
+| XPN seed 1, 5fca7d5 | stopped after 4,577 s, 35,379 arcs left | | | | |
+| STD seed 1, 5993662 | 1,048 s | 105.95 MHz | 144.72 MHz | 1,268 passed | 112,268 passed, 0 failed |
+| XPN seed 1, 5993662 | 3,477 s | 106.56 MHz | 150.83 MHz | 1,268 passed | |
+
+Every clock and hold is met on both runs. XPN still routes in about 58
+minutes. Its remaining congestion sits where the egress lane meets the WAN
+strip, as in the full-size run record, and was not traced further. The
+other seeds were not run on 5993662.
