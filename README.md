@@ -446,11 +446,11 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| shell check | fails on seeds 2 to 4 of release 1.3 with 1,160 cells each: every region holds the same number of shell cells in both images and the I/O and clock sites are the same, but cells of the PAUSE controllers carry other names in the STD and XPN netlists (for example `client[0].pause.flushed_in_..._CCU2C_COUT` only in STD), so they cannot be paired; the check also leaves out `host_frames`, the host frame path's register slave, because its name is not in the list of shell instances of `scripts/check_shell.py` | Yosys names these cells according to what else it has read, so the two netlists of one `kd_pause_ctrl` differ by name; not fixed; adding `host_frames` to the list is a one-line change made after the release run began and not in the release (`runs/host-frames.md`) |
+| shell check | fixed after release 1.3: it failed on seeds 2 to 4 of the release with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames`; a cell found in one image only is now matched by count within its module instance, type and region, and `host_frames` is compared; the release 1.3 runs of seeds 2 to 4 then pass (112,238 checks each) | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
 | host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| routing time since the host frame path | with the one register slave in the top strip (5d35656) seed 1 routed in 3,709 s (STD) and 4,131 s (XPN), two to four times as long as at release 1.2, and the trials that were stopped early looked stalled; in the release run (slave in the WAN strip from column 104) place and route took 40 to 94 minutes per run, and XPN seed 1 had not finished after 4,577 s of routing when it was stopped | not traced; a router2 congestion map of one stopped run lists lane nets (GHASH, AES, realigner) as the most overused, none of the host frame path (`runs/host-frames.md`) |
+| routing time | fixed after release 1.3 for the most part: router1 spent most of its time on arcs of `path_rst`, one flop that drove 4,782 sinks across the die; with one register for each region, seed 1 of 5993662 routed in 1,048 s (STD, 3,976 s before) and 3,477 s (XPN, stopped after 4,577 s before) with every clock met | XPN still routes in about 58 minutes; its remaining congestion where the egress lane meets the WAN strip was not traced (`runs/route-time.md`) |
 | head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
 | CI time on an idle machine | not measured since the host frame path; 19.4 minutes at 4264c37 and 29.8 minutes at 243dfb9 on a loaded machine | every CI run of this release shared the machine with full-size place and route |
 | XPN routing time | 80 to 94 minutes of place and route per finished seed at release 1.3, beside the long suite (release 1.2: 1,652 to 2,076 s of routing) | the egress realigner packs against the WAN strip, and the host frame path added routing that was not traced (`runs/pnr-full.md`) |
