@@ -676,10 +676,10 @@ Law
   wire time of the next frame too, taken as the words of frames that wait
   for their verdict, or on a busy MAC TX at least the longer of the last two
   released frames, plus 48, and at least 486 byte times (the sample and the
-  request delay). The reach is ``r = max(-85, 84 / e x S - 484)``, where
+  request delay). The reach is ``r = max(-85, 84 / e x S - 494)``, where
   ``S = T - (B + G W_ahead)`` is the slack left by the frames ahead of the
-  PAUSE frame alone and 484 is our PAUSE frame twice and the client's
-  reaction less its return.
+  PAUSE frame alone and 494 is the request delay, our PAUSE frame twice and
+  the client's reaction less its return.
 * **Guard.** From a request until the sample, a frame released behind the
   PAUSE frame that would end on the client TX later than ``64 Q + r`` byte
   times after the PAUSE frame is kept from the MAC TX until the sample.
@@ -698,9 +698,11 @@ the extension spaces our PAUSE frames until the free time of the ingress has
 worked it off, instead of spending that free time on PAUSE frames. 160 core
 cycles exceed every stop of a working MAC TX with words released: one of our
 PAUSE frames (63 cycles), the gap, and the hold and crossing of the frame
-released behind it. A pause of the client TX longer than four 2,000-byte
-frames fills the hold buffer (999 words each against 3,016), and every later
-ingress frame is then counted as InPktsOverrun.
+released behind it. The guard of the lost pause rule stops it for longer, up
+to the client RX sample (357 cycles), so the 160 cycles are counted again
+from the end of each guard hold. A pause of the client TX longer than four
+2,000-byte frames fills the hold buffer (999 words each against 3,016), and
+every later ingress frame is then counted as InPktsOverrun.
 
 The PAUSE frame waits for the data frame in progress on the client TX, and
 ``B`` grows meanwhile, so ``G W`` in both the request and the quanta makes
@@ -815,9 +817,9 @@ Derivation
   -85 that is at least 51, so the client is paused again before it can
   begin a frame. A larger ``r`` lets the lost pause run out first, by at most
   ``r + 34`` byte times. Until the refresh's reaction ends 376 later the
-  client adds at most ``e (floor((r + 410) / 84) + 1)`` to ``B``, which ``r``
-  keeps within the slack ``S``. Either way ``B`` at the stop stays within the
-  bound of the threshold.
+  client adds at most ``e (floor((r + 410) / 84) + 1)`` to ``B``, no more
+  than ``e (r + 494) / 84``, which ``r`` keeps within the slack ``S``.
+  Either way ``B`` at the stop stays within the bound of the threshold.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -1399,7 +1401,7 @@ Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE sha
 64 / no SCI / no SCI / 1,518                         13.98 us 99.9%    1.34%       14.22 us        3197       0
 2,000 / no SCI / no SCI / 2,000                      8.90 us  99.5%    0.16%       18.35 us        4195       0
 64 / SCI / SCI / 2,000                               13.83 us 72.2%    1.55%       19.17 us        4281       0
-64 / no SCI / SCI / 2,000                            12.36 us 98.2%    1.34%       18.14 us        4161       0
+64 / no SCI / SCI / 2,000                            12.36 us 98.3%    1.34%       18.14 us        4161       0
 64 / SCI / SCI / 1,518                               12.04 us 98.2%    1.81%       14.30 us        3190       0
 64 / SCI / SCI / 64                                  14.21 us 100.0%   2.12%       2.74 us         237        0
 1,518 / SCI / SCI / 1,518                            8.27 us  99.9%    0.41%       14.29 us        3189       0

@@ -21,7 +21,7 @@ module kd_pause_ctrl #(
   parameter HELD_CYCLES      = 160,    // unread released words that mark the client TX held
   parameter LOST_DETECT      = 476,    // client RX sampled after a PAUSE frame, byte times
   parameter DETECT_CYCLES    = 357,    // the same in core cycles
-  parameter LOST_REACH       = 484,    // a refresh's PAUSE frame, reaction less return, PAUSE frame
+  parameter LOST_REACH       = 494,    // request delay, two PAUSE frames, reaction less return
   parameter LATE_WORDS       = 19,     // words ahead that a refresh after a lost pause may wait for
   parameter COVER_MARGIN     = 48,     // added to the frame predicted behind a PAUSE frame
   parameter FRESH_CYCLES     = 3,      // a frame published this recently is still held
@@ -510,6 +510,8 @@ module kd_pause_ctrl #(
   // hold anyway, so they add nothing, which also keeps the count within the
   // hold buffer's work. HELD_CYCLES exceeds every stop of a working MAC TX:
   // one of our PAUSE frames, the gap and the hold of the frame behind it.
+  // The guard's hold lasts up to the client RX sample, so the count restarts
+  // while it holds.
   reg  [HOLD_AW:0] read_now;
   reg  [HOLD_AW:0] read_seen;
   reg              none_released;
@@ -531,7 +533,8 @@ module kd_pause_ctrl #(
       read_now      <= published_in - released_in;
       read_seen     <= read_now;
       none_released <= released_in == 0;
-      stall         <= (read_moved || none_released) ? 8'd0 : (stall == 8'hFF) ? stall : stall + 8'd1;
+      stall         <= (read_moved || none_released || guard_hold) ? 8'd0 :
+                       (stall == 8'hFF) ? stall : stall + 8'd1;
       if (client_pause)
         armed <= 1'b1;
       else if (held && read_moved)

@@ -608,10 +608,12 @@ class Budget:
 
         # Lost pause. The client RX is sampled once the reaction after our
         # PAUSE frame has run out. A refresh must then leave behind the frame
-        # that follows that PAUSE frame and reach the client, our PAUSE frame
-        # and the client's reaction less its return after it.
+        # that follows that PAUSE frame and reach the client, the request
+        # delay and our PAUSE frame after it. The client's reaction less its
+        # return follows, and one more PAUSE frame's time for the frame that
+        # the client can begin in any part of a period.
         self.lost_detect = self.stop + self.pause_frame + v["lost_detect_margin"]
-        self.lost_reach = 2 * self.pause_frame + self.stop - v["client_return"]
+        self.lost_reach = 2 * self.pause_frame + self.stop - v["client_return"] + v["request_delay"]
 
     def pause_tables(self):
         v = self.v

@@ -124,7 +124,7 @@ module tb_pause;
   endfunction
 
   // Quanta that let a refresh after a lost pause reach the client in time:
-  // ceil((cover - max(-85, 84 / e x slack - 484)) / 64), the scaled slack
+  // ceil((cover - max(-85, 84 / e x slack - 494)) / 64), the scaled slack
   // rounded down.
   function integer lost_floor(input integer slack_now, input integer cover_now, input sci_now);
     integer scaled_now;
@@ -132,7 +132,7 @@ module tb_pause;
     begin
       scaled_now = sci_now ? 21 * slack_now : 7 * slack_now * 4;
       scaled_now = (scaled_now >= 0) ? scaled_now / 8 : -((-scaled_now + 7) / 8);
-      loss_now = cover_now + 484 - scaled_now;
+      loss_now = cover_now + 494 - scaled_now;
       if (loss_now > cover_now + 85)
         loss_now = cover_now + 85;
       lost_floor = ceil_div(loss_now, 64);
@@ -403,6 +403,26 @@ module tb_pause;
       host_bytes = bytes;
       @(posedge clk) host_commit <= 1'b1;
       @(posedge clk) host_commit <= 1'b0;
+    end
+  endtask
+
+  // The client TX reads a word every other cycle
+  task read_words(input integer count);
+    integer n;
+    begin
+      for (n = 0; n < count; n = n + 1) begin
+        @(posedge clk) hold_released <= hold_released - 13'd1;
+        @(posedge clk);
+      end
+      #1;
+    end
+  endtask
+
+  // The PAUSE buffer holds one frame of the given words, or none
+  task load(input integer words);
+    begin
+      buffer_words = words;
+      buffer_frames = (words != 0);
     end
   endtask
 
@@ -718,6 +738,20 @@ module tb_pause;
     hold_released = 13'd0;
     wait_cycles(10);
 
+    // With slack below T the reach is 84 / e x S - 494, here without SCI
+    wait_cycles(20000);
+    load(575);
+    wait_cycles(20);
+    publish(1000);
+    wait (pause_req === 1'b1);
+    #1;
+    check("a frame published at the request leaves slack", dut.slack_taken > 300);
+    check("reach from the slack", dut.reach_taken == ((7 * dut.slack_taken) >>> 1) - 494);
+    load(0);
+    wait (pause_sent === 1'b1);
+    wait_cycles(DETECT + 20);
+    hold_released = 13'd0;
+
     // A frame released after the PAUSE frame that would end past 64 Q + reach
     // before the sample is held until the sample, a short one is not.
     wait_cycles(20000);
@@ -749,8 +783,7 @@ module tb_pause;
     // it, and the hold never lapses until the port has taken the refresh.
     wait_cycles(20000);
     start = requests;
-    buffer_words = 13'd850;
-    buffer_frames = 8'd1;
+    load(850);
     wait (pause_sent === 1'b1);
     client_rx_open = 1'b1;
     wait_cycles(40);
@@ -769,8 +802,7 @@ module tb_pause;
     wait_cycles(5);
     check("the held frame follows the refresh", !publish_hold && !dut.guard_hold);
     client_rx_open = 1'b0;
-    buffer_words = 13'd0;
-    buffer_frames = 8'd0;
+    load(0);
     hold_released = 13'd0;
 
     // a held client TX counts as lag once the client has sent a PAUSE frame
@@ -787,15 +819,30 @@ module tb_pause;
     check("no hold within HELD_CYCLES of unread words", dut.held == 1'b0 && dut.work_real == dut.work_plain);
     wait_cycles(500);
     check("a held client TX raises the lag", dut.work_real - dut.work_plain > 400);
-    for (i = 0; i < 100; i = i + 1) begin
-      @(posedge clk) hold_released <= hold_released - 13'd1;
-      @(posedge clk);
-    end
-    #1;
+    read_words(100);
     check("reads end the hold", dut.held == 1'b0 && dut.armed == 1'b0);
     lag_then = dut.work_real - dut.work_plain;
     wait_cycles(100);
     check("the lag falls once the client TX reads again", dut.work_real - dut.work_plain < lag_then);
+    hold_released = 13'd0;
+
+    // A guard hold after a client PAUSE frame is not the client's hold, so
+    // its unread words count only from its end.
+    wait_cycles(20000);
+    load(850);
+    wait (pause_req === 1'b1);
+    load(0);
+    wait (pause_sent === 1'b1);
+    @(posedge clk) client_pause <= 1'b1;
+    @(posedge clk) client_pause <= 1'b0;
+    wait_cycles(40);
+    publish(1000);
+    wait_cycles(DETECT - 60);
+    check("a guard hold longer than HELD_CYCLES leaves the client TX unheld", dut.guard_hold && !dut.held);
+    wait_cycles(200);
+    check("unread words after the guard hold mark the client TX held", !dut.guard_hold && dut.held);
+    read_words(100);
+    check("reads end the hold after the guard", dut.held == 1'b0 && dut.armed == 1'b0);
     hold_released = 13'd0;
 
     // A host frame's term enters B where B + G W and the term stay below T,
