@@ -1745,11 +1745,64 @@ were not run again on 0baf260 itself.
 | `kd_pause_ctrl` out of context, seeds 1, 2, 3, as above, on 39c0114 | 131.9, 128.9, 139.0 MHz; 873 LUT4, 647 CCU2C, 1,256 FF, 1 MULT18X18D |
 | the same with the clear taken in the cycle of the request (scratch) | 135.5, 123.4 (fail), 136.9 MHz |
 
+### Guard hold and held client TX, and the reach constant
+
+Two more faults in the text of the rule were taken with this work, both
+found by reading the specification.
+
+- A guard hold after a PAUSE frame from the client looked like the client's
+  own hold. The held frame's words stay unread for up to 302 core cycles,
+  more than the 160 of the held client TX rule, so the lag could gain about
+  190 byte times and a later refresh could take the extension to its cap of
+  145 quanta. The count of unread cycles now restarts while the guard holds
+  a frame (2b40739), and the specification lists the guard among the stops
+  of a working MAC TX.
+- The reach bounded the frames that the client begins in a window of
+  `L = r + 410` byte times by `(L + 74) / 84`, which undercounts by one
+  frame when `L mod 84 < 10`, by up to `10 e / 84` (3.8 byte times with
+  SCI). `floor(L / 84) + 1 <= (L + 84) / 84` for every `L`, so the reach is
+  now `max(-85, 84 / e x S - 494)`, 494 being the request delay, two PAUSE
+  frames and the reaction less the return, in `kd_pause_ctrl`,
+  `scripts/budget.py`, the unit bench's model and the specification. The
+  hand-worked case has no slack and keeps its 34 quanta. The generated
+  simulation table moves by 0.1 point in one row (64 / no SCI / SCI / 2,000,
+  98.2 to 98.3%).
+
+The unit bench has 83 checks. Copies of 2b40739 without the guard in the
+held client TX count, and with 484 in place of 494, fail 1 check each
+(copies without the held frame counted behind, or without the clear at a
+request, fail 3 and 1). `lost_pause` on 2b40739 gave the figures of 39c0114
+again on both variants, and the four long cases above gave every figure
+again to the digit.
+
+| Run on 2b40739 | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 83 passed, 0 failed |
+| `make budget` | 234 passed, 0 failed |
+| `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (14.32 us) |
+| long `burst1518_react`, `mix64_2000_react`, `mix64_2000_nosci_react`, `pausemix_react`, both variants | as the table above, every figure the same |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3 | 133.8, 133.6, 135.8 MHz; 869 LUT4, 647 CCU2C, 1,256 FF, 1 MULT18X18D |
+| `python3 -m tests.top.run --suite short --variant both --jobs 5` (with main's floorplan merged) | 72 passed, 0 failed |
+
 Not run: the rest of the long suite, full-size place and route and the
-netlist simulation. One gap is left open. If a second frame is released
-while the guard holds one, the words of the first count as ahead of the
-refresh again, so the refresh after a lost pause may wait for it. Beside
-2,000-byte ingress a second release within the 476 byte times of the guard
-cannot happen, but no case or unit check covers shorter ingress frames here.
+netlist simulation. Three faults are left open:
+
+- The guard can hold a lone ingress frame that arrives as a request is
+  made, because the cover counts only the words of it received so far. By
+  arithmetic (not run), a 1,518-byte frame from a peer with SCI beside
+  64-byte egress at line rate is held for up to 387 byte times and leaves
+  after about 16.7 us, above the limit of 16 us for a 1,518-byte frame, and the
+  specification's Latency section does not count the hold.
+- With `R` equal to the start bound, the backlog term of the quanta is
+  rounded up, so a pause can end up to 63 byte times below `R` and the WAN
+  may idle after it. By arithmetic (not run) that is up to 0.7% of WAN rate
+  for XPN without ingress.
+- If a second frame is released while the guard holds one, the words of the
+  first count as ahead of the refresh again, so the refresh after a lost
+  pause may wait for it. Beside 2,000-byte ingress a second release within
+  the 476 byte times of the guard cannot happen, but no case or unit check
+  covers shorter ingress frames here.
+
 The controller stays near 130 MHz out of context, below the margin of a
 third over 125 MHz that the other units keep.
