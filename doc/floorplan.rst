@@ -46,13 +46,19 @@ that LUT's region, because the packer ties the pair into one slice.
 
 The PAUSE controllers grew from about 1,100 to about 2,500 LUT4 each with
 the lost pause rule, which put the client strip at 109% of its LUT4 sites
-(7b2caac). They now take a band of their own from column 23 to 42, between
-the client ports and the lanes, where they are 75% full and the client strip
-50%. Each controller reads the client port's buffers and the WAN TX FIFO's
-fill and feeds the client MAC TX, so it already had paths to both strips.
+(7b2caac). They now have a region of their own that spans the client strip
+and 16 columns beyond it (columns 2 to 42), so they share the free sites of
+the client strip, which is 50% full without them, and the first columns of
+the lanes. A band of their own from column 23 to 42, over the lanes alone,
+left the static placer unconverged on XPN seeds 1 and 2 (still spreading
+after 3,200 and 1,400 iterations, where 600 is usual), while regions from
+column 2 to 34, 38 and 42 each converged in about 600 iterations, with the
+least wire at 42. Each controller reads the client port's buffers and the
+WAN TX FIFO's fill and feeds the client MAC TX, so it already had paths to
+both strips.
 
 The regions overlap. Each lane half reaches four columns into the client
-strip and shares the PAUSE band, and the top strip and the centre lie inside the lane halves, so the
+strip and the PAUSE region, and the top strip and the centre lie inside the lane halves, so the
 lanes can borrow free sites there. On the right the lanes end at column 103
 and the WAN strip begins at column 104. The egress realigner packs against
 the WAN strip, and while the two shared four columns there, XPN with the

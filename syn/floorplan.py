@@ -6,7 +6,7 @@ import os
 # did not route while the two shared four columns there.
 REGIONS = {
     "client":  (2, 2, 26, 93),     # left strip, client ports and buffers
-    "pause":   (23, 2, 42, 93),    # PAUSE controllers, beside the client strip
+    "pause":   (2, 2, 42, 93),     # PAUSE controllers, client strip and beyond
     "wan":     (104, 2, 124, 93),  # right strip, WAN ports and host frame path
     "top":     (40, 2, 86, 9),     # host and MDIO
     "egress":  (23, 2, 103, 47),   # upper half, EBR rows 22 and 46
@@ -43,7 +43,8 @@ CAPACITY_BEL = {"lut": "TRELLIS_COMB", "ff": "TRELLIS_FF", "ebr": "DP16KD", "dsp
 
 
 # The PAUSE controllers outgrew the client strip with the lost pause rule, so
-# they take a band of their own that overlaps the lanes' first columns.
+# they may use the client strip and 16 columns beyond it. A band of their own
+# over the lanes' first columns alone left XPN placement unconverged.
 def owner_of(name):
     parts = name.split(".")
     if len(parts) > 2 and parts[0].startswith("client[") and parts[1] == "pause":
