@@ -54,3 +54,35 @@ Every clock and hold is met on both runs. XPN still routes in about 58
 minutes. Its remaining congestion sits where the egress lane meets the WAN
 strip, as in the full-size run record, and was not traced further. The
 other seeds were not run on 5993662.
+
+## PAUSE region
+
+With the lost pause rule each PAUSE controller grew to about 2,500 LUT4,
+and the client strip needed 18,600 of its 17,000 LUT4 sites, so packing
+failed (7b2caac before the change). We gave the controllers a region of
+their own from column 23 to 42, where they fill 75% of the sites, and ran
+seed 1 of both variants. STD placed in 619 s. XPN placement did not
+converge, so we stopped it:
+
+```
+Info: iter=3166 steplen=1.897893 a=1585.853760 penalty=[2685.62, 2685.62, 2685.62, 2685.62]
+Info:    system potential: 89216.289062 hpwl: 3967802.750000
+Info: overlap: COMB=30.8%, FF=21.6%, RAM=0.0%, MUL=0.0%
+```
+
+The static placer usually legalises after about 600 iterations, with 15% of
+LUT sites overlapped and about 475,000 of wire. The band lies over the lanes'
+first columns, which the XPN lanes also need, so the two fought for the same
+sites. We then placed the XPN netlist of 7b2caac with four other regions for
+the controllers (placement only, `--no-route`):
+
+| PAUSE region | Seed | Iterations | Wire after legalise | Placement |
+|---|---|---|---|---|
+| columns 23 to 42 | 1 | over 3,200 | (about 4,000,000 before legalise) | stopped |
+| columns 23 to 42 | 2 | over 1,400 | | stopped |
+| columns 2 to 34 | 1 | 602 | 645,939 | 659 s |
+| columns 2 to 38 | 1 | 602 | 629,806 | 435 s |
+| columns 2 to 42 | 1 | 641 | 631,139 | 447 s |
+
+The regions that include the client strip use its free sites, because the
+strip is 50% full without the controllers. We took columns 2 to 42.
