@@ -942,6 +942,37 @@ def test_rate_limits_need_their_table(tmp_path):
     assert pause_check.rate_limit_problems(mix, limit, path) == [f"table pause_limits not found in {path}"]
 
 
+
+# LONE INGRESS FRAMES
+
+def lone_check(left, wait):
+    """A 1,518-byte ingress frame whose PAUSE frame was requested with left
+    WAN bytes still arriving, and which starts wait byte times after it."""
+    byte = pause_check.BYTE
+    pause = SimpleNamespace(is_pause=True, t_start=100_000_000, data=bytes(60))
+    end = pause_check.pause_end(pause)
+    arrival = SimpleNamespace(t_first=0, t_last=end - pause_check.REQUEST_TO_END + left * byte)
+    frame = SimpleNamespace(is_pause=False, port=0, seq=0, t_start=end + wait * byte, data=bytes(1514))
+    failures = []
+    check = SimpleNamespace(ingress_outputs=[(16_500_000, 7, frame)], fail=failures.append,
+                            r=SimpleNamespace(rx={7: arrival}, tx=[[pause, frame]]))
+    return pause_check.lone_ingress(check, 1518, (10, 110)), failures
+
+
+def test_lone_ingress_held_in_window():
+    lines, failures = lone_check(60, 493)
+    assert not failures
+    assert "1 in 10 to 110 (60), 1 held to the sample" in lines[0]
+    assert "bytes left at the request 60, wait behind the PAUSE frame 493 byte times" in lines[1]
+
+
+def test_lone_ingress_window_missed():
+    lines, failures = lone_check(300, 100)
+    assert "0 in 10 to 110 (-), 0 held to the sample" in lines[0]
+    assert failures == ["no request came with 10 to 110 bytes of a 1518-byte ingress frame left, so the case "
+                        "missed its window"]
+
+
 # LONG CASES THAT CANNOT BE MADE
 
 def test_line_rate_case_needs_a_rate_limit():

@@ -427,6 +427,7 @@ class Check:
         self.latency_report = {}        # direction -> (frames, max, mean) at the note's size
         self.starts = []                # (egress latency, tags in clear) of frames sent alone
         self.egress_outputs = []        # (egress latency, input frame, WAN frame) of every egress frame
+        self.ingress_outputs = []       # (ingress latency, WAN input frame, client frame) of every one
         self.start_report = []
         self.clock_report = None        # (down seen, up again) after a lost WAN clock, us
         self.end_cut_report = None      # (attempts that cut an END, attempts, core cycles after tx_ok fell)
@@ -1761,6 +1762,8 @@ class Replay:
                     if port >= 4:
                         check.starts.append((o.t_first - source.t_first, tags_in_clear(o.data)))
                         check.egress_outputs.append((o.t_first - source.t_first, e.source, o))
+                    else:
+                        check.ingress_outputs.append((o.t_first - source.t_first, e.source, o))
                 if port >= 4 and o.good and e.decrypt is not None and e.plain is not None:
                     problem = decrypt_egress(o.data, e.decrypt, e.plain)
                     if problem:

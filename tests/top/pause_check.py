@@ -253,6 +253,8 @@ def run(check, limits=LIMITS):
         lines += pause_while_held(check)
     if any(c["op"] == "client_reaction" for c in check.meta["commands"]):
         lines += client_reaction(check)
+    if notes.get("lone_ingress"):
+        lines += lone_ingress(check, **notes["lone_ingress"])
 
     # BUSY SHARES AND DROPS
     rate = notes.get("line_rate")
@@ -290,6 +292,66 @@ def run(check, limits=LIMITS):
                            f"the WAN rate on")
             elif shares[port] < bar:
                 check.fail(f"{NAMES[port]}: WAN TX busy {shares[port]:.1f}%, below the bar of {bar}%")
+    return lines
+
+
+
+# LONE INGRESS FRAMES
+# Specification, PAUSE, Law (Lost pause, Guard). A request on an idle client
+# TX ends our PAUSE frame 82 byte times later, so the pins place the request
+# to a byte or two. The guard keeps a frame released behind that PAUSE frame
+# until the client RX sample, 476 byte times after it, and the frame then
+# starts 476 to 520 byte times after the PAUSE frame. A frame whose request
+# came with fewer than 300 bytes left would have started well before that
+# unheld, so such a start marks a hold.
+
+REQUEST_TO_END = 82 * BYTE
+HELD_WAIT = (476, 520)                  # byte times from the PAUSE frame to the held frame
+HELD_LEFT = 300                         # WAN bytes left at the request
+RELEASE_LEFT = 200                      # request after the arrival, before the release
+
+
+def pause_end(frame):
+    """Last FCS byte of a PAUSE frame of the client TX."""
+    return frame.t_start + (8 + len(frame.data) + 4) * BYTE
+
+
+def lone_ingress(check, size, window):
+    """Every ingress frame of size bytes with the WAN bytes still arriving
+    at the request of the PAUSE frame just ahead of it on the client TX, and
+    its wait behind that PAUSE frame. The case fails unless one of those
+    requests came with bytes left in window."""
+    rows = []
+    for latency, source, frame in check.ingress_outputs:
+        if len(frame.data) + 4 != size:
+            continue
+        arrival = check.r.rx[source]
+        ahead = [p for p in check.r.tx[frame.port] if p.is_pause and p.t_start < frame.t_start]
+        left = wait = None
+        if ahead:
+            end = pause_end(ahead[-1])
+            left = round((arrival.t_last - (end - REQUEST_TO_END)) / BYTE)
+            wait = round((frame.t_start - end) / BYTE)
+        rows.append((latency, source, frame, left, wait))
+    if not rows:
+        check.fail(f"no {size}-byte ingress frame to follow")
+        return []
+    lines = []
+    inside = [row for row in rows if row[3] is not None and -RELEASE_LEFT <= row[3] < size + 32]
+    hits = [row for row in inside if window[0] <= row[3] <= window[1]]
+    held = [row for row in inside if row[3] < HELD_LEFT and HELD_WAIT[0] <= row[4] <= HELD_WAIT[1]]
+    span = f"{min(row[3] for row in inside)} to {max(row[3] for row in inside)}" if inside else "-"
+    lines.append(f"{size}-byte ingress frames: {len(rows)}, {len(inside)} with a request before their release "
+                 f"({span} WAN bytes left), {len(hits)} in {window[0]} to {window[1]} "
+                 f"({', '.join(str(row[3]) for row in sorted(hits, key=lambda row: row[3])) or '-'}), "
+                 f"{len(held)} held to the sample")
+    for latency, source, frame, left, wait in sorted(rows, key=lambda row: row[0], reverse=True)[:6]:
+        lines.append(f"    {NAMES[frame.port]} frame {frame.seq} from WAN input {source} "
+                     f"(ends {check.r.rx[source].t_last / 1e6:.3f} us): latency {latency / 1e6:.2f} us, "
+                     f"bytes left at the request {left}, wait behind the PAUSE frame {wait} byte times")
+    if not hits:
+        check.fail(f"no request came with {window[0]} to {window[1]} bytes of a {size}-byte ingress frame left, "
+                   f"so the case missed its window")
     return lines
 
 
