@@ -1824,3 +1824,56 @@ def case_lost_pause(variant, seed=39):
 
 
 NATIVE["lost_pause"] = SHORT["lost_pause"] = case_lost_pause
+
+
+# LONG CASE OF THE GUARD HOLD
+
+# Specification, PAUSE, Law (Lost pause, Guard): a request that fires while
+# the last 10 to 110 bytes of a lone 1,518-byte ingress frame arrive lets the
+# verdict release it behind the PAUSE frame, and its end on the client TX
+# passes 64 Q + r, so the guard holds it until the client RX sample.
+# With 64-byte egress at line rate the first request came 27.5 to 28.3 us
+# after the egress began, and later ones every 40.1 to 40.6 us (scratch runs
+# of this case with other offsets). A lone frame that ends shortly before a
+# request has its release fire the request instead, so each channel aims its
+# frames to end just after the requests, at its own offset and a step per
+# frame that moves the ends later.
+GUARD_EGRESS_US = 600
+GUARD_FIRST_REQUEST_NS = 27500
+GUARD_PERIOD_NS = 40100
+GUARD_STEPS_NS = [0, 80, 160, 240]
+GUARD_OFFSETS_NS = [270, 570, 970, 1370]
+GUARD_FRAMES = 18
+LONE_WAN_NS = (1550 + 8) * 8                            # 1,518-byte frame with SCI and preamble
+GUARD_WINDOW = (10, 110)                                # WAN bytes left at the request
+
+
+def case_guard_hold(variant, seed=40):
+    """Lone 1,518-byte ingress frames from a peer with SCI beside 64-byte
+    egress with SCI at line rate on every channel. Every 1,518-byte ingress
+    frame keeps the specification's 16 us, and some request must fall in
+    the window."""
+    bench = Bench("guard_hold", variant, seed, timeout_us=GUARD_EGRESS_US * 4 + 3000)
+    drifting_clocks(bench)
+    s = bench.s
+    standard(bench, [(0, True)] * 4, window=64)
+    s.notes["line_rate"] = {"wan_bar": None}
+    s.notes["latency_limit_us"] = {"egress": BURST_LATENCY[True], "egress_size": 64, "ingress": 16,
+                                   "ingress_size": 1518}
+    s.notes["lone_ingress"] = {"size": 1518, "window": GUARD_WINDOW}
+    for n in range(4):
+        queue(bench, n, "egress", 64, GUARD_EGRESS_US)
+    arrivals = sorted((GUARD_FIRST_REQUEST_NS - LONE_WAN_NS + offset + k * (GUARD_PERIOD_NS + step), n)
+                      for n, (offset, step) in enumerate(zip(GUARD_OFFSETS_NS, GUARD_STEPS_NS))
+                      for k in range(GUARD_FRAMES))
+    started = 0
+    for start, n in arrivals:
+        s.wait_ns(start - started)
+        started = start
+        bench.ingress(n, 1514, tagged=False)
+    s.barrier(idle_us=20)
+    s.read_counters()
+    return s
+
+
+LONG["guard_hold"] = case_guard_hold
