@@ -430,6 +430,7 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | WAN rate above the law simulation | fixed after release 1.3: `pausemix` STD runs 81.4 to 89.7% with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
 | 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 42 to 69 ingress frames per channel in 20 ms, the first after 14.4 to 16.2 ms, at most one per PAUSE frame after the first, and `wan64_react` the same; both pass their WAN-rate bars (25.0 to 38.9%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
+| guard hold of a lone 1,518-byte ingress frame | on d4b2444 a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; its ingress latency reaches 16.23 to 16.91 us with 10 to 110 bytes left and 17.41 us (STD) and 17.43 us (XPN) at worst, against 16 us | long case `guard_hold` fails; the rule change is not made (`runs/lost-pause.md`) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |

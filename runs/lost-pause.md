@@ -182,6 +182,90 @@ lost, because a law that closes the corner may well keep the pause, so the
 lost pauses are reported and must be read. The case has one seed and one set
 of offsets.
 
+## Guard hold of a lone ingress frame
+
+The guard of the lost pause rule (specification, PAUSE, Law) keeps a frame
+released behind our PAUSE frame from the MAC TX until the client RX sample,
+476 byte times after that PAUSE frame, when its end on the client TX would
+pass `64 Q + r`. By the arithmetic of the law, a lone 1,518-byte ingress
+frame (1,550 WAN bytes with SCI) whose request fires with nothing released
+and 10 to 110 of its WAN bytes still to come is released about 73 byte
+times after the PAUSE frame, would end at 1,627 against a limit of 1,579,
+and is held about 387 byte times. Its latency then comes to 16.05 to
+16.85 us, above the specification's 16 us for a 1,518-byte frame. The long
+case `guard_hold` makes this at the pins.
+
+Every channel carries our SCI and 600 us of 64-byte egress at line rate,
+and 18 lone 1,518-byte ingress frames from a peer with SCI, with WAN and
+client TX otherwise idle. With the egress alone the requests came 27.5 us
+after it began and then about every 40.6 us, so each channel aims its lone
+frames to end at those requests, shifted by its own offset (0.27, 0.57,
+0.97 and 1.37 us) and a step of 0, 80, 160 and 240 ns per frame. The
+checker takes the request of the PAUSE frame just ahead of each frame on
+the client TX as 82 byte times before its end, gives the WAN bytes of the
+frame still to come at that request, and fails when none lies in 10 to 110
+bytes. The guard itself is not visible at the pins, so a frame that starts
+476 to 520 byte times after the PAUSE frame, from a request with fewer than
+300 bytes left, is reported as held. Unheld, such a frame would start well
+before the sample.
+
+`python3 -m tests.top.run --suite long --variant both --case guard_hold`
+on d4b2444 (the RTL of main, guard included), Verilator 5.046, took 17 s of
+simulation per variant. Both variants fail on the ingress latency, which is
+the expected outcome:
+
+```
+FAIL guard_hold STD (verilator): 1637.6 us simulated in 17.0 s (96.6 us/s)
+    ingress latency of 1518-byte frames: 72 frames, max 17.41 us, mean 14.44 us
+    1518-byte ingress frames: 72, 72 with a request before their release (-141 to 70 WAN bytes left), 2 in 10 to 110 (20, 70), 4 held to the sample
+        C3 frame 3 from WAN input 3653 (ends 406.951 us): latency 17.41 us, bytes left at the request -44, wait behind the PAUSE frame 493 byte times
+    ingress latency of 1518-byte frames reaches 17.41 us, above 16 us
+FAIL guard_hold XPN (verilator): 1738.4 us simulated in 17.9 s (96.9 us/s)
+    ingress latency of 1518-byte frames: 72 frames, max 17.43 us, mean 14.65 us
+    1518-byte ingress frames: 72, 72 with a request before their release (-157 to 725 WAN bytes left), 3 in 10 to 110 (18, 54, 104), 19 held to the sample
+        C1 frame 5 from WAN input 3649 (ends 551.128 us): latency 17.43 us, bytes left at the request -47, wait behind the PAUSE frame 493 byte times
+    ingress latency of 1518-byte frames reaches 17.43 us, above 16 us
+```
+
+Every held frame started 493 byte times after its PAUSE frame, so the hold
+ended at the sample. The held frames above 16 us were these:
+
+| Variant | Channel | WAN bytes left at the request | Ingress latency |
+|---|---|---|---|
+| STD | C3 | -44 | 17.41 us |
+| STD | C1 | -30 | 17.29 us |
+| STD | C2 | 20 | 16.89 us |
+| STD | C3 | 70 | 16.50 us |
+| XPN | C1 | -47 | 17.43 us |
+| XPN | C0 | -43 | 17.40 us |
+| XPN | C1 | 3 | 17.03 us |
+| XPN | C0 | 18 | 16.91 us |
+| XPN | C1 | 54 | 16.63 us |
+| XPN | C2 | 104 | 16.23 us |
+| XPN | C2 | 128 | 16.03 us |
+
+Inside the window the pins give 16.23 to 16.91 us, about 0.13 us above the
+arithmetic. The latency falls by one byte time for every byte left, and the
+held frames of XPN with 151 to 434 bytes left stayed at 13.7 to 15.9 us. The
+span that fails is wider than the window at its other end: a request that
+fires after the last WAN byte but before the verdict releases the frame (a
+negative figure above, up to about 50 bytes) also lets the guard hold it,
+and gave the worst frames, 17.41 us (STD) and 17.43 us (XPN). Where the
+request instead fires at the release itself (-130 to -157 bytes, most frames
+of STD), the frame goes straight behind the PAUSE frame, is not held, and
+stays at 14.34 us.
+
+The case is kept failing and is listed among the known issues. The rule
+is not changed here.
+
+Limits of the case. It depends on the timing of the law, like `lost_pause`.
+The requests lock onto the release of the lone frame once its end comes
+shortly before them, so most frames of STD land at the release and only the
+first frame or two of a channel reach the window. The hold is inferred from
+the start at the pins, the request is placed from the end of its PAUSE
+frame on the assumption of an idle client TX, and the case has one seed and
+one set of offsets.
+
 ## Other runs
 
 | Run | Result |
@@ -189,6 +273,7 @@ of offsets.
 | `python3 -m tests.top.run --suite short --variant both --jobs 3` | 70 passed, 2 failed (`lost_pause` of both variants, as above) in 7 min 43 s on 1519302 and 7 min 57 s on 3c645bf |
 | `python3 -m pytest -q -m "not top" tests` | 439 passed, two of them new: a late client that never begins a long frame at the end of a reaction fails as not exercised, and the frames of a late client reach the model in the order in which they began |
 | `make lint` | 2 passed, 0 failed |
+| `python3 -m tests.top.run --suite long --variant both --case guard_hold` on d4b2444 | 0 passed, 2 failed (ingress latency 17.41 us STD, 17.43 us XPN), 38 s for both |
 
 ## Not run
 

@@ -272,7 +272,7 @@ ingress has stopped is left out.
 
 A PAUSE mix is a case that loads egress and ingress at line rate through
 clients that honour PAUSE and never pause the client TX, which is every
-case below but `ingress_pair` and `client_pause`. The checker applies these
+case below but `ingress_pair`, `client_pause` and `guard_hold`. The checker applies these
 bars to every PAUSE mix at the pins, whatever its client:
 
 - **WAN rate.** The busy share of every WAN TX must reach 97% where the
@@ -319,6 +319,7 @@ bars to every PAUSE mix at the pins, whatever its client:
 | wan64 | 64 | 64-byte WAN frames from a peer without SCI, 20 ms | on for C0 and C1, off for C2 and C3 | WAN rate bar per channel, some ingress frames lost on every channel, no more than PAUSE frames and none before the hold buffer is near its limit |
 | ingress_pair | none | 2,000 and 1,518 in turn | on | ingress latency reported, no WAN rate bar |
 | client_pause | 64 | 600, stopped around a client PAUSE of 0xFFFF quanta | on | latency of every egress frame within the bound at the pins, PAUSE honoured, PAUSE frames sent while held, the overruns predicted exactly, no WAN rate bar |
+| guard_hold | 64 | 18 lone 1,518-byte frames per channel, aimed at the PAUSE requests | on | ingress latency of every 1,518-byte frame within 16 us, WAN bytes left at each request and frames held to the client RX sample reported, fails unless a request comes with 10 to 110 bytes left, no WAN rate bar |
 
 Every PAUSE mix but `rate1518` and `rate2000` also runs as a twin named
 with `_react` (`mix64_500_react`, for example), in which every client reacts
