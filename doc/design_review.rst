@@ -5,8 +5,9 @@ The plan was read against the requirements before design work, and every
 fault below was shown with a concrete case. Rows R1 to R10 were found in the
 first plan, R11 to R13 in the plan as amended, P1 to P6 in the rewritten
 PAUSE law, K1 to K9 in the known-wait law that replaced it, and S1 to S6 in
-the S-tag change. Rows L1 to L6 were found in the law as built, from the
-requirements and the PAUSE and Latency sections of the specification alone. Rows
+the S-tag change. Rows L1 to L6 were found in the law as built, and G1 to G4 in its lost
+pause rule, from the requirements and the PAUSE and Latency sections of the
+specification alone. Rows
 H1 to H10 were found in the host frame path for key agreement, from the
 requirements and its sections of the specification and the interface
 document alone, and H11 by its long case ``host_rate_react``.
@@ -486,6 +487,57 @@ A row marked planned has no test yet.
      - low
      - Both corrected. ``Qmax`` stays 145.
      - arithmetic in the specification, no test
+   * - G1
+     - A lone 1,518-byte ingress frame from a peer with SCI, beside 64-byte
+       egress with SCI at line rate, is 10 to 110 bytes from its end when a
+       request fires with nothing released (``W`` = 42). The cover is at
+       most 1,556, so ``Q`` = 26 and the guard's allowance is 1,579 byte
+       times. The verdict releases the frame 73 byte times after our PAUSE
+       frame, it would end on the client TX at 1,627, so the guard holds it
+       until the sample at 476 and adds 387 byte times. It leaves 16.05 to
+       16.85 us after its first byte, against 16 us for a 1,518-byte frame.
+     - high
+     - Open. The guard must not hold a frame that the client TX would
+       start before the sample, and the cover must then take the frame
+       still arriving at the request, which raises the quanta. The rule
+       change is not made, and the arithmetic was not run at the pins
+       beyond the long case.
+     - long case ``guard_hold`` (fails on d4b2444, 1,518-byte ingress
+       frames held to the sample reach 17.41 us STD and 17.43 us XPN,
+       lost pause record)
+   * - G2
+     - As G1, after the client has sent a PAUSE frame of its own. The
+       guard keeps the held frame's words unread for 302 core cycles, so at
+       160 the client TX counts as held by the client, count 1 stops for 142
+       cycles and the lag gains 189 byte times. A lost pause then gets a
+       refresh at a lag of about 273, an extension to the ceiling of 145
+       quanta and about 61 us of idle WAN.
+     - medium
+     - Fixed. The count of 160 core cycles restarts while the guard holds a
+       frame, and the specification lists the guard among the stops of a
+       working MAC TX.
+     - unit testbench of the PAUSE law (a copy without the restart fails)
+   * - G3
+     - XPN, 64-byte egress with SCI, no ingress, a client that stops at
+       once. The request gives ``Q`` = 23, and ``B`` is 192 when the pause
+       ends, because rounding the backlog term up can end a pause up to 63
+       byte times below ``R``. ``R`` is now exactly the start bound of 252,
+       so the WAN can idle up to 42 byte times in each cycle of about 5,840
+       (0.7%).
+     - low
+     - Open. A floor of the backlog term, or ``R`` = 315, would close it
+       at one quantum less of ``Qmin``. Not made.
+     - arithmetic only, not run
+   * - G4
+     - With SCI and a reach of -74, the slack is 156.2 byte times, but the
+       window of 336 byte times holds four periods of 84, so the client can
+       begin five frames and add 160 to ``B``. The reach bound
+       ``floor(L / 84) + 1 <= (L + 74) / 84`` holds only when
+       ``L mod 84 >= 10``.
+     - low
+     - Fixed. The reach is ``84 / e x S - 494``, the 10 byte times of the
+       request delay added, in the RTL, the law simulation and the text.
+     - unit testbench of the PAUSE law; ``scripts/budget.py``
    * - H1
      - A 230-byte host frame is committed while a 1,518-byte egress frame
        waits with about 1,712 byte times of work ahead. When the frame ahead

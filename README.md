@@ -43,10 +43,11 @@ lint of both variants, the model and GCM checks, the budget and I/O budget
 checks of the specification, the unit testbenches, the short top-level
 testbench of both variants, synthesis, packing and floorplan of the whole
 design for both variants, and the planted-fault check. The targets share no
-files, so four of them run side by side. Run one after another on a clean
-clone with an empty HOME at 94de030, beside two full-size runs and other
-simulations, they took 19.7 minutes, of which synthesis and packing took 7.0,
-the unit testbenches 4.5 and the short suite 3.9.
+files, so four of them run side by side. On a clean clone with an empty HOME
+CI passed in 6.4 minutes at d4b2444, beside two long-suite simulations. Run
+one after another at 94de030, beside two full-size runs and other
+simulations, the targets took 19.7 minutes, of which synthesis and packing
+took 7.0, the unit testbenches 4.5 and the short suite 3.9.
 
 Outside CI:
 
