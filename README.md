@@ -62,61 +62,74 @@ committed. Every stage is redone when the content of its inputs changes.
 
 ## Release 1.3
 
-Release 1.3 is commit 5fca7d5. Since release 1.2 it adds a frame path for
+Release 1.3 is commit f69cbc0. Since release 1.2 it adds a frame path for
 MACsec Key Agreement between the host and each WAN port (specification, Key
 agreement frames; interface document, Host frames and Key agreement
 sequences): EAPOL frames that the host writes over SPI leave the WAN in
 clear between egress frames, after every egress frame that began before
 them, and EAPOL frames from the WAN go to a host RX buffer per channel
 instead of counting as InPktsNoTag. A fresh design review of that path found
-rows H1 to H10, and its long case found H11, all fixed. The SA table now
-takes one egress frame start per core cycle, which takes 0.23 to 0.32 us off
-the worst egress start (`runs/egress-start.md`), the client TX FIFO reads its
-commit RAM from registers, so the client port meets 166 MHz on `clk_tx` out of
-context on seeds 1 to 3 (`runs/ooc-port.md`), every check of the long suite
-is shown to fail on a damaged input by committed tests
-(`runs/tb-long-bars.md`), and six planted faults on the new RTL join CI
-(`runs/probe.md`). The WAN strip begins at column 104 and the lanes end at
-103, because the host frame path needs about 2,500 LUT4 there
-(`runs/host-frames.md`). The PAUSE law is that of release 1.2. The lost pause
-was worked in the law simulation only (`runs/pause-law.md`).
+rows H1 to H10, and its long case found H11, all fixed.
 
-`make -k -j12 release` ran on a clean clone of 5fca7d5 with an empty build
-folder and an empty HOME. XPN seed 1 had not finished routing after 4,577 s
-with 35,379 arcs left and was stopped at 02:24, so the release run did not
-reach its I/O budget and floorplan steps. Those were run by hand on the seven
-finished runs (`scripts/io_budget.py extract` and `write`,
-`scripts/floorplan_doc.py` on the pre-placement tables of seed 1), and the
-placement pictures are STD seed 1 and XPN seed 2. Later commits change only
-documents, run records and those figures.
+The PAUSE law gains the lost pause rule (specification, PAUSE, Law and
+Derivation): the client RX is sampled after each reaction, a pause that a
+frame still arriving shows lost earns no credit, the refresh goes out at the
+sample ahead of any frame the guard holds, and the quanta bring it to the
+client before the pause runs out or fit the lost pause's growth in the
+slack. The short case `lost_pause`, written from the specification, failed on
+the law of release 1.2 (16.90 and 17.15 us) and passes in CI (13.47 and
+14.32 us). The lane count of `B` is now signed, so `B` no longer reads up to
+72 byte times low, and the resume level `R` follows the egress start bound
+down to 252 byte times. A fresh review of the rule found rows G1 to G4. G2
+and G4 are fixed; G1 (the guard can hold a lone 1,518-byte ingress frame to
+17.4 us) and G3 (a pause can end below `R`) are open, and the long case
+`guard_hold` fails on G1 (`runs/pause-law.md`, `runs/lost-pause.md`).
+
+The SA table takes one egress frame start per core cycle, which takes 0.23
+to 0.32 us off the worst egress start (`runs/egress-start.md`). The client
+TX FIFO reads its commit RAM from registers, so the client port meets
+166 MHz on `clk_tx` out of context on seeds 1 to 3 (`runs/ooc-port.md`).
+The data path reset is one register per region instead of one flop with
+4,782 sinks, whose arcs took most of the router's time
+(`runs/route-time.md`). The PAUSE controllers, at about 2,500 LUT4 each with
+the rule, have a region from column 2 to 42 that spans the client strip. The
+shell check pairs the cells that Yosys names otherwise in the two netlists
+by module instance, type and region. Every check of the long suite is shown
+to fail on a damaged input by committed tests (`runs/tb-long-bars.md`), and
+six planted faults on the new RTL join CI (`runs/probe.md`).
+
+`make -k -j12 release` ran on a clean clone of f69cbc0 with an empty build
+folder and an empty HOME. Its long suite, coverage, netlist, four-state and
+Murphi steps had finished 38 minutes after the start, and place and route ran
+beside them. Later commits change only documents, run records and the
+figures that the release rewrites.
 
 | Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
 |---|---|---|---|---|---|---|---|
-| STD 1 | 108.6 | 141.6 | 150.3 | 96.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.72 ns | packed |
-| STD 2 | 103.3 | 143.4 | 153.1 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.62 ns | packed |
-| STD 3 | 104.1 | 148.5 | 138.3 | 96.0 | no violations reported | 1268 passed, 0 failed, worst crossing 5.65 ns | packed |
-| STD 4 | 94.4 | 148.3 | 139.8 | 95.6 | no violations reported | 1268 passed, 0 failed, worst crossing 5.88 ns | packed |
+| STD 1 | 99.3 | 154.1 | 131.0 | 105.9 | no violations reported | 1268 passed, 0 failed, worst crossing 6.91 ns | packed |
+| STD 2 | 98.4 | 162.4 | 137.4 | 110.5 | no violations reported | 1268 passed, 0 failed, worst crossing 7.29 ns | packed |
+| STD 3 | 100.7 | 151.0 | 142.7 | 116.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
+| STD 4 | 102.2 | 142.5 | 137.9 | 114.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.42 ns | packed |
 | XPN 1 | not routed | not routed | not routed | not routed | no report | not run | not packed |
-| XPN 2 | 109.0 | 136.2 | 139.3 | 102.9 | no violations reported | 1268 passed, 0 failed, worst crossing 5.44 ns | packed |
-| XPN 3 | 108.2 | 142.8 | 137.4 | 99.5 | no violations reported | 1268 passed, 0 failed, worst crossing 5.80 ns | packed |
-| XPN 4 | 105.0 | 147.2 | 151.9 | 95.8 | no violations reported | 1268 passed, 0 failed, worst crossing 5.87 ns | packed |
+| XPN 2 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 3 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 4 | not routed | not routed | not routed | not routed | no report | not run | not packed |
 
-STD meets every clock, hold included, on all four seeds (clk_core 94.4 to
-108.6 MHz, clk_tx 141.6 to 148.5 MHz) and XPN on the three seeds that
-finished (clk_core 105.0 to 109.0 MHz, clk_tx 136.2 to 147.2 MHz); XPN seed
-1, the committed seed, was stopped during routing. Every finished run
-bounds every crossing (1,268 checks, worst 5.88 ns against 8 ns), reports no
-hold violation and packs. The worst clk_core paths are the lanes' splitters,
-as before. STD routed in 40 to 89 minutes and XPN in 80 to 94, two to four
-times as long as at release 1.2. STD uses 56,579 LUT4 (68%), 39,755
-flip-flops and 132 EBR, XPN 60,259 LUT4 (72%), 44,072 flip-flops and 164 EBR.
-The shell check fails on seeds 2 to 4 (106,449 passed, 1,160 failed each):
-every region holds the same number of shell cells in both images (client
-20,144, wan 13,924, top 1,287) and the 203 I/O and 12 clock sites are the
-same, but 1,160 cells of the PAUSE controllers carry other names in the two
-netlists, so the check cannot pair them. Coverage is 97.7% (3,460 of 3,541
-lines), the four-state run and the netlist smoke test (22 model checks
-first) pass on both variants, and the Murphi models pass their 19 checks.
+STD meets every clock, hold included, on all four seeds (clk_core 98.4 to
+102.2 MHz, clk_tx 142.5 to 162.4 MHz). These XPN runs had not finished
+routing when this section was written: XPN 1 with 69,213 arcs left after
+2,891 s of routing; XPN 2 with 70,322 arcs left after 2,850 s of routing;
+XPN 3 with 77,036 arcs left after 2,888 s of routing; XPN 4 with 58,206 arcs
+left after 3,004 s of routing, still routing at 06:36. Every finished run
+bounds every crossing (1,268 checks, worst 7.42 ns against 8 ns, from
+`clk_core` into an RGMII RX clock domain), reports no hold violation and
+packs. The worst clk_core paths are now in the PAUSE controllers, from a
+register that samples the WAN TX FIFO's fill beside the WAN strip across the
+die into the word sums. STD routed in 1,595 to 2,380 s. STD uses 61,587 LUT4
+(74%), 42,213 flip-flops and 132 EBR. The shell check needs both images of a
+seed and had not run. Coverage is 97.8% (3,618 of 3,700 lines), the
+four-state run and the netlist smoke test (22 model checks first) pass on
+both variants, and the Murphi models pass their 19 checks.
 
 ### Long suite
 
@@ -127,54 +140,69 @@ of any frame. The cases named `_react` use a client that keeps sending for
 the specification's budgeted reaction of 3.004 us after each PAUSE frame; the
 others use a client that stops at once. `host_rate` adds four rounds of EAPOL
 exchanges both ways on every channel, about one frame each way per channel
-every 460 us, to 64-byte egress beside 300-byte ingress.
+every 460 us, to 64-byte egress beside 300-byte ingress. `guard_hold` sends
+lone 1,518-byte ingress frames timed to PAUSE requests beside 64-byte egress
+and checks their ingress latency against 16 us.
 
 | Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
 |---|---|---|---|---|---|---|---|
-| `rate64` | 64 / 64 | 99.9 to 100.0 | 99.8 to 100.0 | 97.0 | 12.99 / 12.83 us | 0 / 0 | pass / pass |
-| `rate1518` | 1,518 / 1,518 | 99.9 to 100.0 | 99.9 | 97.0 | 8.61 / 8.51 us | 0 / 0 | pass / pass |
-| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 7.06 / 7.28 us | 0 / 0 | pass / pass |
-| `pausemix` | 20 x 64 + 1,518 / 2,000 | 95.1 to 95.4 | 86.2 to 89.8 | 97.0 | 13.22 / 13.14 us | 0 / 0 | fail / fail |
+| `rate64` | 64 / 64 | 98.8 to 99.4 | 97.8 to 98.1 | 97.0 | 12.79 / 12.59 us | 0 / 0 | pass / pass |
+| `rate1518` | 1,518 / 1,518 | 99.8 to 99.9 | 99.8 | 97.0 | 8.36 / 8.25 us | 0 / 0 | pass / pass |
+| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 6.84 / 6.80 us | 0 / 0 | pass / pass |
+| `pausemix` | 20 x 64 + 1,518 / 2,000 | 84.1 to 87.1 | 81.1 to 86.2 | 97.0 | 12.98 / 12.87 us | 0 / 0 | fail / fail |
 | `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
-| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 94.4 to 94.8 | 94.3 to 94.4 | 97.0 | 13.46 / 13.35 us | 0 / 0 | fail / fail |
-| `mix64_300` | 64 / 300 | 99.1 to 99.8 | 98.9 to 99.5 | 97.0 | 13.33 / 13.31 us | 0 / 0 | pass / pass |
-| `mix64_1518` | 64 / 1,518 | 90.0 to 90.3 | 90.1 to 90.3 | 97.0 | 12.82 / 12.83 us | 0 / 0 | fail / fail |
-| `mix64_2000` | 64 / 2,000 | 75.4 to 81.8 | 71.8 to 76.8 | 97.0 | 13.17 / 12.83 us | 0 / 0 | fail / fail |
-| `rate64_nosci` | 64 / 64, no SCI | 99.8 to 100.0 | 99.9 to 100.0 | 97.0 | 13.34 / 13.38 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci` | 64 / 2,000, no SCI | 92.5 to 92.6 | 92.5 to 92.6 | 97.0 | 13.25 / 13.33 us | 0 / 0 | fail / fail |
-| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 93.0 to 93.3 | 93.3 | 97.0 | 13.08 / 13.06 us | 0 / 0 | fail / fail |
-| `rate64_stag` | 64 / 64, S+C tags | 100.0 | 99.7 to 100.0 | 97.0 | 12.92 / 13.10 us | 0 / 0 | pass / pass |
-| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 95.1 to 95.4 | 85.0 to 89.9 | 97.0 | 13.24 / 13.23 us | 0 / 0 | fail / fail |
-| `mix64_500` | 64 / 500 | 98.0 | 97.9 to 98.2 | 97.0 | 13.74 / 13.57 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci` | 64 / 1,518, no SCI | 94.3 to 94.6 | 94.2 to 94.8 | 97.0 | 13.38 / 13.35 us | 0 / 0 | fail / fail |
-| `wan64` | 64 / 64-byte WAN frames, paused egress | 25.6 to 35.4 | 25.4 to 34.9 | 23.8 / 33.3 | 13.29 / 13.20 us | 218 / 224 | pass / pass |
-| `client_pause` | 64 / 604, client pauses the client TX | 45.9 to 46.1 | 45.9 to 46.0 | none | 13.23 / 13.31 us | 20 / 20 | pass / pass |
-| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.22 / 13.92 us | 0 / 0 | pass / pass |
-| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.58 / 14.70 us | 0 / 0 | pass / pass |
-| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.64 / 14.30 us | 0 / 0 | pass / pass |
-| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.2 to 99.8 | 99.1 to 99.5 | 97.0 | 14.04 / 13.86 us | 0 / 0 | pass / pass |
-| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 84.5 to 90.1 | 84.4 to 90.1 | 97.0 | 14.23 / 14.32 us | 0 / 0 | fail / fail |
-| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.21 / 14.25 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.16 / 14.13 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 98.9 to 99.5 | 99.2 | 97.0 | 14.16 / 14.20 us | 0 / 0 | pass / pass |
-| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 88.7 to 92.8 | 81.2 to 91.4 | 97.0 | 14.21 / 14.18 us | 0 / 0 | fail / fail |
-| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 96.7 to 99.8 | 99.7 | 97.0 | 14.25 / 14.34 us | 0 / 0 | fail / pass |
-| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 81.8 to 91.2 | 85.7 to 87.8 | 97.0 | 14.75 / 14.11 us | 0 / 0 | fail / fail |
-| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.11 / 14.06 us | 0 / 0 | pass / pass |
-| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 87.9 to 89.7 | 84.3 to 91.4 | 97.0 | 14.20 / 14.13 us | 0 / 0 | fail / fail |
-| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 30.1 to 39.4 | 30.3 to 38.8 | 23.8 / 33.3 | 14.25 / 14.32 us | 216 / 216 | pass / pass |
-| `host_rate` | 64 / 300 with EAPOL frames both ways on every channel | 99.2 to 99.8 | 99.1 to 99.8 | 97.0 | 13.42 / 13.37 us | 0 / 0 | pass / pass |
-| `host_rate_react` | 64 / 300 with EAPOL frames both ways, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.75 / 14.76 us | 0 / 0 | pass / pass |
+| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 93.0 | 91.1 to 92.7 | 97.0 | 13.21 / 13.33 us | 0 / 0 | fail / fail |
+| `mix64_300` | 64 / 300 | 97.7 to 98.8 | 97.7 to 97.9 | 97.0 | 12.96 / 13.06 us | 0 / 0 | pass / pass |
+| `mix64_1518` | 64 / 1,518 | 89.1 to 89.7 | 88.7 to 88.9 | 97.0 | 12.79 / 12.59 us | 0 / 0 | fail / fail |
+| `mix64_2000` | 64 / 2,000 | 65.0 to 69.9 | 64.7 to 71.8 | 97.0 | 12.76 / 12.59 us | 0 / 0 | fail / fail |
+| `rate64_nosci` | 64 / 64, no SCI | 99.4 to 99.8 | 98.5 to 99.2 | 97.0 | 13.06 / 13.10 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci` | 64 / 2,000, no SCI | 87.2 to 88.5 | 87.0 to 88.3 | 97.0 | 13.05 / 13.10 us | 0 / 0 | fail / fail |
+| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 86.4 to 87.0 | 86.4 to 87.0 | 97.0 | 12.80 / 13.05 us | 0 / 0 | fail / fail |
+| `rate64_stag` | 64 / 64, S+C tags | 98.5 to 99.1 | 99.0 to 99.3 | 97.0 | 12.68 / 12.85 us | 0 / 0 | pass / pass |
+| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 85.1 to 87.1 | 79.9 to 87.1 | 97.0 | 13.01 / 12.85 us | 0 / 0 | fail / fail |
+| `mix64_500` | 64 / 500 | 96.9 | 98.1 | 97.0 | 12.70 / 12.56 us | 0 / 0 | fail / pass |
+| `mix64_1518_nosci` | 64 / 1,518, no SCI | 93.8 to 94.1 | 93.6 to 94.0 | 97.0 | 13.07 / 13.11 us | 0 / 0 | fail / fail |
+| `wan64` | 64 / 64-byte WAN frames, paused egress | 24.7 to 34.6 | 23.9 to 33.8 | 23.8 / 33.3 | 12.91 / 13.01 us | 226 / 233 | pass / pass |
+| `client_pause` | 64 / 604, client pauses the client TX | 43.8 to 43.9 | 42.1 to 42.4 | none | 12.79 / 13.08 us | 20 / 20 | pass / pass |
+| `host_rate` | 64 / 300 with EAPOL frames both ways on every channel | 97.9 to 98.5 | 97.8 to 98.0 | 97.0 | 13.47 / 13.08 us | 0 / 0 | pass / pass |
+| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.89 / 13.86 us | 0 / 0 | pass / pass |
+| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.40 / 14.51 us | 0 / 0 | pass / pass |
+| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.29 / 14.30 us | 0 / 0 | pass / pass |
+| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.0 to 99.3 | 98.4 | 97.0 | 13.68 / 13.58 us | 0 / 0 | pass / pass |
+| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 73.8 to 77.9 | 76.0 to 82.3 | 97.0 | 13.73 / 14.30 us | 0 / 0 | fail / fail |
+| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.84 / 13.93 us | 0 / 0 | pass / pass |
+| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 99.4 to 100.0 | 99.9 to 100.0 | 97.0 | 14.39 / 14.30 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 93.3 to 94.5 | 93.0 to 94.3 | 97.0 | 13.76 / 13.80 us | 0 / 0 | fail / fail |
+| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 81.1 to 89.1 | 81.0 to 89.1 | 97.0 | 13.92 / 13.93 us | 0 / 0 | fail / fail |
+| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 97.2 to 97.4 | 96.0 | 97.0 | 14.04 / 13.95 us | 0 / 0 | pass / fail |
+| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 84.5 to 89.3 | 84.5 to 89.3 | 97.0 | 14.02 / 13.84 us | 0 / 0 | fail / fail |
+| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.85 / 14.00 us | 0 / 0 | pass / pass |
+| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 84.0 to 89.2 | 79.8 to 89.1 | 97.0 | 13.98 / 13.89 us | 0 / 0 | fail / fail |
+| `host_rate_react` | 64 / 300 with EAPOL frames both ways, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.55 / 14.52 us | 0 / 0 | pass / pass |
+| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 29.6 to 38.6 | 28.8 to 37.8 | 23.8 / 33.3 | 13.87 / 13.97 us | 220 / 228 | pass / pass |
+| `guard_hold` | 64 / lone 1,518-byte frames timed to PAUSE requests | 89.8 to 90.8 | 90.5 to 99.6 | none | 12.70 / 12.59 us | 0 / 0 | fail / fail |
 
-The long suite passes 43 of its 68 runs. Every failure is a WAN-rate bar of
-a mix with short egress beside 1,518 or 2,000-byte ingress, or a burst mix,
-all listed below, and no run fails any other check. No frame is lost in any
-case whose WAN frames have 65 bytes or more, and the largest egress latency
-of any frame in any case is 14.76 us. The lost pause of release 1.2
-(`burst1518_react` XPN at 16.21 us) did not recur in this run (14.11 us),
-but the law that allows it is unchanged. `host_rate_react`, which sent a
-64-byte frame 15.99 us after its first byte before the host frame's term
-entered `B` below `T` (row H11), reaches 14.75 us.
+The long suite passes 40 of its 70 runs. Every failure but `guard_hold` is a
+WAN-rate bar, and no run fails any other check. No frame is lost in any case
+whose WAN frames have 65 bytes or more, and the largest egress latency of
+any frame in any case is 14.55 us (`host_rate_react` STD), where release 1.2
+sent a frame of `burst1518_react` XPN 16.21 us after its first byte. The
+lost pause rule costs 5 to 13 points of WAN rate beside 2,000-byte ingress,
+and `mix64_2000_nosci_react`, `pausemix_nosci_react` XPN and `mix64_500` STD
+fall below bars they met at release 1.2. The PAUSE law record gives every
+mix against release 1.2 with the cause of each loss. `guard_hold` reaches
+17.41 us (STD) and 17.43 us (XPN) for a 1,518-byte ingress frame (row G1).
+
+### Earlier release run of 5fca7d5
+
+A first release run of 5fca7d5, without the lost pause rule, the reset
+copies and the shell check's pairing, was stopped when XPN seed 1 had not
+finished routing after 4,577 s. STD met every clock on all four seeds
+(clk_core 94.4 to 108.6 MHz) and XPN on seeds 2 to 4 (105.0 to 109.0 MHz),
+every finished run bounded every crossing (worst 5.88 ns) and packed, and
+the shell check failed on the renamed PAUSE controller cells. Its long suite
+passed 43 of 68 runs with a largest egress latency of 14.76 us. The full
+figures are in the full-size run record.
 
 ## Release 1.2
 
@@ -396,46 +424,48 @@ WAN-rate bars, so `make release` ended with errors.
 
 ## Targets
 
-Figures of release 1.3 (5fca7d5) unless a row says otherwise.
+Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.9 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), 100% there with the budgeted client, and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.0 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 71.8 to 92.6% with a client that stops at once, 98.9 to 99.5% with the budgeted client without SCI and 84.4 to 90.1% with SCI; burst and PAUSE mixes 81.2 to 99.8%; every bar 97% | long suite of the release | met in part (43 of 68 runs; every miss in the known issues) |
-| added latency, 1,518-byte frame, 16 us | egress at most 14.76 us for any frame in any long case with either client, host frames included; the law still allows the lost pause of release 1.2 (16.21 us in `burst1518_react` XPN there, 14.11 us in this run); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; `scripts/budget.py` | met in the runs, except behind long ingress frames; the lost pause of the budgeted client is bounded by the rule built after release 1.3 |
-| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 216 to 224 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 94.4 to 108.6 MHz against 93.75, clk_tx 141.6 to 148.5 against 125); XPN on seeds 2 to 4 (clk_core 105.0 to 109.0, clk_tx 136.2 to 147.2), seed 1 stopped during routing; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown on the committed seed |
-| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 5.88 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on seven runs |
-| same pins and shell regions in both variants | the same number of shell cells in every region and the same 203 I/O and 12 clock sites on seeds 2 to 4, but 1,160 cells of the PAUSE controllers are named differently in the two netlists, and the host frame registers are not among the compared instances | `scripts/check_shell.py` per seed | check fails (known issues) |
-| bitstream packs | all seven finished runs pack | release place and route | met on seven runs |
+| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.7 to 99.8% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), except `mix64_500` STD at 96.9%, 100% there with the budgeted client, and 99.8 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 88.7 to 94.1% with a client that stops at once and 98.4 to 100% with the budgeted client; beside 2,000-byte ingress 64.7 to 88.5% with a client that stops at once and 73.8 to 94.5% with the budgeted client; burst and PAUSE mixes 79.8 to 97.4%; every bar 97% | long suite of the release | met in part (40 of 70 runs; every miss in the known issues) |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.55 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); the lost pause is bounded by the rule, and `lost_pause` passes in CI (13.47 / 14.32 us); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work, and up to 17.43 us for a lone 1,518-byte frame that the guard holds (`guard_hold`) | long suite of the release; CI; `scripts/budget.py` | met for egress; ingress missed behind long frames and where the guard holds a frame (known issues) |
+| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
+| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 98.4 to 102.2 MHz against 93.75, clk_tx 142.5 to 162.4 against 125); XPN had not finished routing on any seed when this was written; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown in this run (seed 1 of 5993662, without the lost pause rule, met every clock) |
+| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.42 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on 4 runs |
+| same pins and shell regions in both variants | not run in this release, because no XPN run had finished; on seed 1 of 5993662 112,268 checks passed, and on the release 1.3 runs of 5fca7d5 (seeds 2 to 4) 112,238 each with the check as it is now | `scripts/check_shell.py` per seed | not shown in this release |
+| bitstream packs | all 4 finished runs pack | release place and route | met on 4 runs |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
 | timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.92 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
-| line coverage of the RTL by the testbench, 90% | 97.7% (3,460 of 3,541 lines), every line of the three host frame units | short suite with coverage in the release | met |
+| line coverage of the RTL by the testbench, 90% | 97.8% (3,618 of 3,700 lines) | short suite with coverage in the release | met |
 | smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first); no host frame in it | `make tb-netlist` in the release | met |
 | four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
 | SA, PN and replay protocol | 19 model checks passed, planted faults caught, with the egress SA engine that takes a start per cycle | `make model` in the release | met |
 | key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel at the pins beside line-rate traffic, before any SA, after a core reset with egress blocked, around an SA changeover, across a lost WAN RX clock and each reset, with buffer full, bad FCS, too long, refused EtherType and length, tags in clear and SecTAG; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
 | S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
-| size, about 54,000 LUTs | STD 56,579 LUT4 (68%), 39,755 flip-flops, 132 EBR; XPN 60,259 LUT4 (72%), 44,072 flip-flops, 164 EBR; the host frame path adds about 3,100 (STD) and 3,600 (XPN) LUT4 | release place and route | above the customer's figure by the host frame path, which its table does not budget |
+| size, about 54,000 LUTs | STD 61,587 LUT4 (74%), 42,213 flip-flops, 132 EBR; the host frame path adds about 3,100 (STD) and 3,600 (XPN) LUT4 and the lost pause rule about 5,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
 | CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| clk_tx margin at full size | every finished release 1.3 run meets clk_tx (136.2 to 148.5 MHz), the least margin on XPN seed 2 | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
-| egress latency after a lost pause, client that reacts as budgeted | fixed after release 1.3: the lost pause rule keeps every egress frame within the specification's 15.96 us; `burst1518_react` reaches 14.02 us (STD) and 13.84 us (XPN), and the largest egress latency of the 36 PAUSE runs is 14.39 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`, Lost pause rule and lane count, built). It costs 4 to 7 points of WAN rate beside 2,000-byte ingress at the pins, and `mix64_2000_nosci_react` now fails its bar (93.0 to 94.5%) |
+| clk_tx margin at full size | every finished release 1.3 run meets clk_tx (142.5 to 162.4 MHz STD) | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
+| egress latency after a lost pause, client that reacts as budgeted | fixed in release 1.3: every egress frame of every long case leaves within 14.55 us; `burst1518_react` reaches 14.02 us (STD) and 13.84 us (XPN), and the short case `lost_pause`, in which every channel loses its first pause, 13.47 and 14.32 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, sends the refresh at the sample ahead of any frame the guard holds, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`). It costs 5 to 13 points of WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN now fail their bars (93.0 to 94.5% and 96.0%) |
 | egress latency behind a host frame, client that reacts as budgeted | fixed in the RTL of 5fca7d5: `host_rate_react` reaches 14.75 us (STD) and 14.76 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
-| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.0 to 90.3%, `mix64_1518_nosci` 94.2 to 94.8%, `mix64_2000` 71.8 to 81.8%, `mix64_2000_nosci` 92.5 to 92.6%, `pausemix` 86.2 to 95.4%, `pausemix_stag` 85.0 to 95.4%, `pausemix_nosci` 94.3 to 94.8%, `burst1518` 93.0 to 93.3%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, which the PAUSE frame does not wait for, and `T` is sized for the budgeted client, so a client that stops at once stops about 160 byte times lower. Pauses placed on ingress frame ends lost up to 12 points in the law simulation (its prediction of the backlog was off by 200 to 300 byte times) and reach 97.0 to 97.6% at best by the arithmetic; quanta that follow the client's observed stop cost 64 / 1,518 with the budgeted client 11 points (specification, PAUSE, Long ingress beside short egress; `runs/pause-law.md`) |
-| WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 84.4 to 90.1%, `pausemix_react` 81.2 to 92.8%, `pausemix_stag_react` 84.3 to 91.4%, `pausemix_nosci_react` 96.7 to 99.8% (STD fails, XPN passes), `burst1518_react` 81.8 to 91.2%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate; beside 1,518-byte ingress and beside 2,000-byte ingress without SCI the budgeted client passes (98.9 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, so the backlog does not drain, the next request comes one ingress frame later, and the lag's extension then sets pauses of 32 to 82 quanta with the WAN idle for 800 to 3,000 byte times each (traced in the law simulation, `runs/pause-law.md`); beside 2,000-byte ingress with SCI the stop spread of the row above adds to it |
+| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 88.7 to 89.7%, `mix64_1518_nosci` 93.6 to 94.1%, `mix64_2000` 64.7 to 71.8%, `mix64_2000_nosci` 87.0 to 88.5%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 91.1 to 93.0%, `burst1518` 86.4 to 87.0%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried before the lost pause rule (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points (`runs/pause-law.md`, Release run of f69cbc0) |
+| WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 73.8 to 82.3%, `mix64_2000_nosci_react` 93.0 to 94.5%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 96.0 to 97.4% (XPN fails, STD passes), `burst1518_react` 84.5 to 89.3%, against a bar of 97%; beside 1,518-byte ingress the budgeted client passes (98.4 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause; the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left (`runs/pause-law.md`) |
 | WAN rate above the law simulation | fixed after release 1.3: `pausemix` STD runs 81.4 to 89.7% with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
-| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 42 to 69 ingress frames per channel in 20 ms, the first after 14.4 to 16.2 ms, at most one per PAUSE frame after the first, and `wan64_react` the same; both pass their WAN-rate bars (25.0 to 38.9%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
+| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 228, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
-| guard hold of a lone 1,518-byte ingress frame | on d4b2444 a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; its ingress latency reaches 16.23 to 16.91 us with 10 to 110 bytes left and 17.41 us (STD) and 17.43 us (XPN) at worst, against 16 us | long case `guard_hold` fails; the rule change is not made (`runs/lost-pause.md`) |
+| guard hold of a lone 1,518-byte ingress frame | a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; in the release run its ingress latency reaches 17.41 us (STD) and 17.43 us (XPN), against 16 us (design review row G1) | long case `guard_hold` fails; the rule change (never hold a frame that would start before the sample, and take a frame still arriving into the cover) is not made (`runs/lost-pause.md`) |
+| pause ending below `R` | a pause can end up to 63 byte times below `R`, because the backlog term of the quanta is rounded up, and `R` now equals the XPN start bound of 252 byte times, so the WAN can idle briefly after each pause; in the release run `mix64_500` STD falls to 96.9% and fails its bar of 97% (98.0% at release 1.3), and `rate64` XPN runs 97.8 to 98.1% (99.8 to 100%) | design review row G3, worked by arithmetic; the release runs were not traced to it, and the lane count's higher `B` may share the loss; a floor of that term, or `R` of 315, was not made |
+| second release during a guard hold | if a second ingress frame is released while the guard holds one, the held frame counts as ahead of the refresh again | cannot happen beside 2,000-byte ingress; no case runs shorter ingress frames against the guard (`runs/pause-law.md`) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
-| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; the host frame path of release 1.3 adds about 3,100 LUT4 (STD) to the shell, which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre, and the host frame path the WAN strip; STD uses 56,579 LUT4 at release 1.3 |
+| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 LUT4 (STD) to the shell and the lost pause rule takes each PAUSE controller from about 1,100 to about 2,500 LUT4 (869 LUT4 and 647 CCU2C out of context), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 61,587 LUT4 at release 1.3 |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
 | egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; after release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
@@ -452,7 +482,6 @@ Figures of release 1.3 (5fca7d5) unless a row says otherwise.
 | host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| routing time | fixed after release 1.3 for the most part: router1 spent most of its time on arcs of `path_rst`, one flop that drove 4,782 sinks across the die; with one register for each region, seed 1 of 5993662 routed in 1,048 s (STD, 3,976 s before) and 3,477 s (XPN, stopped after 4,577 s before) with every clock met | XPN still routes in about 58 minutes; its remaining congestion where the egress lane meets the WAN strip was not traced (`runs/route-time.md`) |
+| routing time | router1 spent most of its time on arcs of `path_rst`, one flop that drove 4,782 sinks across the die; with one register for each region, seed 1 of 5993662 routed in 1,048 s (STD, 3,976 s before) and 3,477 s (XPN, stopped after 4,577 s before); STD routed in 1,595 to 2,380 s per seed in the release run, and no XPN seed had finished after about 2,900 s of routing when this was written, with the larger PAUSE controllers | the remaining congestion where the egress lane meets the WAN strip was not traced (`runs/route-time.md`) |
 | head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
-| CI time on an idle machine | not measured since the host frame path; 19.4 minutes at 4264c37 and 29.8 minutes at 243dfb9 on a loaded machine | every CI run of this release shared the machine with full-size place and route |
-| XPN routing time | 80 to 94 minutes of place and route per finished seed at release 1.3, beside the long suite (release 1.2: 1,652 to 2,076 s of routing) | the egress realigner packs against the WAN strip, and the host frame path added routing that was not traced (`runs/pnr-full.md`) |
+| CI time | CI passed in 6.4 minutes at d4b2444 on a clean clone with an empty HOME, four targets side by side, beside two long-suite simulations; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |

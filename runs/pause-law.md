@@ -1804,5 +1804,80 @@ netlist simulation. Three faults are left open:
   the 476 byte times of the guard cannot happen, but no case or unit check
   covers shorter ingress frames here.
 
-The controller stays near 130 MHz out of context, below the margin of a
-third over 125 MHz that the other units keep.
+The controller meets 125 MHz out of context, a third above `clk_core`, at
+133.6 to 135.8 MHz, with less margin than before the rule (143 MHz).
+
+## Release run of f69cbc0 against release 1.2
+
+The long suite of the release run of f69cbc0 (`make release`, both variants,
+both clients) holds the lost pause rule, the signed lane count and `R` of
+252 byte times. Every egress frame of every long case left within 14.55 us
+(`host_rate_react` STD), against 16.21 us in `burst1518_react` XPN at
+release 1.2, and no frame was dropped in any case whose WAN frames have 65
+bytes or more. The table gives WAN TX busy over the four WAN ports while
+every input is loaded, against the long suite of release 1.2 (d0d17f4).
+
+| Case | Release 1.2, STD / XPN | f69cbc0, STD / XPN | Cause of the loss |
+|---|---|---|---|
+| `rate64` | 100.0 / 99.5 to 99.8 | 98.8 to 99.4 / 97.8 to 98.1 | R |
+| `rate1518` | 100.0 / 99.9 to 100.0 | 99.8 to 99.9 / 99.8 | R |
+| `rate2000` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `pausemix` | 87.6 to 95.3 / 83.5 to 89.9 | 84.1 to 87.1 / 81.1 to 86.2 | lane |
+| `pausemix_nosci` | 94.3 to 95.2 / 91.6 to 94.8 | 93.0 / 91.1 to 92.7 | lane, rule |
+| `mix64_300` | 99.3 to 99.9 / 99.2 to 99.5 | 97.7 to 98.8 / 97.7 to 97.9 | R |
+| `mix64_1518` | 90.4 to 90.9 / 89.5 to 89.9 | 89.1 to 89.7 / 88.7 to 88.9 | R, rule |
+| `mix64_2000` | 73.9 to 76.8 / 76.1 to 79.6 | 65.0 to 69.9 / 64.7 to 71.8 | rule |
+| `rate64_nosci` | 99.7 to 100.0 / 99.8 to 100.0 | 99.4 to 99.8 / 98.5 to 99.2 | R |
+| `mix64_2000_nosci` | 92.3 to 92.6 / 91.9 to 92.2 | 87.2 to 88.5 / 87.0 to 88.3 | rule |
+| `burst1518` | 93.2 to 93.3 / 92.9 to 93.3 | 86.4 to 87.0 / 86.4 to 87.0 | rule |
+| `rate64_stag` | 100.0 / 100.0 | 98.5 to 99.1 / 99.0 to 99.3 | R |
+| `pausemix_stag` | 95.1 to 95.5 / 84.2 to 91.0 | 85.1 to 87.1 / 79.9 to 87.1 | lane |
+| `mix64_500` | 97.8 to 98.0 / 97.8 to 99.0 | 96.9 / 98.1 | R |
+| `mix64_1518_nosci` | 94.2 to 95.3 / 94.1 to 95.3 | 93.8 to 94.1 / 93.6 to 94.0 | R, rule |
+| `wan64` | 25.5 to 34.9 / 25.0 to 34.6 | 24.7 to 34.6 / 23.9 to 33.8 | R |
+| `client_pause` | 44.3 to 48.3 / 44.1 to 44.2 | 43.8 to 43.9 / 42.1 to 42.4 | R |
+| `host_rate` | not run | 97.9 to 98.5 / 97.8 to 98.0 | none |
+| `rate64_react` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `mix64_300_react` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `mix64_500_react` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `mix64_1518_react` | 99.2 to 99.7 / 99.2 to 99.7 | 99.0 to 99.3 / 98.4 | R |
+| `mix64_2000_react` | 86.8 to 90.5 / 85.8 to 90.1 | 73.8 to 77.9 / 76.0 to 82.3 | rule |
+| `rate64_nosci_react` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `mix64_1518_nosci_react` | 100.0 / 99.8 to 100.0 | 99.4 to 100.0 / 99.9 to 100.0 | none |
+| `mix64_2000_nosci_react` | 99.1 to 99.6 / 98.4 to 98.7 | 93.3 to 94.5 / 93.0 to 94.3 | rule |
+| `pausemix_react` | 80.8 to 91.4 / 82.7 to 90.4 | 81.1 to 89.1 / 81.0 to 89.1 | lane, rule |
+| `pausemix_nosci_react` | 96.2 to 99.8 / 95.6 to 99.6 | 97.2 to 97.4 / 96.0 | lane, rule |
+| `burst1518_react` | 85.2 to 91.5 / 81.8 to 87.3 | 84.5 to 89.3 / 84.5 to 89.3 | rule |
+| `rate64_stag_react` | 100.0 / 100.0 | 100.0 / 100.0 | none |
+| `pausemix_stag_react` | 88.8 to 93.4 / 86.3 to 91.4 | 84.0 to 89.2 / 79.8 to 89.1 | lane, rule |
+| `host_rate_react` | not run | 100.0 / 100.0 | none |
+| `wan64_react` | 30.3 to 38.9 / 29.9 to 38.5 | 29.6 to 38.6 / 28.8 to 37.8 | R |
+| `guard_hold` | not run | 89.8 to 90.8 / 90.5 to 99.6 | none |
+
+The causes, in the order of their cost:
+
+- **rule.** Beside 2,000-byte ingress the cover of the lost pause rule takes
+  the frame released behind the PAUSE frame, so the quanta rise from 22 to
+  28 up to 34 where a request comes with a whole ingress frame ahead and no
+  slack, and a refresh after a lost pause waits for the client RX sample.
+  That costs 5 to 13 points in `mix64_2000`, `mix64_2000_react`,
+  `mix64_2000_nosci`, `mix64_2000_nosci_react` and `burst1518`, where the
+  law simulation predicted 0 to 4 (section Lost pause rule and lane count,
+  built). `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN, which
+  passed their bars at release 1.2 or 1.3, now fail them.
+- **lane.** The signed lane count puts `B` where the specification has it,
+  so `pausemix` and `pausemix_stag` STD fall from 95.3% and 95.5% at the top
+  to 87.1%, inside their law simulation.
+- **R.** With `R` lowered to the start bound and the backlog term of the
+  quanta rounded up, a pause can end up to 63 byte times below `R`, so the
+  WAN idles briefly after it (design review row G3). We take this, with the
+  higher `B` of the signed lane count, as the cause of the loss of 0.5 to
+  2.2 points in the mixes of short ingress frames, from the arithmetic of
+  that row; these runs were not traced. `rate64` XPN falls to 97.8 to 98.1%
+  and `mix64_500` STD to 96.9%, below its bar. The fix (a floor of that
+  term, or `R` of 315) was found after the release run began and is not
+  made. The losses of `wan64` and `client_pause` were not traced either.
+
+`guard_hold` fails on both variants: a lone 1,518-byte ingress frame held by
+the guard reaches 17.41 us (STD) and 17.43 us (XPN) in the release run, as
+on d4b2444 (design review row G1, lost pause record).

@@ -630,3 +630,40 @@ The shell check fails on seeds 2 to 4 with 1,160 cells each, every one a
 cell of a PAUSE controller that carries another name in the other netlist;
 the region counts and the I/O and clock sites agree. `runs/placement-std.png`
 is STD seed 1 and `runs/placement-xpn.png` XPN seed 2.
+
+## Release runs of f69cbc0 (Release 1.3)
+
+`make -k -j12 release` on a clean clone of f69cbc0 with an empty build
+folder and an empty HOME, beside the long suite, coverage, the netlist and
+four-state runs and the Murphi models. Against the runs of 5fca7d5 the lost
+pause rule adds about 5,000 LUT4 to STD (61,587 against 56,579), the PAUSE
+controllers have a region from column 2 to 42, and `path_rst` is one
+register per region (full-size run record of the routing time).
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 99.3 | 154.1 | 131.0 | 105.9 | no violations reported | 1268 passed, 0 failed, worst crossing 6.91 ns | packed |
+| STD 2 | 98.4 | 162.4 | 137.4 | 110.5 | no violations reported | 1268 passed, 0 failed, worst crossing 7.29 ns | packed |
+| STD 3 | 100.7 | 151.0 | 142.7 | 116.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
+| STD 4 | 102.2 | 142.5 | 137.9 | 114.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.42 ns | packed |
+| XPN 1 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 2 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 3 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| XPN 4 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+
+These runs had not finished routing when this record was written: XPN 1 with
+68,898 arcs left after 2,895 s; XPN 2 with 70,322 arcs left after 2,850 s;
+XPN 3 with 77,036 arcs left after 2,888 s; XPN 4 with 58,206 arcs left after
+3,004 s. Every finished run meets every clock, reports no hold violation,
+bounds every crossing and packs. STD routed in 1,595 to 2,380 s. The worst
+clk_core paths of STD are now in the PAUSE controllers: a flip-flop that
+samples the WAN TX FIFO's fill follows its LUT into the WAN strip, and the
+net from there to the word sums crosses the die.
+
+```
+Info:   clk-to-q  0.46  0.46 Source client[1].pause.wan_in_TRELLIS_FF_Q_10.Q       (STD seed 1)
+Info:    routing  3.94  4.41 Net client[1].pause.nonempty_in_LUT4_B_D[0] (106,4) -> (31,5)
+```
+
+The worst crossing is from `clk_core` into an RGMII RX clock domain, 7.42 ns
+against 8 ns, 17 endpoints per port.
