@@ -460,7 +460,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 228, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
 | guard hold of a lone 1,518-byte ingress frame | a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; in the release run its ingress latency reaches 17.41 us (STD) and 17.43 us (XPN), against 16 us (design review row G1) | long case `guard_hold` fails; the rule change (never hold a frame that would start before the sample, and take a frame still arriving into the cover) is not made (`runs/lost-pause.md`) |
-| pause ending below `R` | a pause can end up to 63 byte times below `R`, because the backlog term of the quanta is rounded up, and `R` now equals the XPN start bound of 252 byte times, so the WAN can idle briefly after each pause; in the release run `mix64_500` STD falls to 96.9% and fails its bar of 97% (98.0% at release 1.3), and `rate64` XPN runs 97.8 to 98.1% (99.8 to 100%) | design review row G3, worked by arithmetic; the release runs were not traced to it, and the lane count's higher `B` may share the loss; a floor of that term, or `R` of 315, was not made |
+| pause ending below `R` | a pause can end up to 63 byte times below `R`, because the backlog term of the quanta is rounded up, and `R` now equals the XPN start bound of 252 byte times, so the WAN can idle briefly after each pause; in the release run `mix64_500` STD falls to 96.9% and fails its bar of 97% (98.0% in the run of 5fca7d5), and `rate64` XPN runs 97.8 to 98.1% (99.8 to 100% there) | design review row G3, worked by arithmetic; the release runs were not traced to it, and the lane count's higher `B` may share the loss; a floor of that term, or `R` of 315, was not made |
 | second release during a guard hold | if a second ingress frame is released while the guard holds one, the held frame counts as ahead of the refresh again | cannot happen beside 2,000-byte ingress; no case runs shorter ingress frames against the guard (`runs/pause-law.md`) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
