@@ -44,7 +44,8 @@ checks of the specification, the unit testbenches, the short top-level
 testbench of both variants, synthesis, packing and floorplan of the whole
 design for both variants, and the planted-fault check. The targets share no
 files, so four of them run side by side. On a clean clone with an empty HOME
-CI passed in 6.4 minutes at d4b2444, beside two long-suite simulations. Run
+CI passed in 6.4 minutes at d4b2444, beside two long-suite simulations,
+and in 8.0 minutes at 347818b, beside four full-size runs. Run
 one after another at 94de030, beside two full-size runs and other
 simulations, the targets took 19.7 minutes, of which synthesis and packing
 took 7.0, the unit testbenches 4.5 and the short suite 3.9.
@@ -484,4 +485,4 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
 | routing time | router1 spent most of its time on arcs of `path_rst`, one flop that drove 4,782 sinks across the die; with one register for each region, seed 1 of 5993662 routed in 1,048 s (STD, 3,976 s before) and 3,477 s (XPN, stopped after 4,577 s before); STD routed in 1,595 to 2,380 s per seed in the release run, and no XPN seed had finished after about 2,900 s of routing when this was written, with the larger PAUSE controllers | the remaining congestion where the egress lane meets the WAN strip was not traced (`runs/route-time.md`) |
 | head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
-| CI time | CI passed in 6.4 minutes at d4b2444 on a clean clone with an empty HOME, four targets side by side, beside two long-suite simulations; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |
+| CI time | CI passed in 6.4 minutes at d4b2444 and 8.0 minutes at 347818b on a clean clone with an empty HOME, four targets side by side, beside other runs; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |
