@@ -1162,10 +1162,12 @@ beside 2,000-byte ingress without peer SCI, and 64-byte egress beside 65-byte
 WAN ingress. A client that stops at once adds the two burst mixes with
 SCI. The law simulation of the finite long mixes shows the effect of the
 client. With a client that reacts as budgeted instead of at once, 64-byte
-egress beside 1,518-byte ingress rises from 90.3% to 99.0% and beside
-2,000-byte ingress without SCI from 92.2% to 99.2% (means over 32 runs,
-``--budgeted-client``). The long cases whose client reacts in 3.004 us show
-the same at the pins.
+egress beside 1,518-byte ingress rose from 90.3% to 99.0% and beside
+2,000-byte ingress without SCI from 92.2% to 99.2% under the law before the
+lost pause rule (means over 32 runs, ``--budgeted-client``). The long cases
+whose client reacts in 3.004 us show the rise at the pins beside 1,518-byte
+ingress. Beside 2,000-byte ingress without SCI the quanta of the lost pause
+rule hold them at 93.0 to 94.5% (README, release 1.3).
 
 The mean stop overstates the burst mixes, because it assumes that every
 pause drains ``B``. The client honours a pause only after the frame in
