@@ -227,3 +227,25 @@ The I/O cells and constraints did not change. The shell's figures moved by
 routing alone: the longest SCK to MISO path is 10.084 ns (STD seed 4)
 against 10.445 ns, which gives MISO 0.36 ns more, and the MDIO and CS_N
 paths moved by up to 0.6 ns, all far inside their margins.
+
+## Release runs of f69cbc0
+
+The release run of f69cbc0 did not reach `make release-io`, because no XPN
+seed had finished routing when its figures were taken. `scripts/io_budget.py
+extract --label f69cbc0` and `write` were run by hand on the four STD runs,
+and the runs of 5fca7d5 were taken out of the file, so the specification's
+tables now come from STD alone. The I/O cells, constraints and sites are the
+same in both variants (shell check), but no XPN figure of this commit is in
+the tables. `make io-budget` passes (19 checks):
+
+| Margin, ns | 5fca7d5, seven runs | f69cbc0, STD seeds 1 to 4 |
+|---|---|---|
+| RGMII RX setup / hold | 0.580 / 0.580 | 0.580 / 0.580 |
+| SPI MOSI setup / hold | 4.723 / 0.916 | 4.723 / 0.916 |
+| SPI CS_N lead / lag | 53.446 / 16.830 | 53.729 / 16.823 |
+| SPI MISO | 4.644 | 4.972 |
+| MDIO out setup / hold | 86.4 / 189.3 | 88.1 / 190.9 |
+| MDIO in setup / hold | 70.8 / 28.8 | 71.5 / 28.8 |
+| irq after its status | 5.7 | 6.4 |
+
+The shell's figures moved by routing alone, all far inside their margins.
