@@ -437,7 +437,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | same pins and shell regions in both variants | not run in this release, because no XPN run had finished; on seed 1 of 5993662 112,268 checks passed, and on the release 1.3 runs of 5fca7d5 (seeds 2 to 4) 112,238 each with the check as it is now | `scripts/check_shell.py` per seed | not shown in this release |
 | bitstream packs | all 4 finished runs pack | release place and route | met on 4 runs |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
-| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.92 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
+| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.97 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the four STD release runs of f69cbc0, run by hand because no XPN run had finished (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
 | line coverage of the RTL by the testbench, 90% | 97.8% (3,618 of 3,700 lines) | short suite with coverage in the release | met |
 | smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first); no host frame in it | `make tb-netlist` in the release | met |
 | four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
