@@ -434,7 +434,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
 | every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 98.4 to 102.2 MHz against 93.75, clk_tx 142.5 to 162.4 against 125); XPN had not finished routing on any seed when this was written; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown in this run (seed 1 of 5993662, without the lost pause rule, met every clock) |
 | every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.42 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on 4 runs |
-| same pins and shell regions in both variants | not run in this release, because no XPN run had finished; on seed 1 of 5993662 112,268 checks passed, and on the release 1.3 runs of 5fca7d5 (seeds 2 to 4) 112,238 each with the check as it is now | `scripts/check_shell.py` per seed | not shown in this release |
+| same pins and shell regions in both variants | not run in this release, because no XPN run had finished; on seed 1 of 5993662 112,268 checks passed, and on the runs of 5fca7d5 (seeds 2 to 4) 112,238 each with the check as it is now | `scripts/check_shell.py` per seed | not shown in this release |
 | bitstream packs | all 4 finished runs pack | release place and route | met on 4 runs |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
 | timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.97 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the four STD release runs of f69cbc0, run by hand because no XPN run had finished (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
@@ -454,10 +454,10 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 |---|---|---|
 | clk_tx margin at full size | every finished release 1.3 run meets clk_tx (142.5 to 162.4 MHz STD) | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
 | egress latency after a lost pause, client that reacts as budgeted | fixed in release 1.3: every egress frame of every long case leaves within 14.55 us; `burst1518_react` reaches 14.02 us (STD) and 13.84 us (XPN), and the short case `lost_pause`, in which every channel loses its first pause, 13.47 and 14.32 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, sends the refresh at the sample ahead of any frame the guard holds, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`). It costs 5 to 13 points of WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN now fail their bars (93.0 to 94.5% and 96.0%) |
-| egress latency behind a host frame, client that reacts as budgeted | fixed in the RTL of 5fca7d5: `host_rate_react` reaches 14.75 us (STD) and 14.76 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
+| egress latency behind a host frame, client that reacts as budgeted | fixed in release 1.3: `host_rate_react` reaches 14.55 us (STD) and 14.52 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 88.7 to 89.7%, `mix64_1518_nosci` 93.6 to 94.1%, `mix64_2000` 64.7 to 71.8%, `mix64_2000_nosci` 87.0 to 88.5%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 91.1 to 93.0%, `burst1518` 86.4 to 87.0%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried before the lost pause rule (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points (`runs/pause-law.md`, Release run of f69cbc0) |
 | WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 73.8 to 82.3%, `mix64_2000_nosci_react` 93.0 to 94.5%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 96.0 to 97.4% (XPN fails, STD passes), `burst1518_react` 84.5 to 89.3%, against a bar of 97%; beside 1,518-byte ingress the budgeted client passes (98.4 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause; the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left (`runs/pause-law.md`) |
-| WAN rate above the law simulation | fixed after release 1.3: `pausemix` STD runs 81.4 to 89.7% with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
+| WAN rate above the law simulation | fixed in release 1.3: `pausemix` STD runs 84.1 to 87.1% in the release run with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
 | 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 228, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
 | guard hold of a lone 1,518-byte ingress frame | a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; in the release run its ingress latency reaches 17.41 us (STD) and 17.43 us (XPN), against 16 us (design review row G1) | long case `guard_hold` fails; the rule change (never hold a frame that would start before the sample, and take a frame still arriving into the cover) is not made (`runs/lost-pause.md`) |
@@ -469,7 +469,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 LUT4 (STD) to the shell and the lost pause rule takes each PAUSE controller from about 1,100 to about 2,500 LUT4 (869 LUT4 and 647 CCU2C out of context), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 61,587 LUT4 at release 1.3 |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
-| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; after release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
+| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; in release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
 | S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
 | egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
 | testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | survivors are listed in `runs/probe.md`; F006 widens a sum that is cut to the 16-bit address |
@@ -479,7 +479,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
 | cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| shell check | fixed after release 1.3: it failed on seeds 2 to 4 of the release with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames`; a cell found in one image only is now matched by count within its module instance, type and region, and `host_frames` is compared; the release 1.3 runs of seeds 2 to 4 then pass (112,238 checks each) | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
+| shell check | fixed in release 1.3: it failed on seeds 2 to 4 of the run of 5fca7d5 with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames`; a cell found in one image only is now matched by count within its module instance, type and region, and `host_frames` is compared; those runs then pass (112,238 checks each) | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
 | host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
