@@ -502,9 +502,9 @@ A row marked planned has no test yet.
        still arriving at the request, which raises the quanta. The rule
        change is not made, and the arithmetic was not run at the pins
        beyond the long case.
-     - long case ``guard_hold`` (fails on d4b2444, 1,518-byte ingress
-       frames held to the sample reach 17.41 us STD and 17.43 us XPN,
-       lost pause record)
+     - long case ``guard_hold`` (fails on d4b2444 and in the release run
+       of f69cbc0, 1,518-byte ingress frames held to the sample reach
+       17.41 us STD and 17.43 us XPN, lost pause record)
    * - G2
      - As G1, after the client has sent a PAUSE frame of its own. The
        guard keeps the held frame's words unread for 302 core cycles, so at
