@@ -118,19 +118,25 @@ figures that the release rewrites.
 
 STD meets every clock, hold included, on all four seeds (clk_core 98.4 to
 102.2 MHz, clk_tx 142.5 to 162.4 MHz). These XPN runs had not finished
-routing when this section was written: XPN 1 with 69,213 arcs left after
-2,891 s of routing; XPN 2 with 70,322 arcs left after 2,850 s of routing;
-XPN 3 with 77,036 arcs left after 2,888 s of routing; XPN 4 with 58,206 arcs
-left after 3,004 s of routing, still routing at 06:36. Every finished run
-bounds every crossing (1,268 checks, worst 7.42 ns against 8 ns, from
-`clk_core` into an RGMII RX clock domain), reports no hold violation and
-packs. The worst clk_core paths are now in the PAUSE controllers, from a
-register that samples the WAN TX FIFO's fill beside the WAN strip across the
-die into the word sums. STD routed in 1,595 to 2,380 s. STD uses 61,587 LUT4
-(74%), 42,213 flip-flops and 132 EBR. The shell check needs both images of a
-seed and had not run. Coverage is 97.8% (3,618 of 3,700 lines), the
-four-state run and the netlist smoke test (22 model checks first) pass on
-both variants, and the Murphi models pass their 19 checks.
+routing when this section was written: XPN 1 with 28,408 arcs left after
+6,931 s of routing; XPN 2 with 28,121 arcs left after 6,902 s of routing;
+XPN 3 with 32,863 arcs left after 6,945 s of routing; XPN 4 with 29,458 arcs
+left after 7,038 s of routing, all four still routing at 07:44 and stopped
+unfinished. Every finished run bounds every crossing (1,268 checks, worst
+7.42 ns against 8 ns, from `clk_core` into an RGMII RX clock domain),
+reports no hold violation and packs. The worst clk_core paths are now in the
+PAUSE controllers, from a register that samples the WAN TX FIFO's fill
+beside the WAN strip across the die into the word sums. STD routed in 1,595
+to 2,380 s. STD uses 61,587 LUT4 (74%), 42,213 flip-flops and 132 EBR, XPN
+65,221 LUT4 (78%), 46,530 flip-flops and 164 EBR (after packing). The shell
+check needs both images of a seed and did not run. XPN seed 1 of 5993662,
+which is 5fca7d5 with the reset copies and has neither the PAUSE law changes
+of this release nor the PAUSE region, met every clock in 3,477 s of routing
+(`runs/route-time.md`). The I/O budget and floorplan steps wait for every
+run, so they were run by hand on the four STD runs and on the pre-placement
+tables of seed 1 (`runs/io-budget.md`). Coverage is 97.8% (3,618 of 3,700
+lines), the four-state run and the netlist smoke test (22 model checks
+first) pass on both variants, and the Murphi models pass their 19 checks.
 
 ### Long suite
 
@@ -445,7 +451,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel at the pins beside line-rate traffic, before any SA, after a core reset with egress blocked, around an SA changeover, across a lost WAN RX clock and each reset, with buffer full, bad FCS, too long, refused EtherType and length, tags in clear and SecTAG; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
 | S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
-| size, about 54,000 LUTs | STD 61,587 LUT4 (74%), 42,213 flip-flops, 132 EBR; the host frame path adds about 3,100 (STD) and 3,600 (XPN) LUT4 and the lost pause rule about 5,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
+| size, about 54,000 LUTs | STD 61,587 LUT4 (74%), 42,213 flip-flops, 132 EBR; XPN 65,221 LUT4 (78%), 46,530 flip-flops, 164 EBR after packing; the host frame path adds about 3,100 (STD) and 3,600 (XPN) LUT4 and the lost pause rule about 5,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
 | CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
 
 ## Known issues

@@ -652,9 +652,9 @@ register per region (full-size run record of the routing time).
 | XPN 4 | not routed | not routed | not routed | not routed | no report | not run | not packed |
 
 These runs had not finished routing when this record was written: XPN 1 with
-68,898 arcs left after 2,895 s; XPN 2 with 70,322 arcs left after 2,850 s;
-XPN 3 with 77,036 arcs left after 2,888 s; XPN 4 with 58,206 arcs left after
-3,004 s. Every finished run meets every clock, reports no hold violation,
+28,408 arcs left after 6,931 s; XPN 2 with 28,121 arcs left after 6,902 s;
+XPN 3 with 32,863 arcs left after 6,945 s; XPN 4 with 29,458 arcs left after
+7,038 s. Every finished run meets every clock, reports no hold violation,
 bounds every crossing and packs. STD routed in 1,595 to 2,380 s. The worst
 clk_core paths of STD are now in the PAUSE controllers: a flip-flop that
 samples the WAN TX FIFO's fill follows its LUT into the WAN strip, and the

@@ -86,3 +86,27 @@ the controllers (placement only, `--no-route`):
 
 The regions that include the client strip use its free sites, because the
 strip is 50% full without the controllers. We took columns 2 to 42.
+
+## XPN in the release run of f69cbc0
+
+With the lost pause rule XPN has 65,221 LUT4 (78%), 4,962 more than in the
+release run of 5fca7d5 (60,259), and 46,530 flip-flops. The release run
+of f69cbc0 routed far more slowly than seed 1 of 5993662. At the time of
+writing the four XPN runs were still routing:
+
+```
+Info:    1159000 |   426150     723835 |  517   483 |     28375|      16.82    6948.03|   seed 1
+Info:    1135000 |   412097     713883 |  496   504 |     28121|      20.37    6902.24|   seed 2
+Info:    1088000 |   399917     679198 |  497   503 |     32746|       6.22    6951.68|   seed 3
+Info:    1092000 |   399279     683708 |  524   476 |     29293|       4.43    7061.01|   seed 4
+```
+
+A second run of XPN seed 1 with `--debug-router`, started beside them and
+timed as in the section above, found no dominant net this time. In its first
+1,060 s of routing 345 arcs took longer than 0.5 s, 272 s in all, and no
+net took more than 3.7 s of it: lane nets (GHASH sums and operands, AES
+state and key context, realigner indices), `phase[0]`, `core_rst` and one
+copy of `path_rst`. The time is spread over many nets, as congestion
+spreads it, and an earlier congestion map put the congestion where the
+egress lane meets the WAN strip (full-size run record). This run was not
+mapped, and the cause was not traced further.
