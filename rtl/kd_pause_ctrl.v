@@ -665,16 +665,19 @@ module kd_pause_ctrl #(
   reg  [W_W-1:0]         known;
   reg                    late_ok;
   reg                    ready;        // !lost || late_ok, a cycle ahead
+  reg                    guard_refresh; // refresh ahead of a frame that the guard holds
 
   wire [B_W+2:0] predicted_ticks = {2'b00, predicted} + {1'b0, predicted, 1'b0};
   wire [B_W+2:0] threshold_ticks = {3'b000, threshold} + {2'b00, threshold, 1'b0};
   wire [B_W+1:0] quanta_bytes    = {1'b0, predicted} - RESUME[B_W+1:0];
   wire           ends_soon = remaining <= 3 * LEAD;
   wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
-  wire           request = !pending && !pause_busy && ends_soon && over && ready;
+  wire           request_open = !pending && !pause_busy && ends_soon && ready;
+  wire           request_forced = !pending && !pause_busy && guard_refresh;
+  wire           request = (over && request_open) || request_forced;
 
   // QUANTA
-  // Q = max(ceil((B + G W - R) / 64), ceil(E / 64), ceil((cover - reach) / 64)),
+  // Q = max(floor((B + G W - R) / 64), ceil(E / 64), ceil((cover - reach) / 64)),
   // where the extension E is D/84 per byte time of lag beyond FREE_LAG.
   // ceil(E / 64) is ceil(4 x / 3) for an excess of x byte times, and
   // ceil(n / 3) is (n + 2) x 10923 / 2^15, exact far beyond the clamp. The
@@ -752,7 +755,7 @@ module kd_pause_ctrl #(
       end
 
       lag_blocks     <= (excess_taken == 8'd0) ? 10'd0 : {excess_taken, 2'b00} + 10'd2;
-      quanta_backlog <= above_taken[B_W:6] + {{(B_W-6){1'b0}}, above_taken[5:0] != 6'd0};
+      quanta_backlog <= above_taken[B_W:6];
       scaled         <= sci_in ? ((slack_wide <<< 4) + (slack_wide <<< 2) + slack_wide) >>> 3 :
                                  ((slack_wide <<< 3) - slack_wide) >>> 1;
       cover_low      <= cover_wide + 85 + 63;
@@ -768,13 +771,17 @@ module kd_pause_ctrl #(
 
   // GUARD
   // From a request until the client RX sample, a frame released behind the
-  // PAUSE frame whose end on the client TX would pass 64 Q + reach is kept
-  // from the MAC TX until the sample, so the refresh after a lost pause
-  // never waits longer than its quanta allow. Until the quanta are known the
-  // allowance is the cover, which 64 Q + reach never undercuts. A request
-  // that the port drops ends the guard. A frame held at the sample counts as
-  // behind, so the refresh after a lost pause goes ahead of it, and the
-  // refresh request takes over the hold until the port has taken it.
+  // PAUSE frame whose end on the client TX would pass 64 Q + reach is held,
+  // and a refresh is requested at once. The held frame counts as behind, so
+  // the refresh goes ahead of it with the usual quanta, and its request
+  // takes over the hold until the port has taken it. The refresh after a
+  // lost pause then never waits longer than the quanta allow, and the held
+  // frame waits for one PAUSE frame instead of the sample. The refresh waits
+  // GUARD_SETTLE cycles for the cover and slack to take the held frame.
+  // Until the quanta are known the allowance is the cover, which 64 Q +
+  // reach never undercuts. A request that the port drops ends the guard.
+  localparam GUARD_SETTLE = 6;
+
   reg                  guard_on;
   reg                  guard_sent;
   reg  [W_W:0]         guard_elapsed;      // byte times since the PAUSE frame
@@ -785,6 +792,7 @@ module kd_pause_ctrl #(
   reg                  guard_step;
   reg  [W_W:0]         guard_start;
   reg  [W_W-1:0]       guard_wire;
+  reg  [2:0]           guard_settle;
 
   wire [W_W:0] guard_seen = guard_elapsed + PUBLISH_DELAY;
   wire [W_W+1:0] guard_until = {1'b0, guard_start} + {2'b00, guard_wire};
@@ -802,6 +810,8 @@ module kd_pause_ctrl #(
       guard_start   <= {(W_W+1){1'b0}};
       guard_wire    <= {W_W{1'b0}};
       guard_hold    <= 1'b0;
+      guard_settle  <= 3'd0;
+      guard_refresh <= 1'b0;
     end else begin
       if (pause_sent)
         guard_elapsed <= {(W_W+1){1'b0}};
@@ -822,10 +832,19 @@ module kd_pause_ctrl #(
         guard_sent  <= 1'b0;
         guard_end   <= {1'b0, known};
         guard_allow <= $signed({{(B_W+4-W_W){1'b0}}, cover_time});
+        guard_settle  <= 3'd0;
+        guard_refresh <= 1'b0;
       end else if (guard_on && (guard_sent ? guard_elapsed >= LOST_DETECT : !pending && stage == 4'd0)) begin
         guard_on   <= 1'b0;
         guard_hold <= 1'b0;
+        guard_settle  <= 3'd0;
+        guard_refresh <= 1'b0;
       end else begin
+        if (guard_settle != 3'd0)
+          guard_settle <= guard_settle - 3'd1;
+        if (guard_settle == 3'd1)
+          guard_refresh <= 1'b1;
+
         // a decision's own hold has begun, so the earlier frame is behind it
         if (stage[0])
           guard_hold <= 1'b0;
@@ -835,6 +854,8 @@ module kd_pause_ctrl #(
           if ($signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow) begin
             guard_hold <= 1'b1;
             guard_end  <= LOST_DETECT;
+            if (!guard_hold)
+              guard_settle <= GUARD_SETTLE[2:0];
           end else begin
             guard_end  <= guard_until[W_W:0];
           end

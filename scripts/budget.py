@@ -62,6 +62,7 @@ INPUTS = {
     "egress_start_us": 2.01,     # start bound of XPN, the larger, see the egress start record
     "simulated_start_us": 1.8,   # egress start in the PAUSE loop simulation, STD mean measured
     "resume_level": 252,         # R, byte times, the start bound of 2.01 us rounded up
+    "backlog_floor": 1,          # the backlog term of the quanta rounded down, so a pause leaves B at R or above
     "egress_slack_us": 0.1,
     "verdict_us": 1.0,
 
@@ -87,6 +88,9 @@ INPUTS = {
     "lost_late": 64,             # a refresh after a lost pause waits for a frame ahead at most this long
     "lost_cover_margin": 48,     # added to the frame predicted behind a PAUSE frame on a busy client TX
     "lost_cover_recent": 1,      # a busy client TX may start a frame like the last two behind a PAUSE frame
+    "guard_rule": 2,             # 0 holds to the sample, 1 covers what can start before it, 2 refreshes at once,
+                                 # 3 as 2 without the refresh in the lag
+    "guard_settle": 8,           # the cover takes a frame held by the guard this long after its release
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -603,7 +607,7 @@ class Budget:
         # Bounds at the pins. The extension is clamped at D + lead.
         self.debt_top = self.spacing + self.lead
         self.quanta_max = math.ceil(self.debt_top / v["quantum"])
-        self.quanta_min = {own: math.ceil((t - self.resume) / v["quantum"]) for own, t in self.threshold.items()}
+        self.quanta_min = {own: self.backlog_quanta(t) for own, t in self.threshold.items()}
         self.check("largest quanta within 13 bits", self.quanta_max < 8192, "%d" % self.quanta_max)
 
         # Lost pause. The client RX is sampled once the reaction after our
@@ -614,6 +618,14 @@ class Budget:
         # the client can begin in any part of a period.
         self.lost_detect = self.stop + self.pause_frame + v["lost_detect_margin"]
         self.lost_reach = 2 * self.pause_frame + self.stop - v["client_return"] + v["request_delay"]
+
+    def backlog_quanta(self, predicted):
+        """Backlog term of the quanta. Rounded down, a pause never takes B
+        below R."""
+        above = max(0, predicted - self.resume)
+        if self.v["backlog_floor"]:
+            return above // self.v["quantum"]
+        return math.ceil(above / self.v["quantum"])
 
     def pause_tables(self):
         v = self.v
@@ -685,7 +697,8 @@ class Budget:
         rows = []
         for own in (v["sectag"], v["sectag"] + v["sci"]):
             rows.append(["Qmin, egress %s" % ("with SCI" if own > v["sectag"] else "without SCI"),
-                         "%d" % self.quanta_min[own], "ceil((T - R) / 64)"])
+                         "%d" % self.quanta_min[own],
+                         "floor((T - R) / 64)" if v["backlog_floor"] else "ceil((T - R) / 64)"])
         rows += [["Qmax", "%d" % self.quanta_max, "ceil((D + lead) / 64)"]]
         for own in (v["sectag"], v["sectag"] + v["sci"]):
             bound = self.peak[own] + self.unseen
@@ -772,7 +785,7 @@ class Budget:
 
     def simulate(self, own, peer, egress, ingress_bytes, phase, egress_frames=None, ingress_until=None,
                  ingress_wan=None, debt_law=True, pause_ahead=False, simulate_us=None, client_stop=None,
-                 client_return=None, slot_offset=0.0, adversary=None, ingress_sizes=None):
+                 client_return=None, slot_offset=0.0, adversary=None, ingress_sizes=None, ingress_period=None):
         """One byte time per step. egress is a list of client frame sizes,
         sent in turn; the finite form stops the client after egress_frames
         and the ingress at ingress_until byte times. ingress_wan gives the
@@ -784,7 +797,8 @@ class Budget:
         slots, in byte times. adversary makes the client begin a frame of
         that many bytes at its last start before every stop, or one that
         ends as its pause runs out when negative. ingress_sizes replaces the
-        ingress frame size by a repeating list."""
+        ingress frame size by a repeating list, and ingress_period spaces
+        the ingress frames that many byte times apart at least."""
         v = self.v
         own_e = own + v["icv"]
         peer_e = peer + v["icv"]
@@ -835,6 +849,10 @@ class Budget:
         quanta_seen = []
         arrivals = []         # WAN arrival of each committed or released frame
         ingress_latency = 0
+        ingress_worst = {}    # longest ingress latency of each client frame size
+        ingress_frames = 0
+        over = 0              # reference frames above the latency limit
+        reference_limit = v["latency_limit_us"] * 1000 / self.byte_ns
         last_job = None
         first_drop = None
         in_length = ingress_wan if ingress_wan else ingress_bytes + peer_e
@@ -855,6 +873,9 @@ class Budget:
         guard = None          # frames released behind the last request, relative to its PAUSE frame
         hold_until = -1
         guard_holds = 0
+        guard_refreshes = 0
+        guard_over = 0        # frames past the allowance that the cover should have bounded
+        refresh_at = None     # the guard asks for a refresh ahead of the frame it holds
         recent = []           # bytes of the last two frames released
         adversary_stop = None
         # The ingress former starts a frame only while the client TX FIFO
@@ -872,7 +893,7 @@ class Budget:
                 in_count += 1
                 length = ingress_wan if ingress_wan else size + peer_e
                 in_start, in_last = now, now + length + v["preamble"] - 1
-                in_next = now + length + v["preamble"] + v["gap"]
+                in_next = now + max(length + v["preamble"] + v["gap"], ingress_period or 0)
                 dropping = fill > hold_limit
                 if dropping:
                     drops += 1
@@ -894,13 +915,21 @@ class Budget:
                     start = guard["end"] if guard["sent"] is None else \
                         max(now + v["publish_delay"] - guard["sent"], guard["end"])
                     if start < self.lost_detect:
-                        if start + wire(size) > guard["allow"]:
+                        if start + wire(size) > guard["allow"] and v["guard_rule"] == 0:
                             hold_until = math.inf if guard["sent"] is None else \
                                 max(hold_until, guard["sent"] + self.lost_detect + 1)
                             guard_holds += 1
                             guard["end"] = self.lost_detect
+                        elif start + wire(size) > guard["allow"] and v["guard_rule"] >= 2:
+                            # held until a refresh goes ahead of it
+                            hold_until = math.inf
+                            refresh_at = now + v["guard_settle"]
+                            guard_holds += 1
+                            guard["end"] = self.lost_detect
                         else:
                             guard["end"] = start + wire(size)
+                            if v["guard_rule"] == 1 and guard["end"] > guard["allow"]:
+                                guard_over += 1
                 shown.append((now, size))
                 newest = size
                 recent = [size] + recent[:1]
@@ -916,12 +945,12 @@ class Budget:
             if tx_left == 0:
                 tx_job = None
                 if pending is not None and pending[1] <= now:
-                    tx_job = ("pause", pending[0])
+                    tx_job = ("pause", pending[0], pending[2])
                     tx_left = self.pause_frame
                     pending = None
                     pauses += 1
                 elif tx_queue and pause_ahead and last_job != "pause":
-                    tx_job = ("pause", self.quanta_min[own])
+                    tx_job = ("pause", self.quanta_min[own], False)
                     tx_left = self.pause_frame
                     pauses += 1
                 elif tx_queue:
@@ -929,6 +958,9 @@ class Budget:
                     tx_left = tx_job[1] + v["preamble"] + v["gap"]
                     if now >= warm:
                         ingress_latency = max(ingress_latency, now - arrivals[0])
+                        ingress_worst[tx_job[1]] = max(ingress_worst.get(tx_job[1], 0), now - arrivals[0])
+                        ingress_frames += 1
+                        over += tx_job[1] == v["reference_frame"] and now - arrivals[0] > reference_limit
                     arrivals.pop(0)
                 if tx_job is not None:
                     last_job = tx_job[0]
@@ -941,7 +973,8 @@ class Budget:
                         quanta = tx_job[1]
                         quanta_seen.append(quanta)
                         estimate_end = now + quanta * v["quantum"]
-                        real += self.pause_frame
+                        if not (tx_job[2] and v["guard_rule"] == 3):
+                            real += self.pause_frame
                         if not (client_stop_from is not None and client_stop_from <= now < client_resume):
                             client_stop_from = now + stop
                         client_resume = now + back + quanta * v["quantum"]
@@ -950,7 +983,7 @@ class Budget:
                         lost = False
                         if guard is not None and guard["sent"] is None:
                             guard["sent"] = now
-                            if hold_until == math.inf:
+                            if hold_until == math.inf and refresh_at is None:
                                 hold_until = detect_at + 1
                 if tx_left == 0:
                     tx_job = None
@@ -1068,10 +1101,11 @@ class Budget:
             waiting = rest if released > newest + margin else released
             words = min(math.ceil(waiting / 2) + v["wait_tail_words"], self.wait_cap)
             predicted = backlog + math.ceil(words * self.word_growth[own] / 64)
-            if not busy and remaining <= self.lead and predicted - credit >= threshold and ready:
+            forced = refresh_at is not None and now >= refresh_at and not busy
+            if forced or (not busy and remaining <= self.lead and predicted - credit >= threshold and ready):
                 extension = min(max(self.spacing * (lag - free_lag) / self.pause_frame, 0), self.debt_top) \
                     if debt_law else 0
-                quanta = max(math.ceil((predicted - self.resume) / v["quantum"]),
+                quanta = max(self.backlog_quanta(predicted),
                              math.ceil(extension / v["quantum"]))
                 if rule:
                     # The refresh after a lost pause leaves behind the frames
@@ -1098,11 +1132,23 @@ class Budget:
                             break
                         cover += piece
                     cover = max(cover, self.lost_detect + v["request_delay"])
+                    if v["guard_rule"] == 1 and sum(chain[:len(behind)]) < self.lost_detect:
+                        # Every frame that starts before the sample ends
+                        # within the bytes received of frames that wait for
+                        # their verdict and those that can still arrive and
+                        # be released before the sample.
+                        late = v["request_delay"] + 2 * ahead_words + v["preamble"] + v["frame_min"] + \
+                            self.lost_detect - v["publish_delay"] - verdict
+                        cover = max(cover, self.lost_detect + wire(unpublished + late))
                     reach = max(-self.pause_frame - 1, self.pause_frame * slack / own_e - self.lost_reach)
                     quanta = max(quanta, math.ceil((cover - reach) / v["quantum"]))
                     guard = {"allow": quanta * v["quantum"] + reach, "end": sum(wire(size) for size in behind),
                              "sent": None}
-                pending = (min(quanta, 0xFFFF), now + v["request_delay"])
+                pending = (min(quanta, 0xFFFF), now + v["request_delay"], forced)
+                if forced:
+                    refresh_at = None
+                    hold_until = -1
+                    guard_refreshes += 1
                 busy = True
             if len(queue) > 4096:
                 del queue[:head]
@@ -1122,6 +1168,11 @@ class Budget:
             "ingress_us": ingress_latency * self.byte_ns / 1000.0,
             "first_drop_us": first_drop * self.byte_ns / 1000.0 if first_drop is not None else None,
             "guard_holds": guard_holds,
+            "guard_refreshes": guard_refreshes,
+            "guard_over": guard_over,
+            "ingress_worst_us": {size: t * self.byte_ns / 1000.0 for size, t in ingress_worst.items()},
+            "ingress_frames": ingress_frames,
+            "ingress_over": over,
         }
         if egress_frames is not None:
             # as the top-level checker measures it, from the first frame to
@@ -1228,7 +1279,8 @@ class Budget:
         when its pause ends, or with budgeted_client after the reaction of
         the budget. Ingress phases and slot offsets are taken in every
         combination. INGRESS may be a list of sizes joined by "+", sent in
-        turn. adversary is the client of simulate() that begins a long frame
+        turn, and INGRESS@PERIOD spaces the frames PERIOD byte times apart.
+        adversary is the client of simulate() that begins a long frame
         at its last start before each stop."""
         v = self.v
         try:
@@ -1236,7 +1288,9 @@ class Budget:
             egress = {"20x64+1518": BURST, "bursts": BURSTS}.get(egress_text) or [int(egress_text)]
             own = v["sectag"] + (v["sci"] if own_text == "SCI" else 0)
             peer = v["sectag"] + (v["sci"] if peer_text == "SCI" else 0)
+            ingress_text, _, period_text = ingress_text.partition("@")
             sizes = [int(size) for size in ingress_text.split("+")]
+            spacing = int(period_text) if period_text else None
             duration = float(us_text)
         except ValueError:
             raise SystemExit("finite mix not understood: %s" % text)
@@ -1246,7 +1300,7 @@ class Budget:
         while elapsed < duration:
             elapsed += (egress[frames % len(egress)] + v["preamble"] + v["gap"]) * self.byte_ns / 1000
             frames += 1
-        period = sum(sizes) / len(sizes) + peer + v["icv"] + v["preamble"] + v["gap"]
+        period = max(sum(sizes) / len(sizes) + peer + v["icv"] + v["preamble"] + v["gap"], spacing or 0)
         count = math.ceil(duration * 1000 / self.byte_ns / period)
         slot = v["channels"] * v["slot_cycles"] * self.core_ns / self.byte_ns
         results = []
@@ -1258,7 +1312,8 @@ class Budget:
                                              client_stop=None if budgeted_client or adversary else 0,
                                              client_return=None if budgeted_client or adversary else 0,
                                              slot_offset=j * slot / offsets, adversary=adversary,
-                                             ingress_sizes=sizes if len(sizes) > 1 else None))
+                                             ingress_sizes=sizes if len(sizes) > 1 else None,
+                                             ingress_period=spacing))
         return results
 
     # LATENCY
@@ -1301,7 +1356,7 @@ class Budget:
         case_reach = max(-self.pause_frame - 1, self.pause_frame * (self.threshold[own] - case_predicted) /
                          (own + v["icv"]) - self.lost_reach)
         case_cover = v["client_max"] + v["preamble"] + v["gap"] + v["lost_cover_margin"]
-        case_quanta = max(math.ceil((case_predicted - self.resume) / v["quantum"]),
+        case_quanta = max(self.backlog_quanta(case_predicted),
                           math.ceil((case_cover - case_reach) / v["quantum"]))
         case_refresh = case_cover + v["request_delay"] + self.pause_frame
         case_runs_out = case_quanta * v["quantum"] + v["client_return"]
@@ -1430,11 +1485,20 @@ def main():
                                     adversary=arguments.adversary)
             rates = [r["wan"] for r in results]
             low, high = min(r["quanta"][0] for r in results), max(r["quanta"][1] for r in results)
+            worst = {}
+            for r in results:
+                for size, latency in r["ingress_worst_us"].items():
+                    worst[size] = max(worst.get(size, 0.0), latency)
+            ingress = ", ".join("%d bytes %.2f us" % (size, worst[size]) for size in sorted(worst)) or "none"
             print("%s: WAN rate %.1f%% to %.1f%%, mean %.1f%%, egress latency %.2f us, quanta %d to %d, "
-                  "drops %d, hold bytes %d, guard holds %d" % (
+                  "drops %d, hold bytes %d, guard holds %d, guard refreshes %d; ingress latency of %d frames, "
+                  "longest %s, %d of %d bytes above %.0f us" % (
                       text, 100 * min(rates), 100 * max(rates), 100 * sum(rates) / len(rates),
                       max(r["latency_us"] for r in results), low, high, sum(r["drops"] for r in results),
-                      max(r["hold_max"] for r in results), sum(r["guard_holds"] for r in results)))
+                      max(r["hold_max"] for r in results), sum(r["guard_holds"] for r in results),
+                      sum(r["guard_refreshes"] for r in results), sum(r["ingress_frames"] for r in results),
+                      ingress, sum(r["ingress_over"] for r in results), values["reference_frame"],
+                      values["latency_limit_us"]))
         return 0
     budget.run(not arguments.no_simulation)
 

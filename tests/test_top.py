@@ -945,24 +945,28 @@ def test_rate_limits_need_their_table(tmp_path):
 
 # LONE INGRESS FRAMES
 
-def lone_check(left, wait):
+def lone_check(left, wait, refresh=None):
     """A 1,518-byte ingress frame whose PAUSE frame was requested with left
-    WAN bytes still arriving, and which starts wait byte times after it."""
+    WAN bytes still arriving, and which starts wait byte times after it,
+    with a second PAUSE frame refresh byte times after the first if given."""
     byte = pause_check.BYTE
     pause = SimpleNamespace(is_pause=True, t_start=100_000_000, data=bytes(60))
     end = pause_check.pause_end(pause)
     arrival = SimpleNamespace(t_first=0, t_last=end - pause_check.REQUEST_TO_END + left * byte)
     frame = SimpleNamespace(is_pause=False, port=0, seq=0, t_start=end + wait * byte, data=bytes(1514))
+    pauses = [pause]
+    if refresh is not None:
+        pauses.append(SimpleNamespace(is_pause=True, t_start=end + refresh * byte, data=bytes(60)))
     failures = []
     check = SimpleNamespace(ingress_outputs=[(16_500_000, 7, frame)], fail=failures.append,
-                            r=SimpleNamespace(rx={7: arrival}, tx=[[pause, frame]]))
+                            r=SimpleNamespace(rx={7: arrival}, tx=[pauses + [frame]]))
     return pause_check.lone_ingress(check, 1518, (10, 110)), failures
 
 
 def test_lone_ingress_held_in_window():
     lines, failures = lone_check(60, 493)
     assert not failures
-    assert "1 in 10 to 110 (60), 1 held to the sample" in lines[0]
+    assert "1 in 10 to 110 (60), 1 held to the sample, 0 behind a refresh of the guard" in lines[0]
     assert "bytes left at the request 60, wait behind the PAUSE frame 493 byte times" in lines[1]
 
 
@@ -971,6 +975,23 @@ def test_lone_ingress_window_missed():
     assert "0 in 10 to 110 (-), 0 held to the sample" in lines[0]
     assert failures == ["no request came with 10 to 110 bytes of a 1518-byte ingress frame left, so the case "
                         "missed its window"]
+
+
+def test_lone_ingress_behind_the_guards_refresh():
+    # The refresh starts 80 byte times after the first PAUSE frame, so the
+    # frame's request is the first one's.
+    lines, failures = lone_check(60, 170, refresh=80)
+    assert not failures
+    assert "1 in 10 to 110 (60), 0 held to the sample, 1 behind a refresh of the guard" in lines[0]
+    assert "bytes left at the request 60, wait behind the PAUSE frame 170 byte times" in lines[1]
+
+
+def test_lone_ingress_refresh_after_the_sample():
+    # A PAUSE frame after the sample is a refresh of its own, so the window
+    # is missed.
+    lines, failures = lone_check(60, 600, refresh=500)
+    assert "0 behind a refresh of the guard" in lines[0]
+    assert failures
 
 
 # LONG CASES THAT CANNOT BE MADE

@@ -12,7 +12,7 @@ from model.framer import HOLD_LIMIT_WORDS, PAD_BYTES
 # Specification, PAUSE, Checks at the pins. Keys False and True are the
 # channel's own SCI setting. Times are in byte times of the client TX (8 ns).
 LIMITS = {
-    "quanta_min": {False: 23, True: 23},            # Qmin
+    "quanta_min": {False: 22, True: 22},            # Qmin
     "quanta_max": 145,                              # Qmax
     "burst_latency_us": {False: 15.88, True: 15.96},    # 1,518-byte egress frame after 64-byte bursts
 }
@@ -309,6 +309,7 @@ REQUEST_TO_END = 82 * BYTE
 HELD_WAIT = (476, 520)                  # byte times from the PAUSE frame to the held frame
 HELD_LEFT = 300                         # WAN bytes left at the request
 RELEASE_LEFT = 200                      # request after the arrival, before the release
+GUARD_REFRESH_GAP = 476 * BYTE          # a PAUSE frame this soon after another is the guard's refresh
 
 
 def pause_end(frame):
@@ -319,8 +320,10 @@ def pause_end(frame):
 def lone_ingress(check, size, window):
     """Every ingress frame of size bytes with the WAN bytes still arriving
     at the request of the PAUSE frame just ahead of it on the client TX, and
-    its wait behind that PAUSE frame. The case fails unless one of those
-    requests came with bytes left in window."""
+    its wait behind that PAUSE frame. A PAUSE frame that starts before the
+    client RX sample of the one before it is the guard's refresh, so the
+    frame is followed back to the first PAUSE frame of such a run. The case
+    fails unless one of those requests came with bytes left in window."""
     rows = []
     for latency, source, frame in check.ingress_outputs:
         if len(frame.data) + 4 != size:
@@ -328,11 +331,16 @@ def lone_ingress(check, size, window):
         arrival = check.r.rx[source]
         ahead = [p for p in check.r.tx[frame.port] if p.is_pause and p.t_start < frame.t_start]
         left = wait = None
+        refreshed = False
         if ahead:
-            end = pause_end(ahead[-1])
+            first = len(ahead) - 1
+            while first > 0 and ahead[first].t_start - pause_end(ahead[first - 1]) < GUARD_REFRESH_GAP:
+                first -= 1
+            refreshed = first < len(ahead) - 1
+            end = pause_end(ahead[first])
             left = round((arrival.t_last - (end - REQUEST_TO_END)) / BYTE)
             wait = round((frame.t_start - end) / BYTE)
-        rows.append((latency, source, frame, left, wait))
+        rows.append((latency, source, frame, left, wait, refreshed))
     if not rows:
         check.fail(f"no {size}-byte ingress frame to follow")
         return []
@@ -344,8 +352,8 @@ def lone_ingress(check, size, window):
     lines.append(f"{size}-byte ingress frames: {len(rows)}, {len(inside)} with a request before their release "
                  f"({span} WAN bytes left), {len(hits)} in {window[0]} to {window[1]} "
                  f"({', '.join(str(row[3]) for row in sorted(hits, key=lambda row: row[3])) or '-'}), "
-                 f"{len(held)} held to the sample")
-    for latency, source, frame, left, wait in sorted(rows, key=lambda row: row[0], reverse=True)[:6]:
+                 f"{len(held)} held to the sample, {sum(row[5] for row in inside)} behind a refresh of the guard")
+    for latency, source, frame, left, wait, _ in sorted(rows, key=lambda row: row[0], reverse=True)[:6]:
         lines.append(f"    {NAMES[frame.port]} frame {frame.seq} from WAN input {source} "
                      f"(ends {check.r.rx[source].t_last / 1e6:.3f} us): latency {latency / 1e6:.2f} us, "
                      f"bytes left at the request {left}, wait behind the PAUSE frame {wait} byte times")

@@ -244,8 +244,10 @@ module tb_pause;
       threshold_now = sci_history[3] ? T_SCI : T_PLAIN;
 
       credit_now = model_lost ? 0 : (model_detect != 0) ? model_credit : model_remaining;
-      eligible = !pending_model && !pause_busy && model_remaining <= 3 * LEAD &&
-                 3 * predicted - credit_now >= 3 * threshold_now && (!model_lost || dut.late_ok);
+      // The guard's refresh is taken from the unit and checked on its own below.
+      eligible = !pending_model && !pause_busy && (model_remaining <= 3 * LEAD &&
+                 3 * predicted - credit_now >= 3 * threshold_now && (!model_lost || dut.late_ok) ||
+                 dut.guard_refresh);
       if (eligible !== dut.request) begin
         mismatches = mismatches + 1;
         if (mismatches < 5)
@@ -282,7 +284,7 @@ module tb_pause;
                   (model_low == 127) ? 127 : model_low + 1;
 
       if (eligible) begin
-        expected_quanta[0] = ceil_div(predicted - R, 64);
+        expected_quanta[0] = (predicted > R) ? (predicted - R) / 64 : 0;
         floor_quanta = lost_floor(dut.slack, dut.cover_time, dut.sci_in);
         if (floor_quanta > expected_quanta[0])
           expected_quanta[0] = floor_quanta;
@@ -330,9 +332,10 @@ module tb_pause;
     end
 
   // PORT MODEL
-  // Busy for 200 cycles after a request, then the sent event sent_delay
+  // Busy for busy_cycles after a request, then the sent event sent_delay
   // cycles later. A port in reset never sends it.
   integer busy_count = 0;
+  integer busy_cycles = 200;
   integer sent_delay = 3;
   integer taken = 0;                       // requests seen by the port
   reg     port_sends = 1'b1;
@@ -348,7 +351,7 @@ module tb_pause;
     if (pause_req) begin
       taken = taken + 1;
       pause_busy <= 1'b1;
-      busy_count <= 200;
+      busy_count <= busy_cycles;
     end else if (busy_count > 1) begin
       busy_count <= busy_count - 1;
     end else if (busy_count == 1) begin
@@ -449,7 +452,7 @@ module tb_pause;
     buffer_words = 13'd850;
     wait_cycles(20);
     check("request above the threshold", requests == 1);
-    check("first quanta from the backlog and the tail", pause_quanta == 16'd25);
+    check("first quanta from the backlog and the tail, rounded down", pause_quanta == 16'd24);
     start = requests;
     wait_cycles(300);
     check("no request while one is pending", requests == start);
@@ -467,7 +470,7 @@ module tb_pause;
     check("no request without SCI at 1,697 byte times", requests == start);
     sci = 1'b1;
     wait_cycles(50);
-    check("request with SCI at 1,737 byte times", requests == start + 1 && pause_quanta == 16'd23);
+    check("request with SCI at 1,737 byte times", requests == start + 1 && pause_quanta == 16'd22);
     sci = 1'b0;
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
@@ -482,7 +485,7 @@ module tb_pause;
     publish(700);
     wait_cycles(20);
     check("a frame in progress of 700 words brings the request forward", requests == start + 1 &&
-          pause_quanta == 16'd24);
+          pause_quanta == 16'd23);
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
 
@@ -673,7 +676,7 @@ module tb_pause;
     buffer_frames = 8'd1;
     wait (pause_sent === 1'b1);
     wait_cycles(2);
-    check("credit up to the sample is the pause beyond it", dut.credit == 25 * 192 - 4 * DETECT &&
+    check("credit up to the sample is the pause beyond it", dut.credit == 24 * 192 - 4 * DETECT &&
           dut.credit == dut.remaining - 4 * dut.detect_count);
     wait_cycles(600);
     check("no refresh while the remaining pause covers the backlog", requests == start + 1 && !dut.lost);
@@ -753,7 +756,8 @@ module tb_pause;
     hold_released = 13'd0;
 
     // A frame released after the PAUSE frame that would end past 64 Q + reach
-    // before the sample is held until the sample, a short one is not.
+    // before the sample is held and brings a refresh at once, which goes
+    // ahead of it. A short frame is not held.
     wait_cycles(20000);
     start = requests;
     buffer_words = 13'd850;
@@ -762,7 +766,7 @@ module tb_pause;
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
     wait_cycles(3);
-    check("allowance 64 Q - 85 with no slack", dut.guard_allow == 25 * 64 - 85);
+    check("allowance 64 Q - 85 with no slack", dut.guard_allow == 24 * 64 - 85);
     wait (pause_sent === 1'b1);
     wait_cycles(40);
     publish(100);
@@ -772,15 +776,22 @@ module tb_pause;
     publish(1000);
     wait_cycles(10);
     check("a long frame that would pass the allowance is held", publish_hold);
-    wait_cycles(DETECT - 110);
-    check("held until the sample", publish_hold);
-    wait_cycles(20);
-    check("released after the sample", !publish_hold && !dut.guard_on);
+    hold_gaps = 0;
+    for (i = 0; i < DETECT && pause_sent !== 1'b1; i = i + 1) begin
+      if (!publish_hold && !(dut.pending && !pause_busy && dut.stage == 0 && !pause_req))
+        hold_gaps = hold_gaps + 1;
+      wait_cycles(1);
+    end
+    check("a frame held by the guard brings a refresh at once", requests == start + 2 && i < 230);
+    check("the held frame is behind the guard's refresh", dut.cover_taken >= 2 * 1000 + 22);
+    check("the guard's hold lasts until the port has taken the refresh", hold_gaps == 0);
+    wait_cycles(5);
+    check("released after the refresh, long before the sample", !publish_hold && !dut.guard_hold);
     hold_released = 13'd0;
 
-    // A pause lost with a frame held by the guard: the held frame counts as
-    // behind, so the refresh is requested at the sample and goes ahead of
-    // it, and the hold never lapses until the port has taken the refresh.
+    // A pause that may be lost, with a frame held by the guard: the held frame
+    // counts as behind, so the refresh goes ahead of it before the sample, and
+    // the hold never lapses until the port has taken the refresh.
     wait_cycles(20000);
     start = requests;
     load(850);
@@ -796,7 +807,7 @@ module tb_pause;
         hold_gaps = hold_gaps + 1;
       wait_cycles(1);
     end
-    check("the refresh after the lost pause is requested at the sample", requests == start + 2);
+    check("the refresh is requested before the sample", requests == start + 2 && i < DETECT);
     check("the held frame is behind the refresh", dut.cover_taken >= 2 * 1000 + 22);
     check("the hold lasts until the port has taken the refresh", hold_gaps == 0 && pause_sent === 1'b1);
     wait_cycles(5);
@@ -827,8 +838,10 @@ module tb_pause;
     hold_released = 13'd0;
 
     // A guard hold after a client PAUSE frame is not the client's hold, so
-    // its unread words count only from its end.
+    // its unread words count only from its end. The port takes as long as
+    // a PAUSE frame here.
     wait_cycles(20000);
+    busy_cycles = 70;
     load(850);
     wait (pause_req === 1'b1);
     load(0);
@@ -837,13 +850,15 @@ module tb_pause;
     @(posedge clk) client_pause <= 1'b0;
     wait_cycles(40);
     publish(1000);
-    wait_cycles(DETECT - 60);
-    check("a guard hold longer than HELD_CYCLES leaves the client TX unheld", dut.guard_hold && !dut.held);
+    wait (pause_sent === 1'b1);
+    wait_cycles(5);
+    check("a guard hold and its refresh leave the client TX unheld", !publish_hold && !dut.held);
     wait_cycles(200);
     check("unread words after the guard hold mark the client TX held", !dut.guard_hold && dut.held);
     read_words(100);
     check("reads end the hold after the guard", dut.held == 1'b0 && dut.armed == 1'b0);
     hold_released = 13'd0;
+    busy_cycles = 200;
 
     // A host frame's term enters B where B + G W and the term stay below T,
     // and the egress frames ahead of it are taken 96 cycles after the entry:
