@@ -497,14 +497,19 @@ A row marked planned has no test yet.
        until the sample at 476 and adds 387 byte times. It leaves 16.05 to
        16.85 us after its first byte, against 16 us for a 1,518-byte frame.
      - high
-     - Open. The guard must not hold a frame that the client TX would
-       start before the sample, and the cover must then take the frame
-       still arriving at the request, which raises the quanta. The rule
-       change is not made, and the arithmetic was not run at the pins
-       beyond the long case.
-     - long case ``guard_hold`` (fails on d4b2444 and in the release run
-       of f69cbc0, 1,518-byte ingress frames held to the sample reach
-       17.41 us STD and 17.43 us XPN, lost pause record)
+     - Fixed. A frame that the guard would hold now brings a refresh at
+       once, which goes ahead of it with the usual quanta, so it waits for
+       one PAUSE frame instead of the sample. The law simulation preferred
+       this to a cover that takes every frame able to start before the
+       sample, which costs up to 13 quanta at each request with a frame
+       arriving.
+     - long case ``guard_hold`` on 7c4e5b7, 1,518-byte ingress frames at
+       14.36 us STD and 14.48 us XPN (17.41 and 17.43 us before), with
+       requests 20 and 70 (STD) and 18, 54 and 104 (XPN) WAN bytes before
+       the end; unit testbench of the PAUSE law (the guard's refresh, which
+       the old RTL fails); law simulation of lone 1,518-byte ingress frames
+       on 7c4e5b7, up to 17.36 us under the hold and 14.38 us at most with
+       the refresh
    * - G2
      - As G1, after the client has sent a PAUSE frame of its own. The
        guard keeps the held frame's words unread for 302 core cycles, so at
@@ -525,9 +530,14 @@ A row marked planned has no test yet.
        so the WAN can idle up to 42 byte times in each cycle of about 5,840
        (0.7%).
      - low
-     - Open. A floor of the backlog term, or ``R`` = 315, would close it
-       at one quantum less of ``Qmin``. Not made.
-     - arithmetic only, not run
+     - Fixed. The backlog term of the quanta is rounded down, which gives
+       the same quanta as ``R`` = 315, and ``Qmin`` is 22.
+     - unit testbench of the PAUSE law (quanta rounded down, which the old
+       RTL fails); law simulation on 7c4e5b7, short-ingress mixes, 64-byte
+       egress with SCI beside 500-byte ingress and a client that stops at
+       once 96.3 to 98.6%, beside 1,518-byte ingress with the budgeted
+       client 97.4 to 99.3%; ``mix64_1518_react`` 99.0 to 99.3% STD and
+       98.4% XPN before, 99.3 to 99.6% and 99.1 to 99.6% on 7c4e5b7
    * - G4
      - With SCI and a reach of -74, the slack is 156.2 byte times, but the
        window of 336 byte times holds four periods of 84, so the client can

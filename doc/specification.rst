@@ -634,7 +634,7 @@ Law
   sent (``ev_tx_pause``). The port drops a request only in its own reset, so
   a pending request also ends after the port has been idle for 127 core
   cycles, longer than a PAUSE frame and the event crossing.
-* **Quanta.** ``Q = max(ceil((B + G W - R) / 64), ceil((C - r) / 64),
+* **Quanta.** ``Q = max(floor((B + G W - R) / 64), ceil((C - r) / 64),
   min(ceil(E / 64), 145))``, where ``R`` is the resume level, ``C`` and ``r``
   the cover and reach of the lost pause below, and ``E`` the extension from
   the lag below. The port takes ``Q`` with the request.
@@ -682,12 +682,16 @@ Law
   the client's reaction less its return.
 * **Guard.** From a request until the sample, a frame released behind the
   PAUSE frame that would end on the client TX later than ``64 Q + r`` byte
-  times after the PAUSE frame is kept from the MAC TX until the sample.
+  times after the PAUSE frame is kept from the MAC TX, and a refresh is
+  requested for it 6 core cycles later, once no request is pending, whatever
+  ``B``. The held frame is behind that refresh and in its cover, and the
+  refresh takes the usual quanta. A request ends the hold, and its own hold
+  keeps the frame behind until the port has taken the request, so the frame
+  waits for the request delay and one PAUSE frame instead of the sample.
   Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
-  undercuts. The hold is not counted in the lag. A request ends the hold,
-  and its own hold keeps the frame behind until the port has taken the
-  request, so a refresh requested at the sample goes ahead of the held
-  frame.
+  undercuts. The hold is not counted in the lag, but the refresh's PAUSE
+  frame is, like every other. The guard ends at the sample, and with it
+  any hold whose refresh has not been requested.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -801,25 +805,40 @@ Derivation
   the XPN bound rounded up, and one value serves both variants. The rate
   limits take the same 2.01 us as the start. The STD bound of 235 byte times
   would shorten each pause by 17 byte times at most, less than a quantum.
+  The backlog term of the quanta is rounded down, so a pause ends with ``B``
+  at ``R`` or up to 63 byte times above it. Rounded up, a pause could end up
+  to 63 byte times below ``R`` and the WAN would idle after it. ``R`` of 315
+  with the term rounded up gives exactly the same quanta, so we keep ``R`` at
+  the start bound. ``Qmin`` is ``floor((T - R) / 64)``, 22 for both
+  thresholds.
 * **Lost pause.** The client honours a pause only after the frame in
   progress, so a frame that it begins in its reaction can outlast a short
-  pause (the 23 quanta of ``Qmin`` are 1,472 byte times, a 2,000-byte frame
+  pause (the 22 quanta of ``Qmin`` are 1,408 byte times, a 2,000-byte frame
   2,020), and the client never pauses. The sample at 476 byte times finds such
   a frame, because the reaction ends at 376 after our PAUSE frame. The next
   PAUSE frame waits for the frames behind ours on the client TX, whose wire
-  time from the end of our PAUSE frame is at most ``C`` until the sample, and
-  the guard keeps any later frame from passing ``64 Q + r``. A frame that
-  the guard holds stays behind the refresh, because it is not ahead of it
-  at the sample and the refresh's own hold follows the guard's. The refresh
-  then ends by ``C + 94`` (request delay and PAUSE frame), and
-  ``64 Q >= C - r`` gives it ``64 Q + 60 - (C + 94) >= -r - 34`` byte times
-  before the lost pause runs out at the client. With ``r`` at its floor of
+  time from the end of our PAUSE frame is at most ``C`` until the sample.
+  A later frame that would end past ``64 Q + r`` brings a refresh at once,
+  which goes ahead of it, so every frame ahead of a refresh ends by
+  ``64 Q + r``. The refresh then ends by ``64 Q + r + 94`` (request delay
+  and PAUSE frame), and gets ``64 Q + 60 - (64 Q + r + 94) = -r - 34`` byte
+  times before the lost pause runs out at the client. With ``r`` at its floor of
   -85 that is at least 51, so the client is paused again before it can
   begin a frame. A larger ``r`` lets the lost pause run out first, by at most
   ``r + 34`` byte times. Until the refresh's reaction ends 376 later the
   client adds at most ``e (floor((r + 410) / 84) + 1)`` to ``B``, no more
   than ``e (r + 494) / 84``, which ``r`` keeps within the slack ``S``.
   Either way ``B`` at the stop stays within the bound of the threshold.
+  A refresh of the guard is a request like any other, with its own cover,
+  reach, sample and guard, so the same argument holds for it in turn and
+  for a chain of them. It reaches the client before the sample would have
+  sent one, while a frame begun in the first reaction is still arriving,
+  and if that frame outlasts the refresh's pause as well, the refresh's own
+  sample finds it. Each refresh of the guard is one more PAUSE frame on the
+  client TX, which the lag counts. Beside 2,000-byte ingress that can raise
+  the extension of the next request, up to 96 quanta in the law simulation
+  of 64, 64, 64 and 2,000-byte ingress with a client that begins a long
+  frame in every reaction.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -867,7 +886,8 @@ and what the lane still has in flight.
 When a frame starts to arrive, two frames can still wait for their verdict
 only if the newer of them is under 93 bytes, because a verdict follows the
 last byte by 1.0 us. The guard of the lost pause rule keeps a released
-frame from the MAC TX until the client RX sample at most, 476 byte times,
+frame from the MAC TX until its refresh is requested, or until the client
+RX sample at most while another request is pending, 476 byte times,
 outside the lag. The fill at a frame start is therefore at most
 2,000 + 320 + 26 + 2,000 + 64 + 476 = 4,886 bytes, below the limit of 6,032
 bytes, so no frame is dropped. The law simulation applies the same rule,
@@ -925,9 +945,9 @@ of growing. The FIFOs leave a tx reset through their own handshakes of a few
 tx and core cycles, so the law starts again from a small ``B``.
 
 * **Quanta.** Every PAUSE frame on the client TX carries quanta ``Q`` with
-  ``Qmin <= Q <= Qmax``. ``Qmin`` is ``ceil((T - R) / 64)`` of the channel's
+  ``Qmin <= Q <= Qmax``. ``Qmin`` is ``floor((T - R) / 64)`` of the channel's
   own SCI setting, because a request needs ``B + G W >= T`` and the quanta
-  take the same figure. With ``R`` of 252 it is 23 either way.
+  take the same figure. With ``R`` of 252 it is 22 either way.
 * **Egress latency.** A 1,518-byte egress frame that follows any burst of
   64-byte frames, with the client TX loaded by ingress at line rate, sees at
   most the latency in the table, first preamble bit in to first preamble bit
@@ -997,7 +1017,7 @@ law of release 1.3 the pause was lost and a 1,518-byte frame that started at
   1,665 and ``S`` = -1. The frame in progress is ahead of the PAUSE frame,
   and the client TX is busy, so ``C`` is a 2,000-byte frame and 48, 2,068
   byte times, and ``r`` is -85. The quanta are ``ceil(2,153 / 64)`` = 34
-  (2,176 byte times) instead of 23;
+  (2,176 byte times) instead of 22;
 * its PAUSE frame ends at 4,357 behind the ingress frame in progress. The
   client begins a 1,518-byte frame at 4,704, inside its reaction, and sends
   it until 6,242. The sample at 4,833 finds that frame, so the refresh gets
@@ -1359,7 +1379,8 @@ simulation follows the RTL in these points:
 * a request reaches the port 10 byte times after the decision, and the MAC TX
   sends a PAUSE frame ahead of any data frame that it has not started;
 * the lost pause rule samples the client RX 476 byte times after each PAUSE
-  frame, and the guard holds a frame released behind it as the RTL does;
+  frame, and the guard holds a frame released behind it and requests its
+  refresh 8 byte times later, as the RTL does;
 * egress starts 1.8 us after the first byte of a frame, the mean STD start
   of the short case ``egress_start`` (2.0 us for XPN) before the SA table took
   frame starts without a queue, which brought the means to 1.69 and 1.81 us.

@@ -1093,12 +1093,15 @@ for the first four samples of the released words that contain it, so a
 request that sees it as held is decided at most 12 cycles after the publish
 and its hold reaches the FIFO by the first cycle in which the frame could be
 shown. The guard raises ``publish_hold`` two cycles after a publish that
-would pass its allowance and keeps it until the client RX sample. While it
-holds a frame, that frame is behind for the words ahead and the cover, so a
-refresh after a lost pause is decided one cycle after the sample, ahead of
-it. A decision ends the guard's hold a cycle after its own hold has begun,
-so ``publish_hold`` does not fall between them (unit testbench, the
-lost pause with a frame held). The lag counts follow a publish four
+would pass its allowance. While it holds a frame, that frame is behind for
+the words ahead and the cover, and ``GUARD_SETTLE`` (6) cycles later, when
+the cover and the slack have taken it, the guard asks for a refresh. The
+refresh is decided in the first cycle after that with no request pending,
+whatever the backlog, so its PAUSE frame goes ahead of the held frame. A
+decision ends the guard's hold a cycle after its own hold has begun, so
+``publish_hold`` does not fall between them (unit testbench, the guard's
+refresh and the lost pause with a frame held). A hold whose refresh is not
+decided by the client RX sample ends there. The lag counts follow a publish four
 cycles later. After ``client_pause``, the first count stops falling once the read
 pointer (``hold_published`` less ``hold_released``) has stood still for
 ``HELD_CYCLES`` with words released, and falls again once it moves, both

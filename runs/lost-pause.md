@@ -266,6 +266,28 @@ the start at the pins, the request is placed from the end of its PAUSE
 frame on the assumption of an idle client TX, and the case has one seed and
 one set of offsets.
 
+## Guard refresh
+
+The guard now requests a refresh as soon as it holds a frame, so the frame
+waits for one PAUSE frame instead of the sample (`runs/pause-law.md`,
+Guard refresh and the backlog term rounded down). The lone-ingress check
+follows a PAUSE frame that starts before the client RX sample of the one
+before it back to that one, because the refresh sits between the frame's
+request and the frame. On 7c4e5b7 both variants pass:
+
+```
+PASS guard_hold STD (verilator): 1636.2 us simulated in 20.9 s (78.1 us/s)
+    ingress latency of 1518-byte frames: 72 frames, max 14.36 us, mean 14.29 us
+    1518-byte ingress frames: 72, 72 with a request before their release (-142 to 70 WAN bytes left), 2 in 10 to 110 (20, 70), 0 held to the sample, 3 behind a refresh of the guard
+        C2 frame 2 from WAN input 3643 (ends 366.210 us): latency 14.36 us, bytes left at the request 20, wait behind the PAUSE frame 176 byte times
+PASS guard_hold XPN (verilator): 1741.8 us simulated in 15.9 s (109.4 us/s)
+    ingress latency of 1518-byte frames: 72 frames, max 14.48 us, mean 14.43 us
+    1518-byte ingress frames: 72, 72 with a request before their release (-157 to 155 WAN bytes left), 3 in 10 to 110 (18, 54, 104), 0 held to the sample, 4 behind a refresh of the guard
+        C2 frame 2 from WAN input 3635 (ends 471.165 us): latency 14.48 us, bytes left at the request 104, wait behind the PAUSE frame 275 byte times
+```
+
+`lost_pause` passes on 7c4e5b7 at 13.47 us (STD) and 13.33 us (XPN).
+
 ## Other runs
 
 | Run | Result |

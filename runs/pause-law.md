@@ -1881,3 +1881,152 @@ The causes, in the order of their cost:
 `guard_hold` fails on both variants: a lone 1,518-byte ingress frame held by
 the guard reaches 17.41 us (STD) and 17.43 us (XPN) in the release run, as
 on d4b2444 (design review row G1, lost pause record).
+
+## Guard refresh and the backlog term rounded down
+
+Design review rows G1 and G3 were taken from the release run of f69cbc0.
+
+### Cause
+
+A lone 1,518-byte ingress frame that is still arriving at a request is
+counted in the cover only by the bytes received so far. Released shortly
+after our PAUSE frame, it would end past `64 Q + r`, and the guard held it
+until the client RX sample, 387 byte times more. `guard_hold` reached
+17.41 us (STD) and 17.43 us (XPN) on f69cbc0. Separately, the backlog term
+of the quanta was rounded up, so with `R` at the start bound a pause could
+end up to 63 byte times below `R`.
+
+### Law simulation
+
+The law simulation now records the ingress latency of every ingress frame,
+from its first byte at the WAN to its first byte on the client TX as the
+top-level checker takes it, and reports the longest for each size and the
+1,518-byte frames above 16 us. A finite mix takes `INGRESS@PERIOD` for lone
+frames. G1's case is `64/SCI/SCI/1518@5000/100` with 128 ingress phases,
+so the first frame of each run ends at a different point of the first
+request. Under the hold it gives 1,518-byte frames at up to 16.38 us with the
+budgeted client and 17.34 us with the client that begins a long frame in
+every reaction. `--set guard_rule=N` picks the rule:
+
+- 0, the hold to the sample (f69cbc0);
+- 1, the fix of the review: no hold, and at a request where the frames
+  behind are shorter than the sample, a cover of `476 + wire(received
+  bytes + d + 476 - 16 - 125)`, where `d` is the request delay, the wait
+  and our PAUSE frame. Only a frame released before the sample can start
+  before it, so at most that much more can arrive. With nothing ahead `d`
+  is 166 and the bound adds 501 byte times. Beside a lone 1,518-byte frame
+  the cover rises from at most 1,556 to about 2,550, up to 13 quanta more;
+- 2, a refresh at once: the held frame is behind a refresh requested 8
+  byte times later, with the usual quanta;
+- 3, as 2 without the refresh's PAUSE frame in the lag.
+
+Rule 3 was dropped first. With the term still rounded up, it let a 64-byte
+egress frame reach 21.14 us beside 64, 64, 64 and 2,000-byte ingress with
+the sized client. The cause was not traced.
+
+Both clients, the client that begins a 2,000-byte frame in every reaction
+and the sized one, with `R` of 252 and the term rounded down, on 7c4e5b7.
+The lone mixes are the three SCI settings of G1's case with 64 ingress
+phases and four grid offsets, the long mixes 9 finite mixes of 600 us
+(64 / SCI / no SCI / 64, 64, 64, 2,000; 64 / SCI / no SCI / 2,000;
+64 / SCI / SCI / 1,000; 64 / SCI / SCI / 2,000; 64 / no SCI / no SCI /
+2,000; 20 x 64 + 1,518 / SCI / SCI / 2,000; 8 to 48 x 64 + 1,518 / SCI /
+SCI / 2,000; 64 / SCI / SCI / 1,518; 64 / SCI / SCI / 300, 1,518) with two
+phases and four offsets. WAN rate as the mean over the rows of the lowest
+and of the mean run, in percent:
+
+| Rule | Lone mixes, WAN | Long mixes, WAN | 1,518-byte ingress | Egress | Quanta | Refreshes of the guard |
+|---|---|---|---|---|---|---|
+| 0, hold | 96.5 / 99.1 | 79.6 / 82.4 | 17.36 us, 794 frames above 16 us | 15.37 us | 22 to 145 | none (1,606 holds) |
+| 1, cover | 92.2 / 97.8 | 79.5 / 81.7 | 15.65 us | 14.66 us | 22 to 145 | none |
+| 2, refresh | 94.0 / 98.8 | 79.1 / 82.1 | 15.62 us | 15.11 us | 22 to 145 | 1,549 |
+
+No run dropped a frame. The long-mix rows where the rules differ:
+
+| Mix, client | Hold | Cover | Refresh |
+|---|---|---|---|
+| 64 / SCI / no SCI / 64, 64, 64, 2,000, 2,000-byte client | 94.9 / 95.1 | 88.0 / 88.3 | 93.3 / 93.5 |
+| the same, sized client | 93.1 / 93.7 | 84.4 / 86.3 | 86.0 / 90.6 |
+| 64 / SCI / SCI / 1,000, client that stops at once | 94.3 / 94.6 | 92.4 / 93.8 | 94.3 / 94.6 |
+| 64 / SCI / SCI / 2,000, budgeted | 75.6 / 78.8 | 82.3 / 82.4 | 75.6 / 78.8 |
+| 64 / SCI / SCI / 2,000, stops at once | 67.4 / 70.9 | 73.7 / 73.9 | 67.4 / 70.9 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000, budgeted | 84.0 / 88.1 | 77.2 / 80.6 | 84.0 / 88.1 |
+| 20 x 64 + 1,518 / SCI / SCI / 2,000, stops at once | 85.1 / 86.8 | 77.3 / 79.2 | 85.1 / 86.8 |
+| 8 to 48 x 64 + 1,518 / SCI / SCI / 2,000, stops at once | 88.8 / 92.1 | 92.1 / 92.5 | 88.8 / 92.1 |
+| 64 / SCI / SCI / 1,518, sized client | 69.1 / 74.7 | 78.7 / 82.0 | 69.1 / 74.7 |
+| 64 / SCI / SCI / 300, 1,518, budgeted | 98.7 / 99.0 | 95.4 / 96.6 | 94.8 / 96.1 |
+| 64 / SCI / SCI / 300, 1,518, sized client | 96.4 / 96.5 | 91.3 / 91.6 | 90.7 / 91.1 |
+
+We chose the refresh. It keeps every 1,518-byte ingress frame within 16 us
+and every egress frame within its bound, and costs nothing where the guard
+never acts (30 of the 36 long rows are the hold's to the digit, the others
+lose up to 7 points), while the cover changes the quanta at every request
+with a frame arriving and moves single rows by -9 to +10 points. The refresh costs through the lag: each is
+one more PAUSE frame, so beside 2,000-byte ingress the next request can
+carry an extension (up to 96 quanta in the mix of 64, 64, 64 and 2,000).
+The gain of the cover beside 2,000-byte ingress with SCI (6 to 7 points)
+comes from its larger quanta, not from the guard, and was not pursued here.
+
+For G3 we ran the short-ingress mixes (64-byte egress beside 64, 300, 500
+and 1,518-byte ingress, both clients, four phases) with the term rounded up,
+rounded down, and rounded up with `R` of 315. The last two give the same
+quanta for every integer `B + G W`, and the runs agree to the digit. Beside
+500-byte ingress with a client that stops at once the WAN rate rises from
+96.3% to 98.6%, beside 1,518-byte ingress with the budgeted client from
+97.4% to 99.3%, and no mix loses. We round the term down and keep `R` at
+the start bound. `Qmin` is 22.
+
+### Fix
+
+- `rtl/kd_pause_ctrl.v`, GUARD: a hold starts `GUARD_SETTLE` (6 cycles),
+  after which `guard_refresh` forces a request once none is pending. The
+  request line takes it beside the law's own terms, `(over && request_open)
+  || request_forced`, so the forced path adds no level after the compare.
+  The request ends the hold as before, and the guard's end at the sample
+  clears a refresh that never went.
+- The backlog term of the quanta drops its round-up.
+- The unit bench takes the guard's refresh from the unit in its model, and
+  its directed checks now require the refresh at once, with the held frame
+  in its cover and the hold unbroken until the port has taken it. The
+  previous RTL fails those four checks and six quanta checks, then stalls in
+  the held client TX section and was stopped after 60 s.
+- The top-level lone-ingress check follows a PAUSE frame that starts before
+  the client RX sample of the one before it back to that one, because the
+  guard's refresh now sits between the request and the frame.
+
+### Runs
+
+| Run on 7c4e5b7 | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 85 passed, 0 failed |
+| `make budget` | 234 passed, 0 failed |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3 (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`) | 131.0, 136.5, 128.6 MHz; 875 LUT4, 648 CCU2C, 1,248 FF, 1 MULT18X18D |
+| the same with the forced term inside the request's AND (scratch) | 126.1, 119.5 (fail), 117.9 (fail) MHz |
+| `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
+
+The long cases, `python3 -m tests.top.run --suite long --variant both
+--case ...`, on f69cbc0 and 7c4e5b7. WAN TX busy in percent over the four
+WAN ports, STD / XPN, then the longest egress and 1,518-byte (or 2,000-byte)
+ingress latency:
+
+| Case | WAN f69cbc0 | WAN 7c4e5b7 | Egress | Ingress | Result |
+|---|---|---|---|---|---|
+| `guard_hold` | 89.8 to 90.8 / 90.5 to 99.6 | 90.0 to 91.0 / 89.9 to 90.3 | 12.70 / 12.59 us, then 12.70 / 12.71 us | 17.41 / 17.43 us, then 14.36 / 14.48 us | fail, then pass |
+| `mix64_1518_react` | 99.0 to 99.3 / 98.4 | 99.3 to 99.6 / 99.1 to 99.6 | 13.68 / 13.58 us, the same | 14.34 / 14.47 us, the same | pass |
+| `mix64_2000_react` | 73.8 to 77.9 / 76.0 to 82.3 | 74.0 to 78.6 / 76.7 to 83.0 | 13.73 / 14.30 us, the same | 19.25 / 19.31 us, the same | fail on the bar of 97% |
+| `pausemix_react` | 81.1 to 89.1 / 81.0 to 89.1 | 81.1 to 89.1 / 81.0 to 89.1 | 13.92 / 13.93 us, then 13.92 / 13.92 us | 19.32 / 19.44 us, the same | fail on the bar |
+| `burst1518_react` | 84.5 to 89.3 / 84.5 to 89.3 | 84.5 to 89.3 / 84.5 to 89.3 | 14.02 / 13.84 us, then 13.98 / 14.07 us | 19.23 / 19.35 us, the same | fail on the bar |
+
+`guard_hold` still reaches its window with the same requests as before, 20
+and 70 WAN bytes before the end (STD) and 18, 54 and 104 (XPN). The frames
+there now wait 176 and 275 byte times behind the first PAUSE frame, behind
+the guard's refresh, instead of 493. Three STD and four XPN frames follow a
+refresh of the guard. The first long run of `guard_hold` on the same RTL
+failed as not exercised, because the checker took the refresh's request
+(141 bytes after the frame's end) as the frame's own, and it passed once the
+checker followed the refresh back.
+
+Not run: the rest of the long suite, full-size place and route and the
+netlist simulation. The law simulation's comparison is of the law, not the
+RTL, and the hold and refresh runs of the long cases are one seed each.
