@@ -836,9 +836,9 @@ Derivation
   and if that frame outlasts the refresh's pause as well, the refresh's own
   sample finds it. Each refresh of the guard is one more PAUSE frame on the
   client TX, which the lag counts. Beside 2,000-byte ingress that can raise
-  the extension of the next request, up to 96 quanta in the law simulation
-  of 64, 64, 64 and 2,000-byte ingress with a client that begins a long
-  frame in every reaction.
+  the extension of the next request, up to 111 quanta in the law simulation
+  of 64, 64, 64 and 2,000-byte ingress with a client that begins a frame in
+  every reaction sized to end as its pause runs out.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the

@@ -1963,7 +1963,8 @@ never acts (30 of the 36 long rows are the hold's to the digit, the others
 lose up to 7 points), while the cover changes the quanta at every request
 with a frame arriving and moves single rows by -9 to +10 points. The refresh costs through the lag: each is
 one more PAUSE frame, so beside 2,000-byte ingress the next request can
-carry an extension (up to 96 quanta in the mix of 64, 64, 64 and 2,000).
+carry an extension (up to 111 quanta in the mix of 64, 64, 64 and 2,000
+with the sized client, 35 under the hold).
 The gain of the cover beside 2,000-byte ingress with SCI (6 to 7 points)
 comes from its larger quanta, not from the guard, and was not pursued here.
 
@@ -2004,6 +2005,8 @@ the start bound. `Qmin` is 22.
 | `kd_pause_ctrl` out of context, seeds 1, 2, 3 (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`) | 131.0, 136.5, 128.6 MHz; 875 LUT4, 648 CCU2C, 1,248 FF, 1 MULT18X18D |
 | the same with the forced term inside the request's AND (scratch) | 126.1, 119.5 (fail), 117.9 (fail) MHz |
 | `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
+| `python3 -m tests.top.run --suite short --variant both --jobs 5` | 72 passed, 0 failed |
+| `python3 -m pytest -q -m "not top" tests` | 445 passed, two of them new (a frame behind the guard's refresh, and a PAUSE frame after the sample that is no refresh of the guard) |
 
 The long cases, `python3 -m tests.top.run --suite long --variant both
 --case ...`, on f69cbc0 and 7c4e5b7. WAN TX busy in percent over the four
