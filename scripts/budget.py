@@ -1272,6 +1272,17 @@ class Budget:
         self.table("pause_debt", ["Law", "Ingress bytes / peer SCI", "PAUSE frames", "Quanta", "Ingress latency",
                                   "Hold bytes", "Drops", "First drop"], rows)
 
+        # Lone 1,518-byte ingress frames that end at every point of the first
+        # request (design review row G1). A guard that held them to the
+        # client RX sample took them to 17.2 us.
+        mix = "64/SCI/SCI/{}@5000/100".format(v["reference_frame"])
+        results = self.finite(mix, phases=32, offsets=1, budgeted_client=True)
+        results += self.finite(mix, phases=32, offsets=1, adversary=v["client_max"])
+        worst = max(r["ingress_worst_us"].get(v["reference_frame"], 0.0) for r in results)
+        self.check("lone {:,}-byte ingress frames at a request within the limit".format(v["reference_frame"]),
+                   worst <= v["latency_limit_us"] and all(r["drops"] == 0 for r in results),
+                   "%.2f us, %d refreshes of the guard" % (worst, sum(r["guard_refreshes"] for r in results)))
+
     def finite(self, text, phases=8, offsets=4, budgeted_client=False, adversary=None, only_phase=None):
         """The law on a finite mix as the top-level testbench runs it:
         EGRESS/SCI/SCI/INGRESS/US, with EGRESS 64, 1518, 20x64+1518 or

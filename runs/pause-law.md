@@ -2006,6 +2006,7 @@ the start bound. `Qmin` is 22.
 | the same with the forced term inside the request's AND (scratch) | 126.1, 119.5 (fail), 117.9 (fail) MHz |
 | `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
 | `python3 -m tests.top.run --suite short --variant both --jobs 5` | 72 passed, 0 failed |
+| `make budget` with the check of lone 1,518-byte frames at a request (G1's case, 32 phases, budgeted client and 2,000-byte client), on the commit after 9b9dcb4 | 235 passed, 0 failed (14.36 us, 34 refreshes of the guard); with `--set guard_rule=0` that check alone fails at 17.21 us |
 | `python3 -m pytest -q -m "not top" tests` | 445 passed, two of them new (a frame behind the guard's refresh, and a PAUSE frame after the sample that is no refresh of the guard) |
 
 The long cases, `python3 -m tests.top.run --suite long --variant both
