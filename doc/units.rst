@@ -962,6 +962,9 @@ stats_sweep_done
 core_rst            out   core    asserted at once while the PLL is unlocked,
                                   released 3 core cycles after lock; held 16
                                   cycles after a soft reset
+core_rst_copy[2:0]  out   core    copies of ``core_rst`` in the same cycle, one
+                                  register each for the SA table, the statistics,
+                                  and the host with both MDIO masters
 core_ready          out   core    core out of reset and both sweeps done;
                                   cleared at once when lock is lost
 path_rst[10:0]      out   core    registered complement of ``core_ready``, one

@@ -1,6 +1,7 @@
 // Reset generation for the core and transmit domains.
 module kd_reset #(
-  parameter PATH_COPIES = 11
+  parameter PATH_COPIES = 11,
+  parameter CORE_COPIES = 3
 ) (
   input  wire       clk_core,
   input  wire       clk_tx,
@@ -9,6 +10,7 @@ module kd_reset #(
   input  wire       sa_sweep_done,
   input  wire       stats_sweep_done,
   output wire       core_rst,
+  output wire [CORE_COPIES-1:0] core_rst_copy,  // SA table, statistics, host and MDIO
   output reg        core_ready,
   output wire [PATH_COPIES-1:0] path_rst,  // core_rst until core_ready
   output wire [7:0] tx_rst             // one per port
@@ -44,6 +46,19 @@ module kd_reset #(
   // stretch_rst is set at once by lock_rst and outlasts it, so it is the
   // core reset on its own and the wide net leaves a flop.
   assign core_rst = stretch_rst;
+
+  // The SA table, the statistics and the host take about 3,400 sinks of the
+  // core reset between them, so each has a copy of stretch_rst of its own,
+  // for the reason given for path_rst below.
+  genvar core_copy;
+  generate
+    for (core_copy = 0; core_copy < CORE_COPIES; core_copy = core_copy + 1) begin : core_copies
+      (* keep_hierarchy *)
+      kd_reset_copy register (
+        .clk(clk_core), .arst(lock_rst), .rst_next(soft_reset || stretch != 5'd0), .rst(core_rst_copy[core_copy])
+      );
+    end
+  endgenerate
 
   // CORE READY
   // Block RAM has no reset, so the core stays unready until both sweeps

@@ -41,6 +41,7 @@ module kd_top #(
   );
 
   wire       core_rst;
+  wire [2:0] core_rst_copy;            // SA table, statistics, host and MDIO
   wire       core_ready;
   wire [7:0] tx_rst;
   wire [10:0] path_rst;                // client 0-3, WAN 4-7, egress, ingress, host frames
@@ -53,7 +54,7 @@ module kd_top #(
     .clk_core(clk_core), .clk_tx(clk_tx), .pll_lock(pll_lock),
     .soft_reset(soft_reset),
     .sa_sweep_done(sa_sweep_done), .stats_sweep_done(stats_sweep_done),
-    .core_rst(core_rst), .core_ready(core_ready), .path_rst(path_rst), .tx_rst(tx_rst)
+    .core_rst(core_rst), .core_rst_copy(core_rst_copy), .core_ready(core_ready), .path_rst(path_rst), .tx_rst(tx_rst)
   );
 
   // The data path (ports, lanes, PAUSE control) stays in reset until both
@@ -401,7 +402,7 @@ module kd_top #(
   kd_sa_table #(
     .VARIANT(VARIANT)
   ) sa_table (
-    .clk(clk_core), .rst(core_rst), .sweep_done(sa_sweep_done), .core_ready(core_ready),
+    .clk(clk_core), .rst(core_rst_copy[0]), .sweep_done(sa_sweep_done), .core_ready(core_ready),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(sa_rack), .bus_rdata(sa_rdata),
     .ch_up(ch_up), .pn_warn(pn_warn), .mac_addr(mac_addr), .ch_sci(ch_sci), .ch_stag(ch_stag),
@@ -432,7 +433,7 @@ module kd_top #(
   // STATISTICS
   (* keep_hierarchy *)
   kd_stats stats (
-    .clk(clk_core), .rst(core_rst), .sweep_done(stats_sweep_done),
+    .clk(clk_core), .rst(core_rst_copy[1]), .sweep_done(stats_sweep_done),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(stats_rack), .bus_rdata(stats_rdata),
     .port_events(port_events), .port_losses(port_losses),
@@ -496,7 +497,7 @@ module kd_top #(
     .VARIANT(VARIANT)
   ) host (
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
-    .clk_core(clk_core), .core_rst(core_rst), .core_ready(core_ready), .pll_lock(pll_lock),
+    .clk_core(clk_core), .core_rst(core_rst_copy[2]), .core_ready(core_ready), .pll_lock(pll_lock),
     .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_rack(read_rack), .bus_rdata(read_rdata),
     .rx_present(rx_present), .ch_up(ch_up),
@@ -511,7 +512,7 @@ module kd_top #(
 
   (* keep_hierarchy *)
   kd_mdio mdio_client (
-    .clk(clk_core), .rst(core_rst), .start(mdio_start[0]),
+    .clk(clk_core), .rst(core_rst_copy[2]), .start(mdio_start[0]),
     .op(mdio_command[27:26]), .phy(mdio_command[25:21]), .register(mdio_command[20:16]),
     .wdata(mdio_command[15:0]),
     .busy(mdio_busy[0]), .rdata(mdio_rdata[15:0]),
@@ -520,7 +521,7 @@ module kd_top #(
 
   (* keep_hierarchy *)
   kd_mdio mdio_wan (
-    .clk(clk_core), .rst(core_rst), .start(mdio_start[1]),
+    .clk(clk_core), .rst(core_rst_copy[2]), .start(mdio_start[1]),
     .op(mdio_command[27:26]), .phy(mdio_command[25:21]), .register(mdio_command[20:16]),
     .wdata(mdio_command[15:0]),
     .busy(mdio_busy[1]), .rdata(mdio_rdata[31:16]),
