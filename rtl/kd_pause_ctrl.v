@@ -56,20 +56,12 @@ module kd_pause_ctrl #(
   output reg              host_clear      // no egress frame ahead of the host frame
 );
 
-  localparam B_W = 18;                   // backlog, byte times
-
-  // Constant products as shifts and adds, to keep them out of multipliers.
-  function [B_W-1:0] frames_times;
-    input [8:0] frames;
-    input [7:0] overhead;
-    integer i;
-    begin
-      frames_times = {B_W{1'b0}};
-      for (i = 0; i < 8; i = i + 1)
-        if (overhead[i])
-          frames_times = frames_times + ({{(B_W-9){1'b0}}, frames} << i);
-    end
-  endfunction
+  // B + G W stays below 2^B_W for any input: the words of both FIFOs, two
+  // terms of at most 1,023 bytes, 287 frames with their overhead, 31 frames
+  // past the lane and the longest wait.
+  localparam B_MAX = 2 * (2 ** (RX_AW + 1) - 1) + 2 * (2 ** (TX_AW + 1) - 1) + 2 * 1023 +
+                     287 * OVERHEAD_SCI + 31 * 24 + (WAIT_CAP * GROWTH_SCI + 63) / 64;
+  localparam B_W = $clog2(B_MAX + 1);    // backlog, byte times
 
   // BYTES IN THE LANE
   // Bytes taken minus bytes written, plus the SecTAG and ICV of each frame
@@ -201,6 +193,7 @@ module kd_pause_ctrl #(
     end
 
   wire [8:0] frames = {1'b0, frames_in} + {4'd0, lane_frames} + {8'd0, nonempty_in};
+  wire [5:0] overhead = sci_in ? OVERHEAD_SCI[5:0] : OVERHEAD[5:0];
 
   // The lane count can dip below zero for a few cycles around a SecTAG
   wire signed [B_W:0] word_sum = $signed({{(B_W-RX_AW-1){1'b0}}, words_in, 1'b0}) +
@@ -233,7 +226,7 @@ module kd_pause_ctrl #(
       host_in        <= host_bytes;
       sci_in         <= sci;
       word_bytes     <= word_sum[B_W] ? {B_W{1'b0}} : word_sum[B_W-1:0];
-      overhead_bytes <= sci_in ? frames_times(frames, OVERHEAD_SCI[7:0]) : frames_times(frames, OVERHEAD[7:0]);
+      overhead_bytes <= {{(B_W-9){1'b0}}, frames} * {{(B_W-6){1'b0}}, overhead};
       backlog        <= word_bytes + overhead_bytes + tail_bytes;
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
     end
@@ -260,22 +253,13 @@ module kd_pause_ctrl #(
   reg  [HOLD_AW:0] waiting;
   reg  [10:0]      wait_words;
   reg  [16:0]      wait_growth;       // 64ths of a byte time
-  reg  [B_W:0]     predicted;
+  reg  [B_W-1:0]   predicted;
 
   wire [HOLD_AW:0] published_step = published_in - published_seen;
   wire [HOLD_AW+1:0] older_next = {1'b0, released_d} - {1'b0, newest};
 
-  function [16:0] words_times;
-    input [10:0] words;
-    input [5:0]  growth;
-    integer i;
-    begin
-      words_times = 17'd0;
-      for (i = 0; i < 6; i = i + 1)
-        if (growth[i])
-          words_times = words_times + ({6'd0, words} << i);
-    end
-  endfunction
+  // growth per wait word of the channel's SecTAG, 64ths
+  wire [5:0] growth = sci_in ? GROWTH_SCI[5:0] : GROWTH[5:0];
 
   always @(posedge clk)
     if (rst) begin
@@ -292,7 +276,7 @@ module kd_pause_ctrl #(
       waiting        <= {(HOLD_AW+1){1'b0}};
       wait_words     <= 11'd0;
       wait_growth    <= 17'd0;
-      predicted      <= {(B_W+1){1'b0}};
+      predicted      <= {B_W{1'b0}};
     end else begin
       released_in    <= hold_released;
       published_in   <= hold_published;
@@ -308,9 +292,8 @@ module kd_pause_ctrl #(
       released_e     <= released_d;
       waiting        <= in_older ? older : released_e;
       wait_words     <= (waiting > WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : waiting[10:0] + WAIT_TAIL[10:0];
-      wait_growth    <= sci_in ? words_times(wait_words, GROWTH_SCI[5:0]) : words_times(wait_words, GROWTH[5:0]);
-      predicted      <= {1'b0, backlog} + {{(B_W-10){1'b0}}, wait_growth[16:6]} +
-                        {{B_W{1'b0}}, wait_growth[5:0] != 6'd0};
+      wait_growth    <= wait_words * growth;
+      predicted      <= backlog + {{(B_W-11){1'b0}}, wait_growth[16:6]} + {{(B_W-1){1'b0}}, wait_growth[5:0] != 6'd0};
     end
 
   // FRAMES AROUND A PAUSE FRAME
@@ -365,7 +348,7 @@ module kd_pause_ctrl #(
   reg  [W_W:0]     cover_sum;
   reg  [W_W-1:0]   known_c;
   reg              near_c;
-  reg  [B_W:0]     predicted_front;
+  reg  [B_W-1:0]   predicted_front;
   reg  [W_W-1:0]   known_d;
   reg              near_d;
 
@@ -393,7 +376,7 @@ module kd_pause_ctrl #(
       cover_sum       <= {(W_W+1){1'b0}};
       known_c         <= {W_W{1'b0}};
       near_c          <= 1'b0;
-      predicted_front <= {(B_W+1){1'b0}};
+      predicted_front <= {B_W{1'b0}};
       known_d         <= {W_W{1'b0}};
       near_d          <= 1'b0;
     end else begin
@@ -420,15 +403,14 @@ module kd_pause_ctrl #(
       known_wire  <= behind ? wire_time(newest_capped) : {W_W{1'b0}};
       following   <= (front != 0 && recent_capped > unpublished_d[10:0]) ? recent_capped : unpublished_d[10:0];
 
-      front_growth <= sci_in ? words_times(front_words, GROWTH_SCI[5:0]) : words_times(front_words, GROWTH[5:0]);
+      front_growth <= front_words * growth;
       next_wire    <= (following == 11'd0) ? {W_W{1'b0}} :
                       (following < 31) ? 14'd84 + COVER_MARGIN[W_W-1:0] :
                       {2'b00, following, 1'b0} + 14'd22 + COVER_MARGIN[W_W-1:0];
       known_c      <= known_wire;
       near_c       <= front_near;
 
-      predicted_front <= {1'b0, backlog} + {{(B_W-10){1'b0}}, front_growth[16:6]} +
-                         {{B_W{1'b0}}, front_growth[5:0] != 6'd0};
+      predicted_front <= backlog + {{(B_W-11){1'b0}}, front_growth[16:6]} + {{(B_W-1){1'b0}}, front_growth[5:0] != 6'd0};
       cover_sum       <= (known_c >= LOST_DETECT) ? {1'b0, known_c} : {1'b0, known_c} + {1'b0, next_wire};
       known_d         <= known_c;
       near_d          <= near_c;
@@ -603,12 +585,11 @@ module kd_pause_ctrl #(
   // PAUSE frame has been sent. Ticks are thirds of a byte time, so a core
   // cycle (4/3 byte times at 93.75 MHz) is exactly 4 ticks.
   localparam TICKS_PER_CYCLE = 4;
-  localparam REM_W = 20;
+  localparam Q_W = 10;                   // quanta, see QUANTA
+  localparam REM_W = Q_W + 8;            // 192 Q ticks
 
   reg [REM_W-1:0] remaining;
-  reg [12:0]      quanta_sent;
-
-  wire [REM_W-1:0] pause_ticks = {quanta_sent, 7'd0} + {1'b0, quanta_sent, 6'd0};
+  reg [REM_W-1:0] pause_ticks;           // of the quanta sent last
 
   // LOST PAUSE
   // A client that begins a long frame in its reaction can outlast a short
@@ -643,7 +624,7 @@ module kd_pause_ctrl #(
       credit       <= {REM_W{1'b0}};
     end else begin
       open_in      <= client_rx_open;
-      credit_start <= (pause_ticks > DETECT_TICKS) ? pause_ticks - DETECT_TICKS : {REM_W{1'b0}};
+      credit_start <= (pause_ticks > DETECT_TICKS) ? pause_ticks - DETECT_TICKS[REM_W-1:0] : {REM_W{1'b0}};
       if (pause_sent)
         detect_count <= DETECT_CYCLES[8:0];
       else if (detect_count != 9'd0)
@@ -656,11 +637,14 @@ module kd_pause_ctrl #(
   // REQUEST
   // Ticks on both sides: 3 (B + G W) - 3 T >= credit. After a lost pause
   // the refresh waits until the client TX can take a PAUSE frame soon.
+  // Only a slack of 0 to T can shorten the reach, see QUANTA.
+  localparam SLACK_W = $clog2((THRESHOLD > THRESHOLD_SCI ? THRESHOLD : THRESHOLD_SCI) + 1);
+
   reg                    pending;
   reg  [6:0]             busy_low;
   reg  signed [B_W+3:0]  margin;
-  reg  [B_W:0]           above_resume;
-  reg  signed [B_W+1:0]  slack;        // T - (B + G W) of the frames ahead
+  reg  [Q_W-1:0]         backlog_quanta; // ceil((B + G W - R) / 64), at least 0
+  reg  [SLACK_W-1:0]     slack;        // T - (B + G W) of the frames ahead, at least 0
   reg  [W_W:0]           cover_time;
   reg  [W_W-1:0]         known;
   reg                    late_ok;
@@ -668,7 +652,8 @@ module kd_pause_ctrl #(
 
   wire [B_W+2:0] predicted_ticks = {2'b00, predicted} + {1'b0, predicted, 1'b0};
   wire [B_W+2:0] threshold_ticks = {3'b000, threshold} + {2'b00, threshold, 1'b0};
-  wire [B_W+1:0] quanta_bytes    = {1'b0, predicted} - RESUME[B_W+1:0];
+  wire [B_W-1:0] resume_up       = predicted - (RESUME[B_W-1:0] - 63);
+  wire [B_W:0]   front_short     = {1'b0, threshold} - {1'b0, predicted_front};
   wire           ends_soon = remaining <= 3 * LEAD;
   wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
   wire           request = !pending && !pause_busy && ends_soon && over && ready;
@@ -678,92 +663,92 @@ module kd_pause_ctrl #(
   // where the extension E is D/84 per byte time of lag beyond FREE_LAG.
   // ceil(E / 64) is ceil(4 x / 3) for an excess of x byte times, and
   // ceil(n / 3) is (n + 2) x 10923 / 2^15, exact far beyond the clamp. The
-  // spare multiplier block takes the product. The reach is
-  // max(-85, 84 / e x slack - LOST_REACH), so a refresh after a lost pause
-  // reaches the client before the pause runs out, or the growth of the lost
-  // pause fits in the slack. The quanta take four cycles, so the request
-  // reaches the port four cycles after the decision with the figures of the
-  // decision.
-  reg  [3:0]   stage;
-  reg  signed [B_W+1:0] slack_taken;
-  reg  [W_W:0] cover_taken;
-  reg  signed [B_W+4:0] scaled;        // slack x 84 / e, rounded down
-  reg  signed [B_W+4:0] cover_low;     // cover + 85 + 63
-  reg  signed [B_W+4:0] cover_high;    // cover + LOST_REACH + 63
-  reg  signed [B_W+4:0] loss;          // cover - reach + 63, so its quanta are a shift
-  reg  signed [B_W+4:0] reach_taken;
-  reg  [15:0]  quanta_floor;
-  reg  [7:0]   excess_taken;
-  reg  [B_W:0] above_taken;
-  reg  [B_W-6:0] quanta_backlog;
-  reg  [9:0]   lag_blocks;           // 4 x + 2
-  reg  [27:0]  lag_product;
-  reg  [15:0]  quanta_b;
+  // reach is max(-85, 84 / e x slack - LOST_REACH), so a refresh after a
+  // lost pause reaches the client before the pause runs out, or the growth
+  // of the lost pause fits in the slack. The quanta take four cycles, so
+  // the request reaches the port four cycles after the decision with the
+  // figures of the decision. Q stays below 2^Q_W, as B + G W stays below
+  // 2^16 and the cover below 2^15.
+  localparam REACH_FLOOR = 85;
 
-  wire [8:0]  lag_quanta_full = lag_product[23:15];
-  wire [15:0] quanta_lag = (lag_quanta_full > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[15:0] : {7'd0, lag_quanta_full};
-  wire [15:0] quanta = (quanta_floor > quanta_lag) ? quanta_floor : quanta_lag;
-  wire signed [B_W+4:0] slack_wide = {{3{slack_taken[B_W+1]}}, slack_taken};
-  wire signed [B_W+4:0] cover_wide = {{(B_W+4-W_W){1'b0}}, cover_taken};
-  wire signed [B_W+4:0] loss_high  = cover_high - scaled;
-  wire [15:0] loss_quanta = loss[B_W+4] ? 16'd0 : loss[B_W+3:6];
-  wire [18:0] unused_product = {lag_product[27:24], lag_product[14:0]};
-  wire        unused_top = real_next[LAG_W] ^ plain_next[LAG_W];
+  reg  [3:0]           stage;
+  reg  [SLACK_W-1:0]   slack_taken;
+  reg  [W_W:0]         cover_taken;
+  reg  [W_W:0]         cover_d;
+  reg  [SLACK_W+1:0]   scaled;         // slack x 84 / e, rounded down
+  reg  signed [W_W+2:0] loss;          // cover - reach + 63, so its quanta are a shift
+  reg  signed [W_W+2:0] reach;
+  wire signed [B_W+4:0] reach_taken = {{(B_W-W_W+2){reach[W_W+2]}}, reach};
+  reg  [Q_W-1:0]       quanta_floor;
+  reg  [7:0]           excess_taken;
+  reg  [Q_W-1:0]       backlog_taken;
+  reg  [Q_W-1:0]       quanta_backlog;
+  reg  [9:0]           lag_blocks;     // 4 x + 2
+  reg  [27:0]          lag_product;
+  reg  [Q_W-1:0]       quanta_b;
+
+  wire [8:0]           lag_quanta_full = lag_product[23:15];
+  wire [Q_W-1:0]       quanta_lag = (lag_quanta_full > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[Q_W-1:0] : {{(Q_W-9){1'b0}}, lag_quanta_full};
+  wire [Q_W-1:0]       quanta = (quanta_floor > quanta_lag) ? quanta_floor : quanta_lag;
+  wire [SLACK_W+4:0]   slack_product = {5'd0, slack_taken} * (sci_in ? 16'd21 : 16'd28);
+  wire [SLACK_W+1:0]   reach_up = (scaled > LOST_REACH - REACH_FLOOR) ? scaled - (LOST_REACH - REACH_FLOOR) : {(SLACK_W+2){1'b0}};
+  wire [Q_W-1:0]       loss_quanta = loss[W_W+2] ? {Q_W{1'b0}} : loss[Q_W+5:6];
+  wire [18:0]          unused_product = {lag_product[27:24], lag_product[14:0]};
+  wire [5:0]           unused_loss = loss[5:0];
+  wire                 unused_top = real_next[LAG_W] ^ plain_next[LAG_W];
 
   always @(posedge clk)
     if (rst) begin
       margin         <= {1'b1, {(B_W+3){1'b0}}};  // below any threshold
-      above_resume   <= {(B_W+1){1'b0}};
-      slack          <= {(B_W+2){1'b0}};
-      cover_time          <= {(W_W+1){1'b0}};
+      backlog_quanta <= {Q_W{1'b0}};
+      slack          <= {SLACK_W{1'b0}};
+      cover_time     <= {(W_W+1){1'b0}};
       known          <= {W_W{1'b0}};
       late_ok        <= 1'b0;
       ready          <= 1'b1;
       stage          <= 4'd0;
       excess_taken   <= 8'd0;
-      above_taken    <= {(B_W+1){1'b0}};
-      slack_taken    <= {(B_W+2){1'b0}};
+      backlog_taken  <= {Q_W{1'b0}};
+      slack_taken    <= {SLACK_W{1'b0}};
       cover_taken    <= {(W_W+1){1'b0}};
-      quanta_backlog <= {(B_W-5){1'b0}};
+      cover_d        <= {(W_W+1){1'b0}};
+      quanta_backlog <= {Q_W{1'b0}};
       lag_blocks     <= 10'd0;
-      scaled         <= {(B_W+5){1'b0}};
-      cover_low      <= {(B_W+5){1'b0}};
-      cover_high     <= {(B_W+5){1'b0}};
+      scaled         <= {(SLACK_W+2){1'b0}};
       lag_product    <= 28'd0;
-      quanta_b       <= 16'd0;
-      loss           <= {(B_W+5){1'b0}};
-      quanta_floor   <= 16'd0;
-      reach_taken    <= {(B_W+5){1'b0}};
+      quanta_b       <= {Q_W{1'b0}};
+      loss           <= {(W_W+3){1'b0}};
+      quanta_floor   <= {Q_W{1'b0}};
+      reach          <= {(W_W+3){1'b0}};
     end else begin
-      margin       <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
-      above_resume <= quanta_bytes[B_W+1] ? {(B_W+1){1'b0}} : quanta_bytes[B_W:0];
-      slack        <= $signed({2'b00, threshold}) - $signed({1'b0, predicted_front});
+      margin         <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
+      backlog_quanta <= (predicted > RESUME) ? resume_up[Q_W+5:6] : {Q_W{1'b0}};
+      slack          <= front_short[B_W] ? {SLACK_W{1'b0}} : front_short[SLACK_W-1:0];
       cover_time   <= (cover_sum < LOST_DETECT + 10) ? LOST_DETECT + 10 : cover_sum;
-      known        <= known_d;
-      late_ok      <= near_d;
-      ready        <= !lost_next || near_d;
+      known          <= known_d;
+      late_ok        <= near_d;
+      ready          <= !lost_next || near_d;
 
       stage <= {stage[2:0], request};
       if (request) begin
-        excess_taken <= lag_excess;
-        above_taken  <= above_resume;
-        slack_taken  <= slack;
-        cover_taken  <= cover_time;
+        excess_taken  <= lag_excess;
+        backlog_taken <= backlog_quanta;
+        slack_taken   <= slack;
+        cover_taken   <= cover_time;
       end
 
       lag_blocks     <= (excess_taken == 8'd0) ? 10'd0 : {excess_taken, 2'b00} + 10'd2;
-      quanta_backlog <= above_taken[B_W:6] + {{(B_W-6){1'b0}}, above_taken[5:0] != 6'd0};
-      scaled         <= sci_in ? ((slack_wide <<< 4) + (slack_wide <<< 2) + slack_wide) >>> 3 :
-                                 ((slack_wide <<< 3) - slack_wide) >>> 1;
-      cover_low      <= cover_wide + 85 + 63;
-      cover_high     <= cover_wide + LOST_REACH + 63;
+      quanta_backlog <= backlog_taken;
+      scaled         <= slack_product[SLACK_W+4:3];
+      cover_d        <= cover_taken;
 
       lag_product    <= {18'd0, lag_blocks} * 28'd10923;
-      quanta_b       <= {{(21-B_W){1'b0}}, quanta_backlog};
-      loss           <= (loss_high < cover_low) ? loss_high : cover_low;
+      quanta_b       <= quanta_backlog;
+      loss           <= $signed({2'b00, cover_d}) + $signed(REACH_FLOOR[W_W+2:0] + 17'd63) -
+                        $signed({{(W_W+1-SLACK_W){1'b0}}, reach_up});
 
       quanta_floor   <= (loss_quanta > quanta_b) ? loss_quanta : quanta_b;
-      reach_taken    <= cover_wide + 63 - loss;
+      reach          <= $signed({2'b00, cover_taken}) + 17'sd63 - loss;
     end
 
   // GUARD
@@ -847,7 +832,7 @@ module kd_pause_ctrl #(
   always @(posedge clk)
     if (rst) begin
       remaining    <= {REM_W{1'b0}};
-      quanta_sent  <= 13'd0;
+      pause_ticks  <= {REM_W{1'b0}};
       pending      <= 1'b0;
       busy_low     <= 7'd0;
       pause_req    <= 1'b0;
@@ -871,8 +856,8 @@ module kd_pause_ctrl #(
 
       if (stage[3]) begin
         pause_req    <= 1'b1;
-        pause_quanta <= quanta;
-        quanta_sent  <= quanta[12:0];
+        pause_quanta <= {{(16-Q_W){1'b0}}, quanta};
+        pause_ticks  <= quanta * 8'd192;
       end
 
       // Held from the decision until the port has taken the request, and
