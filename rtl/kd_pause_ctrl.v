@@ -63,6 +63,25 @@ module kd_pause_ctrl #(
                      287 * OVERHEAD_SCI + 31 * 24 + (WAIT_CAP * GROWTH_SCI + 63) / 64;
   localparam B_W = $clog2(B_MAX + 1);    // backlog, byte times
 
+  // Compares against a constant are built as logic, because a carry chain
+  // for one costs about three times the cells.
+  localparam CMP_W = 20;
+
+  function above;                        // value > limit, unsigned
+    input [CMP_W-1:0] value;
+    input [CMP_W-1:0] limit;
+    integer i;
+    reg     equal;
+    begin
+      above = 1'b0;
+      equal = 1'b1;
+      for (i = CMP_W - 1; i >= 0; i = i - 1) begin
+        above = above || (equal && value[i] && !limit[i]);
+        equal = equal && (value[i] == limit[i]);
+      end
+    end
+  endfunction
+
   // BYTES IN THE LANE
   // Bytes taken minus bytes written, plus the SecTAG and ICV of each frame
   // whose END has been written. The lane writes a frame's SecTAG ahead of its
@@ -103,12 +122,17 @@ module kd_pause_ctrl #(
                                        $signed({{LANE_W{1'b0}}, bytes_out}) +
                                        (end_written ? $signed({{(LANE_W-4){1'b0}}, expansion}) : 0);
 
+  localparam LANE_MAX = 2 ** (LANE_W - 1) - 1;
+  localparam LANE_ZERO = 2 ** (LANE_W + 1);
+
+  wire [LANE_W+1:0] lane_offset = {!lane_next[LANE_W+1], lane_next[LANE_W:0]};
+
   always @(posedge clk)
     if (rst || quiet == 7'h7F)
       lane_bytes <= {LANE_W{1'b0}};
-    else if (lane_next > $signed({3'b000, {(LANE_W-1){1'b1}}}))
+    else if (above({{(CMP_W-LANE_W-2){1'b0}}, lane_offset}, LANE_ZERO + LANE_MAX))
       lane_bytes <= {1'b0, {(LANE_W-1){1'b1}}};
-    else if (lane_next < -$signed({3'b000, {(LANE_W-1){1'b1}}}))
+    else if (!above({{(CMP_W-LANE_W-2){1'b0}}, lane_offset}, LANE_ZERO - LANE_MAX - 1))
       lane_bytes <= {1'b1, {(LANE_W-2){1'b0}}, 1'b1};
     else
       lane_bytes <= lane_next[LANE_W-1:0];
@@ -139,7 +163,6 @@ module kd_pause_ctrl #(
   reg signed [5:0] in_wan;
   reg [4:0]        lane_frames;
   reg [4:0]        wan_frames;
-  reg [B_W-1:0]    tail_bytes;
 
   function signed [5:0] count_step;
     input signed [5:0] count;
@@ -149,9 +172,9 @@ module kd_pause_ctrl #(
     reg signed [7:0]   next;
     begin
       next = {{2{count[5]}}, count} + {7'd0, up} - {7'd0, down_a} - {7'd0, down_b};
-      if (next > 8'sd31)
+      if (above({{(CMP_W-8){1'b0}}, !next[7], next[6:0]}, 128 + 31))
         count_step = 6'sd31;
-      else if (next < -8'sd32)
+      else if (!above({{(CMP_W-8){1'b0}}, !next[7], next[6:0]}, 128 - 33))
         count_step = -6'sd32;
       else
         count_step = next[5:0];
@@ -168,7 +191,6 @@ module kd_pause_ctrl #(
       in_wan      <= 6'sd0;
       lane_frames <= 5'd0;
       wan_frames  <= 5'd0;
-      tail_bytes  <= {B_W{1'b0}};
       quiet       <= 7'd0;
     end else begin
       end_in      <= lane_in && lane_in_ctl == `KD_CTL_END;
@@ -189,11 +211,16 @@ module kd_pause_ctrl #(
       end
       lane_frames <= in_lane[5] ? 5'd0 : in_lane[4:0];
       wan_frames  <= in_wan[5] ? 5'd0 : in_wan[4:0];
-      tail_bytes  <= {{(B_W-9){1'b0}}, wan_frames, 4'd0} + {{(B_W-8){1'b0}}, wan_frames, 3'd0};
     end
 
   wire [8:0] frames = {1'b0, frames_in} + {4'd0, lane_frames} + {8'd0, nonempty_in};
   wire [5:0] overhead = sci_in ? OVERHEAD_SCI[5:0] : OVERHEAD[5:0];
+
+  // The overhead of the frames in the lane and of those in the WAN TX FIFO
+  // takes one product. Their counts stand 2^12 apart in one operand and
+  // their factors (X and 24) in the other, so the product's middle field
+  // is X lane_frames + 24 wan_frames, and neither outer field reaches it.
+  wire [33:0] past_product = {17'd0, lane_frames, 7'd0, wan_frames} * {17'd0, 5'd24, 6'd0, overhead};
 
   // The lane count can dip below zero for a few cycles around a SecTAG
   wire signed [B_W:0] word_sum = $signed({{(B_W-RX_AW-1){1'b0}}, words_in, 1'b0}) +
@@ -202,7 +229,9 @@ module kd_pause_ctrl #(
                                  {{(B_W+1-LANE_W){lane_bytes[LANE_W-1]}}, lane_bytes};
 
   reg [B_W-1:0] word_bytes;
-  reg [B_W-1:0] overhead_bytes;
+  reg [B_W-1:0] overhead_bytes;         // of the frames in the buffer
+  reg [11:0]    past_bytes;             // of the frames past it
+  reg [5:0]     arriving_bytes;         // of a frame still arriving
   reg [B_W-1:0] backlog;
   reg [B_W-1:0] threshold;
 
@@ -216,6 +245,8 @@ module kd_pause_ctrl #(
       sci_in         <= 1'b0;
       word_bytes     <= {B_W{1'b0}};
       overhead_bytes <= {B_W{1'b0}};
+      past_bytes     <= 12'd0;
+      arriving_bytes <= 6'd0;
       backlog        <= {B_W{1'b0}};
       threshold      <= THRESHOLD[B_W-1:0];
     end else begin
@@ -226,8 +257,10 @@ module kd_pause_ctrl #(
       host_in        <= host_bytes;
       sci_in         <= sci;
       word_bytes     <= word_sum[B_W] ? {B_W{1'b0}} : word_sum[B_W-1:0];
-      overhead_bytes <= {{(B_W-9){1'b0}}, frames} * {{(B_W-6){1'b0}}, overhead};
-      backlog        <= word_bytes + overhead_bytes + tail_bytes;
+      overhead_bytes <= {{(B_W-8){1'b0}}, frames_in} * {{(B_W-6){1'b0}}, overhead};
+      past_bytes     <= past_product[23:12];
+      arriving_bytes <= nonempty_in ? overhead : 6'd0;
+      backlog        <= word_bytes + overhead_bytes + {{(B_W-12){1'b0}}, past_bytes} + {{(B_W-6){1'b0}}, arriving_bytes};
       threshold      <= sci_in ? THRESHOLD_SCI[B_W-1:0] : THRESHOLD[B_W-1:0];
     end
 
@@ -288,11 +321,11 @@ module kd_pause_ctrl #(
         newest <= published_step;
 
       older          <= older_next[HOLD_AW:0];
-      in_older       <= !older_next[HOLD_AW+1] && older_next[HOLD_AW:0] > WAIT_MARGIN;
+      in_older       <= !older_next[HOLD_AW+1] && above({{(CMP_W-HOLD_AW-1){1'b0}}, older_next[HOLD_AW:0]}, WAIT_MARGIN);
       released_e     <= released_d;
       waiting        <= in_older ? older : released_e;
-      wait_words     <= (waiting > WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : waiting[10:0] + WAIT_TAIL[10:0];
-      wait_growth    <= wait_words * growth;
+      wait_words     <= above({{(CMP_W-HOLD_AW-1){1'b0}}, waiting}, WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : waiting[10:0] + WAIT_TAIL[10:0];
+      wait_growth    <= {6'd0, wait_words} * {11'd0, growth};
       predicted      <= backlog + {{(B_W-11){1'b0}}, wait_growth[16:6]} + {{(B_W-1){1'b0}}, wait_growth[5:0] != 6'd0};
     end
 
@@ -311,25 +344,29 @@ module kd_pause_ctrl #(
   // largest frame and a short one behind it.
   localparam WIRE_CAP = 1100;
 
+  // Wire times of capped counts stay below 2^(COVER_W-1), so the cover
+  // stays below 2^COVER_W.
+  localparam COVER_W = 13;
+  localparam WIRE_EXTRA = 22 + COVER_MARGIN;
+
   function [W_W-1:0] wire_time;
     input [10:0] words;
     begin
-      wire_time = (words < 31) ? 14'd84 : {2'b00, words, 1'b0} + 14'd22;
+      wire_time = !above({{(CMP_W-11){1'b0}}, words}, 30) ? 14'd84 : {2'b00, words, 1'b0} + 14'd22;
     end
   endfunction
 
   function [10:0] capped;
     input [HOLD_AW:0] words;
     begin
-      capped = (words > WIRE_CAP) ? WIRE_CAP[10:0] : words[10:0];
+      capped = above({{(CMP_W-HOLD_AW-1){1'b0}}, words}, WIRE_CAP) ? WIRE_CAP[10:0] : words[10:0];
     end
   endfunction
 
   reg  [3:0]       fresh_age;
   reg              fresh;
   reg              older_low;
-  reg  [HOLD_AW:0] previous;           // words of the frame published before the last
-  reg  [HOLD_AW:0] recent;             // the longer of the two
+  reg  [10:0]      previous_capped;    // words of the frame published before the last
   reg  [HOLD_AW:0] written_in;
   reg  [HOLD_AW:0] unpublished;        // words of frames that wait for their verdict
   reg  [HOLD_AW:0] unpublished_d;
@@ -345,20 +382,21 @@ module kd_pause_ctrl #(
   reg  [W_W-1:0]   known_wire;
   reg  [W_W-1:0]   next_wire;
   reg  [16:0]      front_growth;
-  reg  [W_W:0]     cover_sum;
+  reg  [W_W:0]     cover_sum;          // below 2^COVER_W
   reg  [W_W-1:0]   known_c;
   reg              near_c;
   reg  [B_W-1:0]   predicted_front;
   reg  [W_W-1:0]   known_d;
   reg              near_d;
 
+  wire [COVER_W-1:0] cover_next = {1'b0, known_c[COVER_W-2:0]} + {1'b0, next_wire[COVER_W-2:0]};
+
   always @(posedge clk)
     if (rst) begin
       fresh_age       <= 4'hF;
       fresh           <= 1'b0;
       older_low       <= 1'b0;
-      previous        <= {(HOLD_AW+1){1'b0}};
-      recent          <= {(HOLD_AW+1){1'b0}};
+      previous_capped <= 11'd0;
       written_in      <= {(HOLD_AW+1){1'b0}};
       unpublished     <= {(HOLD_AW+1){1'b0}};
       unpublished_d   <= {(HOLD_AW+1){1'b0}};
@@ -381,37 +419,38 @@ module kd_pause_ctrl #(
       near_d          <= 1'b0;
     end else begin
       fresh_age <= published_now ? 4'd0 : (fresh_age == 4'hF) ? fresh_age : fresh_age + 4'd1;
-      if (published_now)
-        previous <= newest;
-      recent    <= (newest > previous) ? newest : previous;
+      // fresh_age is zero a cycle after a publish
+      if (fresh_age == 4'd0)
+        previous_capped <= newest_capped;
       newest_capped      <= capped(newest);
-      recent_capped      <= capped(recent);
+      recent_capped      <= (newest_capped > previous_capped) ? newest_capped : previous_capped;
       unpublished_capped <= capped(unpublished);
 
       written_in  <= hold_words;
       unpublished <= (written_in > released_in) ? written_in - released_in : {(HOLD_AW+1){1'b0}};
 
-      fresh     <= published_now || fresh_age < FRESH_CYCLES;
+      fresh     <= published_now || !above({{(CMP_W-4){1'b0}}, fresh_age}, FRESH_CYCLES - 1);
       older_low <= older_next[HOLD_AW+1];
 
       front     <= !(in_older || fresh || guard_hold) ? released_e : older_low ? {(HOLD_AW+1){1'b0}} : older;
       behind    <= in_older || fresh || guard_hold;
       unpublished_d <= {{(HOLD_AW-10){1'b0}}, unpublished_capped};
 
-      front_words <= (front > WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : front[10:0] + WAIT_TAIL[10:0];
-      front_near  <= front <= LATE_WORDS;
+      front_words <= above({{(CMP_W-HOLD_AW-1){1'b0}}, front}, WAIT_CAP - WAIT_TAIL) ? WAIT_CAP[10:0] : front[10:0] + WAIT_TAIL[10:0];
+      front_near  <= !above({{(CMP_W-HOLD_AW-1){1'b0}}, front}, LATE_WORDS);
       known_wire  <= behind ? wire_time(newest_capped) : {W_W{1'b0}};
       following   <= (front != 0 && recent_capped > unpublished_d[10:0]) ? recent_capped : unpublished_d[10:0];
 
-      front_growth <= front_words * growth;
+      front_growth <= {6'd0, front_words} * {11'd0, growth};
       next_wire    <= (following == 11'd0) ? {W_W{1'b0}} :
-                      (following < 31) ? 14'd84 + COVER_MARGIN[W_W-1:0] :
-                      {2'b00, following, 1'b0} + 14'd22 + COVER_MARGIN[W_W-1:0];
+                      !above({{(CMP_W-11){1'b0}}, following}, 30) ? 14'd84 + COVER_MARGIN[W_W-1:0] :
+                      {{(W_W-COVER_W+1){1'b0}}, {following, 1'b0} + WIRE_EXTRA[COVER_W-2:0]};
       known_c      <= known_wire;
       near_c       <= front_near;
 
       predicted_front <= backlog + {{(B_W-11){1'b0}}, front_growth[16:6]} + {{(B_W-1){1'b0}}, front_growth[5:0] != 6'd0};
-      cover_sum       <= (known_c >= LOST_DETECT) ? {1'b0, known_c} : {1'b0, known_c} + {1'b0, next_wire};
+      cover_sum       <= {{(W_W+1-COVER_W){1'b0}}, above({{(CMP_W-W_W){1'b0}}, known_c}, LOST_DETECT - 1) ?
+                                                    {1'b0, known_c[COVER_W-2:0]} : cover_next};
       known_d         <= known_c;
       near_d          <= near_c;
     end
@@ -494,25 +533,24 @@ module kd_pause_ctrl #(
   // one of our PAUSE frames, the gap and the hold of the frame behind it.
   // The guard's hold lasts up to the client RX sample, so the count restarts
   // while it holds.
-  reg  [HOLD_AW:0] read_now;
   reg  [HOLD_AW:0] read_seen;
   reg              none_released;
   reg  [7:0]       stall;
   reg              armed;
   reg              held;
 
-  wire read_moved = read_now != read_seen;
+  // the read pointer, from the registered figures
+  wire [HOLD_AW:0] read_now = published_seen - released_d;
+  wire             read_moved = read_now != read_seen;
 
   always @(posedge clk)
     if (rst) begin
-      read_now      <= {(HOLD_AW+1){1'b0}};
       read_seen     <= {(HOLD_AW+1){1'b0}};
       none_released <= 1'b1;
       stall         <= 8'd0;
       armed         <= 1'b0;
       held          <= 1'b0;
     end else begin
-      read_now      <= published_in - released_in;
       read_seen     <= read_now;
       none_released <= released_in == 0;
       stall         <= (read_moved || none_released || guard_hold) ? 8'd0 :
@@ -521,7 +559,7 @@ module kd_pause_ctrl #(
         armed <= 1'b1;
       else if (held && read_moved)
         armed <= 1'b0;
-      held          <= armed && stall >= HELD_CYCLES;
+      held          <= armed && above({{(CMP_W-8){1'b0}}, stall}, HELD_CYCLES - 1);
     end
 
   // LAG
@@ -545,7 +583,7 @@ module kd_pause_ctrl #(
 
   wire [LAG_W:0]   fall = (third == 2'd2) ? {{(LAG_W-1){1'b1}}, 2'b10} : {(LAG_W+1){1'b1}};
   // Wire time max(2 (words - 1), 60) + 24, as one add beside a compare
-  wire [LAG_W-1:0] frame_work = (newest_words < 31) ? 15'd84 :
+  wire [LAG_W-1:0] frame_work = !above({{(CMP_W-HOLD_AW-1){1'b0}}, newest_words}, 30) ? 15'd84 :
                                 {{(LAG_W-HOLD_AW-2){1'b0}}, newest_words, 1'b0} + 15'd22;
   wire [LAG_W:0]   add_real = (work_now ? {1'b0, work_add} : {(LAG_W+1){1'b0}}) +
                               ((pause_seen && !held) ? 16'd84 : 16'd0);
@@ -568,7 +606,7 @@ module kd_pause_ctrl #(
       lag_excess <= 8'd0;
     end else begin
       third      <= (third == 2'd2) ? 2'd0 : third + 2'd1;
-      work_now   <= published_now && newest_words <= WAIT_CAP;
+      work_now   <= published_now && !above({{(CMP_W-HOLD_AW-1){1'b0}}, newest_words}, WAIT_CAP);
       work_add   <= frame_work;
       pause_seen <= pause_sent;
       step_real  <= add_real + (held ? {(LAG_W+1){1'b0}} : fall);
@@ -577,7 +615,8 @@ module kd_pause_ctrl #(
       work_real  <= real_next[LAG_W+1] ? {LAG_W{1'b0}} : real_next[LAG_W-1:0];
       work_plain <= plain_next[LAG_W+1] ? {LAG_W{1'b0}} : plain_next[LAG_W-1:0];
       lag        <= work_real - work_plain;
-      lag_excess <= (lag <= FREE_LAG) ? 8'd0 : (lag_over > 15'd255) ? 8'd255 : lag_over[7:0];
+      lag_excess <= !above({{(CMP_W-LAG_W){1'b0}}, lag}, FREE_LAG) ? 8'd0 :
+                    above({{(CMP_W-LAG_W){1'b0}}, lag}, FREE_LAG + 255) ? 8'd255 : lag_over[7:0];
     end
 
   // PAUSE IN FORCE
@@ -585,8 +624,9 @@ module kd_pause_ctrl #(
   // PAUSE frame has been sent. Ticks are thirds of a byte time, so a core
   // cycle (4/3 byte times at 93.75 MHz) is exactly 4 ticks.
   localparam TICKS_PER_CYCLE = 4;
-  localparam Q_W = 10;                   // quanta, see QUANTA
-  localparam REM_W = Q_W + 8;            // 192 Q ticks
+  localparam Q_MAX = (B_MAX - RESUME + 63) / 64;   // see QUANTA
+  localparam Q_W = $clog2(Q_MAX + 1);
+  localparam REM_W = $clog2(192 * Q_MAX + 1);
 
   reg [REM_W-1:0] remaining;
   reg [REM_W-1:0] pause_ticks;           // of the quanta sent last
@@ -609,9 +649,10 @@ module kd_pause_ctrl #(
   reg [REM_W-1:0] credit;
 
   wire [REM_W-1:0] remaining_next = pause_sent ? pause_ticks :
-                                    (remaining > TICKS_PER_CYCLE) ? remaining - TICKS_PER_CYCLE : {REM_W{1'b0}};
+                                    above({{(CMP_W-REM_W){1'b0}}, remaining}, TICKS_PER_CYCLE) ? remaining - TICKS_PER_CYCLE[REM_W-1:0] :
+                                    {REM_W{1'b0}};
   wire             lost_next = !pause_sent && ((detect_count == 9'd1) ? open_in : lost && open_in);
-  wire             detect_next = pause_sent || detect_count > 9'd1;
+  wire             detect_next = pause_sent || detect_count[8:1] != 8'd0;
   wire [REM_W-1:0] held_next = pause_sent ? credit_start : credit_held;
 
   always @(posedge clk)
@@ -624,7 +665,8 @@ module kd_pause_ctrl #(
       credit       <= {REM_W{1'b0}};
     end else begin
       open_in      <= client_rx_open;
-      credit_start <= (pause_ticks > DETECT_TICKS) ? pause_ticks - DETECT_TICKS[REM_W-1:0] : {REM_W{1'b0}};
+      credit_start <= above({{(CMP_W-REM_W){1'b0}}, pause_ticks}, DETECT_TICKS) ? pause_ticks - DETECT_TICKS[REM_W-1:0] :
+                      {REM_W{1'b0}};
       if (pause_sent)
         detect_count <= DETECT_CYCLES[8:0];
       else if (detect_count != 9'd0)
@@ -654,7 +696,7 @@ module kd_pause_ctrl #(
   wire [B_W+2:0] threshold_ticks = {3'b000, threshold} + {2'b00, threshold, 1'b0};
   wire [B_W-1:0] resume_up       = predicted - (RESUME[B_W-1:0] - 63);
   wire [B_W:0]   front_short     = {1'b0, threshold} - {1'b0, predicted_front};
-  wire           ends_soon = remaining <= 3 * LEAD;
+  wire           ends_soon = !above({{(CMP_W-REM_W){1'b0}}, remaining}, 3 * LEAD);
   wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
   wire           request = !pending && !pause_busy && ends_soon && over && ready;
 
@@ -667,19 +709,24 @@ module kd_pause_ctrl #(
   // lost pause reaches the client before the pause runs out, or the growth
   // of the lost pause fits in the slack. The quanta take four cycles, so
   // the request reaches the port four cycles after the decision with the
-  // figures of the decision. Q stays below 2^Q_W, as B + G W stays below
-  // 2^16 and the cover below 2^15.
+  // figures of the decision. The backlog term bounds Q, because the
+  // cover term stays below 2^COVER_W / 64 and the lag term below Q_MAX.
+  // The lag term enters the quanta from the product a cycle before its
+  // use, which holds the same value because no request follows another in
+  // the next cycle, so the ticks of the quanta can be formed from a
+  // register.
   localparam REACH_FLOOR = 85;
+  localparam REACH_OFFSET = LOST_REACH - REACH_FLOOR;
 
   reg  [3:0]           stage;
   reg  [SLACK_W-1:0]   slack_taken;
-  reg  [W_W:0]         cover_taken;
-  reg  [W_W:0]         cover_d;
+  reg  [COVER_W-1:0]   cover_taken;
+  reg  [COVER_W-1:0]   cover_d;
   reg  [SLACK_W+1:0]   scaled;         // slack x 84 / e, rounded down
-  reg  signed [W_W+2:0] loss;          // cover - reach + 63, so its quanta are a shift
-  reg  signed [W_W+2:0] reach;
-  wire signed [B_W+4:0] reach_taken = {{(B_W-W_W+2){reach[W_W+2]}}, reach};
-  reg  [Q_W-1:0]       quanta_floor;
+  reg  signed [COVER_W:0] loss;        // cover - reach + 63, so its quanta are a shift
+  reg  signed [COVER_W+1:0] reach;
+  wire signed [B_W+4:0] reach_taken = {{(B_W-COVER_W+3){reach[COVER_W+1]}}, reach};
+  reg  [Q_W-1:0]       quanta;
   reg  [7:0]           excess_taken;
   reg  [Q_W-1:0]       backlog_taken;
   reg  [Q_W-1:0]       quanta_backlog;
@@ -688,11 +735,16 @@ module kd_pause_ctrl #(
   reg  [Q_W-1:0]       quanta_b;
 
   wire [8:0]           lag_quanta_full = lag_product[23:15];
-  wire [Q_W-1:0]       quanta_lag = (lag_quanta_full > LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[Q_W-1:0] : {{(Q_W-9){1'b0}}, lag_quanta_full};
-  wire [Q_W-1:0]       quanta = (quanta_floor > quanta_lag) ? quanta_floor : quanta_lag;
+  wire [Q_W-1:0]       quanta_lag = above({{(CMP_W-9){1'b0}}, lag_quanta_full}, LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[Q_W-1:0] :
+                                    {{(Q_W-9){1'b0}}, lag_quanta_full};
   wire [SLACK_W+4:0]   slack_product = {5'd0, slack_taken} * (sci_in ? 16'd21 : 16'd28);
-  wire [SLACK_W+1:0]   reach_up = (scaled > LOST_REACH - REACH_FLOOR) ? scaled - (LOST_REACH - REACH_FLOOR) : {(SLACK_W+2){1'b0}};
-  wire [Q_W-1:0]       loss_quanta = loss[W_W+2] ? {Q_W{1'b0}} : loss[Q_W+5:6];
+  wire [SLACK_W+1:0]   reach_up = above({{(CMP_W-SLACK_W-2){1'b0}}, scaled}, LOST_REACH - REACH_FLOOR) ?
+                                  scaled - REACH_OFFSET[SLACK_W+1:0] : {(SLACK_W+2){1'b0}};
+  wire [Q_W-1:0]       loss_quanta = loss[COVER_W] ? {Q_W{1'b0}} : {{(Q_W-COVER_W+6){1'b0}}, loss[COVER_W-1:6]};
+  // the largest of the three, from compares side by side
+  wire                 loss_over_backlog = loss_quanta > quanta_b;
+  wire                 loss_over_lag     = loss_quanta > quanta_lag;
+  wire                 backlog_over_lag  = quanta_b > quanta_lag;
   wire [18:0]          unused_product = {lag_product[27:24], lag_product[14:0]};
   wire [5:0]           unused_loss = loss[5:0];
   wire                 unused_top = real_next[LAG_W] ^ plain_next[LAG_W];
@@ -710,21 +762,21 @@ module kd_pause_ctrl #(
       excess_taken   <= 8'd0;
       backlog_taken  <= {Q_W{1'b0}};
       slack_taken    <= {SLACK_W{1'b0}};
-      cover_taken    <= {(W_W+1){1'b0}};
-      cover_d        <= {(W_W+1){1'b0}};
+      cover_taken    <= {COVER_W{1'b0}};
+      cover_d        <= {COVER_W{1'b0}};
       quanta_backlog <= {Q_W{1'b0}};
       lag_blocks     <= 10'd0;
       scaled         <= {(SLACK_W+2){1'b0}};
       lag_product    <= 28'd0;
       quanta_b       <= {Q_W{1'b0}};
-      loss           <= {(W_W+3){1'b0}};
-      quanta_floor   <= {Q_W{1'b0}};
-      reach          <= {(W_W+3){1'b0}};
+      loss           <= {(COVER_W+1){1'b0}};
+      quanta         <= {Q_W{1'b0}};
+      reach          <= {(COVER_W+2){1'b0}};
     end else begin
       margin         <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
-      backlog_quanta <= (predicted > RESUME) ? resume_up[Q_W+5:6] : {Q_W{1'b0}};
+      backlog_quanta <= above({{(CMP_W-B_W){1'b0}}, predicted}, RESUME) ? resume_up[Q_W+5:6] : {Q_W{1'b0}};
       slack          <= front_short[B_W] ? {SLACK_W{1'b0}} : front_short[SLACK_W-1:0];
-      cover_time   <= (cover_sum < LOST_DETECT + 10) ? LOST_DETECT + 10 : cover_sum;
+      cover_time   <= !above({{(CMP_W-W_W-1){1'b0}}, cover_sum}, LOST_DETECT + 9) ? LOST_DETECT + 10 : cover_sum;
       known          <= known_d;
       late_ok        <= near_d;
       ready          <= !lost_next || near_d;
@@ -734,7 +786,7 @@ module kd_pause_ctrl #(
         excess_taken  <= lag_excess;
         backlog_taken <= backlog_quanta;
         slack_taken   <= slack;
-        cover_taken   <= cover_time;
+        cover_taken   <= cover_time[COVER_W-1:0];
       end
 
       lag_blocks     <= (excess_taken == 8'd0) ? 10'd0 : {excess_taken, 2'b00} + 10'd2;
@@ -744,11 +796,12 @@ module kd_pause_ctrl #(
 
       lag_product    <= {18'd0, lag_blocks} * 28'd10923;
       quanta_b       <= quanta_backlog;
-      loss           <= $signed({2'b00, cover_d}) + $signed(REACH_FLOOR[W_W+2:0] + 17'd63) -
-                        $signed({{(W_W+1-SLACK_W){1'b0}}, reach_up});
+      loss           <= $signed({1'b0, cover_d}) + $signed(REACH_FLOOR[COVER_W:0] + 14'd63) -
+                        $signed({{(COVER_W-SLACK_W-1){1'b0}}, reach_up});
 
-      quanta_floor   <= (loss_quanta > quanta_b) ? loss_quanta : quanta_b;
-      reach          <= $signed({2'b00, cover_taken}) + 17'sd63 - loss;
+      quanta         <= (loss_over_backlog && loss_over_lag) ? loss_quanta :
+                        (!loss_over_backlog && backlog_over_lag) ? quanta_b : quanta_lag;
+      reach          <= $signed({2'b00, cover_taken}) + 15'sd63 - loss;
     end
 
   // GUARD
