@@ -294,6 +294,8 @@ module kd_pause_ctrl #(
   // growth per wait word of the channel's SecTAG, 64ths
   wire [5:0] growth = sci_in ? GROWTH_SCI[5:0] : GROWTH[5:0];
 
+  wire signed [B_W:0] over_threshold = $signed({1'b0, predicted}) - $signed({1'b0, threshold});  // B + G W - T
+
   always @(posedge clk)
     if (rst) begin
       released_in    <= {(HOLD_AW+1){1'b0}};
@@ -389,6 +391,7 @@ module kd_pause_ctrl #(
   reg  [W_W-1:0]   known_d;
   reg              near_d;
 
+  wire [HOLD_AW+1:0] unwritten = {1'b0, written_in} - {1'b0, released_in};
   wire [COVER_W-1:0] cover_next = {1'b0, known_c[COVER_W-2:0]} + {1'b0, next_wire[COVER_W-2:0]};
 
   always @(posedge clk)
@@ -427,7 +430,7 @@ module kd_pause_ctrl #(
       unpublished_capped <= capped(unpublished);
 
       written_in  <= hold_words;
-      unpublished <= (written_in > released_in) ? written_in - released_in : {(HOLD_AW+1){1'b0}};
+      unpublished <= unwritten[HOLD_AW+1] ? {(HOLD_AW+1){1'b0}} : unwritten[HOLD_AW:0];
 
       fresh     <= published_now || !above({{(CMP_W-4){1'b0}}, fresh_age}, FRESH_CYCLES - 1);
       older_low <= older_next[HOLD_AW+1];
@@ -474,6 +477,7 @@ module kd_pause_ctrl #(
   reg [9:0] ahead;
 
   wire [9:0] ahead_now   = {1'b0, frames} + {5'd0, wan_frames};
+  wire [B_W+1:0] host_over = {over_threshold[B_W], over_threshold} + {{(B_W-8){1'b0}}, host_in};
   wire [1:0] ahead_gone  = {1'b0, sent_in} + {1'b0, drop_in} + {1'b0, flushed_in};
   wire [9:0] ahead_left  = ahead - {8'd0, ahead_gone};
 
@@ -494,7 +498,7 @@ module kd_pause_ctrl #(
       commit_in  <= host_commit;
       force_in   <= host_force;
       flushed_in <= client_flushed;
-      host_fits  <= {1'b0, predicted} + {{(B_W-9){1'b0}}, host_in} < {2'b00, threshold};
+      host_fits  <= host_over[B_W+1];
       host_term  <= host_entered ? host_in : 10'd0;
 
       if (commit_in) begin
@@ -590,7 +594,7 @@ module kd_pause_ctrl #(
   wire [LAG_W:0]   add_plain = work_now ? {1'b0, work_add} : {(LAG_W+1){1'b0}};
   wire [LAG_W+1:0] real_next = {2'b00, work_real} + {step_real[LAG_W], step_real};
   wire [LAG_W+1:0] plain_next = {2'b00, work_plain} + {step_plain[LAG_W], step_plain};
-  wire [LAG_W-1:0] lag_over = lag - FREE_LAG;
+  wire [LAG_W:0]   lag_over = {1'b0, lag} - FREE_LAG[LAG_W:0];
 
   always @(posedge clk)
     if (rst) begin
@@ -615,8 +619,7 @@ module kd_pause_ctrl #(
       work_real  <= real_next[LAG_W+1] ? {LAG_W{1'b0}} : real_next[LAG_W-1:0];
       work_plain <= plain_next[LAG_W+1] ? {LAG_W{1'b0}} : plain_next[LAG_W-1:0];
       lag        <= work_real - work_plain;
-      lag_excess <= !above({{(CMP_W-LAG_W){1'b0}}, lag}, FREE_LAG) ? 8'd0 :
-                    above({{(CMP_W-LAG_W){1'b0}}, lag}, FREE_LAG + 255) ? 8'd255 : lag_over[7:0];
+      lag_excess <= lag_over[LAG_W] ? 8'd0 : (lag_over[LAG_W-1:8] != 0) ? 8'd255 : lag_over[7:0];
     end
 
   // PAUSE IN FORCE
@@ -639,14 +642,12 @@ module kd_pause_ctrl #(
   // the sample voids the credit until it ends.
   localparam DETECT_TICKS = TICKS_PER_CYCLE * DETECT_CYCLES;
 
-  // The credit is registered from the next values of its terms, because
-  // it feeds the request compare.
   reg             open_in;
   reg [8:0]       detect_count;
+  reg             detecting;             // detect_count != 0
   reg             lost;
   reg [REM_W-1:0] credit_start;
   reg [REM_W-1:0] credit_held;
-  reg [REM_W-1:0] credit;
 
   wire [REM_W-1:0] remaining_next = pause_sent ? pause_ticks :
                                     above({{(CMP_W-REM_W){1'b0}}, remaining}, TICKS_PER_CYCLE) ? remaining - TICKS_PER_CYCLE[REM_W-1:0] :
@@ -654,6 +655,8 @@ module kd_pause_ctrl #(
   wire             lost_next = !pause_sent && ((detect_count == 9'd1) ? open_in : lost && open_in);
   wire             detect_next = pause_sent || detect_count[8:1] != 8'd0;
   wire [REM_W-1:0] held_next = pause_sent ? credit_start : credit_held;
+  wire [REM_W:0]   beyond_sample = {1'b0, pause_ticks} - DETECT_TICKS[REM_W:0];
+  wire [REM_W-1:0] credit = lost ? {REM_W{1'b0}} : detecting ? credit_held : remaining;
 
   always @(posedge clk)
     if (rst) begin
@@ -662,18 +665,17 @@ module kd_pause_ctrl #(
       lost         <= 1'b0;
       credit_start <= {REM_W{1'b0}};
       credit_held  <= {REM_W{1'b0}};
-      credit       <= {REM_W{1'b0}};
+      detecting    <= 1'b0;
     end else begin
       open_in      <= client_rx_open;
-      credit_start <= above({{(CMP_W-REM_W){1'b0}}, pause_ticks}, DETECT_TICKS) ? pause_ticks - DETECT_TICKS[REM_W-1:0] :
-                      {REM_W{1'b0}};
+      credit_start <= beyond_sample[REM_W] ? {REM_W{1'b0}} : beyond_sample[REM_W-1:0];
       if (pause_sent)
         detect_count <= DETECT_CYCLES[8:0];
       else if (detect_count != 9'd0)
         detect_count <= detect_count - 9'd1;
       credit_held <= held_next;
       lost        <= lost_next;
-      credit      <= lost_next ? {REM_W{1'b0}} : detect_next ? held_next : remaining_next;
+      detecting   <= detect_next;
     end
 
   // REQUEST
@@ -692,9 +694,7 @@ module kd_pause_ctrl #(
   reg                    late_ok;
   reg                    ready;        // !lost || late_ok, a cycle ahead
 
-  wire [B_W+2:0] predicted_ticks = {2'b00, predicted} + {1'b0, predicted, 1'b0};
-  wire [B_W+2:0] threshold_ticks = {3'b000, threshold} + {2'b00, threshold, 1'b0};
-  wire [B_W-1:0] resume_up       = predicted - (RESUME[B_W-1:0] - 63);
+  wire [B_W:0]   resume_up       = {1'b0, predicted} - (RESUME[B_W:0] - 63);
   wire [B_W:0]   front_short     = {1'b0, threshold} - {1'b0, predicted_front};
   wire           ends_soon = !above({{(CMP_W-REM_W){1'b0}}, remaining}, 3 * LEAD);
   wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
@@ -738,8 +738,8 @@ module kd_pause_ctrl #(
   wire [Q_W-1:0]       quanta_lag = above({{(CMP_W-9){1'b0}}, lag_quanta_full}, LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[Q_W-1:0] :
                                     {{(Q_W-9){1'b0}}, lag_quanta_full};
   wire [SLACK_W+4:0]   slack_product = {5'd0, slack_taken} * (sci_in ? 16'd21 : 16'd28);
-  wire [SLACK_W+1:0]   reach_up = above({{(CMP_W-SLACK_W-2){1'b0}}, scaled}, LOST_REACH - REACH_FLOOR) ?
-                                  scaled - REACH_OFFSET[SLACK_W+1:0] : {(SLACK_W+2){1'b0}};
+  wire [SLACK_W+2:0]   reach_over = {1'b0, scaled} - REACH_OFFSET[SLACK_W+2:0];
+  wire [SLACK_W+1:0]   reach_up = reach_over[SLACK_W+2] ? {(SLACK_W+2){1'b0}} : reach_over[SLACK_W+1:0];
   wire [Q_W-1:0]       loss_quanta = loss[COVER_W] ? {Q_W{1'b0}} : {{(Q_W-COVER_W+6){1'b0}}, loss[COVER_W-1:6]};
   // the largest of the three, from compares side by side
   wire                 loss_over_backlog = loss_quanta > quanta_b;
@@ -773,8 +773,8 @@ module kd_pause_ctrl #(
       quanta         <= {Q_W{1'b0}};
       reach          <= {(COVER_W+2){1'b0}};
     end else begin
-      margin         <= $signed({1'b0, predicted_ticks}) - $signed({1'b0, threshold_ticks});
-      backlog_quanta <= above({{(CMP_W-B_W){1'b0}}, predicted}, RESUME) ? resume_up[Q_W+5:6] : {Q_W{1'b0}};
+      margin         <= {{2{over_threshold[B_W]}}, over_threshold, 1'b0} + {{3{over_threshold[B_W]}}, over_threshold};
+      backlog_quanta <= resume_up[B_W] ? {Q_W{1'b0}} : resume_up[Q_W+5:6];
       slack          <= front_short[B_W] ? {SLACK_W{1'b0}} : front_short[SLACK_W-1:0];
       cover_time   <= !above({{(CMP_W-W_W-1){1'b0}}, cover_sum}, LOST_DETECT + 9) ? LOST_DETECT + 10 : cover_sum;
       known          <= known_d;
