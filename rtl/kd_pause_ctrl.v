@@ -656,7 +656,7 @@ module kd_pause_ctrl #(
   wire             detect_next = pause_sent || detect_count[8:1] != 8'd0;
   wire [REM_W-1:0] held_next = pause_sent ? credit_start : credit_held;
   wire [REM_W:0]   beyond_sample = {1'b0, pause_ticks} - DETECT_TICKS[REM_W:0];
-  wire [REM_W-1:0] credit = lost ? {REM_W{1'b0}} : detecting ? credit_held : remaining;
+  wire [REM_W-1:0] credit = lost ? {REM_W{1'b0}} : detecting ? credit_held : remaining;  // for the unit testbench
 
   always @(posedge clk)
     if (rst) begin
@@ -697,7 +697,10 @@ module kd_pause_ctrl #(
   wire [B_W:0]   resume_up       = {1'b0, predicted} - (RESUME[B_W:0] - 63);
   wire [B_W:0]   front_short     = {1'b0, threshold} - {1'b0, predicted_front};
   wire           ends_soon = !above({{(CMP_W-REM_W){1'b0}}, remaining}, 3 * LEAD);
-  wire           over = !margin[B_W+3] && margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit};
+  // the credit's terms are compared side by side, ahead of its select
+  wire           over_held = margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit_held};
+  wire           over_remaining = margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, remaining};
+  wire           over = !margin[B_W+3] && (lost || (detecting ? over_held : over_remaining));
   wire           request = !pending && !pause_busy && ends_soon && over && ready;
 
   // QUANTA
