@@ -148,6 +148,11 @@ module kd_pause_ctrl #(
   reg [9:0]     host_in;
   reg [9:0]     host_term;               // host_in once it has entered B
   reg           sci_in;
+  reg [5:0]     growth;                  // G of sci_in, 64ths per wait word
+  reg [4:0]     reach_factor;            // 8 x 84 / e of sci_in
+
+  // The multiplier inputs of sci are registered as such, because a select
+  // ahead of a block would leave too little of the cycle.
 
   // FRAMES PAST THE BUFFER
   // A frame enters the lane at its END and leaves it when its END reaches the
@@ -243,6 +248,8 @@ module kd_pause_ctrl #(
       wan_in         <= {(TX_AW+1){1'b0}};
       host_in        <= 10'd0;
       sci_in         <= 1'b0;
+      growth         <= GROWTH[5:0];
+      reach_factor   <= 5'd28;
       word_bytes     <= {B_W{1'b0}};
       overhead_bytes <= {B_W{1'b0}};
       past_bytes     <= 12'd0;
@@ -256,6 +263,8 @@ module kd_pause_ctrl #(
       wan_in         <= wan_words;
       host_in        <= host_bytes;
       sci_in         <= sci;
+      growth         <= sci ? GROWTH_SCI[5:0] : GROWTH[5:0];
+      reach_factor   <= sci ? 5'd21 : 5'd28;
       word_bytes     <= word_sum[B_W] ? {B_W{1'b0}} : word_sum[B_W-1:0];
       overhead_bytes <= {{(B_W-8){1'b0}}, frames_in} * {{(B_W-6){1'b0}}, overhead};
       past_bytes     <= past_product[23:12];
@@ -291,8 +300,6 @@ module kd_pause_ctrl #(
   wire [HOLD_AW:0] published_step = published_in - published_seen;
   wire [HOLD_AW+1:0] older_next = {1'b0, released_d} - {1'b0, newest};
 
-  // growth per wait word of the channel's SecTAG, 64ths
-  wire [5:0] growth = sci_in ? GROWTH_SCI[5:0] : GROWTH[5:0];
 
   wire signed [B_W:0] over_threshold = $signed({1'b0, predicted}) - $signed({1'b0, threshold});  // B + G W - T
 
@@ -686,6 +693,7 @@ module kd_pause_ctrl #(
 
   reg                    pending;
   reg  [6:0]             busy_low;
+  reg                    deciding;     // stage != 0 || pause_req
   reg  signed [B_W+3:0]  margin;
   reg  [Q_W-1:0]         backlog_quanta; // ceil((B + G W - R) / 64), at least 0
   reg  [SLACK_W-1:0]     slack;        // T - (B + G W) of the frames ahead, at least 0
@@ -740,7 +748,7 @@ module kd_pause_ctrl #(
   wire [8:0]           lag_quanta_full = lag_product[23:15];
   wire [Q_W-1:0]       quanta_lag = above({{(CMP_W-9){1'b0}}, lag_quanta_full}, LAG_QUANTA_MAX) ? LAG_QUANTA_MAX[Q_W-1:0] :
                                     {{(Q_W-9){1'b0}}, lag_quanta_full};
-  wire [SLACK_W+4:0]   slack_product = {5'd0, slack_taken} * (sci_in ? 16'd21 : 16'd28);
+  wire [SLACK_W+4:0]   slack_product = {5'd0, slack_taken} * {11'd0, reach_factor};
   wire [SLACK_W+2:0]   reach_over = {1'b0, scaled} - REACH_OFFSET[SLACK_W+2:0];
   wire [SLACK_W+1:0]   reach_up = reach_over[SLACK_W+2] ? {(SLACK_W+2){1'b0}} : reach_over[SLACK_W+1:0];
   wire [Q_W-1:0]       loss_quanta = loss[COVER_W] ? {Q_W{1'b0}} : {{(Q_W-COVER_W+6){1'b0}}, loss[COVER_W-1:6]};
@@ -781,8 +789,8 @@ module kd_pause_ctrl #(
       slack          <= front_short[B_W] ? {SLACK_W{1'b0}} : front_short[SLACK_W-1:0];
       cover_time   <= !above({{(CMP_W-W_W-1){1'b0}}, cover_sum}, LOST_DETECT + 9) ? LOST_DETECT + 10 : cover_sum;
       known          <= known_d;
-      late_ok        <= near_d;
-      ready          <= !lost_next || near_d;
+      late_ok      <= near_d;
+      ready        <= !lost_next || near_d;
 
       stage <= {stage[2:0], request};
       if (request) begin
@@ -891,6 +899,7 @@ module kd_pause_ctrl #(
       pause_ticks  <= {REM_W{1'b0}};
       pending      <= 1'b0;
       busy_low     <= 7'd0;
+      deciding     <= 1'b0;
       pause_req    <= 1'b0;
       pause_quanta <= 16'd0;
       publish_hold <= 1'b0;
@@ -902,10 +911,13 @@ module kd_pause_ctrl #(
       // The port may drop a request in its own reset, so a pending request
       // also ends when the port has been idle for 127 cycles. The port is
       // idle while it sends the PAUSE frame, so a shorter wait would let a
-      // second request follow the first before its event arrives.
-      busy_low <= (pause_busy || pause_req || request || stage != 4'd0) ? 7'd0 :
+      // second request follow the first before its event arrives. A
+      // decision restarts the count a cycle late, through deciding, which
+      // also keeps the count from ending the request in that cycle.
+      deciding <= request || stage != 4'd0;
+      busy_low <= (pause_busy || deciding) ? 7'd0 :
                   (busy_low == 7'h7F) ? busy_low : busy_low + 7'd1;
-      if (pause_sent || busy_low == 7'h7F)
+      if (pause_sent || (busy_low == 7'h7F && !deciding))
         pending <= 1'b0;
       if (request)
         pending <= 1'b1;
@@ -918,7 +930,7 @@ module kd_pause_ctrl #(
 
       // Held from the decision until the port has taken the request, and
       // by the guard
-      publish_hold <= request || stage != 4'd0 || pause_req || (pending && pause_busy) || guard_hold;
+      publish_hold <= request || deciding || (pending && pause_busy) || guard_hold;
     end
 
 endmodule
