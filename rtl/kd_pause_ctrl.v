@@ -148,11 +148,11 @@ module kd_pause_ctrl #(
   reg [9:0]     host_in;
   reg [9:0]     host_term;               // host_in once it has entered B
   reg           sci_in;
-  reg [5:0]     growth;                  // G of sci_in, 64ths per wait word
-  reg [4:0]     reach_factor;            // 8 x 84 / e of sci_in
 
-  // The multiplier inputs of sci are registered as such, because a select
-  // ahead of a block would leave too little of the cycle.
+  // Factors of sci for the multiplier blocks, registered as such because a
+  // select ahead of a block would leave too little of the cycle
+  reg [5:0]     growth;                  // G, 64ths per wait word
+  reg [4:0]     reach_factor;            // 8 x 84 / e
 
   // FRAMES PAST THE BUFFER
   // A frame enters the lane at its END and leaves it when its END reaches the
@@ -299,8 +299,6 @@ module kd_pause_ctrl #(
 
   wire [HOLD_AW:0] published_step = published_in - published_seen;
   wire [HOLD_AW+1:0] older_next = {1'b0, released_d} - {1'b0, newest};
-
-
   wire signed [B_W:0] over_threshold = $signed({1'b0, predicted}) - $signed({1'b0, threshold});  // B + G W - T
 
   always @(posedge clk)
