@@ -55,7 +55,11 @@ after 3,200 and 1,400 iterations, where 600 is usual), while regions from
 column 2 to 34, 38 and 42 each converged in about 600 iterations, with the
 least wire at 42. Each controller reads the client port's buffers and the
 WAN TX FIFO's fill and feeds the client MAC TX, so it already had paths to
-both strips.
+both strips. Since then the controller has been rewritten on multiplier
+blocks and takes 765 LUT4, 375 CCU2C, 1,082 FF and seven MULT18X18D out of
+context, against 869 LUT4, 647 CCU2C, 1,256 FF and one block before (PAUSE
+law record, Controller size). The region was kept and has not been placed
+again with the smaller controllers.
 
 The regions overlap. Each lane half reaches four columns into the client
 strip and the PAUSE region, and the top strip and the centre lie inside the lane halves, so the

@@ -1114,6 +1114,19 @@ entry from the figures of the backlog, and ``host_clear`` is low from the
 second cycle after ``host_commit`` until the count has been taken and is
 zero.
 
+The constant products take seven MULT18X18D blocks per controller: the
+overhead of the frames in the PAUSE buffer, the growth of both wait
+figures, the slack scaled to the reach, the lag extension, the ticks of the
+quanta sent, and one product for the overhead of the frames in the lane and
+in the WAN TX FIFO. That product places the two counts 2^12 apart in one
+operand and their factors (X and 24) in the other, so the middle field of
+the result is the sum of both terms. Every product goes straight into a
+register, because a block takes 3.5 ns, and the factors that depend on
+``sci`` come from registers of their own. Compares against constants are
+built as logic rather than carry chains. The widths follow the bounds of the
+figures for any input: ``B + G W`` stays below 2^16, the cover below 2^13
+and the quanta below 2^10.
+
 Host frames ``kd_host_frames`` and ``kd_host_rx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -93,7 +93,12 @@ TX FIFO reads its commit RAM from registers, so the client port meets
 The data path reset is one register per region instead of one flop with
 4,782 sinks, whose arcs took most of the router's time
 (`runs/route-time.md`). The PAUSE controllers, at about 2,500 LUT4 each with
-the rule, have a region from column 2 to 42 that spans the client strip. The
+the rule, have a region from column 2 to 42 that spans the client strip.
+Their constant products now take multiplier blocks, which brings each
+controller out of context from 869 LUT4, 647 CCU2C and 1,256 FF to 765 LUT4,
+375 CCU2C, 1,082 FF and seven MULT18X18D, with the same outputs to the cycle
+(PAUSE law record, Controller size). The full design has not been placed
+again since. The
 shell check pairs the cells that Yosys names otherwise in the two netlists
 by module instance, type and region. Every check of the long suite is shown
 to fail on a damaged input by committed tests (`runs/tb-long-bars.md`), and
@@ -472,7 +477,7 @@ Figures of release 1.3 (f69cbc0) unless a row says otherwise.
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
-| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 LUT4 (STD) to the shell and the lost pause rule takes each PAUSE controller from about 1,100 to about 2,500 LUT4 (869 LUT4 and 647 CCU2C out of context), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 61,587 LUT4 at release 1.3 |
+| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 LUT4 (STD) to the shell and the lost pause rule takes each PAUSE controller from about 1,100 to about 2,500 LUT4 (869 LUT4 and 647 CCU2C out of context, 765 and 375 since the constant products took multiplier blocks), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 61,587 LUT4 at release 1.3 |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
 | egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; in release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |

@@ -1881,3 +1881,128 @@ The causes, in the order of their cost:
 `guard_hold` fails on both variants: a lone 1,518-byte ingress frame held by
 the guard reaches 17.41 us (STD) and 17.43 us (XPN) in the release run, as
 on d4b2444 (design review row G1, lost pause record).
+
+## Controller size
+
+With the lost pause rule `kd_pause_ctrl` grew to 869 LUT4, 647 CCU2C,
+1,256 FF and one MULT18X18D out of context, 2,163 LUT4 equivalents (LUT4
+plus two per CCU2C) for each of the four channels. We rewrote its arithmetic
+without changing what it does. The outputs are the same to the cycle, and
+the GUARD section and the `request` line are as they were.
+
+### Changes
+
+In the order of what they saved:
+
+- **Multiplier blocks.** The constant products were shift-and-add chains.
+  The overhead of the frames in the PAUSE buffer, the growth of both wait
+  figures, the slack scaled to the reach and the ticks of the quanta sent
+  now take one MULT18X18D each, beside the lag product. The overhead of the
+  frames in the lane and in the WAN TX FIFO takes one block for both terms:
+  the two counts stand 2^12 apart in one operand and their factors (X and
+  24) in the other, so the middle field of the product is the sum. Every
+  block output goes straight into a register. A block takes 3.5 ns, so the
+  largest of the three quanta terms is now registered in the cycle before
+  the request reaches the port and the ticks are formed from that register.
+  It takes the lag term from the product a cycle before its use, which holds
+  the same value because no request follows another in the next cycle. The
+  factors that depend on `sci` come from registers of their own.
+- **Widths.** `B + G W` stays below 2^16 for any input (both FIFO word
+  counts, the host and lane terms, 287 frames with their overhead, 31 past
+  the lane and the longest wait), so the backlog figures lost 2 bits and the
+  quanta, the pause ticks and the credit follow from it (10 and 17 bits).
+  The cover stays below 2^13, because both of its wire times come from
+  capped counts. Only a slack from 0 to T can shorten the reach, so the slack
+  is clamped to 11 bits. The two copies of the cover in the reach (cover
+  plus 148 and plus 557) became one, with the reach as `max(scaled - 409, 0)`
+  subtracted from it.
+- **Compares against constants** are built as logic by a small function. A
+  carry chain for a 13-bit compare with a constant took 6 CCU2C and 3 LUT4,
+  the logic 5 LUT4. This alone took 1,780 equivalents to 1,608.
+- **Shared and dropped registers.** `B + G W - T` is formed once, for the
+  margin (three times it) and the host frame fit. The margin is compared
+  with both terms of the credit side by side, so the credit needs no
+  register of its own. The read pointer is formed from the registered
+  published pointer and released words that the wait path already holds,
+  and the longer of the last two frames from their capped counts. Clamps at
+  zero take the borrow of their subtraction instead of a second compare.
+
+| Step, `synth_ecp5` alone | LUT4 | CCU2C | LUT4 eq. | FF | MULT18X18D |
+|---|---|---|---|---|---|
+| release 1.3 (f9b6396) | 869 | 647 | 2,163 | 1,256 | 1 |
+| multiplier blocks, widths, one cover copy (0108b23) | 796 | 492 | 1,780 | 1,152 | 6 |
+| compares against constants, one product for the lane and FIFO frames, registered quanta (2bb6ef3) | 893 | 362 | 1,617 | 1,105 | 7 |
+| credit compared by its terms, `B + G W - T` once, borrows (6687768) | 781 | 375 | 1,531 | 1,080 | 7 |
+| registered factors, a flag for the decision on its way (353a62e, 688b928) | 765 | 375 | 1,515 | 1,082 | 7 |
+
+The LUT4 count of one source moves by up to 90 between small edits that
+change no logic, as ABC maps it otherwise, so the split between the steps is
+rough. The controller stays above the 1,300 equivalents and 900 FF we aimed
+for. By the names in the netlist roughly 200 equivalents and 90 FF belong to
+the GUARD section, which was left alone, and 200 equivalents and 100 FF to
+the two lag counts.
+
+### Timing
+
+`kd_pause_ctrl` out of context, `syn/ooc/pause_ctrl.ys` and
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`:
+
+| Seed | release 1.3 (f9b6396) | after (688b928) |
+|---|---|---|
+| 1 | 133.78 MHz | 136.46 MHz |
+| 2 | 133.60 MHz | 139.90 MHz |
+| 3 | 135.80 MHz | 130.34 MHz |
+
+On every seed the critical path is now in the guard, from `guard_wire`
+through the end of the frame on the client TX and its compare with the
+allowance into `guard_end` (seed 3: 2.88 ns of logic, 4.77 ns of routing).
+Before the factors were registered, seed 2 reached only 124.53 MHz on
+`sci_in`, its select and 2.0 ns of routing into a block; before the flag,
+124.13 MHz on the credit compare into the idle count's reset. Four
+controllers take 28 of the device's 156 MULT18X18D, where they took 4.
+
+### Comparison with the release controller
+
+A testbench in the build folder drove the release controller and the new
+one side by side from the same random stimulus and compared `pause_req`,
+`pause_quanta`, `publish_hold` and `host_clear` after every edge. The
+stimulus models the client TX FIFO (frames of 32 to 1,031 words written,
+published after a verdict and held by `publish_hold`, read at line rate and
+stopped by PAUSE frames), a port that takes each request after 1 to 30
+cycles and sends it up to 70 cycles later or drops it (one in 20), ingress
+frames of 45 to 1,500 cycles at the client RX, host frames with and without
+`host_force`, SCI changes, resets, and phases with the buffer figures at
+random over their whole range. Events were counted on the release
+controller.
+
+| Run | Result |
+|---|---|
+| seeds 1 to 8, 2,000,000 cycles each (353a62e) | no difference in 16,000,000 cycles, with 8,457 requests, 8,033 PAUSE frames sent, 5,434 lost pauses, 50 guard holds, 453 host frames (129 cleared), 394 SCI changes and 35 resets |
+| the same bench with `R - 62` for `R - 63` in the backlog quanta | differs from cycle 18,799 on seed 1 (94 quanta against 93) |
+
+The bench caught one slip during the work: the capped count of the older
+frame a cycle early (quanta 36 against 29 on seed 2 at cycle 4,172).
+Reading the unit we found that `previous`, meant to hold the frame published
+before the last, takes the new frame one cycle after `newest` does. The
+longer of the last two published frames in the cover is therefore the last
+one except in that cycle. The controller keeps this, since its outputs had
+to stay the same, and it is left open.
+
+### Other runs
+
+| Run on 353a62e (688b928 differs in comments only) | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 83 passed, 0 failed |
+| `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (14.32 us), as on release 1.3 |
+| `python3 -m tests.top.run --suite long --variant both --case pausemix` | fail on the WAN TX bar of 97.0% (STD 84.1 to 87.1%, XPN 81.1 to 86.2%), as on release 1.3; the release controller in the same tree gives the same report line for line |
+| `python3 tb/netlist/check_models.py --check pause_mult --no-faults` | pass, 11,200,000 output bits compared, 0 mismatches |
+
+`pausemix` is a long case, and the runner passes over a case name that the
+suite does not hold without a word. Not run: the rest of the short and long
+suites, the full-size place and route. The worst `clk_core` path of the STD
+release runs of f69cbc0 (all four seeds) starts at `wan_in` of a controller,
+which the placer put in the WAN strip beside the WAN port's pointer
+arithmetic, and crosses the die into the word sum (3.9 to 4.2 ns of
+routing). Registering the WAN TX FIFO words at the WAN port would fix it,
+with the other terms of `B` delayed a cycle to match; that was not done here.
