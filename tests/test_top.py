@@ -13,7 +13,7 @@ from tests.top import emulate as emulate_module
 from tests.top.bench import Bench
 from tests.top.check import Check, KeyBook, RxFrame, TxFrame, parse_results
 from tests.top.emulate import emulate
-from tests.top.run import report, run_suite
+from tests.top.run import main as run_main, report, run_suite
 from tests.top.scenario import load
 
 VARIANTS = ["STD", "XPN"]
@@ -1074,3 +1074,10 @@ def test_overrun_bound_at_the_limit(lost, pauses, failure):
         assert "with 3002 words waiting" in lines[0]
     else:
         assert len(failures) == 4 and all(failure in text for text in failures), "\n".join(failures)
+
+
+def test_runner_refuses_a_case_outside_the_suite():
+    # pausemix is a long case, so naming it for the short suite must fail
+    with pytest.raises(SystemExit) as stop:
+        run_main(["--suite", "short", "--case", "lost_pause", "--case", "pausemix"])
+    assert stop.value.code == 2

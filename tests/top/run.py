@@ -104,6 +104,9 @@ def main(argv=None):
                         help="fail when the RTL line coverage is below this percentage")
     parser.add_argument("--netlist", action="store_true", help="simulate the synthesized netlist instead of the RTL")
     args = parser.parse_args(argv)
+    unknown = sorted(set(args.case or ()) - set(SUITES[args.suite]))
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)} in the {args.suite} suite")
     variants = ["STD", "XPN"] if args.variant == "both" else [args.variant]
     records = run_suite(variants, args.suite, args.sim, args.case, args.jobs, coverage=args.coverage,
                         netlist=args.netlist)
