@@ -962,6 +962,9 @@ stats_sweep_done
 core_rst            out   core    asserted at once while the PLL is unlocked,
                                   released 3 core cycles after lock; held 16
                                   cycles after a soft reset
+core_rst_copy[2:0]  out   core    copies of ``core_rst`` in the same cycle, one
+                                  register each for the SA table, the statistics,
+                                  and the host with both MDIO masters
 core_ready          out   core    core out of reset and both sweeps done;
                                   cleared at once when lock is lost
 path_rst[10:0]      out   core    registered complement of ``core_ready``, one
@@ -1116,6 +1119,19 @@ returns to zero. The count of frames ahead is taken 96 cycles after the
 entry from the figures of the backlog, and ``host_clear`` is low from the
 second cycle after ``host_commit`` until the count has been taken and is
 zero.
+
+The constant products take seven MULT18X18D blocks per controller: the
+overhead of the frames in the PAUSE buffer, the growth of both wait
+figures, the slack scaled to the reach, the lag extension, the ticks of the
+quanta sent, and one product for the overhead of the frames in the lane and
+in the WAN TX FIFO. That product places the two counts 2^12 apart in one
+operand and their factors (X and 24) in the other, so the middle field of
+the result is the sum of both terms. Every product goes straight into a
+register, because a block takes 3.5 ns, and the factors that depend on
+``sci`` come from registers of their own. Compares against constants are
+built as logic rather than carry chains. The widths follow the bounds of the
+figures for any input: ``B + G W`` stays below 2^16, the cover below 2^13
+and the quanta below 2^10.
 
 Host frames ``kd_host_frames`` and ``kd_host_rx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
