@@ -427,8 +427,8 @@ module kd_pause_ctrl #(
       near_d          <= 1'b0;
     end else begin
       fresh_age <= published_now ? 4'd0 : (fresh_age == 4'hF) ? fresh_age : fresh_age + 4'd1;
-      // fresh_age is zero a cycle after a publish
-      if (fresh_age == 4'd0)
+      // newest_capped still holds the frame before in this cycle
+      if (published_now)
         previous_capped <= newest_capped;
       newest_capped      <= capped(newest);
       recent_capped      <= (newest_capped > previous_capped) ? newest_capped : previous_capped;

@@ -732,12 +732,27 @@ module tb_pause;
     wait_cycles(10);
     check("cover takes the words of a frame that waits for its verdict", dut.cover_time == 2 * 600 + 22 + 48);
     hold_words = 13'd0;
+    publish(20);
+    wait_cycles(10);
+    hold_released = 13'd0;
+    wait_cycles(10);
     publish(300);
     wait_cycles(9);
     check("a frame published too recently to be shown is behind the PAUSE frame", dut.cover_time == 2 * 300 + 22);
     wait_cycles(21);
     check("cover takes the last frame again while the client TX is busy with it",
           dut.cover_time == 2 * 300 + 22 + 48);
+    hold_released = 13'd0;
+    wait_cycles(10);
+
+    // A short frame published behind a long one on a busy client TX leaves
+    // the long one as the frame that may follow the PAUSE frame.
+    publish(600);
+    wait_cycles(30);
+    publish(40);
+    wait_cycles(30);
+    check("cover takes the longer of the last two frames on a busy client TX",
+          dut.recent_capped == 600 && dut.cover_time == 2 * 40 + 22 + 2 * 600 + 22 + 48);
     hold_released = 13'd0;
     wait_cycles(10);
 
