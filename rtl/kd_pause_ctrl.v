@@ -840,6 +840,9 @@ module kd_pause_ctrl #(
   reg  [W_W:0]         guard_start;
   reg  [W_W-1:0]       guard_wire;
   reg  [2:0]           guard_settle;
+  reg                  guard_check;        // guard_step a cycle on, with its compares
+  reg                  guard_past;         // the frame would end past the allowance
+  reg  [W_W:0]         guard_until_d;
 
   wire [W_W:0] guard_seen = guard_elapsed + PUBLISH_DELAY;
   wire [W_W+1:0] guard_until = {1'b0, guard_start} + {2'b00, guard_wire};
@@ -859,6 +862,9 @@ module kd_pause_ctrl #(
       guard_hold    <= 1'b0;
       guard_settle  <= 3'd0;
       guard_refresh <= 1'b0;
+      guard_check   <= 1'b0;
+      guard_past    <= 1'b0;
+      guard_until_d <= {(W_W+1){1'b0}};
     end else begin
       if (pause_sent)
         guard_elapsed <= {(W_W+1){1'b0}};
@@ -870,6 +876,13 @@ module kd_pause_ctrl #(
       guard_start <= (guard_sent && guard_seen > guard_end) ? guard_seen : guard_end;
       guard_words <= capped(newest_words);
       guard_wire  <= wire_time(guard_words);
+
+      // The compare with the allowance takes a cycle of its own. Publishes
+      // are far more than a cycle apart, so guard_end is current again by
+      // the next one.
+      guard_check   <= guard_step && guard_start < LOST_DETECT;
+      guard_past    <= $signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow;
+      guard_until_d <= guard_until[W_W:0];
 
       if (pause_req)
         guard_allow <= $signed({{(B_W-11){1'b0}}, pause_quanta[9:0], 6'd0}) + reach_taken;
@@ -897,14 +910,14 @@ module kd_pause_ctrl #(
           guard_hold <= 1'b0;
         if (pause_sent)
           guard_sent <= 1'b1;
-        if (guard_step && guard_start < LOST_DETECT) begin
-          if ($signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow) begin
+        if (guard_check) begin
+          if (guard_past) begin
             guard_hold <= 1'b1;
             guard_end  <= LOST_DETECT;
             if (!guard_hold)
               guard_settle <= GUARD_SETTLE[2:0];
           end else begin
-            guard_end  <= guard_until[W_W:0];
+            guard_end  <= guard_until_d;
           end
         end
       end
