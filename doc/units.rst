@@ -1095,8 +1095,9 @@ the figures of the decision. A publish counts as held behind the PAUSE frame
 for the first four samples of the released words that contain it, so a
 request that sees it as held is decided at most 12 cycles after the publish
 and its hold reaches the FIFO by the first cycle in which the frame could be
-shown. The guard raises ``publish_hold`` two cycles after a publish that
-would pass its allowance. While it holds a frame, that frame is behind for
+shown. The guard raises ``publish_hold`` seven cycles after a publish that
+would pass its allowance (its compare with the allowance takes a cycle of
+its own), inside the 12 cycles before the frame can be shown. While it holds a frame, that frame is behind for
 the words ahead and the cover, and ``GUARD_SETTLE`` (6) cycles later, when
 the cover and the slack have taken it, the guard asks for a refresh. The
 refresh is decided in the first cycle after that with no request pending,

@@ -2159,3 +2159,39 @@ checker followed the refresh back.
 Not run: the rest of the long suite, full-size place and route and the
 netlist simulation. The law simulation's comparison is of the law, not the
 RTL, and the hold and refresh runs of the long cases are one seed each.
+
+### After the merge with the smaller controller
+
+The guard's refresh and the rounded-down backlog term were merged with the
+smaller controller of the previous section (3edd519). The backlog term is
+now taken ahead of the request from `B + G W - R` instead of
+`B + G W - (R - 63)`, and the forced request joins the request line beside
+the law's own terms as before.
+
+The longer of the last two published frames, which the cover takes on a
+busy client TX, was in effect the last frame alone, because the earlier one
+was captured a cycle after the new frame had replaced it (previous section).
+`previous_capped` now takes `newest_capped` in the cycle after the publish,
+when it still holds the earlier frame (7531646). The unit bench checks the
+cover of a 40-word frame published behind a 600-word one on a busy client
+TX, 1,372 byte times, and the earlier capture fails that check alone. An
+earlier check that had relied on the fault (a frame like the last) now
+publishes a short frame first. The law simulation always took the longer of
+the last two frames, so its figures do not change.
+
+The merged controller missed 125 MHz out of context (119.8, 122.7 and
+114.3 MHz on seeds 1 to 3), on the guard's path from its start and wire
+time through the compare with the allowance into `guard_end`. The compare
+now takes a cycle of its own (3c20e16), which raises `publish_hold` one
+cycle later, seven cycles after the publish, still inside the 12 cycles
+before the client TX FIFO can show the frame.
+
+| Run on 3c20e16 | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 86 passed, 0 failed |
+| `make budget` | 235 passed, 0 failed |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3, as above | 129.6, 139.6, 131.7 MHz; 772 LUT4, 374 CCU2C (1,520 LUT4-equivalents), 1,103 FF, 7 MULT18X18D, against 1,515 and 1,082 FF on main |
+| `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
+| `guard_hold`, long, both variants | pass, 1,518-byte ingress at most 14.37 us (STD) and 14.49 us (XPN); requests 20 and 70 (STD) and 18, 54 and 104 (XPN) WAN bytes before the end; 3 and 4 frames behind a refresh of the guard |
+| `mix64_1518_react`, `mix64_2000_react`, `pausemix_react`, `burst1518_react`, long, both variants | every WAN rate, latency and quanta range as on 7c4e5b7 in the table above |
