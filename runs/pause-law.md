@@ -1986,7 +1986,8 @@ Reading the unit we found that `previous`, meant to hold the frame published
 before the last, takes the new frame one cycle after `newest` does. The
 longer of the last two published frames in the cover is therefore the last
 one except in that cycle. The controller keeps this, since its outputs had
-to stay the same, and it is left open.
+to stay the same. It was fixed afterwards (7531646, section Guard refresh
+and the backlog term rounded down).
 
 ### Other runs
 
@@ -2195,3 +2196,9 @@ before the client TX FIFO can show the frame.
 | `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
 | `guard_hold`, long, both variants | pass, 1,518-byte ingress at most 14.37 us (STD) and 14.49 us (XPN); requests 20 and 70 (STD) and 18, 54 and 104 (XPN) WAN bytes before the end; 3 and 4 frames behind a refresh of the guard |
 | `mix64_1518_react`, `mix64_2000_react`, `pausemix_react`, `burst1518_react`, long, both variants | every WAN rate, latency and quanta range as on 7c4e5b7 in the table above |
+| `python3 -m tests.top.run --suite short --variant both --jobs 5` | 72 passed, 0 failed |
+| `python3 -m pytest -q -m "not top" tests` | 446 passed |
+
+Not run on 3c20e16: the law simulation's comparison (the law is unchanged,
+only the RTL's timing moved by a cycle), the rest of the long suite, the
+full-size place and route and the netlist simulation.
