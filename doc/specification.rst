@@ -634,7 +634,7 @@ Law
   sent (``ev_tx_pause``). The port drops a request only in its own reset, so
   a pending request also ends after the port has been idle for 127 core
   cycles, longer than a PAUSE frame and the event crossing.
-* **Quanta.** ``Q = max(ceil((B + G W - R) / 64), ceil((C - r) / 64),
+* **Quanta.** ``Q = max(floor((B + G W - R) / 64), ceil((C - r) / 64),
   min(ceil(E / 64), 145))``, where ``R`` is the resume level, ``C`` and ``r``
   the cover and reach of the lost pause below, and ``E`` the extension from
   the lag below. The port takes ``Q`` with the request.
@@ -682,12 +682,16 @@ Law
   the client's reaction less its return.
 * **Guard.** From a request until the sample, a frame released behind the
   PAUSE frame that would end on the client TX later than ``64 Q + r`` byte
-  times after the PAUSE frame is kept from the MAC TX until the sample.
+  times after the PAUSE frame is kept from the MAC TX, and a refresh is
+  requested for it 6 core cycles later, once no request is pending, whatever
+  ``B``. The held frame is behind that refresh and in its cover, and the
+  refresh takes the usual quanta. A request ends the hold, and its own hold
+  keeps the frame behind until the port has taken the request, so the frame
+  waits for the request delay and one PAUSE frame instead of the sample.
   Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
-  undercuts. The hold is not counted in the lag. A request ends the hold,
-  and its own hold keeps the frame behind until the port has taken the
-  request, so a refresh requested at the sample goes ahead of the held
-  frame.
+  undercuts. The hold is not counted in the lag, but the refresh's PAUSE
+  frame is, like every other. The guard ends at the sample, and with it
+  any hold whose refresh has not been requested.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -801,25 +805,40 @@ Derivation
   the XPN bound rounded up, and one value serves both variants. The rate
   limits take the same 2.01 us as the start. The STD bound of 235 byte times
   would shorten each pause by 17 byte times at most, less than a quantum.
+  The backlog term of the quanta is rounded down, so a pause ends with ``B``
+  at ``R`` or up to 63 byte times above it. Rounded up, a pause could end up
+  to 63 byte times below ``R`` and the WAN would idle after it. ``R`` of 315
+  with the term rounded up gives exactly the same quanta, so we keep ``R`` at
+  the start bound. ``Qmin`` is ``floor((T - R) / 64)``, 22 for both
+  thresholds.
 * **Lost pause.** The client honours a pause only after the frame in
   progress, so a frame that it begins in its reaction can outlast a short
-  pause (the 23 quanta of ``Qmin`` are 1,472 byte times, a 2,000-byte frame
+  pause (the 22 quanta of ``Qmin`` are 1,408 byte times, a 2,000-byte frame
   2,020), and the client never pauses. The sample at 476 byte times finds such
   a frame, because the reaction ends at 376 after our PAUSE frame. The next
   PAUSE frame waits for the frames behind ours on the client TX, whose wire
-  time from the end of our PAUSE frame is at most ``C`` until the sample, and
-  the guard keeps any later frame from passing ``64 Q + r``. A frame that
-  the guard holds stays behind the refresh, because it is not ahead of it
-  at the sample and the refresh's own hold follows the guard's. The refresh
-  then ends by ``C + 94`` (request delay and PAUSE frame), and
-  ``64 Q >= C - r`` gives it ``64 Q + 60 - (C + 94) >= -r - 34`` byte times
-  before the lost pause runs out at the client. With ``r`` at its floor of
+  time from the end of our PAUSE frame is at most ``C`` until the sample.
+  A later frame that would end past ``64 Q + r`` brings a refresh at once,
+  which goes ahead of it, so every frame ahead of a refresh ends by
+  ``64 Q + r``. The refresh then ends by ``64 Q + r + 94`` (request delay
+  and PAUSE frame), and gets ``64 Q + 60 - (64 Q + r + 94) = -r - 34`` byte
+  times before the lost pause runs out at the client. With ``r`` at its floor of
   -85 that is at least 51, so the client is paused again before it can
   begin a frame. A larger ``r`` lets the lost pause run out first, by at most
   ``r + 34`` byte times. Until the refresh's reaction ends 376 later the
   client adds at most ``e (floor((r + 410) / 84) + 1)`` to ``B``, no more
   than ``e (r + 494) / 84``, which ``r`` keeps within the slack ``S``.
   Either way ``B`` at the stop stays within the bound of the threshold.
+  A refresh of the guard is a request like any other, with its own cover,
+  reach, sample and guard, so the same argument holds for it in turn and
+  for a chain of them. It reaches the client before the sample would have
+  sent one, while a frame begun in the first reaction is still arriving,
+  and if that frame outlasts the refresh's pause as well, the refresh's own
+  sample finds it. Each refresh of the guard is one more PAUSE frame on the
+  client TX, which the lag counts. Beside 2,000-byte ingress that can raise
+  the extension of the next request, up to 111 quanta in the law simulation
+  of 64, 64, 64 and 2,000-byte ingress with a client that begins a frame in
+  every reaction sized to end as its pause runs out.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
@@ -867,7 +886,8 @@ and what the lane still has in flight.
 When a frame starts to arrive, two frames can still wait for their verdict
 only if the newer of them is under 93 bytes, because a verdict follows the
 last byte by 1.0 us. The guard of the lost pause rule keeps a released
-frame from the MAC TX until the client RX sample at most, 476 byte times,
+frame from the MAC TX until its refresh is requested, or until the client
+RX sample at most while another request is pending, 476 byte times,
 outside the lag. The fill at a frame start is therefore at most
 2,000 + 320 + 26 + 2,000 + 64 + 476 = 4,886 bytes, below the limit of 6,032
 bytes, so no frame is dropped. The law simulation applies the same rule,
@@ -925,9 +945,9 @@ of growing. The FIFOs leave a tx reset through their own handshakes of a few
 tx and core cycles, so the law starts again from a small ``B``.
 
 * **Quanta.** Every PAUSE frame on the client TX carries quanta ``Q`` with
-  ``Qmin <= Q <= Qmax``. ``Qmin`` is ``ceil((T - R) / 64)`` of the channel's
+  ``Qmin <= Q <= Qmax``. ``Qmin`` is ``floor((T - R) / 64)`` of the channel's
   own SCI setting, because a request needs ``B + G W >= T`` and the quanta
-  take the same figure. With ``R`` of 252 it is 23 either way.
+  take the same figure. With ``R`` of 252 it is 22 either way.
 * **Egress latency.** A 1,518-byte egress frame that follows any burst of
   64-byte frames, with the client TX loaded by ingress at line rate, sees at
   most the latency in the table, first preamble bit in to first preamble bit
@@ -945,8 +965,8 @@ tx and core cycles, so the law starts again from a small ``B``.
 ================================================= =========== =================================
 Bound                                             Value       Derivation
 ================================================= =========== =================================
-Qmin, egress without SCI                          23          ceil((T - R) / 64)
-Qmin, egress with SCI                             23          ceil((T - R) / 64)
+Qmin, egress without SCI                          22          floor((T - R) / 64)
+Qmin, egress with SCI                             22          floor((T - R) / 64)
 Qmax                                              145         ceil((D + lead) / 64)
 latency of a 1,518-byte egress frame, without SCI <= 15.88 us T + 64 + 18 + skid growth + slack
 latency of a 1,518-byte egress frame, with SCI    <= 15.96 us T + 64 + 18 + skid growth + slack
@@ -997,7 +1017,7 @@ law of release 1.3 the pause was lost and a 1,518-byte frame that started at
   1,665 and ``S`` = -1. The frame in progress is ahead of the PAUSE frame,
   and the client TX is busy, so ``C`` is a 2,000-byte frame and 48, 2,068
   byte times, and ``r`` is -85. The quanta are ``ceil(2,153 / 64)`` = 34
-  (2,176 byte times) instead of 23;
+  (2,176 byte times) instead of 22;
 * its PAUSE frame ends at 4,357 behind the ingress frame in progress. The
   client begins a 1,518-byte frame at 4,704, inside its reaction, and sends
   it until 6,242. The sample at 4,833 finds that frame, so the refresh gets
@@ -1034,10 +1054,10 @@ ingress frame. Each run covers 1.7 ms, the warm-up included.
 ======================================== ======================== ============ ======== =============== ========== ===== ==========
 Law                                      Ingress bytes / peer SCI PAUSE frames Quanta   Ingress latency Hold bytes Drops First drop
 ======================================== ======================== ============ ======== =============== ========== ===== ==========
-law                                      2,000 / no SCI           28           25 to 94 19.23 us        4305       0
-PAUSE frame ahead of every ingress frame 2,000 / no SCI           89           23 to 25 51.68 us        8029       1     1161 us
-law                                      1,518 / SCI              40           26 to 28 14.29 us        3189       0
-PAUSE frame ahead of every ingress frame 1,518 / SCI              115          23 to 23 51.31 us        7500       1     1130 us
+law                                      2,000 / no SCI           28           24 to 94 19.23 us        4305       0
+PAUSE frame ahead of every ingress frame 2,000 / no SCI           89           22 to 24 51.68 us        8029       1     1161 us
+law                                      1,518 / SCI              40           25 to 28 14.29 us        3189       0
+PAUSE frame ahead of every ingress frame 1,518 / SCI              115          22 to 22 51.31 us        7500       1     1130 us
 ======================================== ======================== ============ ======== =============== ========== ===== ==========
 
 .. END GENERATED BY scripts/budget.py: pause_debt
@@ -1359,7 +1379,8 @@ simulation follows the RTL in these points:
 * a request reaches the port 10 byte times after the decision, and the MAC TX
   sends a PAUSE frame ahead of any data frame that it has not started;
 * the lost pause rule samples the client RX 476 byte times after each PAUSE
-  frame, and the guard holds a frame released behind it as the RTL does;
+  frame, and the guard holds a frame released behind it and requests its
+  refresh 8 byte times later, as the RTL does;
 * egress starts 1.8 us after the first byte of a frame, the mean STD start
   of the short case ``egress_start`` (2.0 us for XPN) before the SA table took
   frame starts without a queue, which brought the means to 1.69 and 1.81 us.
@@ -1381,37 +1402,37 @@ free time and sends ingress frames fastest.
 Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE share Ingress latency Hold bytes Drops
 ==================================================== ======== ======== =========== =============== ========== =====
 64 / SCI / no SCI / 2,000                            13.83 us 59.9%    1.19%       19.23 us        4305       0
-128 / SCI / no SCI / 2,000                           11.02 us 78.5%    1.24%       19.10 us        4288       0
-300 / SCI / no SCI / 2,000                           7.18 us  94.7%    1.03%       18.08 us        4161       0
+128 / SCI / no SCI / 2,000                           11.02 us 78.7%    1.24%       19.10 us        4288       0
+300 / SCI / no SCI / 2,000                           7.43 us  98.9%    1.03%       18.08 us        4161       0
 500 / SCI / no SCI / 2,000                           7.69 us  98.9%    0.72%       18.08 us        4161       0
-1,518 / SCI / no SCI / 2,000                         7.22 us  99.6%    0.47%       18.50 us        4214       0
-2,000 / SCI / no SCI / 2,000                         7.69 us  94.9%    0.57%       19.49 us        4337       0
-64 / no SCI / no SCI / 2,000                         14.28 us 82.8%    1.24%       19.08 us        4286       0
-128 / no SCI / no SCI / 2,000                        10.63 us 98.8%    1.03%       18.06 us        4158       0
-300 / no SCI / no SCI / 2,000                        9.82 us  98.5%    0.62%       18.08 us        4161       0
-500 / no SCI / no SCI / 2,000                        9.57 us  98.2%    0.47%       18.08 us        4161       0
-1,518 / no SCI / no SCI / 2,000                      9.26 us  99.8%    0.26%       18.50 us        4213       0
-64 / SCI / no SCI / 64                               14.26 us 100.0%   2.07%       2.56 us         238        0
-64 / SCI / no SCI / 128                              13.97 us 100.0%   2.12%       3.10 us         378        0
-64 / SCI / no SCI / 300                              14.18 us 100.0%   2.02%       4.42 us         753        0
-64 / SCI / no SCI / 500                              13.78 us 100.0%   1.96%       6.05 us         1157       0
-64 / SCI / no SCI / 1,518                            13.83 us 80.6%    1.60%       15.16 us        3314       0
-64 / no SCI / no SCI / 64                            14.23 us 100.0%   1.65%       2.41 us         221        0
-64 / no SCI / no SCI / 128                           14.37 us 100.0%   1.65%       3.21 us         384        0
-64 / no SCI / no SCI / 300                           14.66 us 100.0%   1.60%       4.58 us         773        0
-64 / no SCI / no SCI / 500                           14.54 us 100.0%   1.60%       6.05 us         1159       0
-64 / no SCI / no SCI / 1,518                         13.98 us 99.9%    1.34%       14.22 us        3197       0
-2,000 / no SCI / no SCI / 2,000                      8.90 us  99.5%    0.16%       18.35 us        4195       0
+1,518 / SCI / no SCI / 2,000                         7.18 us  99.0%    0.41%       18.50 us        4213       0
+2,000 / SCI / no SCI / 2,000                         7.69 us  95.0%    0.52%       19.49 us        4337       0
+64 / no SCI / no SCI / 2,000                         14.28 us 82.9%    1.24%       19.08 us        4286       0
+128 / no SCI / no SCI / 2,000                        10.82 us 99.4%    1.03%       18.06 us        4158       0
+300 / no SCI / no SCI / 2,000                        10.14 us 99.2%    0.62%       18.08 us        4161       0
+500 / no SCI / no SCI / 2,000                        9.65 us  100.0%   0.47%       18.07 us        4160       0
+1,518 / no SCI / no SCI / 2,000                      8.90 us  99.8%    0.21%       18.08 us        4161       0
+64 / SCI / no SCI / 64                               14.27 us 100.0%   2.22%       2.64 us         248        0
+64 / SCI / no SCI / 128                              14.30 us 100.0%   2.17%       3.12 us         378        0
+64 / SCI / no SCI / 300                              14.24 us 100.0%   2.17%       4.53 us         766        0
+64 / SCI / no SCI / 500                              14.59 us 100.0%   2.07%       6.05 us         1157       0
+64 / SCI / no SCI / 1,518                            13.83 us 80.5%    1.60%       15.16 us        3314       0
+64 / no SCI / no SCI / 64                            14.20 us 100.0%   1.68%       2.45 us         224        0
+64 / no SCI / no SCI / 128                           14.32 us 100.0%   1.81%       3.10 us         378        0
+64 / no SCI / no SCI / 300                           14.29 us 100.0%   1.65%       4.47 us         765        0
+64 / no SCI / no SCI / 500                           14.38 us 100.0%   1.76%       6.06 us         1159       0
+64 / no SCI / no SCI / 1,518                         13.84 us 100.0%   1.34%       14.31 us        3208       0
+2,000 / no SCI / no SCI / 2,000                      8.90 us  99.6%    0.16%       18.35 us        4195       0
 64 / SCI / SCI / 2,000                               13.83 us 72.2%    1.55%       19.17 us        4281       0
-64 / no SCI / SCI / 2,000                            12.36 us 98.3%    1.34%       18.14 us        4161       0
-64 / SCI / SCI / 1,518                               12.04 us 98.2%    1.81%       14.30 us        3190       0
-64 / SCI / SCI / 64                                  14.21 us 100.0%   2.12%       2.74 us         237        0
-1,518 / SCI / SCI / 1,518                            8.27 us  99.9%    0.41%       14.29 us        3189       0
-20 x 64 + 1,518 / SCI / SCI / 2,000                  10.44 us 81.3%    1.60%       19.20 us        4285       0
-20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.55 us 93.9%    1.14%       18.77 us        4247       0
-64 / SCI / SCI / none                                14.09 us 100.0%   2.12%                       0          0
-64 / no SCI / no SCI / none                          14.22 us 100.0%   1.68%                       0          0
-1,518 / SCI / SCI / none                             12.81 us 100.0%   1.34%                       0          0
+64 / no SCI / SCI / 2,000                            12.92 us 98.4%    1.34%       18.14 us        4161       0
+64 / SCI / SCI / 1,518                               12.55 us 99.5%    1.81%       14.30 us        3190       0
+64 / SCI / SCI / 64                                  13.98 us 100.0%   2.22%       2.45 us         201        0
+1,518 / SCI / SCI / 1,518                            8.27 us  99.9%    0.47%       14.29 us        3189       0
+20 x 64 + 1,518 / SCI / SCI / 2,000                  10.95 us 81.1%    1.60%       19.20 us        4285       0
+20 x 64 + 1,518 / no SCI / no SCI / 2,000            12.55 us 93.9%    1.14%       18.94 us        4268       0
+64 / SCI / SCI / none                                14.09 us 100.0%   2.27%                       0          0
+64 / no SCI / no SCI / none                          14.09 us 100.0%   1.81%                       0          0
+1,518 / SCI / SCI / none                             12.94 us 100.0%   0.57%                       0          0
 64 / SCI / no SCI / 64 WAN                           13.32 us 27.4%    0.75%       107.95 us       6059       70
 64 / no SCI / no SCI / 64 WAN                        13.70 us 36.9%    0.68%       107.95 us       6059       46
 ==================================================== ======== ======== =========== =============== ========== =====

@@ -427,8 +427,8 @@ module kd_pause_ctrl #(
       near_d          <= 1'b0;
     end else begin
       fresh_age <= published_now ? 4'd0 : (fresh_age == 4'hF) ? fresh_age : fresh_age + 4'd1;
-      // fresh_age is zero a cycle after a publish
-      if (fresh_age == 4'd0)
+      // newest_capped still holds the frame before in this cycle
+      if (published_now)
         previous_capped <= newest_capped;
       newest_capped      <= capped(newest);
       recent_capped      <= (newest_capped > previous_capped) ? newest_capped : previous_capped;
@@ -693,24 +693,27 @@ module kd_pause_ctrl #(
   reg  [6:0]             busy_low;
   reg                    deciding;     // stage != 0 || pause_req
   reg  signed [B_W+3:0]  margin;
-  reg  [Q_W-1:0]         backlog_quanta; // ceil((B + G W - R) / 64), at least 0
+  reg  [Q_W-1:0]         backlog_quanta; // floor((B + G W - R) / 64), at least 0
   reg  [SLACK_W-1:0]     slack;        // T - (B + G W) of the frames ahead, at least 0
   reg  [W_W:0]           cover_time;
   reg  [W_W-1:0]         known;
   reg                    late_ok;
   reg                    ready;        // !lost || late_ok, a cycle ahead
+  reg                    guard_refresh; // refresh ahead of a frame that the guard holds
 
-  wire [B_W:0]   resume_up       = {1'b0, predicted} - (RESUME[B_W:0] - 63);
+  wire [B_W:0]   over_resume     = {1'b0, predicted} - RESUME[B_W:0];
   wire [B_W:0]   front_short     = {1'b0, threshold} - {1'b0, predicted_front};
   wire           ends_soon = !above({{(CMP_W-REM_W){1'b0}}, remaining}, 3 * LEAD);
   // the credit's terms are compared side by side, ahead of its select
   wire           over_held = margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, credit_held};
   wire           over_remaining = margin[B_W+2:0] >= {{(B_W+3-REM_W){1'b0}}, remaining};
   wire           over = !margin[B_W+3] && (lost || (detecting ? over_held : over_remaining));
-  wire           request = !pending && !pause_busy && ends_soon && over && ready;
+  wire           request_open = !pending && !pause_busy && ends_soon && ready;
+  wire           request_forced = !pending && !pause_busy && guard_refresh;
+  wire           request = (over && request_open) || request_forced;
 
   // QUANTA
-  // Q = max(ceil((B + G W - R) / 64), ceil(E / 64), ceil((cover - reach) / 64)),
+  // Q = max(floor((B + G W - R) / 64), ceil(E / 64), ceil((cover - reach) / 64)),
   // where the extension E is D/84 per byte time of lag beyond FREE_LAG.
   // ceil(E / 64) is ceil(4 x / 3) for an excess of x byte times, and
   // ceil(n / 3) is (n + 2) x 10923 / 2^15, exact far beyond the clamp. The
@@ -783,7 +786,7 @@ module kd_pause_ctrl #(
       reach          <= {(COVER_W+2){1'b0}};
     end else begin
       margin         <= {{2{over_threshold[B_W]}}, over_threshold, 1'b0} + {{3{over_threshold[B_W]}}, over_threshold};
-      backlog_quanta <= resume_up[B_W] ? {Q_W{1'b0}} : resume_up[Q_W+5:6];
+      backlog_quanta <= over_resume[B_W] ? {Q_W{1'b0}} : over_resume[Q_W+5:6];
       slack          <= front_short[B_W] ? {SLACK_W{1'b0}} : front_short[SLACK_W-1:0];
       cover_time   <= !above({{(CMP_W-W_W-1){1'b0}}, cover_sum}, LOST_DETECT + 9) ? LOST_DETECT + 10 : cover_sum;
       known          <= known_d;
@@ -815,13 +818,17 @@ module kd_pause_ctrl #(
 
   // GUARD
   // From a request until the client RX sample, a frame released behind the
-  // PAUSE frame whose end on the client TX would pass 64 Q + reach is kept
-  // from the MAC TX until the sample, so the refresh after a lost pause
-  // never waits longer than its quanta allow. Until the quanta are known the
-  // allowance is the cover, which 64 Q + reach never undercuts. A request
-  // that the port drops ends the guard. A frame held at the sample counts as
-  // behind, so the refresh after a lost pause goes ahead of it, and the
-  // refresh request takes over the hold until the port has taken it.
+  // PAUSE frame whose end on the client TX would pass 64 Q + reach is held,
+  // and a refresh is requested at once. The held frame counts as behind, so
+  // the refresh goes ahead of it with the usual quanta, and its request
+  // takes over the hold until the port has taken it. The refresh after a
+  // lost pause then never waits longer than the quanta allow, and the held
+  // frame waits for one PAUSE frame instead of the sample. The refresh waits
+  // GUARD_SETTLE cycles for the cover and slack to take the held frame.
+  // Until the quanta are known the allowance is the cover, which 64 Q +
+  // reach never undercuts. A request that the port drops ends the guard.
+  localparam GUARD_SETTLE = 6;
+
   reg                  guard_on;
   reg                  guard_sent;
   reg  [W_W:0]         guard_elapsed;      // byte times since the PAUSE frame
@@ -832,6 +839,10 @@ module kd_pause_ctrl #(
   reg                  guard_step;
   reg  [W_W:0]         guard_start;
   reg  [W_W-1:0]       guard_wire;
+  reg  [2:0]           guard_settle;
+  reg                  guard_check;        // guard_step a cycle on, with its compares
+  reg                  guard_past;         // the frame would end past the allowance
+  reg  [W_W:0]         guard_until_d;
 
   wire [W_W:0] guard_seen = guard_elapsed + PUBLISH_DELAY;
   wire [W_W+1:0] guard_until = {1'b0, guard_start} + {2'b00, guard_wire};
@@ -849,6 +860,11 @@ module kd_pause_ctrl #(
       guard_start   <= {(W_W+1){1'b0}};
       guard_wire    <= {W_W{1'b0}};
       guard_hold    <= 1'b0;
+      guard_settle  <= 3'd0;
+      guard_refresh <= 1'b0;
+      guard_check   <= 1'b0;
+      guard_past    <= 1'b0;
+      guard_until_d <= {(W_W+1){1'b0}};
     end else begin
       if (pause_sent)
         guard_elapsed <= {(W_W+1){1'b0}};
@@ -861,6 +877,13 @@ module kd_pause_ctrl #(
       guard_words <= capped(newest_words);
       guard_wire  <= wire_time(guard_words);
 
+      // The compare with the allowance takes a cycle of its own. Publishes
+      // are far more than a cycle apart, so guard_end is current again by
+      // the next one.
+      guard_check   <= guard_step && guard_start < LOST_DETECT;
+      guard_past    <= $signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow;
+      guard_until_d <= guard_until[W_W:0];
+
       if (pause_req)
         guard_allow <= $signed({{(B_W-11){1'b0}}, pause_quanta[9:0], 6'd0}) + reach_taken;
 
@@ -869,21 +892,32 @@ module kd_pause_ctrl #(
         guard_sent  <= 1'b0;
         guard_end   <= {1'b0, known};
         guard_allow <= $signed({{(B_W+4-W_W){1'b0}}, cover_time});
+        guard_settle  <= 3'd0;
+        guard_refresh <= 1'b0;
       end else if (guard_on && (guard_sent ? guard_elapsed >= LOST_DETECT : !pending && stage == 4'd0)) begin
         guard_on   <= 1'b0;
         guard_hold <= 1'b0;
+        guard_settle  <= 3'd0;
+        guard_refresh <= 1'b0;
       end else begin
+        if (guard_settle != 3'd0)
+          guard_settle <= guard_settle - 3'd1;
+        if (guard_settle == 3'd1)
+          guard_refresh <= 1'b1;
+
         // a decision's own hold has begun, so the earlier frame is behind it
         if (stage[0])
           guard_hold <= 1'b0;
         if (pause_sent)
           guard_sent <= 1'b1;
-        if (guard_step && guard_start < LOST_DETECT) begin
-          if ($signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow) begin
+        if (guard_check) begin
+          if (guard_past) begin
             guard_hold <= 1'b1;
             guard_end  <= LOST_DETECT;
+            if (!guard_hold)
+              guard_settle <= GUARD_SETTLE[2:0];
           end else begin
-            guard_end  <= guard_until[W_W:0];
+            guard_end  <= guard_until_d;
           end
         end
       end
