@@ -110,3 +110,66 @@ copy of `path_rst`. The time is spread over many nets, as congestion
 spreads it, and an earlier congestion map put the congestion where the
 egress lane meets the WAN strip (full-size run record). This run was not
 mapped, and the cause was not traced further.
+
+## Smaller PAUSE controllers and the core reset copies
+
+The PAUSE controllers now take their constant products on multiplier
+blocks (PAUSE law record, Controller size), and the core reset has a copy
+for each of its three large loads: the SA table (2,019 sinks of the XPN
+netlist of f69cbc0), the statistics (941) and the host with both MDIO
+masters (409). XPN fell from 65,221 to 62,388 logic cells and uses 28
+MULT18X18D. Seed 1 of 683559b, which has both changes and the PAUSE
+region of columns 2 to 42, routed STD in 1,179 s with every clock met
+(clk_core 102.4 MHz, clk_tx 142.3 MHz). XPN routed in 6,839 s, much more
+slowly than seed 1 of 5993662 (3,477 s), and missed clk_core at 92.83 MHz
+against 93.76 on a GHASH path of the egress lane that detours through the
+corner where the lane meets the WAN strip:
+
+```
+Info:   clk-to-q  0.46  0.46 Source egress_lane.ghash.op_b0_TRELLIS_FF_Q_19.Q
+Info:    routing  4.92  5.38 Net egress_lane.ghash.op_b0[19] (91,11) -> (99,43)
+Info:    routing  2.89 10.44 Net egress_lane.ghash.unit0_LUT4_Z_1_D[3] (99,40) -> (100,12)
+Info: 1.29 ns logic, 9.48 ns routing
+```
+
+### Where the controllers go
+
+We placed the XPN netlist of 683559b on seed 1 without routing and counted
+logic cells per band of eight columns against the routed XPN run of
+5993662, whose smaller controllers lay in the client strip:
+
+| Columns | Controllers, 5993662 | Controllers, 683559b | Lanes, 5993662 | Lanes, 683559b |
+|---|---|---|---|---|
+| 0 to 23 | 3,375 | 3,551 | 19 | 71 |
+| 24 to 39 | 1,313 | 2,970 | 4,743 | 3,688 |
+| 88 to 103 | 0 | 0 | 8,508 | 9,125 |
+
+The controllers spread into columns 27 to 41, because the static placer
+pulls each one towards its seven multiplier blocks. The blocks lie in rows
+10, 34 and 58 only (tile grid of the LFE5U-85F in the Trellis database),
+and the region holds them from column 5 to 41. About 1,050 lane cells left
+columns 24 to 39, and the lanes gained about 620 cells in the sixteen columns before the WAN strip, where the congestion was
+already highest (full-size run record, router2 map of release 1.1).
+
+### Regions tried
+
+Each run placed and routed the same XPN netlist of 683559b on seed 1 with
+another PAUSE region, and was stopped once its course was clear. The table
+gives the arcs still to route after the stated routing time. These runs
+shared the machine with each other and with the release run of de1792f, so
+their times are only roughly comparable with the first two columns.
+
+| Routing time | 5993662, client strip | 683559b, columns 2 to 42 | columns 2 to 26 | columns 2 to 30 | columns 2 to 34 | columns 2 to 42, no multiplier blocks |
+|---|---|---|---|---|---|---|
+| 440 s | 157,239 | 179,142 | 186,713 | 185,814 | 166,121 | 180,106 |
+| 900 s | 106,201 | 127,779 | 163,070 (874 s) | 132,930 (980 s) | 114,872 | 165,981 |
+| 1,800 s | 51,528 | 87,925 | stopped | stopped | 77,997 | 155,921 (1,208 s), stopped |
+| 2,400 s | 30,429 | 74,778 | | | 62,935 | |
+
+Columns 2 to 26 fill the client strip to 92% and route worst. Synthesized
+with `-nodsp`, the controllers take about 2,300 logic cells each and route
+worse than with blocks. Columns 2 to 34 are somewhat better than 2 to 42.
+Regions in the lower rows only (columns 2 to 42, from row 40 or 48) were
+refused by the floorplan's capacity check, because only row 58 lies in
+them, with 18 multiplier blocks for 28. No region restored the course of 5993662, so the release run
+of de1792f keeps columns 2 to 42.
