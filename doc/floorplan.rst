@@ -58,8 +58,13 @@ WAN TX FIFO's fill and feeds the client MAC TX, so it already had paths to
 both strips. Since then the controller has been rewritten on multiplier
 blocks and takes 765 LUT4, 375 CCU2C, 1,082 FF and seven MULT18X18D out of
 context, against 869 LUT4, 647 CCU2C, 1,256 FF and one block before (PAUSE
-law record, Controller size). The region was kept and has not been placed
-again with the smaller controllers.
+law record, Controller size). The region was kept. The smaller controllers
+follow their multiplier blocks, which lie in rows 10, 34 and 58 only, into
+columns 27 to 41 and push lane cells towards the WAN strip, so XPN still
+routes more slowly than before the lost pause rule (3,527 to 4,168 s in the
+release runs of de1792f). Columns 2 to 26, 2 to 30 and 2 to 34 were tried
+on seed 1 and none routed as quickly as the client strip did with the
+older controllers (full-size run record of the routing time).
 
 The regions overlap. Each lane half reaches four columns into the client
 strip and the PAUSE region, and the top strip and the centre lie inside the lane halves, so the

@@ -63,7 +63,7 @@ committed. Every stage is redone when the content of its inputs changes.
 
 ## Release 1.3
 
-Release 1.3 is commit f69cbc0. Since release 1.2 it adds a frame path for
+Release 1.3 is commit de1792f. Since release 1.2 it adds a frame path for
 MACsec Key Agreement between the host and each WAN port (specification, Key
 agreement frames; interface document, Host frames and Key agreement
 sequences): EAPOL frames that the host writes over SPI leave the WAN in
@@ -74,74 +74,71 @@ rows H1 to H10, and its long case found H11, all fixed.
 
 The PAUSE law gains the lost pause rule (specification, PAUSE, Law and
 Derivation): the client RX is sampled after each reaction, a pause that a
-frame still arriving shows lost earns no credit, the refresh goes out at the
-sample ahead of any frame the guard holds, and the quanta bring it to the
-client before the pause runs out or fit the lost pause's growth in the
-slack. The short case `lost_pause`, written from the specification, failed on
-the law of release 1.2 (16.90 and 17.15 us) and passes in CI (13.47 and
-14.32 us). The lane count of `B` is now signed, so `B` no longer reads up to
-72 byte times low, and the resume level `R` follows the egress start bound
-down to 252 byte times. A fresh review of the rule found rows G1 to G4. G2
-and G4 are fixed; G1 (the guard can hold a lone 1,518-byte ingress frame to
-17.4 us) and G3 (a pause can end below `R`) are open, and the long case
-`guard_hold` fails on G1 (`runs/pause-law.md`, `runs/lost-pause.md`).
+frame still arriving shows lost earns no credit, and the quanta bring the
+refresh to the client before the pause runs out or fit the lost pause's
+growth in the slack. A frame released behind a PAUSE frame that would end
+too late for the refresh brings a refresh at once, which goes ahead of it,
+instead of being held until the client RX sample. The short case
+`lost_pause`, written from the specification, failed on the law of release
+1.2 (16.90 and 17.15 us) and passes in CI (13.47 and 13.33 us). The lane
+count of `B` is signed, so `B` no longer reads up to 72 byte times low, and
+the resume level `R` follows the egress start bound down to 252 byte times,
+with the backlog term of the quanta rounded down so that a pause never ends
+below `R` (`Qmin` is 22). A fresh review of the rule found rows G1 to G4,
+all fixed. Under the former hold the long case `guard_hold` reached 17.41 us
+(STD) and 17.43 us (XPN) for a 1,518-byte ingress frame, and it now passes
+at 14.37 and 14.49 us (`runs/pause-law.md`, `runs/lost-pause.md`).
 
-The SA table takes one egress frame start per core cycle, which takes 0.23
-to 0.32 us off the worst egress start (`runs/egress-start.md`). The client
-TX FIFO reads its commit RAM from registers, so the client port meets
-166 MHz on `clk_tx` out of context on seeds 1 to 3 (`runs/ooc-port.md`).
-The data path reset is one register per region instead of one flop with
-4,782 sinks, whose arcs took most of the router's time
-(`runs/route-time.md`). The PAUSE controllers, at about 2,500 LUT4 each with
-the rule, have a region from column 2 to 42 that spans the client strip.
-Their constant products now take multiplier blocks, which brings each
-controller out of context from 869 LUT4, 647 CCU2C and 1,256 FF to 765 LUT4,
-375 CCU2C, 1,082 FF and seven MULT18X18D, with the same outputs to the cycle
-(PAUSE law record, Controller size). The full design has not been placed
-again since. The
-shell check pairs the cells that Yosys names otherwise in the two netlists
-by module instance, type and region. Every check of the long suite is shown
-to fail on a damaged input by committed tests (`runs/tb-long-bars.md`), and
-six planted faults on the new RTL join CI (`runs/probe.md`).
+The PAUSE controllers take their constant products on multiplier blocks,
+7 per controller, which brings each one out of context from 869 LUT4, 647
+CCU2C and 1,256 FF to 772 LUT4, 374 CCU2C and 1,103 FF (129.6 to 139.6 MHz
+at 125). The cover's "longer of the last two released frames" read only the
+last one, because the earlier frame was captured a cycle after it had been
+overwritten, and that is fixed. The SA table takes one egress frame start
+per core cycle, which takes 0.23 to 0.32 us off the worst egress start
+(`runs/egress-start.md`). The client TX FIFO reads its commit RAM from
+registers, so the client port meets 166 MHz on `clk_tx` out of context on
+seeds 1 to 3 (`runs/ooc-port.md`). The data path reset is one register per
+region instead of one flop with 4,782 sinks, and the core reset has copies
+for the SA table, the statistics and the host (`runs/route-time.md`). The
+PAUSE controllers have a region from column 2 to 42 that spans the client
+strip. The shell check pairs the cells that Yosys names otherwise in the two
+netlists by module instance, type and region. Every check of the long suite
+is shown to fail on a damaged input by committed tests
+(`runs/tb-long-bars.md`), six planted faults on the new RTL join CI
+(`runs/probe.md`), and the top-level runner refuses a case name that its
+suite lacks.
 
-`make -k -j12 release` ran on a clean clone of f69cbc0 with an empty build
-folder and an empty HOME. Its long suite, coverage, netlist, four-state and
-Murphi steps had finished 38 minutes after the start, and place and route ran
-beside them. Later commits change only documents, run records and the
+`make -k -j12 release` ran on a clean clone of de1792f with an empty build
+folder and an empty HOME. It ended with errors only from the long suite's
+WAN-rate bars. Later commits change only documents, run records and the
 figures that the release rewrites.
 
 | Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
 |---|---|---|---|---|---|---|---|
-| STD 1 | 99.3 | 154.1 | 131.0 | 105.9 | no violations reported | 1268 passed, 0 failed, worst crossing 6.91 ns | packed |
-| STD 2 | 98.4 | 162.4 | 137.4 | 110.5 | no violations reported | 1268 passed, 0 failed, worst crossing 7.29 ns | packed |
-| STD 3 | 100.7 | 151.0 | 142.7 | 116.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
-| STD 4 | 102.2 | 142.5 | 137.9 | 114.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.42 ns | packed |
-| XPN 1 | not routed | not routed | not routed | not routed | no report | not run | not packed |
-| XPN 2 | not routed | not routed | not routed | not routed | no report | not run | not packed |
-| XPN 3 | not routed | not routed | not routed | not routed | no report | not run | not packed |
-| XPN 4 | not routed | not routed | not routed | not routed | no report | not run | not packed |
+| STD 1 | 100.5 | 151.0 | 144.9 | 100.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
+| STD 2 | 104.6 | 154.3 | 130.7 | 101.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.42 ns | packed |
+| STD 3 | 101.5 | 155.0 | 127.2 | 95.4 | no violations reported | 1268 passed, 0 failed, worst crossing 6.43 ns | packed |
+| STD 4 | 100.3 | 151.5 | 138.8 | 101.2 | no violations reported | 1268 passed, 0 failed, worst crossing 6.28 ns | packed |
+| XPN 1 | 106.8 | 154.4 | 140.2 | 99.6 | no violations reported | 1268 passed, 0 failed, worst crossing 6.46 ns | packed |
+| XPN 2 | 105.2 | 149.9 | 146.6 | 115.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.79 ns | packed |
+| XPN 3 | 103.6 | 150.5 | 146.7 | 118.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.43 ns | packed |
+| XPN 4 | 104.7 | 154.3 | 141.6 | 96.3 | no violations reported | 1268 passed, 0 failed, worst crossing 7.08 ns | packed |
 
-STD meets every clock, hold included, on all four seeds (clk_core 98.4 to
-102.2 MHz, clk_tx 142.5 to 162.4 MHz). These XPN runs had not finished
-routing when this section was written: XPN 1 with 28,408 arcs left after
-6,931 s of routing; XPN 2 with 28,121 arcs left after 6,902 s of routing;
-XPN 3 with 32,863 arcs left after 6,945 s of routing; XPN 4 with 29,458 arcs
-left after 7,038 s of routing, all four still routing at 07:44 and stopped
-unfinished. Every finished run bounds every crossing (1,268 checks, worst
-7.42 ns against 8 ns, from `clk_core` into an RGMII RX clock domain),
-reports no hold violation and packs. The worst clk_core paths are now in the
-PAUSE controllers, from a register that samples the WAN TX FIFO's fill
-beside the WAN strip across the die into the word sums. STD routed in 1,595
-to 2,380 s. STD uses 61,587 LUT4 (74%), 42,213 flip-flops and 132 EBR, XPN
-65,221 LUT4 (78%), 46,530 flip-flops and 164 EBR (after packing). The shell
-check needs both images of a seed and did not run. XPN seed 1 of 5993662,
-which is 5fca7d5 with the reset copies and has neither the PAUSE law changes
-of this release nor the PAUSE region, met every clock in 3,477 s of routing
-(`runs/route-time.md`). The I/O budget and floorplan steps wait for every
-run, so they were run by hand on the four STD runs and on the pre-placement
-tables of seed 1 (`runs/io-budget.md`). Coverage is 97.8% (3,618 of 3,700
-lines), the four-state run and the netlist smoke test (22 model checks
-first) pass on both variants, and the Murphi models pass their 19 checks.
+Both variants meet every clock, hold included, on all four seeds: STD with
+clk_core 100.3 to 104.6 MHz and clk_tx 151.0 to 155.0 MHz, XPN with clk_core
+103.6 to 106.8 MHz and clk_tx 149.9 to 154.4 MHz. Every run bounds every
+crossing (1,268 checks, worst 7.43 ns against 8 ns, from `clk_core` into an
+RGMII RX clock domain), reports no hold violation and packs. The shell
+check passes on every seed (122,593 checks each). STD routed in 948 to
+1,034 s and XPN in 3,527 to 4,168 s. STD uses 58,479 logic cells (55,579
+LUT4, 66%), 41,604 flip-flops and 132 EBR, XPN 62,152 logic cells (59,244
+LUT4, 71%), 45,921 flip-flops and 164 EBR, and both use 28 MULT18X18D.
+The I/O budgets (19 checks) and the floorplan table were rewritten from
+these runs by the release. Coverage is 97.8% (3,636 of 3,718 lines), the
+four-state run and the netlist smoke test (22 model checks first) pass on
+both variants, and the Murphi models pass their 19 checks
+(`runs/pnr-full.md`).
 
 ### Long suite
 
@@ -158,52 +155,56 @@ and checks their ingress latency against 16 us.
 
 | Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
 |---|---|---|---|---|---|---|---|
-| `rate64` | 64 / 64 | 98.8 to 99.4 | 97.8 to 98.1 | 97.0 | 12.79 / 12.59 us | 0 / 0 | pass / pass |
-| `rate1518` | 1,518 / 1,518 | 99.8 to 99.9 | 99.8 | 97.0 | 8.36 / 8.25 us | 0 / 0 | pass / pass |
-| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 6.84 / 6.80 us | 0 / 0 | pass / pass |
-| `pausemix` | 20 x 64 + 1,518 / 2,000 | 84.1 to 87.1 | 81.1 to 86.2 | 97.0 | 12.98 / 12.87 us | 0 / 0 | fail / fail |
+| `rate64` | 64 / 64 | 99.9 | 99.8 to 99.9 | 97.0 | 12.71 / 12.73 us | 0 / 0 | pass / pass |
+| `rate1518` | 1,518 / 1,518 | 99.9 | 99.9 | 97.0 | 8.36 / 8.25 us | 0 / 0 | pass / pass |
+| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 6.90 / 6.80 us | 0 / 0 | pass / pass |
+| `pausemix` | 20 x 64 + 1,518 / 2,000 | 84.1 to 87.1 | 81.1 to 86.2 | 97.0 | 13.03 / 12.96 us | 0 / 0 | fail / fail |
 | `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
-| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 93.0 | 91.1 to 92.7 | 97.0 | 13.21 / 13.33 us | 0 / 0 | fail / fail |
-| `mix64_300` | 64 / 300 | 97.7 to 98.8 | 97.7 to 97.9 | 97.0 | 12.96 / 13.06 us | 0 / 0 | pass / pass |
-| `mix64_1518` | 64 / 1,518 | 89.1 to 89.7 | 88.7 to 88.9 | 97.0 | 12.79 / 12.59 us | 0 / 0 | fail / fail |
-| `mix64_2000` | 64 / 2,000 | 65.0 to 69.9 | 64.7 to 71.8 | 97.0 | 12.76 / 12.59 us | 0 / 0 | fail / fail |
-| `rate64_nosci` | 64 / 64, no SCI | 99.4 to 99.8 | 98.5 to 99.2 | 97.0 | 13.06 / 13.10 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci` | 64 / 2,000, no SCI | 87.2 to 88.5 | 87.0 to 88.3 | 97.0 | 13.05 / 13.10 us | 0 / 0 | fail / fail |
-| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 86.4 to 87.0 | 86.4 to 87.0 | 97.0 | 12.80 / 13.05 us | 0 / 0 | fail / fail |
-| `rate64_stag` | 64 / 64, S+C tags | 98.5 to 99.1 | 99.0 to 99.3 | 97.0 | 12.68 / 12.85 us | 0 / 0 | pass / pass |
-| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 85.1 to 87.1 | 79.9 to 87.1 | 97.0 | 13.01 / 12.85 us | 0 / 0 | fail / fail |
-| `mix64_500` | 64 / 500 | 96.9 | 98.1 | 97.0 | 12.70 / 12.56 us | 0 / 0 | fail / pass |
-| `mix64_1518_nosci` | 64 / 1,518, no SCI | 93.8 to 94.1 | 93.6 to 94.0 | 97.0 | 13.07 / 13.11 us | 0 / 0 | fail / fail |
+| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 94.0 to 94.7 | 93.5 to 94.1 | 97.0 | 13.38 / 13.04 us | 0 / 0 | fail / fail |
+| `mix64_300` | 64 / 300 | 98.9 to 99.0 | 99.1 to 99.2 | 97.0 | 12.70 / 13.06 us | 0 / 0 | pass / pass |
+| `mix64_1518` | 64 / 1,518 | 90.3 to 90.7 | 90.1 to 90.4 | 97.0 | 12.72 / 12.71 us | 0 / 0 | fail / fail |
+| `mix64_2000` | 64 / 2,000 | 65.0 to 69.9 | 65.4 to 72.0 | 97.0 | 12.69 / 12.72 us | 0 / 0 | fail / fail |
+| `rate64_nosci` | 64 / 64, no SCI | 100.0 | 99.9 to 100.0 | 97.0 | 13.06 / 13.10 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci` | 64 / 2,000, no SCI | 87.9 to 88.9 | 87.8 to 87.9 | 97.0 | 13.09 / 13.03 us | 0 / 0 | fail / fail |
+| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 86.4 to 87.1 | 86.4 to 87.1 | 97.0 | 13.06 / 12.57 us | 0 / 0 | fail / fail |
+| `rate64_stag` | 64 / 64, S+C tags | 99.9 to 100.0 | 99.8 to 100.0 | 97.0 | 12.73 / 12.72 us | 0 / 0 | pass / pass |
+| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 85.1 to 87.1 | 79.9 to 87.1 | 97.0 | 13.09 / 12.94 us | 0 / 0 | fail / fail |
+| `mix64_500` | 64 / 500 | 98.0 | 98.8 to 99.1 | 97.0 | 12.70 / 12.92 us | 0 / 0 | pass / pass |
+| `mix64_1518_nosci` | 64 / 1,518, no SCI | 94.6 to 94.8 | 94.5 to 94.8 | 97.0 | 13.07 / 13.05 us | 0 / 0 | fail / fail |
 | `wan64` | 64 / 64-byte WAN frames, paused egress | 24.7 to 34.6 | 23.9 to 33.8 | 23.8 / 33.3 | 12.91 / 13.01 us | 226 / 233 | pass / pass |
-| `client_pause` | 64 / 604, client pauses the client TX | 43.8 to 43.9 | 42.1 to 42.4 | none | 12.79 / 13.08 us | 20 / 20 | pass / pass |
-| `host_rate` | 64 / 300 with EAPOL frames both ways on every channel | 97.9 to 98.5 | 97.8 to 98.0 | 97.0 | 13.47 / 13.08 us | 0 / 0 | pass / pass |
-| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.89 / 13.86 us | 0 / 0 | pass / pass |
-| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.40 / 14.51 us | 0 / 0 | pass / pass |
-| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.29 / 14.30 us | 0 / 0 | pass / pass |
-| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.0 to 99.3 | 98.4 | 97.0 | 13.68 / 13.58 us | 0 / 0 | pass / pass |
-| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 73.8 to 77.9 | 76.0 to 82.3 | 97.0 | 13.73 / 14.30 us | 0 / 0 | fail / fail |
-| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.84 / 13.93 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 99.4 to 100.0 | 99.9 to 100.0 | 97.0 | 14.39 / 14.30 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 93.3 to 94.5 | 93.0 to 94.3 | 97.0 | 13.76 / 13.80 us | 0 / 0 | fail / fail |
-| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 81.1 to 89.1 | 81.0 to 89.1 | 97.0 | 13.92 / 13.93 us | 0 / 0 | fail / fail |
-| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 97.2 to 97.4 | 96.0 | 97.0 | 14.04 / 13.95 us | 0 / 0 | pass / fail |
-| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 84.5 to 89.3 | 84.5 to 89.3 | 97.0 | 14.02 / 13.84 us | 0 / 0 | fail / fail |
-| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.85 / 14.00 us | 0 / 0 | pass / pass |
-| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 84.0 to 89.2 | 79.8 to 89.1 | 97.0 | 13.98 / 13.89 us | 0 / 0 | fail / fail |
-| `host_rate_react` | 64 / 300 with EAPOL frames both ways, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.55 / 14.52 us | 0 / 0 | pass / pass |
-| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 29.6 to 38.6 | 28.8 to 37.8 | 23.8 / 33.3 | 13.87 / 13.97 us | 220 / 228 | pass / pass |
-| `guard_hold` | 64 / lone 1,518-byte frames timed to PAUSE requests | 89.8 to 90.8 | 90.5 to 99.6 | none | 12.70 / 12.59 us | 0 / 0 | fail / fail |
+| `client_pause` | 64 / 604, client pauses the client TX | 44.0 to 44.1 | 42.3 to 42.4 | none | 13.22 / 13.30 us | 20 / 20 | pass / pass |
+| `host_rate` | 64 / 300 with EAPOL frames both ways on every channel | 99.0 to 99.3 | 99.1 to 99.2 | 97.0 | 13.20 / 13.02 us | 0 / 0 | pass / pass |
+| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.89 / 13.80 us | 0 / 0 | pass / pass |
+| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.47 / 14.37 us | 0 / 0 | pass / pass |
+| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.01 / 14.04 us | 0 / 0 | pass / pass |
+| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.3 to 99.6 | 99.1 to 99.6 | 97.0 | 13.68 / 13.58 us | 0 / 0 | pass / pass |
+| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 74.0 to 78.6 | 76.7 to 83.0 | 97.0 | 13.73 / 14.30 us | 0 / 0 | fail / fail |
+| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.95 / 14.02 us | 0 / 0 | pass / pass |
+| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 99.9 to 100.0 | 99.9 to 100.0 | 97.0 | 14.39 / 14.30 us | 0 / 0 | pass / pass |
+| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 93.5 to 95.0 | 93.5 to 94.5 | 97.0 | 13.76 / 13.74 us | 0 / 0 | fail / fail |
+| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 81.1 to 89.1 | 81.0 to 89.1 | 97.0 | 13.92 / 13.92 us | 0 / 0 | fail / fail |
+| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 97.2 | 96.6 to 96.7 | 97.0 | 13.60 / 13.76 us | 0 / 0 | pass / fail |
+| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 84.5 to 89.3 | 84.5 to 89.3 | 97.0 | 13.98 / 14.07 us | 0 / 0 | fail / fail |
+| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.78 / 13.80 us | 0 / 0 | pass / pass |
+| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 84.0 to 89.2 | 79.8 to 89.1 | 97.0 | 14.00 / 13.89 us | 0 / 0 | fail / fail |
+| `host_rate_react` | 64 / 300 with EAPOL frames both ways, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.44 / 14.43 us | 0 / 0 | pass / pass |
+| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 29.6 to 38.6 | 28.8 to 37.8 | 23.8 / 33.3 | 13.87 / 13.97 us | 220 / 231 | pass / pass |
+| `guard_hold` | 64 / lone 1,518-byte frames timed to PAUSE requests | 90.0 to 91.0 | 89.9 to 90.3 | none | 12.70 / 12.71 us | 0 / 0 | pass / pass |
 
-The long suite passes 40 of its 70 runs. Every failure but `guard_hold` is a
-WAN-rate bar, and no run fails any other check. No frame is lost in any case
-whose WAN frames have 65 bytes or more, and the largest egress latency of
-any frame in any case is 14.55 us (`host_rate_react` STD), where release 1.2
-sent a frame of `burst1518_react` XPN 16.21 us after its first byte. The
-lost pause rule costs 5 to 13 points of WAN rate beside 2,000-byte ingress,
-and `mix64_2000_nosci_react`, `pausemix_nosci_react` XPN and `mix64_500` STD
-fall below bars they met at release 1.2. The PAUSE law record gives every
-mix against release 1.2 with the cause of each loss. `guard_hold` reaches
-17.41 us (STD) and 17.43 us (XPN) for a 1,518-byte ingress frame (row G1).
+The long suite passes 43 of its 70 runs, and every failure is a WAN-rate
+bar. No frame is lost in any case whose WAN frames have 65 bytes or more,
+and the largest egress latency of any frame in any case is 14.47 us
+(`mix64_300_react` STD), where release 1.2 sent a frame of
+`burst1518_react` XPN 16.21 us after its first byte. `guard_hold` now
+passes: its 1,518-byte ingress frames leave within 14.37 us (STD) and
+14.49 us (XPN), where the hold to the client RX sample gave 17.41 and
+17.43 us in the release run of f69cbc0 (row G1). `mix64_500` STD passes
+again at 98.0% (96.9% at f69cbc0), because the backlog term of the quanta
+is now rounded down (row G3). The lost pause rule costs 5 to 13 points of
+WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and
+`pausemix_nosci_react` XPN fall below bars they met at release 1.2. The
+PAUSE law record gives every mix against release 1.2 with the cause of
+each loss.
 
 ### Earlier release run of 5fca7d5
 
@@ -436,27 +437,27 @@ WAN-rate bars, so `make release` ended with errors.
 
 ## Targets
 
-Figures of release 1.3 (f69cbc0) unless a row says otherwise.
+Figures of release 1.3 (de1792f) unless a row says otherwise.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 97.7 to 99.8% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), except `mix64_500` STD at 96.9%, 100% there with the budgeted client, and 99.8 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 88.7 to 94.1% with a client that stops at once and 98.4 to 100% with the budgeted client; beside 2,000-byte ingress 64.7 to 88.5% with a client that stops at once and 73.8 to 94.5% with the budgeted client; burst and PAUSE mixes 79.8 to 97.4%; every bar 97% | long suite of the release | met in part (40 of 70 runs; every miss in the known issues) |
-| added latency, 1,518-byte frame, 16 us | egress at most 14.55 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); the lost pause is bounded by the rule, and `lost_pause` passes in CI (13.47 / 14.32 us); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work, and up to 17.43 us for a lone 1,518-byte frame that the guard holds (`guard_hold`) | long suite of the release; CI; `scripts/budget.py` | met for egress; ingress missed behind long frames and where the guard holds a frame (known issues) |
+| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.0 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.1 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 65.0 to 88.9% with a client that stops at once and 74.0 to 95.0% with the budgeted client; burst and PAUSE mixes 79.8 to 97.2%; every bar 97% | long suite of the release | met in part (43 of 70 runs; every miss in the known issues) |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.47 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); the lost pause is bounded by the rule, and `lost_pause` passes in CI (13.47 / 13.33 us); a lone 1,518-byte ingress frame behind a PAUSE request at most 14.37 / 14.49 us (`guard_hold`, 17.41 / 17.43 us under the former guard hold at f69cbc0); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; CI; `scripts/budget.py` | met for egress and for ingress without long frames ahead; ingress missed behind long frames (known issues) |
 | no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | STD on all four seeds (clk_core 98.4 to 102.2 MHz against 93.75, clk_tx 142.5 to 162.4 against 125); XPN had not finished routing on any seed when this was written; no hold violation reported on any finished seed | release place and route | STD met; XPN not shown in this run (seed 1 of 5993662, without the lost pause rule, met every clock) |
-| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.42 ns against 8 ns | `scripts/check_pnr.py` on every finished release run | met on 4 runs |
-| same pins and shell regions in both variants | not run in this release, because no XPN run had finished; on seed 1 of 5993662 112,268 checks passed, and on the runs of 5fca7d5 (seeds 2 to 4) 112,238 each with the check as it is now | `scripts/check_shell.py` per seed | not shown in this release |
-| bitstream packs | all 4 finished runs pack | release place and route | met on 4 runs |
+| every clock met, hold too, on the committed seed and one other | both variants on all four seeds: STD clk_core 100.3 to 104.6 MHz against 93.75 and clk_tx 151.0 to 155.0 against 125, XPN clk_core 103.6 to 106.8 MHz and clk_tx 149.9 to 154.4; no hold violation reported on any seed | release place and route | met |
+| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.43 ns against 8 ns | `scripts/check_pnr.py` on every release run | met on all 8 runs |
+| same pins and shell regions in both variants | 122,593 checks per seed, every shell cell's region and every I/O and clock site of both variants | `scripts/check_shell.py` per seed in the release | met on all 4 seeds |
+| bitstream packs | all 8 runs pack | release place and route | met |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
-| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.97 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the four STD release runs of f69cbc0, run by hand because no XPN run had finished (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
-| line coverage of the RTL by the testbench, 90% | 97.8% (3,618 of 3,700 lines) | short suite with coverage in the release | met |
+| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.93 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs of de1792f (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
+| line coverage of the RTL by the testbench, 90% | 97.8% (3,636 of 3,718 lines) | short suite with coverage in the release | met |
 | smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first); no host frame in it | `make tb-netlist` in the release | met |
 | four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
 | SA, PN and replay protocol | 19 model checks passed, planted faults caught, with the egress SA engine that takes a start per cycle | `make model` in the release | met |
 | key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel at the pins beside line-rate traffic, before any SA, after a core reset with egress blocked, around an SA changeover, across a lost WAN RX clock and each reset, with buffer full, bad FCS, too long, refused EtherType and length, tags in clear and SecTAG; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
 | S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
-| size, about 54,000 LUTs | STD 61,587 LUT4 (74%), 42,213 flip-flops, 132 EBR; XPN 65,221 LUT4 (78%), 46,530 flip-flops, 164 EBR after packing; the host frame path adds about 3,100 (STD) and 3,600 (XPN) LUT4 and the lost pause rule about 5,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
+| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each; the host frame path adds about 3,100 (STD) and 3,600 (XPN) logic cells and the lost pause rule about 2,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
 | CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
 
 ## Known issues

@@ -249,3 +249,25 @@ the tables. `make io-budget` passes (19 checks):
 | irq after its status | 5.7 | 6.4 |
 
 The shell's figures moved by routing alone, all far inside their margins.
+
+## Release runs of de1792f
+
+The release run of de1792f reached `make release-io` with all eight runs
+routed, so `scripts/io_budget.py extract --label de1792f`, `write` and
+`check` ran as part of the release, on both variants and four seeds each.
+The file of routed figures still holds the rows of f69cbc0 beside them.
+Every figure in the specification's tables now names a run of de1792f, and
+the check passes (19 checks):
+
+| Margin, ns | f69cbc0, STD seeds 1 to 4 | de1792f, both variants, seeds 1 to 4 |
+|---|---|---|
+| RGMII RX setup / hold | 0.580 / 0.580 | 0.580 / 0.580 |
+| SPI MOSI setup / hold | 4.723 / 0.916 | 4.723 / 0.916 |
+| SPI CS_N lead / lag | 53.729 / 16.823 | 53.630 / 16.773 |
+| SPI MISO | 4.972 | 4.934 |
+| MDIO out setup / hold | 88.1 / 190.9 | 87.6 / 189.5 |
+| MDIO in setup / hold | 71.5 / 28.8 | 70.2 / 28.8 |
+| irq after its status | 6.4 | 6.2 |
+
+The longest SCK to MISO path is now an XPN run (10.066 ns, seed 3), and
+the CS_N path moved by 0.1 ns, all far inside their margins.

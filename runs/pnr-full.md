@@ -594,7 +594,7 @@ of release 1.1. The shell check passes on all four seeds with 96,846 checks
 each (32,132 shell cells, 203 I/O and 12 clock sites). `runs/placement-std.png`
 and `runs/placement-xpn.png` are seed 1 of these runs.
 
-## Release runs of 5fca7d5 (Release 1.3)
+## First release runs of 5fca7d5
 
 `make -k -j12 release` on a clean clone of 5fca7d5 with an empty build
 folder and an empty HOME, beside the long suite, coverage, the netlist and
@@ -631,7 +631,7 @@ cell of a PAUSE controller that carries another name in the other netlist;
 the region counts and the I/O and clock sites agree. `runs/placement-std.png`
 is STD seed 1 and `runs/placement-xpn.png` XPN seed 2.
 
-## Release runs of f69cbc0 (Release 1.3)
+## Release runs of f69cbc0
 
 `make -k -j12 release` on a clean clone of f69cbc0 with an empty build
 folder and an empty HOME, beside the long suite, coverage, the netlist and
@@ -667,3 +667,53 @@ Info:    routing  3.94  4.41 Net client[1].pause.nonempty_in_LUT4_B_D[0] (106,4)
 
 The worst crossing is from `clk_core` into an RGMII RX clock domain, 7.42 ns
 against 8 ns, 17 endpoints per port.
+
+## Release runs of de1792f (Release 1.3)
+
+`make -k -j12 release` on a clean clone of de1792f with an empty build
+folder and an empty HOME, beside the long suite, coverage, the netlist and
+four-state runs and the Murphi models. Against the runs of f69cbc0 the PAUSE
+controllers take their constant products on multiplier blocks (28 in all),
+the guard of the lost pause rule requests a refresh instead of holding a
+frame to the client RX sample, and the core reset has a copy for the SA
+table, the statistics and the host.
+
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 100.5 | 151.0 | 144.9 | 100.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
+| STD 2 | 104.6 | 154.3 | 130.7 | 101.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.42 ns | packed |
+| STD 3 | 101.5 | 155.0 | 127.2 | 95.4 | no violations reported | 1268 passed, 0 failed, worst crossing 6.43 ns | packed |
+| STD 4 | 100.3 | 151.5 | 138.8 | 101.2 | no violations reported | 1268 passed, 0 failed, worst crossing 6.28 ns | packed |
+| XPN 1 | 106.8 | 154.4 | 140.2 | 99.6 | no violations reported | 1268 passed, 0 failed, worst crossing 6.46 ns | packed |
+| XPN 2 | 105.2 | 149.9 | 146.6 | 115.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.79 ns | packed |
+| XPN 3 | 103.6 | 150.5 | 146.7 | 118.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.43 ns | packed |
+| XPN 4 | 104.7 | 154.3 | 141.6 | 96.3 | no violations reported | 1268 passed, 0 failed, worst crossing 7.08 ns | packed |
+
+Every run meets every clock and reports no hold violation, bounds every
+crossing (1,268 checks, worst 7.43 ns against 8 ns, `clk_core` into an RGMII
+RX clock domain on XPN seed 3) and packs. The shell check passes on all four
+seeds (122,593 checks each). STD routed in 948 to 1,034 s and XPN in 3,527
+to 4,168 s. STD uses 58,479 logic cells (55,579 LUT4), 41,604 flip-flops
+and 132 EBR, XPN 62,152 (59,244 LUT4), 45,921 flip-flops and 164 EBR; both
+use 28 MULT18X18D. The pre-route repair moved 3 to 13 cells per run back
+into their region and left none outside.
+
+The worst clk_core path of STD is no longer in the PAUSE controllers. On
+seeds 1 and 4 it is the WAN RX clock monitor's `present` flag of channel 3
+into the SA table's egress channel check, across half the die:
+
+```
+Info:   clk-to-q  0.46  0.46 Source wan[3].monitor.present_TRELLIS_FF_Q.Q      (STD seed 1)
+Info:    routing  4.37  4.83 Net ch_up[3] (105,83) -> (51,51)
+Info:      setup  0.00  9.95 Source sa_table.tx.current_TRELLIS_FF_Q_1.DI
+Info: 1.93 ns logic, 8.02 ns routing
+```
+
+On XPN seed 3 it is the egress key expansion, and on XPN seed 1 a copy of
+`path_rst` placed at the WAN strip that drives the clock enable of a client
+port's PAUSE request crossing (9.36 ns, 8.48 ns of it routing). The reset
+copies have no region, and on XPN seed 1 the placer put all eleven copies of
+`path_rst` in columns 104 to 106, beside the synchronizer of the PLL lock
+that sets them, so the copies for the client ports drive their regions from
+the far side of the die. `runs/placement-std.png` and `runs/placement-xpn.png` are seed 1 of
+each variant.
