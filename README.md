@@ -45,7 +45,7 @@ testbench of both variants, synthesis, packing and floorplan of the whole
 design for both variants, and the planted-fault check. The targets share no
 files, so four of them run side by side. On a clean clone with an empty HOME
 CI passed in 6.4 minutes at d4b2444, beside two long-suite simulations,
-and in 8.0 minutes at 347818b, beside four full-size runs. Run
+in 8.0 minutes at 347818b, beside four full-size runs, and in 7.8 minutes at de1792f, beside four full-size runs. Run
 one after another at 94de030, beside two full-size runs and other
 simulations, the targets took 19.7 minutes, of which synthesis and packing
 took 7.0, the unit testbenches 4.5 and the short suite 3.9.
@@ -464,21 +464,21 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 
 | Item | State | Reason |
 |---|---|---|
-| clk_tx margin at full size | every finished release 1.3 run meets clk_tx (142.5 to 162.4 MHz STD) | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
-| egress latency after a lost pause, client that reacts as budgeted | fixed in release 1.3: every egress frame of every long case leaves within 14.55 us; `burst1518_react` reaches 14.02 us (STD) and 13.84 us (XPN), and the short case `lost_pause`, in which every channel loses its first pause, 13.47 and 14.32 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, sends the refresh at the sample ahead of any frame the guard holds, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`). It costs 5 to 13 points of WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN now fail their bars (93.0 to 94.5% and 96.0%) |
-| egress latency behind a host frame, client that reacts as budgeted | fixed in release 1.3: `host_rate_react` reaches 14.55 us (STD) and 14.52 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
-| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 88.7 to 89.7%, `mix64_1518_nosci` 93.6 to 94.1%, `mix64_2000` 64.7 to 71.8%, `mix64_2000_nosci` 87.0 to 88.5%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 91.1 to 93.0%, `burst1518` 86.4 to 87.0%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried before the lost pause rule (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points (`runs/pause-law.md`, Release run of f69cbc0) |
-| WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 73.8 to 82.3%, `mix64_2000_nosci_react` 93.0 to 94.5%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 96.0 to 97.4% (XPN fails, STD passes), `burst1518_react` 84.5 to 89.3%, against a bar of 97%; beside 1,518-byte ingress the budgeted client passes (98.4 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause; the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left (`runs/pause-law.md`) |
+| clk_tx margin at full size | every release 1.3 run meets clk_tx (151.0 to 155.0 MHz STD, 149.9 to 154.4 MHz XPN) | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
+| egress latency after a lost pause, client that reacts as budgeted | fixed in release 1.3: every egress frame of every long case leaves within 14.47 us; `burst1518_react` reaches 13.98 us (STD) and 14.07 us (XPN), and the short case `lost_pause`, in which every channel loses its first pause, 13.47 and 13.33 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`). It costs 5 to 13 points of WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN now fail their bars (93.5 to 95.0% and 96.6 to 96.7%) |
+| egress latency behind a host frame, client that reacts as budgeted | fixed in release 1.3: `host_rate_react` reaches 14.44 us (STD) and 14.43 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
+| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.1 to 90.7%, `mix64_1518_nosci` 94.5 to 94.8%, `mix64_2000` 65.0 to 72.0%, `mix64_2000_nosci` 87.8 to 88.9%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 93.5 to 94.7%, `burst1518` 86.4 to 87.1%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried before the lost pause rule (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points (`runs/pause-law.md`) |
+| WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 74.0 to 83.0%, `mix64_2000_nosci_react` 93.5 to 95.0%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 96.6 to 97.2% (XPN fails, STD passes), `burst1518_react` 84.5 to 89.3%, against a bar of 97%; beside 1,518-byte ingress the budgeted client passes (99.1 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause; the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left (`runs/pause-law.md`) |
 | WAN rate above the law simulation | fixed in release 1.3: `pausemix` STD runs 84.1 to 87.1% in the release run with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
-| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 228, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
+| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 231, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
 | ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
-| guard hold of a lone 1,518-byte ingress frame | a request that fires with 128 or fewer WAN bytes of the frame still to come, or after its last byte but before its release, lets the guard hold it until the client RX sample, 493 byte times after the PAUSE frame; in the release run its ingress latency reaches 17.41 us (STD) and 17.43 us (XPN), against 16 us (design review row G1) | long case `guard_hold` fails; the rule change (never hold a frame that would start before the sample, and take a frame still arriving into the cover) is not made (`runs/lost-pause.md`) |
-| pause ending below `R` | a pause can end up to 63 byte times below `R`, because the backlog term of the quanta is rounded up, and `R` now equals the XPN start bound of 252 byte times, so the WAN can idle briefly after each pause; in the release run `mix64_500` STD falls to 96.9% and fails its bar of 97% (98.0% in the run of 5fca7d5), and `rate64` XPN runs 97.8 to 98.1% (99.8 to 100% there) | design review row G3, worked by arithmetic; the release runs were not traced to it, and the lane count's higher `B` may share the loss; a floor of that term, or `R` of 315, was not made |
-| second release during a guard hold | if a second ingress frame is released while the guard holds one, the held frame counts as ahead of the refresh again | cannot happen beside 2,000-byte ingress; no case runs shorter ingress frames against the guard (`runs/pause-law.md`) |
+| guard hold of a lone 1,518-byte ingress frame | fixed in release 1.3: a frame that the guard would hold until the client RX sample now brings a refresh at once, which goes ahead of it; `guard_hold` passes at 14.37 us (STD) and 14.49 us (XPN), where the hold gave 17.41 and 17.43 us at f69cbc0 | design review row G1; the law simulation compared the hold, a larger cover and the refresh over the lone and long mixes with both clients (`runs/pause-law.md`). Its extra PAUSE frames count in the lag, and the extension that follows can reach 111 quanta beside 64, 64, 64 and 2,000-byte ingress with the client that sizes its frame to the pause (35 under the hold), within `Qmax` of 145 |
+| pause ending below `R` | fixed in release 1.3: the backlog term of the quanta is rounded down, so a pause ends at `R` or above (`Qmin` 22); `mix64_500` STD passes at 98.0% (96.9% at f69cbc0) | design review row G3; the floor gives the same quanta as `R` of 315 in every simulated mix, and no simulated mix lost rate (`runs/pause-law.md`) |
+| second release during a guard hold | written against the former hold to the client RX sample, where a second ingress frame released during the hold made the held frame count as ahead of the refresh again; with the refresh the hold lasts 6 core cycles and then the request's own hold, and this was not worked through again | no case runs shorter ingress frames against the guard (`runs/pause-law.md`) |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
-| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 LUT4 (STD) to the shell and the lost pause rule takes each PAUSE controller from about 1,100 to about 2,500 LUT4 (869 LUT4 and 647 CCU2C out of context, 765 and 375 since the constant products took multiplier blocks), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 61,587 LUT4 at release 1.3 |
+| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 logic cells (STD) to the shell, and the lost pause rule takes each PAUSE controller to 772 LUT4, 374 CCU2C, 1,103 FF and 7 MULT18X18D out of context (about 1,100 logic cells before the rule), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 58,479 logic cells at release 1.3 |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
 | client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
 | egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; in release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
@@ -490,11 +490,13 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | the case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns |
 | testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
-| cells outside their region in lanes and centre | 4 to 16 cells per release run before the pre-route repair, which moves them; on STD seed 2 three flip-flops of the SA table stay outside the centre region (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| shell check | fixed in release 1.3: it failed on seeds 2 to 4 of the run of 5fca7d5 with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames`; a cell found in one image only is now matched by count within its module instance, type and region, and `host_frames` is compared; those runs then pass (112,238 checks each) | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
+| cells outside their region in lanes and centre | 3 to 13 cells per release run before the pre-route repair, which moves them, and none left outside in the release runs of de1792f; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
+| shell check | fixed in release 1.3 and passing on all four seeds of de1792f (122,593 checks each); it had failed on seeds 2 to 4 of the run of 5fca7d5 with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames` | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
 | host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
 | planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| routing time | router1 spent most of its time on arcs of `path_rst`, one flop that drove 4,782 sinks across the die; with one register for each region, seed 1 of 5993662 routed in 1,048 s (STD, 3,976 s before) and 3,477 s (XPN, stopped after 4,577 s before); STD routed in 1,595 to 2,380 s per seed in the release run, and no XPN seed had finished after about 2,900 s of routing when this was written, with the larger PAUSE controllers | the remaining congestion where the egress lane meets the WAN strip was not traced (`runs/route-time.md`) |
+| routing time | XPN routed in 3,527 to 4,168 s in the release run of de1792f, against 3,477 s for seed 1 of 5993662 before the lost pause rule; seed 1 of 683559b took 6,839 s and missed clk_core at 92.83 MHz on a GHASH path through the WAN corner | the PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest; PAUSE regions of columns 2 to 26, 30 and 34 and controllers without multiplier blocks did not restore the former course (`runs/route-time.md`) |
 | head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
-| CI time | CI passed in 6.4 minutes at d4b2444 and 8.0 minutes at 347818b on a clean clone with an empty HOME, four targets side by side, beside other runs; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |
+| CI time | CI passed in 7.8 minutes at de1792f on a clean clone with an empty HOME, four targets side by side, beside four full-size runs; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |
+| reset copies without a region | the copies of `path_rst` and of the core reset have no placement region; on XPN seed 1 of de1792f all eleven `path_rst` copies lie in columns 104 to 106, beside the lock synchronizer that sets them, and the copy for client port 3 is the worst clk_core path of that run (9.36 ns, 8.48 ns of routing) | every release run meets clk_core; a region per copy, next to the unit it resets, is the fix and was not made (`runs/pnr-full.md`) |
+| lone 1,518-byte ingress without SCI, sized client | in the law simulation, before the backlog term was rounded down, both the former hold and the refresh let a 64-byte egress frame reach 16.45 us beside lone 1,518-byte ingress frames from a peer with SCI and egress without SCI, with the client that sizes its frame to the pause; with the rounding down it no longer appears | the cause was not traced, so the rounding may only hide it; no case at the pins runs this mix (`runs/pause-law.md`) |

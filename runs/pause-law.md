@@ -2202,3 +2202,63 @@ before the client TX FIFO can show the frame.
 Not run on 3c20e16: the law simulation's comparison (the law is unchanged,
 only the RTL's timing moved by a cycle), the rest of the long suite, the
 full-size place and route and the netlist simulation.
+
+## Release run of de1792f
+
+The long suite of the release run of de1792f holds the guard's refresh and
+the backlog term of the quanta rounded down, beside everything that
+f69cbc0 had. Every egress frame of every long case left within 14.47 us
+(`mix64_300_react` STD), no frame was dropped in any case whose WAN frames
+have 65 bytes or more, and `guard_hold` passes (14.37 and 14.49 us). WAN TX
+busy over the four WAN ports while every input is loaded:
+
+| Case | Release 1.2, STD / XPN | f69cbc0, STD / XPN | de1792f, STD / XPN |
+|---|---|---|---|
+| `rate64` | 100.0 / 99.5 to 99.8 | 98.8 to 99.4 / 97.8 to 98.1 | 99.9 / 99.8 to 99.9 |
+| `rate1518` | 100.0 / 99.9 to 100.0 | 99.8 to 99.9 / 99.8 | 99.9 / 99.9 |
+| `rate2000` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `pausemix` | 87.6 to 95.3 / 83.5 to 89.9 | 84.1 to 87.1 / 81.1 to 86.2 | 84.1 to 87.1 / 81.1 to 86.2 |
+| `pausemix_nosci` | 94.3 to 95.2 / 91.6 to 94.8 | 93.0 / 91.1 to 92.7 | 94.0 to 94.7 / 93.5 to 94.1 |
+| `mix64_300` | 99.3 to 99.9 / 99.2 to 99.5 | 97.7 to 98.8 / 97.7 to 97.9 | 98.9 to 99.0 / 99.1 to 99.2 |
+| `mix64_1518` | 90.4 to 90.9 / 89.5 to 89.9 | 89.1 to 89.7 / 88.7 to 88.9 | 90.3 to 90.7 / 90.1 to 90.4 |
+| `mix64_2000` | 73.9 to 76.8 / 76.1 to 79.6 | 65.0 to 69.9 / 64.7 to 71.8 | 65.0 to 69.9 / 65.4 to 72.0 |
+| `rate64_nosci` | 99.7 to 100.0 / 99.8 to 100.0 | 99.4 to 99.8 / 98.5 to 99.2 | 100.0 / 99.9 to 100.0 |
+| `mix64_2000_nosci` | 92.3 to 92.6 / 91.9 to 92.2 | 87.2 to 88.5 / 87.0 to 88.3 | 87.9 to 88.9 / 87.8 to 87.9 |
+| `burst1518` | 93.2 to 93.3 / 92.9 to 93.3 | 86.4 to 87.0 / 86.4 to 87.0 | 86.4 to 87.1 / 86.4 to 87.1 |
+| `rate64_stag` | 100.0 / 100.0 | 98.5 to 99.1 / 99.0 to 99.3 | 99.9 to 100.0 / 99.8 to 100.0 |
+| `pausemix_stag` | 95.1 to 95.5 / 84.2 to 91.0 | 85.1 to 87.1 / 79.9 to 87.1 | 85.1 to 87.1 / 79.9 to 87.1 |
+| `mix64_500` | 97.8 to 98.0 / 97.8 to 99.0 | 96.9 / 98.1 | 98.0 / 98.8 to 99.1 |
+| `mix64_1518_nosci` | 94.2 to 95.3 / 94.1 to 95.3 | 93.8 to 94.1 / 93.6 to 94.0 | 94.6 to 94.8 / 94.5 to 94.8 |
+| `wan64` | 25.5 to 34.9 / 25.0 to 34.6 | 24.7 to 34.6 / 23.9 to 33.8 | 24.7 to 34.6 / 23.9 to 33.8 |
+| `client_pause` | 44.3 to 48.3 / 44.1 to 44.2 | 43.8 to 43.9 / 42.1 to 42.4 | 44.0 to 44.1 / 42.3 to 42.4 |
+| `host_rate` | not run | 97.9 to 98.5 / 97.8 to 98.0 | 99.0 to 99.3 / 99.1 to 99.2 |
+| `rate64_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `mix64_300_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `mix64_500_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `mix64_1518_react` | 99.2 to 99.7 / 99.2 to 99.7 | 99.0 to 99.3 / 98.4 | 99.3 to 99.6 / 99.1 to 99.6 |
+| `mix64_2000_react` | 86.8 to 90.5 / 85.8 to 90.1 | 73.8 to 77.9 / 76.0 to 82.3 | 74.0 to 78.6 / 76.7 to 83.0 |
+| `rate64_nosci_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `mix64_1518_nosci_react` | 100.0 / 99.8 to 100.0 | 99.4 to 100.0 / 99.9 to 100.0 | 99.9 to 100.0 / 99.9 to 100.0 |
+| `mix64_2000_nosci_react` | 99.1 to 99.6 / 98.4 to 98.7 | 93.3 to 94.5 / 93.0 to 94.3 | 93.5 to 95.0 / 93.5 to 94.5 |
+| `pausemix_react` | 80.8 to 91.4 / 82.7 to 90.4 | 81.1 to 89.1 / 81.0 to 89.1 | 81.1 to 89.1 / 81.0 to 89.1 |
+| `pausemix_nosci_react` | 96.2 to 99.8 / 95.6 to 99.6 | 97.2 to 97.4 / 96.0 | 97.2 / 96.6 to 96.7 |
+| `burst1518_react` | 85.2 to 91.5 / 81.8 to 87.3 | 84.5 to 89.3 / 84.5 to 89.3 | 84.5 to 89.3 / 84.5 to 89.3 |
+| `rate64_stag_react` | 100.0 / 100.0 | 100.0 / 100.0 | 100.0 / 100.0 |
+| `pausemix_stag_react` | 88.8 to 93.4 / 86.3 to 91.4 | 84.0 to 89.2 / 79.8 to 89.1 | 84.0 to 89.2 / 79.8 to 89.1 |
+| `host_rate_react` | not run | 100.0 / 100.0 | 100.0 / 100.0 |
+| `wan64_react` | 30.3 to 38.9 / 29.9 to 38.5 | 29.6 to 38.6 / 28.8 to 37.8 | 29.6 to 38.6 / 28.8 to 37.8 |
+| `guard_hold` | not run | 89.8 to 90.8 / 90.5 to 99.6 | 90.0 to 91.0 / 89.9 to 90.3 |
+
+The rounding down took back what the column of f69cbc0 lost to `R`, as the
+arithmetic of row G3 predicted: `rate64`, `mix64_300`, `rate64_stag` and
+`mix64_1518_react` XPN gain up to 2 points and `mix64_500` STD passes
+again at 98.0%. `mix64_1518`, `mix64_1518_nosci`, `pausemix_nosci` and
+`host_rate` gain about one point. The losses to the lost pause rule
+beside 2,000-byte ingress stay (`mix64_2000` 65.0 to 72.0%,
+`mix64_2000_react` 74.0 to 83.0%), and `pausemix_nosci_react` XPN still
+fails at 96.6 to 96.7%. Where the guard's refresh acts, in `guard_hold`,
+the WAN rate of STD moves by 0.2 points and that of XPN falls from 90.5
+to 99.6% to 89.9 to 90.3%; that case has no rate bar. The other changes of
+this run (the controller's arithmetic on multiplier blocks, cycle for cycle
+the same, and the fixed capture of the previous frame) were not separated
+from these two.
