@@ -510,7 +510,8 @@ A row marked planned has no test yet.
        the old RTL fails); law simulation of lone 1,518-byte ingress frames
        on 7c4e5b7, up to 17.36 us under the hold and 14.38 us at most with
        the refresh; the check of such frames in ``scripts/budget.py``
-       (14.36 us on 886f27d, 17.21 us with the hold)
+       (14.36 us on 886f27d, 17.21 us with the hold); the same
+       ``guard_hold`` figures in the release run of de1792f
    * - G2
      - As G1, after the client has sent a PAUSE frame of its own. The
        guard keeps the held frame's words unread for 302 core cycles, so at
@@ -538,7 +539,9 @@ A row marked planned has no test yet.
        egress with SCI beside 500-byte ingress and a client that stops at
        once 96.3 to 98.6%, beside 1,518-byte ingress with the budgeted
        client 97.4 to 99.3%; ``mix64_1518_react`` 99.0 to 99.3% STD and
-       98.4% XPN before, 99.3 to 99.6% and 99.1 to 99.6% on 3c20e16
+       98.4% XPN before, 99.3 to 99.6% and 99.1 to 99.6% on 3c20e16;
+       ``mix64_500`` STD 98.0% in the release run of de1792f (96.9% at
+       f69cbc0)
    * - G4
      - With SCI and a reach of -74, the slack is 156.2 byte times, but the
        window of 336 byte times holds four periods of 84, so the client can

@@ -206,6 +206,17 @@ WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and
 PAUSE law record gives every mix against release 1.2 with the cause of
 each loss.
 
+### Earlier release run of f69cbc0
+
+A release run of f69cbc0, with the lost pause rule's larger PAUSE
+controllers and the guard's hold to the client RX sample, met every clock
+on all four STD seeds (clk_core 98.4 to 102.2 MHz) and bounded every
+crossing, but no XPN seed had finished routing after about 7,000 s (28,000
+to 33,000 arcs left), so it was stopped without the XPN figures, the shell
+check or the release's I/O budget step. Its long suite passed 40 of 70 runs,
+and `guard_hold` failed at 17.41 and 17.43 us (`runs/pnr-full.md`,
+`runs/route-time.md`).
+
 ### Earlier release run of 5fca7d5
 
 A first release run of 5fca7d5, without the lost pause rule, the reset

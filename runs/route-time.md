@@ -173,3 +173,13 @@ Regions in the lower rows only (columns 2 to 42, from row 40 or 48) were
 refused by the floorplan's capacity check, because only row 58 lies in
 them, with 18 multiplier blocks for 28. No region restored the course of 5993662, so the release run
 of de1792f keeps columns 2 to 42.
+
+### Release run of de1792f
+
+The release run of de1792f, with the same region, routed all four XPN
+seeds: 4,168, 4,025, 3,527 and 4,009 s for seeds 1 to 4, each with every
+clock met (clk_core 103.6 to 106.8 MHz). After 1,200 s of routing seed 3
+had 78,029 arcs left and seed 2 95,391, so the seed moves the course about
+as much as the regions above did, and the slow run of 683559b was partly
+its placement. XPN still routes slower than before the lost pause rule, and
+its congestion was not mapped again.
