@@ -508,6 +508,6 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
 | routing time | XPN routed in 3,527 to 4,168 s in the release run of de1792f, against 3,477 s for seed 1 of 5993662 before the lost pause rule; seed 1 of 683559b took 6,839 s and missed clk_core at 92.83 MHz on a GHASH path through the WAN corner | the PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest; PAUSE regions of columns 2 to 26, 30 and 34 and controllers without multiplier blocks did not restore the former course (`runs/route-time.md`) |
 | head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
-| CI time | CI passed in 7.8 minutes at de1792f on a clean clone with an empty HOME, four targets side by side, beside four full-size runs; never timed on an idle machine since the host frame path | the machine is shared with full-size runs in every session |
+| CI time | CI passed in 7.8 minutes at de1792f on a clean clone with an empty HOME, four targets side by side, beside four full-size runs; never timed on an idle machine since the host frame path | the machine was shared with full-size runs each time CI was timed |
 | reset copies without a region | the copies of `path_rst` and of the core reset have no placement region; on XPN seed 1 of de1792f all eleven `path_rst` copies lie in columns 104 to 106, beside the lock synchronizer that sets them, and the copy for client port 3 is the worst clk_core path of that run (9.36 ns, 8.48 ns of routing) | every release run meets clk_core; a region per copy, next to the unit it resets, is the fix and was not made (`runs/pnr-full.md`) |
 | lone 1,518-byte ingress without SCI, sized client | in the law simulation, before the backlog term was rounded down, both the former hold and the refresh let a 64-byte egress frame reach 16.45 us beside lone 1,518-byte ingress frames from a peer with SCI and egress without SCI, with the client that sizes its frame to the pause; with the rounding down it no longer appears | the cause was not traced, so the rounding may only hide it; no case at the pins runs this mix (`runs/pause-law.md`) |
