@@ -157,6 +157,17 @@ UNITS = [
     ("kd_host, MDIO, clocks, resets, monitors", (1600, 1600), (0, 0), "top"),
 ]
 
+# Units as built that the estimate does not name, per instance and the same in
+# both variants: (count, LUT4, CCU2C, FF, DPR16X4, EBR, MULT18X18D, run).
+# kd_host_tx is flattened into the WAN kd_port, so it is synthesized alone, and
+# its row holds the host TX buffer RAM that the WAN kd_port gained beside it.
+HOST_PATH = [
+    ("host frame registers (kd_host_frames)", 1, 614, 77, 551, 32, 0, 0, "de1792f synthesis"),
+    ("host RX buffer and tap (kd_host_rx)", 4, 106, 23, 124, 5, 1, 0, "de1792f synthesis"),
+    ("host TX reader (kd_host_tx) and buffer", 4, 142, 19, 128, 0, 1, 0, "de1792f, alone"),
+]
+PAUSE_AS_BUILT = ("PAUSE controller as built (kd_pause_ctrl)", 4, 774, 374, 1103, 0, 0, 7, "de1792f synthesis")
+
 class Budget:
     def __init__(self, values):
         self.v = values
@@ -1449,6 +1460,21 @@ class Budget:
             self.check("%s LUT4 within the device" % label, totals[0][variant] <= DEVICE_LUTS, "%d" % totals[0][variant])
             self.check("%s EBR within the device" % label, totals[1][variant] <= DEVICE_EBRS, "%d" % totals[1][variant])
         self.table("units", ["Unit", "LUT4 STD", "LUT4 XPN", "EBR STD", "EBR XPN", "Region"], rows)
+
+        # Measured units, LUT4 equivalents counting a CCU2C as two LUT4
+        rows = []
+        totals = [0] * 7
+        for name, count, luts, carries, flops, rams, ebrs, multipliers, run in HOST_PATH + [PAUSE_AS_BUILT]:
+            each = [luts, carries, flops, rams, ebrs, multipliers, luts + 2 * carries]
+            rows.append([name, count] + each + [run])
+            if name == PAUSE_AS_BUILT[0]:
+                rows.append(["PAUSE controllers, every instance", ""] + [count * value for value in each] + [""])
+                continue
+            totals = [total + count * value for total, value in zip(totals, each)]
+            if name == HOST_PATH[-1][0]:
+                rows.append(["host frame path, every instance", ""] + totals + [""])
+        self.table("units", ["Unit", "Count", "LUT4", "CCU2C", "FF", "DPR16X4", "EBR", "MULT18X18D",
+                             "LUT4 eq.", "Run"], rows)
 
         self.check("primary clocks", 11 <= PRIMARY_CLOCKS, "11 of %d" % PRIMARY_CLOCKS)
 
