@@ -2045,14 +2045,14 @@ cycles that the interface document gives.
 =============================== ====== ====== ======================
 Figure, ns                      Min    Max    Source
 =============================== ====== ====== ======================
-core clock to MDC pin           4.511  8.383  routed, de1792f/xpn-s4
+core clock to MDC pin           4.514  8.383  routed, de1792f/xpn-s4
 core clock to MDIO pin          5.171  9.559  routed, de1792f/xpn-s1
-MDIO sample ahead of MDC rising 28.817 35.105 routed, de1792f/xpn-s2
+MDIO sample ahead of MDC rising 28.820 35.105 routed, de1792f/xpn-s2
 MDIO out setup margin           87.6          PHY 10 ns, rise 100 ns
 MDIO out hold margin            189.5         PHY 10 ns
 MDIO in setup margin            70.2          PHY valid 300 ns
 MDIO in hold margin             28.8          PHY hold 0 ns
-register to PHY reset pin              11.422 routed, f69cbc0/std-s1
+register to PHY reset pin              11.122 routed, de1792f/xpn-s1
 irq flip-flop to pin                   4.478  routed, de1792f/std-s4
 =============================== ====== ====== ======================
 
@@ -2063,12 +2063,14 @@ Checking the budgets
 
 ``scripts/io_budget.py extract`` loads the ``routed.json`` of each routed run
 into nextpnr, writes its SDF and keeps the I/O figures in
-``runs/io-figures.tsv``. ``scripts/io_budget.py check`` recomputes the tables
-above from that file, the Trellis database and its inputs, and runs in
-``make ci``. It fails on a missing figure, a margin below its limit (0.3 ns on
-the receive side, zero elsewhere), an RX input without the tap count of
-``SCLK_CENTERED``, an RX clock off the primary network, MOSI reaching a fabric
-register, or a table that differs from this note.
+``runs/io-figures.tsv``, which it rewrites whole with the runs it is given.
+``scripts/io_budget.py check`` recomputes the tables above from that file,
+the Trellis database and its inputs, and runs in ``make ci``. It fails on
+figures of more than one label, a listed run without its figures, runs that
+are not both variants of the same seeds, a missing figure, a margin below its
+limit (0.3 ns on the receive side, zero elsewhere), an RX input without the
+tap count of ``SCLK_CENTERED``, an RX clock off the primary network, MOSI
+reaching a fabric register, or a table that differs from this note.
 
 Resets
 ------

@@ -271,3 +271,44 @@ the check passes (19 checks):
 
 The longest SCK to MISO path is now an XPN run (10.066 ns, seed 3), and
 the CS_N path moved by 0.1 ns, all far inside their margins.
+
+## One release per figures file
+
+`scripts/io_budget.py extract` kept the rows of earlier labels and replaced
+only the runs it was given, so after the release of de1792f the file still
+held the four STD runs of f69cbc0. `check` took the worst figure over every
+row, and one row of the specification's tables came from f69cbc0, not from
+de1792f as the section above says: the register to PHY reset pin, 11.422 ns
+on f69cbc0 STD seed 1.
+
+`extract` now rewrites the file whole with the runs it is given and lists
+them in a `# runs` line. `check` (and `write` and `print`, which read the
+file the same way) fails on figures of more than one label, on a listed run
+without figures or figures of a run not listed, and on runs that are not
+both variants of the same seeds. We ran `extract --label de1792f` again on
+the eight routed runs of the release run of de1792f, then `write` and
+`check`. The 560 rows of de1792f came out the same to the digit, the 280
+rows of f69cbc0 are gone, and three figures of the MDIO table moved:
+
+| Figure, ns | de1792f and f69cbc0 rows | de1792f rows only |
+|---|---|---|
+| core clock to MDC pin, min | 4.511 | 4.514 |
+| MDIO sample ahead of MDC rising, min | 28.817 | 28.820 |
+| register to PHY reset pin, max | 11.422 (f69cbc0/std-s1) | 11.122 (de1792f/xpn-s1) |
+| PHY reset margin | 9.9 | 10.2 |
+
+Every other margin is unchanged, and `check` passes (19 checks). The old
+file and a copy of it with both labels listed fail as intended:
+
+```
+FAIL figures: figures file build/io-figures.before.tsv does not list the runs that extract was given
+FAIL figures: figures of more than one label: de1792f, f69cbc0
+```
+
+`tests/test_io_budget.py` (7 tests, not marked `top`) runs `check` on the
+committed file and on copies with a second label, a listed run without its
+rows, a missing figure, one variant only and no list of runs. Against the
+`scripts/io_budget.py` of de1792f the five that expect a failure fail, since
+that `check` passed them all. Not run: `extract` on a mixed set of folders
+(it takes each routed run through nextpnr, about a minute a run), and the
+release target as a whole.
