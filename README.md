@@ -7,9 +7,12 @@ a WAN RGMII port on the right edge. Egress inserts a SecTAG, keeps an
 802.1Q C-tag in clear, and on a channel with `CH_CONTROL[5]` set also an
 S-tag (TPID 0x88A8) ahead of it, authenticates 0, 30 or 50 bytes and
 encrypts the rest with GCM. Ingress checks the PN, the replay window and the
-ICV and drops every frame that fails. A host frame path per channel carries
-the EAPOL frames of MACsec Key Agreement in clear between the host and the
-WAN peer, so the host can agree and renew SAs with the far end.
+ICV and drops every frame that fails. Where the SecTAG and ICV make egress
+longer than the WAN can carry, the framer pauses the client instead of
+dropping frames. A
+host frame path per channel carries the EAPOL frames of MACsec Key Agreement
+in clear between the host and the WAN peer, so the host can agree and renew
+SAs with the far end.
 
 Two variants come from one RTL tree and one shell with the same pins and
 placement regions:
@@ -30,6 +33,7 @@ placement regions:
 | `doc/floorplan.rst` | placement regions and their fill in both variants |
 | `doc/protocol.rst` | SA, PN and replay rules checked by the Murphi models |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them, and the reset cases |
+| `doc/releases.rst` | release notes: every release with its commit, what it added, its place and route table, its long suite, the known issues it fixed and its stopped runs |
 | `runs/` | records of the runs that decided something, failed ones included |
 
 ## Test command
@@ -44,11 +48,13 @@ checks of the specification, the unit testbenches, the short top-level
 testbench of both variants, synthesis, packing and floorplan of the whole
 design for both variants, and the planted-fault check. The targets share no
 files, so four of them run side by side. On a clean clone with an empty HOME
-CI passed in 6.4 minutes at d4b2444, beside two long-suite simulations,
-in 8.0 minutes at 347818b, beside four full-size runs, and in 7.8 minutes at de1792f, beside four full-size runs. Run
-one after another at 94de030, beside two full-size runs and other
-simulations, the targets took 19.7 minutes, of which synthesis and packing
-took 7.0, the unit testbenches 4.5 and the short suite 3.9.
+CI passed in 6.4 minutes at d4b2444 beside two long-suite simulations, in
+8.0 minutes at 347818b and in 7.8 minutes at de1792f, each beside four
+full-size runs. Run one after another at 94de030, beside two full-size runs
+and other simulations, the targets took 19.7 minutes, of which synthesis and
+packing took 7.0, the unit testbenches 4.5 and the short suite 3.9. CI was
+never timed on an idle machine after the host frame path was added, because
+the machine was shared with full-size runs each time.
 
 Outside CI:
 
@@ -61,58 +67,30 @@ Outside CI:
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed. Every stage is redone when the content of its inputs changes.
 
-## Release 1.3
+## Releases
 
-Release 1.3 is commit de1792f. Since release 1.2 it adds a frame path for
-MACsec Key Agreement between the host and each WAN port (specification, Key
-agreement frames; interface document, Host frames and Key agreement
-sequences): EAPOL frames that the host writes over SPI leave the WAN in
-clear between egress frames, after every egress frame that began before
-them, and EAPOL frames from the WAN go to a host RX buffer per channel
-instead of counting as InPktsNoTag. A fresh design review of that path found
-rows H1 to H10, and its long case found H11, all fixed.
+| Release | Commit | Release run | Summary |
+|---|---|---|---|
+| 1.3 | de1792f | 2026-12-27 | key agreement frames between the host and the WAN, the lost pause rule of the PAUSE law, PAUSE controllers on multiplier blocks; every clock met on all eight runs |
+| 1.2 | d0d17f4 | 2026-12-26 | earlier WAN TX start, TX FIFOs read through the EBR output register, one long-suite bar per mix and a budgeted-client twin per PAUSE mix; every clock met on all eight runs |
+| 1.1 | 4e8bff1 | 2026-12-26 | S-tag in clear in both variants; clk_tx missed on STD seed 4 and XPN seed 3 |
+| 1.0 | 7a97289 | 2026-12-26 | first closed image of both variants; clk_tx missed on XPN seed 2 |
 
-The PAUSE law gains the lost pause rule (specification, PAUSE, Law and
-Derivation): the client RX is sampled after each reaction, a pause that a
-frame still arriving shows lost earns no credit, and the quanta bring the
-refresh to the client before the pause runs out or fit the lost pause's
-growth in the slack. A frame released behind a PAUSE frame that would end
-too late for the refresh brings a refresh at once, which goes ahead of it,
-instead of being held until the client RX sample. The short case
-`lost_pause`, written from the specification, failed on the law of release
-1.2 (16.90 and 17.15 us) and passes in CI (13.47 and 13.33 us). The lane
-count of `B` is signed, so `B` no longer reads up to 72 byte times low, and
-the resume level `R` follows the egress start bound down to 252 byte times,
-with the backlog term of the quanta rounded down so that a pause never ends
-below `R` (`Qmin` is 22). A fresh review of the rule found rows G1 to G4,
-all fixed. Under the former hold the long case `guard_hold` reached 17.41 us
-(STD) and 17.43 us (XPN) for a 1,518-byte ingress frame, and it now passes
-at 14.37 and 14.49 us (`runs/pause-law.md`, `runs/lost-pause.md`).
+The release notes (`doc/releases.rst`) give every release in full, with the
+release runs that were stopped before it. The date is that of the release
+run's log.
 
-The PAUSE controllers take their constant products on multiplier blocks,
-7 per controller, which brings each one out of context from 869 LUT4, 647
-CCU2C and 1,256 FF to 772 LUT4, 374 CCU2C and 1,103 FF (129.6 to 139.6 MHz
-at 125). The cover's "longer of the last two released frames" read only the
-last one, because the earlier frame was captured a cycle after it had been
-overwritten, and that is fixed. The SA table takes one egress frame start
-per core cycle, which takes 0.23 to 0.32 us off the worst egress start
-(`runs/egress-start.md`). The client TX FIFO reads its commit RAM from
-registers, so the client port meets 166 MHz on `clk_tx` out of context on
-seeds 1 to 3 (`runs/ooc-port.md`). The data path reset is one register per
-region instead of one flop with 4,782 sinks, and the core reset has copies
-for the SA table, the statistics and the host (`runs/route-time.md`). The
-PAUSE controllers have a region from column 2 to 42 that spans the client
-strip. The shell check pairs the cells that Yosys names otherwise in the two
-netlists by module instance, type and region. Every check of the long suite
-is shown to fail on a damaged input by committed tests
-(`runs/tb-long-bars.md`), six planted faults on the new RTL join CI
-(`runs/probe.md`), and the top-level runner refuses a case name that its
-suite lacks.
+## Current release
+
+The current release is 1.3, commit de1792f. It adds the host frame path for
+key agreement (specification, Key agreement frames) and the lost pause rule
+of the PAUSE law (specification, PAUSE), and the release notes list the rest.
 
 `make -k -j12 release` ran on a clean clone of de1792f with an empty build
 folder and an empty HOME. It ended with errors only from the long suite's
-WAN-rate bars. Later commits change only documents, run records and the
-figures that the release rewrites.
+WAN-rate bars. Later commits change no RTL, constraints or flow settings,
+only documents, run records, the figures that the release rewrites, and the
+budget scripts with their tests.
 
 | Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
 |---|---|---|---|---|---|---|---|
@@ -125,326 +103,35 @@ figures that the release rewrites.
 | XPN 3 | 103.6 | 150.5 | 146.7 | 118.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.43 ns | packed |
 | XPN 4 | 104.7 | 154.3 | 141.6 | 96.3 | no violations reported | 1268 passed, 0 failed, worst crossing 7.08 ns | packed |
 
-Both variants meet every clock, hold included, on all four seeds: STD with
-clk_core 100.3 to 104.6 MHz and clk_tx 151.0 to 155.0 MHz, XPN with clk_core
-103.6 to 106.8 MHz and clk_tx 149.9 to 154.4 MHz. Every run bounds every
-crossing (1,268 checks, worst 7.43 ns against 8 ns, from `clk_core` into an
-RGMII RX clock domain), reports no hold violation and packs. The shell
-check passes on every seed (122,593 checks each). STD routed in 948 to
-1,034 s and XPN in 3,527 to 4,168 s. STD uses 58,479 logic cells (55,579
-LUT4, 66%), 41,604 flip-flops and 132 EBR, XPN 62,152 logic cells (59,244
-LUT4, 71%), 45,921 flip-flops and 164 EBR, and both use 28 MULT18X18D.
-The I/O budgets (19 checks) and the floorplan table were rewritten from
-these runs by the release. Coverage is 97.8% (3,636 of 3,718 lines), the
-four-state run and the netlist smoke test (22 model checks first) pass on
-both variants, and the Murphi models pass their 19 checks
+Both variants meet every clock, hold included, on all four seeds. Every run
+bounds every crossing (1,268 checks, worst 7.43 ns against 8 ns, from
+`clk_core` into an RGMII RX clock domain), reports no hold violation and
+packs. The shell check passes on every seed (122,593 checks each). STD
+routed in 948 to 1,034 s and XPN in 3,527 to 4,168 s. The sizes are under
+Targets. The I/O budgets (19 checks) and the floorplan table were
+rewritten from these runs by the release. Coverage is 97.8% (3,636 of 3,718
+lines), the four-state run and the netlist smoke test (22 model checks
+first) pass on both variants, and the Murphi models pass their 19 checks
 (`runs/pnr-full.md`).
 
 ### Long suite
 
-WAN TX busy is the range over the four WAN ports while every input is
-loaded, and the bar is the specification's rate limit for the mix less
-3 points, or 97% where the limit is line rate. Egress latency is the largest
-of any frame. The cases named `_react` use a client that keeps sending for
-the specification's budgeted reaction of 3.004 us after each PAUSE frame; the
-others use a client that stops at once. `host_rate` adds four rounds of EAPOL
-exchanges both ways on every channel, about one frame each way per channel
-every 460 us, to 64-byte egress beside 300-byte ingress. `guard_hold` sends
-lone 1,518-byte ingress frames timed to PAUSE requests beside 64-byte egress
-and checks their ingress latency against 16 us.
-
-| Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
-|---|---|---|---|---|---|---|---|
-| `rate64` | 64 / 64 | 99.9 | 99.8 to 99.9 | 97.0 | 12.71 / 12.73 us | 0 / 0 | pass / pass |
-| `rate1518` | 1,518 / 1,518 | 99.9 | 99.9 | 97.0 | 8.36 / 8.25 us | 0 / 0 | pass / pass |
-| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 6.90 / 6.80 us | 0 / 0 | pass / pass |
-| `pausemix` | 20 x 64 + 1,518 / 2,000 | 84.1 to 87.1 | 81.1 to 86.2 | 97.0 | 13.03 / 12.96 us | 0 / 0 | fail / fail |
-| `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
-| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 94.0 to 94.7 | 93.5 to 94.1 | 97.0 | 13.38 / 13.04 us | 0 / 0 | fail / fail |
-| `mix64_300` | 64 / 300 | 98.9 to 99.0 | 99.1 to 99.2 | 97.0 | 12.70 / 13.06 us | 0 / 0 | pass / pass |
-| `mix64_1518` | 64 / 1,518 | 90.3 to 90.7 | 90.1 to 90.4 | 97.0 | 12.72 / 12.71 us | 0 / 0 | fail / fail |
-| `mix64_2000` | 64 / 2,000 | 65.0 to 69.9 | 65.4 to 72.0 | 97.0 | 12.69 / 12.72 us | 0 / 0 | fail / fail |
-| `rate64_nosci` | 64 / 64, no SCI | 100.0 | 99.9 to 100.0 | 97.0 | 13.06 / 13.10 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci` | 64 / 2,000, no SCI | 87.9 to 88.9 | 87.8 to 87.9 | 97.0 | 13.09 / 13.03 us | 0 / 0 | fail / fail |
-| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 86.4 to 87.1 | 86.4 to 87.1 | 97.0 | 13.06 / 12.57 us | 0 / 0 | fail / fail |
-| `rate64_stag` | 64 / 64, S+C tags | 99.9 to 100.0 | 99.8 to 100.0 | 97.0 | 12.73 / 12.72 us | 0 / 0 | pass / pass |
-| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 85.1 to 87.1 | 79.9 to 87.1 | 97.0 | 13.09 / 12.94 us | 0 / 0 | fail / fail |
-| `mix64_500` | 64 / 500 | 98.0 | 98.8 to 99.1 | 97.0 | 12.70 / 12.92 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci` | 64 / 1,518, no SCI | 94.6 to 94.8 | 94.5 to 94.8 | 97.0 | 13.07 / 13.05 us | 0 / 0 | fail / fail |
-| `wan64` | 64 / 64-byte WAN frames, paused egress | 24.7 to 34.6 | 23.9 to 33.8 | 23.8 / 33.3 | 12.91 / 13.01 us | 226 / 233 | pass / pass |
-| `client_pause` | 64 / 604, client pauses the client TX | 44.0 to 44.1 | 42.3 to 42.4 | none | 13.22 / 13.30 us | 20 / 20 | pass / pass |
-| `host_rate` | 64 / 300 with EAPOL frames both ways on every channel | 99.0 to 99.3 | 99.1 to 99.2 | 97.0 | 13.20 / 13.02 us | 0 / 0 | pass / pass |
-| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.89 / 13.80 us | 0 / 0 | pass / pass |
-| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.47 / 14.37 us | 0 / 0 | pass / pass |
-| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.01 / 14.04 us | 0 / 0 | pass / pass |
-| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.3 to 99.6 | 99.1 to 99.6 | 97.0 | 13.68 / 13.58 us | 0 / 0 | pass / pass |
-| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 74.0 to 78.6 | 76.7 to 83.0 | 97.0 | 13.73 / 14.30 us | 0 / 0 | fail / fail |
-| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.95 / 14.02 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 99.9 to 100.0 | 99.9 to 100.0 | 97.0 | 14.39 / 14.30 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 93.5 to 95.0 | 93.5 to 94.5 | 97.0 | 13.76 / 13.74 us | 0 / 0 | fail / fail |
-| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 81.1 to 89.1 | 81.0 to 89.1 | 97.0 | 13.92 / 13.92 us | 0 / 0 | fail / fail |
-| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 97.2 | 96.6 to 96.7 | 97.0 | 13.60 / 13.76 us | 0 / 0 | pass / fail |
-| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 84.5 to 89.3 | 84.5 to 89.3 | 97.0 | 13.98 / 14.07 us | 0 / 0 | fail / fail |
-| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 13.78 / 13.80 us | 0 / 0 | pass / pass |
-| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 84.0 to 89.2 | 79.8 to 89.1 | 97.0 | 14.00 / 13.89 us | 0 / 0 | fail / fail |
-| `host_rate_react` | 64 / 300 with EAPOL frames both ways, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.44 / 14.43 us | 0 / 0 | pass / pass |
-| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 29.6 to 38.6 | 28.8 to 37.8 | 23.8 / 33.3 | 13.87 / 13.97 us | 220 / 231 | pass / pass |
-| `guard_hold` | 64 / lone 1,518-byte frames timed to PAUSE requests | 90.0 to 91.0 | 89.9 to 90.3 | none | 12.70 / 12.71 us | 0 / 0 | pass / pass |
-
 The long suite passes 43 of its 70 runs, and every failure is a WAN-rate
-bar. No frame is lost in any case whose WAN frames have 65 bytes or more,
-and the largest egress latency of any frame in any case is 14.47 us
-(`mix64_300_react` STD), where release 1.2 sent a frame of
-`burst1518_react` XPN 16.21 us after its first byte. `guard_hold` now
-passes: its 1,518-byte ingress frames leave within 14.37 us (STD) and
-14.49 us (XPN), where the hold to the client RX sample gave 17.41 and
-17.43 us in the release run of f69cbc0 (row G1). `mix64_500` STD passes
-again at 98.0% (96.9% at f69cbc0), because the backlog term of the quanta
-is now rounded down (row G3). The lost pause rule costs 5 to 13 points of
-WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and
-`pausemix_nosci_react` XPN fall below bars they met at release 1.2. The
-PAUSE law record gives every mix against release 1.2 with the cause of
-each loss.
+bar, which is the specification's rate limit for the mix less 3 points, or
+97% where the limit is line rate. Thirteen cases miss their bar in both
+variants and `pausemix_nosci_react` in XPN only, all listed under Known
+issues with their figures, and the other 21 cases pass in both. The release
+notes give every case with its mix, WAN rate, latency and losses (Release
+1.3, Long suite).
 
-### Earlier release run of f69cbc0
-
-A release run of f69cbc0, with the lost pause rule's larger PAUSE
-controllers and the guard's hold to the client RX sample, met every clock
-on all four STD seeds (clk_core 98.4 to 102.2 MHz) and bounded every
-crossing, but no XPN seed had finished routing after about 7,000 s (28,000
-to 33,000 arcs left), so it was stopped without the XPN figures, the shell
-check or the release's I/O budget step. Its long suite passed 40 of 70 runs,
-and `guard_hold` failed at 17.41 and 17.43 us (`runs/pnr-full.md`,
-`runs/route-time.md`).
-
-### Earlier release run of 5fca7d5
-
-A first release run of 5fca7d5, without the lost pause rule, the reset
-copies and the shell check's pairing, was stopped when XPN seed 1 had not
-finished routing after 4,577 s. STD met every clock on all four seeds
-(clk_core 94.4 to 108.6 MHz) and XPN on seeds 2 to 4 (105.0 to 109.0 MHz),
-every finished run bounded every crossing (worst 5.88 ns) and packed, and
-the shell check failed on the renamed PAUSE controller cells. Its long suite
-passed 43 of 68 runs with a largest egress latency of 14.76 us. The full
-figures are in the full-size run record.
-
-## Release 1.2
-
-Release 1.2 is commit d0d17f4. Since release 1.1 it shows an egress frame to
-the WAN MAC TX after 16 words instead of 48, which takes about 0.4 us off the
-egress start (`runs/egress-start.md`), reads the client and WAN TX FIFOs
-through the EBR output register and registers the MAC TX's ready terms and
-its PAUSE quanta zero test (`runs/ooc-port.md`), and lowers the PAUSE law's
-resume level from 336 to 296 byte times to follow the shorter start
-(`runs/pause-law.md`). The long suite has one bar per mix, taken from the
-specification's rate limits, and a twin with a client that reacts as
-budgeted for every PAUSE mix, and every PAUSE mix holds its largest egress
-latency of any frame length to the specification's bound
-(`runs/tb-long-bars.md`). `make -k -j12 release` ran on a clean clone of
-d0d17f4 with an empty build folder and an empty HOME and took 60
-minutes.
-
-A fresh design review of the PAUSE law (rows L1 to L6) corrected the law
-simulation's count of 64-byte WAN frames, its hold buffer rule and the lag
-bound in `scripts/budget.py` and the specification, and found the lost pause
-listed under the known issues. Later commits change only documents, run
-records and the figures that the release rewrites (the I/O budget figures
-and tables, the floorplan table and the placement pictures).
-
-A first release run, of 6a12b2e, missed clk_tx on XPN seed 1 (119.2 MHz),
-XPN seed 2 and STD seed 4, every time on the zero test of the PAUSE quanta
-that cross from the client RX side. d0d17f4 registers that test. The record
-of both runs is in `runs/pnr-full.md`.
-
-| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
-|---|---|---|---|---|---|---|---|
-| STD 1 | 108.6 | 150.5 | 147.3 | 96.9 | no violations reported | 1204 passed, 0 failed, worst crossing 6.11 ns | packed |
-| STD 2 | 106.8 | 150.7 | 150.0 | 99.2 | no violations reported | 1204 passed, 0 failed, worst crossing 5.64 ns | packed |
-| STD 3 | 101.0 | 147.8 | 142.9 | 93.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.71 ns | packed |
-| STD 4 | 107.8 | 152.4 | 147.1 | 98.0 | no violations reported | 1204 passed, 0 failed, worst crossing 5.65 ns | packed |
-| XPN 1 | 101.8 | 150.0 | 148.4 | 97.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.20 ns | packed |
-| XPN 2 | 103.2 | 137.4 | 146.6 | 95.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.74 ns | packed |
-| XPN 3 | 104.5 | 147.8 | 150.2 | 104.1 | no violations reported | 1204 passed, 0 failed, worst crossing 5.95 ns | packed |
-| XPN 4 | 99.5 | 148.6 | 154.8 | 96.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.94 ns | packed |
-
-Both variants meet every clock, hold included, on all four seeds: STD
-clk_core 101.0 to 108.6 MHz and clk_tx 147.8 to 152.4 MHz, XPN clk_core
-99.5 to 104.5 MHz and clk_tx 137.4 to 150.0 MHz. The registered zero test took
-clk_tx on the worst seed from 119.2 MHz (6a12b2e) to 137.4 MHz. The worst
-clk_tx paths are now the FCS of a PAUSE frame being sent, the commit RAM
-read of a client TX FIFO and the PAUSE request crossing, 6.6 to 7.3 ns. No run reports a hold
-violation, every crossing is within its bound (worst 6.20 ns against
-8 ns), and every bitstream packs. The shell check passes on all four seeds:
-the same region for all 32,132 shell cells and the same 203 I/O and 12 clock
-sites in both variants, no shell cell outside its region (96,846 checks per
-seed). The EBR output register replaces a fabric register behind each FIFO
-RAM, so the shell has fewer cells than at release 1.1 (33,528). XPN routed in
-1,652 to 2,076 s and STD in 596 to 937 s. STD uses 53,466 LUT4 (64%), 38,138
-flip-flops and 126 EBR, XPN 56,675 LUT4 (68%), 42,583 flip-flops and 158
-EBR. Coverage is 97.2% (3,099 of 3,187 lines), the four-state run and the
-netlist smoke test (an S+C tagged frame each way, 22 model checks first)
-pass on both variants, and the Murphi models pass their 18 checks.
-
-### Long suite
-
-WAN TX busy is the range over the four WAN ports while every input is
-loaded, and the bar is the specification's rate limit for the mix less
-3 points, or 97% where the limit is line rate. Egress latency is the largest
-of any frame. The cases named `_react` use a client that keeps sending for
-the specification's budgeted reaction of 3.004 us after each PAUSE frame; the
-others use a client that stops at once. The twins of `rate1518` and
-`rate2000` were dropped because their clients start too few frames to
-exercise the reaction (`runs/tb-long-bars.md`).
-
-| Case | Egress / ingress bytes | WAN TX busy, STD | WAN TX busy, XPN | Bar | Largest egress latency, STD / XPN | Ingress frames lost, STD / XPN | Result, STD / XPN |
-|---|---|---|---|---|---|---|---|
-| `rate64` | 64 / 64 | 100.0 | 99.5 to 99.8 | 97.0 | 13.17 / 13.20 us | 0 / 0 | pass / pass |
-| `rate1518` | 1,518 / 1,518 | 100.0 | 99.9 to 100.0 | 97.0 | 8.61 / 8.63 us | 0 / 0 | pass / pass |
-| `rate2000` | 2,000 / 2,000 | 100.0 | 100.0 | 97.0 | 7.06 / 7.25 us | 0 / 0 | pass / pass |
-| `pausemix` | 20 x 64 + 1,518 / 2,000 | 87.6 to 95.3 | 83.5 to 89.9 | 97.0 | 13.21 / 13.14 us | 0 / 0 | fail / fail |
-| `ingress_pair` | pairs of 2,000 and 1,518-byte ingress | - | - | none | - / - us | 0 / 0 | pass / pass |
-| `pausemix_nosci` | 20 x 64 + 1,518 / 2,000, no SCI | 94.3 to 95.2 | 91.6 to 94.8 | 97.0 | 13.46 / 13.46 us | 0 / 0 | fail / fail |
-| `mix64_300` | 64 / 300 | 99.3 to 99.9 | 99.2 to 99.5 | 97.0 | 13.31 / 13.46 us | 0 / 0 | pass / pass |
-| `mix64_1518` | 64 / 1,518 | 90.4 to 90.9 | 89.5 to 89.9 | 97.0 | 12.91 / 13.15 us | 0 / 0 | fail / fail |
-| `mix64_2000` | 64 / 2,000 | 73.9 to 76.8 | 76.1 to 79.6 | 97.0 | 13.10 / 13.22 us | 0 / 0 | fail / fail |
-| `rate64_nosci` | 64 / 64, no SCI | 99.7 to 100.0 | 99.8 to 100.0 | 97.0 | 13.38 / 13.64 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci` | 64 / 2,000, no SCI | 92.3 to 92.6 | 91.9 to 92.2 | 97.0 | 13.39 / 13.58 us | 0 / 0 | fail / fail |
-| `burst1518` | 8 to 48 x 64 + 1,518 / 2,000 | 93.2 to 93.3 | 92.9 to 93.3 | 97.0 | 13.33 / 13.14 us | 0 / 0 | fail / fail |
-| `rate64_stag` | 64 / 64, S+C tags | 100.0 | 100.0 | 97.0 | 13.05 / 13.22 us | 0 / 0 | pass / pass |
-| `pausemix_stag` | 20 x 64 + 1,518 / 2,000, S+C tags | 95.1 to 95.5 | 84.2 to 91.0 | 97.0 | 13.19 / 13.21 us | 0 / 0 | fail / fail |
-| `mix64_500` | 64 / 500 | 97.8 to 98.0 | 97.8 to 99.0 | 97.0 | 12.91 / 13.18 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci` | 64 / 1,518, no SCI | 94.2 to 95.3 | 94.1 to 95.3 | 97.0 | 13.36 / 13.59 us | 0 / 0 | fail / fail |
-| `wan64` | 64 / 64-byte WAN frames, paused egress | 25.5 to 34.9 | 25.0 to 34.6 | 23.8 / 33.3 | 13.26 / 13.25 us | 220 / 224 | pass / pass |
-| `client_pause` | 64 / 604, client pauses the client TX | 44.3 to 48.3 | 44.1 to 44.2 | none | 13.23 / 13.56 us | 20 / 20 | pass / pass |
-| `rate64_react` | 64 / 64, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.09 / 14.17 us | 0 / 0 | pass / pass |
-| `mix64_300_react` | 64 / 300, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.55 / 14.79 us | 0 / 0 | pass / pass |
-| `mix64_500_react` | 64 / 500, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.63 / 14.50 us | 0 / 0 | pass / pass |
-| `mix64_1518_react` | 64 / 1,518, client reacts in 3.004 us | 99.2 to 99.7 | 99.2 to 99.7 | 97.0 | 14.04 / 14.18 us | 0 / 0 | pass / pass |
-| `mix64_2000_react` | 64 / 2,000, client reacts in 3.004 us | 86.8 to 90.5 | 85.8 to 90.1 | 97.0 | 14.48 / 14.49 us | 0 / 0 | fail / fail |
-| `rate64_nosci_react` | 64 / 64, no SCI, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.33 / 14.28 us | 0 / 0 | pass / pass |
-| `mix64_1518_nosci_react` | 64 / 1,518, no SCI, client reacts in 3.004 us | 100.0 | 99.8 to 100.0 | 97.0 | 14.14 / 14.35 us | 0 / 0 | pass / pass |
-| `mix64_2000_nosci_react` | 64 / 2,000, no SCI, client reacts in 3.004 us | 99.1 to 99.6 | 98.4 to 98.7 | 97.0 | 14.21 / 14.35 us | 0 / 0 | pass / pass |
-| `pausemix_react` | 20 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 80.8 to 91.4 | 82.7 to 90.4 | 97.0 | 14.33 / 14.16 us | 0 / 0 | fail / fail |
-| `pausemix_nosci_react` | 20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us | 96.2 to 99.8 | 95.6 to 99.6 | 97.0 | 14.34 / 14.35 us | 0 / 0 | fail / fail |
-| `burst1518_react` | 8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us | 85.2 to 91.5 | 81.8 to 87.3 | 97.0 | 14.32 / 16.21 us | 0 / 0 | fail / fail |
-| `rate64_stag_react` | 64 / 64, S+C tags, client reacts in 3.004 us | 100.0 | 100.0 | 97.0 | 14.05 / 14.20 us | 0 / 0 | pass / pass |
-| `pausemix_stag_react` | 20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us | 88.8 to 93.4 | 86.3 to 91.4 | 97.0 | 14.22 / 14.17 us | 0 / 0 | fail / fail |
-| `wan64_react` | 64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us | 30.3 to 38.9 | 29.9 to 38.5 | 23.8 / 33.3 | 14.22 / 14.29 us | 214 / 219 | pass / pass |
-
-The long suite passes 38 of its 64 runs. Every failure is a WAN-rate bar
-of a mix with short egress beside 1,518 or 2,000-byte ingress or a burst
-mix, and `burst1518_react` XPN also fails the bound for any egress frame
-(a 64-byte frame at 16.21 us after a lost pause). No frame is lost in any
-case whose WAN frames have 65 bytes or more, and every PAUSE frame carries
-22 to 145 quanta. The figures are those of the PAUSE law record's run of
-2c28cba, whose RTL differs only in the clk_tx changes, to within 0.1 point in
-one case (`client_pause`). The egress start of the short suite's
-`egress_start` case is at most 1.959 us (STD) and 2.162 us (XPN) on this
-run.
-
-## Release 1.1
-
-Release 1.1 is commit 4e8bff1. It adds the S-tag in clear to both variants
-and carries the line-rate, receive-budget and defect work since release 1.0.
-`make -k -j12 release` ran on a clean clone of it with an empty build folder
-and an empty HOME and took 55 minutes. Later commits change only documents,
-run records and the figures that the release rewrites (the I/O budget figures
-and tables, the floorplan table and the placement pictures).
-
-A first release run, of 99d7a95, left XPN unrouted on all four seeds. A
-router2 congestion map put the overuse where the egress realigner, wider with
-the S-tag, packs against the WAN strip, so 4e8bff1 ends the lanes at column
-107 and starts the WAN strip at column 108. The RTL and constraints are the
-same in both runs. Between them came the fix of the netlist model check,
-which still watched the multiplier of the old PAUSE law (a609ebb), the
-testbench's client that reacts to PAUSE as budgeted with six long cases, and
-documents. The record of both runs is in `runs/pnr-full.md`.
-The other run records are `runs/stag-growth.md` (tag growth),
-`runs/pause-law.md` (PAUSE law), `runs/tb-pause-corners.md` and
-`runs/tb-stag.md` (new cases), `runs/io-budget.md`, `runs/pnr-checks.md` and
-`runs/ooc-port.md`.
-
-| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
-|---|---|---|---|---|---|---|---|
-| STD 1 | 112.0 | 138.5 | 147.8 | 101.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.11 ns | packed |
-| STD 2 | 105.5 | 133.3 | 140.4 | 93.5 | no violations reported | 1204 passed, 0 failed, worst crossing 6.40 ns | packed |
-| STD 3 | 110.7 | 125.7 | 150.6 | 96.4 | no violations reported | 1204 passed, 0 failed, worst crossing 5.61 ns | packed |
-| STD 4 | 114.4 | 124.9 FAIL | 152.3 | 99.7 | no violations reported | 1203 passed, 1 failed, worst crossing 5.51 ns | packed |
-| XPN 1 | 108.8 | 127.7 | 137.7 | 96.8 | no violations reported | 1204 passed, 0 failed, worst crossing 6.17 ns | packed |
-| XPN 2 | 100.5 | 126.9 | 139.2 | 103.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.07 ns | packed |
-| XPN 3 | 103.5 | 121.1 FAIL | 145.9 | 100.6 | no violations reported | 1203 passed, 1 failed, worst crossing 6.42 ns | packed |
-| XPN 4 | 104.3 | 126.4 | 143.3 | 102.5 | no violations reported | 1204 passed, 0 failed, worst crossing 6.57 ns | packed |
-
-Both variants meet every clock on the committed seed 1 and on two of the
-three others: STD on seeds 2 and 3, XPN on seeds 2 and 4. STD seed 4 misses
-clk_tx at 124.9 MHz and XPN seed 3 at 121.1 MHz, both on the same path of
-client port 0, from the MAC TX's `hold_zero` through four LUTs into the clock
-enable of the TX FIFO's `frames_read`, with about 7 ns of its 8 ns in
-routing. No run reports a hold violation, every crossing is within its bound
-(worst 6.57 ns against 8 ns), and every bitstream packs. The shell check
-passes on all four seeds: the same region for all 33,528 shell cells and the
-same 203 I/O and 12 clock sites in both variants, no shell cell outside its
-region. XPN routed in 1,094 to 2,014 s and STD in 512 to 667 s. STD uses
-54,174 LUT4 (64%), 38,810 flip-flops and 126 EBR, XPN 57,383 LUT4 (68%),
-43,255 flip-flops and 158 EBR. Coverage is 97.2% (3,085 of 3,173 lines), the
-four-state run and the netlist smoke test (an S+C tagged frame each way, 21
-model checks first) pass on both variants, and the Murphi models pass their
-18 checks. The long suite passes 25 of its 48 runs, and every failure is a
-WAN-rate bar.
-
-The long suite of release 1.1 passed 25 of its 48 runs, every failure a
-WAN-rate bar. With one bar per mix and a twin for every PAUSE mix, the same
-RTL passes 37 of 64 runs (a907a1e, `runs/tb-long-bars.md`).
-
-### Tag growth
-
-LUT4 and flip-flops of the parsers (the block formers) and the realigners of
-one lane, from hierarchical statistics of the whole design synthesized as the
-flow does it, before the change (27aef48) and after it (018464c), with
-`tb/unit/lane/ooc/run_units.sh`. The limit is a tenth.
-
-| Group | Variant | LUT4 before | LUT4 after | Growth | FF before | FF after |
-|---|---|---|---|---|---|---|
-| parsers, egress | both | 1,744 | 1,820 | +4.4% | 2,284 | 2,304 |
-| parsers, ingress | STD | 2,164 | 2,368 | +9.4% | 2,940 | 3,020 |
-| parsers, ingress | XPN | 2,220 | 2,300 | +3.6% | 2,928 | 3,008 |
-| realigner, egress | both | 1,619 | 1,707 | +5.4% | 2,236 | 2,308 |
-| realigner, ingress | both | 871 | 883 | +1.4% | 1,402 | 1,402 |
-
-Every unit alone still meets 125 MHz out of context on seeds 1 to 3 (egress
-former 135.5 to 147.4 MHz, ingress formers 167.0 to 178.9, realigners 143.0
-to 168.0). Synthesized alone, two units grow by more than a tenth, which is
-listed below: `kd_former_ingress` STD by 16% as the flow maps it (505 to 586
-LUT4), and `kd_former_egress` by 14.2% when mapped to LUT4 only
-(`synth_ecp5 -nowidelut`).
-
-## Release 1.0
-
-Release 1.0 is commit 7a97289, the first closed image of both variants
-without the S-tag. `make release` ran on a clean clone of it with an empty
-build folder and an empty HOME, and took 69 minutes with ten jobs. Its place
-and route record is in `runs/pnr-full.md` (section Release runs of 7a97289).
-
-| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
-|---|---|---|---|---|---|---|---|
-| STD 1 | 120.7 | 131.1 | 157.1 | 106.8 | no violations reported | 1204 passed, 0 failed, worst crossing 5.33 ns | packed |
-| STD 2 | 108.3 | 127.9 | 164.7 | 103.7 | no violations reported | 1204 passed, 0 failed, worst crossing 5.36 ns | packed |
-| STD 3 | 110.8 | 133.4 | 152.9 | 100.8 | no violations reported | 1204 passed, 0 failed, worst crossing 4.86 ns | packed |
-| STD 4 | 106.7 | 131.7 | 159.2 | 104.9 | no violations reported | 1204 passed, 0 failed, worst crossing 5.51 ns | packed |
-| XPN 1 | 106.9 | 126.6 | 149.9 | 103.2 | no violations reported | 1204 passed, 0 failed, worst crossing 6.68 ns | packed |
-| XPN 2 | 105.2 | 121.4 FAIL | 168.2 | 93.3 | no violations reported | 1203 passed, 1 failed, worst crossing 6.10 ns | packed |
-| XPN 3 | 105.5 | 137.9 | 161.7 | 106.8 | no violations reported | 1204 passed, 0 failed, worst crossing 6.91 ns | packed |
-| XPN 4 | 101.3 | 126.8 | 147.2 | 108.3 | no violations reported | 1204 passed, 0 failed, worst crossing 6.46 ns | packed |
-
-Both variants meet every clock on the committed seed 1 and on further
-seeds: STD on all four, XPN on seeds 1, 3 and 4. XPN seed 2 misses clk_tx
-(121.4 MHz against 125). No run reports a hold violation, every crossing is
-within its bound and every bitstream packs. The shell check finds the same
-region constraint for all 31,933 shell cells and the same 202 I/O and 12
-clock sites in both variants on every seed, but fails on 1 to 7 cells per
-seed that the placer left outside their region, which the pre-route repair
-of release 1.1 moves back. The long suite failed 4 of its 24 runs on their
-WAN-rate bars, so `make release` ended with errors.
+- No frame is lost in any case whose WAN frames have 65 bytes or more.
+  `wan64` loses 226 (STD) and 233 (XPN) frames in 20 ms and `wan64_react`
+  220 and 231, at most one per PAUSE frame after the first, and
+  `client_pause` loses the 20 and 20 that it predicts.
+- The largest egress latency of any frame in any case is 14.47 us
+  (`mix64_300_react` STD), with either client and with host frames.
+- `guard_hold` passes, with its lone 1,518-byte ingress frames out within
+  14.37 us (STD) and 14.49 us (XPN).
 
 ## Targets
 
@@ -452,10 +139,10 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.0 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.1 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 65.0 to 88.9% with a client that stops at once and 74.0 to 95.0% with the budgeted client; burst and PAUSE mixes 79.8 to 97.2%; every bar 97% | long suite of the release | met in part (43 of 70 runs; every miss in the known issues) |
-| added latency, 1,518-byte frame, 16 us | egress at most 14.47 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); the lost pause is bounded by the rule, and `lost_pause` passes in CI (13.47 / 13.33 us); a lone 1,518-byte ingress frame behind a PAUSE request at most 14.37 / 14.49 us (`guard_hold`, 17.41 / 17.43 us under the former guard hold at f69cbc0); ingress 17.19 us (specification) behind more than 2,000 byte times of client TX work | long suite of the release; CI; `scripts/budget.py` | met for egress and for ingress without long frames ahead; ingress missed behind long frames (known issues) |
+| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.0 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.1 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 65.0 to 88.9% with a client that stops at once and 74.0 to 95.0% with the budgeted client; burst and PAUSE mixes 79.8 to 97.2%; every bar 97% | long suite of the release | not met in 27 of 70 runs (every miss in the known issues) |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.47 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); `lost_pause` passes in CI (13.47 / 13.33 us); a lone 1,518-byte ingress frame behind a PAUSE request at most 14.37 / 14.49 us (`guard_hold`); ingress 17.19 us behind more than 2,000 byte times of client TX work | long suite of the release; CI; `scripts/budget.py` | met for egress and for ingress without long frames ahead; ingress missed behind long frames (known issues) |
 | no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | both variants on all four seeds: STD clk_core 100.3 to 104.6 MHz against 93.75 and clk_tx 151.0 to 155.0 against 125, XPN clk_core 103.6 to 106.8 MHz and clk_tx 149.9 to 154.4; no hold violation reported on any seed | release place and route | met |
+| every clock met, hold too, on the committed seed and one other | both variants on all four seeds (clock table above): clk_core 100.3 to 106.8 MHz against 93.75 and clk_tx 149.9 to 155.0 against 125; no hold violation reported on any seed | release place and route | met |
 | every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.43 ns against 8 ns | `scripts/check_pnr.py` on every release run | met on all 8 runs |
 | same pins and shell regions in both variants | 122,593 checks per seed, every shell cell's region and every I/O and clock site of both variants | `scripts/check_shell.py` per seed in the release | met on all 4 seeds |
 | bitstream packs | all 8 runs pack | release place and route | met |
@@ -465,49 +152,43 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 | smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first); no host frame in it | `make tb-netlist` in the release | met |
 | four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
 | SA, PN and replay protocol | 19 model checks passed, planted faults caught, with the egress SA engine that takes a start per cycle | `make model` in the release | met |
-| key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel at the pins beside line-rate traffic, before any SA, after a core reset with egress blocked, around an SA changeover, across a lost WAN RX clock and each reset, with buffer full, bad FCS, too long, refused EtherType and length, tags in clear and SecTAG; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
+| key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel beside line-rate traffic, around SA changes, clock losses and resets, and with every refusal; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
-| S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (listed) |
-| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each; the host frame path adds about 3,100 (STD) and 3,600 (XPN) logic cells and the lost pause rule about 2,000 | release place and route | above the customer's figure by the host frame path and the lost pause rule, which its table does not budget |
+| S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (known issues) |
+| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each | release place and route | above the customer's figure by the host frame path, about 3,100 (STD) and 3,600 (XPN) LUT4, and the lost pause rule, about 2,000, which its table does not budget (known issues) |
 | CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
 
 ## Known issues
 
-| Item | State | Reason |
-|---|---|---|
-| clk_tx margin at full size | every release 1.3 run meets clk_tx (151.0 to 155.0 MHz STD, 149.9 to 154.4 MHz XPN) | the worst clk_tx paths are in the client ports' MAC TX and TX FIFO, as at release 1.2 (`runs/pnr-full.md`) |
-| egress latency after a lost pause, client that reacts as budgeted | fixed in release 1.3: every egress frame of every long case leaves within 14.47 us; `burst1518_react` reaches 13.98 us (STD) and 14.07 us (XPN), and the short case `lost_pause`, in which every channel loses its first pause, 13.47 and 13.33 us | the budgeted client may begin a long frame in its reaction that outlasts a short pause; the rule samples the client RX after the reaction, gives no credit for a pause so lost, and sizes the quanta so that the refresh reaches the client in time (specification, PAUSE, Law and Derivation; design review row L1; `runs/pause-law.md`). It costs 5 to 13 points of WAN rate beside 2,000-byte ingress, and `mix64_2000_nosci_react` and `pausemix_nosci_react` XPN now fail their bars (93.5 to 95.0% and 96.6 to 96.7%) |
-| egress latency behind a host frame, client that reacts as budgeted | fixed in release 1.3: `host_rate_react` reaches 14.44 us (STD) and 14.43 us (XPN) in the release run, where it sent a 64-byte frame 15.99 us after its first byte on 84791ec | the commit lifted `B` by the host frame's term at once, so the request and its skid started above `T`; the term now enters `B` only where `B + G W` and the term stay below `T` (design review row H11) |
-| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | release 1.3, both variants: `mix64_1518` 90.1 to 90.7%, `mix64_1518_nosci` 94.5 to 94.8%, `mix64_2000` 65.0 to 72.0%, `mix64_2000_nosci` 87.8 to 88.9%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 93.5 to 94.7%, `burst1518` 86.4 to 87.1%, against a bar of 97%, because the specification's rate limit of every one of these mixes is line rate | four laws have been tried before the lost pause rule (release 1.0, the known-wait law, its second step, and the shorter egress start with a lower resume level; a refill credit was built and withdrawn). A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points (`runs/pause-law.md`) |
-| WAN rate with a client that reacts as budgeted | release 1.3, both variants: `mix64_2000_react` 74.0 to 83.0%, `mix64_2000_nosci_react` 93.5 to 95.0%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 96.6 to 97.2% (XPN fails, STD passes), `burst1518_react` 84.5 to 89.3%, against a bar of 97%; beside 1,518-byte ingress the budgeted client passes (99.1 to 100%) | the budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause; the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left (`runs/pause-law.md`) |
-| WAN rate above the law simulation | fixed in release 1.3: `pausemix` STD runs 84.1 to 87.1% in the release run with the signed lane count, inside its law simulation | the lane count of `B` was held at zero and lost the SecTAG and ICV of frames that overlapped in the lane, up to 72 byte times; it is now a signed count that adds them back at the END (`runs/pause-law.md`) |
-| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 231, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause; the law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it (specification, 64-byte WAN ingress; `runs/tb-pause-corners.md`) |
-| ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times | no store-and-forward design can meet it; arithmetic in the specification (Latency, and PAUSE, No drop; design review row L4) |
-| guard hold of a lone 1,518-byte ingress frame | fixed in release 1.3: a frame that the guard would hold until the client RX sample now brings a refresh at once, which goes ahead of it; `guard_hold` passes at 14.37 us (STD) and 14.49 us (XPN), where the hold gave 17.41 and 17.43 us at f69cbc0 | design review row G1; the law simulation compared the hold, a larger cover and the refresh over the lone and long mixes with both clients (`runs/pause-law.md`). Its extra PAUSE frames count in the lag, and the extension that follows can reach 111 quanta beside 64, 64, 64 and 2,000-byte ingress with the client that sizes its frame to the pause (35 under the hold), within `Qmax` of 145 |
-| pause ending below `R` | fixed in release 1.3: the backlog term of the quanta is rounded down, so a pause ends at `R` or above (`Qmin` 22); `mix64_500` STD passes at 98.0% (96.9% at f69cbc0) | design review row G3; the floor gives the same quanta as `R` of 315 in every simulated mix, and no simulated mix lost rate (`runs/pause-law.md`) |
-| second release during a guard hold | written against the former hold to the client RX sample, where a second ingress frame released during the hold made the held frame count as ahead of the refresh again; with the refresh the hold lasts 6 core cycles and then the request's own hold, and this was not worked through again | no case runs shorter ingress frames against the guard (`runs/pause-law.md`) |
-| client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun; the lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins | `client_pause` checks the honoured pause, the predicted overruns and that nothing else is lost, and has no rate bar, because the specification's rate limits assume a client that does not pause |
-| RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | the table itself was not among the sources we could search and must be read from the current data sheet for speed grade 7; the PHY's RX delay must be strapped on; nextpnr's 39 taps for the mode are taken to be the vendor's (specification, I/O timing budgets) |
-| hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins; the I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion |
-| LUT budgets | release 1.0 figures: ports with their PAUSE logic 19,864 LUT4 against 18,400; SA table and statistics 5,220 STD against 3,200; XPN AES 5,127 against 5,000; in release 1.3 the host frame path adds about 3,100 logic cells (STD) to the shell, and the lost pause rule takes each PAUSE controller to 772 LUT4, 374 CCU2C, 1,103 FF and 7 MULT18X18D out of context (about 1,100 logic cells before the rule), which no budget of the specification covers | counting of lost frames, the PAUSE law and the statistics' wider pending counts grew the ports and the centre; STD uses 58,479 logic cells at release 1.3 |
-| tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | the four instances of each group in the whole design stay within a tenth; the mapping for depth moves a former's count by up to a fifth between versions (`runs/stag-growth.md`) |
-| client port rxc out of context | 168.4 MHz on seed 1 against 166 (195.9 and 173.6 on seeds 2 and 3, 52b1dca); clk_tx 169.9 to 196.3 | the MAC RX into the write enable or poke mux of the RX FIFO; a variant with the same logic there missed at 157.1 MHz on seed 2 (`runs/ooc-port.md`) |
-| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start`, against the specification's bound of 1.88 and 2.01 us | the SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start; in release 1.3 the PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound (`runs/egress-start.md`, `runs/pause-law.md`) |
-| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before | this gives the length of every two-tagged frame with a nonzero SL in its HEAD; two tags add 15 to 17 ns to the mean start (`runs/egress-start.md`) |
-| egress former's cut-tag path | reached only by the lane unit testbench | no case at the pins can cut a frame inside its tags after it is published |
-| testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | survivors are listed in `runs/probe.md`; F006 widens a sum that is cut to the 16-bit address |
-| statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | the latch comes out of reset naming that counter |
-| tx-domain reset alone | exists only in the testbench (forced) | the design has no source of it; a PLL unlock resets core and tx together |
-| `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | the case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns |
-| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | the cases and checks named in `runs/tb-pause-corners.md`, `runs/tb-stag.md` and `runs/tb-long-bars.md` |
-| assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | covered by the lane unit testbench only (`runs/stag-growth.md`) |
-| cells outside their region in lanes and centre | 3 to 13 cells per release run before the pre-route repair, which moves them, and none left outside in the release runs of de1792f; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1; cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved | no check of its own; the shell check covers shell cells only (`runs/pnr-checks.md`) |
-| shell check | fixed in release 1.3 and passing on all four seeds of de1792f (122,593 checks each); it had failed on seeds 2 to 4 of the run of 5fca7d5 with 1,160 cells each, because Yosys named 580 cells of the PAUSE controllers otherwise in the STD and XPN netlists, and it left out `host_frames` | cells renamed within one instance, type and region are paired by count and not by name, so a swap of two such cells between regions would still be seen but not a swap of names (`scripts/check_shell.py`) |
-| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | `runs/tb-host-frames.md`; coverage reaches every line of the three host frame units |
-| planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, because it only turns a refused commit's result 3 into 2 for a buffer never written; F013 and F017 are equivalent; `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand | `runs/probe.md` |
-| egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot, reached only by the unit testbench and the model, because the lane never asks that early; a TX command written just before a start can add up to 43 ns to it, outside the start bound | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| routing time | XPN routed in 3,527 to 4,168 s in the release run of de1792f, against 3,477 s for seed 1 of 5993662 before the lost pause rule; seed 1 of 683559b took 6,839 s and missed clk_core at 92.83 MHz on a GHASH path through the WAN corner | the PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest; PAUSE regions of columns 2 to 26, 30 and 34 and controllers without multiplier blocks did not restore the former course (`runs/route-time.md`) |
-| head delay of the WAN RX tap | the host frame path holds each WAN frame's head until its EtherType, which ends the verdict of short frames about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | measured on 6f414ea only for 136-byte frames (`runs/host-frames.md`); long frames lose the delay before their END |
-| CI time | CI passed in 7.8 minutes at de1792f on a clean clone with an empty HOME, four targets side by side, beside four full-size runs; never timed on an idle machine since the host frame path | the machine was shared with full-size runs each time CI was timed |
-| reset copies without a region | the copies of `path_rst` and of the core reset have no placement region; on XPN seed 1 of de1792f all eleven `path_rst` copies lie in columns 104 to 106, beside the lock synchronizer that sets them, and the copy for client port 3 is the worst clk_core path of that run (9.36 ns, 8.48 ns of routing) | every release run meets clk_core; a region per copy, next to the unit it resets, is the fix and was not made (`runs/pnr-full.md`) |
-| lone 1,518-byte ingress without SCI, sized client | in the law simulation, before the backlog term was rounded down, both the former hold and the refresh let a 64-byte egress frame reach 16.45 us beside lone 1,518-byte ingress frames from a peer with SCI and egress without SCI, with the client that sizes its frame to the pause; with the rounding down it no longer appears | the cause was not traced, so the rounding may only hide it; no case at the pins runs this mix (`runs/pause-law.md`) |
+Issues of release 1.3 (de1792f). A row that a release fixes moves to that
+release's section of the release notes.
+
+| Item | Figure | Cause | Record |
+|---|---|---|---|
+| WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | `mix64_1518` 90.1 to 90.7%, `mix64_1518_nosci` 94.5 to 94.8%, `mix64_2000` 65.0 to 72.0%, `mix64_2000_nosci` 87.8 to 88.9%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 93.5 to 94.7%, `burst1518` 86.4 to 87.1%, both variants, against the bar of 97% (line rate less 3 points) | A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points. Four laws (release 1.0, the known-wait law, its second step, a lower resume level) and a refill credit have been tried, and line rate is not met. | `runs/pause-law.md` |
+| WAN rate with a client that reacts as budgeted | `mix64_2000_react` 74.0 to 83.0%, `mix64_2000_nosci_react` 93.5 to 95.0%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 97.2% STD (pass) and 96.6 to 96.7% XPN, `burst1518_react` 84.5 to 89.3%, against 97%; beside 1,518-byte ingress the budgeted client passes (99.1 to 100%) | The budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, and the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left. The rule costs 5 to 13 points beside 2,000-byte ingress, where two cases fall below bars they met at release 1.2. | `runs/pause-law.md` |
+| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 231, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | Such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause. The law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it. | specification, 64-byte WAN ingress; `runs/tb-pause-corners.md` |
+| ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times (`scripts/budget.py`) | No store-and-forward design can meet it. | specification, Latency and PAUSE, No drop; design review row L4 |
+| lone 1,518-byte ingress without SCI, sized client | in the law simulation before the backlog term was rounded down, both the former hold and the refresh let a 64-byte egress frame reach 16.45 us beside lone 1,518-byte ingress frames from a peer with SCI and egress without SCI, with the client that sizes its frame to the pause; with the rounding down it no longer appears | The cause was not traced, so the rounding may only hide it. No case at the pins runs this mix. | `runs/pause-law.md` |
+| second release during a guard hold | not measured; worked out for the former hold to the client RX sample, where a second ingress frame released during the hold made the held frame count as ahead of the refresh again | With the refresh the hold lasts 6 core cycles and then the request's own hold, and this was not worked through again. No case runs shorter ingress frames against the guard. | `runs/pause-law.md` |
+| client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun (`client_pause` 20 / 20) | The lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins. `client_pause` has no rate bar, because the specification's rate limits assume a client that does not pause. | `runs/tb-pause-corners.md` |
+| unit budgets | the host frame path takes 2,096 LUT4 equivalents, 52 DPR16X4 and 8 EBR, and the four PAUSE controllers 6,088 LUT4 equivalents and 28 MULT18X18D against 2,400 LUT4 in the estimate (synthesis of de1792f); each controller had 433 LUT4 and 304 CCU2C out of context before the lost pause rule (94de030) | The estimate names no host frame path. The PAUSE law with its lost pause rule, the counting of lost frames and the statistics' wider pending counts grew the ports and the centre. | specification, Budgets |
+| tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | The four instances of each group in the whole design stay within a tenth. The mapping for depth moves a former's count by up to a fifth between versions. | `runs/stag-growth.md` |
+| routing time | XPN routed in 3,527 to 4,168 s, against 3,477 s for seed 1 of 5993662 before the lost pause rule; seed 1 of 683559b took 6,839 s and missed clk_core at 92.83 MHz on a GHASH path through the WAN corner | The PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest. PAUSE regions of columns 2 to 26, 30 and 34 and controllers without multiplier blocks did not restore the former course. | `runs/route-time.md` |
+| reset copies without a region | on XPN seed 1 all eleven `path_rst` copies lie in columns 104 to 106, beside the lock synchronizer that sets them, and the copy for client port 3 is the worst clk_core path of that run (9.36 ns, 8.48 ns of routing) | The copies of `path_rst` and of the core reset have no placement region. Every release run meets clk_core. A region per copy, next to the unit it resets, is the fix and was not made. | `runs/pnr-full.md` |
+| cells outside their region in lanes and centre | 3 to 13 cells per release run before the pre-route repair, which moves them, and none left outside; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1 | Cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved. There is no check of its own, and the shell check covers shell cells only. | `runs/pnr-checks.md` |
+| RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | The table was not among the sources we could search and must be read from the current data sheet for speed grade 7. The PHY's RX delay must be strapped on, and nextpnr's 39 taps for the mode are taken to be the vendor's. | specification, I/O timing budgets |
+| hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins. The I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion. | specification, I/O timing budgets |
+| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start` (26026f2), against the specification's bound of 1.88 and 2.01 us | The SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start. The PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound. | `runs/egress-start.md`, `runs/pause-law.md` |
+| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before; two tags add 15 to 17 ns to the mean start | This gives the length of every two-tagged frame with a nonzero SL in its HEAD. | `runs/egress-start.md` |
+| egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot; a TX command written just before a start can add up to 43 ns to it, outside the start bound | The lane never asks that early, so the first is reached only by the unit testbench and the model. | `runs/egress-start.md`, `runs/ooc-sa.md` |
+| head delay of the WAN RX tap | the verdict of short frames ends about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`, measured only for 136-byte frames on 6f414ea); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | The host frame path holds each WAN frame's head until its EtherType. Long frames lose the delay before their END. | `runs/host-frames.md` |
+| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | Coverage reaches every line of the three host frame units. | `runs/tb-host-frames.md` |
+| planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, and F013 and F017 are equivalent | F011 only turns a refused commit's result 3 into 2 for a buffer never written. `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand. | `runs/probe.md` |
+| testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | F006 widens a sum that is cut to the 16-bit address. | `runs/probe.md` |
+| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | The cases and checks are named in the records. | `runs/tb-pause-corners.md`, `runs/tb-stag.md`, `runs/tb-long-bars.md` |
+| egress former's cut-tag path | reached only by the lane unit testbench | No case at the pins can cut a frame inside its tags after it is published. | `runs/tb-stag.md` |
+| assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | Covered by the lane unit testbench only. | `runs/stag-growth.md` |
+| statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | The latch comes out of reset naming that counter. | interface document, Statistics |
+| tx-domain reset alone | exists only in the testbench (forced) | The design has no source of it, because a PLL unlock resets core and tx together. | `runs/tx-reset.md` |
+| `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | The case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns. | `runs/tb-pause-corners.md` |
