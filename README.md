@@ -155,7 +155,7 @@ Figures of release 1.3 (de1792f) unless a row says otherwise.
 | key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel beside line-rate traffic, around SA changes, clock losses and resets, and with every refusal; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
 | S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (known issues) |
-| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each | release place and route | above the customer's figure by the host frame path, about 3,100 (STD) and 3,600 (XPN) LUT4, and the lost pause rule, about 2,000, which its table does not budget (known issues) |
+| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each | release place and route | above the customer's figure by the host frame path with the SA engine's changes, 3,113 (STD) and 3,584 (XPN) LUT4 at 5fca7d5, and by the lost pause rule, about 2,000, which its table does not budget (known issues) |
 | CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
 
 ## Known issues
