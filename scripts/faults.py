@@ -102,40 +102,56 @@ OPERATORS = {
     "allow_fail": op_allow_fail,
 }
 
-# Each RTL file is checked by the testbench of its unit.
+# Each RTL file is checked by the testbench of its unit. A rule with a
+# pattern takes only the lines that match it.
 UNIT_CHECKS = [
-    ("rtl/kd_aes_", "unit-aes"),
-    ("rtl/kd_ghash", "unit-ghash"),
-    ("rtl/kd_sa_", "unit-sa"),
-    ("rtl/kd_stats", "unit-sa"),
-    ("rtl/kd_host_", "unit-hostpath"),
-    ("rtl/kd_host", "unit-host"),
-    ("rtl/kd_pause_ctrl", "unit-pause"),
-    ("rtl/kd_lane", "unit-lane"),
-    ("rtl/kd_splitter", "unit-lane"),
-    ("rtl/kd_former", "unit-lane"),
-    ("rtl/kd_realign", "unit-lane"),
-    ("rtl/kd_iddr", "io-cells"),
-    ("rtl/kd_oddr", "io-cells"),
-    ("rtl/kd_top", "tb-short-std"),
-    ("rtl/kd_reset", "tb-short-std"),
-    ("rtl/kd_clocks", "tb-short-std"),
-    ("rtl/kd_mdio", "tb-short-std"),
-    ("rtl/kd_", "unit-port"),
+    ("rtl/kd_aes_", None, "unit-aes"),
+    ("rtl/kd_ghash", None, "unit-ghash"),
+    ("rtl/kd_sa_", None, "unit-sa"),
+    ("rtl/kd_stats", None, "unit-sa"),
+    ("rtl/kd_host_", None, "unit-hostpath"),
+    ("rtl/kd_host", None, "unit-host"),
+    ("rtl/kd_pause_ctrl", None, "unit-pause"),
+    ("rtl/kd_lane", None, "unit-lane"),
+    ("rtl/kd_splitter", None, "unit-lane"),
+    ("rtl/kd_former", None, "unit-lane"),
+    ("rtl/kd_realign", None, "unit-lane"),
+    ("rtl/kd_iddr", None, "io-cells"),
+    ("rtl/kd_oddr", None, "io-cells"),
+    ("rtl/kd_top", None, "tb-short-std"),
+    ("rtl/kd_reset", None, "tb-short-std"),
+    ("rtl/kd_clocks", None, "tb-short-std"),
+    ("rtl/kd_mdio", None, "tb-short-std"),
+    ("rtl/kd_skid", None, "tb-short-std"),
+    ("rtl/kd_port.v", r"host", "unit-hostpath"),
+    ("rtl/kd_", None, "unit-port"),
 ]
 
+# The port testbench leaves the host frame signals of kd_port open, so those
+# lines go to the host frame testbench, which contains a WAN port. kd_skid is
+# used only by kd_top.
 
-def check_for(path, scope, check):
+
+def check_for(path, scope, check, line=""):
     if check != "auto":
         return check
     if scope == "constraints":
         return "pins-check"
     if scope == "flow":
         return "flow-check"
-    for prefix, target in UNIT_CHECKS:
-        if path.startswith(prefix):
+    for prefix, pattern, target in UNIT_CHECKS:
+        if path.startswith(prefix) and (pattern is None or re.search(pattern, line)):
             return target
     return "tb-short-std"
+
+
+# A row shown to be equivalent, or to change only what the specification
+# leaves open, names its outcome and reason in place of a check.
+LISTED = ("equivalent:", "unobservable:")
+
+
+def listed(row):
+    return row["check"].startswith(LISTED)
 
 
 SCOPES = {
@@ -176,14 +192,17 @@ def stripped(line):
     return line.strip()
 
 
+def same_text(line, anchor):
+    return " ".join(line.split()) == " ".join(anchor.split())
+
+
 def locate(lines, anchor, nth):
-    seen = -1
-    for index, line in enumerate(lines):
-        if stripped(line) == anchor:
-            seen += 1
-            if seen == nth:
-                return index
-    return None
+    """Index of the nth line whose text is the anchor, spacing aside. A fault
+    follows its line by text, so a line that is gone is an error."""
+    found = [index for index, line in enumerate(lines) if same_text(line, anchor)]
+    if nth >= len(found):
+        return None
+    return found[nth]
 
 
 def is_code(line, path):
@@ -213,7 +232,7 @@ def changed_lines(path, base):
     return sorted(indexes)
 
 
-def draw(scope, count, seed, check, only, operator_names=None, prefix="F", since=None):
+def draw(scope, count, seed, check, only, operator_names=None, prefix="F", since=None, lines_rules=()):
     folders, endings, operators = SCOPES[scope]
     if operator_names:
         unknown = [name for name in operator_names if name not in operators]
@@ -222,6 +241,8 @@ def draw(scope, count, seed, check, only, operator_names=None, prefix="F", since
         operators = operator_names
     rows = read_table()
     taken = {(row["file"], row["anchor"], row["nth"]) for row in rows}
+    last = max([int(row["id"][len(prefix):]) for row in rows
+                if row["id"].startswith(prefix) and row["id"][len(prefix):].isdigit()] or [0])
 
     # A probe table also leaves alone the lines that CI plants faults in
     if TABLE != DEFAULT_TABLE:
@@ -236,6 +257,14 @@ def draw(scope, count, seed, check, only, operator_names=None, prefix="F", since
                 files.append(relative)
     if not files:
         sys.exit("draw: no files in scope %s" % scope)
+
+    # A file named with --lines gives only its lines that match the pattern
+    patterns = {}
+    for rule in lines_rules:
+        name, _, pattern = rule.partition(":")
+        if name not in files or not pattern:
+            sys.exit("draw: --lines %s does not name a drawn file and a pattern" % rule)
+        patterns[name] = re.compile(pattern)
 
     # With a base, only the lines changed since it are drawn
     changed = {}
@@ -257,18 +286,20 @@ def draw(scope, count, seed, check, only, operator_names=None, prefix="F", since
         line = lines[index]
         if not is_code(line, path):
             continue
+        if path in patterns and not patterns[path].search(line):
+            continue
         operator = generator.choice(operators)
         if OPERATORS[operator](line) is None:
             continue
         anchor = stripped(line)
-        nth = sum(1 for other in lines[:index] if stripped(other) == anchor)
+        nth = sum(1 for other in lines[:index] if same_text(other, anchor))
         key = (path, anchor, str(nth))
         if key in taken:
             continue
         taken.add(key)
-        identifier = "%s%03d" % (prefix, len(rows) + len(added) + 1)
+        identifier = "%s%03d" % (prefix, last + len(added) + 1)
         added.append({"id": identifier, "file": path, "nth": str(nth), "operator": operator,
-                      "check": check_for(path, scope, check), "anchor": anchor})
+                      "check": check_for(path, scope, check, line), "anchor": anchor})
     new_file = not os.path.exists(TABLE)
     with open(TABLE, "a") as handle:
         if new_file:
@@ -285,7 +316,7 @@ def tracked_files():
     return [name for name in result.stdout.decode().split("\0") if name]
 
 
-def plant(row, destination):
+def copy_tree(destination):
     for name in tracked_files():
         source = os.path.join(ROOT, name)
         target = os.path.join(destination, name)
@@ -294,78 +325,180 @@ def plant(row, destination):
             os.symlink(os.readlink(source), target)
         elif os.path.isfile(source):
             shutil.copy2(source, target)
-    path = os.path.join(destination, row["file"])
-    lines = candidate_lines(path)
+
+
+def anchor_line(row, lines):
     index = locate(lines, row["anchor"], int(row["nth"]))
     if index is None:
-        raise RuntimeError("%s: anchor not found in %s" % (row["id"], row["file"]))
-    changed = OPERATORS[row["operator"]](lines[index])
+        found = sum(1 for line in lines if same_text(line, row["anchor"]))
+        raise RuntimeError("%s: %s has %d lines with the anchor text, the row needs line %d of them: %s"
+                           % (row["id"], row["file"], found, int(row["nth"]) + 1, row["anchor"]))
+    return index
+
+
+def edit_line(row, destination, change):
+    path = os.path.join(destination, row["file"])
+    lines = candidate_lines(path)
+    index = anchor_line(row, lines)
+    changed = change(lines[index])
     if changed is None or changed == lines[index]:
         raise RuntimeError("%s: operator %s does not apply" % (row["id"], row["operator"]))
     lines[index] = changed
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-    return lines[index]
+    return changed
+
+
+def plant(row, destination):
+    copy_tree(destination)
+    return edit_line(row, destination, OPERATORS[row["operator"]])
+
+
+# Two @ signs are a syntax error to every front end that reads the line, and
+# the preprocessor drops them in an `ifdef branch that the check leaves out.
+# An undefined macro would not do, because Icarus only warns about it.
+REACH_MARK = "@@kd_fault_reach@@ "
+
+
+def mark(row, destination):
+    copy_tree(destination)
+    return edit_line(row, destination, lambda line: REACH_MARK + line.lstrip())
 
 
 # CHECK
 
-def run_row(row, keep):
-    workdir = tempfile.mkdtemp(prefix="kd-fault-%s-" % row["id"], dir=os.environ.get("TMPDIR", "/tmp"))
-    try:
-        changed = plant(row, workdir)
-    except RuntimeError as error:
-        return False, "%s ERROR %s" % (row["id"], error)
+def run_check(check_name, workdir):
+    """Runs one check in a copy of the tree and returns its exit status."""
     os.makedirs(os.path.join(workdir, "build"), exist_ok=True)
 
     # A check with a space in it is a command, run from the root of the copy
-    if " " in row["check"]:
+    if " " in check_name:
         environment = dict(os.environ, BUILD="%s/build" % workdir)
-        result = subprocess.run(row["check"], shell=True, cwd=workdir, env=environment,
+        result = subprocess.run(check_name, shell=True, cwd=workdir, env=environment,
                                 capture_output=True, text=True)
     else:
-        command = ["make", "-C", workdir, row["check"], "BUILD=%s/build" % workdir]
+        command = ["make", "-C", workdir, check_name, "BUILD=%s/build" % workdir]
         result = subprocess.run(command, capture_output=True, text=True)
     log = os.path.join(workdir, "fault.log")
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
-    caught = result.returncode != 0
-    if caught:
-        message = "%s caught by %s (%s: %s)" % (row["id"], row["check"], row["operator"], changed.strip()[:70])
-        if not keep:
-            shutil.rmtree(workdir, ignore_errors=True)
-    else:
-        message = "%s MISSED by %s (%s: %s), log %s" % (row["id"], row["check"], row["operator"],
-                                                         changed.strip()[:70], log)
-    return caught, message
+    return result.returncode, log
 
 
-def check(selected, keep, jobs):
+def temporary(name):
+    return tempfile.mkdtemp(prefix="kd-fault-%s-" % re.sub(r"\W+", "_", name)[:40],
+                            dir=os.environ.get("TMPDIR", "/tmp"))
+
+
+def run_clean(check_name, keep):
+    workdir = temporary("clean-" + check_name)
+    copy_tree(workdir)
+    status, log = run_check(check_name, workdir)
+    if status == 0 and not keep:
+        shutil.rmtree(workdir, ignore_errors=True)
+    return status == 0, log
+
+
+def run_row(row, keep, prepare):
+    workdir = temporary(row["id"])
+    try:
+        changed = prepare(row, workdir)
+    except RuntimeError as error:
+        return None, str(error), ""
+    status, log = run_check(row["check"], workdir)
+    if status != 0 and not keep:
+        shutil.rmtree(workdir, ignore_errors=True)
+    return status != 0, changed.strip()[:70], log
+
+
+def select(selected):
     rows = read_table()
     if selected:
+        unknown = sorted(set(selected) - {row["id"] for row in rows})
+        if unknown:
+            sys.exit("check: no rows %s in %s" % (" ".join(unknown), os.path.basename(TABLE)))
         rows = [row for row in rows if row["id"] in selected]
     if not rows:
         sys.exit("check: no fault rows")
+    return rows
 
-    # A row shown to be equivalent stays in the table with its reason and is
-    # not planted; it counts neither as caught nor as missed.
-    listed = [row for row in rows if row["check"].startswith("equivalent:")]
-    planted = [row for row in rows if not row["check"].startswith("equivalent:")]
-    for row in listed:
-        print("%s listed as equivalent (%s)" % (row["id"], row["check"][len("equivalent:"):].strip()))
+
+def run_rows(rows, keep, jobs, prepare):
+    """Runs every distinct check on the clean tree and then each row's copy.
+    A row counts only where its check passes on the clean tree, so a check
+    that cannot run (a missing tool or target) never catches a fault."""
+    checks = sorted({row["check"] for row in rows})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        clean = {name: pool.submit(run_clean, name, keep) for name in checks}
+        runs = [(row, pool.submit(run_row, row, keep, prepare)) for row in rows]
+        for name in checks:
+            passed, log = clean[name].result()
+            print("clean tree %s by %s%s" % ("passed" if passed else "FAILED", name,
+                                             "" if passed else ", log " + log), flush=True)
+        for row, future in runs:
+            failed, text, log = future.result()
+            if failed is None:
+                yield row, "error", text, ""
+            elif not clean[row["check"]].result()[0]:
+                yield row, "unchecked", text, log
+            else:
+                yield row, "failed" if failed else "passed", text, log
+
+
+def tally(results, found, lost):
+    """Prints the outcome of each row and counts the rows whose copy failed
+    its check and the others."""
+    good = bad = 0
+    for row, outcome, text, log in results:
+        fields = dict(row, text=text, log=log)
+        if outcome == "failed":
+            good += 1
+            print(found % fields, flush=True)
+            continue
+        bad += 1
+        if outcome == "error":
+            print("%(id)s ERROR %(text)s" % fields, flush=True)
+        elif outcome == "unchecked":
+            print("%(id)s NOT CHECKED, %(check)s fails on the clean tree" % fields, flush=True)
+        else:
+            print(lost % fields, flush=True)
+    return good, bad
+
+
+def check(selected, keep, jobs):
+    rows = select(selected)
+
+    # A listed row stays in the table with its reason and is not planted. It
+    # counts neither as caught nor as missed.
+    shown = [row for row in rows if listed(row)]
+    planted = [row for row in rows if not listed(row)]
+    for row in shown:
+        outcome, _, reason = row["check"].partition(":")
+        print("%s listed as %s (%s)" % (row["id"], outcome, reason.strip()))
     if not planted:
         sys.exit("check: no fault row to plant")
-
-    caught = missed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        for found, message in pool.map(lambda row: run_row(row, keep), planted):
-            print(message, flush=True)
-            if found:
-                caught += 1
-            else:
-                missed += 1
-    print("faults: %d passed, %d failed, %d listed as equivalent" % (caught, missed, len(listed)))
+    caught, missed = tally(run_rows(planted, keep, jobs, plant),
+                           "%(id)s caught by %(check)s (%(operator)s: %(text)s)",
+                           "%(id)s MISSED by %(check)s (%(operator)s: %(text)s), log %(log)s")
+    print("faults: %d passed, %d failed, %d listed" % (caught, missed, len(shown)))
     return 0 if missed == 0 else 1
+
+
+def reach(selected, keep, jobs):
+    """Marks the line of each row and expects the row's check to fail, which
+    shows that the check compiles the line."""
+    rows = [row for row in select(selected) if not listed(row)]
+    verilog = [row for row in rows if row["file"].endswith(".v")]
+    for row in rows:
+        if row not in verilog:
+            print("%s not marked, %s is not Verilog" % (row["id"], row["file"]))
+    if not verilog:
+        sys.exit("reach: no Verilog row")
+    reached, unreached = tally(run_rows(verilog, keep, jobs, mark),
+                               "%(id)s line compiled by %(check)s",
+                               "%(id)s line NOT compiled by %(check)s, log %(log)s")
+    print("reach: %d passed, %d failed" % (reached, unreached))
+    return 0 if unreached == 0 else 1
 
 
 def main():
@@ -381,6 +514,8 @@ def main():
     draw_parser.add_argument("--operator", nargs="*", default=[], help="operators to draw from")
     draw_parser.add_argument("--prefix", default="F", help="letter of the new row ids")
     draw_parser.add_argument("--since", help="draw only lines added or rewritten since this revision")
+    draw_parser.add_argument("--lines", nargs="*", default=[], metavar="FILE:REGEX",
+                             help="draw only the lines of FILE that match REGEX")
     plant_parser = sub.add_parser("plant")
     plant_parser.add_argument("id")
     plant_parser.add_argument("destination")
@@ -388,17 +523,23 @@ def main():
     check_parser.add_argument("ids", nargs="*")
     check_parser.add_argument("--keep", action="store_true")
     check_parser.add_argument("--jobs", type=int, default=1, help="rows checked side by side")
-    for each in (draw_parser, plant_parser, check_parser):
+    reach_parser = sub.add_parser("reach", help="show that each row's check compiles its line")
+    reach_parser.add_argument("ids", nargs="*")
+    reach_parser.add_argument("--keep", action="store_true")
+    reach_parser.add_argument("--jobs", type=int, default=1, help="rows checked side by side")
+    for each in (draw_parser, plant_parser, check_parser, reach_parser):
         each.add_argument("--table", help="fault table, tests/faults.tsv unless given")
     arguments = parser.parse_args()
     if arguments.table:
         TABLE = os.path.abspath(arguments.table)
     if arguments.command == "draw":
         draw(arguments.scope, arguments.count, arguments.seed, arguments.check, arguments.only,
-             arguments.operator, arguments.prefix, arguments.since)
+             arguments.operator, arguments.prefix, arguments.since, arguments.lines)
     elif arguments.command == "plant":
         rows = {row["id"]: row for row in read_table()}
         print(plant(rows[arguments.id], arguments.destination))
+    elif arguments.command == "reach":
+        sys.exit(reach(arguments.ids, arguments.keep, arguments.jobs))
     else:
         sys.exit(check(arguments.ids, arguments.keep, arguments.jobs))
 
