@@ -123,13 +123,14 @@ UNIT_CHECKS = [
     ("rtl/kd_clocks", None, "tb-short-std"),
     ("rtl/kd_mdio", None, "tb-short-std"),
     ("rtl/kd_skid", None, "tb-short-std"),
-    ("rtl/kd_port.v", r"host", "unit-hostpath"),
+    ("rtl/kd_port.v", r"^(?!assign ).*host", "unit-hostpath"),
     ("rtl/kd_", None, "unit-port"),
 ]
 
 # The port testbench leaves the host frame signals of kd_port open, so those
-# lines go to the host frame testbench, which contains a WAN port. kd_skid is
-# used only by kd_top.
+# lines go to the host frame testbench, which contains a WAN port. The client
+# port's tie-offs of the same signals stay with the port testbench, which
+# builds a client port. kd_skid is used only by kd_top.
 
 
 def check_for(path, scope, check, line=""):
@@ -140,7 +141,7 @@ def check_for(path, scope, check, line=""):
     if scope == "flow":
         return "flow-check"
     for prefix, pattern, target in UNIT_CHECKS:
-        if path.startswith(prefix) and (pattern is None or re.search(pattern, line)):
+        if path.startswith(prefix) and (pattern is None or re.search(pattern, line.strip())):
             return target
     return "tb-short-std"
 

@@ -69,6 +69,8 @@ def test_lost_anchor_fails(tmp_path):
 @pytest.mark.parametrize("path, line, check", [
     ("rtl/kd_port.v", "if (CLIENT) begin : no_host_event", "unit-hostpath"),
     ("rtl/kd_port.v", "assign rx_open = rx_start;", "unit-port"),
+    ("rtl/kd_port.v", "kd_frame_fifo_ram #(.AW(8), .W(16)) host_buffer (", "unit-hostpath"),
+    ("rtl/kd_port.v", "      assign ev_tx_host = 1'b0;", "unit-port"),
     ("rtl/kd_host_frames.v", "first_stag   <= 4'd0;", "unit-hostpath"),
     ("rtl/kd_host.v", "irq_status   <= 20'd0;", "unit-host"),
     ("rtl/kd_skid.v", "assign ready = !full;", "tb-short-std"),
