@@ -172,6 +172,23 @@ module tb_host_path;
     bus_read(REGS + offset, value);
   endtask
 
+  // Counters 4 to 10 of all four channels, each answered and zero
+  integer counter_channel, counter_offset, counters_wrong;
+  reg [31:0] counter_value;
+
+  task check_counters_zero(input [639:0] name);
+    begin
+      counters_wrong = 0;
+      for (counter_channel = 0; counter_channel < 4; counter_channel = counter_channel + 1)
+        for (counter_offset = 4; counter_offset <= 10; counter_offset = counter_offset + 1) begin
+          bus_read(16'h0200 + 16'h0010 * counter_channel + counter_offset, counter_value);
+          if (rack_cycles != 2 || counter_value !== 32'd0)
+            counters_wrong = counters_wrong + 1;
+        end
+      check(name, counters_wrong == 0);
+    end
+  endtask
+
   // RX STREAM SOURCE AND LANE SINK
   // Frames are queued as stream words. The source offers them with random
   // gaps and the sink takes them with random stalls. Every word that is not
@@ -482,6 +499,7 @@ module tb_host_path;
     end
     bus_read(16'h0200 + 16'h0010 * (CH - 1) + 4, value);
     check("another channel's counter reads zero", rack_cycles == 2 && value === 32'd0);
+    check_counters_zero("reset: all 28 counters zero");
     bus_read(REGS + 4'hB, value);
     check("offset 0xB is not answered", rack_cycles == 0);
     bus_read(16'h0240, value);
@@ -644,6 +662,10 @@ module tb_host_path;
     bus_write(REGS + TX_CTRL, 64);
     read_reg(TX_STAT, value);
     check("two C-tags refused (2)", value === {28'd0, 3'd2, 1'b0});
+
+    // A counter lags its event by up to 64 cycles, and the last refusal is
+    // only a status read old.
+    repeat (64) @(posedge clk_core);
     read_reg(TX_REFUSED, value);
     check("HostTxRefused", value === 32'd6);
     check("nothing sent for refused commits", host_frames_seen == 0 && bad_wire_frames == 0);
@@ -784,6 +806,7 @@ module tb_host_path;
     check("core reset: buffer empty", value === 32'd0);
     read_reg(TX_FRAMES, value);
     check("core reset: counters zero", value === 32'd0);
+    check_counters_zero("core reset: all 28 counters zero");
     check("core reset: interrupt level low", rx_waiting === 1'b0);
 
     // A core reset inside a host frame on the wire cuts it
