@@ -282,3 +282,171 @@ about 3 minutes.
   and passes on F011. The clean tree passes.
 - The equivalence arguments come from reading the RTL. No formal
   equivalence check was run.
+
+# F011 back, lint as a check, and a second host frame draw
+
+F011 left `tests/faults.tsv` with the rest of that draw's survivors, although
+it builds and its line is still in `kd_host_frames.v`. Under the table's rules
+it stays listed, like F006, and another row is drawn for it. Rows F011 to F019
+were also drawn and run before they were committed, and the table and the
+outcomes went in together in `42a86cc`. The rows below were committed before
+any of them ran.
+
+## Changes to the table and the script
+
+- F011 is back with the outcome `unobservable:` and its reason. The script
+  lists such a row beside the equivalent ones and does not plant it.
+- F013 and F017 name `lint` as their check, the target that runs
+  `verilator --lint-only` on both variants. They remain equivalent in
+  simulation, but CI rejects them, so they now count as caught.
+- Every distinct check of the table first runs on a clean copy of the tree.
+  A row counts as caught only where that run passed, so a check whose tool,
+  target or file is missing shows as NOT CHECKED and fails the table instead
+  of catching every fault on it.
+- A row finds its line by the anchor text with spacing ignored. A line that
+  is gone or has fewer copies than the row needs is an error that gives the
+  number found.
+- The lines of `kd_port.v` that name a host frame signal map to
+  `unit-hostpath`, because the port testbench leaves `ev_tx_host` open. The
+  client port's tie-offs of those signals stay with `unit-port`, and
+  `kd_skid.v`, which only `kd_top` uses and `unit-port` never compiles, maps
+  to `tb-short-std`. F012 keeps the check it names.
+- `faults.py reach` puts a syntax error (`@@kd_fault_reach@@`) on each row's
+  line and expects the row's check to fail, which shows that the check
+  compiles the line. An undefined macro was tried first, but Icarus only
+  warns about it.
+- `draw --lines FILE:REGEX` draws only the matching lines of a file.
+- `tests/test_faults.py` (in `make test-model`) checks that every row finds
+  its line, that its operator applies, that every check is a make target and
+  that a listed row gives a reason.
+
+## Draws
+
+We took "as many as before" to mean the six rows that the previous draw added
+to CI, so we drew nine rows again, the size of that draw, and then one row for
+F011 and one for each new equivalent row. `kd_host_tap.v` was left out,
+because its lines are being rewritten at the same time, and F010 and F014
+already sit there. Of `kd_port.v` we took the lines that name a host frame
+signal, except the client port's tie-offs, and of `kd_host.v` the lines of
+the interrupt registers, which carry the host frame bits 19:16.
+
+```
+python3 scripts/faults.py draw --scope rtl --count 9 --seed 1232 \
+  --only rtl/kd_host_frames.v rtl/kd_host_rx.v rtl/kd_host_tx.v rtl/kd_port.v rtl/kd_host.v \
+  --lines 'rtl/kd_port.v:^(?!\s*assign\b).*host' 'rtl/kd_host.v:irq_'
+python3 scripts/faults.py draw --scope rtl --count 2 --seed 1233 (same files and lines)
+```
+
+| Rows | Seed | Why | Committed |
+|---|---|---|---|
+| F020 to F028 | 1232 | nine new rows | `0b66025` |
+| F029, F030 | 1233 | one for F011, one for F023 | `d5b24cc` |
+
+All eleven rows landed in `kd_host_frames.v`, `kd_host_rx.v` and
+`kd_host_tx.v`, and the draw gave each of them `unit-hostpath`.
+
+## Results
+
+The RTL is that of `09463fe` throughout. The rows ran on the tree of
+`d5b24cc`.
+
+| Row | Line | Original | Mutated | Check | Outcome |
+|---|---|---|---|---|---|
+| F011 | `kd_host_frames.v:144` | `first_stag <= 4'd0;` | `4'd1` | listed | unobservable |
+| F013 | `kd_host_tx.v:49` | `kd_sync #(.W(2)) core_to_tx` | `.W(3)` | lint | caught (WIDTHEXPAND) |
+| F017 | `kd_sa_tx.v:242` | `a_ctx <= reg_addr[2:0];` | `reg_addr[3:0]` | lint | caught (WIDTHTRUNC) |
+| F020 | `kd_host_frames.v:227` | `tx_wait[n][15:4] != 12'd0` | `==` | unit-hostpath | caught |
+| F021 | `kd_host_tx.v:210` | `if (flight_2 && land[1])` | `if (!(...))` | unit-hostpath | caught |
+| F022 | `kd_host_tx.v:165` | `left <= words_tx + 9'd1;` | `9'd2` | unit-hostpath | caught |
+| F023 | `kd_host_frames.v:117` | `flushed_in <= rst ? 4'd0 : ...` | `4'd1` | listed | equivalent |
+| F024 | `kd_host_frames.v:114` | `too_long_in <= rst ? 4'd0 : ...` | `4'd1` | unit-hostpath | missed, caught after the test addition |
+| F025 | `kd_host_rx.v:47` | `kd_frame_fifo_ram #(.AW(10), ...)` | `.AW(11)` | lint | missed by unit-hostpath, caught by lint |
+| F026 | `kd_host_frames.v:155` | `tx_ch == i[1:0]` | `!=` | unit-hostpath | caught |
+| F027 | `kd_host_tx.v:76` | `mac_frame && mac_host` | `\|\|` | unit-hostpath | caught |
+| F028 | `kd_host_frames.v:284` | `tx_busy[c] && flushed_in[c]` | `\|\|` | unit-hostpath | caught |
+| F029 | `kd_host_frames.v:232` | `reg_ch == n[1:0]` | `!=` | unit-hostpath | caught |
+| F030 | `kd_host_frames.v:252` | `offset == 4'h3` | `4'h4` | unit-hostpath | caught |
+
+Of the eleven new rows, CI catches ten, eight as drawn and F024 and F025
+after the changes below. F023 is equivalent. With F013 and F017, the host
+frame path and the SA engine gain twelve caught rows against the six of
+before. Some first failures, as the testbench and Verilator printed them:
+
+```
+F020  FAIL host frame goes at the next boundary once none is ahead at 374275000
+F024  FAIL reset: all 28 counters zero at 6768000
+F028  FAIL HostTxFlushed at 652071000
+F030  FAIL release clears waiting at 27662000
+F025  %Warning-WIDTHEXPAND: rtl/kd_host_rx.v:48:38: Input port connection 'wr_addr' expects 11 bits
+      on the pin connection, but pin connection's VARREF 'store_addr' generates 10 bits.
+```
+
+## Survivors and test additions
+
+- **F023** gives `flushed_in` a set bit in reset. Both readers of
+  `flushed_in` also need `tx_busy`, which the reset clears. In the first
+  cycle after the reset `flushed_in` still holds the reset value, but no
+  commit can have set `tx_busy` yet, because the entry register takes no
+  write while `rst` is high. Equivalent.
+- **F024** gives `too_long_in` a set bit in reset, which marks channel 0's
+  HostRxTooLong due in the first cycle after the reset, so it reads 1. The
+  host frame testbench read only channel 2's counters and one counter of
+  channel 1 after a reset. It now reads all 28 counters, each answered in
+  2 cycles and zero, after the first reset and after the core reset.
+- **F025** doubles the host RX buffer. The address is zero-extended, so the
+  simulation is unchanged, and lint rejects the width. The row names `lint`.
+- With the extra reads in place, the check of HostTxRefused failed on the
+  unchanged RTL, because it read the counter about 30 cycles after the last refusal and a
+  counter may lag its event by 64 cycles (Unit interfaces, Host frames). The
+  testbench now waits 64 cycles before that read. The testbench went from
+  5,563 to 6,013 checks, and it passes on the clean tree.
+
+## The checks on bad input
+
+Each new check was run once where it must fail:
+
+```
+R004 NOT CHECKED, unit-hostpaht fails on the clean tree
+R003 ERROR R003: rtl/kd_host_frames.v has 0 lines with the anchor text, the row needs line 1 of them: first_stag <= 9'd0;
+R001 line NOT compiled by unit-aes, log .../kd-fault-R001-.../fault.log
+```
+
+R001 to R004 came from a scratch table that was not committed. R001 is the
+`DOA12` line of P006, in the `SYNTHESIS` branch of `kd_aes_sbox_rom`, and
+R002 (`first_stag`, unit-hostpath) was reported as compiled by the same run.
+Lint passed on the clean tree in every table run (`clean tree passed by
+lint`) and failed on F013, F017 and F025. `tests/test_faults.py` failed on a
+copy of the table with F010's anchor and check misspelt (2 failed, 29
+passed). `faults.py reach` over F001 to F019 found every Verilog line
+compiled by its check (15 passed, 0 failed). F004 and F005 are not Verilog
+and were not marked.
+
+## Check time
+
+`make faults` on this machine, which ran other jobs at the same time.
+
+| Table | Rows planted | Listed | Time | Load average |
+|---|---|---|---|---|
+| before (F001 to F019 without F011, `09463fe`) | 15 | 3 | 40 s | 3 to 9 |
+| after (F001 to F030, `d5b24cc`) | 27 | 3 | 3 min 49 s | 10 to 18 |
+
+The planted rows themselves take about the same time as before, because the
+twelve new ones run on `unit-hostpath` (9 s on the clean tree) and `lint`
+(18 s). The growth comes from the clean-tree runs, and mainly from
+`unit-lane`, which took 141 s alone and about 3.5 min under this load. CI
+runs four targets side by side, so the planted-fault target adds about
+3 minutes to one of them. The whole CI was not timed.
+
+## Not checked
+
+- The equivalence of F023 and the unobservability of F011 come from reading
+  the RTL. No formal equivalence check was run.
+- A planted fault that does not compile fails its check and so counts as
+  caught. None of the rows here fails to compile, and lint rejects such a
+  copy as well, but the script does not tell the two apart.
+- `faults.py reach` shows that a check compiles a line, not that it builds
+  the branch of a generate block or a parameter value that uses it.
+- `reach` was not run on F020 to F030, whose faults every check caught
+  anyway.
+- No XPN-only check was added. `unit-hostpath` builds the host frame path
+  once, which has no variant.
