@@ -368,7 +368,13 @@ def mark(row, destination):
 
 # CHECK
 
-def run_check(check_name, workdir):
+# A planted RTL copy must elaborate in both variants before its check runs,
+# so a fault that breaks the build is not taken for one that the check sees.
+BUILD_CHECK = ("iverilog -g2012 -Irtl -s kd_top -o /dev/null rtl/*.v && "
+               "iverilog -g2012 -Irtl -s kd_top -P kd_top.VARIANT=1 -o /dev/null rtl/*.v")
+
+
+def run_check(check_name, workdir, log_name="fault.log"):
     """Runs one check in a copy of the tree and returns its exit status."""
     os.makedirs(os.path.join(workdir, "build"), exist_ok=True)
 
@@ -380,7 +386,7 @@ def run_check(check_name, workdir):
     else:
         command = ["make", "-C", workdir, check_name, "BUILD=%s/build" % workdir]
         result = subprocess.run(command, capture_output=True, text=True)
-    log = os.path.join(workdir, "fault.log")
+    log = os.path.join(workdir, log_name)
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
     return result.returncode, log
@@ -400,16 +406,20 @@ def run_clean(check_name, keep):
     return status == 0, log
 
 
-def run_row(row, keep, prepare):
+def run_row(row, keep, prepare, gate):
     workdir = temporary(row["id"])
     try:
         changed = prepare(row, workdir)
     except RuntimeError as error:
-        return None, str(error), ""
+        return "error", str(error), ""
+    if gate and row["file"].endswith(".v"):
+        status, log = run_check(BUILD_CHECK, workdir, "build.log")
+        if status != 0:
+            return "unbuilt", changed.strip()[:70], log
     status, log = run_check(row["check"], workdir)
     if status != 0 and not keep:
         shutil.rmtree(workdir, ignore_errors=True)
-    return status != 0, changed.strip()[:70], log
+    return "failed" if status != 0 else "passed", changed.strip()[:70], log
 
 
 def select(selected):
@@ -424,26 +434,27 @@ def select(selected):
     return rows
 
 
-def run_rows(rows, keep, jobs, prepare):
+def run_rows(rows, keep, jobs, prepare, gate=False):
     """Runs every distinct check on the clean tree and then each row's copy.
     A row counts only where its check passes on the clean tree, so a check
     that cannot run (a missing tool or target) never catches a fault."""
     checks = sorted({row["check"] for row in rows})
+    if gate and any(row["file"].endswith(".v") for row in rows):
+        checks.append(BUILD_CHECK)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
         clean = {name: pool.submit(run_clean, name, keep) for name in checks}
-        runs = [(row, pool.submit(run_row, row, keep, prepare)) for row in rows]
+        runs = [(row, pool.submit(run_row, row, keep, prepare, gate)) for row in rows]
         for name in checks:
             passed, log = clean[name].result()
-            print("clean tree %s by %s%s" % ("passed" if passed else "FAILED", name,
+            print("clean tree %s by %s%s" % ("passed" if passed else "FAILED",
+                                             "the build" if name == BUILD_CHECK else name,
                                              "" if passed else ", log " + log), flush=True)
         for row, future in runs:
-            failed, text, log = future.result()
-            if failed is None:
-                yield row, "error", text, ""
-            elif not clean[row["check"]].result()[0]:
-                yield row, "unchecked", text, log
-            else:
-                yield row, "failed" if failed else "passed", text, log
+            outcome, text, log = future.result()
+            needed = [row["check"]] + ([BUILD_CHECK] if gate and row["file"].endswith(".v") else [])
+            if outcome != "error" and not all(clean[name].result()[0] for name in needed):
+                outcome = "unchecked"
+            yield row, outcome, text, log
 
 
 def tally(results, found, lost):
@@ -459,8 +470,10 @@ def tally(results, found, lost):
         bad += 1
         if outcome == "error":
             print("%(id)s ERROR %(text)s" % fields, flush=True)
+        elif outcome == "unbuilt":
+            print("%(id)s DOES NOT BUILD (%(operator)s: %(text)s), log %(log)s" % fields, flush=True)
         elif outcome == "unchecked":
-            print("%(id)s NOT CHECKED, %(check)s fails on the clean tree" % fields, flush=True)
+            print("%(id)s NOT CHECKED, %(check)s or the build fails on the clean tree" % fields, flush=True)
         else:
             print(lost % fields, flush=True)
     return good, bad
@@ -478,7 +491,7 @@ def check(selected, keep, jobs):
         print("%s listed as %s (%s)" % (row["id"], outcome, reason.strip()))
     if not planted:
         sys.exit("check: no fault row to plant")
-    caught, missed = tally(run_rows(planted, keep, jobs, plant),
+    caught, missed = tally(run_rows(planted, keep, jobs, plant, gate=True),
                            "%(id)s caught by %(check)s (%(operator)s: %(text)s)",
                            "%(id)s MISSED by %(check)s (%(operator)s: %(text)s), log %(log)s")
     print("faults: %d passed, %d failed, %d listed" % (caught, missed, len(shown)))

@@ -82,3 +82,19 @@ def test_check_for_line(path, line, check):
 
 def test_named_check_kept():
     assert faults.check_for("rtl/kd_port.v", "rtl", "lint", "if (CLIENT)") == "lint"
+
+
+# BUILD GATE
+
+def test_copy_that_does_not_build_is_not_caught(tmp_path, monkeypatch):
+    monkeypatch.setenv("TMPDIR", str(tmp_path))
+
+    def prepare(row, workdir):
+        faults.copy_tree(workdir)
+        return faults.edit_line(row, workdir, lambda line: line + " @@")
+
+    row = {"id": "T002", "file": "rtl/kd_host_frames.v", "nth": "0", "operator": "bump_constant",
+           "check": "lint", "anchor": "first_stag   <= 4'd0;"}
+    outcome, _, log = faults.run_row(row, False, prepare, True)
+    assert outcome == "unbuilt"
+    assert "syntax error" in Path(log).read_text()
