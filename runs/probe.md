@@ -303,6 +303,10 @@ any of them ran.
   A row counts as caught only where that run passed, so a check whose tool,
   target or file is missing shows as NOT CHECKED and fails the table instead
   of catching every fault on it.
+- A planted RTL copy must elaborate under Icarus with `kd_top` as the top
+  in both variants before its check runs (under 1 s each). A copy that does
+  not shows as DOES NOT BUILD and fails the table, so a broken build is not
+  taken for a caught fault, and the row is due to leave the table.
 - A row finds its line by the anchor text with spacing ignored. A line that
   is gone or has fewer copies than the row needs is an error that gives the
   number found.
@@ -417,8 +421,11 @@ R002 (`first_stag`, unit-hostpath) was reported as compiled by the same run.
 Lint passed on the clean tree in every table run (`clean tree passed by
 lint`) and failed on F013, F017 and F025. `tests/test_faults.py` failed on a
 copy of the table with F010's anchor and check misspelt (2 failed, 29
-passed). `faults.py reach` over F001 to F019 found every Verilog line
-compiled by its check (15 passed, 0 failed). F004 and F005 are not Verilog
+passed). One of its tests plants a syntax error and expects the build gate
+to report the copy as not built, and the clean tree passed the gate in the
+table run (`clean tree passed by the build`). `faults.py reach` found every
+Verilog line compiled by its check, over F001 to F019 (15 passed, 0 failed)
+and over F020 to F030 (10 passed, 0 failed). F004 and F005 are not Verilog
 and were not marked.
 
 ## Check time
@@ -429,11 +436,12 @@ and were not marked.
 |---|---|---|---|---|
 | before (F001 to F019 without F011, `09463fe`) | 15 | 3 | 40 s | 3 to 9 |
 | after (F001 to F030, `d5b24cc`) | 27 | 3 | 3 min 49 s | 10 to 18 |
+| after, with the build gate (`5fbe146`) | 27 | 3 | 3 min 36 s | 18 to 23 |
 
-The planted rows themselves take about the same time as before, because the
-twelve new ones run on `unit-hostpath` (9 s on the clean tree) and `lint`
-(18 s). The growth comes from the clean-tree runs, and mainly from
-`unit-lane`, which took 141 s alone and about 3.5 min under this load. CI
+The twelve new planted rows add little, because they run on `unit-hostpath`
+(9 s on the clean tree) and `lint` (18 s). The growth comes from the
+clean-tree runs, and mainly from `unit-lane`, which took 141 s alone and
+about 3.5 min under this load. CI
 runs four targets side by side, so the planted-fault target adds about
 3 minutes to one of them. The whole CI was not timed.
 
@@ -441,12 +449,9 @@ runs four targets side by side, so the planted-fault target adds about
 
 - The equivalence of F023 and the unobservability of F011 come from reading
   the RTL. No formal equivalence check was run.
-- A planted fault that does not compile fails its check and so counts as
-  caught. None of the rows here fails to compile, and lint rejects such a
-  copy as well, but the script does not tell the two apart.
+- The build gate uses Icarus only. A copy that Icarus elaborates but Yosys
+  or Verilator refuses with an error still counts as caught by its check.
 - `faults.py reach` shows that a check compiles a line, not that it builds
   the branch of a generate block or a parameter value that uses it.
-- `reach` was not run on F020 to F030, whose faults every check caught
-  anyway.
 - No XPN-only check was added. `unit-hostpath` builds the host frame path
   once, which has no variant.
