@@ -105,9 +105,10 @@ OPERATORS = {
 # Each RTL file is checked by the testbench of its unit. A rule with a
 # pattern takes only the lines that match it. The port testbench leaves the
 # host frame signals of kd_port open, so those lines go to the host frame
-# testbench, which contains a WAN port. The client port's tie-offs of the
-# same signals stay with the port testbench, which builds a client port.
-# kd_skid is used only by kd_top.
+# testbench, which contains a WAN port. The client port ties the same
+# signals to zero, and kd_top leaves them open, so a fault on a tie-off is
+# equivalent and the line is left to the port testbench. kd_skid is used
+# only by kd_top.
 UNIT_CHECKS = [
     ("rtl/kd_aes_", None, "unit-aes"),
     ("rtl/kd_ghash", None, "unit-ghash"),

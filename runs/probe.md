@@ -285,7 +285,7 @@ about 3 minutes.
 
 # F011 back, lint as a check, and a second host frame draw
 
-F011 left `tests/faults.tsv` with the rest of that draw's survivors, although
+F011 was left out of `tests/faults.tsv` when its draw was committed, although
 it builds and its line is still in `kd_host_frames.v`. Under the table's rules
 it stays listed, like F006, and another row is drawn for it. Rows F011 to F019
 were also drawn and run before they were committed, and the table and the
@@ -311,10 +311,15 @@ any of them ran.
   is gone or has fewer copies than the row needs is an error that gives the
   number found.
 - The lines of `kd_port.v` that name a host frame signal map to
-  `unit-hostpath`, because the port testbench leaves `ev_tx_host` open. The
-  client port's tie-offs of those signals stay with `unit-port`, and
+  `unit-hostpath`, because the port testbench leaves `ev_tx_host` open.
   `kd_skid.v`, which only `kd_top` uses and `unit-port` never compiles, maps
   to `tb-short-std`. F012 keeps the check it names.
+- The client port ties `tx_frame_host`, `host_flushed` and `ev_tx_host` to
+  zero. `kd_top` leaves the last two open, and only the WAN branch reads
+  `tx_frame_host`, so a fault on a tie-off is equivalent. We inverted each
+  tie-off in a scratch table, not committed, and `unit-port` missed all three
+  as expected. The draw leaves these lines out, and the script still maps
+  them to `unit-port`.
 - `faults.py reach` puts a syntax error (`@@kd_fault_reach@@`) on each row's
   line and expects the row's check to fail, which shows that the check
   compiles the line. An undefined macro was tried first, but Icarus only
@@ -338,7 +343,9 @@ the interrupt registers, which carry the host frame bits 19:16.
 python3 scripts/faults.py draw --scope rtl --count 9 --seed 1232 \
   --only rtl/kd_host_frames.v rtl/kd_host_rx.v rtl/kd_host_tx.v rtl/kd_port.v rtl/kd_host.v \
   --lines 'rtl/kd_port.v:^(?!\s*assign\b).*host' 'rtl/kd_host.v:irq_'
-python3 scripts/faults.py draw --scope rtl --count 2 --seed 1233 (same files and lines)
+python3 scripts/faults.py draw --scope rtl --count 2 --seed 1233 \
+  --only rtl/kd_host_frames.v rtl/kd_host_rx.v rtl/kd_host_tx.v rtl/kd_port.v rtl/kd_host.v \
+  --lines 'rtl/kd_port.v:^(?!\s*assign\b).*host' 'rtl/kd_host.v:irq_'
 ```
 
 | Rows | Seed | Why | Committed |
