@@ -444,11 +444,12 @@ and were not marked.
 | before (F001 to F019 without F011, `09463fe`) | 15 | 3 | 40 s | 3 to 9 |
 | after (F001 to F030, `d5b24cc`) | 27 | 3 | 3 min 49 s | 10 to 18 |
 | after, with the build gate (`5fbe146`) | 27 | 3 | 3 min 36 s | 18 to 23 |
+| after, with the build gate (`76ae5f9`) | 27 | 3 | 2 min 27 s | 18 to 20 |
 
 The twelve new planted rows add little, because they run on `unit-hostpath`
 (9 s on the clean tree) and `lint` (18 s). The growth comes from the
 clean-tree runs, and mainly from `unit-lane`, which took 141 s alone and
-about 3.5 min under this load. CI
+about 2 to 3.5 min under this load. CI
 runs four targets side by side, so the planted-fault target adds about
 3 minutes to one of them. The whole CI was not timed.
 
