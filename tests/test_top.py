@@ -28,6 +28,7 @@ def emulated(name, variant):
     # the emulation's times are made up, so nothing timed is checked on it
     scenario.notes.pop("expect_pause", None)
     scenario.notes.pop("egress_start_us", None)
+    scenario.notes.pop("verdict", None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
 
@@ -1102,3 +1103,43 @@ def test_runner_refuses_a_case_outside_the_suite():
     with pytest.raises(SystemExit) as stop:
         run_main(["--suite", "short", "--case", "lost_pause", "--case", "pausemix"])
     assert stop.value.code == 2
+
+
+# VERDICT TIME
+
+def delayed_outputs(text, delay_ns, only=None):
+    """Results with the client TX frames delayed, all or only the one of
+    that sequence number on C0."""
+    lines = []
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:1] == ["tx"] and int(fields[1]) < 4 and (only is None or fields[1:3] == ["0", str(only)]):
+            fields[3:6] = [f"{float(value) + delay_ns * 1000:.0f}" for value in fields[3:6]]
+            line = " ".join(fields)
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+@pytest.mark.parametrize("late, missing", [(False, False), (True, False), (False, True)])
+def test_verdict_time_checked(late, missing):
+    scenario = cases.case_verdict_time("STD")
+    meta = load(scenario.save(tempfile.mkdtemp(prefix="top-verdict-")))
+    if missing:
+        meta["notes"]["verdict"]["sizes"].append(100)
+    # The emulated outputs start with the last byte, so they are moved to
+    # 0.2 us within the bound, and one of them past it.
+    text = delayed_outputs(emulate(meta), cases.VERDICT_US * 1000 - 200)
+    if late:
+        text = delayed_outputs(text, 400, only=5)
+    passed, failures = verdict(meta, text)
+    assert passed == (not late and not missing), "\n".join(failures[:10])
+    if late:
+        assert len(failures) == 1 and failures[0].startswith("verdict time of ")
+        assert f"above {cases.VERDICT_US} us" in failures[0]
+    if missing:
+        assert sum("no 100-byte WAN frame" in failure for failure in failures) == 3
+
+
+def test_verdict_bound_matches_specification():
+    row = pause_check.spec_table("latency")["ingress, stream of 1,518-byte frames"]
+    assert f"+ {cases.VERDICT_US} us verdict" in row[1]

@@ -600,6 +600,21 @@ module tb_top;
           $fdisplay(log_fd, "txok %0d %0d %0.0f", gp, dut.tx_ok[gp], $realtime);
     end
   endgenerate
+
+  // VERDICT PROBE
+  // Two core-side steps of an ingress frame after its last byte: its END
+  // leaving the WAN RX tap for the ingress lane, and its commit.
+  generate
+    for (gp = 0; gp < 4; gp = gp + 1) begin : verdict_probe
+      always @(posedge dut.clk_core)
+        if (log_open) begin
+          if (dut.rx_valid[gp+4] && dut.rx_ready[gp+4] && dut.rx_ctl[2*gp+9 -: 2] == 2'b10)
+            $fdisplay(log_fd, "step %0d tap %0.0f", gp, $realtime);
+          if (dut.tx_commit[gp])
+            $fdisplay(log_fd, "step %0d commit %0.0f", gp, $realtime);
+        end
+    end
+  endgenerate
 `endif
 `endif
 

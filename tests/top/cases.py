@@ -918,6 +918,53 @@ def case_egress_start(variant, seed=28):
     return s
 
 
+# Verdict time of the specification (Latency), WAN frame sizes with FCS, and
+# rounds of each size and tag set
+VERDICT_US = 1.0
+VERDICT_SIZES = (64, 136, 300, 1518, 2000)
+VERDICT_ROUNDS = 3
+
+
+def verdict_frame(bench, n, size, tagged, sci):
+    """Far-end frame of exactly size WAN bytes on channel n. A client frame
+    below 60 bytes goes straight to the far end's lane, as no MAC RX would
+    pass it."""
+    plain = bench.client_frame(size - 28 - (8 if sci else 0), tagged)
+    if len(plain) < 60:
+        bench.peer.lane_frame(n, plain)
+    else:
+        bench.peer.frame_in(n, plain)
+    outputs = bench.peer.frames_out(n + 4)
+    if len(outputs) != 1 or len(outputs[0][0]) + 4 != size:
+        raise RuntimeError(f"far end of channel {n} did not make a {size}-byte WAN frame")
+    return outputs[0][0], plain
+
+
+def case_verdict_time(variant, seed=41, bound_us=None):
+    """WAN frames of each size with no tag, a C-tag and an S- and a C-tag
+    in clear, sent alone on all four channels a few ns apart, so every
+    output finds its client TX idle. The time from the end of the last FCS
+    byte at the WAN RX pins to the first preamble byte on the client TX is
+    the verdict time, and every frame is held to the specification's figure
+    (Latency)."""
+    bench = Bench("verdict_time", variant, seed)
+    drifting_clocks(bench)
+    s = bench.s
+    settings = [(0, True, True), (0, False, True), (1, True, True), (2, False, True)]
+    standard(bench, settings)
+    s.notes["verdict"] = {"bound_us": bound_us or VERDICT_US, "sizes": list(VERDICT_SIZES)}
+    for size in VERDICT_SIZES:
+        for tagged in ((), (C_TAG,), STAG_C):
+            for _ in range(VERDICT_ROUNDS):
+                for n in bench.rng.sample(range(4), 4):
+                    wan, plain = verdict_frame(bench, n, size, tagged, settings[n][1])
+                    bench.ingress(n, data=wan, plain=plain)
+                    s.wait_ns(bench.rng.randrange(0, 90))
+                s.barrier(idle_us=2)
+    s.read_counters()
+    return s
+
+
 # KEY AGREEMENT FRAMES
 
 EAPOL = sectag.ETHERTYPE_EAPOL
@@ -1363,6 +1410,7 @@ NATIVE = {
     "stag": case_stag,
     "stag_sa": case_stag_sa,
     "egress_start": case_egress_start,
+    "verdict_time": case_verdict_time,
     "host_errors": case_host_errors,
     "host_traffic": case_host_traffic,
     "host_presa": case_host_before_sa,

@@ -63,6 +63,7 @@ POLL_TAIL = 120_000
 HOST_TAKE_LAG = 20_000_000
 
 CORE_PERIOD = 10_667            # ps, 93.75 MHz
+BYTE_TIME = 8_000               # ps at 1 Gb/s
 
 # A committed host frame waits for the egress frames that began before its
 # commit and never overtakes one. A backstop starts it after 2^15 core
@@ -181,6 +182,7 @@ class Results:
     reset_end: dict = field(default_factory=dict)
     end_cut: list = field(default_factory=list)
     tx_ok: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
     problems: list = field(default_factory=list)
 
 
@@ -253,6 +255,8 @@ def parse_results(text):
                 results.end_cut.append((int(fields[1]), float(fields[2])))
             elif kind == "txok":
                 results.tx_ok.append((int(fields[1]), int(fields[2]), float(fields[3])))
+            elif kind == "step":
+                results.steps.append((int(fields[1]), fields[2], float(fields[3])))
             elif kind in ("xstate", "txidle", "error"):
                 results.problems.append(f"simulation reports: {line.strip()[:200]}")
             else:
@@ -429,6 +433,7 @@ class Check:
         self.egress_outputs = []        # (egress latency, input frame, WAN frame) of every egress frame
         self.ingress_outputs = []       # (ingress latency, WAN input frame, client frame) of every one
         self.start_report = []
+        self.verdict_report = []
         self.clock_report = None        # (down seen, up again) after a lost WAN clock, us
         self.end_cut_report = None      # (attempts that cut an END, attempts, core cycles after tx_ok fell)
         self.pin_report = []            # PAUSE and line-rate figures
@@ -647,6 +652,8 @@ class Check:
         bound = notes.get("egress_start_us")
         if bound is not None:
             self.check_starts(bound)
+        if "verdict" in notes:
+            self.check_verdicts(notes["verdict"]["bound_us"], notes["verdict"]["sizes"])
 
     def check_starts(self, bound):
         """Every egress frame of the case finds its WAN idle, so each latency
@@ -663,6 +670,45 @@ class Check:
         for value, tags in self.starts:
             if value > bound * 1e6:
                 self.fail(f"egress start of {value / 1e6:.3f} us with {tags} tags in clear, above {bound} us")
+
+    def check_verdicts(self, bound, sizes):
+        """Every ingress frame of the case finds its client TX idle, so the
+        time from the end of its last FCS byte at the WAN RX pins to the first
+        preamble byte of its output is its verdict time."""
+        steps = sorted((t, channel, step) for channel, step, t in self.r.steps)
+        times = {}
+        inside = {}                     # (size, tags), step -> times of the probe's steps
+        for _, source, frame in self.ingress_outputs:
+            data = bytes.fromhex(self.commands[source]["data"])
+            key = (len(data) + 4, tags_in_clear(data))
+            end = self.r.rx[source].t_last + BYTE_TIME
+            value = frame.t_start - end
+            times.setdefault(key, []).append(value)
+            for name in ("tap", "commit"):
+                found = next((t for t, channel, step in steps
+                              if step == name and channel == frame.port and end < t < frame.t_start), None)
+                if found is not None:
+                    inside.setdefault((key, name), []).append(found - end)
+            if value > bound * 1e6:
+                self.fail(f"verdict time of {value / 1e6:.3f} us for a {key[0]}-byte WAN frame with {key[1]} tags "
+                          f"in clear (input frame {source}), above {bound} us")
+        for size in sizes:
+            for tags in range(3):
+                values = times.get((size, tags))
+                if not values:
+                    self.fail(f"no {size}-byte WAN frame with {tags} tags in clear to measure the verdict on")
+                    continue
+                line = (f"verdict time, {size} bytes, {tags} tags in clear: {len(values)} frames, "
+                        f"{min(values) / 1e6:.3f} to {max(values) / 1e6:.3f} us, mean "
+                        f"{sum(values) / len(values) / 1e6:.3f} us")
+                for name, label in (("tap", "END out of the tap"), ("commit", "commit")):
+                    found = inside.get(((size, tags), name))
+                    if found:
+                        line += f", {label} {min(found) / 1e6:.3f} to {max(found) / 1e6:.3f} us"
+                self.verdict_report.append(line)
+        unexpected = sorted(key for key in times if key[0] not in sizes)
+        if unexpected:
+            self.fail(f"ingress frames of sizes and tags {unexpected} outside the case's plan")
 
     def check_end_cut(self, attempts):
         """A frame whose END reached its client TX FIFO after tx_ok fell never
@@ -1129,7 +1175,7 @@ class Check:
             hits, attempts, cycles = self.end_cut_report
             lines.append(f"tx reset after tx_ok fell and before the END: {hits} of {attempts} attempts, END offered "
                          f"{', '.join(str(c) for c in cycles) or '-'} core cycles after the fall")
-        return lines + self.start_report + self.pin_report
+        return lines + self.start_report + self.verdict_report + self.pin_report
 
 
 class Replay:
