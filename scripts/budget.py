@@ -64,7 +64,8 @@ INPUTS = {
     "resume_level": 252,         # R, byte times, the start bound of 2.01 us rounded up
     "backlog_floor": 1,          # the backlog term of the quanta rounded down, so a pause leaves B at R or above
     "egress_slack_us": 0.1,
-    "verdict_us": 1.0,
+    "verdict_us": 2.22,          # last FCS bit to the output's first preamble bit, most at the pins (64-byte XPN)
+    "verdict_least_us": 1.13,    # and least (long STD frames), see the verdict time record
 
     # PAUSE
     "quantum": 64,
@@ -592,17 +593,27 @@ class Budget:
         # one frame's free time can exceed the peer's expansion by a step.
         self.lag_settle = 2 * self.pause_frame + math.ceil(self.lead * self.pause_frame / self.spacing)
         self.release_step = v["channels"] * v["slot_cycles"] * self.core_ns / self.byte_ns
+        # The verdict time varies with the frame, and its spread adds to the
+        # piece in the same way.
+        self.verdict_spread = math.ceil((v["verdict_us"] - v["verdict_least_us"]) * 1000 / self.byte_ns)
         self.free_piece = math.ceil(max(peer + v["icv"] for peer in (v["sectag"], v["sectag"] + v["sci"]))
-                                    + self.release_step)
+                                    + self.release_step) + self.verdict_spread
         self.lag_max = self.lag_settle + self.pause_frame + self.free_piece
         # The guard of the lost pause rule holds a released frame until the
         # client RX sample at most, outside the lag.
         guard_hold = (v["lost_detect_margin"] + self.stop + self.pause_frame) if v["lost_pause_rule"] else 0
-        fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + v["frame_min"] + guard_hold
+        # Beside the oldest frame that waits for its verdict, only frames that
+        # ended within the verdict time after it can wait, the gaps and a
+        # preamble included. One such frame stores the most, without its
+        # SecTAG, ICV and FCS and with an END word.
+        self.waiting_wan = math.ceil(v["verdict_us"] * 1000 / self.byte_ns - 2 * v["gap"] - v["preamble"]) - 1
+        self.waiting_stored = self.waiting_wan - v["sectag"] - v["icv"] - v["fcs"] + 2
+        fill = v["client_max"] + self.lag_max + v["client_tail"] + v["client_max"] + self.waiting_stored + guard_hold
         self.check("hold buffer fill at a frame start below the limit",
                    fill <= 2 * (v["client_fifo_words"] - v["hold_room_words"]),
-                   "%d of %d bytes, lag %d byte times, guard hold %d" % (
-                       fill, 2 * (v["client_fifo_words"] - v["hold_room_words"]), self.lag_max, guard_hold))
+                   "%d of %d bytes, lag %d byte times, a %d-byte frame waiting, guard hold %d" % (
+                       fill, 2 * (v["client_fifo_words"] - v["hold_room_words"]), self.lag_max, self.waiting_wan,
+                       guard_hold))
 
         # Bounds at the pins. The extension is clamped at D + lead.
         self.debt_top = self.spacing + self.lead
@@ -1382,13 +1393,13 @@ class Budget:
              "%d quanta, refresh ends %d byte times after the PAUSE frame, the pause at %d" % (
                  case_quanta, case_refresh, case_runs_out)],
             ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
-             "%.3f us receive + %.1f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
+             "%.3f us receive + %.2f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
                  receive, v["verdict_us"], hold, pause_block, self.debt_floor_frames + 1)],
             ["ingress, stream of {:,}-byte frames, lag bound".format(v["reference_frame"]), "%.2f us" % lag_stream,
-             "%.3f us receive + %.1f us verdict + %.3f us hold + %d byte times of lag" % (
+             "%.3f us receive + %.2f us verdict + %.3f us hold + %d byte times of lag" % (
                  receive, v["verdict_us"], hold, self.lag_max)],
             ["ingress, stream of {:,}-byte frames, two tags".format(tagged), "%.2f us" % tagged_stream,
-             "%.3f us receive + %.1f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
+             "%.3f us receive + %.2f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
                  tagged_receive, v["verdict_us"], hold, pause_block, self.debt_floor_frames + 1)],
             ["ingress, behind a {:,}-byte frame".format(v["client_max"]), "%.3f us" % behind,
              "(8 + {:,} + 12 - 12) byte times + verdict + hold".format(v["client_max"])],

@@ -920,7 +920,7 @@ def case_egress_start(variant, seed=28):
 
 # Verdict time of the specification (Latency), WAN frame sizes with FCS, and
 # rounds of each size and tag set
-VERDICT_US = 1.0
+VERDICT_US = 2.22
 VERDICT_SIZES = (64, 136, 300, 1518, 2000)
 VERDICT_ROUNDS = 3
 
