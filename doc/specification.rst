@@ -865,10 +865,10 @@ byte times) plus the spread of the release grid. Releases fall on the
 channel's lane slot, one per 10.67 byte times, so the interval between two
 releases is the WAN period of the frame plus or minus up to one step. Beside
 2,000-byte ingress with SCI the pieces alternate between 28 and 38.7 byte
-times, and a mix of lengths can reach 32 + 10.67, so the piece is taken as
-43 byte times. The verdict time varies from frame to frame, between 1.13 and
-2.22 us (`Verdict time`_), and its spread of 137 byte times adds to the
-piece, which is therefore taken as 180 byte times. A request at lag ``l``
+times, and a mix of lengths can reach 32 + 10.67, so the piece is
+43 byte times with a fixed verdict time. The verdict time varies from frame
+to frame, between 1.13 and 2.22 us (`Verdict time`_), and its spread of
+137 byte times adds to the piece, which is taken as 180 byte times. A request at lag ``l``
 gets a pause of at least ``E = D / 84 x (l - 84)``, or ``D + lead`` when that
 is shorter, and the next request waits until that pause ends within the lead.
 Until then the lag falls by at least ``l - 84 - 25`` (``lead x 84 / D`` is 25),
@@ -885,8 +885,9 @@ and what the lane still has in flight.
 
 When a frame starts to arrive, the frames that still wait for their verdict
 besides the oldest one ended within 2.22 us after it, gaps and preambles
-included. One frame of 245 bytes stores the most of them, 219 bytes with its
-END word. The guard of the lost pause rule keeps a released
+included. A single frame of up to 245 bytes stores the most, 219 bytes with
+its END word, because each further frame brings a gap and a preamble of its
+own. The guard of the lost pause rule keeps a released
 frame from the MAC TX until its refresh is requested, or until the client
 RX sample at most while another request is pending, 476 byte times,
 outside the lag. The fill at a frame start is therefore at most
