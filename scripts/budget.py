@@ -66,6 +66,7 @@ INPUTS = {
     "egress_slack_us": 0.1,
     "verdict_us": 2.22,          # last FCS bit to the output's first preamble bit, most at the pins (64-byte XPN)
     "verdict_least_us": 1.13,    # and least (long STD frames), see the verdict time record
+    "verdict_long_us": 1.39,     # most for WAN frames of 1,518 bytes and more (2,000-byte XPN, 1.384)
 
     # PAUSE
     "quantum": 64,
@@ -826,7 +827,10 @@ class Budget:
         peer_e = peer + v["icv"]
         threshold = self.threshold[own]
         extra = own_e + v["preamble"] + v["gap"]
-        verdict = math.ceil(v["verdict_us"] * 1000 / self.byte_ns)
+        # The verdict times are measured at the pins, so the commit comes
+        # the publish delay earlier. Long frames have their own figure.
+        verdict = math.ceil(v["verdict_us"] * 1000 / self.byte_ns) - v["publish_delay"]
+        verdict_long = math.ceil(v["verdict_long_us"] * 1000 / self.byte_ns) - v["publish_delay"]
         # A verdict releases its frame in the channel's own lane slot, so
         # releases fall on a grid of one slot rotation (8 core cycles).
         slot = v["channels"] * v["slot_cycles"] * self.core_ns / self.byte_ns
@@ -925,7 +929,8 @@ class Budget:
             if now == in_last:
                 ingress_end = now
                 if not dropping:
-                    commits.append((math.ceil(math.ceil((now + verdict - slot_offset) / slot) * slot + slot_offset),
+                    wait = verdict_long if in_last - in_start + 1 - v["preamble"] >= v["reference_frame"] else verdict
+                    commits.append((math.ceil(math.ceil((now + wait - slot_offset) / slot) * slot + slot_offset),
                                     verifying[-1]))
                     arrivals.append(in_start)
             while commits and commits[0][0] <= now:
@@ -1160,7 +1165,7 @@ class Budget:
                         # their verdict and those that can still arrive and
                         # be released before the sample.
                         late = v["request_delay"] + 2 * ahead_words + v["preamble"] + v["frame_min"] + \
-                            self.lost_detect - v["publish_delay"] - verdict
+                            self.lost_detect - v["publish_delay"] - verdict_long
                         cover = max(cover, self.lost_detect + wire(unpublished + late))
                     reach = max(-self.pause_frame - 1, self.pause_frame * slack / own_e - self.lost_reach)
                     quanta = max(quanta, math.ceil((cover - reach) / v["quantum"]))
@@ -1356,20 +1361,20 @@ class Budget:
         us = lambda byte_times: byte_times * self.byte_ns / 1000.0
         ref_wan = v["reference_frame"] + v["sectag"] + v["sci"] + v["icv"]
         receive = us(v["preamble"] + ref_wan)
-        # A released frame is shown to the MAC TX only after the publish delay
-        hold = us(v["publish_delay"])
         pause_block = us((self.debt_floor_frames + 1) * self.pause_frame)
-        stream = receive + v["verdict_us"] + hold + pause_block
-        lag_stream = receive + v["verdict_us"] + hold + us(self.lag_max)
+        # The verdict time at the pins contains the hold.
+        verdict = v["verdict_long_us"]
+        stream = receive + verdict + pause_block
+        lag_stream = receive + verdict + us(self.lag_max)
         tagged = v["reference_frame"] + v["tags_in_clear"] * v["vlan_tag"]
         tagged_receive = us(v["preamble"] + ref_wan + tagged - v["reference_frame"])
-        tagged_stream = tagged_receive + v["verdict_us"] + hold + pause_block
+        tagged_stream = tagged_receive + verdict + pause_block
         hold_after = v["preamble"] + v["client_max"] + v["gap"]
         floor = us(hold_after - v["gap"])
         # A frame leaves at its release or once the client TX work ahead of
         # it at its first byte is done, whichever is later.
         work_ahead = math.floor(v["latency_limit_us"] * 1000 / self.byte_ns)
-        behind = floor + v["verdict_us"] + hold
+        behind = floor + verdict
         self.check("ingress stream of {:,}-byte frames".format(v["reference_frame"]), stream <= v["latency_limit_us"],
                    "%.2f us" % stream)
         self.check("ingress stream of {:,}-byte frames".format(tagged), tagged_stream <= v["latency_limit_us"],
@@ -1404,16 +1409,16 @@ class Budget:
              "%d quanta, refresh ends %d byte times after the PAUSE frame, the pause at %d" % (
                  case_quanta, case_refresh, case_runs_out)],
             ["ingress, stream of {:,}-byte frames".format(v["reference_frame"]), "%.2f us" % stream,
-             "%.3f us receive + %.2f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
-                 receive, v["verdict_us"], hold, pause_block, self.debt_floor_frames + 1)],
+             "%.3f us receive + %.2f us verdict + %.3f us for %d PAUSE frames" % (
+                 receive, verdict, pause_block, self.debt_floor_frames + 1)],
             ["ingress, stream of {:,}-byte frames, lag bound".format(v["reference_frame"]), "%.2f us" % lag_stream,
-             "%.3f us receive + %.2f us verdict + %.3f us hold + %d byte times of lag" % (
-                 receive, v["verdict_us"], hold, self.lag_max)],
+             "%.3f us receive + %.2f us verdict + %d byte times of lag" % (
+                 receive, verdict, self.lag_max)],
             ["ingress, stream of {:,}-byte frames, two tags".format(tagged), "%.2f us" % tagged_stream,
-             "%.3f us receive + %.2f us verdict + %.3f us hold + %.3f us for %d PAUSE frames" % (
-                 tagged_receive, v["verdict_us"], hold, pause_block, self.debt_floor_frames + 1)],
+             "%.3f us receive + %.2f us verdict + %.3f us for %d PAUSE frames" % (
+                 tagged_receive, verdict, pause_block, self.debt_floor_frames + 1)],
             ["ingress, behind a {:,}-byte frame".format(v["client_max"]), "%.3f us" % behind,
-             "(8 + {:,} + 12 - 12) byte times + verdict + hold".format(v["client_max"])],
+             "(8 + {:,} + 12 - 12) byte times + verdict".format(v["client_max"])],
             ["most client TX work ahead at the first byte", "{:,} byte times".format(work_ahead),
              "%.0f us, PAUSE frames included" % v["latency_limit_us"]],
         ])

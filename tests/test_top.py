@@ -1120,26 +1120,30 @@ def delayed_outputs(text, delay_ns, only=None):
     return "\n".join(lines) + "\n"
 
 
-@pytest.mark.parametrize("late, missing", [(False, False), (True, False), (False, True)])
+@pytest.mark.parametrize("late, missing", [(False, False), (True, False), (False, True), ("long", False)])
 def test_verdict_time_checked(late, missing):
     scenario = cases.case_verdict_time("STD")
     meta = load(scenario.save(tempfile.mkdtemp(prefix="top-verdict-")))
     if missing:
         meta["notes"]["verdict"]["sizes"].append(100)
     # The emulated outputs start with the last byte, so they are moved to
-    # 0.2 us within the bound, and one of them past it.
-    text = delayed_outputs(emulate(meta), cases.VERDICT_US * 1000 - 200)
+    # 0.2 us within the long frames' bound, and one of them past a bound.
+    text = delayed_outputs(emulate(meta), cases.VERDICT_LONG_US * 1000 - 200)
     if late:
-        text = delayed_outputs(text, 400, only=5)
+        # C0 takes nine frames of each size in order, so its frame 5 is a
+        # 64-byte one and its frame 30 a 1,518-byte one.
+        late_frame, delay = (5, 1200) if late is True else (30, 400)
+        text = delayed_outputs(text, delay, only=late_frame)
     passed, failures = verdict(meta, text)
     assert passed == (not late and not missing), "\n".join(failures[:10])
     if late:
+        bound = cases.VERDICT_US if late is True else cases.VERDICT_LONG_US
         assert len(failures) == 1 and failures[0].startswith("verdict time of ")
-        assert f"above {cases.VERDICT_US} us" in failures[0]
+        assert f"above {bound} us" in failures[0]
     if missing:
         assert sum("no 100-byte WAN frame" in failure for failure in failures) == 3
 
 
 def test_verdict_bound_matches_specification():
     row = pause_check.spec_table("latency")["ingress, stream of 1,518-byte frames"]
-    assert f"+ {cases.VERDICT_US} us verdict" in row[1]
+    assert f"+ {cases.VERDICT_LONG_US} us verdict" in row[1]

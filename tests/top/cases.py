@@ -918,9 +918,12 @@ def case_egress_start(variant, seed=28):
     return s
 
 
-# Verdict time of the specification (Latency), WAN frame sizes with FCS, and
-# rounds of each size and tag set
+# Verdict times of the specification (Latency), any frame and WAN frames of
+# 1,518 bytes or more, WAN frame sizes with FCS, and rounds of each size and
+# tag set
 VERDICT_US = 2.22
+VERDICT_LONG_US = 1.39
+VERDICT_LONG_BYTES = 1518
 VERDICT_SIZES = (64, 136, 300, 1518, 2000)
 VERDICT_ROUNDS = 3
 
@@ -940,19 +943,20 @@ def verdict_frame(bench, n, size, tagged, sci):
     return outputs[0][0], plain
 
 
-def case_verdict_time(variant, seed=41, bound_us=None):
+def case_verdict_time(variant, seed=41, bound_us=None, long_bound_us=None):
     """WAN frames of each size with no tag, a C-tag and an S- and a C-tag
     in clear, sent alone on all four channels a few ns apart, so every
     output finds its client TX idle. The time from the end of the last FCS
     byte at the WAN RX pins to the first preamble byte on the client TX is
     the verdict time, and every frame is held to the specification's figure
-    (Latency)."""
+    for its length (Latency)."""
     bench = Bench("verdict_time", variant, seed)
     drifting_clocks(bench)
     s = bench.s
     settings = [(0, True, True), (0, False, True), (1, True, True), (2, False, True)]
     standard(bench, settings)
-    s.notes["verdict"] = {"bound_us": bound_us or VERDICT_US, "sizes": list(VERDICT_SIZES)}
+    s.notes["verdict"] = {"bound_us": bound_us or VERDICT_US, "long_us": long_bound_us or VERDICT_LONG_US,
+                          "long_bytes": VERDICT_LONG_BYTES, "sizes": list(VERDICT_SIZES)}
     for size in VERDICT_SIZES:
         for tagged in ((), (C_TAG,), STAG_C):
             for _ in range(VERDICT_ROUNDS):

@@ -653,7 +653,8 @@ class Check:
         if bound is not None:
             self.check_starts(bound)
         if "verdict" in notes:
-            self.check_verdicts(notes["verdict"]["bound_us"], notes["verdict"]["sizes"])
+            self.check_verdicts(notes["verdict"]["bound_us"], notes["verdict"]["sizes"],
+                                notes["verdict"]["long_us"], notes["verdict"]["long_bytes"])
 
     def check_starts(self, bound):
         """Every egress frame of the case finds its WAN idle, so each latency
@@ -671,7 +672,7 @@ class Check:
             if value > bound * 1e6:
                 self.fail(f"egress start of {value / 1e6:.3f} us with {tags} tags in clear, above {bound} us")
 
-    def check_verdicts(self, bound, sizes):
+    def check_verdicts(self, bound, sizes, long_bound, long_bytes):
         """Every ingress frame of the case finds its client TX idle, so the
         time from the end of its last FCS byte at the WAN RX pins to the first
         preamble byte of its output is its verdict time."""
@@ -689,9 +690,10 @@ class Check:
                               if step == name and channel == frame.port and end < t < frame.t_start), None)
                 if found is not None:
                     inside.setdefault((key, name), []).append(found - end)
-            if value > bound * 1e6:
+            limit = long_bound if key[0] >= long_bytes else bound
+            if value > limit * 1e6:
                 self.fail(f"verdict time of {value / 1e6:.3f} us for a {key[0]}-byte WAN frame with {key[1]} tags "
-                          f"in clear (input frame {source}), above {bound} us")
+                          f"in clear (input frame {source}), above {limit} us")
         for size in sizes:
             for tags in range(3):
                 values = times.get((size, tags))

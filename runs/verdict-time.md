@@ -114,6 +114,38 @@ beside the frame in the tap would remove at most the tap's share above
 about 16.7 us, and an EAPOL frame already begun in the lane would need a way
 to end there without a count.
 
+## Two figures
+
+A single figure set by 64-byte frames failed the streams of long frames,
+which contain no such frame. The specification therefore gives a second
+figure for WAN frames of 1,518 bytes or more, 1.39 us, the most measured at
+1,518 and 2,000 bytes (1.384 us, XPN), and the latency rows take it without
+adding the hold again, because the pin figure contains it. The law
+simulation commits each frame at the figure of its length less the hold.
+The case holds every frame to the figure of its group. The lag spread and
+the waiting frame of the no-drop fill keep the figure of any frame.
+
+| Figure | One figure (2.22 us) | Two figures (2.22 and 1.39 us) |
+|---|---|---|
+| ingress stream of 1,518-byte frames | 16.83 us, fails | 15.87 us |
+| ingress stream of 1,526-byte frames, two tags | 16.89 us, fails | 15.93 us |
+| ingress stream at the lag bound (listed miss) | 18.47 us | 17.51 us |
+| ingress behind a 2,000-byte frame (listed miss) | 18.412 us | 17.454 us |
+| law simulation, largest hold fill, WAN frames of 65 bytes or more | 4,486 bytes | 4,369 |
+| law simulation, ingress latency beside 1,518-byte ingress | 16.45 us | 15.42 us |
+| law simulation, drops beside 64-byte WAN ingress | 72 and 48 | 73 and 48 |
+
+```
+ok   ingress stream of 1,518-byte frames: 15.87 us
+ok   ingress stream of 1,526-byte frames: 15.93 us
+known miss, ingress stream at the lag bound: 17.51 us
+235 passed, 0 failed
+```
+
+The stream rows keep 0.13 and 0.07 us of margin on figures that are the
+largest seen, not a proven bound. `test_verdict_time_checked` also fails
+with one 1,518-byte frame 0.4 us past the long figure.
+
 ## Bad input
 
 At 9e87695 the case held every frame to the specification's former 1.0 us
