@@ -28,6 +28,7 @@ def emulated(name, variant):
     # the emulation's times are made up, so nothing timed is checked on it
     scenario.notes.pop("expect_pause", None)
     scenario.notes.pop("egress_start_us", None)
+    scenario.notes.pop("guard_refresh", None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
 
@@ -992,6 +993,44 @@ def test_lone_ingress_refresh_after_the_sample():
     lines, failures = lone_check(60, 600, refresh=500)
     assert "0 behind a refresh of the guard" in lines[0]
     assert failures
+
+
+# REFRESHES OF THE GUARD
+
+def refresh_check(held, last_bytes):
+    """A refresh of the guard on C0 with held frames published behind the
+    held one, its PAUSE frame of 22 quanta, and a frame of last_bytes that
+    starts right after it."""
+    byte = pause_check.BYTE
+    quanta = (22).to_bytes(2, "big")
+    pause = SimpleNamespace(is_pause=True, seq=3, t_start=100_000_000, data=bytes(16) + quanta + bytes(42))
+    end = pause_check.pause_end(pause)
+    frame = SimpleNamespace(is_pause=False, t_start=end + 12 * byte, data=bytes(last_bytes - 4))
+    failures = []
+    results = parse_results(f"guardrefresh 0 {held} {pause.t_start - 1000:.0f}\n")
+    check = SimpleNamespace(fail=failures.append, r=SimpleNamespace(guard_refresh=results.guard_refresh,
+                                                                    tx=[[pause, frame], [], [], []]))
+    return pause_check.guard_refreshes(check, also_held=1), failures
+
+
+def test_guard_refresh_with_frames_held_behind():
+    lines, failures = refresh_check(2, 1200)
+    assert not failures
+    assert lines[0].startswith("refreshes of the guard: C0 1 (1 with more frames held, at most 2), C1 0")
+    assert "the last ends 91 byte times inside 64 Q - 85 at worst" in lines[1] and "0 of 1 past it" in lines[1]
+
+
+def test_guard_refresh_frame_past_the_allowance():
+    lines, failures = refresh_check(1, 1400)
+    assert "-109 byte times inside 64 Q - 85" in lines[1] and "1 of 1 past it" in lines[1]
+    assert not failures
+
+
+def test_guard_refresh_state_missed():
+    lines, failures = refresh_check(0, 1200)
+    assert len(lines) == 1
+    assert failures == ["no refresh of the guard with 1 or more frames published behind the held one, so the "
+                        "case checks nothing of that state"]
 
 
 # LONG CASES THAT CANNOT BE MADE

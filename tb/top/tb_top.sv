@@ -600,6 +600,26 @@ module tb_top;
           $fdisplay(log_fd, "txok %0d %0d %0.0f", gp, dut.tx_ok[gp], $realtime);
     end
   endgenerate
+
+  // GUARD PROBE
+  // Frames published while the guard of a PAUSE controller holds one wait
+  // behind the same refresh, which the pins cannot tell. Each refresh of the
+  // guard is logged with the number of such frames.
+  generate
+    for (gp = 0; gp < 4; gp = gp + 1) begin : guard_probe
+      integer also_held = 0;
+
+      always @(posedge dut.clk_core)
+        if (log_open) begin
+          if (!dut.client[gp].pause.guard_hold)
+            also_held <= 0;
+          else if (dut.client[gp].pause.published_now)
+            also_held <= also_held + 1;
+          if (dut.client[gp].pause.request && dut.client[gp].pause.guard_refresh)
+            $fdisplay(log_fd, "guardrefresh %0d %0d %0.0f", gp, also_held, $realtime);
+        end
+    end
+  endgenerate
 `endif
 `endif
 

@@ -181,6 +181,7 @@ class Results:
     reset_end: dict = field(default_factory=dict)
     end_cut: list = field(default_factory=list)
     tx_ok: list = field(default_factory=list)
+    guard_refresh: list = field(default_factory=list)
     problems: list = field(default_factory=list)
 
 
@@ -253,6 +254,8 @@ def parse_results(text):
                 results.end_cut.append((int(fields[1]), float(fields[2])))
             elif kind == "txok":
                 results.tx_ok.append((int(fields[1]), int(fields[2]), float(fields[3])))
+            elif kind == "guardrefresh":
+                results.guard_refresh.append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif kind in ("xstate", "txidle", "error"):
                 results.problems.append(f"simulation reports: {line.strip()[:200]}")
             else:

@@ -255,6 +255,8 @@ def run(check, limits=LIMITS):
         lines += client_reaction(check)
     if notes.get("lone_ingress"):
         lines += lone_ingress(check, **notes["lone_ingress"])
+    if notes.get("guard_refresh"):
+        lines += guard_refreshes(check, **notes["guard_refresh"])
 
     # BUSY SHARES AND DROPS
     rate = notes.get("line_rate")
@@ -323,7 +325,8 @@ def lone_ingress(check, size, window):
     its wait behind that PAUSE frame. A PAUSE frame that starts before the
     client RX sample of the one before it is the guard's refresh, so the
     frame is followed back to the first PAUSE frame of such a run. The case
-    fails unless one of those requests came with bytes left in window."""
+    fails unless one of those requests came with bytes left in window, if
+    one is given."""
     rows = []
     for latency, source, frame in check.ingress_outputs:
         if len(frame.data) + 4 != size:
@@ -346,20 +349,66 @@ def lone_ingress(check, size, window):
         return []
     lines = []
     inside = [row for row in rows if row[3] is not None and -RELEASE_LEFT <= row[3] < size + 32]
-    hits = [row for row in inside if window[0] <= row[3] <= window[1]]
+    hits = [row for row in inside if window and window[0] <= row[3] <= window[1]]
     held = [row for row in inside if row[3] < HELD_LEFT and HELD_WAIT[0] <= row[4] <= HELD_WAIT[1]]
     span = f"{min(row[3] for row in inside)} to {max(row[3] for row in inside)}" if inside else "-"
+    aimed = (f"{len(hits)} in {window[0]} to {window[1]} "
+             f"({', '.join(str(row[3]) for row in sorted(hits, key=lambda row: row[3])) or '-'}), " if window else "")
     lines.append(f"{size}-byte ingress frames: {len(rows)}, {len(inside)} with a request before their release "
-                 f"({span} WAN bytes left), {len(hits)} in {window[0]} to {window[1]} "
-                 f"({', '.join(str(row[3]) for row in sorted(hits, key=lambda row: row[3])) or '-'}), "
+                 f"({span} WAN bytes left), {aimed}"
                  f"{len(held)} held to the sample, {sum(row[5] for row in inside)} behind a refresh of the guard")
     for latency, source, frame, left, wait, _ in sorted(rows, key=lambda row: row[0], reverse=True)[:6]:
         lines.append(f"    {NAMES[frame.port]} frame {frame.seq} from WAN input {source} "
                      f"(ends {check.r.rx[source].t_last / 1e6:.3f} us): latency {latency / 1e6:.2f} us, "
                      f"bytes left at the request {left}, wait behind the PAUSE frame {wait} byte times")
-    if not hits:
+    if window and not hits:
         check.fail(f"no request came with {window[0]} to {window[1]} bytes of a {size}-byte ingress frame left, "
                    f"so the case missed its window")
+    return lines
+
+
+# REFRESHES OF THE GUARD
+# The testbench logs every request that the guard forces, with the frames
+# published while the guard held the first one, which the pins cannot show.
+
+GUARD_SAMPLE = 476 * BYTE               # client RX sample after a PAUSE frame
+REACH_FLOOR = 85
+
+def guard_refreshes(check, also_held=0):
+    """Refreshes of the guard on every channel, and those that had at least
+    also_held more frames published behind the held one. The case fails
+    when there is none of the latter, because it then checks nothing of the
+    state it was made for. For each refresh with frames published behind
+    the held one, the frames that begin before the refresh's client RX
+    sample are measured against 64 Q - 85, the allowance of its guard at
+    the floor of the reach."""
+    records = check.r.guard_refresh
+    counts = []
+    for channel in range(4):
+        mine = [held for port, held, _ in records if port == channel]
+        counts.append(f"{NAMES[channel]} {len(mine)} ({sum(1 for held in mine if held >= 1)} "
+                      f"with more frames held, at most {max(mine, default=0)})")
+    lines = ["refreshes of the guard: " + ", ".join(counts)]
+    margins = []
+    for channel, held, when in records:
+        pause = next((f for f in check.r.tx[channel] if f.is_pause and f.t_start > when), None)
+        if not held or pause is None or quanta(pause) is None:
+            continue
+        end = pause_end(pause)
+        ahead = [f for f in check.r.tx[channel] if not f.is_pause and end < f.t_start < end + GUARD_SAMPLE]
+        if ahead:
+            last = round((wire(ahead[-1])[1] - end) / BYTE)
+            margins.append((64 * quanta(pause) - REACH_FLOOR - last, channel, pause, last))
+    if margins:
+        margin, channel, pause, last = min(margins, key=lambda item: item[0])
+        lines.append(f"frames ahead of the next refresh at a refresh with frames held behind: the last ends "
+                     f"{margin} byte times inside 64 Q - {REACH_FLOOR} at worst ({NAMES[channel]} PAUSE frame "
+                     f"{pause.seq} of {quanta(pause)} quanta, {last} byte times after it), "
+                     f"{sum(1 for item in margins if item[0] < 0)} of {len(margins)} past it")
+    reached = [record for record in records if record[1] >= also_held]
+    if not reached:
+        state = f" with {also_held} or more frames published behind the held one" if also_held else ""
+        check.fail(f"no refresh of the guard{state}, so the case checks nothing of that state")
     return lines
 
 
