@@ -1621,6 +1621,16 @@ def queue(bench, n, kind, length, duration_us):
     return frames
 
 
+def arrive_at(bench, arrivals, send):
+    """send(n) for every (time, n) of arrivals, at that time in ns from the
+    call, in order of time."""
+    started = 0
+    for start, n in sorted(arrivals):
+        bench.s.wait_ns(start - started)
+        started = start
+        send(n)
+
+
 def case_wan64(variant, seed=23, duration_us=20000, client=None):
     """64-byte egress at line rate beside 64-byte WAN ingress at line rate
     from a far end without SCI, channels 0 and 1 with our SCI and 2 and 3
@@ -1863,17 +1873,74 @@ def case_guard_hold(variant, seed=40):
     s.notes["lone_ingress"] = {"size": 1518, "window": GUARD_WINDOW}
     for n in range(4):
         queue(bench, n, "egress", 64, GUARD_EGRESS_US)
-    arrivals = sorted((GUARD_FIRST_REQUEST_NS - LONE_WAN_NS + offset + k * (GUARD_PERIOD_NS + step), n)
-                      for n, (offset, step) in enumerate(zip(GUARD_OFFSETS_NS, GUARD_STEPS_NS))
-                      for k in range(GUARD_FRAMES))
-    started = 0
-    for start, n in arrivals:
-        s.wait_ns(start - started)
-        started = start
-        bench.ingress(n, 1514, tagged=False)
+    arrivals = [(GUARD_FIRST_REQUEST_NS - LONE_WAN_NS + offset + k * (GUARD_PERIOD_NS + step), n)
+                for n, (offset, step) in enumerate(zip(GUARD_OFFSETS_NS, GUARD_STEPS_NS))
+                for k in range(GUARD_FRAMES)]
+    arrive_at(bench, arrivals, lambda n: bench.ingress(n, 1514, tagged=False))
     s.barrier(idle_us=20)
     s.read_counters()
     return s
 
 
 LONG["guard_hold"] = case_guard_hold
+
+
+# LONG CASE OF LONE INGRESS BESIDE EGRESS WITHOUT SCI
+
+# The law simulation's lone mix (64/no SCI/SCI/1518@5000/100): 100 us of
+# 64-byte egress from idle beside 1,518-byte ingress frames that begin one
+# per 5,000 byte times, from a phase that differs from run to run, so the
+# first frames end at every point of the first request. Here each round of
+# the case is such a run and each channel takes its own phase, 64 phases in
+# all. A frame begins to arrive long after the one before has left the
+# client TX, so only PAUSE frames can be ahead of it, far below the 2,000
+# byte times of work that the specification's 16 us allows (Latency), and
+# the bound holds for every frame.
+LONE_SPACING_NS = 5000 * 8
+LONE_EGRESS_US = 100
+LONE_ROUNDS = 16
+
+
+def rounds_from_idle(name, variant, seed, client, peer_sci, rounds, egress_us, arrivals, send, also_held):
+    """Rounds that start from idle, each with 64-byte egress without SCI at
+    line rate on every channel for egress_us and the ingress that send(bench,
+    n) queues at every (time in ns, n) of arrivals(turn). Every egress frame
+    keeps the specification's bound for any egress frame, every 1,518-byte
+    ingress frame 16 us, nothing is lost, and some refresh of the guard must
+    have also_held frames or more published behind the held one."""
+    bench = Bench(twin_name(name, client), variant, seed, timeout_us=rounds * egress_us * 4 + 3000)
+    drifting_clocks(bench)
+    s = bench.s
+    reacting_clients(s, client)
+    corner_setup(bench, [False] * 4, peer_sci=peer_sci)
+    s.notes["line_rate"] = {"wan_bar": None}
+    s.notes["latency_limit_us"] = {"egress_any": BURST_LATENCY[False], "ingress": 16, "ingress_size": 1518}
+    s.notes["guard_refresh"] = {"also_held": also_held}
+    for turn in range(rounds):
+        for n in range(4):
+            queue(bench, n, "egress", 64, egress_us)
+        arrive_at(bench, arrivals(turn), lambda n: send(bench, n))
+        s.barrier(idle_us=20)
+    s.read_counters()
+    return s
+
+
+def lone_arrivals(turn):
+    phases = 4 * LONE_ROUNDS
+    return [(LONE_SPACING_NS * (4 * turn + n) // phases + k * LONE_SPACING_NS, n)
+            for n in range(4) for k in range(LONE_EGRESS_US * 1000 // LONE_SPACING_NS + 1)]
+
+
+def case_lone1518_nosci(variant, seed=41, client=None):
+    """Lone 1,518-byte ingress frames from a peer with SCI beside 64-byte
+    egress without SCI, in rounds from idle, with the checks of
+    rounds_from_idle. The guard must refresh at least once."""
+    s = rounds_from_idle("lone1518_nosci", variant, seed, client, True, LONE_ROUNDS, LONE_EGRESS_US,
+                         lone_arrivals, lambda bench, n: bench.ingress(n, 1514, tagged=False), 0)
+    s.notes["lone_ingress"] = {"size": 1518, "window": None}
+    return s
+
+
+LONG["lone1518_nosci"] = case_lone1518_nosci
+LONG[twin_name("lone1518_nosci", BUDGETED_CLIENT)] = budgeted_twin("lone1518_nosci")
+
