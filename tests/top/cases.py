@@ -1944,3 +1944,50 @@ def case_lone1518_nosci(variant, seed=41, client=None):
 LONG["lone1518_nosci"] = case_lone1518_nosci
 LONG[twin_name("lone1518_nosci", BUDGETED_CLIENT)] = budgeted_twin("lone1518_nosci")
 
+
+# SHORT CASE OF RELEASES DURING A REFRESH OF THE GUARD
+
+# A request made while the client TX sends a 2,000-byte ingress frame waits
+# for that frame. A request at the second or third 64-byte frame behind it
+# no longer finds the long frame among the last two released, so its cover
+# is short and its quanta near Qmin. The 1,400-byte frame released next
+# would start behind the PAUSE frame before the client RX sample and end
+# past 64 Q + r, so the guard holds it, its refresh waits for the request
+# still pending, and the next 64-byte frames are released behind it
+# meanwhile. Each round runs from idle, so the backlog at the long frame's
+# release follows the offset of the burst from the start of the egress, and
+# the offsets step through the band in which the first request falls at
+# those frames, a little earlier for XPN. A 1,518-byte frame follows each
+# burst once the client TX has worked off the burst, so far less than 2,000
+# byte times of work are ahead of it and 16 us holds (specification,
+# Latency). Egress and peer omit the SCI, which keeps the first quanta near
+# Qmin and releases 64-byte frames fastest.
+GUARD_BURST = [2000, 64, 64, 64, 1400, 64, 64, 64, 500, 300, 64, 64]
+GUARD_LONE_GAP = 2000                   # byte times
+GUARD_RELEASE_EGRESS_US = 70
+GUARD_RELEASE_ROUNDS = 6
+GUARD_FIRST_NS = 3800
+GUARD_STEP_NS = 40
+
+
+def guard_burst(bench, n):
+    for length in GUARD_BURST:
+        bench.ingress(n, length - 4, tagged=False)
+    bench.ingress(n, 1514, tagged=False, gap=GUARD_LONE_GAP)
+
+
+def case_guard_release(variant, seed=42, client=None):
+    """Bursts of 64 to 1,400-byte ingress frames behind a 2,000-byte one,
+    each followed by a 1,518-byte frame, beside 64-byte egress, without SCI
+    either way, in rounds from idle, with the checks of rounds_from_idle.
+    Some refresh of the guard must have another frame released behind the
+    one it holds."""
+    return rounds_from_idle("guard_release", variant, seed, client, False, GUARD_RELEASE_ROUNDS,
+                            GUARD_RELEASE_EGRESS_US,
+                            lambda turn: [(GUARD_FIRST_NS + GUARD_STEP_NS * (4 * turn + n), n) for n in range(4)],
+                            guard_burst, 1)
+
+
+NATIVE["guard_release"] = SHORT["guard_release"] = case_guard_release
+NATIVE[twin_name("guard_release", BUDGETED_CLIENT)] = SHORT[twin_name("guard_release", BUDGETED_CLIENT)] = \
+    lambda variant: case_guard_release(variant, client=BUDGETED_CLIENT)
