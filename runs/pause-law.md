@@ -2262,3 +2262,85 @@ to 99.6% to 89.9 to 90.3%; that case has no rate bar. The other changes of
 this run (the controller's arithmetic on multiplier blocks, cycle for cycle
 the same, and the fixed capture of the previous frame) were not separated
 from these two.
+
+## Second release during a guard refresh
+
+The known issue of a second release during a guard hold was written against
+the former hold to the client RX sample, where the guard's request came at
+the sample and waited, after a lost pause, until at most 19 words were
+ahead of it. We worked it through again against the refresh (RTL of
+09463fe), from the GUARD section of `kd_pause_ctrl` and a trace of the
+controller in a new case at the pins.
+
+### Reasoning
+
+The guard requests its refresh 6 core cycles after it holds a frame, once
+no request is pending. Two releases are at least about 74 byte times (55
+core cycles) apart, a 64-byte WAN frame less one step of the slot grid, so
+a frame can be released behind the held one only while an earlier request
+is still pending, with its PAUSE frame waiting for the frame in progress on
+the client TX. The held frame must start before the sample and end past
+`64 Q + r`, at least 1,323 byte times after the PAUSE frame, so it has
+about 830 bytes or more. Ingress of 64 to 500-byte frames alone therefore
+never reaches the state. It needs a long frame in progress, a long frame
+held, and a short one released behind it before the first PAUSE frame has
+left.
+
+In that state the refresh still goes ahead of every frame released since
+the first request. It is forced, so neither the threshold nor the 19 words
+of the lost pause rule delay it, and the hazard of the known issue, a
+refresh that waits for the held frame counted as ahead, is gone. What
+remains is the split of the released words at the frame released last:
+
+- `W` and the slack count the held frame as ahead. The backlog term of the
+  quanta grows by `G` times its words and the reach falls to its floor, so
+  the quanta can only grow.
+- The cover takes the last frame and the longer of the last two, 486 byte
+  times at its floor, and the refresh's own guard starts from the last frame
+  as well. The held frame is behind the refresh but not in its cover,
+  against what the specification's Guard item said, and the item now says
+  so.
+
+The lost pause argument needs every frame that starts before the refresh's
+sample to end by `64 Q + r`, so that the next refresh reaches the client in
+time if the refresh's pause is lost too. The held frame meets that only
+through the backlog term, which counts its words at `G` and not at their
+wire time, so nothing bounds it. A fix would split the released words at
+the frame that the guard holds instead of the last one at a refresh of the
+guard. It is an RTL change and was not made here.
+
+### At the pins
+
+The short case `guard_release` (seed 42, on 7729dcd) reaches the state in
+20 (STD) and 19 (XPN) of its 24 rounds and channels: a request at the
+second or third 64-byte frame behind a 2,000-byte frame in progress, a
+1,400-byte frame held, and up to two 64-byte frames released behind it
+before the first PAUSE frame has left. The run record of the PAUSE corners
+gives the runs. The probe counts these refreshes, and the checker measures
+the frames that start before each refresh's sample against `64 Q - 85`,
+the guard's allowance when the overcounted words leave no slack, as they
+did at every such refresh that we traced. In the worst of them the refresh
+carried 28 quanta, where the first request of the trace had 22, and the
+held frame ended 1,600 byte times after the refresh's PAUSE frame, 107
+inside 1,707.
+
+Scratch runs of STD with other bursts, by replacing the burst of the case
+in a script (not committed), measured how far the held frame can grow:
+
+| Burst behind the 2,000-byte frame | Refreshes with frames held behind | Worst frame end against `64 Q - 85` |
+|---|---|---|
+| 3 x 64, 1,400 (the case) | 20 | 107 byte times inside (28 quanta) |
+| 2 x 64, 1,600 | 12 | 55 byte times inside (29 quanta) |
+| 3 x 64, 1,600 | 0 | state not reached |
+| 2 x 64, 1,700 | 0 | state not reached |
+| 2 x 64, 1,800 | 0 | state not reached |
+
+A longer held frame arrives too late for a frame behind it to be released
+before the first PAUSE frame has left, and the margin fell by 52 byte times
+for 200 bytes more, so in the bursts tried the backlog term kept the held
+frame inside `64 Q + r`. That is an observation of one mix without SCI and
+not a bound. A held frame past it
+would matter only if the refresh's pause were lost too, which needs a
+client that begins a long frame in its reaction to the refresh, and no case
+runs that client beside this burst. Egress with SCI, whose `G` is larger,
+was not run.

@@ -206,3 +206,141 @@ known-wait law rows above.
 - The latency bound is checked on 64-byte egress frames in these cases,
   and `wan64` applies the bound with SCI to its channels without SCI too,
   which is looser there by 0.08 us.
+
+## Lone ingress beside egress without SCI
+
+The law simulation once let a 64-byte egress frame reach 16.45 us beside
+lone 1,518-byte ingress frames from a peer with SCI and egress without SCI,
+and no case at the pins ran that mix. The long case `lone1518_nosci` and
+its twin `lone1518_nosci_react` run it on every channel, with our SCI off
+and the peer's on. They take the spacing of the law simulation's lone mix
+(`64/SCI/SCI/1518@5000/100` in `scripts/budget.py`): each round starts from
+idle with 100 us of 64-byte egress at line rate, and 1,518-byte frames
+begin one per 5,000 byte times (40 us) from a phase of their own. Sixteen
+rounds and four channels give 64 phases, so the first frames end at every
+point of the first request.
+
+The 16 us bound applies to these frames. A frame begins to arrive about
+1,800 byte times after the one before has left the client TX, so only
+PAUSE frames can be ahead of it, far below the 2,000 byte times of work with
+which the specification's Latency section still gives 16 us. The egress
+frames are held to the bound for any egress frame without SCI (15.88 us),
+nothing may be lost, and the case fails without a refresh of the guard,
+which marks a lone frame released behind a PAUSE frame past its allowance.
+The mix has no rate limit in the specification, so no WAN rate bar applies.
+
+Runs on 7729dcd (RTL of 09463fe, seed 41), `python3 -m tests.top.run --suite
+long --variant STD --case lone1518_nosci --case lone1518_nosci_react --jobs
+2` and the same for XPN, Verilator 5.046:
+
+| Case, variant | Egress, largest (bound 15.88 us) | 1,518-byte ingress, largest (bound 16 us) | PAUSE frames, quanta | Refreshes of the guard | Frames with a request before their release | Lost | Result |
+|---|---|---|---|---|---|---|---|
+| `lone1518_nosci` STD | 13.45 us | 14.38 us | 141, 22 to 30 | 12 | 70 of 192, 11 behind a refresh | 0 | pass |
+| `lone1518_nosci` XPN | 13.57 us | 14.51 us | 144, 22 to 30 | 13 | 69 of 192, 13 behind a refresh | 0 | pass |
+| `lone1518_nosci_react` STD | 14.54 us | 14.36 us | 169, 22 to 31 | 6 | 76 of 192, 6 behind a refresh | 0 | pass |
+| `lone1518_nosci_react` XPN | 14.54 us | 14.47 us | 174, 22 to 32 | 6 | 71 of 192, 6 behind a refresh | 0 | pass |
+
+```
+PASS lone1518_nosci XPN (verilator): 3317.4 us simulated in 82.1 s (40.4 us/s)
+    ingress latency of 1518-byte frames: 192 frames, max 14.51 us, mean 13.91 us
+    1518-byte ingress frames: 192, 69 with a request before their release (-154 to 1526 WAN bytes left), 0 held to the sample, 13 behind a refresh of the guard
+    refreshes of the guard: C0 3 (0 with more frames held, at most 0), C1 4 (0 with more frames held, at most 0), C2 4 (0 with more frames held, at most 0), C3 2 (0 with more frames held, at most 0)
+```
+
+A first form of the case ran the lone frames at the same spacing through
+800 us of egress without rounds. The requests of the budgeted client came
+every 40 us, in step with the ingress, and three of its four runs had no
+refresh of the guard, so they failed as checking nothing. The rounds from
+idle give each frame its phase, as the law simulation does.
+
+The testbench has no client that sizes its frame to the pause, the client
+of the 16.45 us figure, so that corner is neither reproduced nor excluded
+at the pins. The runs take 80 to 93 s each on the shared machine.
+
+## Releases during a refresh of the guard
+
+The known issue of a second release during a guard hold was never run at
+the pins. The PAUSE law record (Second release during a guard refresh)
+gives the reasoning: a frame can be released behind the one that the guard
+holds only while an earlier request is still pending, which needs a long
+frame in progress and a long frame held. The short case `guard_release`
+and its twin `guard_release_react` build that state. Each of six rounds
+starts from idle with 70 us of 64-byte egress without SCI, and a peer
+without SCI sends a 2,000-byte frame, three 64-byte frames, a 1,400-byte
+frame, three 64-byte frames, 500, 300, 64 and 64 bytes, and after a gap of
+2,000 byte times a 1,518-byte frame. The burst starts 3.80 to 4.72 us after
+the egress, a step of 40 ns per channel and round, the band in which the
+first request comes at the second or third 64-byte frame. Three earlier
+forms with 64 to 500-byte frames behind the long one, one through 600 us
+and two from idle, had up to 19 refreshes of the guard per run and none
+with a frame released behind the held one, so they failed as checking
+nothing. Only a long frame can be held (PAUSE law record).
+
+A probe in the testbench logs every refresh that the guard forces with the
+frames published while it held the first (`guardrefresh` lines), and the
+case fails unless one refresh had at least one. The checks are the bound
+for any egress frame (15.88 us), 16 us for every 1,518-byte ingress frame
+and no drop. The 1,518-byte frame of each round follows a gap that lets
+the client TX work off the burst, so far less than 2,000 byte times of
+work are ahead of it. The 2,000 and 1,400-byte frames and the frames
+behind them are not bounded, since the work ahead of them exceeds 2,000
+byte times (18.59 us at most). For each refresh with frames held behind,
+the frames that begin before its client RX sample are measured against
+64 Q - 85 and reported.
+
+Runs on 7729dcd (RTL of 09463fe, seed 42), `python3 -m tests.top.run --suite
+short --variant STD --case guard_release --case guard_release_react --jobs
+2` and the same for XPN:
+
+| Case, variant | Egress, largest (bound 15.88 us) | 1,518-byte ingress, largest (bound 16 us) | Refreshes with frames held behind, of 24 rounds and channels | Worst frame end before the sample | Lost | Wall time | Result |
+|---|---|---|---|---|---|---|---|
+| `guard_release` STD | 12.69 us | 13.62 us | 20, up to 2 frames behind | 107 byte times inside 64 Q - 85 (28 quanta) | 0 | 42 s | pass |
+| `guard_release` XPN | 12.97 us | 13.76 us | 19, up to 2 frames behind | 107 byte times inside (28 quanta) | 0 | 43 s | pass |
+| `guard_release_react` STD | 13.65 us | 14.27 us | 19, up to 2 frames behind | 107 byte times inside (28 quanta) | 0 | 39 s | pass |
+| `guard_release_react` XPN | 13.79 us | 13.74 us | 20, up to 2 frames behind | 107 byte times inside (28 quanta) | 0 | 45 s | pass |
+
+```
+PASS guard_release STD (verilator): 1410.9 us simulated in 38.8 s (36.4 us/s)
+    PAUSE frames: C0 11 (22 to 30 quanta), C1 10 (22 to 30 quanta), C2 12 (22 to 30 quanta), C3 11 (22 to 29 quanta)
+    refreshes of the guard: C0 5 (5 with more frames held, at most 2), C1 4 (4 with more frames held, at most 2), C2 6 (6 with more frames held, at most 2), C3 5 (5 with more frames held, at most 2)
+    frames ahead of the next refresh at a refresh with frames held behind: the last ends 107 byte times inside 64 Q - 85 at worst (C2 PAUSE frame 3 of 28 quanta, 1600 byte times after it), 0 of 20 past it
+```
+
+The band falls a little earlier for XPN, whose longer lane shifts the
+releases: STD reached the state in 1, 3, 4, 4, 4 and 4 channels of its six
+rounds and XPN in 4, 4, 4, 3, 4 and 0. The wall times are those of four
+runs side by side on the shared machine, under the 60 s that a short case
+may take, so the pair runs in CI.
+
+## Bad inputs of the new checks
+
+The results of the runs above were checked again with one setting changed
+each time (a scratch script that loads the case's scenario, edits its notes
+or results and runs the checker, not committed). Every change failed with
+the message of its check, on both variants:
+
+| Case | Change | Message |
+|---|---|---|
+| `lone1518_nosci` | bound for any egress frame 13.0 us | egress latency of a 64-byte frame reaches 13.45 us (STD) / 13.57 us (XPN), above 13.0 us for any egress frame |
+| `lone1518_nosci` | ingress bound 14.0 us | ingress latency of 1518-byte frames reaches 14.38 us / 14.51 us, above 14.0 us |
+| `lone1518_nosci` | `guardrefresh` lines removed | no refresh of the guard, so the case checks nothing of that state |
+| `lone1518_nosci` | a frame held behind required | no refresh of the guard with 1 or more frames published behind the held one, so the case checks nothing of that state |
+| `guard_release` | bound for any egress frame 12.0 us | egress latency of a 64-byte frame reaches 12.69 us / 12.97 us, above 12.0 us for any egress frame |
+| `guard_release` | ingress bound 13.6 us | ingress latency of 1518-byte frames reaches 13.62 us / 13.76 us, above 13.6 us |
+| `guard_release` | `guardrefresh` lines removed | no refresh of the guard with 1 or more frames published behind the held one, so the case checks nothing of that state |
+| `guard_release` | three frames held behind required | no refresh of the guard with 3 or more frames published behind the held one, so the case checks nothing of that state |
+
+`tests/test_top.py` has three unit tests of the note: a refresh with
+frames held behind, one whose frame ends past 64 Q - 85 (reported, not a
+failure), and one without frames held behind, which fails as checking
+nothing.
+
+## Not run
+
+- A client that begins a long frame in its reaction to the refresh, so
+  that the refresh's pause is lost too. Only then would a held frame that
+  ends past 64 Q + r matter, and it needs 1,518-byte egress frames placed
+  in that reaction.
+- Egress with SCI beside the burst of `guard_release`, and a peer with SCI.
+- The rest of the long suite, with which the probe's lines are parsed but
+  not checked.

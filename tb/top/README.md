@@ -272,7 +272,7 @@ ingress has stopped is left out.
 
 A PAUSE mix is a case that loads egress and ingress at line rate through
 clients that honour PAUSE and never pause the client TX, which is every
-case below but `ingress_pair`, `client_pause` and `guard_hold`. The checker applies these
+case below but `ingress_pair`, `client_pause`, `guard_hold` and `lone1518_nosci`. The checker applies these
 bars to every PAUSE mix at the pins, whatever its client:
 
 - **WAN rate.** The busy share of every WAN TX must reach 97% where the
@@ -320,6 +320,7 @@ bars to every PAUSE mix at the pins, whatever its client:
 | ingress_pair | none | 2,000 and 1,518 in turn | on | ingress latency reported, no WAN rate bar |
 | client_pause | 64 | 600, stopped around a client PAUSE of 0xFFFF quanta | on | latency of every egress frame within the bound at the pins, PAUSE honoured, PAUSE frames sent while held, the overruns predicted exactly, no WAN rate bar |
 | guard_hold | 64 | 18 lone 1,518-byte frames per channel, aimed at the PAUSE requests | on | ingress latency of every 1,518-byte frame within 16 us, WAN bytes left at each request and frames held to the client RX sample reported, fails unless a request comes with 10 to 110 bytes left, no WAN rate bar |
+| lone1518_nosci | 64, 100 us per round from idle | lone 1,518-byte frames from a peer with SCI, one per 5,000 byte times, from a phase of its own in each of 16 rounds and 4 channels | off | bound for any egress frame, ingress latency of every 1,518-byte frame within 16 us, WAN bytes left at each request reported, fails without a refresh of the guard, no WAN rate bar; runs with its `_react` twin |
 
 Every PAUSE mix but `rate1518` and `rate2000` also runs as a twin named
 with `_react` (`mix64_500_react`, for example), in which every client reacts
@@ -348,6 +349,32 @@ reports that latency and the miss is listed among the known issues.
 which passes every check of a long case, and a damaged copy of it for each
 check, which must fail with that check's message. The checks and their bad
 inputs are listed in `runs/tb-long-bars.md`.
+
+## Refreshes of the guard
+
+A probe in `tb_top.sv` writes a `guardrefresh CHANNEL FRAMES TIME` line for
+every request that the guard of a channel's PAUSE controller forces, with
+the number of frames published while the guard held the frame that brought
+it (`guard_hold` and `published_now` of `kd_pause_ctrl`). The pins cannot
+show those frames, because they all leave behind the refresh. The note
+`guard_refresh` reports the refreshes of every channel and fails the case
+when no refresh had at least the frames it names, so that a case which
+misses its state says "checks nothing" instead of passing. For every
+refresh with frames held behind, the frames that begin on the client TX
+before its client RX sample (476 byte times) are measured against
+64 Q - 85, the allowance of its guard at the floor of the reach, and the
+worst is reported. The reach itself is not visible at the pins, so this is
+a report and not a bound.
+
+`lone1518_nosci` (long) requires one refresh of any kind. The short case
+`guard_release` and its twin `guard_release_react` require a refresh with
+another frame released behind the held one. Each of their 6 rounds starts
+from idle with 70 us of 64-byte egress without SCI on every channel, and a
+peer without SCI sends a 2,000-byte frame, three 64-byte frames, a
+1,400-byte frame, three 64-byte frames, 500, 300, 64 and 64 bytes, and after
+a gap of 2,000 byte times a 1,518-byte frame, at an offset that steps by
+40 ns over the 24 channels and rounds. The checks are the bound for any
+egress frame, 16 us for every 1,518-byte ingress frame and no drop.
 
 ## S-tag cases
 
