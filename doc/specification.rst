@@ -689,9 +689,9 @@ Law
   one only while an earlier request is still pending, and the released
   words are then split at that frame, so the held frame stays behind the
   refresh but counts in ``W`` and ``S`` as ahead and is left out of the
-  cover. A request ends the hold, and its own hold
-  keeps the frame behind until the port has taken the request, so the frame
-  waits for the request delay and one PAUSE frame instead of the sample.
+  cover. A request ends the hold, and its own hold keeps the frame behind
+  until the port has taken the request, so the frame waits for the request
+  delay and one PAUSE frame instead of the sample.
   Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
   undercuts. The hold is not counted in the lag, but the refresh's PAUSE
   frame is, like every other. The guard ends at the sample, and with it
@@ -835,20 +835,21 @@ Derivation
   Either way ``B`` at the stop stays within the bound of the threshold.
   A refresh of the guard is a request like any other, with its own cover,
   reach, sample and guard, so the same argument holds for it in turn and
-  for a chain of them. The exception is a refresh with a frame released
-  behind the held one, whose cover leaves the held frame out. The held
+  for a chain of them. It reaches the client before the sample would have
+  sent one, while a frame begun in the first reaction is still arriving,
+  and if that frame outlasts the refresh's pause as well, the refresh's own
+  sample finds it. A refresh with a frame released behind the held one is
+  the exception, because its cover leaves the held frame out. The held
   frame then ends by ``64 Q + r`` only through the backlog term, which
   counts its words in ``W``, and no bound is derived for it. The short case
   ``guard_release`` reaches that state with a held frame of 1,400 bytes,
   which ended 107 byte times inside ``64 Q - 85`` (RTL of 09463fe, seed 42).
-  It matters only if the refresh's pause is lost as well. It reaches the client before the sample would have
-  sent one, while a frame begun in the first reaction is still arriving,
-  and if that frame outlasts the refresh's pause as well, the refresh's own
-  sample finds it. Each refresh of the guard is one more PAUSE frame on the
-  client TX, which the lag counts. Beside 2,000-byte ingress that can raise
-  the extension of the next request, up to 111 quanta in the law simulation
-  of 64, 64, 64 and 2,000-byte ingress with a client that begins a frame in
-  every reaction sized to end as its pause runs out.
+  It matters only if the refresh's pause is lost as well. Each refresh of
+  the guard is one more PAUSE frame on the client TX, which the lag counts.
+  Beside 2,000-byte ingress that can raise the extension of the next
+  request, up to 111 quanta in the law simulation of 64, 64, 64 and
+  2,000-byte ingress with a client that begins a frame in every reaction
+  sized to end as its pause runs out.
 * **Lag.** The work counts fall by 4/3 byte times per core cycle, as 1, 1, 2.
   A frame's time on the wire is its published words, less the END word,
   times two, padded to 60, plus 24 for FCS, preamble and gap. A step of the
