@@ -310,7 +310,10 @@ The band falls a little earlier for XPN, whose longer lane shifts the
 releases: STD reached the state in 1, 3, 4, 4, 4 and 4 channels of its six
 rounds and XPN in 4, 4, 4, 3, 4 and 0. The wall times are those of four
 runs side by side on the shared machine, under the 60 s that a short case
-may take, so the pair runs in CI.
+may take, so the pair runs in CI. In the whole short suite on the same
+commit, `python3 -m tests.top.run --suite short --variant both --jobs 4`,
+they took 14 to 20 s each, and the suite gave 76 passed and 0 failed in
+7.0 minutes.
 
 ## Bad inputs of the new checks
 
@@ -342,5 +345,7 @@ nothing.
   ends past 64 Q + r matter, and it needs 1,518-byte egress frames placed
   in that reaction.
 - Egress with SCI beside the burst of `guard_release`, and a peer with SCI.
-- The rest of the long suite, with which the probe's lines are parsed but
-  not checked.
+- The rest of the long suite on this testbench. Its cases parse the
+  probe's lines and check them only where a case asks.
+- The four-state run passed with the probe (`--suite smoke --sim icarus
+  --variant STD`, 1 passed); the netlist run leaves the probe out.
