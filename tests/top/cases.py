@@ -1887,12 +1887,12 @@ LONG["guard_hold"] = case_guard_hold
 
 # LONG CASE OF LONE INGRESS BESIDE EGRESS WITHOUT SCI
 
-# The law simulation's lone mix (64/no SCI/SCI/1518@5000/100): 100 us of
-# 64-byte egress from idle beside 1,518-byte ingress frames that begin one
-# per 5,000 byte times, from a phase that differs from run to run, so the
-# first frames end at every point of the first request. Here each round of
-# the case is such a run and each channel takes its own phase, 64 phases in
-# all. A frame begins to arrive long after the one before has left the
+# The law simulation's lone mix (64/SCI/SCI/1518@5000/100, here without our
+# SCI): 100 us of 64-byte egress from idle beside 1,518-byte ingress frames
+# that begin one per 5,000 byte times, from a phase that differs from run to
+# run, so the first frames end at every point of the first request. Here
+# each round of the case is such a run and each channel takes its own
+# phase, 64 phases in all. A frame begins to arrive long after the one before has left the
 # client TX, so only PAUSE frames can be ahead of it, far below the 2,000
 # byte times of work that the specification's 16 us allows (Latency), and
 # the bound holds for every frame.
@@ -1962,18 +1962,22 @@ LONG[twin_name("lone1518_nosci", BUDGETED_CLIENT)] = budgeted_twin("lone1518_nos
 # byte times of work are ahead of it and 16 us holds (specification,
 # Latency). Egress and peer omit the SCI, which keeps the first quanta near
 # Qmin and releases 64-byte frames fastest.
-GUARD_BURST = [2000, 64, 64, 64, 1400, 64, 64, 64, 500, 300, 64, 64]
-GUARD_LONE_GAP = 2000                   # byte times
+GUARD_RELEASE_BURST = [2000, 64, 64, 64, 1400, 64, 64, 64, 500, 300, 64, 64]
+GUARD_RELEASE_GAP = 2000                # byte times
 GUARD_RELEASE_EGRESS_US = 70
 GUARD_RELEASE_ROUNDS = 6
-GUARD_FIRST_NS = 3800
-GUARD_STEP_NS = 40
+GUARD_RELEASE_FIRST_NS = 3800
+GUARD_RELEASE_STEP_NS = 40
+
+
+def release_arrivals(turn):
+    return [(GUARD_RELEASE_FIRST_NS + GUARD_RELEASE_STEP_NS * (4 * turn + n), n) for n in range(4)]
 
 
 def guard_burst(bench, n):
-    for length in GUARD_BURST:
+    for length in GUARD_RELEASE_BURST:
         bench.ingress(n, length - 4, tagged=False)
-    bench.ingress(n, 1514, tagged=False, gap=GUARD_LONE_GAP)
+    bench.ingress(n, 1514, tagged=False, gap=GUARD_RELEASE_GAP)
 
 
 def case_guard_release(variant, seed=42, client=None):
@@ -1983,9 +1987,7 @@ def case_guard_release(variant, seed=42, client=None):
     Some refresh of the guard must have another frame released behind the
     one it holds."""
     return rounds_from_idle("guard_release", variant, seed, client, False, GUARD_RELEASE_ROUNDS,
-                            GUARD_RELEASE_EGRESS_US,
-                            lambda turn: [(GUARD_FIRST_NS + GUARD_STEP_NS * (4 * turn + n), n) for n in range(4)],
-                            guard_burst, 1)
+                            GUARD_RELEASE_EGRESS_US, release_arrivals, guard_burst, 1)
 
 
 NATIVE["guard_release"] = SHORT["guard_release"] = case_guard_release
