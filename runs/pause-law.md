@@ -2342,5 +2342,7 @@ frame inside `64 Q + r`. That is an observation of one mix without SCI and
 not a bound. A held frame past it
 would matter only if the refresh's pause were lost too, which needs a
 client that begins a long frame in its reaction to the refresh, and no case
-runs that client beside this burst. Egress with SCI, whose `G` is larger,
-was not run.
+runs that client beside this burst. With our SCI on, the burst of the
+case at offsets of 0 to 7.3 us from the start of the egress brought no
+refresh of the guard at all in two scratch runs of STD, so the state was
+not reached with SCI and the effect of its larger `G` is not measured.

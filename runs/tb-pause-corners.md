@@ -344,7 +344,9 @@ nothing.
   that the refresh's pause is lost too. Only then would a held frame that
   ends past 64 Q + r matter, and it needs 1,518-byte egress frames placed
   in that reaction.
-- Egress with SCI beside the burst of `guard_release`, and a peer with SCI.
+- A peer with SCI beside the burst of `guard_release`. With our SCI on,
+  two scratch runs of STD at offsets of 0 to 7.3 us reached no refresh of
+  the guard (PAUSE law record).
 - The rest of the long suite on this testbench. Its cases parse the
   probe's lines and check them only where a case asks.
 - The four-state run passed with the probe (`--suite smoke --sim icarus
