@@ -211,7 +211,7 @@ known-wait law rows above.
 
 The law simulation once let a 64-byte egress frame reach 16.45 us beside
 lone 1,518-byte ingress frames from a peer with SCI and egress without SCI,
-and no case at the pins ran that mix. The long case `lone1518_nosci` and
+and no case at the pins ran that mix (README, Known issues). The long case `lone1518_nosci` and
 its twin `lone1518_nosci_react` run it on every channel, with our SCI off
 and the peer's on. They take the spacing of the law simulation's lone mix
 (`64/SCI/SCI/1518@5000/100` in `scripts/budget.py`): each round starts from
