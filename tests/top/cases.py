@@ -1673,6 +1673,16 @@ def queue(bench, n, kind, length, duration_us):
     return frames
 
 
+def arrive_at(bench, arrivals, send):
+    """send(n) for every (time, n) of arrivals, at that time in ns from the
+    call, in order of time."""
+    started = 0
+    for start, n in sorted(arrivals):
+        bench.s.wait_ns(start - started)
+        started = start
+        send(n)
+
+
 def case_wan64(variant, seed=23, duration_us=20000, client=None):
     """64-byte egress at line rate beside 64-byte WAN ingress at line rate
     from a far end without SCI, channels 0 and 1 with our SCI and 2 and 3
@@ -1915,17 +1925,123 @@ def case_guard_hold(variant, seed=40):
     s.notes["lone_ingress"] = {"size": 1518, "window": GUARD_WINDOW}
     for n in range(4):
         queue(bench, n, "egress", 64, GUARD_EGRESS_US)
-    arrivals = sorted((GUARD_FIRST_REQUEST_NS - LONE_WAN_NS + offset + k * (GUARD_PERIOD_NS + step), n)
-                      for n, (offset, step) in enumerate(zip(GUARD_OFFSETS_NS, GUARD_STEPS_NS))
-                      for k in range(GUARD_FRAMES))
-    started = 0
-    for start, n in arrivals:
-        s.wait_ns(start - started)
-        started = start
-        bench.ingress(n, 1514, tagged=False)
+    arrivals = [(GUARD_FIRST_REQUEST_NS - LONE_WAN_NS + offset + k * (GUARD_PERIOD_NS + step), n)
+                for n, (offset, step) in enumerate(zip(GUARD_OFFSETS_NS, GUARD_STEPS_NS))
+                for k in range(GUARD_FRAMES)]
+    arrive_at(bench, arrivals, lambda n: bench.ingress(n, 1514, tagged=False))
     s.barrier(idle_us=20)
     s.read_counters()
     return s
 
 
 LONG["guard_hold"] = case_guard_hold
+
+
+# LONG CASE OF LONE INGRESS BESIDE EGRESS WITHOUT SCI
+
+# The law simulation's lone mix (64/SCI/SCI/1518@5000/100, here without our
+# SCI): 100 us of 64-byte egress from idle beside 1,518-byte ingress frames
+# that begin one per 5,000 byte times, from a phase that differs from run to
+# run, so the first frames end at every point of the first request. Here
+# each round of the case is such a run and each channel takes its own
+# phase, 64 phases in all. A frame begins to arrive long after the one before has left the
+# client TX, so only PAUSE frames can be ahead of it, far below the 2,000
+# byte times of work that the specification's 16 us allows (Latency), and
+# the bound holds for every frame.
+LONE_SPACING_NS = 5000 * 8
+LONE_EGRESS_US = 100
+LONE_ROUNDS = 16
+
+
+def rounds_from_idle(name, variant, seed, client, peer_sci, rounds, egress_us, arrivals, send, also_held):
+    """Rounds that start from idle, each with 64-byte egress without SCI at
+    line rate on every channel for egress_us and the ingress that send(bench,
+    n) queues at every (time in ns, n) of arrivals(turn). Every egress frame
+    keeps the specification's bound for any egress frame, every 1,518-byte
+    ingress frame 16 us, nothing is lost, and some refresh of the guard must
+    have also_held frames or more published behind the held one."""
+    bench = Bench(twin_name(name, client), variant, seed, timeout_us=rounds * egress_us * 4 + 3000)
+    drifting_clocks(bench)
+    s = bench.s
+    reacting_clients(s, client)
+    corner_setup(bench, [False] * 4, peer_sci=peer_sci)
+    s.notes["line_rate"] = {"wan_bar": None}
+    s.notes["latency_limit_us"] = {"egress_any": BURST_LATENCY[False], "ingress": 16, "ingress_size": 1518}
+    s.notes["guard_refresh"] = {"also_held": also_held}
+    for turn in range(rounds):
+        for n in range(4):
+            queue(bench, n, "egress", 64, egress_us)
+        arrive_at(bench, arrivals(turn), lambda n: send(bench, n))
+        s.barrier(idle_us=20)
+    s.read_counters()
+    return s
+
+
+def lone_arrivals(turn):
+    phases = 4 * LONE_ROUNDS
+    return [(LONE_SPACING_NS * (4 * turn + n) // phases + k * LONE_SPACING_NS, n)
+            for n in range(4) for k in range(LONE_EGRESS_US * 1000 // LONE_SPACING_NS + 1)]
+
+
+def case_lone1518_nosci(variant, seed=41, client=None):
+    """Lone 1,518-byte ingress frames from a peer with SCI beside 64-byte
+    egress without SCI, in rounds from idle, with the checks of
+    rounds_from_idle. The guard must refresh at least once."""
+    s = rounds_from_idle("lone1518_nosci", variant, seed, client, True, LONE_ROUNDS, LONE_EGRESS_US,
+                         lone_arrivals, lambda bench, n: bench.ingress(n, 1514, tagged=False), 0)
+    s.notes["lone_ingress"] = {"size": 1518, "window": None}
+    return s
+
+
+LONG["lone1518_nosci"] = case_lone1518_nosci
+LONG[twin_name("lone1518_nosci", BUDGETED_CLIENT)] = budgeted_twin("lone1518_nosci")
+
+
+# SHORT CASE OF RELEASES DURING A REFRESH OF THE GUARD
+
+# A request made while the client TX sends a 2,000-byte ingress frame waits
+# for that frame. A request at the second or third 64-byte frame behind it
+# no longer finds the long frame among the last two released, so its cover
+# is short and its quanta near Qmin. The 1,400-byte frame released next
+# would start behind the PAUSE frame before the client RX sample and end
+# past 64 Q + r, so the guard holds it, its refresh waits for the request
+# still pending, and the next 64-byte frames are released behind it
+# meanwhile. Each round runs from idle, so the backlog at the long frame's
+# release follows the offset of the burst from the start of the egress, and
+# the offsets step through the band in which the first request falls at
+# those frames, a little earlier for XPN. A 1,518-byte frame follows each
+# burst once the client TX has worked off the burst, so far less than 2,000
+# byte times of work are ahead of it and 16 us holds (specification,
+# Latency). Egress and peer omit the SCI, which keeps the first quanta near
+# Qmin and releases 64-byte frames fastest.
+GUARD_RELEASE_BURST = [2000, 64, 64, 64, 1400, 64, 64, 64, 500, 300, 64, 64]
+GUARD_RELEASE_GAP = 2000                # byte times
+GUARD_RELEASE_EGRESS_US = 70
+GUARD_RELEASE_ROUNDS = 6
+GUARD_RELEASE_FIRST_NS = 3800
+GUARD_RELEASE_STEP_NS = 40
+
+
+def release_arrivals(turn):
+    return [(GUARD_RELEASE_FIRST_NS + GUARD_RELEASE_STEP_NS * (4 * turn + n), n) for n in range(4)]
+
+
+def guard_burst(bench, n):
+    for length in GUARD_RELEASE_BURST:
+        bench.ingress(n, length - 4, tagged=False)
+    bench.ingress(n, 1514, tagged=False, gap=GUARD_RELEASE_GAP)
+
+
+def case_guard_release(variant, seed=42, client=None):
+    """Bursts of 64 to 1,400-byte ingress frames behind a 2,000-byte one,
+    each followed by a 1,518-byte frame, beside 64-byte egress, without SCI
+    either way, in rounds from idle, with the checks of rounds_from_idle.
+    Some refresh of the guard must have another frame released behind the
+    one it holds."""
+    return rounds_from_idle("guard_release", variant, seed, client, False, GUARD_RELEASE_ROUNDS,
+                            GUARD_RELEASE_EGRESS_US, release_arrivals, guard_burst, 1)
+
+
+NATIVE["guard_release"] = SHORT["guard_release"] = case_guard_release
+NATIVE[twin_name("guard_release", BUDGETED_CLIENT)] = SHORT[twin_name("guard_release", BUDGETED_CLIENT)] = \
+    lambda variant: case_guard_release(variant, client=BUDGETED_CLIENT)

@@ -183,6 +183,7 @@ class Results:
     end_cut: list = field(default_factory=list)
     tx_ok: list = field(default_factory=list)
     steps: list = field(default_factory=list)
+    guard_refresh: list = field(default_factory=list)
     problems: list = field(default_factory=list)
 
 
@@ -257,6 +258,8 @@ def parse_results(text):
                 results.tx_ok.append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif kind == "step":
                 results.steps.append((int(fields[1]), fields[2], float(fields[3])))
+            elif kind == "guardrefresh":
+                results.guard_refresh.append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif kind in ("xstate", "txidle", "error"):
                 results.problems.append(f"simulation reports: {line.strip()[:200]}")
             else:
