@@ -26,8 +26,8 @@ NATIVE = sorted(cases.NATIVE)
 def emulated(name, variant):
     scenario = cases.SHORT[name](variant)
     # the emulation's times are made up, so nothing timed is checked on it
-    scenario.notes.pop("expect_pause", None)
-    scenario.notes.pop("egress_start_us", None)
+    for note in ("expect_pause", "egress_start_us", "host_busy", "release_sweep", "backstop"):
+        scenario.notes.pop(note, None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
 

@@ -386,3 +386,69 @@ def test_host_frame_cut_by_core_reset(flags, passed):
     assert ok == passed, "\n".join(failures[:10])
     if not passed:
         assert any("without TX_ER and an inverted FCS" in failure for failure in failures)
+
+
+def timed(name, variant="STD"):
+    """A case on the emulation with its timed notes kept."""
+    scenario = cases.SHORT[name](variant)
+    meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
+    return meta, emulate(meta)
+
+
+@pytest.fixture(scope="module")
+def busy():
+    return timed("host_busy")
+
+
+def test_host_busy_accepted(busy):
+    meta, text = busy
+    check = Check(meta, parse_results(text))
+    assert check.run(), "\n".join(check.failures[:10])
+    assert all(check.host_busy_seen.values())
+
+
+def test_host_busy_read_compared(busy):
+    # The read after the commit of channel 0 shows busy clear.
+    meta, text = busy
+    passed, failures = verdict(meta, doctor_read(text, reg.host_register(0, reg.HOST_TX_STAT), lambda word: word & ~1))
+    assert not passed and any("0x0201 is 0x2, model 0x3" in failure for failure in failures)
+
+
+def test_host_busy_commit_ignored(busy):
+    # A framer that takes a commit while busy sends one host frame more.
+    meta, text = busy
+    lines, found = host_lines(text, 5)
+    fields = lines[found[0]].split()
+    for index in (3, 4, 5):
+        fields[index] = f"{float(fields[index]) + 2_000_000:.0f}"
+    lines.insert(found[0] + 1, " ".join(fields))
+    passed, failures = verdict(meta, "\n".join(lines) + "\n")
+    assert not passed and any("host frames in clear out where the model sends" in failure for failure in failures)
+
+
+def test_host_busy_buffer_ignored(busy):
+    # The frame sent again after busy clears carries the bytes written while
+    # busy, as from a framer that took the buffer write.
+    meta, text = busy
+    buffer = reg.HOST_TX_BUF + reg.HOST_TX_BUF_STRIDE
+    other = [c for c in meta["commands"] if c["op"] == "spi_w" and c["addr"] == buffer][-1]
+    data = b"".join(value.to_bytes(4, "big") for value in other["values"])
+    passed, failures = verdict(meta, edit_host_frame(text, 5, lambda frame: bytearray(data.ljust(60, b"\0"))))
+    assert not passed and any("first difference" in failure or "host frames" in failure for failure in failures)
+
+
+def test_release_sweep_needs_both_outcomes():
+    # The emulation reads every EtherType before the release that follows
+    # it in the scenario, so no attempt stores its frame.
+    meta, text = timed("host_release")
+    passed, failures = verdict(meta, text)
+    assert not passed and any("no EAPOL frame stored" in failure and "checks nothing" in failure
+                              for failure in failures)
+
+
+def test_backstop_needs_the_backstop():
+    # The emulation sends the host frame at once, so the backstop never acts.
+    meta, text = timed("host_backstop")
+    passed, failures = verdict(meta, text)
+    assert not passed and any("before the backstop" in failure and "checks nothing" in failure
+                              for failure in failures)

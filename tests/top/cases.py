@@ -734,8 +734,9 @@ def case_regs(variant, seed=9):
 
 
 def case_smoke(variant, seed=10):
-    """A few frames each way on every channel, for four-state and netlist runs."""
-    bench = Bench("smoke", variant, seed, timeout_us=3000)
+    """A few frames each way on every channel and a host frame each way on
+    channel 0, for four-state and netlist runs."""
+    bench = Bench("smoke", variant, seed, timeout_us=3000, host=True)
     s = bench.s
     standard(bench, [MIXED[0] + (True,)] + MIXED[1:])
     for n in range(4):
@@ -744,6 +745,9 @@ def case_smoke(variant, seed=10):
             bench.ingress(n, length)
     bench.egress(0, 60, tagged=STAG_C)
     bench.ingress(0, 60, tagged=STAG_C)
+    bench.eapol_in(0, bench.eapol_frame(100, STAG_C))
+    bench.host_receive(0)
+    bench.host_send(0, bench.eapol_frame(100, STAG_C))
     s.barrier()
     s.read_counters()
     return s
@@ -1344,6 +1348,138 @@ def case_host_traffic(variant, seed=38):
                      load=0.5, sci=False, latency=EGRESS_64[False])
 
 
+def case_host_busy(variant, seed=41):
+    """A host frame held by a PAUSE from the WAN peer keeps HOST_TX_STAT busy
+    while the host reads busy, writes another frame into HOST_TX_BUF and
+    commits twice, once with a length that would be refused. Each write must
+    be ignored: the held frame leaves as it was written, the result and
+    counters show one commit, and a commit after busy clears sends the
+    held frame's bytes again."""
+    bench, s = host_bench("host_busy", variant, seed)
+    s.notes["host_busy"] = True
+    for n in range(4):
+        held = bench.eapol_frame((300, 120, 64, 200)[n], HOST_TAGS[n][0])
+        other = bench.eapol_frame(64, HOST_TAGS[n][-1])
+        bfm.host_load(s, n, held)
+        s.frame(n + 4, bench.pause_frame(0x100))
+        s.wait_sent(n + 4)
+        bfm.host_commit(s, n, len(held))
+        s.read(reg.host_register(n, reg.HOST_TX_STAT), kind="host")
+        s.write(reg.HOST_TX_BUF + reg.HOST_TX_BUF_STRIDE * n, bfm.host_words(other), kind="host")
+        bfm.host_commit(s, n, len(other))
+        bfm.host_commit(s, n, 600)
+        s.read(reg.host_register(n, reg.HOST_TX_STAT), kind="host")
+
+        # Quanta 0 ends the peer's pause.
+        s.hold(n + 4)
+        s.frame(n + 4, bench.pause_frame(0))
+        s.release_at(n + 4, 0)
+        bfm.host_wait(s, n)
+        bfm.host_commit(s, n, len(held))
+        bfm.host_wait(s, n)
+        bench.egress(n)
+        bench.ingress(n)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
+# Offsets of the EtherType at the WAN RX pins from the last SCK edge of the
+# release, in ns. The crossing lies where the host path reads the EtherType
+# as the release reaches the core, so the steps are finest there.
+RELEASE_SWEEP_NS = [-2000, -1500] + list(range(-1000, -640, 40)) + list(range(-640, -480, 8)) + \
+    list(range(-480, 200, 40)) + [400, 1000]
+RELEASE_BITS = 56                       # a one-word write
+
+
+def release_attempt(bench, n, offset_ns):
+    """A frame waits in the host RX buffer of channel n, and a second EAPOL
+    frame arrives with its EtherType offset_ns from the last SCK edge of the
+    release: started at a bit of the release write, or that long after it."""
+    s = bench.s
+    first = bench.eapol_frame(64, HOST_TAGS[n][0])
+    bench.eapol_in(n, first)
+    s.poll(reg.host_register(n, reg.HOST_RX_STAT), reg.HOST_RX_WAITING, reg.HOST_RX_WAITING, 100,
+           compare_mask=bfm.HOST_STAT_MASK, kind="host")
+    bench.host_rx[n].popleft()
+    tags = HOST_TAGS[n][1]
+    head_ns = 8 * (8 + 12 + 4 * len(tags))     # preamble, SFD, addresses and tags
+    lead = offset_ns - head_ns
+    bits, rest = divmod(lead, 40)
+
+    # A bit later and a shorter preamble place the EtherType to a byte time.
+    trim = 0
+    if rest:
+        bits += 1
+        trim = (40 - rest) // 8
+    s.hold(n + 4)
+    frame = s.frame(n + 4, bench.eapol_frame(72, tags), tag={"host": True}, preamble=7 - trim)
+    if lead < 0:
+        s.release_at(n + 4, max(1, RELEASE_BITS + bits))
+        release = bfm.host_release(s, n)
+    else:
+        release = bfm.host_release(s, n)
+        s.wait_ns(lead)
+        s.release_at(n + 4, 0)
+    s.wait_sent(n + 4)
+    s.wait_us(3)
+    s.read(reg.host_register(n, reg.HOST_RX_STAT), kind="host")
+    s.read(reg.host_counter(n, "HostRxFrames"), 4, kind="host")
+    bfm.host_release(s, n)
+    s.barrier(idle_us=2)
+    return release, frame
+
+
+def case_host_release(variant, seed=42):
+    """An EAPOL frame arriving as the host releases the frame waiting in its
+    buffer, with its EtherType swept across the release by time on every
+    channel. Each attempt must end stored or dropped as HostRxFull, as the
+    reading that matches says, both must occur, and their order must follow
+    the EtherType's time."""
+    bench, s = host_bench("host_release", variant, seed)
+    s.notes["release_sweep"] = []
+    for index, offset in enumerate(RELEASE_SWEEP_NS):
+        s.notes["release_sweep"].append(release_attempt(bench, index % 4, offset))
+    s.read_counters()
+    return s
+
+
+# A client that ignores PAUSE for BACKSTOP_IGNORE_NS keeps the backlog above
+# the level at which the host frame's term could enter. A burst of 64-byte
+# frames raises it, and a stream whose gap makes the client rate equal the
+# WAN rate of its frames (116 byte times each with SCI) holds it there past
+# the backstop.
+BACKSTOP_IGNORE_NS = 800_000
+BACKSTOP_BURST = 64
+BACKSTOP_STREAM = 480
+BACKSTOP_GAP = 44
+
+
+def case_host_backstop(variant, seed=43):
+    """The backstop of 349.5 us acting on a host frame of channel 0, whose
+    client ignores PAUSE and holds the backlog above the host frame's entry
+    level with a rate-matched stream. The host frame must start by the
+    backstop and within its bound, and the egress frames around it must leave
+    whole and in order."""
+    bench = Bench("host_backstop", variant, seed, timeout_us=HOST_TIMEOUT_US, host=True)
+    s = bench.s
+    standard(bench, HOST_MIXED)
+    bench.write(reg.IRQ_ENABLE, 0x0F00 | IRQ_HOST)
+    s.client_reaction(0, BACKSTOP_IGNORE_NS, 0)
+    for _ in range(BACKSTOP_BURST):
+        bench.egress(0, 60, tagged=False)
+    for _ in range(BACKSTOP_STREAM):
+        bench.egress(0, 60, tagged=False, gap=BACKSTOP_GAP)
+    frame = bench.eapol_frame(64, HOST_TAGS[0][0])
+    s.wait_start(0, BACKSTOP_BURST + 8)
+    bfm.host_load(s, 0, frame)
+    s.notes["backstop"] = [bfm.host_commit(s, 0, len(frame))]
+    bfm.host_wait(s, 0, timeout_us=600)
+    s.barrier()
+    s.read_counters()
+    return s
+
+
 SMOKE = {"smoke": case_smoke}
 
 NATIVE = {
@@ -1369,6 +1505,9 @@ NATIVE = {
     "host_changeover": case_host_changeover,
     "host_clock": case_host_clock,
     "host_resets": case_host_resets,
+    "host_busy": case_host_busy,
+    "host_release": case_host_release,
+    "host_backstop": case_host_backstop,
 }
 
 SHORT = {**NATIVE, **casefile.short_cases()}

@@ -63,12 +63,31 @@ POLL_TAIL = 120_000
 HOST_TAKE_LAG = 20_000_000
 
 CORE_PERIOD = 10_667            # ps, 93.75 MHz
+IFG_BYTES = 12
+PAD_BYTES = 60
+BACKSTOP_NEIGHBOURS = 16
 
 # A committed host frame waits for the egress frames that began before its
 # commit and never overtakes one. A backstop starts it after 2^15 core
 # cycles, which acts in no case of the testbench (specification, Host TX and
 # the egress latency), so every host frame starts earlier.
 HOST_WAIT_LIMIT = (1 << 15) * CORE_PERIOD
+
+# Once the backstop acts, the host frame starts at the next frame boundary of
+# its WAN TX. The commit's crossing from SCK, the entry and the MAC TX start
+# take up to this margin, so a frame that starts within it may go first.
+HOST_START_MARGIN = 500_000
+
+# Busy rises within 2 core cycles of an accepted commit and clears at the last
+# FCS byte. A host access whose word falls this close to either edge at the
+# pins cannot be placed, so a case keeps its writes clear of it and a read
+# there is not compared on busy and result.
+HOST_BUSY_MARGIN = 500_000
+
+# A release and the EtherType of an EAPOL frame each cross into the core
+# (SCK and RXC), two core cycles each and one RXC cycle, so the order at the
+# pins may differ from the order in the core by this much.
+RELEASE_SLACK = 4 * CORE_PERIOD + 8_000
 
 # An RX reset discards the complete frames that the lane had not begun. They
 # must fit in the port's RX FIFO together (2 bytes a word), and the checker
@@ -434,7 +453,11 @@ class Check:
         self.pin_report = []            # PAUSE and line-rate figures
         self.flush_candidates = {}      # RX reset -> frames it may have discarded
         self.host_frames = 0            # host frames in clear matched with their commits
-        self.host_waits = []            # (commit time, frame, outside every reset) of each host frame
+        self.host_waits = []            # (commit time, frame, outside every reset, commit id) of each host frame
+        self.host_busy_seen = {"read": 0, "buffer": 0, "commit": 0}
+        self.host_rx_results = {}       # EAPOL frame id -> its host path counter in the matched reading
+        self.host_report = []
+        self.busy_marks = self.reset_marks()
         self.phy_gate = {c["port"]: c["id"] for c in meta["commands"] if c["op"] == "phy_gate" and c["on"]}
         self.holds = self.client_holds()
 
@@ -460,6 +483,24 @@ class Check:
                 if stop > start:
                     holds[port].append((start, stop))
         return holds
+
+    def reset_marks(self):
+        """Times of every tx reset and core reset, each of which ends busy."""
+        marks = [t for on, t in self.r.tx_reset.values() if on]
+        marks += [t for value, t in self.r.osc if value == 0]
+        marks += [self.r.spi_w[c["id"]][2] for c in self.meta["commands"]
+                  if c["op"] == "spi_w" and c["kind"] == "reset" and c["id"] in self.r.spi_w]
+        return sorted(marks)
+
+    def host_busy_end(self, channel, commit, frame):
+        """End of busy after an accepted commit: the last FCS byte of its host
+        frame, the first after it with the model's bytes, or a reset that
+        discards the frame. None when neither is seen, so that a frame missing
+        at the pins is reported as such and not through the reads after it."""
+        frames = [f.t_last for f in self.r.tx[channel + 4]
+                  if f.in_clear and f.t_start > commit and f.data == frame]
+        resets = [t for t in self.busy_marks if t > commit]
+        return min(frames[:1] + resets[:1], default=None)
 
     def held(self, channel, t):
         return any(start <= t < stop for start, stop in self.holds[channel])
@@ -532,6 +573,7 @@ class Check:
 
         self.check_outputs()
         self.check_host_waits()
+        self.check_host_busy()
         self.check_accounting()
         self.check_mdio(state.mdio)
         self.check_notes()
@@ -990,19 +1032,111 @@ class Check:
                               f"(frame {command['id']}) ended")
 
     def check_host_waits(self):
-        """Every host frame starts within HOST_WAIT_LIMIT of its commit,
-        except while its WAN TX is paused by the peer or a core reset falls
-        in its segment."""
-        for committed, frame, bounded in self.host_waits:
+        """Every host frame starts after its commit and, unless its WAN TX is
+        paused by the peer or a core reset falls in its segment, by the
+        backstop: 2^15 core cycles from the commit, then the end of the frame
+        in progress and its gap. The commits that a case names in its note
+        backstop must reach the backstop, or the case checks nothing of it."""
+        expected = set(self.meta.get("notes", {}).get("backstop", []))
+        reached = set()
+        for committed, frame, bounded, commit in self.host_waits:
+            name = f"{PORT_NAMES[frame.port]} host frame {frame.seq}"
             paused = any(start <= committed < stop or start <= frame.t_start < stop
                          for start, stop in pause_check.peer_paused(self, frame.port - 4))
             wait = frame.t_start - committed
+            acts = committed + HOST_WAIT_LIMIT
+            busy = [f.t_last + IFG_BYTES * 8_000 for f in self.r.tx[frame.port]
+                    if f.t_start < acts + HOST_START_MARGIN and f.t_last > acts and f is not frame]
+            limit = max([acts] + busy) + HOST_START_MARGIN - committed
             if wait < 0:
-                self.fail(f"{PORT_NAMES[frame.port]} host frame {frame.seq} starts {-wait / 1e6:.2f} us before its "
-                          f"commit")
-            elif bounded and not paused and wait > HOST_WAIT_LIMIT:
-                self.fail(f"{PORT_NAMES[frame.port]} host frame {frame.seq} starts {wait / 1e6:.2f} us after its "
-                          f"commit, above {HOST_WAIT_LIMIT / 1e6:.2f} us")
+                self.fail(f"{name} starts {-wait / 1e6:.2f} us before its commit")
+            elif bounded and not paused and wait > limit:
+                self.fail(f"{name} starts {wait / 1e6:.2f} us after its commit, above {limit / 1e6:.2f} us "
+                          f"(backstop of {HOST_WAIT_LIMIT / 1e6:.2f} us and the frame in progress)")
+            if commit in expected:
+                reached.add(commit)
+                if wait < HOST_WAIT_LIMIT * (1 - 100e-6):
+                    self.fail(f"{name} starts {wait / 1e6:.2f} us after its commit (write {commit}), before the "
+                              f"backstop of {HOST_WAIT_LIMIT / 1e6:.2f} us, so the case checks nothing of it")
+                else:
+                    self.check_backstop_neighbours(frame, wait, limit)
+        for commit in sorted(expected - reached):
+            self.fail(f"no host frame of write {commit} left whole, so the backstop case checks nothing")
+
+    def check_backstop_neighbours(self, frame, wait, limit):
+        """Egress frames on either side of a host frame that the backstop
+        started. Once the host frame enters the backlog, the frames behind it
+        wait for it as well, so their latency may rise by its wire time and
+        one egress frame, and by no more."""
+        port = frame.port
+        outputs = sorted((o.t_start, latency) for latency, _, o in self.egress_outputs if o.port == port)
+        before = [latency for t, latency in outputs if t < frame.t_start][-BACKSTOP_NEIGHBOURS:]
+        after = [latency for t, latency in outputs if t > frame.t_start][:BACKSTOP_NEIGHBOURS]
+        if not before or not after:
+            self.fail(f"{PORT_NAMES[port]} host frame {frame.seq} started by the backstop has no egress frame "
+                      f"on {'both sides' if not before and not after else 'one side'}, so the case checks nothing "
+                      f"of the egress frames around it")
+            return
+        wire = 8_000 * (max(len(frame.data), PAD_BYTES) + 4 + 20)
+        longest = max(8_000 * (len(o.data) + 4 + 20) for _, _, o in self.egress_outputs if o.port == port)
+        rise = max(after) - max(before)
+        self.host_report.append(f"{PORT_NAMES[port]} host frame {frame.seq} started by the backstop "
+                                f"{wait / 1e6:.2f} us after its commit (bound {limit / 1e6:.2f} us), egress latency "
+                                f"of the {len(before)} frames before it up to {max(before) / 1e6:.2f} us, of the "
+                                f"{len(after)} after it up to {max(after) / 1e6:.2f} us")
+        if rise > wire + longest:
+            self.fail(f"{PORT_NAMES[port]} egress latency rises by {rise / 1e6:.2f} us behind the host frame "
+                      f"started by the backstop, more than its {wire / 1e6:.2f} us on the wire and one egress "
+                      f"frame ({longest / 1e6:.2f} us)")
+
+    def check_host_busy(self):
+        """A case with the note host_busy must have met busy with a read, a
+        buffer write and a commit, which the model then ignores."""
+        notes = self.meta.get("notes", {})
+        seen = self.host_busy_seen
+        if any(seen.values()):
+            self.host_report.append(f"host TX busy met by {seen['read']} reads, {seen['buffer']} buffer words "
+                                    f"and {seen['commit']} commits, the writes ignored")
+        if notes.get("host_busy"):
+            missing = [kind for kind in ("read", "buffer", "commit") if not seen[kind]]
+            if missing:
+                self.fail(f"no host {', '.join(missing)} met HOST_TX_STAT busy, so the case checks nothing there")
+        sweep = notes.get("release_sweep")
+        if sweep is not None:
+            self.check_release_sweep(sweep)
+
+    def check_release_sweep(self, attempts):
+        """Each attempt places an EAPOL frame's EtherType at the WAN RX pins
+        near the last SCK edge of a release. The matched reading says whether
+        the frame was stored or dropped as HostRxFull. Both outcomes must
+        occur, and no frame may be stored whose EtherType came earlier than
+        that of a dropped frame by more than the crossings allow."""
+        outcomes = {"HostRxFrames": [], "HostRxFull": []}
+        for release_id, frame_id in attempts:
+            c = self.commands[frame_id]
+            rx = self.r.rx.get(frame_id)
+            written = self.r.spi_w.get(release_id)
+            result = self.host_rx_results.get(frame_id)
+            if rx is None or written is None or rx.status != "sent" or result not in outcomes:
+                self.fail(f"release sweep: attempt with release {release_id} and EAPOL frame {frame_id} has no "
+                          f"outcome ({result or 'frame or release missing'})")
+                continue
+            data = bytes.fromhex(c["data"])
+            position = 12
+            while data[position:position + 2] in (b"\x88\xa8", b"\x81\x00"):
+                position += 4
+            outcomes[result].append(rx.t_first + 8_000 * position - written[2])
+        stored, full = sorted(outcomes["HostRxFrames"]), sorted(outcomes["HostRxFull"])
+        span = lambda values: f"{values[0] / 1e3:.0f} to {values[-1] / 1e3:.0f} ns" if values else "-"
+        self.host_report.append(f"release sweep: {len(stored)} stored (EtherType {span(stored)} from the release), "
+                                f"{len(full)} dropped as HostRxFull ({span(full)})")
+        for name, values in (("stored", stored), ("dropped as HostRxFull", full)):
+            if not values:
+                self.fail(f"release sweep: no EAPOL frame {name} in {len(attempts)} attempts, so the sweep checks "
+                          f"nothing of that outcome")
+        if stored and full and stored[0] < full[-1] - RELEASE_SLACK:
+            self.fail(f"release sweep: a frame whose EtherType came {stored[0] / 1e3:.0f} ns from the release was "
+                      f"stored, and one at {full[-1] / 1e3:.0f} ns was dropped as HostRxFull")
 
     def check_accounting(self):
         """The counting rules of the interface document (Frames lost to a
@@ -1114,7 +1248,7 @@ class Check:
         lines.append(f"{self.frames_checked} frames and {self.reads_checked} register words compared, "
                      f"{sum(self.pause_frames)} PAUSE frames seen")
         if self.host_waits:
-            waits = [frame.t_start - committed for committed, frame, _ in self.host_waits]
+            waits = [frame.t_start - committed for committed, frame, _, _ in self.host_waits]
             lines.append(f"{self.host_frames} host frames in clear matched with their commits, from commit to "
                          f"first byte {min(waits) / 1e6:.2f} to {max(waits) / 1e6:.2f} us")
         for direction, (count, longest, mean) in sorted(self.latency_report.items()):
@@ -1129,7 +1263,7 @@ class Check:
             hits, attempts, cycles = self.end_cut_report
             lines.append(f"tx reset after tx_ok fell and before the END: {hits} of {attempts} attempts, END offered "
                          f"{', '.join(str(c) for c in cycles) or '-'} core cycles after the fall")
-        return lines + self.start_report + self.pin_report
+        return lines + self.host_report + self.start_report + self.pin_report
 
 
 class Replay:
@@ -1156,6 +1290,10 @@ class Replay:
         self.reset_at = None
         self.ready_at = None
         self.relaxed = False
+        self.host_busy = [None] * 4         # (last SCK edge, frame) of the commit that keeps busy set
+        self.busy_seen = dict.fromkeys(check.host_busy_seen, 0)
+        self.busy_problems = []
+        self.host_results = {}              # EAPOL frame id -> host path counter
         self.deferred = []
         self.tx_reset_at = None
         self.tx_missing = [0] * 8
@@ -1215,8 +1353,8 @@ class Replay:
                     self.flush()
                 elif c["kind"] == "host":
                     self.place(c)
-                self.polls.append((c, self.model.read(c["addr"]), self.mdio_read_data(c["addr"]),
-                                   self.read_mask(c["addr"])))
+                value, mask = self.expected_word(c["addr"], self.host_time(c))
+                self.polls.append((c, value, self.mdio_read_data(c["addr"]), mask))
             elif self.check.waits_ready(c):
                 if self.reset_at is not None and self.ready_at is None:
                     self.ready_at = self.check.ready_time(c)
@@ -1313,6 +1451,8 @@ class Replay:
     def write(self, c):
         for index, value in enumerate(c["values"]):
             addr = c["addr"] + index
+            if not self.host_tx_write(c, index, addr):
+                continue
             if addr == reg.PHY_RESET_N:
                 # A PHY model whose RXC follows its reset pin.
                 for port, since in self.check.phy_gate.items():
@@ -1357,10 +1497,72 @@ class Replay:
 
     def read(self, c):
         words = []
+        when = self.host_time(c)
         for index in range(c["count"]):
             addr = c["addr"] + index
-            words.append((addr, self.model.read(addr), self.mdio_read_data(addr), self.read_mask(addr)))
+            value, mask = self.expected_word(addr, when)
+            words.append((addr, value, self.mdio_read_data(addr), mask))
         self.reads.append((c, words))
+
+    # HOST TX BUSY
+    # The model has no time, so the replay takes busy from the pins: from an
+    # accepted commit to the end that Check.host_busy_end finds.
+
+    def busy_state(self, channel, when):
+        if self.host_busy[channel] is None or when is None:
+            return "idle"
+        commit, frame = self.host_busy[channel]
+        if when <= commit:
+            return "idle"
+        end = self.check.host_busy_end(channel, commit, frame)
+        if end is None:
+            return "idle"
+        if when < commit + HOST_BUSY_MARGIN or abs(when - end) < HOST_BUSY_MARGIN:
+            return "edge"
+        return "busy" if when < end else "idle"
+
+    def host_tx_write(self, c, index, addr):
+        """Whether a written word reaches the model. HOST_TX_BUF and
+        HOST_TX_CTRL writes are ignored while busy is set. An accepted commit
+        sets busy from its last SCK edge."""
+        channel = reg.host_channel(addr)
+        commit = channel is not None and addr == reg.host_register(channel, reg.HOST_TX_CTRL)
+        buffer = channel is not None and reg.HOST_TX_BUF <= addr < reg.HOST_RX_BUF
+        written = self.r.spi_w.get(c["id"])
+        if not (commit or buffer) or written is None:
+            return True
+        when = written[2] - (len(c["values"]) - 1 - index) * 32 * SPI_BIT
+        state = self.busy_state(channel, when)
+        if state == "edge":
+            self.busy_problems.append(f"write {c['id']} to {register_name(addr)} lands within "
+                                      f"{HOST_BUSY_MARGIN / 1e6:.1f} us of an edge of HOST_TX_STAT busy, so its "
+                                      f"outcome is open; the case must keep its writes clear of it")
+        if state != "idle":
+            self.busy_seen["commit" if commit else "buffer"] += 1
+            return False
+        if commit:
+            before = self.model.channels[channel].host.counters["HostTxFrames"]
+            self.model.write(addr, c["values"][index])
+            if self.model.channels[channel].host.counters["HostTxFrames"] != before:
+                self.host_busy[channel] = (when, self.model._host_output[channel][-1][0])
+            return False
+        return True
+
+    def expected_word(self, addr, when):
+        """Value and compare mask of a word read at when. While busy the
+        interface document leaves the result of the commit in flight open, so
+        only busy is compared."""
+        value, mask = self.model.read(addr), self.read_mask(addr)
+        channel = reg.host_channel(addr)
+        if channel is None or addr != reg.host_register(channel, reg.HOST_TX_STAT):
+            return value, mask
+        state = self.busy_state(channel, when)
+        if state == "busy":
+            self.busy_seen["read"] += 1
+            return value | reg.HOST_TX_BUSY, reg.HOST_TX_BUSY
+        if state == "edge":
+            return value, mask & ~0xF
+        return value, mask
 
     def apply_floats(self, port, final):
         remaining = []
@@ -1422,6 +1624,8 @@ class Replay:
             record = self.model.frame_overrun(port, data, fcs_good=good)
         else:
             record = self.model.frame_in(port, data, fcs_good=good)
+        if host_input(c) and record is not None:
+            self.host_results[c["id"]] = record.get("result")
         lane_count, visible = self.choice.get(("lanecut", port), (0, False)) if port < 4 else (0, False)
         lane_cut = window is not None and window[0] - lane_count <= index < window[0]
         if port < 4:
@@ -1506,6 +1710,7 @@ class Replay:
                 problems += self.compare_host(port, self.out_host[port], self.clear[port])
         problems += self.compare_floats(observed)
         problems += self.compare_reads()
+        problems += self.busy_problems
         return problems, self.score
 
     def compare_host(self, port, expected, frames):
@@ -1749,6 +1954,9 @@ class Replay:
         check = self.check
         rx = self.r.rx
         check.reads_checked += sum(len(words) for _, words in self.reads) + len(self.polls)
+        for kind, count in self.busy_seen.items():
+            check.host_busy_seen[kind] += count
+        check.host_rx_results.update(self.host_results)
         for port in range(8):
             for e, o in self.pairs(port, [f for f in observed[port] if not f.is_pause]):
                 check.frames_checked += 1
@@ -1782,7 +1990,7 @@ class Replay:
                 if committed is None:
                     continue
                 if o.good:
-                    check.host_waits.append((committed[2], o, self.reset_at is None))
+                    check.host_waits.append((committed[2], o, self.reset_at is None, e.source))
                 ahead = [f for began, f in egress if began < committed[2] and f.t_start > o.t_start]
                 if ahead:
                     check.fail(f"{PORT_NAMES[port]} host frame {o.seq} of the commit at {committed[2] / 1e6:.3f} us "

@@ -40,36 +40,49 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
     restarted = None
     stopped = None
     gated = set()
-    paused = [0.0] * 4
+    paused = [0.0] * 8
     holds = [(0.0, 0.0)] * 4
-    waiting = [0.0] * 4
+    waiting = [0.0] * 8
     latest = 0.0
+    busy_until = [0.0] * 4      # last FCS byte of each channel's host frame
+
+    def host_tx_busy(addr, when):
+        channel = reg.host_channel(addr)
+        if channel is None or when >= busy_until[channel]:
+            return False
+        return addr == reg.host_register(channel, reg.HOST_TX_CTRL) or reg.HOST_TX_BUF <= addr < reg.HOST_RX_BUF
 
     def outputs():
-        # Frames of a paused client TX leave once the pause is over, while the
+        # Frames of a paused TX leave once the pause is over, while the
         # other ports go on.
         nonlocal now, latest
         for port in range(8):
-            sent = model.frames_out(port) + [(frame, True) for frame, _ in model.host_frames_out(port - 4)] \
-                if port >= 4 else model.frames_out(port)
-            for frame, good in sent:
-                at = max(now, paused[port], waiting[port]) if port < 4 else now
+            host = [(frame, True) for frame, _ in model.host_frames_out(port - 4)] if port >= 4 else []
+            sent = model.frames_out(port) + host
+            for index, (frame, good) in enumerate(sent):
+                at = max(now, paused[port], waiting[port])
                 flags = 0 if good else 35
                 length = len(frame)
                 lines.append(f"tx {port} {seq[port]} {at - 64000:.0f} {at:.0f} {at + 8000 * (length + 3):.0f} "
                              f"{flags} 7 12 {length} {frame.hex()}")
                 seq[port] += 1
+                if index >= len(sent) - len(host):
+                    busy_until[port - 4] = at + 8000 * (length + 3)
+                    latest = max(latest, at + 8000 * (length + 24))
                 if at > now:
                     waiting[port] = at + 1000
                     latest = max(latest, at + 8000 * (length + 24))
                 else:
                     now += 1000
 
-    def read(addr):
+    def read(addr, when=0.0):
         if addr == reg.MDIO0_STAT:
             return mdio.read_data[0] or 0
         if addr == reg.MDIO1_STAT:
             return mdio.read_data[1] or 0
+        channel = reg.host_channel(addr)
+        if channel is not None and addr == reg.host_register(channel, reg.HOST_TX_STAT) and when < busy_until[channel]:
+            return model.read(addr) | reg.HOST_TX_BUSY
         return model.read(addr)
 
     for c in meta["commands"]:
@@ -114,14 +127,15 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
                     continue
                 model.frame_in(c["port"], data, fcs_good=not c["badfcs"] and c["rxer"] is None)
                 model.tx_service(c["port"] % 4, True)
-                if c["port"] < 4 and data[12:16] == bytes.fromhex("88080001") and len(data) >= 18:
-                    # A client PAUSE holds that client TX, or frees it with zero quanta.
+                if data[12:16] == bytes.fromhex("88080001") and len(data) >= 18:
+                    # A PAUSE holds the TX of its port, or frees it with zero quanta.
                     quanta = int.from_bytes(data[16:18], "big")
-                    paused[c["port"]] = now + 512 * quanta * 1000 + 1024000
-                    holds[c["port"]] = (now, now + 512 * quanta * 1000)
+                    paused[c["port"]] = now + 512 * quanta * 1000 + (1024000 if c["port"] < 4 else 0)
+                    if c["port"] < 4:
+                        holds[c["port"]] = (now, now + 512 * quanta * 1000)
             outputs()
         elif op == "spi_w":
-            now += 3 * US
+            now += 3 * US + 32 * (len(c["values"]) - 1) * SPI_BIT
             for index, value in enumerate(c["values"]):
                 addr = c["addr"] + index
                 if addr == reg.PHY_RESET_N:
@@ -136,19 +150,26 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
                     mdio.command(bus, value)
                     op_name, phy, register, data = mdio.expected[bus][-1]
                     lines.append(f"mdio {bus} {op_name} {phy} {register} {data:04x} {now:.0f}")
-                model.write(addr, value)
+                if not host_tx_busy(addr, now - (len(c["values"]) - 1 - index) * 32 * SPI_BIT):
+                    model.write(addr, value)
             lines.append(f"spi_w {ident} {c['addr']:04x} {len(c['values'])} 03 {now:.0f}")
             now += 2 * US
             outputs()
         elif op == "spi_r":
-            values = " ".join(f"{read(c['addr'] + index):08x}" for index in range(c["count"]))
+            fetch = now + 3 * US - 8 * SPI_BIT
+            values = " ".join(f"{read(c['addr'] + index, fetch):08x}" for index in range(c["count"]))
             now += 3 * US + 32 * c["count"] * SPI_BIT
             lines.append(f"spi_r {ident} {c['addr']:04x} {c['count']} 03 {values} {now:.0f}")
         elif op == "poll":
             if restarted is not None:
                 now = max(now, restarted + 100 * US)
                 restarted = None
-            value = read(c["addr"])
+            channel = reg.host_channel(c["addr"])
+            if channel is not None and c["addr"] == reg.host_register(channel, reg.HOST_TX_STAT) and \
+                    c["mask"] & reg.HOST_TX_BUSY and not c["value"] & reg.HOST_TX_BUSY:
+                # The host polls until busy clears.
+                now = max(now, busy_until[channel] + US)
+            value = read(c["addr"], now)
             seen = now if stopped is None else stopped
             stopped = None
             lines.append(f"poll {ident} {c['addr']:04x} {value:08x} {seen:.0f} {seen + 2 * US:.0f} 1 ok")
