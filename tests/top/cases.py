@@ -745,6 +745,11 @@ def case_smoke(variant, seed=10):
             bench.ingress(n, length)
     bench.egress(0, 60, tagged=STAG_C)
     bench.ingress(0, 60, tagged=STAG_C)
+
+    # A burst read fetches one word past those it clocks out, and a buffer
+    # word never written since power-up is unknown in a four-state run. The
+    # EAPOL frame with a bad FCS fills the words past the frame received.
+    bench.eapol_in(0, bench.eapol_frame(200, STAG_C), badfcs=True, stored=False)
     bench.eapol_in(0, bench.eapol_frame(100, STAG_C))
     bench.host_receive(0)
     bench.host_send(0, bench.eapol_frame(100, STAG_C))

@@ -69,8 +69,8 @@ BACKSTOP_NEIGHBOURS = 16
 
 # A committed host frame waits for the egress frames that began before its
 # commit and never overtakes one. A backstop starts it after 2^15 core
-# cycles, which acts in no case of the testbench (specification, Host TX and
-# the egress latency), so every host frame starts earlier.
+# cycles (specification, Host TX and the egress latency), which acts only
+# where a case builds the condition for it.
 HOST_WAIT_LIMIT = (1 << 15) * CORE_PERIOD
 
 # Once the backstop acts, the host frame starts at the next frame boundary of

@@ -364,7 +364,7 @@ every frame that the framer sends whatever its channel's bit.
 |---|---|---|
 | stag | short | S+C, C-only and untagged frames both ways on all four channels, offsets 0, 30 and 50, SCI on and off, S+C client frames of 64 to 71 bytes, frames of 1,514 and 1,996 bytes; at each port S alone, C then S, S S, S C C, C C, 0x9100, 0x9100 then C and S then 0x9100, and S+C into a WAN port; all of it with the bit set on channels 0 to 2 and clear on 3, then again with every channel's bit inverted; a replayed, a corrupted and a retagged S+C WAN frame and a bad FCS each way |
 | stag_sa | short | tagged frames through a host changeover and a far-end AN change mid-stream, PN exhaustion with and without a next SA; a frame cut inside its S-tag or C-tag by a lost RXC at every port, at another byte on each, every channel down and back, S+C frames on C3 while channel 3 is down, tagged traffic after the clocks return |
-| smoke | smoke | one S+C frame each way on channel 0 with the bit set |
+| smoke | smoke | one S+C frame each way on channel 0 with the bit set, and an S+C host frame each way there |
 | rate64_stag | long | rate64 with S+C tagged 64-byte frames both ways, the bar of rate64 |
 | pausemix_stag | long | pausemix with S+C tagged frames both ways, the bar and latency bound of pausemix |
 
@@ -428,10 +428,31 @@ The checker rules for the path:
 - **Order.** A host frame must not leave ahead of an egress frame whose
   client frame began at the client RX pins before the commit's last SCK
   edge, and must start after that edge.
-- **Backstop.** A host frame must start within 2^15 core cycles (349.5 us)
-  of its commit, because the backstop acts in no case of the testbench. The
-  bound is not applied while the peer pauses the WAN TX or in a segment with
-  a core reset.
+- **Backstop.** A host frame must start by the backstop: 2^15 core cycles
+  (349.5 us) after its commit, then the end of the frame in progress on its
+  WAN TX and its gap, with 0.5 us for the commit's crossing from SCK, the
+  entry and the MAC TX start. A frame that begins within that 0.5 us counts
+  as in progress, because it may go first. The bound is not applied while
+  the peer pauses the WAN TX or in a segment with a core reset. A case names
+  in its note `backstop` the commits whose frames the backstop must start.
+  Each must start no earlier than 2^15 core cycles after its commit, or the
+  case checks nothing of it. The latency of the 16 egress frames behind it
+  may exceed that of the 16 ahead of it by the host frame's wire time
+  (`max(length, 60) + 24` byte times) and one egress frame, and by no more.
+- **Busy.** The model has no time, so the replay takes `HOST_TX_STAT` busy
+  from the pins. It is set from the last SCK edge of an accepted commit to
+  the last FCS byte of the first host frame with the model's bytes that
+  starts after it, or to the first tx reset or core reset after the commit.
+  While it is set, writes to `HOST_TX_BUF` and `HOST_TX_CTRL` of the channel
+  are ignored, each word at its own SCK time, and a read of `HOST_TX_STAT`
+  must show busy. Its result field is not compared then, because the
+  interface document gives the result only once the commit is done. A write
+  within 0.5 us of either edge of busy fails the case, because its outcome
+  cannot be placed, and a read there is compared without busy and result.
+  Where no host frame of a commit is seen and no reset follows, busy is
+  taken as clear, so that the missing frame is reported as such. A case with
+  the note `host_busy` fails unless a read, a buffer word and a commit met
+  busy.
 - **Host RX buffer.** The bytes of `HOST_RX_BUF` within the waiting frame's
   length are compared, and the rest of the last word is not, because it
   holds bytes of earlier frames. The length field of `HOST_RX_STAT` is
@@ -446,6 +467,13 @@ The checker rules for the path:
 - **tx reset.** A host frame that did not leave whole across a tx reset is
   counted by the model as HostTxFlushed, with result 4 when it was the last
   commit of its channel.
+- **Release sweep.** In a case with the note `release_sweep`, each attempt
+  names a release and an EAPOL frame whose EtherType reaches the WAN RX pins
+  near the release's last SCK edge. The matched reading of the release says
+  whether the frame was stored or dropped as HostRxFull. Both outcomes must
+  occur, or the sweep checks nothing of one of them. No frame may be stored
+  whose EtherType came earlier than that of a dropped frame by more than the
+  two crossings allow (two core cycles each and one RXC cycle, 50.7 ns).
 - **Counting rules.** On the WAN RX side the frames that the host path takes
   (HostRxFrames, HostRxErrors, HostRxTooLong and HostRxFull) count beside
   the lane's classifications against the port counters. TxFrames and
@@ -463,6 +491,9 @@ The checker rules for the path:
 | host_clock | short | every WAN RX clock lost and restored with a host frame loaded on each channel and an EAPOL frame waiting on three: W0 between frames, W1 inside an EAPOL frame with its buffer free while its host frame is sent, W2 inside one with its buffer full, W3 inside a protected frame; commits while the channels are down, the waiting frames read back after |
 | host_resets | short | each reset alone with a 400-byte host frame on the wire and an EAPOL frame arriving: the client RXC of C2 and the WAN RXC of W1 lost 200 bytes into a frame, the tx reset with a commit during it, and a core soft reset; a held frame and an access in the first cycle after each reset ends |
 | host_errors | short | the buffer full with a good and a bad FCS frame behind the waiting one, the interrupt level and its W1C, a bad FCS, a runt, 2,001, 2,032 and 2,044-byte EAPOL frames and the largest stored (2,000 bytes), EAPOL behind every tag sequence with the S-tag bit set and clear, EAPOL inside protected frames both ways, and host frames refused for their EtherType (0x0800, 0x88E5, tags not taken) or length (13, 600, a header longer than the length), with 14, 512, 0x400 + 80 and a shorter frame behind a longer one sent |
+| host_busy | short | on every channel a host frame held by a PAUSE of 256 quanta from the WAN peer, and while it keeps busy set a read of `HOST_TX_STAT`, a 16-word `HOST_TX_BUF` write of another frame, a commit of that frame and a commit of 600 bytes, then read again; quanta 0 ends the pause, and a commit after busy clears sends the held frame's bytes again |
+| host_release | short | 50 attempts over the four channels: a frame waits, and a 72-byte EAPOL frame's EtherType reaches the WAN RX pins from 2,000 ns before to 1,000 ns after the release's last SCK edge, in steps of 8 ns from -640 to -480 ns and 40 ns around them; the outcome is read from `HOST_RX_STAT` and the host RX counters, and the frame released |
+| host_backstop | short | channel 0 with a client that ignores PAUSE for 800 us: a burst of 64 frames of 64 bytes, then 480 with a gap of 44 bytes, whose rate equals the WAN rate of their 116 byte times, so the backlog stays above the level at which a 64-byte host frame's term can enter; the host frame committed behind the burst must go by the backstop |
 | host_rate | long | four rounds of exchanges, about one EAPOL frame each way per channel every 460 us, during 64-byte egress and 300-byte ingress at line rate with mixed offsets; the bars of `mix64_300` and its `_react` twin |
 
 `tests/test_top_host.py` shows every rule above failing on one doctored line
@@ -478,6 +509,16 @@ bad FCS alone. It also shows both readings
 of a release that meets an EAPOL frame accepted, and a count that fits
 neither rejected. `python3 -m tests.top.bfm` writes a whole `HOST_TX_BUF`
 and reads a whole `HOST_RX_BUF` through the loopback stand-in.
+
+The emulation holds a TX paused by a PAUSE into its port and keeps busy from
+a commit to its host frame's last byte, so `host_busy` meets busy there and
+passes with its note. Its doctored lines show busy read clear, a commit taken
+while busy (one host frame more) and the buffer write taken (the frame sent
+again carries its bytes) rejected. On the emulation every EtherType is read
+before the release that follows it and every host frame leaves at once, so
+`host_release` and `host_backstop` fail with their notes kept, each with its
+"checks nothing" message. The other cases run on the emulation without the
+timed notes.
 
 ## Netlist run
 
