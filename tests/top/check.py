@@ -964,6 +964,8 @@ class Check:
         trial, replay, problems, _ = best
         for problem in problems:
             self.fail(problem)
+        for kind, count in replay.busy_seen.items():
+            self.host_busy_seen[kind] += count
         if not problems:
             replay.after_match(observed)
         return trial
@@ -1500,7 +1502,7 @@ class Replay:
         when = self.host_time(c)
         for index in range(c["count"]):
             addr = c["addr"] + index
-            value, mask = self.expected_word(addr, when)
+            value, mask = self.expected_word(addr, when, c["compare"])
             words.append((addr, value, self.mdio_read_data(addr), mask))
         self.reads.append((c, words))
 
@@ -1548,7 +1550,7 @@ class Replay:
             return False
         return True
 
-    def expected_word(self, addr, when):
+    def expected_word(self, addr, when, compared=True):
         """Value and compare mask of a word read at when. While busy the
         interface document leaves the result of the commit in flight open, so
         only busy is compared."""
@@ -1558,7 +1560,7 @@ class Replay:
             return value, mask
         state = self.busy_state(channel, when)
         if state == "busy":
-            self.busy_seen["read"] += 1
+            self.busy_seen["read"] += compared
             return value | reg.HOST_TX_BUSY, reg.HOST_TX_BUSY
         if state == "edge":
             return value, mask & ~0xF
@@ -1954,8 +1956,6 @@ class Replay:
         check = self.check
         rx = self.r.rx
         check.reads_checked += sum(len(words) for _, words in self.reads) + len(self.polls)
-        for kind, count in self.busy_seen.items():
-            check.host_busy_seen[kind] += count
         check.host_rx_results.update(self.host_results)
         for port in range(8):
             for e, o in self.pairs(port, [f for f in observed[port] if not f.is_pause]):

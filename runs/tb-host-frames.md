@@ -111,6 +111,112 @@ bound holds for it. Either the PAUSE logic's host term or that derivation
 falls short by about 0.03 us with the budgeted client. The miss stays in the
 suite.
 
+## Meetings at the pins
+
+Three short cases drive meetings of the interface document's table of
+concurrent requests (Host frames) at the pins, and the smoke case carries a
+host frame each way, so the four-state run and the netlist smoke test see
+the path. They were written from the interface document (Host frames, SPI
+protocol, Concurrent requests) and the specification (Host TX and the egress
+latency), and ran on the RTL of main `09463fe`, unchanged, with the
+testbench of `b1588bf` (seeds 41, 42, 43 and 10 of the smoke case).
+
+The model has no time, so the checker now takes busy from the pins. Busy is
+set from the last SCK edge of an accepted commit to the last FCS byte of its
+host frame, or to the next tx reset or core reset. While it is set, the
+replay drops every word written to `HOST_TX_BUF` and `HOST_TX_CTRL` of the
+channel, each at its own SCK time, and every read of `HOST_TX_STAT` must show
+busy. A write within 0.5 us of either edge fails the case, because its
+outcome cannot be placed. The result field is not compared while busy,
+because the interface document gives no result for a commit in flight. The
+RTL reads 0 there. Every commit was the first of its channel, so that
+reading does not tell a kept result from a cleared one.
+
+| Case | Meeting | STD | XPN |
+|---|---|---|---|
+| `host_busy` | commit or buffer write while busy: a host frame held by a PAUSE of 256 quanta from the WAN peer, a read, a 16-word buffer write, a commit of that frame and one of 600 bytes, a read, quanta 0, then a commit after busy clears | 8 reads, 64 buffer words and 8 commits met busy, all ignored; the held frames and their repeats matched | the same |
+| `host_release` | release and an EAPOL frame arriving: 50 attempts, the EtherType from 2,000 ns before to 1,000 ns after the release's last SCK edge, 8 ns steps from -640 to -480 ns | 31 stored (EtherType -579 to 1,096 ns from the release), 19 HostRxFull (-1,991 to -566 ns) | 31 stored (-578 to 1,090 ns), 19 HostRxFull (-1,994 to -572 ns) |
+| `host_backstop` | host frame and an egress frame ready at once, with the backstop: channel 0's client ignores PAUSE for 800 us, 64 frames of 64 bytes back to back, then 480 at the WAN rate of their 116 byte times | host frame 350.42 us after its commit (bound 350.92 us); egress latency up to 17.77 us in the 16 frames ahead of it and 18.47 us in the 16 behind | 350.54 us (bound 351.04 us); 17.89 and 18.59 us |
+| `smoke` | a bad-FCS EAPOL frame, a stored one received, a host frame sent | 27 frames, 350 words | the same |
+
+All four pass on both variants. The stored and the dropped frames of the
+sweep overlap by 13 ns (STD) and 6 ns (XPN), within the 50.7 ns of the two
+crossings, so the host path reads the EtherType about 0.57 us after it
+reaches the pins, and a release that reaches the core in the same window
+decides by the core cycle. Each outcome occurred 19 times or more on every
+variant.
+
+The specification says the count watches every path of release 1.3, so no
+frame leaves unwatched, and none was forced. The case builds the other
+condition that the specification names for the backstop, a client that
+ignores PAUSE frames. The burst lifts `B` to about 2,200 byte times, and the
+rate-matched stream holds it above `T` less the 88 byte times of the 64-byte
+host frame, so the term never enters on its own. The backstop started the
+host frame at the next frame boundary, 0.88 us (STD) and 1.00 us (XPN) after
+2^15 core cycles from the commit's SCK edge, behind one egress frame of
+0.93 us. On XPN that egress frame began 79 ns after the 2^15 cycles and
+still went first, so the bound counts a frame that begins within 0.5 us of
+them as in progress. The latency of the egress frames behind the host frame
+rose by 0.70 us, its 88 byte times on the wire, and every egress frame
+around it was compared and opened. The latencies exceed the 15.96 us bound
+of the PAUSE tables, which holds only for a client that honours PAUSE, and
+the case applies no latency bar.
+
+| Item | Before (`09463fe`) | After (`b1588bf`) |
+|---|---|---|
+| busy of `HOST_TX_STAT` | compared clear only | compared set on 8 reads per variant |
+| buffer write and commit while busy | not exercised | 64 words and 8 commits per variant, ignored |
+| EAPOL frame at a release | emulation only | 50 attempts per variant, both outcomes |
+| backstop | never acted, bound of 349.5 us flat | acted at 350.42 and 350.54 us, bound with the frame in progress |
+| four-state smoke with host frames | not run | pass, 858.8 and 963.7 us in 472 and 544 s |
+| netlist smoke with host frames | not run | pass, 858.8 and 963.7 us in 64 and 74 s |
+
+### Four-state and netlist runs
+
+The first four-state run of the new smoke case failed on STD:
+
+```
+FAIL smoke STD (icarus): 856.1 us simulated in 416.2 s (2.1 us/s)
+    simulation reports: xstate 379080000 spi_miso=x
+```
+
+The unknown came 20 ns after the last SCK edge of the 25-word `HOST_RX_BUF`
+read, with `spi_cs_n` still low. A burst read fetches one word more than it
+clocks out (SPI protocol), and that word had not been written since
+power-up, so the RTL's RAM holds no value there. The host never samples
+that bit, and the EBR of the device holds a defined value, so we see no fault
+of the design. The smoke case now first sends a 200-byte EAPOL frame with a
+bad FCS, whose words the host path writes before its END drops it. After
+that the four-state run passed on both variants (the make target's command,
+one variant per job), and `make tb-netlist` passed its 22 model checks and
+the smoke case on both netlists, built in our own build folder (STD image
+618 s, XPN 905 s). `make tb-four-state` was then run again as a whole.
+
+The short suite with coverage (the command of `make tb-coverage` at two
+jobs, `--suite short --variant both --jobs 2 --coverage --coverage-min 90`)
+gave 78 passed, 0 failed, so every older case passes with busy taken from
+the pins, and RTL line coverage of 3,636 of 3,718 lines, 97.8%, the figure of
+the release run. The host frame files are covered in full but `kd_host.v`
+(178 of 180 lines).
+
+### Bad inputs
+
+Each new check was seen to fail once. The emulated ones are committed in
+`tests/test_top_host.py`, the others were run by hand on the results of the
+RTL runs above (STD).
+
+| Check | Bad input | Failure |
+|---|---|---|
+| busy read | busy read back clear (emulation) | `read 72: 0x0201 is 0x2, model 0x3` |
+| commit while busy | one host frame more (emulation) | `W1: 3 host frames in clear out where the model sends 2` |
+| buffer write while busy | the repeat carries the bytes written while busy (emulation) | first difference in the host frame |
+| busy rule | the RTL results replayed with every write taken | `W0: 2 host frames in clear out where the model sends 3 (from the commits [71, 74, 81])`, and 29 failures in all |
+| release sweep, both outcomes | emulation, every EtherType read before the release | `release sweep: no EAPOL frame stored in 50 attempts, so the sweep checks nothing of that outcome` |
+| release sweep, order | the attempt at -1,991 ns read back as stored | `release sweep: a frame whose EtherType came -1991 ns from the release was stored, and one at -566 ns was dropped as HostRxFull` |
+| backstop reached | emulation, host frame at once | `... before the backstop of 349.54 us, so the case checks nothing of it` |
+| backstop bound | host frame moved 1 us later | `W0 host frame 458 starts 351.42 us after its commit, above 350.92 us (backstop of 349.54 us and the frame in progress)` |
+| latency behind | egress frames behind it moved 1.5 us later | `W0 egress latency rises by 2.20 us behind the host frame started by the backstop, more than its 0.70 us on the wire and one egress frame (0.93 us)` |
+
 ## CI time
 
 The six host cases add 15.1 ms (STD) and 15.9 ms (XPN) of simulated time to
@@ -128,20 +234,31 @@ time as the measure. At the six jobs of CI the 455 s of added case time are
 about 75 s of wall time for both variants, which leaves CI under its 20
 minutes. `make tb-short` itself, at six jobs, was not run.
 
+The three meeting cases add 4.4 ms (STD) and 4.7 ms (XPN) of simulated
+time. Run alone at three jobs they took 19.8, 24.3 and 19.1 s (STD), and
+beside each other and both variants at three jobs, on a machine at load 14,
+38.2, 57.5 and 39.7 s (STD) and 36.9, 47.1 and 33.9 s (XPN), each under a
+minute. At the twelve jobs of `make tb-short` that is about 20 s of wall
+time for both variants. The smoke case is not in CI.
+
 ## Not checked
 
-- The busy bit of `HOST_TX_STAT` is compared only clear, because the model
-  has no time. Busy within 2 core cycles of the commit, and a commit or
-  buffer write while busy, are not exercised.
+- Busy is taken from the pins with a margin of 0.5 us at each edge, so busy
+  within 2 core cycles of the commit is not measured. The result field is
+  not compared while busy.
 - The length field of `HOST_RX_STAT` is compared only while a frame waits,
   because the interface document defines it only then. The RTL keeps the
   last length after the release (`0x00640000` was read).
-- No case aims an EAPOL frame at a release, so the reading for that meeting
-  is checked on the emulation only.
+- The release sweep places the EtherType at the pins. When the host path
+  reads it is not seen, so the sweep checks the order of the outcomes within
+  50.7 ns, not the cycle.
 - The order rule holds only for egress frames whose client frame began
   before the commit's last SCK edge. A frame that began up to 1 us later may
   be counted ahead too, which the specification allows.
-- The backstop of 349.5 us never acts, as the specification expects, so it
-  is seen only as a bound that every host frame meets.
-- The frame waiting bit within 4 core cycles of the END, the four-state run
-  and the netlist run were not run with host frames.
+- The backstop acts only in `host_backstop`, behind a client that ignores
+  PAUSE. A frame leaving by a path that the count does not watch was not
+  forced, and the backstop was not run beside traffic on the other channels
+  or with a long egress frame in progress.
+- The frame waiting bit within 4 core cycles of the END is not checked. The
+  four-state run and the netlist smoke test carry one host frame each way,
+  not the host cases.
