@@ -1402,11 +1402,9 @@ def release_attempt(bench, n, offset_ns):
     frame arrives with its EtherType offset_ns from the last SCK edge of the
     release: started at a bit of the release write, or that long after it."""
     s = bench.s
-    first = bench.eapol_frame(64, HOST_TAGS[n][0])
-    bench.eapol_in(n, first)
+    bench.eapol_in(n, bench.eapol_frame(64, HOST_TAGS[n][0]), stored=False)
     s.poll(reg.host_register(n, reg.HOST_RX_STAT), reg.HOST_RX_WAITING, reg.HOST_RX_WAITING, 100,
            compare_mask=bfm.HOST_STAT_MASK, kind="host")
-    bench.host_rx[n].popleft()
     tags = HOST_TAGS[n][1]
     head_ns = 8 * (8 + 12 + 4 * len(tags))     # preamble, SFD, addresses and tags
     lead = offset_ns - head_ns
