@@ -168,7 +168,7 @@ the case applies no latency bar.
 | buffer write and commit while busy | not exercised | 64 words and 8 commits per variant, ignored |
 | EAPOL frame at a release | emulation only | 50 attempts per variant, both outcomes |
 | backstop | never acted, bound of 349.5 us flat | acted at 350.42 and 350.54 us, bound with the frame in progress |
-| four-state smoke with host frames | not run | pass, 858.8 and 963.7 us in 472 and 544 s |
+| four-state smoke with host frames | not run | pass, 858.8 and 963.7 us in 310 and 480 s |
 | netlist smoke with host frames | not run | pass, 858.8 and 963.7 us in 64 and 74 s |
 
 ### Four-state and netlist runs
@@ -189,8 +189,10 @@ of the design. The smoke case now first sends a 200-byte EAPOL frame with a
 bad FCS, whose words the host path writes before its END drops it. After
 that the four-state run passed on both variants (the make target's command,
 one variant per job), and `make tb-netlist` passed its 22 model checks and
-the smoke case on both netlists, built in our own build folder (STD image
-618 s, XPN 905 s). `make tb-four-state` was then run again as a whole.
+the smoke case on both netlists. The netlists were synthesized in our own
+build folder, and their Verilator images took 618 s (STD) and 905 s (XPN) to
+build. `make tb-four-state` was then run again as a whole at `b1588bf` and
+passed both variants (858.8 us in 310 s, 963.7 us in 480 s).
 
 The short suite with coverage (the command of `make tb-coverage` at two
 jobs, `--suite short --variant both --jobs 2 --coverage --coverage-min 90`)
