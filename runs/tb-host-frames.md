@@ -194,8 +194,8 @@ build folder, and their Verilator images took 618 s (STD) and 905 s (XPN) to
 build. `make tb-four-state` was then run again as a whole at `b1588bf` and
 passed both variants (858.8 us in 310 s, 963.7 us in 480 s).
 
-The short suite with coverage (the command of `make tb-coverage` at two
-jobs, `--suite short --variant both --jobs 2 --coverage --coverage-min 90`)
+The short suite with coverage at `b1588bf` (the command of `make tb-coverage`
+at two jobs, `--suite short --variant both --jobs 2 --coverage --coverage-min 90`)
 gave 78 passed, 0 failed, so every older case passes with busy taken from
 the pins, and RTL line coverage of 3,636 of 3,718 lines, 97.8%, the figure of
 the release run. The host frame files are covered in full but `kd_host.v`
