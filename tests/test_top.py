@@ -28,6 +28,7 @@ def emulated(name, variant):
     # the emulation's times are made up, so nothing timed is checked on it
     scenario.notes.pop("expect_pause", None)
     scenario.notes.pop("egress_start_us", None)
+    scenario.notes.pop("start_host", None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
 

@@ -600,6 +600,25 @@ module tb_top;
           $fdisplay(log_fd, "txok %0d %0d %0.0f", gp, dut.tx_ok[gp], $realtime);
     end
   endgenerate
+
+  // SA REQUEST PROBE
+  // Each time txq_ready returns, the cycles it was low and the cycles in
+  // which a frame start waited for it, so a case can show that a host
+  // access met a frame's SA request.
+  integer stall_cycles = 0;
+  integer stall_waited = 0;
+
+  always @(posedge dut.clk_core)
+    if (!dut.txq_ready) begin
+      stall_cycles = stall_cycles + 1;
+      if (dut.txq_valid)
+        stall_waited = stall_waited + 1;
+    end else if (stall_cycles != 0) begin
+      if (log_open && ready_seen)
+        $fdisplay(log_fd, "sastall %0d %0d %0.0f", stall_cycles, stall_waited, $realtime);
+      stall_cycles = 0;
+      stall_waited = 0;
+    end
 `endif
 `endif
 
@@ -635,13 +654,15 @@ module tb_top;
   integer spi_gap;                            // CS_N high time between transfers, ps
   real    spi_last_edge;                      // last rising SCK edge of a transfer
   integer spi_bits;                           // bits of the current transfer
-  integer release_port;                       // held port freed at bit release_bit
+  reg     release_port [0:7];                 // held ports freed at bit release_bit
   integer release_bit;
+  integer release_index;
   initial begin
     spi_half = 20000;
     spi_gap = 80000;
     spi_bits = 0;
-    release_port = -1;
+    for (release_index = 0; release_index < 8; release_index = release_index + 1)
+      release_port[release_index] = 1'b0;
   end
 
   task spi_byte(input [7:0] out_byte, output [7:0] in_byte);
@@ -653,10 +674,12 @@ module tb_top;
         in_byte[k] = spi_miso;
         spi_last_edge = $realtime;
         spi_bits = spi_bits + 1;
-        if (release_port >= 0 && spi_bits == release_bit) begin
-          held[release_port] = 1'b0;
-          release_port = -1;
-        end
+        if (spi_bits == release_bit)
+          for (release_index = 0; release_index < 8; release_index = release_index + 1)
+            if (release_port[release_index]) begin
+              held[release_index] = 1'b0;
+              release_port[release_index] = 1'b0;
+            end
         #(spi_half) spi_sck = 1'b0;
       end
     end
@@ -883,12 +906,13 @@ module tb_top;
         held[port] = 1'b1;
       end else if (command == "release_at") begin
         // The next SPI transfer frees the held port at this bit, so a frame
-        // starts a known time before the transfer's last bit.
-        code = $fscanf(fd, "%d %d", release_port, release_bit);
-        if (release_bit < 1) begin
-          held[release_port] = 1'b0;
-          release_port = -1;
-        end
+        // starts a known time before the transfer's last bit. Ports freed by
+        // one transfer share its bit.
+        code = $fscanf(fd, "%d %d", port, release_bit);
+        if (release_bit < 1)
+          held[port] = 1'b0;
+        else
+          release_port[port] = 1'b1;
       end else if (command == "wait_start") begin
         code = $fscanf(fd, "%d %d", port, target);
         wait (started[port] >= target);

@@ -901,8 +901,11 @@ def case_stag_sa(variant, seed=24):
 def case_egress_start(variant, seed=28):
     """Frames with no tag, a C-tag and an S- and a C-tag in clear, each sent
     alone on all four channels at slightly different times, so every frame
-    finds its WAN idle. Each latency is an egress start and is held to the
-    bound of the specification (Latency)."""
+    finds its WAN idle, then the same with a TX command or an SA table
+    register access arriving as their SA requests are taken. Each latency is
+    an egress start and is held to the bound of the specification (Latency),
+    and a frame start must have waited through a whole stall of 5 and of 1
+    core cycles."""
     bench = Bench("egress_start", variant, seed)
     drifting_clocks(bench)
     s = bench.s
@@ -914,8 +917,56 @@ def case_egress_start(variant, seed=28):
                 bench.egress(n, length, tagged=tagged)
                 s.wait_ns(bench.rng.randrange(0, 90))
             s.barrier(idle_us=2)
+
+    # HOST ACCESSES AT THE SA REQUESTS
+    # The four frames of a round leave their ports at one SPI bit of the
+    # access, so that it reaches the SA table as their requests are taken.
+    # The bits step across that moment in 40 ns, and an SCK period of 41 ns
+    # puts the access about half a bit later.
+    aimed = []
+    for tagged in ((), (C_TAG,), STAG_C):
+        for access, centre, steps in START_ACCESSES:
+            for step, period in steps:
+                for n in range(4):
+                    s.hold(n)
+                    bench.egress(n, bench.rng.choice((60, 61, 67, 75, 124)), tagged=tagged)
+                    aimed.append(s.commands[-1]["id"])
+                for n in range(4):
+                    s.release_at(n, centre + step)
+                s.spi_period(period)
+                start_access(bench, access, bench.rng.randrange(4))
+                s.spi_period(40)
+                s.barrier(idle_us=2)
+    s.notes["start_host"] = {"frames": aimed, "stall_most": 5, "stall_hits": [5, 1]}
     s.read_counters()
     return s
+
+
+# Host accesses that egress_start aims at the SA requests, with the SPI bit
+# at which the frames leave and the steps of bit and SCK period around it.
+# A write reaches the bus after bit 56, a read after bit 24.
+START_STEPS = [(step, period) for step in (-1, 0, 1) for period in (40, 41)]
+START_ACCESSES = [("command", 39, START_STEPS), ("tx_sci", 6, START_STEPS), ("tx_pn", 6, [(0, 40)]),
+                  ("sci_write", 39, [(0, 40)]), ("rx_sci", 6, [(0, 40)]), ("stats", 6, [(0, 40)])]
+
+
+def start_access(bench, access, channel):
+    """One access of egress_start. The changeover names the slot already in
+    use, so it runs the command path and changes nothing."""
+    s = bench.s
+    if access == "command":
+        bench.command(reg.CMD_CHANGEOVER, channel, 0, kind="float")
+    elif access == "tx_sci":
+        s.read(reg.channel_register(channel, reg.TX_SCI_HI), kind="static")
+    elif access == "tx_pn":
+        s.read(reg.channel_register(channel, reg.TX_PN0_LO), kind="static", compare=False)
+    elif access == "rx_sci":
+        s.read(reg.channel_register(channel, reg.RX_SCI_HI), kind="static")
+    elif access == "sci_write":
+        bench.channel_write(channel, reg.TX_SCI_LO, bench.mirror.read(reg.channel_register(channel, reg.TX_SCI_LO)),
+                            kind="static")
+    else:
+        s.read(reg.STATS_BASE + reg.STATS_STRIDE * channel, kind="static", compare=False)
 
 
 # KEY AGREEMENT FRAMES

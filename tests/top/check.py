@@ -181,6 +181,7 @@ class Results:
     reset_end: dict = field(default_factory=dict)
     end_cut: list = field(default_factory=list)
     tx_ok: list = field(default_factory=list)
+    sa_stall: list = field(default_factory=list)
     problems: list = field(default_factory=list)
 
 
@@ -253,6 +254,8 @@ def parse_results(text):
                 results.end_cut.append((int(fields[1]), float(fields[2])))
             elif kind == "txok":
                 results.tx_ok.append((int(fields[1]), int(fields[2]), float(fields[3])))
+            elif kind == "sastall":
+                results.sa_stall.append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif kind in ("xstate", "txidle", "error"):
                 results.problems.append(f"simulation reports: {line.strip()[:200]}")
             else:
@@ -425,7 +428,7 @@ class Check:
         self.reset_times = []
         self.output_of = {}             # input frame id -> its matched WAN output
         self.latency_report = {}        # direction -> (frames, max, mean) at the note's size
-        self.starts = []                # (egress latency, tags in clear) of frames sent alone
+        self.starts = []                # (egress latency, tags in clear, input frame) of frames sent alone
         self.egress_outputs = []        # (egress latency, input frame, WAN frame) of every egress frame
         self.ingress_outputs = []       # (ingress latency, WAN input frame, client frame) of every one
         self.start_report = []
@@ -645,24 +648,54 @@ class Check:
                               f"{PORT_NAMES[frame.port]} frame {frame.seq}, {above} frames above the bound")
 
         bound = notes.get("egress_start_us")
+        host = notes.get("start_host", {})
         if bound is not None:
-            self.check_starts(bound)
+            self.check_starts(bound, set(host.get("frames", [])))
+        if host:
+            self.check_stalls(host["stall_most"], host["stall_hits"])
 
-    def check_starts(self, bound):
+    def check_starts(self, bound, aimed):
         """Every egress frame of the case finds its WAN idle, so each latency
-        is an egress start."""
+        is an egress start. The frames sent against a host access are
+        reported apart."""
         if not self.starts:
             self.fail("no egress frame to measure the start on")
-        for tags in range(3):
-            values = [v for v, count in self.starts if count == tags]
-            if not values:
-                self.fail(f"no egress frame with {tags} tags in clear to measure the start on")
-                continue
-            self.start_report.append(f"egress start, {tags} tags in clear: {len(values)} frames, "
-                                   f"max {max(values) / 1e6:.3f} us, mean {sum(values) / len(values) / 1e6:.3f} us")
-        for value, tags in self.starts:
+        groups = [("", [s for s in self.starts if s[2] not in aimed])]
+        if aimed:
+            groups.append((", host access", [s for s in self.starts if s[2] in aimed]))
+        for label, group in groups:
+            for tags in range(3):
+                values = [v for v, count, _ in group if count == tags]
+                if not values:
+                    self.fail(f"no egress frame with {tags} tags in clear{label} to measure the start on")
+                    continue
+                self.start_report.append(f"egress start, {tags} tags in clear{label}: {len(values)} frames, "
+                                         f"max {max(values) / 1e6:.3f} us, mean {sum(values) / len(values) / 1e6:.3f} us")
+        for value, tags, source in self.starts:
             if value > bound * 1e6:
-                self.fail(f"egress start of {value / 1e6:.3f} us with {tags} tags in clear, above {bound} us")
+                self.fail(f"egress start of {value / 1e6:.3f} us with {tags} tags in clear"
+                          f"{' behind a host access' if source in aimed else ''} (input frame {source}), "
+                          f"above {bound} us")
+
+    def check_stalls(self, most, hits):
+        """The spans in which txq_ready was low while a frame start waited:
+        none may be longer than the start bound allows, and a frame start
+        must have waited through every cycle of a span of each length in
+        hits, or the host accesses missed the SA requests."""
+        waited = [(cycles, count) for cycles, count, _ in self.r.sa_stall if count]
+        for cycles, count in waited:
+            if cycles > most:
+                self.fail(f"txq_ready low for {cycles} core cycles while a frame start waited, "
+                          f"above the {most} that the start bound allows")
+        for length in hits:
+            if (length, length) not in waited:
+                self.fail(f"no frame start waited through a whole {length}-cycle txq_ready stall, "
+                          f"so the host accesses missed the SA requests")
+        spans = {}
+        for key in waited:
+            spans[key] = spans.get(key, 0) + 1
+        self.start_report.append("txq_ready stalls met by a frame start (cycles low, cycles waited: count): " +
+                                 (", ".join(f"{c}, {n}: {k}" for (c, n), k in sorted(spans.items())) or "none"))
 
     def check_end_cut(self, attempts):
         """A frame whose END reached its client TX FIFO after tx_ok fell never
@@ -1760,7 +1793,7 @@ class Replay:
                     client = len(check.commands[e.source]["data"]) // 2 if port >= 4 else len(o.data)
                     check.latency[direction].append((o.t_first - source.t_first, client + 4))
                     if port >= 4:
-                        check.starts.append((o.t_first - source.t_first, tags_in_clear(o.data)))
+                        check.starts.append((o.t_first - source.t_first, tags_in_clear(o.data), e.source))
                         check.egress_outputs.append((o.t_first - source.t_first, e.source, o))
                     else:
                         check.ingress_outputs.append((o.t_first - source.t_first, e.source, o))

@@ -182,7 +182,8 @@ class Scenario:
         return self._add("hold", port=port)
 
     def release_at(self, port, bit):
-        """Free the held port when the next SPI transfer reaches this bit."""
+        """Free the held port when the next SPI transfer reaches this bit.
+        Ports freed by one transfer share its bit."""
         return self._add("release_at", port=port, bit=bit)
 
     def wait_start(self, port, count=None):

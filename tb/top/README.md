@@ -100,7 +100,7 @@ its PAUSE frame, quanta and times.
 | `barrier ID IDLE_US` | Wait until every queue is empty and no TX has moved for IDLE_US, PAUSE time included. |
 | `wait_sent PORT N`, `wait_start PORT N` | Wait until a port has finished or begun N frames. |
 | `wait_us N`, `wait_ns N` | Wait. |
-| `hold PORT`, `release_at PORT BIT` | Keep a port from starting frames; free it at a bit of the next SPI transfer, or at once with bit 0. |
+| `hold PORT`, `release_at PORT BIT` | Keep a port from starting frames; free it at a bit of the next SPI transfer, which several held ports can share, or at once with bit 0. |
 | `tx_reset ID ON` | Force or release the input of every tx reset synchronizer, the only way to reset the tx domain alone. |
 | `wait_end ID KIND PORT TIMEOUT_US` | Return in the cycle in which a reset ends: kind 0 core, 1 tx, 2 the RX side of a port. |
 | `release_end ID PORT` | Free a held port in the cycle in which its RX side leaves reset. |
@@ -387,6 +387,23 @@ the case to that bound, the specification's (Latency, Egress start), and
 report the worst and mean start per number of tags in clear. The tags are
 counted behind SA in the WAN frame. `tests/test_top.py` drops the note
 before it runs the case on the untimed emulation.
+
+A second set of rounds holds the four client ports, queues one short frame
+on each and frees all four at one bit of an SPI access, so that the access
+reaches the SA table as their SA requests are taken. The accesses are a TX
+changeover to the slot already in use (the whole command path, no change of
+state) and reads of `TX_SCI` and of a TX next-PN register, each at three
+bits 40 ns apart, and a read of `RX_SCI`, a write of `TX_SCI` with its own
+value and a statistics read, which hold nothing. A write reaches the bus
+after bit 56 and a read after bit 24, and the frames leave about 18 bits
+earlier.
+
+The testbench logs each span in which `txq_ready` was low, with the cycles
+in which a frame start waited for it (`sastall`). With the note
+`start_host` the checker reports the starts of those rounds apart, fails a
+span longer than 5 core cycles in which a start waited, and fails unless a
+start waited through a whole span of 5 cycles and one of 1 cycle, the holds
+of a TX command and of a TX register read that the start bound takes.
 
 ## Key agreement frames
 
