@@ -75,6 +75,7 @@
   // One request per channel in the given order, each held until taken, and
   // the number of cycles in which txq_ready was low.
   integer stalls;
+  integer most;
 
   task four_starts;
     input [7:0] order;
@@ -91,6 +92,41 @@
         @(negedge clk);
       end
       txq_valid = 0;
+    end
+  endtask
+
+  // One host access issued offset cycles into a window in which four frame
+  // starts follow each other from cycle 8. The stalls of the starts are left
+  // in stalls.
+  task access_beside_starts;
+    input integer access;               // see the case that uses it
+    input integer offset;
+    begin
+      fork
+        begin
+          repeat (8) @(negedge clk);
+          four_starts(8'b11_10_01_00);
+        end
+        begin
+          repeat (offset) @(negedge clk);
+          case (access)
+            0: write(SA_CMD, {4'd3, 22'd0, 2'd0, 3'd0, 1'b0});
+            1: read(chan(1, 6'h02), word);
+            2: read(chan(2, 6'h10), word);
+            3: read(chan(1, 6'h04), word);
+            4: read(chan(0, 6'h14), word);
+            5: write(chan(3, 6'h03), SCI0[31:0]);
+            6: write(16'h002E, 32'd0);
+            7: read(16'h0400, word);
+            default: read(SA_CMD_STAT, word);
+          endcase
+        end
+      join
+      value = 32'h8000_0000;
+      while (value[31])
+        read(SA_CMD_STAT, value);
+      repeat (6) @(negedge clk);
+      frame_done(0); frame_done(3); frame_done(4); frame_done(6);
     end
   endtask
 
@@ -642,6 +678,23 @@
     for (i = 0; i < 2; i = i + 1) begin
       frame_done(0); frame_done(3); frame_done(4); frame_done(6);
     end
+    end_case;
+
+    begin_case("host accesses that hold frame starts");
+    for (i = 0; i < 9; i = i + 1) begin
+      most = 0;
+      for (start = 0; start < 16; start = start + 1) begin
+        access_beside_starts(i, start);
+        if (stalls > most) most = stalls;
+      end
+      case (i)
+        0: check(most == 5, "a TX command holds the starts for 5 cycles at most and at worst");
+        1: check(most == 1, "a TX SCI read holds them for 1 cycle");
+        2: check(most == 1, "a TX next-PN read holds them for 1 cycle");
+        default: check(most == 0, "an RX read, a TX SCI or shadow write or another read holds none");
+      endcase
+    end
+    check(value[2:0] == 3'd0, "the changeover to the current slot done");
     end_case;
 
     // STATISTICS
