@@ -528,7 +528,7 @@ A row marked planned has no test yet.
      - XPN, 64-byte egress with SCI, no ingress, a client that stops at
        once. The request gives ``Q`` = 23, and ``B`` is 192 when the pause
        ends, because rounding the backlog term up can end a pause up to 63
-       byte times below ``R``. ``R`` is now exactly the start bound of 252,
+       byte times below ``R``. ``R`` was then exactly the start bound of 252,
        so the WAN can idle up to 42 byte times in each cycle of about 5,840
        (0.7%).
      - low

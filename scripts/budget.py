@@ -59,9 +59,9 @@ INPUTS = {
 
     # latency budget
     "latency_limit_us": 16.0,
-    "egress_start_us": 2.01,     # start bound of XPN, the larger, see the egress start record
+    "egress_start_us": 2.04,     # start bound of XPN, the larger, see the egress start record
     "simulated_start_us": 1.8,   # egress start in the PAUSE loop simulation, STD mean measured
-    "resume_level": 252,         # R, byte times, the start bound of 2.01 us rounded up
+    "resume_level": 255,         # R, byte times, the start bound of 2.04 us rounded up
     "backlog_floor": 1,          # the backlog term of the quanta rounded down, so a pause leaves B at R or above
     "egress_slack_us": 0.1,
     "verdict_us": 1.0,

@@ -5,7 +5,7 @@ module tb_pause;
 
   localparam T_PLAIN  = 1712;
   localparam T_SCI    = 1664;
-  localparam R        = 252;
+  localparam R        = 255;
   localparam LEAD     = 2112;
   localparam TAIL     = 42;
   localparam CAP      = 1036;
@@ -485,7 +485,7 @@ module tb_pause;
     publish(700);
     wait_cycles(20);
     check("a frame in progress of 700 words brings the request forward", requests == start + 1 &&
-          pause_quanta == 16'd23);
+          pause_quanta == 16'd22);
     buffer_words = 13'd0;
     buffer_frames = 8'd0;
 
