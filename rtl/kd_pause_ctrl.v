@@ -9,7 +9,7 @@ module kd_pause_ctrl #(
   parameter THRESHOLD_SCI    = 1664,   // byte times, egress with SCI
   parameter OVERHEAD         = 48,     // per frame without SCI
   parameter OVERHEAD_SCI     = 56,     // per frame with SCI
-  parameter RESUME           = 255,    // resume level R, byte times
+  parameter RESUME           = 256,    // resume level R, byte times
   parameter GROWTH           = 37,     // growth G per wait word, 64ths, without SCI
   parameter GROWTH_SCI       = 49,     // with SCI
   parameter WAIT_TAIL        = 42,     // words added to the rest of the frame in progress

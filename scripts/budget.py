@@ -59,9 +59,9 @@ INPUTS = {
 
     # latency budget
     "latency_limit_us": 16.0,
-    "egress_start_us": 2.04,     # start bound of XPN, the larger, see the egress start record
+    "egress_start_us": 2.045,    # start bound of XPN, the larger, see the egress start record
     "simulated_start_us": 1.8,   # egress start in the PAUSE loop simulation, STD mean measured
-    "resume_level": 255,         # R, byte times, the start bound of 2.04 us rounded up
+    "resume_level": 256,         # R, byte times, the start bound of 2.045 us rounded up
     "backlog_floor": 1,          # the backlog term of the quanta rounded down, so a pause leaves B at R or above
     "egress_slack_us": 0.1,
     "verdict_us": 1.0,
@@ -1353,7 +1353,7 @@ class Budget:
         self.check("ingress stream of {:,}-byte frames".format(tagged), tagged_stream <= v["latency_limit_us"],
                    "%.2f us" % tagged_stream)
         self.check("egress start within the limit", v["egress_start_us"] <= v["latency_limit_us"],
-                   "%.2f us" % v["egress_start_us"])
+                   "%.3f us" % v["egress_start_us"])
         self.floor = floor
         self.stream_latency = stream
 
@@ -1374,7 +1374,7 @@ class Budget:
         self.check("refresh after the hand-worked lost pause before the pause runs out",
                    case_refresh < case_runs_out, "%d < %d byte times" % (case_refresh, case_runs_out))
         self.table("latency", ["Case", "Latency", "Arithmetic"], [
-            ["egress, no backlog", "%.2f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
+            ["egress, no backlog", "%.3f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
             ["egress, any mix", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
                                                   + v["egress_slack_us"] for o, t in self.threshold.items()),
              "T + 64 + 18 + skid growth, see the PAUSE tables"],

@@ -910,7 +910,7 @@ def case_egress_start(variant, seed=28):
     drifting_clocks(bench)
     s = bench.s
     standard(bench, [(0, True, True), (1, False, True), (2, True, True), (2, False, True)])
-    s.notes["egress_start_us"] = {"STD": 1.91, "XPN": 2.04}[variant]
+    s.notes["egress_start_us"] = {"STD": 1.918, "XPN": 2.045}[variant]
     for tagged in ((), (C_TAG,), STAG_C):
         for length in (60, 61, 67, 75, 124, 301, 1514, 1996):
             for n in bench.rng.sample(range(4), 4):

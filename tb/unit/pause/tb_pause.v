@@ -5,7 +5,7 @@ module tb_pause;
 
   localparam T_PLAIN  = 1712;
   localparam T_SCI    = 1664;
-  localparam R        = 255;
+  localparam R        = 256;
   localparam LEAD     = 2112;
   localparam TAIL     = 42;
   localparam CAP      = 1036;
