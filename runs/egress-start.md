@@ -340,3 +340,232 @@ benches of AES and GHASH. No case at the pins asks for four SAs in the same
 cycle or holds a start behind a command. The largest SA request to SecTAG
 piece rests on the unit testbench's four starts in consecutive cycles and on
 the cycle count above, not on a measurement at the pins.
+
+# Host accesses at the start
+
+The bound of the previous section left out the host. A TX command written
+just before a start holds `txq_ready` low for up to 5 core cycles, and the
+frames that ask meanwhile wait. We read `kd_sa_table`, `kd_sa_tx` and
+`kd_host` for every register access that can hold a frame start, put the
+TX command into the bound instead of changing the SA table, and let `R`
+follow. The SA table and the lanes are the RTL of 09463fe.
+
+## Accesses
+
+| Access | Path in the RTL | `txq_ready` low, core cycles |
+|---|---|---|
+| TX SA command (install, changeover, TX invalidate) | `tx_cmd_valid` two cycles after the bus write, `command_waiting` lowers `txq_ready`, `command_ready` waits for a cycle with no start taken or in stage A or B | 2 with no start in the table, 5 behind a start taken in the cycle before `txq_ready` falls |
+| read of `TX_SCI` or a TX next-PN register | `reg_rd_next` keeps stage A free for the read | 1 |
+| the read ahead of the next word, 9 SCK periods after every SPI read | a bus read of its own | 1 if it is a TX register, else 0 |
+| RX SA command, RX SCI and next-PN reads | `kd_sa_rx` only, `rxq_ready` | 0 |
+| writes of `TX_SCI` and `RX_SCI` | own LUT RAM write port, `tx_reg_wr` | 0 |
+| shadow, key, channel and status registers, `SA_CMD_STAT` | registers beside the engines | 0 |
+| statistics, port counters, global, MDIO and host frame registers | other units, no back-pressure on the lane | 0 |
+| host frame commit | takes the WAN ahead of later egress | 0, but the frame behind no longer finds its WAN idle |
+
+SPI requests are at least 9 SCK periods apart, 360 ns at 25 MHz, and no
+hold lasts more than 9 core cycles after its access, so one start meets one
+access at most.
+
+The last of four frames that ask in one cycle has its answer 8 cycles after
+its request. Behind a 5-cycle hold it comes after 13. The former registers
+the answer and begins the SecTAG in the cycle after, 15 cycles (160 ns)
+after the request instead of at most 11 (117 ns, the read of two tags). The
+bound therefore gains 4 cycles, 43 ns, in both variants. A 1-cycle hold
+takes the answer to 9 cycles and the SecTAG to 11, the read of two tags.
+
+We first counted the SecTAG at 14 cycles, one cycle after the answer, and
+put 32 ns and `R` of 255 into df281dd. The trace below showed the extra
+cycle, and f2aca1a puts in 43 ns and 256.
+
+## Unit bench
+
+The new case of `tb/unit/sa` issues each access at 16 offsets around four
+frame starts in consecutive cycles and takes the largest total wait of the
+starts:
+
+```
+std: PASS host accesses that hold frame starts
+xpn: PASS host accesses that hold frame starts
+PASS planted-hold: frame starts held a cycle longer by a command caught by "host accesses that hold frame starts"
+59 passed, 0 failed
+```
+
+The TX changeover reaches 5, the TX SCI and next-PN reads 1, and an RX SCI
+read, an RX next-PN read, a TX SCI write, a shadow write, a statistics read
+and an `SA_CMD_STAT` read 0. A copy of `kd_sa_tx` that keeps `txq_ready` low
+in the cycle of `cmd_done` fails the 5-cycle check:
+
+```
+  FAIL host accesses that hold frame starts: a TX command holds the starts for 5 cycles at most and at worst
+```
+
+## The case at the pins
+
+`egress_start` gains 48 rounds. Each holds the four client ports, queues a
+64- to 128-byte frame on each with the round's tags, and frees all four at
+one bit of the access's SPI transfer. The TX changeover (to the slot in
+use, so it changes nothing) and the `TX_SCI` read are sent at three bits
+40 ns apart, each with an SCK period of 40 and of 41 ns, which moves the
+access by about half a bit. The TX next-PN read, a `TX_SCI` write with its
+own value, an `RX_SCI` read and a statistics read are sent once per tag
+set. The testbench logs every span of `txq_ready` low with the cycles in
+which a start waited, and the checker fails a span longer than 5 cycles
+that a start waited in, and fails unless a start waited through every
+cycle of a 5-cycle and of a 1-cycle span.
+
+Spans met by a start, cycles low and cycles waited, count:
+
+| Variant, seed | 5, 5 | 1, 1 | other |
+|---|---|---|---|
+| STD, 28 | 4 | 10 | 2, 1: 3; 2, 2: 2; 4, 3: 1; 5, 3: 1 |
+| STD, 29 | 6 | 9 | 2, 2: 2; 4, 4: 1 |
+| STD, 30 | 4 | 8 | 2, 1: 1; 2, 2: 1; 4, 3: 1; 4, 4: 1 |
+| STD, 31 | 5 | 11 | 2, 1: 1; 2, 2: 3; 5, 4: 1 |
+| XPN, 28 | 6 | 9 | 2, 1: 1; 2, 2: 2; 4, 3: 1 |
+| XPN, 29 | 5 | 11 | 2, 1: 4; 2, 2: 1; 4, 1: 1 |
+| XPN, 30 | 4 | 10 | 2, 2: 3; 5, 3: 1; 5, 4: 1 |
+| XPN, 31 | 6 | 9 | 2, 1: 1; 4, 4: 1; 5, 4: 1 |
+
+On seed 28 the changeover met the starts fully when the frames left at
+bit 39 of its 56 (bit 38 with an S-tag, whose frames publish 32 ns later),
+and the `TX_SCI` read when they left at bit 6 or 7 of the 24 before its
+request (5 or 6 with an S-tag). A
+scratch script paired each command round with a `TX_SCI` write of the same
+SPI timing and the same frames, and the starts of a pair differed by up to
+80 ns with no hold at all, from the slot grid and the two pointer
+crossings, so the pair shows nothing that the probe does not. The twin
+rounds were dropped.
+
+## Pieces behind the holds
+
+A monitor in a scratch copy of `tb/top/tb_top.sv` (not committed) logged,
+for every egress frame of `egress_start` on seed 28, the cycles from the
+former's request to the answer and to the SecTAG. Without is the first 24
+rounds, with the 48 rounds aimed at the SA requests. Cycles: count.
+
+| Variant | Rounds | Request to answer | Request to SecTAG |
+|---|---|---|---|
+| STD | without | 5: 92, 6: 4 | 8: 32, 9: 32, 11: 32 |
+| STD | with | 5: 83, 6: 50, 7: 30, 8: 17, 9: 5, 10: 3, 11: 3, 12: 1 | 8: 41, 9: 68, 10: 11, 11: 65, 12: 3, 13: 3, 14: 1 |
+| XPN | without | 5: 93, 6: 3 | 8: 32, 9: 32, 11: 32 |
+| XPN | with | 5: 91, 6: 46, 7: 29, 8: 14, 9: 1, 10: 3, 11: 4, 12: 3, 13: 1 | 8: 38, 9: 70, 10: 11, 11: 62, 12: 3, 13: 4, 14: 3, 15: 1 |
+
+An answer that limits the SecTAG is followed by it 2 cycles later (10 to
+12, 11 to 13, 12 to 14, 13 to 15). The one XPN frame with its answer at 13
+cycles, the fourth behind a 5-cycle hold, reached the SecTAG at 15 cycles
+(160 ns), the piece's bound. The largest STD answer was 12, because its
+four requests did not arrive in one cycle.
+
+## Measured start
+
+`python3 -m tests.top.run --suite short --case egress_start --variant both`
+(seed 28), and seeds 29 to 31 from a scratch script, with the case of
+6fe814a. RTL of
+the SA table and lanes of 09463fe, unchanged on this branch. Without is
+the case's first 24 rounds (32 frames per row and seed, 64 to 2,000
+bytes), with is the 48 rounds above (64 frames per row and seed, 64 to
+128 bytes). Worst and mean in us.
+
+| Variant | Tags in clear | Without, worst | Without, mean | With, worst | With, mean | Seeds 28 to 31, without | Seeds 28 to 31, with |
+|---|---|---|---|---|---|---|---|
+| STD | 0 | 1.720 | 1.676 | 1.763 | 1.680 | 1.720 | 1.764 |
+| STD | 1 | 1.713 | 1.677 | 1.712 | 1.671 | 1.716 | 1.746 |
+| STD | 2 | 1.768 | 1.723 | 1.779 | 1.721 | 1.777 | 1.789 |
+| XPN | 0 | 1.848 | 1.796 | 1.872 | 1.809 | 1.848 | 1.902 |
+| XPN | 1 | 1.842 | 1.798 | 1.870 | 1.805 | 1.842 | 1.883 |
+| XPN | 2 | 1.897 | 1.849 | 1.906 | 1.851 | 1.906 | 1.909 |
+
+The host accesses raise the worst start by up to 44 ns (STD) and 54 ns
+(XPN), more than the 43 ns piece, because a start that waits can miss its
+channel's slot and take the next one, 8 cycles later. The slot wait stays
+within its own largest piece, so the sum of the largest pieces still
+holds. The largest start seen is 1.789 us (STD) and 1.909 us (XPN).
+
+## Bound
+
+| Piece | Before, STD / XPN ns | After, STD / XPN ns |
+|---|---|---|
+| SA request to the SecTAG | 117 / 117 | 117 / 117 |
+| host access at the request | not counted | 43 / 43 |
+| all pieces | 1,875 / 2,002 | 1,918 / 2,045 |
+| bound | 1.88 / 2.01 us | 1.918 / 2.045 us |
+| byte times | 235 / 252 | 240 / 256 |
+
+The bound is now given to the nanosecond. Rounded up to 2.05 us, as the
+earlier bounds were, it would make `R` 257 and `Qmin` with SCI 21
+(`floor((1,664 - 257) / 64)`), for 5 ns that no piece has. `R` follows the
+XPN bound to 256 byte times in `scripts/budget.py` and in the `RESUME`
+parameter of `kd_pause_ctrl`. `Qmin` stays 22 for both thresholds
+(`floor((1,664 - 256) / 64)` is exactly 22), `Q_MAX` stays 624, and no
+width changes. `scripts/budget.py` prints the start with three decimals.
+The regenerated tables move the rate limits down by up to 0.3 points and
+the PAUSE simulation's WAN rate by -2.4 (20 x 64 + 1,518 / SCI / SCI /
+2,000, 81.1% to 78.7%) to +0.1 points. The unit bench of the PAUSE law
+expected 23 quanta for its frame in progress, which `R` of 256 makes 22.
+
+## A bound that leaves the command out
+
+With the start bound's hold set to the 1 cycle of a read (`stall_most` 1,
+the assumption of the previous text), `egress_start` fails in both
+variants on seed 28:
+
+```
+FAIL egress_start STD (verilator seed 28): 1185.5 us simulated in 18.2 s (65.0 us/s)
+    txq_ready low for 5 core cycles while a frame start waited, above the 1 that the start bound allows
+FAIL egress_start XPN (verilator seed 28): 1299.9 us simulated in 20.1 s (64.7 us/s)
+    txq_ready low for 5 core cycles while a frame start waited, above the 1 that the start bound allows
+```
+
+With the start bounds of 1.88 and 2.01 us at the pins the case passes in
+both variants, because no start reaches the sum of the largest pieces:
+the worst start with a host access is 1.779 us (STD) and 1.906 us (XPN) on
+seed 28. The pins alone do not show the command, so the case carries the
+probe.
+
+## Runs
+
+On f2aca1a unless the row says otherwise, at up to three
+jobs.
+
+| Run | Result |
+|---|---|
+| `make unit-sa` (fbcd1c5) | 59 passed, 0 failed, three planted faults caught |
+| `make unit-pause` | 86 passed, 0 failed; 85 passed, 1 failed with `R` 255 and the old 23 quanta (df281dd) |
+| `make budget` | 235 passed, 0 failed, 4 known misses |
+| `python3 -m pytest -q -m "not top" tests` | 446 passed, 0 failed |
+| `--suite short --case egress_start --variant both` | 2 passed against 1.918 and 2.045 us, 1,186 us (STD) and 1,300 us (XPN) simulated in 9.6 and 10.6 s, from 912 and 1,020 us in 11.9 and 10.7 s on 09463fe (both on a shared machine) |
+| `--suite short --variant both --jobs 3` | 72 passed, 0 failed, 5 min 55 s; `pause` sends 22 to 46 quanta; also 72 passed on df281dd |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3 (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`) | 130.1, 128.5, 126.4 MHz; 777 LUT4, 372 CCU2C, 1,103 FF, 7 MULT18X18D |
+| the same with `RESUME` 252 (scratch copy, same machine) | 129.6, 139.6, 131.7 MHz; 772 LUT4, 374 CCU2C, 1,103 FF, 7 MULT18X18D |
+| scratch piece monitor, `egress_start` seed 28, both variants | figures above |
+| `egress_start`, seeds 29 to 31, both variants (scratch script) | 6 passed, figures above |
+| `egress_start` with `stall_most` 1 (scratch script) | fails in both variants, above |
+| `egress_start` with the bounds of 1.88 and 2.01 us (scratch script) | passes in both variants |
+| `egress_start` in an earlier form, three bits at one SCK period and the S-tagged frames one bit earlier | XPN seed 28 failed: "no frame start waited through a whole 5-cycle txq_ready stall" (a 5-cycle span met for 2 cycles only) |
+
+The new constant lets Yosys fold the compare with `R` differently (5 LUT4
+more, 2 CCU2C fewer). Out of context the controller still meets 125 MHz on
+every seed, but seeds 2 and 3 lost 11.1 and 5.3 MHz. The critical path of
+seed 3 runs from the registered `sci` through a multiplier block into
+`past_bytes`, away from `R`, so we read the loss as placement.
+
+Not run: the long suite, the four-state and netlist runs, coverage, and
+place and route at full size. The SA table is unchanged, so its
+out-of-context timing was not run again.
+
+Weaknesses left:
+
+- The committed probe shows the hold and the wait at `txq_ready`. The
+  160 ns piece itself was traced once by a scratch monitor, on one frame of
+  XPN, and is not checked in CI.
+- No start at the pins reaches either bound, so the check of the starts
+  cannot tell 1.88 from 1.918 us. The probe carries the host's share.
+- The rounds are aimed by SPI bit. A change of the publish, the request
+  path or the host crossing can move the hits off the frames, and the case
+  then fails with "missed the SA requests" until it is aimed again.
+- One access per start rests on the SPI clock of 25 MHz at most, which is
+  still an assumed figure.
+- The bullets below the PAUSE simulation table did not match that table
+  before this change (99.0% against 99.5% for 64 / SCI / SCI / 1,518, for
+  example) and were left as they were.
