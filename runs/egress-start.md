@@ -460,25 +460,33 @@ four requests did not arrive in one cycle.
 ## Measured start
 
 `python3 -m tests.top.run --suite short --case egress_start --variant both`
-(seed 28), and seeds 29 to 31 from a scratch script, with the case of
-6fe814a. RTL of
-the SA table and lanes of 09463fe, unchanged on this branch. Without is
-the case's first 24 rounds (32 frames per row and seed, 64 to 2,000
-bytes), with is the 48 rounds above (64 frames per row and seed, 64 to
-128 bytes). Worst and mean in us.
+for seed 28, and seeds 29 to 31 from a scratch script. Without is the
+case's first 24 rounds (32 frames per row and seed, 64 to 2,000 bytes),
+with is the 48 rounds above (64 frames per row and seed, 64 to 128 bytes).
+The SA table and the lanes are those of 09463fe on every commit here, and
+no PAUSE frame is sent, so `R` does not enter. Worst and mean in us.
 
-| Variant | Tags in clear | Without, worst | Without, mean | With, worst | With, mean | Seeds 28 to 31, without | Seeds 28 to 31, with |
+| Commit | Variant | Tags in clear | Seeds | Without, worst | Without, mean | With, worst | With, mean |
 |---|---|---|---|---|---|---|---|
-| STD | 0 | 1.720 | 1.676 | 1.763 | 1.680 | 1.720 | 1.764 |
-| STD | 1 | 1.713 | 1.677 | 1.712 | 1.671 | 1.716 | 1.746 |
-| STD | 2 | 1.768 | 1.723 | 1.779 | 1.721 | 1.777 | 1.789 |
-| XPN | 0 | 1.848 | 1.796 | 1.872 | 1.809 | 1.848 | 1.902 |
-| XPN | 1 | 1.842 | 1.798 | 1.870 | 1.805 | 1.842 | 1.883 |
-| XPN | 2 | 1.897 | 1.849 | 1.906 | 1.851 | 1.906 | 1.909 |
+| 09463fe | STD | 0 / 1 / 2 | 28 | 1.720 / 1.713 / 1.768 | 1.676 / 1.677 / 1.723 | no such rounds | |
+| f2aca1a | STD | 0 | 28 | 1.720 | 1.676 | 1.763 | 1.680 |
+| f2aca1a | STD | 1 | 28 | 1.713 | 1.677 | 1.712 | 1.671 |
+| f2aca1a | STD | 2 | 28 | 1.768 | 1.723 | 1.779 | 1.721 |
+| df281dd | STD | 0 | 29 to 31 | 1.720 | 1.671 to 1.676 | 1.764 | 1.671 to 1.680 |
+| df281dd | STD | 1 | 29 to 31 | 1.716 | 1.667 to 1.683 | 1.746 | 1.678 to 1.679 |
+| df281dd | STD | 2 | 29 to 31 | 1.777 | 1.714 to 1.721 | 1.789 | 1.712 to 1.719 |
+| 09463fe | XPN | 0 / 1 / 2 | 28 | 1.848 / 1.842 / 1.897 | 1.796 / 1.798 / 1.849 | no such rounds | |
+| f2aca1a | XPN | 0 | 28 | 1.848 | 1.796 | 1.872 | 1.809 |
+| f2aca1a | XPN | 1 | 28 | 1.842 | 1.798 | 1.870 | 1.805 |
+| f2aca1a | XPN | 2 | 28 | 1.897 | 1.849 | 1.906 | 1.851 |
+| df281dd | XPN | 0 | 29 to 31 | 1.841 | 1.799 to 1.804 | 1.902 | 1.805 to 1.810 |
+| df281dd | XPN | 1 | 29 to 31 | 1.841 | 1.796 to 1.804 | 1.883 | 1.806 to 1.810 |
+| df281dd | XPN | 2 | 29 to 31 | 1.906 | 1.844 to 1.852 | 1.909 | 1.839 to 1.845 |
 
 The host accesses raise the worst start by up to 44 ns (STD) and 54 ns
 (XPN), more than the 43 ns piece, because a start that waits can miss its
-channel's slot and take the next one, 8 cycles later. The slot wait stays
+channel's slot and take the next one, 8 cycles later. The two sets of
+rounds differ in their frame lengths, so this comparison is rough. The slot wait stays
 within its own largest piece, so the sum of the largest pieces still
 holds. The largest start seen is 1.789 us (STD) and 1.909 us (XPN).
 
