@@ -542,6 +542,9 @@ jobs.
 | `make unit-pause` | 86 passed, 0 failed; 85 passed, 1 failed with `R` 255 and the old 23 quanta (df281dd) |
 | `make budget` | 235 passed, 0 failed, 4 known misses |
 | `python3 -m pytest -q -m "not top" tests` | 446 passed, 0 failed |
+| `make lint` | 2 passed, 0 failed |
+| `scripts/faults.py check F017 F018 F019 --jobs 3` | 2 passed, 0 failed, 1 listed as equivalent |
+| `tb/top/tb_top.sv` with Icarus (`iverilog -g2012`, STD) | compiles; no Icarus case was run |
 | `--suite short --case egress_start --variant both` | 2 passed against 1.918 and 2.045 us, 1,186 us (STD) and 1,300 us (XPN) simulated in 9.6 and 10.6 s, from 912 and 1,020 us in 11.9 and 10.7 s on 09463fe (both on a shared machine) |
 | `--suite short --variant both --jobs 3` | 72 passed, 0 failed, 5 min 55 s; `pause` sends 22 to 46 quanta; also 72 passed on df281dd |
 | `kd_pause_ctrl` out of context, seeds 1, 2, 3 (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`) | 130.1, 128.5, 126.4 MHz; 777 LUT4, 372 CCU2C, 1,103 FF, 7 MULT18X18D |
