@@ -26,8 +26,8 @@ NATIVE = sorted(cases.NATIVE)
 def emulated(name, variant):
     scenario = cases.SHORT[name](variant)
     # the emulation's times are made up, so nothing timed is checked on it
-    for note in ("expect_pause", "egress_start_us", "verdict", "guard_refresh", "host_busy", "release_sweep",
-                 "backstop"):
+    for note in ("expect_pause", "egress_start_us", "start_host", "verdict", "guard_refresh", "host_busy",
+                 "release_sweep", "backstop"):
         scenario.notes.pop(note, None)
     meta = load(scenario.save(tempfile.mkdtemp(prefix=f"top-{name}-")))
     return meta, emulate(meta)
