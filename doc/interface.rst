@@ -348,14 +348,15 @@ Address                  Acc  Content
 ``0x0800 + 0x80 * c``    WO   ``HOST_TX_BUF``, 128 words: frame bytes ``4i`` to ``4i + 3`` in
                               word ``i``, the first byte in bits [31:24]
 ``0x1000 + 0x200 * c``   RO   ``HOST_RX_BUF``, 500 words, laid out as ``HOST_TX_BUF``. Words
-                              past the frame's length return bytes of earlier frames
+                              past the frame's length return bytes of earlier frames,
+                              undefined where no frame has been stored since power-up
 ======================== ==== ==================================================================
 
 An accepted commit sets busy within 2 core cycles of the write, and busy
 clears when the frame's last FCS byte has been sent or a tx reset has
 discarded it. While busy is set, writes to ``HOST_TX_CTRL`` and
-``HOST_TX_BUF`` are ignored. A refused commit leaves busy clear and sets the
-result at once. A commit is refused with result 3 when the length is below 14
+``HOST_TX_BUF`` are ignored, and the result field reads 0. A refused commit
+leaves busy clear and sets the result at once. A commit is refused with result 3 when the length is below 14
 or above 512 bytes, or ends before the EtherType that follows the tags in
 clear, and otherwise with result 2 when that EtherType is not 0x888E. The
 frame waiting bit rises within 4 core cycles of the stored frame's END

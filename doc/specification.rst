@@ -360,8 +360,8 @@ then waits only for the frames already in the lane.
 A backstop enters the term and starts a host frame that has waited 2^15
 core cycles (349.5 us) from its commit, in case the count misses a frame
 that leaves by a path it does not watch, or the client ignores PAUSE frames. The
-count watches every path of release 1.3, so the backstop acts in no case of
-the testbench.
+count watches every path, so the backstop acts only behind a client that
+ignores PAUSE frames, which the short case ``host_backstop`` runs.
 
 The host TX rate is bounded by the SPI bus. A 64-byte host frame takes at
 least 63 bytes of burst write, a 7-byte commit and an 8-byte status read, or

@@ -411,7 +411,14 @@ def test_host_busy_read_compared(busy):
     # The read after the commit of channel 0 shows busy clear.
     meta, text = busy
     passed, failures = verdict(meta, doctor_read(text, reg.host_register(0, reg.HOST_TX_STAT), lambda word: word & ~1))
-    assert not passed and any("0x0201 is 0x2, model 0x3" in failure for failure in failures)
+    assert not passed and any("0x0201 is 0x0, model 0x1" in failure for failure in failures)
+
+
+def test_host_busy_result_compared(busy):
+    # While busy the result field reads 0.
+    meta, text = busy
+    passed, failures = verdict(meta, doctor_read(text, reg.host_register(0, reg.HOST_TX_STAT), lambda word: word | 2))
+    assert not passed and any("0x0201 is 0x3, model 0x1" in failure for failure in failures)
 
 
 def test_host_busy_commit_ignored(busy):

@@ -1636,8 +1636,7 @@ class Replay:
 
     def expected_word(self, addr, when, compared=True):
         """Value and compare mask of a word read at when. While busy the
-        interface document leaves the result of the commit in flight open, so
-        only busy is compared."""
+        result field reads 0."""
         value, mask = self.model.read(addr), self.read_mask(addr)
         channel = reg.host_channel(addr)
         if channel is None or addr != reg.host_register(channel, reg.HOST_TX_STAT):
@@ -1645,7 +1644,7 @@ class Replay:
         state = self.busy_state(channel, when)
         if state == "busy":
             self.busy_seen["read"] += compared
-            return value | reg.HOST_TX_BUSY, reg.HOST_TX_BUSY
+            return reg.HOST_TX_BUSY, mask
         if state == "edge":
             return value, mask & ~0xF
         return value, mask

@@ -82,7 +82,7 @@ def emulate(meta, flushed=(), tx_lost=None, tx_down=0, end_cut=None, end_cut_as=
             return mdio.read_data[1] or 0
         channel = reg.host_channel(addr)
         if channel is not None and addr == reg.host_register(channel, reg.HOST_TX_STAT) and when < busy_until[channel]:
-            return model.read(addr) | reg.HOST_TX_BUSY
+            return reg.HOST_TX_BUSY
         return model.read(addr)
 
     for c in meta["commands"]:
