@@ -79,12 +79,15 @@ module kd_reset #(
   // client strip to the WAN strip, and the router spent most of its time
   // ripping up and rerouting arcs of that one net. Each copy keeps its own
   // hierarchy level, or synthesis merges them.
+  // Each copy inverts ready_next in a LUT of its own. A shared inverter is
+  // packed into the slice of one copy, which then cannot take the region of
+  // the unit that it resets.
   genvar copy;
   generate
     for (copy = 0; copy < PATH_COPIES; copy = copy + 1) begin : path_copy
       (* keep_hierarchy *)
-      kd_reset_copy register (
-        .clk(clk_core), .arst(lock_rst), .rst_next(!ready_next), .rst(path_rst[copy])
+      kd_reset_copy #(.INVERT(1)) register (
+        .clk(clk_core), .arst(lock_rst), .rst_next(ready_next), .rst(path_rst[copy])
       );
     end
   endgenerate

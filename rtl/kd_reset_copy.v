@@ -1,5 +1,7 @@
 // One register of a reset that is copied for each region of the die.
-module kd_reset_copy (
+module kd_reset_copy #(
+  parameter INVERT = 0  // register the complement of rst_next
+) (
   input  wire clk,
   input  wire arst,
   input  wire rst_next,
@@ -12,6 +14,6 @@ module kd_reset_copy (
     if (arst)
       rst <= 1'b1;
     else
-      rst <= rst_next;
+      rst <= INVERT ? !rst_next : rst_next;
 
 endmodule

@@ -266,8 +266,17 @@ module kd_top #(
     end
   endgenerate
 
-  // A lost WAN RX clock takes its channel down in both directions.
-  wire [3:0] ch_up = rx_present[7:4];
+  // CHANNEL STATE
+  // A lost WAN RX clock takes its channel down in both directions. The
+  // present flags are registered beside the SA table, because a WAN monitor
+  // sits across half the die from the channel check, so the channel state
+  // follows its flag by one core cycle.
+  wire [3:0] ch_up;
+
+  (* keep_hierarchy *)
+  kd_stage #(.W(4)) channel_state (
+    .clk(clk_core), .d(rx_present[7:4]), .q(ch_up)
+  );
 
   // SA TABLE INTERFACE WIRES
   wire        txq_valid, txq_ready, txr_valid, txr_drop, txr_sc, txd_valid;

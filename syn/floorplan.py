@@ -26,8 +26,29 @@ OWNERS = [
     ("egress_lane", "egress"),
     ("ingress_lane", "ingress"),
     ("sa_table", "centre"),
+    ("channel_state", "centre"),
     ("stats", "centre"),
 ]
+
+# RESET COPIES
+# Each copy of the reset block sits in the region of the unit that it
+# resets. The rest of the block is left to the placer.
+RESET_COPIES = {
+    "path_copy[0]": "client",
+    "path_copy[1]": "client",
+    "path_copy[2]": "client",
+    "path_copy[3]": "client",
+    "path_copy[4]": "wan",
+    "path_copy[5]": "wan",
+    "path_copy[6]": "wan",
+    "path_copy[7]": "wan",
+    "path_copy[8]": "egress",
+    "path_copy[9]": "ingress",
+    "path_copy[10]": "wan",     # host frame registers
+    "core_copies[0]": "centre",  # SA table
+    "core_copies[1]": "centre",  # statistics
+    "core_copies[2]": "top",     # host and MDIO
+}
 
 # Only fabric cells are placed by region. I/O cells, the PLL and the clock
 # buffers have fixed or dedicated sites.
@@ -49,6 +70,8 @@ def owner_of(name):
     parts = name.split(".")
     if len(parts) > 2 and parts[0].startswith("client[") and parts[1] == "pause":
         return "pause"
+    if len(parts) > 2 and parts[0] == "resets" and parts[1] in RESET_COPIES:
+        return RESET_COPIES[parts[1]]
     instance = name.split(".", 1)[0] if "." in name else ""
     for prefix, region in OWNERS:
         if instance == prefix or (prefix.endswith("[") and instance.startswith(prefix)):
@@ -109,7 +132,13 @@ for name, cell in ctx.cells:
         carried += 1
 
 # FOLLOWERS
-# Constant drivers belong to no unit and are not followed.
+# Constant drivers belong to no unit and are not followed. A reset copy
+# registers a LUT of its own, so it never has to follow.
+def is_reset_copy(name):
+    parts = name.split(".")
+    return len(parts) > 2 and parts[0] == "resets" and parts[1] in RESET_COPIES
+
+
 followers = 0
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":
@@ -120,6 +149,9 @@ for name, cell in ctx.cells:
         driver = port.net.driver.cell.name
         if driver.startswith("$PACKER"):
             continue
+        if is_reset_copy(name) and region_of[driver] != region_of[name]:
+            raise RuntimeError("floorplan: reset copy %s is packed with %s of region %s"
+                               % (name, driver, region_of[driver] or "none"))
         if region_of[driver] != region_of[name]:
             region_of[name] = region_of[driver]
             followers += 1
@@ -161,6 +193,12 @@ for region in REGIONS:
 lines.append("floorplan: unconstrained cells: %s" % ", ".join("%s %d" % item for item in free.items()))
 lines.append("floorplan: %d flip-flops follow a LUT of another unit" % followers)
 lines.append("floorplan: %d carry chain ends take the region of their chain" % carried)
+copies = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and is_reset_copy(name):
+        copies[name.split(".")[1]] = region_of[name]
+lines.append("floorplan: reset copies: %s" % ", ".join("%s %s" % (copy, copies[copy]) for copy in sorted(copies)))
+missing = sorted(set(RESET_COPIES) - set(copies))
 print("\n".join(lines))
 
 # The release runs keep the table and every cell's region beside their
@@ -175,3 +213,5 @@ if os.environ.get("KD_FLOORPLAN_CELLS"):
                 handle.write("%s\t%s\t%s\n" % (name, cell.type, region_of[name] or "-"))
 if overfull:
     raise RuntimeError("floorplan: region over capacity: " + "; ".join(overfull))
+if missing:
+    raise RuntimeError("floorplan: reset copies not in the netlist: " + ", ".join(missing))
