@@ -8,8 +8,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# Shell instances of kd_top. The reset block has no region in the floorplan,
-# and its cells must stay unconstrained in both images.
+# Shell instances of kd_top. The reset block is shell logic. Its copies carry
+# the region of the unit that each resets, and the rest of it stays
+# unconstrained in both images.
 SHELL = ("client[", "wan[", "host", "host_frames", "mdio_client", "mdio_wan", "clocks", "resets")
 
 # kd_host returns VARIANT in its ID register, so synthesis names part of its
@@ -30,9 +31,9 @@ BEL = re.compile(r"^X(?P<x>[0-9]+)/Y(?P<y>[0-9]+)/")
 
 
 def floorplan_rules(path):
-    """REGIONS, OWNERS, PLACEABLE and owner_of() of the pre-place script,
+    """REGIONS, OWNERS, RESET_COPIES, PLACEABLE and owner_of() of the pre-place script,
     without running its nextpnr part."""
-    wanted = {"REGIONS", "OWNERS", "PLACEABLE", "owner_of"}
+    wanted = {"REGIONS", "OWNERS", "RESET_COPIES", "PLACEABLE", "owner_of"}
     tree = ast.parse(Path(path).read_text(), str(path))
     body = []
     for node in tree.body:
@@ -197,6 +198,27 @@ def main():
                 differ("placement", "%s at %s, outside region %s, in %s"
                        % (name, cell["site"], cell["region"], variant.upper()))
 
+    # RESET COPIES
+    copies = Counter()
+    for variant in ("std", "xpn"):
+        for name in sorted(shell[variant]):
+            parts = name.split(".")
+            cell = designs[variant][name]
+            if len(parts) < 3 or parts[0] != "resets" or parts[1] not in rules["RESET_COPIES"]:
+                continue
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            copies[variant] += 1
+            wanted = rules["RESET_COPIES"][parts[1]]
+            if cell["region"] != wanted:
+                differ("reset copy", "%s in %s instead of %s, in %s"
+                       % (name, label(cell["region"]), wanted, variant.upper()))
+    for variant in ("std", "xpn"):
+        if copies[variant] != len(rules["RESET_COPIES"]):
+            differ("reset copy", "%d reset copy flip-flops in %s, %d in the floorplan"
+                   % (copies[variant], variant.upper(), len(rules["RESET_COPIES"])))
+        print("shell: %d reset copies in %s, each checked against its region" % (copies[variant], variant.upper()))
+
     # SUMMARY
     by_region = {variant: Counter(designs[variant][name]["region"] for name in shell[variant]
                                   if designs[variant][name]["placeable"]) for variant in ("std", "xpn")}
@@ -219,7 +241,8 @@ def main():
     for kind, count in sorted(differences.items()):
         print("shell: %d %s differences" % (count, kind))
     failed = sum(differences.values())
-    checks = len(common) + len(only["std"]) + len(only["xpn"]) + len(shell["std"]) + len(shell["xpn"])
+    checks = len(common) + len(only["std"]) + len(only["xpn"]) + len(shell["std"]) + len(shell["xpn"]) \
+        + copies["std"] + copies["xpn"]
     print("check_shell: %d passed, %d failed" % (max(checks - failed, 0), failed))
     return 1 if failed else 0
 

@@ -4,6 +4,11 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from check_shell import floorplan_rules  # noqa: E402
+
+RESET_COPIES = floorplan_rules(ROOT / "syn" / "floorplan.py")["RESET_COPIES"]
 
 
 def cell(kind, site, outputs=(), inputs=()):
@@ -13,25 +18,39 @@ def cell(kind, site, outputs=(), inputs=()):
             "connections": {port: [bit] for port, bit in list(outputs) + list(inputs)}}
 
 
+# One site inside each region, for the reset copies.
+SITES = {"client": "X10/Y40", "wan": "X110/Y40", "egress": "X60/Y20", "ingress": "X60/Y70",
+         "centre": "X60/Y40", "top": "X60/Y5"}
+
+
+def copy_name(copy):
+    return "resets.%s.register.rst_TRELLIS_FF_Q" % copy
+
+
 def design():
-    """A client LUT feeding its flip-flop, a lane LUT, a pad and the PLL."""
-    return {
+    """A client LUT feeding its flip-flop, a lane LUT, a pad, the PLL and
+    the reset copies."""
+    cells = {
         "client[0].port.next_LUT4_Z": cell("TRELLIS_COMB", "X5/Y30/SLICEA.K0", outputs=[("F", 10)]),
         "client[0].port.state_TRELLIS_FF_Q": cell("TRELLIS_FF", "X5/Y30/SLICEA.FF0", inputs=[("DI", 10)]),
         "egress_lane.split.step_LUT4_Z": cell("TRELLIS_COMB", "X40/Y20/SLICEB.K0", outputs=[("F", 20)]),
         "rgmii_txd[0]$tr_io": cell("TRELLIS_IO", "X0/Y35/PIOB"),
         "clocks.pll": cell("EHXPLLL", "X1/Y4/EHXPLL_UL"),
     }
+    for number, (copy, region) in enumerate(sorted(RESET_COPIES.items())):
+        cells[copy_name(copy)] = cell("TRELLIS_FF", "%s/SLICE%s.FF0" % (SITES[region], "ABCD"[number % 4]))
+    return cells
 
 
 REGIONS = {"client[0]": "client", "egress_lane": "egress"}
+REGIONS.update({copy_name(copy): region for copy, region in RESET_COPIES.items()})
 
 
 def regions(cells, moved=None):
     lines = []
     for name, value in cells.items():
         if value["type"] in ("TRELLIS_COMB", "TRELLIS_FF"):
-            region = (moved or {}).get(name, REGIONS.get(name.split(".", 1)[0], "-"))
+            region = (moved or {}).get(name, REGIONS.get(name, REGIONS.get(name.split(".", 1)[0], "-")))
             lines.append("%s\t%s\t%s\n" % (name, value["type"], region))
     return "".join(lines)
 
@@ -52,7 +71,15 @@ def check(tmp_path, std, xpn, moved=None):
 def test_identical_shells_pass(tmp_path):
     status, output = check(tmp_path, design(), design())
     assert status == 0, output
-    assert "4 cells compared, 2 fabric (0 unconstrained in both), 1 I/O sites, 1 clock sites" in output
+    assert "18 cells compared, 16 fabric (0 unconstrained in both), 1 I/O sites, 1 clock sites" in output
+    assert "shell: 14 reset copies in XPN, each checked against its region" in output
+
+
+def test_unconstrained_reset_copy_fails(tmp_path):
+    name = copy_name("path_copy[3]")
+    status, output = check(tmp_path, design(), design(), moved={name: "-"})
+    assert status == 1, output
+    assert "DIFFERENT reset copy: %s in unconstrained instead of client, in XPN" % name in output
 
 
 def test_moved_pad_fails(tmp_path):
