@@ -2184,6 +2184,7 @@ toggles, not its frequency, so a PHY must be held at 1000 Mb/s through MDIO.
 Figure                      Value       Derivation
 =========================== =========== ========================================
 RX clock loss detected      2.73 us     256 core cycles without an RXC/8 edge
+channel down                2.74 us     loss detected + 1 core cycle (10.67 ns)
 RX clock accepted again     100.0 us    9375 core cycles of steady edges
 channel back up             <= 100.7 us plus the FIFO reset handshake
 MDC                         2.467 MHz   core clock / 38

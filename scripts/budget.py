@@ -96,6 +96,7 @@ INPUTS = {
     # monitors, MDIO, SPI
     "monitor_lost_cycles": 256,
     "monitor_stable_cycles": 9375,
+    "channel_state_cycles": 1,   # present flag registered beside the SA table
     "resume_limit_ms": 1.0,
     "mdc_half_cycles": 19,
     "mdc_max_mhz": 2.5,
@@ -1405,8 +1406,9 @@ class Budget:
     def slow_paths(self):
         v = self.v
         lost_us = v["monitor_lost_cycles"] * self.core_ns / 1000
+        down_us = lost_us + v["channel_state_cycles"] * self.core_ns / 1000
         stable_us = v["monitor_stable_cycles"] * self.core_ns / 1000
-        resume_us = stable_us + 64 * self.core_ns / 1000
+        resume_us = stable_us + (64 + v["channel_state_cycles"]) * self.core_ns / 1000
         mdc = self.core_mhz / (2 * v["mdc_half_cycles"])
         sck_ns = 1000.0 / v["sck_max_mhz"]
         turnaround = 7 * sck_ns
@@ -1418,6 +1420,8 @@ class Budget:
         self.table("slow", ["Figure", "Value", "Derivation"], [
             ["RX clock loss detected", "%.2f us" % lost_us, "%d core cycles without an RXC/8 edge" %
              v["monitor_lost_cycles"]],
+            ["channel down", "%.2f us" % down_us, "loss detected + %d core cycle (%.2f ns)" %
+             (v["channel_state_cycles"], v["channel_state_cycles"] * self.core_ns)],
             ["RX clock accepted again", "%.1f us" % stable_us, "%d core cycles of steady edges" %
              v["monitor_stable_cycles"]],
             ["channel back up", "<= %.1f us" % resume_us, "plus the FIFO reset handshake"],
