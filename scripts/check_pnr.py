@@ -158,12 +158,80 @@ def check_log(path, wanted, fmax):
     return checks, failures
 
 
+# RESET PATHS
+# The worst path of each clock that starts at a reset copy, the core reset or
+# a reset synchronizer, traced by scripts/reset_paths.py in the routed design.
+START_CLASSES = ("reset copy", "core reset", "reset synchronizer")
+
+
+def critical_delay(report, clock):
+    for path in report.get("critical_paths", []):
+        if clock_of(path.get("from")) == clock and clock_of(path.get("to")) == clock:
+            return sum(segment["delay"] for segment in path["path"]), path["path"][0]["from"]["cell"]
+    return None, None
+
+
+def check_reset_paths(path, report, period):
+    """Returns the number of checks made and the number failed."""
+    try:
+        with open(path) as handle:
+            traced = json.load(handle)
+        starts, paths = traced["starts"], traced["paths"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print("reset paths: MISSING, %s unreadable (%s)" % (path, error))
+        return 1, 1
+    checks = failures = 0
+    kinds = {start["class"] for start in starts}
+    checks += 1
+    if "reset copy" not in kinds or "reset synchronizer" not in kinds or kinds - set(START_CLASSES):
+        failures += 1
+        print("reset paths: FAILED, start points of classes %s" % (", ".join(sorted(kinds)) or "none"))
+    names = {start["cell"] for start in starts}
+    for clock in sorted({start["clock"] for start in starts}):
+        checks += 1
+        figures = paths.get(clock)
+        if figures is None:
+            failures += 1
+            print("reset path %s: MISSING, the clock has start points but no traced path" % plain(clock))
+            continue
+        segments = figures["segments"]
+        delay = figures["delay"]
+        total = sum(segment["delay"] for segment in segments)
+        routing = sum(segment["delay"] for segment in segments if segment["type"] == "routing")
+        levels = sum(1 for segment in segments if segment["type"] == "logic")
+        end = segments[-1]
+        bound = period.get(clock)
+        worst, worst_start = critical_delay(report, clock)
+        state = "ok"
+        if abs(total - delay) > 0.002 or bound is None:
+            state = "UNPARSED"
+        elif worst is not None and delay > worst + 0.011:
+            state = "LONGER than the clock's critical path (%.3f ns)" % worst
+        elif worst_start in names and abs(delay - worst) > 0.011:
+            state = "DIFFERENT from the clock's critical path (%.3f ns) that starts at %s" % (worst, worst_start)
+        if state != "ok":
+            failures += 1
+        print("reset path %s: %.3f ns of %.3f ns, %.3f ns routing, %d logic levels, %s" % (
+            plain(clock), delay, bound or 0.0, routing, levels, state))
+        print("  from %s (%s) at %s" % (figures["start"], figures["class"], figures["loc"]))
+        print("  to   %s.%s at %s" % (end["to"], end["port"], segments[-2].get("loc")))
+        if figures.get("estimated"):
+            print("  estimated arcs (no critical path of the run crosses them): %s" % ", ".join(figures["estimated"]))
+        if worst_start in names:
+            print("  the clock's critical path starts here")
+    print("reset paths: %d start points, %d arcs into other clocks (see crossings), %d into unclocked cells"
+          % (len(starts), traced.get("crossing_arcs", 0), traced.get("unclocked_arcs", 0)))
+    return checks, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--log", required=True, help="nextpnr --log of the same run")
     parser.add_argument("--clocks", required=True, help="comma-separated list of clock net names that must be met")
     parser.add_argument("--crossings", help="write the crossing table here (tab separated)")
+    parser.add_argument("--reset-paths", required=True,
+                        help="worst reset paths of the same run, written by scripts/reset_paths.py")
     parser.add_argument("--margin", type=float, default=0.0, help="ns kept free below each bound")
     arguments = parser.parse_args()
 
@@ -238,6 +306,10 @@ def main():
         for row in bad[:20]:
             print("  %s %s -> %s %.3f ns" % (row[6], row[2], row[3], row[4]))
 
+    # RESET PATHS
+    reset_checks, reset_failures = check_reset_paths(arguments.reset_paths, report, period)
+    failures += reset_failures
+
     # LOG
     log_checks, log_failures = check_log(arguments.log, wanted, fmax)
     failures += log_failures
@@ -248,7 +320,8 @@ def main():
             for row in rows:
                 handle.write("%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\n" % row)
 
-    print("check_pnr: %d passed, %d failed" % (len(rows) + len(wanted) + log_checks - failures, failures))
+    print("check_pnr: %d passed, %d failed" % (len(rows) + len(wanted) + log_checks + reset_checks - failures,
+                                                failures))
     return 1 if failures else 0
 
 
