@@ -25,7 +25,7 @@ wan            ``wan[0]`` to ``wan[3]``, ``host_frames``
 top            ``host``, ``mdio_client``, ``mdio_wan``, ``clocks``
 egress         ``egress_lane``
 ingress        ``ingress_lane``
-centre         ``sa_table``, ``stats``
+centre         ``sa_table``, ``channel_state``, ``stats``
 ============== ==================================================
 
 The host frame path sits in the WAN strip: each channel's tap, host RX
@@ -90,6 +90,44 @@ the list of moves in ``region_repair.txt``.
 
 CI packs both variants and runs the floorplan after packing, so a region over
 capacity fails CI before any placement (``make ci-synth``).
+
+Reset copies
+------------
+
+The reset block (``resets``) is shell logic and is left to the placer, but
+each of its copies of ``path_rst`` and ``core_rst`` is placed in the region of
+the units that it resets (``RESET_COPIES`` in ``syn/floorplan.py``):
+
+================== ============================================= ========
+Copy               Resets                                        Region
+================== ============================================= ========
+``path_rst[0..3]`` client port, its PAUSE controller and RX slice client
+``path_rst[4..7]`` WAN port, its host RX path and RX slice       wan
+``path_rst[8]``    egress lane                                   egress
+``path_rst[9]``    ingress lane                                  ingress
+``path_rst[10]``   host frame slave                              wan
+``core_rst[0]``    SA table                                      centre
+``core_rst[1]``    statistics                                    centre
+``core_rst[2]``    host and both MDIO masters                    top
+================== ============================================= ========
+
+Without regions the eleven path copies sat beside the lock synchronizer in
+columns 104 to 106 on XPN seed 1 of de1792f, and the copy of client port 3
+was that run's worst core path (9.36 ns, 8.48 ns of it routing). The units
+that one copy resets lie in one region, or in the client strip and the PAUSE
+region that contains it, so no copy had to be duplicated. The RX slices are
+free cells and are placed between their port and the lane. Each path copy
+inverts ``ready_next`` in a LUT of its own. With one inverter for all eleven,
+the packer ties it into the slice of one copy, which then follows the
+inverter out of its region. The pre-place script fails if a copy is ever
+packed with a LUT of another region, and the shell check fails on a copy
+outside its region. The synchronizers, the core reset register and
+``core_ready`` have no region.
+
+The present flags of the four WAN clock monitors are registered once in the
+centre (``channel_state``) before they reach the SA table's channel check,
+which was the worst STD core path of de1792f seed 1 (9.95 ns, 8.02 ns of it routing,
+from column 105 to column 49).
 
 Regions and fill
 ----------------

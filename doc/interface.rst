@@ -232,7 +232,7 @@ Address  Name           Acc  Reset        Fields
 0x0000   ID             RO   --           0x4B440100 OR variant (bit 0: 0 STD, 1 XPN)
 0x0001   STATUS         RO   --           [0] core ready, [1] PLL locked, [9:2] RX clock present
                                           for ports 0 to 7, [13:10] channel up (its WAN RX clock
-                                          present)
+                                          present, one core cycle behind [9:6])
 0x0002   CONTROL        WO   --           [0] write 1 for a core soft reset
 0x0003   IRQ_STATUS     W1C  0            [3:0] TX SA changed over, [7:4] TX PN above
                                           ``PN_WARN``, [11:8] channel went down, [15:12] egress

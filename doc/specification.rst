@@ -376,6 +376,16 @@ WAN rate.
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
 
+A channel goes down one core cycle (10.67 ns) after its WAN RX clock monitor
+clears the present flag, 2.74 us after the last RXC/8 edge, and comes back up
+one core cycle after the flag is set again. The flag is registered beside the
+SA table before it becomes the channel state, because the monitor sits in the
+WAN strip across half the die from the channel check. The channel-up bits
+(``STATUS[13:10]``, ``CH_STATUS[0]``), the channel-down interrupt and the
+egress drop all follow the registered state, so they change together. The
+present bits of ``STATUS[9:2]`` and the port's RX reset follow the flag
+itself. The slow paths table under Monitors and slow paths gives the figures.
+
 =================================== ===================================================================
 Event                               Host TX buffer and host RX buffer
 =================================== ===================================================================

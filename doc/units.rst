@@ -762,7 +762,8 @@ clk, rst                    in    ``clk_core`` and core reset
 core_ready                  in    from ``kd_reset``
 sweep_done                  out   RAMs zeroed after the last core reset
 bus_*                       --    register bus slave, 0x0010 to 0x03FF
-ch_up[3:0]                  in    channel up, from the WAN RX clock monitors
+ch_up[3:0]                  in    channel up, the WAN RX clock monitors' present
+                                  flags registered once (``channel_state``)
 pn_warn[63:0]               in    ``{PN_WARN_HI, PN_WARN_LO}`` from ``kd_host``
 mac_addr[191:0]             out   ``{MAC_HI[15:0], MAC_LO}`` of channel n at
                                   ``[48n+47:48n]``
@@ -977,7 +978,9 @@ tx_rst[7:0]         out   tx      one synchronizer per port, asserted at once
 =================== ===== ======= =================================================
 
 Each port's ``rx_rst`` is the ``rx_arst`` output of its ``kd_clk_monitor``,
-which covers clock loss and the core reset.
+which covers clock loss and the core reset. Every copy of ``core_rst`` and
+``path_rst`` is placed in the region of the units that it resets (Floorplan,
+Reset copies).
 
 Host ``kd_host``
 ~~~~~~~~~~~~~~~~
