@@ -198,7 +198,12 @@ for name, cell in ctx.cells:
     if cell.type == "TRELLIS_FF" and is_reset_copy(name):
         copies[name.split(".")[1]] = region_of[name]
 lines.append("floorplan: reset copies: %s" % ", ".join("%s %s" % (copy, copies[copy]) for copy in sorted(copies)))
-missing = sorted(set(RESET_COPIES) - set(copies))
+# A netlist with a reset block must hold every copy of the table.
+has_resets = False
+for name, cell in ctx.cells:
+    if name.startswith("resets."):
+        has_resets = True
+missing = sorted(set(RESET_COPIES) - set(copies)) if has_resets else []
 print("\n".join(lines))
 
 # The release runs keep the table and every cell's region beside their
