@@ -89,11 +89,12 @@ DOWN_MAX = 8
 HOLD_CUT_MAX = 4
 
 # Clock monitor figures of the specification (Monitors and slow paths): a
-# lost RX clock is seen after 256 core cycles, a returning one is accepted
-# after 9,375 and the channel is up by 100.7 us plus the FIFO handshake,
-# taken here as 1 us. One polling read (3.5 us at 25 MHz) is added on the
-# side where polling delays what is seen.
-LOSS_SEEN = 2_730_000
+# lost RX clock is seen after 256 core cycles and the channel is down one
+# core cycle later, a returning one is accepted after 9,375 and the channel
+# is up by 100.7 us plus the FIFO handshake, taken here as 1 us. One polling
+# read (3.5 us at 25 MHz) is added on the side where polling delays what is
+# seen.
+LOSS_SEEN = 2_741_000
 CLOCK_ACCEPTED = 100_000_000
 CHANNEL_UP = 101_700_000
 POLL_READ = 3_500_000
