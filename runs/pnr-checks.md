@@ -303,3 +303,45 @@ covers lane or centre regions. `check_pnr.py` passes every run (1,204
 checks) and reports no hold violation. The first release run, of 6a12b2e,
 also passed the shell check on all four seeds (96,618 checks each) and
 failed `check_pnr.py` on clk_tx of XPN seeds 1 and 2 and STD seed 4.
+
+## Worst reset path
+
+`scripts/check_pnr.py` now prints the worst path of each clock that starts at
+a reset copy (`path_rst`, `core_rst_copy`), the core reset register or a
+reset synchronizer (`core_sync`, `tx_sync`, each port's `rx_reset`), and ends
+at a register input of the same clock. Paths into another clock are left to
+the crossing table. nextpnr's report lists only the worst path of each clock,
+so `scripts/reset_paths.py` reloads the routed design in nextpnr
+(`--run`), takes each arc's routing delay from the router's result and
+follows every start point through the logic. Cell delays are those of the
+same kind of arc in the run's critical paths. An arc that none of them
+crosses takes the largest logic delay, and a path that uses such an arc is
+printed as estimated. No worst path so far used one.
+
+The check fails when the trace is missing or unreadable, when a clock with
+start points has no traced path, when a traced path is longer than the
+clock's critical path, or when the clock's critical path starts at a reset
+register and the trace gives another delay. We ran the trace on seed 1 of
+the release runs of de1792f as a probe, where the XPN critical path starts
+at a reset copy:
+
+```
+reset path clk_core: 9.359 ns of 10.666 ns, 8.483 ns routing, 2 logic levels, ok
+  from resets.path_copy[3].register.rst_TRELLIS_FF_Q (reset copy) at [104, 60]
+  to   client[3].port.pause_crossing.request_TRELLIS_FF_Q.CE at [17, 83]
+  the clock's critical path starts here
+```
+
+This is nextpnr's own critical path of that run to the picosecond. The STD
+run of de1792f gives 9.122 ns from the copy of client port 0 at (97, 48).
+Two bad inputs on the XPN run failed as they should: the trace cut after
+5,000 bytes (`reset paths: MISSING, ... unreadable`, 1 failed) and the
+clk_core path lengthened by 0.5 ns (`LONGER than the clock's critical path
+(9.359 ns)`, 1 failed). `tests/test_check_pnr.py` covers a clean trace, a
+missing trace, a clock without a path and a path beyond the critical path.
+With the failure count removed from the missing clock case, that test
+failed, and it passed again once the count was restored.
+
+The trace reloads the whole routed design, 40 to 75 s for each run. The
+release rule runs it after `ecppack`, so a run that fails to pack is not
+traced.
