@@ -376,6 +376,16 @@ WAN rate.
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
 
+A channel goes down one core cycle (10.67 ns) after its WAN RX clock monitor
+clears the present flag, 2.74 us after the last RXC/8 edge, and comes back up
+one core cycle after the flag is set again. The flag is registered beside the
+SA table before it becomes the channel state, because the monitor sits in the
+WAN strip across half the die from the channel check. The channel-up bits
+(``STATUS[13:10]``, ``CH_STATUS[0]``), the channel-down interrupt and the
+egress drop all follow the registered state, so they change together. The
+present bits of ``STATUS[9:2]`` and the port's RX reset follow the flag
+itself. The slow paths table under Monitors and slow paths gives the figures.
+
 =================================== ===================================================================
 Event                               Host TX buffer and host RX buffer
 =================================== ===================================================================
@@ -2296,6 +2306,7 @@ toggles, not its frequency, so a PHY must be held at 1000 Mb/s through MDIO.
 Figure                      Value       Derivation
 =========================== =========== ========================================
 RX clock loss detected      2.73 us     256 core cycles without an RXC/8 edge
+channel down                2.74 us     loss detected + 1 core cycle (10.67 ns)
 RX clock accepted again     100.0 us    9375 core cycles of steady edges
 channel back up             <= 100.7 us plus the FIFO reset handshake
 MDC                         2.467 MHz   core clock / 38
