@@ -879,8 +879,10 @@ module kd_pause_ctrl #(
 
       // The compare with the allowance takes a cycle of its own. Publishes
       // are far more than a cycle apart, so guard_end is current again by
-      // the next one.
-      guard_check   <= guard_step && guard_start < LOST_DETECT;
+      // the next one. A frame published just before the sample reaches the
+      // MAC TX after it and would keep the refresh of a lost pause waiting
+      // for all of it, so it is checked as well.
+      guard_check   <= guard_step && guard_start < LOST_DETECT + PUBLISH_DELAY;
       guard_past    <= $signed({{(B_W+3-W_W){1'b0}}, guard_until}) > guard_allow;
       guard_until_d <= guard_until[W_W:0];
 

@@ -91,6 +91,7 @@ INPUTS = {
     "guard_rule": 2,             # 0 holds to the sample, 1 covers what can start before it, 2 refreshes at once,
                                  # 3 as 2 without the refresh in the lag
     "guard_settle": 8,           # the cover takes a frame held by the guard this long after its release
+    "guard_past_sample": 16,     # the guard takes a frame that reaches the MAC TX up to this long after the sample
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -911,10 +912,13 @@ class Budget:
                 verifying.pop(0)
                 if guard is not None:
                     # A frame that would end on the client TX past the
-                    # allowance before the client RX is sampled is held.
+                    # allowance, released before the client RX is sampled,
+                    # is held. One that reaches the MAC TX just after the
+                    # sample is held too, because a refresh after a lost
+                    # pause would otherwise wait for all of it.
                     start = guard["end"] if guard["sent"] is None else \
                         max(now + v["publish_delay"] - guard["sent"], guard["end"])
-                    if start < self.lost_detect:
+                    if start < self.lost_detect + v["guard_past_sample"]:
                         if start + wire(size) > guard["allow"] and v["guard_rule"] == 0:
                             hold_until = math.inf if guard["sent"] is None else \
                                 max(hold_until, guard["sent"] + self.lost_detect + 1)

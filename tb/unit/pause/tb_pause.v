@@ -381,6 +381,8 @@ module tb_pause;
   integer i;
   integer lag_then;
   integer hold_gaps;
+  integer offset;
+  integer ahead;
 
   task frame_end;
     begin
@@ -830,6 +832,30 @@ module tb_pause;
     client_rx_open = 1'b0;
     load(0);
     hold_released = 13'd0;
+
+    // A long frame published at any point up to the client RX sample of a
+    // lost pause is behind its refresh. The frame reaches the MAC TX at the
+    // first cycle from 12 after its publish with the publish hold low.
+    ahead = 0;
+    for (offset = DETECT - 24; offset <= DETECT + 4; offset = offset + 1) begin
+      wait_cycles(20000);
+      start = requests;
+      load(850);
+      wait (pause_sent === 1'b1);
+      client_rx_open = 1'b1;
+      wait_cycles(offset - 1);
+      publish(1000);
+      for (i = 0; i < 12 || (publish_hold && i < DETECT + 300); i = i + 1)
+        wait_cycles(1);
+      if (requests < start + 2) begin
+        ahead = ahead + 1;
+        $display("a frame published %0d cycles after the PAUSE frame is ahead of the refresh", offset);
+      end
+      client_rx_open = 1'b0;
+      load(0);
+      hold_released = 13'd0;
+    end
+    check("a frame published up to the sample is behind the refresh", ahead == 0);
 
     // a held client TX counts as lag once the client has sent a PAUSE frame
     wait_cycles(20000);
