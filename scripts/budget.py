@@ -1287,6 +1287,30 @@ class Budget:
                    worst <= v["latency_limit_us"] and all(r["drops"] == 0 for r in results),
                    "%.2f us, %d refreshes of the guard" % (worst, sum(r["guard_refreshes"] for r in results)))
 
+        # The same lone frames for every SCI setting and client, and at every
+        # fourth byte time around the corner where a frame reaching the MAC
+        # TX at the client RX sample held back the refresh of a lost pause.
+        clients = {"stops at once": {}, "budgeted": {"budgeted_client": True},
+                   "2,000-byte": {"adversary": v["client_max"]}, "sized": {"adversary": -1}}
+        bound = {own: (self.peak[own] + self.unseen) * self.byte_ns / 1000 + v["egress_slack_us"] for own in self.peak}
+        for own in (no, yes):
+            for peer in (no, yes):
+                mix = "64/%s/%s/%d@5000/100" % ("SCI" if own == yes else "no", "SCI" if peer == yes else "no",
+                                                 v["reference_frame"])
+                for name, client in clients.items():
+                    results = self.finite(mix, phases=32, offsets=1, **client)
+                    if own == no and peer == yes and name == "sized":
+                        for phase in range(424, 520, 4):
+                            results += self.finite(mix, phases=5000, only_phase=phase, **client)
+                    egress = max(r["latency_us"] for r in results)
+                    ingress = max(max(r["ingress_worst_us"].values(), default=0.0) for r in results)
+                    self.check("lone ingress, %s, %s client" % (mix_label([64], own == yes, peer == yes,
+                                                                          v["reference_frame"]), name),
+                               max(egress, ingress) <= v["latency_limit_us"] and egress <= bound[own] and
+                               all(r["drops"] == 0 for r in results),
+                               "egress %.2f us (bound %.2f us), ingress %.2f us, %d runs" % (
+                                   egress, bound[own], ingress, len(results)))
+
     def finite(self, text, phases=8, offsets=4, budgeted_client=False, adversary=None, only_phase=None):
         """The law on a finite mix as the top-level testbench runs it:
         EGRESS/SCI/SCI/INGRESS/US, with EGRESS 64, 1518, 20x64+1518 or
