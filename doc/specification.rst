@@ -691,7 +691,9 @@ Law
   Until the quanta are known the limit is ``C``, which ``64 Q + r`` never
   undercuts. The hold is not counted in the lag, but the refresh's PAUSE
   frame is, like every other. The guard ends at the sample, and with it
-  any hold whose refresh has not been requested.
+  any hold whose refresh has not been requested. A frame released just
+  before the sample reaches the MAC TX after it and is checked as well,
+  because the refresh of a lost pause would otherwise wait for all of it.
 
 The client MAC TX sends its own PAUSE frames while the client has paused it,
 which IEEE 802.3 Annex 31B allows because PAUSE never inhibits MAC Control
@@ -1459,6 +1461,30 @@ Egress bytes / egress SCI / peer SCI / ingress bytes Latency  WAN rate PAUSE sha
   does, and the PAUSE logic then keeps the client paused.
 * A client that ignores PAUSE overflows its PAUSE buffer. The frame cut by the
   overflow leaves aborted and counts as RxOverflow and OutPktsAborted.
+
+Lone ingress at the client RX sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lone 1,518-byte ingress frames, 5,000 byte times apart, were run at every
+eighth byte time of phase and four slot offsets, with all four SCI settings
+and all four clients of the simulation. On the law of 09463fe, egress
+without SCI with the client that sizes its frame to the pause reached
+16.45 us, above the limit and the egress bound of 15.88 us. A pause was
+lost to the client's frame, and the lone frame reached the MAC TX in the
+byte time of the client RX sample. The guard had checked only frames that
+start before the sample, so this frame was ahead of the refresh, and the
+refresh waited for all of it. The client ran free from the end of its pause
+until the refresh's reaction stopped it, and ``B`` rose 155 byte times above
+the bound of the threshold.
+
+The backlog term of the quanta had only moved this corner by 64 byte times
+of phase. The guard now checks every frame released before the sample,
+which removes it. Over the same grid on a219208 the longest egress latency
+is 15.12 us, within the bounds of both settings, and the longest ingress
+latency is 15.00 us. Frames that the guard now holds wait for a refresh,
+which costs up to 0.61 us of ingress latency beside clients that can
+outlast a pause. The budget script checks every SCI setting and client at
+32 phases, and the corner at every fourth byte time of phase.
 
 64-byte egress beside 500-byte ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2262,3 +2262,144 @@ to 99.6% to 89.9 to 90.3%; that case has no rate bar. The other changes of
 this run (the controller's arithmetic on multiplier blocks, cycle for cycle
 the same, and the fixed capture of the previous frame) were not separated
 from these two.
+
+## Lone ingress at the client RX sample
+
+Before the backlog term of the quanta was rounded down, the law simulation
+let an egress frame start on the WAN 16.45 us after its first byte beside
+lone 1,518-byte ingress from a peer with SCI, with egress without SCI and
+the client that sizes its frame to the pause. With the rounding the figure
+was gone from the grids of 32 to 128 phases, and the cause had not been
+traced.
+
+### Cause
+
+We traced the run with the term rounded up (`--set backlog_floor=0`) and
+with the committed law, `64/noSCI/SCI/1518@5000/100` with `--adversary -1`,
+each at every byte time of ingress phase around the corner. Both give the
+same 16.45 us, at phases 497 to 507 rounded up and 433 to 443 rounded down,
+slot offset 3 of 4 only. Rounding down makes the first pause one quantum
+shorter, so the same chain forms 64 byte times earlier. The steps at
+phase 433, in byte times:
+
+| Time | Event |
+|---|---|
+| 11,585 | request, `B` 1,698, `B + G W` 1,723 against `T` 1,712, 22 quanta (23 rounded up); `64 Q + r` allows 1,323 after the PAUSE frame |
+| 11,666 | our PAUSE frame ends; the client RX sample is due at 12,142 |
+| 12,018 | the client begins a 1,097-byte frame 24 byte times before it stops, sized to end as its pause runs out, so the pause drains nothing (`B` stays at 1,794) |
+| 12,126 | the lone ingress frame is released; it reaches the MAC TX at 12,142, the byte time of the sample, 476 after the PAUSE frame, and the guard checks only frames that start before 476 |
+| 12,142 | the sample finds the pause lost, but the MAC TX has just begun 1,546 byte times of ingress, so the refresh waits for it (at most 19 words ahead) |
+| 13,123 | the client's frame has ended, so the ordinary request goes: `B` 1,841, `W` 307 words, `B + G W` 2,019, 27 quanta |
+| 13,751 | that PAUSE frame ends, 628 byte times later, behind the ingress frame; the client has been free since 13,134 and stops only at 14,127 |
+| 14,059 | the client begins a 1,461-byte frame sized to the new pause, with `B` at 2,045, 155 above the bound `T + 178` |
+| 16,115 | that frame starts on the WAN, 2,056 byte times (16.45 us) after its first byte |
+
+The late frame is the client's 1,461-byte frame, not a 64-byte one. The term
+that fell short is the guard. The lost-pause argument of the Derivation needs
+every frame ahead of a refresh to end by `64 Q + r`, and the guard held only
+frames that start on the MAC TX before the sample. A frame released 16 byte
+times before the sample starts at the sample. The guard lets it pass, and
+the refresh of the lost pause then waits for all of it. Here it ended 2,022
+byte times after the PAUSE frame against the 1,323 allowed. Neither rounding
+of the backlog term touches this, so the rounding only moved the corner.
+
+In the simulation the window is a single byte time of release, which the
+slot grid hits at one offset. The RTL counts a frame ahead from its publish,
+not from its start on the MAC TX, so its window is wider. The new unit check
+below finds frames published 343 to 346 cycles (457 to 461 byte times)
+after the PAUSE frame ahead of the refresh on the RTL of 09463fe.
+
+### Fix
+
+- Law simulation: the guard takes a frame that reaches the MAC TX up to 16
+  byte times after the sample (`guard_past_sample`, 0 gives the former
+  guard), which is every frame released before the sample.
+- `rtl/kd_pause_ctrl.v`, GUARD: `guard_check` compares `guard_start` with
+  `LOST_DETECT + PUBLISH_DELAY` instead of `LOST_DETECT`, so every frame
+  published before the sample is checked. A frame published in the last
+  cycles before the sample, which the guard's pipeline no longer reaches,
+  is still fresh at the sample and behind the refresh.
+- Unit bench: a lost pause with a 1,000-word frame published at every
+  cycle from 333 to 361 after the PAUSE frame. The frame must be behind the
+  refresh, that is the refresh is requested before the first cycle from 12
+  after the publish with the publish hold low. 09463fe fails this check
+  alone (86 passed, 1 failed), the fix passes (87 passed).
+
+### Lone-ingress grid
+
+`64/OWN/PEER/1518@5000/100` for the four SCI settings and the four clients
+of the simulation: the client that stops at once, the budgeted client, the
+client that begins a 2,000-byte frame in every reaction (`--adversary
+2000`) and the one that sizes its frame to the pause (`--adversary -1`).
+Phases cover the 5,000-byte-time period every 8 byte times (625), so the
+third lone frame ends at every point of the first request and of the pauses
+after it, each at the four slot offsets, 2,500 runs per row. This is
+`--finite MIX --phases 625` with the client's option. The worst egress and
+ingress latency in us on 09463fe (main) and on a219208 (the fix):
+
+| Egress SCI / peer SCI | Client | Egress 09463fe | Ingress 09463fe | Egress a219208 | Ingress a219208 |
+|---|---|---|---|---|---|
+| SCI / SCI | stops at once | 13.32 | 14.38 | 13.32 | 14.38 |
+| SCI / SCI | budgeted | 15.11 | 14.38 | 15.11 | 14.38 |
+| SCI / SCI | 2,000-byte | 15.12 | 14.39 | 15.12 | 15.00 |
+| SCI / SCI | sized | 15.11 | 14.39 | 15.11 | 15.00 |
+| SCI / no SCI | stops at once | 13.32 | 14.31 | 13.32 | 14.31 |
+| SCI / no SCI | budgeted | 15.11 | 14.31 | 15.11 | 14.31 |
+| SCI / no SCI | 2,000-byte | 15.12 | 14.33 | 15.12 | 14.94 |
+| SCI / no SCI | sized | 15.11 | 14.33 | 15.11 | 14.94 |
+| no SCI / SCI | stops at once | 13.70 | 14.38 | 13.70 | 14.38 |
+| no SCI / SCI | budgeted | 14.86 | 14.38 | 14.86 | 14.38 |
+| no SCI / SCI | 2,000-byte | 14.86 | 14.39 | 14.86 | 15.00 |
+| no SCI / SCI | sized | **16.45** | 14.39 | 14.91 | 15.00 |
+| no SCI / no SCI | stops at once | 13.70 | 14.31 | 13.70 | 14.31 |
+| no SCI / no SCI | budgeted | 14.86 | 14.32 | 14.86 | 14.32 |
+| no SCI / no SCI | 2,000-byte | 14.86 | 14.33 | 14.86 | 14.94 |
+| no SCI / no SCI | sized | **16.45** | 14.33 | 14.91 | 14.94 |
+
+The egress bounds of the specification are 15.88 us without SCI and 15.96 us
+with it. On 09463fe the sized client breaks the limit and the bound at one
+phase and offset in each row without SCI on egress (phase 440 with a peer
+with SCI, 448 without). With the fix no run of the grid reaches either, and
+nothing is dropped. The cost is on ingress. Frames that the guard now holds
+wait for a refresh, up to 15.00 us where they reached 14.39 us, in the rows
+whose client can outlast a pause. The grid took 1,129 s and 1,250 s on two
+processes.
+
+### Check in the budget
+
+`make budget` now checks the same 16 mixes at 32 phases and one offset
+each, and the traced corner (no SCI / SCI, sized client) at every fourth
+byte time of phase from 424 to 516 at four offsets. Each must stay within
+16 us for egress and ingress, within the egress bound, and drop nothing.
+Rounded up and rounded down, the corner falls inside that window.
+
+| Run of the check | Result |
+|---|---|
+| a219208 | 251 passed, 0 failed; corner row egress 14.86 us, ingress 15.01 us (128 runs) |
+| `--set guard_past_sample=0` (the guard of 09463fe) | corner row fails, egress 16.45 us (bound 15.88 us) |
+| `--set guard_past_sample=0 --set backlog_floor=0` | corner row fails, egress 16.45 us |
+| `--set backlog_floor=0` with the fix | every lone-ingress row passes |
+
+The 512 runs of the coarse part cannot find a window one byte time wide
+elsewhere. The full grid above is the evidence for the rest, and it is not
+part of `make budget`. The window is fixed in phase, so a change of `R`, the
+verdict time or the start bound can move the corner out of it, and the check
+would then no longer catch a return of the former guard. `make budget` took 117 s against 63 s before, on a
+machine shared with the grid runs.
+
+### Runs
+
+| Run on a219208 | Result |
+|---|---|
+| `make lint` | 2 passed, 0 failed |
+| `make unit-pause` | 87 passed, 0 failed (09463fe: 86 passed, 1 failed) |
+| `kd_pause_ctrl` out of context, seeds 1, 2, 3 (`syn/ooc/pause_ctrl.ys`, `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 125 --placer static`) | 129.55, 139.63, 131.67 MHz; 772 LUT4, 374 CCU2C, 1,103 FF, 7 MULT18X18D, as on 3c20e16 |
+| `python3 -m tests.top.run --suite short --variant both --case lost_pause` | pass (13.47 us), pass (13.33 us) |
+| `python3 -m pytest -q -m "not top" tests` | 446 passed |
+| `python3 -m tests.top.run --suite long --variant both --case guard_hold` | pass, egress 12.70 / 12.71 us, 1,518-byte ingress 14.37 / 14.49 us, 3 and 4 frames behind a refresh of the guard, as on de1792f |
+| `python3 -m tests.top.run --suite short --variant both --jobs 3` | 72 passed, 0 failed |
+
+Not run: the rest of the long suite, full-size place and route and the
+netlist simulation. The grid is of the law, not the RTL, with lone frames of
+1,518 bytes at one spacing and the 2,000-byte client as the only fixed-size
+one. No case at the pins runs the traced corner.
