@@ -93,6 +93,7 @@ INPUTS = {
     "guard_rule": 2,             # 0 holds to the sample, 1 covers what can start before it, 2 refreshes at once,
                                  # 3 as 2 without the refresh in the lag
     "guard_settle": 8,           # the cover takes a frame held by the guard this long after its release
+    "guard_past_sample": 16,     # the guard takes a frame that reaches the MAC TX up to this long after the sample
     "debt_floor_frames": 2,
 
     # monitors, MDIO, SPI
@@ -939,10 +940,13 @@ class Budget:
                 verifying.pop(0)
                 if guard is not None:
                     # A frame that would end on the client TX past the
-                    # allowance before the client RX is sampled is held.
+                    # allowance, released before the client RX is sampled,
+                    # is held. One that reaches the MAC TX just after the
+                    # sample is held too, because a refresh after a lost
+                    # pause would otherwise wait for all of it.
                     start = guard["end"] if guard["sent"] is None else \
                         max(now + v["publish_delay"] - guard["sent"], guard["end"])
-                    if start < self.lost_detect:
+                    if start < self.lost_detect + v["guard_past_sample"]:
                         if start + wire(size) > guard["allow"] and v["guard_rule"] == 0:
                             hold_until = math.inf if guard["sent"] is None else \
                                 max(hold_until, guard["sent"] + self.lost_detect + 1)
@@ -1310,6 +1314,30 @@ class Budget:
         self.check("lone {:,}-byte ingress frames at a request within the limit".format(v["reference_frame"]),
                    worst <= v["latency_limit_us"] and all(r["drops"] == 0 for r in results),
                    "%.2f us, %d refreshes of the guard" % (worst, sum(r["guard_refreshes"] for r in results)))
+
+        # The same lone frames for every SCI setting and client, and at every
+        # fourth byte time around the corner where a frame reaching the MAC
+        # TX at the client RX sample held back the refresh of a lost pause.
+        clients = {"stops at once": {}, "budgeted": {"budgeted_client": True},
+                   "2,000-byte": {"adversary": v["client_max"]}, "sized": {"adversary": -1}}
+        bound = {own: (self.peak[own] + self.unseen) * self.byte_ns / 1000 + v["egress_slack_us"] for own in self.peak}
+        for own in (no, yes):
+            for peer in (no, yes):
+                mix = "64/%s/%s/%d@5000/100" % ("SCI" if own == yes else "no", "SCI" if peer == yes else "no",
+                                                 v["reference_frame"])
+                for name, client in clients.items():
+                    results = self.finite(mix, phases=32, offsets=1, **client)
+                    if own == no and peer == yes and name == "sized":
+                        for phase in range(424, 520, 4):
+                            results += self.finite(mix, phases=5000, only_phase=phase, **client)
+                    egress = max(r["latency_us"] for r in results)
+                    ingress = max(max(r["ingress_worst_us"].values(), default=0.0) for r in results)
+                    self.check("lone ingress, %s, %s client" % (mix_label([64], own == yes, peer == yes,
+                                                                          v["reference_frame"]), name),
+                               max(egress, ingress) <= v["latency_limit_us"] and egress <= bound[own] and
+                               all(r["drops"] == 0 for r in results),
+                               "egress %.2f us (bound %.2f us), ingress %.2f us, %d runs" % (
+                                   egress, bound[own], ingress, len(results)))
 
     def finite(self, text, phases=8, offsets=4, budgeted_client=False, adversary=None, only_phase=None):
         """The law on a finite mix as the top-level testbench runs it:
