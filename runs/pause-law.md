@@ -2365,6 +2365,13 @@ wait for a refresh, up to 15.00 us where they reached 14.39 us, in the rows
 whose client can outlast a pause. The grid took 1,129 s and 1,250 s on two
 processes.
 
+The fix was also run over the same grid with the term rounded up
+(`--set backlog_floor=0`): at most 15.11 us egress and 15.00 us ingress,
+quanta 23 to 35, no drop, so the corner does not come back with the other
+rounding. Both rows without SCI on egress with the sized client were also
+run at every byte time of phase from 0 to 1,249 at four offsets on
+a219208: at most 14.91 us egress and 15.01 us ingress.
+
 ### Check in the budget
 
 `make budget` now checks the same 16 mixes at 32 phases and one offset
@@ -2384,8 +2391,8 @@ The 512 runs of the coarse part cannot find a window one byte time wide
 elsewhere. The full grid above is the evidence for the rest, and it is not
 part of `make budget`. The window is fixed in phase, so a change of `R`, the
 verdict time or the start bound can move the corner out of it, and the check
-would then no longer catch a return of the former guard. `make budget` took 117 s against 63 s before, on a
-machine shared with the grid runs.
+would then no longer catch a return of the former guard. `make budget` took 90 s against 64 s for 09463fe, run
+one after the other at a load average of about 2.
 
 ### Runs
 
