@@ -2382,7 +2382,7 @@ Rounded up and rounded down, the corner falls inside that window.
 
 | Run of the check | Result |
 |---|---|
-| a219208 | 251 passed, 0 failed; corner row egress 14.86 us, ingress 15.01 us (128 runs) |
+| 735754b | 251 passed, 0 failed; corner row egress 14.86 us, ingress 15.01 us (128 runs) |
 | `--set guard_past_sample=0` (the guard of 09463fe) | corner row fails, egress 16.45 us (bound 15.88 us) |
 | `--set guard_past_sample=0 --set backlog_floor=0` | corner row fails, egress 16.45 us |
 | `--set backlog_floor=0` with the fix | every lone-ingress row passes |
