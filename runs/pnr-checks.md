@@ -316,7 +316,9 @@ so `scripts/reset_paths.py` reloads the routed design in nextpnr
 follows every start point through the logic. Cell delays are those of the
 same kind of arc in the run's critical paths. An arc that none of them
 crosses takes the largest logic delay, and a path that uses such an arc is
-printed as estimated. No worst path so far used one.
+printed as estimated. On XPN seed 1 of 29a7282 the worst core reset path
+ends at the write enable of a LUT RAM, whose setup takes the largest setup
+of the run (0.356 ns) in this way. No other worst path used such an arc.
 
 The check fails when the trace is missing or unreadable, when a clock with
 start points has no traced path, when a traced path is longer than the

@@ -717,3 +717,69 @@ copies have no region, and on XPN seed 1 the placer put all eleven copies of
 that sets them, so the copies for the client ports drive their regions from
 the far side of the die. `runs/placement-std.png` and `runs/placement-xpn.png` are seed 1 of
 each variant.
+
+## Seed 1 of 29a7282, reset copies in their regions
+
+Against de1792f, every copy of `path_rst` and `core_rst` has the region of
+the units it resets, each path copy inverts `ready_next` in a LUT of its own,
+and the WAN clock present flags pass a register in the centre
+(`channel_state`) before the SA table's channel check. We ran
+`make -j2 release-std-s1 release-xpn-s1` and `make release-shell-s1` in our
+own build folder, side by side and beside other jobs. The check step of
+both runs was repeated with the reset path trace of b5bb84b on the same
+routed designs.
+
+| Seed 1 | clk_core (93.75) | clk_tx (125) | worst rxc (125) | hold | worst reset path, clk_core | worst reset path, clk_tx | worst crossing | router1 |
+|---|---|---|---|---|---|---|---|---|
+| STD, de1792f | 100.5 | 151.0 | 144.9 | none | 9.122 ns | 5.335 ns | 6.64 ns | 1,034 s |
+| STD, 29a7282 | 102.6 | 146.9 | 130.0 | none | 6.789 ns | 5.527 ns | 3.49 ns | 1,211 s |
+| XPN, de1792f | 106.8 | 154.4 | 140.2 | none | 9.359 ns | 5.325 ns | 6.46 ns | 4,168 s |
+| XPN, 29a7282 | 107.9 | 150.3 | 129.8 | none | 8.308 ns | 5.970 ns | 3.27 ns | 4,138 s |
+
+The reset paths of de1792f come from the trace run on its routed designs.
+Both runs meet every clock, report no hold violation, pass `check_pnr.py`
+(1,279 passed, 0 failed, with 1,244 crossing endpoints, all bounded) and
+pack. The shell check passes (122,651 passed, 0 failed) and finds all 14
+copies in their regions in both images.
+
+The copies landed at the inner edges of their regions, towards the lock
+synchronizer and the `ready_next` logic that feed them:
+
+| Copy | STD (column, row) | XPN (column, row) |
+|---|---|---|
+| `path_rst[0..3]`, client | column 26, rows 45 to 47 | columns 24 and 25, rows 44 to 48 |
+| `path_rst[4..7]`, WAN | columns 108 to 112, rows 41 to 55 | columns 106 to 118, rows 40 to 44 |
+| `path_rst[8]`, egress | (69, 45) | (102, 33) |
+| `path_rst[9]`, ingress | (87, 49) | (95, 52) |
+| `path_rst[10]`, host frames | (104, 43) | (104, 38) |
+| `core_rst[0..1]`, SA table, statistics | (63, 39) | (67, 32) |
+| `core_rst[2]`, host and MDIO | (67, 5) | (66, 9) |
+
+The present flag now reaches `channel_state` in at most 4.86 ns (XPN,
+channel 3), where it took 9.95 ns into the SA table on STD seed 1 of
+de1792f. The worst clk_core path of both runs is the PAUSE controller of
+client 0 reading the WAN side (`client[0].pause.wan_in` at column 104 into
+`word_bytes` at column 25 to 28, 9.75 ns on STD and 9.27 ns on XPN). The
+worst reset path of XPN is the egress lane's copy, which serves the whole
+lane from column 23 to 103 and drives the write enable of an AES key store
+in LUT RAM:
+
+```
+reset path clk_core: 8.308 ns of 10.666 ns, 6.868 ns routing, 3 logic levels, ok
+  from resets.path_copy[8].register.rst_TRELLIS_FF_Q (reset copy) at [102, 33]
+  to   egress_lane.aes.unit[0].rounds.keys.store.0.3$DPRAM_COMB0.WRE at [45, 20]
+  estimated arcs (no critical path of the run crosses them): setup WRE
+```
+
+The setup of the LUT RAM write enable is not in any critical path of the
+run, so the trace takes the largest setup (0.356 ns) for it. A second copy
+for each lane half would shorten this path. It was not needed for timing
+and was not tried.
+
+Not traced: clk_tx fell by about 4 MHz on both variants and the worst RX
+clock by 10 to 15 MHz (client port 0, `rgmii_rx` into `mac_rx` across 17 to
+31 rows of the client strip). Neither path touches a reset copy or the
+channel state, and seeds 2 to 4 were not run, so we cannot tell these from
+the spread between seeds. The generated fill table of the Floorplan document
+still gives the release runs of de1792f, and the placement pictures were
+not replaced.

@@ -183,3 +183,31 @@ had 78,029 arcs left and seed 2 95,391, so the seed moves the course about
 as much as the regions above did, and the slow run of 683559b was partly
 its placement. XPN still routes slower than before the lost pause rule, and
 its congestion was not mapped again.
+
+## Reset copies in their regions
+
+Seed 1 of 29a7282 gives every reset copy the region of the units it resets
+(full-size run record, seed 1 of 29a7282). The copies of `path_rst` no longer
+drive the client ports from the WAN strip. The net had already been split
+into copies before release 1.3 (Fix above), so little routing time was
+expected from this, and XPN seed 1 routed in about the same time as at
+release 1.3:
+
+| XPN router1 | Seeds | Time |
+|---|---|---|
+| release 1.2 (d0d17f4) | 1 to 4 | 1,652 to 2,076 s |
+| release 1.3 (de1792f) | 1 to 4 | 3,527 to 4,168 s |
+| release 1.3, seed 1 | 1 | 4,168 s |
+| 29a7282, seed 1 | 1 | 4,138 s |
+
+```
+Info:    1113841 |   401304     702099 |  193   564 |         0|       2.12    4137.58|   XPN seed 1, 29a7282
+Info:     590229 |   159332     420679 |   13   186 |         0|       0.99    1210.89|   STD seed 1, 29a7282
+```
+
+After about 1,200 s the run had 93,191 arcs left, against 97,928 for seed 1
+of de1792f, and it ended 30 s sooner. STD seed 1 took 1,211 s against
+1,034 s. Both runs shared the machine with other jobs, so the two times are
+only roughly comparable. The reset copies were not the cause of the slower
+routing since the lost pause rule, and the congestion where the egress lane
+meets the WAN strip was not mapped again.
