@@ -95,25 +95,30 @@ Reset copies
 ------------
 
 The reset block (``resets``) is shell logic and is left to the placer, but
-each of its copies of ``path_rst`` and ``core_rst`` is placed in the region of
-the units that it resets (``RESET_COPIES`` in ``syn/floorplan.py``):
+each of its copies of ``path_rst`` and ``core_rst`` (``core_rst_copy``) is
+placed in the region of the units that it resets (``RESET_COPIES`` in
+``syn/floorplan.py``):
 
-================== ============================================= ========
-Copy               Resets                                        Region
-================== ============================================= ========
-``path_rst[0..3]`` client port, its PAUSE controller and RX slice client
-``path_rst[4..7]`` WAN port, its host RX path and RX slice       wan
-``path_rst[8]``    egress lane                                   egress
-``path_rst[9]``    ingress lane                                  ingress
-``path_rst[10]``   host frame slave                              wan
-``core_rst[0]``    SA table                                      centre
-``core_rst[1]``    statistics                                    centre
-``core_rst[2]``    host and both MDIO masters                    top
-================== ============================================= ========
+==================== ============================================== =======
+Copy                 Resets                                         Region
+==================== ============================================== =======
+``path_rst[0..3]``   client port, its PAUSE controller and RX slice client
+``path_rst[4..7]``   WAN port, its host RX path and RX slice        wan
+``path_rst[8]``      egress lane                                    egress
+``path_rst[9]``      ingress lane                                   ingress
+``path_rst[10]``     host frame slave                               wan
+``core_rst_copy[0]`` SA table                                       centre
+``core_rst_copy[1]`` statistics                                     centre
+``core_rst_copy[2]`` host and both MDIO masters                     top
+==================== ============================================== =======
 
-Without regions the eleven path copies sat beside the lock synchronizer in
-columns 104 to 106 on XPN seed 1 of de1792f, and the copy of client port 3
-was that run's worst core path (9.36 ns, 8.48 ns of it routing). The units
+Without regions, ten of the eleven path copies sat beside the lock
+synchronizer in columns 104 to 106 on XPN seed 1 of de1792f, and the copy of
+client port 3 was that run's worst core path (9.36 ns, 8.48 ns of it
+routing). The ingress copy sat at column 79, packed with the shared inverter
+described below. With the regions, the worst core path from a reset copy on
+seed 1 of 29a7282 is 6.79 ns on STD (9.12 ns at de1792f) and 8.31 ns on XPN,
+where the egress lane's copy serves the lane from column 23 to 103. The units
 that one copy resets lie in one region, or in the client strip and the PAUSE
 region that contains it, so no copy had to be duplicated. The RX slices are
 free cells and are placed between their port and the lane. Each path copy
@@ -126,8 +131,9 @@ outside its region. The synchronizers, the core reset register and
 
 The present flags of the four WAN clock monitors are registered once in the
 centre (``channel_state``) before they reach the SA table's channel check,
-which was the worst STD core path of de1792f seed 1 (9.95 ns, 8.02 ns of it routing,
-from column 105 to column 49).
+which was the worst STD core path of de1792f seed 1 (9.95 ns, 8.02 ns of it
+routing, from column 105 to column 49). On seed 1 of 29a7282 the flag
+reaches the register in at most 4.86 ns.
 
 Regions and fill
 ----------------

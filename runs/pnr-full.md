@@ -720,7 +720,7 @@ each variant.
 
 ## Seed 1 of 29a7282, reset copies in their regions
 
-Against de1792f, every copy of `path_rst` and `core_rst` has the region of
+Against de1792f, every copy of `path_rst` and `core_rst` (`core_rst_copy`) has the region of
 the units it resets, each path copy inverts `ready_next` in a LUT of its own,
 and the WAN clock present flags pass a register in the centre
 (`channel_state`) before the SA table's channel check. We ran
@@ -752,8 +752,8 @@ synchronizer and the `ready_next` logic that feed them:
 | `path_rst[8]`, egress | (69, 45) | (102, 33) |
 | `path_rst[9]`, ingress | (87, 49) | (95, 52) |
 | `path_rst[10]`, host frames | (104, 43) | (104, 38) |
-| `core_rst[0..1]`, SA table, statistics | (63, 39) | (67, 32) |
-| `core_rst[2]`, host and MDIO | (67, 5) | (66, 9) |
+| `core_rst_copy[0..1]`, SA table, statistics | (63, 39) | (67, 32) |
+| `core_rst_copy[2]`, host and MDIO | (67, 5) | (66, 9) |
 
 The present flag now reaches `channel_state` in at most 4.86 ns (XPN,
 channel 3), where it took 9.95 ns into the SA table on STD seed 1 of
