@@ -720,8 +720,9 @@ each variant.
 
 ## Seed 1 of 29a7282, reset copies in their regions
 
-Against de1792f, every copy of `path_rst` and `core_rst` (`core_rst_copy`) has the region of
-the units it resets, each path copy inverts `ready_next` in a LUT of its own,
+Against de1792f, every copy of `path_rst` and `core_rst` (`core_rst_copy`)
+has the region of the units it resets, each path copy inverts `ready_next`
+in a LUT of its own,
 and the WAN clock present flags pass a register in the centre
 (`channel_state`) before the SA table's channel check. We ran
 `make -j2 release-std-s1 release-xpn-s1` and `make release-shell-s1` in our
@@ -740,7 +741,9 @@ The reset paths of de1792f come from the trace run on its routed designs.
 Both runs meet every clock, report no hold violation, pass `check_pnr.py`
 (1,279 passed, 0 failed, with 1,244 crossing endpoints, all bounded) and
 pack. The shell check passes (122,651 passed, 0 failed) and finds all 14
-copies in their regions in both images.
+copies in their regions in both images. The monitors, `channel_state` and
+the SA table all run on clk_core, so the new register is in no crossing,
+and every crossing endpoint of both runs falls in a listed class.
 
 The copies landed at the inner edges of their regions, towards the lock
 synchronizer and the `ready_next` logic that feed them:
