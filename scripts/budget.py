@@ -1328,7 +1328,7 @@ class Budget:
                 for name, client in clients.items():
                     results = self.finite(mix, phases=32, offsets=1, **client)
                     if own == no and peer == yes and name == "sized":
-                        for phase in range(424, 520, 4):
+                        for phase in range(384, 524, 4):
                             results += self.finite(mix, phases=5000, only_phase=phase, **client)
                     egress = max(r["latency_us"] for r in results)
                     ingress = max(max(r["ingress_worst_us"].values(), default=0.0) for r in results)
