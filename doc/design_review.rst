@@ -10,7 +10,11 @@ pause rule, from the requirements and the PAUSE and Latency sections of the
 specification alone. Rows
 H1 to H10 were found in the host frame path for key agreement, from the
 requirements and its sections of the specification and the interface
-document alone, and H11 by its long case ``host_rate_react``.
+document alone, and H11 by its long case ``host_rate_react``. Rows B1 to B5
+were found in the bounds of the Latency, No drop and Egress start sections
+after the verdict time was measured, the host's TX command entered the start
+bound and the guard's reach was widened, from the requirements and those
+sections alone.
 The fixes are in the specification and the unit interfaces.
 
 The last column names what covers each row. Top-level cases are the functions
@@ -552,6 +556,71 @@ A row marked planned has no test yet.
      - Fixed. The reach is ``84 / e x S - 494``, the 10 byte times of the
        request delay added, in the RTL, the law simulation and the text.
      - unit testbench of the PAUSE law; ``scripts/budget.py``
+   * - B1
+     - Lone 900-byte ingress frames 5,000 byte times apart, SCI on both
+       sides, a client that stops at once (law simulation of
+       ``64/SCI/SCI/900@5000/400``, phase 2,968). The guard's refresh is
+       requested whatever ``B``. At the refresh ``B`` is 1,282 and ``W`` 492,
+       so ``B + G W`` is 1,659, below ``T`` of 1,664, and the refresh carries
+       21 quanta (20 in other phases), against the specification's
+       ``Qmin <= Q`` of 22 for every PAUSE frame. The same happens without SCI
+       and beside 1,000 and 1,100-byte frames.
+     - medium
+     - Text corrected. ``Qmin`` bounds the PAUSE frames of requests, and a
+       refresh can carry fewer. Its pause still ends with ``B`` at ``R`` or
+       above, so the WAN rate is not touched. The RTL is unchanged. The
+       testbench holds every PAUSE frame to ``Qmin``, because the pins cannot
+       tell a refresh, and would fail a case that meets such a refresh.
+     - law simulation of the mix above; the PAUSE frame check of every
+       top-level case (no PAUSE frame below 22 quanta in the release run of
+       5a1783e); no case at the pins runs lone 900 to 1,100-byte ingress
+   * - B2
+     - An S-tagged egress frame is published at its 68th byte, so ``B``
+       misses 68 + 10 + 8 = 86 byte times of it, not 82. With SCI the stop
+       can reach 1,664 + 237 + 86 = 1,987 byte times, 16.00 us with the
+       slack, against the stated 15.96 us, and 15.91 us without SCI against
+       15.88 us.
+     - medium
+     - Fixed in ``scripts/budget.py`` and the text. ``T`` stays 1,664, which
+       is now exactly ``1,987 - 86 - 237`` with no rounding margin, and the
+       egress bounds are 15.91 us and 16.00 us.
+     - ``scripts/budget.py``; the egress bound of the PAUSE mixes at the
+       pins (``pausemix_stag`` and its budgeted-client twin reach
+       14.0 us at most)
+   * - B3
+     - A refresh of the guard within a request's sample window does not wait
+       for the lead. Its held frame ends before 476 + 16 + 2,020 = 2,512 byte
+       times and after ``64 Q - 85``, so the request carried at most 40 quanta
+       at a lag of at most 114. The refresh adds one PAUSE frame, so the lag
+       can reach 114 + 84 + 84 + 180 = 462, against the stated bound of 457.
+     - medium
+     - Fixed in the derivation. The lag bound is 462 byte times, the no-drop
+       fill 5,183 of 6,032 bytes, and the ingress stream at the lag bound
+       17.55 us, a known miss. The law simulation peaks at 289.
+     - ``scripts/budget.py`` (the fill check); no case at the pins reaches
+       the bound
+   * - B4
+     - 2,000-byte ingress without SCI from a peer whose clock is 200 ppm
+       fast, as IEEE 802.3 allows at 100 ppm each end. Its free time is
+       23.59 of our byte times per frame, a share of 1.154% against the
+       ``84 / D`` of 1.172% that the No drop derivation takes.
+     - low
+     - Text added. The extension absorbs the difference, because a request
+       at a lag above 84 gets a pause in proportion to it, and the lag at a
+       request rises from 193 to about 194 byte times, inside the bound.
+     - arithmetic in the specification, no test
+   * - B5
+     - A stream of 1,518-byte ingress frames beside 64-byte egress, with a
+       client that begins a 2,000-byte frame in each reaction: the law
+       simulation gives 15.97 us (SCI on both sides) and 15.98 us (bursts,
+       our SCI only), where the lag reaches 261 to 275 byte times, more than
+       the three PAUSE frames of the stated 15.87 us, and the text gave
+       15.42 us as the simulation's most.
+     - low
+     - Text corrected. Three PAUSE frames are typical, the figures of this
+       client are quoted, and 16 us still holds by 0.02 us.
+     - law simulation with ``--adversary 2000``; ``mix64_1518`` and its
+       budgeted-client twin at the pins
    * - H1
      - A 230-byte host frame is committed while a 1,518-byte egress frame
        waits with about 1,712 byte times of work ahead. When the frame ahead

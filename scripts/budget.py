@@ -516,7 +516,8 @@ class Budget:
         self.simulated_start = math.ceil(v["simulated_start_us"] * 1000 / self.byte_ns)
         self.wait = v["preamble"] + v["client_max"] + v["gap"]
 
-        self.unseen = v["publish_step"] + v["tx_prefetch"] + v["tx_gap_unseen"]
+        # An S-tagged frame is published 4 bytes later, so B misses more of it.
+        self.unseen = max(v["publish_step"], v["publish_step_stag"]) + v["tx_prefetch"] + v["tx_gap_unseen"]
         # Skid of a PAUSE frame that waits for nothing on the client TX
         self.skid_fixed = v["request_delay"] + v["preamble"] + v["frame_min"] + self.stop
         self.skid = self.skid_fixed + self.wait
@@ -616,6 +617,18 @@ class Budget:
         # The guard of the lost pause rule holds a released frame until the
         # client RX sample at most, outside the lag.
         guard_hold = (v["lost_detect_margin"] + self.stop + self.pause_frame) if v["lost_pause_rule"] else 0
+        # A refresh of the guard does not wait for the lead. The frame that it
+        # holds ends within the guard hold, the reach past the sample and the
+        # longest frame, and after 64 Q less one PAUSE frame, so the request
+        # before it carried at most refresh_quanta and found a lag that such a
+        # pause covers. The refresh then adds one PAUSE frame more.
+        self.refresh_quanta = self.refresh_lag = 0
+        if v["lost_pause_rule"]:
+            held_end = guard_hold + v["guard_past_sample"] + v["preamble"] + v["client_max"] + v["gap"]
+            self.refresh_quanta = (held_end + self.pause_frame + 1) // v["quantum"]
+            self.refresh_lag = self.pause_frame + math.ceil(
+                self.refresh_quanta * v["quantum"] * self.pause_frame / self.spacing)
+            self.lag_max = max(self.lag_max, self.refresh_lag + 2 * self.pause_frame + self.free_piece)
         # Beside the oldest frame that waits for its verdict, only frames that
         # ended within the verdict time after it can wait, the gaps and a
         # preamble included. One such frame stores the most, without its
@@ -728,7 +741,7 @@ class Budget:
         for own in (v["sectag"], v["sectag"] + v["sci"]):
             bound = self.peak[own] + self.unseen
             rows.append(["latency of a 1,518-byte egress frame, %s" % ("with SCI" if own > v["sectag"] else "without SCI"),
-                         "<= %.2f us" % (us(bound) + v["egress_slack_us"]), "T + 64 + 18 + skid growth + slack"])
+                         "<= %.2f us" % (us(bound) + v["egress_slack_us"]), "T + 68 + 18 + skid growth + slack"])
         self.table("pause_pins", ["Bound", "Value", "Derivation"], rows)
         self.rate_limits()
 
@@ -1433,7 +1446,7 @@ class Budget:
             ["egress, no backlog", "%.3f us" % v["egress_start_us"], "64 bytes to publish, lane, TX start"],
             ["egress, any mix", "<= %.2f us" % max(us(t + self.unseen + self.growth[o])
                                                   + v["egress_slack_us"] for o, t in self.threshold.items()),
-             "T + 64 + 18 + skid growth, see the PAUSE tables"],
+             "T + 68 + 18 + skid growth, see the PAUSE tables"],
             ["egress, the lost pause worked by hand", "<= %.2f us" % own_bound,
              "%d quanta, refresh ends %d byte times after the PAUSE frame, the pause at %d" % (
                  case_quanta, case_refresh, case_runs_out)],

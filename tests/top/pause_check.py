@@ -14,7 +14,7 @@ from model.framer import HOLD_LIMIT_WORDS, PAD_BYTES
 LIMITS = {
     "quanta_min": {False: 22, True: 22},            # Qmin
     "quanta_max": 145,                              # Qmax
-    "burst_latency_us": {False: 15.88, True: 15.96},    # 1,518-byte egress frame after 64-byte bursts
+    "burst_latency_us": {False: 15.91, True: 16.00},    # 1,518-byte egress frame after 64-byte bursts
 }
 
 SPECIFICATION = Path(__file__).resolve().parents[2] / "doc" / "specification.rst"
