@@ -2478,6 +2478,23 @@ verdict time or the start bound can move the corner out of it, and the check
 would then no longer catch a return of the former guard. `make budget` took 90 s against 64 s for 09463fe, run
 one after the other at a load average of about 2.
 
+That happened at once. With `R` at 256 and the verdict times of two groups
+(5a1783e), the former guard's corner moved to phases 400 to 410 (no SCI /
+SCI) and 408 to 418 (no SCI / no SCI), at slot offset 3, found by a scan of
+every second phase from 0 to 4,998 at four offsets with
+`--set guard_past_sample=0` and the sized client, and the check passed with
+the former guard. The window now runs from phase 384 to 520:
+
+| Run of the check on 7daa590 | Result |
+|---|---|
+| committed guard | 251 passed, 0 failed; corner row egress 14.72 us, ingress 15.26 us (172 runs) |
+| `--set guard_past_sample=0` | 250 passed, 1 failed; corner row egress 16.45 us (bound 15.88 us) |
+
+The combined controller of 5a1783e (the guard's reach and `R` of 256) out of
+context, `syn/ooc/pause_ctrl.ys` and `nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 125 --placer static`: 137.23, 138.01 and
+140.49 MHz on seeds 1 to 3, 782 LUT4, 372 CCU2C, 1,103 FF and 7 MULT18X18D.
+
 ### Runs
 
 | Run on a219208 | Result |
