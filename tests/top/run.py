@@ -9,7 +9,9 @@ from tests.top.check import Check, parse_results
 from tests.top.scenario import load
 
 SUITES = {"short": cases.SHORT, "long": cases.LONG, "smoke": cases.SMOKE}
-WALL_SECONDS = {"short": 900, "smoke": 900, "long": 4 * 3600}   # per case
+# Per case. The four-state smoke run under Icarus took 854 to 900 s on a
+# loaded machine, so smoke gets room for it.
+WALL_SECONDS = {"short": 900, "smoke": 2400, "long": 4 * 3600}
 
 
 def run_case(name, factory, variant, simulator, image, folder, wall_limit):
