@@ -2511,3 +2511,28 @@ Not run: the rest of the long suite, full-size place and route and the
 netlist simulation. The grid is of the law, not the RTL, with lone frames of
 1,518 bytes at one spacing and the 2,000-byte client as the only fixed-size
 one. No case at the pins runs the traced corner.
+
+## Release run of 5a1783e
+
+The release run of 5a1783e ran the long suite on the guard's wider reach and
+`R` of 256 byte times, with both clients on both variants. Against the
+release run of de1792f no WAN rate moved by more than 0.2 points and no
+largest egress latency by more than 0.07 us. Every mix that moved:
+
+| Case | WAN TX busy, de1792f, STD / XPN | WAN TX busy, 5a1783e, STD / XPN | Largest egress, de1792f | Largest egress, 5a1783e |
+|---|---|---|---|---|
+| `rate64_nosci` | 100.0 / 99.9 to 100.0 | 100.0 / 99.9 to 100.0 | 13.06 / 13.10 us | 13.04 / 13.10 us |
+| `mix64_2000_nosci` | 87.9 to 88.9 / 87.8 to 87.9 | 87.9 to 88.9 / 87.8 to 87.9 | 13.09 / 13.03 us | 13.05 / 13.03 us |
+| `host_rate` | 99.0 to 99.3 / 99.1 to 99.2 | 99.0 to 99.3 / 99.1 to 99.2 | 13.20 / 13.02 us | 13.20 / 13.03 us |
+| `mix64_500_react` | 100.0 / 100.0 | 100.0 / 100.0 | 14.01 / 14.04 us | 14.08 / 14.04 us |
+| `mix64_1518_nosci_react` | 99.9 to 100.0 / 99.9 to 100.0 | 100.0 / 99.9 to 100.0 | 14.39 / 14.30 us | 14.39 / 14.30 us |
+| `mix64_2000_nosci_react` | 93.5 to 95.0 / 93.5 to 94.5 | 93.5 to 95.2 / 93.5 to 94.5 | 13.76 / 13.74 us | 13.76 / 13.74 us |
+| `host_rate_react` | 100.0 / 100.0 | 100.0 / 100.0 | 14.44 / 14.43 us | 14.44 / 14.46 us |
+| `lone1518_nosci` (new) | | 83.7 to 83.8 / 83.2 to 83.3 | | 13.27 / 13.53 us |
+| `lone1518_nosci_react` (new) | | 84.1 / 83.8 | | 14.54 / 14.54 us |
+
+The long suite passed 47 of its 74 runs, and every failure is a WAN-rate
+bar, the same 27 as at de1792f. No PAUSE frame of any case carried fewer
+than 22 quanta, so no refresh below `Qmin` (design review row B1) appeared
+at the pins. The 1,518-byte ingress frames of `lone1518_nosci` left within
+14.37 us (STD) and 14.51 us (XPN), and of its twin within 14.38 and 14.49 us.
