@@ -16,6 +16,220 @@ whether ``ecppack`` packed the bitstream. The long suite tables give WAN TX
 busy as the range over the four WAN ports while every input is loaded, in
 percent.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 5a1783e. It closes the cases that the bounds of the
+Latency, No drop and Egress start sections of the specification left out,
+and runs at the pins the meetings of the host frame path that no case had
+reached.
+
+The verdict time was measured at the pins for the first time, by the short
+case ``verdict_time``: lone WAN frames of 64 to 2,000 bytes with no tag, a
+C-tag and two tags, on both variants. No frame met the specification's former
+1.0 us. The specification now gives 2.22 us for any frame and 1.39 us for WAN
+frames of 1,518 bytes or more, counted once with the hold inside, and the
+no-drop fill, the lag bound and the latency tables follow from them (verdict
+time record). The bulk of the delay of a short frame is the lane reading it
+after its END, and the WAN RX tap adds 0.10 to 0.14 us of it, so the tap was
+left as it is.
+
+The egress start bound takes in the host's TX command, which holds the SA
+table's start queue for up to 5 core cycles: 1.918 us for STD and 2.045 us
+for XPN, and the resume level ``R`` follows it to 256 byte times (``Qmin``
+stays 22). ``egress_start`` aims TX commands and SA table register accesses
+at the frames' SA requests and fails a stall beyond the bound's 5 cycles, and
+the SA unit testbench runs every kind of host access beside four starts
+(egress start record).
+
+The 16.45 us egress frame that the law simulation gave beside lone 1,518-byte
+ingress was traced to the guard of the lost pause rule, which checked only
+frames that start before the client RX sample. A frame that reached the MAC
+TX in the byte time of the sample kept the refresh of a lost pause waiting
+for all of it. The guard now takes every frame published up to the sample,
+one compare in the RTL. The lone-ingress grid of all four SCI settings and
+four clients gives at most 15.12 us egress and 15.00 us ingress in the law
+simulation, ``make budget`` checks it, and the long case ``lone1518_nosci``
+with its budgeted-client twin runs the mix at the pins (PAUSE law record).
+The second release during a guard refresh was worked through against the
+refresh, and the short case ``guard_release`` with its twin releases 64-byte
+frames behind a held frame while the refresh is pending (PAUSE corners
+record). A fresh review of the changed sections found rows B1 to B5
+(design review), which changed the text and the figures of the budget
+script and no RTL.
+
+The host frame path is run at the pins where the interface document gives an
+outcome that no case exercised: writes to ``HOST_TX_BUF`` and
+``HOST_TX_CTRL`` while busy (``host_busy``), EAPOL frames against a release
+of the host RX buffer placed by time so that both outcomes occur
+(``host_release``), and the backstop behind a client that ignores PAUSE
+(``host_backstop``). The smoke case carries a host frame each way, so the
+four-state run and the netlist smoke test see them (host frames testbench
+record).
+
+The reset copies have regions beside the units that they reset, and the WAN
+clock present flags are registered beside the SA table, so a channel goes
+down one core cycle later, 2.74 us after its clock stops. ``check_pnr``
+reports the worst reset path of every clock in every run. The planted-fault
+table has F011 back as unobservable, names lint as the check of F013, F017
+and F025, and has eleven rows drawn from the host frame path (probe record).
+The README became a hand-off with these release notes beside it, the I/O
+figures are rewritten whole by each release, and the specification's budgets
+give rows for the units that the customer's estimate does not name.
+
+``make -k -j12 release`` ran on a clean clone of 5a1783e with an empty build
+folder and an empty HOME. It ended with errors from the long suite's
+WAN-rate bars, from XPN seed 4, which misses ``rgmii_rxc[0]``, and from the
+four-state run, whose STD case reached the runner's wall-clock limit of
+900 s at 429 us of its 859 us while the machine ran at a load average near
+50 (XPN passed in 854 s). ``make tb-four-state`` run again on the same clone
+passed both variants in 740 s, and the smoke suite's limit is now 2,400 s.
+Later commits change no RTL, constraints or flow settings, only documents,
+run records, the figures that the release rewrites, the budget script with
+its tests, the checker's figures that follow the specification and the
+runner's limit.
+
+============= ================ ============ =============== ============ ====================== ============================================= ========= ================= =============== =========
+Variant, seed clk_core (93.75) clk_tx (125) worst rxc (125) spi_sck (25) hold                   check_pnr                                     bitstream reset clk_core ns reset clk_tx ns routing s
+============= ================ ============ =============== ============ ====================== ============================================= ========= ================= =============== =========
+STD 1         104.3            143.4        142.7           95.7         no violations reported 1279 passed, 0 failed, worst crossing 3.62 ns packed    7.737             5.341           1020
+STD 2         96.0             148.5        136.2           108.5        no violations reported 1279 passed, 0 failed, worst crossing 3.59 ns packed    7.787             5.844           894
+STD 3         102.9            143.3        130.8           98.8         no violations reported 1279 passed, 0 failed, worst crossing 3.84 ns packed    6.881             6.079           867
+STD 4         103.1            143.0        157.6           95.4         no violations reported 1279 passed, 0 failed, worst crossing 3.46 ns packed    8.427             5.800           1101
+XPN 1         102.0            147.1        136.4           105.7        no violations reported 1279 passed, 0 failed, worst crossing 3.15 ns packed    7.760             5.334           3346
+XPN 2         102.0            137.7        138.3           110.8        no violations reported 1279 passed, 0 failed, worst crossing 3.43 ns packed    9.202             5.819           3433
+XPN 3         101.3            140.1        152.0           109.4        no violations reported 1279 passed, 0 failed, worst crossing 3.51 ns packed    8.967             5.850           4492
+XPN 4         108.4            147.2        117.1           99.9         no violations reported 1278 passed, 1 failed, worst crossing 3.58 ns packed    7.929             5.413           4851
+============= ================ ============ =============== ============ ====================== ============================================= ========= ================= =============== =========
+
+STD meets every clock, hold included, on all four seeds, with clk_core 96.0
+to 104.3 MHz and clk_tx 143.0 to 148.5 MHz. XPN meets every clock on seeds 1
+to 3, with clk_core 101.3 to 108.4 MHz and clk_tx 137.7 to 147.2 MHz, and
+seed 4 misses ``rgmii_rxc[0]`` at 117.07 MHz on client port 0's MAC RX, whose
+logic the placer spread up to 26 rows from its input registers. Every run
+bounds every crossing (1,279 checks, worst 3.84 ns against 8 ns), reports no
+hold violation, packs, and meets its worst reset path (clk_core 6.88 to
+9.20 ns against 10.67 ns, in most runs from the egress lane's copy into an
+AES round-key RAM). The reset of a client port's RX clock domain, the worst
+crossing of release 1.3 at 6.3 to 7.4 ns, now takes 3.62 ns at most. The
+shell check passes on every seed (122,579 checks each). STD routed in 867 to
+1,101 s and XPN in 3,346 to 4,851 s. STD uses 58,468 logic cells (55,568
+LUT4, 66%), 41,608 flip-flops and 132 EBR, XPN 62,138 logic cells (59,230
+LUT4, 70%), 45,925 flip-flops and 164 EBR, and both use 28 MULT18X18D. The
+I/O budgets (19 checks) and the floorplan table were rewritten from these
+runs by the release. Coverage is 97.8% (3,639 of 3,721 lines), the netlist
+smoke test (22 model checks first) and the four-state run (rerun) pass on
+both variants with a host frame each way, and the Murphi models pass their
+19 checks (full-size run record).
+
+Long suite
+~~~~~~~~~~
+
+The columns are those of release 1.3. ``lone1518_nosci`` sends lone
+1,518-byte ingress frames from a peer with SCI, spaced 5,000 byte times apart
+and started at 64 phases, beside 64-byte egress without SCI, and checks
+every 1,518-byte ingress frame against 16 us and every egress frame against
+the specification's bound.
+
+========================== ================================================================================== ================ ================ =========== ================================= ============================== =================
+Case                       Egress / ingress bytes                                                             WAN TX busy, STD WAN TX busy, XPN Bar         Largest egress latency, STD / XPN Ingress frames lost, STD / XPN Result, STD / XPN
+========================== ================================================================================== ================ ================ =========== ================================= ============================== =================
+``rate64``                 64 / 64                                                                            99.9             99.8 to 99.9     97.0        12.71 / 12.73 us                  0 / 0                          pass / pass
+``rate1518``               1,518 / 1,518                                                                      99.9             99.9             97.0        8.36 / 8.25 us                    0 / 0                          pass / pass
+``rate2000``               2,000 / 2,000                                                                      100.0            100.0            97.0        6.90 / 6.80 us                    0 / 0                          pass / pass
+``pausemix``               20 x 64 + 1,518 / 2,000                                                            84.1 to 87.1     81.1 to 86.2     97.0        13.03 / 12.96 us                  0 / 0                          fail / fail
+``ingress_pair``           pairs of 2,000 and 1,518-byte ingress                                              -                -                none        - / - us                          0 / 0                          pass / pass
+``pausemix_nosci``         20 x 64 + 1,518 / 2,000, no SCI                                                    94.0 to 94.7     93.5 to 94.1     97.0        13.38 / 13.04 us                  0 / 0                          fail / fail
+``mix64_300``              64 / 300                                                                           98.9 to 99.0     99.1 to 99.2     97.0        12.70 / 13.06 us                  0 / 0                          pass / pass
+``mix64_1518``             64 / 1,518                                                                         90.3 to 90.7     90.1 to 90.4     97.0        12.72 / 12.71 us                  0 / 0                          fail / fail
+``mix64_2000``             64 / 2,000                                                                         65.0 to 69.9     65.4 to 72.0     97.0        12.69 / 12.72 us                  0 / 0                          fail / fail
+``rate64_nosci``           64 / 64, no SCI                                                                    100.0            99.9 to 100.0    97.0        13.04 / 13.10 us                  0 / 0                          pass / pass
+``mix64_2000_nosci``       64 / 2,000, no SCI                                                                 87.9 to 88.9     87.8 to 87.9     97.0        13.05 / 13.03 us                  0 / 0                          fail / fail
+``burst1518``              8 to 48 x 64 + 1,518 / 2,000                                                       86.4 to 87.1     86.4 to 87.1     97.0        13.06 / 12.57 us                  0 / 0                          fail / fail
+``rate64_stag``            64 / 64, S+C tags                                                                  99.9 to 100.0    99.8 to 100.0    97.0        12.73 / 12.72 us                  0 / 0                          pass / pass
+``pausemix_stag``          20 x 64 + 1,518 / 2,000, S+C tags                                                  85.1 to 87.1     79.9 to 87.1     97.0        13.09 / 12.94 us                  0 / 0                          fail / fail
+``mix64_500``              64 / 500                                                                           98.0             98.8 to 99.1     97.0        12.70 / 12.92 us                  0 / 0                          pass / pass
+``mix64_1518_nosci``       64 / 1,518, no SCI                                                                 94.6 to 94.8     94.5 to 94.8     97.0        13.07 / 13.05 us                  0 / 0                          fail / fail
+``wan64``                  64 / 64-byte WAN frames, paused egress                                             24.7 to 34.6     23.9 to 33.8     23.8 / 33.3 12.91 / 13.01 us                  226 / 233                      pass / pass
+``client_pause``           64 / 604, client pauses the client TX                                              44.0 to 44.1     42.3 to 42.4     none        13.22 / 13.30 us                  20 / 20                        pass / pass
+``host_rate``              64 / 300 with EAPOL frames both ways on every channel                              99.0 to 99.3     99.1 to 99.2     97.0        13.20 / 13.03 us                  0 / 0                          pass / pass
+``rate64_react``           64 / 64, client reacts in 3.004 us                                                 100.0            100.0            97.0        13.89 / 13.80 us                  0 / 0                          pass / pass
+``mix64_300_react``        64 / 300, client reacts in 3.004 us                                                100.0            100.0            97.0        14.47 / 14.37 us                  0 / 0                          pass / pass
+``mix64_500_react``        64 / 500, client reacts in 3.004 us                                                100.0            100.0            97.0        14.08 / 14.04 us                  0 / 0                          pass / pass
+``mix64_1518_react``       64 / 1,518, client reacts in 3.004 us                                              99.3 to 99.6     99.1 to 99.6     97.0        13.68 / 13.58 us                  0 / 0                          pass / pass
+``mix64_2000_react``       64 / 2,000, client reacts in 3.004 us                                              74.0 to 78.6     76.7 to 83.0     97.0        13.73 / 14.30 us                  0 / 0                          fail / fail
+``rate64_nosci_react``     64 / 64, no SCI, client reacts in 3.004 us                                         100.0            100.0            97.0        13.95 / 14.02 us                  0 / 0                          pass / pass
+``mix64_1518_nosci_react`` 64 / 1,518, no SCI, client reacts in 3.004 us                                      100.0            99.9 to 100.0    97.0        14.39 / 14.30 us                  0 / 0                          pass / pass
+``mix64_2000_nosci_react`` 64 / 2,000, no SCI, client reacts in 3.004 us                                      93.5 to 95.2     93.5 to 94.5     97.0        13.76 / 13.74 us                  0 / 0                          fail / fail
+``pausemix_react``         20 x 64 + 1,518 / 2,000, client reacts in 3.004 us                                 81.1 to 89.1     81.0 to 89.1     97.0        13.92 / 13.92 us                  0 / 0                          fail / fail
+``pausemix_nosci_react``   20 x 64 + 1,518 / 2,000, no SCI, client reacts in 3.004 us                         97.2             96.6 to 96.7     97.0        13.60 / 13.76 us                  0 / 0                          pass / fail
+``burst1518_react``        8 to 48 x 64 + 1,518 / 2,000, client reacts in 3.004 us                            84.5 to 89.3     84.5 to 89.3     97.0        13.98 / 14.07 us                  0 / 0                          fail / fail
+``rate64_stag_react``      64 / 64, S+C tags, client reacts in 3.004 us                                       100.0            100.0            97.0        13.78 / 13.80 us                  0 / 0                          pass / pass
+``pausemix_stag_react``    20 x 64 + 1,518 / 2,000, S+C tags, client reacts in 3.004 us                       84.0 to 89.2     79.8 to 89.1     97.0        14.00 / 13.89 us                  0 / 0                          fail / fail
+``host_rate_react``        64 / 300 with EAPOL frames both ways, client reacts in 3.004 us                    100.0            100.0            97.0        14.44 / 14.46 us                  0 / 0                          pass / pass
+``wan64_react``            64 / 64-byte WAN frames, paused egress, client reacts in 3.004 us                  29.6 to 38.6     28.8 to 37.8     23.8 / 33.3 13.87 / 13.97 us                  220 / 231                      pass / pass
+``guard_hold``             64 / lone 1,518-byte frames timed to PAUSE requests                                90.0 to 91.0     89.9 to 90.3     none        12.70 / 12.71 us                  0 / 0                          pass / pass
+``lone1518_nosci``         64, no SCI / lone 1,518-byte frames with the peer's SCI                            83.7 to 83.8     83.2 to 83.3     none        13.27 / 13.53 us                  0 / 0                          pass / pass
+``lone1518_nosci_react``   64, no SCI / lone 1,518-byte frames with the peer's SCI, client reacts in 3.004 us 84.1             83.8             none        14.54 / 14.54 us                  0 / 0                          pass / pass
+========================== ================================================================================== ================ ================ =========== ================================= ============================== =================
+
+The long suite passes 47 of its 74 runs, and every failure is a WAN-rate bar,
+the same 27 as at release 1.3. No WAN rate moved by more than 0.2 points and
+no largest egress latency by more than 0.07 us (PAUSE law record). No frame
+is lost in any case whose WAN frames have 65 bytes or more, the largest
+egress latency of any frame in any case is 14.54 us
+(``lone1518_nosci_react``), and no PAUSE frame carries fewer than 22 quanta.
+
+Known issues fixed
+~~~~~~~~~~~~~~~~~~
+
+These rows left the known issues with release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - State
+     - Cause and record
+   * - lone 1,518-byte ingress without SCI, sized client
+     - fixed in release 1.4: the law simulation's 16.45 us egress frame is
+       gone, and the lone-ingress grid of all four SCI settings and four
+       clients gives at most 15.12 us egress and 15.00 us ingress;
+       ``lone1518_nosci`` and its twin pass at the pins (14.54 us egress,
+       14.51 us ingress at most)
+     - the guard checked only frames that start before the client RX sample,
+       so a frame reaching the MAC TX at the sample held back the refresh of
+       a lost pause; the late frame was the sized client's 1,461-byte frame
+       (PAUSE law record)
+   * - reset copies without a region
+     - fixed in release 1.4: every copy has the region of the units that it
+       resets, the shell check requires it, and ``check_pnr`` reports the
+       worst reset path of every clock (6.88 to 9.20 ns on clk_core)
+     - on XPN seed 1 of de1792f all eleven ``path_rst`` copies lay in columns
+       104 to 106, and the copy for client port 3 was that run's worst
+       clk_core path (9.36 ns) (full-size run record, check record)
+   * - egress start
+     - fixed in release 1.4: the bound takes in the host's TX command,
+       1.918 us (STD) and 2.045 us (XPN), and ``R`` is 256; ``egress_start``
+       aims host accesses at the SA requests (worst start 1.789 and
+       1.909 us)
+     - a TX command holds the start queue for up to 5 core cycles and added
+       up to 43 ns outside the former bound (egress start record)
+   * - head delay of the WAN RX tap
+     - replaced by the verdict time of release 1.4, measured at the pins for
+       five sizes and three tag sets (2.22 us, and 1.39 us for frames of
+       1,518 bytes or more)
+     - the tap's share is 0.10 to 0.14 us of frames up to 300 bytes; most of
+       the delay is the lane reading a short frame after its END (verdict
+       time record)
+   * - second release during a guard hold
+     - worked through against the refresh in release 1.4 and run at the pins
+       by ``guard_release``; the row that remains is about the refresh's
+       cover
+     - the forced refresh waits for no held frame, so the former hazard is
+       gone (PAUSE law record, PAUSE corners record)
+
 Release 1.3
 -----------
 

@@ -71,6 +71,7 @@ committed. Every stage is redone when the content of its inputs changes.
 
 | Release | Commit | Release run | Summary |
 |---|---|---|---|
+| 1.4 | 5a1783e | 2026-12-27 | verdict time and egress start bounds with every case, the guard's lone-ingress corner fixed, the host frame path's meetings at the pins, reset copies in their regions; every clock met on seven runs, `rgmii_rxc[0]` missed on XPN seed 4 |
 | 1.3 | de1792f | 2026-12-27 | key agreement frames between the host and the WAN, the lost pause rule of the PAUSE law, PAUSE controllers on multiplier blocks; every clock met on all eight runs |
 | 1.2 | d0d17f4 | 2026-12-26 | earlier WAN TX start, TX FIFOs read through the EBR output register, one long-suite bar per mix and a budgeted-client twin per PAUSE mix; every clock met on all eight runs |
 | 1.1 | 4e8bff1 | 2026-12-26 | S-tag in clear in both variants; clk_tx missed on STD seed 4 and XPN seed 3 |
@@ -82,113 +83,135 @@ run's log.
 
 ## Current release
 
-The current release is 1.3, commit de1792f. It adds the host frame path for
-key agreement (specification, Key agreement frames) and the lost pause rule
-of the PAUSE law (specification, PAUSE), and the release notes list the rest.
+The current release is 1.4, commit 5a1783e. It measures the verdict time at
+the pins and gives it in two groups (specification, Latency, Verdict time),
+puts the host's TX command in the egress start bound, fixes the guard's
+lone-ingress corner of the PAUSE law, runs the host frame path's open
+meetings at the pins and places the reset copies beside the units that they
+reset. The release notes list the rest.
 
-`make -k -j12 release` ran on a clean clone of de1792f with an empty build
-folder and an empty HOME. It ended with errors only from the long suite's
-WAN-rate bars. Later commits change no RTL, constraints or flow settings,
-only documents, run records, the figures that the release rewrites, and the
-budget scripts with their tests.
+`make -k -j12 release` ran on a clean clone of 5a1783e with an empty build
+folder and an empty HOME. It ended with errors from the long suite's
+WAN-rate bars, from XPN seed 4's missed `rgmii_rxc[0]`, and from the
+four-state run, whose STD case reached the
+runner's wall-clock limit of 900 s at 429 us of its 859 us while the machine
+ran at a load average near 50 (XPN passed in 854 s). `make tb-four-state`
+run again on the same clone passed both variants in 740 s, and the limit of
+the smoke suite is now 2,400 s. Later commits change no RTL, constraints or
+flow settings, only documents, run records, the figures that the release
+rewrites, the budget script with its tests, the checker's figures that
+follow the specification and the runner's limit.
 
-| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream |
-|---|---|---|---|---|---|---|---|
-| STD 1 | 100.5 | 151.0 | 144.9 | 100.3 | no violations reported | 1268 passed, 0 failed, worst crossing 6.64 ns | packed |
-| STD 2 | 104.6 | 154.3 | 130.7 | 101.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.42 ns | packed |
-| STD 3 | 101.5 | 155.0 | 127.2 | 95.4 | no violations reported | 1268 passed, 0 failed, worst crossing 6.43 ns | packed |
-| STD 4 | 100.3 | 151.5 | 138.8 | 101.2 | no violations reported | 1268 passed, 0 failed, worst crossing 6.28 ns | packed |
-| XPN 1 | 106.8 | 154.4 | 140.2 | 99.6 | no violations reported | 1268 passed, 0 failed, worst crossing 6.46 ns | packed |
-| XPN 2 | 105.2 | 149.9 | 146.6 | 115.7 | no violations reported | 1268 passed, 0 failed, worst crossing 6.79 ns | packed |
-| XPN 3 | 103.6 | 150.5 | 146.7 | 118.0 | no violations reported | 1268 passed, 0 failed, worst crossing 7.43 ns | packed |
-| XPN 4 | 104.7 | 154.3 | 141.6 | 96.3 | no violations reported | 1268 passed, 0 failed, worst crossing 7.08 ns | packed |
+| Variant, seed | clk_core (93.75) | clk_tx (125) | worst rxc (125) | spi_sck (25) | hold | check_pnr | bitstream | worst reset path, clk_core / clk_tx, ns | routing, s |
+|---|---|---|---|---|---|---|---|---|---|
+| STD 1 | 104.3 | 143.4 | 142.7 | 95.7 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.62 ns | packed | 7.737 / 5.341 | 1,020 |
+| STD 2 | 96.0 | 148.5 | 136.2 | 108.5 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.59 ns | packed | 7.787 / 5.844 | 894 |
+| STD 3 | 102.9 | 143.3 | 130.8 | 98.8 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.84 ns | packed | 6.881 / 6.079 | 867 |
+| STD 4 | 103.1 | 143.0 | 157.6 | 95.4 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.46 ns | packed | 8.427 / 5.800 | 1,101 |
+| XPN 1 | 102.0 | 147.1 | 136.4 | 105.7 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.15 ns | packed | 7.760 / 5.334 | 3,346 |
+| XPN 2 | 102.0 | 137.7 | 138.3 | 110.8 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.43 ns | packed | 9.202 / 5.819 | 3,433 |
+| XPN 3 | 101.3 | 140.1 | 152.0 | 109.4 | no violations reported | 1,279 passed, 0 failed, worst crossing 3.51 ns | packed | 8.967 / 5.850 | 4,492 |
+| XPN 4 | 108.4 | 147.2 | 117.1 | 99.9 | no violations reported | 1,278 passed, 1 failed, worst crossing 3.58 ns (rgmii_rxc[0] 117.1 MHz) | packed | 7.929 / 5.413 | 4,851 |
 
-Both variants meet every clock, hold included, on all four seeds. Every run
-bounds every crossing (1,268 checks, worst 7.43 ns against 8 ns, from
-`clk_core` into an RGMII RX clock domain), reports no hold violation and
-packs. The shell check passes on every seed (122,593 checks each). STD
-routed in 948 to 1,034 s and XPN in 3,527 to 4,168 s. The sizes are under
-Targets. The I/O budgets (19 checks) and the floorplan table were
-rewritten from these runs by the release. Coverage is 97.8% (3,636 of 3,718
-lines), the four-state run and the netlist smoke test (22 model checks
-first) pass on both variants, and the Murphi models pass their 19 checks
-(`runs/pnr-full.md`).
+STD meets every clock, hold included, on all four seeds, and XPN on seeds 1
+to 3. XPN seed 4 misses `rgmii_rxc[0]` at 117.07 MHz against 125 on client
+port 0's MAC RX (known issues), so both variants meet every clock on the
+committed seed and at least two others. Every run bounds every crossing
+(1,279 checks, worst 3.84 ns against 8 ns), reports no hold violation and
+packs, and its worst reset path meets its clock (clk_core 6.88 to 9.20 ns
+against 10.67 ns). The worst crossing was the reset of a client port's RX
+clock domain, 6.3 to 7.4 ns at release 1.3 from reset copies in the WAN
+strip, and such resets now take 3.84 ns at most with the copies beside their ports. The shell
+check passes on every seed (122,579 checks each, every reset copy in its
+region). STD routed in 867 to 1,101 s and XPN in 3,346 to 4,851 s. The sizes
+are under Targets. The I/O budgets (19 checks) and the floorplan table were
+rewritten from these runs by the release. Coverage is 97.8% (3,639 of 3,721 lines), the four-state run
+(rerun, above) and the netlist smoke test (22 model checks first) pass on
+both variants with a host frame each way, and the Murphi models pass their
+19 checks (`runs/pnr-full.md`).
 
 ### Long suite
 
-The long suite passes 43 of its 70 runs, and every failure is a WAN-rate
+The long suite passes 47 of its 74 runs, and every failure is a WAN-rate
 bar, which is the specification's rate limit for the mix less 3 points, or
 97% where the limit is line rate. Thirteen cases miss their bar in both
 variants and `pausemix_nosci_react` in XPN only, all listed under Known
-issues with their figures, and the other 21 cases pass in both. The release
-notes give every case with its mix, WAN rate, latency and losses (Release
-1.3, Long suite).
+issues with their figures, and the other 23 cases pass in both. Against
+release 1.3 no WAN rate moved by more than 0.2 points and no largest egress
+latency by more than 0.07 us (`runs/pause-law.md`). The release notes give
+every case (Release 1.4, Long suite).
 
 - No frame is lost in any case whose WAN frames have 65 bytes or more.
   `wan64` loses 226 (STD) and 233 (XPN) frames in 20 ms and `wan64_react`
   220 and 231, at most one per PAUSE frame after the first, and
   `client_pause` loses the 20 and 20 that it predicts.
-- The largest egress latency of any frame in any case is 14.47 us
-  (`mix64_300_react` STD), with either client and with host frames.
-- `guard_hold` passes, with its lone 1,518-byte ingress frames out within
-  14.37 us (STD) and 14.49 us (XPN).
+- The largest egress latency of any frame in any case is 14.54 us
+  (`lone1518_nosci_react`), with either client and with host frames,
+  against the specification's bound of 16.00 us.
+- Every 1,518-byte ingress frame of a case without a 2,000-byte frame ahead
+  leaves within 14.51 us (`lone1518_nosci` XPN).
+- No PAUSE frame of any case carries fewer than 22 quanta.
 
 ## Targets
 
-Figures of release 1.3 (de1792f) unless a row says otherwise.
+Figures of release 1.4 (5a1783e) unless a row says otherwise.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.0 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.1 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 65.0 to 88.9% with a client that stops at once and 74.0 to 95.0% with the budgeted client; burst and PAUSE mixes 79.8 to 97.2%; every bar 97% | long suite of the release | not met in 27 of 70 runs (every miss in the known issues) |
-| added latency, 1,518-byte frame, 16 us | egress at most 14.47 us for any frame in any long case with either client, host frames included (16.21 us in `burst1518_react` XPN at release 1.2); `lost_pause` passes in CI (13.47 / 13.33 us); a lone 1,518-byte ingress frame behind a PAUSE request at most 14.37 / 14.49 us (`guard_hold`); ingress 17.19 us behind more than 2,000 byte times of client TX work | long suite of the release; CI; `scripts/budget.py` | met for egress and for ingress without long frames ahead; ingress missed behind long frames (known issues) |
-| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite | met, except that corner |
-| every clock met, hold too, on the committed seed and one other | both variants on all four seeds (clock table above): clk_core 100.3 to 106.8 MHz against 93.75 and clk_tx 149.9 to 155.0 against 125; no hold violation reported on any seed | release place and route | met |
-| every crossing listed, synchronized and bounded | 1,268 checks per run, every crossing endpoint classified, worst routed delay 7.43 ns against 8 ns | `scripts/check_pnr.py` on every release run | met on all 8 runs |
-| same pins and shell regions in both variants | 122,593 checks per seed, every shell cell's region and every I/O and clock site of both variants | `scripts/check_shell.py` per seed in the release | met on all 4 seeds |
+| line rate, all eight ports, 64 to 2,000 bytes | WAN TX 98.0 to 100% busy with 64-byte egress beside 64, 300 and 500-byte ingress (also with S+C tags, without SCI and with EAPOL frames both ways), and 99.9 to 100% with 1,518 and 2,000-byte frames both ways; 64-byte egress beside 1,518-byte ingress 90.1 to 94.8% with a client that stops at once and 99.1 to 100% with the budgeted client; beside 2,000-byte ingress 65.0 to 88.9% with a client that stops at once and 74.0 to 95.2% with the budgeted client; burst and PAUSE mixes 79.8 to 97.2%; every bar 97% | long suite of the release | not met in 27 of 74 runs (every miss in the known issues) |
+| added latency, 1,518-byte frame, 16 us | egress at most 14.54 us for any frame in any long case with either client, host frames included, against the specification's bound of 16.00 us; `lost_pause` in CI 13.47 / 13.33 us; lone 1,518-byte ingress at most 14.51 us (`lone1518_nosci`, `guard_hold`); a 1,518-byte ingress stream 15.87 us with three PAUSE frames ahead and 15.98 us in the law simulation with a client that begins a 2,000-byte frame in each reaction; ingress 17.45 us behind a 2,000-byte frame | long suite of the release; CI; `scripts/budget.py` | met for egress and for ingress without long frames ahead; ingress missed behind long frames (known issues) |
+| no drop, PAUSE instead | no frame lost in any long case with WAN frames of 65 bytes or more, with either client; the fill bound is 5,183 of 6,032 bytes; 64-byte WAN ingress beside paused egress loses 220 to 233 frames over the four channels in 20 ms, at most one per PAUSE frame after the first | long suite; `scripts/budget.py` | met, except that corner |
+| every clock met, hold too, on the committed seed and one other | STD on all four seeds and XPN on seeds 1 to 3 (clock table above): clk_core 96.0 to 104.3 MHz (STD) and 101.3 to 108.4 MHz (XPN) against 93.75, clk_tx 143.0 to 148.5 and 137.7 to 147.2 MHz against 125; XPN seed 4 misses `rgmii_rxc[0]` at 117.07 MHz against 125; no hold violation reported on any seed | release place and route | met on the committed seed and the other three (STD) or two (XPN); XPN seed 4 in the known issues |
+| every crossing listed, synchronized and bounded | 1,279 checks per run, every crossing endpoint classified, worst routed delay 3.84 ns against 8 ns | `scripts/check_pnr.py` on every release run | met on all 8 runs |
+| same pins and shell regions in both variants | 122,579 checks per seed, every shell cell's region, every reset copy's region and every I/O and clock site of both variants | `scripts/check_shell.py` per seed in the release | met on all 4 seeds |
 | bitstream packs | all 8 runs pack | release place and route | met |
 | every port has its pin and I/O standard | 114 user pins | `scripts/pinplan.py --check` in CI | met |
-| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.93 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs of de1792f (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
-| line coverage of the RTL by the testbench, 90% | 97.8% (3,636 of 3,718 lines) | short suite with coverage in the release | met |
-| smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame each way included (22 model checks passed first); no host frame in it | `make tb-netlist` in the release | met |
-| four-state run, no unknown control output after reset | passes on both variants | `make tb-four-state` in the release | met |
-| SA, PN and replay protocol | 19 model checks passed, planted faults caught, with the egress SA engine that takes a start per cycle | `make model` in the release | met |
-| key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel beside line-rate traffic, around SA changes, clock losses and resets, and with every refusal; every host counter, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | six short cases in CI, `host_rate` and its twin in the long suite of the release | met |
+| timing budget of every external interface | RGMII RX 0.58 / 0.58 ns setup / hold margin against the data sheet's centered receive figures, RGMII TX 0.1 ns, SPI (MOSI 4.72 / 0.92 ns, MISO 4.22 ns), MDIO and PHY reset with margin | `scripts/io_budget.py` on the eight release runs of 5a1783e (`runs/io-budget.md`) | met on assumed PHY, board and host figures |
+| line coverage of the RTL by the testbench, 90% | 97.8% (3,639 of 3,721 lines) | short suite with coverage in the release | met |
+| smoke test on the synthesized netlist, with a tagged frame | passes on both variants, an S+C tagged frame and a host frame each way included (22 model checks passed first) | `make tb-netlist` in the release | met |
+| four-state run, no unknown control output after reset | passes on both variants, with a host frame each way | `make tb-four-state`, rerun on the release clone | met |
+| SA, PN and replay protocol | 19 model checks passed, planted faults caught | `make model` in the release | met |
+| key agreement frames between the host and the WAN peer | EAPOL frames both ways on every channel beside line-rate traffic, around SA changes, clock losses and resets, with every refusal, with writes while busy, against a release of the host RX buffer with both outcomes, and behind the backstop; every host counter, status word, commit result and buffer word matches the model, and no other plaintext leaves a WAN TX | nine short cases in CI, `host_rate` and its twin in the long suite | met |
 | GCM of the model | IEEE 802.1AE-2018 Annex C vectors, also with S- and C-tags in clear, and random cases against `cryptography` | CI | met |
 | S-tag in clear, parsers and realigners grow by a tenth at most | +4.4%, +9.4% (STD) and +3.6% (XPN) for the parsers, +5.4% and +1.4% for the realigners (release 1.1) | `runs/stag-growth.md` | met as the flow maps the design; two units alone exceed it (known issues) |
-| size, about 54,000 LUTs | STD 58,479 logic cells (55,579 LUT4, 66%), 41,604 flip-flops, 132 EBR; XPN 62,152 logic cells (59,244 LUT4, 71%), 45,921 flip-flops, 164 EBR; 28 MULT18X18D each | release place and route | above the customer's figure by the host frame path with the SA engine's changes, 3,113 (STD) and 3,584 (XPN) LUT4 at 5fca7d5, and by the lost pause rule, about 2,000, which its table does not budget (known issues) |
-| CI plants at least three bugs, one in constraints or flow | 15 planted faults caught, six of them on the host frame path and the SA engine, three more listed as equivalent | CI | met |
+| size, about 54,000 LUTs | STD 58,468 logic cells (55,568 LUT4, 66%), 41,608 flip-flops, 132 EBR; XPN 62,138 logic cells (59,230 LUT4, 70%), 45,925 flip-flops, 164 EBR; 28 MULT18X18D each | release place and route | above the customer's figure by the host frame path and the PAUSE controllers as built, which its table does not budget (known issues) |
+| CI plants at least three bugs, one in constraints or flow | 27 planted faults caught, three of them by lint, and three listed (F006 and F023 equivalent, F011 unobservable) | CI | met |
 
 ## Known issues
 
-Issues of release 1.3 (de1792f). A row that a release fixes moves to that
+Issues of release 1.4 (5a1783e). A row that a release fixes moves to that
 release's section of the release notes.
 
 | Item | Figure | Cause | Record |
 |---|---|---|---|
 | WAN rate beside 1,518 and 2,000-byte ingress, client that stops at once | `mix64_1518` 90.1 to 90.7%, `mix64_1518_nosci` 94.5 to 94.8%, `mix64_2000` 65.0 to 72.0%, `mix64_2000_nosci` 87.8 to 88.9%, `pausemix` 81.1 to 87.1%, `pausemix_stag` 79.9 to 87.1%, `pausemix_nosci` 93.5 to 94.7%, `burst1518` 86.4 to 87.1%, both variants, against the bar of 97% (line rate less 3 points) | A PAUSE frame can leave only between two ingress frames, so the client stops anywhere in one ingress frame's growth (782 byte times beside 2,000-byte ingress with SCI), the request counts the frame just released, and `T` is sized for the budgeted client. The lost pause rule's cover and the signed lane count took 1 to 10 more points. Four laws (release 1.0, the known-wait law, its second step, a lower resume level) and a refill credit have been tried, and line rate is not met. | `runs/pause-law.md` |
-| WAN rate with a client that reacts as budgeted | `mix64_2000_react` 74.0 to 83.0%, `mix64_2000_nosci_react` 93.5 to 95.0%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 97.2% STD (pass) and 96.6 to 96.7% XPN, `burst1518_react` 84.5 to 89.3%, against 97%; beside 1,518-byte ingress the budgeted client passes (99.1 to 100%) | The budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, and the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left. The rule costs 5 to 13 points beside 2,000-byte ingress, where two cases fall below bars they met at release 1.2. | `runs/pause-law.md` |
-| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 231, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | Such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause. The law simulation gives the first drop after 156 PAUSE frames and at most one per PAUSE frame after it. | specification, 64-byte WAN ingress; `runs/tb-pause-corners.md` |
-| ingress latency behind long frames | 17.19 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.07 us after a 2,000-byte frame and 140 frames of 65 bytes); 16.15 us at the law's lag bound of 320 byte times (`scripts/budget.py`) | No store-and-forward design can meet it. | specification, Latency and PAUSE, No drop; design review row L4 |
-| lone 1,518-byte ingress without SCI, sized client | in the law simulation before the backlog term was rounded down, both the former hold and the refresh let a 64-byte egress frame reach 16.45 us beside lone 1,518-byte ingress frames from a peer with SCI and egress without SCI, with the client that sizes its frame to the pause; with the rounding down it no longer appears | The cause was not traced, so the rounding may only hide it. No case at the pins runs this mix. | `runs/pause-law.md` |
-| second release during a guard hold | not measured; worked out for the former hold to the client RX sample, where a second ingress frame released during the hold made the held frame count as ahead of the refresh again | With the refresh the hold lasts 6 core cycles and then the request's own hold, and this was not worked through again. No case runs shorter ingress frames against the guard. | `runs/pause-law.md` |
+| WAN rate with a client that reacts as budgeted | `mix64_2000_react` 74.0 to 83.0%, `mix64_2000_nosci_react` 93.5 to 95.2%, `pausemix_react` 81.0 to 89.1%, `pausemix_stag_react` 79.8 to 89.2%, `pausemix_nosci_react` 97.2% STD (pass) and 96.6 to 96.7% XPN, `burst1518_react` 84.5 to 89.3%, against 97%; beside 1,518-byte ingress the budgeted client passes (99.1 to 100%) | The budgeted client often begins a 1,518-byte frame in its reaction, which runs through most of the pause, and the lost pause rule then raises the quanta so that the refresh reaches the client in time, up to 34 where a whole ingress frame is ahead and no slack is left. | `runs/pause-law.md` |
+| 64-byte WAN ingress at line rate beside paused egress | `wan64` loses 226 (STD) and 233 (XPN) ingress frames over the four channels in 20 ms and `wan64_react` 220 and 231, at most one per PAUSE frame after the first; both pass their WAN-rate bars (23.9 to 38.6%) | Such ingress leaves the client TX no free time, so no law keeps both no drop and the egress pause. The law simulation gives the first drop after 154 PAUSE frames and at most one per PAUSE frame after it. | specification, 64-byte WAN ingress; `runs/tb-pause-corners.md` |
+| ingress latency behind long frames | 17.45 us behind a 2,000-byte frame, and above 16 us while more than 2,000 byte times of client TX work are ahead of a 1,518-byte frame (16.33 us after a 2,000-byte frame and 140 frames of 65 bytes); 17.55 us at the law's lag bound of 462 byte times; `ingress_pair` 17.28 (STD) and 17.41 us (XPN) at the pins | No store-and-forward design can meet it. | specification, Latency and PAUSE, No drop; design review rows L4 and B3 |
+| verdict time | 2.22 us for any frame and 1.39 us for WAN frames of 1,518 bytes or more are the most that `verdict_time` measured on seed 41 (1.13 to 2.213 us); seeds 42 and 43 gave at most 2.134 us; the 1,518 and 1,526-byte streams keep 0.13 and 0.07 us to 16 us on them | The figures are measured, not derived. A short frame is published only at its END, so the lane reads it after its last byte; the WAN RX tap's head hold adds 0.10 to 0.14 us to frames up to 300 bytes and was kept. | specification, Verdict time; `runs/verdict-time.md` |
+| PAUSE frames of a guard refresh below `Qmin` | the law simulation gives refreshes of 20 and 21 quanta beside lone 900 to 1,100-byte ingress, where `Qmin` is 22; no case at the pins runs such ingress, and the testbench holds every PAUSE frame to 22, so such a case would fail | A refresh is requested whatever `B`. Its pause still ends with `B` at `R` or above. | specification, Checks at the pins; design review row B1 |
+| second release during a guard refresh | a frame released behind the one that the guard holds leaves the held frame out of the refresh's cover; only the backlog term kept the held frame within `64 Q + r`, by 107 byte times in `guard_release` and 55 in a run with a 1,600-byte held frame; no bound is derived | It matters only if the refresh's own pause is also lost, and no case runs a client that begins a long frame in its reaction to the refresh. Splitting the released words at the held frame would remove it and was not made. | `runs/pause-law.md`; `runs/tb-pause-corners.md` |
+| lone-ingress check of the budget | the check of the traced corner covers phases 384 to 520 of one mix; the former guard's corner moved from 433 to 443 to 400 to 418 when `R` and the verdict time changed, and the window was moved after it | A later change of `R`, the verdict time or the start bound can move the corner out again, and the check would then pass with the former guard. The full grid is a scratch run outside `make budget`. | `runs/pause-law.md` |
 | client that pauses the client TX | the hold buffer reaches its limit after four 2,000-byte frames, and later frames count as InPktsOverrun (`client_pause` 20 / 20) | The lag carries the delay of such a pause (review row K2), but its effect on ingress latency after the pause is not measured at the pins. `client_pause` has no rate bar, because the specification's rate limits assume a client that does not pause. | `runs/tb-pause-corners.md` |
-| unit budgets | the host frame path takes 2,096 LUT4 equivalents, 52 DPR16X4 and 8 EBR, and the four PAUSE controllers 6,088 LUT4 equivalents and 28 MULT18X18D against 2,400 LUT4 in the estimate (synthesis of de1792f); each controller had 433 LUT4 and 304 CCU2C out of context before the lost pause rule (94de030) | The estimate names no host frame path. The PAUSE law with its lost pause rule, the counting of lost frames and the statistics' wider pending counts grew the ports and the centre. | specification, Budgets |
+| unit budgets | the host frame path takes 2,096 LUT4 equivalents, 52 DPR16X4 and 8 EBR, and the four PAUSE controllers 6,088 LUT4 equivalents and 28 MULT18X18D against 2,400 LUT4 in the estimate (synthesis of de1792f) | The estimate names no host frame path. The PAUSE law with its lost pause rule, the counting of lost frames and the statistics' wider pending counts grew the ports and the centre. | specification, Budgets |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | The four instances of each group in the whole design stay within a tenth. The mapping for depth moves a former's count by up to a fifth between versions. | `runs/stag-growth.md` |
-| routing time | XPN routed in 3,527 to 4,168 s, against 3,477 s for seed 1 of 5993662 before the lost pause rule; seed 1 of 683559b took 6,839 s and missed clk_core at 92.83 MHz on a GHASH path through the WAN corner | The PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest. PAUSE regions of columns 2 to 26, 30 and 34 and controllers without multiplier blocks did not restore the former course. | `runs/route-time.md` |
-| reset copies without a region | on XPN seed 1 all eleven `path_rst` copies lie in columns 104 to 106, beside the lock synchronizer that sets them, and the copy for client port 3 is the worst clk_core path of that run (9.36 ns, 8.48 ns of routing) | The copies of `path_rst` and of the core reset have no placement region. Every release run meets clk_core. A region per copy, next to the unit it resets, is the fix and was not made. | `runs/pnr-full.md` |
-| cells outside their region in lanes and centre | 3 to 13 cells per release run before the pre-route repair, which moves them, and none left outside; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1 | Cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved. There is no check of its own, and the shell check covers shell cells only. | `runs/pnr-checks.md` |
+| routing time | XPN routed in 3,346 to 4,851 s, against 3,527 to 4,168 s at release 1.3 and 1,652 to 2,076 s at release 1.2 | The PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest. Reset copies in their regions did not change it. | `runs/route-time.md` |
+| reset paths | the egress reset copy drives the whole egress lane (columns 23 to 103), and its path into an AES round-key LUT RAM is the worst reset path of clk_core in most runs (6.88 to 9.20 ns); the per-port clock synchronizers, the core reset register and `core_ready` have no region | A second copy per lane half would shorten the path and was not made. The check estimates the setup of a LUT RAM write enable that no critical path of the run shows. | `runs/pnr-full.md`, `runs/pnr-checks.md` |
+| `rgmii_rxc[0]` on XPN seed 4 | 117.07 MHz against 125: the path runs from client port 0's RX data register at row 41 through seven levels of its MAC RX to the PAUSE match enable at row 27, 8.54 ns with 6.7 ns of routing, 1.97 ns of it on the first net down to row 20; the other seven runs meet every RX clock at 130.8 MHz or more | The client region spans the whole left strip and gives a port no region of its own, so the placer spread port 0's MAC RX up to 26 rows from its input registers on this seed. The port out of context reaches 168.4 MHz on seed 1 on the same path type. A region per client port was not made. | `runs/pnr-full.md`, `runs/ooc-port.md` |
+| clk_tx margin | clk_tx reaches 143.0 to 148.5 MHz (STD) and 137.7 to 147.2 MHz (XPN), against 149.9 to 155.0 MHz at release 1.3 | The worst clk_tx paths are a client port's MAC TX, whose PAUSE byte comes from a register placed near the PAUSE controller. It was not traced further. | `runs/pnr-full.md` |
+| cells outside their region in lanes and centre | 4 to 13 cells per release run before the pre-route repair, which moves them, and none left outside in the release runs of 5a1783e; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1 | Cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved. There is no check of its own, and the shell check covers shell cells and reset copies only. | `runs/pnr-checks.md` |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | The table was not among the sources we could search and must be read from the current data sheet for speed grade 7. The PHY's RX delay must be strapped on, and nextpnr's 39 taps for the mode are taken to be the vendor's. | specification, I/O timing budgets |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins. The I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion. | specification, I/O timing budgets |
-| egress start | at most 1.777 us (STD) and 1.906 us (XPN) over zero, one and two tags and seeds 28 to 31 of `egress_start` (26026f2), against the specification's bound of 1.88 and 2.01 us | The SA table takes a frame start per core cycle since 26026f2, which took 0.23 to 0.32 us off the worst start. The PAUSE law's resume level is 252 byte times and its start figure 2.01 us, the XPN bound. | `runs/egress-start.md`, `runs/pause-law.md` |
-| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before; two tags add 15 to 17 ns to the mean start | This gives the length of every two-tagged frame with a nonzero SL in its HEAD. | `runs/egress-start.md` |
-| egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot; a TX command written just before a start can add up to 43 ns to it, outside the start bound | The lane never asks that early, so the first is reached only by the unit testbench and the model. | `runs/egress-start.md`, `runs/ooc-sa.md` |
-| head delay of the WAN RX tap | the verdict of short frames ends about 0.1 us (STD) and 0.15 us (XPN) later (`txreset_end`, measured only for 136-byte frames on 6f414ea); the specification's verdict time of 1.0 us after the last byte, used in the hold buffer's fill bound, does not include it | The host frame path holds each WAN frame's head until its EtherType. Long frames lose the delay before their END. | `runs/host-frames.md` |
-| host frame path, what the testbench does not reach | a write to `HOST_TX_BUF` or `HOST_TX_CTRL` while busy is never made, and busy is only compared clear; no case lands an EAPOL frame on a release of the host RX buffer (the checker's handling of that meeting runs on the emulation only); the backstop of 349.5 us never acts; the four-state and netlist runs carry no host frame | Coverage reaches every line of the three host frame units. | `runs/tb-host-frames.md` |
-| planted faults on the host frame path | of 9 new faults drawn at random in the new RTL, 6 are CI rows; F011 (a reset value of an S-tag flag) is unobservable, and F013 and F017 are equivalent | F011 only turns a refused commit's result 3 into 2 for a buffer never written. `scripts/faults.py` maps `kd_port.v` to the port unit testbench, which leaves the host frame event unconnected, so F012 names its check by hand. | `runs/probe.md` |
-| testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour; planted fault F006 is listed as equivalent | F006 widens a sum that is cut to the 16-bit address. | `runs/probe.md` |
-| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack | The cases and checks are named in the records. | `runs/tb-pause-corners.md`, `runs/tb-stag.md`, `runs/tb-long-bars.md` |
+| egress start aimed by SPI bit | `egress_start` places each host access by the SPI bit at which its four frames leave | A change of timing in the request path makes the case fail with "missed the SA requests" until it is aimed again. The 160 ns piece behind a TX command was traced once by a monitor that is not committed, and CI checks the stalls, not the piece. | `runs/egress-start.md` |
+| S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before; two tags add 15 to 17 ns to the mean start; with SCI the egress bound's threshold keeps no rounding margin | This gives the length of every two-tagged frame with a nonzero SL in its HEAD. `B` misses 86 byte times of such a frame (design review row B2). | `runs/egress-start.md` |
+| egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot | The lane never asks that early, so it is reached only by the unit testbench and the model. | `runs/egress-start.md`, `runs/ooc-sa.md` |
+| host frame path, what the testbench does not reach | busy within 2 core cycles of a commit (the checker leaves 0.5 us at each edge); the backstop beside traffic on other channels or behind a long egress frame; the frame-waiting bit within 4 core cycles; the four-state and netlist runs carry only the smoke case's host frames, and the smoke case fills the host RX buffer first, because a burst read of words never stored returns unknown bits on MISO in a four-state run | The backstop acts only behind a client that ignores PAUSE, on one channel with 64-byte egress. | `runs/tb-host-frames.md` |
+| planted faults | F011 (a reset value of an S-tag flag) is unobservable, F006 and F023 are equivalent; the build gate elaborates in Icarus only, and `reach` shows that a row's check compiles its line, not that a generate branch is built | F011 turns a refused commit's result 3 into 2 only for a buffer never written, whose result the interface document leaves open. The equivalence of F023 and F011 rests on reading the RTL. | `runs/probe.md` |
+| testbench strength | of 19 constant changes drawn at random, the STD short suite caught 10, which is 10 of the 13 that can change behaviour | F006 widens a sum that is cut to the 16-bit address. | `runs/probe.md` |
+| testbench gaps | RxFlushed is compared at the pins only at zero (no complete frame waits in an RX FIFO at a clock loss in any case); `wan64` bounds its losses by the PAUSE frames counted from the start of ingress, which is loose; the checker's SecTAG-present test skips an S-tag on every WAN frame whatever the channel's bit (the byte comparison with the model still catches a wrong S-tag); a change of `CH_CONTROL[5]` with a frame in flight, a frame cut before its 12 address bytes in the model, and a reacting client that also pauses the client TX are not run; the model admits an ingress frame below 3,016 words of hold fill, one word before the RTL, inside the checker's slack; the testbench has no client that sizes its frame to the pause, so the lone-ingress corner is run at the pins with the other two clients only | The cases and checks are named in the records. | `runs/tb-pause-corners.md`, `runs/tb-stag.md`, `runs/tb-long-bars.md` |
 | egress former's cut-tag path | reached only by the lane unit testbench | No case at the pins can cut a frame inside its tags after it is published. | `runs/tb-stag.md` |
 | assumptions without an assertion | the egress realigner never holds two two-tagged blocks of one channel at once, and a tagged first block leaves the egress queue before the frame's next block enters it | Covered by the lane unit testbench only. | `runs/stag-growth.md` |
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | The latch comes out of reset naming that counter. | interface document, Statistics |
 | tx-domain reset alone | exists only in the testbench (forced) | The design has no source of it, because a PLL unlock resets core and tx together. | `runs/tx-reset.md` |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | The case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns. | `runs/tb-pause-corners.md` |
+| CI time | 8.2 minutes at 0c36c85 beside four full-size XPN runs; 23.7 minutes at 5a1783e while the machine ran the release at a load average near 50, over the aim of 20 | The short suite (84 cases), the planted faults (27 rows, about 2.5 minutes) and `make budget` (about 1.5 minutes) grew with this release. CI was not timed on an idle machine. | this README, Test command |

@@ -312,3 +312,27 @@ rows, a missing figure, one variant only and no list of runs. Against the
 that `check` passed them all. Not run: `extract` on a mixed set of folders
 (it takes each routed run through nextpnr, about a minute a run), and the
 release target as a whole.
+
+## Release runs of 5a1783e
+
+The release run of 5a1783e ran `extract --label 5a1783e` on all eight routed
+runs, then `write` and `check` (19 passed, 0 failed). The figures file now
+holds these eight runs alone and lists them. The margins against de1792f:
+
+| Margin, ns | de1792f | 5a1783e |
+|---|---|---|
+| RGMII RX setup / hold | 0.580 / 0.580 | 0.580 / 0.580 |
+| SPI MOSI setup / hold | 4.723 / 0.916 | 4.723 / 0.916 |
+| SPI CS_N lead / lag | 53.630 / 16.773 | 53.732 / 16.823 |
+| SPI MISO | 4.934 | 4.221 |
+| MDIO out setup / hold | 87.6 / 189.5 | 87.4 / 190.4 |
+| MDIO in setup / hold | 70.2 / 28.8 | 70.9 / 28.7 |
+| PHY reset | 10.2 | 9.9 |
+| irq after its status | 6.2 | 6.2 |
+
+The longest SCK to MISO path grew from 10.066 ns (de1792f, XPN seed 3) to
+10.779 ns on XPN seed 4, the seed that misses `rgmii_rxc[0]`, and the MISO
+margin fell by 0.71 ns to 4.22 ns of the 15 ns limit. The PHY reset pin is
+driven from the host and MDIO region at the top, so its longest path to a
+WAN PHY reset pin moves with the placement of that register. Every figure of
+the specification's I/O tables names a run of 5a1783e.

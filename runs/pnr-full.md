@@ -786,3 +786,72 @@ channel state, and seeds 2 to 4 were not run, so we cannot tell these from
 the spread between seeds. The generated fill table of the Floorplan document
 still gives the release runs of de1792f, and the placement pictures were
 not replaced.
+
+## Release runs of 5a1783e
+
+`make -k -j12 release` on a clean clone of 5a1783e with an empty build
+folder and an empty HOME, four seeds of each variant side by side beside the
+release simulations, a design review's law simulations and one CI run (load
+average near 50 for the first hour).
+
+| Variant, seed | clk_core | clk_tx | worst rxc | hold | check_pnr | worst reset path, clk_core / clk_tx | router1 |
+|---|---|---|---|---|---|---|---|
+| STD 1 | 104.3 | 143.4 | 142.7 | none | 1,279 / 0 | 7.737 / 5.341 ns | 1,020 s |
+| STD 2 | 96.0 | 148.5 | 136.2 | none | 1,279 / 0 | 7.787 / 5.844 ns | 894 s |
+| STD 3 | 102.9 | 143.3 | 130.8 | none | 1,279 / 0 | 6.881 / 6.079 ns | 867 s |
+| STD 4 | 103.1 | 143.0 | 157.6 | none | 1,279 / 0 | 8.427 / 5.800 ns | 1,101 s |
+| XPN 1 | 102.0 | 147.1 | 136.4 | none | 1,279 / 0 | 7.760 / 5.334 ns | 3,346 s |
+| XPN 2 | 102.0 | 137.7 | 138.3 | none | 1,279 / 0 | 9.202 / 5.819 ns | 3,433 s |
+| XPN 3 | 101.3 | 140.1 | 152.0 | none | 1,279 / 0 | 8.967 / 5.850 ns | 4,492 s |
+| XPN 4 | 108.4 | 147.2 | **117.1** | none | 1,278 / 1 | 7.929 / 5.413 ns | 4,851 s |
+
+XPN seed 4 misses `rgmii_rxc[0]`. The path starts at client port 0's RX
+data register and runs through seven levels of the MAC RX into the enable of
+its PAUSE match register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source client[0].port.rgmii_rx.data_TRELLIS_FF_Q_4.Q
+Info:    routing  1.97  2.43 Net client[0].port.rx_byte[4] (6,41) -> (6,20)
+...
+Info:    routing  1.73  8.54 Net client[0].port.mac_rx.pause_match_TRELLIS_FF_Q_CE (4,15) -> (13,27)
+Info:      setup  0.00  8.54 Source client[0].port.mac_rx.pause_match_TRELLIS_FF_Q.CE
+clock rgmii_rxc[0]       117.07 MHz achieved,   125.00 MHz constraint, FAILED
+```
+
+The placer spread the port's MAC RX from row 41, where its input registers
+are, down to rows 15 to 27, because the client region spans the whole left
+strip and gives no port a region of its own. The other seven runs meet every
+RX clock at 130.8 MHz or more, and the port out of context reached 168.4 MHz
+on seed 1 on the same kind of path (port out-of-context record). A region per
+client port would fix the spread. It was not made for this release, which
+meets every clock on the committed seed and on two (XPN) or three (STD)
+others.
+
+The worst clk_core paths are the egress splitter's channel load across the
+lane on STD (9.59 to 10.42 ns, 7.5 to 8.3 ns of routing) and the egress
+GHASH operands or AES key expansion on XPN, as before the reset copies. The
+worst reset path of clk_core is the egress lane's copy in seven runs, into
+an AES round-key LUT RAM, the AES key expansion or a former, placed between
+columns 45 and 103 while its sinks spread over the lane. clk_tx fell to
+137.7 to 148.5 MHz from 149.9 to 155.0 at release 1.3. The worst clk_tx path
+of STD seed 1 is client port 3's MAC TX reading its PAUSE byte from column 22
+into the MAC at column 5 (6.97 ns, 5.47 ns of routing), which was not traced
+further.
+
+The reset of a client port's RX clock domain, which took 6.3 to 7.4 ns from
+copies in the WAN strip at release 1.3 and was the worst crossing, now takes
+3.62 ns at most. The worst crossing of any run is 3.84 ns, the reset of WAN
+port 3's RX clock domain on STD seed 3. The pre-route repair moved 4 to 13
+cells per run back into their regions and left none outside. The shell
+check passes on every seed (122,579 passed, 0 failed). STD uses 58,468 logic
+cells (55,568 LUT4), 41,608 flip-flops and 132 EBR, XPN 62,138 (59,230
+LUT4), 45,925 flip-flops and 164 EBR, and both use 28 MULT18X18D.
+
+The release simulations: coverage 97.8% (3,639 of 3,721 lines) with 84
+short cases passing, the netlist smoke test (22 model checks first) and the
+Murphi models (19 checks) pass. The four-state run failed on STD, which
+reached the runner's wall-clock limit of 900 s at 429 us of 859 us (XPN
+passed in 854 s), and `make tb-four-state` run again on the same clone at a
+load of 4 to 16 passed both in 740 s. The smoke suite's limit is now
+2,400 s. The long suite passed 47 of 74 runs, every failure a WAN-rate bar
+(PAUSE law record).

@@ -211,3 +211,18 @@ of de1792f, and it ended 30 s sooner. STD seed 1 took 1,211 s against
 only roughly comparable. The reset copies were not the cause of the slower
 routing since the lost pause rule, and the congestion where the egress lane
 meets the WAN strip was not mapped again.
+
+### Release run of 5a1783e
+
+The release run of 5a1783e routed XPN in 3,346, 3,433, 4,492 and 4,851 s for
+seeds 1 to 4, against 4,168, 4,025, 3,527 and 4,009 s at de1792f and 1,652
+to 2,076 s at release 1.2. The first hour shared the machine at a load
+average near 50, and seeds 3 and 4 still had 78,413 and 81,878 arcs left
+after about 1,600 s, where seeds 1 and 2 had 55,292 and 53,635. The reset
+copies did not change the course of XPN routing, which is not a bar.
+
+| XPN router1 | Seeds 1 to 4 |
+|---|---|
+| release 1.2 (d0d17f4) | 1,652 to 2,076 s |
+| release 1.3 (de1792f) | 3,527 to 4,168 s |
+| release 1.4 (5a1783e) | 3,346 to 4,851 s |
