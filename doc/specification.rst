@@ -1244,7 +1244,8 @@ egress beside 1,518-byte ingress rose from 90.3% to 99.0% and beside
 lost pause rule (means over 32 runs, ``--budgeted-client``). The long cases
 whose client reacts in 3.004 us show the rise at the pins beside 1,518-byte
 ingress. Beside 2,000-byte ingress without SCI the quanta of the lost pause
-rule hold them at 93.0 to 94.5% (README, release 1.3).
+rule hold them at 93.5 to 95.2% (``mix64_2000_nosci_react``, release notes,
+Release 1.4).
 
 The mean stop overstates the burst mixes, because it assumes that every
 pause drains ``B``. The client honours a pause only after the frame in
@@ -2485,5 +2486,5 @@ loop, which releases frames on the lane's slot grid. The long suite measures
 the same mixes at the pins: the WAN rate, every PAUSE frame's quanta against
 ``Qmin`` and ``Qmax``, the latency of every egress frame and of 1,518-byte
 ingress frames, and the losses. The PAUSE law run record compares each long
-case with the simulation of the same finite mix, and the README gives the
-figures of the latest release run.
+case with the simulation of the same finite mix, and the release notes give
+the figures of every release run.

@@ -48,13 +48,12 @@ checks of the specification, the unit testbenches, the short top-level
 testbench of both variants, synthesis, packing and floorplan of the whole
 design for both variants, and the planted-fault check. The targets share no
 files, so four of them run side by side. On a clean clone with an empty HOME
-CI passed in 6.4 minutes at d4b2444 beside two long-suite simulations, in
-8.0 minutes at 347818b and in 7.8 minutes at de1792f, each beside four
-full-size runs. Run one after another at 94de030, beside two full-size runs
-and other simulations, the targets took 19.7 minutes, of which synthesis and
-packing took 7.0, the unit testbenches 4.5 and the short suite 3.9. CI was
-never timed on an idle machine after the host frame path was added, because
-the machine was shared with full-size runs each time.
+CI passed in 8.0 minutes at 347818b and in 7.8 minutes at de1792f, each
+beside four full-size runs, in 8.2 minutes at 0c36c85 beside four full-size
+XPN runs, and in 23.7 minutes at 5a1783e while the machine ran the release
+at a load average near 50, which is over the aim of 20 minutes. This release
+added six short cases (12 runs), 12 planted-fault rows and the lone-ingress grid of
+`make budget`.
 
 Outside CI:
 
@@ -214,4 +213,4 @@ release's section of the release notes.
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | The latch comes out of reset naming that counter. | interface document, Statistics |
 | tx-domain reset alone | exists only in the testbench (forced) | The design has no source of it, because a PLL unlock resets core and tx together. | `runs/tx-reset.md` |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | The case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns. | `runs/tb-pause-corners.md` |
-| CI time | 8.2 minutes at 0c36c85 beside four full-size XPN runs; 23.7 minutes at 5a1783e while the machine ran the release at a load average near 50, over the aim of 20 | The short suite (84 cases), the planted faults (27 rows, about 2.5 minutes) and `make budget` (about 1.5 minutes) grew with this release. CI was not timed on an idle machine. | this README, Test command |
+| CI time | 8.2 minutes at 0c36c85 beside four full-size XPN runs; 23.7 minutes at 5a1783e while the machine ran the release at a load average near 50, over the aim of 20 | The short suite (84 runs), the planted faults (30 rows, 27 of them planted, about 2.5 minutes) and `make budget` (about 1.5 minutes) grew with this release. CI was not timed on an idle machine. | this README, Test command |
