@@ -50,8 +50,9 @@ design for both variants, and the planted-fault check. The targets share no
 files, so four of them run side by side. On a clean clone with an empty HOME
 CI passed in 8.0 minutes at 347818b and in 7.8 minutes at de1792f, each
 beside four full-size runs, in 8.2 minutes at 0c36c85 beside four full-size
-XPN runs, and in 23.7 minutes at 5a1783e while the machine ran the release
-at a load average near 50, which is over the aim of 20 minutes. This release
+XPN runs, in 23.7 minutes at 5a1783e while the machine ran the release at a
+load average near 50, over the aim of 20 minutes, and in 7.5 minutes at
+0592807 on an otherwise idle machine. This release
 added six short cases (12 runs), 12 planted-fault rows and the lone-ingress grid of
 `make budget`.
 
@@ -201,7 +202,7 @@ release's section of the release notes.
 | cells outside their region in lanes and centre | 4 to 13 cells per release run before the pre-route repair, which moves them, and none left outside in the release runs of 5a1783e; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1 | Cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved. There is no check of its own, and the shell check covers shell cells and reset copies only. | `runs/pnr-checks.md` |
 | RGMII receive budget | 0.58 ns setup and hold margin against 0.52 ns for GDDRX1_RX.SCLK.Centered, a figure typed in from a citation of the data sheet's table | The table was not among the sources we could search and must be read from the current data sheet for speed grade 7. The PHY's RX delay must be strapped on, and nextpnr's 39 taps for the mode are taken to be the vendor's. | specification, I/O timing budgets |
 | hold at the I/O pins and across clocks | not checked by nextpnr | nextpnr checks hold within one clock only and skips paths launched from pins. The I/O budgets cover the pins by hand, and MOSI hold rests on the assumed largest SCK insertion. | specification, I/O timing budgets |
-| egress start aimed by SPI bit | `egress_start` places each host access by the SPI bit at which its four frames leave | A change of timing in the request path makes the case fail with "missed the SA requests" until it is aimed again. The 160 ns piece behind a TX command was traced once by a monitor that is not committed, and CI checks the stalls, not the piece. | `runs/egress-start.md` |
+| egress start aimed by SPI bit | `egress_start` places each host access by the SPI bit at which its four frames leave; with the former bound of 1.88 / 2.01 us the case still passes, because no start measured reaches the sum of the largest pieces (1.789 / 1.909 us with host accesses), and its stall check fails when it allows one cycle instead of five | A change of timing in the request path makes the case fail with "missed the SA requests" until it is aimed again. The 160 ns piece behind a TX command was traced once by a monitor that is not committed, and CI checks the stalls, not the piece. | `runs/egress-start.md` |
 | S-tagged frames published later | every frame with 0x88A8 after SA is published from its 68th byte on every port, whatever the channel's bit, 32 ns later than before; two tags add 15 to 17 ns to the mean start; with SCI the egress bound's threshold keeps no rounding margin | This gives the length of every two-tagged frame with a nonzero SL in its HEAD. `B` misses 86 byte times of such a frame (design review row B2). | `runs/egress-start.md` |
 | egress SA engine | a start taken one or two cycles behind the frame that used its SA's last PN is dropped as OutPktsSANotInUse instead of switching slot | The lane never asks that early, so it is reached only by the unit testbench and the model. | `runs/egress-start.md`, `runs/ooc-sa.md` |
 | host frame path, what the testbench does not reach | busy within 2 core cycles of a commit (the checker leaves 0.5 us at each edge); the backstop beside traffic on other channels or behind a long egress frame; the frame-waiting bit within 4 core cycles; the four-state and netlist runs carry only the smoke case's host frames, and the smoke case fills the host RX buffer first, because a burst read of words never stored returns unknown bits on MISO in a four-state run | The backstop acts only behind a client that ignores PAUSE, on one channel with 64-byte egress. | `runs/tb-host-frames.md` |
@@ -213,4 +214,3 @@ release's section of the release notes.
 | statistics latch after a reset | a high-word read of channel 0's OutPktsEncrypted before any low read returns 0 | The latch comes out of reset naming that counter. | interface document, Statistics |
 | tx-domain reset alone | exists only in the testbench (forced) | The design has no source of it, because a PLL unlock resets core and tx together. | `runs/tx-reset.md` |
 | `txreset_end` | depends on the testbench's calibration of the END window and on four signal names of `kd_top` | The case fails with "checks nothing" rather than passing if the END moves by more than about 50 ns. | `runs/tb-pause-corners.md` |
-| CI time | 8.2 minutes at 0c36c85 beside four full-size XPN runs; 23.7 minutes at 5a1783e while the machine ran the release at a load average near 50, over the aim of 20 | The short suite (84 runs), the planted faults (30 rows, 27 of them planted, about 2.5 minutes) and `make budget` (about 1.5 minutes) grew with this release. CI was not timed on an idle machine. | this README, Test command |
