@@ -196,7 +196,7 @@ release's section of the release notes.
 | unit budgets | the host frame path takes 2,096 LUT4 equivalents, 52 DPR16X4 and 8 EBR, and the four PAUSE controllers 6,088 LUT4 equivalents and 28 MULT18X18D against 2,400 LUT4 in the estimate (synthesis of de1792f) | The estimate names no host frame path. The PAUSE law with its lost pause rule, the counting of lost frames and the statistics' wider pending counts grew the ports and the centre. | specification, Budgets |
 | tag growth of single units | synthesized alone, `kd_former_ingress` STD grows 16% (505 to 586 LUT4) and `kd_former_egress` 14.2% when mapped to LUT4 only | The four instances of each group in the whole design stay within a tenth. The mapping for depth moves a former's count by up to a fifth between versions. | `runs/stag-growth.md` |
 | routing time | XPN routed in 3,346 to 4,851 s, against 3,527 to 4,168 s at release 1.3 and 1,652 to 2,076 s at release 1.2 | The PAUSE controllers follow their multiplier blocks into columns 27 to 41 and push about 1,050 lane cells towards the WAN strip, where the congestion is highest. Reset copies in their regions did not change it. | `runs/route-time.md` |
-| reset paths | the egress reset copy drives the whole egress lane (columns 23 to 103), and its path into an AES round-key LUT RAM is the worst reset path of clk_core in most runs (6.88 to 9.20 ns); the per-port clock synchronizers, the core reset register and `core_ready` have no region | A second copy per lane half would shorten the path and was not made. The check estimates the setup of a LUT RAM write enable that no critical path of the run shows. | `runs/pnr-full.md`, `runs/pnr-checks.md` |
+| reset paths | the egress reset copy drives the whole egress lane (columns 23 to 103), and its paths into the AES round-key LUT RAMs, the AES key expansion and a former are the worst reset path of clk_core in seven of the eight runs (7.74 to 9.20 ns against 10.67); the per-port clock synchronizers, the core reset register and `core_ready` have no region | A second copy per lane half would shorten the path and was not made. The check estimates the setup of a LUT RAM write enable that no critical path of the run shows. | `runs/pnr-full.md`, `runs/pnr-checks.md` |
 | `rgmii_rxc[0]` on XPN seed 4 | 117.07 MHz against 125: the path runs from client port 0's RX data register at row 41 through seven levels of its MAC RX to the PAUSE match enable at row 27, 8.54 ns with 6.7 ns of routing, 1.97 ns of it on the first net down to row 20; the other seven runs meet every RX clock at 130.8 MHz or more | The client region spans the whole left strip and gives a port no region of its own, so the placer spread port 0's MAC RX up to 26 rows from its input registers on this seed. The port out of context reaches 168.4 MHz on seed 1 on the same path type. A region per client port was not made. | `runs/pnr-full.md`, `runs/ooc-port.md` |
 | clk_tx margin | clk_tx reaches 143.0 to 148.5 MHz (STD) and 137.7 to 147.2 MHz (XPN), against 149.9 to 155.0 MHz at release 1.3 | The worst clk_tx paths are a client port's MAC TX, whose PAUSE byte comes from a register placed near the PAUSE controller. It was not traced further. | `runs/pnr-full.md` |
 | cells outside their region in lanes and centre | 4 to 13 cells per release run before the pre-route repair, which moves them, and none left outside in the release runs of 5a1783e; in an earlier release run three flip-flops of the SA table stayed outside the centre region on one STD seed (no legal site among the 400 nearest), as on STD seed 4 of release 1.1 | Cells tied to their slice (carry, wide multiplexer, LUT RAM) cannot be moved. There is no check of its own, and the shell check covers shell cells and reset copies only. | `runs/pnr-checks.md` |
