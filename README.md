@@ -9,10 +9,9 @@ S-tag (TPID 0x88A8) ahead of it, authenticates 0, 30 or 50 bytes and
 encrypts the rest with GCM. Ingress checks the PN, the replay window and the
 ICV and drops every frame that fails. Where the SecTAG and ICV make egress
 longer than the WAN can carry, the framer pauses the client instead of
-dropping frames. A
-host frame path per channel carries the EAPOL frames of MACsec Key Agreement
-in clear between the host and the WAN peer, so the host can agree and renew
-SAs with the far end.
+dropping frames. A host frame path per channel carries the EAPOL frames of
+MACsec Key Agreement in clear between the host and the WAN peer, so the host
+can agree and renew SAs with the far end.
 
 Two variants come from one RTL tree and one shell with the same pins and
 placement regions:
